@@ -1,0 +1,53 @@
+# dpi build, checks and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+export TMPDIR ?= /tmp
+PYTHON ?= python3
+SIGNOFF ?= signoff
+THREADS ?= 4
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include $(wildcard tb/bench.mk model/model.mk model/murphi/model.mk flow/flow.mk)
+
+.PHONY: help lint model-test function early early-only ci
+
+help:
+	@echo "make lint          Verilator lint of the RTL"
+	@echo "make bench-local   build and run every bench run locally"
+	@echo "make model-test    self-test of the reference model"
+	@echo "make cases         regenerate tests/cases from the reference model"
+	@echo "make cases-check   compare tests/cases with a fresh generation"
+	@echo "make model         Murphi models (outside CI)"
+	@echo "make synth floorplan place   flow through global placement"
+	@echo "make check-floorplan         floorplan and scan targets on the placed database"
+	@echo "make function      sign-off checks lock, design, bench and mutants"
+	@echo "make early         sign-off's early checks on the placed database"
+	@echo "make ci            everything that CI runs"
+
+# lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  -Itb/models tb/models/sg13g2_slgcp_1.v $(RTL_FILES) --top-module dpi
+
+# check the reference model
+model-test:
+	$(PYTHON) model/test_model.py
+
+# run the functional sign-off checks
+function:
+	$(SIGNOFF) run signoff/dpi.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+# run sign-off's early checks on the placed database
+early: place early-only
+
+early-only:
+	$(SIGNOFF) run signoff/dpi.toml --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
+
+# everything that CI runs
+CI_STEPS := model-test cases-check function place check-floorplan early-only
+
+ci:
+	bash scripts/ci_steps.sh $(CI_STEPS)

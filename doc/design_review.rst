@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and worked concrete cases through it.
+A second reading of the plan added the cases S1 to S6.
+Each row gives the failing case, its severity, the fix now in the design or the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Held-over bytes passed through the framer twice. A 31-byte S7comm read job split 24 + 7 closed the TPKT early and took item bytes as the next header.
+     - high
+     - The framer and decoder save and restore their whole state, so no byte is ever replayed.
+     - Bench runs ``s7`` and ``opcua``: every split offset of an S7comm job and of an OPC UA MSG chunk.
+   * - R2
+     - The 32-bit parse word and 32 carry bytes could not resume a long String NodeId or value, so about one segment end in four of a batch write was denied.
+     - high
+     - A resume record (running hash, bytes left, items left) in the carry area resumes String and ByteString fields at any length. The units that still cannot resume are listed in the interface specification.
+     - Bench run ``opcua``: 40- and 67-byte string NodeIds and a long ByteString value cut at every offset.
+   * - R3
+     - All ranges of one data block hashed to one two-way set, and one hash over 512 sets fitted 200 random rules about 2% of the time.
+     - high
+     - Two independent seeded hashes, one per way; the key includes the 1 KiB page; software may move rules; ``STATUS.no_fit`` reports a rule that fits nowhere.
+     - ``model/capacity.py``; bench runs ``s7`` (three ranges of one DB, a page-crossing item) and ``rules``.
+   * - R4
+     - A one-way request table spilled about 15 requests with 128 sessions each holding one, overflowing a 16-entry store 28% of the time.
+     - high
+     - The set index is the session and two reference bits, with two entries per set, so each session has eight entries before it spills. A request that finds set and store full is denied.
+     - Bench run ``tracker``; the message model.
+   * - R5
+     - The framer's register sat inside the one-cycle field loop, so every field boundary off a multiple of four cost two stall cycles.
+     - high
+     - The order is intake, framer, aligner, decoder, and the aligner's multiplexers load the decoder's view register directly.
+     - Bench run ``workload`` (``decoder_stall_cycles`` = 0 on OPC UA writes with odd-length NodeIds); placed timing of the loop.
+   * - R6
+     - Carry replay was left out of the latency count, so a one-beat segment after a 32-byte carry took 18 to 19 cycles.
+     - high
+     - The saved state is fetched on a segment's first beat, 16 bytes a cycle, and restored instead of replayed; 11 cycles.
+     - Bench run ``workload`` (``verdict_latency_cycles`` <= 12) with one-beat segments after a full carry.
+   * - R7
+     - In a stall, a register read or the aging sweep could read the macro whose read data a stalled stage still held.
+     - high
+     - The pipeline stalls only at the intake's issue point, so no stage holds SRAM read data across a stall.
+     - Bench run ``opcua`` with verdict backpressure; the pipeline model.
+   * - R8
+     - The ECO revision had no locked limits, so its budgets and its 5% instance limit were checked nowhere.
+     - high
+     - The ECO configuration carries its own limits file with the revision's budgets, and the project's own script counts added and moved instances.
+     - ECO sign-off run and instance count.
+   * - R9
+     - After a register-port reset during a held access, the next access took the old acknowledge.
+     - medium
+     - After its own reset the register-port side raises no request until the synchronized acknowledge is low, and the core drops a held access when the request falls.
+     - Bench run ``reset_cfg``.
+   * - R10
+     - The carry macros' read path keeps about 0.5 ns, so a tree that clocks a carry macro late fails setup.
+     - medium
+     - Every SRAM clock pin arrives at least 0.2 ns before its read flops, and the signed difference is reported for each macro after the tree.
+     - Own clock script after the tree; sign-off setup at the slow corner.
+   * - R11
+     - No goal held the insertion delay near 2.7 ns or the skew to 0.6 ns.
+     - medium
+     - The project's own clock script measures both over every sink, SRAMs included.
+     - Own clock script after every tree.
+   * - R12
+     - Nine chains balanced within 10% capped the core at about 800 flops, because ``clk_cfg`` has only about 90.
+     - medium
+     - Eight ``clk_core`` chains balanced within 10%, and one ``clk_cfg`` chain.
+     - Own floorplan and scan check; scan shift simulation.
+   * - S1
+     - An item that spans three 1 KiB pages was allowed with one page never checked.
+     - high
+     - An item that touches more than two pages is denied with reason ``PAGES``.
+     - Bench run ``s7``: a 1,100-byte read from byte 1,000 of DB1.
+   * - S2
+     - A segment in flight wrote back its old state over a session that software had just reassigned.
+     - high
+     - A ``SEQ`` write cancels the pending write-backs of that session-direction.
+     - Bench run ``race``; the pipeline model.
+   * - S3
+     - A core reset in mid-segment could shift every later verdict by one segment if the classifier resumed mid-segment.
+     - high
+     - The classifier must be reset with this block and the packet buffer. Stated in the interface specification and the integration notes.
+     - Bench run ``reset_core``.
+   * - S4
+     - Rule updates under traffic could expose half-written rules, and a seed change misplaced every rule until the reload ended.
+     - high
+     - Rules are staged and written 64 bits in one memory cycle; ``CONTROL.pause`` stops the intake at a segment boundary and ``STATUS.drained`` reports an empty pipeline for reloads.
+     - Bench runs ``rules`` and ``race``.
+   * - S5
+     - The register-port clock had no insertion-delay target, so its outputs would fail hold at a neighbour balanced to 2.7 ns.
+     - medium
+     - ``clk_cfg`` gets the same 2.7 ns mean insertion and 0.6 ns skew as ``clk_core``.
+     - Own clock script after the tree.
+   * - S6
+     - A reset of one domain could corrupt the address, data or read data that the other domain was using.
+     - medium
+     - The crossing's address, write enable, write data and read data sit in flops that no reset clears and that load only when an access starts or its result is ready.
+     - Bench runs ``reset_cfg`` and ``reset_core``.

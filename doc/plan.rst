@@ -1,0 +1,321 @@
+Design plan
+===========
+
+``dpi`` is the deep-inspection engine of a two-port Gigabit Ethernet firewall for industrial control networks.
+It sits between the flow classifier and the packet buffer, which holds every segment until its verdict.
+The block follows S7comm over TPKT/COTP and OPC UA binary sessions, checks every read, write and call item against a rule table, matches responses to the requests that were allowed, and returns one verdict per segment in arrival order.
+It is one flat level, ``dpi``, built in IHP SG13G2 at a 125 MHz core clock with about 31,000 standard cells and nine SRAM macros.
+The behaviour at its ports and registers is in the interface specification, and this page covers how the block is built and why its sizes and margins are what they are.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 20 45
+
+   * - Name
+     - Kind
+     - Value
+     - Notes
+   * - ``clk_core``
+     - clock
+     - 8.0 ns
+     - Everything but the register port's own side. Pin at the south-west corner.
+   * - ``clk_cfg``
+     - clock
+     - 20.0 ns
+     - Register port only, asynchronous to ``clk_core``. Pin on the south edge.
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - reset
+     - active low
+     - Asynchronous assertion, release through a reset synchronizer in each domain.
+   * - ``func``
+     - mode
+     - ``test_mode`` 0, ``scan_en`` 0
+     - Both clocks at their own periods.
+   * - ``shift``
+     - mode
+     - ``test_mode`` 1, ``scan_en`` 1
+     - Both clocks at 40 ns from their pins.
+   * - ``capture``
+     - mode
+     - ``test_mode`` 1, ``scan_en`` 0
+     - Both clocks at 40 ns.
+
+There are no divided or generated clocks.
+The tracker's aging uses a cycle count as an enable.
+In the test modes ``test_mode`` takes each reset straight from its pin, past its synchronizer.
+
+The only crossing is the register port's four-phase handshake.
+Its request and acknowledge levels pass through two-flop synchronizers, and the address, data and read data that go with them are held steady in flops that no reset clears.
+The crossing paths are bounded with ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period and ``set_false_path -hold``, never with clock groups.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 18 12
+
+   * - Unit
+     - Job
+     - Memories
+     - Cycles
+   * - ``dpi_intake``
+     - Skid buffer, sequence check, drop of out-of-order and overlapping segments, 4-word queue, fetch of the saved parser state on a segment's first beat, issue control.
+     - ``u_ctx_seq``, ``u_ctx_parse``, ``u_carry0..3``
+     - 4
+   * - ``dpi_framer``
+     - TPKT/COTP and OPC UA chunk headers, stripped and replaced by per-byte valid marks; message boundaries; encrypted channels.
+     -
+     - 1
+   * - ``dpi_aligner``
+     - Restores the held-over bytes and resume record, and presents the payload bytes to the decoder at its field position.
+     -
+     - 1
+   * - ``dpi_decoder``
+     - S7comm read and write items, OPC UA Write and Call requests, every NodeId encoding, the Variant walk, object keys.
+     -
+     - 1
+   * - ``dpi_policy``
+     - Hashes each item's key and page for both ways, reads both, checks access, offset and length.
+     - ``u_rule0``, ``u_rule1``
+     - 3
+   * - ``dpi_tracker``
+     - Inserts allowed requests, matches responses, spills to the collision store, ages entries. Runs beside the policy.
+     - ``u_req``
+     - (3)
+   * - ``dpi_verdict``
+     - One verdict per segment, event records, output queues, counter strobes.
+     -
+     - 1
+   * - ``dpi_cfg``
+     - Register port, crossing, registers, rule and session commands, counters.
+     -
+     -
+
+The cycles count the last word of a segment from its acceptance on the intake to ``vd_valid``: 4 + 1 + 1 + 1 + 3 + 1 = 11, one under the limit of 12.
+A one-beat segment after idle needs its saved state first: the intake reads the context word and the first four carry words in the cycle after acceptance and the other four in the next, so the state is complete two cycles later and the segment still leaves the intake in its fourth cycle.
+Longer segments and back-to-back traffic hide the fetch behind the previous segment.
+
+Line rate
+~~~~~~~~~
+
+Two ports at 1 Gb/s in both directions are four streams of 125 Mbyte/s, which is 125 Mword/s, exactly one 4-byte word per cycle at 125 MHz.
+Every Ethernet frame also brings at least 78 bytes that the block never sees (preamble, header, FCS, gap, and the IP and TCP headers), which is at least 19 word times.
+The decoder takes one word in every cycle within a segment and idles at most two cycles between segments, so it keeps up with room to spare.
+
+The field loop
+~~~~~~~~~~~~~~
+
+A field's length is often read in the same word that holds the next field, so the decoder must place the next field in the same cycle.
+This loop, from the decoder's view register through length extraction, the position adder and the aligner's byte multiplexers back to the view register, holds exactly one register.
+It is the design's critical path.
+Field ends are computed for all four start offsets in parallel and only selected in series, and the aligner and decoder are placed as one cluster.
+
+Resuming a session-direction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Held-over bytes are never replayed through the decoder.
+At a segment's end the framer and decoder save their whole state, 288 bits: the context word in ``u_ctx_parse`` and eight carry words in ``u_carry0..3``.
+The state holds the bytes of a fixed field that the cut split, and, for a field that is resumed instead of held whole, a resume record: the running key hash, the bytes left in the field, and the items left.
+A String or ByteString identifier or value therefore resumes at any length.
+The units that cannot resume are listed in the interface specification and denied as malformed.
+
+A segment reads its saved state on its first beat and writes it back after its last word is decoded.
+A later segment of the same session-direction can arrive before that write lands.
+When it directly follows, the parser keeps its own live state (the chain flag).
+When another segment lies between, the intake holds it until the write-back appears and takes the state from the write-back bus.
+The two-port SRAMs are therefore never read and written at one address in one cycle.
+A ``SEQ`` write from software cancels the pending write-backs of that session-direction, so its value survives segments in flight.
+
+Stalls
+~~~~~~
+
+The pipeline stalls only at the intake's issue point.
+The intake starts a new segment only when the verdict queue has room for every segment in flight, so verdict backpressure stops the intake at a segment boundary and, through its queue, ``in_tready``.
+No stage ever holds SRAM read data across a stall, so a register access or aging step can never overwrite data that a stalled stage still needs.
+Events never stall anything: a full event queue drops the record and counts it.
+
+Memories
+--------
+
+All SRAM ports run on ``clk_core``.
+Each sits behind a wrapper (``sram_2p_256x32``, ``sram_2p_512x32``, ``sram_1p_512x64``) that ties the ``*_DLY`` pins to 1 and the BIST inputs off, and registers the read data.
+Register-port accesses wait for a memory cycle that no lookup needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 35 47
+
+   * - Instance
+     - Kit macro
+     - Content
+   * - ``u_ctx_seq``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - Expected sequence number of each session-direction.
+   * - ``u_ctx_parse``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - Context word of the saved parser state.
+   * - ``u_carry0..3``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Eight carry words per session-direction, word i in macro i mod 4.
+   * - ``u_req``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Outstanding requests, 512 sets of two 32-bit entries.
+   * - ``u_rule0``, ``u_rule1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1,024 rules, one way in each macro.
+
+Read margin
+~~~~~~~~~~~
+
+The kit's slow-corner clock-to-output is 5.26 to 5.39 ns on the 256x32 macros, 6.56 to 6.70 ns on the 512x32 macros and 6.42 to 6.56 ns on the 512x64 macros.
+With the 5% late derate the carry macros reach 7.03 ns.
+Of the 8.0 ns period the setup uncertainty takes 0.24 ns and a flop's setup about 0.1 ns, which leaves about 0.6 ns, and 0.2 ns more when the macro's clock arrives 0.2 ns ahead of its read flops.
+So every read data bit goes straight into a flop beside the macro's pin edge, with no logic between, and every SRAM clock pin is placed at least 0.2 ns ahead of its read flops on the tree.
+The early clock also eases the macros' input hold of up to 1.0 ns.
+The macros' input setup is negative, so their address and control pins have several nanoseconds to spare.
+
+Floorplan
+---------
+
+Utilization counts all standard cells and the SRAMs over the core area, as OpenROAD's floorplan and the sign-off's placement figure count it.
+The nine SRAMs cover 1.245 mm2.
+With about 0.72 mm2 of standard cells after scan and the clock tree, 52% gives a core of about 3.8 mm2, which is 2,380 by 1,590 um at 3:2.
+The outline is fixed at RTL freeze from measured area.
+
+The SRAMs' pins all lie on one long edge, so every macro faces a logic channel of at least 100 um, and data flows west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 15 33 30
+
+   * - Macro
+     - Orientation
+     - Place
+     - Pins face
+   * - ``u_carry0``, ``u_carry1``
+     - R0
+     - North edge, west two thirds
+     - South
+   * - ``u_carry2``, ``u_carry3``
+     - MX
+     - South edge, from x = 180 um
+     - North
+   * - ``u_ctx_seq`` over ``u_ctx_parse``
+     - R0 over MX
+     - West centre, across a 100 um channel
+     - Each other
+   * - ``u_rule0`` over ``u_rule1``
+     - R0 over MX
+     - East column, across a 120 um channel for the policy logic
+     - Each other
+   * - ``u_req``
+     - R0
+     - East column, back to back under ``u_rule1``
+     - South, to the tracker
+
+The east column leaves a 150 um strip on the east edge for the verdict registers.
+The north-east corner stays free of macros for the event queue, which lies within 300 um of the event pins of both revisions.
+The south-west corner holds the clock root.
+The intake pins sit on the west edge beside the context channel, and the framer, aligner and decoder fill the centre between the context pair and the east column.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Interface
+     - Edge
+     - Notes
+   * - intake ``in_*``
+     - west
+     - Beside the context channel.
+   * - verdict ``vd_*``
+     - east
+     - Beside the verdict strip.
+   * - event ``ev_*``
+     - north, east end
+     - The ECO revision moves them to the north third of the east edge.
+   * - register port ``cfg_*``
+     - south
+     -
+   * - test ports
+     - south
+     - East of the register port.
+   * - ``clk_core``
+     - south-west corner
+     - Far from the east edge.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 follow-pins, Metal5 horizontal straps across the core and over every SRAM, crossing the macros' Metal4 supply pins, and TopMetal1 vertical straps that are the block's supply pins.
+TopMetal2 belongs to the chip, and signals use Metal1 to Metal5.
+The chip feeds the block where its TopMetal2 straps cross the block's TopMetal1 straps.
+The static drop limit of 3% per rail is the block's own share, because the chip's grid above adds its drop to it.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk_core`` tree starts at a root buffer by its pin, runs a trunk to the sink centroid, and adds root delay so that the mean insertion delay is 2.7 ns at the slow corner, with at most 0.6 ns of skew over all flop and SRAM clock pins at every corner.
+The ``clk_cfg`` tree gets the same mean insertion delay and skew, because the register port's neighbours are balanced to 2.7 ns too, and a short tree would fail hold at the neighbour on every ``cfg_*`` output.
+The project's own clock script measures both over every sink, SRAMs included, because the sign-off figures count registers only.
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``, on register banks that load rarely: the session table, the collision store, the queues and the counters.
+
+Scan
+~~~~
+
+Scan replaces every flop.
+There are eight chains on ``clk_core``, balanced within 10%, and one chain on ``clk_cfg`` that holds that domain's flops.
+Chains are ordered by placement, and none mixes clocks or ends on a synchronizer's first stage.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Planned cells
+     - Synthesized cells
+   * - intake
+     - 2,500
+     -
+   * - framer
+     - 2,500
+     -
+   * - aligner
+     - 3,000
+     -
+   * - decoder
+     - 9,000
+     -
+   * - policy
+     - 3,000
+     -
+   * - tracker, 16 collision entries
+     - 4,500
+     -
+   * - verdict and events
+     - 2,500
+     -
+   * - register port and counters
+     - 4,000
+     -
+   * - total
+     - 31,000
+     -
+
+``COLLISION_DEPTH`` (16, accepted 8 to 32) is the sizing parameter.
+Each entry costs about 170 cells, and lookups search all entries in one cycle, so throughput does not depend on it.
+
+Verification
+------------
+
+The interface specification and a Python reference model (``model/dpi_model.py``) come first.
+The self-checking testbench is written from the specification and compares verdicts, events and register reads, in order and in every cycle, with the model's expectations for the cases in ``tests/cases``.
+Its sustained workload prints the stall, gap and latency figures and gives the activity for power.
+Two Murphi models, run by ``make model``, check the message protocol and the pipeline's memories, forwarding and stalls cycle by cycle.
