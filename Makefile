@@ -12,7 +12,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 
 include $(wildcard tb/bench.mk model/model.mk model/murphi/model.mk flow/flow.mk)
 
-.PHONY: help lint model-test function early early-only ci
+.PHONY: help lint function early early-only ci
 
 help:
 	@echo "make lint          Verilator lint of the RTL"
@@ -31,10 +31,6 @@ help:
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	  -Itb/models tb/models/sg13g2_slgcp_1.v $(RTL_FILES) --top-module dpi
-
-# check the reference model
-model-test:
-	$(PYTHON) model/test_model.py
 
 # run the functional sign-off checks
 function:

@@ -275,7 +275,8 @@ Events
 ------
 
 Every denial with reason 1 to 8 of a segment that is not already blocked produces one event record, in stream order.
-Where one record holds several denials, only the first in the order decoder, policy, tracker is reported.
+Item denials are placed at the item's last byte, request and response denials at the last byte of the message, and ``MALFORMED`` and ``DEFAULT`` at the byte where the fault or the kind becomes known.
+A field that is malformed makes no item.
 Events never stall the intake.
 When the event queue (16 entries) is full, the event is dropped and counted in ``EVENTS_LOST``.
 
@@ -300,10 +301,12 @@ When the event queue (16 entries) is full, the event is dropped and counted in `
      - 0 read, 1 write, 2 call, 3 other (not an item).
    * - [49:21]
      - key
-     - Item object key. For reasons 5 and 6, bits [28:0] of the request reference. Otherwise 0 for kind 3.
+     - Item object key for reasons 1 to 4, bits [28:0] of the reference for reasons 5 and 6, and 0 for reasons 7 and 8.
    * - [20:0]
      - offset
-     - Item byte offset. 0 for kind 3.
+     - Item byte offset for reasons 1 to 4, else 0.
+
+Reasons 5 to 8 have kind 3.
 
 Framing
 -------
@@ -591,7 +594,7 @@ Bits [5:0] of V give the type, bit 7 marks an array and bit 6 array dimensions.
    * - 21 LocalizedText
      - Mask byte, then a String (locale) if bit 0 is set and a String (text) if bit 1 is set. Other bits set are malformed.
    * - 22 ExtensionObject
-     - NodeId, encoding byte E, then for E = 1 or 2 an Int32 length and that many bytes. Other values of E are malformed.
+     - NodeId, encoding byte E, then nothing for E = 0, and an Int32 length and that many bytes for E = 1 or 2. Other values of E are malformed.
    * - 23 and above
      - Malformed. DataValue, Variant and DiagnosticInfo nest without limit, so they are not resumed.
 
@@ -668,7 +671,9 @@ A request goes into the first free entry of its set, else into the lowest free s
 If both are full, the request is denied with reason ``STORE_FULL``.
 A response removes the first matching entry, looking at the set's entry 0, entry 1, then the store from its lowest entry.
 A response with no match is denied with reason ``UNSOLICITED``.
-A request or response of a segment that is denied, or becomes denied in the same record, or is already blocked, changes nothing.
+A request or response changes nothing when its session-direction is blocked, or when a denial came before it in its segment, such as a denied item of the same request.
+A denial after it in the segment does not undo it.
+A request that takes the default action deny is neither inserted nor reported as a request.
 Each tracker operation acts on the set as left by every operation before it, whether insert, response or aging step.
 
 Aging removes requests that never see a response.
