@@ -28,9 +28,17 @@ help:
 	@echo "make ci            everything that CI runs"
 
 # lint the RTL
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  -Itb/models tb/models/sg13g2_slgcp_1.v $(RTL_FILES) --top-module dpi
+	@verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  -Wno-SYMRSVDWORD -Wno-PINCONNECTEMPTY +define+FUNCTIONAL -I$(SRAM_VERILOG) \
+	  $(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	  $(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/models/sg13g2_slgcp_1.v \
+	  $(RTL_FILES) --top-module dpi > build/lint.log 2>&1; \
+	if grep '^%' build/lint.log | grep -q 'rtl/'; then grep '^%' build/lint.log | grep 'rtl/'; echo "lint: FAILED"; exit 1; fi; \
+	echo "lint: no warning in rtl/"
 
 # run the functional sign-off checks
 function:

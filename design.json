@@ -45,7 +45,7 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=race",
-      "+test=workload",
+      "+test=workload +spacing=2 +saturate_from=800",
       "+test=random +seed=1"
     ]
   },

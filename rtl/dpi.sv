@@ -231,7 +231,134 @@ module dpi
   );
 
   // PARSER BEGIN
-  // framer, aligner and decoder
+  // framer to aligner
+  logic         fr_valid;
+  logic         fr_first;
+  logic         fr_last;
+  seg_info_t    fr_info;
+  logic [31:0]  fr_data;
+  logic [2:0]   fr_count;
+  logic [2:0]   fr_event;
+  logic [31:0]  fr_reference;
+  logic         fr_malformed;
+  logic         fr_opaque;
+  logic [89:0]  fr_state;
+
+  // aligner to decoder
+  logic         al_valid;
+  logic         al_first;
+  logic         al_last;
+  seg_info_t    al_info;
+  logic [55:0]  al_bytes;
+  logic [11:0]  al_hash;
+  logic         al_item;
+  logic [1:0]   al_kind;
+  logic [28:0]  al_key;
+  logic [20:0]  al_offset;
+  logic [17:0]  al_length;
+  logic         al_request;
+  logic         al_response;
+  logic [31:0]  al_reference;
+  logic         al_deny;
+  logic [3:0]   al_reason;
+  logic [89:0]  al_framer;
+  logic [31:0]  al_restore;
+  logic [138:0] al_walker;
+
+  // packet and chunk framing
+  dpi_framer u_framer (
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .seg_valid    (seg_valid),
+    .seg_data     (seg_data),
+    .seg_keep     (seg_keep),
+    .seg_first    (seg_first),
+    .seg_last     (seg_last),
+    .seg_info     (seg_info),
+    .seg_state    (seg_state[89:0]),
+    .fr_valid     (fr_valid),
+    .fr_first     (fr_first),
+    .fr_last      (fr_last),
+    .fr_info      (fr_info),
+    .fr_data      (fr_data),
+    .fr_count     (fr_count),
+    .fr_event     (fr_event),
+    .fr_reference (fr_reference),
+    .fr_malformed (fr_malformed),
+    .fr_opaque    (fr_opaque),
+    .fr_state     (fr_state)
+  );
+
+  // field walk
+  dpi_aligner u_aligner (
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .seg_valid    (seg_valid),
+    .seg_first    (seg_first),
+    .seg_proto    (seg_info.proto),
+    .seg_state    (seg_state[260:90]),
+    .fr_valid     (fr_valid),
+    .fr_first     (fr_first),
+    .fr_last      (fr_last),
+    .fr_info      (fr_info),
+    .fr_data      (fr_data),
+    .fr_count     (fr_count),
+    .fr_event     (fr_event),
+    .fr_reference (fr_reference),
+    .fr_malformed (fr_malformed),
+    .fr_opaque    (fr_opaque),
+    .fr_state     (fr_state),
+    .al_valid     (al_valid),
+    .al_first     (al_first),
+    .al_last      (al_last),
+    .al_info      (al_info),
+    .al_bytes     (al_bytes),
+    .al_hash      (al_hash),
+    .al_item      (al_item),
+    .al_kind      (al_kind),
+    .al_key       (al_key),
+    .al_offset    (al_offset),
+    .al_length    (al_length),
+    .al_request   (al_request),
+    .al_response  (al_response),
+    .al_reference (al_reference),
+    .al_deny      (al_deny),
+    .al_reason    (al_reason),
+    .al_framer    (al_framer),
+    .al_restore   (al_restore),
+    .al_walker    (al_walker)
+  );
+
+  // keys, records and write-back
+  dpi_decoder u_decoder (
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .al_valid     (al_valid),
+    .al_first     (al_first),
+    .al_last      (al_last),
+    .al_info      (al_info),
+    .al_bytes     (al_bytes),
+    .al_hash      (al_hash),
+    .al_item      (al_item),
+    .al_kind      (al_kind),
+    .al_key       (al_key),
+    .al_offset    (al_offset),
+    .al_length    (al_length),
+    .al_request   (al_request),
+    .al_response  (al_response),
+    .al_reference (al_reference),
+    .al_deny      (al_deny),
+    .al_reason    (al_reason),
+    .al_framer    (al_framer),
+    .al_restore   (al_restore),
+    .al_walker    (al_walker),
+    .rec_valid    (rec_valid),
+    .rec          (rec),
+    .wb_valid     (wb_valid),
+    .wb_sd        (wb_sd),
+    .wb_index     (wb_index),
+    .wb_state     (wb_state)
+  );
   // PARSER END
 
   // rule lookup

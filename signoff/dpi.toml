@@ -21,23 +21,17 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/dpi.sdc"]
-vars = { DPI_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dpi.sdc"]
-vars = { DPI_MODE = "shift" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/dpi.sdc"]
-vars = { DPI_MODE = "capture" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
-
-[power]
-workload = "test=workload"

@@ -1,0 +1,1550 @@
+// Field aligner and walk of S7comm and OPC UA messages
+
+module dpi_aligner
+  import dpi_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  seg_valid,
+  input  logic                  seg_first,
+  input  logic                  seg_proto,
+  input  logic [170:0]          seg_state,
+
+  input  logic                  fr_valid,
+  input  logic                  fr_first,
+  input  logic                  fr_last,
+  input  seg_info_t             fr_info,
+  input  logic [31:0]           fr_data,
+  input  logic [2:0]            fr_count,
+  input  logic [2:0]            fr_event,
+  input  logic [31:0]           fr_reference,
+  input  logic                  fr_malformed,
+  input  logic                  fr_opaque,
+  input  logic [89:0]           fr_state,
+
+  output logic                  al_valid,
+  output logic                  al_first,
+  output logic                  al_last,
+  output seg_info_t             al_info,
+  output logic [55:0]           al_bytes,
+  output logic [11:0]           al_hash,
+  output logic                  al_item,
+  output logic [1:0]            al_kind,
+  output logic [28:0]           al_key,
+  output logic [20:0]           al_offset,
+  output logic [17:0]           al_length,
+  output logic                  al_request,
+  output logic                  al_response,
+  output logic [31:0]           al_reference,
+  output logic                  al_deny,
+  output logic [3:0]            al_reason,
+  output logic [89:0]           al_framer,
+  output logic [31:0]           al_restore,
+  output logic [138:0]          al_walker
+);
+
+  // S7comm phases
+  localparam int S_PID  = 0;
+  localparam int S_ROS  = 1;
+  localparam int J_RR   = 2;
+  localparam int J_P    = 3;
+  localparam int J_D    = 4;
+  localparam int J_FUNC = 5;
+  localparam int J_N    = 6;
+  localparam int I_SPEC = 7;
+  localparam int I_LEN  = 8;
+  localparam int I_SYN  = 9;
+  localparam int I_T    = 10;
+  localparam int I_C    = 11;
+  localparam int I_DBA  = 12;
+  localparam int I_ADDR = 13;
+  localparam int A_RR   = 14;
+  localparam int A_P    = 15;
+  localparam int A_D    = 16;
+  localparam int U_RR   = 17;
+  localparam int U_P    = 18;
+  localparam int U_D    = 19;
+  localparam int SK_JD  = 20;
+  localparam int SK_JF  = 21;
+  localparam int SK_IA  = 22;
+  localparam int SK_AD  = 23;
+  localparam int SK_UD  = 24;
+  localparam int E_REQ  = 25;
+  localparam int E_RSP  = 26;
+  localparam int E_NONE = 27;
+
+  // OPC UA phases
+  localparam int T_ENC  = 28;
+  localparam int T_ID1  = 29;
+  localparam int T_NS1  = 30;
+  localparam int T_ID2  = 31;
+  localparam int T_NS2  = 32;
+  localparam int T_ID4  = 33;
+  localparam int DONE   = 34;
+
+  // NodeId blocks, one for each place a NodeId can stand
+  localparam int NB     = 35;
+  localparam int X_AU   = 0;
+  localparam int X_AD   = 1;
+  localparam int X_WV   = 2;
+  localparam int X_OB   = 3;
+  localparam int X_ME   = 4;
+  localparam int X_VN   = 5;
+  localparam int X_VX   = 6;
+  localparam int X_VE   = 7;
+  localparam int N_ENC  = 0;
+  localparam int N_F1   = 1;
+  localparam int N_F3   = 2;
+  localparam int N_F6   = 3;
+  localparam int N_F18  = 4;
+  localparam int N_NS2  = 5;
+  localparam int N_SLEN = 6;
+  localparam int N_SB   = 7;
+
+  localparam int RH16      = 99;
+  localparam int AUD_LEN   = 100;
+  localparam int AUD_B     = 101;
+  localparam int TO4       = 102;
+  localparam int AD_E      = 103;
+  localparam int AD_LEN    = 104;
+  localparam int AD_B      = 105;
+  localparam int LIST_N    = 106;
+  localparam int WV_ATTR   = 107;
+  localparam int IR_LEN    = 108;
+  localparam int IR_B      = 109;
+  localparam int DV_MASK   = 110;
+  localparam int DV_TAILM  = 111;
+  localparam int DV_TAILV  = 112;
+  localparam int ARGN      = 113;
+  localparam int V_ENC     = 114;
+  localparam int V_ALEN    = 115;
+  localparam int V_FIX     = 116;
+  localparam int V_SKIPN   = 117;
+  localparam int V_SLEN    = 118;
+  localparam int V_SB      = 119;
+  localparam int VX_ULEN   = 120;
+  localparam int VX_UB     = 121;
+  localparam int VX_SRV    = 122;
+  localparam int V_QN_NS   = 123;
+  localparam int V_QN_LEN  = 124;
+  localparam int V_QN_B    = 125;
+  localparam int V_LT_M    = 126;
+  localparam int V_LT1_LEN = 127;
+  localparam int V_LT1_B   = 128;
+  localparam int V_LT2_LEN = 129;
+  localparam int V_LT2_B   = 130;
+  localparam int VE_E      = 131;
+  localparam int VE_LEN    = 132;
+  localparam int VE_B      = 133;
+  localparam int V_DLEN    = 134;
+  localparam int V_DSKIP   = 135;
+  localparam int D_MAL     = 136;
+  localparam int D_OPQ     = 137;
+  localparam int NP        = 138;
+
+  // count sources of counted fields
+  localparam int SRC_L   = 0;
+  localparam int SRC_TM  = 1;
+  localparam int SRC_ARR = 2;
+  localparam int SRC_DIM = 3;
+  localparam int SRC_SZ  = 4;
+  localparam int SRC_JD  = 5;
+  localparam int SRC_JF  = 6;
+  localparam int SRC_IA  = 7;
+  localparam int SRC_AD  = 8;
+  localparam int SRC_UD  = 9;
+  localparam int SRC_TV  = 10;
+  localparam int NSRC    = 10;
+
+  // framer events
+  localparam logic [2:0] EV_PDU   = 3'd1;
+  localparam logic [2:0] EV_MSGF  = 3'd2;
+  localparam logic [2:0] EV_ABORT = 3'd3;
+  localparam logic [2:0] EV_REQ   = 3'd4;
+  localparam logic [2:0] EV_RSP   = 3'd5;
+
+  // services
+  localparam logic [1:0] SVC_OTHER = 2'd0;
+  localparam logic [1:0] SVC_WRITE = 2'd1;
+  localparam logic [1:0] SVC_CALL  = 2'd2;
+
+  // hash roles of a lane
+  localparam logic [2:0] H_NONE       = 3'd0;
+  localparam logic [2:0] H_BYTE       = 3'd1;
+  localparam logic [2:0] H_TYPE_CONT  = 3'd2;
+  localparam logic [2:0] H_TYPE_FRESH = 3'd3;
+  localparam logic [2:0] H_U0_FRESH   = 3'd4;
+  localparam logic [2:0] H_U0_CONT    = 3'd5;
+  localparam logic [2:0] H_U1_FRESH   = 3'd6;
+  localparam logic [2:0] H_U1_CONT    = 3'd7;
+
+  localparam logic [23:0] MAXC = 24'hFFFFFF;
+
+  function automatic int node(int x, int k);
+    return NB + 8 * x + k;
+  endfunction
+
+  function automatic logic [NP-1:0] one(int p);
+    return NP'(1) << p;
+  endfunction
+
+  // field size in bytes, 0 for a counted field
+  function automatic int field_size(int p);
+    if ((p >= NB) && (p < NB + 64)) begin
+      case ((p - NB) % 8)
+        N_F3:   return 3;
+        N_F6:   return 6;
+        N_F18:  return 18;
+        N_NS2:  return 2;
+        N_SLEN: return 4;
+        N_SB:   return 0;
+        default: return 1;
+      endcase
+    end
+    case (p)
+      J_RR, A_RR, U_RR, T_ID4, AUD_LEN, TO4, AD_LEN, LIST_N, WV_ATTR, IR_LEN, ARGN, V_ALEN,
+      V_SLEN, VX_ULEN, VX_SRV, V_QN_LEN, V_LT1_LEN, V_LT2_LEN, VE_LEN, V_DLEN: return 4;
+      J_P, J_D, I_C, A_P, A_D, U_P, U_D, T_ID2, T_NS2, V_QN_NS: return 2;
+      I_DBA, I_ADDR: return 3;
+      RH16: return 16;
+      SK_JD, SK_JF, SK_IA, SK_AD, SK_UD, AUD_B, AD_B, IR_B, DV_TAILM, DV_TAILV, V_FIX, V_SKIPN, V_SB,
+      VX_UB, V_QN_B, V_LT1_B, V_LT2_B, VE_B, V_DSKIP: return 0;
+      default: return 1;
+    endcase
+  endfunction
+
+  // field sizes that occur
+  localparam int SIZES [7] = '{1, 2, 3, 4, 6, 16, 18};
+
+  // phases of each fixed size
+  function automatic logic [6:0][NP-1:0] size_masks();
+    logic [6:0][NP-1:0] v;
+    for (int n = 0; n < 7; n++) begin
+      for (int q = 0; q < NP; q++) begin
+        v[n][q] = (field_size(q) == SIZES[n]) && (q != D_MAL) && (q != D_OPQ);
+      end
+    end
+    return v;
+  endfunction
+
+  // count source of a counted field
+  function automatic int count_source(int p);
+    case (p)
+      DV_TAILM: return SRC_TM;
+      DV_TAILV: return SRC_TV;
+      V_SKIPN:  return SRC_ARR;
+      V_DSKIP:  return SRC_DIM;
+      V_FIX:    return SRC_SZ;
+      SK_JD:    return SRC_JD;
+      SK_JF:    return SRC_JF;
+      SK_IA:    return SRC_IA;
+      SK_AD:    return SRC_AD;
+      SK_UD:    return SRC_UD;
+      default:  return SRC_L;
+    endcase
+  endfunction
+
+  // counted phases of each count source
+  function automatic logic [NSRC:0][NP-1:0] source_masks();
+    logic [NSRC:0][NP-1:0] v;
+    for (int c = 0; c <= NSRC; c++) begin
+      for (int q = 0; q < NP; q++) begin
+        v[c][q] = (field_size(q) == 0) && (count_source(q) == c);
+      end
+    end
+    return v;
+  endfunction
+
+  localparam logic [6:0][NP-1:0]    SIZE_MASK = size_masks();
+  localparam logic [NSRC:0][NP-1:0] SOURCE_MASK = source_masks();
+
+  // phases inside the VX NodeId and its suffix
+  function automatic logic expanded_phase(int p);
+    return ((p >= NB + 8 * X_VX) && (p < NB + 8 * X_VX + 8)) || (p == VX_ULEN) || (p == VX_UB) || (p == VX_SRV);
+  endfunction
+
+  // saturating count from a signed 32-bit length
+  function automatic logic [23:0] count_of(logic [31:0] value);
+    if (value[31]) begin
+      return '0;
+    end
+    if (value[30:24] != '0) begin
+      return MAXC;
+    end
+    return value[23:0];
+  endfunction
+
+  // equal and greater flags of a count against 0 to 7
+  function automatic logic [15:0] small_flags(logic [23:0] value);
+    logic [15:0] f;
+    logic        low;
+    low = (value[23:3] == '0);
+    for (int m = 0; m < 8; m++) begin
+      f[m] = low && (value[2:0] == 3'(m));
+      f[8 + m] = !low || (value[2:0] > 3'(m));
+    end
+    return f;
+  endfunction
+
+  // bytes after the Variant of a DataValue
+  function automatic logic [4:0] tail_of(logic [5:1] mask);
+    return (mask[1] ? 5'd4 : 5'd0) + (mask[2] ? 5'd8 : 5'd0) + (mask[3] ? 5'd8 : 5'd0)
+         + (mask[4] ? 5'd2 : 5'd0) + (mask[5] ? 5'd2 : 5'd0);
+  endfunction
+
+  // log2 of the size of a fixed-size Variant type, 7 when not fixed
+  function automatic logic [2:0] scalar_shift(logic [4:0] t);
+    case (t)
+      5'd1, 5'd2, 5'd3: return 3'd0;
+      5'd4, 5'd5: return 3'd1;
+      5'd6, 5'd7, 5'd10, 5'd19: return 3'd2;
+      5'd8, 5'd9, 5'd11, 5'd13: return 3'd3;
+      5'd14: return 3'd4;
+      default: return 3'd7;
+    endcase
+  endfunction
+
+  // first phase of a Variant value of type t
+  function automatic logic [NP-1:0] value_start(logic [5:0] t);
+    logic [NP-1:0] v;
+    v = '0;
+    case (t)
+      6'd1, 6'd2, 6'd3, 6'd4, 6'd5, 6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11, 6'd13, 6'd14, 6'd19: v[V_FIX] = 1'b1;
+      6'd12, 6'd15, 6'd16: v[V_SLEN] = 1'b1;
+      6'd17: v[NB + 8 * X_VN] = 1'b1;
+      6'd18: v[NB + 8 * X_VX] = 1'b1;
+      6'd20: v[V_QN_NS] = 1'b1;
+      6'd21: v[V_LT_M] = 1'b1;
+      6'd22: v[NB + 8 * X_VE] = 1'b1;
+      default: v = '0;
+    endcase
+    return v;
+  endfunction
+
+  // S7comm item length from transport size and count
+  function automatic logic [17:0] item_length(logic [7:0] t, logic [15:0] c);
+    case (t)
+      8'h01: return 18'd1;
+      8'h02, 8'h03: return {2'b00, c};
+      8'h04, 8'h05: return {1'b0, c, 1'b0};
+      default: return {c, 2'b00};
+    endcase
+  endfunction
+
+  // restored state, decoded in the cycle the intake issues the first word
+  logic [NP-1:0] rs_phase;
+  logic [23:0]   rs_rem;
+  logic [4:1]    rs_rem_eq;
+  logic [4:1]    rs_rem_gt;
+  logic [23:0]   rs_hist;
+  logic [23:0]   rs_items;
+  logic          rs_items_one;
+  logic          rs_items_two;
+  logic [23:0]   rs_args;
+  logic [4:1]    rs_args_eq;
+  logic [23:0]   rs_elems;
+  logic [4:1]    rs_elems_eq;
+  logic [1:0]    rs_svc;
+  logic [4:0]    rs_vt;
+  logic          rs_varr;
+  logic          rs_vdims;
+  logic [1:0]    rs_vxf;
+  logic          rs_ltm;
+  logic [4:0]    rs_tail;
+  logic [15:0]   rs_ref;
+  logic [15:0]   rs_pval;
+  logic [15:0]   rs_dval;
+  logic [23:0]   rs_key;
+  logic [17:0]   rs_len;
+  logic          rs_kind;
+  logic [31:0]   rs_crc;
+
+  logic [138:0] saved;
+  logic [7:0]   code;
+
+  assign saved = seg_state[138:0];
+  assign code = saved[7:0];
+
+  always_ff @(posedge clk) begin
+    if (seg_valid && seg_first) begin
+      rs_phase <= '0;
+      if (code == 8'd0) begin
+        rs_phase[seg_proto ? T_ENC : S_PID] <= 1'b1;
+      end else if (code < 8'(NP)) begin
+        rs_phase[code] <= 1'b1;
+      end
+      rs_rem <= (saved[31:8] == MAXC - 24'd1) ? MAXC : saved[31:8] + 24'd1;
+      for (int k = 1; k <= 4; k++) begin
+        rs_rem_eq[k] <= (saved[31:8] == 24'(k - 1));
+        rs_rem_gt[k] <= (saved[31:8] >= 24'(k));
+      end
+      rs_hist <= saved[55:32];
+      rs_crc <= seg_state[170:139];
+      if (seg_proto) begin
+        rs_items <= saved[79:56];
+        rs_items_one <= (saved[79:56] == 24'd1);
+        rs_items_two <= (saved[79:56] == 24'd2);
+        rs_args <= saved[103:80];
+        rs_elems <= saved[127:104];
+        for (int m = 1; m <= 4; m++) begin
+          rs_args_eq[m] <= (saved[103:80] == 24'(m));
+          rs_elems_eq[m] <= (saved[127:104] == 24'(m));
+        end
+        rs_svc <= saved[129:128];
+        rs_vt <= saved[134:130];
+        rs_varr <= saved[135];
+        rs_vdims <= saved[136];
+        rs_vxf <= saved[138:137];
+        rs_ltm <= saved[137];
+        rs_tail <= saved[84:80];
+        rs_ref <= '0;
+        rs_pval <= '0;
+        rs_dval <= '0;
+        rs_key <= '0;
+        rs_len <= '0;
+        rs_kind <= 1'b0;
+      end else begin
+        rs_items <= {16'd0, saved[63:56]};
+        rs_items_one <= (saved[63:56] == 8'd1);
+        rs_items_two <= (saved[63:56] == 8'd2);
+        rs_args <= '0;
+        rs_elems <= '0;
+        rs_args_eq <= '0;
+        rs_elems_eq <= '0;
+        rs_svc <= '0;
+        rs_vt <= '0;
+        rs_varr <= 1'b0;
+        rs_vdims <= 1'b0;
+        rs_vxf <= '0;
+        rs_ltm <= 1'b0;
+        rs_tail <= '0;
+        rs_ref <= saved[79:64];
+        rs_dval <= saved[95:80];
+        rs_pval <= saved[119:104];
+        rs_key <= saved[127:104];
+        rs_len <= {saved[138:129], saved[103:96]};
+        rs_kind <= saved[128];
+      end
+    end
+  end
+
+  // live state
+  logic [NP-1:0] phase;
+  logic [23:0]   rem_raw;
+  logic [1:0]    rem_corr;
+  logic [4:1]    rem_eq_r;
+  logic [4:1]    rem_gt_r;
+  logic [23:0]   hist;
+  logic [23:0]   items;
+  logic          items_one;
+  logic          items_two;
+  logic [23:0]   args_raw;
+  logic [2:0]    args_corr;
+  logic [4:1]    args_eq_r;
+  logic [23:0]   elems_raw;
+  logic [2:0]    elems_corr;
+  logic [4:1]    elems_eq_r;
+  logic [1:0]    svc;
+  logic [4:0]    vt;
+  logic          varr;
+  logic          vdims;
+  logic [1:0]    vxf;
+  logic          ltm;
+  logic [4:0]    tail;
+  logic [15:0]   ref16;
+  logic [15:0]   pval;
+  logic [15:0]   dval;
+  logic [23:0]   key;
+  logic [17:0]   len;
+  logic          kind;
+
+  // word inputs
+  logic       inspect;
+  logic       restore;
+  logic       proto;
+  logic       allow;
+  logic [2:0] nbytes;
+  logic [3:0] lane_valid;
+
+  assign inspect = fr_valid && (fr_info.cls == CLS_INSPECT);
+  assign restore = fr_first && !fr_info.chain;
+  assign proto = fr_info.proto;
+  assign allow = fr_info.default_allow;
+  assign nbytes = fr_count;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      lane_valid[i] = (3'(i) < nbytes);
+    end
+  end
+
+  // start state of the word
+  logic [NP-1:0] p0;
+  logic [4:1]    rem_eq;
+  logic [4:1]    rem_gt;
+  logic [23:0]   rem_true;
+  logic          rem_inf;
+  logic [23:0]   hist0;
+  logic [23:0]   items0;
+  logic          items_one0;
+  logic          items_two0;
+  logic [23:0]   args0;
+  logic [4:1]    args_eq0;
+  logic [23:0]   elems0;
+  logic [4:1]    elems_eq0;
+  logic [1:0]    svc0;
+  logic [4:0]    vt0;
+  logic          varr0;
+  logic          vdims0;
+  logic [1:0]    vxf0;
+  logic          ltm0;
+  logic [4:0]    tail0;
+  logic [15:0]   ref0;
+  logic [15:0]   pval0;
+  logic [15:0]   dval0;
+  logic [23:0]   key0;
+  logic [17:0]   len0;
+  logic          kind0;
+
+  always_comb begin
+    if (restore) begin
+      p0 = rs_phase;
+      rem_eq = rs_rem_eq;
+      rem_gt = rs_rem_gt;
+      rem_true = rs_rem;
+      hist0 = rs_hist;
+      items0 = rs_items;
+      items_one0 = rs_items_one;
+      items_two0 = rs_items_two;
+      args0 = rs_args;
+      args_eq0 = rs_args_eq;
+      elems0 = rs_elems;
+      elems_eq0 = rs_elems_eq;
+      svc0 = rs_svc;
+      vt0 = rs_vt;
+      varr0 = rs_varr;
+      vdims0 = rs_vdims;
+      vxf0 = rs_vxf;
+      ltm0 = rs_ltm;
+      tail0 = rs_tail;
+      ref0 = rs_ref;
+      pval0 = rs_pval;
+      dval0 = rs_dval;
+      key0 = rs_key;
+      len0 = rs_len;
+      kind0 = rs_kind;
+    end else begin
+      p0 = phase;
+      rem_eq = rem_eq_r;
+      rem_gt = rem_gt_r;
+      rem_true = (rem_raw == MAXC) ? MAXC : rem_raw - 24'(rem_corr);
+      hist0 = hist;
+      items0 = items;
+      items_one0 = items_one;
+      items_two0 = items_two;
+      args0 = (args_raw == MAXC) ? MAXC : args_raw - 24'(args_corr);
+      args_eq0 = args_eq_r;
+      elems0 = (elems_raw == MAXC) ? MAXC : elems_raw - 24'(elems_corr);
+      elems_eq0 = elems_eq_r;
+      svc0 = svc;
+      vt0 = vt;
+      varr0 = varr;
+      vdims0 = vdims;
+      vxf0 = vxf;
+      ltm0 = ltm;
+      tail0 = tail;
+      ref0 = ref16;
+      pval0 = pval;
+      dval0 = dval;
+      key0 = key;
+      len0 = len;
+      kind0 = kind;
+    end
+    rem_inf = (rem_true == MAXC);
+  end
+
+  // byte window: index k holds payload byte k-3 relative to lane 0
+  logic [55:0] stream;
+  logic [7:0]  wb [7];
+
+  assign stream = {fr_data, hist0};
+
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      wb[k] = stream[8*k +: 8];
+    end
+  end
+
+  // field values ending at each lane
+  logic [31:0] v32 [4];
+  logic [15:0] v16 [4];
+  logic [15:0] be [6];
+  logic [3:0]  pos;
+  logic [23:0] lenc [4];
+  logic [15:0] len_flags [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      v32[i] = stream[8*i +: 32];
+      v16[i] = stream[8*i + 16 +: 16];
+      pos[i] = !v32[i][31] && (v32[i] != '0);
+      lenc[i] = count_of(v32[i]);
+      len_flags[i] = small_flags(lenc[i]);
+    end
+    // big-endian 16-bit values ending at lanes -2 to 3
+    for (int k = 0; k < 6; k++) begin
+      be[k] = {wb[k], wb[k+1]};
+    end
+  end
+
+  // S7comm parameter and data lengths as seen from each lane
+  logic [15:0] p_at_func [4];
+  logic [15:0] d_at_func [4];
+  logic [15:0] p_at_n [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      p_at_func[i] = pval0;
+      d_at_func[i] = dval0;
+      p_at_n[i] = pval0;
+      if (i >= 1) begin
+        p_at_func[i] = be[i-1];
+        d_at_func[i] = be[i+1];
+      end
+      if (i >= 2) begin
+        p_at_n[i] = be[i-2];
+      end
+    end
+  end
+
+  // counts of counted fields that start after each lane, and their flags
+  logic [23:0] cval [NSRC][4];
+  logic [15:0] cflags [NSRC][4];
+  logic [2:0]  vshift;
+
+  always_comb begin
+    vshift = scalar_shift(vt0);
+    for (int s = 0; s < 4; s++) begin
+      cval[SRC_L][s] = lenc[s];
+      cval[SRC_TM][s] = 24'(tail_of(wb[s+3][5:1]));
+      cval[SRC_ARR][s] = lenc[s];
+      for (int k = 1; k <= 4; k++) begin
+        if (vshift == 3'(k)) begin
+          cval[SRC_ARR][s] = ((lenc[s] == MAXC) || ((lenc[s] >> (24 - k)) != '0)) ? MAXC : lenc[s] << k;
+        end
+      end
+      cval[SRC_DIM][s] = ((lenc[s] == MAXC) || (lenc[s][23:22] != 2'b00)) ? MAXC : {lenc[s][21:0], 2'b00};
+      cval[SRC_SZ][s] = 24'd1 << scalar_shift(wb[s+3][4:0]);
+      cval[SRC_JD][s] = 24'(be[s+2]);
+      cval[SRC_JF][s] = 24'(p_at_func[s]) + 24'(d_at_func[s]) - 24'd1;
+      cval[SRC_IA][s] = 24'(dval0);
+      cval[SRC_AD][s] = 24'(be[s]) + 24'(be[s+2]) + 24'd2;
+      cval[SRC_UD][s] = 24'(be[s]) + 24'(be[s+2]);
+      for (int c = 0; c < NSRC; c++) begin
+        cflags[c][s] = small_flags(cval[c][s]);
+      end
+      cflags[SRC_L][s] = len_flags[s];
+    end
+  end
+
+  // field walk over the four lanes
+  logic [NP-1:0]      fin [4];
+  logic [NP-1:0]      st [5];
+  logic [3:0]         mal;
+  logic [3:0]         opq;
+  logic [3:0]         unw;
+  logic [3:0]         item_at;
+  logic [3:0]         set_args;
+  logic [3:0]         dec_args;
+  logic [3:0]         set_elems;
+  logic [3:0]         dec_elems;
+  logic [3:0]         dec_items;
+  logic [4:1]         args_e [5];
+  logic [4:1]         elems_e [5];
+  logic [4:0]         tail_f [4];
+  logic [15:0]        tail_flags [4];
+  logic [NP-1:0]      vstart_reg;
+
+  always_comb begin
+    vstart_reg = value_start({1'b0, vt0});
+    st[0] = '0;
+    args_e[0] = args_eq0;
+    elems_e[0] = elems_eq0;
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0]    b;
+      logic          varr_f;
+      logic          items_last;
+      logic          args_last;
+      logic          elems_last;
+      logic          svc_write;
+      logic          svc_call;
+      logic          tail_nz;
+      logic [31:0]   service;
+      logic [1:0]    xflags;
+      logic [NP-1:0] nx;
+      logic [NP-1:0] t_wvend;
+      logic [NP-1:0] t_cmend;
+      logic [NP-1:0] t_vend;
+      logic [NP-1:0] t_arrdone;
+      logic [NP-1:0] t_elemend;
+      logic          vend_items;
+      logic          e_vend;
+      logic          a_vend;
+      logic          c_elem;
+      logic          c_arr;
+      logic          c_vend;
+      logic          c_items;
+
+      b = wb[i+3];
+      fin[i] = '0;
+      nx = '0;
+
+      // forwarded Variant array flag and DataValue tail
+      varr_f = varr0;
+      tail_f[i] = tail0;
+      for (int k = 0; k < i; k++) begin
+        if (fin[k][V_ENC]) begin
+          varr_f = wb[k+3][7];
+        end
+        if (fin[k][DV_MASK]) begin
+          tail_f[i] = tail_of(wb[k+3][5:1]);
+        end
+      end
+      tail_flags[i] = small_flags(24'(tail_f[i]));
+
+      // fields that end at this lane
+      for (int q = 0; q < NP; q++) begin
+        if ((q == D_MAL) || (q == D_OPQ)) begin
+          fin[i][q] = (i == 0) ? p0[q] : st[i][q];
+        end else if (field_size(q) > 0) begin
+          fin[i][q] = p0[q] & rem_eq[i+1];
+          if (i - field_size(q) + 1 >= 1) begin
+            fin[i][q] = fin[i][q] | st[i - field_size(q) + 1][q];
+          end
+        end else begin
+          fin[i][q] = p0[q] & rem_eq[i+1];
+          for (int j = 1; j <= i; j++) begin
+            if (count_source(q) == SRC_TV) begin
+              fin[i][q] = fin[i][q] | (st[j][q] & tail_flags[j-1][i-j+1]);
+            end else begin
+              fin[i][q] = fin[i][q] | (st[j][q] & cflags[count_source(q)][j-1][i-j+1]);
+            end
+          end
+        end
+      end
+      fin[i] = fin[i] & {NP{lane_valid[i]}};
+
+      // context of this lane
+      items_last = items_one0;
+      args_last = args_e[i][1];
+      elems_last = elems_e[i][1];
+      svc_write = (svc0 == SVC_WRITE);
+      svc_call = (svc0 == SVC_CALL);
+      tail_nz = (tail_f[i] != '0);
+      service = fin[i][T_ID1] ? {24'd0, b} : (fin[i][T_ID2] ? {16'd0, v16[i]} : v32[i]);
+      xflags = vxf0;
+      if (fin[i][node(X_VX, N_F1)]) begin
+        xflags = wb[i+2][7:6];
+      end
+      if (fin[i][node(X_VX, N_F3)]) begin
+        xflags = wb[i][7:6];
+      end
+
+      // where the ends of a WriteValue, a CallMethodRequest, a Variant, an array and an element lead
+      t_wvend = items_last ? one(DONE) : one(node(X_WV, N_ENC));
+      t_cmend = items_last ? one(DONE) : one(node(X_OB, N_ENC));
+      if (svc_write) begin
+        t_vend = tail_nz ? one(DV_TAILV) : t_wvend;
+        vend_items = !tail_nz;
+      end else begin
+        t_vend = args_last ? t_cmend : one(V_ENC);
+        vend_items = args_last;
+      end
+      t_arrdone = vdims0 ? one(V_DLEN) : t_vend;
+      if (!varr_f) begin
+        t_elemend = t_vend;
+      end else if (elems_last) begin
+        t_elemend = t_arrdone;
+      end else begin
+        t_elemend = vstart_reg;
+      end
+      e_vend = !varr_f || (elems_last && !vdims0);
+      a_vend = !vdims0;
+
+      // classes of the fields that end here
+      c_elem = fin[i][V_FIX] | (fin[i][V_SLEN] & !pos[i]) | fin[i][V_SB]
+             | fin[i][node(X_VN, N_F1)] | fin[i][node(X_VN, N_F3)] | fin[i][node(X_VN, N_F6)]
+             | fin[i][node(X_VN, N_F18)] | fin[i][node(X_VN, N_SB)] | (fin[i][node(X_VN, N_SLEN)] & !pos[i])
+             | ((fin[i][node(X_VX, N_F1)] | fin[i][node(X_VX, N_F3)] | fin[i][node(X_VX, N_F6)]
+                | fin[i][node(X_VX, N_F18)] | fin[i][node(X_VX, N_SB)] | (fin[i][node(X_VX, N_SLEN)] & !pos[i]))
+                & (xflags == 2'b00))
+             | (((fin[i][VX_ULEN] & !pos[i]) | fin[i][VX_UB]) & !vxf0[0]) | fin[i][VX_SRV]
+             | (fin[i][V_QN_LEN] & !pos[i]) | fin[i][V_QN_B]
+             | (fin[i][V_LT_M] & (b == 8'd0))
+             | (((fin[i][V_LT1_LEN] & !pos[i]) | fin[i][V_LT1_B]) & !ltm0)
+             | (fin[i][V_LT2_LEN] & !pos[i]) | fin[i][V_LT2_B]
+             | (fin[i][VE_E] & (b == 8'd0)) | (fin[i][VE_LEN] & !pos[i]) | fin[i][VE_B];
+      c_arr = (fin[i][V_ALEN] & !pos[i]) | fin[i][V_SKIPN];
+      c_vend = (fin[i][V_ENC] & (b == 8'd0)) | (fin[i][V_DLEN] & !pos[i]) | fin[i][V_DSKIP];
+      c_items = fin[i][DV_TAILM] | fin[i][DV_TAILV]
+              | (fin[i][DV_MASK] & (b[7:6] == 2'b00) & !b[0] & (tail_of(b[5:1]) == '0))
+              | (fin[i][ARGN] & !pos[i]);
+
+      // cascades through empty ends, flattened per field so that no end waits for another
+      for (int q = 0; q < NP; q++) begin
+        logic elem_member;
+        elem_member = 1'b0;
+        case (q)
+          V_FIX, V_SB, VX_SRV, V_QN_B, V_LT2_B, VE_B: elem_member = 1'b1;
+          V_SLEN, V_QN_LEN, V_LT2_LEN, VE_LEN: elem_member = !pos[i];
+          V_LT_M, VE_E: elem_member = (b == 8'd0);
+          VX_ULEN: elem_member = !pos[i] && !vxf0[0];
+          VX_UB: elem_member = !vxf0[0];
+          V_LT1_LEN: elem_member = !pos[i] && !ltm0;
+          V_LT1_B: elem_member = !ltm0;
+          default: begin
+            if ((q >= node(X_VN, 0)) && (q < node(X_VN, 8)) && (q != node(X_VN, N_ENC)) && (q != node(X_VN, N_NS2))) begin
+              elem_member = ((q != node(X_VN, N_SLEN)) || !pos[i]);
+            end
+            if ((q >= node(X_VX, 0)) && (q < node(X_VX, 8)) && (q != node(X_VX, N_ENC)) && (q != node(X_VX, N_NS2))) begin
+              elem_member = ((q != node(X_VX, N_SLEN)) || !pos[i]) && (xflags == 2'b00);
+            end
+          end
+        endcase
+        if (elem_member) begin
+          nx = nx | ({NP{fin[i][q]}} & t_elemend);
+        end
+      end
+      nx = nx | ({NP{(fin[i][V_ALEN] & !pos[i]) | fin[i][V_SKIPN]}} & t_arrdone);
+      nx = nx | ({NP{(fin[i][V_ENC] & (b == 8'd0)) | (fin[i][V_DLEN] & !pos[i]) | fin[i][V_DSKIP]}} & t_vend);
+      nx = nx | ({NP{fin[i][DV_TAILM] | fin[i][DV_TAILV]
+                     | (fin[i][DV_MASK] & (b[7:6] == 2'b00) & !b[0] & (tail_of(b[5:1]) == '0))}} & t_wvend);
+      nx = nx | ({NP{fin[i][ARGN] & !pos[i]}} & t_cmend);
+
+      // side effects of the ends
+      dec_elems[i] = c_elem & varr_f;
+      dec_args[i] = svc_call & ((c_elem & e_vend) | (c_arr & a_vend) | c_vend);
+      dec_items[i] = c_items
+                   | (((c_elem & e_vend) | (c_arr & a_vend) | c_vend) & vend_items)
+                   | fin[i][I_ADDR];
+      set_args[i] = fin[i][ARGN] & pos[i];
+      set_elems[i] = fin[i][V_ALEN] & pos[i];
+
+      // S7comm header
+      mal[i] = 1'b0;
+      opq[i] = fin[i][S_PID] & (b == 8'h72);
+      unw[i] = 1'b0;
+      item_at[i] = 1'b0;
+      nx[S_ROS] = fin[i][S_PID] & (b == 8'h32);
+      mal[i] = mal[i] | (fin[i][S_PID] & (b != 8'h32) & (b != 8'h72));
+      nx[J_RR] = fin[i][S_ROS] & !fr_info.dir & (b == 8'd1);
+      nx[A_RR] = fin[i][S_ROS] & fr_info.dir & ((b == 8'd2) | (b == 8'd3));
+      nx[U_RR] = fin[i][S_ROS] & (b == 8'd7);
+      unw[i] = unw[i] | (fin[i][S_ROS] & (b == 8'd7));
+      mal[i] = mal[i] | (fin[i][S_ROS] & !((!fr_info.dir & (b == 8'd1)) | (fr_info.dir & ((b == 8'd2) | (b == 8'd3)))
+                                           | (b == 8'd7)));
+      nx[J_P] = fin[i][J_RR];
+      nx[J_D] = fin[i][J_P];
+      nx[A_P] = fin[i][A_RR];
+      nx[A_D] = fin[i][A_P];
+      nx[U_P] = fin[i][U_RR];
+      nx[U_D] = fin[i][U_P];
+
+      // S7comm job parameters
+      nx[J_FUNC] = fin[i][J_D] & (be[i] != 16'd0);
+      nx[SK_JD] = fin[i][J_D] & (be[i] == 16'd0) & (be[i+2] != 16'd0);
+      unw[i] = unw[i] | (fin[i][J_D] & (be[i] == 16'd0));
+      nx[J_N] = fin[i][J_FUNC] & ((b == 8'h04) | (b == 8'h05));
+      nx[SK_JF] = fin[i][J_FUNC] & (b != 8'h04) & (b != 8'h05) & !cflags[SRC_JF][i][0];
+      unw[i] = unw[i] | (fin[i][J_FUNC] & (b != 8'h04) & (b != 8'h05) & (b != 8'hF0));
+      nx[I_SPEC] = fin[i][J_N] & (b != 8'd0) & (p_at_n[i] == 16'd2 + 16'd12 * 16'(b));
+      mal[i] = mal[i] | (fin[i][J_N] & !((b != 8'd0) & (p_at_n[i] == 16'd2 + 16'd12 * 16'(b))));
+
+      // S7comm items
+      nx[I_LEN] = fin[i][I_SPEC] & (b == 8'h12);
+      nx[I_SYN] = fin[i][I_LEN] & (b == 8'h0A);
+      nx[I_T] = fin[i][I_SYN] & (b == 8'h10);
+      nx[I_C] = fin[i][I_T] & (b >= 8'h01) & (b <= 8'h08);
+      nx[I_DBA] = fin[i][I_C] & (be[i+2] != 16'd0) & ((wb[i+1] != 8'h01) | (be[i+2] == 16'd1));
+      nx[I_ADDR] = fin[i][I_DBA];
+      mal[i] = mal[i]
+             | (fin[i][I_SPEC] & (b != 8'h12))
+             | (fin[i][I_LEN] & (b != 8'h0A))
+             | (fin[i][I_SYN] & (b != 8'h10))
+             | (fin[i][I_T] & ((b < 8'h01) | (b > 8'h08)))
+             | (fin[i][I_C] & ((be[i+2] == 16'd0) | ((wb[i+1] == 8'h01) & (be[i+2] != 16'd1))));
+      item_at[i] = item_at[i] | fin[i][I_ADDR];
+      nx[I_SPEC] = nx[I_SPEC] | (fin[i][I_ADDR] & !items_last);
+      nx[SK_IA] = fin[i][I_ADDR] & items_last & !cflags[SRC_IA][i][0];
+
+      // S7comm skips and the end of the PDU
+      nx[SK_AD] = fin[i][A_D];
+      nx[SK_UD] = fin[i][U_D] & !cflags[SRC_UD][i][0];
+      nx[E_NONE] = (fin[i][U_D] & cflags[SRC_UD][i][0]) | fin[i][SK_UD];
+      nx[E_REQ] = (fin[i][J_D] & (be[i] == 16'd0) & (be[i+2] == 16'd0))
+                | (fin[i][J_FUNC] & (b != 8'h04) & (b != 8'h05) & cflags[SRC_JF][i][0])
+                | (fin[i][I_ADDR] & items_last & cflags[SRC_IA][i][0])
+                | fin[i][SK_JD] | fin[i][SK_JF] | fin[i][SK_IA];
+      nx[E_RSP] = fin[i][SK_AD];
+      mal[i] = mal[i] | fin[i][E_REQ] | fin[i][E_RSP] | fin[i][E_NONE];
+
+      // OPC UA service type
+      nx[T_ID1] = fin[i][T_ENC] & (b == 8'd0);
+      nx[T_NS1] = fin[i][T_ENC] & (b == 8'd1);
+      nx[T_NS2] = fin[i][T_ENC] & (b == 8'd2);
+      mal[i] = mal[i] | (fin[i][T_ENC] & (b > 8'd2));
+      nx[T_ID2] = fin[i][T_NS1] & (b == 8'd0);
+      nx[T_ID4] = fin[i][T_NS2] & (v16[i] == 16'd0);
+      mal[i] = mal[i] | (fin[i][T_NS1] & (b != 8'd0)) | (fin[i][T_NS2] & (v16[i] != 16'd0));
+      if (fin[i][T_ID1] || fin[i][T_ID2] || fin[i][T_ID4]) begin
+        if ((service == 32'd673) || (service == 32'd712)) begin
+          nx[node(X_AU, N_ENC)] = 1'b1;
+        end else begin
+          nx[DONE] = 1'b1;
+          unw[i] = !((service == 32'd428) || (service == 32'd461) || (service == 32'd467)
+                  || (service == 32'd473) || (service == 32'd527) || (service == 32'd631));
+        end
+      end
+      nx[DONE] = nx[DONE] | fin[i][DONE] | (fin[i][LIST_N] & !pos[i]);
+
+      // NodeIds
+      for (int x = 0; x < 8; x++) begin
+        logic flags_ok;
+        flags_ok = (b[7:6] == 2'b00) || (x == X_VX);
+        nx[node(x, N_F1)] = fin[i][node(x, N_ENC)] & flags_ok & (b[5:0] == 6'd0);
+        nx[node(x, N_F3)] = fin[i][node(x, N_ENC)] & flags_ok & (b[5:0] == 6'd1);
+        nx[node(x, N_F6)] = fin[i][node(x, N_ENC)] & flags_ok & (b[5:0] == 6'd2);
+        nx[node(x, N_NS2)] = fin[i][node(x, N_ENC)] & flags_ok & ((b[5:0] == 6'd3) | (b[5:0] == 6'd5));
+        nx[node(x, N_F18)] = fin[i][node(x, N_ENC)] & flags_ok & (b[5:0] == 6'd4);
+        mal[i] = mal[i] | (fin[i][node(x, N_ENC)] & (!flags_ok | (b[5:0] > 6'd5)));
+        nx[node(x, N_SLEN)] = fin[i][node(x, N_NS2)];
+        nx[node(x, N_SB)] = fin[i][node(x, N_SLEN)] & pos[i];
+      end
+
+      // NodeId ends that lead somewhere fixed
+      for (int k = N_F1; k <= N_SB; k++) begin
+        logic ends;
+        if ((k == N_ENC) || (k == N_NS2)) begin
+          ends = 1'b0;
+        end else begin
+          ends = (k != N_SLEN) || !pos[i];
+        end
+        if (ends) begin
+          nx[RH16] = nx[RH16] | fin[i][node(X_AU, k)];
+          nx[AD_E] = nx[AD_E] | fin[i][node(X_AD, k)];
+          nx[WV_ATTR] = nx[WV_ATTR] | fin[i][node(X_WV, k)];
+          nx[node(X_ME, N_ENC)] = nx[node(X_ME, N_ENC)] | fin[i][node(X_OB, k)];
+          nx[ARGN] = nx[ARGN] | fin[i][node(X_ME, k)];
+          item_at[i] = item_at[i] | fin[i][node(X_ME, k)];
+          nx[VE_E] = nx[VE_E] | fin[i][node(X_VE, k)];
+          nx[VX_ULEN] = nx[VX_ULEN] | (fin[i][node(X_VX, k)] & xflags[1]);
+          nx[VX_SRV] = nx[VX_SRV] | (fin[i][node(X_VX, k)] & !xflags[1] & xflags[0]);
+        end
+      end
+
+      // request header
+      nx[AUD_LEN] = fin[i][RH16];
+      nx[AUD_B] = fin[i][AUD_LEN] & pos[i];
+      nx[TO4] = (fin[i][AUD_LEN] & !pos[i]) | fin[i][AUD_B];
+      nx[node(X_AD, N_ENC)] = fin[i][TO4];
+      nx[AD_LEN] = fin[i][AD_E] & ((b == 8'd1) | (b == 8'd2));
+      mal[i] = mal[i] | (fin[i][AD_E] & (b > 8'd2));
+      nx[AD_B] = fin[i][AD_LEN] & pos[i];
+      nx[LIST_N] = (fin[i][AD_E] & (b == 8'd0)) | (fin[i][AD_LEN] & !pos[i]) | fin[i][AD_B];
+      nx[node(X_OB, N_ENC)] = nx[node(X_OB, N_ENC)] | (fin[i][LIST_N] & pos[i] & svc_call);
+      nx[node(X_WV, N_ENC)] = nx[node(X_WV, N_ENC)] | (fin[i][LIST_N] & pos[i] & !svc_call);
+
+      // WriteValue
+      nx[IR_LEN] = fin[i][WV_ATTR] & (v32[i][31:21] == '0);
+      mal[i] = mal[i] | (fin[i][WV_ATTR] & (v32[i][31:21] != '0));
+      item_at[i] = item_at[i] | (fin[i][WV_ATTR] & (v32[i][31:21] == '0));
+      nx[IR_B] = fin[i][IR_LEN] & pos[i];
+      nx[DV_MASK] = (fin[i][IR_LEN] & !pos[i]) | fin[i][IR_B];
+      nx[V_ENC] = nx[V_ENC] | (fin[i][DV_MASK] & (b[7:6] == 2'b00) & b[0]);
+      nx[DV_TAILM] = fin[i][DV_MASK] & (b[7:6] == 2'b00) & !b[0] & (tail_of(b[5:1]) != '0);
+      mal[i] = mal[i] | (fin[i][DV_MASK] & (b[7:6] != 2'b00));
+
+      // CallMethodRequest
+      nx[V_ENC] = nx[V_ENC] | (fin[i][ARGN] & pos[i]);
+
+      // Variant encoding byte
+      begin
+        logic bad_variant;
+        bad_variant = ((b[5:0] == 6'd0) && (b[7:6] != 2'b00)) || (b[5:0] > 6'd22) || (b[6] && !b[7]);
+        mal[i] = mal[i] | (fin[i][V_ENC] & bad_variant);
+        nx[V_ALEN] = fin[i][V_ENC] & !bad_variant & (b[5:0] != 6'd0) & b[7];
+        nx = nx | ({NP{fin[i][V_ENC] & !bad_variant & !b[7]}} & value_start(b[5:0]));
+      end
+
+      // arrays
+      nx[V_SKIPN] = fin[i][V_ALEN] & pos[i] & (vshift != 3'd7);
+      nx = nx | ({NP{fin[i][V_ALEN] & pos[i] & (vshift == 3'd7)}} & vstart_reg);
+      nx[V_DSKIP] = fin[i][V_DLEN] & pos[i];
+
+      // Variant values
+      nx[V_SB] = fin[i][V_SLEN] & pos[i];
+      nx[V_QN_LEN] = fin[i][V_QN_NS];
+      nx[V_QN_B] = fin[i][V_QN_LEN] & pos[i];
+      nx[VE_LEN] = fin[i][VE_E] & ((b == 8'd1) | (b == 8'd2));
+      mal[i] = mal[i] | (fin[i][VE_E] & (b > 8'd2));
+      nx[VE_B] = fin[i][VE_LEN] & pos[i];
+      nx[V_LT1_LEN] = fin[i][V_LT_M] & b[0] & (b[7:2] == '0);
+      nx[V_LT1_B] = fin[i][V_LT1_LEN] & pos[i];
+      nx[V_LT2_LEN] = (fin[i][V_LT_M] & !b[0] & b[1] & (b[7:2] == '0))
+                    | (((fin[i][V_LT1_LEN] & !pos[i]) | fin[i][V_LT1_B]) & ltm0);
+      nx[V_LT2_B] = fin[i][V_LT2_LEN] & pos[i];
+      mal[i] = mal[i] | (fin[i][V_LT_M] & (b[7:2] != '0));
+      nx[VX_UB] = fin[i][VX_ULEN] & pos[i];
+      nx[VX_SRV] = nx[VX_SRV] | (((fin[i][VX_ULEN] & !pos[i]) | fin[i][VX_UB]) & vxf0[0]);
+
+      // failures
+      nx[D_MAL] = fin[i][D_MAL] | mal[i];
+      nx[D_OPQ] = fin[i][D_OPQ] | opq[i];
+      st[i+1] = nx;
+
+      // counters seen by the next lane
+      for (int m = 1; m <= 3; m++) begin
+        args_e[i+1][m] = dec_args[i] ? args_e[i][m+1] : args_e[i][m];
+        elems_e[i+1][m] = dec_elems[i] ? elems_e[i][m+1] : elems_e[i][m];
+      end
+      args_e[i+1][4] = dec_args[i] ? 1'b0 : args_e[i][4];
+      elems_e[i+1][4] = dec_elems[i] ? 1'b0 : elems_e[i][4];
+      if (set_args[i]) begin
+        args_e[i+1] = len_flags[i][4:1];
+      end
+      if (set_elems[i]) begin
+        elems_e[i+1] = len_flags[i][4:1];
+      end
+    end
+  end
+
+  // end state of the word
+  logic [NP-1:0] p_end;
+  logic [23:0]   rem_raw_next;
+  logic [1:0]    rem_corr_next;
+  logic [4:1]    rem_eq_next;
+  logic [4:1]    rem_gt_next;
+  logic [NP-1:0] p_next;
+  logic          any_fail;
+  logic          word_dead;
+  logic [4:1]    left_eq;
+  logic [4:1]    left_gt;
+  logic [23:0]   rem_left;
+
+  always_comb begin
+    logic [23:0] value;
+    logic [15:0] flags;
+    value = '0;
+    flags = '0;
+    rem_left = rem_inf ? MAXC : rem_true - 24'(nbytes);
+    for (int k = 1; k <= 4; k++) begin
+      left_eq[k] = (rem_left == 24'(k));
+      left_gt[k] = (rem_left > 24'(k));
+    end
+    p_end = '0;
+    rem_raw_next = 24'd1;
+    rem_corr_next = 2'd0;
+    rem_eq_next = 4'b0001;
+    rem_gt_next = 4'b0000;
+    if ((nbytes == 3'd0) || rem_inf || rem_gt[nbytes]) begin
+      p_end = p0 & ~(one(D_MAL) | one(D_OPQ));
+      rem_raw_next = rem_left;
+      rem_eq_next = left_eq;
+      rem_gt_next = left_gt;
+    end
+    for (int j = 1; j <= 4; j++) begin
+      for (int n = 0; n < 7; n++) begin
+        if ((|(st[j] & SIZE_MASK[n])) && (j + SIZES[n] > int'(nbytes))) begin
+          p_end = p_end | (st[j] & SIZE_MASK[n]);
+          rem_raw_next = 24'(SIZES[n]);
+          rem_corr_next = 2'(int'(nbytes) - j);
+          for (int k = 1; k <= 4; k++) begin
+            rem_eq_next[k] = (SIZES[n] + j - int'(nbytes) == k);
+            rem_gt_next[k] = (SIZES[n] + j - int'(nbytes) > k);
+          end
+        end
+      end
+      for (int c = 0; c <= NSRC; c++) begin
+        if (c == SRC_TV) begin
+          value = 24'(tail_f[j-1]);
+          flags = tail_flags[j-1];
+        end else begin
+          value = cval[c][j-1];
+          flags = cflags[c][j-1];
+        end
+        if ((|(st[j] & SOURCE_MASK[c])) && flags[4'(8 + int'(nbytes) - j)]) begin
+          p_end = p_end | (st[j] & SOURCE_MASK[c]);
+          rem_raw_next = value;
+          rem_corr_next = 2'(int'(nbytes) - j);
+          for (int k = 1; k <= 4; k++) begin
+            rem_eq_next[k] = flags[4'(k + int'(nbytes) - j)];
+            rem_gt_next[k] = flags[4'(8 + k + int'(nbytes) - j)];
+          end
+        end
+      end
+      if (j == int'(nbytes)) begin
+        p_end = p_end | (st[j] & (one(D_MAL) | one(D_OPQ)));
+      end
+    end
+    if (p0[D_MAL] || p0[D_OPQ]) begin
+      p_end = p0;
+    end
+
+    // message ends, failures and the start of the next message
+    any_fail = (|mal) | (|opq) | p0[D_MAL] | p0[D_OPQ];
+    word_dead = any_fail;
+    p_next = p_end;
+    if (!any_fail) begin
+      if ((fr_event == EV_PDU) || (fr_event == EV_MSGF) || (fr_event == EV_ABORT)) begin
+        p_next = '0;
+        p_next[proto ? T_ENC : S_PID] = 1'b1;
+        rem_raw_next = 24'd1;
+        rem_corr_next = 2'd0;
+        rem_eq_next = 4'b0001;
+        rem_gt_next = 4'b0000;
+      end
+      if (fr_malformed || ((fr_event == EV_PDU) && !(p_end[E_REQ] || p_end[E_RSP] || p_end[E_NONE]))
+          || ((fr_event == EV_MSGF) && !p_end[DONE])) begin
+        p_next = '0;
+        p_next[D_MAL] = 1'b1;
+        word_dead = 1'b1;
+      end else if (fr_opaque) begin
+        p_next = '0;
+        p_next[D_OPQ] = 1'b1;
+        word_dead = 1'b1;
+      end
+    end
+    if (p_next[D_MAL] || p_next[D_OPQ]) begin
+      rem_raw_next = 24'd1;
+      rem_corr_next = 2'd0;
+      rem_eq_next = 4'b0001;
+      rem_gt_next = 4'b0000;
+    end
+  end
+
+  // counters and contexts at the end of the word
+  logic [23:0] hist_next;
+  logic [23:0] items_next;
+  logic        items_one_next;
+  logic        items_two_next;
+  logic [23:0] args_raw_next;
+  logic [2:0]  args_corr_next;
+  logic [4:1]  args_eq_next;
+  logic [23:0] elems_raw_next;
+  logic [2:0]  elems_corr_next;
+  logic [4:1]  elems_eq_next;
+  logic [1:0]  svc_next;
+  logic [4:0]  vt_next;
+  logic        varr_next;
+  logic        vdims_next;
+  logic [1:0]  vxf_next;
+  logic        ltm_next;
+  logic [4:0]  tail_next;
+  logic [15:0] ref_next;
+  logic [15:0] pval_next;
+  logic [15:0] dval_next;
+  logic [23:0] key_next;
+  logic [17:0] len_next;
+  logic        kind_next;
+  logic [8:0]  args_eq_ext;
+  logic [7:1]  args_set_eq;
+  logic [7:1]  elems_set_eq;
+  logic [8:0]  elems_eq_ext;
+
+  always_comb begin
+    // counter values equal to 0 to 8 at the start of the word
+    for (int v = 0; v <= 8; v++) begin
+      args_eq_ext[v] = (args0 == 24'(v));
+      elems_eq_ext[v] = (elems0 == 24'(v));
+    end
+
+    hist_next = stream[8*int'(nbytes) +: 24];
+    items_next = items0;
+    items_one_next = items_one0;
+    items_two_next = items_two0;
+    args_raw_next = args0;
+    args_corr_next = 3'd0;
+    args_eq_next = args_eq_ext[4:1];
+    args_set_eq = '0;
+    elems_raw_next = elems0;
+    elems_corr_next = 3'd0;
+    elems_eq_next = elems_eq_ext[4:1];
+    elems_set_eq = '0;
+    svc_next = svc0;
+    vt_next = vt0;
+    varr_next = varr0;
+    vdims_next = vdims0;
+    vxf_next = vxf0;
+    ltm_next = ltm0;
+    tail_next = tail0;
+    ref_next = ref0;
+    pval_next = pval0;
+    dval_next = dval0;
+    key_next = key0;
+    len_next = len0;
+    kind_next = kind0;
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0]  b;
+      logic [31:0] service;
+      b = wb[i+3];
+      service = fin[i][T_ID1] ? {24'd0, b} : (fin[i][T_ID2] ? {16'd0, v16[i]} : v32[i]);
+      if (dec_items[i]) begin
+        items_next = (items0 == MAXC) ? MAXC : items0 - 24'd1;
+        items_one_next = items_two0;
+        items_two_next = (items0 == 24'd3);
+      end
+      if (set_args[i]) begin
+        args_raw_next = lenc[i];
+        args_corr_next = 3'd0;
+        args_set_eq = len_flags[i][7:1];
+      end
+      if (dec_args[i]) begin
+        args_corr_next = args_corr_next + 3'd1;
+        args_set_eq = {1'b0, args_set_eq[7:2]};
+      end
+      if (set_elems[i]) begin
+        elems_raw_next = lenc[i];
+        elems_corr_next = 3'd0;
+        elems_set_eq = len_flags[i][7:1];
+      end
+      if (dec_elems[i]) begin
+        elems_corr_next = elems_corr_next + 3'd1;
+        elems_set_eq = {1'b0, elems_set_eq[7:2]};
+      end
+      if (fin[i][LIST_N]) begin
+        items_next = lenc[i];
+        items_one_next = len_flags[i][1];
+        items_two_next = len_flags[i][2];
+      end
+      if (fin[i][J_N]) begin
+        items_next = {16'd0, b};
+        items_one_next = (b == 8'd1);
+        items_two_next = (b == 8'd2);
+      end
+      if (fin[i][T_ID1] || fin[i][T_ID2] || fin[i][T_ID4]) begin
+        svc_next = (service == 32'd673) ? SVC_WRITE : ((service == 32'd712) ? SVC_CALL : SVC_OTHER);
+      end
+      if (fin[i][V_ENC]) begin
+        vt_next = b[4:0];
+        varr_next = b[7];
+        vdims_next = b[6];
+      end
+      if (fin[i][node(X_VX, N_ENC)]) begin
+        vxf_next = b[7:6];
+      end
+      if (fin[i][V_LT_M]) begin
+        ltm_next = b[1];
+      end
+      if (fin[i][DV_MASK]) begin
+        tail_next = tail_of(b[5:1]);
+      end
+      if (fin[i][J_RR] || fin[i][A_RR] || fin[i][U_RR]) begin
+        ref_next = be[i+2];
+      end
+      if (fin[i][J_D]) begin
+        pval_next = be[i];
+        dval_next = be[i+2];
+      end
+      if (fin[i][J_FUNC]) begin
+        kind_next = (b == 8'h05);
+      end
+      if (fin[i][I_C]) begin
+        len_next = item_length(wb[i+1], be[i+2]);
+      end
+      if (fin[i][I_DBA]) begin
+        key_next = {b, be[i+1]};
+      end
+    end
+
+    // the flags follow the last set and the decrements after it, or the start value
+    args_eq_next = args_set_eq[4:1];
+    elems_eq_next = elems_set_eq[4:1];
+    if (set_args == 4'b0000) begin
+      for (int m = 1; m <= 4; m++) begin
+        args_eq_next[m] = args_eq_ext[m + int'(args_corr_next)];
+      end
+    end
+    if (set_elems == 4'b0000) begin
+      for (int m = 1; m <= 4; m++) begin
+        elems_eq_next[m] = elems_eq_ext[m + int'(elems_corr_next)];
+      end
+    end
+  end
+
+  // deny of the word: the first failure or default in stream order
+  logic       deny;
+  logic [3:0] reason;
+
+  always_comb begin
+    deny = 1'b0;
+    reason = RSN_NONE;
+    if (p0[D_OPQ] && fr_first && !allow) begin
+      deny = 1'b1;
+      reason = RSN_DEFAULT;
+    end
+    for (int i = 3; i >= 0; i--) begin
+      if (mal[i]) begin
+        deny = 1'b1;
+        reason = RSN_MALFORMED;
+      end else if ((opq[i] || unw[i]) && !allow) begin
+        deny = 1'b1;
+        reason = RSN_DEFAULT;
+      end
+    end
+    if (!deny && !any_fail && word_dead) begin
+      if (fr_opaque && !p_next[D_MAL]) begin
+        deny = !allow;
+        reason = RSN_DEFAULT;
+      end else begin
+        deny = 1'b1;
+        reason = RSN_MALFORMED;
+      end
+    end
+  end
+
+  // item of the word
+  logic        item;
+  logic [1:0]  item_kind;
+  logic [28:0] item_key;
+  logic [20:0] item_offset;
+  logic [17:0] item_length_out;
+
+  always_comb begin
+    item = 1'b0;
+    item_kind = KIND_READ;
+    item_key = '0;
+    item_offset = '0;
+    item_length_out = 18'd1;
+    for (int i = 0; i < 4; i++) begin
+      if (item_at[i]) begin
+        item = 1'b1;
+        if (!proto) begin
+          item_kind = kind0 ? KIND_WRITE : KIND_READ;
+          item_key = {5'd0, key0};
+          if (i >= 3) begin
+            item_key = {5'd0, wb[i], be[i-2]};
+          end
+          item_offset = {wb[i+1], wb[i+2], wb[i+3][7:3]};
+          item_length_out = len0;
+        end else if (fin[i][WV_ATTR]) begin
+          item_kind = KIND_WRITE;
+          item_offset = v32[i][20:0];
+        end else begin
+          item_kind = KIND_CALL;
+        end
+      end
+    end
+  end
+
+  // hash role of each lane
+  logic [2:0] hash_role [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [5:0] b;
+      logic       in_field;
+      b = wb[i+3][5:0];
+      hash_role[i] = H_NONE;
+      in_field = 1'b0;
+      for (int x = X_WV; x <= X_ME; x++) begin
+        for (int k = N_F6; k <= N_SB; k++) begin
+          if (k != N_SLEN) begin
+            if (p0[node(x, k)] && (rem_inf || (rem_true > 24'(i)))) begin
+              in_field = 1'b1;
+            end
+            for (int j = 1; j <= i; j++) begin
+              if (k == N_SB) begin
+                if (st[j][node(x, k)] && cflags[SRC_L][j-1][8 + i - j]) begin
+                  in_field = 1'b1;
+                end
+              end else if (st[j][node(x, k)] && (field_size(node(x, k)) > i - j)) begin
+                in_field = 1'b1;
+              end
+            end
+          end
+        end
+      end
+      if (in_field) begin
+        hash_role[i] = H_BYTE;
+      end
+      if ((fin[i][node(X_WV, N_ENC)] || fin[i][node(X_OB, N_ENC)]) && (b >= 6'd2) && (b <= 6'd5)) begin
+        hash_role[i] = H_TYPE_FRESH;
+      end
+      if (fin[i][node(X_ME, N_ENC)] && (b >= 6'd2) && (b <= 6'd5)) begin
+        hash_role[i] = H_TYPE_CONT;
+      end
+      if (fin[i][node(X_WV, N_F1)] || fin[i][node(X_OB, N_F1)]) begin
+        hash_role[i] = H_U0_FRESH;
+      end
+      if (fin[i][node(X_ME, N_F1)]) begin
+        hash_role[i] = H_U0_CONT;
+      end
+      if (fin[i][node(X_WV, N_F3)] || fin[i][node(X_OB, N_F3)]) begin
+        hash_role[i] = H_U1_FRESH;
+      end
+      if (fin[i][node(X_ME, N_F3)]) begin
+        hash_role[i] = H_U1_CONT;
+      end
+      if (!lane_valid[i] || fin[i][D_MAL] || fin[i][D_OPQ]) begin
+        hash_role[i] = H_NONE;
+      end
+    end
+  end
+
+  // live state registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+      rem_raw <= 24'd1;
+      rem_corr <= '0;
+      rem_eq_r <= 4'b0001;
+      rem_gt_r <= '0;
+      hist <= '0;
+      items <= '0;
+      items_one <= 1'b0;
+      items_two <= 1'b0;
+      args_raw <= '0;
+      args_corr <= '0;
+      args_eq_r <= '0;
+      elems_raw <= '0;
+      elems_corr <= '0;
+      elems_eq_r <= '0;
+      svc <= '0;
+      vt <= '0;
+      varr <= 1'b0;
+      vdims <= 1'b0;
+      vxf <= '0;
+      ltm <= 1'b0;
+      tail <= '0;
+      ref16 <= '0;
+      pval <= '0;
+      dval <= '0;
+      key <= '0;
+      len <= '0;
+      kind <= 1'b0;
+    end else if (inspect) begin
+      phase <= p_next;
+      rem_raw <= rem_raw_next;
+      rem_corr <= rem_corr_next;
+      rem_eq_r <= rem_eq_next;
+      rem_gt_r <= rem_gt_next;
+      hist <= hist_next;
+      items <= items_next;
+      items_one <= items_one_next;
+      items_two <= items_two_next;
+      args_raw <= args_raw_next;
+      args_corr <= args_corr_next;
+      args_eq_r <= args_eq_next;
+      elems_raw <= elems_raw_next;
+      elems_corr <= elems_corr_next;
+      elems_eq_r <= elems_eq_next;
+      svc <= svc_next;
+      vt <= vt_next;
+      varr <= varr_next;
+      vdims <= vdims_next;
+      vxf <= vxf_next;
+      ltm <= ltm_next;
+      tail <= tail_next;
+      ref16 <= ref_next;
+      pval <= pval_next;
+      dval <= dval_next;
+      key <= key_next;
+      len <= len_next;
+      kind <= kind_next;
+    end
+  end
+
+  // encode the live state for the write-back
+  logic [7:0]  code_out;
+  logic [23:0] rem_out;
+  logic [23:0] args_out;
+  logic [23:0] elems_out;
+  logic        in_expanded;
+  logic        in_func;
+
+  always_comb begin
+    code_out = 8'd0;
+    in_expanded = 1'b0;
+    in_func = phase[J_FUNC] | phase[J_N];
+    for (int q = 0; q < NP; q++) begin
+      if (phase[q]) begin
+        code_out = (q == T_ENC) ? 8'd0 : 8'(q);
+        if (expanded_phase(q)) begin
+          in_expanded = 1'b1;
+        end
+      end
+    end
+    rem_out = (rem_raw == MAXC) ? MAXC - 24'd1 : rem_raw - 24'(rem_corr) - 24'd1;
+    args_out = (args_raw == MAXC) ? MAXC : args_raw - 24'(args_corr);
+    elems_out = (elems_raw == MAXC) ? MAXC : elems_raw - 24'(elems_corr);
+    if (al_info.proto) begin
+      al_walker = {in_expanded ? vxf : {1'b0, ltm}, vdims, varr, vt, svc, elems_out,
+                   (svc == SVC_WRITE) ? {19'd0, tail} : args_out, items, hist, rem_out, code_out};
+    end else begin
+      al_walker = {len[17:8], kind, in_func ? {8'd0, pval} : key, len[7:0], dval, ref16, items[7:0], hist, rem_out, code_out};
+    end
+  end
+
+  // view to the decoder
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      al_valid <= 1'b0;
+      al_first <= 1'b0;
+      al_last <= 1'b0;
+      al_item <= 1'b0;
+      al_request <= 1'b0;
+      al_response <= 1'b0;
+      al_deny <= 1'b0;
+      al_reason <= RSN_NONE;
+      al_hash <= '0;
+    end else begin
+      al_valid <= fr_valid;
+      al_first <= fr_first;
+      al_last <= fr_last;
+      al_item <= inspect && item;
+      al_request <= 1'b0;
+      al_response <= 1'b0;
+      al_deny <= inspect && deny;
+      al_reason <= reason;
+      al_hash <= inspect ? {hash_role[3], hash_role[2], hash_role[1], hash_role[0]} : 12'd0;
+      // A default denial earlier in the word already covers its own request.
+      if (inspect && !any_fail && !((|unw) && !allow)) begin
+        if (fr_event == EV_REQ) begin
+          al_request <= 1'b1;
+        end
+        if (fr_event == EV_RSP) begin
+          al_response <= 1'b1;
+        end
+        if ((fr_event == EV_PDU) && p_end[E_REQ]) begin
+          al_request <= 1'b1;
+        end
+        if ((fr_event == EV_PDU) && p_end[E_RSP]) begin
+          al_response <= 1'b1;
+        end
+        if ((fr_event == EV_MSGF) && p_end[DONE]) begin
+          al_request <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fr_valid) begin
+      al_info <= fr_info;
+      al_bytes <= stream;
+      al_kind <= item_kind;
+      al_key <= item_key;
+      al_offset <= item_offset;
+      al_length <= item_length_out;
+      al_reference <= proto ? fr_reference : {16'd0, ref0};
+    end
+    if (fr_valid && fr_last) begin
+      al_framer <= fr_state;
+    end
+    if (fr_valid && fr_first) begin
+      al_restore <= rs_crc;
+    end
+  end
+
+endmodule

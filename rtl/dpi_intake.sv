@@ -1,0 +1,1041 @@
+// Segment intake
+
+module dpi_intake
+  import dpi_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  init_all,
+  output logic                  init_done,
+
+  input  logic                  in_tvalid,
+  output logic                  in_tready,
+  input  logic [31:0]           in_tdata,
+  input  logic [3:0]            in_tkeep,
+  input  logic                  in_tlast,
+  input  logic [39:0]           in_tuser,
+
+  output logic                  seg_valid,
+  output logic [31:0]           seg_data,
+  output logic [3:0]            seg_keep,
+  output logic                  seg_first,
+  output logic                  seg_last,
+  output seg_info_t             seg_info,
+  output logic [STATE_BITS-1:0] seg_state,
+
+  input  logic                  wb_valid,
+  input  logic [7:0]            wb_sd,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]           wb_index,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [STATE_BITS-1:0] wb_state,
+
+  input  logic [4:0]            vd_free,
+  input  logic                  seg_done,
+  input  logic                  block_valid,
+  input  logic [7:0]            block_sd,
+  output logic [255:0]          blocked,
+
+  input  logic                  pause,
+  output logic                  drained,
+
+  input  logic                  ctx_req,
+  input  logic                  ctx_we,
+  input  logic                  ctx_sel,
+  input  logic [7:0]            ctx_index,
+  input  logic [31:0]           ctx_wdata,
+  output logic                  ctx_done,
+  output logic [31:0]           ctx_rdata,
+
+  output logic                  ctx_seq_wr_en,
+  output logic [7:0]            ctx_seq_wr_addr,
+  output logic [31:0]           ctx_seq_wr_data,
+  output logic                  ctx_seq_rd_en,
+  output logic [7:0]            ctx_seq_rd_addr,
+  input  logic [31:0]           ctx_seq_rd_data,
+
+  output logic                  ctx_parse_wr_en,
+  output logic [7:0]            ctx_parse_wr_addr,
+  output logic [31:0]           ctx_parse_wr_data,
+  output logic                  ctx_parse_rd_en,
+  output logic [7:0]            ctx_parse_rd_addr,
+  input  logic [31:0]           ctx_parse_rd_data,
+
+  output logic                  carry_wr_en,
+  output logic [8:0]            carry_wr_addr,
+  output logic [127:0]          carry_wr_data,
+  output logic                  carry_rd_en,
+  output logic [8:0]            carry_rd_addr,
+  input  logic [127:0]          carry_rd_data
+);
+
+  localparam int DEPTH = 5;
+
+  // ------------------------------------------------------------------
+  // Declarations
+
+  // initialization sweep
+  logic       init_busy;
+  logic [7:0] init_count;
+
+  // input register
+  logic        beat_valid;
+  logic [31:0] beat_data;
+  logic [3:0]  beat_keep;
+  logic        beat_last;
+  logic [39:0] beat_user;
+  logic        boundary;
+  logic        beat_first;
+  logic [7:0]  beat_sd;
+  logic [31:0] beat_seq;
+  logic [2:0]  beat_bytes;
+  logic        beat_push;
+
+  // session table
+  logic [127:0] session_open;
+  logic [127:0] session_proto;
+  logic [127:0] session_allow;
+  logic [6:0]   look_index;
+  logic         look_open;
+  logic         look_proto;
+  logic         look_allow;
+  logic         look_block0;
+  logic         look_block1;
+  logic         look_blocked;
+
+  // register port operation
+  logic        op_pending;
+  logic        op_we;
+  logic        op_sel;
+  logic [7:0]  op_index;
+  logic [31:0] op_wdata;
+  logic        op_clk;
+  logic        read_clk;
+  logic [1:0]  op_wait;
+  logic        session_write;
+  logic        session_read;
+  logic        seq_port_free;
+  logic        seq_read_go;
+  logic        seq_write_go;
+
+  // sequence check
+  logic        check1_valid;
+  logic [7:0]  check1_sd;
+  logic [31:0] check1_seq;
+  logic        check1_open;
+  logic        check1_blocked;
+  logic [2:0]  check1_slot;
+  logic        check2_valid;
+  logic [7:0]  check2_sd;
+  logic [31:0] check2_seq;
+  logic        check2_open;
+  logic        check2_blocked;
+  logic [2:0]  check2_slot;
+  logic        in_order;
+  logic [1:0]  check_class;
+  logic        check_inspect;
+  logic        check_done;
+  logic [31:0] check_end;
+  logic        seq_read_check;
+  logic        seq_write_check;
+  logic        seq_write_last;
+  logic        last_set;
+  logic        last_pending;
+  logic        update_valid;
+  logic [7:0]  update_sd;
+  logic [31:0] update_value;
+
+  // segment still arriving
+  logic [31:0] open_end;
+  logic [31:0] prev_end;
+  logic [7:0]  open_sd;
+  logic        open_armed;
+  logic        open_drop;
+  logic [31:0] end_now;
+
+  // recent sequence writes
+  logic        hist1_valid;
+  logic [7:0]  hist1_sd;
+  logic [31:0] hist1_value;
+  logic        hist2_valid;
+  logic [7:0]  hist2_sd;
+  logic [31:0] hist2_value;
+
+  // word queue
+  logic [31:0] word_data [DEPTH];
+  logic [3:0]  word_keep [DEPTH];
+  logic        word_first [DEPTH];
+  logic        word_last [DEPTH];
+  logic [2:0]  word_head;
+  logic [2:0]  word_tail;
+  logic [2:0]  word_count;
+  logic [2:0]  word_count_next;
+  logic        head_valid;
+  logic        head_first;
+  logic        head_last;
+  logic [31:0] head_data;
+  logic [3:0]  head_keep;
+
+  // record queue
+  logic [7:0]  record_sd [DEPTH];
+  logic        record_proto [DEPTH];
+  logic        record_allow [DEPTH];
+  logic [1:0]  record_class [DEPTH];
+  logic        record_known [DEPTH];
+  logic        record_cancel [DEPTH];
+  logic [2:0]  record_head;
+  logic [2:0]  record_tail;
+  logic [2:0]  record_count;
+
+  // state fetch
+  logic        fetch_go;
+  logic        from_queue;
+  logic [7:0]  fetch_sd;
+  logic        fetch_proto;
+  logic        fetch_allow;
+  logic        fetch_known;
+  logic [1:0]  fetch_class;
+  logic        fetch_cancel;
+  logic        collide;
+
+  // slot of the next segment to issue
+  logic        slot_valid;
+  logic [7:0]  slot_sd;
+  logic        slot_proto;
+  logic        slot_allow;
+  logic [1:0]  slot_class;
+  logic        slot_known;
+  logic        slot_cancel;
+  logic [1:0]  slot_phase;
+  logic        slot_skip;
+  logic        lock_parse;
+  logic        lock_carry;
+  logic [31:0]  state_parse;
+  logic [127:0] state_low;
+  logic [127:0] state_high;
+  logic        forward_live;
+  logic        forward_now;
+  logic        cancel_slot;
+  logic        parse_load;
+  logic        low_load;
+  logic        high_load;
+  logic [31:0] parse_next;
+  logic        parse_clk;
+  logic        low_clk;
+  logic        high_clk;
+
+  // issue decision
+  logic        class_known;
+  logic [1:0]  class_now;
+  logic        slot_inspect;
+  logic        maybe_inspect;
+  logic        new_cancel;
+  logic        chain_hit;
+  logic        wait_hit;
+  logic        hold;
+  logic        spacing;
+  logic        state_ok;
+  logic        credit_ok;
+  logic        first_go;
+  logic        word_go;
+  logic        pop;
+
+  // word on the framer port
+  logic        out_valid;
+  logic [31:0] out_data;
+  logic [3:0]  out_keep;
+  logic        out_first;
+  logic        out_last;
+  seg_info_t   out_info;
+  logic        out_bypass;
+  logic        out_cancel;
+  logic        out_drop;
+  logic        out_inspect;
+  logic [7:0]  out_sd;
+  logic [15:0] index;
+  logic [4:0]  flight_count;
+
+  // INSPECT last words waiting for their write-back
+  logic        last1_valid;
+  logic [7:0]  last1_sd;
+  logic        last1_cancel;
+  logic        last2_valid;
+  logic [7:0]  last2_sd;
+  logic        last2_cancel;
+  logic        last3_valid;
+  logic [7:0]  last3_sd;
+  logic        last3_cancel;
+
+  // chain candidate
+  logic        chain_valid;
+  logic [7:0]  chain_sd;
+
+  // write-back
+  logic         wb_take;
+  logic         high_pending;
+  logic [7:0]   high_sd;
+  logic [127:0] high_data;
+  logic         wb_clk;
+
+  // ------------------------------------------------------------------
+  // Initialization sweep
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_busy  <= 1'b1;
+      init_count <= 8'd0;
+      init_done  <= 1'b0;
+    end else begin
+      if (init_busy) begin
+        init_count <= init_count + 8'd1;
+      end
+      if (init_busy && init_count == 8'd255) begin
+        init_busy <= 1'b0;
+      end
+      init_done <= !init_busy;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Input register
+
+  always_ff @(posedge clk) begin
+    beat_data <= in_tdata;
+    beat_keep <= in_tkeep;
+    beat_last <= in_tlast;
+    beat_user <= in_tuser;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      boundary   <= 1'b1;
+    end else begin
+      beat_valid <= in_tvalid & in_tready;
+      if (beat_valid) begin
+        boundary <= beat_last;
+      end
+    end
+  end
+
+  assign beat_first = beat_valid & boundary;
+  assign beat_sd    = {beat_user[6:0], beat_user[7]};
+  assign beat_seq   = beat_user[39:8];
+  assign beat_bytes = {2'd0, beat_keep[0]} + {2'd0, beat_keep[1]} + {2'd0, beat_keep[2]} + {2'd0, beat_keep[3]};
+
+  // drop the tail of a segment already known to be dropped
+  assign beat_push = beat_valid & (boundary | !open_drop);
+
+  // ------------------------------------------------------------------
+  // Session table
+
+  for (genvar g = 0; g < 16; g++) begin : g_session
+    logic        group_clk;
+    logic        group_enable;
+    logic [7:0]  open_q;
+    logic [7:0]  proto_q;
+    logic [7:0]  allow_q;
+    logic [15:0] block_q;
+
+    assign group_enable = (session_write && op_index[6:3] == 4'(g)) | (block_valid && block_sd[7:4] == 4'(g));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_enable),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    // A verdict's block and a register write in one cycle leave the bit set.
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        open_q  <= '0;
+        proto_q <= '0;
+        allow_q <= '0;
+        block_q <= '0;
+      end else begin
+        for (int k = 0; k < 8; k++) begin
+          if (session_write && op_index[6:0] == 7'(8*g + k)) begin
+            open_q[k]      <= op_wdata[0];
+            proto_q[k]     <= op_wdata[1];
+            allow_q[k]     <= op_wdata[2];
+            block_q[2*k]   <= op_wdata[3] | (block_valid && block_sd == 8'(16*g + 2*k));
+            block_q[2*k+1] <= op_wdata[4] | (block_valid && block_sd == 8'(16*g + 2*k + 1));
+          end else begin
+            block_q[2*k]   <= block_q[2*k] | (block_valid && block_sd == 8'(16*g + 2*k));
+            block_q[2*k+1] <= block_q[2*k+1] | (block_valid && block_sd == 8'(16*g + 2*k + 1));
+          end
+        end
+      end
+    end
+
+    assign session_open[8*g +: 8]  = open_q;
+    assign session_proto[8*g +: 8] = proto_q;
+    assign session_allow[8*g +: 8] = allow_q;
+    assign blocked[16*g +: 16]     = block_q;
+  end
+
+  // one look-up serves the first beat and a SESSION read
+  assign look_index   = beat_first ? beat_user[6:0] : op_index[6:0];
+  assign look_open    = session_open[look_index];
+  assign look_proto   = session_proto[look_index];
+  assign look_allow   = session_allow[look_index];
+  assign look_block0  = blocked[{look_index, 1'b0}];
+  assign look_block1  = blocked[{look_index, 1'b1}];
+  assign look_blocked = beat_user[7] ? look_block1 : look_block0;
+
+  // ------------------------------------------------------------------
+  // Register port
+
+  clock_gate u_op_gate (
+    .clk         (clk),
+    .enable      (ctx_req),
+    .test_enable (scan_en),
+    .gated_clk   (op_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
+    op_we    <= ctx_we;
+    op_sel   <= ctx_sel;
+    op_index <= ctx_index;
+    op_wdata <= ctx_wdata;
+  end
+
+  assign session_write = op_pending & op_sel & op_we;
+  assign session_read  = op_pending & op_sel & !op_we & !beat_first;
+
+  // SEQ takes a cycle in which no segment reads or writes u_ctx_seq
+  assign seq_port_free = !init_busy & !beat_first & !check2_valid & !update_valid & !last_set & !last_pending & (op_wait == 2'd0);
+  assign seq_read_go   = op_pending & !op_sel & !op_we & seq_port_free;
+  assign seq_write_go  = op_pending & !op_sel & op_we & seq_port_free & !last3_valid & !fetch_go;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_pending <= 1'b0;
+      op_wait    <= 2'd0;
+      ctx_done   <= 1'b0;
+    end else begin
+      ctx_done <= 1'b0;
+      if (ctx_req) begin
+        op_pending <= 1'b1;
+      end else if (session_write || session_read || seq_read_go || seq_write_go) begin
+        op_pending <= 1'b0;
+      end
+      if (seq_read_go) begin
+        op_wait <= 2'd1;
+      end else if (op_wait == 2'd1) begin
+        op_wait <= 2'd2;
+      end else begin
+        op_wait <= 2'd0;
+      end
+      if (session_write || session_read || seq_write_go || op_wait == 2'd2) begin
+        ctx_done <= 1'b1;
+      end
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (session_read || op_wait == 2'd2),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    ctx_rdata <= session_read ? {27'd0, look_block1, look_block0, look_allow, look_proto, look_open} : ctx_seq_rd_data;
+  end
+
+  // ------------------------------------------------------------------
+  // Sequence check, two cycles after the first beat
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check1_valid <= 1'b0;
+      check2_valid <= 1'b0;
+    end else begin
+      check1_valid <= beat_first;
+      check2_valid <= check1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check1_sd      <= beat_sd;
+    check1_seq     <= beat_seq;
+    check1_open    <= look_open;
+    check1_blocked <= look_blocked;
+    check1_slot    <= record_tail;
+    check2_sd      <= check1_sd;
+    check2_seq     <= check1_seq;
+    check2_open    <= check1_open;
+    check2_blocked <= check1_blocked;
+    check2_slot    <= check1_slot;
+  end
+
+  // Compare with every candidate, then take writes that landed after the read, newest first.
+  // A SEQ write never shares a cycle with a check, so only the segment writes are forwarded here.
+  always_comb begin
+    if (update_valid && update_sd == check2_sd) begin
+      in_order = update_value == check2_seq;
+    end else if (last_pending && open_sd == check2_sd) begin
+      in_order = open_end == check2_seq;
+    end else if (hist1_valid && hist1_sd == check2_sd) begin
+      in_order = hist1_value == check2_seq;
+    end else if (hist2_valid && hist2_sd == check2_sd) begin
+      in_order = hist2_value == check2_seq;
+    end else begin
+      in_order = ctx_seq_rd_data == check2_seq;
+    end
+  end
+
+  always_comb begin
+    if (!check2_open) begin
+      check_class = CLS_CLOSED;
+    end else if (check2_blocked) begin
+      check_class = CLS_BLOCKED;
+    end else if (!in_order) begin
+      check_class = CLS_SEQ;
+    end else begin
+      check_class = CLS_INSPECT;
+    end
+  end
+
+  assign check_inspect = check2_valid & check2_open & !check2_blocked & in_order;
+
+  // a segment that ended before its check writes now, otherwise after its last beat
+  assign check_done = check1_valid | boundary;
+  assign check_end  = check1_valid ? prev_end : open_end;
+  assign end_now    = (boundary ? beat_seq : open_end) + {29'd0, beat_bytes};
+
+  assign seq_write_check = check_inspect & check_done;
+  assign last_set        = beat_valid & !boundary & beat_last & (open_armed | (check_inspect & !check_done));
+
+  // Both writes leave registers one cycle later, so only flops drive the memory.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_pending <= 1'b0;
+      update_valid <= 1'b0;
+    end else begin
+      last_pending <= last_set;
+      update_valid <= seq_write_check;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_sd    <= check2_sd;
+    update_value <= check_end;
+  end
+
+  assign seq_write_last = last_pending;
+
+  // The read is skipped when the same word is written in this cycle; the history supplies it.
+  assign seq_read_check = beat_first & !(update_valid && update_sd == beat_sd) & !(last_pending && open_sd == beat_sd);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_armed <= 1'b0;
+      open_drop  <= 1'b0;
+    end else begin
+      if (beat_first) begin
+        open_armed <= 1'b0;
+        open_drop  <= 1'b0;
+      end else begin
+        if (check2_valid && !check_done) begin
+          open_armed <= check_inspect & !last_set;
+          open_drop  <= !check_inspect;
+        end else if (last_set || (seq_write_go && open_sd == op_index)) begin
+          open_armed <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      open_end <= end_now;
+    end
+    if (beat_first) begin
+      open_sd  <= beat_sd;
+      prev_end <= open_end;
+    end
+  end
+
+  // u_ctx_seq ports
+  always_comb begin
+    ctx_seq_wr_en   = 1'b1;
+    ctx_seq_wr_addr = op_index;
+    ctx_seq_wr_data = op_wdata;
+    if (init_busy) begin
+      ctx_seq_wr_addr = init_count;
+      ctx_seq_wr_data = '0;
+    end else if (update_valid) begin
+      ctx_seq_wr_addr = update_sd;
+      ctx_seq_wr_data = update_value;
+    end else if (seq_write_last) begin
+      ctx_seq_wr_addr = open_sd;
+      ctx_seq_wr_data = open_end;
+    end else if (!seq_write_go) begin
+      ctx_seq_wr_en = 1'b0;
+    end
+  end
+
+  assign ctx_seq_rd_en   = seq_read_check | seq_read_go;
+  assign ctx_seq_rd_addr = beat_first ? beat_sd : op_index;
+
+  // record the writes of the last two cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist1_valid <= 1'b0;
+      hist2_valid <= 1'b0;
+    end else begin
+      hist1_valid <= ctx_seq_wr_en;
+      hist2_valid <= hist1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hist1_sd    <= ctx_seq_wr_addr;
+    hist1_value <= ctx_seq_wr_data;
+    hist2_sd    <= hist1_sd;
+    hist2_value <= hist1_value;
+  end
+
+  // ------------------------------------------------------------------
+  // Word queue
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_word
+    logic        entry_clk;
+    logic [31:0] data_q;
+    logic [3:0]  keep_q;
+    logic        first_q;
+    logic        last_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_push && word_tail == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q  <= beat_data;
+      keep_q  <= beat_keep;
+      first_q <= boundary;
+      last_q  <= beat_last;
+    end
+
+    assign word_data[k]  = data_q;
+    assign word_keep[k]  = keep_q;
+    assign word_first[k] = first_q;
+    assign word_last[k]  = last_q;
+  end
+
+  assign head_valid = word_count != 3'd0;
+  assign head_data  = word_data[word_head];
+  assign head_keep  = word_keep[word_head];
+  assign head_first = word_first[word_head];
+  assign head_last  = word_last[word_head];
+
+  assign word_count_next = word_count + {2'd0, beat_push} - {2'd0, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_head  <= 3'd0;
+      word_tail  <= 3'd0;
+      word_count <= 3'd0;
+    end else begin
+      word_count <= word_count_next;
+      if (beat_push) begin
+        word_tail <= (word_tail == 3'(DEPTH - 1)) ? 3'd0 : word_tail + 3'd1;
+      end
+      if (pop) begin
+        word_head <= (word_head == 3'(DEPTH - 1)) ? 3'd0 : word_head + 3'd1;
+      end
+    end
+  end
+
+  // Ready leaves a flop, so it allows for a beat in the input register and one more.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_tready <= 1'b0;
+    end else begin
+      in_tready <= init_all
+                 & ({1'b0, word_count_next} + {3'd0, in_tready} + 4'd1 <= 4'(DEPTH))
+                 & !(pause & (in_tready | (beat_valid ? beat_last : boundary)));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Record queue, one entry per segment until its state is fetched
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_head  <= 3'd0;
+      record_tail  <= 3'd0;
+      record_count <= 3'd0;
+    end else begin
+      record_count <= record_count + {2'd0, beat_first} - {2'd0, fetch_go};
+      if (beat_first) begin
+        record_tail <= (record_tail == 3'(DEPTH - 1)) ? 3'd0 : record_tail + 3'd1;
+      end
+      if (fetch_go) begin
+        record_head <= (record_head == 3'(DEPTH - 1)) ? 3'd0 : record_head + 3'd1;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_record
+    always_ff @(posedge clk) begin
+      if (beat_first && record_tail == 3'(k)) begin
+        record_sd[k]    <= beat_sd;
+        record_proto[k] <= look_proto;
+        record_allow[k] <= look_allow;
+      end
+      if (check2_valid && check2_slot == 3'(k)) begin
+        record_class[k] <= check_class;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        record_known[k]  <= 1'b0;
+        record_cancel[k] <= 1'b0;
+      end else begin
+        if (beat_first && record_tail == 3'(k)) begin
+          record_known[k]  <= 1'b0;
+          record_cancel[k] <= 1'b0;
+        end else begin
+          if (check2_valid && check2_slot == 3'(k)) begin
+            record_known[k] <= 1'b1;
+          end
+          if (seq_write_go && record_known[k] && record_sd[k] == op_index) begin
+            record_cancel[k] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // State fetch, when the slot is free
+
+  assign from_queue = record_count != 3'd0;
+  assign fetch_go   = !slot_valid & !init_busy & (from_queue | beat_first);
+
+  always_comb begin
+    if (from_queue) begin
+      fetch_sd     = record_sd[record_head];
+      fetch_proto  = record_proto[record_head];
+      fetch_allow  = record_allow[record_head];
+      fetch_known  = record_known[record_head] | (check2_valid && check2_slot == record_head);
+      fetch_class  = record_known[record_head] ? record_class[record_head] : check_class;
+      fetch_cancel = record_cancel[record_head];
+    end else begin
+      fetch_sd     = beat_sd;
+      fetch_proto  = look_proto;
+      fetch_allow  = look_allow;
+      fetch_known  = 1'b0;
+      fetch_class  = check_class;
+      fetch_cancel = 1'b0;
+    end
+  end
+
+  // A write-back of the same session-direction in the fetch cycle is taken instead of the memories.
+  assign collide = last3_valid & !last3_cancel & (last3_sd == fetch_sd);
+
+  assign ctx_parse_rd_en   = fetch_go & !collide;
+  assign ctx_parse_rd_addr = fetch_sd;
+  assign carry_rd_en       = (fetch_go & !collide) | ((slot_phase == 2'd1) & !slot_skip);
+  assign carry_rd_addr     = (slot_phase == 2'd1) ? {slot_sd, 1'b1} : {fetch_sd, 1'b0};
+
+  // ------------------------------------------------------------------
+  // Slot
+
+  assign wb_take      = wb_valid & !last3_cancel;
+  assign forward_live = wb_take & slot_valid & !slot_cancel & (wb_sd == slot_sd);
+  assign forward_now  = forward_live | (fetch_go & collide);
+  assign cancel_slot  = seq_write_go & slot_valid & (slot_sd == op_index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid  <= 1'b0;
+      slot_known  <= 1'b0;
+      slot_cancel <= 1'b0;
+      slot_phase  <= 2'd0;
+      slot_skip   <= 1'b0;
+      lock_parse  <= 1'b0;
+      lock_carry  <= 1'b0;
+      slot_sd     <= '0;
+      slot_proto  <= 1'b0;
+      slot_allow  <= 1'b0;
+      slot_class  <= '0;
+    end else begin
+      if (fetch_go) begin
+        slot_valid  <= 1'b1;
+        slot_sd     <= fetch_sd;
+        slot_proto  <= fetch_proto;
+        slot_allow  <= fetch_allow;
+        slot_known  <= fetch_known;
+        slot_class  <= fetch_class;
+        slot_cancel <= fetch_cancel;
+        slot_phase  <= 2'd1;
+        slot_skip   <= collide;
+        lock_parse  <= collide;
+        lock_carry  <= collide;
+      end else begin
+        if (first_go) begin
+          slot_valid <= 1'b0;
+        end
+        if (slot_valid && !slot_known && check2_valid) begin
+          slot_known <= 1'b1;
+          slot_class <= check_class;
+        end
+        if (cancel_slot && slot_known) begin
+          slot_cancel <= 1'b1;
+        end
+        slot_phase <= (slot_phase == 2'd0) ? 2'd0 : slot_phase + 2'd1;
+        lock_parse <= lock_parse | forward_live | cancel_slot;
+        lock_carry <= lock_carry | forward_live;
+      end
+    end
+  end
+
+  // state banks, loaded from the memories, a write-back or a SEQ write
+  assign parse_load = forward_now | cancel_slot | ((slot_phase == 2'd2) & !lock_parse);
+  assign low_load   = forward_now | ((slot_phase == 2'd2) & !lock_carry);
+  assign high_load  = forward_now | ((slot_phase == 2'd3) & !lock_carry);
+
+  always_comb begin
+    if (forward_now) begin
+      parse_next = {1'b1, wb_state[286:256]};
+    end else if (cancel_slot) begin
+      parse_next = '0;
+    end else begin
+      parse_next = ctx_parse_rd_data;
+    end
+  end
+
+  clock_gate u_parse_gate (
+    .clk         (clk),
+    .enable      (parse_load),
+    .test_enable (scan_en),
+    .gated_clk   (parse_clk)
+  );
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (low_load),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (high_load),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge parse_clk) begin
+    state_parse <= parse_next;
+  end
+
+  always_ff @(posedge low_clk) begin
+    state_low <= forward_now ? wb_state[127:0] : carry_rd_data;
+  end
+
+  always_ff @(posedge high_clk) begin
+    state_high <= forward_now ? wb_state[255:128] : carry_rd_data;
+  end
+
+  // ------------------------------------------------------------------
+  // Issue decision, one cycle ahead of the framer port
+
+  assign class_known   = slot_known | check2_valid;
+  assign class_now     = slot_known ? slot_class : check_class;
+  assign slot_inspect  = class_now == CLS_INSPECT;
+  assign maybe_inspect = !slot_known | (slot_class == CLS_INSPECT);
+  assign new_cancel    = slot_cancel | (cancel_slot & slot_known);
+
+  assign chain_hit = chain_valid & (chain_sd == slot_sd);
+
+  // an older INSPECT segment of this session-direction whose write-back is still to come
+  assign wait_hit = (out_valid & out_last & out_inspect & !out_cancel & (out_sd == slot_sd))
+                  | (last1_valid & !last1_cancel & (last1_sd == slot_sd))
+                  | (last2_valid & !last2_cancel & (last2_sd == slot_sd));
+
+  assign hold = maybe_inspect & !slot_cancel & !chain_hit & wait_hit;
+
+  // Two write-backs in consecutive cycles would collide on the carry write port.
+  assign spacing = head_last & maybe_inspect & out_valid & out_last & out_inspect;
+
+  assign state_ok  = !maybe_inspect | (slot_phase != 2'd1) | lock_carry;
+  assign credit_ok = flight_count < vd_free;
+
+  assign first_go = head_valid & head_first & slot_valid & class_known & state_ok & credit_ok & !hold & !spacing;
+  assign word_go  = head_valid & !head_first;
+  assign pop      = first_go | word_go;
+
+  // ------------------------------------------------------------------
+  // Framer port
+
+  assign out_inspect = out_info.cls == CLS_INSPECT;
+  assign out_sd      = {out_info.session, out_info.dir};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      out_data   <= '0;
+      out_keep   <= '0;
+      out_first  <= 1'b0;
+      out_last   <= 1'b0;
+      out_info   <= '0;
+      out_bypass <= 1'b0;
+      out_cancel <= 1'b0;
+      out_drop   <= 1'b0;
+      index      <= '0;
+    end else begin
+      out_valid  <= first_go | (word_go & !out_drop);
+      out_bypass <= first_go & (slot_phase == 2'd2) & !lock_carry & !forward_now;
+      if (first_go) begin
+        out_data              <= head_data;
+        out_keep              <= slot_inspect ? head_keep : 4'd0;
+        out_first             <= 1'b1;
+        out_last              <= head_last | !slot_inspect;
+        out_drop              <= !slot_inspect & !head_last;
+        out_cancel            <= new_cancel;
+        out_info.session      <= slot_sd[7:1];
+        out_info.dir          <= slot_sd[0];
+        out_info.cls          <= class_now;
+        out_info.proto        <= slot_proto;
+        out_info.default_allow <= slot_allow;
+        out_info.chain        <= chain_hit & slot_inspect & !new_cancel;
+        out_info.index        <= index;
+        index                 <= index + 16'd1;
+      end else begin
+        if (word_go) begin
+          out_data  <= head_data;
+          out_keep  <= head_keep;
+          out_first <= 1'b0;
+          out_last  <= head_last;
+        end
+        if (seq_write_go && op_index == out_sd) begin
+          out_cancel <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign seg_valid = out_valid;
+  assign seg_data  = out_data;
+  assign seg_keep  = out_keep;
+  assign seg_first = out_first;
+  assign seg_last  = out_last;
+  assign seg_info  = out_info;
+
+  // The top bit of the parse word marks a saved state. Initialization and
+  // SEQ writes clear only the parse word, so without the mark the stale
+  // carry words are replaced by the start state.
+  logic [STATE_BITS-1:0] saved_state;
+
+  // the upper carry words of a segment issued right after its fetch come straight from the macros
+  assign saved_state = {1'b0, state_parse[30:0], out_bypass ? carry_rd_data : state_high, state_low};
+  assign seg_state = state_parse[31] ? saved_state : '0;
+
+  // segments issued and still without a verdict
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_count <= '0;
+    end else begin
+      flight_count <= flight_count + 5'(first_go) - 5'(seg_done);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Write-back tracking and chain candidate
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last1_valid  <= 1'b0;
+      last2_valid  <= 1'b0;
+      last3_valid  <= 1'b0;
+      last1_cancel <= 1'b0;
+      last2_cancel <= 1'b0;
+      last3_cancel <= 1'b0;
+      last1_sd     <= '0;
+      last2_sd     <= '0;
+      last3_sd     <= '0;
+      chain_valid  <= 1'b0;
+      chain_sd     <= '0;
+    end else begin
+      last1_valid  <= out_valid & out_last & out_inspect;
+      last1_sd     <= out_sd;
+      last1_cancel <= out_cancel | (seq_write_go && op_index == out_sd);
+      last2_valid  <= last1_valid;
+      last2_sd     <= last1_sd;
+      last2_cancel <= last1_cancel | (seq_write_go && op_index == last1_sd);
+      last3_valid  <= last2_valid;
+      last3_sd     <= last2_sd;
+      last3_cancel <= last2_cancel | (seq_write_go && op_index == last2_sd);
+      if (first_go && slot_inspect) begin
+        chain_valid <= !new_cancel;
+        chain_sd    <= slot_sd;
+      end else if (seq_write_go && chain_sd == op_index) begin
+        chain_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Memory writes
+
+  clock_gate u_wb_gate (
+    .clk         (clk),
+    .enable      (wb_take),
+    .test_enable (scan_en),
+    .gated_clk   (wb_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    high_sd   <= wb_sd;
+    high_data <= wb_state[255:128];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_pending <= 1'b0;
+    end else begin
+      high_pending <= wb_take;
+    end
+  end
+
+  // parse word with the lower carry words, upper carry words one cycle later
+  always_comb begin
+    ctx_parse_wr_en   = init_busy | wb_take | seq_write_go;
+    ctx_parse_wr_addr = op_index;
+    ctx_parse_wr_data = '0;
+    if (init_busy) begin
+      ctx_parse_wr_addr = init_count;
+    end else if (wb_take) begin
+      ctx_parse_wr_addr = wb_sd;
+      ctx_parse_wr_data = {1'b1, wb_state[286:256]};
+    end
+  end
+
+  assign carry_wr_en   = wb_take | high_pending;
+  assign carry_wr_addr = wb_take ? {wb_sd, 1'b0} : {high_sd, 1'b1};
+  assign carry_wr_data = wb_take ? wb_state[127:0] : high_data;
+
+  // ------------------------------------------------------------------
+  // Drained
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= pause & !in_tready & !beat_valid & boundary & (word_count == 3'd0)
+               & !slot_valid & !out_valid & (flight_count == 5'd0);
+    end
+  end
+
+endmodule

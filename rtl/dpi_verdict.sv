@@ -1,0 +1,422 @@
+// Verdicts and events
+
+module dpi_verdict
+  import dpi_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                    in_valid,
+  input  rec_t                    in_rec,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                    item_deny,
+  input  logic [3:0]              item_reason,
+  input  logic                    trk_full,
+  input  logic                    trk_unsolicited,
+  output logic                    insert_ok,
+
+  input  logic [255:0]            blocked,
+  output logic                    block_valid,
+  output logic [7:0]              block_sd,
+
+  output logic                    vd_valid,
+  input  logic                    vd_ready,
+  output logic [31:0]             vd_data,
+
+  output logic                    ev_valid,
+  input  logic                    ev_ready,
+  output logic [63:0]             ev_data,
+
+  output logic [4:0]              vd_free,
+  output logic                    seg_done,
+  output logic [NUM_COUNTERS-1:0] cnt_inc
+);
+
+  // Both queues hold 15 words behind their output register, 16 in all.
+  // Their pointers are one-hot to keep the wide read multiplexers shallow.
+  localparam int DEPTH = 15;
+  localparam logic [DEPTH-1:0] FIRST = DEPTH'(1);
+
+  // record context
+  logic       inspect;
+  logic [7:0] sd;
+  logic       sd_blocked;
+
+  assign inspect = in_rec.seg.cls == CLS_INSPECT;
+  assign sd = {in_rec.seg.session, in_rec.seg.dir};
+  assign sd_blocked = blocked[sd];
+
+  // Denials in stream order: the item, or the request or response that
+  // ends the message, then the parser's own denial, after which nothing
+  // more of the session-direction is parsed.
+  logic       seg_denied;
+  logic       parser_deny;
+  logic       policy_deny;
+  logic       full_deny;
+  logic       unsolicited_deny;
+  logic       first_deny;
+  logic [3:0] first_reason;
+  logic       record_deny;
+  logic [3:0] record_reason;
+
+  assign parser_deny = in_valid & inspect & in_rec.deny;
+  assign policy_deny = in_valid & inspect & in_rec.item & item_deny;
+  assign full_deny = in_valid & inspect & in_rec.request & trk_full & !seg_denied & !policy_deny;
+  assign unsolicited_deny = in_valid & inspect & in_rec.response & trk_unsolicited & !seg_denied & !policy_deny;
+  assign first_deny = policy_deny | full_deny | unsolicited_deny;
+  assign record_deny = first_deny | parser_deny;
+
+  always_comb begin
+    if (policy_deny) begin
+      first_reason = item_reason;
+    end else if (full_deny) begin
+      first_reason = RSN_STORE_FULL;
+    end else begin
+      first_reason = RSN_UNSOLICITED;
+    end
+  end
+
+  assign record_reason = first_deny ? first_reason : in_rec.reason;
+
+  // first denial of the current segment
+  logic [3:0] seg_reason;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_denied <= 1'b0;
+      seg_reason <= RSN_NONE;
+    end else if (in_valid) begin
+      if (in_rec.seg_end) begin
+        seg_denied <= 1'b0;
+        seg_reason <= RSN_NONE;
+      end else if (record_deny && !seg_denied) begin
+        seg_denied <= 1'b1;
+        seg_reason <= record_reason;
+      end
+    end
+  end
+
+  // tracker commit
+  // A parser denial in the same record comes later in the stream, so it
+  // does not stop the commit.
+  assign insert_ok = in_valid & inspect & (in_rec.request | in_rec.response)
+                   & !sd_blocked & !seg_denied & !first_deny;
+
+  // verdict of the segment ending in this record
+  logic        verdict_push;
+  logic        verdict_denied;
+  logic [3:0]  verdict_reason;
+  logic [27:0] verdict_word;
+
+  assign verdict_push = in_valid & in_rec.seg_end;
+  assign verdict_denied = inspect & !sd_blocked & (seg_denied | record_deny);
+
+  always_comb begin
+    case (in_rec.seg.cls)
+      CLS_SEQ: begin
+        verdict_reason = RSN_SEQUENCE;
+      end
+      CLS_BLOCKED: begin
+        verdict_reason = RSN_BLOCKED;
+      end
+      CLS_CLOSED: begin
+        verdict_reason = RSN_CLOSED;
+      end
+      default: begin
+        if (sd_blocked) begin
+          verdict_reason = RSN_BLOCKED;
+        end else if (seg_denied) begin
+          verdict_reason = seg_reason;
+        end else if (record_deny) begin
+          verdict_reason = record_reason;
+        end else begin
+          verdict_reason = RSN_NONE;
+        end
+      end
+    endcase
+  end
+
+  assign verdict_word = {verdict_reason, sd, in_rec.seg.index};
+
+  assign seg_done = verdict_push;
+
+  // The block leaves out the blocked lookup, which is the slow path here.
+  // Setting a bit that is already set changes nothing.
+  assign block_valid = verdict_push & inspect & (seg_denied | record_deny);
+  assign block_sd = sd;
+
+  // verdict queue storage
+  logic [27:0]      vd_store [DEPTH];
+  logic [DEPTH-1:0] vd_write;
+  logic [DEPTH-1:0] vd_read;
+  logic [27:0]      vd_head;
+  logic [3:0]       vd_count;
+  logic             vd_store_empty;
+  logic             vd_take;
+  logic             vd_store_push;
+  logic             vd_store_pop;
+
+  // Each word is written whenever a verdict arrives at the write pointer.
+  // The pointer only advances when the word is kept, so the write enable
+  // does not depend on vd_ready.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_vd_store
+    logic        load;
+    logic        gated_clk;
+    logic [27:0] word;
+
+    assign load = verdict_push & vd_write[i];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      word <= verdict_word;
+    end
+
+    assign vd_store[i] = word;
+  end
+
+  assign vd_store_empty = vd_count == 4'd0;
+  assign vd_take = !vd_valid | vd_ready;
+  assign vd_store_pop = vd_take & !vd_store_empty;
+  assign vd_store_push = verdict_push & !(vd_take & vd_store_empty);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vd_write <= FIRST;
+      vd_read <= FIRST;
+      vd_count <= '0;
+    end else begin
+      if (vd_store_push) begin
+        vd_write <= {vd_write[DEPTH-2:0], vd_write[DEPTH-1]};
+      end
+      if (vd_store_pop) begin
+        vd_read <= {vd_read[DEPTH-2:0], vd_read[DEPTH-1]};
+      end
+      vd_count <= vd_count + 4'(vd_store_push) - 4'(vd_store_pop);
+    end
+  end
+
+  // Free entries, queue and output register together. There is no full
+  // check on a verdict: the intake starts a segment only while vd_free
+  // exceeds its segments in flight, so every verdict finds an entry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vd_free <= 5'd16;
+    end else begin
+      vd_free <= vd_free - 5'(verdict_push) + 5'(vd_valid & vd_ready);
+    end
+  end
+
+  // verdict output register, fed from the queue head or straight from the record
+  logic [27:0] vd_next_word;
+  logic        vd_next_valid;
+  logic [31:0] vd_next_data;
+  logic [31:0] vd_hold_data;
+
+  always_comb begin
+    vd_head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (vd_read[i]) begin
+        vd_head = vd_head | vd_store[i];
+      end
+    end
+  end
+
+  assign vd_next_word = vd_store_empty ? verdict_word : vd_head;
+  assign vd_next_valid = !vd_store_empty | verdict_push;
+  assign vd_next_data = vd_next_valid
+                      ? {vd_next_word[27:24] == RSN_NONE, vd_next_word[27:16], 3'b000, vd_next_word[15:0]}
+                      : '0;
+  assign vd_hold_data = vd_valid ? vd_data : vd_next_data;
+
+  // vd_ready selects the next value through one multiplexer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vd_valid <= 1'b0;
+      vd_data <= '0;
+    end else begin
+      vd_valid <= vd_ready ? vd_next_valid : (vd_valid | vd_next_valid);
+      vd_data <= vd_ready ? vd_next_data : vd_hold_data;
+    end
+  end
+
+  // events of this record, at most two
+  logic        report_first;
+  logic        report_parser;
+  logic [1:0]  first_kind;
+  logic [28:0] first_key;
+  logic [20:0] first_offset;
+  logic [63:0] first_word;
+  logic [63:0] parser_word;
+
+  assign report_first = first_deny & !sd_blocked;
+  assign report_parser = parser_deny & !sd_blocked;
+
+  always_comb begin
+    if (policy_deny) begin
+      first_kind = in_rec.kind;
+      first_key = in_rec.key;
+      first_offset = in_rec.offset;
+    end else begin
+      first_kind = KIND_OTHER;
+      first_key = in_rec.reference[28:0];
+      first_offset = '0;
+    end
+  end
+
+  assign first_word = {first_reason, sd, first_kind, first_key, first_offset};
+  assign parser_word = {in_rec.reason, sd, KIND_OTHER, 29'd0, 21'd0};
+
+  // event queue storage
+  logic [63:0]      ev_store [DEPTH];
+  logic [DEPTH-1:0] ev_write;
+  logic [DEPTH-1:0] ev_write_next;
+  logic [DEPTH-1:0] ev_read;
+  logic [63:0]      ev_head;
+  logic [3:0]       ev_count;
+  logic [3:0]       ev_room;
+  logic             push_first;
+  logic             push_parser;
+  logic             lost_first;
+  logic             lost_parser;
+  logic [1:0]       ev_pushes;
+  logic             ev_store_empty;
+  logic             ev_take;
+  logic             ev_store_pop;
+
+  // Room is judged from the count at the start of the cycle, so a transfer
+  // in the same cycle does not make room.
+  assign ev_room = 4'(DEPTH) - ev_count;
+  assign push_first = report_first & (ev_room != 4'd0);
+  assign push_parser = report_parser & (ev_room > 4'(push_first));
+  assign lost_first = report_first & !push_first;
+  assign lost_parser = report_parser & !push_parser;
+  assign ev_pushes = 2'(push_first) + 2'(push_parser);
+  assign ev_write_next = {ev_write[DEPTH-2:0], ev_write[DEPTH-1]};
+
+  // The second event of a record goes to the entry after the first.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_ev_store
+    logic        load_first;
+    logic        load_parser;
+    logic        gated_clk;
+    logic [63:0] word;
+
+    assign load_first = push_first & ev_write[i];
+    assign load_parser = push_parser & (push_first ? ev_write_next[i] : ev_write[i]);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_first | load_parser),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      word <= load_first ? first_word : parser_word;
+    end
+
+    assign ev_store[i] = word;
+  end
+
+  assign ev_store_empty = ev_count == 4'd0;
+  assign ev_take = !ev_valid | ev_ready;
+  assign ev_store_pop = ev_take & !ev_store_empty;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_write <= FIRST;
+      ev_read <= FIRST;
+      ev_count <= '0;
+    end else begin
+      if (ev_pushes == 2'd1) begin
+        ev_write <= ev_write_next;
+      end else if (ev_pushes == 2'd2) begin
+        ev_write <= {ev_write_next[DEPTH-2:0], ev_write_next[DEPTH-1]};
+      end
+      if (ev_store_pop) begin
+        ev_read <= {ev_read[DEPTH-2:0], ev_read[DEPTH-1]};
+      end
+      ev_count <= ev_count + 4'(ev_pushes) - 4'(ev_store_pop);
+    end
+  end
+
+  // Events always pass through the queue, one cycle more than verdicts,
+  // so the blocked lookup stays out of the output register's path.
+  logic        ev_next_valid;
+  logic [63:0] ev_next_data;
+  logic [63:0] ev_hold_data;
+
+  always_comb begin
+    ev_head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (ev_read[i]) begin
+        ev_head = ev_head | ev_store[i];
+      end
+    end
+  end
+
+  assign ev_next_valid = !ev_store_empty;
+  assign ev_next_data = ev_store_empty ? '0 : ev_head;
+  assign ev_hold_data = ev_valid ? ev_data : ev_next_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_valid <= 1'b0;
+      ev_data <= '0;
+    end else begin
+      ev_valid <= ev_ready ? ev_next_valid : (ev_valid | ev_next_valid);
+      ev_data <= ev_ready ? ev_next_data : ev_hold_data;
+    end
+  end
+
+  // Two events lost in one cycle count over two cycles.
+  logic [3:0] lost_pending;
+  logic [4:0] lost_total;
+
+  assign lost_total = 5'(lost_pending) + 5'(lost_first) + 5'(lost_parser);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_pending <= '0;
+    end else if (lost_total != 5'd0) begin
+      lost_pending <= (lost_total > 5'd15) ? 4'd14 : 4'(lost_total - 5'd1);
+    end
+  end
+
+  // counter increments
+  // A denial lost at a full queue still counts as reported.
+  logic [NUM_COUNTERS-1:0] count;
+
+  always_comb begin
+    count = '0;
+    count[CNT_SEGMENTS] = verdict_push;
+    count[CNT_ALLOWED] = verdict_push & (verdict_reason == RSN_NONE);
+    count[CNT_DENIED] = verdict_push & verdict_denied;
+    count[CNT_SEQUENCE] = verdict_push & (in_rec.seg.cls == CLS_SEQ);
+    count[CNT_BLOCKED] = verdict_push & ((in_rec.seg.cls == CLS_BLOCKED) | (in_rec.seg.cls == CLS_CLOSED) | (inspect & sd_blocked));
+    count[CNT_ITEMS] = in_valid & inspect & in_rec.item;
+    count[CNT_ITEMS_DENIED] = report_first & policy_deny;
+    count[CNT_REQUESTS] = insert_ok & in_rec.request;
+    count[CNT_MATCHED] = insert_ok & in_rec.response;
+    count[CNT_UNSOLICITED] = report_first & unsolicited_deny;
+    count[CNT_STORE_FULL] = report_first & full_deny;
+    count[CNT_EVENTS_LOST] = lost_total != 5'd0;
+    count[CNT_MALFORMED] = report_parser & (in_rec.reason == RSN_MALFORMED);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_inc <= '0;
+    end else begin
+      cnt_inc <= count;
+    end
+  end
+
+endmodule

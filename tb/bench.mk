@@ -1,0 +1,62 @@
+# Testbench build and local runs
+
+BENCH_DIR      ?= build/bench
+BENCH_OBJ      := $(BENCH_DIR)/obj
+BENCH_JOBS     ?= 4
+SRAM_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+BENCH_RTL      := rtl/dpi_pkg.sv $(filter-out rtl/dpi_pkg.sv,$(wildcard rtl/*.sv))
+BENCH_MODELS   := $(addprefix $(SRAM_MODELS)/,RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                  RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  RM_IHPSG13_1P_core_behavioral_bm_bist.v) tb/models/sg13g2_slgcp_1.v
+BENCH_SOURCES  := tb/dpi_tb.sv
+
+BENCH_RUNS := \
+  "+test=s7" \
+  "+test=opcua" \
+  "+test=opaque" \
+  "+test=tracker" \
+  "+test=order" \
+  "+test=rules" \
+  "+test=opcua +vd_stall=50 +ev_stall=80 +gaps=20" \
+  "+test=reset_core" \
+  "+test=reset_cfg" \
+  "+test=race" \
+  "+test=workload +spacing=2 +saturate_from=800" \
+  "+test=random +seed=1"
+
+BENCH_PERIOD_NS ?= 8.0
+
+.PHONY: bench-build bench-local bench-lint
+
+# build the bench against the RTL and the kit SRAM models
+bench-build:
+	mkdir -p $(BENCH_OBJ)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
+	  --top-module dpi_tb -Mdir $(BENCH_OBJ) -o Vdpi_tb \
+	  +define+FUNCTIONAL -I$(SRAM_MODELS) \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -30 $(BENCH_DIR)/build.log; exit 1)
+
+# lint the bench, with the RTL when it is complete
+bench-lint:
+	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  -Wno-SYNCASYNCNET -Wno-ZERODLY --top-module dpi_tb +define+FUNCTIONAL -I$(SRAM_MODELS) \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) 2>&1 | grep '^%.*tb/dpi_tb' || true
+
+# run every bench run and print its last line and wall time
+bench-local: bench-build
+	@failures=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | sed 's/+//g; s/ /,/g'); \
+	  log=$(BENCH_DIR)/run.$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_OBJ)/Vdpi_tb $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- \|^FIGURE' $$log | grep -v '^\s*$$' | tail -1); \
+	  printf '%-52s %6.2f s  %s\n' "$$name" $$(echo "$$end - $$start" | bc) "$$last"; \
+	  grep '^FIGURE' $$log | sed 's/^/    /'; \
+	  [ "$$last" = "BENCH PASS" ] || failures=$$((failures + 1)); \
+	done; \
+	echo "$$failures of 12 runs did not pass"; \
+	[ $$failures -eq 0 ]

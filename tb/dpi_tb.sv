@@ -1,0 +1,1504 @@
+// dpi top-level testbench
+
+`timescale 1ns/1ps
+
+module dpi_tb;
+
+  // register map
+  localparam logic [15:0] REG_ID          = 16'h0000;
+  localparam logic [15:0] REG_CONTROL     = 16'h0004;
+  localparam logic [15:0] REG_STATUS      = 16'h0008;
+  localparam logic [15:0] REG_AGE_PERIOD  = 16'h000C;
+  localparam logic [15:0] REG_SEED0       = 16'h0010;
+  localparam logic [15:0] REG_SEED1       = 16'h0014;
+  localparam logic [15:0] REG_STORE_COUNT = 16'h0018;
+  localparam logic [15:0] REG_RULE_LO     = 16'h0020;
+  localparam logic [15:0] REG_RULE_HI     = 16'h0024;
+  localparam logic [15:0] REG_RULE_INDEX  = 16'h0028;
+  localparam logic [15:0] REG_RULE_CMD    = 16'h002C;
+  localparam logic [15:0] REG_RULE_RD_LO  = 16'h0030;
+  localparam logic [15:0] REG_RULE_RD_HI  = 16'h0034;
+  localparam logic [15:0] REG_COUNTER     = 16'h0100;
+  localparam logic [15:0] REG_SESSION     = 16'h1000;
+  localparam logic [15:0] REG_SEQ         = 16'h2000;
+
+  localparam logic [31:0] ID_VALUE    = 32'h44504901;
+  localparam logic [31:0] SEED0_RESET = 32'h2545F491;
+  localparam logic [31:0] SEED1_RESET = 32'h9E3779B9;
+
+  // counter numbers
+  localparam int CNT_SEGMENTS     = 0;
+  localparam int CNT_ALLOWED      = 1;
+  localparam int CNT_DENIED       = 2;
+  localparam int CNT_SEQUENCE     = 3;
+  localparam int CNT_BLOCKED      = 4;
+  localparam int CNT_ITEMS        = 5;
+  localparam int CNT_ITEMS_DENIED = 6;
+  localparam int CNT_REQUESTS     = 7;
+  localparam int CNT_MATCHED      = 8;
+  localparam int CNT_UNSOLICITED  = 9;
+  localparam int CNT_STORE_FULL   = 10;
+  localparam int CNT_EVENTS_LOST  = 11;
+  localparam int CNT_MALFORMED    = 12;
+  localparam int NUM_COUNTERS     = 13;
+
+  // reason codes
+  localparam int RSN_NONE        = 0;
+  localparam int RSN_NO_RULE     = 1;
+  localparam int RSN_RANGE       = 3;
+  localparam int RSN_UNSOLICITED = 6;
+  localparam int RSN_SEQUENCE    = 9;
+  localparam int RSN_BLOCKED     = 10;
+  localparam int RSN_CLOSED      = 11;
+
+  // case file opcodes
+  localparam logic [7:0] OP_END   = 8'h00;
+  localparam logic [7:0] OP_BEAT  = 8'h01;
+  localparam logic [7:0] OP_WRITE = 8'h02;
+  localparam logic [7:0] OP_READ  = 8'h03;
+  localparam logic [7:0] OP_IDLE  = 8'h04;
+  localparam logic [7:0] OP_DRAIN = 8'h05;
+  localparam logic [7:0] OP_WAIT  = 8'h06;
+
+  localparam int STIM_DEPTH    = 1 << 19;
+  localparam int VERDICT_DEPTH = 1 << 18;
+  localparam int EVENT_DEPTH   = 1 << 18;
+
+  localparam int SWEEP_CYCLES   = 512;
+  localparam int WATCHDOG_LIMIT = 20000;
+  localparam real CFG_PERIOD_NS = 20.0;
+
+  // checker modes
+  localparam int MODE_CASE   = 0;
+  localparam int MODE_QUEUE  = 1;
+  localparam int MODE_RECORD = 2;
+
+  // run options
+  string       test_name = "";
+  string       case_root = "tests/cases";
+  real         period_ns = 8.0;
+  int          seed = 1;
+  int          gaps_pct = 0;
+  int          vd_stall_pct = 0;
+  int          ev_stall_pct = 0;
+  int          spacing = 0;
+  int          saturate_from = -1;
+  longint      max_cycles = 20000000;
+  bit          workload = 0;
+  bit          verbose = 0;
+
+  // clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+
+  // dut ports
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [8:0]  scan_in = '0;
+  logic [8:0]  scan_out;
+  logic        in_tvalid = 1'b0;
+  logic        in_tready;
+  logic [31:0] in_tdata = '0;
+  logic [3:0]  in_tkeep = '0;
+  logic        in_tlast = 1'b0;
+  logic [39:0] in_tuser = '0;
+  logic        vd_valid;
+  logic        vd_ready = 1'b1;
+  logic [31:0] vd_data;
+  logic        ev_valid;
+  logic        ev_ready = 1'b1;
+  logic [63:0] ev_data;
+  logic        cfg_req = 1'b0;
+  logic        cfg_we = 1'b0;
+  logic [15:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+
+  dpi dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_cfg    (clk_cfg),
+    .rst_cfg_n  (rst_cfg_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .in_tvalid  (in_tvalid),
+    .in_tready  (in_tready),
+    .in_tdata   (in_tdata),
+    .in_tkeep   (in_tkeep),
+    .in_tlast   (in_tlast),
+    .in_tuser   (in_tuser),
+    .vd_valid   (vd_valid),
+    .vd_ready   (vd_ready),
+    .vd_data    (vd_data),
+    .ev_valid   (ev_valid),
+    .ev_ready   (ev_ready),
+    .ev_data    (ev_data),
+    .cfg_req    (cfg_req),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata)
+  );
+
+  // core clock from +period_ns
+  initial begin
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) period = 8.0;
+    forever begin
+      #(period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // register-port clock, phase unrelated to the core clock
+  initial begin
+    #3.7;
+    forever begin
+      #(CFG_PERIOD_NS / 2.0);
+      clk_cfg = ~clk_cfg;
+    end
+  end
+
+  // failure, random numbers, formatting
+
+  bit          failed = 1'b0;
+  int unsigned rng_state = 32'h1234_5678;
+
+  function automatic string now();
+    return $sformatf("%0.1f ns", $realtime);
+  endfunction
+
+  function automatic void fail(string message);
+    if (failed) return;
+    failed = 1'b1;
+    $display("[%s] %s: %s", now(), test_name, message);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic int unsigned rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return percent > 0 && (rand32() % 100) < percent;
+  endfunction
+
+  function automatic string vd_text(logic [31:0] v);
+    return $sformatf("%h (allow %0d reason %0d session %0d dir %0d index %0d)",
+                     v, v[31], v[30:27], v[26:20], v[19], v[15:0]);
+  endfunction
+
+  function automatic string ev_text(logic [63:0] e);
+    return $sformatf("%h (reason %0d session %0d dir %0d kind %0d key %h offset %0d)",
+                     e, e[63:60], e[59:53], e[52], e[51:50], e[49:21], e[20:0]);
+  endfunction
+
+  function automatic logic [31:0] vd_word(bit allow, int reason, int session, int dir, int index);
+    return {allow, 4'(reason), 7'(session), 1'(dir), 3'b000, 16'(index)};
+  endfunction
+
+  function automatic logic [63:0] ev_word(int reason, int session, int dir, int kind,
+                                          logic [28:0] key, logic [20:0] offset);
+    return {4'(reason), 7'(session), 1'(dir), 2'(kind), key, offset};
+  endfunction
+
+  // core-side state
+
+  typedef struct packed {
+    logic [31:0] data;
+    logic [3:0]  keep;
+    logic        last;
+    logic [39:0] user;
+  } beat_t;
+
+  typedef struct {
+    logic [31:0] value;
+    logic [31:0] mask;
+  } vd_expect_t;
+
+  typedef struct {
+    logic [31:0] value;
+    realtime     at;
+  } vd_seen_t;
+
+  typedef struct {
+    logic [63:0] value;
+    realtime     at;
+  } ev_seen_t;
+
+  beat_t       beat_q[$];
+  beat_t       current_beat;
+  bit          presenting = 1'b0;
+  bit          vd_hold = 1'b0;
+  int          spacing_left = 0;
+
+  int          core_reset_cmd = 8;
+  int          core_reset_age = 0;
+  int          core_since_release = 0;
+  bit          core_reset_acted = 1'b0;
+  realtime     core_release_time = 0.0;
+  longint      cycle = 0;
+  int          watchdog = 0;
+  bit          progress = 1'b0;
+  string       waiting_for = "start";
+
+  // counts since the last core reset
+  int          firsts = 0;
+  int          lasts = 0;
+  int          verdicts = 0;
+  int          events = 0;
+  bit          in_segment = 1'b0;
+  int          segment_beats = 0;
+  longint      ready_cycle = 0;
+  longint      first_accept_cycle = 0;
+  longint      last_beat_cycle[int];
+  bit          alone_at_last[int];
+  realtime     first_beat_time[int];
+
+  // totals over the run
+  int          segments_total = 0;
+  int          verdicts_checked = 0;
+  int          events_checked = 0;
+
+  // verdict and event checking
+  int          vd_mode = MODE_QUEUE;
+  int          ev_mode = MODE_QUEUE;
+  bit          ev_subsequence = 1'b0;
+  vd_expect_t  vd_expect_q[$];
+  logic [63:0] ev_expect_q[$];
+  vd_seen_t    vd_seen_q[$];
+  ev_seen_t    ev_seen_q[$];
+
+  // case data
+  logic [127:0] stim [STIM_DEPTH];
+  logic [31:0]  expect_vd [VERDICT_DEPTH];
+  logic [63:0]  expect_ev [EVENT_DEPTH];
+  logic [31:0]  meta [4];
+  int           case_verdicts = 0;
+  int           case_events = 0;
+  int           ev_pointer = 0;
+
+  // previous cycle, for the hold rules
+  logic        vd_valid_prev = 1'b0;
+  logic        vd_hold_prev = 1'b0;
+  logic [31:0] vd_data_prev = '0;
+  logic        ev_hold_prev = 1'b0;
+  logic [63:0] ev_data_prev = '0;
+  logic        core_rst_prev = 1'b0;
+
+  // workload figures
+  longint      stall_cycles = 0;
+  int          refused_now = 0;
+  int          refused_max = 0;
+  int          gap_now = 0;
+  int          gap_max = 0;
+  bit          gap_open = 1'b0;
+  int          latency_max = 0;
+  int          latency_free_max = 0;
+  int          latency_samples = 0;
+  longint      vd_start_cycle = 0;
+  bit          vd_start_free = 1'b0;
+  longint      next_progress_cycle = 20000;
+
+  // core cycle at the falling edge: checks, drivers, handshakes
+
+  // Inputs change and outputs are sampled at the falling edge, half a period away from every
+  // flop and gated clock of the design, so the bench never races the design in a delta cycle.
+
+  always @(negedge clk_core) begin
+    if (!failed) core_step();
+  end
+
+  function automatic void core_step();
+    bit in_transfer;
+    bit vd_transfer;
+    bit ev_transfer;
+
+    cycle++;
+
+    // drive the core reset
+    if (core_reset_cmd > 0) begin
+      if (rst_core_n) $display("[%s] %s: core reset asserted", now(), test_name);
+      rst_core_n = 1'b0;
+      core_reset_cmd--;
+    end else if (!rst_core_n) begin
+      rst_core_n = 1'b1;
+      core_since_release = 0;
+      core_release_time = $realtime;
+    end
+
+    if (!rst_core_n) begin
+      core_reset_age++;
+      if (core_reset_age >= 2) core_reset_acted = 1'b1;
+      firsts = 0;
+      lasts = 0;
+      verdicts = 0;
+      events = 0;
+      in_segment = 1'b0;
+      gap_open = 1'b0;
+      ready_cycle = 0;
+      first_accept_cycle = 0;
+      last_beat_cycle.delete();
+      alone_at_last.delete();
+      first_beat_time.delete();
+    end else begin
+      core_reset_age = 0;
+      core_since_release++;
+      if (ready_cycle == 0 && in_tready === 1'b1) ready_cycle = cycle;
+    end
+
+    // check the core outputs
+    if (core_reset_acted && (rst_core_n ? core_since_release <= SWEEP_CYCLES : core_reset_age >= 2)) begin
+      if (in_tready !== 1'b0) fail("in_tready high during core reset or initialization sweep, expected low");
+      if (vd_valid !== 1'b0) fail("vd_valid high during core reset or initialization sweep, expected low");
+      if (ev_valid !== 1'b0) fail("ev_valid high during core reset or initialization sweep, expected low");
+    end
+    if (core_reset_acted) begin
+      if ($isunknown({in_tready, vd_valid, vd_data, ev_valid, ev_data}))
+        fail($sformatf("unknown value on a core output: in_tready %b vd_valid %b vd_data %h ev_valid %b ev_data %h",
+                       in_tready, vd_valid, vd_data, ev_valid, ev_data));
+      if (!vd_valid && vd_data != 0) fail($sformatf("vd_data %h while vd_valid low, expected 0", vd_data));
+      if (!ev_valid && ev_data != 0) fail($sformatf("ev_data %h while ev_valid low, expected 0", ev_data));
+      if (rst_core_n && core_rst_prev) begin
+        if (vd_hold_prev && (!vd_valid || vd_data != vd_data_prev))
+          fail($sformatf("verdict not held until vd_ready: expected %s, got valid %b data %h",
+                         vd_text(vd_data_prev), vd_valid, vd_data));
+        if (ev_hold_prev && (!ev_valid || ev_data != ev_data_prev))
+          fail($sformatf("event not held until ev_ready: expected %s, got valid %b data %h",
+                         ev_text(ev_data_prev), ev_valid, ev_data));
+      end
+    end
+
+    // drive the intake, with +spacing idle cycles after every segment
+    if (!rst_core_n) begin
+      presenting = 1'b0;
+      spacing_left = 0;
+    end else if (!presenting && spacing_left > 0) begin
+      spacing_left--;
+    end else if (!presenting && beat_q.size() > 0 && !chance(gaps_pct)) begin
+      current_beat = beat_q.pop_front();
+      presenting = 1'b1;
+    end
+    if (presenting) begin
+      in_tvalid = 1'b1;
+      in_tdata = current_beat.data;
+      in_tkeep = current_beat.keep;
+      in_tlast = current_beat.last;
+      in_tuser = current_beat.user;
+    end else begin
+      in_tvalid = 1'b0;
+      in_tdata = '0;
+      in_tkeep = '0;
+      in_tlast = 1'b0;
+      in_tuser = '0;
+    end
+
+    // drive the ready inputs
+    vd_ready = !vd_hold && !chance(vd_stall_pct);
+    ev_ready = !chance(ev_stall_pct);
+
+    // take the handshakes of this cycle
+    in_transfer = rst_core_n && in_tvalid && in_tready;
+    vd_transfer = rst_core_n && vd_valid && vd_ready;
+    ev_transfer = rst_core_n && ev_valid && ev_ready;
+
+    if (rst_core_n && vd_valid && (!vd_valid_prev || !vd_hold_prev)) begin
+      vd_start_cycle = cycle;
+      vd_start_free = !vd_valid_prev;
+    end
+
+    if (rst_core_n && in_tvalid && !in_tready && core_since_release > SWEEP_CYCLES && saturated()) begin
+      refused_now++;
+      if (refused_now > refused_max) refused_max = refused_now;
+    end else begin
+      refused_now = 0;
+    end
+    if (rst_core_n && in_tvalid && !in_tready && !saturated()) begin
+      if (in_segment) begin
+        stall_cycles++;
+        if (verbose) $display("[%s] stall in segment %0d after %0d beats", now(), firsts - 1, segment_beats);
+      end
+      else if (gap_open) gap_now++;
+    end
+
+    if (in_transfer) take_beat();
+    if (vd_transfer) take_verdict(vd_data);
+    if (ev_transfer) take_event(ev_data);
+
+    vd_valid_prev = rst_core_n && vd_valid;
+    vd_hold_prev = rst_core_n && vd_valid && !vd_ready;
+    vd_data_prev = vd_data;
+    ev_hold_prev = rst_core_n && ev_valid && !ev_ready;
+    ev_data_prev = ev_data;
+    core_rst_prev = rst_core_n;
+
+    // watch for a hang
+    if (in_transfer || vd_transfer || ev_transfer || progress || !rst_core_n) watchdog = 0;
+    else watchdog++;
+    progress = 1'b0;
+    if (watchdog > WATCHDOG_LIMIT)
+      fail($sformatf("time-out: nothing moved for %0d cycles while waiting for %s (%0d segments, %0d verdicts, beats queued %0d)",
+                     WATCHDOG_LIMIT, waiting_for, lasts, verdicts, beat_q.size()));
+    if (cycle > max_cycles) fail($sformatf("time-out: run longer than %0d cycles", max_cycles));
+
+    if (cycle >= next_progress_cycle) begin
+      next_progress_cycle += 20000;
+      $display("[%s] %s: %0d segments sent, %0d verdicts checked, %0d events", now(), test_name,
+               segments_total, verdicts_checked, events_checked);
+    end
+  endfunction
+
+  // The workload first sends at line rate, with +spacing idle cycles after
+  // each segment, then from segment +saturate_from on with no idle at all.
+  function automatic bit saturated();
+    return saturate_from >= 0 && lasts >= saturate_from;
+  endfunction
+
+  function automatic void take_beat();
+    presenting = 1'b0;
+    if (!in_segment) begin
+      if (firsts == 0) first_accept_cycle = cycle;
+      in_segment = 1'b1;
+      segment_beats = 0;
+      first_beat_time[firsts] = $realtime;
+      firsts++;
+      segments_total++;
+      if (gap_open && gap_now > gap_max) gap_max = gap_now;
+      gap_open = 1'b0;
+    end
+    segment_beats++;
+    if (in_tlast) begin
+      in_segment = 1'b0;
+      last_beat_cycle[lasts] = cycle;
+      spacing_left = saturated() ? 0 : spacing;
+      alone_at_last[lasts] = verdicts == lasts;
+      lasts++;
+      gap_open = 1'b1;
+      gap_now = 0;
+    end
+  endfunction
+
+  function automatic void take_verdict(logic [31:0] value);
+    int segment = verdicts;
+
+    // latency of a verdict with nothing queued ahead of it
+    if (last_beat_cycle.exists(segment)) begin
+      int latency = int'(vd_start_cycle - last_beat_cycle[segment]);
+      if (alone_at_last[segment]) begin
+        if (latency > latency_max) latency_max = latency;
+        latency_samples++;
+      end
+      if (vd_start_free && latency > latency_free_max) latency_free_max = latency;
+      if (verbose) $display("[%s] latency %0d cycles for segment %0d%s", now(), latency, segment,
+                            alone_at_last[segment] ? ", nothing queued" : "");
+      alone_at_last.delete(segment);
+    end
+    if (last_beat_cycle.exists(segment)) last_beat_cycle.delete(segment);
+    if (verbose) $display("[%s] verdict %0d %s", now(), segment, vd_text(value));
+    if (segment >= firsts)
+      fail($sformatf("verdict %s for a segment that was never started, expected none", vd_text(value)));
+    verdicts++;
+
+    case (vd_mode)
+      MODE_CASE: begin
+        if (verdicts_checked >= case_verdicts)
+          fail($sformatf("extra verdict %s, expected only %0d verdicts", vd_text(value), case_verdicts));
+        else if (value !== expect_vd[verdicts_checked])
+          fail($sformatf("verdict mismatch at verdict %0d: expected %s, got %s", verdicts_checked,
+                         vd_text(expect_vd[verdicts_checked]), vd_text(value)));
+        verdicts_checked++;
+      end
+      MODE_QUEUE: begin
+        vd_expect_t entry;
+        if (vd_expect_q.size() == 0) begin
+          fail($sformatf("unexpected verdict %s", vd_text(value)));
+        end else begin
+          entry = vd_expect_q.pop_front();
+          if ((value & entry.mask) !== (entry.value & entry.mask))
+            fail($sformatf("verdict mismatch: expected %s (mask %h), got %s",
+                           vd_text(entry.value), entry.mask, vd_text(value)));
+        end
+        verdicts_checked++;
+      end
+      default: begin
+        vd_seen_q.push_back('{value: value, at: $realtime});
+      end
+    endcase
+  endfunction
+
+  function automatic void take_event(logic [63:0] value);
+    if (verbose) $display("[%s] event %0d %s", now(), events, ev_text(value));
+    events++;
+    case (ev_mode)
+      MODE_CASE: begin
+        if (ev_subsequence) begin
+          while (ev_pointer < case_events && expect_ev[ev_pointer] !== value) ev_pointer++;
+          if (ev_pointer >= case_events)
+            fail($sformatf("event %s is not in the expected order (after %0d events received)",
+                           ev_text(value), events_checked));
+          ev_pointer++;
+        end else if (events_checked >= case_events) begin
+          fail($sformatf("extra event %s, expected only %0d events", ev_text(value), case_events));
+        end else if (value !== expect_ev[events_checked]) begin
+          fail($sformatf("event mismatch at event %0d: expected %s, got %s", events_checked,
+                         ev_text(expect_ev[events_checked]), ev_text(value)));
+        end
+        events_checked++;
+      end
+      MODE_QUEUE: begin
+        if (ev_expect_q.size() == 0) begin
+          fail($sformatf("unexpected event %s", ev_text(value)));
+        end else begin
+          logic [63:0] wanted = ev_expect_q.pop_front();
+          if (value !== wanted)
+            fail($sformatf("event mismatch: expected %s, got %s", ev_text(wanted), ev_text(value)));
+        end
+        events_checked++;
+      end
+      default: begin
+        ev_seen_q.push_back('{value: value, at: $realtime});
+      end
+    endcase
+  endfunction
+
+  // register-port master at the falling clk_cfg edge
+
+  typedef struct {
+    int          id;
+    bit          we;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    logic [31:0] mask;
+    logic [31:0] expected;
+    bit          check;
+    bit          after_ready;
+  } cfg_op_t;
+
+  cfg_op_t     cfg_q[$];
+  cfg_op_t     cfg_current;
+  bit          cfg_busy = 1'b0;
+  bit          cfg_acked = 1'b0;
+  int          cfg_next_id = 1;
+  int          cfg_reset_cmd = 4;
+  int          cfg_reset_age = 0;
+  bit          cfg_reset_acted = 1'b0;
+  logic        cfg_ack_prev = 1'b0;
+
+  // results by access id
+  logic [31:0] cfg_result[int];
+  bit          cfg_done[int];
+  bit          cfg_dropped[int];
+  realtime     cfg_req_time[int];
+  realtime     cfg_ack_time[int];
+  int          cfg_verdicts_at_req[int];
+  int          cfg_firsts_at_ack[int];
+
+  always @(negedge clk_cfg) begin
+    if (!failed) cfg_step();
+  end
+
+  function automatic void cfg_step();
+    // drive the register-port reset
+    if (cfg_reset_cmd > 0) begin
+      if (rst_cfg_n) $display("[%s] %s: register-port reset asserted", now(), test_name);
+      rst_cfg_n = 1'b0;
+      cfg_reset_cmd--;
+    end else if (!rst_cfg_n) begin
+      rst_cfg_n = 1'b1;
+    end
+
+    // drop the access in progress during the reset
+    if (!rst_cfg_n) begin
+      cfg_reset_age++;
+      if (cfg_reset_age >= 2) cfg_reset_acted = 1'b1;
+      if (cfg_busy) begin
+        cfg_dropped[cfg_current.id] = 1'b1;
+        $display("[%s] %s: access %0d (%s %h) dropped by the register-port reset", now(), test_name,
+                 cfg_current.id, cfg_current.we ? "write" : "read", cfg_current.addr);
+      end
+      cfg_busy = 1'b0;
+      cfg_acked = 1'b0;
+      cfg_req = 1'b0;
+      cfg_we = 1'b0;
+      cfg_addr = '0;
+      cfg_wdata = '0;
+      if (cfg_reset_age >= 2 && cfg_ack !== 1'b0)
+        fail("cfg_ack high during register-port reset, expected low");
+      cfg_ack_prev = 1'b0;
+      return;
+    end
+    cfg_reset_age = 0;
+
+    // check the register-port outputs
+    if (cfg_reset_acted) begin
+      if ($isunknown({cfg_ack, cfg_rdata}))
+        fail($sformatf("unknown value on cfg_ack %b or cfg_rdata %h", cfg_ack, cfg_rdata));
+      if (!cfg_ack && cfg_rdata != 0)
+        fail($sformatf("cfg_rdata %h while cfg_ack low, expected 0", cfg_rdata));
+      if (cfg_ack && cfg_ack_prev)
+        fail("cfg_ack high for two cycles, expected a one-cycle pulse");
+      if (cfg_ack && !cfg_busy)
+        fail("cfg_ack with no access requested");
+    end
+
+    // complete the access, then release the port a cycle later
+    if (cfg_busy && cfg_ack && !cfg_acked) begin
+      cfg_complete();
+      cfg_acked = 1'b1;
+    end else if (cfg_busy && cfg_acked) begin
+      cfg_busy = 1'b0;
+      cfg_acked = 1'b0;
+    end
+
+    // present the next access
+    if (!cfg_busy) begin
+      if (cfg_q.size() > 0 && (!cfg_q[0].after_ready || in_tready === 1'b1)) begin
+        cfg_current = cfg_q.pop_front();
+        cfg_busy = 1'b1;
+        cfg_req = 1'b1;
+        cfg_we = cfg_current.we;
+        cfg_addr = cfg_current.addr;
+        cfg_wdata = cfg_current.we ? cfg_current.wdata : 32'h0;
+        cfg_req_time[cfg_current.id] = $realtime;
+        cfg_verdicts_at_req[cfg_current.id] = verdicts;
+      end else begin
+        cfg_req = 1'b0;
+        cfg_we = 1'b0;
+        cfg_addr = '0;
+        cfg_wdata = '0;
+      end
+    end
+
+    cfg_ack_prev = cfg_ack;
+  endfunction
+
+  function automatic void cfg_complete();
+    int id = cfg_current.id;
+    cfg_result[id] = cfg_rdata;
+    cfg_done[id] = 1'b1;
+    cfg_ack_time[id] = $realtime;
+    cfg_firsts_at_ack[id] = firsts;
+    progress = 1'b1;
+    if (verbose) $display("[%s] access %0d %s %h data %h", now(), id, cfg_current.we ? "write" : "read",
+                          cfg_current.addr, cfg_current.we ? cfg_current.wdata : cfg_rdata);
+    if (!cfg_current.we && cfg_current.check &&
+        ((cfg_rdata & cfg_current.mask) !== (cfg_current.expected & cfg_current.mask)))
+      fail($sformatf("register read mismatch at %h: expected %h (mask %h), got %h",
+                     cfg_current.addr, cfg_current.expected, cfg_current.mask, cfg_rdata));
+  endfunction
+
+  typedef logic [7:0] bytes_t[$];
+
+  logic [31:0] next_seq[256];
+  int          sent_segments = 0;
+
+  // The sequencer tasks sit in a class because Verilator inlines a module task at every call,
+  // which made the bench take minutes to compile. Class methods are compiled once.
+  class Sequencer;
+
+    // waits and register accesses
+
+    task automatic core_cycles(int count);
+      repeat (count) begin
+        @(negedge clk_core);
+        progress = 1'b1;
+      end
+    endtask
+
+    task automatic cfg_cycles(int count);
+      repeat (count) @(negedge clk_cfg);
+    endtask
+
+    function automatic int cfg_post(bit we, logic [15:0] addr, logic [31:0] wdata,
+                                    logic [31:0] expected, logic [31:0] mask, bit check,
+                                    bit after_ready = 1'b0);
+      cfg_op_t op;
+      op.id = cfg_next_id;
+      cfg_next_id++;
+      op.we = we;
+      op.addr = addr;
+      op.wdata = wdata;
+      op.expected = expected;
+      op.mask = mask;
+      op.check = check;
+      op.after_ready = after_ready;
+      cfg_q.push_back(op);
+      return op.id;
+    endfunction
+
+    task automatic cfg_wait(int id);
+      waiting_for = $sformatf("register access %0d", id);
+      while (!cfg_done.exists(id)) begin
+        if (cfg_dropped.exists(id)) fail($sformatf("access %0d was dropped by a reset the test did not plan", id));
+        @(negedge clk_core);
+      end
+    endtask
+
+    task automatic cfg_write(logic [15:0] addr, logic [31:0] data);
+      int id = cfg_post(1'b1, addr, data, 32'h0, 32'h0, 1'b0);
+      cfg_wait(id);
+    endtask
+
+    task automatic cfg_check(logic [15:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+      int id = cfg_post(1'b0, addr, 32'h0, expected, mask, 1'b1);
+      cfg_wait(id);
+    endtask
+
+    task automatic cfg_read(logic [15:0] addr, output logic [31:0] value);
+      int id = cfg_post(1'b0, addr, 32'h0, 32'h0, 32'h0, 1'b0);
+      cfg_wait(id);
+      value = cfg_result[id];
+    endtask
+
+    task automatic wait_intake_empty();
+      waiting_for = "intake to empty";
+      while (beat_q.size() != 0 || presenting) @(negedge clk_core);
+    endtask
+
+    // wait until every started segment has its verdict, then let events and counters settle
+    task automatic drain(int settle = 64);
+      wait_intake_empty();
+      waiting_for = "verdicts of all segments sent";
+      while (in_segment || verdicts != lasts) @(negedge clk_core);
+      core_cycles(settle);
+    endtask
+
+    task automatic wait_ready();
+      waiting_for = "in_tready after the initialization sweep";
+      while (in_tready !== 1'b1) @(negedge clk_core);
+    endtask
+
+    task automatic wait_first_beats(int count);
+      waiting_for = $sformatf("%0d segments started", count);
+      while (firsts < count) @(negedge clk_core);
+    endtask
+
+    // case files
+
+    function automatic bit file_exists(string path);
+      int fd = $fopen(path, "r");
+      if (fd == 0) return 1'b0;
+      $fclose(fd);
+      return 1'b1;
+    endfunction
+
+    task automatic run_case(string name);
+      string folder = {case_root, "/", name};
+      int    words;
+      int    pc = 0;
+      logic [31:0] lost_before = 0;
+      logic [31:0] lost_after;
+
+      foreach (meta[i]) meta[i] = '0;
+      if (!file_exists({folder, "/meta.mem"}) || !file_exists({folder, "/stim.mem"}) ||
+          !file_exists({folder, "/expect_vd.mem"}) || !file_exists({folder, "/expect_ev.mem"}))
+      begin
+        fail($sformatf("case files not found in %s, expected meta.mem, stim.mem, expect_vd.mem and expect_ev.mem", folder));
+        return;
+      end
+      $readmemh({folder, "/meta.mem"}, meta);
+      words = int'(meta[0]);
+      case_verdicts = int'(meta[1]);
+      case_events = int'(meta[2]);
+      if (words < 1 || words > STIM_DEPTH || case_verdicts > VERDICT_DEPTH || case_events > EVENT_DEPTH) begin
+        fail($sformatf("case %s does not fit the bench: %0d stimulus words, %0d verdicts, %0d events",
+                       name, words, case_verdicts, case_events));
+        return;
+      end
+      $readmemh({folder, "/stim.mem"}, stim, 0, words - 1);
+      if (case_verdicts > 0) $readmemh({folder, "/expect_vd.mem"}, expect_vd, 0, case_verdicts - 1);
+      if (case_events > 0) $readmemh({folder, "/expect_ev.mem"}, expect_ev, 0, case_events - 1);
+      $display("[%s] %s: case %s, %0d stimulus words, %0d verdicts and %0d events to check", now(), test_name,
+               name, words, case_verdicts, case_events);
+
+      vd_mode = MODE_CASE;
+      ev_mode = MODE_CASE;
+      ev_subsequence = ev_stall_pct > 0;
+
+      while (pc < words) begin
+        logic [127:0] word = stim[pc];
+        case (word[127:120])
+          OP_BEAT: begin
+            beat_t beat;
+            beat.data = word[31:0];
+            beat.keep = word[107:104];
+            beat.last = word[112];
+            beat.user = word[103:64];
+            waiting_for = "intake to take a beat";
+            while (beat_q.size() >= 8) @(negedge clk_core);
+            beat_q.push_back(beat);
+          end
+          OP_WRITE: begin
+            drain();
+            cfg_write(word[79:64], word[31:0]);
+          end
+          OP_READ: begin
+            drain();
+            if (ev_stall_pct > 0 && word[79:64] == counter_addr(CNT_EVENTS_LOST)) begin
+              logic [31:0] value;
+              cfg_read(word[79:64], value);
+              $display("[%s] %s: EVENTS_LOST reads %0d under event stalls, not compared", now(), test_name, value);
+            end else begin
+              cfg_check(word[79:64], word[31:0], word[63:32]);
+            end
+          end
+          OP_IDLE, OP_WAIT: begin
+            wait_intake_empty();
+            core_cycles(int'(word[31:0]));
+          end
+          OP_DRAIN: begin
+            drain();
+          end
+          OP_END: begin
+            pc = words;
+          end
+          default: begin
+            fail($sformatf("unknown opcode %h in stimulus word %0d", word[127:120], pc));
+          end
+        endcase
+        pc++;
+      end
+
+      drain();
+
+      // let the event queue empty before counting
+      if (ev_stall_pct > 0) begin
+        int quiet = 0;
+        waiting_for = "event queue to empty";
+        while (quiet < 64) begin
+          @(negedge clk_core);
+          progress = 1'b1;
+          quiet = ev_valid ? 0 : quiet + 1;
+        end
+      end
+
+      if (verdicts_checked != case_verdicts)
+        fail($sformatf("%0d verdicts arrived, expected %0d", verdicts_checked, case_verdicts));
+      if (ev_subsequence) begin
+        cfg_read(counter_addr(CNT_EVENTS_LOST), lost_after);
+        $display("[%s] %s: %0d events received, %0d lost", now(), test_name, events_checked, lost_after - lost_before);
+        if (events_checked + int'(lost_after - lost_before) != case_events)
+          fail($sformatf("%0d events received and %0d counted lost, expected %0d in all",
+                         events_checked, lost_after - lost_before, case_events));
+      end else if (events_checked != case_events) begin
+        fail($sformatf("%0d events arrived, expected %0d", events_checked, case_events));
+      end
+    endtask
+
+    // traffic built in the bench
+
+
+    function automatic logic [15:0] counter_addr(int n);
+      return REG_COUNTER + 16'(4 * n);
+    endfunction
+
+    function automatic int sd(int session, int dir);
+      return 2 * session + dir;
+    endfunction
+
+    function automatic logic [28:0] s7_key(int db);
+      return {5'b0, 8'h84, 16'(db)};
+    endfunction
+
+    // queue the beats of one segment
+    function automatic void push_segment(int session, int dir, logic [31:0] seq, bytes_t data);
+      int count = data.size();
+      for (int i = 0; i < count; i += 4) begin
+        beat_t beat;
+        int    bytes = (count - i >= 4) ? 4 : count - i;
+        beat.data = '0;
+        for (int k = 0; k < bytes; k++) beat.data[8*k +: 8] = data[i + k];
+        beat.keep = 4'((1 << bytes) - 1);
+        beat.last = (i + 4 >= count);
+        beat.user = {seq, 1'(dir), 7'(session)};
+        beat_q.push_back(beat);
+      end
+      sent_segments++;
+    endfunction
+
+    // send at the expected sequence number and advance it
+    function automatic int send(int session, int dir, bytes_t data);
+      int index = sent_segments;
+      int lane = sd(session, dir);
+      push_segment(session, dir, next_seq[lane], data);
+      next_seq[lane] = next_seq[lane] + 32'(data.size());
+      return index;
+    endfunction
+
+    function automatic void expect_verdict(int index, bit allow, int reason, int session, int dir);
+      vd_expect_q.push_back('{value: vd_word(allow, reason, session, dir, index), mask: 32'hFFFF_FFFF});
+    endfunction
+
+    function automatic void send_allowed(int session, int dir, bytes_t data);
+      int index = send(session, dir, data);
+      expect_verdict(index, 1'b1, RSN_NONE, session, dir);
+    endfunction
+
+    function automatic void send_denied(int session, int dir, bytes_t data, int reason);
+      int index = send(session, dir, data);
+      expect_verdict(index, 1'b0, reason, session, dir);
+    endfunction
+
+    // TPKT and COTP data TPDU with EOT around one S7comm PDU
+    function automatic bytes_t tpkt(bytes_t pdu);
+      bytes_t packet;
+      int     length = pdu.size() + 7;
+      packet = '{8'h03, 8'h00, 8'(length >> 8), 8'(length), 8'h02, 8'hF0, 8'h80};
+      foreach (pdu[i]) packet.push_back(pdu[i]);
+      return packet;
+    endfunction
+
+    function automatic bytes_t s7_pdu(logic [7:0] rosctr, logic [15:0] pdu_ref, bytes_t parameters, bytes_t data);
+      bytes_t pdu;
+      pdu = '{8'h32, rosctr, 8'h00, 8'h00, pdu_ref[15:8], pdu_ref[7:0],
+              8'(parameters.size() >> 8), 8'(parameters.size()), 8'(data.size() >> 8), 8'(data.size())};
+      if (rosctr == 8'h02 || rosctr == 8'h03) begin
+        pdu.push_back(8'h00);
+        pdu.push_back(8'h00);
+      end
+      foreach (parameters[i]) pdu.push_back(parameters[i]);
+      foreach (data[i]) pdu.push_back(data[i]);
+      return pdu;
+    endfunction
+
+    function automatic bytes_t s7_setup_job(logic [15:0] pdu_ref);
+      bytes_t parameters = '{8'hF0, 8'h00, 8'h00, 8'h01, 8'h00, 8'h01, 8'h01, 8'hE0};
+      bytes_t none = {};
+      return tpkt(s7_pdu(8'h01, pdu_ref, parameters, none));
+    endfunction
+
+    function automatic bytes_t s7_setup_ack(logic [15:0] pdu_ref);
+      bytes_t parameters = '{8'hF0, 8'h00, 8'h00, 8'h01, 8'h00, 8'h01, 8'h01, 8'hE0};
+      bytes_t none = {};
+      return tpkt(s7_pdu(8'h03, pdu_ref, parameters, none));
+    endfunction
+
+    // read job of byte items on data block db, item i at offset + i * stride
+    function automatic bytes_t s7_read_job(logic [15:0] pdu_ref, int items, int db, int offset, int stride, int count);
+      bytes_t parameters = '{8'h04, 8'(items)};
+      bytes_t none = {};
+      for (int i = 0; i < items; i++) begin
+        logic [23:0] address = 24'((offset + i * stride) * 8);
+        bytes_t item = '{8'h12, 8'h0A, 8'h10, 8'h02, 8'(count >> 8), 8'(count), 8'(db >> 8), 8'(db),
+                         8'h84, address[23:16], address[15:8], address[7:0]};
+        foreach (item[k]) parameters.push_back(item[k]);
+      end
+      return tpkt(s7_pdu(8'h01, pdu_ref, parameters, none));
+    endfunction
+
+    function automatic bytes_t s7_read_ack(logic [15:0] pdu_ref);
+      bytes_t parameters = '{8'h04, 8'h01};
+      bytes_t data = '{8'hFF, 8'h04, 8'h00, 8'h20, 8'h00, 8'h00, 8'h00, 8'h00};
+      return tpkt(s7_pdu(8'h03, pdu_ref, parameters, data));
+    endfunction
+
+    // connection-management TPDU, skipped whole by the framer
+    function automatic bytes_t cotp_filler(int length);
+      bytes_t packet = '{8'h03, 8'h00, 8'(length >> 8), 8'(length), 8'h11, 8'hE0};
+      while (packet.size() < length) packet.push_back(8'h00);
+      return packet;
+    endfunction
+
+    function automatic bytes_t slice(bytes_t data, int first, int count);
+      bytes_t part;
+      for (int i = first; i < first + count && i < data.size(); i++) part.push_back(data[i]);
+      return part;
+    endfunction
+
+    function automatic logic [63:0] rule_word(bit read, bit write, bit call, logic [28:0] key,
+                                              int page, int first, int last);
+      return {1'b1, call, write, read, key, 11'(page), 10'(first), 10'(last)};
+    endfunction
+
+    task automatic open_session(int session, bit opcua, bit allow, logic [31:0] seq0, logic [31:0] seq1);
+      cfg_write(REG_SEQ + 16'(8 * session), seq0);
+      cfg_write(REG_SEQ + 16'(8 * session + 4), seq1);
+      cfg_write(REG_SESSION + 16'(4 * session), {29'b0, allow, opcua, 1'b1});
+      next_seq[sd(session, 0)] = seq0;
+      next_seq[sd(session, 1)] = seq1;
+    endtask
+
+    task automatic insert_rule(logic [63:0] rule, output logic [9:0] place);
+      logic [31:0] index;
+      cfg_write(REG_RULE_LO, rule[31:0]);
+      cfg_write(REG_RULE_HI, rule[63:32]);
+      cfg_write(REG_RULE_CMD, 32'd3);
+      cfg_check(REG_STATUS, 32'h0, 32'h4);
+      cfg_read(REG_RULE_INDEX, index);
+      place = index[9:0];
+      cfg_write(REG_RULE_CMD, 32'd2);
+      cfg_check(REG_RULE_RD_LO, rule[31:0]);
+      cfg_check(REG_RULE_RD_HI, rule[63:32]);
+    endtask
+
+    task automatic check_counters(int values[NUM_COUNTERS]);
+      for (int n = 0; n < NUM_COUNTERS; n++)
+        cfg_check(counter_addr(n), 32'(values[n]));
+    endtask
+
+    task automatic start_up(bit wait_for_ready = 1'b1);
+      waiting_for = "reset";
+      while (!rst_core_n || !rst_cfg_n) @(negedge clk_core);
+      if (wait_for_ready) begin
+        wait_ready();
+        $display("[%s] %s: initialization sweep done after %0d cycles", now(), test_name, core_since_release);
+      end
+    endtask
+
+    task automatic reset_core(int cycles);
+      core_reset_cmd = cycles;
+      beat_q.delete();
+      waiting_for = "core reset";
+      @(negedge clk_core);
+      while (!rst_core_n) @(negedge clk_core);
+      sent_segments = 0;
+    endtask
+
+    // directed run: core reset
+
+    // hold a segment and an access ready for the first cycle after the sweep
+    task automatic restart();
+      int id;
+      vd_expect_q.delete();
+      ev_expect_q.delete();
+      foreach (next_seq[i]) next_seq[i] = 32'd0;
+      send_denied(1, 0, s7_setup_job(16'h0303), RSN_CLOSED);
+      id = cfg_post(1'b0, REG_STATUS, 32'h0, 32'h1, 32'hFFFF_FFFF, 1'b1, 1'b1);
+      wait_ready();
+      $display("[%s] %s: sweep done after %0d cycles, first segment and access presented", now(), test_name,
+               core_since_release);
+      core_cycles(1);
+      if (first_accept_cycle != ready_cycle)
+        fail($sformatf("first beat after the sweep taken in cycle %0d, expected the first in_tready cycle %0d",
+                       first_accept_cycle, ready_cycle));
+      cfg_wait(id);
+      drain();
+    endtask
+
+    task automatic test_reset_core();
+      logic [9:0]  place;
+      logic [31:0] value;
+      int          values[NUM_COUNTERS];
+      int          dropped;
+      int          long_index;
+
+      start_up();
+
+      // load a session pair and one rule, and check plain traffic
+      open_session(1, 1'b0, 1'b1, 32'd1000, 32'd5000);
+      open_session(2, 1'b0, 1'b1, 32'd2000, 32'd6000);
+      insert_rule(rule_word(1'b1, 1'b0, 1'b0, s7_key(1), 0, 0, 1023), place);
+
+      send_allowed(1, 0, s7_read_job(16'h0101, 2, 1, 0, 100, 4));
+      send_allowed(1, 1, s7_read_ack(16'h0101));
+      send_allowed(2, 0, s7_setup_job(16'h0202));
+      drain();
+      foreach (values[n]) values[n] = 0;
+      values[CNT_SEGMENTS] = 3;
+      values[CNT_ALLOWED] = 3;
+      values[CNT_ITEMS] = 2;
+      values[CNT_REQUESTS] = 2;
+      values[CNT_MATCHED] = 1;
+      check_counters(values);
+      $display("[%s] %s: traffic before the reset checked, %0d verdicts", now(), test_name, verdicts_checked);
+
+      // move every writable register away from its reset value
+      cfg_write(REG_CONTROL, 32'h1);
+      waiting_for = "STATUS.drained";
+      value = 0;
+      for (int tries = 0; tries < 50 && !value[1]; tries++) cfg_read(REG_STATUS, value);
+      if (!value[1]) fail($sformatf("STATUS %h, expected drained set with pause and no traffic", value));
+      cfg_write(REG_AGE_PERIOD, 32'h0001_0000);
+      cfg_write(REG_SEED0, 32'h1234_5678);
+      cfg_write(REG_SEED1, 32'h0BAD_F00D);
+      cfg_write(REG_RULE_LO, 32'hAAAA_5555);
+      cfg_write(REG_RULE_HI, 32'h0000_1234);
+      cfg_write(REG_RULE_INDEX, 32'h0000_0155);
+      cfg_check(REG_AGE_PERIOD, 32'h0001_0000);
+      cfg_check(REG_SEED0, 32'h1234_5678);
+      cfg_check(REG_SEED1, 32'h0BAD_F00D);
+      cfg_check(REG_RULE_LO, 32'hAAAA_5555);
+      cfg_check(REG_RULE_HI, 32'h0000_1234);
+      cfg_check(REG_RULE_INDEX, 32'h0000_0155, 32'h3FF);
+      cfg_write(REG_CONTROL, 32'h0);
+
+      // stream request and response pairs, then a long segment that the reset cuts
+      for (int k = 0; k < 16; k++) begin
+        send_allowed(1, 0, s7_setup_job(16'h1000 + 16'(k)));
+        send_allowed(1, 1, s7_setup_ack(16'h1000 + 16'(k)));
+      end
+      long_index = send(2, 0, cotp_filler(400));
+      wait_first_beats(long_index + 1);
+
+      // pause holds the intake only at the next boundary, so the long segment keeps going
+      cfg_write(REG_CONTROL, 32'h1);
+      if (!in_segment || firsts != long_index + 1)
+        fail("bench: the long segment ended before the core reset");
+      core_cycles(4);
+      dropped = vd_expect_q.size();
+      $display("[%s] %s: core reset in segment %0d after %0d of its beats, %0d segments without verdict",
+               now(), test_name, long_index, segment_beats, dropped + 1);
+
+      reset_core(6);
+      restart();
+      // registers and counters back at reset values
+      cfg_check(REG_ID, ID_VALUE);
+      cfg_check(REG_CONTROL, 32'h0);
+      cfg_check(REG_STATUS, 32'h1);
+      cfg_check(REG_AGE_PERIOD, 32'h0);
+      cfg_check(REG_SEED0, SEED0_RESET);
+      cfg_check(REG_SEED1, SEED1_RESET);
+      cfg_check(REG_STORE_COUNT, 32'h0);
+      cfg_check(REG_RULE_LO, 32'h0);
+      cfg_check(REG_RULE_HI, 32'h0);
+      cfg_check(REG_RULE_INDEX, 32'h0);
+      cfg_check(REG_RULE_CMD, 32'h0);
+      cfg_check(REG_RULE_RD_LO, 32'h0);
+      cfg_check(REG_RULE_RD_HI, 32'h0);
+      cfg_check(REG_SESSION + 16'(4 * 1), 32'h0);
+      cfg_check(REG_SESSION + 16'(4 * 2), 32'h0);
+      foreach (values[n]) values[n] = 0;
+      values[CNT_SEGMENTS] = 1;
+      values[CNT_BLOCKED] = 1;
+      check_counters(values);
+
+      // a second reset with verdicts held back, so that several segments are in flight
+      open_session(1, 1'b0, 1'b1, 32'd7000, 32'd8000);
+      vd_hold = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        void'(send(1, 0, s7_setup_job(16'h2000 + 16'(k))));
+        void'(send(1, 1, s7_setup_ack(16'h2000 + 16'(k))));
+      end
+      core_cycles(100);
+      $display("[%s] %s: core reset with %0d segments in flight and their verdicts held back%s", now(), test_name,
+               firsts - verdicts, in_segment ? ", in mid-segment" : "");
+      reset_core(6);
+      vd_hold = 1'b0;
+      restart();
+      check_counters(values);
+
+      // the rule and the outstanding request are gone
+      cfg_write(REG_RULE_INDEX, 32'(place));
+      cfg_write(REG_RULE_CMD, 32'd2);
+      cfg_check(REG_RULE_RD_HI, 32'h0, 32'h8000_0000);
+      open_session(1, 1'b0, 1'b1, 32'd7000, 32'd8000);
+      open_session(2, 1'b0, 1'b1, 32'd9000, 32'd10000);
+      send_denied(2, 1, s7_setup_ack(16'h0202), RSN_UNSOLICITED);
+      ev_expect_q.push_back(ev_word(RSN_UNSOLICITED, 2, 1, 3, 29'h0202, 21'd0));
+      send_denied(1, 0, s7_read_job(16'h0404, 1, 1, 0, 0, 4), RSN_NO_RULE);
+      ev_expect_q.push_back(ev_word(RSN_NO_RULE, 1, 0, 0, s7_key(1), 21'd0));
+      send_denied(1, 0, s7_setup_job(16'h0505), RSN_BLOCKED);
+      drain();
+      cfg_check(REG_SESSION + 16'(4 * 1), 32'h0000_000D);
+      cfg_check(REG_SESSION + 16'(4 * 2), 32'h0000_0015);
+      foreach (values[n]) values[n] = 0;
+      values[CNT_SEGMENTS] = 4;
+      values[CNT_DENIED] = 2;
+      values[CNT_BLOCKED] = 2;
+      values[CNT_ITEMS] = 1;
+      values[CNT_ITEMS_DENIED] = 1;
+      values[CNT_UNSOLICITED] = 1;
+      check_counters(values);
+    endtask
+
+    // directed run: register-port reset
+
+    task automatic test_reset_cfg();
+      int          held;
+      int          id;
+      int          pairs = 0;
+      logic [31:0] first_value;
+      realtime     sweep_end;
+
+      // an access held by the sweep, cut by the register-port reset
+      start_up(1'b0);
+      held = cfg_post(1'b0, REG_ID, 32'h0, ID_VALUE, 32'hFFFF_FFFF, 1'b1);
+      cfg_cycles(40);
+      if (in_tready === 1'b1) fail("bench: the sweep ended before the register-port reset");
+      if (cfg_done.exists(held)) fail("an access completed during the initialization sweep, expected it held");
+      cfg_reset_cmd = 4;
+      id = cfg_post(1'b1, REG_SESSION + 16'(4 * 9), 32'h5, 32'h0, 32'h0, 1'b0);
+      cfg_wait(id);
+      sweep_end = core_release_time + SWEEP_CYCLES * period_ns;
+      if (cfg_ack_time[id] < sweep_end)
+        fail($sformatf("write after the register-port reset acknowledged at %0.1f ns, before the sweep could end (%0.1f ns), expected it held",
+                       cfg_ack_time[id], sweep_end));
+      if (cfg_done.exists(held)) fail("the access cut by the register-port reset was acknowledged");
+      cfg_check(REG_SESSION + 16'(4 * 9), 32'h5);
+      cfg_check(REG_ID, ID_VALUE);
+      $display("[%s] %s: access held by the sweep and cut by the reset checked", now(), test_name);
+
+      // traffic that the register-port resets must not disturb
+      cfg_write(REG_SEED0, 32'h0F0F_3C3C);
+      open_session(3, 1'b0, 1'b1, 32'd100, 32'd200);
+
+      // resets at every point of an access
+      for (int delay = 0; delay < 12; delay++) begin
+        logic [15:0] addr = REG_SESSION + 16'(4 * (20 + delay));
+        for (int k = 0; k < 2; k++) begin
+          send_allowed(3, 0, s7_setup_job(16'(pairs)));
+          send_allowed(3, 1, s7_setup_ack(16'(pairs)));
+          pairs++;
+        end
+
+        if (delay % 3 == 2) held = cfg_post(1'b0, REG_SEED0, 32'h0, 32'h0, 32'h0, 1'b0);
+        else held = cfg_post(1'b1, addr, 32'h5, 32'h0, 32'h0, 1'b0);
+        waiting_for = "access to start";
+        while (!cfg_req_time.exists(held)) @(negedge clk_cfg);
+        cfg_cycles(delay);
+        cfg_reset_cmd = 3;
+
+        // the access after the reset starts in its first cycle
+        case (delay % 3)
+          0: begin
+            id = cfg_post(1'b0, addr, 32'h0, 32'h0, 32'h0, 1'b0);
+            cfg_wait(id);
+            first_value = cfg_result[id];
+            if (first_value != 32'h0 && first_value != 32'h5)
+              fail($sformatf("SESSION read after a reset cut its write gave %h, expected 0 or 5", first_value));
+            if (cfg_done.exists(held) && first_value != 32'h5)
+              fail($sformatf("SESSION read %h after its write was acknowledged, expected 5", first_value));
+            cfg_check(addr, first_value);
+          end
+          1: begin
+            id = cfg_post(1'b1, addr, 32'h3, 32'h0, 32'h0, 1'b0);
+            cfg_wait(id);
+            cfg_check(addr, 32'h3);
+          end
+          default: begin
+            id = cfg_post(1'b0, REG_ID, 32'h0, ID_VALUE, 32'hFFFF_FFFF, 1'b1);
+            cfg_wait(id);
+            cfg_check(REG_SEED0, 32'h0F0F_3C3C);
+          end
+        endcase
+        $display("[%s] %s: register-port reset %0d cycles into an access checked (%s before it)", now(), test_name,
+                 delay, cfg_done.exists(held) ? "acknowledged" : "not acknowledged");
+      end
+
+      drain();
+      cfg_check(counter_addr(CNT_SEGMENTS), 32'(2 * pairs));
+      cfg_check(counter_addr(CNT_ALLOWED), 32'(2 * pairs));
+      cfg_check(counter_addr(CNT_REQUESTS), 32'(pairs));
+      cfg_check(counter_addr(CNT_MATCHED), 32'(pairs));
+      cfg_check(REG_STORE_COUNT, 32'h0, 32'h3F);
+    endtask
+
+    // directed run: requests that meet
+
+    task automatic test_race();
+      logic [9:0]  place;
+      logic [63:0] rule_old;
+      logic [63:0] rule_new;
+      bytes_t      job;
+      int          id;
+      int          first_rule_segment;
+      int          allowed;
+      int          denied;
+      int          event_number;
+      int          request;
+      int          base;
+      int          previous;
+      int          reads;
+      logic [31:0] value;
+      realtime     sweep_end;
+
+      // accesses presented during the sweep wait and then complete
+      start_up(1'b0);
+      core_cycles(20);
+      id = cfg_post(1'b1, REG_SEED1, 32'h1357_9BDF, 32'h0, 32'h0, 1'b0);
+      request = cfg_post(1'b0, REG_STATUS, 32'h0, 32'h1, 32'h1, 1'b1);
+      cfg_wait(request);
+      sweep_end = core_release_time + SWEEP_CYCLES * period_ns;
+      if (cfg_ack_time[id] < sweep_end || cfg_ack_time[request] < sweep_end)
+        fail($sformatf("access during the sweep acknowledged at %0.1f ns, expected after %0.1f ns",
+                       cfg_ack_time[id], sweep_end));
+      cfg_check(REG_SEED1, 32'h1357_9BDF);
+      $display("[%s] %s: accesses during the sweep checked", now(), test_name);
+
+      // SEQ written while a segment of that session-direction is in flight
+      open_session(5, 1'b0, 1'b1, 32'd1000, 32'd3000);
+      insert_rule(rule_word(1'b1, 1'b0, 1'b0, s7_key(1), 0, 0, 1023), place);
+      job = s7_read_job(16'h0, 18, 1, 0, 8, 4);
+      for (int round = 0; round < 6; round++) begin
+        int          delays[6] = '{0, 3, 10, 25, 45, 60};
+        logic [31:0] written = 32'h4000_0000 + 32'(round) * 32'h1000;
+        logic [31:0] old_seq = next_seq[sd(5, 0)];
+        int          first;
+
+        first = send(5, 0, slice(job, 0, 200));
+        expect_verdict(first, 1'b1, RSN_NONE, 5, 0);
+        wait_first_beats(first + 1);
+        core_cycles(delays[round]);
+        cfg_write(REG_SEQ + 16'(8 * 5), written);
+        drain();
+
+        // the old position is stale and the written one starts a fresh message
+        push_segment(5, 0, old_seq + 200, slice(job, 200, job.size() - 200));
+        expect_verdict(sent_segments - 1, 1'b0, RSN_SEQUENCE, 5, 0);
+        next_seq[sd(5, 0)] = written;
+        send_allowed(5, 0, s7_read_job(16'(16'h0100 + round), 2, 1, 40, 16, 2));
+        send_allowed(5, 1, s7_read_ack(16'(16'h0100 + round)));
+        send_allowed(5, 0, s7_read_job(16'(16'h0200 + round), 1, 1, 500, 0, 8));
+        send_allowed(5, 1, s7_read_ack(16'(16'h0200 + round)));
+        drain();
+        $display("[%s] %s: SEQ write %0d cycles into an in-flight segment checked", now(), test_name, delays[round]);
+      end
+      cfg_check(REG_STORE_COUNT, 32'h0, 32'h3F);
+
+      // rule rewritten under traffic
+      for (int s = 0; s < 24; s++) open_session(20 + s, 1'b0, 1'b1, 32'(1000 * s), 32'd0);
+      rule_old = rule_word(1'b1, 1'b0, 1'b0, s7_key(7), 0, 0, 1023);
+      rule_new = rule_word(1'b1, 1'b0, 1'b0, s7_key(7), 0, 0, 15);
+      insert_rule(rule_old, place);
+      cfg_write(REG_RULE_LO, rule_new[31:0]);
+      cfg_write(REG_RULE_HI, rule_new[63:32]);
+      cfg_write(REG_RULE_INDEX, 32'(place));
+      vd_mode = MODE_RECORD;
+      ev_mode = MODE_RECORD;
+      vd_seen_q.delete();
+      ev_seen_q.delete();
+      first_rule_segment = sent_segments;
+      for (int s = 0; s < 24; s++) void'(send(20 + s, 0, s7_read_job(16'(s), 1, 7, 100, 0, 4)));
+      wait_first_beats(first_rule_segment + 8);
+      id = cfg_post(1'b1, REG_RULE_CMD, 32'd1, 32'h0, 32'h0, 1'b0);
+      cfg_wait(id);
+      drain();
+
+      if (vd_seen_q.size() != 24) fail($sformatf("%0d verdicts under the rule write, expected 24", vd_seen_q.size()));
+      allowed = 0;
+      denied = 0;
+      event_number = 0;
+      foreach (vd_seen_q[i]) begin
+        logic [31:0] got = vd_seen_q[i].value;
+        logic [31:0] allow_word = vd_word(1'b1, RSN_NONE, 20 + i, 0, first_rule_segment + i);
+        logic [31:0] deny_word = vd_word(1'b0, RSN_RANGE, 20 + i, 0, first_rule_segment + i);
+        if (got == allow_word) begin
+          if (denied > 0) fail($sformatf("verdict %s allowed after a lookup saw the new rule, expected RANGE", vd_text(got)));
+          if (first_beat_time[first_rule_segment + i] > cfg_ack_time[id])
+            fail($sformatf("verdict %s allowed for a segment started after the rule write completed, expected RANGE", vd_text(got)));
+          allowed++;
+        end else if (got == deny_word) begin
+          if (vd_seen_q[i].at < cfg_req_time[id])
+            fail($sformatf("verdict %s denied before the rule write was requested, expected allow", vd_text(got)));
+          if (event_number >= ev_seen_q.size())
+            fail($sformatf("no event for the denied verdict %s, expected one", vd_text(got)));
+          else if (ev_seen_q[event_number].value != ev_word(RSN_RANGE, 20 + i, 0, 0, s7_key(7), 21'd100))
+            fail($sformatf("event mismatch: expected %s, got %s",
+                           ev_text(ev_word(RSN_RANGE, 20 + i, 0, 0, s7_key(7), 21'd100)),
+                           ev_text(ev_seen_q[event_number].value)));
+          event_number++;
+          denied++;
+        end else begin
+          fail($sformatf("verdict mismatch under the rule write: expected %s or %s, got %s",
+                         vd_text(allow_word), vd_text(deny_word), vd_text(got)));
+        end
+        verdicts_checked++;
+      end
+      if (event_number != ev_seen_q.size())
+        fail($sformatf("%0d events under the rule write, expected %0d", ev_seen_q.size(), event_number));
+      events_checked += event_number;
+      $display("[%s] %s: rule write under traffic checked, %0d lookups saw the old rule and %0d the new",
+               now(), test_name, allowed, denied);
+      vd_mode = MODE_QUEUE;
+      ev_mode = MODE_QUEUE;
+
+      // counter read against its increments
+      open_session(6, 1'b0, 1'b1, 32'd50, 32'd60);
+      cfg_read(counter_addr(CNT_SEGMENTS), value);
+      base = int'(value) - verdicts;
+      previous = int'(value);
+      for (int k = 0; k < 30; k++) begin
+        send_allowed(6, 0, s7_setup_job(16'(16'h0600 + k)));
+        send_allowed(6, 1, s7_setup_ack(16'(16'h0600 + k)));
+      end
+      reads = 0;
+      while (beat_q.size() > 0 || verdicts != lasts || in_segment) begin
+        int low;
+        int high;
+        request = cfg_post(1'b0, counter_addr(CNT_SEGMENTS), 32'h0, 32'h0, 32'h0, 1'b0);
+        cfg_wait(request);
+        value = cfg_result[request];
+        low = base + cfg_verdicts_at_req[request];
+        high = base + cfg_firsts_at_ack[request];
+        if (int'(value) < low || int'(value) > high || int'(value) < previous)
+          fail($sformatf("SEGMENTS read %0d during traffic, expected between %0d and %0d and not below %0d",
+                         value, low, high, previous));
+        previous = int'(value);
+        reads++;
+      end
+      drain();
+      cfg_check(counter_addr(CNT_SEGMENTS), 32'(base + verdicts));
+      $display("[%s] %s: %0d counter reads against increments checked", now(), test_name, reads);
+    endtask
+
+  endclass
+
+  Sequencer sequencer;
+
+  // run
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "s7";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("gaps=%d", gaps_pct)) gaps_pct = 0;
+    if (!$value$plusargs("vd_stall=%d", vd_stall_pct)) vd_stall_pct = 0;
+    if (!$value$plusargs("ev_stall=%d", ev_stall_pct)) ev_stall_pct = 0;
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    if (!$value$plusargs("spacing=%d", spacing)) spacing = 0;
+    if (!$value$plusargs("saturate_from=%d", saturate_from)) saturate_from = -1;
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    verbose = $test$plusargs("verbose");
+    rng_state = 32'(seed) * 32'h9E37_79B1 + 32'h7F4A_7C15;
+    if (rng_state == 0) rng_state = 1;
+    workload = test_name == "workload";
+    sequencer = new;
+    foreach (next_seq[i]) next_seq[i] = 32'd0;
+    $display("dpi_tb: test %s, seed %0d, core period %0.3f ns, gaps %0d%%, spacing %0d, vd stall %0d%%, ev stall %0d%%",
+             test_name, seed, period_ns, gaps_pct, spacing, vd_stall_pct, ev_stall_pct);
+
+    case (test_name)
+      "reset_core": sequencer.test_reset_core();
+      "reset_cfg":  sequencer.test_reset_cfg();
+      "race":       sequencer.test_race();
+      default: begin
+        sequencer.start_up(1'b0);
+        sequencer.run_case(test_name);
+      end
+    endcase
+
+    sequencer.drain();
+    if (vd_expect_q.size() != 0)
+      fail($sformatf("%0d verdicts missing, expected next %s", vd_expect_q.size(), vd_text(vd_expect_q[0].value)));
+    if (ev_expect_q.size() != 0)
+      fail($sformatf("%0d events missing, expected next %s", ev_expect_q.size(), ev_text(ev_expect_q[0])));
+    while (cfg_busy || cfg_q.size() != 0) @(negedge clk_core);
+
+    $display("[%s] %s: %0d segments sent, %0d verdicts checked, %0d events checked, %0d cycles", now(), test_name,
+             segments_total, verdicts_checked, events_checked, cycle);
+    if (workload) begin
+      $display("[%s] %s: verdict latency %0d cycles over %0d segments with nothing queued, %0d over all that found vd_valid low",
+               now(), test_name, latency_max, latency_samples, latency_free_max);
+      $display("[%s] %s: in_tready fell for at most %0d consecutive cycles while in_tvalid was high", now(), test_name,
+               refused_max);
+      $display("FIGURE decoder_stall_cycles %0d", stall_cycles);
+      $display("FIGURE decoder_gap_cycles %0d", saturate_from >= 0 ? refused_max : gap_max);
+      $display("FIGURE verdict_latency_cycles %0d", latency_max);
+    end
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
