@@ -649,6 +649,9 @@ module dpi_aligner
   end
 
   // field walk over the four lanes
+  // A field that fails a pure check still leads on to its successor, so that the
+  // check stays out of the walk; the failure kills the state at the end of the word
+  // and masks everything after it.
   logic [NP-1:0]      fin [4];
   logic [NP-1:0]      st [5];
   logic [3:0]         mal;
@@ -858,15 +861,15 @@ module dpi_aligner
       nx[J_N] = fin[i][J_FUNC] & ((b == 8'h04) | (b == 8'h05));
       nx[SK_JF] = fin[i][J_FUNC] & (b != 8'h04) & (b != 8'h05) & !cflags[SRC_JF][i][0];
       unw[i] = unw[i] | (fin[i][J_FUNC] & (b != 8'h04) & (b != 8'h05) & (b != 8'hF0));
-      nx[I_SPEC] = fin[i][J_N] & (b != 8'd0) & (p_at_n[i] == 16'd2 + 16'd12 * 16'(b));
+      nx[I_SPEC] = fin[i][J_N];
       mal[i] = mal[i] | (fin[i][J_N] & !((b != 8'd0) & (p_at_n[i] == 16'd2 + 16'd12 * 16'(b))));
 
       // S7comm items
-      nx[I_LEN] = fin[i][I_SPEC] & (b == 8'h12);
-      nx[I_SYN] = fin[i][I_LEN] & (b == 8'h0A);
-      nx[I_T] = fin[i][I_SYN] & (b == 8'h10);
-      nx[I_C] = fin[i][I_T] & (b >= 8'h01) & (b <= 8'h08);
-      nx[I_DBA] = fin[i][I_C] & (be[i+2] != 16'd0) & ((wb[i+1] != 8'h01) | (be[i+2] == 16'd1));
+      nx[I_LEN] = fin[i][I_SPEC];
+      nx[I_SYN] = fin[i][I_LEN];
+      nx[I_T] = fin[i][I_SYN];
+      nx[I_C] = fin[i][I_T];
+      nx[I_DBA] = fin[i][I_C];
       nx[I_ADDR] = fin[i][I_DBA];
       mal[i] = mal[i]
              | (fin[i][I_SPEC] & (b != 8'h12))
@@ -956,9 +959,9 @@ module dpi_aligner
       nx[node(X_WV, N_ENC)] = nx[node(X_WV, N_ENC)] | (fin[i][LIST_N] & pos[i] & !svc_call);
 
       // WriteValue
-      nx[IR_LEN] = fin[i][WV_ATTR] & (v32[i][31:21] == '0);
+      nx[IR_LEN] = fin[i][WV_ATTR];
       mal[i] = mal[i] | (fin[i][WV_ATTR] & (v32[i][31:21] != '0));
-      item_at[i] = item_at[i] | (fin[i][WV_ATTR] & (v32[i][31:21] == '0));
+      item_at[i] = item_at[i] | fin[i][WV_ATTR];
       nx[IR_B] = fin[i][IR_LEN] & pos[i];
       nx[DV_MASK] = (fin[i][IR_LEN] & !pos[i]) | fin[i][IR_B];
       nx[V_ENC] = nx[V_ENC] | (fin[i][DV_MASK] & (b[7:6] == 2'b00) & b[0]);
@@ -1015,6 +1018,25 @@ module dpi_aligner
       end
       if (set_elems[i]) begin
         elems_e[i+1] = len_flags[i][4:1];
+      end
+    end
+  end
+
+  // failures before each lane
+  logic [3:0] failed_before;
+  logic       first_opaque;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      failed_before[i] = 1'b0;
+      for (int k = 0; k < i; k++) begin
+        failed_before[i] = failed_before[i] | mal[k] | opq[k];
+      end
+    end
+    first_opaque = 1'b0;
+    for (int i = 3; i >= 0; i--) begin
+      if (mal[i] || opq[i]) begin
+        first_opaque = !mal[i];
       end
     end
   end
@@ -1114,6 +1136,10 @@ module dpi_aligner
         p_next[D_OPQ] = 1'b1;
         word_dead = 1'b1;
       end
+    end
+    if ((|mal) || (|opq)) begin
+      p_next = '0;
+      p_next[first_opaque ? D_OPQ : D_MAL] = 1'b1;
     end
     if (p_next[D_MAL] || p_next[D_OPQ]) begin
       rem_raw_next = 24'd1;
@@ -1284,10 +1310,10 @@ module dpi_aligner
       reason = RSN_DEFAULT;
     end
     for (int i = 3; i >= 0; i--) begin
-      if (mal[i]) begin
+      if (mal[i] && !failed_before[i]) begin
         deny = 1'b1;
         reason = RSN_MALFORMED;
-      end else if ((opq[i] || unw[i]) && !allow) begin
+      end else if ((opq[i] || unw[i]) && !allow && !failed_before[i]) begin
         deny = 1'b1;
         reason = RSN_DEFAULT;
       end
@@ -1317,7 +1343,7 @@ module dpi_aligner
     item_offset = '0;
     item_length_out = 18'd1;
     for (int i = 0; i < 4; i++) begin
-      if (item_at[i]) begin
+      if (item_at[i] && !mal[i] && !failed_before[i]) begin
         item = 1'b1;
         if (!proto) begin
           item_kind = kind0 ? KIND_WRITE : KIND_READ;
@@ -1386,7 +1412,7 @@ module dpi_aligner
       if (fin[i][node(X_ME, N_F3)]) begin
         hash_role[i] = H_U1_CONT;
       end
-      if (!lane_valid[i] || fin[i][D_MAL] || fin[i][D_OPQ]) begin
+      if (!lane_valid[i] || fin[i][D_MAL] || fin[i][D_OPQ] || failed_before[i]) begin
         hash_role[i] = H_NONE;
       end
     end
