@@ -508,6 +508,7 @@ Each is an objectId (NodeId), a methodId (NodeId) and inputArguments, an Int32 c
 The item is made when the methodId is complete: kind call, object key from both NodeIds, offset 0, and length 1.
 
 A count or length below 1 (including -1, null) means no elements or bytes.
+Counts and lengths of 2^24 or more are not supported, and the message is then denied as malformed at its end.
 
 NodeId
 ^^^^^^
@@ -609,6 +610,66 @@ An opaque session-direction is encrypted, and its bytes are no longer parsed unt
 With the default action allow, its segments are allowed.
 With the default action deny, the segment in which it becomes opaque, and every later one, is denied with reason ``DEFAULT``.
 The same default action applies to a PDU of a kind that the decoder does not walk, from the point where its kind is known; that PDU is then neither tracked nor matched if denied.
+
+Saved parser state
+~~~~~~~~~~~~~~~~~~
+
+Each session-direction's parser state is 288 bits: the context word in ``u_ctx_parse`` (bits [287:256]) and eight carry words, word i in ``u_carry`` i mod 4 at address {session, direction, i / 4} (bits [32i+31:32i]).
+It holds everything needed to resume at any byte, so no byte is replayed.
+Bit 287 marks a saved state: initialization and a ``SEQ`` write clear the context word, and a state without the mark is read as all zeros, the start of a message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Bits
+     - Unit
+     - Content
+   * - [4:0]
+     - framer
+     - Phase (S7comm 0 to 8, OPC UA 0 to 17, 31 failed).
+   * - [28:5]
+     - framer
+     - Bytes left in the open header field, minus 1.
+   * - [52:29]
+     - framer
+     - Bytes left in the TPKT packet or chunk.
+   * - [84:53]
+     - framer
+     - The last three header bytes, or the request id in an ``MSG`` or ``OPN`` body.
+   * - [86:85], [88:87], [89]
+     - framer
+     - Message type, chunk type, policy URI mismatch.
+   * - [97:90]
+     - aligner
+     - Walk phase (0 message start, 136 malformed, 137 opaque).
+   * - [121:98]
+     - aligner
+     - Bytes left in the open field, minus 1.
+   * - [145:122]
+     - aligner
+     - The last three payload bytes, which are the held-over bytes of a cut field.
+   * - [169:146]
+     - aligner
+     - OPC UA items left. S7comm: items left [153:146], PDU reference [169:154].
+   * - [193:170]
+     - aligner
+     - Call arguments left, or the DataValue's remaining fields. S7comm: data length [185:170], item length [7:0] in [193:186].
+   * - [217:194]
+     - aligner
+     - Array elements left. S7comm: parameter length, or the item key.
+   * - [228:218]
+     - aligner
+     - Service. Variant type, array and dimension flags, ExpandedNodeId and LocalizedText flags. S7comm: item kind and item length [17:8].
+   * - [260:229]
+     - decoder
+     - Running key CRC.
+   * - [286:261]
+     - (none)
+     - Zero.
+   * - [287]
+     - intake
+     - Saved-state mark.
 
 Rule check
 ----------
@@ -866,5 +927,8 @@ In the scan modes ``test_mode`` takes each reset straight from its pin.
 Throughput and latency
 ----------------------
 
-With ``in_tvalid`` held high and both ready inputs high, the block takes one beat every cycle within a segment and leaves at most two idle cycles between segments.
+The decoder takes one word every cycle within a segment and idles at most two cycles between segments.
+At line rate every frame brings at least 19 word times that the block never sees, so the classifier always leaves idle cycles between segments.
+With at least two idle cycles between segments and both ready inputs high, ``in_tready`` never falls.
+With ``in_tvalid`` held high throughout, the intake's queue fills, and ``in_tready`` then falls for at most two consecutive cycles at a time.
 A verdict leaves at most 12 cycles after the cycle in which its segment's last beat was accepted, when nothing else is queued.

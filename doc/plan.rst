@@ -114,6 +114,17 @@ This loop, from the decoder's view register through length extraction, the posit
 It is the design's critical path.
 Field ends are computed for all four start offsets in parallel and only selected in series, and the aligner and decoder are placed as one cluster.
 
+The walk lives in the aligner's stage, as a one-hot phase register with 138 phases (28 in the framer).
+For each byte lane, the fields that can end there are found in parallel for every start lane.
+A fixed field of s bytes that starts at lane j ends at lane j + s - 1, which is only wiring.
+A counted field (a string, a ByteString, a skip or an array) ends where small-value flags of its count say, and these flags are computed ahead for each count source and start lane.
+A field already open at the start of the word ends where the registered remaining-count flags say.
+The next phase is one AND-OR level over the fields that end at each lane, and chains of empty fields (element end, array end, Variant end, item end) are folded into those targets, so each lane costs about four gate levels.
+The loop register holds the one-hot phase, the remaining-count flags for the next word and the counts themselves as a raw value plus a correction, so no subtractor sits inside the loop.
+Field values are positional: a field of up to 4 bytes is the last bytes of a three-byte history joined to the word, so bytes are never realigned inside the loop.
+Checks that do not steer the walk, such as P = 2 + 12N, stay outside it and fail the state at the end of the word.
+The key CRC is computed one stage later, in the decoder, from the bytes that the walk marks.
+
 Resuming a session-direction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -177,6 +188,41 @@ Of the 8.0 ns period the setup uncertainty takes 0.24 ns and a flop's setup abou
 So every read data bit goes straight into a flop beside the macro's pin edge, with no logic between, and every SRAM clock pin is placed at least 0.2 ns ahead of its read flops on the tree.
 The early clock also eases the macros' input hold of up to 1.0 ns.
 The macros' input setup is negative, so their address and control pins have several nanoseconds to spare.
+
+Rule capacity
+~~~~~~~~~~~~~
+
+Each rule has one candidate set in each way, chosen by two independently seeded hashes of its key and page.
+``model/capacity.py`` places random rule sets with random seeds, 500 sets of each size, once with the insert command alone and once with software moving blocking rules to their other set (at most 500 moves a rule).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rules
+     - Fit by insert alone
+     - Fit with moves
+   * - 200
+     - 35%
+     - 100%
+   * - 300
+     - 0.6%
+     - 100%
+   * - 400
+     - 0%
+     - 100%
+   * - 500
+     - 0%
+     - 89%
+   * - 600
+     - 0%
+     - 22%
+   * - 800
+     - 0%
+     - 0%
+
+So you can count on 400 rules with moves, about 40% of the 1,024 entries.
+Where a rule set does not fit, change the seeds and reload.
 
 Floorplan
 ---------

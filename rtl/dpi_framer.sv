@@ -723,8 +723,12 @@ module dpi_framer
     packed_data = '0;
     packed_count = '0;
     for (int i = 0; i < 4; i++) begin
+      for (int o = 0; o < 4; o++) begin
+        if (payload[i] && packed_count == 3'(o)) begin
+          packed_data[8*o +: 8] = wb[i+3];
+        end
+      end
       if (payload[i]) begin
-        packed_data[8*int'(packed_count) +: 8] = wb[i+3];
         packed_count = packed_count + 3'd1;
       end
     end
