@@ -1,0 +1,82 @@
+# dpi flow settings for OpenROAD-flow-scripts
+
+DPI_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+DPI_FLOW := $(DPI_ROOT)/flow
+export DPI_ROOT
+
+# Design
+export DESIGN_NAME = dpi
+export DESIGN_NICKNAME = dpi
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 4
+
+# The package goes first because every unit imports it.
+export VERILOG_FILES ?= $(DPI_ROOT)/rtl/dpi_pkg.sv \
+  $(sort $(filter-out %/dpi_pkg.sv,$(wildcard $(DPI_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(DPI_ROOT)/constraints/dpi.sdc
+
+# SRAM views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist \
+        RM_IHPSG13_2P_512x32_c2_bm_bist \
+        RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Corners
+# The flow repairs both corners. Synthesis maps against the slow corner,
+# where the setup limit is judged.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8000
+
+# Floorplan
+# The core is 2,379.84 x 1,587.6 um: 4,958 sites by 420 rows, 3:2.
+export DIE_AREA = 0 0 2400 1610.28
+export CORE_AREA = 10.08 11.34 2389.92 1598.94
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(DPI_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(DPI_FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+# The floorplan script places the SRAMs and the pins. As FOOTPRINT_TCL it
+# also keeps the pin placer of the placement step away from the pins, and
+# LOAD_ADDITIONAL_FILES = 0 keeps the pad views out.
+export FOOTPRINT_TCL = $(DPI_FLOW)/floorplan.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(DPI_FLOW)/scan_replace.tcl
+export TAPCELL_TCL = $(DPI_FLOW)/rows.tcl
+export PDN_TCL = $(DPI_FLOW)/pdn.tcl
+
+# Reports
+# The stage reports are left out to save about a minute a stage in CI.
+export SKIP_REPORT_METRICS = 1
+
+# Placement
+# Timing-driven placement removes buffers, which would undo the scan
+# nets, so placement is driven by wire length and routability alone.
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(DPI_FLOW)/global_place_post.tcl
+
+# Scan
+# Chains on clk_core; clk_cfg gets one more.
+export DPI_SCAN_CHAINS = 8
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.03
+# SDC_FILE is unset by the clock tree step, which must read the SDC again.
+export DPI_SDC = $(SDC_FILE)
