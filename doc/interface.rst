@@ -465,7 +465,7 @@ A ``CLO`` body is skipped, and ``CLO`` is allowed and not tracked.
 An ``OPN`` chunk carries the secure channel id (4), the security policy URI (String), the sender certificate (ByteString), the receiver certificate thumbprint (ByteString), the sequence number (4) and the request id (4), then the body, which is skipped.
 If the policy URI is exactly the 47 bytes ``http://opcfoundation.org/UA/SecurityPolicy#None``, the ``OPN`` is a request in direction 0 and a response in direction 1, with its request id.
 Any other policy encrypts the channel: the session-direction becomes opaque, starting with this chunk.
-An ``OPN`` chunk that ends before its request id is complete is malformed.
+An ``OPN`` chunk that ends with or before the last byte of its policy URI is malformed, whatever the policy, and with the None policy so is one that ends before its request id is complete.
 
 A ``MSG`` in direction 1 is a response with its request id, and its body is skipped.
 A ``MSG`` in direction 0 is a request, and its body begins with the service's type id, a NodeId that must be in a numeric encoding with namespace 0, or it is malformed.

@@ -445,7 +445,7 @@ class OpcuaParser(Parser):
     def opn_chunk(self, remaining):
         self.opn_done = False
         self.opn_request_id = 0
-        fields = self.run_opn()
+        fields = self.run_opn(remaining)
         next(fields)
         for _ in range(remaining):
             fields.send((yield))
@@ -453,10 +453,13 @@ class OpcuaParser(Parser):
             self.fail()
         self.emit("request" if self.direction == 0 else "response", reference=self.opn_request_id)
 
-    def run_opn(self):
+    def run_opn(self, remaining):
         yield from self.skip(4)
         length = yield from self.read_int32()
         uri = yield from self.read_bytes(max(length, 0))
+        # A chunk that ends with its policy URI lacks the certificate fields.
+        if 8 + max(length, 0) >= remaining:
+            self.fail()
         if uri != NONE_POLICY:
             self.become_opaque()
         for _ in range(2):

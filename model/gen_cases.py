@@ -795,6 +795,23 @@ def case_s7():
     r = ref()
     byte_segments(case, 4, 0, s7_write_job(r, [s7_item(AREA_MERKER, 0, 8, 0x02, 3)], [b"abc"]))
     expect(case.send(4, 1, s7_write_ack(r, 1)), ALLOW)
+
+    # a PDU over two data TPDUs split at every offset, with a management packet of 7 to 12 bytes between
+    for split in range(37):
+        r = ref()
+        pdu = s7_pdu(1, r, bytes([0x04, 2]) + s7_item(AREA_DB, 10, 4, 0x02, 4) + s7_item(AREA_MERKER, 0, 3, 0x04, 1))
+        management = bytes([3, 0]) + be16(7 + split % 6) + bytes([2 + split % 6, 0x80]) + bytes(1 + split % 6)
+        stream = tpkt(pdu[:split], eot=False) + management + tpkt(pdu[split:], number=1)
+        response = s7_read_ack(r, [4, 2])
+        verdicts = case.stream(4, 0, stream, cuts=[split + 9])
+        verdicts += case.stream(4, 1, tpkt(response[7:20], eot=False) + tpkt(response[20:]), cuts=[split % 29 + 1])
+        for verdict in verdicts:
+            expect(verdict, ALLOW)
+
+    # the largest read job of single bytes, and its response
+    r = ref()
+    items = [s7_item(AREA_DB, 20, 50 * i, 0x02, 1 + i % 5) for i in range(19)]
+    s7_exchange(case, 4, s7_read_job(r, items), s7_read_ack(r, [1 + i % 5 for i in range(19)]))
     return case
 
 
@@ -1068,7 +1085,7 @@ def all_data_values():
 
 def case_opcua():
     case = Case("opcua")
-    for session, allow in ((10, False), (11, True), (12, False), (13, False), (14, False)):
+    for session, allow in ((10, False), (11, True), (12, False), (13, False), (14, False), (15, False), (16, False)):
         case.open(session, 1, allow)
     case.load(opcua_rules())
     rid = References(100)
@@ -1254,6 +1271,80 @@ def case_opcua():
     body = write_request([write_value(UA_LONG40), write_value(UA_LONG67, 13, data_value(bytes([15]) + ua_string(blob[:40])))])
     byte_segments(case, 14, 0, ua_msg(b"F", r, body))
     byte_segments(case, 14, 1, ua_response(r, length=2))
+
+    # a chunk cut after its message type, resumed after a chunk of another type on another session
+    def make_write(r):
+        return ua_msg(b"F", r, write_request([write_value(UA_SETPOINT)]))
+
+    def make_other(r):
+        return ua_msg(b"F", r, write_request([write_value(UA_VALVE)]))
+
+    kinds = [(make_write, True), (ua_open, True), (ua_close, False), (lambda r: ua_hello(), False)]
+    others = [(lambda r: ua_hello(), False), (ua_open, True), (ua_close, False), (make_other, True)]
+    for cut in range(2, 9):
+        for make, tracked in kinds:
+            for make_between, between_tracked in others:
+                r, r2 = rid(), rid()
+                message = make(r)
+                between = make_between(r2)
+                expect(case.send(15, 0, message[:cut]), ALLOW)
+                expect(case.send(16, 0, between), ALLOW)
+                expect(case.send(15, 0, message[cut:]), ALLOW)
+                if tracked:
+                    expect(case.send(15, 1, ua_open(r) if message[:3] == b"OPN" else ua_response(r)), ALLOW)
+                if between_tracked:
+                    expect(case.send(16, 1, ua_open(r2) if between[:3] == b"OPN" else ua_response(r2)), ALLOW)
+
+    # calls with up to 20 one- and two-byte arguments, at every alignment
+    tiny = [b"\x00", b"\x01\x01", b"\x03\x07", b"\x02\xff"]
+    for shift in range(4):
+        header = request_header(audit=bytes(shift))
+        for count in range(21):
+            arguments = [tiny[(i * 7 + count) % 4] for i in range(count)]
+            methods = [call_method(UA_PUMP, UA_START, arguments), call_method(UA_PUMP, UA_STOP, arguments[:3])]
+            ua_exchange(case, 15, rid(), call_request(methods, header=header))
+
+    # arrays of small elements that are walked one by one, 0 to 12 long
+    elements = {21: b"\x00", 17: b"\x00\x05", 18: b"\x00\x06", 22: b"\x00\x00\x00", 12: le32(-1), 15: le32(0),
+                20: le16(1) + le32(-1)}
+    for shift in range(4):
+        for vtype, element in elements.items():
+            values = []
+            for count in range(13):
+                value = data_value(bytes([vtype | 0x80]) + le32(count) + element * count)
+                values.append(write_value(UA_SETPOINT, 13, value, index_range=bytes(shift)))
+            ua_exchange(case, 15, rid(), write_request(values))
+
+    # every fixed-size Variant type and short arrays, in back-to-back segments and in chunks cut at every lane
+    for shift in range(4):
+        values = [write_value(UA_SETPOINT, 13, data_value(variant(vtype, shift)), index_range=bytes(shift))
+                  for vtype in sorted(VARIANT_SIZES)]
+        for vtype in (1, 3, 4, 6):
+            values += [write_value(UA_SETPOINT, 13, data_value(variant_array(vtype, count)), index_range=bytes(shift))
+                       for count in range(9)]
+        body = write_request(values)
+        messages = []
+        for step in (3, 5):
+            r = rid()
+            messages.append((r, ua_msg(b"F", r, body), range(step, 2000, step)))
+        r = rid()
+        messages.append((r, chunks(r, body, [5 * k + shift for k in range(1, 12)]), range(6, 2000, 11)))
+        for r, message, cuts in messages:
+            for verdict in case.stream(15, 0, message, cuts=cuts):
+                expect(verdict, ALLOW)
+            expect(case.send(15, 1, ua_response(r)), ALLOW)
+
+    # open chunks with certificate and thumbprint lengths ending in every lane
+    rng = random.Random(3)
+    for pad in range(4):
+        for length in list(range(-1, 17)) + [23, 31, 47, 63]:
+            other = rng.choice([-1, 0, 1, 8, 9, 15, 20, 40])
+            certificate = None if length < 0 else bytes((i * 5) & 0xFF for i in range(length))
+            thumbprint = None if other < 0 else bytes(other)
+            r = rid()
+            expect(case.send(16, 0, ua_chunk(b"HEL", b"F", bytes(pad)) + ua_open(r, certificate=certificate,
+                                                                             thumbprint=thumbprint)), ALLOW)
+            expect(case.send(16, 1, ua_open(r, certificate=thumbprint, thumbprint=certificate)), ALLOW)
     return case
 
 
@@ -1276,11 +1367,14 @@ class Conversations:
     ends its session-direction until it is reopened.
     """
 
-    def __init__(self, case, rng, window=2, max_bytes=160):
+    def __init__(self, case, rng, window=2, max_bytes=160, sizes=None, stay=0.0):
         self.case = case
         self.rng = rng
         self.window = window
         self.max_bytes = max_bytes
+        self.sizes = sizes
+        self.stay = stay
+        self.last = None
         self.plans = {}
         self.queues = {}
         self.outstanding = {}
@@ -1310,10 +1404,16 @@ class Conversations:
 
     def step(self, key=None):
         if key is None:
-            key = self.rng.choice(sorted(self.ready()))
+            # stay on the last session-direction now and then, so that its segments follow back to back
+            ready = sorted(self.ready())
+            if self.stay and self.last in ready and self.rng.random() < self.stay:
+                key = self.last
+            else:
+                key = self.rng.choice(ready)
+        self.last = key
         session, direction = key
         data, marks = self.queues[key]
-        size = min(len(data), self.rng.randint(1, self.max_bytes))
+        size = min(len(data), self.sizes() if self.sizes else self.rng.randint(1, self.max_bytes))
 
         # a denied exchange starts its own segment
         for start, end, exchange in marks:
@@ -1479,6 +1579,301 @@ class Traffic:
         return self.ua_denied() if protocol else self.s7_denied()
 
 
+# random protocol traffic over the rules of the random run
+
+PRINTABLE = b"abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789._-/:#"
+S7_FUNCTIONS = (0x00, 0x1A, 0x1B, 0x1C, 0x1D, 0x28, 0x29)
+UA_OTHER_SERVICES = (11, 500, 826)
+UA_RESPONSES = (429, 464, 470, 530, 634, 676, 715)
+
+
+class Protocols:
+    """Random S7comm and OPC UA exchanges with every encoding the decoder walks."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.reference = 0x2000
+        self.ua_nodes = []
+        self.ua_methods = []
+
+    def next_reference(self):
+        self.reference = (self.reference + self.rng.randint(1, 9)) & 0xFFFF
+        return self.reference
+
+    def data(self, count):
+        return bytes(self.rng.getrandbits(8) for _ in range(count))
+
+    def text(self, low, high):
+        return bytes(self.rng.choice(PRINTABLE) for _ in range(self.rng.randint(low, high)))
+
+    def string(self, high, null=0.15):
+        if self.rng.random() < null:
+            return le32(-1)
+        return ua_string(self.data(self.rng.randint(0, high)))
+
+    # rules for random nodes and methods, one per key
+
+    def rules(self, nodes, methods, taken):
+        rules = []
+        while len(self.ua_nodes) < nodes:
+            node = self.node_id()
+            if node.key() not in taken:
+                taken.add(node.key())
+                self.ua_nodes.append(node)
+                rules.append((node.key(), 0, 0, 1023, ACCESS_WRITE))
+        while len(self.ua_methods) < methods:
+            pair = (self.node_id(), self.node_id())
+            key = call_key(*pair)
+            if key not in taken:
+                taken.add(key)
+                self.ua_methods.append(pair)
+                rules.append((key, 0, 0, 0, ACCESS_CALL))
+        return rules
+
+    # OPC UA encodings
+
+    def node_id(self, expanded=False):
+        rng = self.rng
+        code = rng.choice((0, 1, 2, 3, 3, 4, 5))
+        namespace = 0 if code == 0 else rng.randint(0, 0xFF if code == 1 else 0xFFFF)
+        if code == 0:
+            identifier = rng.randint(0, 0xFF)
+        elif code == 1:
+            identifier = rng.getrandbits(16)
+        elif code == 2:
+            identifier = rng.getrandbits(32)
+        elif code == 3:
+            identifier = None if rng.random() < 0.05 else self.text(0, 80)
+        elif code == 4:
+            identifier = self.data(16)
+        else:
+            identifier = None if rng.random() < 0.1 else self.data(rng.randint(0, 40))
+        if not expanded:
+            return NodeId(code, namespace, identifier)
+        uri = None if rng.random() < 0.2 else self.text(0, 30)
+        return NodeId(code, namespace, identifier, rng.choice((0x00, 0x40, 0x80, 0xC0)), uri, rng.getrandbits(32))
+
+    def extension_object(self):
+        encoding = self.rng.randint(0, 2)
+        body = self.string(20) if encoding else b""
+        return self.node_id().encode() + bytes([encoding]) + body
+
+    def variant_value(self, vtype, small):
+        rng = self.rng
+        if vtype in VARIANT_SIZES:
+            return self.data(VARIANT_SIZES[vtype])
+        if vtype in (12, 15, 16):
+            return self.string(3 if small else 30)
+        if vtype in (17, 18):
+            if small:
+                return two_byte(rng.randint(0, 0xFF)).encode()
+            return self.node_id(expanded=vtype == 18).encode()
+        if vtype == 20:
+            return le16(rng.getrandbits(16)) + self.string(3 if small else 20)
+        if vtype == 21:
+            mask = 0 if small else rng.randint(0, 3)
+            return (bytes([mask]) + (self.string(8) if mask & 1 else b"")
+                    + (self.string(20) if mask & 2 else b""))
+        if small:
+            return two_byte(rng.randint(0, 0xFF)).encode() + b"\x00"
+        return self.extension_object()
+
+    def variant(self):
+        rng = self.rng
+        vtype = rng.randint(0, 22)
+        if vtype == 0:
+            return b"\x00"
+        small = rng.random() < 0.4
+        if rng.random() < 0.6:
+            return bytes([vtype]) + self.variant_value(vtype, small)
+        if rng.random() < 0.1:
+            count = rng.choice((-1, 0))
+        else:
+            count = rng.randint(1, 12 if small or vtype in VARIANT_SIZES else 4)
+        body = le32(count) + b"".join(self.variant_value(vtype, small) for _ in range(max(count, 0)))
+        dimensions = rng.random() < 0.3
+        if dimensions:
+            rank = rng.choice((-1, 0, 1, 1, 2, 3))
+            body += le32(rank) + b"".join(le32(rng.randint(-1, 6)) for _ in range(max(rank, 0)))
+        return bytes([vtype | 0x80 | (0x40 if dimensions else 0)]) + body
+
+    def data_value(self):
+        rng = self.rng
+        mask = sum(1 << bit for bit in range(6) if rng.random() < (0.8 if bit == 0 else 0.25))
+        body = bytes([mask])
+        if mask & 0x01:
+            body += self.variant()
+        for bit, size in ((0x02, 4), (0x04, 8), (0x10, 2), (0x08, 8), (0x20, 2)):
+            if mask & bit:
+                body += self.data(size)
+        return body
+
+    def request_header(self):
+        additional = self.extension_object() if self.rng.random() < 0.5 else two_byte(0).encode() + b"\x00"
+        return (self.node_id().encode() + self.data(16) + self.string(16, null=0.5)
+                + self.data(4) + additional)
+
+    # OPC UA messages
+
+    def ua_write(self):
+        rng = self.rng
+        values = []
+        for _ in range(rng.randint(1, 6)):
+            index_range = None if rng.random() < 0.7 else self.text(0, 6)
+            values.append(rng.choice(self.ua_nodes).encode() + le32(rng.randint(0, 1023))
+                          + ua_string(index_range) + self.data_value())
+        return type_id(673, rng.randint(1, 2)) + self.request_header() + le32(len(values)) + b"".join(values)
+
+    def ua_call(self):
+        rng = self.rng
+        methods = []
+        for _ in range(rng.randint(1, 3)):
+            object_id, method_id = rng.choice(self.ua_methods)
+            count = rng.choice((-1, 0)) if rng.random() < 0.1 else rng.randint(1, 12)
+            methods.append(object_id.encode() + method_id.encode() + le32(count)
+                           + b"".join(self.variant() for _ in range(max(count, 0))))
+        return type_id(712, rng.randint(1, 2)) + self.request_header() + le32(len(methods)) + b"".join(methods)
+
+    def ua_service(self, allow):
+        rng = self.rng
+        service = rng.choice(OPCUA_SKIPPED_SERVICES + (UA_OTHER_SERVICES if allow else ()))
+        encoding = rng.randint(0 if service < 0x100 else 1, 2)
+        return type_id(service, encoding) + self.data(rng.randint(0, 40))
+
+    def ua_chunks(self, request_id, body, direction):
+        """Split a message over one to four chunks, now and then after an abandoned one."""
+        rng = self.rng
+        out = b""
+        if rng.random() < 0.08:
+            start = body[:rng.randint(0, len(body))] if direction == 0 else self.data(rng.randint(0, 30))
+            out += ua_msg(b"C", request_id ^ 0x55, start) + ua_msg(b"A", request_id ^ 0x55, self.data(rng.randint(0, 8)))
+        pieces = rng.choice((1, 1, 1, 2, 3, 4))
+        bounds = [0] + sorted(rng.randint(0, len(body)) for _ in range(pieces - 1)) + [len(body)]
+        for i, (low, high) in enumerate(zip(bounds, bounds[1:])):
+            final = i == len(bounds) - 2
+            out += ua_msg(b"F" if final else b"C", request_id, body[low:high], sequence=i + 1)
+        return out
+
+    def ua_open(self, request_id, direction, policy=NONE_POLICY):
+        rng = self.rng
+        certificate = None if rng.random() < 0.3 else self.data(rng.randint(0, 70))
+        thumbprint = None if rng.random() < 0.3 else self.data(rng.randint(0, 24))
+        body = type_id(446 + 3 * direction) + self.data(rng.randint(0, 40))
+        return ua_open(request_id, policy, certificate, thumbprint, body, channel=rng.getrandbits(32))
+
+    def ua_plain_chunk(self, direction):
+        rng = self.rng
+        kind = rng.choice((b"HEL", b"RHE", b"CLO", b"ERR") if direction == 0 else (b"ACK", b"ERR", b"RHE", b"CLO"))
+        if kind == b"CLO":
+            return ua_chunk(kind, rng.choice((b"F", b"C")), self.data(16 + rng.randint(0, 20)))
+        return ua_chunk(kind, b"F", self.data(rng.randint(0, 40)))
+
+    def ua_allowed(self, allow):
+        rng = self.rng
+        request_id = rng.getrandbits(32)
+        draw = rng.random()
+        if draw < 0.1:
+            direction = rng.randint(0, 1)
+            return Exchange(self.ua_plain_chunk(direction), direction=direction)
+        if draw < 0.2:
+            return Exchange(self.ua_open(request_id, 0), self.ua_open(request_id, 1))
+        if draw < 0.55:
+            body = self.ua_write()
+        elif draw < 0.8:
+            body = self.ua_call()
+        else:
+            body = self.ua_service(allow)
+        response = type_id(rng.choice(UA_RESPONSES)) + self.data(rng.randint(0, 40))
+        return Exchange(self.ua_chunks(request_id, body, 0), self.ua_chunks(request_id, response, 1))
+
+    def ua_opaque(self):
+        rng = self.rng
+        policy = rng.choice((b"http://opcfoundation.org/UA/SecurityPolicy#Basic256Sha256", None, b"",
+                             NONE_POLICY[:-1] + b"X", NONE_POLICY + b"#", self.text(1, 80)))
+        return Exchange(self.ua_open(rng.getrandbits(32), 0, policy) + self.data(rng.randint(0, 40)), denied=True)
+
+    # S7comm
+
+    def s7_item(self, access):
+        rng = self.rng
+        area, db, low, high, _ = rng.choice([r for r in S7_RANGES if r[4] & access])
+        transport = rng.randint(1, 8)
+        unit = TRANSPORT_UNIT[transport]
+        if transport == 1:
+            count = 1
+        elif rng.random() < 0.5:
+            count = rng.randint(1, 8)
+        else:
+            count = rng.randint(1, max(1, (high - low + 1) // unit))
+        length = s7_item_length(transport, count)
+        offset = rng.randint(low, high - length + 1)
+        return s7_item(area, db, offset, transport, count, bit=rng.randint(0, 7)), length
+
+    def cotp_packet(self):
+        body = bytes([self.rng.choice((0x10, 0x20, 0x60, 0x70, 0x80, 0xC0, 0xD0, 0xE0))]) + self.data(self.rng.randint(1, 24))
+        return bytes([3, 0]) + be16(len(body) + 5) + bytes([len(body)]) + body
+
+    def s7_fragments(self, pdu):
+        """Carry a PDU in one to four data TPDUs, now and then behind a connection management packet."""
+        rng = self.rng
+        pieces = rng.choice((1, 1, 1, 2, 3, 4))
+        bounds = [0] + sorted(rng.randint(0, len(pdu)) for _ in range(pieces - 1)) + [len(pdu)]
+        out = b""
+        for i, (low, high) in enumerate(zip(bounds, bounds[1:])):
+            if rng.random() < 0.1:
+                out += self.cotp_packet()
+            out += tpkt(pdu[low:high], eot=i == len(bounds) - 2, number=i)
+        return out
+
+    def s7_small(self, rosctr, reference, first=None):
+        """A PDU with short random parameter and data blocks."""
+        rng = self.rng
+        parameter = b"" if first is None else bytes([first]) + self.data(rng.randint(0, 9))
+        if first is None and rosctr != 1:
+            parameter = self.data(rng.randint(0, 6))
+        data = self.data(rng.randint(1 if first is None and rosctr == 1 else 0, 8))
+        return s7_pdu(rosctr, reference, parameter, data, error=rng.choice((0, 0, 0x8104)))
+
+    def s7_allowed(self, allow):
+        rng = self.rng
+        reference = self.next_reference()
+        draw = rng.random()
+        if draw < 0.35:
+            picked = [self.s7_item(ACCESS_READ) for _ in range(rng.randint(1, 12))]
+            job = s7_read_job(reference, [item for item, _ in picked])[7:]
+            response = s7_read_ack(reference, [length for _, length in picked])[7:]
+        elif draw < 0.65:
+            picked = [self.s7_item(ACCESS_WRITE) for _ in range(rng.randint(1, 5))]
+            job = s7_write_job(reference, [item for item, _ in picked], [self.data(length) for _, length in picked])[7:]
+            response = s7_write_ack(reference, len(picked))[7:]
+        elif draw < 0.75 or not allow:
+            job = s7_setup_job(reference)[7:]
+            response = rng.choice((s7_setup_ack(reference)[7:], s7_pdu(2, reference)))
+        elif draw < 0.83:
+            job = self.s7_small(1, reference, rng.choice(S7_FUNCTIONS))
+            response = self.s7_small(rng.choice((2, 3)), reference)
+        elif draw < 0.9:
+            job = self.s7_small(1, reference)
+            response = self.s7_small(rng.choice((2, 3)), reference)
+        else:
+            direction = rng.randint(0, 1)
+            if rng.random() < 0.5:
+                return Exchange(self.cotp_packet(), direction=direction)
+            userdata = s7_pdu(7, reference, self.data(rng.randint(0, 10)), self.data(rng.randint(0, 8)))
+            return Exchange(self.s7_fragments(userdata), direction=direction)
+        return Exchange(self.s7_fragments(job), self.s7_fragments(response))
+
+    def s7_opaque(self):
+        plus = bytes([0x72, 0x01]) + self.data(self.rng.randint(2, 40))
+        return Exchange(tpkt(plus) + self.data(self.rng.randint(0, 40)), denied=True)
+
+    def allowed(self, protocol, allow):
+        return self.ua_allowed(allow) if protocol else self.s7_allowed(allow)
+
+    def opaque(self, protocol):
+        return self.ua_opaque() if protocol else self.s7_opaque()
+
+
 # tracker case
 
 def tracker_request(session, reference):
@@ -1605,12 +2000,12 @@ def case_tracker():
     # aging
     period = 3000
     case.write(REG_AGE_PERIOD, period)
-    for session in (40, 41, 42, 43):
+    for session in (40, 41, 42, 43, 100, 101, 126, 127):
         expect(case.send(session, 0, tracker_request(session, 0x600 + session)), ALLOW)
-    for session in (40, 41):
+    for session in (40, 41, 100, 101):
         expect(case.send(session, 1, tracker_response(session, 0x600 + session)), ALLOW)
     case.idle(3 * period + 2048)
-    for session in (42, 43):
+    for session in (42, 43, 126, 127):
         expect(case.send(session, 1, tracker_response(session, 0x600 + session)), UNSOLICITED)
     case.read(REG_STORE_COUNT)
     case.read(REG_AGE_PERIOD)
@@ -1618,7 +2013,7 @@ def case_tracker():
         expect(case.send(session, 0, tracker_request(session, 0x700)), ALLOW)
         expect(case.send(session, 1, tracker_response(session, 0x700)), ALLOW)
     case.write(REG_AGE_PERIOD, 0)
-    for session in (42, 43):
+    for session in (42, 43, 126, 127):
         case.reopen(session, 1)
         expect(case.send(session, 0, tracker_request(session, 0x800)), ALLOW)
         expect(case.send(session, 1, tracker_response(session, 0x800)), ALLOW)
@@ -1961,19 +2356,39 @@ def case_workload():
 def case_random(seed=1):
     case = Case("random")
     rng = random.Random(seed)
-    sessions = rng.sample(range(SESSIONS), 40)
+    sessions = rng.sample(range(SESSIONS), 48)
     protocol = {s: rng.randint(0, 1) for s in sessions}
+    allow = {s: rng.random() < 0.3 for s in sessions}
     for session in sessions:
-        case.open(session, protocol[session], rng.random() < 0.25, rng.getrandbits(32), rng.getrandbits(32))
+        case.open(session, protocol[session], allow[session], rng.getrandbits(32), rng.getrandbits(32))
     case.load(s7_rules())
     case.load(opcua_rules())
+    protocols = Protocols(rng)
+    taken = {rule[0] for rule in opcua_rules()}
+    case.load(protocols.rules(40, 16, taken))
     traffic = Traffic(rng)
-    talk = Conversations(case, rng, window=rng.randint(1, 4), max_bytes=160)
-    for session in sessions:
-        exchanges = [traffic.allowed(protocol[session]) for _ in range(rng.randint(3, 8))]
-        if rng.random() < 0.4:
+
+    # segments of 1 to 8 bytes are common, so that fields end in every lane of partial words
+    def segment_size():
+        draw = rng.random()
+        if draw < 0.3:
+            return rng.randint(1, 8)
+        if draw < 0.7:
+            return rng.randint(9, 64)
+        return rng.randint(65, 300)
+
+    def plan(session, count):
+        exchanges = [protocols.allowed(protocol[session], allow[session]) for _ in range(count)]
+        draw = rng.random()
+        if draw < 0.25:
             exchanges.append(traffic.denied(protocol[session]))
-        talk.add(session, exchanges)
+        elif draw < 0.35:
+            exchanges.append(protocols.opaque(protocol[session]))
+        return exchanges
+
+    talk = Conversations(case, rng, window=3, sizes=segment_size, stay=0.3)
+    for session in sessions:
+        talk.add(session, plan(session, rng.randint(8, 20)))
     closed = [s for s in range(SESSIONS) if s not in sessions]
 
     def between(talk):
@@ -1982,10 +2397,7 @@ def case_random(seed=1):
         if draw < 0.03 and talk.dead:
             session, direction = rng.choice(sorted(talk.dead))
             talk.reopen(session, direction)
-            exchanges = [traffic.allowed(protocol[session]) for _ in range(rng.randint(1, 4))]
-            if rng.random() < 0.3:
-                exchanges.append(traffic.denied(protocol[session]))
-            talk.add(session, exchanges)
+            talk.add(session, plan(session, rng.randint(2, 10)))
         elif draw < 0.05:
             session = rng.choice(sessions)
             direction = rng.randint(0, 1)
@@ -1994,9 +2406,9 @@ def case_random(seed=1):
             if not blocked and not sd.block_pending:
                 wrong = (sd.expected + rng.choice([-200, -1, 1, 3, 1000, 1 << 31])) & MASK32
                 expect(case.send(session, direction, bytes(rng.randint(1, 12)), seq=wrong), SEQUENCE)
-        elif draw < 0.06:
+        elif draw < 0.055:
             expect(case.send(rng.choice(closed), rng.randint(0, 1), bytes(rng.randint(1, 30))), CLOSED)
-        elif draw < 0.08:
+        elif draw < 0.065:
             choice = rng.randint(0, 3)
             if choice == 0:
                 case.read(counter_addr(rng.randint(0, NUM_COUNTERS - 1)))
@@ -2006,9 +2418,9 @@ def case_random(seed=1):
                 case.read(seq_addr(rng.choice(sessions), rng.randint(0, 1)))
             else:
                 case.read(REG_STORE_COUNT)
-        elif draw < 0.082:
+        elif draw < 0.066:
             case.drain()
-        elif draw < 0.09:
+        elif draw < 0.07:
             case.idle(rng.randint(1, 30))
 
     talk.run(between=between)

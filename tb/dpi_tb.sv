@@ -590,6 +590,8 @@ module dpi_tb;
   bit          cfg_acked = 1'b0;
   int          cfg_next_id = 1;
   int          cfg_reset_cmd = 4;
+  bit          cfg_reset_on_ack = 1'b0;
+  int          cfg_resets_on_ack = 0;
   int          cfg_reset_age = 0;
   bit          cfg_reset_acted = 1'b0;
   logic        cfg_ack_prev = 1'b0;
@@ -608,7 +610,12 @@ module dpi_tb;
   end
 
   function automatic void cfg_step();
-    // drive the register-port reset
+    // drive the register-port reset, on request in a cycle with cfg_ack high
+    if (cfg_reset_on_ack && cfg_busy && cfg_ack === 1'b1) begin
+      cfg_reset_on_ack = 1'b0;
+      cfg_resets_on_ack++;
+      cfg_reset_cmd = 3;
+    end
     if (cfg_reset_cmd > 0) begin
       if (rst_cfg_n) $display("[%s] %s: register-port reset asserted", now(), test_name);
       rst_cfg_n = 1'b0;
@@ -634,6 +641,8 @@ module dpi_tb;
       cfg_wdata = '0;
       if (cfg_reset_age >= 2 && cfg_ack !== 1'b0)
         fail("cfg_ack high during register-port reset, expected low");
+      if (cfg_reset_age >= 2 && cfg_rdata !== 32'h0)
+        fail($sformatf("cfg_rdata %h during register-port reset, expected 0", cfg_rdata));
       cfg_ack_prev = 1'b0;
       return;
     end
@@ -681,6 +690,17 @@ module dpi_tb;
 
     cfg_ack_prev = cfg_ack;
   endfunction
+
+  // The register port resets asynchronously, so its outputs must be low well
+  // before the next clk_cfg edge, even when the reset lands on an acknowledge.
+  always @(negedge rst_cfg_n) begin
+    #(CFG_PERIOD_NS / 4.0);
+    if (!failed && cfg_reset_acted && !rst_cfg_n) begin
+      if (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0)
+        fail($sformatf("cfg_ack %b cfg_rdata %h a quarter cycle after rst_cfg_n fell, expected both 0",
+                       cfg_ack, cfg_rdata));
+    end
+  end
 
   function automatic void cfg_complete();
     int id = cfg_current.id;
@@ -1242,24 +1262,31 @@ module dpi_tb;
       cfg_write(REG_SEED0, 32'h0F0F_3C3C);
       open_session(3, 1'b0, 1'b1, 32'd100, 32'd200);
 
-      // resets at every point of an access
-      for (int delay = 0; delay < 12; delay++) begin
-        logic [15:0] addr = REG_SESSION + 16'(4 * (20 + delay));
+      // resets 0 to 15 cycles into an access, then three in the cycle of its acknowledge
+      for (int step = 0; step < 19; step++) begin
+        int          kind = step % 3;
+        logic [15:0] addr = REG_SESSION + 16'(4 * (20 + step));
         for (int k = 0; k < 2; k++) begin
           send_allowed(3, 0, s7_setup_job(16'(pairs)));
           send_allowed(3, 1, s7_setup_ack(16'(pairs)));
           pairs++;
         end
 
-        if (delay % 3 == 2) held = cfg_post(1'b0, REG_SEED0, 32'h0, 32'h0, 32'h0, 1'b0);
+        if (kind == 2) held = cfg_post(1'b0, REG_SEED0, 32'h0, 32'h0, 32'h0, 1'b0);
         else held = cfg_post(1'b1, addr, 32'h5, 32'h0, 32'h0, 1'b0);
         waiting_for = "access to start";
         while (!cfg_req_time.exists(held)) @(negedge clk_cfg);
-        cfg_cycles(delay);
-        cfg_reset_cmd = 3;
+        if (step < 16) begin
+          cfg_cycles(step);
+          cfg_reset_cmd = 3;
+        end else begin
+          cfg_reset_on_ack = 1'b1;
+          waiting_for = "reset on the acknowledge";
+          while (cfg_reset_on_ack || !rst_cfg_n) @(negedge clk_cfg);
+        end
 
         // the access after the reset starts in its first cycle
-        case (delay % 3)
+        case (kind)
           0: begin
             id = cfg_post(1'b0, addr, 32'h0, 32'h0, 32'h0, 1'b0);
             cfg_wait(id);
@@ -1281,9 +1308,15 @@ module dpi_tb;
             cfg_check(REG_SEED0, 32'h0F0F_3C3C);
           end
         endcase
-        $display("[%s] %s: register-port reset %0d cycles into an access checked (%s before it)", now(), test_name,
-                 delay, cfg_done.exists(held) ? "acknowledged" : "not acknowledged");
+        if (step < 16)
+          $display("[%s] %s: register-port reset %0d cycles into an access checked (%s before it)", now(), test_name,
+                   step, cfg_done.exists(held) ? "acknowledged" : "not acknowledged");
+        else
+          $display("[%s] %s: register-port reset in the cycle of the acknowledge checked", now(), test_name);
       end
+
+      if (cfg_resets_on_ack != 3)
+        fail($sformatf("bench: %0d register-port resets fell in a cycle with cfg_ack high, expected 3", cfg_resets_on_ack));
 
       drain();
       cfg_check(counter_addr(CNT_SEGMENTS), 32'(2 * pairs));
