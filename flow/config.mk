@@ -39,9 +39,11 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8000
 
 # Floorplan
-# The core is 2,379.84 x 1,587.6 um: 4,958 sites by 420 rows, 3:2.
-export DIE_AREA = 0 0 2400 1610.28
-export CORE_AREA = 10.08 11.34 2389.92 1598.94
+# The trial netlist places 1.11 mm2 of cells beside 1.245 mm2 of SRAM, so
+# 52% utilization needs a core of 4.53 mm2: 2,606.4 x 1,738.8 um, 5,430 sites
+# by 460 rows, 3:2.
+export DIE_AREA = 0 0 2626.56 1761.48
+export CORE_AREA = 10.08 11.34 2616.48 1750.14
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(DPI_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(DPI_FLOW)/fastroute.tcl
