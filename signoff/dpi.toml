@@ -117,3 +117,11 @@ load_ff = 10
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# The project's own floorplan check must catch a macro turned the wrong way.
+[[fault]]
+name = "flipped_carry_macro"
+build = "openroad -no_init -no_splash -exit tests/faults/flip_macro.tcl"
+command = "make check-floorplan"
+says = "FAIL orientation/u_carry2"
+needs = ["build/flow/placed.odb"]

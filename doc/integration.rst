@@ -1,0 +1,69 @@
+Integration notes
+=================
+
+These notes are for you if you place ``dpi`` in the chip.
+The block's behaviour is in the interface specification, and its floorplan and clocking in the design plan.
+
+Resets
+------
+
+Reset the flow classifier and the packet buffer whenever you reset this block with ``rst_core_n``.
+The block drops the segments in flight at a core reset and treats the next beat it accepts as the first beat of a segment.
+A classifier that resumed in mid-segment would therefore shift every later verdict onto the wrong segment.
+
+``rst_cfg_n`` may be asserted alone at any time.
+The access in progress is then dropped, or completed with no acknowledge, never performed with other data.
+
+Clocks
+------
+
+``clk_core`` (125 MHz) enters at the south-west corner and ``clk_cfg`` (50 MHz) on the south edge.
+The two are asynchronous.
+Both trees are built to a mean insertion delay of 2.7 ns at the slow corner with at most 0.6 ns of skew, so that the block's port registers line up with neighbours balanced to the same figure.
+The port budgets count from that mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Interface
+     - Clock
+     - Budget, base
+     - Budget, second revision
+   * - intake ``in_*``
+     - ``clk_core``
+     - 3.2 ns
+     - 4.0 ns
+   * - verdict ``vd_*``
+     - ``clk_core``
+     - 3.6 ns
+     - 4.4 ns
+   * - event ``ev_*``
+     - ``clk_core``
+     - 4.0 ns
+     - 4.0 ns
+   * - register port ``cfg_*``
+     - ``clk_cfg``
+     - 9.0 ns
+     - 9.0 ns
+   * - scan ``scan_*``
+     - test clock, 40 ns
+     - 10 ns
+     - 10 ns
+
+Drive every input with the strength of ``sg13g2_buf_4`` or less, and keep each output's load near 10 fF.
+
+Test
+----
+
+Hold ``test_mode`` and ``scan_en`` at 0 in operation.
+Scan uses nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk_core`` and ``scan_in[8]`` to ``scan_out[8]`` on ``clk_cfg``.
+In the scan modes both clocks run at 40 ns and ``test_mode`` takes each reset straight from its pin.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 vertical straps.
+Feed them where your TopMetal2 straps cross them, and leave TopMetal2 over the block to the chip.
+The block keeps its own static drop within 3% per rail, which is its share of the chip's budget.
+Signals use Metal1 to Metal5 only.

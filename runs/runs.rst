@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one flow run that decided something, newest last.
+WNS and TNS are clk_core setup at the slow corner in the functional mode, with 5% derates, ideal clocks and parasitics estimated from placement (``make placed-timing``).
+Hold, routing overflow and DRC are not measured before routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 12 10 12 8 10 8 12 8
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Util.
+   * - r01
+     - (working tree)
+     - placement
+     - -34.52
+     - -21,640
+     - not run
+     - not run
+     - not run
+     - 1.107
+     - 62.3%
+   * - r02
+     - (working tree)
+     - placement
+     - -19.91
+     - not taken
+     - not run
+     - not run
+     - not run
+     - not taken
+     -
+   * - r03
+     - 433fc82
+     - placement
+     - -34.71
+     - -21,251
+     - not run
+     - not run
+     - not run
+     - 1.106
+     - 51.9%
+
+Records:
+
+- ``r01_trial_placement.rst``: the first placement of the full RTL.
+- ``r02_abc_speed.rst``: the delay-oriented ABC script, tried and not adopted.
+- ``r03_core_at_52.rst``: the core sized for 52% utilization.
