@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and worked concrete cases through it.
-A second reading of the plan added the cases S1 to S6.
+A second reading of the plan added the cases S1 to S6, and the Murphi models added M1 to M3.
 Each row gives the failing case, its severity, the fix now in the design or the reason for none, and the test or run that covers it.
 
 .. list-table::
@@ -38,7 +38,7 @@ Each row gives the failing case, its severity, the fix now in the design or the 
      - The framer's register sat inside the one-cycle field loop, so every field boundary off a multiple of four cost two stall cycles.
      - high
      - The order is intake, framer, aligner, decoder, and the aligner's multiplexers load the decoder's view register directly.
-     - Bench run ``workload`` (``decoder_stall_cycles`` = 0 on OPC UA writes with odd-length NodeIds); placed timing of the loop.
+     - Bench run ``workload`` (``decoder_stall_cycles`` 0). Placed timing of the loop misses 8 ns (run r03), so this finding is open.
    * - R6
      - Carry replay was left out of the latency count, so a one-beat segment after a 32-byte carry took 18 to 19 cycles.
      - high
@@ -53,7 +53,7 @@ Each row gives the failing case, its severity, the fix now in the design or the 
      - The ECO revision had no locked limits, so its budgets and its 5% instance limit were checked nowhere.
      - high
      - The ECO configuration carries its own limits file with the revision's budgets, and the project's own script counts added and moved instances.
-     - ECO sign-off run and instance count.
+     - Not run yet: the ECO revision follows the routed base.
    * - R9
      - After a register-port reset during a held access, the next access took the old acknowledge.
      - medium
@@ -63,17 +63,17 @@ Each row gives the failing case, its severity, the fix now in the design or the 
      - The carry macros' read path keeps about 0.5 ns, so a tree that clocks a carry macro late fails setup.
      - medium
      - Every SRAM clock pin arrives at least 0.2 ns before its read flops, and the signed difference is reported for each macro after the tree.
-     - Own clock script after the tree; sign-off setup at the slow corner.
+     - Not run yet: the clock tree is not built.
    * - R11
      - No goal held the insertion delay near 2.7 ns or the skew to 0.6 ns.
      - medium
      - The project's own clock script measures both over every sink, SRAMs included.
-     - Own clock script after every tree.
+     - Not run yet: the clock tree is not built.
    * - R12
      - Nine chains balanced within 10% capped the core at about 800 flops, because ``clk_cfg`` has only about 90.
      - medium
      - Eight ``clk_core`` chains balanced within 10%, and one ``clk_cfg`` chain.
-     - Own floorplan and scan check; scan shift simulation.
+     - Own floorplan and scan check in CI (eight chains of 1,066 or 1,067 flops and one of 90, run r03). The scan shift simulation is not written yet.
    * - S1
      - An item that spans three 1 KiB pages was allowed with one page never checked.
      - high
@@ -98,9 +98,24 @@ Each row gives the failing case, its severity, the fix now in the design or the 
      - The register-port clock had no insertion-delay target, so its outputs would fail hold at a neighbour balanced to 2.7 ns.
      - medium
      - ``clk_cfg`` gets the same 2.7 ns mean insertion and 0.6 ns skew as ``clk_core``.
-     - Own clock script after the tree.
+     - Not run yet: the clock tree is not built.
    * - S6
      - A reset of one domain could corrupt the address, data or read data that the other domain was using.
      - medium
      - The crossing's address, write enable, write data and read data sit in flops that no reset clears and that load only when an access starts or its result is ready.
      - Bench runs ``reset_cfg`` and ``reset_core``.
+   * - M1
+     - A and B of one session-direction are in flight and A is denied; software clears the blocked bit before B's verdict, so B passes and completes A's PDU.
+     - medium
+     - None in the RTL: the blocked bits act at the first beat and again at the verdict, and the interface specification tells software to pause and drain before it reopens a session-direction. The message model checks a stricter rule, in which each segment carries the denial epoch of its session-direction.
+     - Message model (run ``messages_current_bit`` shows the case).
+   * - M2
+     - A ``SEQ`` write arrives while a segment of that session-direction is accepted but still waits in the intake; the segment is then parsed from the written state, is usually malformed, and blocks the new connection.
+     - high
+     - Open in the RTL. The interface specification tells software to pause and drain before it reassigns a session with traffic. The pipeline model checks the fix it proposes: the write waits until no segment of that session-direction is held.
+     - Pipeline model; no bench case yet.
+   * - M3
+     - On the one-port request memory, a write three cycles after a lookup meets the read of a younger lookup, and forwarding from the last stage alone loses a request when two lookups are two cycles apart.
+     - high
+     - The policy holds a request or response one cycle when it would issue exactly three cycles after another, a blocked aging write waits in a pending register, and every earlier result is forwarded to younger lookups. The intake leaves one idle cycle after a one-word inspected segment.
+     - Pipeline model (runs ``pipeline_planned_tracker`` and ``pipeline_no_gap`` show the cases); bench run ``tracker``.

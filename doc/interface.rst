@@ -878,6 +878,7 @@ Loading rules and sessions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 To open a session, write ``SEQ`` for both directions with the initial sequence numbers, then write ``SESSION`` with open set.
+To reassign or reopen a session that may still have traffic, set ``CONTROL.pause`` and wait for ``STATUS.drained`` before these writes, and clear pause after them.
 To change the seeds, set ``CONTROL.pause``, wait for ``STATUS.drained``, write the seeds, clear and reload the table, then clear pause.
 Software computes the sets with the hash above, or uses the insert command and moves a rule that does not fit to the other set of a rule that blocks it.
 
@@ -895,9 +896,9 @@ Where requests meet
    * - Seed write against lookups
      - Each lookup uses the seeds of its own cycle. Pause and drain before changing seeds.
    * - ``SESSION`` write against segments in flight
-     - A segment whose first beat is accepted after ``cfg_ack`` uses the new value; one accepted before ``cfg_req`` rose uses the old; in between, either. A blocked bit set by a verdict in the same cycle as a ``SESSION`` write stays set.
+     - Open, protocol and default action: a segment whose first beat is accepted after ``cfg_ack`` uses the new value; one accepted before ``cfg_req`` rose uses the old; in between, either. The blocked bits act twice, on a segment's first beat and again when its verdict is made, so a write that sets a blocked bit also drops the inspected segments in flight, and one that clears it lets them pass. To reopen a session-direction safely, set ``CONTROL.pause`` and wait for ``STATUS.drained`` first. A blocked bit set by a verdict in the same cycle as a ``SESSION`` write stays set.
    * - ``SEQ`` write against segments in flight
-     - Segments of that session-direction accepted before the write keep their verdicts, but their parser state is discarded, so the value software wrote stands. The window in which a segment may fall on either side is the same as for ``SESSION``.
+     - Segments of that session-direction that have entered the parser keep the state they started from and their verdicts, but their parser state is discarded at the end, so the value software wrote stands. A segment that was accepted but still waits in the intake is parsed from the written state, which for a segment of the old connection usually means ``MALFORMED`` and a block. To reassign a session with traffic, set ``CONTROL.pause`` and wait for ``STATUS.drained`` first. The window in which a segment may fall on either side is the same as for ``SESSION``.
    * - Counter read against its increment
      - The read returns the value before or after an increment of the same cycle.
    * - Tracker insert, response, aging step and session close on one set

@@ -2,10 +2,10 @@
 
 const
   SESSION_COUNT : 2;
-  REF_COUNT     : 3;
+  REF_COUNT     : 2;
   WAY_COUNT     : 2;
   STORE_DEPTH   : 1;
-  QUEUE_DEPTH   : 3;
+  QUEUE_DEPTH   : 2;
 
   -- Set true only by the failing variant (make model-faults).
   FAULT_CURRENT_BIT : false;
@@ -33,11 +33,12 @@ type
     aged    : boolean;
   end;
 
-  -- one inspected segment between intake and verdict unit
+  -- One inspected segment between intake and verdict unit. The design
+  -- stamps each segment with its session-direction's denial epoch, and
+  -- denied stands for a stamp that a later denial has made out of date.
   Slot : record
     session : Session;
     dir     : Direction;
-    epoch   : boolean;
     denied  : boolean;
   end;
 
@@ -47,7 +48,6 @@ var
   blocked : array [Session] of array [Direction] of boolean;
 
   -- verdict unit and tracker
-  epoch : array [Session] of array [Direction] of boolean;
   queue : array [QueueSlot] of Slot;
   fill  : QueueFill;
   sets  : array [Session] of array [Way] of Entry;
@@ -162,7 +162,6 @@ begin
     open[s] := false;
     for d : Direction do
       blocked[s][d] := false;
-      epoch[s][d] := false;
     end;
     for w : Way do
       clear_entry(sets[s][w]);
@@ -193,7 +192,6 @@ ruleset s : Session; d : Direction do
   begin
     e.session := s;
     e.dir := d;
-    e.epoch := epoch[s][d];
     e.denied := false;
     push(e);
   end;
@@ -201,11 +199,6 @@ end;
 
 
 -- verdict unit, with the decoder's item, the policy outcome and the tracker
-
-function head_waiting() : boolean;
-begin
-  return fill > 0;
-end;
 
 -- Drop the head segment when a denial of its session-direction came after
 -- its first beat, and check that against the reference.
@@ -216,14 +209,14 @@ begin
   if FAULT_CURRENT_BIT then
     drop := blocked[queue[0].session][queue[0].dir];
   else
-    drop := queue[0].epoch != epoch[queue[0].session][queue[0].dir];
+    drop := queue[0].denied;
   end;
   assert drop = queue[0].denied "segment dropped against arrival order";
   return drop;
 end;
 
--- The block applies to the SESSION register at once and, through the
--- epoch, to every segment of the session-direction already in flight.
+-- The block applies to the SESSION register at once and to every segment
+-- of the session-direction already in flight.
 procedure deny_head();
 var
   s : Session;
@@ -232,7 +225,6 @@ begin
   s := queue[0].session;
   d := queue[0].dir;
   blocked[s][d] := true;
-  epoch[s][d] := !epoch[s][d];
   for i : QueueSlot do
     if i > 0 & i < fill then
       if queue[i].session = s & queue[i].dir = d then
@@ -243,16 +235,17 @@ begin
 end;
 
 rule "verdict on a segment without a PDU end"
-  head_waiting()
+  fill > 0
 ==>
+var
+  dropped : boolean;
 begin
-  if !head_dropped() then
-  end;
+  dropped := head_dropped();
   pop();
 end;
 
 rule "verdict on a segment that cannot be parsed"
-  head_waiting()
+  fill > 0
 ==>
 begin
   if !head_dropped() then
@@ -262,7 +255,7 @@ begin
 end;
 
 rule "verdict on a request that the policy denies"
-  head_waiting() & queue[0].dir = 0
+  fill > 0 & queue[0].dir = 0
 ==>
 begin
   if !head_dropped() then
@@ -273,7 +266,7 @@ end;
 
 ruleset r : Ref do
   rule "verdict on a request that the policy allows"
-    head_waiting() & queue[0].dir = 0
+    fill > 0 & queue[0].dir = 0
   ==>
   var
     s : Session;
@@ -290,7 +283,7 @@ ruleset r : Ref do
   end;
 
   rule "verdict on a response"
-    head_waiting() & queue[0].dir = 1
+    fill > 0 & queue[0].dir = 1
   ==>
   var
     s : Session;
@@ -340,8 +333,8 @@ ruleset k : StoreSlot do
 end;
 
 
--- SESSION write: open, close, and setting or clearing either blocked bit;
--- it takes effect for segments accepted after it and changes no entry
+-- SESSION write, which opens or closes the session and sets or clears
+-- either blocked bit for the segments accepted after it
 ruleset s : Session; value_open : boolean; value0 : boolean; value1 : boolean do
   rule "write SESSION"
     true

@@ -18,9 +18,9 @@ model-checks:
 # Each run breaks one rule, or keeps it as first planned, and must be caught
 # by the check named.
 model-faults:
-	$(MURPHI_CHECK) messages_unblock_at_once $(MURPHI_DIR)/messages.m \
-	  "block state differs from arrival order" \
-	  -e 's/^  FAULT_UNBLOCK_AT_ONCE : false;/  FAULT_UNBLOCK_AT_ONCE : true;/'
+	$(MURPHI_CHECK) messages_current_bit $(MURPHI_DIR)/messages.m \
+	  "segment dropped against arrival order" \
+	  -e 's/^  FAULT_CURRENT_BIT : false;/  FAULT_CURRENT_BIT : true;/'
 	$(MURPHI_CHECK) pipeline_no_forward $(MURPHI_DIR)/pipeline.m \
 	  "segment starts from the wrong state" \
 	  -e 's/^  FAULT_NO_FORWARD : false;/  FAULT_NO_FORWARD : true;/'

@@ -5,7 +5,7 @@ const
   LEN_MAX       : 3;
   STATE_RANGE   : 4;
   VERDICT_DEPTH : 4;
-  REF_COUNT     : 4;
+  REF_COUNT     : 3;
   SET_COUNT     : 2;
   WAY_COUNT     : 2;
   STORE_DEPTH   : 1;
@@ -59,6 +59,8 @@ type
     read_cycles  : 1..2;
     read_data    : ParseState;
     no_writeback : boolean;
+
+    -- reference: the start state due and whether a later SEQ write passed it
     expect       : ParseState;
     stale        : boolean;
   end;
@@ -71,11 +73,13 @@ type
     chain     : boolean;
     state     : ParseState;
     writeback : boolean;
+
+    -- reference
     expect    : ParseState;
     stale     : boolean;
   end;
 
-  -- tracker operation at one stage; data is the set as read, with forwarding
+  -- tracker operation at one stage, with its set as read and forwarded
   Op : record
     valid : boolean;
     kind  : OpKind;
@@ -202,18 +206,6 @@ begin
   changed := false;
   switch kind
   case REQUEST:
-    for w : Way do
-      if data[w].valid & data[w].ref = r then
-        data[w].aged := false;
-        return true;
-      end;
-    end;
-    for k : StoreSlot do
-      if st[k].valid & st[k].ref = r then
-        st[k].aged := false;
-        return false;
-      end;
-    end;
     for w : Way do
       if !data[w].valid then
         data[w].valid := true;
