@@ -199,3 +199,12 @@ C6. Two requests of one session whose references share a set reach the tracker t
 C7. The same with the requests two cycles apart. The second one must take a free entry, not the first one's.
 
 C8. One-word segments back to back, each ending a request (the tail of a PDU cut by the previous segment). The verdicts and the tracker contents must follow stream order, and ``in_tready`` may fall to make the idle cycles.
+
+Where the RTL differs
+---------------------
+
+The RTL follows rules 1, 2 and 4 to 9, with two differences in form: the policy holds a request or response one cycle when it would reach the tracker exactly three cycles after another, and the intake leaves the idle cycle of rule 8 only after a one-word inspected segment.
+It does not follow rule 3 or the epoch of finding 4.
+A ``SEQ`` write replaces the state of a segment that waits in the intake, and the verdict unit decides on the blocked bit's value when the verdict is made.
+The design review lists both as M2 and M1, and the interface specification tells software to pause the intake and wait for it to drain before it reopens or reassigns a session.
+Of the counterexamples, the bench covers C3 (run ``order``), C4 (run ``race``), C6 to C8 (runs ``tracker`` and ``random``) in the form the cases give them, not cycle for cycle; C1, C2 and C5 have no bench case.
