@@ -207,4 +207,4 @@ The RTL follows rules 1, 2 and 4 to 9, with two differences in form: the policy 
 It does not follow rule 3 or the epoch of finding 4.
 A ``SEQ`` write replaces the state of a segment that waits in the intake, and the verdict unit decides on the blocked bit's value when the verdict is made.
 The design review lists both as M2 and M1, and the interface specification tells software to pause the intake and wait for it to drain before it reopens or reassigns a session.
-Of the counterexamples, the bench covers C3 (run ``order``), C4 (run ``race``), C6 to C8 (runs ``tracker`` and ``random``) in the form the cases give them, not cycle for cycle; C1, C2 and C5 have no bench case.
+Of the counterexamples, C3 and C4 have bench cases (runs ``order`` and ``race``). C6 to C8 can arise in runs ``tracker`` and ``random``, which were not checked to reach them cycle for cycle, and C1, C2 and C5 have no bench case.
