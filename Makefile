@@ -10,7 +10,7 @@ THREADS ?= 4
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-include $(wildcard tb/bench.mk model/model.mk model/murphi/model.mk flow/flow.mk)
+include $(wildcard tb/bench.mk model/model.mk model/murphi/model.mk flow/flow.mk scripts/checks.mk)
 
 .PHONY: help lint function early early-only ci
 
