@@ -1,0 +1,44 @@
+# Scan shift and four-state checks
+
+CHECKS_DIR := build/checks
+CHECKS_FAULTS := $(CHECKS_DIR)/faults
+CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+XCHECK_NETLIST ?= build/flow/results/ihp-sg13g2/dpi/base/1_2_yosys.v
+
+.PHONY: scan-shift xcheck scan-shift-fault xcheck-fault
+
+# shift a pattern through every chain of the placed netlist
+scan-shift:
+	SCAN_DB=$(PLACED_ODB) bash scripts/scan_shift.sh
+
+# look for X on the outputs of the synthesized netlist during and after reset
+xcheck:
+	XCHECK_NETLIST=$(XCHECK_NETLIST) bash scripts/xcheck.sh
+
+# run scan-shift on a copy of the placed database with two chains crossed
+scan-shift-fault:
+	mkdir -p $(CHECKS_FAULTS)
+	echo 'read_db $(PLACED_ODB); source tests/faults/scan_swap.tcl; write_db $(CHECKS_FAULTS)/scan_swap.odb' \
+	  | $(CHECKS_OPENROAD) > $(CHECKS_FAULTS)/scan_swap.log 2>&1
+	grep '^fault:' $(CHECKS_FAULTS)/scan_swap.log
+	SCAN_DB=$(CHECKS_FAULTS)/scan_swap.odb SCAN_WORK=$(CHECKS_DIR)/scan_shift_fault \
+	  bash scripts/scan_shift.sh | tee $(CHECKS_FAULTS)/scan_shift.log; true
+	@if grep -q '^scan-shift: simulation FAIL' $(CHECKS_FAULTS)/scan_shift.log; then \
+	  echo "scan-shift-fault: PASS, the simulation reports the crossed chains"; \
+	else \
+	  echo "scan-shift-fault: FAIL, the simulation did not report the crossed chains"; exit 1; \
+	fi
+
+# run xcheck on a copy of the netlist in which vd_valid has no reset
+xcheck-fault:
+	mkdir -p $(CHECKS_FAULTS)
+	sed -f tests/faults/xcheck_reset.sed $(XCHECK_NETLIST) > $(CHECKS_FAULTS)/xcheck_reset.v
+	@changed=$$(diff $(XCHECK_NETLIST) $(CHECKS_FAULTS)/xcheck_reset.v | grep -c '^>'); \
+	  [ "$$changed" -eq 1 ] || { echo "xcheck-fault: FAIL, the fault changed $$changed lines, 1 wanted"; exit 1; }
+	XCHECK_NETLIST=$(CHECKS_FAULTS)/xcheck_reset.v XCHECK_WORK=$(CHECKS_DIR)/xcheck_fault \
+	  bash scripts/xcheck.sh | tee $(CHECKS_FAULTS)/xcheck.log; true
+	@if grep -q '^xcheck: X vd_valid' $(CHECKS_FAULTS)/xcheck.log; then \
+	  echo "xcheck-fault: PASS, the simulation reports vd_valid"; \
+	else \
+	  echo "xcheck-fault: FAIL, the simulation did not report vd_valid"; exit 1; \
+	fi
