@@ -174,6 +174,7 @@ module dpi_cfg
   } core_state_t;
 
   core_state_t core_state;
+  logic        waiting;
   logic        req_seen;
   logic        capture;
   logic        dropped;
@@ -207,14 +208,44 @@ module dpi_cfg
     .gated_clk   (access_clk)
   );
 
+  // Decode the address on the way in, so the read multiplexer starts from
+  // flops. Bits 0 to 14 mark the registers and the memory windows, bits
+  // 15 and up the counters.
+  localparam int HITS = 15 + NUM_COUNTERS;
+
+  function automatic logic [HITS-1:0] decode(logic [13:0] addr);
+    decode[0] = addr == ADDR_ID;
+    decode[1] = addr == ADDR_CONTROL;
+    decode[2] = addr == ADDR_STATUS;
+    decode[3] = addr == ADDR_AGE_PERIOD;
+    decode[4] = addr == ADDR_SEED0;
+    decode[5] = addr == ADDR_SEED1;
+    decode[6] = addr == ADDR_STORE_COUNT;
+    decode[7] = addr == ADDR_RULE_LO;
+    decode[8] = addr == ADDR_RULE_HI;
+    decode[9] = addr == ADDR_RULE_INDEX;
+    decode[10] = addr == ADDR_RULE_CMD;
+    decode[11] = addr == ADDR_RULE_RD_LO;
+    decode[12] = addr == ADDR_RULE_RD_HI;
+    decode[13] = addr[13:7] == 7'h08;
+    decode[14] = addr[13:8] == 6'h08;
+    for (int n = 0; n < NUM_COUNTERS; n++) begin
+      decode[15 + n] = addr == 14'h040 + 14'(n);
+    end
+  endfunction
+
+  logic [HITS-1:0] access_hit;
+
   // The copy is reset so that the ctx and rule port fields are never unknown.
   always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_addr <= '0;
+      access_hit <= decode(14'd0);
       access_we <= 1'b0;
       access_wdata <= '0;
     end else begin
       access_addr <= hold_addr;
+      access_hit <= decode(hold_addr);
       access_we <= hold_we;
       access_wdata <= hold_wdata;
     end
@@ -234,28 +265,26 @@ module dpi_cfg
   logic hit_rule_cmd;
   logic hit_rule_rd_lo;
   logic hit_rule_rd_hi;
-  logic hit_counter;
   logic hit_session;
   logic hit_seq;
   logic rule_command;
   logic memory_op;
 
-  assign hit_id = access_addr == ADDR_ID;
-  assign hit_control = access_addr == ADDR_CONTROL;
-  assign hit_status = access_addr == ADDR_STATUS;
-  assign hit_age_period = access_addr == ADDR_AGE_PERIOD;
-  assign hit_seed0 = access_addr == ADDR_SEED0;
-  assign hit_seed1 = access_addr == ADDR_SEED1;
-  assign hit_store_count = access_addr == ADDR_STORE_COUNT;
-  assign hit_rule_lo = access_addr == ADDR_RULE_LO;
-  assign hit_rule_hi = access_addr == ADDR_RULE_HI;
-  assign hit_rule_index = access_addr == ADDR_RULE_INDEX;
-  assign hit_rule_cmd = access_addr == ADDR_RULE_CMD;
-  assign hit_rule_rd_lo = access_addr == ADDR_RULE_RD_LO;
-  assign hit_rule_rd_hi = access_addr == ADDR_RULE_RD_HI;
-  assign hit_counter = (access_addr[13:4] == 10'h004) & (access_addr[3:0] < 4'(NUM_COUNTERS));
-  assign hit_session = access_addr[13:7] == 7'h08;
-  assign hit_seq = access_addr[13:8] == 6'h08;
+  assign hit_id = access_hit[0];
+  assign hit_control = access_hit[1];
+  assign hit_status = access_hit[2];
+  assign hit_age_period = access_hit[3];
+  assign hit_seed0 = access_hit[4];
+  assign hit_seed1 = access_hit[5];
+  assign hit_store_count = access_hit[6];
+  assign hit_rule_lo = access_hit[7];
+  assign hit_rule_hi = access_hit[8];
+  assign hit_rule_index = access_hit[9];
+  assign hit_rule_cmd = access_hit[10];
+  assign hit_rule_rd_lo = access_hit[11];
+  assign hit_rule_rd_hi = access_hit[12];
+  assign hit_session = access_hit[13];
+  assign hit_seq = access_hit[14];
 
   assign rule_command = hit_rule_cmd & access_we & (access_wdata[31:2] == '0) & (access_wdata[1:0] != 2'd0);
   assign memory_op = hit_session | hit_seq | rule_command;
@@ -274,6 +303,7 @@ module dpi_cfg
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_state <= CORE_IDLE;
+      waiting <= 1'b0;
       acknowledge <= 1'b0;
       dropped <= 1'b0;
       ctx_req <= 1'b0;
@@ -281,6 +311,7 @@ module dpi_cfg
     end else begin
       ctx_req <= 1'b0;
       rule_req <= 1'b0;
+      waiting <= 1'b0;
       if (core_state != CORE_IDLE && !req_seen) begin
         dropped <= 1'b1;
       end
@@ -294,6 +325,7 @@ module dpi_cfg
         CORE_EXEC: begin
           if (memory_op) begin
             core_state <= CORE_WAIT;
+            waiting <= 1'b1;
             ctx_req <= hit_session | hit_seq;
             rule_req <= rule_command;
           end else if (req_seen && !dropped) begin
@@ -304,6 +336,7 @@ module dpi_cfg
           end
         end
         CORE_WAIT: begin
+          waiting <= !(ctx_done || rule_done);
           if (ctx_done || rule_done) begin
             if (req_seen && !dropped) begin
               core_state <= CORE_ACK;
@@ -490,54 +523,34 @@ module dpi_cfg
     assign counter[n] = value;
   end
 
-  // read multiplexer
+  // read multiplexer, one AND-OR level over the decoded addresses
   logic [31:0] register_value;
+  logic [31:0] counter_value;
 
   always_comb begin
-    register_value = '0;
-    if (hit_id) begin
-      register_value = ID_VALUE;
-    end
-    if (hit_control) begin
-      register_value = {31'd0, pause};
-    end
-    if (hit_status) begin
-      register_value = {29'd0, no_fit, pause & drained, init_done};
-    end
-    if (hit_age_period) begin
-      register_value = age_period;
-    end
-    if (hit_seed0) begin
-      register_value = seed0;
-    end
-    if (hit_seed1) begin
-      register_value = seed1;
-    end
-    if (hit_store_count) begin
-      register_value = {26'd0, store_count};
-    end
-    if (hit_rule_lo) begin
-      register_value = rule_lo;
-    end
-    if (hit_rule_hi) begin
-      register_value = rule_hi;
-    end
-    if (hit_rule_index) begin
-      register_value = {22'd0, rule_index};
-    end
-    if (hit_rule_rd_lo) begin
-      register_value = rule_rd[31:0];
-    end
-    if (hit_rule_rd_hi) begin
-      register_value = rule_rd[63:32];
-    end
-    if (hit_counter) begin
-      register_value = counter[access_addr[3:0]];
+    counter_value = '0;
+    for (int n = 0; n < NUM_COUNTERS; n++) begin
+      counter_value = counter_value | ({32{access_hit[15 + n]}} & counter[n]);
     end
   end
 
+  assign register_value = ({32{hit_id}} & ID_VALUE)
+                        | ({32{hit_control}} & {31'd0, pause})
+                        | ({32{hit_status}} & {29'd0, no_fit, pause & drained, init_done})
+                        | ({32{hit_age_period}} & age_period)
+                        | ({32{hit_seed0}} & seed0)
+                        | ({32{hit_seed1}} & seed1)
+                        | ({32{hit_store_count}} & {26'd0, store_count})
+                        | ({32{hit_rule_lo}} & rule_lo)
+                        | ({32{hit_rule_hi}} & rule_hi)
+                        | ({32{hit_rule_index}} & {22'd0, rule_index})
+                        | ({32{hit_rule_rd_lo}} & rule_rd[31:0])
+                        | ({32{hit_rule_rd_hi}} & rule_rd[63:32])
+                        | counter_value;
+
   // Read data is loaded once per read, when its result is ready, and
-  // holds while the acknowledge crosses to the cfg side.
+  // holds while the acknowledge crosses to the cfg side. The flag waiting
+  // repeats core_state == CORE_WAIT in a flop of its own.
   logic read_clk;
   logic read_load;
 
@@ -551,7 +564,7 @@ module dpi_cfg
   );
 
   always_ff @(posedge read_clk) begin
-    read_hold <= (core_state == CORE_WAIT) ? (ctx_done ? ctx_rdata : '0) : register_value;
+    read_hold <= waiting ? (ctx_done ? ctx_rdata : '0) : register_value;
   end
 
 endmodule

@@ -87,6 +87,7 @@ module dpi_intake
   logic [39:0] beat_user;
   logic        boundary;
   logic        beat_first;
+  logic        look_other;
   logic [7:0]  beat_sd;
   logic [31:0] beat_seq;
   logic [2:0]  beat_bytes;
@@ -96,13 +97,18 @@ module dpi_intake
   logic [127:0] session_open;
   logic [127:0] session_proto;
   logic [127:0] session_allow;
-  logic [6:0]   look_index;
-  logic         look_open;
-  logic         look_proto;
-  logic         look_allow;
-  logic         look_block0;
-  logic         look_block1;
-  logic         look_blocked;
+  logic [3:0]   look_group;
+  logic [7:0]   group_open;
+  logic [7:0]   group_proto;
+  logic [7:0]   group_allow;
+  logic [15:0]  group_block;
+  logic [2:0]   pick_index;
+  logic         pick_open;
+  logic         pick_proto;
+  logic         pick_allow;
+  logic         pick_block0;
+  logic         pick_block1;
+  logic         pick_blocked;
 
   // register port operation
   logic        op_pending;
@@ -115,7 +121,10 @@ module dpi_intake
   logic [1:0]  op_wait;
   logic        session_write;
   logic        session_read;
+  logic        session_pick;
   logic        seq_port_free;
+  logic        port_quiet;
+  logic        slot_match;
   logic        seq_read_go;
   logic        seq_write_go;
 
@@ -123,8 +132,6 @@ module dpi_intake
   logic        check1_valid;
   logic [7:0]  check1_sd;
   logic [31:0] check1_seq;
-  logic        check1_open;
-  logic        check1_blocked;
   logic [2:0]  check1_slot;
   logic        check2_valid;
   logic [7:0]  check2_sd;
@@ -133,6 +140,10 @@ module dpi_intake
   logic        check2_blocked;
   logic [2:0]  check2_slot;
   logic        in_order;
+  logic [4:0]  seq_hit;
+  logic [4:0]  seq_equal;
+  logic [4:0]  seq_pick;
+  logic        last_beat;
   logic [1:0]  check_class;
   logic        check_inspect;
   logic        check_done;
@@ -153,6 +164,7 @@ module dpi_intake
   logic        open_armed;
   logic        open_drop;
   logic [31:0] end_now;
+  logic [8:0]  end_low;
 
   // recent sequence writes
   logic        hist1_valid;
@@ -207,6 +219,7 @@ module dpi_intake
   logic [1:0]  slot_class;
   logic        slot_known;
   logic        slot_cancel;
+  logic        slot_fresh;
   logic [1:0]  slot_phase;
   logic        slot_skip;
   logic        lock_parse;
@@ -215,6 +228,10 @@ module dpi_intake
   logic [127:0] state_low;
   logic [127:0] state_high;
   logic        forward_live;
+  logic        forward_next;
+  logic        take_wb;
+  logic        mark_low;
+  logic        mark_high;
   logic        forward_now;
   logic        cancel_slot;
   logic        parse_load;
@@ -253,6 +270,9 @@ module dpi_intake
   logic        out_drop;
   logic        out_inspect;
   logic [7:0]  out_sd;
+  logic        out_end;
+  logic [7:0]  out_sd_n;
+  logic        out_last_next;
   logic [15:0] index;
   logic [4:0]  flight_count;
 
@@ -307,19 +327,26 @@ module dpi_intake
     beat_user <= in_tuser;
   end
 
+  // Keep the first-beat flag in its own flop, and an inverted copy for the
+  // session look-up, so neither waits for the boundary decode. The flag of
+  // a later last beat is kept the same way.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
       boundary   <= 1'b1;
+      beat_first <= 1'b0;
+      look_other <= 1'b1;
+      last_beat  <= 1'b0;
     end else begin
       beat_valid <= in_tvalid & in_tready;
+      beat_first <= in_tvalid & in_tready & (beat_valid ? beat_last : boundary);
+      look_other <= !(in_tvalid & in_tready & (beat_valid ? beat_last : boundary));
+      last_beat  <= in_tvalid & in_tready & !(beat_valid ? beat_last : boundary) & in_tlast;
       if (beat_valid) begin
         boundary <= beat_last;
       end
     end
   end
-
-  assign beat_first = beat_valid & boundary;
   assign beat_sd    = {beat_user[6:0], beat_user[7]};
   assign beat_seq   = beat_user[39:8];
   assign beat_bytes = {2'd0, beat_keep[0]} + {2'd0, beat_keep[1]} + {2'd0, beat_keep[2]} + {2'd0, beat_keep[3]};
@@ -330,6 +357,33 @@ module dpi_intake
   // ------------------------------------------------------------------
   // Session table
 
+  // The verdict's block is registered and lands in the table a cycle later,
+  // and the exported bits include it meanwhile, so they are the same in
+  // every cycle. A SESSION write in that cycle overrides it, as it would
+  // override a bit already set.
+  logic        pend_valid;
+  logic [7:0]  pend_sd;
+  logic [15:0] block_group;
+  logic [15:0] block_bit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+      pend_sd    <= '0;
+    end else begin
+      pend_valid <= block_valid;
+      pend_sd    <= block_sd;
+    end
+  end
+
+  // decode it by group and by bit within the group
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      block_group[j] = pend_valid & (pend_sd[7:4] == 4'(j));
+      block_bit[j]   = pend_sd[3:0] == 4'(j);
+    end
+  end
+
   for (genvar g = 0; g < 16; g++) begin : g_session
     logic        group_clk;
     logic        group_enable;
@@ -337,8 +391,10 @@ module dpi_intake
     logic [7:0]  proto_q;
     logic [7:0]  allow_q;
     logic [15:0] block_q;
+    logic [15:0] block_set;
 
-    assign group_enable = (session_write && op_index[6:3] == 4'(g)) | (block_valid && block_sd[7:4] == 4'(g));
+    assign group_enable = (session_write && op_index[6:3] == 4'(g)) | block_group[g];
+    assign block_set    = {16{block_group[g]}} & block_bit;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -347,7 +403,6 @@ module dpi_intake
       .gated_clk   (group_clk)
     );
 
-    // A verdict's block and a register write in one cycle leave the bit set.
     always_ff @(posedge group_clk or negedge rst_n) begin
       if (!rst_n) begin
         open_q  <= '0;
@@ -360,11 +415,11 @@ module dpi_intake
             open_q[k]      <= op_wdata[0];
             proto_q[k]     <= op_wdata[1];
             allow_q[k]     <= op_wdata[2];
-            block_q[2*k]   <= op_wdata[3] | (block_valid && block_sd == 8'(16*g + 2*k));
-            block_q[2*k+1] <= op_wdata[4] | (block_valid && block_sd == 8'(16*g + 2*k + 1));
+            block_q[2*k]   <= op_wdata[3];
+            block_q[2*k+1] <= op_wdata[4];
           end else begin
-            block_q[2*k]   <= block_q[2*k] | (block_valid && block_sd == 8'(16*g + 2*k));
-            block_q[2*k+1] <= block_q[2*k+1] | (block_valid && block_sd == 8'(16*g + 2*k + 1));
+            block_q[2*k]   <= block_q[2*k] | block_set[2*k];
+            block_q[2*k+1] <= block_q[2*k+1] | block_set[2*k+1];
           end
         end
       end
@@ -373,17 +428,28 @@ module dpi_intake
     assign session_open[8*g +: 8]  = open_q;
     assign session_proto[8*g +: 8] = proto_q;
     assign session_allow[8*g +: 8] = allow_q;
-    assign blocked[16*g +: 16]     = block_q;
+    assign blocked[16*g +: 16]     = block_q | block_set;
   end
 
-  // one look-up serves the first beat and a SESSION read
-  assign look_index   = beat_first ? beat_user[6:0] : op_index[6:0];
-  assign look_open    = session_open[look_index];
-  assign look_proto   = session_proto[look_index];
-  assign look_allow   = session_allow[look_index];
-  assign look_block0  = blocked[{look_index, 1'b0}];
-  assign look_block1  = blocked[{look_index, 1'b1}];
-  assign look_blocked = beat_user[7] ? look_block1 : look_block0;
+  // One look-up serves the first beat and a SESSION read. It takes two
+  // cycles: the group of eight sessions is registered in the first, as it
+  // stands in that cycle, and the session is picked from it in the second.
+  assign look_group = look_other ? op_index[6:3] : beat_user[6:3];
+
+  always_ff @(posedge clk) begin
+    group_open  <= session_open[8*look_group +: 8];
+    group_proto <= session_proto[8*look_group +: 8];
+    group_allow <= session_allow[8*look_group +: 8];
+    group_block <= blocked[16*look_group +: 16];
+    pick_index  <= look_other ? op_index[2:0] : beat_user[2:0];
+  end
+
+  assign pick_open    = group_open[pick_index];
+  assign pick_proto   = group_proto[pick_index];
+  assign pick_allow   = group_allow[pick_index];
+  assign pick_block0  = group_block[{pick_index, 1'b0}];
+  assign pick_block1  = group_block[{pick_index, 1'b1}];
+  assign pick_blocked = check1_sd[0] ? pick_block1 : pick_block0;
 
   // ------------------------------------------------------------------
   // Register port
@@ -405,18 +471,33 @@ module dpi_intake
   assign session_write = op_pending & op_sel & op_we;
   assign session_read  = op_pending & op_sel & !op_we & !beat_first;
 
-  // SEQ takes a cycle in which no segment reads or writes u_ctx_seq
-  assign seq_port_free = !init_busy & !beat_first & !check2_valid & !update_valid & !last_set & !last_pending & (op_wait == 2'd0);
+  // SEQ takes a cycle in which no segment reads or writes u_ctx_seq. Any last
+  // beat of a longer segment blocks it, a superset of last_set that needs no
+  // check, and its flag is registered with the beat.
+  assign seq_port_free = port_quiet & !beat_first & !last_beat;
   assign seq_read_go   = op_pending & !op_sel & !op_we & seq_port_free;
-  assign seq_write_go  = op_pending & !op_sel & op_we & seq_port_free & !last3_valid & !fetch_go;
+  assign seq_write_go  = op_pending & !op_sel & op_we & seq_port_free & !last3_valid & (slot_valid | !from_queue);
+
+  // Register the terms of a free port that are known a cycle ahead: no
+  // initialization, check, segment write or SEQ read wait in this cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_quiet <= 1'b0;
+    end else begin
+      port_quiet <= !(init_busy && init_count != 8'd255) & !check1_valid & !seq_write_check & !last_set
+                  & !seq_read_go & (op_wait != 2'd1);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_pending <= 1'b0;
-      op_wait    <= 2'd0;
-      ctx_done   <= 1'b0;
+      op_pending   <= 1'b0;
+      op_wait      <= 2'd0;
+      ctx_done     <= 1'b0;
+      session_pick <= 1'b0;
     end else begin
-      ctx_done <= 1'b0;
+      ctx_done     <= 1'b0;
+      session_pick <= session_read;
       if (ctx_req) begin
         op_pending <= 1'b1;
       end else if (session_write || session_read || seq_read_go || seq_write_go) begin
@@ -429,7 +510,7 @@ module dpi_intake
       end else begin
         op_wait <= 2'd0;
       end
-      if (session_write || session_read || seq_write_go || op_wait == 2'd2) begin
+      if (session_write || session_pick || seq_write_go || op_wait == 2'd2) begin
         ctx_done <= 1'b1;
       end
     end
@@ -437,13 +518,13 @@ module dpi_intake
 
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (session_read || op_wait == 2'd2),
+    .enable      (session_pick || op_wait == 2'd2),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    ctx_rdata <= session_read ? {27'd0, look_block1, look_block0, look_allow, look_proto, look_open} : ctx_seq_rd_data;
+    ctx_rdata <= session_pick ? {27'd0, pick_block1, pick_block0, pick_allow, pick_proto, pick_open} : ctx_seq_rd_data;
   end
 
   // ------------------------------------------------------------------
@@ -462,31 +543,39 @@ module dpi_intake
   always_ff @(posedge clk) begin
     check1_sd      <= beat_sd;
     check1_seq     <= beat_seq;
-    check1_open    <= look_open;
-    check1_blocked <= look_blocked;
     check1_slot    <= record_tail;
     check2_sd      <= check1_sd;
     check2_seq     <= check1_seq;
-    check2_open    <= check1_open;
-    check2_blocked <= check1_blocked;
+    check2_open    <= pick_open;
+    check2_blocked <= pick_blocked;
     check2_slot    <= check1_slot;
   end
 
   // Compare with every candidate, then take writes that landed after the read, newest first.
   // A SEQ write never shares a cycle with a check, so only the segment writes are forwarded here.
+  assign seq_hit[0] = update_valid & (update_sd == check2_sd);
+  assign seq_hit[1] = last_pending & (open_sd == check2_sd);
+  assign seq_hit[2] = hist1_valid & (hist1_sd == check2_sd);
+  assign seq_hit[3] = hist2_valid & (hist2_sd == check2_sd);
+  assign seq_hit[4] = 1'b1;
+
+  assign seq_equal[0] = update_value == check2_seq;
+  assign seq_equal[1] = open_end == check2_seq;
+  assign seq_equal[2] = hist1_value == check2_seq;
+  assign seq_equal[3] = hist2_value == check2_seq;
+  assign seq_equal[4] = ctx_seq_rd_data == check2_seq;
+
+  // pick the first hit in parallel
   always_comb begin
-    if (update_valid && update_sd == check2_sd) begin
-      in_order = update_value == check2_seq;
-    end else if (last_pending && open_sd == check2_sd) begin
-      in_order = open_end == check2_seq;
-    end else if (hist1_valid && hist1_sd == check2_sd) begin
-      in_order = hist1_value == check2_seq;
-    end else if (hist2_valid && hist2_sd == check2_sd) begin
-      in_order = hist2_value == check2_seq;
-    end else begin
-      in_order = ctx_seq_rd_data == check2_seq;
+    for (int i = 0; i < 5; i++) begin
+      seq_pick[i] = seq_hit[i];
+      for (int j = 0; j < i; j++) begin
+        seq_pick[i] = seq_pick[i] & !seq_hit[j];
+      end
     end
   end
+
+  assign in_order = |(seq_pick & seq_equal);
 
   always_comb begin
     if (!check2_open) begin
@@ -505,7 +594,19 @@ module dpi_intake
   // a segment that ended before its check writes now, otherwise after its last beat
   assign check_done = check1_valid | boundary;
   assign check_end  = check1_valid ? prev_end : open_end;
-  assign end_now    = (boundary ? beat_seq : open_end) + {29'd0, beat_bytes};
+
+  // Add the beat's bytes to the low byte and select the upper bytes,
+  // incremented ahead from both sources. The kept increments stop synthesis
+  // from folding the select back into one long carry chain.
+  (* keep *) logic [23:0] seq_upper;
+  (* keep *) logic [23:0] open_upper;
+
+  assign seq_upper  = beat_seq[31:8] + 24'd1;
+  assign open_upper = open_end[31:8] + 24'd1;
+  assign end_low    = {1'b0, boundary ? beat_seq[7:0] : open_end[7:0]} + {6'd0, beat_bytes};
+  assign end_now    = {boundary ? (end_low[8] ? seq_upper : beat_seq[31:8])
+                                : (end_low[8] ? open_upper : open_end[31:8]),
+                       end_low[7:0]};
 
   assign seq_write_check = check_inspect & check_done;
   assign last_set        = beat_valid & !boundary & beat_last & (open_armed | (check_inspect & !check_done));
@@ -633,8 +734,27 @@ module dpi_intake
   assign head_valid = word_count != 3'd0;
   assign head_data  = word_data[word_head];
   assign head_keep  = word_keep[word_head];
-  assign head_first = word_first[word_head];
-  assign head_last  = word_last[word_head];
+
+  // The head's first and last marks have flops of their own, loaded with
+  // the head of the next cycle, including a beat written into it now.
+  logic [2:0] head_after;
+  logic [1:0] marks_stay;
+  logic [1:0] marks_after;
+
+  assign head_after  = (word_head == 3'(DEPTH - 1)) ? 3'd0 : word_head + 3'd1;
+  assign marks_stay  = (beat_push && word_tail == word_head) ? {boundary, beat_last}
+                                                             : {word_first[word_head], word_last[word_head]};
+  assign marks_after = (beat_push && word_tail == head_after) ? {boundary, beat_last}
+                                                              : {word_first[head_after], word_last[head_after]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_first <= 1'b0;
+      head_last  <= 1'b0;
+    end else begin
+      {head_first, head_last} <= pop ? marks_after : marks_stay;
+    end
+  end
 
   assign word_count_next = word_count + {2'd0, beat_push} - {2'd0, pop};
 
@@ -649,18 +769,27 @@ module dpi_intake
         word_tail <= (word_tail == 3'(DEPTH - 1)) ? 3'd0 : word_tail + 3'd1;
       end
       if (pop) begin
-        word_head <= (word_head == 3'(DEPTH - 1)) ? 3'd0 : word_head + 3'd1;
+        word_head <= head_after;
       end
     end
   end
 
-  // Ready leaves a flop, so it allows for a beat in the input register and one more.
+  // Ready leaves a flop, so it allows for a beat in the input register and
+  // one more. The room is found for both outcomes of the late pop.
+  logic [3:0] words_kept;
+  logic       room_pop;
+  logic       room_keep;
+
+  assign words_kept = {1'b0, word_count} + {3'd0, beat_push} + {3'd0, in_tready};
+  assign room_pop   = words_kept <= 4'(DEPTH);
+  assign room_keep  = words_kept + 4'd1 <= 4'(DEPTH);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_tready <= 1'b0;
     end else begin
       in_tready <= init_all
-                 & ({1'b0, word_count_next} + {3'd0, in_tready} + 4'd1 <= 4'(DEPTH))
+                 & (pop ? room_pop : room_keep)
                  & !(pause & (in_tready | (beat_valid ? beat_last : boundary)));
     end
   end
@@ -673,8 +802,10 @@ module dpi_intake
       record_head  <= 3'd0;
       record_tail  <= 3'd0;
       record_count <= 3'd0;
+      from_queue   <= 1'b0;
     end else begin
       record_count <= record_count + {2'd0, beat_first} - {2'd0, fetch_go};
+      from_queue   <= (record_count + {2'd0, beat_first} - {2'd0, fetch_go}) != 3'd0;
       if (beat_first) begin
         record_tail <= (record_tail == 3'(DEPTH - 1)) ? 3'd0 : record_tail + 3'd1;
       end
@@ -687,9 +818,11 @@ module dpi_intake
   for (genvar k = 0; k < DEPTH; k++) begin : g_record
     always_ff @(posedge clk) begin
       if (beat_first && record_tail == 3'(k)) begin
-        record_sd[k]    <= beat_sd;
-        record_proto[k] <= look_proto;
-        record_allow[k] <= look_allow;
+        record_sd[k] <= beat_sd;
+      end
+      if (check1_valid && check1_slot == 3'(k)) begin
+        record_proto[k] <= pick_proto;
+        record_allow[k] <= pick_allow;
       end
       if (check2_valid && check2_slot == 3'(k)) begin
         record_class[k] <= check_class;
@@ -719,21 +852,21 @@ module dpi_intake
   // ------------------------------------------------------------------
   // State fetch, when the slot is free
 
-  assign from_queue = record_count != 3'd0;
+  // from_queue repeats record_count != 0 in a flop of its own
   assign fetch_go   = !slot_valid & !init_busy & (from_queue | beat_first);
 
   always_comb begin
     if (from_queue) begin
       fetch_sd     = record_sd[record_head];
-      fetch_proto  = record_proto[record_head];
-      fetch_allow  = record_allow[record_head];
+      fetch_proto  = (check1_valid && check1_slot == record_head) ? pick_proto : record_proto[record_head];
+      fetch_allow  = (check1_valid && check1_slot == record_head) ? pick_allow : record_allow[record_head];
       fetch_known  = record_known[record_head] | (check2_valid && check2_slot == record_head);
       fetch_class  = record_known[record_head] ? record_class[record_head] : check_class;
       fetch_cancel = record_cancel[record_head];
     end else begin
       fetch_sd     = beat_sd;
-      fetch_proto  = look_proto;
-      fetch_allow  = look_allow;
+      fetch_proto  = 1'b0;
+      fetch_allow  = 1'b0;
       fetch_known  = 1'b0;
       fetch_class  = check_class;
       fetch_cancel = 1'b0;
@@ -752,15 +885,41 @@ module dpi_intake
   // Slot
 
   assign wb_take      = wb_valid & !last3_cancel;
-  assign forward_live = wb_take & slot_valid & !slot_cancel & (wb_sd == slot_sd);
-  assign forward_now  = forward_live | (fetch_go & collide);
-  assign cancel_slot  = seq_write_go & slot_valid & (slot_sd == op_index);
+  assign cancel_slot  = seq_write_go & slot_valid & slot_match;
+
+  // compare the slot with the register port's index a cycle ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_match <= 1'b0;
+    end else begin
+      slot_match <= (fetch_go ? fetch_sd : slot_sd) == (ctx_req ? ctx_index : op_index);
+    end
+  end
+
+  // Decide one cycle ahead whether next cycle's write-back goes to the slot.
+  // A write-back arrives exactly when its segment's last word reaches last3,
+  // so last2 names it. An empty slot may take it too, which is harmless
+  // because a fetch reloads the state, and it keeps first_go out of the decision.
+  assign forward_next = last2_valid & !last2_cancel & !(seq_write_go && op_index == last2_sd)
+                      & (fetch_go ? (!fetch_cancel & (fetch_sd == last2_sd))
+                                  : (slot_valid & !slot_cancel & (slot_sd == last2_sd)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_live <= 1'b0;
+    end else begin
+      forward_live <= forward_next;
+    end
+  end
+
+  assign forward_now = forward_live | (fetch_go & collide);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid  <= 1'b0;
       slot_known  <= 1'b0;
       slot_cancel <= 1'b0;
+      slot_fresh  <= 1'b0;
       slot_phase  <= 2'd0;
       slot_skip   <= 1'b0;
       lock_parse  <= 1'b0;
@@ -778,11 +937,18 @@ module dpi_intake
         slot_known  <= fetch_known;
         slot_class  <= fetch_class;
         slot_cancel <= fetch_cancel;
+        slot_fresh  <= !from_queue;
         slot_phase  <= 2'd1;
         slot_skip   <= collide;
         lock_parse  <= collide;
         lock_carry  <= collide;
       end else begin
+        // a slot taken straight from the first beat gets its session bits a cycle later
+        slot_fresh <= 1'b0;
+        if (slot_fresh) begin
+          slot_proto <= pick_proto;
+          slot_allow <= pick_allow;
+        end
         if (first_go) begin
           slot_valid <= 1'b0;
         end
@@ -800,18 +966,30 @@ module dpi_intake
     end
   end
 
-  // state banks, loaded from the memories, a write-back or a SEQ write
+  // State banks, loaded from the memories, a write-back or a SEQ write.
+  // The top bit of the parse word marks a saved state. Initialization and
+  // SEQ writes clear only the parse word, so the carry words are cleared as
+  // they load when the mark is missing, and the banks feed the parser directly.
+  // The upper bank also clears in phase 2 for a segment that leaves then.
   assign parse_load = forward_now | cancel_slot | ((slot_phase == 2'd2) & !lock_parse);
-  assign low_load   = forward_now | ((slot_phase == 2'd2) & !lock_carry);
-  assign high_load  = forward_now | ((slot_phase == 2'd3) & !lock_carry);
+  assign low_load   = forward_now | cancel_slot | ((slot_phase == 2'd2) & !lock_carry);
+  assign high_load  = forward_now | cancel_slot | (slot_phase[1] & !lock_carry);
+
+  assign mark_low  = ctx_parse_rd_data[31] & !lock_parse & !cancel_slot;
+  assign mark_high = (slot_phase == 2'd3) & state_parse[31] & !cancel_slot;
+
+  // The banks take the write-back in every fetch cycle, so the late collide
+  // decision only drives the clock enables. Without a collide such a load is
+  // a leftover phase of the previous slot, and the new slot reloads anyway.
+  assign take_wb = forward_live | fetch_go;
 
   always_comb begin
-    if (forward_now) begin
+    if (take_wb) begin
       parse_next = {1'b1, wb_state[286:256]};
     end else if (cancel_slot) begin
       parse_next = '0;
     end else begin
-      parse_next = ctx_parse_rd_data;
+      parse_next = ctx_parse_rd_data & {32{ctx_parse_rd_data[31]}};
     end
   end
 
@@ -841,11 +1019,11 @@ module dpi_intake
   end
 
   always_ff @(posedge low_clk) begin
-    state_low <= forward_now ? wb_state[127:0] : carry_rd_data;
+    state_low <= take_wb ? wb_state[127:0] : (carry_rd_data & {128{mark_low}});
   end
 
   always_ff @(posedge high_clk) begin
-    state_high <= forward_now ? wb_state[255:128] : carry_rd_data;
+    state_high <= take_wb ? wb_state[255:128] : (carry_rd_data & {128{mark_high}});
   end
 
   // ------------------------------------------------------------------
@@ -860,14 +1038,14 @@ module dpi_intake
   assign chain_hit = chain_valid & (chain_sd == slot_sd);
 
   // an older INSPECT segment of this session-direction whose write-back is still to come
-  assign wait_hit = (out_valid & out_last & out_inspect & !out_cancel & (out_sd == slot_sd))
+  assign wait_hit = (out_end & !out_cancel & (~out_sd_n == slot_sd))
                   | (last1_valid & !last1_cancel & (last1_sd == slot_sd))
                   | (last2_valid & !last2_cancel & (last2_sd == slot_sd));
 
   assign hold = maybe_inspect & !slot_cancel & !chain_hit & wait_hit;
 
   // Two write-backs in consecutive cycles would collide on the carry write port.
-  assign spacing = head_last & maybe_inspect & out_valid & out_last & out_inspect;
+  assign spacing = head_last & maybe_inspect & out_end;
 
   assign state_ok  = !maybe_inspect | (slot_phase != 2'd1) | lock_carry;
   assign credit_ok = flight_count < vd_free;
@@ -882,10 +1060,26 @@ module dpi_intake
   assign out_inspect = out_info.cls == CLS_INSPECT;
   assign out_sd      = {out_info.session, out_info.dir};
 
+  // The parser loads the port flops heavily, so the intake keeps its own
+  // copies: a flag for an INSPECT last word on the port, and the
+  // session-direction inverted so that it stays a separate flop.
+  assign out_last_next = first_go ? (head_last | !slot_inspect) : (word_go ? head_last : out_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_end  <= 1'b0;
+      out_sd_n <= '1;
+    end else begin
+      out_end <= (first_go | (word_go & !out_drop)) & out_last_next & (first_go ? slot_inspect : out_inspect);
+      if (first_go) begin
+        out_sd_n <= ~slot_sd;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
-      out_data   <= '0;
       out_keep   <= '0;
       out_first  <= 1'b0;
       out_last   <= 1'b0;
@@ -896,9 +1090,8 @@ module dpi_intake
       index      <= '0;
     end else begin
       out_valid  <= first_go | (word_go & !out_drop);
-      out_bypass <= first_go & (slot_phase == 2'd2) & !lock_carry & !forward_now;
+      out_bypass <= first_go & (slot_phase == 2'd2) & !lock_carry & !forward_now & mark_low;
       if (first_go) begin
-        out_data              <= head_data;
         out_keep              <= slot_inspect ? head_keep : 4'd0;
         out_first             <= 1'b1;
         out_last              <= head_last | !slot_inspect;
@@ -914,16 +1107,20 @@ module dpi_intake
         index                 <= index + 16'd1;
       end else begin
         if (word_go) begin
-          out_data  <= head_data;
           out_keep  <= head_keep;
           out_first <= 1'b0;
           out_last  <= head_last;
         end
-        if (seq_write_go && op_index == out_sd) begin
+        if (seq_write_go && op_index == ~out_sd_n) begin
           out_cancel <= 1'b1;
         end
       end
     end
+  end
+
+  // The data word loads every cycle and counts only with seg_valid.
+  always_ff @(posedge clk) begin
+    out_data <= head_data;
   end
 
   assign seg_valid = out_valid;
@@ -933,14 +1130,8 @@ module dpi_intake
   assign seg_last  = out_last;
   assign seg_info  = out_info;
 
-  // The top bit of the parse word marks a saved state. Initialization and
-  // SEQ writes clear only the parse word, so without the mark the stale
-  // carry words are replaced by the start state.
-  logic [STATE_BITS-1:0] saved_state;
-
   // the upper carry words of a segment issued right after its fetch come straight from the macros
-  assign saved_state = {1'b0, state_parse[30:0], out_bypass ? carry_rd_data : state_high, state_low};
-  assign seg_state = state_parse[31] ? saved_state : '0;
+  assign seg_state = {1'b0, state_parse[30:0], out_bypass ? carry_rd_data : state_high, state_low};
 
   // segments issued and still without a verdict
   always_ff @(posedge clk or negedge rst_n) begin
@@ -968,9 +1159,9 @@ module dpi_intake
       chain_valid  <= 1'b0;
       chain_sd     <= '0;
     end else begin
-      last1_valid  <= out_valid & out_last & out_inspect;
-      last1_sd     <= out_sd;
-      last1_cancel <= out_cancel | (seq_write_go && op_index == out_sd);
+      last1_valid  <= out_end;
+      last1_sd     <= ~out_sd_n;
+      last1_cancel <= out_cancel | (seq_write_go && op_index == ~out_sd_n);
       last2_valid  <= last1_valid;
       last2_sd     <= last1_sd;
       last2_cancel <= last1_cancel | (seq_write_go && op_index == last1_sd);

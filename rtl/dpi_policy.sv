@@ -100,6 +100,14 @@ module dpi_policy
   localparam logic [8:0][71:0] HASH0 = hash_matrix(32'h04C11DB7);
   localparam logic [8:0][71:0] HASH1 = hash_matrix(32'h1EDC6F41);
 
+  // The hash is linear, so the seed, lookup and rule parts are hashed apart
+  // and the lookup part needs no multiplexer in front of it.
+  function automatic logic [8:0] hash_part(logic [8:0][71:0] matrix, logic [71:0] bits);
+    for (int i = 0; i < 9; i++) begin
+      hash_part[i] = ^(matrix[i] & bits);
+    end
+  endfunction
+
   // initialization sweep
   logic       init_busy;
   logic [8:0] init_count;
@@ -118,32 +126,61 @@ module dpi_policy
     end
   end
 
-  // page span of the incoming record
-  logic [18:0] span_end;
+  // Page span of the incoming record. The span ends at offset + length - 1.
+  // Its page follows from the page part of the length and the 10-bit sum of
+  // the offset and the rest of the length, so no long carry chain decides
+  // the issue.
+  logic [9:0]  span_end;
+  logic [10:0] span_low;
+  logic [7:0]  span_pages;
+  logic        span_carry;
+  logic        span_rest;
+  logic        span_zero;
+  logic [3:0]  span_page;
   entry_t      incoming;
 
+  assign span_end   = rec.offset[9:0] + rec.length[9:0] - 10'd1;
+  assign span_low   = {1'b0, rec.offset[9:0]} + {1'b0, rec.length[9:0]};
+  assign span_pages = rec.length[17:10];
+  assign span_carry = span_low[10];
+  assign span_rest  = span_low[9:0] != 10'd0;
+  assign span_zero  = !span_carry & !span_rest;
+
+  // length pages 0, 1, 2 and 3 or more
+  assign span_page[0] = span_pages == 8'd0;
+  assign span_page[1] = span_pages == 8'd1;
+  assign span_page[2] = span_pages == 8'd2;
+  assign span_page[3] = (span_pages[7:2] != 6'd0) | (span_pages[1:0] == 2'd3);
+
   always_comb begin
-    span_end          = {9'd0, rec.offset[9:0]} + {1'b0, rec.length} - 19'd1;
     incoming.rec      = rec;
-    incoming.crossing = span_end[18:10] == 9'd1;
-    incoming.pages    = span_end[18:11] != 8'd0;
-    incoming.last     = span_end[9:0];
+    incoming.crossing = (span_page[0] & span_carry & span_rest)
+                      | (span_page[1] & !(span_carry & span_rest) & !span_zero)
+                      | (span_page[2] & span_zero);
+    incoming.pages    = (span_page[0] & span_zero)
+                      | span_page[3]
+                      | (span_page[2] & !span_zero)
+                      | (span_page[1] & span_carry & span_rest);
+    incoming.last     = span_end;
   end
 
   // record queue
   entry_t     queue [QUEUE_DEPTH];
   logic [1:0] read_pointer;
+  logic [3:0] read_select;
   logic [1:0] write_pointer;
   logic [2:0] count;
   logic       push;
   logic       pop;
 
+  // The entry at the write pointer loads every record, and only a push
+  // keeps it, so the clock enables do not wait for the issue decision.
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic   load;
     logic   entry_clk;
     entry_t stored;
 
-    assign load = push & (write_pointer == 2'(i));
+    assign load = rec_valid & (write_pointer == 2'(i));
 
     clock_gate u_gate (
       .clk         (clk),
@@ -159,14 +196,51 @@ module dpi_policy
     assign queue[i] = stored;
   end
 
-  // head of the queue, or the incoming record when it is empty
+  // Head of the queue, or the incoming record when it is empty. The empty
+  // flag has its own flop and an inverted copy, so the fields that steer the
+  // issue, the hash and the tracker address have a select of their own.
   logic   queue_empty;
+  logic   queue_filled;
   logic   head_valid;
+  entry_t head_fast;
   entry_t head;
 
-  assign queue_empty = count == 3'd0;
-  assign head_valid  = !queue_empty | rec_valid;
-  assign head        = queue_empty ? incoming : queue[read_pointer];
+  // The flags that decide the issue are kept for the head entry in their
+  // own flops, loaded with the head that the next cycle will have.
+  typedef struct packed {
+    logic item;
+    logic crossing;
+    logic request;
+    logic response;
+  } flags_t;
+
+  function automatic flags_t flags_of(entry_t entry);
+    flags_of.item     = entry.rec.item;
+    flags_of.crossing = entry.crossing;
+    flags_of.request  = entry.rec.request;
+    flags_of.response = entry.rec.response;
+  endfunction
+
+  flags_t head_flags;
+  flags_t fast_flags;
+  flags_t flags_stay;
+  flags_t flags_next;
+
+  assign fast_flags = queue_empty ? flags_of(incoming) : head_flags;
+
+  // the fast fields read the queue through a one-hot copy of the read pointer
+  entry_t queue_fast;
+
+  always_comb begin
+    queue_fast = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_fast = queue_fast | (read_select[i] ? queue[i] : '0);
+    end
+  end
+
+  assign head_valid = queue_filled | rec_valid;
+  assign head_fast  = queue_empty ? incoming : queue_fast;
+  assign head       = queue_filled ? queue[read_pointer] : incoming;
 
   // issue
   logic        second;
@@ -178,9 +252,9 @@ module dpi_policy
   logic        hold;
   logic        issue;
 
-  assign head_op    = head.rec.request | head.rec.response;
-  assign lookup     = head_valid & head.rec.item;
-  assign pre_lookup = lookup & head.crossing & !second;
+  assign head_op    = fast_flags.request | fast_flags.response;
+  assign lookup     = head_valid & fast_flags.item;
+  assign pre_lookup = lookup & fast_flags.crossing & !second;
 
   // Hold a request or response issued three cycles after another one, because
   // the tracker writes the older one's result in that cycle on its single port.
@@ -190,21 +264,52 @@ module dpi_policy
   assign pop  = issue & !queue_empty;
   assign push = rec_valid & !(queue_empty & issue);
 
+  logic [2:0] count_next;
+
+  assign count_next = count + 3'(push) - 3'(pop);
+
+  // A record that arrives is kept unless it is issued at once, so the count
+  // moves by the arrival less the issue, and the late issue picks a result.
+  logic empty_issue;
+  logic empty_hold;
+
+  assign empty_issue = ({1'b0, count} + 4'(rec_valid)) == 4'd1;
+  assign empty_hold  = ({1'b0, count} + 4'(rec_valid)) == 4'd0;
+
+  // head flags after this cycle, for the same head or the one after it
+  assign flags_stay = (rec_valid && write_pointer == read_pointer) ? flags_of(incoming) : flags_of(queue[read_pointer]);
+  assign flags_next = (rec_valid && write_pointer == read_pointer + 2'd1) ? flags_of(incoming)
+                                                                        : flags_of(queue[read_pointer + 2'd1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_flags <= '0;
+    end else begin
+      head_flags <= pop ? flags_next : flags_stay;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer  <= '0;
+      read_select   <= 4'd1;
       write_pointer <= '0;
       count         <= '0;
+      queue_empty   <= 1'b1;
+      queue_filled  <= 1'b0;
       second        <= 1'b0;
       op_history    <= '0;
     end else begin
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
+        read_select  <= {read_select[2:0], read_select[3]};
       end
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
       end
-      count <= count + 3'(push) - 3'(pop);
+      count        <= count_next;
+      queue_empty  <= issue ? empty_issue : empty_hold;
+      queue_filled <= issue ? !empty_issue : !empty_hold;
       if (pre_lookup) begin
         second <= 1'b1;
       end else if (issue) begin
@@ -215,17 +320,20 @@ module dpi_policy
   end
 
   always_ff @(posedge clk) begin
-    if (pre_lookup) begin
-      next_page <= {1'b0, head.rec.offset[20:10]} + 12'd1;
+    // Load it in every cycle of a first lookup, as only the second uses it.
+    if (!second) begin
+      next_page <= {1'b0, head_fast.rec.offset[20:10]} + 12'd1;
     end
   end
 
   // show the tracker no request or response without a record
   always_comb begin
-    trk_valid        = issue;
-    trk_rec          = head.rec;
-    trk_rec.request  = head_valid & head.rec.request;
-    trk_rec.response = head_valid & head.rec.response;
+    trk_valid             = issue;
+    trk_rec               = head.rec;
+    trk_rec.request       = head_valid & fast_flags.request;
+    trk_rec.response      = head_valid & fast_flags.response;
+    trk_rec.seg.session   = head_fast.rec.seg.session;
+    trk_rec.reference     = head_fast.rec.reference;
   end
 
   // lookup of this cycle
@@ -236,7 +344,7 @@ module dpi_policy
     current.page        = second ? next_page[10:0] : head.rec.offset[20:10];
     current.beyond      = second & next_page[11];
     current.low         = second ? 10'd0 : head.rec.offset[9:0];
-    current.high        = pre_lookup ? 10'd1023 : head.last;
+    current.high        = (fast_flags.crossing & !second) ? 10'd1023 : head.last;
     current.second_page = second;
     current.pages       = head.pages;
   end
@@ -254,20 +362,25 @@ module dpi_policy
   assign rule_place  = (rule_state == RULE_PLACE) & rule_free;
 
   // hash of the lookup, or of the staged rule for an insert
-  logic [28:0] hash_key;
-  logic [10:0] hash_page;
+  logic [10:0] lookup_page;
+  logic [8:0]  seed_hash0;
+  logic [8:0]  seed_hash1;
+  logic [8:0]  lookup_hash0;
+  logic [8:0]  lookup_hash1;
+  logic [8:0]  rule_hash0;
+  logic [8:0]  rule_hash1;
   logic [8:0]  hash0;
   logic [8:0]  hash1;
 
-  assign hash_key   = lookup ? current.rec.key : rule_wdata[59:31];
-  assign hash_page  = lookup ? current.page : rule_wdata[30:20];
-
-  always_comb begin
-    for (int i = 0; i < 9; i++) begin
-      hash0[i] = ^(HASH0[i] & {seed0, hash_key, hash_page});
-      hash1[i] = ^(HASH1[i] & {seed1, hash_key, hash_page});
-    end
-  end
+  assign lookup_page  = second ? next_page[10:0] : head_fast.rec.offset[20:10];
+  assign seed_hash0   = hash_part(HASH0, {seed0, 40'd0});
+  assign seed_hash1   = hash_part(HASH1, {seed1, 40'd0});
+  assign lookup_hash0 = hash_part(HASH0, {32'd0, head_fast.rec.key, lookup_page}) ^ seed_hash0;
+  assign lookup_hash1 = hash_part(HASH1, {32'd0, head_fast.rec.key, lookup_page}) ^ seed_hash1;
+  assign rule_hash0   = hash_part(HASH0, {32'd0, rule_wdata[59:20]}) ^ seed_hash0;
+  assign rule_hash1   = hash_part(HASH1, {32'd0, rule_wdata[59:20]}) ^ seed_hash1;
+  assign hash0        = lookup ? lookup_hash0 : rule_hash0;
+  assign hash1        = lookup ? lookup_hash1 : rule_hash1;
 
   // rule memories
   logic use_hash;

@@ -81,18 +81,19 @@ module dpi_tracker
     logic [DEPTH-1:0] hit_first;
     logic             free_seen;
     logic             hit_seen;
+    logic [DEPTH-1:0] lower;
 
     fresh  = {2'b10, tag};
     match0 = word[31] & (word[29:0] == tag);
     match1 = word[63] & (word[61:32] == tag);
 
-    free_seen = 1'b0;
-    hit_seen  = 1'b0;
+    // first free and first matching entry, each from its own reduction
+    free_seen = !(&used);
+    hit_seen  = |hit;
     for (int i = 0; i < DEPTH; i++) begin
-      free_first[i] = !used[i] & !free_seen;
-      hit_first[i]  = hit[i] & !hit_seen;
-      free_seen     = free_seen | !used[i];
-      hit_seen      = hit_seen | hit[i];
+      lower         = (DEPTH'(1) << i) - DEPTH'(1);
+      free_first[i] = !used[i] & ((used & lower) == lower);
+      hit_first[i]  = hit[i] & ((hit & lower) == '0);
     end
 
     result             = '0;
@@ -171,6 +172,9 @@ module dpi_tracker
   logic    out_first;
   key_t    out_key;
   update_t out_result;
+  update_t out_base;
+  update_t out_committed;
+  logic    out_pick;
 
   logic out_op;
   logic out_age;
@@ -195,6 +199,7 @@ module dpi_tracker
 
   // aging sweep
   logic [31:0] age_count;
+  logic        age_near;
   logic        age_tick;
   logic        age_due;
   logic        sweep_active;
@@ -202,6 +207,7 @@ module dpi_tracker
   logic [8:0]  sweep_set;
   logic        age_busy;
   logic        age_go;
+  logic        age_step;
 
   // issue
   logic issue_op;
@@ -236,7 +242,8 @@ module dpi_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (read_op) begin
+    // a record shown but not read starts no step, so its fields may load anyway
+    if (in_rec.request | in_rec.response) begin
       access_step <= in_rec.request ? STEP_REQUEST : STEP_RESPONSE;
       access_key  <= issue_key;
     end else begin
@@ -319,32 +326,42 @@ module dpi_tracker
     end
   end
 
-  // Evaluate both outcomes of the older step in the output stage and select
-  // late, so insert_ok from the verdict only drives the final multiplexer.
+  // Evaluate both outcomes of the older step in the output stage. Both
+  // updates are registered and the commit picks one a cycle later, so
+  // insert_ok from the verdict drives only the flags and the flop of the pick.
   result_t base_result;
   result_t commit_result;
-  result_t data_result;
   logic    out_commit;
 
   assign base_result   = evaluate(data_step, data_key.number[31:2], base_word, store_used, store_hit);
   assign commit_result = evaluate(data_step, data_key.number[31:2], commit_word, commit_used, commit_hit);
   assign out_commit    = out_age | (out_op & insert_ok);
-  assign data_result   = out_commit ? commit_result : base_result;
 
   always_ff @(posedge clk) begin
-    out_step   <= data_step;
-    out_first  <= data_first;
-    out_key    <= data_key;
-    out_result <= data_result.update;
+    out_step      <= data_step;
+    out_first     <= data_first;
+    out_key       <= data_key;
+    out_base      <= base_result.update;
+    out_committed <= commit_result.update;
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_pick <= 1'b0;
+    end else begin
+      out_pick <= out_commit;
+    end
+  end
+
+  assign out_result = out_pick ? out_committed : out_base;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       full        <= 1'b0;
       unsolicited <= 1'b0;
     end else begin
-      full        <= data_valid & data_result.full;
-      unsolicited <= data_valid & data_result.unsolicited;
+      full        <= data_valid & (out_commit ? commit_result.full : base_result.full);
+      unsolicited <= data_valid & (out_commit ? commit_result.unsolicited : base_result.unsolicited);
     end
   end
 
@@ -356,6 +373,7 @@ module dpi_tracker
   logic drain;
   logic pending_hit;
   logic write;
+  logic port_write;
 
   assign op_commit   = out_op & insert_ok;
   assign op_write    = op_commit & out_result.change;
@@ -365,14 +383,18 @@ module dpi_tracker
   assign pending_hit = pending_valid & (pending_set == out_set);
   assign write       = op_write | age_write | drain;
 
+  // A changing step writes whether or not it commits, and insert_ok only
+  // clears the mask, so the late commit stays off the enable pins.
+  assign port_write  = (out_op & out_result.change) | age_write | drain;
+
   // request memory port
   logic [1:0] write_entries;
   logic [8:0] other_addr;
 
   assign write_entries = out_result.mask | {2{pending_hit}};
 
-  assign req_en      = init_busy | read_op | age_go | write;
-  assign req_we      = init_busy | (write & !read_op);
+  assign req_en      = init_busy | read_op | age_go | port_write;
+  assign req_we      = init_busy | (port_write & !read_op);
   // aging reads start only with the output stage and pending write empty
   assign other_addr  = init_busy ? init_count
                      : out_valid ? out_set
@@ -381,7 +403,7 @@ module dpi_tracker
   assign req_addr    = read_op ? set_of(issue_key) : other_addr;
   assign req_wr_data = init_busy ? 64'd0 : out_valid ? out_result.word : pending_word;
   assign req_wr_mask = (init_busy | !out_valid) ? {64{1'b1}}
-                     : {{32{write_entries[1]}}, {32{write_entries[0]}}};
+                     : {{32{write_entries[1] & (out_age | insert_ok)}}, {32{write_entries[0] & (out_age | insert_ok)}}};
 
   always_comb begin
     last_valid_next    = write;
@@ -467,8 +489,12 @@ module dpi_tracker
     end
   end
 
-  // sweep start every age_period cycles
-  assign age_tick = (age_period != 32'd0) & ({1'b0, age_count} + 33'd1 >= {1'b0, age_period});
+  // Sweep start every age_period cycles. The sweep advances one cycle after
+  // its step starts, which is early enough because age_busy holds the next
+  // step off for three cycles.
+  // The period compare is registered a cycle ahead, against the count the
+  // next cycle will hold, so a new period takes effect one cycle later.
+  assign age_tick = (age_period != 32'd0) & age_near;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -477,11 +503,16 @@ module dpi_tracker
       sweep_active <= 1'b0;
       sweep_first  <= 1'b0;
       sweep_set    <= '0;
+      age_step     <= 1'b0;
+      age_near     <= 1'b0;
     end else begin
+      age_step <= age_go;
       if ((age_period == 32'd0) | age_tick) begin
         age_count <= '0;
+        age_near  <= age_period == 32'd1;
       end else begin
         age_count <= age_count + 32'd1;
+        age_near  <= {1'b0, age_count} + 33'd2 >= {1'b0, age_period};
       end
 
       if (age_tick) begin
@@ -494,7 +525,7 @@ module dpi_tracker
         sweep_active <= 1'b1;
         sweep_first  <= 1'b1;
         sweep_set    <= '0;
-      end else if (age_go) begin
+      end else if (age_step) begin
         sweep_first <= 1'b0;
         sweep_set   <= sweep_set + 9'd1;
         if (sweep_set == 9'd511) begin

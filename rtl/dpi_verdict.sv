@@ -274,6 +274,13 @@ module dpi_verdict
   assign first_word = {first_reason, sd, first_kind, first_key, first_offset};
   assign parser_word = {in_rec.reason, sd, KIND_OTHER, 29'd0, 21'd0};
 
+  // The entry at the write pointer takes the first event if there is one,
+  // any other entry the parser's. The choice needs neither the blocked bit
+  // nor the room, which only gate the clocks.
+  logic [63:0] lead_word;
+
+  assign lead_word = first_deny ? first_word : parser_word;
+
   // event queue storage
   logic [63:0]      ev_store [DEPTH];
   logic [DEPTH-1:0] ev_write;
@@ -281,24 +288,28 @@ module dpi_verdict
   logic [DEPTH-1:0] ev_read;
   logic [63:0]      ev_head;
   logic [3:0]       ev_count;
-  logic [3:0]       ev_room;
+  logic             room_one;
+  logic             room_two;
+  logic             fit_first;
+  logic             fit_parser;
+  logic [1:0]       fit_pushes;
   logic             push_first;
   logic             push_parser;
-  logic             lost_first;
-  logic             lost_parser;
-  logic [1:0]       ev_pushes;
   logic             ev_store_empty;
   logic             ev_take;
   logic             ev_store_pop;
 
   // Room is judged from the count at the start of the cycle, so a transfer
-  // in the same cycle does not make room.
-  assign ev_room = 4'(DEPTH) - ev_count;
-  assign push_first = report_first & (ev_room != 4'd0);
-  assign push_parser = report_parser & (ev_room > 4'(push_first));
-  assign lost_first = report_first & !push_first;
-  assign lost_parser = report_parser & !push_parser;
-  assign ev_pushes = 2'(push_first) + 2'(push_parser);
+  // in the same cycle does not make room. The pushes are found as if the
+  // session-direction were not blocked, and the blocked bit, which comes
+  // last, only cancels them.
+  assign room_one = ev_count != 4'(DEPTH);
+  assign room_two = ev_count < 4'(DEPTH - 1);
+  assign fit_first = first_deny & room_one;
+  assign fit_parser = parser_deny & (fit_first ? room_two : room_one);
+  assign fit_pushes = 2'(fit_first) + 2'(fit_parser);
+  assign push_first = fit_first & !sd_blocked;
+  assign push_parser = fit_parser & !sd_blocked;
   assign ev_write_next = {ev_write[DEPTH-2:0], ev_write[DEPTH-1]};
 
   // The second event of a record goes to the entry after the first.
@@ -319,7 +330,7 @@ module dpi_verdict
     );
 
     always_ff @(posedge gated_clk) begin
-      word <= load_first ? first_word : parser_word;
+      word <= ev_write[i] ? lead_word : parser_word;
     end
 
     assign ev_store[i] = word;
@@ -335,15 +346,16 @@ module dpi_verdict
       ev_read <= FIRST;
       ev_count <= '0;
     end else begin
-      if (ev_pushes == 2'd1) begin
+      // the blocked bit selects between ready results
+      if (!sd_blocked && fit_pushes == 2'd1) begin
         ev_write <= ev_write_next;
-      end else if (ev_pushes == 2'd2) begin
+      end else if (!sd_blocked && fit_pushes == 2'd2) begin
         ev_write <= {ev_write_next[DEPTH-2:0], ev_write_next[DEPTH-1]};
       end
       if (ev_store_pop) begin
         ev_read <= {ev_read[DEPTH-2:0], ev_read[DEPTH-1]};
       end
-      ev_count <= ev_count + 4'(ev_pushes) - 4'(ev_store_pop);
+      ev_count <= sd_blocked ? (ev_count - 4'(ev_store_pop)) : (ev_count + 4'(fit_pushes) - 4'(ev_store_pop));
     end
   end
 
@@ -379,8 +391,11 @@ module dpi_verdict
   // Two events lost in one cycle count over two cycles.
   logic [3:0] lost_pending;
   logic [4:0] lost_total;
+  logic [4:0] lost_open;
 
-  assign lost_total = 5'(lost_pending) + 5'(lost_first) + 5'(lost_parser);
+  // events lost if the session-direction is not blocked, and in all
+  assign lost_open  = 5'(lost_pending) + 5'(first_deny & !fit_first) + 5'(parser_deny & !fit_parser);
+  assign lost_total = sd_blocked ? 5'(lost_pending) : lost_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
