@@ -727,7 +727,7 @@ Request tracking
 Every request that is allowed is inserted into the tracker, and every response must find an outstanding request of its session with the same reference.
 OPC UA references are the 32-bit request id and S7comm references the 16-bit PDU reference, zero-extended.
 
-The tracker has 512 sets, one for each session and value of reference bits [1:0], with two entries each, and a collision store of ``COLLISION_DEPTH`` entries (16).
+The tracker has 512 sets, one for each session and value of reference bits [1:0], with two entries each, and a collision store of ``COLLISION_DEPTH`` entries (8).
 A request goes into the first free entry of its set, else into the lowest free store entry.
 If both are full, the request is denied with reason ``STORE_FULL``.
 A response removes the first matching entry, looking at the set's entry 0, entry 1, then the store from its lowest entry.

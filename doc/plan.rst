@@ -355,8 +355,10 @@ Size
      - 31,000
      -
 
-``COLLISION_DEPTH`` (16, accepted 8 to 32) is the sizing parameter.
-Each entry costs about 170 cells, and lookups search all entries in one cycle, so throughput does not depend on it.
+``COLLISION_DEPTH`` (accepted 8 to 32, planned 16) is the sizing parameter.
+Each entry costs about 140 cells, and lookups search all entries in one cycle, so throughput does not depend on it.
+The first synthesis came to about twice the planned count, mostly in the aligner, so the parameter is set to 8, the value nearest 31,000 cells.
+Each session still has eight entries of its own before it spills to the store.
 
 Verification
 ------------

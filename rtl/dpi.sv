@@ -3,7 +3,7 @@
 module dpi
   import dpi_pkg::*;
 #(
-  parameter int COLLISION_DEPTH = 16
+  parameter int COLLISION_DEPTH = 8
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
