@@ -329,31 +329,34 @@ Size
      - Synthesized cells
    * - intake
      - 2,500
-     -
+     - 9,570
    * - framer
      - 2,500
-     -
+     - 8,002
    * - aligner
      - 3,000
-     -
+     - 20,229
    * - decoder
      - 9,000
-     -
+     - 5,862
    * - policy
      - 3,000
-     -
+     - 5,155
    * - tracker, 16 collision entries
      - 4,500
-     -
+     - 3,930 (8 entries)
    * - verdict and events
      - 2,500
-     -
+     - 5,757
    * - register port and counters
      - 4,000
-     -
+     - 3,101
    * - total
      - 31,000
-     -
+     - 61,606
+
+The synthesized counts come from the flow's hierarchical mapping of run r04 (``make synth-units``), which counts the buffers that ABC inserts and the flat flow later removes.
+The flat placed netlist of that run holds about 56,300 logic cells without buffers and ties.
 
 ``COLLISION_DEPTH`` (accepted 8 to 32, planned 16) is the sizing parameter.
 Each entry costs about 140 cells, and lookups search all entries in one cycle, so throughput does not depend on it.

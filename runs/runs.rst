@@ -49,9 +49,20 @@ Hold, routing overflow and DRC are not measured before routing.
      - not run
      - 1.106
      - 51.9%
+   * - r04
+     - 1a2b2c4
+     - placement
+     - -34.74
+     - -16,043
+     - not run
+     - not run
+     - not run
+     - 1.101
+     - 51.8%
 
 Records:
 
 - ``r01_trial_placement.rst``: the first placement of the full RTL.
 - ``r02_abc_speed.rst``: the delay-oriented ABC script, tried and not adopted.
 - ``r03_core_at_52.rst``: the core sized for 52% utilization.
+- ``r04_unit_depth.rst``: shallower logic outside the parser, and a collision store of 8.
