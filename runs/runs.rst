@@ -66,3 +66,10 @@ Records:
 - ``r02_abc_speed.rst``: the delay-oriented ABC script, tried and not adopted.
 - ``r03_core_at_52.rst``: the core sized for 52% utilization.
 - ``r04_unit_depth.rst``: shallower logic outside the parser, and a collision store of 8.
+
+The project's own checks were each seen to fail once on a deliberate fault, on the build of r03's RTL:
+
+- ``make check-floorplan`` on a copy of the placed database with ``u_carry2`` turned to R0 (``tests/faults/flip_macro.tcl``) failed on orientation, position, keep-out and legality (record r01).
+- ``make scan-shift-fault`` crosses flop 300 of chain 2 with flop 700 of chain 3 (``tests/faults/scan_swap.tcl``). The trace found chain 2 at 667 flops ending at ``scan_out[3]``, and the simulation printed ``scan-shift: FAIL 2 chains do not shift their pattern back, 2 faults in the chain trace``.
+- ``make xcheck-fault`` ties the reset of the ``vd_valid`` flop inactive (``tests/faults/xcheck_reset.sed``), and the check printed ``xcheck: FAIL 2020 errors, first: X vd_valid is unknown at 24.0 ns, cycle 3``.
+- The reference model's self-test fails on a wrong CRC check value (``test_wrong_crc_is_rejected``), and ``make cases-check`` exits 2 when a case file differs from the generator's output.
