@@ -229,8 +229,10 @@ Floorplan
 
 Utilization counts all standard cells and the SRAMs over the core area, as OpenROAD's floorplan and the sign-off's placement figure count it.
 The nine SRAMs cover 1.245 mm2.
-With about 0.72 mm2 of standard cells after scan and the clock tree, 52% gives a core of about 3.8 mm2, which is 2,380 by 1,590 um at 3:2.
-The outline is fixed at RTL freeze from measured area.
+The plan assumed about 0.72 mm2 of standard cells after scan and the clock tree, for which 52% gives a core of about 3.8 mm2, 2,380 by 1,590 um at 3:2.
+The trial netlist places 1.10 mm2 of cells before the clock tree (run r04), so the core is now 2,606.4 by 1,738.8 um (5,430 sites by 460 rows).
+The outline is fixed at RTL freeze from the measured area.
+The context pair sits flush against the west edge and the carry macros abut each other, because a sliver of rows between them would carry rails that no TopMetal1 strap crosses.
 
 The SRAMs' pins all lie on one long edge, so every macro faces a logic channel of at least 100 um, and data flows west to east.
 
