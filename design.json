@@ -41,7 +41,7 @@
       "+test=tracker",
       "+test=order",
       "+test=rules",
-      "+test=opcua +vd_stall=50 +ev_stall=80 +gaps=20",
+      "+test=opcua +vd_stall=50 +ev_stall=80 +gaps=20 +ev_hold=10000",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=race",

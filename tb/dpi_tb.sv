@@ -81,6 +81,7 @@ module dpi_tb;
   int          gaps_pct = 0;
   int          vd_stall_pct = 0;
   int          ev_stall_pct = 0;
+  int          ev_hold_cycles = 0;
   int          spacing = 0;
   int          saturate_from = -1;
   longint      max_cycles = 20000000;
@@ -293,6 +294,8 @@ module dpi_tb;
   logic        vd_hold_prev = 1'b0;
   logic [31:0] vd_data_prev = '0;
   logic        ev_hold_prev = 1'b0;
+  bit          ev_hold_started = 1'b0;
+  int          ev_hold_left = 0;
   logic [63:0] ev_data_prev = '0;
   logic        core_rst_prev = 1'b0;
 
@@ -403,9 +406,26 @@ module dpi_tb;
       in_tuser = '0;
     end
 
+    // start the +ev_hold window at the first accepted beat
+    if (ev_hold_cycles > 0 && !ev_hold_started && rst_core_n && in_tvalid && in_tready) begin
+      ev_hold_started = 1'b1;
+      ev_hold_left = ev_hold_cycles;
+      $display("[%s] %s: ev_ready held low for %0d cycles from the first accepted beat", now(), test_name,
+               ev_hold_cycles);
+    end
+
     // drive the ready inputs
     vd_ready = !vd_hold && !chance(vd_stall_pct);
     ev_ready = !chance(ev_stall_pct);
+
+    // The stall draw above is made during the hold as well. The random sequence then stays as it is
+    // without +ev_hold, and the events fall at the same cycles.
+    if (ev_hold_left > 0) begin
+      ev_ready = 1'b0;
+      ev_hold_left--;
+      if (ev_hold_left == 0)
+        $display("[%s] %s: ev_ready hold ends, %0d events received so far", now(), test_name, events_checked);
+    end
 
     // take the handshakes of this cycle
     in_transfer = rst_core_n && in_tvalid && in_tready;
@@ -843,7 +863,7 @@ module dpi_tb;
 
       vd_mode = MODE_CASE;
       ev_mode = MODE_CASE;
-      ev_subsequence = ev_stall_pct > 0;
+      ev_subsequence = ev_stall_pct > 0 || ev_hold_cycles > 0;
 
       while (pc < words) begin
         logic [127:0] word = stim[pc];
@@ -864,7 +884,7 @@ module dpi_tb;
           end
           OP_READ: begin
             drain();
-            if (ev_stall_pct > 0 && word[79:64] == counter_addr(CNT_EVENTS_LOST)) begin
+            if (ev_subsequence && word[79:64] == counter_addr(CNT_EVENTS_LOST)) begin
               logic [31:0] value;
               cfg_read(word[79:64], value);
               $display("[%s] %s: EVENTS_LOST reads %0d under event stalls, not compared", now(), test_name, value);
@@ -892,7 +912,7 @@ module dpi_tb;
       drain();
 
       // let the event queue empty before counting
-      if (ev_stall_pct > 0) begin
+      if (ev_subsequence) begin
         int quiet = 0;
         waiting_for = "event queue to empty";
         while (quiet < 64) begin
@@ -906,10 +926,19 @@ module dpi_tb;
         fail($sformatf("%0d verdicts arrived, expected %0d", verdicts_checked, case_verdicts));
       if (ev_subsequence) begin
         cfg_read(counter_addr(CNT_EVENTS_LOST), lost_after);
-        $display("[%s] %s: %0d events received, %0d lost", now(), test_name, events_checked, lost_after - lost_before);
+        $display("[%s] %s: %0d events received, EVENTS_LOST reports %0d lost, %0d expected in all", now(), test_name,
+                 events_checked, lost_after - lost_before, case_events);
         if (events_checked + int'(lost_after - lost_before) != case_events)
           fail($sformatf("%0d events received and %0d counted lost, expected %0d in all",
                          events_checked, lost_after - lost_before, case_events));
+
+        // check that the hold lost events
+        if (ev_hold_cycles > 0 && !ev_hold_started)
+          fail($sformatf("the ev_ready hold of %0d cycles never started, expected it at the first accepted beat",
+                         ev_hold_cycles));
+        else if (ev_hold_cycles > 0 && lost_after == lost_before)
+          fail($sformatf("no event lost during the ev_ready hold of %0d cycles, expected at least one",
+                         ev_hold_cycles));
       end else if (events_checked != case_events) begin
         fail($sformatf("%0d events arrived, expected %0d", events_checked, case_events));
       end
@@ -1487,6 +1516,7 @@ module dpi_tb;
     if (!$value$plusargs("gaps=%d", gaps_pct)) gaps_pct = 0;
     if (!$value$plusargs("vd_stall=%d", vd_stall_pct)) vd_stall_pct = 0;
     if (!$value$plusargs("ev_stall=%d", ev_stall_pct)) ev_stall_pct = 0;
+    if (!$value$plusargs("ev_hold=%d", ev_hold_cycles)) ev_hold_cycles = 0;
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
     if (!$value$plusargs("spacing=%d", spacing)) spacing = 0;
     if (!$value$plusargs("saturate_from=%d", saturate_from)) saturate_from = -1;
@@ -1497,8 +1527,8 @@ module dpi_tb;
     workload = test_name == "workload";
     sequencer = new;
     foreach (next_seq[i]) next_seq[i] = 32'd0;
-    $display("dpi_tb: test %s, seed %0d, core period %0.3f ns, gaps %0d%%, spacing %0d, vd stall %0d%%, ev stall %0d%%",
-             test_name, seed, period_ns, gaps_pct, spacing, vd_stall_pct, ev_stall_pct);
+    $display("dpi_tb: test %s, seed %0d, core period %0.3f ns, gaps %0d%%, spacing %0d, vd stall %0d%%, ev stall %0d%%, ev hold %0d",
+             test_name, seed, period_ns, gaps_pct, spacing, vd_stall_pct, ev_stall_pct, ev_hold_cycles);
 
     case (test_name)
       "reset_core": sequencer.test_reset_core();
