@@ -8,7 +8,7 @@ export DPI_ROOT
 export DESIGN_NAME = dpi
 export DESIGN_NICKNAME = dpi
 export PLATFORM = ihp-sg13g2
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # The package goes first because every unit imports it.
 export VERILOG_FILES ?= $(DPI_ROOT)/rtl/dpi_pkg.sv \
@@ -82,3 +82,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.03
 # SDC_FILE is unset by the clock tree step, which must read the SDC again.
 export DPI_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(DPI_FLOW)/cts_post.tcl

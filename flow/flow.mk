@@ -6,7 +6,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/dpi/base
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
-FLOW_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+FLOW_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 PLACED_ODB := build/flow/placed.odb
 
 .PHONY: synth synth-units floorplan place check-floorplan placed-timing placed-image flow-clean
