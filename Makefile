@@ -23,7 +23,7 @@ help:
 	@echo "make model         Murphi models (outside CI)"
 	@echo "make synth floorplan place   flow through global placement"
 	@echo "make check-floorplan         floorplan and scan targets on the placed database"
-	@echo "make function      sign-off checks lock, design, bench and mutants"
+	@echo "make function      sign-off checks lock, design, bench, coverage and mutants"
 	@echo "make early         sign-off's early checks on the placed database"
 	@echo "make ci            everything that CI runs"
 
@@ -42,7 +42,7 @@ lint:
 
 # run the functional sign-off checks
 function:
-	$(SIGNOFF) run signoff/dpi.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	$(SIGNOFF) run signoff/dpi.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # run sign-off's early checks on the placed database
 early: place early-only

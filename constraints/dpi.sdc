@@ -64,7 +64,11 @@ switch $mode {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views are written without input drivers, because the
+# chip's timing adds its own and would count them twice.
+if {![dpi_setting DPI_VIEW 0]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.

@@ -83,3 +83,12 @@ export HOLD_SLACK_MARGIN = 0.03
 # SDC_FILE is unset by the clock tree step, which must read the SDC again.
 export DPI_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(DPI_FLOW)/cts_post.tcl
+
+# Global route
+# Timing repair at global route waits until placed timing is near the
+# target, because at tens of nanoseconds it only adds buffers and hours.
+export SKIP_INCREMENTAL_REPAIR ?= 1
+
+# Fill
+# Decap cells stay out of the fill, which is placed after detailed routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
