@@ -12,7 +12,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 
 include $(wildcard tb/bench.mk model/model.mk model/murphi/model.mk flow/flow.mk scripts/checks.mk)
 
-.PHONY: help lint function early early-only ci
+.PHONY: help lint function early early-only ci signoff
 
 help:
 	@echo "make lint          Verilator lint of the RTL"
@@ -26,6 +26,7 @@ help:
 	@echo "make function      sign-off checks lock, design, bench, coverage and mutants"
 	@echo "make early         sign-off's early checks on the placed database"
 	@echo "make ci            everything that CI runs"
+	@echo "make signoff       the flow to GDS, the views, the own checks and the full sign-off"
 
 # lint the RTL
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -55,3 +56,12 @@ CI_STEPS := model-test cases-check function place check-floorplan scan-shift xch
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
+
+# the flow to GDS and the hand-off views, then the own checks and the full
+# sign-off; a failing own check is reported and the sign-off still runs
+OWN_CHECKS := check-final check-clock scan-shift-final xcheck
+
+signoff: views
+	bash scripts/ci_steps.sh $(OWN_CHECKS) 2>&1 | tee build/own_checks.log; own=$${PIPESTATUS[0]}; \
+	$(SIGNOFF) run signoff/dpi.toml -j $(THREADS) --out build/signoff/dpi; status=$$?; \
+	[ $$own -eq 0 ] && [ $$status -eq 0 ]

@@ -66,4 +66,6 @@ Power
 The block's supply pins are its TopMetal1 vertical straps.
 Feed them where your TopMetal2 straps cross them, and leave TopMetal2 over the block to the chip.
 The block keeps its own static drop within 3% per rail, which is its share of the chip's budget.
+That figure assumes east-west TopMetal2 straps of each rail every 201.6 um across the block, with VDD and VSS 100.8 um apart.
+Wider spacing raises the drop, so tell the block's owner if your grid is sparser.
 Signals use Metal1 to Metal5 only.

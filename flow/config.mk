@@ -76,8 +76,13 @@ export POST_GLOBAL_PLACE_TCL = $(DPI_FLOW)/global_place_post.tcl
 export DPI_SCAN_CHAINS = 8
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The Liberty fanout limit of 8 binds the tree too. Clock gates and SRAMs
+# form the macro tree, clustered near each other so that the register tree
+# needs no delay buffers to match it. Buffers 400 um apart on the trunk keep
+# the insertion delay under the plan's 2.7 ns, which a root chain then meets.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 200 -distance_between_buffers 400
+export PRE_CTS_TCL = $(DPI_FLOW)/clock_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.03
 # SDC_FILE is unset by the clock tree step, which must read the SDC again.
@@ -92,3 +97,4 @@ export SKIP_INCREMENTAL_REPAIR ?= 1
 # Fill
 # Decap cells stay out of the fill, which is placed after detailed routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 1

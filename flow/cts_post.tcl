@@ -5,11 +5,14 @@
 # budgets count from the built tree, repairs hold and legalizes.
 
 set flow_dir [file dirname [info script]]
+source $flow_dir/clock_wires.tcl
 source $flow_dir/clock_insertion.tcl
+source $flow_dir/sram_clocks.tcl
 
 # With the tree named as built, the arrival measure propagates the clocks.
 set ::clock_tree_built 1
 estimate_parasitics -placement
+::dpi_sram_lead 0.3 sg13g2_buf_16
 ::dpi_root_chain clk_core 2.7
 ::dpi_root_chain clk_cfg 2.7
 detailed_placement
@@ -17,7 +20,6 @@ detailed_placement
 # The port budgets now take a reference pin at the registers' mean arrival.
 source $::env(DPI_SDC)
 estimate_parasitics -placement
-report_clock_latency -include_internal_latency
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

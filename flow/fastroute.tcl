@@ -6,3 +6,6 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Keep clock nets on Metal4 and Metal5, as the tree builder assumed
+set_routing_layers -clock Metal4-Metal5

@@ -1,4 +1,4 @@
-# dpi flow through placement
+# dpi flow
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_WORK := $(FLOW_ROOT)/build/flow
@@ -9,7 +9,8 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 PLACED_ODB := build/flow/placed.odb
 
-.PHONY: synth synth-units floorplan place check-floorplan placed-timing placed-image flow-clean
+.PHONY: synth synth-units floorplan place cts route finish views check-floorplan check-final check-clock \
+  placed-timing placed-image flow-clean
 
 synth:
 	$(FLOW_ORFS) synth
@@ -27,8 +28,43 @@ place: floorplan
 	$(FLOW_ORFS) place
 	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/$(PLACED_ODB)
 
+# Clock tree with its insertion delay and hold repair
+cts: place
+	$(FLOW_ORFS) cts
+
+# Global and detailed routing with antenna repair and filler cells
+route: cts
+	$(FLOW_ORFS) route
+
+# Metal fill, the final reports, the netlist, SPEF and GDS
+finish: route
+	$(FLOW_ORFS) finish
+
+# Timing views for each corner in its own session, then LEF, netlist, GDS, SPEF and SDC
+VIEWS_DIR := build/views
+views: finish
+	for corner in fast typ slow; do \
+	  cd $(FLOW_ROOT) && DPI_RESULTS=$(FLOW_RESULTS) DPI_VIEWS=$(VIEWS_DIR) DPI_CORNER=$$corner \
+	    $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_WORK)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_WORK)/views_$$corner.log; exit 1; }; \
+	  grep '^views:' $(FLOW_WORK)/views_$$corner.log; \
+	done
+
 check-floorplan:
 	cd $(FLOW_ROOT) && DPI_DB=$(PLACED_ODB) $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# Floorplan and scan targets on the final database
+check-final:
+	cd $(FLOW_ROOT) && DPI_DB=$(FLOW_RESULTS)/6_final.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# Insertion delay, skew and SRAM clock lead over every sink, at each corner
+check-clock:
+	status=0; for corner in slow typ fast; do \
+	  cd $(FLOW_ROOT) && DPI_DB=$(FLOW_RESULTS)/6_final.odb DPI_SPEF=$(FLOW_RESULTS)/6_final.spef DPI_CORNER=$$corner \
+	    $(FLOW_OPENROAD) scripts/check_clock.tcl > $(FLOW_WORK)/check_clock_$$corner.log 2>&1; \
+	  grep '^check:' $(FLOW_WORK)/check_clock_$$corner.log || { tail -20 $(FLOW_WORK)/check_clock_$$corner.log; status=1; }; \
+	  grep -q '^check: clock PASS' $(FLOW_WORK)/check_clock_$$corner.log || status=1; \
+	done; exit $$status
 
 placed-timing:
 	cd $(FLOW_ROOT) && DPI_DB=$(PLACED_ODB) $(FLOW_OPENROAD) flow/timing.tcl

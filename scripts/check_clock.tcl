@@ -24,6 +24,8 @@ proc result {ok item detail} {
   }
 }
 
+source flow/sram_clocks.tcl
+
 # Load one corner
 set libraries {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
@@ -57,8 +59,9 @@ if {$spef ne ""} {
   read_spef $spef
   set wires "parasitics from $spef"
 } else {
+  source flow/clock_wires.tcl
   estimate_parasitics -placement
-  set wires "parasitics estimated from placement"
+  set wires "parasitics estimated from placement, clock wires on Metal4"
 }
 puts "check: $database, $corner corner, $wires"
 
@@ -106,7 +109,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
   incr sram_count
   set name [$inst getName]
-  set clock_pins [get_pins -quiet $name/A_CLK $name/B_CLK]
+  set clock_pins [concat [get_pins -quiet $name/A_CLK] [get_pins -quiet $name/B_CLK]]
   set lead_min ""
   set worst ""
   foreach clock_pin $clock_pins {
@@ -116,14 +119,21 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set sram_time [lindex [dict values [dict get $core_sinks $clock_pin]] 0]
     set port [string index [get_property $clock_pin lib_pin_name] 0]
-    set data_pins [get_pins -quiet $name/${port}_DOUT*]
-    if {![llength $data_pins]} {
-      result 0 "$name lead" "no ${port}_DOUT pins"
+    set connected 0
+    foreach iterm [$inst getITerms] {
+      if {[string match ${port}_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} { incr connected }
+    }
+    if {!$connected} {
+      puts "check: $name/${port}_CLK clocks a port whose read data is unused"
       continue
     }
-    foreach end [all_fanout -from $data_pins -endpoints_only -flat] {
-      set flop [sta::pin_instance $end]
-      foreach candidate [get_pins -quiet -of_objects $flop -filter "direction == input"] {
+    set flops [::dpi_read_flops $inst $port]
+    if {![llength $flops]} {
+      result 0 "$name lead" "no flop reads ${port}_DOUT"
+      continue
+    }
+    foreach flop $flops {
+      foreach candidate [get_pins -quiet -of_objects [get_cells [$flop getName]]] {
         if {![dict exists $core_sinks $candidate]} continue
         set lead [expr {([lindex [dict values [dict get $core_sinks $candidate]] 0] - $sram_time) * 1e9}]
         if {$lead_min eq "" || $lead < $lead_min} {

@@ -5,11 +5,15 @@ CHECKS_FAULTS := $(CHECKS_DIR)/faults
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 XCHECK_NETLIST ?= build/flow/results/ihp-sg13g2/dpi/base/1_2_yosys.v
 
-.PHONY: scan-shift xcheck scan-shift-fault xcheck-fault
+.PHONY: scan-shift scan-shift-final xcheck scan-shift-fault xcheck-fault
 
 # shift a pattern through every chain of the placed netlist
 scan-shift:
 	SCAN_DB=$(PLACED_ODB) bash scripts/scan_shift.sh
+
+# shift a pattern through every chain of the final netlist, clock tree included
+scan-shift-final:
+	SCAN_DB=$(FLOW_RESULTS)/6_final.odb SCAN_WORK=build/checks/scan_shift_final bash scripts/scan_shift.sh
 
 # look for X on the outputs of the synthesized netlist during and after reset
 xcheck:

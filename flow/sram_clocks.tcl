@@ -1,0 +1,131 @@
+# SRAM clock lead
+
+# Move each SRAM clock pin up the tree so that it arrives ahead of the flops
+# that capture its read data. The tree builder clocks an SRAM about level
+# with its flops, and the carry macros' read path cannot give up the
+# difference. A new clock buffer by the SRAM is driven from the deepest
+# ancestor net that still leaves the lead.
+source /opt/signoff/sdc.tcl
+
+# Take the slow corner where the session has several
+proc ::dpi_slow {corners} {
+  if {[dict exists $corners slow]} { return [dict get $corners slow] }
+  return [lindex [dict values $corners] 0]
+}
+
+proc ::dpi_sram_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [::dpi_slow [dict get $times clk_core]]
+}
+
+# Find the flops that an SRAM port's read data reaches first, through any
+# logic, by walking the netlist forward from its DOUT pins.
+proc ::dpi_read_flops {inst side} {
+  set flops {}
+  set seen {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[string match ${side}_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        if {[dict exists $seen [$cell getName]]} continue
+        dict set seen [$cell getName] 1
+        if {[[$cell getMaster] isSequential]} {
+          lappend flops $cell
+          continue
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $flops
+}
+
+proc ::dpi_sram_lead {lead_ns buffer} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set sinks [dict get [::clock_arrival::latencies {}] clk_core]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set name [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set port [[$iterm getMTerm] getName]
+      if {$port ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} continue
+      set clock_pin [get_pins $name/$port]
+
+      # Find the earliest capture of the read data
+      set side [string index $port 0]
+      set capture ""
+      foreach flop [::dpi_read_flops $inst $side] {
+        foreach pin [get_pins -quiet -of_objects [get_cells [$flop getName]]] {
+          if {![dict exists $sinks $pin]} continue
+          set time [::dpi_slow [dict get $sinks $pin]]
+          if {$capture eq "" || $time < $capture} { set capture $time }
+        }
+      }
+      if {$capture eq ""} {
+        puts "sram_clocks: $name/$port has no capture flop"
+        continue
+      }
+
+      # Walk up the tree to a net early enough for the new buffer
+      set goal [expr {$capture - $lead_ns * 1e-9 - 0.15e-9}]
+      set net [$iterm getNet]
+      set chosen ""
+      while {1} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} break
+        set input ""
+        foreach candidate [[$driver getInst] getITerms] {
+          if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} { set input $candidate }
+        }
+        if {$input eq ""} break
+        set net [$input getNet]
+        set arrival [::dpi_sram_arrival [get_pins [[$driver getInst] getName]/[[$input getMTerm] getName]]]
+        if {$arrival <= $goal && [llength [$net getITerms]] < 8} {
+          set chosen $net
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        puts "sram_clocks: $name/$port found no early enough net"
+        continue
+      }
+
+      # Drive the SRAM pin from a new buffer on that net
+      set buffer_inst [odb::dbInst_create $block $master "sram_clock_${name}_$port"]
+      set buffer_net [odb::dbNet_create $block "sram_clock_${name}_${port}_net"]
+      $buffer_net setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $buffer_net
+      foreach buffer_iterm [$buffer_inst getITerms] {
+        set mterm [$buffer_iterm getMTerm]
+        switch [$mterm getSigType] {
+          POWER   { $buffer_iterm connect [$block findNet VDD] }
+          GROUND  { $buffer_iterm connect [$block findNet VSS] }
+          default { $buffer_iterm connect [expr {[$mterm getIoType] eq "INPUT" ? $chosen : $buffer_net}] }
+        }
+      }
+      set box [$iterm getBBox]
+      $buffer_inst setLocation [$box xMin] [$box yMin]
+      $buffer_inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  puts "sram_clocks: $moved SRAM clock pins moved up the tree"
+}
