@@ -70,6 +70,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(DPI_FLOW)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(DPI_FLOW)/place_repair.tcl
 
 # Scan
 # Chains on clk_core; clk_cfg gets one more.

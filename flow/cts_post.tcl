@@ -12,7 +12,7 @@ source $flow_dir/sram_clocks.tcl
 # With the tree named as built, the arrival measure propagates the clocks.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-::dpi_sram_lead 0.3 sg13g2_buf_16
+::dpi_sram_lead 0.35 sg13g2_buf_16
 ::dpi_root_chain clk_core 2.7
 ::dpi_root_chain clk_cfg 2.7
 detailed_placement
@@ -20,6 +20,7 @@ detailed_placement
 # The port budgets now take a reference pin at the registers' mean arrival.
 source $::env(DPI_SDC)
 estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 2
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -59,6 +59,8 @@ proc ::dpi_sram_lead {lead_ns buffer} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
     set name [$inst getName]
+    set writers {}
+    set lead_net ""
     foreach iterm [$inst getITerms] {
       set port [[$iterm getMTerm] getName]
       if {$port ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} continue
@@ -75,7 +77,7 @@ proc ::dpi_sram_lead {lead_ns buffer} {
         }
       }
       if {$capture eq ""} {
-        puts "sram_clocks: $name/$port has no capture flop"
+        lappend writers $iterm
         continue
       }
 
@@ -123,7 +125,18 @@ proc ::dpi_sram_lead {lead_ns buffer} {
       set box [$iterm getBBox]
       $buffer_inst setLocation [$box xMin] [$box yMin]
       $buffer_inst setPlacementStatus PLACED
+      set lead_net $buffer_net
       incr moved
+    }
+
+    # Clock a write-only port with its macro's read port, to keep the
+    # macro's two clock pins together within the skew
+    if {$lead_net ne ""} {
+      foreach iterm $writers {
+        $iterm disconnect
+        $iterm connect $lead_net
+        incr moved
+      }
     }
   }
   estimate_parasitics -placement

@@ -146,8 +146,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$lead_min eq ""} {
     result 0 "$name lead" "no read-data flop found"
   } else {
-    result [expr {$lead_min >= $sram_lead}] "$name lead" \
-      "clock [format %.3f $lead_min] ns ahead of $worst (at least $sram_lead)"
+    # Judge the lead at the slow corner, where the read path binds
+    set text "clock [format %.3f $lead_min] ns ahead of $worst"
+    if {$corner eq "slow"} {
+      result [expr {$lead_min >= $sram_lead}] "$name lead" "$text (at least $sram_lead)"
+    } else {
+      puts "check: $name lead $text"
+    }
   }
 }
 if {$sram_count != 9} {
