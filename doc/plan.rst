@@ -254,7 +254,7 @@ The SRAMs' pins all lie on one long edge, so every macro faces a logic channel o
      - North
    * - ``u_ctx_seq`` over ``u_ctx_parse``
      - R0 over MX
-     - West centre, across a 100 um channel
+     - West centre, across a 140 um channel
      - Each other
    * - ``u_rule0`` over ``u_rule1``
      - R0 over MX

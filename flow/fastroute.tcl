@@ -1,8 +1,8 @@
 # Global routing layers
 
 # Keep Metal2 and Metal3 loose, where detailed routing crowds.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

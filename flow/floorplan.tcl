@@ -56,7 +56,7 @@ proc top_of {inst} {
 # The context pair sits on the west edge and the carries abut each other,
 # because a sliver of rows between them would carry rails that no TopMetal1
 # strap crosses, which pdngen refuses (PDN-0179).
-set context_channel 100.0
+set context_channel 140.0
 set policy_channel 120.0
 set verdict_strip 150.0
 set west_strip 0.0

@@ -5,7 +5,7 @@ CHECKS_FAULTS := $(CHECKS_DIR)/faults
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 XCHECK_NETLIST ?= build/flow/results/ihp-sg13g2/dpi/base/1_2_yosys.v
 
-.PHONY: scan-shift scan-shift-final xcheck scan-shift-fault xcheck-fault
+.PHONY: scan-shift scan-shift-final xcheck scan-shift-fault xcheck-fault check-clock-fault
 
 # shift a pattern through every chain of the placed netlist
 scan-shift:
@@ -45,4 +45,18 @@ xcheck-fault:
 	  echo "xcheck-fault: PASS, the simulation reports vd_valid"; \
 	else \
 	  echo "xcheck-fault: FAIL, the simulation did not report vd_valid"; exit 1; \
+	fi
+
+# run the clock check on a copy of the final database with an SRAM clocked late
+check-clock-fault:
+	mkdir -p $(CHECKS_FAULTS)
+	echo 'read_db $(FLOW_RESULTS)/6_final.odb; source tests/faults/sram_late.tcl; write_db $(CHECKS_FAULTS)/sram_late.odb' \
+	  | $(CHECKS_OPENROAD) > $(CHECKS_FAULTS)/sram_late.log 2>&1
+	grep '^fault:' $(CHECKS_FAULTS)/sram_late.log
+	DPI_DB=$(CHECKS_FAULTS)/sram_late.odb DPI_CORNER=slow $(CHECKS_OPENROAD) scripts/check_clock.tcl \
+	  > $(CHECKS_FAULTS)/check_clock.log 2>&1 || true
+	@if grep -q '^check: FAIL u_rule0.u_macro lead' $(CHECKS_FAULTS)/check_clock.log; then \
+	  echo "check-clock-fault: PASS, the check reports the late SRAM clock"; \
+	else \
+	  echo "check-clock-fault: FAIL, the check did not report the late SRAM clock"; exit 1; \
 	fi
