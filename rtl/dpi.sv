@@ -295,7 +295,7 @@ module dpi
     .rst_n        (rst_n),
     .seg_valid    (seg_valid),
     .seg_first    (seg_first),
-    .seg_proto    (seg_info.proto),
+    .seg_info     (seg_info),
     .seg_state    (seg_state[260:90]),
     .fr_valid     (fr_valid),
     .fr_first     (fr_first),

@@ -8,7 +8,7 @@ module dpi_aligner
 
   input  logic                  seg_valid,
   input  logic                  seg_first,
-  input  logic                  seg_proto,
+  input  seg_info_t             seg_info,
   input  logic [170:0]          seg_state,
 
   input  logic                  fr_valid,
@@ -275,6 +275,25 @@ module dpi_aligner
     return value[23:0];
   endfunction
 
+  // x + d for a small signed d, with the carry into the upper bits looked ahead
+  function automatic logic [23:0] add_small(logic [23:0] x, logic signed [4:0] d);
+    logic signed [5:0] low;
+    logic              carry;
+    logic              borrow;
+    logic [23:0]       below;
+    logic [23:0]       r;
+    low = $signed({2'b00, x[3:0]}) + $signed({d[4], d});
+    carry = !low[5] && low[4];
+    borrow = low[5];
+    r = x;
+    r[3:0] = low[3:0];
+    for (int k = 4; k < 24; k++) begin
+      below = ((24'd1 << k) - 24'd1) & ~24'hF;
+      r[k] = x[k] ^ (carry && ((x & below) == below)) ^ (borrow && ((x & below) == '0));
+    end
+    return r;
+  endfunction
+
   // equal and greater flags of a count against 0 to 7
   function automatic logic [15:0] small_flags(logic [23:0] value);
     logic [15:0] f;
@@ -332,143 +351,113 @@ module dpi_aligner
     endcase
   endfunction
 
-  // restored state, decoded in the cycle the intake issues the first word
-  logic [NP-1:0] rs_phase;
-  logic [23:0]   rs_rem;
-  logic [4:1]    rs_rem_eq;
-  logic [4:1]    rs_rem_gt;
-  logic [23:0]   rs_hist;
-  logic [23:0]   rs_items;
-  logic          rs_items_one;
-  logic          rs_items_two;
-  logic [23:0]   rs_args;
-  logic [4:1]    rs_args_eq;
-  logic [23:0]   rs_elems;
-  logic [4:1]    rs_elems_eq;
-  logic [1:0]    rs_svc;
-  logic [4:0]    rs_vt;
-  logic          rs_varr;
-  logic          rs_vdims;
-  logic [1:0]    rs_vxf;
-  logic          rs_ltm;
-  logic [4:0]    rs_tail;
-  logic [15:0]   rs_ref;
-  logic [15:0]   rs_pval;
-  logic [15:0]   rs_dval;
-  logic [23:0]   rs_key;
-  logic [17:0]   rs_len;
-  logic          rs_kind;
-  logic [31:0]   rs_crc;
+  // walk state carried from word to word
+  typedef struct packed {
+    logic [NP-1:0] phase;
+    logic [23:0]   rem_raw;
+    logic [1:0]    rem_corr;
+    logic [4:1]    rem_eq;
+    logic [4:1]    rem_gt;
+    logic [23:0]   hist;
+    logic [23:0]   items;
+    logic          items_one;
+    logic          items_two;
+    logic [23:0]   args_raw;
+    logic [2:0]    args_corr;
+    logic [4:1]    args_eq;
+    logic [23:0]   elems_raw;
+    logic [2:0]    elems_corr;
+    logic [4:1]    elems_eq;
+    logic [1:0]    svc;
+    logic [4:0]    vt;
+    logic          varr;
+    logic          vdims;
+    logic [1:0]    vxf;
+    logic          ltm;
+    logic [4:0]    tail;
+    logic [15:0]   ref16;
+    logic [15:0]   pval;
+    logic [15:0]   dval;
+    logic [23:0]   key;
+    logic [17:0]   len;
+    logic          kind;
+  } walk_t;
 
-  logic [138:0] saved;
-  logic [7:0]   code;
+  localparam walk_t WALK_RESET = '{rem_raw: 24'd1, rem_eq: 4'b0001, default: '0};
+
+  // decode the saved state while the framer holds the first word
+  walk_t         restored;
+  logic [31:0]   rs_crc;
+  logic [138:0]  saved;
+  logic [7:0]    code;
+  logic          restore_in;
 
   assign saved = seg_state[138:0];
   assign code = saved[7:0];
+  assign restore_in = seg_valid && seg_first && !seg_info.chain && (seg_info.cls == CLS_INSPECT);
 
-  always_ff @(posedge clk) begin
-    if (seg_valid && seg_first) begin
-      rs_phase <= '0;
-      if (code == 8'd0) begin
-        rs_phase[seg_proto ? T_ENC : S_PID] <= 1'b1;
-      end else if (code < 8'(NP)) begin
-        rs_phase[code] <= 1'b1;
+  always_comb begin
+    restored = '0;
+    if (code == 8'd0) begin
+      restored.phase[seg_info.proto ? T_ENC : S_PID] = 1'b1;
+    end else if (code < 8'(NP)) begin
+      restored.phase[code] = 1'b1;
+    end
+    restored.rem_raw = (saved[31:8] == MAXC - 24'd1) ? MAXC : add_small(saved[31:8], 5'd1);
+    for (int k = 1; k <= 4; k++) begin
+      restored.rem_eq[k] = (saved[31:8] == 24'(k - 1));
+      restored.rem_gt[k] = (saved[31:8] >= 24'(k));
+    end
+    restored.hist = saved[55:32];
+    if (seg_info.proto) begin
+      restored.items = saved[79:56];
+      restored.items_one = (saved[79:56] == 24'd1);
+      restored.items_two = (saved[79:56] == 24'd2);
+      restored.args_raw = saved[103:80];
+      restored.elems_raw = saved[127:104];
+      for (int m = 1; m <= 4; m++) begin
+        restored.args_eq[m] = (saved[103:80] == 24'(m));
+        restored.elems_eq[m] = (saved[127:104] == 24'(m));
       end
-      rs_rem <= (saved[31:8] == MAXC - 24'd1) ? MAXC : saved[31:8] + 24'd1;
-      for (int k = 1; k <= 4; k++) begin
-        rs_rem_eq[k] <= (saved[31:8] == 24'(k - 1));
-        rs_rem_gt[k] <= (saved[31:8] >= 24'(k));
-      end
-      rs_hist <= saved[55:32];
-      rs_crc <= seg_state[170:139];
-      if (seg_proto) begin
-        rs_items <= saved[79:56];
-        rs_items_one <= (saved[79:56] == 24'd1);
-        rs_items_two <= (saved[79:56] == 24'd2);
-        rs_args <= saved[103:80];
-        rs_elems <= saved[127:104];
-        for (int m = 1; m <= 4; m++) begin
-          rs_args_eq[m] <= (saved[103:80] == 24'(m));
-          rs_elems_eq[m] <= (saved[127:104] == 24'(m));
-        end
-        rs_svc <= saved[129:128];
-        rs_vt <= saved[134:130];
-        rs_varr <= saved[135];
-        rs_vdims <= saved[136];
-        rs_vxf <= saved[138:137];
-        rs_ltm <= saved[137];
-        rs_tail <= saved[84:80];
-        rs_ref <= '0;
-        rs_pval <= '0;
-        rs_dval <= '0;
-        rs_key <= '0;
-        rs_len <= '0;
-        rs_kind <= 1'b0;
-      end else begin
-        rs_items <= {16'd0, saved[63:56]};
-        rs_items_one <= (saved[63:56] == 8'd1);
-        rs_items_two <= (saved[63:56] == 8'd2);
-        rs_args <= '0;
-        rs_elems <= '0;
-        rs_args_eq <= '0;
-        rs_elems_eq <= '0;
-        rs_svc <= '0;
-        rs_vt <= '0;
-        rs_varr <= 1'b0;
-        rs_vdims <= 1'b0;
-        rs_vxf <= '0;
-        rs_ltm <= 1'b0;
-        rs_tail <= '0;
-        rs_ref <= saved[79:64];
-        rs_dval <= saved[95:80];
-        rs_pval <= saved[119:104];
-        rs_key <= saved[127:104];
-        rs_len <= {saved[138:129], saved[103:96]};
-        rs_kind <= saved[128];
-      end
+      restored.svc = saved[129:128];
+      restored.vt = saved[134:130];
+      restored.varr = saved[135];
+      restored.vdims = saved[136];
+      restored.vxf = saved[138:137];
+      restored.ltm = saved[137];
+      restored.tail = saved[84:80];
+    end else begin
+      restored.items = {16'd0, saved[63:56]};
+      restored.items_one = (saved[63:56] == 8'd1);
+      restored.items_two = (saved[63:56] == 8'd2);
+      restored.ref16 = saved[79:64];
+      restored.dval = saved[95:80];
+      restored.pval = saved[119:104];
+      restored.key = saved[127:104];
+      restored.len = {saved[138:129], saved[103:96]};
+      restored.kind = saved[128];
     end
   end
 
-  // live state
-  logic [NP-1:0] phase;
-  logic [23:0]   rem_raw;
-  logic [1:0]    rem_corr;
-  logic [4:1]    rem_eq_r;
-  logic [4:1]    rem_gt_r;
-  logic [23:0]   hist;
-  logic [23:0]   items;
-  logic          items_one;
-  logic          items_two;
-  logic [23:0]   args_raw;
-  logic [2:0]    args_corr;
-  logic [4:1]    args_eq_r;
-  logic [23:0]   elems_raw;
-  logic [2:0]    elems_corr;
-  logic [4:1]    elems_eq_r;
-  logic [1:0]    svc;
-  logic [4:0]    vt;
-  logic          varr;
-  logic          vdims;
-  logic [1:0]    vxf;
-  logic          ltm;
-  logic [4:0]    tail;
-  logic [15:0]   ref16;
-  logic [15:0]   pval;
-  logic [15:0]   dval;
-  logic [23:0]   key;
-  logic [17:0]   len;
-  logic          kind;
+  always_ff @(posedge clk) begin
+    if (seg_valid && seg_first) begin
+      rs_crc <= seg_state[170:139];
+    end
+  end
+
+  // live state: the start of the next word, and the end of the last word for the write-back
+  walk_t live;
+  walk_t last;
+  walk_t next;
 
   // word inputs
   logic       inspect;
-  logic       restore;
   logic       proto;
   logic       allow;
   logic [2:0] nbytes;
   logic [3:0] lane_valid;
 
   assign inspect = fr_valid && (fr_info.cls == CLS_INSPECT);
-  assign restore = fr_first && !fr_info.chain;
   assign proto = fr_info.proto;
   assign allow = fr_info.default_allow;
   assign nbytes = fr_count;
@@ -508,59 +497,31 @@ module dpi_aligner
   logic          kind0;
 
   always_comb begin
-    if (restore) begin
-      p0 = rs_phase;
-      rem_eq = rs_rem_eq;
-      rem_gt = rs_rem_gt;
-      rem_true = rs_rem;
-      hist0 = rs_hist;
-      items0 = rs_items;
-      items_one0 = rs_items_one;
-      items_two0 = rs_items_two;
-      args0 = rs_args;
-      args_eq0 = rs_args_eq;
-      elems0 = rs_elems;
-      elems_eq0 = rs_elems_eq;
-      svc0 = rs_svc;
-      vt0 = rs_vt;
-      varr0 = rs_varr;
-      vdims0 = rs_vdims;
-      vxf0 = rs_vxf;
-      ltm0 = rs_ltm;
-      tail0 = rs_tail;
-      ref0 = rs_ref;
-      pval0 = rs_pval;
-      dval0 = rs_dval;
-      key0 = rs_key;
-      len0 = rs_len;
-      kind0 = rs_kind;
-    end else begin
-      p0 = phase;
-      rem_eq = rem_eq_r;
-      rem_gt = rem_gt_r;
-      rem_true = (rem_raw == MAXC) ? MAXC : rem_raw - 24'(rem_corr);
-      hist0 = hist;
-      items0 = items;
-      items_one0 = items_one;
-      items_two0 = items_two;
-      args0 = (args_raw == MAXC) ? MAXC : args_raw - 24'(args_corr);
-      args_eq0 = args_eq_r;
-      elems0 = (elems_raw == MAXC) ? MAXC : elems_raw - 24'(elems_corr);
-      elems_eq0 = elems_eq_r;
-      svc0 = svc;
-      vt0 = vt;
-      varr0 = varr;
-      vdims0 = vdims;
-      vxf0 = vxf;
-      ltm0 = ltm;
-      tail0 = tail;
-      ref0 = ref16;
-      pval0 = pval;
-      dval0 = dval;
-      key0 = key;
-      len0 = len;
-      kind0 = kind;
-    end
+    p0 = live.phase;
+    rem_eq = live.rem_eq;
+    rem_gt = live.rem_gt;
+    rem_true = (live.rem_raw == MAXC) ? MAXC : add_small(live.rem_raw, -5'(live.rem_corr));
+    hist0 = live.hist;
+    items0 = live.items;
+    items_one0 = live.items_one;
+    items_two0 = live.items_two;
+    args0 = (live.args_raw == MAXC) ? MAXC : add_small(live.args_raw, -5'(live.args_corr));
+    args_eq0 = live.args_eq;
+    elems0 = (live.elems_raw == MAXC) ? MAXC : add_small(live.elems_raw, -5'(live.elems_corr));
+    elems_eq0 = live.elems_eq;
+    svc0 = live.svc;
+    vt0 = live.vt;
+    varr0 = live.varr;
+    vdims0 = live.vdims;
+    vxf0 = live.vxf;
+    ltm0 = live.ltm;
+    tail0 = live.tail;
+    ref0 = live.ref16;
+    pval0 = live.pval;
+    dval0 = live.dval;
+    key0 = live.key;
+    len0 = live.len;
+    kind0 = live.kind;
     rem_inf = (rem_true == MAXC);
   end
 
@@ -1042,68 +1003,100 @@ module dpi_aligner
   end
 
   // end state of the word
-  logic [NP-1:0] p_end;
-  logic [23:0]   rem_raw_next;
-  logic [1:0]    rem_corr_next;
-  logic [4:1]    rem_eq_next;
-  logic [4:1]    rem_gt_next;
-  logic [NP-1:0] p_next;
-  logic          any_fail;
-  logic          word_dead;
-  logic [4:1]    left_eq;
-  logic [4:1]    left_gt;
-  logic [23:0]   rem_left;
+  localparam int NCAND = 1 + 4 * (7 + NSRC + 1);
 
+  logic [NP-1:0]    p_end;
+  logic [23:0]      rem_raw_next;
+  logic [1:0]       rem_corr_next;
+  logic [4:1]       rem_eq_next;
+  logic [4:1]       rem_gt_next;
+  logic [NP-1:0]    p_next;
+  logic             any_fail;
+  logic             word_dead;
+  logic [4:1]       left_eq;
+  logic [4:1]       left_gt;
+  logic [23:0]      rem_left;
+  logic [4:0]       rem_gt_ext;
+  logic [23:0]      rem_raw_sel;
+  logic [1:0]       rem_corr_sel;
+  logic [4:1]       rem_eq_sel;
+  logic [4:1]       rem_gt_sel;
+  logic             restart;
+  logic [NCAND-1:0] cand_hit;
+  logic [NCAND-1:0] cand_win;
+  logic [23:0]      cand_raw [NCAND];
+  logic [1:0]       cand_corr [NCAND];
+  logic [4:1]       cand_eq [NCAND];
+  logic [4:1]       cand_gt [NCAND];
+
+  // list the counts that the field open at the end of the word can take
   always_comb begin
-    logic [23:0] value;
-    logic [15:0] flags;
-    value = '0;
-    flags = '0;
-    rem_left = rem_inf ? MAXC : rem_true - 24'(nbytes);
+    rem_left = rem_inf ? MAXC : add_small(live.rem_raw, -(5'(live.rem_corr) + 5'(nbytes)));
     for (int k = 1; k <= 4; k++) begin
       left_eq[k] = (rem_left == 24'(k));
       left_gt[k] = (rem_left > 24'(k));
     end
-    p_end = '0;
-    rem_raw_next = 24'd1;
-    rem_corr_next = 2'd0;
-    rem_eq_next = 4'b0001;
-    rem_gt_next = 4'b0000;
-    if ((nbytes == 3'd0) || rem_inf || rem_gt[nbytes]) begin
-      p_end = p0 & ~(one(D_MAL) | one(D_OPQ));
-      rem_raw_next = rem_left;
-      rem_eq_next = left_eq;
-      rem_gt_next = left_gt;
-    end
+    rem_gt_ext = {rem_gt, 1'b1};
+    cand_hit[0] = rem_inf || rem_gt_ext[nbytes];
+    cand_raw[0] = rem_left;
+    cand_corr[0] = 2'd0;
+    cand_eq[0] = left_eq;
+    cand_gt[0] = left_gt;
     for (int j = 1; j <= 4; j++) begin
       for (int n = 0; n < 7; n++) begin
-        if ((|(st[j] & SIZE_MASK[n])) && (j + SIZES[n] > int'(nbytes))) begin
-          p_end = p_end | (st[j] & SIZE_MASK[n]);
-          rem_raw_next = 24'(SIZES[n]);
-          rem_corr_next = 2'(int'(nbytes) - j);
-          for (int k = 1; k <= 4; k++) begin
-            rem_eq_next[k] = (SIZES[n] + j - int'(nbytes) == k);
-            rem_gt_next[k] = (SIZES[n] + j - int'(nbytes) > k);
-          end
+        int m;
+        m = 1 + (j - 1) * (8 + NSRC) + n;
+        cand_hit[m] = (|(st[j] & SIZE_MASK[n])) && (j + SIZES[n] > int'(nbytes));
+        cand_raw[m] = 24'(SIZES[n]);
+        cand_corr[m] = 2'(int'(nbytes) - j);
+        for (int k = 1; k <= 4; k++) begin
+          cand_eq[m][k] = (SIZES[n] + j - int'(nbytes) == k);
+          cand_gt[m][k] = (SIZES[n] + j - int'(nbytes) > k);
         end
       end
       for (int c = 0; c <= NSRC; c++) begin
-        if (c == SRC_TV) begin
-          value = 24'(tail_f[j-1]);
-          flags = tail_flags[j-1];
-        end else begin
-          value = cval[c][j-1];
-          flags = cflags[c][j-1];
+        int          m;
+        logic [15:0] flags;
+        m = 1 + (j - 1) * (8 + NSRC) + 7 + c;
+        flags = (c == SRC_TV) ? tail_flags[j-1] : cflags[c][j-1];
+        cand_hit[m] = (|(st[j] & SOURCE_MASK[c])) && flags[4'(8 + int'(nbytes) - j)];
+        cand_raw[m] = (c == SRC_TV) ? 24'(tail_f[j-1]) : cval[c][j-1];
+        cand_corr[m] = 2'(int'(nbytes) - j);
+        for (int k = 1; k <= 4; k++) begin
+          cand_eq[m][k] = flags[4'(k + int'(nbytes) - j)];
+          cand_gt[m][k] = flags[4'(8 + k + int'(nbytes) - j)];
         end
-        if ((|(st[j] & SOURCE_MASK[c])) && flags[4'(8 + int'(nbytes) - j)]) begin
-          p_end = p_end | (st[j] & SOURCE_MASK[c]);
-          rem_raw_next = value;
-          rem_corr_next = 2'(int'(nbytes) - j);
-          for (int k = 1; k <= 4; k++) begin
-            rem_eq_next[k] = flags[4'(k + int'(nbytes) - j)];
-            rem_gt_next[k] = flags[4'(8 + k + int'(nbytes) - j)];
-          end
+      end
+    end
+  end
+
+  // take the last candidate that applies, as one AND-OR level
+  always_comb begin
+    for (int m = 0; m < NCAND; m++) begin
+      cand_win[m] = cand_hit[m] && ((cand_hit >> (m + 1)) == '0);
+    end
+    rem_raw_sel = {23'd0, cand_hit == '0};
+    rem_corr_sel = 2'd0;
+    rem_eq_sel = {3'b000, cand_hit == '0};
+    rem_gt_sel = 4'b0000;
+    for (int m = 0; m < NCAND; m++) begin
+      rem_raw_sel = rem_raw_sel | ({24{cand_win[m]}} & cand_raw[m]);
+      rem_corr_sel = rem_corr_sel | ({2{cand_win[m]}} & cand_corr[m]);
+      rem_eq_sel = rem_eq_sel | ({4{cand_win[m]}} & cand_eq[m]);
+      rem_gt_sel = rem_gt_sel | ({4{cand_win[m]}} & cand_gt[m]);
+    end
+  end
+
+  always_comb begin
+    p_end = {NP{cand_hit[0]}} & p0 & ~(one(D_MAL) | one(D_OPQ));
+    for (int j = 1; j <= 4; j++) begin
+      for (int n = 0; n < 7; n++) begin
+        if (j + SIZES[n] > int'(nbytes)) begin
+          p_end = p_end | (st[j] & SIZE_MASK[n]);
         end
+      end
+      for (int c = 0; c <= NSRC; c++) begin
+        p_end = p_end | ({NP{cand_hit[1 + (j - 1) * (8 + NSRC) + 7 + c]}} & st[j] & SOURCE_MASK[c]);
       end
       if (j == int'(nbytes)) begin
         p_end = p_end | (st[j] & (one(D_MAL) | one(D_OPQ)));
@@ -1112,36 +1105,36 @@ module dpi_aligner
     if (p0[D_MAL] || p0[D_OPQ]) begin
       p_end = p0;
     end
+  end
 
-    // message ends, failures and the start of the next message
+  // message ends, failures and the start of the next message
+  always_comb begin
+    logic mal_end;
+    logic opq_end;
     any_fail = (|mal) | (|opq) | p0[D_MAL] | p0[D_OPQ];
-    word_dead = any_fail;
-    p_next = p_end;
-    if (!any_fail) begin
-      if ((fr_event == EV_PDU) || (fr_event == EV_MSGF) || (fr_event == EV_ABORT)) begin
-        p_next = '0;
-        p_next[proto ? T_ENC : S_PID] = 1'b1;
-        rem_raw_next = 24'd1;
-        rem_corr_next = 2'd0;
-        rem_eq_next = 4'b0001;
-        rem_gt_next = 4'b0000;
-      end
-      if (fr_malformed || ((fr_event == EV_PDU) && !(p_end[E_REQ] || p_end[E_RSP] || p_end[E_NONE]))
-          || ((fr_event == EV_MSGF) && !p_end[DONE])) begin
-        p_next = '0;
-        p_next[D_MAL] = 1'b1;
-        word_dead = 1'b1;
-      end else if (fr_opaque) begin
-        p_next = '0;
-        p_next[D_OPQ] = 1'b1;
-        word_dead = 1'b1;
-      end
-    end
+    restart = !any_fail && ((fr_event == EV_PDU) || (fr_event == EV_MSGF) || (fr_event == EV_ABORT));
+    mal_end = !any_fail && (fr_malformed || ((fr_event == EV_PDU) && !(p_end[E_REQ] || p_end[E_RSP] || p_end[E_NONE]))
+                            || ((fr_event == EV_MSGF) && !p_end[DONE]));
+    opq_end = !any_fail && !mal_end && fr_opaque;
+    word_dead = any_fail | mal_end | opq_end;
     if ((|mal) || (|opq)) begin
-      p_next = '0;
-      p_next[first_opaque ? D_OPQ : D_MAL] = 1'b1;
+      p_next = first_opaque ? one(D_OPQ) : one(D_MAL);
+    end else if (mal_end) begin
+      p_next = one(D_MAL);
+    end else if (opq_end) begin
+      p_next = one(D_OPQ);
+    end else if (restart) begin
+      p_next = proto ? one(T_ENC) : one(S_PID);
+    end else begin
+      p_next = p_end;
     end
-    if (p_next[D_MAL] || p_next[D_OPQ]) begin
+
+    // the count restarts at 1 after a message end or a failure
+    rem_raw_next = rem_raw_sel;
+    rem_corr_next = rem_corr_sel;
+    rem_eq_next = rem_eq_sel;
+    rem_gt_next = rem_gt_sel;
+    if (restart || p_next[D_MAL] || p_next[D_OPQ]) begin
       rem_raw_next = 24'd1;
       rem_corr_next = 2'd0;
       rem_eq_next = 4'b0001;
@@ -1179,24 +1172,7 @@ module dpi_aligner
   logic [8:0]  elems_eq_ext;
 
   always_comb begin
-    // counter values equal to 0 to 8 at the start of the word
-    for (int v = 0; v <= 8; v++) begin
-      args_eq_ext[v] = (args0 == 24'(v));
-      elems_eq_ext[v] = (elems0 == 24'(v));
-    end
-
     hist_next = stream[8*int'(nbytes) +: 24];
-    items_next = items0;
-    items_one_next = items_one0;
-    items_two_next = items_two0;
-    args_raw_next = args0;
-    args_corr_next = 3'd0;
-    args_eq_next = args_eq_ext[4:1];
-    args_set_eq = '0;
-    elems_raw_next = elems0;
-    elems_corr_next = 3'd0;
-    elems_eq_next = elems_eq_ext[4:1];
-    elems_set_eq = '0;
     svc_next = svc0;
     vt_next = vt0;
     varr_next = varr0;
@@ -1215,39 +1191,6 @@ module dpi_aligner
       logic [31:0] service;
       b = wb[i+3];
       service = fin[i][T_ID1] ? {24'd0, b} : (fin[i][T_ID2] ? {16'd0, v16[i]} : v32[i]);
-      if (dec_items[i]) begin
-        items_next = (items0 == MAXC) ? MAXC : items0 - 24'd1;
-        items_one_next = items_two0;
-        items_two_next = (items0 == 24'd3);
-      end
-      if (set_args[i]) begin
-        args_raw_next = lenc[i];
-        args_corr_next = 3'd0;
-        args_set_eq = len_flags[i][7:1];
-      end
-      if (dec_args[i]) begin
-        args_corr_next = args_corr_next + 3'd1;
-        args_set_eq = {1'b0, args_set_eq[7:2]};
-      end
-      if (set_elems[i]) begin
-        elems_raw_next = lenc[i];
-        elems_corr_next = 3'd0;
-        elems_set_eq = len_flags[i][7:1];
-      end
-      if (dec_elems[i]) begin
-        elems_corr_next = elems_corr_next + 3'd1;
-        elems_set_eq = {1'b0, elems_set_eq[7:2]};
-      end
-      if (fin[i][LIST_N]) begin
-        items_next = lenc[i];
-        items_one_next = len_flags[i][1];
-        items_two_next = len_flags[i][2];
-      end
-      if (fin[i][J_N]) begin
-        items_next = {16'd0, b};
-        items_one_next = (b == 8'd1);
-        items_two_next = (b == 8'd2);
-      end
       if (fin[i][T_ID1] || fin[i][T_ID2] || fin[i][T_ID4]) begin
         svc_next = (service == 32'd673) ? SVC_WRITE : ((service == 32'd712) ? SVC_CALL : SVC_OTHER);
       end
@@ -1281,6 +1224,78 @@ module dpi_aligner
       if (fin[i][I_DBA]) begin
         key_next = {b, be[i+1]};
       end
+    end
+
+  end
+
+  // item and argument counters: the last lane that sets or counts wins
+  always_comb begin
+    logic [3:0]  items_hit;
+    logic [3:0]  items_win;
+    logic [3:0]  args_win;
+    logic [3:0]  elems_win;
+    logic [2:0]  args_decs [5];
+    logic [2:0]  elems_decs [5];
+    logic [23:0] items_dec;
+
+    // counter values equal to 0 to 8 at the start of the word
+    for (int v = 0; v <= 8; v++) begin
+      args_eq_ext[v] = (args0 == 24'(v));
+      elems_eq_ext[v] = (elems0 == 24'(v));
+    end
+
+    // count the decrements from each lane to the end of the word
+    args_decs[4] = 3'd0;
+    elems_decs[4] = 3'd0;
+    for (int i = 3; i >= 0; i--) begin
+      args_decs[i] = args_decs[i+1] + 3'(dec_args[i]);
+      elems_decs[i] = elems_decs[i+1] + 3'(dec_elems[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      items_hit[i] = dec_items[i] | fin[i][LIST_N] | fin[i][J_N];
+    end
+    for (int i = 0; i < 4; i++) begin
+      items_win[i] = items_hit[i] && ((items_hit >> (i + 1)) == 4'd0);
+      args_win[i] = set_args[i] && ((set_args >> (i + 1)) == 4'd0);
+      elems_win[i] = set_elems[i] && ((set_elems >> (i + 1)) == 4'd0);
+    end
+
+    items_dec = (items0 == MAXC) ? MAXC : add_small(items0, -5'sd1);
+    items_next = (items_hit == 4'd0) ? items0 : '0;
+    items_one_next = (items_hit == 4'd0) && items_one0;
+    items_two_next = (items_hit == 4'd0) && items_two0;
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0] b;
+      b = wb[i+3];
+      if (fin[i][J_N]) begin
+        items_next = items_next | ({24{items_win[i]}} & {16'd0, b});
+        items_one_next = items_one_next | (items_win[i] && (b == 8'd1));
+        items_two_next = items_two_next | (items_win[i] && (b == 8'd2));
+      end else if (fin[i][LIST_N]) begin
+        items_next = items_next | ({24{items_win[i]}} & lenc[i]);
+        items_one_next = items_one_next | (items_win[i] && len_flags[i][1]);
+        items_two_next = items_two_next | (items_win[i] && len_flags[i][2]);
+      end else begin
+        items_next = items_next | ({24{items_win[i]}} & items_dec);
+        items_one_next = items_one_next | (items_win[i] && items_two0);
+        items_two_next = items_two_next | (items_win[i] && (items0 == 24'd3));
+      end
+    end
+
+    // a set loads the new count and the decrements after it correct it
+    args_raw_next = (set_args == 4'd0) ? args0 : '0;
+    args_corr_next = (set_args == 4'd0) ? args_decs[0] : 3'd0;
+    args_set_eq = '0;
+    elems_raw_next = (set_elems == 4'd0) ? elems0 : '0;
+    elems_corr_next = (set_elems == 4'd0) ? elems_decs[0] : 3'd0;
+    elems_set_eq = '0;
+    for (int i = 0; i < 4; i++) begin
+      args_raw_next = args_raw_next | ({24{args_win[i]}} & lenc[i]);
+      args_corr_next = args_corr_next | ({3{args_win[i]}} & args_decs[i]);
+      args_set_eq = args_set_eq | ({7{args_win[i]}} & (len_flags[i][7:1] >> args_decs[i]));
+      elems_raw_next = elems_raw_next | ({24{elems_win[i]}} & lenc[i]);
+      elems_corr_next = elems_corr_next | ({3{elems_win[i]}} & elems_decs[i]);
+      elems_set_eq = elems_set_eq | ({7{elems_win[i]}} & (len_flags[i][7:1] >> elems_decs[i]));
     end
 
     // the flags follow the last set and the decrements after it, or the start value
@@ -1418,66 +1433,54 @@ module dpi_aligner
     end
   end
 
+  // gather the end state of the word
+  always_comb begin
+    next.phase = p_next;
+    next.rem_raw = rem_raw_next;
+    next.rem_corr = rem_corr_next;
+    next.rem_eq = rem_eq_next;
+    next.rem_gt = rem_gt_next;
+    next.hist = hist_next;
+    next.items = items_next;
+    next.items_one = items_one_next;
+    next.items_two = items_two_next;
+    next.args_raw = args_raw_next;
+    next.args_corr = args_corr_next;
+    next.args_eq = args_eq_next;
+    next.elems_raw = elems_raw_next;
+    next.elems_corr = elems_corr_next;
+    next.elems_eq = elems_eq_next;
+    next.svc = svc_next;
+    next.vt = vt_next;
+    next.varr = varr_next;
+    next.vdims = vdims_next;
+    next.vxf = vxf_next;
+    next.ltm = ltm_next;
+    next.tail = tail_next;
+    next.ref16 = ref_next;
+    next.pval = pval_next;
+    next.dval = dval_next;
+    next.key = key_next;
+    next.len = len_next;
+    next.kind = kind_next;
+  end
+
   // live state registers
+  // The restored state is loaded here, behind the walk, so the walk never waits for
+  // the restore select. The write-back reads its own copy, which a restore leaves alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= '0;
-      rem_raw <= 24'd1;
-      rem_corr <= '0;
-      rem_eq_r <= 4'b0001;
-      rem_gt_r <= '0;
-      hist <= '0;
-      items <= '0;
-      items_one <= 1'b0;
-      items_two <= 1'b0;
-      args_raw <= '0;
-      args_corr <= '0;
-      args_eq_r <= '0;
-      elems_raw <= '0;
-      elems_corr <= '0;
-      elems_eq_r <= '0;
-      svc <= '0;
-      vt <= '0;
-      varr <= 1'b0;
-      vdims <= 1'b0;
-      vxf <= '0;
-      ltm <= 1'b0;
-      tail <= '0;
-      ref16 <= '0;
-      pval <= '0;
-      dval <= '0;
-      key <= '0;
-      len <= '0;
-      kind <= 1'b0;
-    end else if (inspect) begin
-      phase <= p_next;
-      rem_raw <= rem_raw_next;
-      rem_corr <= rem_corr_next;
-      rem_eq_r <= rem_eq_next;
-      rem_gt_r <= rem_gt_next;
-      hist <= hist_next;
-      items <= items_next;
-      items_one <= items_one_next;
-      items_two <= items_two_next;
-      args_raw <= args_raw_next;
-      args_corr <= args_corr_next;
-      args_eq_r <= args_eq_next;
-      elems_raw <= elems_raw_next;
-      elems_corr <= elems_corr_next;
-      elems_eq_r <= elems_eq_next;
-      svc <= svc_next;
-      vt <= vt_next;
-      varr <= varr_next;
-      vdims <= vdims_next;
-      vxf <= vxf_next;
-      ltm <= ltm_next;
-      tail <= tail_next;
-      ref16 <= ref_next;
-      pval <= pval_next;
-      dval <= dval_next;
-      key <= key_next;
-      len <= len_next;
-      kind <= kind_next;
+      live <= WALK_RESET;
+      last <= WALK_RESET;
+    end else begin
+      if (restore_in) begin
+        live <= restored;
+      end else if (inspect) begin
+        live <= next;
+      end
+      if (inspect) begin
+        last <= next;
+      end
     end
   end
 
@@ -1492,23 +1495,24 @@ module dpi_aligner
   always_comb begin
     code_out = 8'd0;
     in_expanded = 1'b0;
-    in_func = phase[J_FUNC] | phase[J_N];
+    in_func = last.phase[J_FUNC] | last.phase[J_N];
     for (int q = 0; q < NP; q++) begin
-      if (phase[q]) begin
-        code_out = (q == T_ENC) ? 8'd0 : 8'(q);
-        if (expanded_phase(q)) begin
-          in_expanded = 1'b1;
-        end
+      if (q != T_ENC) begin
+        code_out = code_out | ({8{last.phase[q]}} & 8'(q));
+      end
+      if (expanded_phase(q)) begin
+        in_expanded = in_expanded | last.phase[q];
       end
     end
-    rem_out = (rem_raw == MAXC) ? MAXC - 24'd1 : rem_raw - 24'(rem_corr) - 24'd1;
-    args_out = (args_raw == MAXC) ? MAXC : args_raw - 24'(args_corr);
-    elems_out = (elems_raw == MAXC) ? MAXC : elems_raw - 24'(elems_corr);
+    rem_out = (last.rem_raw == MAXC) ? MAXC - 24'd1 : add_small(last.rem_raw, -(5'(last.rem_corr) + 5'd1));
+    args_out = (last.args_raw == MAXC) ? MAXC : add_small(last.args_raw, -5'(last.args_corr));
+    elems_out = (last.elems_raw == MAXC) ? MAXC : add_small(last.elems_raw, -5'(last.elems_corr));
     if (al_info.proto) begin
-      al_walker = {in_expanded ? vxf : {1'b0, ltm}, vdims, varr, vt, svc, elems_out,
-                   (svc == SVC_WRITE) ? {19'd0, tail} : args_out, items, hist, rem_out, code_out};
+      al_walker = {in_expanded ? last.vxf : {1'b0, last.ltm}, last.vdims, last.varr, last.vt, last.svc, elems_out,
+                   (last.svc == SVC_WRITE) ? {19'd0, last.tail} : args_out, last.items, last.hist, rem_out, code_out};
     end else begin
-      al_walker = {len[17:8], kind, in_func ? {8'd0, pval} : key, len[7:0], dval, ref16, items[7:0], hist, rem_out, code_out};
+      al_walker = {last.len[17:8], last.kind, in_func ? {8'd0, last.pval} : last.key, last.len[7:0], last.dval,
+                   last.ref16, last.items[7:0], last.hist, rem_out, code_out};
     end
   end
 

@@ -164,6 +164,25 @@ module dpi_framer
     endcase
   endfunction
 
+  // x + d for a small signed d, with the carry into the upper bits looked ahead
+  function automatic logic [23:0] add_small(logic [23:0] x, logic signed [4:0] d);
+    logic signed [5:0] low;
+    logic              carry;
+    logic              borrow;
+    logic [23:0]       below;
+    logic [23:0]       r;
+    low = $signed({2'b00, x[3:0]}) + $signed({d[4], d});
+    carry = !low[5] && low[4];
+    borrow = low[5];
+    r = x;
+    r[3:0] = low[3:0];
+    for (int k = 4; k < 24; k++) begin
+      below = ((24'd1 << k) - 24'd1) & ~24'hF;
+      r[k] = x[k] ^ (carry && ((x & below) == below)) ^ (borrow && ((x & below) == '0));
+    end
+    return r;
+  endfunction
+
   // saturating count from a signed 32-bit length
   function automatic logic [23:0] count_of(logic [31:0] value);
     if (value[31]) begin
@@ -212,7 +231,6 @@ module dpi_framer
 
   // select the start state, restored or live
   logic [NP-1:0] p0;
-  logic [23:0]   rem0;
   logic [23:0]   left0;
   logic [23:0]   hist0;
   logic [31:0]   rid0;
@@ -231,7 +249,6 @@ module dpi_framer
     end else if (!proto && (code_in < 5'(OPC_BASE))) begin
       p0[int'(code_in)] = 1'b1;
     end
-    rem0 = (seg_state[28:5] == MAXC - 24'd1) ? MAXC : seg_state[28:5] + 24'd1;
     left0 = seg_state[52:29];
     hist0 = seg_state[76:53];
     rid0 = seg_state[84:53];
@@ -240,7 +257,6 @@ module dpi_framer
     mismatch0 = seg_state[89];
     if (!restore) begin
       p0 = phase;
-      rem0 = rem;
       left0 = left;
       hist0 = hist;
       rid0 = rid;
@@ -248,6 +264,17 @@ module dpi_framer
       ctype0 = ctype;
       mismatch0 = mismatch;
     end
+  end
+
+  // count left after the word, from the saved count or the live one
+  logic [23:0] value0;
+  logic [23:0] value_saved;
+  logic [23:0] value_live;
+
+  always_comb begin
+    value_saved = (seg_state[28:5] == MAXC - 24'd1) ? MAXC : add_small(seg_state[28:5], 5'd1 - 5'(nbytes));
+    value_live = (rem == MAXC) ? MAXC : add_small(rem, -5'(nbytes));
+    value0 = restore ? value_saved : value_live;
   end
 
   // byte window: index k holds stream byte k-3 relative to lane 0
@@ -329,14 +356,14 @@ module dpi_framer
   logic [4:1]  left_cont_eq;
 
   always_comb begin
-    left_cont = left0 - 24'(nbytes);
+    left_cont = add_small(left0, -5'(nbytes));
     for (int k = 1; k <= 4; k++) begin
       left_cont_eq[k] = (left_cont == 24'(k));
     end
     for (int j = 0; j < 4; j++) begin
-      cnt_left[j] = (cnt[j] == MAXC) ? MAXC : cnt[j] - 24'(int'(nbytes) - j - 1);
-      l_left[j] = 24'(be16[j]) - 24'd4 - 24'(int'(nbytes) - 1 - j);
-      s_left[j] = le32[j][23:0] - 24'd8 - 24'(int'(nbytes) - 1 - j);
+      cnt_left[j] = (cnt[j] == MAXC) ? MAXC : add_small(cnt[j], 5'(j + 1 - int'(nbytes)));
+      l_left[j] = add_small(24'(be16[j]), 5'(j - 3 - int'(nbytes)));
+      s_left[j] = add_small(le32[j][23:0], 5'(j - 7 - int'(nbytes)));
       for (int k = 1; k <= 4; k++) begin
         cnt_left_eq[j][k] = (cnt_left[j] == 24'(k));
         cnt_left_gt[j][k] = (cnt_left[j] > 24'(k));
@@ -564,34 +591,78 @@ module dpi_framer
   end
 
   // end state of the word
-  logic [NP-1:0] p_next;
-  logic [23:0]   rem_next;
-  logic [23:0]   left_next;
-  logic [23:0]   hist_next;
-  logic [31:0]   rid_next;
-  logic [1:0]    mtype_next;
-  logic [1:0]    ctype_next;
-  logic          mismatch_next;
-  logic          any_end;
-  logic [4:1]    rem_eq_next;
-  logic [4:1]    rem_gt_next;
-  logic [4:1]    left_eq_next;
+  localparam int NCAND = 1 + 4 * NP;
 
+  logic [NP-1:0]    p_next;
+  logic [23:0]      rem_next;
+  logic [23:0]      left_next;
+  logic [23:0]      hist_next;
+  logic [31:0]      rid_next;
+  logic [1:0]       mtype_next;
+  logic [1:0]       ctype_next;
+  logic             mismatch_next;
+  logic             any_end;
+  logic [4:1]       rem_eq_next;
+  logic [4:1]       rem_gt_next;
+  logic [4:1]       left_eq_next;
+  logic [NCAND-1:0] cand_hit;
+  logic [23:0]      cand_rem [NCAND];
+  logic [4:1]       cand_eq [NCAND];
+  logic [4:1]       cand_gt [NCAND];
+
+  // list the counts that the field open at the end of the word can take
   always_comb begin
-    logic [23:0] value;
     any_end = |endc;
-    p_next = '0;
-    value = (rem0 == MAXC) ? MAXC : rem0 - 24'(nbytes);
-    rem_next = 24'd1;
-    rem_eq_next = 4'b0001;
-    rem_gt_next = 4'b0000;
-    if (rem_gt[nbytes]) begin
-      rem_next = value;
-      for (int k = 1; k <= 4; k++) begin
-        rem_eq_next[k] = (value == 24'(k));
-        rem_gt_next[k] = (value > 24'(k));
+    cand_hit = '0;
+    cand_hit[0] = rem_gt[nbytes];
+    cand_rem[0] = value0;
+    for (int k = 1; k <= 4; k++) begin
+      cand_eq[0][k] = (value0 == 24'(k));
+      cand_gt[0][k] = (value0 > 24'(k));
+    end
+    for (int j = 1; j <= 4; j++) begin
+      for (int q = 0; q < NP; q++) begin
+        int m;
+        m = 1 + (j - 1) * NP + q;
+        cand_rem[m] = '0;
+        cand_eq[m] = '0;
+        cand_gt[m] = '0;
+        if (field_size(q) > 0) begin
+          cand_hit[m] = st[j][q] && (j + field_size(q) > int'(nbytes));
+          cand_rem[m] = 24'(j + field_size(q) - int'(nbytes));
+          for (int k = 1; k <= 4; k++) begin
+            cand_eq[m][k] = (j + field_size(q) - int'(nbytes) == k);
+            cand_gt[m][k] = (j + field_size(q) - int'(nbytes) > k);
+          end
+        end else if (field_size(q) == 0) begin
+          cand_hit[m] = st[j][q] && cnt_gt[j-1][2'(int'(nbytes) - j)];
+          cand_rem[m] = cnt_left[j-1];
+          cand_eq[m] = cnt_left_eq[j-1];
+          cand_gt[m] = cnt_left_gt[j-1];
+        end
       end
     end
+  end
+
+  always_comb begin
+    logic [NCAND-1:0] win;
+    logic             dead;
+
+    // take the last candidate that applies, or a count of 1
+    for (int m = 0; m < NCAND; m++) begin
+      win[m] = cand_hit[m] && ((cand_hit >> (m + 1)) == '0);
+    end
+    dead = dead0 || (|mal) || (|opq);
+    rem_next = {23'd0, dead || (cand_hit == '0)};
+    rem_eq_next = {3'b000, dead || (cand_hit == '0)};
+    rem_gt_next = 4'b0000;
+    for (int m = 0; m < NCAND; m++) begin
+      rem_next = rem_next | ({24{win[m] && !dead}} & cand_rem[m]);
+      rem_eq_next = rem_eq_next | ({4{win[m] && !dead}} & cand_eq[m]);
+      rem_gt_next = rem_gt_next | ({4{win[m] && !dead}} & cand_gt[m]);
+    end
+
+    // phases open at the end of the word
     for (int q = 0; q < NP; q++) begin
       if (field_size(q) >= 0) begin
         p_next[q] = p0[q] & rem_gt[nbytes] & (q != DEAD);
@@ -601,51 +672,37 @@ module dpi_framer
     end
     for (int j = 1; j <= 4; j++) begin
       for (int q = 0; q < NP; q++) begin
-        if (field_size(q) > 0) begin
-          if (st[j][q] && (j + field_size(q) > int'(nbytes))) begin
-            p_next[q] = 1'b1;
-            rem_next = 24'(j + field_size(q) - int'(nbytes));
-            for (int k = 1; k <= 4; k++) begin
-              rem_eq_next[k] = (j + field_size(q) - int'(nbytes) == k);
-              rem_gt_next[k] = (j + field_size(q) - int'(nbytes) > k);
-            end
-          end
-        end else if (field_size(q) == 0) begin
-          if (st[j][q] && cnt_gt[j-1][2'(int'(nbytes) - j)]) begin
-            p_next[q] = 1'b1;
-            rem_next = cnt_left[j-1];
-            rem_eq_next = cnt_left_eq[j-1];
-            rem_gt_next = cnt_left_gt[j-1];
-          end
+        if (field_size(q) >= 0) begin
+          p_next[q] = p_next[q] | cand_hit[1 + (j - 1) * NP + q];
         end else begin
-          if (st[j][q] && !any_end) begin
-            p_next[q] = 1'b1;
-          end
+          p_next[q] = p_next[q] | (st[j][q] & !any_end);
         end
       end
     end
 
     // a word that fails stays failed
-    if (dead0 || (|mal) || (|opq)) begin
+    if (dead) begin
       p_next = '0;
       p_next[DEAD] = 1'b1;
-      rem_next = 24'd1;
-      rem_eq_next = 4'b0001;
-      rem_gt_next = 4'b0000;
     end
+  end
 
-    // packet end counter
-    left_next = left_cont;
-    left_eq_next = left_cont_eq;
+  always_comb begin
+    logic [3:0] length_at;
+    logic [3:0] win;
+
+    // packet end counter, from the last length field of the word
     for (int j = 0; j < 4; j++) begin
-      if (fin[j][K2L]) begin
-        left_next = l_left[j];
-        left_eq_next = l_left_eq[j];
-      end
-      if (fin[j][C4S]) begin
-        left_next = s_left[j];
-        left_eq_next = s_left_eq[j];
-      end
+      length_at[j] = fin[j][K2L] | fin[j][C4S];
+    end
+    for (int j = 0; j < 4; j++) begin
+      win[j] = length_at[j] && ((length_at >> (j + 1)) == 4'd0);
+    end
+    left_next = (length_at == 4'd0) ? left_cont : '0;
+    left_eq_next = (length_at == 4'd0) ? left_cont_eq : '0;
+    for (int j = 0; j < 4; j++) begin
+      left_next = left_next | ({24{win[j]}} & (fin[j][C4S] ? s_left[j] : l_left[j]));
+      left_eq_next = left_eq_next | ({4{win[j]}} & (fin[j][C4S] ? s_left_eq[j] : l_left_eq[j]));
     end
 
     hist_next = stream[8*int'(nbytes) +: 24];
@@ -670,17 +727,15 @@ module dpi_framer
   always_comb begin
     code_out = 5'd0;
     for (int q = 0; q < NP; q++) begin
-      if (phase[q]) begin
-        if (q == DEAD) begin
-          code_out = 5'd31;
-        end else if (q >= OPC_BASE) begin
-          code_out = 5'(q - OPC_BASE);
-        end else begin
-          code_out = 5'(q);
-        end
+      if (q == DEAD) begin
+        code_out = code_out | {5{phase[q]}};
+      end else if (q >= OPC_BASE) begin
+        code_out = code_out | ({5{phase[q]}} & 5'(q - OPC_BASE));
+      end else begin
+        code_out = code_out | ({5{phase[q]}} & 5'(q));
       end
     end
-    fr_state = {mismatch, ctype, mtype, rid, left, rem - 24'd1, code_out};
+    fr_state = {mismatch, ctype, mtype, rid, left, add_small(rem, -5'sd1), code_out};
     if (!(phase[M_BODY] || phase[O_BODY])) begin
       fr_state[84:53] = {8'h00, hist};
     end
@@ -720,18 +775,18 @@ module dpi_framer
   logic [2:0]  packed_count;
 
   always_comb begin
-    packed_data = '0;
-    packed_count = '0;
+    logic [2:0] ahead [5];
+    ahead[0] = 3'd0;
     for (int i = 0; i < 4; i++) begin
-      for (int o = 0; o < 4; o++) begin
-        if (payload[i] && packed_count == 3'(o)) begin
-          packed_data[8*o +: 8] = wb[i+3];
-        end
-      end
-      if (payload[i]) begin
-        packed_count = packed_count + 3'd1;
+      ahead[i+1] = ahead[i] + 3'(payload[i]);
+    end
+    packed_data = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int o = 0; o <= i; o++) begin
+        packed_data[8*o +: 8] = packed_data[8*o +: 8] | ({8{payload[i] && (ahead[i] == 3'(o))}} & wb[i+3]);
       end
     end
+    packed_count = ahead[4];
   end
 
   // word to the aligner
