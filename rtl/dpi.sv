@@ -237,6 +237,7 @@ module dpi
   logic         fr_last;
   seg_info_t    fr_info;
   logic [31:0]  fr_data;
+  byte_class_t [3:0] fr_class;
   logic [2:0]   fr_count;
   logic [2:0]   fr_event;
   logic [31:0]  fr_reference;
@@ -281,6 +282,7 @@ module dpi
     .fr_last      (fr_last),
     .fr_info      (fr_info),
     .fr_data      (fr_data),
+    .fr_class     (fr_class),
     .fr_count     (fr_count),
     .fr_event     (fr_event),
     .fr_reference (fr_reference),
@@ -302,6 +304,7 @@ module dpi
     .fr_last      (fr_last),
     .fr_info      (fr_info),
     .fr_data      (fr_data),
+    .fr_class     (fr_class),
     .fr_count     (fr_count),
     .fr_event     (fr_event),
     .fr_reference (fr_reference),

@@ -16,6 +16,7 @@ module dpi_aligner
   input  logic                  fr_last,
   input  seg_info_t             fr_info,
   input  logic [31:0]           fr_data,
+  input  byte_class_t [3:0]     fr_class,
   input  logic [2:0]            fr_count,
   input  logic [2:0]            fr_event,
   input  logic [31:0]           fr_reference,
@@ -341,6 +342,20 @@ module dpi_aligner
     return v;
   endfunction
 
+  // first phase of a Variant value from its byte class
+  function automatic logic [NP-1:0] value_start_of(logic [6:0] value_kind);
+    logic [NP-1:0] v;
+    v = '0;
+    v[V_FIX] = value_kind[0];
+    v[V_SLEN] = value_kind[1];
+    v[NB + 8 * X_VN] = value_kind[2];
+    v[NB + 8 * X_VX] = value_kind[3];
+    v[V_QN_NS] = value_kind[4];
+    v[V_LT_M] = value_kind[5];
+    v[NB + 8 * X_VE] = value_kind[6];
+    return v;
+  endfunction
+
   // S7comm item length from transport size and count
   function automatic logic [17:0] item_length(logic [7:0] t, logic [15:0] c);
     case (t)
@@ -637,6 +652,7 @@ module dpi_aligner
     elems_e[0] = elems_eq0;
     for (int i = 0; i < 4; i++) begin
       logic [7:0]    b;
+      byte_class_t   byte_is;
       logic          varr_f;
       logic          items_last;
       logic          args_last;
@@ -661,6 +677,7 @@ module dpi_aligner
       logic          c_items;
 
       b = wb[i+3];
+      byte_is = fr_class[i];
       fin[i] = '0;
       nx = '0;
 
@@ -745,14 +762,14 @@ module dpi_aligner
                 & (xflags == 2'b00))
              | (((fin[i][VX_ULEN] & !pos[i]) | fin[i][VX_UB]) & !vxf0[0]) | fin[i][VX_SRV]
              | (fin[i][V_QN_LEN] & !pos[i]) | fin[i][V_QN_B]
-             | (fin[i][V_LT_M] & (b == 8'd0))
+             | (fin[i][V_LT_M] & byte_is.zero)
              | (((fin[i][V_LT1_LEN] & !pos[i]) | fin[i][V_LT1_B]) & !ltm0)
              | (fin[i][V_LT2_LEN] & !pos[i]) | fin[i][V_LT2_B]
-             | (fin[i][VE_E] & (b == 8'd0)) | (fin[i][VE_LEN] & !pos[i]) | fin[i][VE_B];
+             | (fin[i][VE_E] & byte_is.zero) | (fin[i][VE_LEN] & !pos[i]) | fin[i][VE_B];
       c_arr = (fin[i][V_ALEN] & !pos[i]) | fin[i][V_SKIPN];
-      c_vend = (fin[i][V_ENC] & (b == 8'd0)) | (fin[i][V_DLEN] & !pos[i]) | fin[i][V_DSKIP];
+      c_vend = (fin[i][V_ENC] & byte_is.zero) | (fin[i][V_DLEN] & !pos[i]) | fin[i][V_DSKIP];
       c_items = fin[i][DV_TAILM] | fin[i][DV_TAILV]
-              | (fin[i][DV_MASK] & (b[7:6] == 2'b00) & !b[0] & (tail_of(b[5:1]) == '0))
+              | (fin[i][DV_MASK] & byte_is.flags_clear & !b[0] & byte_is.tail_empty)
               | (fin[i][ARGN] & !pos[i]);
 
       // cascades through empty ends, flattened per field so that no end waits for another
@@ -762,7 +779,7 @@ module dpi_aligner
         case (q)
           V_FIX, V_SB, VX_SRV, V_QN_B, V_LT2_B, VE_B: elem_member = 1'b1;
           V_SLEN, V_QN_LEN, V_LT2_LEN, VE_LEN: elem_member = !pos[i];
-          V_LT_M, VE_E: elem_member = (b == 8'd0);
+          V_LT_M, VE_E: elem_member = byte_is.zero;
           VX_ULEN: elem_member = !pos[i] && !vxf0[0];
           VX_UB: elem_member = !vxf0[0];
           V_LT1_LEN: elem_member = !pos[i] && !ltm0;
@@ -781,9 +798,9 @@ module dpi_aligner
         end
       end
       nx = nx | ({NP{(fin[i][V_ALEN] & !pos[i]) | fin[i][V_SKIPN]}} & t_arrdone);
-      nx = nx | ({NP{(fin[i][V_ENC] & (b == 8'd0)) | (fin[i][V_DLEN] & !pos[i]) | fin[i][V_DSKIP]}} & t_vend);
+      nx = nx | ({NP{(fin[i][V_ENC] & byte_is.zero) | (fin[i][V_DLEN] & !pos[i]) | fin[i][V_DSKIP]}} & t_vend);
       nx = nx | ({NP{fin[i][DV_TAILM] | fin[i][DV_TAILV]
-                     | (fin[i][DV_MASK] & (b[7:6] == 2'b00) & !b[0] & (tail_of(b[5:1]) == '0))}} & t_wvend);
+                     | (fin[i][DV_MASK] & byte_is.flags_clear & !b[0] & byte_is.tail_empty)}} & t_wvend);
       nx = nx | ({NP{fin[i][ARGN] & !pos[i]}} & t_cmend);
 
       // side effects of the ends
@@ -797,17 +814,17 @@ module dpi_aligner
 
       // S7comm header
       mal[i] = 1'b0;
-      opq[i] = fin[i][S_PID] & (b == 8'h72);
+      opq[i] = fin[i][S_PID] & byte_is.x72;
       unw[i] = 1'b0;
       item_at[i] = 1'b0;
-      nx[S_ROS] = fin[i][S_PID] & (b == 8'h32);
-      mal[i] = mal[i] | (fin[i][S_PID] & (b != 8'h32) & (b != 8'h72));
-      nx[J_RR] = fin[i][S_ROS] & !fr_info.dir & (b == 8'd1);
-      nx[A_RR] = fin[i][S_ROS] & fr_info.dir & ((b == 8'd2) | (b == 8'd3));
-      nx[U_RR] = fin[i][S_ROS] & (b == 8'd7);
-      unw[i] = unw[i] | (fin[i][S_ROS] & (b == 8'd7));
-      mal[i] = mal[i] | (fin[i][S_ROS] & !((!fr_info.dir & (b == 8'd1)) | (fr_info.dir & ((b == 8'd2) | (b == 8'd3)))
-                                           | (b == 8'd7)));
+      nx[S_ROS] = fin[i][S_PID] & byte_is.x32;
+      mal[i] = mal[i] | (fin[i][S_PID] & !byte_is.x32 & !byte_is.x72);
+      nx[J_RR] = fin[i][S_ROS] & !fr_info.dir & byte_is.one;
+      nx[A_RR] = fin[i][S_ROS] & fr_info.dir & (byte_is.two | byte_is.three);
+      nx[U_RR] = fin[i][S_ROS] & byte_is.seven;
+      unw[i] = unw[i] | (fin[i][S_ROS] & byte_is.seven);
+      mal[i] = mal[i] | (fin[i][S_ROS] & !((!fr_info.dir & byte_is.one) | (fr_info.dir & (byte_is.two | byte_is.three))
+                                           | byte_is.seven));
       nx[J_P] = fin[i][J_RR];
       nx[J_D] = fin[i][J_P];
       nx[A_P] = fin[i][A_RR];
@@ -819,11 +836,11 @@ module dpi_aligner
       nx[J_FUNC] = fin[i][J_D] & (be[i] != 16'd0);
       nx[SK_JD] = fin[i][J_D] & (be[i] == 16'd0) & (be[i+2] != 16'd0);
       unw[i] = unw[i] | (fin[i][J_D] & (be[i] == 16'd0));
-      nx[J_N] = fin[i][J_FUNC] & ((b == 8'h04) | (b == 8'h05));
-      nx[SK_JF] = fin[i][J_FUNC] & (b != 8'h04) & (b != 8'h05) & !cflags[SRC_JF][i][0];
-      unw[i] = unw[i] | (fin[i][J_FUNC] & (b != 8'h04) & (b != 8'h05) & (b != 8'hF0));
+      nx[J_N] = fin[i][J_FUNC] & (byte_is.four | byte_is.five);
+      nx[SK_JF] = fin[i][J_FUNC] & !byte_is.four & !byte_is.five & !cflags[SRC_JF][i][0];
+      unw[i] = unw[i] | (fin[i][J_FUNC] & !byte_is.four & !byte_is.five & !byte_is.xf0);
       nx[I_SPEC] = fin[i][J_N];
-      mal[i] = mal[i] | (fin[i][J_N] & !((b != 8'd0) & (p_at_n[i] == 16'd2 + 16'd12 * 16'(b))));
+      mal[i] = mal[i] | (fin[i][J_N] & !(!byte_is.zero & (p_at_n[i] == 16'd2 + 16'd12 * 16'(b))));
 
       // S7comm items
       nx[I_LEN] = fin[i][I_SPEC];
@@ -833,10 +850,10 @@ module dpi_aligner
       nx[I_DBA] = fin[i][I_C];
       nx[I_ADDR] = fin[i][I_DBA];
       mal[i] = mal[i]
-             | (fin[i][I_SPEC] & (b != 8'h12))
-             | (fin[i][I_LEN] & (b != 8'h0A))
-             | (fin[i][I_SYN] & (b != 8'h10))
-             | (fin[i][I_T] & ((b < 8'h01) | (b > 8'h08)))
+             | (fin[i][I_SPEC] & !byte_is.x12)
+             | (fin[i][I_LEN] & !byte_is.x0a)
+             | (fin[i][I_SYN] & !byte_is.x10)
+             | (fin[i][I_T] & byte_is.transport_bad)
              | (fin[i][I_C] & ((be[i+2] == 16'd0) | ((wb[i+1] == 8'h01) & (be[i+2] != 16'd1))));
       item_at[i] = item_at[i] | fin[i][I_ADDR];
       nx[I_SPEC] = nx[I_SPEC] | (fin[i][I_ADDR] & !items_last);
@@ -847,20 +864,20 @@ module dpi_aligner
       nx[SK_UD] = fin[i][U_D] & !cflags[SRC_UD][i][0];
       nx[E_NONE] = (fin[i][U_D] & cflags[SRC_UD][i][0]) | fin[i][SK_UD];
       nx[E_REQ] = (fin[i][J_D] & (be[i] == 16'd0) & (be[i+2] == 16'd0))
-                | (fin[i][J_FUNC] & (b != 8'h04) & (b != 8'h05) & cflags[SRC_JF][i][0])
+                | (fin[i][J_FUNC] & !byte_is.four & !byte_is.five & cflags[SRC_JF][i][0])
                 | (fin[i][I_ADDR] & items_last & cflags[SRC_IA][i][0])
                 | fin[i][SK_JD] | fin[i][SK_JF] | fin[i][SK_IA];
       nx[E_RSP] = fin[i][SK_AD];
       mal[i] = mal[i] | fin[i][E_REQ] | fin[i][E_RSP] | fin[i][E_NONE];
 
       // OPC UA service type
-      nx[T_ID1] = fin[i][T_ENC] & (b == 8'd0);
-      nx[T_NS1] = fin[i][T_ENC] & (b == 8'd1);
-      nx[T_NS2] = fin[i][T_ENC] & (b == 8'd2);
-      mal[i] = mal[i] | (fin[i][T_ENC] & (b > 8'd2));
-      nx[T_ID2] = fin[i][T_NS1] & (b == 8'd0);
+      nx[T_ID1] = fin[i][T_ENC] & byte_is.zero;
+      nx[T_NS1] = fin[i][T_ENC] & byte_is.one;
+      nx[T_NS2] = fin[i][T_ENC] & byte_is.two;
+      mal[i] = mal[i] | (fin[i][T_ENC] & byte_is.above_two);
+      nx[T_ID2] = fin[i][T_NS1] & byte_is.zero;
       nx[T_ID4] = fin[i][T_NS2] & (v16[i] == 16'd0);
-      mal[i] = mal[i] | (fin[i][T_NS1] & (b != 8'd0)) | (fin[i][T_NS2] & (v16[i] != 16'd0));
+      mal[i] = mal[i] | (fin[i][T_NS1] & !byte_is.zero) | (fin[i][T_NS2] & (v16[i] != 16'd0));
       if (fin[i][T_ID1] || fin[i][T_ID2] || fin[i][T_ID4]) begin
         if ((service == 32'd673) || (service == 32'd712)) begin
           nx[node(X_AU, N_ENC)] = 1'b1;
@@ -875,13 +892,13 @@ module dpi_aligner
       // NodeIds
       for (int x = 0; x < 8; x++) begin
         logic flags_ok;
-        flags_ok = (b[7:6] == 2'b00) || (x == X_VX);
-        nx[node(x, N_F1)] = fin[i][node(x, N_ENC)] & flags_ok & (b[5:0] == 6'd0);
-        nx[node(x, N_F3)] = fin[i][node(x, N_ENC)] & flags_ok & (b[5:0] == 6'd1);
-        nx[node(x, N_F6)] = fin[i][node(x, N_ENC)] & flags_ok & (b[5:0] == 6'd2);
-        nx[node(x, N_NS2)] = fin[i][node(x, N_ENC)] & flags_ok & ((b[5:0] == 6'd3) | (b[5:0] == 6'd5));
-        nx[node(x, N_F18)] = fin[i][node(x, N_ENC)] & flags_ok & (b[5:0] == 6'd4);
-        mal[i] = mal[i] | (fin[i][node(x, N_ENC)] & (!flags_ok | (b[5:0] > 6'd5)));
+        flags_ok = byte_is.flags_clear || (x == X_VX);
+        nx[node(x, N_F1)] = fin[i][node(x, N_ENC)] & flags_ok & byte_is.low_equal[0];
+        nx[node(x, N_F3)] = fin[i][node(x, N_ENC)] & flags_ok & byte_is.low_equal[1];
+        nx[node(x, N_F6)] = fin[i][node(x, N_ENC)] & flags_ok & byte_is.low_equal[2];
+        nx[node(x, N_NS2)] = fin[i][node(x, N_ENC)] & flags_ok & (byte_is.low_equal[3] | byte_is.low_equal[5]);
+        nx[node(x, N_F18)] = fin[i][node(x, N_ENC)] & flags_ok & byte_is.low_equal[4];
+        mal[i] = mal[i] | (fin[i][node(x, N_ENC)] & (!flags_ok | byte_is.low_above_five));
         nx[node(x, N_SLEN)] = fin[i][node(x, N_NS2)];
         nx[node(x, N_SB)] = fin[i][node(x, N_SLEN)] & pos[i];
       end
@@ -912,10 +929,10 @@ module dpi_aligner
       nx[AUD_B] = fin[i][AUD_LEN] & pos[i];
       nx[TO4] = (fin[i][AUD_LEN] & !pos[i]) | fin[i][AUD_B];
       nx[node(X_AD, N_ENC)] = fin[i][TO4];
-      nx[AD_LEN] = fin[i][AD_E] & ((b == 8'd1) | (b == 8'd2));
-      mal[i] = mal[i] | (fin[i][AD_E] & (b > 8'd2));
+      nx[AD_LEN] = fin[i][AD_E] & (byte_is.one | byte_is.two);
+      mal[i] = mal[i] | (fin[i][AD_E] & byte_is.above_two);
       nx[AD_B] = fin[i][AD_LEN] & pos[i];
-      nx[LIST_N] = (fin[i][AD_E] & (b == 8'd0)) | (fin[i][AD_LEN] & !pos[i]) | fin[i][AD_B];
+      nx[LIST_N] = (fin[i][AD_E] & byte_is.zero) | (fin[i][AD_LEN] & !pos[i]) | fin[i][AD_B];
       nx[node(X_OB, N_ENC)] = nx[node(X_OB, N_ENC)] | (fin[i][LIST_N] & pos[i] & svc_call);
       nx[node(X_WV, N_ENC)] = nx[node(X_WV, N_ENC)] | (fin[i][LIST_N] & pos[i] & !svc_call);
 
@@ -925,9 +942,9 @@ module dpi_aligner
       item_at[i] = item_at[i] | fin[i][WV_ATTR];
       nx[IR_B] = fin[i][IR_LEN] & pos[i];
       nx[DV_MASK] = (fin[i][IR_LEN] & !pos[i]) | fin[i][IR_B];
-      nx[V_ENC] = nx[V_ENC] | (fin[i][DV_MASK] & (b[7:6] == 2'b00) & b[0]);
-      nx[DV_TAILM] = fin[i][DV_MASK] & (b[7:6] == 2'b00) & !b[0] & (tail_of(b[5:1]) != '0);
-      mal[i] = mal[i] | (fin[i][DV_MASK] & (b[7:6] != 2'b00));
+      nx[V_ENC] = nx[V_ENC] | (fin[i][DV_MASK] & byte_is.flags_clear & b[0]);
+      nx[DV_TAILM] = fin[i][DV_MASK] & byte_is.flags_clear & !b[0] & !byte_is.tail_empty;
+      mal[i] = mal[i] | (fin[i][DV_MASK] & !byte_is.flags_clear);
 
       // CallMethodRequest
       nx[V_ENC] = nx[V_ENC] | (fin[i][ARGN] & pos[i]);
@@ -935,10 +952,10 @@ module dpi_aligner
       // Variant encoding byte
       begin
         logic bad_variant;
-        bad_variant = ((b[5:0] == 6'd0) && (b[7:6] != 2'b00)) || (b[5:0] > 6'd22) || (b[6] && !b[7]);
+        bad_variant = byte_is.variant_bad;
         mal[i] = mal[i] | (fin[i][V_ENC] & bad_variant);
-        nx[V_ALEN] = fin[i][V_ENC] & !bad_variant & (b[5:0] != 6'd0) & b[7];
-        nx = nx | ({NP{fin[i][V_ENC] & !bad_variant & !b[7]}} & value_start(b[5:0]));
+        nx[V_ALEN] = fin[i][V_ENC] & !bad_variant & !byte_is.low_equal[0] & b[7];
+        nx = nx | ({NP{fin[i][V_ENC] & !bad_variant & !b[7]}} & value_start_of(byte_is.value_kind));
       end
 
       // arrays
@@ -950,15 +967,15 @@ module dpi_aligner
       nx[V_SB] = fin[i][V_SLEN] & pos[i];
       nx[V_QN_LEN] = fin[i][V_QN_NS];
       nx[V_QN_B] = fin[i][V_QN_LEN] & pos[i];
-      nx[VE_LEN] = fin[i][VE_E] & ((b == 8'd1) | (b == 8'd2));
-      mal[i] = mal[i] | (fin[i][VE_E] & (b > 8'd2));
+      nx[VE_LEN] = fin[i][VE_E] & (byte_is.one | byte_is.two);
+      mal[i] = mal[i] | (fin[i][VE_E] & byte_is.above_two);
       nx[VE_B] = fin[i][VE_LEN] & pos[i];
-      nx[V_LT1_LEN] = fin[i][V_LT_M] & b[0] & (b[7:2] == '0);
+      nx[V_LT1_LEN] = fin[i][V_LT_M] & b[0] & byte_is.high_clear;
       nx[V_LT1_B] = fin[i][V_LT1_LEN] & pos[i];
-      nx[V_LT2_LEN] = (fin[i][V_LT_M] & !b[0] & b[1] & (b[7:2] == '0))
+      nx[V_LT2_LEN] = (fin[i][V_LT_M] & !b[0] & b[1] & byte_is.high_clear)
                     | (((fin[i][V_LT1_LEN] & !pos[i]) | fin[i][V_LT1_B]) & ltm0);
       nx[V_LT2_B] = fin[i][V_LT2_LEN] & pos[i];
-      mal[i] = mal[i] | (fin[i][V_LT_M] & (b[7:2] != '0));
+      mal[i] = mal[i] | (fin[i][V_LT_M] & !byte_is.high_clear);
       nx[VX_UB] = fin[i][VX_ULEN] & pos[i];
       nx[VX_SRV] = nx[VX_SRV] | (((fin[i][VX_ULEN] & !pos[i]) | fin[i][VX_UB]) & vxf0[0]);
 
@@ -1070,11 +1087,11 @@ module dpi_aligner
     end
   end
 
-  // take the last candidate that applies, as one AND-OR level
+  // select the open field's count as one AND-OR level
+  // The walk is one-hot apart from the failure phases, which hold no count, so at most
+  // one candidate applies and no priority is needed.
   always_comb begin
-    for (int m = 0; m < NCAND; m++) begin
-      cand_win[m] = cand_hit[m] && ((cand_hit >> (m + 1)) == '0);
-    end
+    cand_win = cand_hit;
     rem_raw_sel = {23'd0, cand_hit == '0};
     rem_corr_sel = 2'd0;
     rem_eq_sel = {3'b000, cand_hit == '0};
@@ -1188,8 +1205,10 @@ module dpi_aligner
     kind_next = kind0;
     for (int i = 0; i < 4; i++) begin
       logic [7:0]  b;
+      byte_class_t byte_is;
       logic [31:0] service;
       b = wb[i+3];
+      byte_is = fr_class[i];
       service = fin[i][T_ID1] ? {24'd0, b} : (fin[i][T_ID2] ? {16'd0, v16[i]} : v32[i]);
       if (fin[i][T_ID1] || fin[i][T_ID2] || fin[i][T_ID4]) begin
         svc_next = (service == 32'd673) ? SVC_WRITE : ((service == 32'd712) ? SVC_CALL : SVC_OTHER);
@@ -1216,7 +1235,7 @@ module dpi_aligner
         dval_next = be[i+2];
       end
       if (fin[i][J_FUNC]) begin
-        kind_next = (b == 8'h05);
+        kind_next = byte_is.five;
       end
       if (fin[i][I_C]) begin
         len_next = item_length(wb[i+1], be[i+2]);
@@ -1265,12 +1284,14 @@ module dpi_aligner
     items_one_next = (items_hit == 4'd0) && items_one0;
     items_two_next = (items_hit == 4'd0) && items_two0;
     for (int i = 0; i < 4; i++) begin
-      logic [7:0] b;
+      logic [7:0]  b;
+      byte_class_t byte_is;
       b = wb[i+3];
+      byte_is = fr_class[i];
       if (fin[i][J_N]) begin
         items_next = items_next | ({24{items_win[i]}} & {16'd0, b});
-        items_one_next = items_one_next | (items_win[i] && (b == 8'd1));
-        items_two_next = items_two_next | (items_win[i] && (b == 8'd2));
+        items_one_next = items_one_next | (items_win[i] && byte_is.one);
+        items_two_next = items_two_next | (items_win[i] && byte_is.two);
       end else if (fin[i][LIST_N]) begin
         items_next = items_next | ({24{items_win[i]}} & lenc[i]);
         items_one_next = items_one_next | (items_win[i] && len_flags[i][1]);
@@ -1383,9 +1404,9 @@ module dpi_aligner
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic [5:0] b;
-      logic       in_field;
-      b = wb[i+3][5:0];
+      byte_class_t byte_is;
+      logic        in_field;
+      byte_is = fr_class[i];
       hash_role[i] = H_NONE;
       in_field = 1'b0;
       for (int x = X_WV; x <= X_ME; x++) begin
@@ -1409,10 +1430,10 @@ module dpi_aligner
       if (in_field) begin
         hash_role[i] = H_BYTE;
       end
-      if ((fin[i][node(X_WV, N_ENC)] || fin[i][node(X_OB, N_ENC)]) && (b >= 6'd2) && (b <= 6'd5)) begin
+      if ((fin[i][node(X_WV, N_ENC)] || fin[i][node(X_OB, N_ENC)]) && (|byte_is.low_equal[5:2])) begin
         hash_role[i] = H_TYPE_FRESH;
       end
-      if (fin[i][node(X_ME, N_ENC)] && (b >= 6'd2) && (b <= 6'd5)) begin
+      if (fin[i][node(X_ME, N_ENC)] && (|byte_is.low_equal[5:2])) begin
         hash_role[i] = H_TYPE_CONT;
       end
       if (fin[i][node(X_WV, N_F1)] || fin[i][node(X_OB, N_F1)]) begin

@@ -19,6 +19,7 @@ module dpi_framer
   output logic                  fr_last,
   output seg_info_t             fr_info,
   output logic [31:0]           fr_data,
+  output byte_class_t [3:0]     fr_class,
   output logic [2:0]            fr_count,
   output logic [2:0]            fr_event,
   output logic [31:0]           fr_reference,
@@ -770,20 +771,27 @@ module dpi_framer
     end
   end
 
-  // compact the payload lanes
-  logic [31:0] packed_data;
-  logic [2:0]  packed_count;
+  // compact the payload lanes and their byte classes
+  logic [31:0]            packed_data;
+  byte_class_t [3:0]      packed_class;
+  logic [2:0]             packed_count;
 
   always_comb begin
-    logic [2:0] ahead [5];
+    logic [2:0]  ahead [5];
+    byte_class_t lane_class;
+    logic        take;
     ahead[0] = 3'd0;
     for (int i = 0; i < 4; i++) begin
       ahead[i+1] = ahead[i] + 3'(payload[i]);
     end
     packed_data = '0;
+    packed_class = '0;
     for (int i = 0; i < 4; i++) begin
+      lane_class = byte_class(wb[i+3]);
       for (int o = 0; o <= i; o++) begin
-        packed_data[8*o +: 8] = packed_data[8*o +: 8] | ({8{payload[i] && (ahead[i] == 3'(o))}} & wb[i+3]);
+        take = payload[i] && (ahead[i] == 3'(o));
+        packed_data[8*o +: 8] = packed_data[8*o +: 8] | ({8{take}} & wb[i+3]);
+        packed_class[o] = packed_class[o] | ({$bits(byte_class_t){take}} & lane_class);
       end
     end
     packed_count = ahead[4];
@@ -814,6 +822,7 @@ module dpi_framer
     if (seg_valid) begin
       fr_info <= seg_info;
       fr_data <= packed_data;
+      fr_class <= packed_class;
       fr_reference <= rid_out;
     end
   end

@@ -47,6 +47,70 @@ package dpi_pkg;
   localparam int CNT_MALFORMED   = 12;
   localparam int NUM_COUNTERS    = 13;
 
+  // byte classes that steer the aligner's walk, decoded a cycle ahead in the framer
+  typedef struct packed {
+    logic       zero;
+    logic       one;
+    logic       two;
+    logic       three;
+    logic       four;
+    logic       five;
+    logic       seven;
+    logic       x10;
+    logic       x12;
+    logic       x0a;
+    logic       x32;
+    logic       x72;
+    logic       xf0;
+    logic       above_two;
+    logic       transport_bad;
+    logic       flags_clear;
+    logic       high_clear;
+    logic       tail_empty;
+    logic [5:0] low_equal;
+    logic       low_above_five;
+    logic       variant_bad;
+    logic [6:0] value_kind;
+  } byte_class_t;
+
+  // classify one payload byte
+  function automatic byte_class_t byte_class(logic [7:0] b);
+    byte_class_t c;
+    c.zero = (b == 8'h00);
+    c.one = (b == 8'h01);
+    c.two = (b == 8'h02);
+    c.three = (b == 8'h03);
+    c.four = (b == 8'h04);
+    c.five = (b == 8'h05);
+    c.seven = (b == 8'h07);
+    c.x10 = (b == 8'h10);
+    c.x12 = (b == 8'h12);
+    c.x0a = (b == 8'h0A);
+    c.x32 = (b == 8'h32);
+    c.x72 = (b == 8'h72);
+    c.xf0 = (b == 8'hF0);
+    c.above_two = (b > 8'h02);
+    c.transport_bad = (b < 8'h01) || (b > 8'h08);
+    c.flags_clear = (b[7:6] == 2'b00);
+    c.high_clear = (b[7:2] == 6'd0);
+    c.tail_empty = (b[5:1] == 5'd0);
+    for (int k = 0; k < 6; k++) begin
+      c.low_equal[k] = (b[5:0] == 6'(k));
+    end
+    c.low_above_five = (b[5:0] > 6'd5);
+    c.variant_bad = ((b[5:0] == 6'd0) && (b[7:6] != 2'b00)) || (b[5:0] > 6'd22) || (b[6] && !b[7]);
+    // Variant value kinds: fixed, string, NodeId, ExpandedNodeId, QualifiedName, LocalizedText, ExtensionObject
+    c.value_kind[0] = ((b[5:0] >= 6'd1) && (b[5:0] <= 6'd11)) || (b[5:0] == 6'd13) || (b[5:0] == 6'd14)
+                    || (b[5:0] == 6'd19);
+    c.value_kind[1] = (b[5:0] == 6'd12) || (b[5:0] == 6'd15) || (b[5:0] == 6'd16);
+    c.value_kind[2] = (b[5:0] == 6'd17);
+    c.value_kind[3] = (b[5:0] == 6'd18);
+    c.value_kind[4] = (b[5:0] == 6'd20);
+    c.value_kind[5] = (b[5:0] == 6'd21);
+    c.value_kind[6] = (b[5:0] == 6'd22);
+    return c;
+  endfunction
+
   typedef struct packed {
     logic [6:0]  session;
     logic        dir;
