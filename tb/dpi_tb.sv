@@ -1140,6 +1140,9 @@ module dpi_tb;
       int          values[NUM_COUNTERS];
       int          dropped;
       int          long_index;
+      bytes_t      ack;
+      bytes_t      ack_data;
+      bytes_t      ack_parameters;
 
       start_up();
 
@@ -1151,13 +1154,25 @@ module dpi_tb;
       send_allowed(1, 0, s7_read_job(16'h0101, 2, 1, 0, 100, 4));
       send_allowed(1, 1, s7_read_ack(16'h0101));
       send_allowed(2, 0, s7_setup_job(16'h0202));
+
+      // Cut an acknowledgement after its data length and send a job in between, so that the
+      // skip of its last 32 bytes is saved and restored, and its TPKT length of 49 borrows.
+      send_allowed(1, 0, s7_read_job(16'h0111, 1, 1, 8, 0, 4));
+      ack_parameters = '{8'h04, 8'h01};
+      ack_data = '{8'hFF, 8'h04, 8'h00, 8'hC0};
+      while (ack_data.size() < 28) ack_data.push_back(8'(ack_data.size()));
+      ack = tpkt(s7_pdu(8'h03, 16'h0111, ack_parameters, ack_data));
+      send_allowed(1, 1, slice(ack, 0, 17));
+      send_allowed(1, 0, s7_setup_job(16'h0112));
+      send_allowed(1, 1, slice(ack, 17, ack.size() - 17));
+      send_allowed(1, 1, s7_setup_ack(16'h0112));
       drain();
       foreach (values[n]) values[n] = 0;
-      values[CNT_SEGMENTS] = 3;
-      values[CNT_ALLOWED] = 3;
-      values[CNT_ITEMS] = 2;
-      values[CNT_REQUESTS] = 2;
-      values[CNT_MATCHED] = 1;
+      values[CNT_SEGMENTS] = 8;
+      values[CNT_ALLOWED] = 8;
+      values[CNT_ITEMS] = 3;
+      values[CNT_REQUESTS] = 4;
+      values[CNT_MATCHED] = 3;
       check_counters(values);
       $display("[%s] %s: traffic before the reset checked, %0d verdicts", now(), test_name, verdicts_checked);
 
