@@ -1058,6 +1058,60 @@ module dpi_tb;
       return packet;
     endfunction
 
+    function automatic bytes_t le32(logic [31:0] value);
+      return '{value[7:0], value[15:8], value[23:16], value[31:24]};
+    endfunction
+
+    // OPC UA OPN request with the None policy and a certificate of the given length, after a HEL
+    // chunk of 10 bytes that moves the certificate's first byte to lane 1
+    function automatic bytes_t ua_hello_open(logic [31:0] request_id, int certificate);
+      string  policy = "http://opcfoundation.org/UA/SecurityPolicy#None";
+      bytes_t body;
+      bytes_t message = '{"H", "E", "L", "F", 8'd10, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0};
+      body = {body, le32(32'd0)};
+      body = {body, le32(32'(policy.len()))};
+      for (int k = 0; k < policy.len(); k++) body.push_back(policy[k]);
+      body = {body, le32(32'(certificate))};
+      for (int k = 0; k < certificate; k++) body.push_back(8'(k * 7));
+      body = {body, le32(32'd0)};
+      body = {body, le32(32'd1)};
+      body = {body, le32(request_id)};
+      body.push_back(8'h01);
+      body.push_back(8'h00);
+      body.push_back(8'hBE);
+      body.push_back(8'h01);
+      for (int k = 0; k < 20; k++) body.push_back(8'h00);
+      message.push_back("O");
+      message.push_back("P");
+      message.push_back("N");
+      message.push_back("F");
+      message = {message, le32(32'(8 + body.size()))};
+      foreach (body[k]) message.push_back(body[k]);
+      return message;
+    endfunction
+
+    // OPC UA OPN response with the None policy and no certificates
+    function automatic bytes_t ua_open_response(logic [31:0] request_id);
+      string  policy = "http://opcfoundation.org/UA/SecurityPolicy#None";
+      bytes_t body;
+      bytes_t message = '{"O", "P", "N", "F"};
+      body = {body, le32(32'd0)};
+      body = {body, le32(32'(policy.len()))};
+      for (int k = 0; k < policy.len(); k++) body.push_back(policy[k]);
+      body = {body, le32(32'hFFFF_FFFF)};
+      body = {body, le32(32'hFFFF_FFFF)};
+      body = {body, le32(32'd1)};
+      body = {body, le32(request_id)};
+      body.push_back(8'h01);
+      body.push_back(8'h00);
+      body.push_back(8'hBE);
+      body.push_back(8'h01);
+      for (int k = 0; k < 20; k++) body.push_back(8'h00);
+      message = {message, le32(32'(8 + body.size()))};
+      foreach (body[k]) message.push_back(body[k]);
+      return message;
+    endfunction
+
     function automatic bytes_t slice(bytes_t data, int first, int count);
       bytes_t part;
       for (int i = first; i < first + count && i < data.size(); i++) part.push_back(data[i]);
@@ -1143,6 +1197,7 @@ module dpi_tb;
       bytes_t      ack;
       bytes_t      ack_data;
       bytes_t      ack_parameters;
+      bytes_t      opn;
 
       start_up();
 
@@ -1175,6 +1230,25 @@ module dpi_tb;
       values[CNT_MATCHED] = 3;
       check_counters(values);
       $display("[%s] %s: traffic before the reset checked, %0d verdicts", now(), test_name, verdicts_checked);
+
+      // Send an OPN with a 64 KiB certificate in 45 segments, with S7comm pairs in between, so
+      // that the framer's counts borrow across bits 4 to 16 as they run down and are restored.
+      open_session(3, 1'b1, 1'b1, 32'd3000, 32'd7000);
+      opn = ua_hello_open(32'h3344, 65536);
+      for (int at = 0, part = 0; at < opn.size(); part++) begin
+        int size = 1460 + part % 3;
+        if (size > opn.size() - at) size = opn.size() - at;
+        send_allowed(3, 0, slice(opn, at, size));
+        at += size;
+        if (part % 8 == 3) begin
+          send_allowed(2, 0, s7_setup_job(16'h0500 + 16'(part)));
+          send_allowed(2, 1, s7_setup_ack(16'h0500 + 16'(part)));
+        end
+      end
+      send_allowed(3, 1, ua_open_response(32'h3344));
+      drain();
+      $display("[%s] %s: OPN of %0d bytes in segments of about 1460 checked, %0d verdicts", now(), test_name,
+               opn.size(), verdicts_checked);
 
       // move every writable register away from its reset value
       cfg_write(REG_CONTROL, 32'h1);
