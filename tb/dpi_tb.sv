@@ -1246,9 +1246,32 @@ module dpi_tb;
         end
       end
       send_allowed(3, 1, ua_open_response(32'h3344));
+
+      // a certificate of 32 KiB, whose count keeps bit 15 while the lower bits borrow
+      opn = ua_hello_open(32'h3345, 32768);
+      for (int at = 0; at < opn.size(); at += 1460) begin
+        send_allowed(3, 0, slice(opn, at, 1460));
+      end
+      send_allowed(3, 1, ua_open_response(32'h3345));
       drain();
-      $display("[%s] %s: OPN of %0d bytes in segments of about 1460 checked, %0d verdicts", now(), test_name,
-               opn.size(), verdicts_checked);
+      $display("[%s] %s: OPN of 64 KiB and 32 KiB certificates checked, %0d verdicts", now(), test_name,
+               verdicts_checked);
+
+      // An acknowledgement with 32 KiB to skip, cut after its data length and resumed after a job,
+      // so that the saved skip count of 0x8000 borrows across bits 4 to 15.
+      send_allowed(1, 0, s7_read_job(16'h0121, 1, 1, 16, 0, 4));
+      ack_data = '{8'hFF, 8'h04, 8'h7F, 8'hE0};
+      while (ack_data.size() < 32764) ack_data.push_back(8'(ack_data.size()));
+      ack = tpkt(s7_pdu(8'h03, 16'h0121, ack_parameters, ack_data));
+      send_allowed(1, 1, slice(ack, 0, 17));
+      send_allowed(1, 0, s7_setup_job(16'h0122));
+      for (int at = 17; at < ack.size(); at += 1460) begin
+        send_allowed(1, 1, slice(ack, at, 1460));
+      end
+      send_allowed(1, 1, s7_setup_ack(16'h0122));
+      drain();
+      $display("[%s] %s: acknowledgement of %0d bytes in %0d segments checked, %0d verdicts", now(), test_name,
+               ack.size(), (ack.size() - 17 + 1459) / 1460 + 1, verdicts_checked);
 
       // move every writable register away from its reset value
       cfg_write(REG_CONTROL, 32'h1);
