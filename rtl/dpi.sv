@@ -237,6 +237,8 @@ module dpi
   logic         fr_last;
   seg_info_t    fr_info;
   logic [31:0]  fr_data;
+  logic [31:0]  fr_word_n;
+  logic [31:0]  fr_pair;
   byte_class_t [3:0] fr_class;
   logic [2:0]   fr_count;
   logic [2:0]   fr_event;
@@ -282,6 +284,8 @@ module dpi
     .fr_last      (fr_last),
     .fr_info      (fr_info),
     .fr_data      (fr_data),
+    .fr_word_n    (fr_word_n),
+    .fr_pair      (fr_pair),
     .fr_class     (fr_class),
     .fr_count     (fr_count),
     .fr_event     (fr_event),
@@ -304,6 +308,8 @@ module dpi
     .fr_last      (fr_last),
     .fr_info      (fr_info),
     .fr_data      (fr_data),
+    .fr_word_n    (fr_word_n),
+    .fr_pair      (fr_pair),
     .fr_class     (fr_class),
     .fr_count     (fr_count),
     .fr_event     (fr_event),

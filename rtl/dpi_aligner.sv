@@ -16,6 +16,8 @@ module dpi_aligner
   input  logic                  fr_last,
   input  seg_info_t             fr_info,
   input  logic [31:0]           fr_data,
+  input  logic [31:0]           fr_word_n,
+  input  logic [31:0]           fr_pair,
   input  byte_class_t [3:0]     fr_class,
   input  logic [2:0]            fr_count,
   input  logic [2:0]            fr_event,
@@ -374,6 +376,7 @@ module dpi_aligner
     logic [4:1]    rem_eq;
     logic [4:1]    rem_gt;
     logic [23:0]   hist;
+    logic [23:0]   hist_n;
     logic [23:0]   items;
     logic          items_one;
     logic          items_two;
@@ -398,7 +401,7 @@ module dpi_aligner
     logic          kind;
   } walk_t;
 
-  localparam walk_t WALK_RESET = '{rem_raw: 24'd1, rem_eq: 4'b0001, default: '0};
+  localparam walk_t WALK_RESET = '{rem_raw: 24'd1, rem_eq: 4'b0001, hist_n: '1, default: '0};
 
   // decode the saved state while the framer holds the first word
   walk_t         restored;
@@ -424,6 +427,7 @@ module dpi_aligner
       restored.rem_gt[k] = (saved[31:8] >= 24'(k));
     end
     restored.hist = saved[55:32];
+    restored.hist_n = ~saved[55:32];
     if (seg_info.proto) begin
       restored.items = saved[79:56];
       restored.items_one = (saved[79:56] == 24'd1);
@@ -490,6 +494,7 @@ module dpi_aligner
   logic [23:0]   rem_true;
   logic          rem_inf;
   logic [23:0]   hist0;
+  logic [23:0]   hist_n0;
   logic [23:0]   items0;
   logic          items_one0;
   logic          items_two0;
@@ -517,6 +522,7 @@ module dpi_aligner
     rem_gt = live.rem_gt;
     rem_true = (live.rem_raw == MAXC) ? MAXC : add_small(live.rem_raw, -5'(live.rem_corr));
     hist0 = live.hist;
+    hist_n0 = live.hist_n;
     items0 = live.items;
     items_one0 = live.items_one;
     items_two0 = live.items_two;
@@ -541,14 +547,22 @@ module dpi_aligner
   end
 
   // byte window: index k holds payload byte k-3 relative to lane 0
+  // The 32-bit and 16-bit values read the framer's own copies of the word and of the
+  // history, which split the fanout of fr_data and hist.
   logic [55:0] stream;
+  logic [55:0] stream_word;
+  logic [55:0] stream_pair;
   logic [7:0]  wb [7];
+  logic [7:0]  wp [7];
 
   assign stream = {fr_data, hist0};
+  assign stream_word = {~fr_word_n, ~hist_n0};
+  assign stream_pair = {fr_pair, hist0};
 
   always_comb begin
     for (int k = 0; k < 7; k++) begin
       wb[k] = stream[8*k +: 8];
+      wp[k] = stream_pair[8*k +: 8];
     end
   end
 
@@ -562,15 +576,15 @@ module dpi_aligner
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      v32[i] = stream[8*i +: 32];
-      v16[i] = stream[8*i + 16 +: 16];
+      v32[i] = stream_word[8*i +: 32];
+      v16[i] = stream_pair[8*i + 16 +: 16];
       pos[i] = !v32[i][31] && (v32[i] != '0);
       lenc[i] = count_of(v32[i]);
       len_flags[i] = small_flags(lenc[i]);
     end
     // big-endian 16-bit values ending at lanes -2 to 3
     for (int k = 0; k < 6; k++) begin
-      be[k] = {wb[k], wb[k+1]};
+      be[k] = {wp[k], wp[k+1]};
     end
   end
 
@@ -629,6 +643,7 @@ module dpi_aligner
   // check stays out of the walk; the failure kills the state at the end of the word
   // and masks everything after it.
   logic [NP-1:0]      fin [4];
+  logic [NP-1:0]      fin_v [4];
   logic [NP-1:0]      st [5];
   logic [3:0]         mal;
   logic [3:0]         opq;
@@ -714,7 +729,6 @@ module dpi_aligner
           end
         end
       end
-      fin[i] = fin[i] & {NP{lane_valid[i]}};
 
       // context of this lane
       items_last = items_one0;
@@ -984,6 +998,18 @@ module dpi_aligner
       nx[D_OPQ] = fin[i][D_OPQ] | opq[i];
       st[i+1] = nx;
 
+      // drop the effects of a lane past the end of the word
+      mal[i] = mal[i] & lane_valid[i];
+      opq[i] = opq[i] & lane_valid[i];
+      unw[i] = unw[i] & lane_valid[i];
+      item_at[i] = item_at[i] & lane_valid[i];
+      dec_items[i] = dec_items[i] & lane_valid[i];
+      dec_args[i] = dec_args[i] & lane_valid[i];
+      dec_elems[i] = dec_elems[i] & lane_valid[i];
+      set_args[i] = set_args[i] & lane_valid[i];
+      set_elems[i] = set_elems[i] & lane_valid[i];
+      fin_v[i] = fin[i] & {NP{lane_valid[i]}};
+
       // counters seen by the next lane
       for (int m = 1; m <= 3; m++) begin
         args_e[i+1][m] = dec_args[i] ? args_e[i][m+1] : args_e[i][m];
@@ -1063,7 +1089,7 @@ module dpi_aligner
       for (int n = 0; n < 7; n++) begin
         int m;
         m = 1 + (j - 1) * (8 + NSRC) + n;
-        cand_hit[m] = (|(st[j] & SIZE_MASK[n])) && (j + SIZES[n] > int'(nbytes));
+        cand_hit[m] = (|(st[j] & SIZE_MASK[n])) && (j + SIZES[n] > int'(nbytes)) && (j <= int'(nbytes));
         cand_raw[m] = 24'(SIZES[n]);
         cand_corr[m] = 2'(int'(nbytes) - j);
         for (int k = 1; k <= 4; k++) begin
@@ -1076,7 +1102,7 @@ module dpi_aligner
         logic [15:0] flags;
         m = 1 + (j - 1) * (8 + NSRC) + 7 + c;
         flags = (c == SRC_TV) ? tail_flags[j-1] : cflags[c][j-1];
-        cand_hit[m] = (|(st[j] & SOURCE_MASK[c])) && flags[4'(8 + int'(nbytes) - j)];
+        cand_hit[m] = (|(st[j] & SOURCE_MASK[c])) && flags[4'(8 + int'(nbytes) - j)] && (j <= int'(nbytes));
         cand_raw[m] = (c == SRC_TV) ? 24'(tail_f[j-1]) : cval[c][j-1];
         cand_corr[m] = 2'(int'(nbytes) - j);
         for (int k = 1; k <= 4; k++) begin
@@ -1108,7 +1134,7 @@ module dpi_aligner
     p_end = {NP{cand_hit[0]}} & p0 & ~(one(D_MAL) | one(D_OPQ));
     for (int j = 1; j <= 4; j++) begin
       for (int n = 0; n < 7; n++) begin
-        if (j + SIZES[n] > int'(nbytes)) begin
+        if ((j + SIZES[n] > int'(nbytes)) && (j <= int'(nbytes))) begin
           p_end = p_end | (st[j] & SIZE_MASK[n]);
         end
       end
@@ -1209,38 +1235,38 @@ module dpi_aligner
       logic [31:0] service;
       b = wb[i+3];
       byte_is = fr_class[i];
-      service = fin[i][T_ID1] ? {24'd0, b} : (fin[i][T_ID2] ? {16'd0, v16[i]} : v32[i]);
-      if (fin[i][T_ID1] || fin[i][T_ID2] || fin[i][T_ID4]) begin
+      service = fin_v[i][T_ID1] ? {24'd0, b} : (fin_v[i][T_ID2] ? {16'd0, v16[i]} : v32[i]);
+      if (fin_v[i][T_ID1] || fin_v[i][T_ID2] || fin_v[i][T_ID4]) begin
         svc_next = (service == 32'd673) ? SVC_WRITE : ((service == 32'd712) ? SVC_CALL : SVC_OTHER);
       end
-      if (fin[i][V_ENC]) begin
+      if (fin_v[i][V_ENC]) begin
         vt_next = b[4:0];
         varr_next = b[7];
         vdims_next = b[6];
       end
-      if (fin[i][node(X_VX, N_ENC)]) begin
+      if (fin_v[i][node(X_VX, N_ENC)]) begin
         vxf_next = b[7:6];
       end
-      if (fin[i][V_LT_M]) begin
+      if (fin_v[i][V_LT_M]) begin
         ltm_next = b[1];
       end
-      if (fin[i][DV_MASK]) begin
+      if (fin_v[i][DV_MASK]) begin
         tail_next = tail_of(b[5:1]);
       end
-      if (fin[i][J_RR] || fin[i][A_RR] || fin[i][U_RR]) begin
+      if (fin_v[i][J_RR] || fin_v[i][A_RR] || fin_v[i][U_RR]) begin
         ref_next = be[i+2];
       end
-      if (fin[i][J_D]) begin
+      if (fin_v[i][J_D]) begin
         pval_next = be[i];
         dval_next = be[i+2];
       end
-      if (fin[i][J_FUNC]) begin
+      if (fin_v[i][J_FUNC]) begin
         kind_next = byte_is.five;
       end
-      if (fin[i][I_C]) begin
+      if (fin_v[i][I_C]) begin
         len_next = item_length(wb[i+1], be[i+2]);
       end
-      if (fin[i][I_DBA]) begin
+      if (fin_v[i][I_DBA]) begin
         key_next = {b, be[i+1]};
       end
     end
@@ -1271,7 +1297,7 @@ module dpi_aligner
       elems_decs[i] = elems_decs[i+1] + 3'(dec_elems[i]);
     end
     for (int i = 0; i < 4; i++) begin
-      items_hit[i] = dec_items[i] | fin[i][LIST_N] | fin[i][J_N];
+      items_hit[i] = dec_items[i] | fin_v[i][LIST_N] | fin_v[i][J_N];
     end
     for (int i = 0; i < 4; i++) begin
       items_win[i] = items_hit[i] && ((items_hit >> (i + 1)) == 4'd0);
@@ -1288,11 +1314,11 @@ module dpi_aligner
       byte_class_t byte_is;
       b = wb[i+3];
       byte_is = fr_class[i];
-      if (fin[i][J_N]) begin
+      if (fin_v[i][J_N]) begin
         items_next = items_next | ({24{items_win[i]}} & {16'd0, b});
         items_one_next = items_one_next | (items_win[i] && byte_is.one);
         items_two_next = items_two_next | (items_win[i] && byte_is.two);
-      end else if (fin[i][LIST_N]) begin
+      end else if (fin_v[i][LIST_N]) begin
         items_next = items_next | ({24{items_win[i]}} & lenc[i]);
         items_one_next = items_one_next | (items_win[i] && len_flags[i][1]);
         items_two_next = items_two_next | (items_win[i] && len_flags[i][2]);
@@ -1462,6 +1488,7 @@ module dpi_aligner
     next.rem_eq = rem_eq_next;
     next.rem_gt = rem_gt_next;
     next.hist = hist_next;
+    next.hist_n = ~hist_next;
     next.items = items_next;
     next.items_one = items_one_next;
     next.items_two = items_two_next;

@@ -19,6 +19,8 @@ module dpi_framer
   output logic                  fr_last,
   output seg_info_t             fr_info,
   output logic [31:0]           fr_data,
+  output logic [31:0]           fr_word_n,
+  output logic [31:0]           fr_pair,
   output byte_class_t [3:0]     fr_class,
   output logic [2:0]            fr_count,
   output logic [2:0]            fr_event,
@@ -822,9 +824,18 @@ module dpi_framer
     if (seg_valid) begin
       fr_info <= seg_info;
       fr_data <= packed_data;
+      fr_word_n <= ~packed_data;
       fr_class <= packed_class;
       fr_reference <= rid_out;
     end
+  end
+
+  // copies of the word for the aligner's values
+  // The aligner loads fr_data heavily, so it reads its 32-bit values from an inverted copy
+  // and its 16-bit values from a copy that loads in every cycle. Neither can merge with
+  // fr_data in synthesis, and the aligner uses both only with fr_valid.
+  always_ff @(posedge clk) begin
+    fr_pair <= packed_data;
   end
 
 endmodule
