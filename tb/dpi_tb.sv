@@ -1063,11 +1063,12 @@ module dpi_tb;
     endfunction
 
     // OPC UA OPN request with the None policy and a certificate of the given length, after a HEL
-    // chunk of 10 bytes that moves the certificate's first byte to lane 1
-    function automatic bytes_t ua_hello_open(logic [31:0] request_id, int certificate);
+    // chunk of 10 to 12 bytes that puts the certificate's first byte in lane 1 to 3
+    function automatic bytes_t ua_hello_open(logic [31:0] request_id, int certificate, int hello = 10);
       string  policy = "http://opcfoundation.org/UA/SecurityPolicy#None";
       bytes_t body;
-      bytes_t message = '{"H", "E", "L", "F", 8'd10, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0};
+      bytes_t message = '{"H", "E", "L", "F", 8'(hello), 8'd0, 8'd0, 8'd0};
+      while (message.size() < hello) message.push_back(8'd0);
       body = {body, le32(32'd0)};
       body = {body, le32(32'(policy.len()))};
       for (int k = 0; k < policy.len(); k++) body.push_back(policy[k]);
@@ -1247,12 +1248,14 @@ module dpi_tb;
       end
       send_allowed(3, 1, ua_open_response(32'h3344));
 
-      // a certificate of 32 KiB, whose count keeps bit 15 while the lower bits borrow
-      opn = ua_hello_open(32'h3345, 32768);
-      for (int at = 0; at < opn.size(); at += 1460) begin
-        send_allowed(3, 0, slice(opn, at, 1460));
+      // certificates of 32 KiB from lanes 1 to 3, whose counts keep bit 15 while the lower bits borrow
+      for (int hello = 10; hello <= 12; hello++) begin
+        opn = ua_hello_open(32'h3345 + 32'(hello), 32768, hello);
+        for (int at = 0; at < opn.size(); at += 1460) begin
+          send_allowed(3, 0, slice(opn, at, 1460));
+        end
+        send_allowed(3, 1, ua_open_response(32'h3345 + 32'(hello)));
       end
-      send_allowed(3, 1, ua_open_response(32'h3345));
       drain();
       $display("[%s] %s: OPN of 64 KiB and 32 KiB certificates checked, %0d verdicts", now(), test_name,
                verdicts_checked);
