@@ -241,6 +241,7 @@ module dpi
   logic [31:0]  fr_pair;
   byte_class_t [3:0] fr_class;
   logic [2:0]   fr_count;
+  logic [4:0]   fr_size;
   logic [2:0]   fr_event;
   logic [31:0]  fr_reference;
   logic         fr_malformed;
@@ -288,6 +289,7 @@ module dpi
     .fr_pair      (fr_pair),
     .fr_class     (fr_class),
     .fr_count     (fr_count),
+    .fr_size      (fr_size),
     .fr_event     (fr_event),
     .fr_reference (fr_reference),
     .fr_malformed (fr_malformed),
@@ -312,6 +314,7 @@ module dpi
     .fr_pair      (fr_pair),
     .fr_class     (fr_class),
     .fr_count     (fr_count),
+    .fr_size      (fr_size),
     .fr_event     (fr_event),
     .fr_reference (fr_reference),
     .fr_malformed (fr_malformed),

@@ -20,6 +20,7 @@ module dpi_aligner
   input  logic [31:0]           fr_pair,
   input  byte_class_t [3:0]     fr_class,
   input  logic [2:0]            fr_count,
+  input  logic [4:0]            fr_size,
   input  logic [2:0]            fr_event,
   input  logic [31:0]           fr_reference,
   input  logic                  fr_malformed,
@@ -297,6 +298,18 @@ module dpi_aligner
     return r;
   endfunction
 
+  // whether the word's byte count, given one-hot, lies in low to high
+  function automatic logic count_within(logic [4:0] count_is, int low, int high);
+    logic found;
+    found = 1'b0;
+    for (int n = 0; n <= 4; n++) begin
+      if ((n >= low) && (n <= high)) begin
+        found = found | count_is[n];
+      end
+    end
+    return found;
+  endfunction
+
   // equal and greater flags of a count against 0 to 7
   function automatic logic [15:0] small_flags(logic [23:0] value);
     logic [15:0] f;
@@ -474,12 +487,14 @@ module dpi_aligner
   logic       proto;
   logic       allow;
   logic [2:0] nbytes;
+  logic [4:0] count_is;
   logic [3:0] lane_valid;
 
   assign inspect = fr_valid && (fr_info.cls == CLS_INSPECT);
   assign proto = fr_info.proto;
   assign allow = fr_info.default_allow;
   assign nbytes = fr_count;
+  assign count_is = fr_size;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -1008,7 +1023,9 @@ module dpi_aligner
       dec_elems[i] = dec_elems[i] & lane_valid[i];
       set_args[i] = set_args[i] & lane_valid[i];
       set_elems[i] = set_elems[i] & lane_valid[i];
-      fin_v[i] = fin[i] & {NP{lane_valid[i]}};
+
+      // Mask the whole lane from the one-hot count, so that lane_valid keeps a small fanout.
+      fin_v[i] = fin[i] & {NP{|(count_is >> (i + 1))}};
 
       // counters seen by the next lane
       for (int m = 1; m <= 3; m++) begin
@@ -1073,6 +1090,8 @@ module dpi_aligner
   logic [4:1]       cand_gt [NCAND];
 
   // list the counts that the field open at the end of the word can take
+  // The byte count selects from the one-hot copy, which spares fr_count a decode in
+  // series with the fanout of several hundred selects.
   always_comb begin
     rem_left = rem_inf ? MAXC : add_small(live.rem_raw, -(5'(live.rem_corr) + 5'(nbytes)));
     for (int k = 1; k <= 4; k++) begin
@@ -1080,7 +1099,7 @@ module dpi_aligner
       left_gt[k] = (rem_left > 24'(k));
     end
     rem_gt_ext = {rem_gt, 1'b1};
-    cand_hit[0] = rem_inf || rem_gt_ext[nbytes];
+    cand_hit[0] = rem_inf || (|(count_is & rem_gt_ext));
     cand_raw[0] = rem_left;
     cand_corr[0] = 2'd0;
     cand_eq[0] = left_eq;
@@ -1089,12 +1108,17 @@ module dpi_aligner
       for (int n = 0; n < 7; n++) begin
         int m;
         m = 1 + (j - 1) * (8 + NSRC) + n;
-        cand_hit[m] = (|(st[j] & SIZE_MASK[n])) && (j + SIZES[n] > int'(nbytes)) && (j <= int'(nbytes));
+        cand_hit[m] = (|(st[j] & SIZE_MASK[n])) && count_within(count_is, j, j + SIZES[n] - 1);
         cand_raw[m] = 24'(SIZES[n]);
-        cand_corr[m] = 2'(int'(nbytes) - j);
-        for (int k = 1; k <= 4; k++) begin
-          cand_eq[m][k] = (SIZES[n] + j - int'(nbytes) == k);
-          cand_gt[m][k] = (SIZES[n] + j - int'(nbytes) > k);
+        cand_corr[m] = '0;
+        cand_eq[m] = '0;
+        cand_gt[m] = '0;
+        for (int b = j; b <= 4; b++) begin
+          cand_corr[m] = cand_corr[m] | ({2{count_is[b]}} & 2'(b - j));
+          for (int k = 1; k <= 4; k++) begin
+            cand_eq[m][k] = cand_eq[m][k] | (count_is[b] && (SIZES[n] + j - b == k));
+            cand_gt[m][k] = cand_gt[m][k] | (count_is[b] && (SIZES[n] + j - b > k));
+          end
         end
       end
       for (int c = 0; c <= NSRC; c++) begin
@@ -1102,12 +1126,17 @@ module dpi_aligner
         logic [15:0] flags;
         m = 1 + (j - 1) * (8 + NSRC) + 7 + c;
         flags = (c == SRC_TV) ? tail_flags[j-1] : cflags[c][j-1];
-        cand_hit[m] = (|(st[j] & SOURCE_MASK[c])) && flags[4'(8 + int'(nbytes) - j)] && (j <= int'(nbytes));
+        cand_hit[m] = (|(st[j] & SOURCE_MASK[c])) && (|(count_is & 5'(flags[15:8] << j)));
         cand_raw[m] = (c == SRC_TV) ? 24'(tail_f[j-1]) : cval[c][j-1];
-        cand_corr[m] = 2'(int'(nbytes) - j);
-        for (int k = 1; k <= 4; k++) begin
-          cand_eq[m][k] = flags[4'(k + int'(nbytes) - j)];
-          cand_gt[m][k] = flags[4'(8 + k + int'(nbytes) - j)];
+        cand_corr[m] = '0;
+        cand_eq[m] = '0;
+        cand_gt[m] = '0;
+        for (int b = j; b <= 4; b++) begin
+          cand_corr[m] = cand_corr[m] | ({2{count_is[b]}} & 2'(b - j));
+          for (int k = 1; k <= 4; k++) begin
+            cand_eq[m][k] = cand_eq[m][k] | (count_is[b] && flags[k + b - j]);
+            cand_gt[m][k] = cand_gt[m][k] | (count_is[b] && flags[8 + k + b - j]);
+          end
         end
       end
     end
@@ -1134,14 +1163,14 @@ module dpi_aligner
     p_end = {NP{cand_hit[0]}} & p0 & ~(one(D_MAL) | one(D_OPQ));
     for (int j = 1; j <= 4; j++) begin
       for (int n = 0; n < 7; n++) begin
-        if ((j + SIZES[n] > int'(nbytes)) && (j <= int'(nbytes))) begin
+        if (count_within(count_is, j, j + SIZES[n] - 1)) begin
           p_end = p_end | (st[j] & SIZE_MASK[n]);
         end
       end
       for (int c = 0; c <= NSRC; c++) begin
         p_end = p_end | ({NP{cand_hit[1 + (j - 1) * (8 + NSRC) + 7 + c]}} & st[j] & SOURCE_MASK[c]);
       end
-      if (j == int'(nbytes)) begin
+      if (count_is[j]) begin
         p_end = p_end | (st[j] & (one(D_MAL) | one(D_OPQ)));
       end
     end

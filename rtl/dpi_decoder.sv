@@ -173,8 +173,8 @@ module dpi_decoder
   logic [3:0]  in_win;
   logic [31:0] window;
   logic [31:0] window_crc;
-  logic [2:0]  win_count;
-  logic [1:0]  win_last;
+  logic [4:0]  count_is;
+  logic [3:0]  last_is;
   logic        fresh_byte;
   logic        fresh_unit0;
   logic        fresh_unit1;
@@ -194,15 +194,9 @@ module dpi_decoder
     cont_unit1 = 1'b0;
     fresh_in = '0;
     cont_in = '0;
-    win_count = '0;
-    win_last = '0;
     for (int i = 0; i < 4; i++) begin
       in_win[i] = (role[i] == H_BYTE) || (role[i] == H_TYPE_CONT) || (role[i] == H_TYPE_FRESH);
       win_byte[i] = (role[i] == H_BYTE) ? wb[i+3] : {6'd0, wb[i+3][1:0] - 2'd2};
-      if (in_win[i]) begin
-        win_count = win_count + 3'd1;
-        win_last = 2'(i);
-      end
       fresh_byte = fresh_byte | (role[i] == H_TYPE_FRESH);
       if ((role[i] == H_U0_FRESH) || (role[i] == H_U1_FRESH)) begin
         fresh_unit0 = (role[i] == H_U0_FRESH);
@@ -216,12 +210,22 @@ module dpi_decoder
       end
     end
 
+    // count the hashed bytes as a one-hot value, and find the last one
+    // A ripple count of the four lanes would sit in series with the shift select.
+    for (int n = 0; n <= 4; n++) begin
+      count_is[n] = ($countones(in_win) == n);
+    end
+    for (int l = 0; l < 4; l++) begin
+      last_is[l] = in_win[l] && ((in_win >> (l + 1)) == 4'd0);
+    end
+
     // one-to-one hashed bytes, the last one in the last position
     window = '0;
     for (int m = 0; m < 4; m++) begin
-      for (int i = 0; i < 4; i++) begin
-        if (in_win[i] && (m - 3 + int'(win_last) == i)) begin
-          window[31 - 8*m -: 8] = win_byte[i];
+      for (int l = 0; l < 4; l++) begin
+        if ((m - 3 + l >= 0) && (m - 3 + l <= 3)) begin
+          window[31 - 8*m -: 8] = window[31 - 8*m -: 8]
+                                | ({8{last_is[l] && in_win[m - 3 + l]}} & win_byte[m - 3 + l]);
         end
       end
     end
@@ -241,29 +245,18 @@ module dpi_decoder
     // shift the start state past the bytes of the word
     crc_const = '0;
     if (fresh_byte) begin
-      case (win_count)
-        3'd1: crc_const = fresh_type(1);
-        3'd2: crc_const = fresh_type(2);
-        3'd3: crc_const = fresh_type(3);
-        3'd4: crc_const = fresh_type(4);
-        default: crc_const = fresh_type(0);
-      endcase
+      crc_const = ({32{count_is[0]}} & fresh_type(0)) | ({32{count_is[1]}} & fresh_type(1))
+                | ({32{count_is[2]}} & fresh_type(2)) | ({32{count_is[3]}} & fresh_type(3))
+                | ({32{count_is[4]}} & fresh_type(4));
     end
     if (cont_unit0 || cont_unit1) begin
-      case (win_count)
-        3'd1: crc_scaled = apply(SHIFT8, crc_sel);
-        3'd2: crc_scaled = apply(SHIFT9, crc_sel);
-        default: crc_scaled = apply(SHIFT7, crc_sel);
-      endcase
+      crc_scaled = ({32{count_is[1]}} & apply(SHIFT8, crc_sel)) | ({32{count_is[2]}} & apply(SHIFT9, crc_sel))
+                 | ({32{!count_is[1] && !count_is[2]}} & apply(SHIFT7, crc_sel));
       window_crc = apply(WINDOW7, window);
     end else begin
-      case (win_count)
-        3'd1: crc_scaled = apply(SHIFT1, crc_sel);
-        3'd2: crc_scaled = apply(SHIFT2, crc_sel);
-        3'd3: crc_scaled = apply(SHIFT3, crc_sel);
-        3'd4: crc_scaled = apply(SHIFT4, crc_sel);
-        default: crc_scaled = crc_sel;
-      endcase
+      crc_scaled = ({32{count_is[0]}} & crc_sel) | ({32{count_is[1]}} & apply(SHIFT1, crc_sel))
+                 | ({32{count_is[2]}} & apply(SHIFT2, crc_sel)) | ({32{count_is[3]}} & apply(SHIFT3, crc_sel))
+                 | ({32{count_is[4]}} & apply(SHIFT4, crc_sel));
       window_crc = apply(WINDOW, window);
     end
 

@@ -23,6 +23,7 @@ module dpi_framer
   output logic [31:0]           fr_pair,
   output byte_class_t [3:0]     fr_class,
   output logic [2:0]            fr_count,
+  output logic [4:0]            fr_size,
   output logic [2:0]            fr_event,
   output logic [31:0]           fr_reference,
   output logic                  fr_malformed,
@@ -651,10 +652,9 @@ module dpi_framer
     logic [NCAND-1:0] win;
     logic             dead;
 
-    // take the last candidate that applies, or a count of 1
-    for (int m = 0; m < NCAND; m++) begin
-      win[m] = cand_hit[m] && ((cand_hit >> (m + 1)) == '0);
-    end
+    // take the candidate that applies, or a count of 1
+    // The walk is one-hot apart from DEAD, which holds no count, so no priority is needed.
+    win = cand_hit;
     dead = dead0 || (|mal) || (|opq);
     rem_next = {23'd0, dead || (cand_hit == '0)};
     rem_eq_next = {3'b000, dead || (cand_hit == '0)};
@@ -694,13 +694,12 @@ module dpi_framer
     logic [3:0] length_at;
     logic [3:0] win;
 
-    // packet end counter, from the last length field of the word
+    // packet end counter, from the length field of the word
+    // A TPKT header or a chunk header is longer than a word, so at most one length ends in it.
     for (int j = 0; j < 4; j++) begin
       length_at[j] = fin[j][K2L] | fin[j][C4S];
     end
-    for (int j = 0; j < 4; j++) begin
-      win[j] = length_at[j] && ((length_at >> (j + 1)) == 4'd0);
-    end
+    win = length_at;
     left_next = (length_at == 4'd0) ? left_cont : '0;
     left_eq_next = (length_at == 4'd0) ? left_cont_eq : '0;
     for (int j = 0; j < 4; j++) begin
@@ -806,6 +805,7 @@ module dpi_framer
       fr_first <= 1'b0;
       fr_last <= 1'b0;
       fr_count <= '0;
+      fr_size <= 5'b00001;
       fr_event <= EV_NONE;
       fr_malformed <= 1'b0;
       fr_opaque <= 1'b0;
@@ -814,6 +814,7 @@ module dpi_framer
       fr_first <= seg_first;
       fr_last <= seg_last;
       fr_count <= inspect ? packed_count : 3'd0;
+      fr_size <= inspect ? 5'(1 << packed_count) : 5'b00001;
       fr_event <= (inspect && !dead0) ? event_kind : EV_NONE;
       fr_malformed <= inspect && !dead0 && (|mal);
       fr_opaque <= inspect && !dead0 && (|opq);
