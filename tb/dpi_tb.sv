@@ -1113,6 +1113,30 @@ module dpi_tb;
       return message;
     endfunction
 
+    // OPC UA MSG chunk of a Write request with one WriteValue: the Value attribute of NodeId
+    // ns=2;i=1001 set to a ByteString of the given length
+    function automatic bytes_t ua_write_bytes(logic [31:0] request_id, int length);
+      bytes_t header = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hD9, 8'h01};
+      bytes_t node = '{8'h02, 8'h02, 8'h00, 8'hE9, 8'h03, 8'h00, 8'h00};
+      bytes_t body = '{8'h01, 8'h00, 8'hA1, 8'h02};
+      bytes_t message = '{"M", "S", "G", "F"};
+      body = {body, header, le32(32'd1), le32(32'd0), le32(32'hFFFF_FFFF), le32(32'd10000)};
+      body = {body, '{8'h00, 8'h00, 8'h01}, le32(32'd0), le32(32'd1), node, le32(32'd13), le32(32'hFFFF_FFFF)};
+      body = {body, '{8'h01, 8'h0F}, le32(32'(length))};
+      for (int k = 0; k < length; k++) body.push_back(8'(k * 5));
+      message = {message, le32(32'(24 + body.size())), le32(32'd7), le32(32'd1), le32(32'd1), le32(request_id), body};
+      return message;
+    endfunction
+
+    // OPC UA MSG chunk of a WriteResponse
+    function automatic bytes_t ua_write_response(logic [31:0] request_id);
+      bytes_t message = '{"M", "S", "G", "F"};
+      message = {message, le32(32'd48), le32(32'd7), le32(32'd1), le32(32'd1), le32(request_id)};
+      message = {message, '{8'h01, 8'h00, 8'hA4, 8'h02}};
+      for (int k = 0; k < 20; k++) message.push_back(8'h00);
+      return message;
+    endfunction
+
     function automatic bytes_t slice(bytes_t data, int first, int count);
       bytes_t part;
       for (int i = first; i < first + count && i < data.size(); i++) part.push_back(data[i]);
@@ -1199,6 +1223,7 @@ module dpi_tb;
       bytes_t      ack_data;
       bytes_t      ack_parameters;
       bytes_t      opn;
+      bytes_t      request;
 
       start_up();
 
@@ -1275,6 +1300,21 @@ module dpi_tb;
       drain();
       $display("[%s] %s: acknowledgement of %0d bytes in %0d segments checked, %0d verdicts", now(), test_name,
                ack.size(), (ack.size() - 17 + 1459) / 1460 + 1, verdicts_checked);
+
+      // A Write of a 64 KiB ByteString, cut after the ByteString's length and resumed after
+      // an S7comm pair, so that the aligner saves a count of 0x10000 that borrows into bit 16.
+      open_session(4, 1'b1, 1'b0, 32'd4000, 32'd8000);
+      insert_rule(rule_word(1'b0, 1'b1, 1'b0, 29'h1DA6CF3B, 0, 0, 1023), place);
+      request = ua_write_bytes(32'h4455, 65536);
+      send_allowed(4, 0, slice(request, 0, 86));
+      send_allowed(2, 0, s7_setup_job(16'h0600));
+      send_allowed(2, 1, s7_setup_ack(16'h0600));
+      for (int at = 86; at < request.size(); at += 1460) begin
+        send_allowed(4, 0, slice(request, at, 1460));
+      end
+      send_allowed(4, 1, ua_write_response(32'h4455));
+      drain();
+      $display("[%s] %s: Write of a 64 KiB ByteString checked, %0d verdicts", now(), test_name, verdicts_checked);
 
       // move every writable register away from its reset value
       cfg_write(REG_CONTROL, 32'h1);
