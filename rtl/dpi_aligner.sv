@@ -1202,11 +1202,14 @@ module dpi_aligner
     end
 
     // the count restarts at 1 after a message end or a failure
+    // Take the condition from its terms, not from p_next, to keep the phase select out of
+    // the count's path. A failed start phase reaches p_end.
     rem_raw_next = rem_raw_sel;
     rem_corr_next = rem_corr_sel;
     rem_eq_next = rem_eq_sel;
     rem_gt_next = rem_gt_sel;
-    if (restart || p_next[D_MAL] || p_next[D_OPQ]) begin
+    if ((|mal) || (|opq) || p_end[D_MAL] || p_end[D_OPQ] || fr_malformed || fr_opaque
+        || (fr_event == EV_PDU) || (fr_event == EV_MSGF) || (fr_event == EV_ABORT)) begin
       rem_raw_next = 24'd1;
       rem_corr_next = 2'd0;
       rem_eq_next = 4'b0001;
@@ -1427,6 +1430,9 @@ module dpi_aligner
   logic [20:0] item_offset;
   logic [17:0] item_length_out;
 
+  // A word holds at most one item end, because every item is longer than a word, so the
+  // fields are selected by the end alone. The decoder clears them when al_item is low,
+  // which keeps the failure terms off their paths.
   always_comb begin
     item = 1'b0;
     item_kind = KIND_READ;
@@ -1434,23 +1440,18 @@ module dpi_aligner
     item_offset = '0;
     item_length_out = 18'd1;
     for (int i = 0; i < 4; i++) begin
-      if (item_at[i] && !mal[i] && !failed_before[i]) begin
-        item = 1'b1;
-        if (!proto) begin
-          item_kind = kind0 ? KIND_WRITE : KIND_READ;
-          item_key = {5'd0, key0};
-          if (i >= 3) begin
-            item_key = {5'd0, wb[i], be[i-2]};
-          end
-          item_offset = {wb[i+1], wb[i+2], wb[i+3][7:3]};
-          item_length_out = len0;
-        end else if (fin[i][WV_ATTR]) begin
-          item_kind = KIND_WRITE;
-          item_offset = v32[i][20:0];
-        end else begin
-          item_kind = KIND_CALL;
-        end
+      item = item | (item_at[i] & !mal[i] & !failed_before[i]);
+      if (!proto) begin
+        item_kind = item_kind | ({2{item_at[i]}} & (kind0 ? KIND_WRITE : KIND_READ));
+        item_key = item_key | ({29{item_at[i]}} & ((i >= 3) ? {5'd0, wb[i], be[i-2]} : {5'd0, key0}));
+        item_offset = item_offset | ({21{item_at[i]}} & {wb[i+1], wb[i+2], wb[i+3][7:3]});
+      end else begin
+        item_kind = item_kind | ({2{item_at[i]}} & (fin[i][WV_ATTR] ? KIND_WRITE : KIND_CALL));
+        item_offset = item_offset | ({21{item_at[i] & fin[i][WV_ATTR]}} & v32[i][20:0]);
       end
+    end
+    if (!proto && (item_at != 4'd0)) begin
+      item_length_out = len0;
     end
   end
 

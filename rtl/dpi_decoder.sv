@@ -289,10 +289,10 @@ module dpi_decoder
     rec_next.seg_end = al_last;
     if (inspect) begin
       rec_next.item = al_item;
-      rec_next.kind = al_kind;
-      rec_next.key = al_info.proto ? {1'b1, crc_out[27:0]} : al_key;
-      rec_next.offset = al_offset;
-      rec_next.length = al_length;
+      rec_next.kind = al_item ? al_kind : KIND_READ;
+      rec_next.key = al_info.proto ? {1'b1, crc_out[27:0]} : (al_item ? al_key : '0);
+      rec_next.offset = al_item ? al_offset : '0;
+      rec_next.length = al_item ? al_length : 18'd1;
       rec_next.request = al_request;
       rec_next.response = al_response;
       rec_next.reference = al_reference;
