@@ -1224,6 +1224,8 @@ module dpi_tb;
       bytes_t      ack_parameters;
       bytes_t      opn;
       bytes_t      request;
+      bytes_t      job_data;
+      bytes_t      none;
 
       start_up();
 
@@ -1315,6 +1317,21 @@ module dpi_tb;
       send_allowed(4, 1, ua_write_response(32'h4455));
       drain();
       $display("[%s] %s: Write of a 64 KiB ByteString checked, %0d verdicts", now(), test_name, verdicts_checked);
+
+      // Jobs without parameters and with 1 to 3 data bytes, after COTP fillers of 7 to 10 bytes,
+      // so that their data skips start in every lane and end in the same word or the next.
+      for (int size = 1; size <= 3; size++) begin
+        for (int filler = 7; filler <= 10; filler++) begin
+          logic [15:0] reference = 16'h0700 + 16'(16 * size + filler);
+          job_data.delete();
+          for (int k = 1; k <= size; k++) job_data.push_back(8'(k));
+          send_allowed(1, 0, {cotp_filler(filler), tpkt(s7_pdu(8'h01, reference, none, job_data))});
+          send_allowed(1, 1, tpkt(s7_pdu(8'h03, reference, none, none)));
+        end
+      end
+      drain();
+      $display("[%s] %s: jobs with short data skips in every lane checked, %0d verdicts", now(), test_name,
+               verdicts_checked);
 
       // move every writable register away from its reset value
       cfg_write(REG_CONTROL, 32'h1);
