@@ -1303,11 +1303,11 @@ module dpi_tb;
       $display("[%s] %s: acknowledgement of %0d bytes in %0d segments checked, %0d verdicts", now(), test_name,
                ack.size(), (ack.size() - 17 + 1459) / 1460 + 1, verdicts_checked);
 
-      // A Write of a 64 KiB ByteString, cut after the ByteString's length and resumed after
-      // an S7comm pair, so that the aligner saves a count of 0x10000 that borrows into bit 16.
+      // A Write of a 512 KiB ByteString, cut after the ByteString's length and resumed after
+      // an S7comm pair, so that the aligner saves a count of 0x80000 that borrows into bit 19.
       open_session(4, 1'b1, 1'b0, 32'd4000, 32'd8000);
       insert_rule(rule_word(1'b0, 1'b1, 1'b0, 29'h1DA6CF3B, 0, 0, 1023), place);
-      request = ua_write_bytes(32'h4455, 65536);
+      request = ua_write_bytes(32'h4455, 524288);
       send_allowed(4, 0, slice(request, 0, 86));
       send_allowed(2, 0, s7_setup_job(16'h0600));
       send_allowed(2, 1, s7_setup_ack(16'h0600));
@@ -1316,7 +1316,7 @@ module dpi_tb;
       end
       send_allowed(4, 1, ua_write_response(32'h4455));
       drain();
-      $display("[%s] %s: Write of a 64 KiB ByteString checked, %0d verdicts", now(), test_name, verdicts_checked);
+      $display("[%s] %s: Write of a 512 KiB ByteString checked, %0d verdicts", now(), test_name, verdicts_checked);
 
       // Jobs without parameters and with 1 to 3 data bytes, after COTP fillers of 7 to 10 bytes,
       // so that their data skips start in every lane and end in the same word or the next.
