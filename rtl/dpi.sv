@@ -237,7 +237,11 @@ module dpi
   logic         fr_last;
   seg_info_t    fr_info;
   logic [31:0]  fr_data;
+  logic [31:0]  fr_word_n;
+  logic [31:0]  fr_pair;
+  byte_class_t [3:0] fr_class;
   logic [2:0]   fr_count;
+  logic [4:0]   fr_size;
   logic [2:0]   fr_event;
   logic [31:0]  fr_reference;
   logic         fr_malformed;
@@ -281,7 +285,11 @@ module dpi
     .fr_last      (fr_last),
     .fr_info      (fr_info),
     .fr_data      (fr_data),
+    .fr_word_n    (fr_word_n),
+    .fr_pair      (fr_pair),
+    .fr_class     (fr_class),
     .fr_count     (fr_count),
+    .fr_size      (fr_size),
     .fr_event     (fr_event),
     .fr_reference (fr_reference),
     .fr_malformed (fr_malformed),
@@ -295,14 +303,18 @@ module dpi
     .rst_n        (rst_n),
     .seg_valid    (seg_valid),
     .seg_first    (seg_first),
-    .seg_proto    (seg_info.proto),
+    .seg_info     (seg_info),
     .seg_state    (seg_state[260:90]),
     .fr_valid     (fr_valid),
     .fr_first     (fr_first),
     .fr_last      (fr_last),
     .fr_info      (fr_info),
     .fr_data      (fr_data),
+    .fr_word_n    (fr_word_n),
+    .fr_pair      (fr_pair),
+    .fr_class     (fr_class),
     .fr_count     (fr_count),
+    .fr_size      (fr_size),
     .fr_event     (fr_event),
     .fr_reference (fr_reference),
     .fr_malformed (fr_malformed),

@@ -8,7 +8,7 @@ module dpi_aligner
 
   input  logic                  seg_valid,
   input  logic                  seg_first,
-  input  logic                  seg_proto,
+  input  seg_info_t             seg_info,
   input  logic [170:0]          seg_state,
 
   input  logic                  fr_valid,
@@ -16,7 +16,11 @@ module dpi_aligner
   input  logic                  fr_last,
   input  seg_info_t             fr_info,
   input  logic [31:0]           fr_data,
+  input  logic [31:0]           fr_word_n,
+  input  logic [31:0]           fr_pair,
+  input  byte_class_t [3:0]     fr_class,
   input  logic [2:0]            fr_count,
+  input  logic [4:0]            fr_size,
   input  logic [2:0]            fr_event,
   input  logic [31:0]           fr_reference,
   input  logic                  fr_malformed,
@@ -275,6 +279,37 @@ module dpi_aligner
     return value[23:0];
   endfunction
 
+  // x + d for a small signed d, with the carry into the upper bits looked ahead
+  function automatic logic [23:0] add_small(logic [23:0] x, logic signed [4:0] d);
+    logic signed [5:0] low;
+    logic              carry;
+    logic              borrow;
+    logic [23:0]       below;
+    logic [23:0]       r;
+    low = $signed({2'b00, x[3:0]}) + $signed({d[4], d});
+    carry = !low[5] && low[4];
+    borrow = low[5];
+    r = x;
+    r[3:0] = low[3:0];
+    for (int k = 4; k < 24; k++) begin
+      below = ((24'd1 << k) - 24'd1) & ~24'hF;
+      r[k] = x[k] ^ (carry && ((x & below) == below)) ^ (borrow && ((x & below) == '0));
+    end
+    return r;
+  endfunction
+
+  // whether the word's byte count, given one-hot, lies in low to high
+  function automatic logic count_within(logic [4:0] count_is, int low, int high);
+    logic found;
+    found = 1'b0;
+    for (int n = 0; n <= 4; n++) begin
+      if ((n >= low) && (n <= high)) begin
+        found = found | count_is[n];
+      end
+    end
+    return found;
+  endfunction
+
   // equal and greater flags of a count against 0 to 7
   function automatic logic [15:0] small_flags(logic [23:0] value);
     logic [15:0] f;
@@ -322,6 +357,20 @@ module dpi_aligner
     return v;
   endfunction
 
+  // first phase of a Variant value from its byte class
+  function automatic logic [NP-1:0] value_start_of(logic [6:0] value_kind);
+    logic [NP-1:0] v;
+    v = '0;
+    v[V_FIX] = value_kind[0];
+    v[V_SLEN] = value_kind[1];
+    v[NB + 8 * X_VN] = value_kind[2];
+    v[NB + 8 * X_VX] = value_kind[3];
+    v[V_QN_NS] = value_kind[4];
+    v[V_LT_M] = value_kind[5];
+    v[NB + 8 * X_VE] = value_kind[6];
+    return v;
+  endfunction
+
   // S7comm item length from transport size and count
   function automatic logic [17:0] item_length(logic [7:0] t, logic [15:0] c);
     case (t)
@@ -332,146 +381,120 @@ module dpi_aligner
     endcase
   endfunction
 
-  // restored state, decoded in the cycle the intake issues the first word
-  logic [NP-1:0] rs_phase;
-  logic [23:0]   rs_rem;
-  logic [4:1]    rs_rem_eq;
-  logic [4:1]    rs_rem_gt;
-  logic [23:0]   rs_hist;
-  logic [23:0]   rs_items;
-  logic          rs_items_one;
-  logic          rs_items_two;
-  logic [23:0]   rs_args;
-  logic [4:1]    rs_args_eq;
-  logic [23:0]   rs_elems;
-  logic [4:1]    rs_elems_eq;
-  logic [1:0]    rs_svc;
-  logic [4:0]    rs_vt;
-  logic          rs_varr;
-  logic          rs_vdims;
-  logic [1:0]    rs_vxf;
-  logic          rs_ltm;
-  logic [4:0]    rs_tail;
-  logic [15:0]   rs_ref;
-  logic [15:0]   rs_pval;
-  logic [15:0]   rs_dval;
-  logic [23:0]   rs_key;
-  logic [17:0]   rs_len;
-  logic          rs_kind;
-  logic [31:0]   rs_crc;
+  // walk state carried from word to word
+  typedef struct packed {
+    logic [NP-1:0] phase;
+    logic [23:0]   rem_raw;
+    logic [1:0]    rem_corr;
+    logic [4:1]    rem_eq;
+    logic [4:1]    rem_gt;
+    logic [23:0]   hist;
+    logic [23:0]   hist_n;
+    logic [23:0]   items;
+    logic          items_one;
+    logic          items_two;
+    logic [23:0]   args_raw;
+    logic [2:0]    args_corr;
+    logic [4:1]    args_eq;
+    logic [23:0]   elems_raw;
+    logic [2:0]    elems_corr;
+    logic [4:1]    elems_eq;
+    logic [1:0]    svc;
+    logic [4:0]    vt;
+    logic          varr;
+    logic          vdims;
+    logic [1:0]    vxf;
+    logic          ltm;
+    logic [4:0]    tail;
+    logic [15:0]   ref16;
+    logic [15:0]   pval;
+    logic [15:0]   dval;
+    logic [23:0]   key;
+    logic [17:0]   len;
+    logic          kind;
+  } walk_t;
 
-  logic [138:0] saved;
-  logic [7:0]   code;
+  localparam walk_t WALK_RESET = '{rem_raw: 24'd1, rem_eq: 4'b0001, hist_n: '1, default: '0};
+
+  // decode the saved state while the framer holds the first word
+  walk_t         restored;
+  logic [31:0]   rs_crc;
+  logic [138:0]  saved;
+  logic [7:0]    code;
+  logic          restore_in;
 
   assign saved = seg_state[138:0];
   assign code = saved[7:0];
+  assign restore_in = seg_valid && seg_first && !seg_info.chain && (seg_info.cls == CLS_INSPECT);
 
-  always_ff @(posedge clk) begin
-    if (seg_valid && seg_first) begin
-      rs_phase <= '0;
-      if (code == 8'd0) begin
-        rs_phase[seg_proto ? T_ENC : S_PID] <= 1'b1;
-      end else if (code < 8'(NP)) begin
-        rs_phase[code] <= 1'b1;
+  always_comb begin
+    restored = '0;
+    if (code == 8'd0) begin
+      restored.phase[seg_info.proto ? T_ENC : S_PID] = 1'b1;
+    end else if (code < 8'(NP)) begin
+      restored.phase[code] = 1'b1;
+    end
+    restored.rem_raw = (saved[31:8] == MAXC - 24'd1) ? MAXC : add_small(saved[31:8], 5'd1);
+    for (int k = 1; k <= 4; k++) begin
+      restored.rem_eq[k] = (saved[31:8] == 24'(k - 1));
+      restored.rem_gt[k] = (saved[31:8] >= 24'(k));
+    end
+    restored.hist = saved[55:32];
+    restored.hist_n = ~saved[55:32];
+    if (seg_info.proto) begin
+      restored.items = saved[79:56];
+      restored.items_one = (saved[79:56] == 24'd1);
+      restored.items_two = (saved[79:56] == 24'd2);
+      restored.args_raw = saved[103:80];
+      restored.elems_raw = saved[127:104];
+      for (int m = 1; m <= 4; m++) begin
+        restored.args_eq[m] = (saved[103:80] == 24'(m));
+        restored.elems_eq[m] = (saved[127:104] == 24'(m));
       end
-      rs_rem <= (saved[31:8] == MAXC - 24'd1) ? MAXC : saved[31:8] + 24'd1;
-      for (int k = 1; k <= 4; k++) begin
-        rs_rem_eq[k] <= (saved[31:8] == 24'(k - 1));
-        rs_rem_gt[k] <= (saved[31:8] >= 24'(k));
-      end
-      rs_hist <= saved[55:32];
-      rs_crc <= seg_state[170:139];
-      if (seg_proto) begin
-        rs_items <= saved[79:56];
-        rs_items_one <= (saved[79:56] == 24'd1);
-        rs_items_two <= (saved[79:56] == 24'd2);
-        rs_args <= saved[103:80];
-        rs_elems <= saved[127:104];
-        for (int m = 1; m <= 4; m++) begin
-          rs_args_eq[m] <= (saved[103:80] == 24'(m));
-          rs_elems_eq[m] <= (saved[127:104] == 24'(m));
-        end
-        rs_svc <= saved[129:128];
-        rs_vt <= saved[134:130];
-        rs_varr <= saved[135];
-        rs_vdims <= saved[136];
-        rs_vxf <= saved[138:137];
-        rs_ltm <= saved[137];
-        rs_tail <= saved[84:80];
-        rs_ref <= '0;
-        rs_pval <= '0;
-        rs_dval <= '0;
-        rs_key <= '0;
-        rs_len <= '0;
-        rs_kind <= 1'b0;
-      end else begin
-        rs_items <= {16'd0, saved[63:56]};
-        rs_items_one <= (saved[63:56] == 8'd1);
-        rs_items_two <= (saved[63:56] == 8'd2);
-        rs_args <= '0;
-        rs_elems <= '0;
-        rs_args_eq <= '0;
-        rs_elems_eq <= '0;
-        rs_svc <= '0;
-        rs_vt <= '0;
-        rs_varr <= 1'b0;
-        rs_vdims <= 1'b0;
-        rs_vxf <= '0;
-        rs_ltm <= 1'b0;
-        rs_tail <= '0;
-        rs_ref <= saved[79:64];
-        rs_dval <= saved[95:80];
-        rs_pval <= saved[119:104];
-        rs_key <= saved[127:104];
-        rs_len <= {saved[138:129], saved[103:96]};
-        rs_kind <= saved[128];
-      end
+      restored.svc = saved[129:128];
+      restored.vt = saved[134:130];
+      restored.varr = saved[135];
+      restored.vdims = saved[136];
+      restored.vxf = saved[138:137];
+      restored.ltm = saved[137];
+      restored.tail = saved[84:80];
+    end else begin
+      restored.items = {16'd0, saved[63:56]};
+      restored.items_one = (saved[63:56] == 8'd1);
+      restored.items_two = (saved[63:56] == 8'd2);
+      restored.ref16 = saved[79:64];
+      restored.dval = saved[95:80];
+      restored.pval = saved[119:104];
+      restored.key = saved[127:104];
+      restored.len = {saved[138:129], saved[103:96]};
+      restored.kind = saved[128];
     end
   end
 
-  // live state
-  logic [NP-1:0] phase;
-  logic [23:0]   rem_raw;
-  logic [1:0]    rem_corr;
-  logic [4:1]    rem_eq_r;
-  logic [4:1]    rem_gt_r;
-  logic [23:0]   hist;
-  logic [23:0]   items;
-  logic          items_one;
-  logic          items_two;
-  logic [23:0]   args_raw;
-  logic [2:0]    args_corr;
-  logic [4:1]    args_eq_r;
-  logic [23:0]   elems_raw;
-  logic [2:0]    elems_corr;
-  logic [4:1]    elems_eq_r;
-  logic [1:0]    svc;
-  logic [4:0]    vt;
-  logic          varr;
-  logic          vdims;
-  logic [1:0]    vxf;
-  logic          ltm;
-  logic [4:0]    tail;
-  logic [15:0]   ref16;
-  logic [15:0]   pval;
-  logic [15:0]   dval;
-  logic [23:0]   key;
-  logic [17:0]   len;
-  logic          kind;
+  always_ff @(posedge clk) begin
+    if (seg_valid && seg_first) begin
+      rs_crc <= seg_state[170:139];
+    end
+  end
+
+  // live state: the start of the next word, and the end of the last word for the write-back
+  walk_t live;
+  walk_t last;
+  walk_t next;
 
   // word inputs
   logic       inspect;
-  logic       restore;
   logic       proto;
   logic       allow;
   logic [2:0] nbytes;
+  logic [4:0] count_is;
   logic [3:0] lane_valid;
 
   assign inspect = fr_valid && (fr_info.cls == CLS_INSPECT);
-  assign restore = fr_first && !fr_info.chain;
   assign proto = fr_info.proto;
   assign allow = fr_info.default_allow;
   assign nbytes = fr_count;
+  assign count_is = fr_size;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -486,6 +509,7 @@ module dpi_aligner
   logic [23:0]   rem_true;
   logic          rem_inf;
   logic [23:0]   hist0;
+  logic [23:0]   hist_n0;
   logic [23:0]   items0;
   logic          items_one0;
   logic          items_two0;
@@ -508,71 +532,52 @@ module dpi_aligner
   logic          kind0;
 
   always_comb begin
-    if (restore) begin
-      p0 = rs_phase;
-      rem_eq = rs_rem_eq;
-      rem_gt = rs_rem_gt;
-      rem_true = rs_rem;
-      hist0 = rs_hist;
-      items0 = rs_items;
-      items_one0 = rs_items_one;
-      items_two0 = rs_items_two;
-      args0 = rs_args;
-      args_eq0 = rs_args_eq;
-      elems0 = rs_elems;
-      elems_eq0 = rs_elems_eq;
-      svc0 = rs_svc;
-      vt0 = rs_vt;
-      varr0 = rs_varr;
-      vdims0 = rs_vdims;
-      vxf0 = rs_vxf;
-      ltm0 = rs_ltm;
-      tail0 = rs_tail;
-      ref0 = rs_ref;
-      pval0 = rs_pval;
-      dval0 = rs_dval;
-      key0 = rs_key;
-      len0 = rs_len;
-      kind0 = rs_kind;
-    end else begin
-      p0 = phase;
-      rem_eq = rem_eq_r;
-      rem_gt = rem_gt_r;
-      rem_true = (rem_raw == MAXC) ? MAXC : rem_raw - 24'(rem_corr);
-      hist0 = hist;
-      items0 = items;
-      items_one0 = items_one;
-      items_two0 = items_two;
-      args0 = (args_raw == MAXC) ? MAXC : args_raw - 24'(args_corr);
-      args_eq0 = args_eq_r;
-      elems0 = (elems_raw == MAXC) ? MAXC : elems_raw - 24'(elems_corr);
-      elems_eq0 = elems_eq_r;
-      svc0 = svc;
-      vt0 = vt;
-      varr0 = varr;
-      vdims0 = vdims;
-      vxf0 = vxf;
-      ltm0 = ltm;
-      tail0 = tail;
-      ref0 = ref16;
-      pval0 = pval;
-      dval0 = dval;
-      key0 = key;
-      len0 = len;
-      kind0 = kind;
-    end
+    p0 = live.phase;
+    rem_eq = live.rem_eq;
+    rem_gt = live.rem_gt;
+    rem_true = (live.rem_raw == MAXC) ? MAXC : add_small(live.rem_raw, -5'(live.rem_corr));
+    hist0 = live.hist;
+    hist_n0 = live.hist_n;
+    items0 = live.items;
+    items_one0 = live.items_one;
+    items_two0 = live.items_two;
+    args0 = (live.args_raw == MAXC) ? MAXC : add_small(live.args_raw, -5'(live.args_corr));
+    args_eq0 = live.args_eq;
+    elems0 = (live.elems_raw == MAXC) ? MAXC : add_small(live.elems_raw, -5'(live.elems_corr));
+    elems_eq0 = live.elems_eq;
+    svc0 = live.svc;
+    vt0 = live.vt;
+    varr0 = live.varr;
+    vdims0 = live.vdims;
+    vxf0 = live.vxf;
+    ltm0 = live.ltm;
+    tail0 = live.tail;
+    ref0 = live.ref16;
+    pval0 = live.pval;
+    dval0 = live.dval;
+    key0 = live.key;
+    len0 = live.len;
+    kind0 = live.kind;
     rem_inf = (rem_true == MAXC);
   end
 
   // byte window: index k holds payload byte k-3 relative to lane 0
+  // The 32-bit and 16-bit values read the framer's own copies of the word and of the
+  // history, which split the fanout of fr_data and hist.
   logic [55:0] stream;
+  logic [55:0] stream_word;
+  logic [55:0] stream_pair;
   logic [7:0]  wb [7];
+  logic [7:0]  wp [7];
 
   assign stream = {fr_data, hist0};
+  assign stream_word = {~fr_word_n, ~hist_n0};
+  assign stream_pair = {fr_pair, hist0};
 
   always_comb begin
     for (int k = 0; k < 7; k++) begin
       wb[k] = stream[8*k +: 8];
+      wp[k] = stream_pair[8*k +: 8];
     end
   end
 
@@ -586,15 +591,15 @@ module dpi_aligner
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      v32[i] = stream[8*i +: 32];
-      v16[i] = stream[8*i + 16 +: 16];
+      v32[i] = stream_word[8*i +: 32];
+      v16[i] = stream_pair[8*i + 16 +: 16];
       pos[i] = !v32[i][31] && (v32[i] != '0);
       lenc[i] = count_of(v32[i]);
       len_flags[i] = small_flags(lenc[i]);
     end
     // big-endian 16-bit values ending at lanes -2 to 3
     for (int k = 0; k < 6; k++) begin
-      be[k] = {wb[k], wb[k+1]};
+      be[k] = {wp[k], wp[k+1]};
     end
   end
 
@@ -653,6 +658,7 @@ module dpi_aligner
   // check stays out of the walk; the failure kills the state at the end of the word
   // and masks everything after it.
   logic [NP-1:0]      fin [4];
+  logic [NP-1:0]      fin_v [4];
   logic [NP-1:0]      st [5];
   logic [3:0]         mal;
   logic [3:0]         opq;
@@ -676,6 +682,7 @@ module dpi_aligner
     elems_e[0] = elems_eq0;
     for (int i = 0; i < 4; i++) begin
       logic [7:0]    b;
+      byte_class_t   byte_is;
       logic          varr_f;
       logic          items_last;
       logic          args_last;
@@ -700,6 +707,7 @@ module dpi_aligner
       logic          c_items;
 
       b = wb[i+3];
+      byte_is = fr_class[i];
       fin[i] = '0;
       nx = '0;
 
@@ -736,7 +744,6 @@ module dpi_aligner
           end
         end
       end
-      fin[i] = fin[i] & {NP{lane_valid[i]}};
 
       // context of this lane
       items_last = items_one0;
@@ -784,14 +791,14 @@ module dpi_aligner
                 & (xflags == 2'b00))
              | (((fin[i][VX_ULEN] & !pos[i]) | fin[i][VX_UB]) & !vxf0[0]) | fin[i][VX_SRV]
              | (fin[i][V_QN_LEN] & !pos[i]) | fin[i][V_QN_B]
-             | (fin[i][V_LT_M] & (b == 8'd0))
+             | (fin[i][V_LT_M] & byte_is.zero)
              | (((fin[i][V_LT1_LEN] & !pos[i]) | fin[i][V_LT1_B]) & !ltm0)
              | (fin[i][V_LT2_LEN] & !pos[i]) | fin[i][V_LT2_B]
-             | (fin[i][VE_E] & (b == 8'd0)) | (fin[i][VE_LEN] & !pos[i]) | fin[i][VE_B];
+             | (fin[i][VE_E] & byte_is.zero) | (fin[i][VE_LEN] & !pos[i]) | fin[i][VE_B];
       c_arr = (fin[i][V_ALEN] & !pos[i]) | fin[i][V_SKIPN];
-      c_vend = (fin[i][V_ENC] & (b == 8'd0)) | (fin[i][V_DLEN] & !pos[i]) | fin[i][V_DSKIP];
+      c_vend = (fin[i][V_ENC] & byte_is.zero) | (fin[i][V_DLEN] & !pos[i]) | fin[i][V_DSKIP];
       c_items = fin[i][DV_TAILM] | fin[i][DV_TAILV]
-              | (fin[i][DV_MASK] & (b[7:6] == 2'b00) & !b[0] & (tail_of(b[5:1]) == '0))
+              | (fin[i][DV_MASK] & byte_is.flags_clear & !b[0] & byte_is.tail_empty)
               | (fin[i][ARGN] & !pos[i]);
 
       // cascades through empty ends, flattened per field so that no end waits for another
@@ -801,7 +808,7 @@ module dpi_aligner
         case (q)
           V_FIX, V_SB, VX_SRV, V_QN_B, V_LT2_B, VE_B: elem_member = 1'b1;
           V_SLEN, V_QN_LEN, V_LT2_LEN, VE_LEN: elem_member = !pos[i];
-          V_LT_M, VE_E: elem_member = (b == 8'd0);
+          V_LT_M, VE_E: elem_member = byte_is.zero;
           VX_ULEN: elem_member = !pos[i] && !vxf0[0];
           VX_UB: elem_member = !vxf0[0];
           V_LT1_LEN: elem_member = !pos[i] && !ltm0;
@@ -820,9 +827,9 @@ module dpi_aligner
         end
       end
       nx = nx | ({NP{(fin[i][V_ALEN] & !pos[i]) | fin[i][V_SKIPN]}} & t_arrdone);
-      nx = nx | ({NP{(fin[i][V_ENC] & (b == 8'd0)) | (fin[i][V_DLEN] & !pos[i]) | fin[i][V_DSKIP]}} & t_vend);
+      nx = nx | ({NP{(fin[i][V_ENC] & byte_is.zero) | (fin[i][V_DLEN] & !pos[i]) | fin[i][V_DSKIP]}} & t_vend);
       nx = nx | ({NP{fin[i][DV_TAILM] | fin[i][DV_TAILV]
-                     | (fin[i][DV_MASK] & (b[7:6] == 2'b00) & !b[0] & (tail_of(b[5:1]) == '0))}} & t_wvend);
+                     | (fin[i][DV_MASK] & byte_is.flags_clear & !b[0] & byte_is.tail_empty)}} & t_wvend);
       nx = nx | ({NP{fin[i][ARGN] & !pos[i]}} & t_cmend);
 
       // side effects of the ends
@@ -836,17 +843,17 @@ module dpi_aligner
 
       // S7comm header
       mal[i] = 1'b0;
-      opq[i] = fin[i][S_PID] & (b == 8'h72);
+      opq[i] = fin[i][S_PID] & byte_is.x72;
       unw[i] = 1'b0;
       item_at[i] = 1'b0;
-      nx[S_ROS] = fin[i][S_PID] & (b == 8'h32);
-      mal[i] = mal[i] | (fin[i][S_PID] & (b != 8'h32) & (b != 8'h72));
-      nx[J_RR] = fin[i][S_ROS] & !fr_info.dir & (b == 8'd1);
-      nx[A_RR] = fin[i][S_ROS] & fr_info.dir & ((b == 8'd2) | (b == 8'd3));
-      nx[U_RR] = fin[i][S_ROS] & (b == 8'd7);
-      unw[i] = unw[i] | (fin[i][S_ROS] & (b == 8'd7));
-      mal[i] = mal[i] | (fin[i][S_ROS] & !((!fr_info.dir & (b == 8'd1)) | (fr_info.dir & ((b == 8'd2) | (b == 8'd3)))
-                                           | (b == 8'd7)));
+      nx[S_ROS] = fin[i][S_PID] & byte_is.x32;
+      mal[i] = mal[i] | (fin[i][S_PID] & !byte_is.x32 & !byte_is.x72);
+      nx[J_RR] = fin[i][S_ROS] & !fr_info.dir & byte_is.one;
+      nx[A_RR] = fin[i][S_ROS] & fr_info.dir & (byte_is.two | byte_is.three);
+      nx[U_RR] = fin[i][S_ROS] & byte_is.seven;
+      unw[i] = unw[i] | (fin[i][S_ROS] & byte_is.seven);
+      mal[i] = mal[i] | (fin[i][S_ROS] & !((!fr_info.dir & byte_is.one) | (fr_info.dir & (byte_is.two | byte_is.three))
+                                           | byte_is.seven));
       nx[J_P] = fin[i][J_RR];
       nx[J_D] = fin[i][J_P];
       nx[A_P] = fin[i][A_RR];
@@ -858,11 +865,11 @@ module dpi_aligner
       nx[J_FUNC] = fin[i][J_D] & (be[i] != 16'd0);
       nx[SK_JD] = fin[i][J_D] & (be[i] == 16'd0) & (be[i+2] != 16'd0);
       unw[i] = unw[i] | (fin[i][J_D] & (be[i] == 16'd0));
-      nx[J_N] = fin[i][J_FUNC] & ((b == 8'h04) | (b == 8'h05));
-      nx[SK_JF] = fin[i][J_FUNC] & (b != 8'h04) & (b != 8'h05) & !cflags[SRC_JF][i][0];
-      unw[i] = unw[i] | (fin[i][J_FUNC] & (b != 8'h04) & (b != 8'h05) & (b != 8'hF0));
+      nx[J_N] = fin[i][J_FUNC] & (byte_is.four | byte_is.five);
+      nx[SK_JF] = fin[i][J_FUNC] & !byte_is.four & !byte_is.five & !cflags[SRC_JF][i][0];
+      unw[i] = unw[i] | (fin[i][J_FUNC] & !byte_is.four & !byte_is.five & !byte_is.xf0);
       nx[I_SPEC] = fin[i][J_N];
-      mal[i] = mal[i] | (fin[i][J_N] & !((b != 8'd0) & (p_at_n[i] == 16'd2 + 16'd12 * 16'(b))));
+      mal[i] = mal[i] | (fin[i][J_N] & !(!byte_is.zero & (p_at_n[i] == 16'd2 + 16'd12 * 16'(b))));
 
       // S7comm items
       nx[I_LEN] = fin[i][I_SPEC];
@@ -872,10 +879,10 @@ module dpi_aligner
       nx[I_DBA] = fin[i][I_C];
       nx[I_ADDR] = fin[i][I_DBA];
       mal[i] = mal[i]
-             | (fin[i][I_SPEC] & (b != 8'h12))
-             | (fin[i][I_LEN] & (b != 8'h0A))
-             | (fin[i][I_SYN] & (b != 8'h10))
-             | (fin[i][I_T] & ((b < 8'h01) | (b > 8'h08)))
+             | (fin[i][I_SPEC] & !byte_is.x12)
+             | (fin[i][I_LEN] & !byte_is.x0a)
+             | (fin[i][I_SYN] & !byte_is.x10)
+             | (fin[i][I_T] & byte_is.transport_bad)
              | (fin[i][I_C] & ((be[i+2] == 16'd0) | ((wb[i+1] == 8'h01) & (be[i+2] != 16'd1))));
       item_at[i] = item_at[i] | fin[i][I_ADDR];
       nx[I_SPEC] = nx[I_SPEC] | (fin[i][I_ADDR] & !items_last);
@@ -886,20 +893,20 @@ module dpi_aligner
       nx[SK_UD] = fin[i][U_D] & !cflags[SRC_UD][i][0];
       nx[E_NONE] = (fin[i][U_D] & cflags[SRC_UD][i][0]) | fin[i][SK_UD];
       nx[E_REQ] = (fin[i][J_D] & (be[i] == 16'd0) & (be[i+2] == 16'd0))
-                | (fin[i][J_FUNC] & (b != 8'h04) & (b != 8'h05) & cflags[SRC_JF][i][0])
+                | (fin[i][J_FUNC] & !byte_is.four & !byte_is.five & cflags[SRC_JF][i][0])
                 | (fin[i][I_ADDR] & items_last & cflags[SRC_IA][i][0])
                 | fin[i][SK_JD] | fin[i][SK_JF] | fin[i][SK_IA];
       nx[E_RSP] = fin[i][SK_AD];
       mal[i] = mal[i] | fin[i][E_REQ] | fin[i][E_RSP] | fin[i][E_NONE];
 
       // OPC UA service type
-      nx[T_ID1] = fin[i][T_ENC] & (b == 8'd0);
-      nx[T_NS1] = fin[i][T_ENC] & (b == 8'd1);
-      nx[T_NS2] = fin[i][T_ENC] & (b == 8'd2);
-      mal[i] = mal[i] | (fin[i][T_ENC] & (b > 8'd2));
-      nx[T_ID2] = fin[i][T_NS1] & (b == 8'd0);
+      nx[T_ID1] = fin[i][T_ENC] & byte_is.zero;
+      nx[T_NS1] = fin[i][T_ENC] & byte_is.one;
+      nx[T_NS2] = fin[i][T_ENC] & byte_is.two;
+      mal[i] = mal[i] | (fin[i][T_ENC] & byte_is.above_two);
+      nx[T_ID2] = fin[i][T_NS1] & byte_is.zero;
       nx[T_ID4] = fin[i][T_NS2] & (v16[i] == 16'd0);
-      mal[i] = mal[i] | (fin[i][T_NS1] & (b != 8'd0)) | (fin[i][T_NS2] & (v16[i] != 16'd0));
+      mal[i] = mal[i] | (fin[i][T_NS1] & !byte_is.zero) | (fin[i][T_NS2] & (v16[i] != 16'd0));
       if (fin[i][T_ID1] || fin[i][T_ID2] || fin[i][T_ID4]) begin
         if ((service == 32'd673) || (service == 32'd712)) begin
           nx[node(X_AU, N_ENC)] = 1'b1;
@@ -914,13 +921,13 @@ module dpi_aligner
       // NodeIds
       for (int x = 0; x < 8; x++) begin
         logic flags_ok;
-        flags_ok = (b[7:6] == 2'b00) || (x == X_VX);
-        nx[node(x, N_F1)] = fin[i][node(x, N_ENC)] & flags_ok & (b[5:0] == 6'd0);
-        nx[node(x, N_F3)] = fin[i][node(x, N_ENC)] & flags_ok & (b[5:0] == 6'd1);
-        nx[node(x, N_F6)] = fin[i][node(x, N_ENC)] & flags_ok & (b[5:0] == 6'd2);
-        nx[node(x, N_NS2)] = fin[i][node(x, N_ENC)] & flags_ok & ((b[5:0] == 6'd3) | (b[5:0] == 6'd5));
-        nx[node(x, N_F18)] = fin[i][node(x, N_ENC)] & flags_ok & (b[5:0] == 6'd4);
-        mal[i] = mal[i] | (fin[i][node(x, N_ENC)] & (!flags_ok | (b[5:0] > 6'd5)));
+        flags_ok = byte_is.flags_clear || (x == X_VX);
+        nx[node(x, N_F1)] = fin[i][node(x, N_ENC)] & flags_ok & byte_is.low_equal[0];
+        nx[node(x, N_F3)] = fin[i][node(x, N_ENC)] & flags_ok & byte_is.low_equal[1];
+        nx[node(x, N_F6)] = fin[i][node(x, N_ENC)] & flags_ok & byte_is.low_equal[2];
+        nx[node(x, N_NS2)] = fin[i][node(x, N_ENC)] & flags_ok & (byte_is.low_equal[3] | byte_is.low_equal[5]);
+        nx[node(x, N_F18)] = fin[i][node(x, N_ENC)] & flags_ok & byte_is.low_equal[4];
+        mal[i] = mal[i] | (fin[i][node(x, N_ENC)] & (!flags_ok | byte_is.low_above_five));
         nx[node(x, N_SLEN)] = fin[i][node(x, N_NS2)];
         nx[node(x, N_SB)] = fin[i][node(x, N_SLEN)] & pos[i];
       end
@@ -951,10 +958,10 @@ module dpi_aligner
       nx[AUD_B] = fin[i][AUD_LEN] & pos[i];
       nx[TO4] = (fin[i][AUD_LEN] & !pos[i]) | fin[i][AUD_B];
       nx[node(X_AD, N_ENC)] = fin[i][TO4];
-      nx[AD_LEN] = fin[i][AD_E] & ((b == 8'd1) | (b == 8'd2));
-      mal[i] = mal[i] | (fin[i][AD_E] & (b > 8'd2));
+      nx[AD_LEN] = fin[i][AD_E] & (byte_is.one | byte_is.two);
+      mal[i] = mal[i] | (fin[i][AD_E] & byte_is.above_two);
       nx[AD_B] = fin[i][AD_LEN] & pos[i];
-      nx[LIST_N] = (fin[i][AD_E] & (b == 8'd0)) | (fin[i][AD_LEN] & !pos[i]) | fin[i][AD_B];
+      nx[LIST_N] = (fin[i][AD_E] & byte_is.zero) | (fin[i][AD_LEN] & !pos[i]) | fin[i][AD_B];
       nx[node(X_OB, N_ENC)] = nx[node(X_OB, N_ENC)] | (fin[i][LIST_N] & pos[i] & svc_call);
       nx[node(X_WV, N_ENC)] = nx[node(X_WV, N_ENC)] | (fin[i][LIST_N] & pos[i] & !svc_call);
 
@@ -964,9 +971,9 @@ module dpi_aligner
       item_at[i] = item_at[i] | fin[i][WV_ATTR];
       nx[IR_B] = fin[i][IR_LEN] & pos[i];
       nx[DV_MASK] = (fin[i][IR_LEN] & !pos[i]) | fin[i][IR_B];
-      nx[V_ENC] = nx[V_ENC] | (fin[i][DV_MASK] & (b[7:6] == 2'b00) & b[0]);
-      nx[DV_TAILM] = fin[i][DV_MASK] & (b[7:6] == 2'b00) & !b[0] & (tail_of(b[5:1]) != '0);
-      mal[i] = mal[i] | (fin[i][DV_MASK] & (b[7:6] != 2'b00));
+      nx[V_ENC] = nx[V_ENC] | (fin[i][DV_MASK] & byte_is.flags_clear & b[0]);
+      nx[DV_TAILM] = fin[i][DV_MASK] & byte_is.flags_clear & !b[0] & !byte_is.tail_empty;
+      mal[i] = mal[i] | (fin[i][DV_MASK] & !byte_is.flags_clear);
 
       // CallMethodRequest
       nx[V_ENC] = nx[V_ENC] | (fin[i][ARGN] & pos[i]);
@@ -974,10 +981,10 @@ module dpi_aligner
       // Variant encoding byte
       begin
         logic bad_variant;
-        bad_variant = ((b[5:0] == 6'd0) && (b[7:6] != 2'b00)) || (b[5:0] > 6'd22) || (b[6] && !b[7]);
+        bad_variant = byte_is.variant_bad;
         mal[i] = mal[i] | (fin[i][V_ENC] & bad_variant);
-        nx[V_ALEN] = fin[i][V_ENC] & !bad_variant & (b[5:0] != 6'd0) & b[7];
-        nx = nx | ({NP{fin[i][V_ENC] & !bad_variant & !b[7]}} & value_start(b[5:0]));
+        nx[V_ALEN] = fin[i][V_ENC] & !bad_variant & !byte_is.low_equal[0] & b[7];
+        nx = nx | ({NP{fin[i][V_ENC] & !bad_variant & !b[7]}} & value_start_of(byte_is.value_kind));
       end
 
       // arrays
@@ -989,15 +996,15 @@ module dpi_aligner
       nx[V_SB] = fin[i][V_SLEN] & pos[i];
       nx[V_QN_LEN] = fin[i][V_QN_NS];
       nx[V_QN_B] = fin[i][V_QN_LEN] & pos[i];
-      nx[VE_LEN] = fin[i][VE_E] & ((b == 8'd1) | (b == 8'd2));
-      mal[i] = mal[i] | (fin[i][VE_E] & (b > 8'd2));
+      nx[VE_LEN] = fin[i][VE_E] & (byte_is.one | byte_is.two);
+      mal[i] = mal[i] | (fin[i][VE_E] & byte_is.above_two);
       nx[VE_B] = fin[i][VE_LEN] & pos[i];
-      nx[V_LT1_LEN] = fin[i][V_LT_M] & b[0] & (b[7:2] == '0);
+      nx[V_LT1_LEN] = fin[i][V_LT_M] & b[0] & byte_is.high_clear;
       nx[V_LT1_B] = fin[i][V_LT1_LEN] & pos[i];
-      nx[V_LT2_LEN] = (fin[i][V_LT_M] & !b[0] & b[1] & (b[7:2] == '0))
+      nx[V_LT2_LEN] = (fin[i][V_LT_M] & !b[0] & b[1] & byte_is.high_clear)
                     | (((fin[i][V_LT1_LEN] & !pos[i]) | fin[i][V_LT1_B]) & ltm0);
       nx[V_LT2_B] = fin[i][V_LT2_LEN] & pos[i];
-      mal[i] = mal[i] | (fin[i][V_LT_M] & (b[7:2] != '0));
+      mal[i] = mal[i] | (fin[i][V_LT_M] & !byte_is.high_clear);
       nx[VX_UB] = fin[i][VX_ULEN] & pos[i];
       nx[VX_SRV] = nx[VX_SRV] | (((fin[i][VX_ULEN] & !pos[i]) | fin[i][VX_UB]) & vxf0[0]);
 
@@ -1005,6 +1012,20 @@ module dpi_aligner
       nx[D_MAL] = fin[i][D_MAL] | mal[i];
       nx[D_OPQ] = fin[i][D_OPQ] | opq[i];
       st[i+1] = nx;
+
+      // drop the effects of a lane past the end of the word
+      mal[i] = mal[i] & lane_valid[i];
+      opq[i] = opq[i] & lane_valid[i];
+      unw[i] = unw[i] & lane_valid[i];
+      item_at[i] = item_at[i] & lane_valid[i];
+      dec_items[i] = dec_items[i] & lane_valid[i];
+      dec_args[i] = dec_args[i] & lane_valid[i];
+      dec_elems[i] = dec_elems[i] & lane_valid[i];
+      set_args[i] = set_args[i] & lane_valid[i];
+      set_elems[i] = set_elems[i] & lane_valid[i];
+
+      // Mask the whole lane from the one-hot count, so that lane_valid keeps a small fanout.
+      fin_v[i] = fin[i] & {NP{|(count_is >> (i + 1))}};
 
       // counters seen by the next lane
       for (int m = 1; m <= 3; m++) begin
@@ -1042,106 +1063,153 @@ module dpi_aligner
   end
 
   // end state of the word
-  logic [NP-1:0] p_end;
-  logic [23:0]   rem_raw_next;
-  logic [1:0]    rem_corr_next;
-  logic [4:1]    rem_eq_next;
-  logic [4:1]    rem_gt_next;
-  logic [NP-1:0] p_next;
-  logic          any_fail;
-  logic          word_dead;
-  logic [4:1]    left_eq;
-  logic [4:1]    left_gt;
-  logic [23:0]   rem_left;
+  localparam int NCAND = 1 + 4 * (7 + NSRC + 1);
 
+  logic [NP-1:0]    p_end;
+  logic [23:0]      rem_raw_next;
+  logic [1:0]       rem_corr_next;
+  logic [4:1]       rem_eq_next;
+  logic [4:1]       rem_gt_next;
+  logic [NP-1:0]    p_next;
+  logic             any_fail;
+  logic             word_dead;
+  logic [4:1]       left_eq;
+  logic [4:1]       left_gt;
+  logic [23:0]      rem_left;
+  logic [4:0]       rem_gt_ext;
+  logic [23:0]      rem_raw_sel;
+  logic [1:0]       rem_corr_sel;
+  logic [4:1]       rem_eq_sel;
+  logic [4:1]       rem_gt_sel;
+  logic             restart;
+  logic [NCAND-1:0] cand_hit;
+  logic [NCAND-1:0] cand_win;
+  logic [23:0]      cand_raw [NCAND];
+  logic [1:0]       cand_corr [NCAND];
+  logic [4:1]       cand_eq [NCAND];
+  logic [4:1]       cand_gt [NCAND];
+
+  // list the counts that the field open at the end of the word can take
+  // The byte count selects from the one-hot copy, which spares fr_count a decode in
+  // series with the fanout of several hundred selects.
   always_comb begin
-    logic [23:0] value;
-    logic [15:0] flags;
-    value = '0;
-    flags = '0;
-    rem_left = rem_inf ? MAXC : rem_true - 24'(nbytes);
+    rem_left = rem_inf ? MAXC : add_small(live.rem_raw, -(5'(live.rem_corr) + 5'(nbytes)));
     for (int k = 1; k <= 4; k++) begin
       left_eq[k] = (rem_left == 24'(k));
       left_gt[k] = (rem_left > 24'(k));
     end
-    p_end = '0;
-    rem_raw_next = 24'd1;
-    rem_corr_next = 2'd0;
-    rem_eq_next = 4'b0001;
-    rem_gt_next = 4'b0000;
-    if ((nbytes == 3'd0) || rem_inf || rem_gt[nbytes]) begin
-      p_end = p0 & ~(one(D_MAL) | one(D_OPQ));
-      rem_raw_next = rem_left;
-      rem_eq_next = left_eq;
-      rem_gt_next = left_gt;
-    end
+    rem_gt_ext = {rem_gt, 1'b1};
+    cand_hit[0] = rem_inf || (|(count_is & rem_gt_ext));
+    cand_raw[0] = rem_left;
+    cand_corr[0] = 2'd0;
+    cand_eq[0] = left_eq;
+    cand_gt[0] = left_gt;
     for (int j = 1; j <= 4; j++) begin
       for (int n = 0; n < 7; n++) begin
-        if ((|(st[j] & SIZE_MASK[n])) && (j + SIZES[n] > int'(nbytes))) begin
-          p_end = p_end | (st[j] & SIZE_MASK[n]);
-          rem_raw_next = 24'(SIZES[n]);
-          rem_corr_next = 2'(int'(nbytes) - j);
+        int m;
+        m = 1 + (j - 1) * (8 + NSRC) + n;
+        cand_hit[m] = (|(st[j] & SIZE_MASK[n])) && count_within(count_is, j, j + SIZES[n] - 1);
+        cand_raw[m] = 24'(SIZES[n]);
+        cand_corr[m] = '0;
+        cand_eq[m] = '0;
+        cand_gt[m] = '0;
+        for (int b = j; b <= 4; b++) begin
+          cand_corr[m] = cand_corr[m] | ({2{count_is[b]}} & 2'(b - j));
           for (int k = 1; k <= 4; k++) begin
-            rem_eq_next[k] = (SIZES[n] + j - int'(nbytes) == k);
-            rem_gt_next[k] = (SIZES[n] + j - int'(nbytes) > k);
+            cand_eq[m][k] = cand_eq[m][k] | (count_is[b] && (SIZES[n] + j - b == k));
+            cand_gt[m][k] = cand_gt[m][k] | (count_is[b] && (SIZES[n] + j - b > k));
           end
         end
       end
       for (int c = 0; c <= NSRC; c++) begin
-        if (c == SRC_TV) begin
-          value = 24'(tail_f[j-1]);
-          flags = tail_flags[j-1];
-        end else begin
-          value = cval[c][j-1];
-          flags = cflags[c][j-1];
-        end
-        if ((|(st[j] & SOURCE_MASK[c])) && flags[4'(8 + int'(nbytes) - j)]) begin
-          p_end = p_end | (st[j] & SOURCE_MASK[c]);
-          rem_raw_next = value;
-          rem_corr_next = 2'(int'(nbytes) - j);
+        int          m;
+        logic [15:0] flags;
+        m = 1 + (j - 1) * (8 + NSRC) + 7 + c;
+        flags = (c == SRC_TV) ? tail_flags[j-1] : cflags[c][j-1];
+        cand_hit[m] = (|(st[j] & SOURCE_MASK[c])) && (|(count_is & 5'(flags[15:8] << j)));
+        cand_raw[m] = (c == SRC_TV) ? 24'(tail_f[j-1]) : cval[c][j-1];
+        cand_corr[m] = '0;
+        cand_eq[m] = '0;
+        cand_gt[m] = '0;
+        for (int b = j; b <= 4; b++) begin
+          cand_corr[m] = cand_corr[m] | ({2{count_is[b]}} & 2'(b - j));
           for (int k = 1; k <= 4; k++) begin
-            rem_eq_next[k] = flags[4'(k + int'(nbytes) - j)];
-            rem_gt_next[k] = flags[4'(8 + k + int'(nbytes) - j)];
+            cand_eq[m][k] = cand_eq[m][k] | (count_is[b] && flags[k + b - j]);
+            cand_gt[m][k] = cand_gt[m][k] | (count_is[b] && flags[8 + k + b - j]);
           end
         end
       end
-      if (j == int'(nbytes)) begin
+    end
+  end
+
+  // select the open field's count as one AND-OR level
+  // The walk is one-hot apart from the failure phases, which hold no count, so at most
+  // one candidate applies and no priority is needed.
+  always_comb begin
+    cand_win = cand_hit;
+    rem_raw_sel = {23'd0, cand_hit == '0};
+    rem_corr_sel = 2'd0;
+    rem_eq_sel = {3'b000, cand_hit == '0};
+    rem_gt_sel = 4'b0000;
+    for (int m = 0; m < NCAND; m++) begin
+      rem_raw_sel = rem_raw_sel | ({24{cand_win[m]}} & cand_raw[m]);
+      rem_corr_sel = rem_corr_sel | ({2{cand_win[m]}} & cand_corr[m]);
+      rem_eq_sel = rem_eq_sel | ({4{cand_win[m]}} & cand_eq[m]);
+      rem_gt_sel = rem_gt_sel | ({4{cand_win[m]}} & cand_gt[m]);
+    end
+  end
+
+  always_comb begin
+    p_end = {NP{cand_hit[0]}} & p0 & ~(one(D_MAL) | one(D_OPQ));
+    for (int j = 1; j <= 4; j++) begin
+      for (int n = 0; n < 7; n++) begin
+        if (count_within(count_is, j, j + SIZES[n] - 1)) begin
+          p_end = p_end | (st[j] & SIZE_MASK[n]);
+        end
+      end
+      for (int c = 0; c <= NSRC; c++) begin
+        p_end = p_end | ({NP{cand_hit[1 + (j - 1) * (8 + NSRC) + 7 + c]}} & st[j] & SOURCE_MASK[c]);
+      end
+      if (count_is[j]) begin
         p_end = p_end | (st[j] & (one(D_MAL) | one(D_OPQ)));
       end
     end
     if (p0[D_MAL] || p0[D_OPQ]) begin
       p_end = p0;
     end
+  end
 
-    // message ends, failures and the start of the next message
+  // message ends, failures and the start of the next message
+  always_comb begin
+    logic mal_end;
+    logic opq_end;
     any_fail = (|mal) | (|opq) | p0[D_MAL] | p0[D_OPQ];
-    word_dead = any_fail;
-    p_next = p_end;
-    if (!any_fail) begin
-      if ((fr_event == EV_PDU) || (fr_event == EV_MSGF) || (fr_event == EV_ABORT)) begin
-        p_next = '0;
-        p_next[proto ? T_ENC : S_PID] = 1'b1;
-        rem_raw_next = 24'd1;
-        rem_corr_next = 2'd0;
-        rem_eq_next = 4'b0001;
-        rem_gt_next = 4'b0000;
-      end
-      if (fr_malformed || ((fr_event == EV_PDU) && !(p_end[E_REQ] || p_end[E_RSP] || p_end[E_NONE]))
-          || ((fr_event == EV_MSGF) && !p_end[DONE])) begin
-        p_next = '0;
-        p_next[D_MAL] = 1'b1;
-        word_dead = 1'b1;
-      end else if (fr_opaque) begin
-        p_next = '0;
-        p_next[D_OPQ] = 1'b1;
-        word_dead = 1'b1;
-      end
-    end
+    restart = !any_fail && ((fr_event == EV_PDU) || (fr_event == EV_MSGF) || (fr_event == EV_ABORT));
+    mal_end = !any_fail && (fr_malformed || ((fr_event == EV_PDU) && !(p_end[E_REQ] || p_end[E_RSP] || p_end[E_NONE]))
+                            || ((fr_event == EV_MSGF) && !p_end[DONE]));
+    opq_end = !any_fail && !mal_end && fr_opaque;
+    word_dead = any_fail | mal_end | opq_end;
     if ((|mal) || (|opq)) begin
-      p_next = '0;
-      p_next[first_opaque ? D_OPQ : D_MAL] = 1'b1;
+      p_next = first_opaque ? one(D_OPQ) : one(D_MAL);
+    end else if (mal_end) begin
+      p_next = one(D_MAL);
+    end else if (opq_end) begin
+      p_next = one(D_OPQ);
+    end else if (restart) begin
+      p_next = proto ? one(T_ENC) : one(S_PID);
+    end else begin
+      p_next = p_end;
     end
-    if (p_next[D_MAL] || p_next[D_OPQ]) begin
+
+    // the count restarts at 1 after a message end or a failure
+    // Take the condition from its terms, not from p_next, to keep the phase select out of
+    // the count's path. A failed start phase reaches p_end.
+    rem_raw_next = rem_raw_sel;
+    rem_corr_next = rem_corr_sel;
+    rem_eq_next = rem_eq_sel;
+    rem_gt_next = rem_gt_sel;
+    if ((|mal) || (|opq) || p_end[D_MAL] || p_end[D_OPQ] || fr_malformed || fr_opaque
+        || (fr_event == EV_PDU) || (fr_event == EV_MSGF) || (fr_event == EV_ABORT)) begin
       rem_raw_next = 24'd1;
       rem_corr_next = 2'd0;
       rem_eq_next = 4'b0001;
@@ -1179,24 +1247,7 @@ module dpi_aligner
   logic [8:0]  elems_eq_ext;
 
   always_comb begin
-    // counter values equal to 0 to 8 at the start of the word
-    for (int v = 0; v <= 8; v++) begin
-      args_eq_ext[v] = (args0 == 24'(v));
-      elems_eq_ext[v] = (elems0 == 24'(v));
-    end
-
     hist_next = stream[8*int'(nbytes) +: 24];
-    items_next = items0;
-    items_one_next = items_one0;
-    items_two_next = items_two0;
-    args_raw_next = args0;
-    args_corr_next = 3'd0;
-    args_eq_next = args_eq_ext[4:1];
-    args_set_eq = '0;
-    elems_raw_next = elems0;
-    elems_corr_next = 3'd0;
-    elems_eq_next = elems_eq_ext[4:1];
-    elems_set_eq = '0;
     svc_next = svc0;
     vt_next = vt0;
     varr_next = varr0;
@@ -1212,75 +1263,118 @@ module dpi_aligner
     kind_next = kind0;
     for (int i = 0; i < 4; i++) begin
       logic [7:0]  b;
+      byte_class_t byte_is;
       logic [31:0] service;
       b = wb[i+3];
-      service = fin[i][T_ID1] ? {24'd0, b} : (fin[i][T_ID2] ? {16'd0, v16[i]} : v32[i]);
-      if (dec_items[i]) begin
-        items_next = (items0 == MAXC) ? MAXC : items0 - 24'd1;
-        items_one_next = items_two0;
-        items_two_next = (items0 == 24'd3);
-      end
-      if (set_args[i]) begin
-        args_raw_next = lenc[i];
-        args_corr_next = 3'd0;
-        args_set_eq = len_flags[i][7:1];
-      end
-      if (dec_args[i]) begin
-        args_corr_next = args_corr_next + 3'd1;
-        args_set_eq = {1'b0, args_set_eq[7:2]};
-      end
-      if (set_elems[i]) begin
-        elems_raw_next = lenc[i];
-        elems_corr_next = 3'd0;
-        elems_set_eq = len_flags[i][7:1];
-      end
-      if (dec_elems[i]) begin
-        elems_corr_next = elems_corr_next + 3'd1;
-        elems_set_eq = {1'b0, elems_set_eq[7:2]};
-      end
-      if (fin[i][LIST_N]) begin
-        items_next = lenc[i];
-        items_one_next = len_flags[i][1];
-        items_two_next = len_flags[i][2];
-      end
-      if (fin[i][J_N]) begin
-        items_next = {16'd0, b};
-        items_one_next = (b == 8'd1);
-        items_two_next = (b == 8'd2);
-      end
-      if (fin[i][T_ID1] || fin[i][T_ID2] || fin[i][T_ID4]) begin
+      byte_is = fr_class[i];
+      service = fin_v[i][T_ID1] ? {24'd0, b} : (fin_v[i][T_ID2] ? {16'd0, v16[i]} : v32[i]);
+      if (fin_v[i][T_ID1] || fin_v[i][T_ID2] || fin_v[i][T_ID4]) begin
         svc_next = (service == 32'd673) ? SVC_WRITE : ((service == 32'd712) ? SVC_CALL : SVC_OTHER);
       end
-      if (fin[i][V_ENC]) begin
+      if (fin_v[i][V_ENC]) begin
         vt_next = b[4:0];
         varr_next = b[7];
         vdims_next = b[6];
       end
-      if (fin[i][node(X_VX, N_ENC)]) begin
+      if (fin_v[i][node(X_VX, N_ENC)]) begin
         vxf_next = b[7:6];
       end
-      if (fin[i][V_LT_M]) begin
+      if (fin_v[i][V_LT_M]) begin
         ltm_next = b[1];
       end
-      if (fin[i][DV_MASK]) begin
+      if (fin_v[i][DV_MASK]) begin
         tail_next = tail_of(b[5:1]);
       end
-      if (fin[i][J_RR] || fin[i][A_RR] || fin[i][U_RR]) begin
+      if (fin_v[i][J_RR] || fin_v[i][A_RR] || fin_v[i][U_RR]) begin
         ref_next = be[i+2];
       end
-      if (fin[i][J_D]) begin
+      if (fin_v[i][J_D]) begin
         pval_next = be[i];
         dval_next = be[i+2];
       end
-      if (fin[i][J_FUNC]) begin
-        kind_next = (b == 8'h05);
+      if (fin_v[i][J_FUNC]) begin
+        kind_next = byte_is.five;
       end
-      if (fin[i][I_C]) begin
+      if (fin_v[i][I_C]) begin
         len_next = item_length(wb[i+1], be[i+2]);
       end
-      if (fin[i][I_DBA]) begin
+      if (fin_v[i][I_DBA]) begin
         key_next = {b, be[i+1]};
       end
+    end
+
+  end
+
+  // item and argument counters: the last lane that sets or counts wins
+  always_comb begin
+    logic [3:0]  items_hit;
+    logic [3:0]  items_win;
+    logic [3:0]  args_win;
+    logic [3:0]  elems_win;
+    logic [2:0]  args_decs [5];
+    logic [2:0]  elems_decs [5];
+    logic [23:0] items_dec;
+
+    // counter values equal to 0 to 8 at the start of the word
+    for (int v = 0; v <= 8; v++) begin
+      args_eq_ext[v] = (args0 == 24'(v));
+      elems_eq_ext[v] = (elems0 == 24'(v));
+    end
+
+    // count the decrements from each lane to the end of the word
+    args_decs[4] = 3'd0;
+    elems_decs[4] = 3'd0;
+    for (int i = 3; i >= 0; i--) begin
+      args_decs[i] = args_decs[i+1] + 3'(dec_args[i]);
+      elems_decs[i] = elems_decs[i+1] + 3'(dec_elems[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      items_hit[i] = dec_items[i] | fin_v[i][LIST_N] | fin_v[i][J_N];
+    end
+    for (int i = 0; i < 4; i++) begin
+      items_win[i] = items_hit[i] && ((items_hit >> (i + 1)) == 4'd0);
+      args_win[i] = set_args[i] && ((set_args >> (i + 1)) == 4'd0);
+      elems_win[i] = set_elems[i] && ((set_elems >> (i + 1)) == 4'd0);
+    end
+
+    items_dec = (items0 == MAXC) ? MAXC : add_small(items0, -5'sd1);
+    items_next = (items_hit == 4'd0) ? items0 : '0;
+    items_one_next = (items_hit == 4'd0) && items_one0;
+    items_two_next = (items_hit == 4'd0) && items_two0;
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0]  b;
+      byte_class_t byte_is;
+      b = wb[i+3];
+      byte_is = fr_class[i];
+      if (fin_v[i][J_N]) begin
+        items_next = items_next | ({24{items_win[i]}} & {16'd0, b});
+        items_one_next = items_one_next | (items_win[i] && byte_is.one);
+        items_two_next = items_two_next | (items_win[i] && byte_is.two);
+      end else if (fin_v[i][LIST_N]) begin
+        items_next = items_next | ({24{items_win[i]}} & lenc[i]);
+        items_one_next = items_one_next | (items_win[i] && len_flags[i][1]);
+        items_two_next = items_two_next | (items_win[i] && len_flags[i][2]);
+      end else begin
+        items_next = items_next | ({24{items_win[i]}} & items_dec);
+        items_one_next = items_one_next | (items_win[i] && items_two0);
+        items_two_next = items_two_next | (items_win[i] && (items0 == 24'd3));
+      end
+    end
+
+    // a set loads the new count and the decrements after it correct it
+    args_raw_next = (set_args == 4'd0) ? args0 : '0;
+    args_corr_next = (set_args == 4'd0) ? args_decs[0] : 3'd0;
+    args_set_eq = '0;
+    elems_raw_next = (set_elems == 4'd0) ? elems0 : '0;
+    elems_corr_next = (set_elems == 4'd0) ? elems_decs[0] : 3'd0;
+    elems_set_eq = '0;
+    for (int i = 0; i < 4; i++) begin
+      args_raw_next = args_raw_next | ({24{args_win[i]}} & lenc[i]);
+      args_corr_next = args_corr_next | ({3{args_win[i]}} & args_decs[i]);
+      args_set_eq = args_set_eq | ({7{args_win[i]}} & (len_flags[i][7:1] >> args_decs[i]));
+      elems_raw_next = elems_raw_next | ({24{elems_win[i]}} & lenc[i]);
+      elems_corr_next = elems_corr_next | ({3{elems_win[i]}} & elems_decs[i]);
+      elems_set_eq = elems_set_eq | ({7{elems_win[i]}} & (len_flags[i][7:1] >> elems_decs[i]));
     end
 
     // the flags follow the last set and the decrements after it, or the start value
@@ -1336,6 +1430,9 @@ module dpi_aligner
   logic [20:0] item_offset;
   logic [17:0] item_length_out;
 
+  // A word holds at most one item end, because every item is longer than a word, so the
+  // fields are selected by the end alone. The decoder clears them when al_item is low,
+  // which keeps the failure terms off their paths.
   always_comb begin
     item = 1'b0;
     item_kind = KIND_READ;
@@ -1343,23 +1440,18 @@ module dpi_aligner
     item_offset = '0;
     item_length_out = 18'd1;
     for (int i = 0; i < 4; i++) begin
-      if (item_at[i] && !mal[i] && !failed_before[i]) begin
-        item = 1'b1;
-        if (!proto) begin
-          item_kind = kind0 ? KIND_WRITE : KIND_READ;
-          item_key = {5'd0, key0};
-          if (i >= 3) begin
-            item_key = {5'd0, wb[i], be[i-2]};
-          end
-          item_offset = {wb[i+1], wb[i+2], wb[i+3][7:3]};
-          item_length_out = len0;
-        end else if (fin[i][WV_ATTR]) begin
-          item_kind = KIND_WRITE;
-          item_offset = v32[i][20:0];
-        end else begin
-          item_kind = KIND_CALL;
-        end
+      item = item | (item_at[i] & !mal[i] & !failed_before[i]);
+      if (!proto) begin
+        item_kind = item_kind | ({2{item_at[i]}} & (kind0 ? KIND_WRITE : KIND_READ));
+        item_key = item_key | ({29{item_at[i]}} & ((i >= 3) ? {5'd0, wb[i], be[i-2]} : {5'd0, key0}));
+        item_offset = item_offset | ({21{item_at[i]}} & {wb[i+1], wb[i+2], wb[i+3][7:3]});
+      end else begin
+        item_kind = item_kind | ({2{item_at[i]}} & (fin[i][WV_ATTR] ? KIND_WRITE : KIND_CALL));
+        item_offset = item_offset | ({21{item_at[i] & fin[i][WV_ATTR]}} & v32[i][20:0]);
       end
+    end
+    if (!proto && (item_at != 4'd0)) begin
+      item_length_out = len0;
     end
   end
 
@@ -1368,9 +1460,9 @@ module dpi_aligner
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic [5:0] b;
-      logic       in_field;
-      b = wb[i+3][5:0];
+      byte_class_t byte_is;
+      logic        in_field;
+      byte_is = fr_class[i];
       hash_role[i] = H_NONE;
       in_field = 1'b0;
       for (int x = X_WV; x <= X_ME; x++) begin
@@ -1394,10 +1486,10 @@ module dpi_aligner
       if (in_field) begin
         hash_role[i] = H_BYTE;
       end
-      if ((fin[i][node(X_WV, N_ENC)] || fin[i][node(X_OB, N_ENC)]) && (b >= 6'd2) && (b <= 6'd5)) begin
+      if ((fin[i][node(X_WV, N_ENC)] || fin[i][node(X_OB, N_ENC)]) && (|byte_is.low_equal[5:2])) begin
         hash_role[i] = H_TYPE_FRESH;
       end
-      if (fin[i][node(X_ME, N_ENC)] && (b >= 6'd2) && (b <= 6'd5)) begin
+      if (fin[i][node(X_ME, N_ENC)] && (|byte_is.low_equal[5:2])) begin
         hash_role[i] = H_TYPE_CONT;
       end
       if (fin[i][node(X_WV, N_F1)] || fin[i][node(X_OB, N_F1)]) begin
@@ -1418,66 +1510,55 @@ module dpi_aligner
     end
   end
 
+  // gather the end state of the word
+  always_comb begin
+    next.phase = p_next;
+    next.rem_raw = rem_raw_next;
+    next.rem_corr = rem_corr_next;
+    next.rem_eq = rem_eq_next;
+    next.rem_gt = rem_gt_next;
+    next.hist = hist_next;
+    next.hist_n = ~hist_next;
+    next.items = items_next;
+    next.items_one = items_one_next;
+    next.items_two = items_two_next;
+    next.args_raw = args_raw_next;
+    next.args_corr = args_corr_next;
+    next.args_eq = args_eq_next;
+    next.elems_raw = elems_raw_next;
+    next.elems_corr = elems_corr_next;
+    next.elems_eq = elems_eq_next;
+    next.svc = svc_next;
+    next.vt = vt_next;
+    next.varr = varr_next;
+    next.vdims = vdims_next;
+    next.vxf = vxf_next;
+    next.ltm = ltm_next;
+    next.tail = tail_next;
+    next.ref16 = ref_next;
+    next.pval = pval_next;
+    next.dval = dval_next;
+    next.key = key_next;
+    next.len = len_next;
+    next.kind = kind_next;
+  end
+
   // live state registers
+  // The restored state is loaded here, behind the walk, so the walk never waits for
+  // the restore select. The write-back reads its own copy, which a restore leaves alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= '0;
-      rem_raw <= 24'd1;
-      rem_corr <= '0;
-      rem_eq_r <= 4'b0001;
-      rem_gt_r <= '0;
-      hist <= '0;
-      items <= '0;
-      items_one <= 1'b0;
-      items_two <= 1'b0;
-      args_raw <= '0;
-      args_corr <= '0;
-      args_eq_r <= '0;
-      elems_raw <= '0;
-      elems_corr <= '0;
-      elems_eq_r <= '0;
-      svc <= '0;
-      vt <= '0;
-      varr <= 1'b0;
-      vdims <= 1'b0;
-      vxf <= '0;
-      ltm <= 1'b0;
-      tail <= '0;
-      ref16 <= '0;
-      pval <= '0;
-      dval <= '0;
-      key <= '0;
-      len <= '0;
-      kind <= 1'b0;
-    end else if (inspect) begin
-      phase <= p_next;
-      rem_raw <= rem_raw_next;
-      rem_corr <= rem_corr_next;
-      rem_eq_r <= rem_eq_next;
-      rem_gt_r <= rem_gt_next;
-      hist <= hist_next;
-      items <= items_next;
-      items_one <= items_one_next;
-      items_two <= items_two_next;
-      args_raw <= args_raw_next;
-      args_corr <= args_corr_next;
-      args_eq_r <= args_eq_next;
-      elems_raw <= elems_raw_next;
-      elems_corr <= elems_corr_next;
-      elems_eq_r <= elems_eq_next;
-      svc <= svc_next;
-      vt <= vt_next;
-      varr <= varr_next;
-      vdims <= vdims_next;
-      vxf <= vxf_next;
-      ltm <= ltm_next;
-      tail <= tail_next;
-      ref16 <= ref_next;
-      pval <= pval_next;
-      dval <= dval_next;
-      key <= key_next;
-      len <= len_next;
-      kind <= kind_next;
+      live <= WALK_RESET;
+      last <= WALK_RESET;
+    end else begin
+      if (restore_in) begin
+        live <= restored;
+      end else if (inspect) begin
+        live <= next;
+      end
+      if (inspect) begin
+        last <= next;
+      end
     end
   end
 
@@ -1492,23 +1573,24 @@ module dpi_aligner
   always_comb begin
     code_out = 8'd0;
     in_expanded = 1'b0;
-    in_func = phase[J_FUNC] | phase[J_N];
+    in_func = last.phase[J_FUNC] | last.phase[J_N];
     for (int q = 0; q < NP; q++) begin
-      if (phase[q]) begin
-        code_out = (q == T_ENC) ? 8'd0 : 8'(q);
-        if (expanded_phase(q)) begin
-          in_expanded = 1'b1;
-        end
+      if (q != T_ENC) begin
+        code_out = code_out | ({8{last.phase[q]}} & 8'(q));
+      end
+      if (expanded_phase(q)) begin
+        in_expanded = in_expanded | last.phase[q];
       end
     end
-    rem_out = (rem_raw == MAXC) ? MAXC - 24'd1 : rem_raw - 24'(rem_corr) - 24'd1;
-    args_out = (args_raw == MAXC) ? MAXC : args_raw - 24'(args_corr);
-    elems_out = (elems_raw == MAXC) ? MAXC : elems_raw - 24'(elems_corr);
+    rem_out = (last.rem_raw == MAXC) ? MAXC - 24'd1 : add_small(last.rem_raw, -(5'(last.rem_corr) + 5'd1));
+    args_out = (last.args_raw == MAXC) ? MAXC : add_small(last.args_raw, -5'(last.args_corr));
+    elems_out = (last.elems_raw == MAXC) ? MAXC : add_small(last.elems_raw, -5'(last.elems_corr));
     if (al_info.proto) begin
-      al_walker = {in_expanded ? vxf : {1'b0, ltm}, vdims, varr, vt, svc, elems_out,
-                   (svc == SVC_WRITE) ? {19'd0, tail} : args_out, items, hist, rem_out, code_out};
+      al_walker = {in_expanded ? last.vxf : {1'b0, last.ltm}, last.vdims, last.varr, last.vt, last.svc, elems_out,
+                   (last.svc == SVC_WRITE) ? {19'd0, last.tail} : args_out, last.items, last.hist, rem_out, code_out};
     end else begin
-      al_walker = {len[17:8], kind, in_func ? {8'd0, pval} : key, len[7:0], dval, ref16, items[7:0], hist, rem_out, code_out};
+      al_walker = {last.len[17:8], last.kind, in_func ? {8'd0, last.pval} : last.key, last.len[7:0], last.dval,
+                   last.ref16, last.items[7:0], last.hist, rem_out, code_out};
     end
   end
 

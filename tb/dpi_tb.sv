@@ -1058,6 +1058,85 @@ module dpi_tb;
       return packet;
     endfunction
 
+    function automatic bytes_t le32(logic [31:0] value);
+      return '{value[7:0], value[15:8], value[23:16], value[31:24]};
+    endfunction
+
+    // OPC UA OPN request with the None policy and a certificate of the given length, after a HEL
+    // chunk of 10 to 12 bytes that puts the certificate's first byte in lane 1 to 3
+    function automatic bytes_t ua_hello_open(logic [31:0] request_id, int certificate, int hello = 10);
+      string  policy = "http://opcfoundation.org/UA/SecurityPolicy#None";
+      bytes_t body;
+      bytes_t message = '{"H", "E", "L", "F", 8'(hello), 8'd0, 8'd0, 8'd0};
+      while (message.size() < hello) message.push_back(8'd0);
+      body = {body, le32(32'd0)};
+      body = {body, le32(32'(policy.len()))};
+      for (int k = 0; k < policy.len(); k++) body.push_back(policy[k]);
+      body = {body, le32(32'(certificate))};
+      for (int k = 0; k < certificate; k++) body.push_back(8'(k * 7));
+      body = {body, le32(32'd0)};
+      body = {body, le32(32'd1)};
+      body = {body, le32(request_id)};
+      body.push_back(8'h01);
+      body.push_back(8'h00);
+      body.push_back(8'hBE);
+      body.push_back(8'h01);
+      for (int k = 0; k < 20; k++) body.push_back(8'h00);
+      message.push_back("O");
+      message.push_back("P");
+      message.push_back("N");
+      message.push_back("F");
+      message = {message, le32(32'(8 + body.size()))};
+      foreach (body[k]) message.push_back(body[k]);
+      return message;
+    endfunction
+
+    // OPC UA OPN response with the None policy and no certificates
+    function automatic bytes_t ua_open_response(logic [31:0] request_id);
+      string  policy = "http://opcfoundation.org/UA/SecurityPolicy#None";
+      bytes_t body;
+      bytes_t message = '{"O", "P", "N", "F"};
+      body = {body, le32(32'd0)};
+      body = {body, le32(32'(policy.len()))};
+      for (int k = 0; k < policy.len(); k++) body.push_back(policy[k]);
+      body = {body, le32(32'hFFFF_FFFF)};
+      body = {body, le32(32'hFFFF_FFFF)};
+      body = {body, le32(32'd1)};
+      body = {body, le32(request_id)};
+      body.push_back(8'h01);
+      body.push_back(8'h00);
+      body.push_back(8'hBE);
+      body.push_back(8'h01);
+      for (int k = 0; k < 20; k++) body.push_back(8'h00);
+      message = {message, le32(32'(8 + body.size()))};
+      foreach (body[k]) message.push_back(body[k]);
+      return message;
+    endfunction
+
+    // OPC UA MSG chunk of a Write request with one WriteValue: the Value attribute of NodeId
+    // ns=2;i=1001 set to a ByteString of the given length
+    function automatic bytes_t ua_write_bytes(logic [31:0] request_id, int length);
+      bytes_t header = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hD9, 8'h01};
+      bytes_t node = '{8'h02, 8'h02, 8'h00, 8'hE9, 8'h03, 8'h00, 8'h00};
+      bytes_t body = '{8'h01, 8'h00, 8'hA1, 8'h02};
+      bytes_t message = '{"M", "S", "G", "F"};
+      body = {body, header, le32(32'd1), le32(32'd0), le32(32'hFFFF_FFFF), le32(32'd10000)};
+      body = {body, '{8'h00, 8'h00, 8'h01}, le32(32'd0), le32(32'd1), node, le32(32'd13), le32(32'hFFFF_FFFF)};
+      body = {body, '{8'h01, 8'h0F}, le32(32'(length))};
+      for (int k = 0; k < length; k++) body.push_back(8'(k * 5));
+      message = {message, le32(32'(24 + body.size())), le32(32'd7), le32(32'd1), le32(32'd1), le32(request_id), body};
+      return message;
+    endfunction
+
+    // OPC UA MSG chunk of a WriteResponse
+    function automatic bytes_t ua_write_response(logic [31:0] request_id);
+      bytes_t message = '{"M", "S", "G", "F"};
+      message = {message, le32(32'd48), le32(32'd7), le32(32'd1), le32(32'd1), le32(request_id)};
+      message = {message, '{8'h01, 8'h00, 8'hA4, 8'h02}};
+      for (int k = 0; k < 20; k++) message.push_back(8'h00);
+      return message;
+    endfunction
+
     function automatic bytes_t slice(bytes_t data, int first, int count);
       bytes_t part;
       for (int i = first; i < first + count && i < data.size(); i++) part.push_back(data[i]);
@@ -1140,6 +1219,13 @@ module dpi_tb;
       int          values[NUM_COUNTERS];
       int          dropped;
       int          long_index;
+      bytes_t      ack;
+      bytes_t      ack_data;
+      bytes_t      ack_parameters;
+      bytes_t      opn;
+      bytes_t      request;
+      bytes_t      job_data;
+      bytes_t      none;
 
       start_up();
 
@@ -1151,15 +1237,101 @@ module dpi_tb;
       send_allowed(1, 0, s7_read_job(16'h0101, 2, 1, 0, 100, 4));
       send_allowed(1, 1, s7_read_ack(16'h0101));
       send_allowed(2, 0, s7_setup_job(16'h0202));
+
+      // Cut an acknowledgement after its data length and send a job in between, so that the
+      // skip of its last 32 bytes is saved and restored, and its TPKT length of 49 borrows.
+      send_allowed(1, 0, s7_read_job(16'h0111, 1, 1, 8, 0, 4));
+      ack_parameters = '{8'h04, 8'h01};
+      ack_data = '{8'hFF, 8'h04, 8'h00, 8'hC0};
+      while (ack_data.size() < 28) ack_data.push_back(8'(ack_data.size()));
+      ack = tpkt(s7_pdu(8'h03, 16'h0111, ack_parameters, ack_data));
+      send_allowed(1, 1, slice(ack, 0, 17));
+      send_allowed(1, 0, s7_setup_job(16'h0112));
+      send_allowed(1, 1, slice(ack, 17, ack.size() - 17));
+      send_allowed(1, 1, s7_setup_ack(16'h0112));
       drain();
       foreach (values[n]) values[n] = 0;
-      values[CNT_SEGMENTS] = 3;
-      values[CNT_ALLOWED] = 3;
-      values[CNT_ITEMS] = 2;
-      values[CNT_REQUESTS] = 2;
-      values[CNT_MATCHED] = 1;
+      values[CNT_SEGMENTS] = 8;
+      values[CNT_ALLOWED] = 8;
+      values[CNT_ITEMS] = 3;
+      values[CNT_REQUESTS] = 4;
+      values[CNT_MATCHED] = 3;
       check_counters(values);
       $display("[%s] %s: traffic before the reset checked, %0d verdicts", now(), test_name, verdicts_checked);
+
+      // Send an OPN with a 64 KiB certificate in 45 segments, with S7comm pairs in between, so
+      // that the framer's counts borrow across bits 4 to 16 as they run down and are restored.
+      open_session(3, 1'b1, 1'b1, 32'd3000, 32'd7000);
+      opn = ua_hello_open(32'h3344, 65536);
+      for (int at = 0, part = 0; at < opn.size(); part++) begin
+        int size = 1460 + part % 3;
+        if (size > opn.size() - at) size = opn.size() - at;
+        send_allowed(3, 0, slice(opn, at, size));
+        at += size;
+        if (part % 8 == 3) begin
+          send_allowed(2, 0, s7_setup_job(16'h0500 + 16'(part)));
+          send_allowed(2, 1, s7_setup_ack(16'h0500 + 16'(part)));
+        end
+      end
+      send_allowed(3, 1, ua_open_response(32'h3344));
+
+      // certificates of 32 KiB from lanes 1 to 3, whose counts keep bit 15 while the lower bits borrow
+      for (int hello = 10; hello <= 12; hello++) begin
+        opn = ua_hello_open(32'h3345 + 32'(hello), 32768, hello);
+        for (int at = 0; at < opn.size(); at += 1460) begin
+          send_allowed(3, 0, slice(opn, at, 1460));
+        end
+        send_allowed(3, 1, ua_open_response(32'h3345 + 32'(hello)));
+      end
+      drain();
+      $display("[%s] %s: OPN of 64 KiB and 32 KiB certificates checked, %0d verdicts", now(), test_name,
+               verdicts_checked);
+
+      // An acknowledgement with 32 KiB to skip, cut after its data length and resumed after a job,
+      // so that the saved skip count of 0x8000 borrows across bits 4 to 15.
+      send_allowed(1, 0, s7_read_job(16'h0121, 1, 1, 16, 0, 4));
+      ack_data = '{8'hFF, 8'h04, 8'h7F, 8'hE0};
+      while (ack_data.size() < 32764) ack_data.push_back(8'(ack_data.size()));
+      ack = tpkt(s7_pdu(8'h03, 16'h0121, ack_parameters, ack_data));
+      send_allowed(1, 1, slice(ack, 0, 17));
+      send_allowed(1, 0, s7_setup_job(16'h0122));
+      for (int at = 17; at < ack.size(); at += 1460) begin
+        send_allowed(1, 1, slice(ack, at, 1460));
+      end
+      send_allowed(1, 1, s7_setup_ack(16'h0122));
+      drain();
+      $display("[%s] %s: acknowledgement of %0d bytes in %0d segments checked, %0d verdicts", now(), test_name,
+               ack.size(), (ack.size() - 17 + 1459) / 1460 + 1, verdicts_checked);
+
+      // A Write of a 512 KiB ByteString, cut after the ByteString's length and resumed after
+      // an S7comm pair, so that the aligner saves a count of 0x80000 that borrows into bit 19.
+      open_session(4, 1'b1, 1'b0, 32'd4000, 32'd8000);
+      insert_rule(rule_word(1'b0, 1'b1, 1'b0, 29'h1DA6CF3B, 0, 0, 1023), place);
+      request = ua_write_bytes(32'h4455, 524288);
+      send_allowed(4, 0, slice(request, 0, 86));
+      send_allowed(2, 0, s7_setup_job(16'h0600));
+      send_allowed(2, 1, s7_setup_ack(16'h0600));
+      for (int at = 86; at < request.size(); at += 1460) begin
+        send_allowed(4, 0, slice(request, at, 1460));
+      end
+      send_allowed(4, 1, ua_write_response(32'h4455));
+      drain();
+      $display("[%s] %s: Write of a 512 KiB ByteString checked, %0d verdicts", now(), test_name, verdicts_checked);
+
+      // Jobs without parameters and with 1 to 3 data bytes, after COTP fillers of 7 to 10 bytes,
+      // so that their data skips start in every lane and end in the same word or the next.
+      for (int size = 1; size <= 3; size++) begin
+        for (int filler = 7; filler <= 10; filler++) begin
+          logic [15:0] reference = 16'h0700 + 16'(16 * size + filler);
+          job_data.delete();
+          for (int k = 1; k <= size; k++) job_data.push_back(8'(k));
+          send_allowed(1, 0, {cotp_filler(filler), tpkt(s7_pdu(8'h01, reference, none, job_data))});
+          send_allowed(1, 1, tpkt(s7_pdu(8'h03, reference, none, none)));
+        end
+      end
+      drain();
+      $display("[%s] %s: jobs with short data skips in every lane checked, %0d verdicts", now(), test_name,
+               verdicts_checked);
 
       // move every writable register away from its reset value
       cfg_write(REG_CONTROL, 32'h1);
