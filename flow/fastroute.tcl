@@ -1,9 +1,11 @@
 # Global routing layers
 
-# Keep Metal2 and Metal3 loose, where detailed routing crowds.
+# Keep Metal2 and Metal3 loose, where detailed routing crowds. Metal4 and
+# Metal5 carry the clocks and stay at a fifth of their use, so they are
+# derated little; at 0.15 the clocks overflowed by the SRAM corners.
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.45
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
