@@ -310,6 +310,12 @@ Clock tree
 The ``clk_core`` tree starts at a root buffer by its pin, runs a trunk to the sink centroid, and adds root delay so that the mean insertion delay is 2.7 ns at the slow corner, with at most 0.6 ns of skew over all flop and SRAM clock pins at every corner.
 The ``clk_cfg`` tree gets the same mean insertion delay and skew, because the register port's neighbours are balanced to 2.7 ns too, and a short tree would fail hold at the neighbour on every ``cfg_*`` output.
 The project's own clock script measures both over every sink, SRAMs included, because the sign-off figures count registers only.
+
+The tree builder makes clusters of at most 8 sinks, because of the kit's fanout limit, and places trunk buffers 400 um apart with clock wires estimated on Metal4, where global routing keeps them.
+Its macro tree holds the SRAMs and the clock gates in clusters of 8 within 200 um, so the register tree needs no delay buffers to match it.
+The tree then comes to about 2.2 ns at the slow corner.
+A strong buffer behind each clock pin drives the root, and delay cells ahead of it bring the mean to 2.7 ns.
+Each SRAM clock pin is driven from its own buffer on an ancestor net of the tree, chosen so that it arrives about 0.35 ns before the SRAM's read flops, because the carry macros' read path cannot give up a late clock.
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``, on register banks that load rarely: the session table, the collision store, the queues and the counters.
 
 Scan

@@ -1,19 +1,19 @@
-# Deliberate test bug: clock u_rule0's SRAM from the leaf buffer of one of its read flops
+# Deliberate test bug: clock u_rule0's SRAM from the leaf clock net of one of its read flops
 
+source flow/sram_clocks.tcl
 set block [ord::get_db_block]
 set sram [$block findInst u_rule0.u_macro]
 set clock_pin [$sram findITerm A_CLK]
 
-# Find a read-data flop and its clock net
-set flop ""
-foreach iterm [$sram getITerms] {
-  if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-  foreach load [[$iterm getNet] getITerms] {
-    if {[[[$load getInst] getMaster] isSequential]} { set flop [$load getInst] }
+# Find a read flop with a clock pin
+set leaf ""
+foreach flop [::dpi_read_flops $sram A] {
+  set pin [$flop findITerm CLK]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    set leaf [$pin getNet]
+    break
   }
-  if {$flop ne ""} break
 }
-set leaf [[$flop findITerm CLK] getNet]
 
 # Move the SRAM clock pin onto that leaf net
 $clock_pin disconnect
