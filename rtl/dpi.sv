@@ -102,7 +102,8 @@ module dpi
   logic         seg_done;
   logic         block_valid;
   logic [7:0]   block_sd;
-  logic [255:0] blocked;
+  logic [7:0]   next_sd;
+  logic         look_blocked;
 
   // register port to the units
   logic        pause;
@@ -200,7 +201,8 @@ module dpi
     .seg_done          (seg_done),
     .block_valid       (block_valid),
     .block_sd          (block_sd),
-    .blocked           (blocked),
+    .look_sd           (next_sd),
+    .look_blocked      (look_blocked),
     .pause             (pause),
     .drained           (drained),
     .ctx_req           (ctx_req),
@@ -373,6 +375,7 @@ module dpi
     .trk_rec       (trk_rec),
     .out_valid     (chk_valid),
     .out_rec       (chk_rec),
+    .next_sd       (next_sd),
     .item_deny     (item_deny),
     .item_reason   (item_reason),
     .seed0         (seed0),
@@ -432,7 +435,8 @@ module dpi
     .trk_full        (trk_full),
     .trk_unsolicited (trk_unsolicited),
     .insert_ok       (insert_ok),
-    .blocked         (blocked),
+    .next_sd         (next_sd),
+    .look_blocked    (look_blocked),
     .block_valid     (block_valid),
     .block_sd        (block_sd),
     .vd_valid        (vd_valid),

@@ -35,7 +35,8 @@ module dpi_intake
   input  logic                  seg_done,
   input  logic                  block_valid,
   input  logic [7:0]            block_sd,
-  output logic [255:0]          blocked,
+  input  logic [7:0]            look_sd,
+  output logic                  look_blocked,
 
   input  logic                  pause,
   output logic                  drained,
@@ -94,6 +95,7 @@ module dpi_intake
   logic        beat_push;
 
   // session table
+  logic [255:0] blocked;
   logic [127:0] session_open;
   logic [127:0] session_proto;
   logic [127:0] session_allow;
@@ -429,6 +431,20 @@ module dpi_intake
     assign session_proto[8*g +: 8] = proto_q;
     assign session_allow[8*g +: 8] = allow_q;
     assign blocked[16*g +: 16]     = block_q | block_set;
+  end
+
+  // Give the verdict the blocked bit that look_sd will have in the next
+  // cycle. The verdict adds its own block of this cycle.
+  logic look_write;
+
+  assign look_write = session_write && op_index[6:0] == look_sd[7:1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_blocked <= 1'b0;
+    end else begin
+      look_blocked <= look_write ? op_wdata[3 + int'(look_sd[0])] : blocked[look_sd];
+    end
   end
 
   // One look-up serves the first beat and a SESSION read. It takes two

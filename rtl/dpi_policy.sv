@@ -16,6 +16,7 @@ module dpi_policy
 
   output logic        out_valid,
   output rec_t        out_rec,
+  output logic [7:0]  next_sd,
   output logic        item_deny,
   output logic [3:0]  item_reason,
 
@@ -604,5 +605,9 @@ module dpi_policy
   always_ff @(posedge clk) begin
     out_rec <= stage2.rec;
   end
+
+  // Show the next record's session-direction a cycle early, so the verdict
+  // can register its blocked bit.
+  assign next_sd = {stage2.rec.seg.session, stage2.rec.seg.dir};
 
 endmodule

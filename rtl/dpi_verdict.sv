@@ -17,7 +17,8 @@ module dpi_verdict
   input  logic                    trk_unsolicited,
   output logic                    insert_ok,
 
-  input  logic [255:0]            blocked,
+  input  logic [7:0]              next_sd,
+  input  logic                    look_blocked,
   output logic                    block_valid,
   output logic [7:0]              block_sd,
 
@@ -46,7 +47,22 @@ module dpi_verdict
 
   assign inspect = in_rec.seg.cls == CLS_INSPECT;
   assign sd = {in_rec.seg.session, in_rec.seg.dir};
-  assign sd_blocked = blocked[sd];
+
+  // The intake registers the blocked bit of next_sd, which is this record's
+  // session-direction, one cycle ahead. A block made by the record before
+  // reaches the intake's table too late for that look-up, so it is compared
+  // here.
+  logic block_again;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_again <= 1'b0;
+    end else begin
+      block_again <= block_valid & (block_sd == next_sd);
+    end
+  end
+
+  assign sd_blocked = look_blocked | block_again;
 
   // Denials in stream order: the item, or the request or response that
   // ends the message, then the parser's own denial, after which nothing
