@@ -89,6 +89,7 @@ module dpi_intake
   logic        boundary;
   logic        beat_first;
   logic        look_other;
+  logic        beat_start;
   logic [7:0]  beat_sd;
   logic [31:0] beat_seq;
   logic [2:0]  beat_bytes;
@@ -99,7 +100,7 @@ module dpi_intake
   logic [127:0] session_open;
   logic [127:0] session_proto;
   logic [127:0] session_allow;
-  logic [3:0]   look_group;
+  logic [15:0]  look_hot;
   logic [7:0]   group_open;
   logic [7:0]   group_proto;
   logic [7:0]   group_allow;
@@ -118,6 +119,8 @@ module dpi_intake
   logic        op_sel;
   logic [7:0]  op_index;
   logic [31:0] op_wdata;
+  logic [15:0] op_group;
+  logic [7:0]  op_bit;
   logic        op_clk;
   logic        read_clk;
   logic [1:0]  op_wait;
@@ -201,6 +204,7 @@ module dpi_intake
   logic [2:0]  record_head;
   logic [2:0]  record_tail;
   logic [2:0]  record_count;
+  logic [2:0]  record_count_next;
 
   // state fetch
   logic        fetch_go;
@@ -235,6 +239,8 @@ module dpi_intake
   logic        mark_low;
   logic        mark_high;
   logic        forward_now;
+  logic        slot_valid_next;
+  logic        fetch_go_next;
   logic        cancel_slot;
   logic        parse_load;
   logic        low_load;
@@ -341,14 +347,15 @@ module dpi_intake
       last_beat  <= 1'b0;
     end else begin
       beat_valid <= in_tvalid & in_tready;
-      beat_first <= in_tvalid & in_tready & (beat_valid ? beat_last : boundary);
-      look_other <= !(in_tvalid & in_tready & (beat_valid ? beat_last : boundary));
+      beat_first <= beat_start;
+      look_other <= !beat_start;
       last_beat  <= in_tvalid & in_tready & !(beat_valid ? beat_last : boundary) & in_tlast;
       if (beat_valid) begin
         boundary <= beat_last;
       end
     end
   end
+  assign beat_start = in_tvalid & in_tready & (beat_valid ? beat_last : boundary);
   assign beat_sd    = {beat_user[6:0], beat_user[7]};
   assign beat_seq   = beat_user[39:8];
   assign beat_bytes = {2'd0, beat_keep[0]} + {2'd0, beat_keep[1]} + {2'd0, beat_keep[2]} + {2'd0, beat_keep[3]};
@@ -395,7 +402,7 @@ module dpi_intake
     logic [15:0] block_q;
     logic [15:0] block_set;
 
-    assign group_enable = (session_write && op_index[6:3] == 4'(g)) | block_group[g];
+    assign group_enable = (session_write & op_group[g]) | block_group[g];
     assign block_set    = {16{block_group[g]}} & block_bit;
 
     clock_gate u_gate (
@@ -413,7 +420,7 @@ module dpi_intake
         block_q <= '0;
       end else begin
         for (int k = 0; k < 8; k++) begin
-          if (session_write && op_index[6:0] == 7'(8*g + k)) begin
+          if (session_write & op_group[g] & op_bit[k]) begin
             open_q[k]      <= op_wdata[0];
             proto_q[k]     <= op_wdata[1];
             allow_q[k]     <= op_wdata[2];
@@ -450,13 +457,39 @@ module dpi_intake
   // One look-up serves the first beat and a SESSION read. It takes two
   // cycles: the group of eight sessions is registered in the first, as it
   // stands in that cycle, and the session is picked from it in the second.
-  assign look_group = look_other ? op_index[6:3] : beat_user[6:3];
+  // The group is decoded one-hot a cycle ahead, from the next first beat or
+  // the next register-port index, so the first cycle is one AND-OR level.
+  logic [3:0] look_next;
+
+  assign look_next = beat_start ? in_tuser[6:3] : ctx_req ? ctx_index[6:3] : op_index[6:3];
 
   always_ff @(posedge clk) begin
-    group_open  <= session_open[8*look_group +: 8];
-    group_proto <= session_proto[8*look_group +: 8];
-    group_allow <= session_allow[8*look_group +: 8];
-    group_block <= blocked[16*look_group +: 16];
+    look_hot <= 16'd1 << look_next;
+  end
+
+  logic [7:0]  look_open;
+  logic [7:0]  look_proto;
+  logic [7:0]  look_allow;
+  logic [15:0] look_block;
+
+  always_comb begin
+    look_open  = '0;
+    look_proto = '0;
+    look_allow = '0;
+    look_block = '0;
+    for (int j = 0; j < 16; j++) begin
+      look_open  = look_open | (session_open[8*j +: 8] & {8{look_hot[j]}});
+      look_proto = look_proto | (session_proto[8*j +: 8] & {8{look_hot[j]}});
+      look_allow = look_allow | (session_allow[8*j +: 8] & {8{look_hot[j]}});
+      look_block = look_block | (blocked[16*j +: 16] & {16{look_hot[j]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_open  <= look_open;
+    group_proto <= look_proto;
+    group_allow <= look_allow;
+    group_block <= look_block;
     pick_index  <= look_other ? op_index[2:0] : beat_user[2:0];
   end
 
@@ -482,6 +515,8 @@ module dpi_intake
     op_sel   <= ctx_sel;
     op_index <= ctx_index;
     op_wdata <= ctx_wdata;
+    op_group <= 16'd1 << ctx_index[6:3];
+    op_bit   <= 8'd1 << ctx_index[2:0];
   end
 
   assign session_write = op_pending & op_sel & op_we;
@@ -813,6 +848,8 @@ module dpi_intake
   // ------------------------------------------------------------------
   // Record queue, one entry per segment until its state is fetched
 
+  assign record_count_next = record_count + {2'd0, beat_first} - {2'd0, fetch_go};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_head  <= 3'd0;
@@ -820,8 +857,8 @@ module dpi_intake
       record_count <= 3'd0;
       from_queue   <= 1'b0;
     end else begin
-      record_count <= record_count + {2'd0, beat_first} - {2'd0, fetch_go};
-      from_queue   <= (record_count + {2'd0, beat_first} - {2'd0, fetch_go}) != 3'd0;
+      record_count <= record_count_next;
+      from_queue   <= record_count_next != 3'd0;
       if (beat_first) begin
         record_tail <= (record_tail == 3'(DEPTH - 1)) ? 3'd0 : record_tail + 3'd1;
       end
@@ -930,6 +967,11 @@ module dpi_intake
 
   assign forward_now = forward_live | (fetch_go & collide);
 
+  // Repeat the fetch decision for the next cycle, to register take_wb.
+  assign slot_valid_next = fetch_go | (slot_valid & !first_go);
+  assign fetch_go_next   = !slot_valid_next & !(init_busy && init_count != 8'd255)
+                         & ((record_count_next != 3'd0) | beat_start);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid  <= 1'b0;
@@ -965,9 +1007,7 @@ module dpi_intake
           slot_proto <= pick_proto;
           slot_allow <= pick_allow;
         end
-        if (first_go) begin
-          slot_valid <= 1'b0;
-        end
+        slot_valid <= slot_valid_next;
         if (slot_valid && !slot_known && check2_valid) begin
           slot_known <= 1'b1;
           slot_class <= check_class;
@@ -997,7 +1037,15 @@ module dpi_intake
   // The banks take the write-back in every fetch cycle, so the late collide
   // decision only drives the clock enables. Without a collide such a load is
   // a leftover phase of the previous slot, and the new slot reloads anyway.
-  assign take_wb = forward_live | fetch_go;
+  // The select drives 288 bits, so it is registered from the next cycle's
+  // terms.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_wb <= 1'b0;
+    end else begin
+      take_wb <= forward_next | fetch_go_next;
+    end
+  end
 
   always_comb begin
     if (take_wb) begin
