@@ -102,7 +102,7 @@ module dpi
   logic         seg_done;
   logic         block_valid;
   logic [7:0]   block_sd;
-  logic [7:0]   next_sd;
+  logic [7:0]   look_sd;
   logic         look_blocked;
 
   // register port to the units
@@ -201,7 +201,7 @@ module dpi
     .seg_done          (seg_done),
     .block_valid       (block_valid),
     .block_sd          (block_sd),
-    .look_sd           (next_sd),
+    .look_sd           (look_sd),
     .look_blocked      (look_blocked),
     .pause             (pause),
     .drained           (drained),
@@ -373,9 +373,8 @@ module dpi
     .rec           (rec),
     .trk_valid     (trk_valid),
     .trk_rec       (trk_rec),
-    .out_valid     (chk_valid),
-    .out_rec       (chk_rec),
-    .next_sd       (next_sd),
+    .check_valid   (chk_valid),
+    .check_rec     (chk_rec),
     .item_deny     (item_deny),
     .item_reason   (item_reason),
     .seed0         (seed0),
@@ -428,14 +427,14 @@ module dpi
     .clk             (clk_core),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .in_valid        (chk_valid),
-    .in_rec          (chk_rec),
+    .check_valid     (chk_valid),
+    .check_rec       (chk_rec),
     .item_deny       (item_deny),
     .item_reason     (item_reason),
     .trk_full        (trk_full),
     .trk_unsolicited (trk_unsolicited),
     .insert_ok       (insert_ok),
-    .next_sd         (next_sd),
+    .look_sd         (look_sd),
     .look_blocked    (look_blocked),
     .block_valid     (block_valid),
     .block_sd        (block_sd),

@@ -14,9 +14,8 @@ module dpi_policy
   output logic        trk_valid,
   output rec_t        trk_rec,
 
-  output logic        out_valid,
-  output rec_t        out_rec,
-  output logic [7:0]  next_sd,
+  output logic        check_valid,
+  output rec_t        check_rec,
   output logic        item_deny,
   output logic [3:0]  item_reason,
 
@@ -589,25 +588,19 @@ module dpi_policy
     end
   end
 
-  // outputs
+  // Outputs. The record leaves a cycle ahead of its result, and the
+  // verdict registers it beside the result.
+  assign check_valid = stage2_issue;
+  assign check_rec   = stage2.rec;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid   <= 1'b0;
       item_deny   <= 1'b0;
       item_reason <= RSN_NONE;
     end else begin
-      out_valid   <= stage2_issue;
       item_deny   <= stage2_issue & deny;
       item_reason <= stage2_issue ? reason : RSN_NONE;
     end
   end
-
-  always_ff @(posedge clk) begin
-    out_rec <= stage2.rec;
-  end
-
-  // Show the next record's session-direction a cycle early, so the verdict
-  // can register its blocked bit.
-  assign next_sd = {stage2.rec.seg.session, stage2.rec.seg.dir};
 
 endmodule

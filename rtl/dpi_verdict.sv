@@ -7,9 +7,9 @@ module dpi_verdict
   input  logic                    rst_n,
   input  logic                    scan_en,
 
+  input  logic                    check_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                    in_valid,
-  input  rec_t                    in_rec,
+  input  rec_t                    check_rec,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                    item_deny,
   input  logic [3:0]              item_reason,
@@ -17,7 +17,7 @@ module dpi_verdict
   input  logic                    trk_unsolicited,
   output logic                    insert_ok,
 
-  input  logic [7:0]              next_sd,
+  output logic [7:0]              look_sd,
   input  logic                    look_blocked,
   output logic                    block_valid,
   output logic [7:0]              block_sd,
@@ -40,25 +40,70 @@ module dpi_verdict
   localparam int DEPTH = 15;
   localparam logic [DEPTH-1:0] FIRST = DEPTH'(1);
 
-  // record context
+  // Record register. The policy shows each record a cycle ahead of its
+  // rule result, so the record is registered here with its class and
+  // flags decoded, and the blocked bit is looked up meanwhile.
+  /* verilator lint_off UNUSEDSIGNAL */
+  rec_t       in_rec;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       in_valid;
   logic       inspect;
+  logic       in_seq;
+  logic       in_blocked;
+  logic       in_closed;
+  logic       active_item;
+  logic       active_request;
+  logic       active_response;
+  logic       active_deny;
+  logic       in_end;
+
+  always_ff @(posedge clk) begin
+    in_rec <= check_rec;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid        <= 1'b0;
+      inspect         <= 1'b0;
+      in_seq          <= 1'b0;
+      in_blocked      <= 1'b0;
+      in_closed       <= 1'b0;
+      active_item     <= 1'b0;
+      active_request  <= 1'b0;
+      active_response <= 1'b0;
+      active_deny     <= 1'b0;
+      in_end          <= 1'b0;
+    end else begin
+      in_valid        <= check_valid;
+      inspect         <= check_rec.seg.cls == CLS_INSPECT;
+      in_seq          <= check_rec.seg.cls == CLS_SEQ;
+      in_blocked      <= check_rec.seg.cls == CLS_BLOCKED;
+      in_closed       <= check_rec.seg.cls == CLS_CLOSED;
+      active_item     <= check_valid & (check_rec.seg.cls == CLS_INSPECT) & check_rec.item;
+      active_request  <= check_valid & (check_rec.seg.cls == CLS_INSPECT) & check_rec.request;
+      active_response <= check_valid & (check_rec.seg.cls == CLS_INSPECT) & check_rec.response;
+      active_deny     <= check_valid & (check_rec.seg.cls == CLS_INSPECT) & check_rec.deny;
+      in_end          <= check_valid & check_rec.seg_end;
+    end
+  end
+
   logic [7:0] sd;
   logic       sd_blocked;
 
-  assign inspect = in_rec.seg.cls == CLS_INSPECT;
   assign sd = {in_rec.seg.session, in_rec.seg.dir};
 
-  // The intake registers the blocked bit of next_sd, which is this record's
-  // session-direction, one cycle ahead. A block made by the record before
-  // reaches the intake's table too late for that look-up, so it is compared
-  // here.
+  // The intake registers the blocked bit of look_sd, the session-direction
+  // of the next record. A block made by this record reaches the intake's
+  // table too late for that look-up, so it is compared here.
   logic block_again;
+
+  assign look_sd = {check_rec.seg.session, check_rec.seg.dir};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_again <= 1'b0;
     end else begin
-      block_again <= block_valid & (block_sd == next_sd);
+      block_again <= block_valid & (block_sd == look_sd);
     end
   end
 
@@ -77,10 +122,10 @@ module dpi_verdict
   logic       record_deny;
   logic [3:0] record_reason;
 
-  assign parser_deny = in_valid & inspect & in_rec.deny;
-  assign policy_deny = in_valid & inspect & in_rec.item & item_deny;
-  assign full_deny = in_valid & inspect & in_rec.request & trk_full & !seg_denied & !policy_deny;
-  assign unsolicited_deny = in_valid & inspect & in_rec.response & trk_unsolicited & !seg_denied & !policy_deny;
+  assign parser_deny = active_deny;
+  assign policy_deny = active_item & item_deny;
+  assign full_deny = active_request & trk_full & !seg_denied & !policy_deny;
+  assign unsolicited_deny = active_response & trk_unsolicited & !seg_denied & !policy_deny;
   assign first_deny = policy_deny | full_deny | unsolicited_deny;
   assign record_deny = first_deny | parser_deny;
 
@@ -117,8 +162,7 @@ module dpi_verdict
   // tracker commit
   // A parser denial in the same record comes later in the stream, so it
   // does not stop the commit.
-  assign insert_ok = in_valid & inspect & (in_rec.request | in_rec.response)
-                   & !sd_blocked & !seg_denied & !first_deny;
+  assign insert_ok = (active_request | active_response) & !sd_blocked & !seg_denied & !first_deny;
 
   // verdict of the segment ending in this record
   logic        verdict_push;
@@ -126,33 +170,31 @@ module dpi_verdict
   logic [3:0]  verdict_reason;
   logic [27:0] verdict_word;
 
-  assign verdict_push = in_valid & in_rec.seg_end;
+  assign verdict_push = in_end;
   assign verdict_denied = inspect & !sd_blocked & (seg_denied | record_deny);
 
   always_comb begin
-    case (in_rec.seg.cls)
-      CLS_SEQ: begin
-        verdict_reason = RSN_SEQUENCE;
-      end
-      CLS_BLOCKED: begin
-        verdict_reason = RSN_BLOCKED;
-      end
-      CLS_CLOSED: begin
-        verdict_reason = RSN_CLOSED;
-      end
-      default: begin
-        if (sd_blocked) begin
-          verdict_reason = RSN_BLOCKED;
-        end else if (seg_denied) begin
-          verdict_reason = seg_reason;
-        end else if (record_deny) begin
-          verdict_reason = record_reason;
-        end else begin
-          verdict_reason = RSN_NONE;
-        end
-      end
-    endcase
+    if (in_seq) begin
+      verdict_reason = RSN_SEQUENCE;
+    end else if (in_blocked) begin
+      verdict_reason = RSN_BLOCKED;
+    end else if (in_closed) begin
+      verdict_reason = RSN_CLOSED;
+    end else if (sd_blocked) begin
+      verdict_reason = RSN_BLOCKED;
+    end else if (seg_denied) begin
+      verdict_reason = seg_reason;
+    end else if (record_deny) begin
+      verdict_reason = record_reason;
+    end else begin
+      verdict_reason = RSN_NONE;
+    end
   end
+
+  // allowed flag of the verdict word, found without its reason
+  logic verdict_allowed;
+
+  assign verdict_allowed = inspect & !sd_blocked & !seg_denied & !record_deny;
 
   assign verdict_word = {verdict_reason, sd, in_rec.seg.index};
 
@@ -245,10 +287,13 @@ module dpi_verdict
     end
   end
 
+  logic vd_next_allowed;
+
   assign vd_next_word = vd_store_empty ? verdict_word : vd_head;
+  assign vd_next_allowed = vd_store_empty ? verdict_allowed : (vd_head[27:24] == RSN_NONE);
   assign vd_next_valid = !vd_store_empty | verdict_push;
   assign vd_next_data = vd_next_valid
-                      ? {vd_next_word[27:24] == RSN_NONE, vd_next_word[27:16], 3'b000, vd_next_word[15:0]}
+                      ? {vd_next_allowed, vd_next_word[27:16], 3'b000, vd_next_word[15:0]}
                       : '0;
   assign vd_hold_data = vd_valid ? vd_data : vd_next_data;
 
@@ -428,11 +473,11 @@ module dpi_verdict
   always_comb begin
     count = '0;
     count[CNT_SEGMENTS] = verdict_push;
-    count[CNT_ALLOWED] = verdict_push & (verdict_reason == RSN_NONE);
+    count[CNT_ALLOWED] = verdict_push & verdict_allowed;
     count[CNT_DENIED] = verdict_push & verdict_denied;
-    count[CNT_SEQUENCE] = verdict_push & (in_rec.seg.cls == CLS_SEQ);
-    count[CNT_BLOCKED] = verdict_push & ((in_rec.seg.cls == CLS_BLOCKED) | (in_rec.seg.cls == CLS_CLOSED) | (inspect & sd_blocked));
-    count[CNT_ITEMS] = in_valid & inspect & in_rec.item;
+    count[CNT_SEQUENCE] = verdict_push & in_seq;
+    count[CNT_BLOCKED] = verdict_push & (in_blocked | in_closed | (inspect & sd_blocked));
+    count[CNT_ITEMS] = active_item;
     count[CNT_ITEMS_DENIED] = report_first & policy_deny;
     count[CNT_REQUESTS] = insert_ok & in_rec.request;
     count[CNT_MATCHED] = insert_ok & in_rec.response;
