@@ -213,8 +213,6 @@ module dpi_verdict
   logic [3:0]       vd_count;
   logic             vd_store_empty;
   logic             vd_take;
-  logic             vd_store_push;
-  logic             vd_store_pop;
 
   // Each word is written whenever a verdict arrives at the write pointer.
   // The pointer only advances when the word is kept, so the write enable
@@ -242,22 +240,31 @@ module dpi_verdict
 
   assign vd_store_empty = vd_count == 4'd0;
   assign vd_take = !vd_valid | vd_ready;
-  assign vd_store_pop = vd_take & !vd_store_empty;
-  assign vd_store_push = verdict_push & !(vd_take & vd_store_empty);
+
+  // Pointers and count for both values of vd_ready, which arrives late
+  // and selects last.
+  logic [DEPTH-1:0] vd_write_turn;
+  logic [DEPTH-1:0] vd_read_turn;
+  logic [3:0]       vd_count_keep;
+  logic [3:0]       vd_count_pop;
+
+  assign vd_write_turn = verdict_push ? {vd_write[DEPTH-2:0], vd_write[DEPTH-1]} : vd_write;
+  assign vd_read_turn  = {vd_read[DEPTH-2:0], vd_read[DEPTH-1]};
+  assign vd_count_keep = vd_count + 4'(verdict_push);
+  assign vd_count_pop  = vd_count_keep - 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vd_write <= FIRST;
       vd_read <= FIRST;
       vd_count <= '0;
+    end else if (vd_store_empty) begin
+      vd_write <= vd_take ? vd_write : vd_write_turn;
+      vd_count <= vd_take ? vd_count : vd_count_keep;
     end else begin
-      if (vd_store_push) begin
-        vd_write <= {vd_write[DEPTH-2:0], vd_write[DEPTH-1]};
-      end
-      if (vd_store_pop) begin
-        vd_read <= {vd_read[DEPTH-2:0], vd_read[DEPTH-1]};
-      end
-      vd_count <= vd_count + 4'(vd_store_push) - 4'(vd_store_pop);
+      vd_write <= vd_write_turn;
+      vd_read <= vd_take ? vd_read_turn : vd_read;
+      vd_count <= vd_take ? vd_count_pop : vd_count_keep;
     end
   end
 
@@ -268,7 +275,7 @@ module dpi_verdict
     if (!rst_n) begin
       vd_free <= 5'd16;
     end else begin
-      vd_free <= vd_free - 5'(verdict_push) + 5'(vd_valid & vd_ready);
+      vd_free <= vd_ready ? (vd_free - 5'(verdict_push) + 5'(vd_valid)) : (vd_free - 5'(verdict_push));
     end
   end
 
@@ -358,7 +365,6 @@ module dpi_verdict
   logic             push_parser;
   logic             ev_store_empty;
   logic             ev_take;
-  logic             ev_store_pop;
 
   // Room is judged from the count at the start of the cycle, so a transfer
   // in the same cycle does not make room. The pushes are found as if the
@@ -399,7 +405,13 @@ module dpi_verdict
 
   assign ev_store_empty = ev_count == 4'd0;
   assign ev_take = !ev_valid | ev_ready;
-  assign ev_store_pop = ev_take & !ev_store_empty;
+
+  // count for both values of ev_take, which follows the late ev_ready
+  logic [3:0] ev_count_keep;
+  logic [3:0] ev_count_pop;
+
+  assign ev_count_keep = sd_blocked ? ev_count : (ev_count + 4'(fit_pushes));
+  assign ev_count_pop  = ev_count_keep - 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -413,10 +425,10 @@ module dpi_verdict
       end else if (!sd_blocked && fit_pushes == 2'd2) begin
         ev_write <= {ev_write_next[DEPTH-2:0], ev_write_next[DEPTH-1]};
       end
-      if (ev_store_pop) begin
-        ev_read <= {ev_read[DEPTH-2:0], ev_read[DEPTH-1]};
+      if (!ev_store_empty) begin
+        ev_read <= ev_take ? {ev_read[DEPTH-2:0], ev_read[DEPTH-1]} : ev_read;
       end
-      ev_count <= sd_blocked ? (ev_count - 4'(ev_store_pop)) : (ev_count + 4'(fit_pushes) - 4'(ev_store_pop));
+      ev_count <= (ev_take & !ev_store_empty) ? ev_count_pop : ev_count_keep;
     end
   end
 
