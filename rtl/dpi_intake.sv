@@ -459,12 +459,17 @@ module dpi_intake
   // stands in that cycle, and the session is picked from it in the second.
   // The group is decoded one-hot a cycle ahead, from the next first beat or
   // the next register-port index, so the first cycle is one AND-OR level.
-  logic [3:0] look_next;
+  // in_tvalid arrives late, so it selects last.
+  logic [15:0] beat_hot;
+  logic [15:0] index_hot;
+  logic        start_ready;
 
-  assign look_next = beat_start ? in_tuser[6:3] : ctx_req ? ctx_index[6:3] : op_index[6:3];
+  assign beat_hot    = 16'd1 << in_tuser[6:3];
+  assign index_hot   = 16'd1 << (ctx_req ? ctx_index[6:3] : op_index[6:3]);
+  assign start_ready = in_tready & (beat_valid ? beat_last : boundary);
 
   always_ff @(posedge clk) begin
-    look_hot <= 16'd1 << look_next;
+    look_hot <= (in_tvalid & start_ready) ? beat_hot : index_hot;
   end
 
   logic [7:0]  look_open;
