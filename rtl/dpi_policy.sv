@@ -226,7 +226,13 @@ module dpi_policy
   flags_t flags_stay;
   flags_t flags_next;
 
-  assign fast_flags = queue_empty ? flags_of(incoming) : head_flags;
+  // An empty queue is also read from the count, which loads little, so the
+  // flags that steer the issue, the rule memories and the tracker do not
+  // wait for the heavily loaded queue_empty.
+  logic queue_none;
+
+  assign queue_none = count == 3'd0;
+  assign fast_flags = queue_none ? flags_of(incoming) : head_flags;
 
   // the fast fields read the queue through a one-hot copy of the read pointer
   entry_t queue_fast;
@@ -238,7 +244,7 @@ module dpi_policy
     end
   end
 
-  assign head_valid = queue_filled | rec_valid;
+  assign head_valid = !queue_none | rec_valid;
   assign head_fast  = queue_empty ? incoming : queue_fast;
   assign head       = queue_filled ? queue[read_pointer] : incoming;
 
@@ -253,7 +259,7 @@ module dpi_policy
   logic        issue;
 
   assign head_op    = fast_flags.request | fast_flags.response;
-  assign lookup     = head_valid & fast_flags.item;
+  assign lookup     = queue_none ? (rec_valid & rec.item) : head_flags.item;
   assign pre_lookup = lookup & fast_flags.crossing & !second;
 
   // Hold a request or response issued three cycles after another one, because
@@ -330,8 +336,8 @@ module dpi_policy
   always_comb begin
     trk_valid             = issue;
     trk_rec               = head.rec;
-    trk_rec.request       = head_valid & fast_flags.request;
-    trk_rec.response      = head_valid & fast_flags.response;
+    trk_rec.request       = queue_none ? (rec_valid & rec.request) : head_flags.request;
+    trk_rec.response      = queue_none ? (rec_valid & rec.response) : head_flags.response;
     trk_rec.seg.session   = head_fast.rec.seg.session;
     trk_rec.reference     = head_fast.rec.reference;
   end
