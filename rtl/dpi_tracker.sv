@@ -70,8 +70,13 @@ module dpi_tracker
     return {entry[31], entry[31], entry[29:0]};
   endfunction
 
-  // step on a set word and the store's used and matching entries
-  function automatic result_t evaluate(step_t step, logic [29:0] tag, logic [63:0] word,
+  // entries of a set word that hold the tag
+  function automatic logic [1:0] tag_hits(logic [63:0] word, logic [29:0] tag);
+    return {word[63] & (word[61:32] == tag), word[31] & (word[29:0] == tag)};
+  endfunction
+
+  // step on a set word, its matching entries, and the store's used and matching entries
+  function automatic result_t evaluate(step_t step, logic [29:0] tag, logic [63:0] word, logic [1:0] match,
                                        logic [DEPTH-1:0] used, logic [DEPTH-1:0] hit);
     result_t          result;
     logic [31:0]      fresh;
@@ -84,8 +89,8 @@ module dpi_tracker
     logic [DEPTH-1:0] lower;
 
     fresh  = {2'b10, tag};
-    match0 = word[31] & (word[29:0] == tag);
-    match1 = word[63] & (word[61:32] == tag);
+    match0 = match[0];
+    match1 = match[1];
 
     // first free and first matching entry, each from its own reduction
     free_seen = !(&used);
@@ -179,8 +184,16 @@ module dpi_tracker
   logic out_op;
   logic out_age;
 
-  assign out_op  = out_valid & (out_step != STEP_AGE);
-  assign out_age = out_valid & (out_step == STEP_AGE);
+  // kind of the output step, in flops of its own
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_op  <= 1'b0;
+      out_age <= 1'b0;
+    end else begin
+      out_op  <= data_valid & (data_step != STEP_AGE);
+      out_age <= data_valid & (data_step == STEP_AGE);
+    end
+  end
 
   // writes not yet visible to a read issued two cycles earlier
   logic [63:0] last_word;
@@ -333,8 +346,22 @@ module dpi_tracker
   result_t commit_result;
   logic    out_commit;
 
-  assign base_result   = evaluate(data_step, data_key.number[31:2], base_word, store_used, store_hit);
-  assign commit_result = evaluate(data_step, data_key.number[31:2], commit_word, commit_used, commit_hit);
+  // Compare the tag with every source of the word in parallel, so the
+  // forwarding selects reach the compares as single bits.
+  logic [29:0] data_tag;
+  logic [1:0]  base_match;
+  logic [1:0]  out_match;
+  logic [1:0]  commit_match;
+
+  assign data_tag     = data_key.number[31:2];
+  assign base_match   = hit_last ? tag_hits(last_word, data_tag)
+                      : hit_pending ? tag_hits(pending_word, data_tag)
+                      : tag_hits(req_rd_data, data_tag);
+  assign out_match    = out_pick ? tag_hits(out_committed.word, data_tag) : tag_hits(out_base.word, data_tag);
+  assign commit_match = hit_out ? out_match : base_match;
+
+  assign base_result   = evaluate(data_step, data_tag, base_word, base_match, store_used, store_hit);
+  assign commit_result = evaluate(data_step, data_tag, commit_word, commit_match, commit_used, commit_hit);
   assign out_commit    = out_age | (out_op & insert_ok);
 
   always_ff @(posedge clk) begin
