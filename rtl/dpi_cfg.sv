@@ -501,9 +501,12 @@ module dpi_cfg
   // counters, one clock gate each
   logic [31:0] counter [NUM_COUNTERS];
 
+  // The upper half counts on a flag that the lower half is all ones,
+  // registered with it, so the carry does not ripple through 32 bits.
   for (genvar n = 0; n < NUM_COUNTERS; n++) begin : g_counter
     logic        gated_clk;
     logic [31:0] value;
+    logic        low_full;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -514,9 +517,12 @@ module dpi_cfg
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        value <= '0;
+        value    <= '0;
+        low_full <= 1'b0;
       end else begin
-        value <= value + 32'd1;
+        value[15:0]  <= value[15:0] + 16'd1;
+        value[31:16] <= value[31:16] + 16'(low_full);
+        low_full     <= value[15:0] == 16'hFFFE;
       end
     end
 
