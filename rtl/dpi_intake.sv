@@ -132,6 +132,7 @@ module dpi_intake
   logic        slot_match;
   logic        seq_read_go;
   logic        seq_write_go;
+  logic        seq_write_free;
 
   // sequence check
   logic        check1_valid;
@@ -457,20 +458,15 @@ module dpi_intake
   // One look-up serves the first beat and a SESSION read. It takes two
   // cycles: the group of eight sessions is registered in the first, as it
   // stands in that cycle, and the session is picked from it in the second.
-  // The group is decoded one-hot a cycle ahead, from the next first beat or
-  // the next register-port index, so the first cycle is one AND-OR level.
-  // in_tvalid arrives late, so it selects last.
+  // The group of both sources is decoded one-hot as it loads, so the first
+  // cycle is one AND-OR level behind look_other.
   logic [15:0] beat_hot;
-  logic [15:0] index_hot;
-  logic        start_ready;
-
-  assign beat_hot    = 16'd1 << in_tuser[6:3];
-  assign index_hot   = 16'd1 << (ctx_req ? ctx_index[6:3] : op_index[6:3]);
-  assign start_ready = in_tready & (beat_valid ? beat_last : boundary);
 
   always_ff @(posedge clk) begin
-    look_hot <= (in_tvalid & start_ready) ? beat_hot : index_hot;
+    beat_hot <= 16'd1 << in_tuser[6:3];
   end
+
+  assign look_hot = look_other ? op_group : beat_hot;
 
   logic [7:0]  look_open;
   logic [7:0]  look_proto;
@@ -532,7 +528,8 @@ module dpi_intake
   // check, and its flag is registered with the beat.
   assign seq_port_free = port_quiet & !beat_first & !last_beat;
   assign seq_read_go   = op_pending & !op_sel & !op_we & seq_port_free;
-  assign seq_write_go  = op_pending & !op_sel & op_we & seq_port_free & !last3_valid & (slot_valid | !from_queue);
+  assign seq_write_free = op_pending & !op_sel & op_we & seq_port_free & !last3_valid;
+  assign seq_write_go   = seq_write_free & (slot_valid | !from_queue);
 
   // Register the terms of a free port that are known a cycle ahead: no
   // initialization, check, segment write or SEQ read wait in this cycle.
@@ -943,7 +940,7 @@ module dpi_intake
   // Slot
 
   assign wb_take      = wb_valid & !last3_cancel;
-  assign cancel_slot  = seq_write_go & slot_valid & slot_match;
+  assign cancel_slot  = seq_write_free & slot_valid & slot_match;
 
   // compare the slot with the register port's index a cycle ahead
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1136,13 +1133,38 @@ module dpi_intake
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_end  <= 1'b0;
-      out_sd_n <= '1;
+      out_end <= 1'b0;
     end else begin
       out_end <= (first_go | (word_go & !out_drop)) & out_last_next & (first_go ? slot_inspect : out_inspect);
-      if (first_go) begin
-        out_sd_n <= ~slot_sd;
-      end
+    end
+  end
+
+  // The fields that a segment sets once sit behind a clock gate, to keep
+  // about sixty loads off first_go.
+  logic issue_clk;
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (first_go),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_sd_n <= '1;
+      out_info <= '0;
+      index    <= '0;
+    end else begin
+      out_sd_n               <= ~slot_sd;
+      out_info.session       <= slot_sd[7:1];
+      out_info.dir           <= slot_sd[0];
+      out_info.cls           <= class_now;
+      out_info.proto         <= slot_proto;
+      out_info.default_allow <= slot_allow;
+      out_info.chain         <= chain_hit & slot_inspect & !new_cancel;
+      out_info.index         <= index;
+      index                  <= index + 16'd1;
     end
   end
 
@@ -1152,28 +1174,18 @@ module dpi_intake
       out_keep   <= '0;
       out_first  <= 1'b0;
       out_last   <= 1'b0;
-      out_info   <= '0;
       out_bypass <= 1'b0;
       out_cancel <= 1'b0;
       out_drop   <= 1'b0;
-      index      <= '0;
     end else begin
       out_valid  <= first_go | (word_go & !out_drop);
       out_bypass <= first_go & (slot_phase == 2'd2) & !lock_carry & !forward_now & mark_low;
       if (first_go) begin
-        out_keep              <= slot_inspect ? head_keep : 4'd0;
-        out_first             <= 1'b1;
-        out_last              <= head_last | !slot_inspect;
-        out_drop              <= !slot_inspect & !head_last;
-        out_cancel            <= new_cancel;
-        out_info.session      <= slot_sd[7:1];
-        out_info.dir          <= slot_sd[0];
-        out_info.cls          <= class_now;
-        out_info.proto        <= slot_proto;
-        out_info.default_allow <= slot_allow;
-        out_info.chain        <= chain_hit & slot_inspect & !new_cancel;
-        out_info.index        <= index;
-        index                 <= index + 16'd1;
+        out_keep   <= slot_inspect ? head_keep : 4'd0;
+        out_first  <= 1'b1;
+        out_last   <= head_last | !slot_inspect;
+        out_drop   <= !slot_inspect & !head_last;
+        out_cancel <= new_cancel;
       end else begin
         if (word_go) begin
           out_keep  <= head_keep;
@@ -1226,7 +1238,6 @@ module dpi_intake
       last2_sd     <= '0;
       last3_sd     <= '0;
       chain_valid  <= 1'b0;
-      chain_sd     <= '0;
     end else begin
       last1_valid  <= out_end;
       last1_sd     <= ~out_sd_n;
@@ -1239,10 +1250,26 @@ module dpi_intake
       last3_cancel <= last2_cancel | (seq_write_go && op_index == last2_sd);
       if (first_go && slot_inspect) begin
         chain_valid <= !new_cancel;
-        chain_sd    <= slot_sd;
       end else if (seq_write_go && chain_sd == op_index) begin
         chain_valid <= 1'b0;
       end
+    end
+  end
+
+  logic chain_clk;
+
+  clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      (first_go & slot_inspect),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_sd <= '0;
+    end else begin
+      chain_sd <= slot_sd;
     end
   end
 
