@@ -283,7 +283,6 @@ module dpi_verdict
   logic [27:0] vd_next_word;
   logic        vd_next_valid;
   logic [31:0] vd_next_data;
-  logic [31:0] vd_hold_data;
 
   always_comb begin
     vd_head = '0;
@@ -302,16 +301,31 @@ module dpi_verdict
   assign vd_next_data = vd_next_valid
                       ? {vd_next_allowed, vd_next_word[27:16], 3'b000, vd_next_word[15:0]}
                       : '0;
-  assign vd_hold_data = vd_valid ? vd_data : vd_next_data;
 
-  // vd_ready selects the next value through one multiplexer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vd_valid <= 1'b0;
-      vd_data <= '0;
     end else begin
       vd_valid <= vd_ready ? vd_next_valid : (vd_valid | vd_next_valid);
-      vd_data <= vd_ready ? vd_next_data : vd_hold_data;
+    end
+  end
+
+  // The data register loads through a clock gate, so the late vd_ready
+  // drives one enable instead of 32 multiplexers.
+  logic vd_clk;
+
+  clock_gate u_vd_gate (
+    .clk         (clk),
+    .enable      (vd_take),
+    .test_enable (scan_en),
+    .gated_clk   (vd_clk)
+  );
+
+  always_ff @(posedge vd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vd_data <= '0;
+    end else begin
+      vd_data <= vd_next_data;
     end
   end
 
@@ -436,7 +450,6 @@ module dpi_verdict
   // so the blocked lookup stays out of the output register's path.
   logic        ev_next_valid;
   logic [63:0] ev_next_data;
-  logic [63:0] ev_hold_data;
 
   always_comb begin
     ev_head = '0;
@@ -449,15 +462,30 @@ module dpi_verdict
 
   assign ev_next_valid = !ev_store_empty;
   assign ev_next_data = ev_store_empty ? '0 : ev_head;
-  assign ev_hold_data = ev_valid ? ev_data : ev_next_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_valid <= 1'b0;
-      ev_data <= '0;
     end else begin
       ev_valid <= ev_ready ? ev_next_valid : (ev_valid | ev_next_valid);
-      ev_data <= ev_ready ? ev_next_data : ev_hold_data;
+    end
+  end
+
+  // loaded through a clock gate, as the verdict register is
+  logic ev_clk;
+
+  clock_gate u_ev_gate (
+    .clk         (clk),
+    .enable      (ev_take),
+    .test_enable (scan_en),
+    .gated_clk   (ev_clk)
+  );
+
+  always_ff @(posedge ev_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_data <= '0;
+    end else begin
+      ev_data <= ev_next_data;
     end
   end
 
