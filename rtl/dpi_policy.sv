@@ -131,7 +131,7 @@ module dpi_policy
   // the offset and the rest of the length, so no long carry chain decides
   // the issue.
   logic [9:0]  span_end;
-  logic [10:0] span_low;
+  logic [8:0]  span_or;
   logic [7:0]  span_pages;
   logic        span_carry;
   logic        span_rest;
@@ -139,12 +139,29 @@ module dpi_policy
   logic [3:0]  span_page;
   entry_t      incoming;
 
+  // The flags of the 10-bit sum decide the issue, so they avoid its carry
+  // chain. The low bits of a sum are zero exactly when each bit of o ^ l
+  // equals bit below of o | l, and the carry out comes from a prefix tree.
+  logic [9:0] span_generate;
+  logic [9:0] span_propagate;
+
+  always_comb begin
+    span_generate  = rec.offset[9:0] & rec.length[9:0];
+    span_propagate = rec.offset[9:0] | rec.length[9:0];
+    for (int d = 1; d < 10; d = 2 * d) begin
+      for (int i = 9; i >= d; i--) begin
+        span_generate[i]  = span_generate[i] | (span_propagate[i] & span_generate[i-d]);
+        span_propagate[i] = span_propagate[i] & span_propagate[i-d];
+      end
+    end
+  end
+
   assign span_end   = rec.offset[9:0] + rec.length[9:0] - 10'd1;
-  assign span_low   = {1'b0, rec.offset[9:0]} + {1'b0, rec.length[9:0]};
   assign span_pages = rec.length[17:10];
-  assign span_carry = span_low[10];
-  assign span_rest  = span_low[9:0] != 10'd0;
-  assign span_zero  = !span_carry & !span_rest;
+  assign span_carry = span_generate[9];
+  assign span_or    = rec.offset[8:0] | rec.length[8:0];
+  assign span_rest  = (rec.offset[9:0] ^ rec.length[9:0]) != {span_or, 1'b0};
+  assign span_zero  = (rec.offset[9:0] == 10'd0) & (rec.length[9:0] == 10'd0);
 
   // length pages 0, 1, 2 and 3 or more
   assign span_page[0] = span_pages == 8'd0;
@@ -270,9 +287,13 @@ module dpi_policy
   assign pop  = issue & !queue_empty;
   assign push = rec_valid & !(queue_empty & issue);
 
-  logic [2:0] count_next;
+  // An issue takes one record, from the queue or the incoming one, so the
+  // count is found for both outcomes and the late issue picks one.
+  logic [2:0] count_keep;
+  logic [2:0] count_take;
 
-  assign count_next = count + 3'(push) - 3'(pop);
+  assign count_keep = count + 3'(rec_valid);
+  assign count_take = count_keep - 3'd1;
 
   // A record that arrives is kept unless it is issued at once, so the count
   // moves by the arrival less the issue, and the late issue picks a result.
@@ -313,7 +334,7 @@ module dpi_policy
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
       end
-      count        <= count_next;
+      count        <= issue ? count_take : count_keep;
       queue_empty  <= issue ? empty_issue : empty_hold;
       queue_filled <= issue ? !empty_issue : !empty_hold;
       if (pre_lookup) begin
