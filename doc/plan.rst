@@ -97,6 +97,8 @@ Pipeline
 
 The cycles count the last word of a segment from its acceptance on the intake to ``vd_valid``: 4 + 1 + 1 + 1 + 3 + 1 = 11, one under the limit of 12.
 A one-beat segment after idle needs its saved state first: the intake reads the context word and the first four carry words in the cycle after acceptance and the other four in the next, so the state is complete two cycles later and the segment still leaves the intake in its fourth cycle.
+The policy shows each record to the verdict a cycle ahead of its rule result, and the verdict registers the record beside the result with its class and flags decoded.
+In that cycle the verdict also sends the record's session-direction to the intake, which registers its blocked bit, so the verdict only adds a block made by its previous record.
 Longer segments and back-to-back traffic hide the fetch behind the previous segment.
 
 Line rate
@@ -310,7 +312,8 @@ Clock tree
 The ``clk_core`` tree starts at a root buffer by its pin, runs a trunk to the sink centroid, and adds root delay so that the mean insertion delay is 2.7 ns at the slow corner, with at most 0.6 ns of skew over all flop and SRAM clock pins at every corner.
 The ``clk_cfg`` tree gets the same mean insertion delay and skew, because the register port's neighbours are balanced to 2.7 ns too, and a short tree would fail hold at the neighbour on every ``cfg_*`` output.
 The project's own clock script measures both over every sink, SRAMs included, because the sign-off figures count registers only.
-Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``, on register banks that load rarely: the session table, the collision store, the queues and the counters.
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``, on register banks that load rarely: the session table, the collision store, the queues, the counters and the fields that the intake sets once a segment.
+The verdict and event data registers are gated as well, so that the late ``vd_ready`` and ``ev_ready`` drive one enable each.
 
 Scan
 ~~~~
