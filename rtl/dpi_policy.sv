@@ -185,6 +185,7 @@ module dpi_policy
   entry_t     queue [QUEUE_DEPTH];
   logic [1:0] read_pointer;
   logic [3:0] read_select;
+  logic [3:0] read_skip;
   logic [1:0] write_pointer;
   logic [2:0] count;
   logic       push;
@@ -263,7 +264,18 @@ module dpi_policy
 
   assign head_valid = !queue_none | rec_valid;
   assign head_fast  = queue_empty ? incoming : queue_fast;
-  assign head       = queue_filled ? queue[read_pointer] : incoming;
+  // The bulk fields read the queue through an inverted one-hot copy, a
+  // flop set apart from read_select.
+  entry_t queue_slow;
+
+  always_comb begin
+    queue_slow = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_slow = queue_slow | (read_skip[i] ? '0 : queue[i]);
+    end
+  end
+
+  assign head       = queue_filled ? queue_slow : incoming;
 
   // issue
   logic        second;
@@ -320,6 +332,7 @@ module dpi_policy
     if (!rst_n) begin
       read_pointer  <= '0;
       read_select   <= 4'd1;
+      read_skip     <= 4'b1110;
       write_pointer <= '0;
       count         <= '0;
       queue_empty   <= 1'b1;
@@ -330,6 +343,7 @@ module dpi_policy
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
         read_select  <= {read_select[2:0], read_select[3]};
+        read_skip    <= {read_skip[2:0], read_skip[3]};
       end
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
