@@ -197,6 +197,8 @@ module dpi_tracker
 
   // writes not yet visible to a read issued two cycles earlier
   logic [63:0] last_word;
+  logic [1:0]  last_hits;
+  logic [1:0]  pending_hits;
   logic        last_valid_next;
   logic [8:0]  last_set_next;
   logic        pending_valid;
@@ -354,9 +356,7 @@ module dpi_tracker
   logic [1:0]  commit_match;
 
   assign data_tag     = data_key.number[31:2];
-  assign base_match   = hit_last ? tag_hits(last_word, data_tag)
-                      : hit_pending ? tag_hits(pending_word, data_tag)
-                      : tag_hits(req_rd_data, data_tag);
+  assign base_match   = hit_last ? last_hits : hit_pending ? pending_hits : tag_hits(req_rd_data, data_tag);
   assign out_match    = out_pick ? tag_hits(out_committed.word, data_tag) : tag_hits(out_base.word, data_tag);
   assign commit_match = hit_out ? out_match : base_match;
 
@@ -452,12 +452,20 @@ module dpi_tracker
     end
   end
 
+  // The forwarding words are compared with the tag as they load, against
+  // the step that will read them.
+  logic [63:0] last_word_next;
+  logic [63:0] pending_word_next;
+
+  assign last_word_next    = out_valid ? out_result.word : pending_word;
+  assign pending_word_next = out_age ? out_result.word : pending_word;
+
   always_ff @(posedge clk) begin
-    last_word   <= out_valid ? out_result.word : pending_word;
-    pending_set <= pending_set_next;
-    if (out_age) begin
-      pending_word <= out_result.word;
-    end
+    last_word    <= last_word_next;
+    pending_set  <= pending_set_next;
+    pending_word <= pending_word_next;
+    last_hits    <= tag_hits(last_word_next, access_key.number[31:2]);
+    pending_hits <= tag_hits(pending_word_next, access_key.number[31:2]);
   end
 
   // collision store entries
