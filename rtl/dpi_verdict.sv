@@ -162,7 +162,9 @@ module dpi_verdict
   // tracker commit
   // A parser denial in the same record comes later in the stream, so it
   // does not stop the commit.
-  assign insert_ok = (active_request | active_response) & !sd_blocked & !seg_denied & !first_deny;
+  // written out flat, because it reaches the tracker's last stage
+  assign insert_ok = (active_request | active_response) & !sd_blocked & !seg_denied & !policy_deny
+                   & !(active_request & trk_full) & !(active_response & trk_unsolicited);
 
   // verdict of the segment ending in this record
   logic        verdict_push;
