@@ -90,6 +90,7 @@ module dpi_intake
   logic        beat_first;
   logic        look_other;
   logic        beat_start;
+  logic        last_beat_next;
   logic [7:0]  beat_sd;
   logic [31:0] beat_seq;
   logic [2:0]  beat_bytes;
@@ -350,13 +351,14 @@ module dpi_intake
       beat_valid <= in_tvalid & in_tready;
       beat_first <= beat_start;
       look_other <= !beat_start;
-      last_beat  <= in_tvalid & in_tready & !(beat_valid ? beat_last : boundary) & in_tlast;
+      last_beat  <= last_beat_next;
       if (beat_valid) begin
         boundary <= beat_last;
       end
     end
   end
-  assign beat_start = in_tvalid & in_tready & (beat_valid ? beat_last : boundary);
+  assign beat_start     = in_tvalid & in_tready & (beat_valid ? beat_last : boundary);
+  assign last_beat_next = in_tvalid & in_tready & !(beat_valid ? beat_last : boundary) & in_tlast;
   assign beat_sd    = {beat_user[6:0], beat_user[7]};
   assign beat_seq   = beat_user[39:8];
   assign beat_bytes = {2'd0, beat_keep[0]} + {2'd0, beat_keep[1]} + {2'd0, beat_keep[2]} + {2'd0, beat_keep[3]};
@@ -533,12 +535,18 @@ module dpi_intake
 
   // Register the terms of a free port that are known a cycle ahead: no
   // initialization, check, segment write or SEQ read wait in this cycle.
+  logic port_quiet_next;
+  logic op_pending_next;
+
+  assign port_quiet_next = !(init_busy && init_count != 8'd255) & !check1_valid & !seq_write_check & !last_set
+                         & !seq_read_go & (op_wait != 2'd1);
+  assign op_pending_next = ctx_req | (op_pending & !(session_write || session_read || seq_read_go || seq_write_go));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_quiet <= 1'b0;
     end else begin
-      port_quiet <= !(init_busy && init_count != 8'd255) & !check1_valid & !seq_write_check & !last_set
-                  & !seq_read_go & (op_wait != 2'd1);
+      port_quiet <= port_quiet_next;
     end
   end
 
@@ -551,11 +559,7 @@ module dpi_intake
     end else begin
       ctx_done     <= 1'b0;
       session_pick <= session_read;
-      if (ctx_req) begin
-        op_pending <= 1'b1;
-      end else if (session_write || session_read || seq_read_go || seq_write_go) begin
-        op_pending <= 1'b0;
-      end
+      op_pending   <= op_pending_next;
       if (seq_read_go) begin
         op_wait <= 2'd1;
       end else if (op_wait == 2'd1) begin
@@ -940,14 +944,33 @@ module dpi_intake
   // Slot
 
   assign wb_take      = wb_valid & !last3_cancel;
-  assign cancel_slot  = seq_write_free & slot_valid & slot_match;
 
   // compare the slot with the register port's index a cycle ahead
+  logic slot_match_next;
+
+  assign slot_match_next = (fetch_go ? fetch_sd : slot_sd) == (ctx_req ? ctx_index : op_index);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_match <= 1'b0;
     end else begin
-      slot_match <= (fetch_go ? fetch_sd : slot_sd) == (ctx_req ? ctx_index : op_index);
+      slot_match <= slot_match_next;
+    end
+  end
+
+  // A SEQ write to the slot's session-direction clears 288 state bits, so
+  // it is registered from the next cycle's terms of seq_write_free.
+  logic cancel_next;
+
+  assign cancel_next = op_pending_next & !(ctx_req ? ctx_sel : op_sel) & (ctx_req ? ctx_we : op_we)
+                     & port_quiet_next & !beat_start & !last_beat_next & !last2_valid
+                     & slot_valid_next & slot_match_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel_slot <= 1'b0;
+    end else begin
+      cancel_slot <= cancel_next;
     end
   end
 
