@@ -159,10 +159,9 @@ module dpi_verdict
     end
   end
 
-  // tracker commit
-  // A parser denial in the same record comes later in the stream, so it
-  // does not stop the commit.
-  // written out flat, because it reaches the tracker's last stage
+  // Tracker commit, written out flat because it reaches the tracker's last
+  // stage. A parser denial in the same record comes later in the stream,
+  // so it does not stop the commit.
   assign insert_ok = (active_request | active_response) & !sd_blocked & !seg_denied & !policy_deny
                    & !(active_request & trk_full) & !(active_response & trk_unsolicited);
 
@@ -175,28 +174,53 @@ module dpi_verdict
   assign verdict_push = in_end;
   assign verdict_denied = inspect & !sd_blocked & (seg_denied | record_deny);
 
+  // The reason is settled by flops alone unless the segment is inspected
+  // and neither blocked nor denied before, and only then do the late rule
+  // and tracker results choose it.
+  logic       settled;
+  logic [3:0] settled_reason;
+  logic       full_hit;
+  logic       unsolicited_hit;
+  logic       open_deny;
+  logic [3:0] open_reason;
+
+  assign settled = !inspect | sd_blocked | seg_denied;
+  assign full_hit = active_request & trk_full;
+  assign unsolicited_hit = active_response & trk_unsolicited;
+  assign open_deny = policy_deny | full_hit | unsolicited_hit | parser_deny;
+
   always_comb begin
     if (in_seq) begin
-      verdict_reason = RSN_SEQUENCE;
+      settled_reason = RSN_SEQUENCE;
     end else if (in_blocked) begin
-      verdict_reason = RSN_BLOCKED;
+      settled_reason = RSN_BLOCKED;
     end else if (in_closed) begin
-      verdict_reason = RSN_CLOSED;
+      settled_reason = RSN_CLOSED;
     end else if (sd_blocked) begin
-      verdict_reason = RSN_BLOCKED;
-    end else if (seg_denied) begin
-      verdict_reason = seg_reason;
-    end else if (record_deny) begin
-      verdict_reason = record_reason;
+      settled_reason = RSN_BLOCKED;
     end else begin
-      verdict_reason = RSN_NONE;
+      settled_reason = seg_reason;
+    end
+
+    if (policy_deny) begin
+      open_reason = item_reason;
+    end else if (full_hit) begin
+      open_reason = RSN_STORE_FULL;
+    end else if (unsolicited_hit) begin
+      open_reason = RSN_UNSOLICITED;
+    end else if (parser_deny) begin
+      open_reason = in_rec.reason;
+    end else begin
+      open_reason = RSN_NONE;
     end
   end
+
+  assign verdict_reason = settled ? settled_reason : open_reason;
 
   // allowed flag of the verdict word, found without its reason
   logic verdict_allowed;
 
-  assign verdict_allowed = inspect & !sd_blocked & !seg_denied & !record_deny;
+  assign verdict_allowed = !settled & !open_deny;
 
   assign verdict_word = {verdict_reason, sd, in_rec.seg.index};
 
