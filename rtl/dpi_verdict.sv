@@ -122,17 +122,22 @@ module dpi_verdict
   logic       record_deny;
   logic [3:0] record_reason;
 
+  logic full_hit;
+  logic unsolicited_hit;
+
   assign parser_deny = active_deny;
   assign policy_deny = active_item & item_deny;
+  assign full_hit = active_request & trk_full;
+  assign unsolicited_hit = active_response & trk_unsolicited;
   assign full_deny = active_request & trk_full & !seg_denied & !policy_deny;
   assign unsolicited_deny = active_response & trk_unsolicited & !seg_denied & !policy_deny;
-  assign first_deny = policy_deny | full_deny | unsolicited_deny;
+  assign first_deny = policy_deny | ((full_hit | unsolicited_hit) & !seg_denied);
   assign record_deny = first_deny | parser_deny;
 
   always_comb begin
     if (policy_deny) begin
       first_reason = item_reason;
-    end else if (full_deny) begin
+    end else if (full_hit) begin
       first_reason = RSN_STORE_FULL;
     end else begin
       first_reason = RSN_UNSOLICITED;
@@ -179,14 +184,10 @@ module dpi_verdict
   // and tracker results choose it.
   logic       settled;
   logic [3:0] settled_reason;
-  logic       full_hit;
-  logic       unsolicited_hit;
   logic       open_deny;
   logic [3:0] open_reason;
 
   assign settled = !inspect | sd_blocked | seg_denied;
-  assign full_hit = active_request & trk_full;
-  assign unsolicited_hit = active_response & trk_unsolicited;
   assign open_deny = policy_deny | full_hit | unsolicited_hit | parser_deny;
 
   always_comb begin
@@ -419,6 +420,28 @@ module dpi_verdict
   assign push_parser = fit_parser & !sd_blocked;
   assign ev_write_next = {ev_write[DEPTH-2:0], ev_write[DEPTH-1]};
 
+  // pointer and count after the pushes, with and without a first event
+  logic [DEPTH-1:0] write_first;
+  logic [DEPTH-1:0] write_parser;
+  logic [3:0]       count_first;
+  logic [3:0]       count_parser;
+
+  always_comb begin
+    write_first  = ev_write;
+    write_parser = ev_write;
+    count_first  = ev_count + 4'(room_one) + 4'(parser_deny & room_two);
+    count_parser = ev_count + 4'(parser_deny & room_one);
+    if (room_one) begin
+      write_first = ev_write_next;
+    end
+    if (parser_deny & room_two) begin
+      write_first = {ev_write_next[DEPTH-2:0], ev_write_next[DEPTH-1]};
+    end
+    if (parser_deny & room_one) begin
+      write_parser = ev_write_next;
+    end
+  end
+
   // The second event of a record goes to the entry after the first.
   for (genvar i = 0; i < DEPTH; i++) begin : g_ev_store
     logic        load_first;
@@ -450,7 +473,7 @@ module dpi_verdict
   logic [3:0] ev_count_keep;
   logic [3:0] ev_count_pop;
 
-  assign ev_count_keep = sd_blocked ? ev_count : (ev_count + 4'(fit_pushes));
+  assign ev_count_keep = sd_blocked ? ev_count : first_deny ? count_first : count_parser;
   assign ev_count_pop  = ev_count_keep - 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -459,11 +482,9 @@ module dpi_verdict
       ev_read <= FIRST;
       ev_count <= '0;
     end else begin
-      // the blocked bit selects between ready results
-      if (!sd_blocked && fit_pushes == 2'd1) begin
-        ev_write <= ev_write_next;
-      end else if (!sd_blocked && fit_pushes == 2'd2) begin
-        ev_write <= {ev_write_next[DEPTH-2:0], ev_write_next[DEPTH-1]};
+      // the blocked bit and the first denial select between ready results
+      if (!sd_blocked) begin
+        ev_write <= first_deny ? write_first : write_parser;
       end
       if (!ev_store_empty) begin
         ev_read <= ev_take ? {ev_read[DEPTH-2:0], ev_read[DEPTH-1]} : ev_read;
