@@ -75,9 +75,9 @@ module dpi_tracker
     return {word[63] & (word[61:32] == tag), word[31] & (word[29:0] == tag)};
   endfunction
 
-  // step on a set word, its matching entries, and the store's used and matching entries
-  function automatic result_t evaluate(step_t step, logic [29:0] tag, logic [63:0] word, logic [1:0] match,
-                                       logic [DEPTH-1:0] used, logic [DEPTH-1:0] hit);
+  // step on a set word, its valid and matching entries, and the store's used and matching entries
+  function automatic result_t evaluate(step_t step, logic [29:0] tag, logic [63:0] word, logic [1:0] valid,
+                                       logic [1:0] match, logic [DEPTH-1:0] used, logic [DEPTH-1:0] hit);
     result_t          result;
     logic [31:0]      fresh;
     logic             match0;
@@ -105,11 +105,11 @@ module dpi_tracker
     result.update.word = word;
     case (step)
       STEP_REQUEST: begin
-        if (!word[31]) begin
+        if (!valid[0]) begin
           result.update.word[31:0] = fresh;
           result.update.mask       = 2'b01;
           result.update.change     = 1'b1;
-        end else if (!word[63]) begin
+        end else if (!valid[1]) begin
           result.update.word[63:32] = fresh;
           result.update.mask        = 2'b10;
           result.update.change      = 1'b1;
@@ -139,7 +139,7 @@ module dpi_tracker
       default: begin
         result.update.word   = {age_entry(word[63:32]), age_entry(word[31:0])};
         result.update.mask   = 2'b11;
-        result.update.change = word[31] | word[63];
+        result.update.change = valid[0] | valid[1];
       end
     endcase
     return result;
@@ -199,6 +199,8 @@ module dpi_tracker
   logic [63:0] last_word;
   logic [1:0]  last_hits;
   logic [1:0]  pending_hits;
+  logic [1:0]  last_valid;
+  logic [1:0]  pending_valid_bits;
   logic        last_valid_next;
   logic [8:0]  last_set_next;
   logic        pending_valid;
@@ -354,14 +356,20 @@ module dpi_tracker
   logic [1:0]  base_match;
   logic [1:0]  out_match;
   logic [1:0]  commit_match;
+  logic [1:0]  base_valid;
+  logic [1:0]  out_valid_bits;
+  logic [1:0]  commit_valid;
 
   assign data_tag     = data_key.number[31:2];
   assign base_match   = hit_last ? last_hits : hit_pending ? pending_hits : tag_hits(req_rd_data, data_tag);
+  assign base_valid   = hit_last ? last_valid : hit_pending ? pending_valid_bits : {req_rd_data[63], req_rd_data[31]};
+  assign out_valid_bits = out_pick ? {out_committed.word[63], out_committed.word[31]} : {out_base.word[63], out_base.word[31]};
+  assign commit_valid = hit_out ? out_valid_bits : base_valid;
   assign out_match    = out_pick ? tag_hits(out_committed.word, data_tag) : tag_hits(out_base.word, data_tag);
   assign commit_match = hit_out ? out_match : base_match;
 
-  assign base_result   = evaluate(data_step, data_tag, base_word, base_match, store_used, store_hit);
-  assign commit_result = evaluate(data_step, data_tag, commit_word, commit_match, commit_used, commit_hit);
+  assign base_result   = evaluate(data_step, data_tag, base_word, base_valid, base_match, store_used, store_hit);
+  assign commit_result = evaluate(data_step, data_tag, commit_word, commit_valid, commit_match, commit_used, commit_hit);
   assign out_commit    = out_age | (out_op & insert_ok);
 
   always_ff @(posedge clk) begin
@@ -453,7 +461,7 @@ module dpi_tracker
   end
 
   // The forwarding words are compared with the tag as they load, against
-  // the step that will read them.
+  // the step that will read them, and their valid bits kept apart.
   logic [63:0] last_word_next;
   logic [63:0] pending_word_next;
 
@@ -466,6 +474,8 @@ module dpi_tracker
     pending_word <= pending_word_next;
     last_hits    <= tag_hits(last_word_next, access_key.number[31:2]);
     pending_hits <= tag_hits(pending_word_next, access_key.number[31:2]);
+    last_valid         <= {last_word_next[63], last_word_next[31]};
+    pending_valid_bits <= {pending_word_next[63], pending_word_next[31]};
   end
 
   // collision store entries
