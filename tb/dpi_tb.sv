@@ -1417,6 +1417,43 @@ module dpi_tb;
       end
       cfg_check(REG_STORE_COUNT, 32'h0, 32'h3F);
 
+      // SEQ written while short segments of one message, each behind a
+      // one-beat segment of another session, wait in the fetch slot for the
+      // previous write-back. Their verdicts may go either way, and a denial blocks
+      // the session-direction, so a SESSION write then clears the blocked
+      // bits without touching the saved state. A fresh message at the written
+      // position must start from a cleared state.
+      begin
+        bytes_t      long_job = s7_read_job(16'h0300, 18, 1, 0, 8, 4);
+        logic [31:0] written = 32'h5000_0000;
+        int          first_short;
+
+        open_session(7, 1'b0, 1'b1, 32'd500, 32'd900);
+        first_short = sent_segments;
+        vd_mode = MODE_RECORD;
+        ev_mode = MODE_RECORD;
+        vd_seen_q.delete();
+        ev_seen_q.delete();
+        for (int k = 0; k < 14; k++) begin
+          void'(send(5, 0, slice(long_job, 16 * k, 16)));
+          void'(send(7, 0, slice(long_job, 4 * k, 4)));
+        end
+        wait_first_beats(first_short + 8);
+        cfg_write(REG_SEQ + 16'(8 * 5), written);
+        drain();
+        if (vd_seen_q.size() != 28) fail($sformatf("%0d verdicts for the short segments, expected 28", vd_seen_q.size()));
+        verdicts_checked += vd_seen_q.size();
+        events_checked += ev_seen_q.size();
+        vd_mode = MODE_QUEUE;
+        ev_mode = MODE_QUEUE;
+        cfg_write(REG_SESSION + 16'(4 * 5), 32'h5);
+        next_seq[sd(5, 0)] = written;
+        send_allowed(5, 0, s7_read_job(16'h0301, 1, 1, 500, 0, 8));
+        send_allowed(5, 1, s7_read_ack(16'h0301));
+        drain();
+        $display("[%s] %s: SEQ write over segments waiting for a write-back checked", now(), test_name);
+      end
+
       // rule rewritten under traffic
       for (int s = 0; s < 24; s++) open_session(20 + s, 1'b0, 1'b1, 32'(1000 * s), 32'd0);
       rule_old = rule_word(1'b1, 1'b0, 1'b0, s7_key(7), 0, 0, 1023);
