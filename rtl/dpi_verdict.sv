@@ -227,8 +227,8 @@ module dpi_verdict
 
   assign seg_done = verdict_push;
 
-  // The block leaves out the blocked lookup, which is the slow path here.
-  // Setting a bit that is already set changes nothing.
+  // The block leaves out the blocked bit, because setting a bit that is
+  // already set changes nothing.
   assign block_valid = verdict_push & inspect & (seg_denied | record_deny);
   assign block_sd = sd;
 
