@@ -97,6 +97,8 @@ Pipeline
 
 The cycles count the last word of a segment from its acceptance on the intake to ``vd_valid``: 4 + 1 + 1 + 1 + 3 + 1 = 11, one under the limit of 12.
 A one-beat segment after idle needs its saved state first: the intake reads the context word and the first four carry words in the cycle after acceptance and the other four in the next, so the state is complete two cycles later and the segment still leaves the intake in its fourth cycle.
+The policy shows each record to the verdict a cycle ahead of its rule result, and the verdict registers the record beside the result with its class and flags decoded.
+In that cycle the verdict also sends the record's session-direction to the intake, which registers its blocked bit, so the verdict only adds a block made by its previous record.
 Longer segments and back-to-back traffic hide the fetch behind the previous segment.
 
 Line rate
@@ -316,7 +318,8 @@ Its macro tree holds the SRAMs and the clock gates in clusters of 8 within 200 u
 The tree then comes to about 2.2 ns at the slow corner.
 A strong buffer behind each clock pin drives the root, and delay cells ahead of it bring the mean to 2.7 ns.
 Each SRAM clock pin is driven from its own buffer on an ancestor net of the tree, chosen so that it arrives about 0.35 ns before the SRAM's read flops, because the carry macros' read path cannot give up a late clock.
-Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``, on register banks that load rarely: the session table, the collision store, the queues and the counters.
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``, on register banks that load rarely: the session table, the collision store, the queues, the counters and the fields that the intake sets once a segment.
+The verdict and event data registers are gated as well, so that the late ``vd_ready`` and ``ev_ready`` drive one enable each.
 
 Scan
 ~~~~

@@ -35,7 +35,8 @@ module dpi_intake
   input  logic                  seg_done,
   input  logic                  block_valid,
   input  logic [7:0]            block_sd,
-  output logic [255:0]          blocked,
+  input  logic [7:0]            look_sd,
+  output logic                  look_blocked,
 
   input  logic                  pause,
   output logic                  drained,
@@ -88,16 +89,19 @@ module dpi_intake
   logic        boundary;
   logic        beat_first;
   logic        look_other;
+  logic        beat_start;
+  logic        last_beat_next;
   logic [7:0]  beat_sd;
   logic [31:0] beat_seq;
   logic [2:0]  beat_bytes;
   logic        beat_push;
 
   // session table
+  logic [255:0] blocked;
   logic [127:0] session_open;
   logic [127:0] session_proto;
   logic [127:0] session_allow;
-  logic [3:0]   look_group;
+  logic [15:0]  look_hot;
   logic [7:0]   group_open;
   logic [7:0]   group_proto;
   logic [7:0]   group_allow;
@@ -116,6 +120,8 @@ module dpi_intake
   logic        op_sel;
   logic [7:0]  op_index;
   logic [31:0] op_wdata;
+  logic [15:0] op_group;
+  logic [7:0]  op_bit;
   logic        op_clk;
   logic        read_clk;
   logic [1:0]  op_wait;
@@ -127,6 +133,7 @@ module dpi_intake
   logic        slot_match;
   logic        seq_read_go;
   logic        seq_write_go;
+  logic        seq_write_free;
 
   // sequence check
   logic        check1_valid;
@@ -199,6 +206,7 @@ module dpi_intake
   logic [2:0]  record_head;
   logic [2:0]  record_tail;
   logic [2:0]  record_count;
+  logic [2:0]  record_count_next;
 
   // state fetch
   logic        fetch_go;
@@ -233,6 +241,8 @@ module dpi_intake
   logic        mark_low;
   logic        mark_high;
   logic        forward_now;
+  logic        slot_valid_next;
+  logic        fetch_go_next;
   logic        cancel_slot;
   logic        parse_load;
   logic        low_load;
@@ -339,14 +349,16 @@ module dpi_intake
       last_beat  <= 1'b0;
     end else begin
       beat_valid <= in_tvalid & in_tready;
-      beat_first <= in_tvalid & in_tready & (beat_valid ? beat_last : boundary);
-      look_other <= !(in_tvalid & in_tready & (beat_valid ? beat_last : boundary));
-      last_beat  <= in_tvalid & in_tready & !(beat_valid ? beat_last : boundary) & in_tlast;
+      beat_first <= beat_start;
+      look_other <= !beat_start;
+      last_beat  <= last_beat_next;
       if (beat_valid) begin
         boundary <= beat_last;
       end
     end
   end
+  assign beat_start     = in_tvalid & in_tready & (beat_valid ? beat_last : boundary);
+  assign last_beat_next = in_tvalid & in_tready & !(beat_valid ? beat_last : boundary) & in_tlast;
   assign beat_sd    = {beat_user[6:0], beat_user[7]};
   assign beat_seq   = beat_user[39:8];
   assign beat_bytes = {2'd0, beat_keep[0]} + {2'd0, beat_keep[1]} + {2'd0, beat_keep[2]} + {2'd0, beat_keep[3]};
@@ -393,7 +405,7 @@ module dpi_intake
     logic [15:0] block_q;
     logic [15:0] block_set;
 
-    assign group_enable = (session_write && op_index[6:3] == 4'(g)) | block_group[g];
+    assign group_enable = (session_write & op_group[g]) | block_group[g];
     assign block_set    = {16{block_group[g]}} & block_bit;
 
     clock_gate u_gate (
@@ -411,7 +423,7 @@ module dpi_intake
         block_q <= '0;
       end else begin
         for (int k = 0; k < 8; k++) begin
-          if (session_write && op_index[6:0] == 7'(8*g + k)) begin
+          if (session_write & op_group[g] & op_bit[k]) begin
             open_q[k]      <= op_wdata[0];
             proto_q[k]     <= op_wdata[1];
             allow_q[k]     <= op_wdata[2];
@@ -431,16 +443,56 @@ module dpi_intake
     assign blocked[16*g +: 16]     = block_q | block_set;
   end
 
+  // Give the verdict the blocked bit that look_sd will have in the next
+  // cycle. The verdict adds its own block of this cycle.
+  logic look_write;
+
+  assign look_write = session_write && op_index[6:0] == look_sd[7:1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_blocked <= 1'b0;
+    end else begin
+      look_blocked <= look_write ? op_wdata[3 + int'(look_sd[0])] : blocked[look_sd];
+    end
+  end
+
   // One look-up serves the first beat and a SESSION read. It takes two
   // cycles: the group of eight sessions is registered in the first, as it
   // stands in that cycle, and the session is picked from it in the second.
-  assign look_group = look_other ? op_index[6:3] : beat_user[6:3];
+  // The group of both sources is decoded one-hot as it loads, so the first
+  // cycle is one AND-OR level behind look_other.
+  logic [15:0] beat_hot;
 
   always_ff @(posedge clk) begin
-    group_open  <= session_open[8*look_group +: 8];
-    group_proto <= session_proto[8*look_group +: 8];
-    group_allow <= session_allow[8*look_group +: 8];
-    group_block <= blocked[16*look_group +: 16];
+    beat_hot <= 16'd1 << in_tuser[6:3];
+  end
+
+  assign look_hot = look_other ? op_group : beat_hot;
+
+  logic [7:0]  look_open;
+  logic [7:0]  look_proto;
+  logic [7:0]  look_allow;
+  logic [15:0] look_block;
+
+  always_comb begin
+    look_open  = '0;
+    look_proto = '0;
+    look_allow = '0;
+    look_block = '0;
+    for (int j = 0; j < 16; j++) begin
+      look_open  = look_open | (session_open[8*j +: 8] & {8{look_hot[j]}});
+      look_proto = look_proto | (session_proto[8*j +: 8] & {8{look_hot[j]}});
+      look_allow = look_allow | (session_allow[8*j +: 8] & {8{look_hot[j]}});
+      look_block = look_block | (blocked[16*j +: 16] & {16{look_hot[j]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_open  <= look_open;
+    group_proto <= look_proto;
+    group_allow <= look_allow;
+    group_block <= look_block;
     pick_index  <= look_other ? op_index[2:0] : beat_user[2:0];
   end
 
@@ -466,6 +518,8 @@ module dpi_intake
     op_sel   <= ctx_sel;
     op_index <= ctx_index;
     op_wdata <= ctx_wdata;
+    op_group <= 16'd1 << ctx_index[6:3];
+    op_bit   <= 8'd1 << ctx_index[2:0];
   end
 
   assign session_write = op_pending & op_sel & op_we;
@@ -476,16 +530,23 @@ module dpi_intake
   // check, and its flag is registered with the beat.
   assign seq_port_free = port_quiet & !beat_first & !last_beat;
   assign seq_read_go   = op_pending & !op_sel & !op_we & seq_port_free;
-  assign seq_write_go  = op_pending & !op_sel & op_we & seq_port_free & !last3_valid & (slot_valid | !from_queue);
+  assign seq_write_free = op_pending & !op_sel & op_we & seq_port_free & !last3_valid;
+  assign seq_write_go   = seq_write_free & (slot_valid | !from_queue);
 
   // Register the terms of a free port that are known a cycle ahead: no
   // initialization, check, segment write or SEQ read wait in this cycle.
+  logic port_quiet_next;
+  logic op_pending_next;
+
+  assign port_quiet_next = !(init_busy && init_count != 8'd255) & !check1_valid & !seq_write_check & !last_set
+                         & !seq_read_go & (op_wait != 2'd1);
+  assign op_pending_next = ctx_req | (op_pending & !(session_write || session_read || seq_read_go || seq_write_go));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_quiet <= 1'b0;
     end else begin
-      port_quiet <= !(init_busy && init_count != 8'd255) & !check1_valid & !seq_write_check & !last_set
-                  & !seq_read_go & (op_wait != 2'd1);
+      port_quiet <= port_quiet_next;
     end
   end
 
@@ -498,11 +559,7 @@ module dpi_intake
     end else begin
       ctx_done     <= 1'b0;
       session_pick <= session_read;
-      if (ctx_req) begin
-        op_pending <= 1'b1;
-      end else if (session_write || session_read || seq_read_go || seq_write_go) begin
-        op_pending <= 1'b0;
-      end
+      op_pending   <= op_pending_next;
       if (seq_read_go) begin
         op_wait <= 2'd1;
       end else if (op_wait == 2'd1) begin
@@ -797,6 +854,8 @@ module dpi_intake
   // ------------------------------------------------------------------
   // Record queue, one entry per segment until its state is fetched
 
+  assign record_count_next = record_count + {2'd0, beat_first} - {2'd0, fetch_go};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_head  <= 3'd0;
@@ -804,8 +863,8 @@ module dpi_intake
       record_count <= 3'd0;
       from_queue   <= 1'b0;
     end else begin
-      record_count <= record_count + {2'd0, beat_first} - {2'd0, fetch_go};
-      from_queue   <= (record_count + {2'd0, beat_first} - {2'd0, fetch_go}) != 3'd0;
+      record_count <= record_count_next;
+      from_queue   <= record_count_next != 3'd0;
       if (beat_first) begin
         record_tail <= (record_tail == 3'(DEPTH - 1)) ? 3'd0 : record_tail + 3'd1;
       end
@@ -885,14 +944,33 @@ module dpi_intake
   // Slot
 
   assign wb_take      = wb_valid & !last3_cancel;
-  assign cancel_slot  = seq_write_go & slot_valid & slot_match;
 
   // compare the slot with the register port's index a cycle ahead
+  logic slot_match_next;
+
+  assign slot_match_next = (fetch_go ? fetch_sd : slot_sd) == (ctx_req ? ctx_index : op_index);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_match <= 1'b0;
     end else begin
-      slot_match <= (fetch_go ? fetch_sd : slot_sd) == (ctx_req ? ctx_index : op_index);
+      slot_match <= slot_match_next;
+    end
+  end
+
+  // A SEQ write to the slot's session-direction clears 288 state bits, so
+  // it is registered from the next cycle's terms of seq_write_free.
+  logic cancel_next;
+
+  assign cancel_next = op_pending_next & !(ctx_req ? ctx_sel : op_sel) & (ctx_req ? ctx_we : op_we)
+                     & port_quiet_next & !beat_start & !last_beat_next & !last2_valid
+                     & slot_valid_next & slot_match_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel_slot <= 1'b0;
+    end else begin
+      cancel_slot <= cancel_next;
     end
   end
 
@@ -913,6 +991,11 @@ module dpi_intake
   end
 
   assign forward_now = forward_live | (fetch_go & collide);
+
+  // Repeat the fetch decision for the next cycle, to register take_wb.
+  assign slot_valid_next = fetch_go | (slot_valid & !first_go);
+  assign fetch_go_next   = !slot_valid_next & !(init_busy && init_count != 8'd255)
+                         & ((record_count_next != 3'd0) | beat_start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -949,9 +1032,7 @@ module dpi_intake
           slot_proto <= pick_proto;
           slot_allow <= pick_allow;
         end
-        if (first_go) begin
-          slot_valid <= 1'b0;
-        end
+        slot_valid <= slot_valid_next;
         if (slot_valid && !slot_known && check2_valid) begin
           slot_known <= 1'b1;
           slot_class <= check_class;
@@ -981,7 +1062,15 @@ module dpi_intake
   // The banks take the write-back in every fetch cycle, so the late collide
   // decision only drives the clock enables. Without a collide such a load is
   // a leftover phase of the previous slot, and the new slot reloads anyway.
-  assign take_wb = forward_live | fetch_go;
+  // The select drives 288 bits, so it is registered from the next cycle's
+  // terms.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_wb <= 1'b0;
+    end else begin
+      take_wb <= forward_next | fetch_go_next;
+    end
+  end
 
   always_comb begin
     if (take_wb) begin
@@ -1067,13 +1156,38 @@ module dpi_intake
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_end  <= 1'b0;
-      out_sd_n <= '1;
+      out_end <= 1'b0;
     end else begin
       out_end <= (first_go | (word_go & !out_drop)) & out_last_next & (first_go ? slot_inspect : out_inspect);
-      if (first_go) begin
-        out_sd_n <= ~slot_sd;
-      end
+    end
+  end
+
+  // The fields that a segment sets once sit behind a clock gate, to keep
+  // about sixty loads off first_go.
+  logic issue_clk;
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (first_go),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_sd_n <= '1;
+      out_info <= '0;
+      index    <= '0;
+    end else begin
+      out_sd_n               <= ~slot_sd;
+      out_info.session       <= slot_sd[7:1];
+      out_info.dir           <= slot_sd[0];
+      out_info.cls           <= class_now;
+      out_info.proto         <= slot_proto;
+      out_info.default_allow <= slot_allow;
+      out_info.chain         <= chain_hit & slot_inspect & !new_cancel;
+      out_info.index         <= index;
+      index                  <= index + 16'd1;
     end
   end
 
@@ -1083,28 +1197,18 @@ module dpi_intake
       out_keep   <= '0;
       out_first  <= 1'b0;
       out_last   <= 1'b0;
-      out_info   <= '0;
       out_bypass <= 1'b0;
       out_cancel <= 1'b0;
       out_drop   <= 1'b0;
-      index      <= '0;
     end else begin
       out_valid  <= first_go | (word_go & !out_drop);
       out_bypass <= first_go & (slot_phase == 2'd2) & !lock_carry & !forward_now & mark_low;
       if (first_go) begin
-        out_keep              <= slot_inspect ? head_keep : 4'd0;
-        out_first             <= 1'b1;
-        out_last              <= head_last | !slot_inspect;
-        out_drop              <= !slot_inspect & !head_last;
-        out_cancel            <= new_cancel;
-        out_info.session      <= slot_sd[7:1];
-        out_info.dir          <= slot_sd[0];
-        out_info.cls          <= class_now;
-        out_info.proto        <= slot_proto;
-        out_info.default_allow <= slot_allow;
-        out_info.chain        <= chain_hit & slot_inspect & !new_cancel;
-        out_info.index        <= index;
-        index                 <= index + 16'd1;
+        out_keep   <= slot_inspect ? head_keep : 4'd0;
+        out_first  <= 1'b1;
+        out_last   <= head_last | !slot_inspect;
+        out_drop   <= !slot_inspect & !head_last;
+        out_cancel <= new_cancel;
       end else begin
         if (word_go) begin
           out_keep  <= head_keep;
@@ -1157,7 +1261,6 @@ module dpi_intake
       last2_sd     <= '0;
       last3_sd     <= '0;
       chain_valid  <= 1'b0;
-      chain_sd     <= '0;
     end else begin
       last1_valid  <= out_end;
       last1_sd     <= ~out_sd_n;
@@ -1170,10 +1273,26 @@ module dpi_intake
       last3_cancel <= last2_cancel | (seq_write_go && op_index == last2_sd);
       if (first_go && slot_inspect) begin
         chain_valid <= !new_cancel;
-        chain_sd    <= slot_sd;
       end else if (seq_write_go && chain_sd == op_index) begin
         chain_valid <= 1'b0;
       end
+    end
+  end
+
+  logic chain_clk;
+
+  clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      (first_go & slot_inspect),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_sd <= '0;
+    end else begin
+      chain_sd <= slot_sd;
     end
   end
 

@@ -14,8 +14,8 @@ module dpi_policy
   output logic        trk_valid,
   output rec_t        trk_rec,
 
-  output logic        out_valid,
-  output rec_t        out_rec,
+  output logic        check_valid,
+  output rec_t        check_rec,
   output logic        item_deny,
   output logic [3:0]  item_reason,
 
@@ -131,7 +131,7 @@ module dpi_policy
   // the offset and the rest of the length, so no long carry chain decides
   // the issue.
   logic [9:0]  span_end;
-  logic [10:0] span_low;
+  logic [8:0]  span_or;
   logic [7:0]  span_pages;
   logic        span_carry;
   logic        span_rest;
@@ -139,12 +139,29 @@ module dpi_policy
   logic [3:0]  span_page;
   entry_t      incoming;
 
+  // The flags of the 10-bit sum decide the issue, so they avoid its carry
+  // chain. The low bits of a sum are zero exactly when each bit of o ^ l
+  // equals bit below of o | l, and the carry out comes from a prefix tree.
+  logic [9:0] span_generate;
+  logic [9:0] span_propagate;
+
+  always_comb begin
+    span_generate  = rec.offset[9:0] & rec.length[9:0];
+    span_propagate = rec.offset[9:0] | rec.length[9:0];
+    for (int d = 1; d < 10; d = 2 * d) begin
+      for (int i = 9; i >= d; i--) begin
+        span_generate[i]  = span_generate[i] | (span_propagate[i] & span_generate[i-d]);
+        span_propagate[i] = span_propagate[i] & span_propagate[i-d];
+      end
+    end
+  end
+
   assign span_end   = rec.offset[9:0] + rec.length[9:0] - 10'd1;
-  assign span_low   = {1'b0, rec.offset[9:0]} + {1'b0, rec.length[9:0]};
   assign span_pages = rec.length[17:10];
-  assign span_carry = span_low[10];
-  assign span_rest  = span_low[9:0] != 10'd0;
-  assign span_zero  = !span_carry & !span_rest;
+  assign span_carry = span_generate[9];
+  assign span_or    = rec.offset[8:0] | rec.length[8:0];
+  assign span_rest  = (rec.offset[9:0] ^ rec.length[9:0]) != {span_or, 1'b0};
+  assign span_zero  = (rec.offset[9:0] == 10'd0) & (rec.length[9:0] == 10'd0);
 
   // length pages 0, 1, 2 and 3 or more
   assign span_page[0] = span_pages == 8'd0;
@@ -168,6 +185,7 @@ module dpi_policy
   entry_t     queue [QUEUE_DEPTH];
   logic [1:0] read_pointer;
   logic [3:0] read_select;
+  logic [3:0] read_skip;
   logic [1:0] write_pointer;
   logic [2:0] count;
   logic       push;
@@ -226,7 +244,13 @@ module dpi_policy
   flags_t flags_stay;
   flags_t flags_next;
 
-  assign fast_flags = queue_empty ? flags_of(incoming) : head_flags;
+  // An empty queue is also read from the count, which loads little, so the
+  // flags that steer the issue, the rule memories and the tracker do not
+  // wait for the heavily loaded queue_empty.
+  logic queue_none;
+
+  assign queue_none = count == 3'd0;
+  assign fast_flags = queue_none ? flags_of(incoming) : head_flags;
 
   // the fast fields read the queue through a one-hot copy of the read pointer
   entry_t queue_fast;
@@ -238,9 +262,20 @@ module dpi_policy
     end
   end
 
-  assign head_valid = queue_filled | rec_valid;
+  assign head_valid = !queue_none | rec_valid;
   assign head_fast  = queue_empty ? incoming : queue_fast;
-  assign head       = queue_filled ? queue[read_pointer] : incoming;
+  // The bulk fields read the queue through an inverted one-hot copy, a
+  // flop set apart from read_select.
+  entry_t queue_slow;
+
+  always_comb begin
+    queue_slow = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_slow = queue_slow | (read_skip[i] ? '0 : queue[i]);
+    end
+  end
+
+  assign head       = queue_filled ? queue_slow : incoming;
 
   // issue
   logic        second;
@@ -253,7 +288,7 @@ module dpi_policy
   logic        issue;
 
   assign head_op    = fast_flags.request | fast_flags.response;
-  assign lookup     = head_valid & fast_flags.item;
+  assign lookup     = queue_none ? (rec_valid & rec.item) : head_flags.item;
   assign pre_lookup = lookup & fast_flags.crossing & !second;
 
   // Hold a request or response issued three cycles after another one, because
@@ -264,9 +299,13 @@ module dpi_policy
   assign pop  = issue & !queue_empty;
   assign push = rec_valid & !(queue_empty & issue);
 
-  logic [2:0] count_next;
+  // An issue takes one record, from the queue or the incoming one, so the
+  // count is found for both outcomes and the late issue picks one.
+  logic [2:0] count_keep;
+  logic [2:0] count_take;
 
-  assign count_next = count + 3'(push) - 3'(pop);
+  assign count_keep = count + 3'(rec_valid);
+  assign count_take = count_keep - 3'd1;
 
   // A record that arrives is kept unless it is issued at once, so the count
   // moves by the arrival less the issue, and the late issue picks a result.
@@ -293,6 +332,7 @@ module dpi_policy
     if (!rst_n) begin
       read_pointer  <= '0;
       read_select   <= 4'd1;
+      read_skip     <= 4'b1110;
       write_pointer <= '0;
       count         <= '0;
       queue_empty   <= 1'b1;
@@ -303,11 +343,12 @@ module dpi_policy
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
         read_select  <= {read_select[2:0], read_select[3]};
+        read_skip    <= {read_skip[2:0], read_skip[3]};
       end
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
       end
-      count        <= count_next;
+      count        <= issue ? count_take : count_keep;
       queue_empty  <= issue ? empty_issue : empty_hold;
       queue_filled <= issue ? !empty_issue : !empty_hold;
       if (pre_lookup) begin
@@ -330,8 +371,8 @@ module dpi_policy
   always_comb begin
     trk_valid             = issue;
     trk_rec               = head.rec;
-    trk_rec.request       = head_valid & fast_flags.request;
-    trk_rec.response      = head_valid & fast_flags.response;
+    trk_rec.request       = queue_none ? (rec_valid & rec.request) : head_flags.request;
+    trk_rec.response      = queue_none ? (rec_valid & rec.response) : head_flags.response;
     trk_rec.seg.session   = head_fast.rec.seg.session;
     trk_rec.reference     = head_fast.rec.reference;
   end
@@ -588,21 +629,19 @@ module dpi_policy
     end
   end
 
-  // outputs
+  // Outputs. The record leaves a cycle ahead of its result, and the
+  // verdict registers it beside the result.
+  assign check_valid = stage2_issue;
+  assign check_rec   = stage2.rec;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid   <= 1'b0;
       item_deny   <= 1'b0;
       item_reason <= RSN_NONE;
     end else begin
-      out_valid   <= stage2_issue;
       item_deny   <= stage2_issue & deny;
       item_reason <= stage2_issue ? reason : RSN_NONE;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    out_rec <= stage2.rec;
   end
 
 endmodule

@@ -7,9 +7,9 @@ module dpi_verdict
   input  logic                    rst_n,
   input  logic                    scan_en,
 
+  input  logic                    check_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                    in_valid,
-  input  rec_t                    in_rec,
+  input  rec_t                    check_rec,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                    item_deny,
   input  logic [3:0]              item_reason,
@@ -17,7 +17,8 @@ module dpi_verdict
   input  logic                    trk_unsolicited,
   output logic                    insert_ok,
 
-  input  logic [255:0]            blocked,
+  output logic [7:0]              look_sd,
+  input  logic                    look_blocked,
   output logic                    block_valid,
   output logic [7:0]              block_sd,
 
@@ -39,14 +40,74 @@ module dpi_verdict
   localparam int DEPTH = 15;
   localparam logic [DEPTH-1:0] FIRST = DEPTH'(1);
 
-  // record context
+  // Record register. The policy shows each record a cycle ahead of its
+  // rule result, so the record is registered here with its class and
+  // flags decoded, and the blocked bit is looked up meanwhile.
+  /* verilator lint_off UNUSEDSIGNAL */
+  rec_t       in_rec;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       in_valid;
   logic       inspect;
+  logic       in_seq;
+  logic       in_blocked;
+  logic       in_closed;
+  logic       active_item;
+  logic       active_request;
+  logic       active_response;
+  logic       active_deny;
+  logic       in_end;
+
+  always_ff @(posedge clk) begin
+    in_rec <= check_rec;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid        <= 1'b0;
+      inspect         <= 1'b0;
+      in_seq          <= 1'b0;
+      in_blocked      <= 1'b0;
+      in_closed       <= 1'b0;
+      active_item     <= 1'b0;
+      active_request  <= 1'b0;
+      active_response <= 1'b0;
+      active_deny     <= 1'b0;
+      in_end          <= 1'b0;
+    end else begin
+      in_valid        <= check_valid;
+      inspect         <= check_rec.seg.cls == CLS_INSPECT;
+      in_seq          <= check_rec.seg.cls == CLS_SEQ;
+      in_blocked      <= check_rec.seg.cls == CLS_BLOCKED;
+      in_closed       <= check_rec.seg.cls == CLS_CLOSED;
+      active_item     <= check_valid & (check_rec.seg.cls == CLS_INSPECT) & check_rec.item;
+      active_request  <= check_valid & (check_rec.seg.cls == CLS_INSPECT) & check_rec.request;
+      active_response <= check_valid & (check_rec.seg.cls == CLS_INSPECT) & check_rec.response;
+      active_deny     <= check_valid & (check_rec.seg.cls == CLS_INSPECT) & check_rec.deny;
+      in_end          <= check_valid & check_rec.seg_end;
+    end
+  end
+
   logic [7:0] sd;
   logic       sd_blocked;
 
-  assign inspect = in_rec.seg.cls == CLS_INSPECT;
   assign sd = {in_rec.seg.session, in_rec.seg.dir};
-  assign sd_blocked = blocked[sd];
+
+  // The intake registers the blocked bit of look_sd, the session-direction
+  // of the next record. A block made by this record reaches the intake's
+  // table too late for that look-up, so it is compared here.
+  logic block_again;
+
+  assign look_sd = {check_rec.seg.session, check_rec.seg.dir};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_again <= 1'b0;
+    end else begin
+      block_again <= block_valid & (block_sd == look_sd);
+    end
+  end
+
+  assign sd_blocked = look_blocked | block_again;
 
   // Denials in stream order: the item, or the request or response that
   // ends the message, then the parser's own denial, after which nothing
@@ -61,17 +122,22 @@ module dpi_verdict
   logic       record_deny;
   logic [3:0] record_reason;
 
-  assign parser_deny = in_valid & inspect & in_rec.deny;
-  assign policy_deny = in_valid & inspect & in_rec.item & item_deny;
-  assign full_deny = in_valid & inspect & in_rec.request & trk_full & !seg_denied & !policy_deny;
-  assign unsolicited_deny = in_valid & inspect & in_rec.response & trk_unsolicited & !seg_denied & !policy_deny;
-  assign first_deny = policy_deny | full_deny | unsolicited_deny;
+  logic full_hit;
+  logic unsolicited_hit;
+
+  assign parser_deny = active_deny;
+  assign policy_deny = active_item & item_deny;
+  assign full_hit = active_request & trk_full;
+  assign unsolicited_hit = active_response & trk_unsolicited;
+  assign full_deny = active_request & trk_full & !seg_denied & !policy_deny;
+  assign unsolicited_deny = active_response & trk_unsolicited & !seg_denied & !policy_deny;
+  assign first_deny = policy_deny | ((full_hit | unsolicited_hit) & !seg_denied);
   assign record_deny = first_deny | parser_deny;
 
   always_comb begin
     if (policy_deny) begin
       first_reason = item_reason;
-    end else if (full_deny) begin
+    end else if (full_hit) begin
       first_reason = RSN_STORE_FULL;
     end else begin
       first_reason = RSN_UNSOLICITED;
@@ -98,11 +164,11 @@ module dpi_verdict
     end
   end
 
-  // tracker commit
-  // A parser denial in the same record comes later in the stream, so it
-  // does not stop the commit.
-  assign insert_ok = in_valid & inspect & (in_rec.request | in_rec.response)
-                   & !sd_blocked & !seg_denied & !first_deny;
+  // Tracker commit, written out flat because it reaches the tracker's last
+  // stage. A parser denial in the same record comes later in the stream,
+  // so it does not stop the commit.
+  assign insert_ok = (active_request | active_response) & !sd_blocked & !seg_denied & !policy_deny
+                   & !(active_request & trk_full) & !(active_response & trk_unsolicited);
 
   // verdict of the segment ending in this record
   logic        verdict_push;
@@ -110,40 +176,59 @@ module dpi_verdict
   logic [3:0]  verdict_reason;
   logic [27:0] verdict_word;
 
-  assign verdict_push = in_valid & in_rec.seg_end;
+  assign verdict_push = in_end;
   assign verdict_denied = inspect & !sd_blocked & (seg_denied | record_deny);
 
+  // The reason is settled by flops alone unless the segment is inspected
+  // and neither blocked nor denied before, and only then do the late rule
+  // and tracker results choose it.
+  logic       settled;
+  logic [3:0] settled_reason;
+  logic       open_deny;
+  logic [3:0] open_reason;
+
+  assign settled = !inspect | sd_blocked | seg_denied;
+  assign open_deny = policy_deny | full_hit | unsolicited_hit | parser_deny;
+
   always_comb begin
-    case (in_rec.seg.cls)
-      CLS_SEQ: begin
-        verdict_reason = RSN_SEQUENCE;
-      end
-      CLS_BLOCKED: begin
-        verdict_reason = RSN_BLOCKED;
-      end
-      CLS_CLOSED: begin
-        verdict_reason = RSN_CLOSED;
-      end
-      default: begin
-        if (sd_blocked) begin
-          verdict_reason = RSN_BLOCKED;
-        end else if (seg_denied) begin
-          verdict_reason = seg_reason;
-        end else if (record_deny) begin
-          verdict_reason = record_reason;
-        end else begin
-          verdict_reason = RSN_NONE;
-        end
-      end
-    endcase
+    if (in_seq) begin
+      settled_reason = RSN_SEQUENCE;
+    end else if (in_blocked) begin
+      settled_reason = RSN_BLOCKED;
+    end else if (in_closed) begin
+      settled_reason = RSN_CLOSED;
+    end else if (sd_blocked) begin
+      settled_reason = RSN_BLOCKED;
+    end else begin
+      settled_reason = seg_reason;
+    end
+
+    if (policy_deny) begin
+      open_reason = item_reason;
+    end else if (full_hit) begin
+      open_reason = RSN_STORE_FULL;
+    end else if (unsolicited_hit) begin
+      open_reason = RSN_UNSOLICITED;
+    end else if (parser_deny) begin
+      open_reason = in_rec.reason;
+    end else begin
+      open_reason = RSN_NONE;
+    end
   end
+
+  assign verdict_reason = settled ? settled_reason : open_reason;
+
+  // allowed flag of the verdict word, found without its reason
+  logic verdict_allowed;
+
+  assign verdict_allowed = !settled & !open_deny;
 
   assign verdict_word = {verdict_reason, sd, in_rec.seg.index};
 
   assign seg_done = verdict_push;
 
-  // The block leaves out the blocked lookup, which is the slow path here.
-  // Setting a bit that is already set changes nothing.
+  // The block leaves out the blocked bit, because setting a bit that is
+  // already set changes nothing.
   assign block_valid = verdict_push & inspect & (seg_denied | record_deny);
   assign block_sd = sd;
 
@@ -155,8 +240,6 @@ module dpi_verdict
   logic [3:0]       vd_count;
   logic             vd_store_empty;
   logic             vd_take;
-  logic             vd_store_push;
-  logic             vd_store_pop;
 
   // Each word is written whenever a verdict arrives at the write pointer.
   // The pointer only advances when the word is kept, so the write enable
@@ -184,22 +267,31 @@ module dpi_verdict
 
   assign vd_store_empty = vd_count == 4'd0;
   assign vd_take = !vd_valid | vd_ready;
-  assign vd_store_pop = vd_take & !vd_store_empty;
-  assign vd_store_push = verdict_push & !(vd_take & vd_store_empty);
+
+  // Pointers and count for both values of vd_ready, which arrives late
+  // and selects last.
+  logic [DEPTH-1:0] vd_write_turn;
+  logic [DEPTH-1:0] vd_read_turn;
+  logic [3:0]       vd_count_keep;
+  logic [3:0]       vd_count_pop;
+
+  assign vd_write_turn = verdict_push ? {vd_write[DEPTH-2:0], vd_write[DEPTH-1]} : vd_write;
+  assign vd_read_turn  = {vd_read[DEPTH-2:0], vd_read[DEPTH-1]};
+  assign vd_count_keep = vd_count + 4'(verdict_push);
+  assign vd_count_pop  = vd_count_keep - 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vd_write <= FIRST;
       vd_read <= FIRST;
       vd_count <= '0;
+    end else if (vd_store_empty) begin
+      vd_write <= vd_take ? vd_write : vd_write_turn;
+      vd_count <= vd_take ? vd_count : vd_count_keep;
     end else begin
-      if (vd_store_push) begin
-        vd_write <= {vd_write[DEPTH-2:0], vd_write[DEPTH-1]};
-      end
-      if (vd_store_pop) begin
-        vd_read <= {vd_read[DEPTH-2:0], vd_read[DEPTH-1]};
-      end
-      vd_count <= vd_count + 4'(vd_store_push) - 4'(vd_store_pop);
+      vd_write <= vd_write_turn;
+      vd_read <= vd_take ? vd_read_turn : vd_read;
+      vd_count <= vd_take ? vd_count_pop : vd_count_keep;
     end
   end
 
@@ -210,7 +302,7 @@ module dpi_verdict
     if (!rst_n) begin
       vd_free <= 5'd16;
     end else begin
-      vd_free <= vd_free - 5'(verdict_push) + 5'(vd_valid & vd_ready);
+      vd_free <= vd_ready ? (vd_free - 5'(verdict_push) + 5'(vd_valid)) : (vd_free - 5'(verdict_push));
     end
   end
 
@@ -218,7 +310,6 @@ module dpi_verdict
   logic [27:0] vd_next_word;
   logic        vd_next_valid;
   logic [31:0] vd_next_data;
-  logic [31:0] vd_hold_data;
 
   always_comb begin
     vd_head = '0;
@@ -229,21 +320,39 @@ module dpi_verdict
     end
   end
 
+  logic vd_next_allowed;
+
   assign vd_next_word = vd_store_empty ? verdict_word : vd_head;
+  assign vd_next_allowed = vd_store_empty ? verdict_allowed : (vd_head[27:24] == RSN_NONE);
   assign vd_next_valid = !vd_store_empty | verdict_push;
   assign vd_next_data = vd_next_valid
-                      ? {vd_next_word[27:24] == RSN_NONE, vd_next_word[27:16], 3'b000, vd_next_word[15:0]}
+                      ? {vd_next_allowed, vd_next_word[27:16], 3'b000, vd_next_word[15:0]}
                       : '0;
-  assign vd_hold_data = vd_valid ? vd_data : vd_next_data;
 
-  // vd_ready selects the next value through one multiplexer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vd_valid <= 1'b0;
-      vd_data <= '0;
     end else begin
       vd_valid <= vd_ready ? vd_next_valid : (vd_valid | vd_next_valid);
-      vd_data <= vd_ready ? vd_next_data : vd_hold_data;
+    end
+  end
+
+  // The data register loads through a clock gate, so the late vd_ready
+  // drives one enable instead of 32 multiplexers.
+  logic vd_clk;
+
+  clock_gate u_vd_gate (
+    .clk         (clk),
+    .enable      (vd_take),
+    .test_enable (scan_en),
+    .gated_clk   (vd_clk)
+  );
+
+  always_ff @(posedge vd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vd_data <= '0;
+    end else begin
+      vd_data <= vd_next_data;
     end
   end
 
@@ -297,7 +406,6 @@ module dpi_verdict
   logic             push_parser;
   logic             ev_store_empty;
   logic             ev_take;
-  logic             ev_store_pop;
 
   // Room is judged from the count at the start of the cycle, so a transfer
   // in the same cycle does not make room. The pushes are found as if the
@@ -311,6 +419,28 @@ module dpi_verdict
   assign push_first = fit_first & !sd_blocked;
   assign push_parser = fit_parser & !sd_blocked;
   assign ev_write_next = {ev_write[DEPTH-2:0], ev_write[DEPTH-1]};
+
+  // pointer and count after the pushes, with and without a first event
+  logic [DEPTH-1:0] write_first;
+  logic [DEPTH-1:0] write_parser;
+  logic [3:0]       count_first;
+  logic [3:0]       count_parser;
+
+  always_comb begin
+    write_first  = ev_write;
+    write_parser = ev_write;
+    count_first  = ev_count + 4'(room_one) + 4'(parser_deny & room_two);
+    count_parser = ev_count + 4'(parser_deny & room_one);
+    if (room_one) begin
+      write_first = ev_write_next;
+    end
+    if (parser_deny & room_two) begin
+      write_first = {ev_write_next[DEPTH-2:0], ev_write_next[DEPTH-1]};
+    end
+    if (parser_deny & room_one) begin
+      write_parser = ev_write_next;
+    end
+  end
 
   // The second event of a record goes to the entry after the first.
   for (genvar i = 0; i < DEPTH; i++) begin : g_ev_store
@@ -338,7 +468,13 @@ module dpi_verdict
 
   assign ev_store_empty = ev_count == 4'd0;
   assign ev_take = !ev_valid | ev_ready;
-  assign ev_store_pop = ev_take & !ev_store_empty;
+
+  // count for both values of ev_take, which follows the late ev_ready
+  logic [3:0] ev_count_keep;
+  logic [3:0] ev_count_pop;
+
+  assign ev_count_keep = sd_blocked ? ev_count : first_deny ? count_first : count_parser;
+  assign ev_count_pop  = ev_count_keep - 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -346,16 +482,14 @@ module dpi_verdict
       ev_read <= FIRST;
       ev_count <= '0;
     end else begin
-      // the blocked bit selects between ready results
-      if (!sd_blocked && fit_pushes == 2'd1) begin
-        ev_write <= ev_write_next;
-      end else if (!sd_blocked && fit_pushes == 2'd2) begin
-        ev_write <= {ev_write_next[DEPTH-2:0], ev_write_next[DEPTH-1]};
+      // the blocked bit and the first denial select between ready results
+      if (!sd_blocked) begin
+        ev_write <= first_deny ? write_first : write_parser;
       end
-      if (ev_store_pop) begin
-        ev_read <= {ev_read[DEPTH-2:0], ev_read[DEPTH-1]};
+      if (!ev_store_empty) begin
+        ev_read <= ev_take ? {ev_read[DEPTH-2:0], ev_read[DEPTH-1]} : ev_read;
       end
-      ev_count <= sd_blocked ? (ev_count - 4'(ev_store_pop)) : (ev_count + 4'(fit_pushes) - 4'(ev_store_pop));
+      ev_count <= (ev_take & !ev_store_empty) ? ev_count_pop : ev_count_keep;
     end
   end
 
@@ -363,7 +497,6 @@ module dpi_verdict
   // so the blocked lookup stays out of the output register's path.
   logic        ev_next_valid;
   logic [63:0] ev_next_data;
-  logic [63:0] ev_hold_data;
 
   always_comb begin
     ev_head = '0;
@@ -376,15 +509,30 @@ module dpi_verdict
 
   assign ev_next_valid = !ev_store_empty;
   assign ev_next_data = ev_store_empty ? '0 : ev_head;
-  assign ev_hold_data = ev_valid ? ev_data : ev_next_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_valid <= 1'b0;
-      ev_data <= '0;
     end else begin
       ev_valid <= ev_ready ? ev_next_valid : (ev_valid | ev_next_valid);
-      ev_data <= ev_ready ? ev_next_data : ev_hold_data;
+    end
+  end
+
+  // loaded through a clock gate, as the verdict register is
+  logic ev_clk;
+
+  clock_gate u_ev_gate (
+    .clk         (clk),
+    .enable      (ev_take),
+    .test_enable (scan_en),
+    .gated_clk   (ev_clk)
+  );
+
+  always_ff @(posedge ev_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_data <= '0;
+    end else begin
+      ev_data <= ev_next_data;
     end
   end
 
@@ -412,11 +560,11 @@ module dpi_verdict
   always_comb begin
     count = '0;
     count[CNT_SEGMENTS] = verdict_push;
-    count[CNT_ALLOWED] = verdict_push & (verdict_reason == RSN_NONE);
+    count[CNT_ALLOWED] = verdict_push & verdict_allowed;
     count[CNT_DENIED] = verdict_push & verdict_denied;
-    count[CNT_SEQUENCE] = verdict_push & (in_rec.seg.cls == CLS_SEQ);
-    count[CNT_BLOCKED] = verdict_push & ((in_rec.seg.cls == CLS_BLOCKED) | (in_rec.seg.cls == CLS_CLOSED) | (inspect & sd_blocked));
-    count[CNT_ITEMS] = in_valid & inspect & in_rec.item;
+    count[CNT_SEQUENCE] = verdict_push & in_seq;
+    count[CNT_BLOCKED] = verdict_push & (in_blocked | in_closed | (inspect & sd_blocked));
+    count[CNT_ITEMS] = active_item;
     count[CNT_ITEMS_DENIED] = report_first & policy_deny;
     count[CNT_REQUESTS] = insert_ok & in_rec.request;
     count[CNT_MATCHED] = insert_ok & in_rec.response;
