@@ -71,6 +71,9 @@ if {![dpi_setting DPI_VIEW 0]} {
 }
 set_load 0.010 [all_outputs]
 
+# Hold every net to the kit's fanout limit of 8, so that repair keeps to it.
+set_max_fanout 8 [current_design]
+
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]

@@ -12,6 +12,8 @@ source $flow_dir/sram_clocks.tcl
 # With the tree named as built, the arrival measure propagates the clocks.
 set ::clock_tree_built 1
 estimate_parasitics -placement
+::dpi_split_clock_fanout 8
+::dpi_split_clock_fanout 8
 ::dpi_sram_lead 0.35 sg13g2_buf_16
 ::dpi_root_chain clk_core 2.7
 ::dpi_root_chain clk_cfg 2.7

@@ -1,20 +1,39 @@
 # Routed-database ECO
 
-# Runs at the start of the finish stage, on the routed database, before metal
-# fill. It extracts the routed wires, repairs what the routed timing shows
-# (slew, capacitance and fanout, then hold at both corners), places only the
-# new and resized cells, and routes the touched nets again. Setup is left to
-# the RTL: at the present slack, buffering would only add cells.
+# The stage between routing and fill. It reads the routed database with the
+# wires that a separate session extracted, because extraction in this session
+# would leave wires that the router can't read again. It repairs what the
+# routed timing shows (fanout, slew and capacitance, then hold at both
+# corners), places only the new and resized cells, and routes the touched
+# nets again. Setup is left to the RTL: at the present slack, buffering would
+# only add cells.
+set results $::env(DPI_RESULTS)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
+# Load both corners
+read_db $results/5_route.odb
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "BLOCK"} {
+      read_liberty -corner slow $sram_lib/[$master getName]_slow_1p08V_125C.lib
+      read_liberty -corner fast $sram_lib/[$master getName]_fast_1p32V_m55C.lib
+    }
+  }
+}
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(DPI_SDC)
+read_spef -corner slow $results/5_route.spef
+read_spef -corner fast $results/5_route.spef
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Note which cells exist before the repair
+# Note the cells before the repair
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -42,34 +61,29 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added or resized, [dict size $nets] nets to route again"
 
-if {[llength $changed] > 0} {
-  # Place the new and resized cells only
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] getType] eq "BLOCK"} continue
-    $inst setPlacementStatus LOCKED
-  }
-  foreach inst $changed { $inst setPlacementStatus PLACED }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
+# Place the new and resized cells only
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] getType] eq "BLOCK"} continue
+  $inst setPlacementStatus LOCKED
+}
+foreach inst $changed { $inst setPlacementStatus PLACED }
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 
-  # Route the touched nets again, then mend antennas
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-  if {[check_antennas] > 0} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-  }
-} else {
-  global_route -end_incremental
+# Route the touched nets again, then mend antennas
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+set drc $::env(DPI_REPORTS)/5_eco_drc.rpt
+detailed_route -output_drc $drc -verbose 1
+if {[check_antennas] > 0} {
+  repair_antennas
+  detailed_route -output_drc $drc -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
-
-# Report the result
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_placement
+write_db $results/5_route.odb
+puts "eco: wrote $results/5_route.odb"

@@ -9,8 +9,8 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 PLACED_ODB := build/flow/placed.odb
 
-.PHONY: synth synth-units floorplan place cts route finish views check-floorplan check-final check-clock \
-  placed-timing placed-image flow-clean
+.PHONY: synth synth-units floorplan place cts route eco finish views check-floorplan check-final check-clock \
+  placed-timing placed-image routed-image flow-clean
 
 synth:
 	$(FLOW_ORFS) synth
@@ -36,8 +36,23 @@ cts: place
 route: cts
 	$(FLOW_ORFS) route
 
+# ECO on the routed database: extract in a session of its own, repair
+# fanout, slew, capacitance and hold, place the new cells and route them
+ECO_STAMP := $(FLOW_RESULTS)/5_route_eco.done
+ECO_ENV = DPI_RESULTS=$(FLOW_RESULTS) DPI_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/dpi/base \
+  DPI_SDC=constraints/dpi.sdc FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 \
+  MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+
+eco: route
+	@if [ ! -f $(ECO_STAMP) ] || [ $(FLOW_RESULTS)/5_route.odb -nt $(ECO_STAMP) ]; then \
+	  cd $(FLOW_ROOT) && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
+	  $(ECO_ENV) $(FLOW_OPENROAD) flow/eco_extract.tcl > $(FLOW_WORK)/eco_extract.log 2>&1 && \
+	  $(ECO_ENV) $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_WORK)/eco.log 2>&1 && \
+	  touch $(ECO_STAMP) && grep '^eco:' $(FLOW_WORK)/eco.log || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }; \
+	fi
+
 # Metal fill, the final reports, the netlist, SPEF and GDS
-finish: route
+finish: eco
 	$(FLOW_ORFS) finish
 
 # Timing views for each corner in its own session, then LEF, netlist, GDS, SPEF and SDC
@@ -68,6 +83,10 @@ check-clock:
 
 placed-timing:
 	cd $(FLOW_ROOT) && DPI_DB=$(PLACED_ODB) $(FLOW_OPENROAD) flow/timing.tcl
+
+routed-image:
+	cd $(FLOW_ROOT) && DPI_DEF=$(FLOW_RESULTS)/6_final.def DPI_IMAGE=build/flow/routed.png \
+	  DPI_LAYERS=Metal2,Metal3,Metal4,Metal5,TopMetal1,OUTLINE klayout -zz -r flow/image.py
 
 placed-image:
 	cd $(FLOW_ROOT) && echo 'read_db $(PLACED_ODB); write_def build/flow/placed.def' | $(FLOW_OPENROAD)

@@ -23,11 +23,12 @@ view.set_config("text-visible", "false")
 view.max_hier()
 
 # Hide the signal metals and cuts so that cells, SRAMs (Metal4) and the top
-# straps show.
+# straps show, unless DPI_LAYERS names others.
+kept = os.environ.get("DPI_LAYERS", "TopMetal1,Metal4,OUTLINE,Activ,GatPoly").split(",")
 layer = view.begin_layers()
 while not layer.at_end():
     name = layer.current().source
-    if not any(keep in name for keep in ("TopMetal1", "Metal4", "OUTLINE", "Activ", "GatPoly")):
+    if not any(keep in name for keep in kept):
         props = layer.current().dup()
         props.visible = False
         view.set_layer_properties(layer, props)

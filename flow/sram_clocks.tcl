@@ -142,3 +142,68 @@ proc ::dpi_sram_lead {lead_ns buffer} {
   estimate_parasitics -placement
   puts "sram_clocks: $moved SRAM clock pins moved up the tree"
 }
+
+# Clock fanout
+# The tree builder gives the root buffer of some gated subtrees up to 32
+# loads, against the kit's fanout limit of 8. Split such a net: clones of its
+# driver on the same input each take a share of the loads, which keeps their
+# arrival level.
+proc ::dpi_split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} continue
+
+    # Order the loads by place so that each share is local
+    set placed {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      lappend placed [list [$box xMin] [$box yMin] $iterm]
+    }
+    set loads [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $placed]] {lindex $entry 2}]
+    set inst [$driver getInst]
+    if {![string match *buf* [[$inst getMaster] getName]]} continue
+    set input [::dpi_input_clock $inst]
+    if {$input eq ""} continue
+
+    # Keep the first share on the driver and move each further share to a clone
+    set shares [expr {([llength $loads] + $limit - 1) / $limit}]
+    for {set share 1} {$share < $shares} {incr share} {
+      set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$share"]
+      set out [odb::dbNet_create $block "[$net getName]_split$share"]
+      $out setSigType CLOCK
+      foreach iterm [$clone getITerms] {
+        set mterm [$iterm getMTerm]
+        switch [$mterm getSigType] {
+          POWER   { $iterm connect [$block findNet VDD] }
+          GROUND  { $iterm connect [$block findNet VSS] }
+          default { $iterm connect [expr {[$mterm getIoType] eq "INPUT" ? [$input getNet] : $out}] }
+        }
+      }
+      set first [lindex $loads [expr {$share * $limit}]]
+      set box [[$first getInst] getBBox]
+      $clone setLocation [$box xMin] [$box yMin]
+      $clone setPlacementStatus PLACED
+      foreach iterm [lrange $loads [expr {$share * $limit}] [expr {($share + 1) * $limit - 1}]] {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      incr split
+    }
+  }
+  estimate_parasitics -placement
+  puts "sram_clocks: $split clock buffers added to keep each clock net within $limit loads"
+}
+
+proc ::dpi_input_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return ""
+}
