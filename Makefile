@@ -60,8 +60,9 @@ ci:
 # the flow to GDS and the hand-off views, then the own checks and the full
 # sign-off; a failing own check is reported and the sign-off still runs
 OWN_CHECKS := check-final check-clock scan-shift-final xcheck
+SIGNOFF_ARGS ?=
 
 signoff: views
 	bash scripts/ci_steps.sh $(OWN_CHECKS) 2>&1 | tee build/own_checks.log; own=$${PIPESTATUS[0]}; \
-	$(SIGNOFF) run signoff/dpi.toml -j $(THREADS) --out build/signoff/dpi; status=$$?; \
+	$(SIGNOFF) run signoff/dpi.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/dpi; status=$$?; \
 	[ $$own -eq 0 ] && [ $$status -eq 0 ]

@@ -91,6 +91,21 @@ set req [place_sram u_req $column_x $column_y R0 floor]
 set rule1 [place_sram u_rule1 $column_x [top_of $req] MX floor]
 place_sram u_rule0 $column_x [expr {[top_of $rule1] + $policy_channel}] R0 floor
 
+# Keep global placement out of the pockets north and south of the context
+# pair. Cells there that talk to the channel route round the SRAMs' east
+# ends, since no vertical layer crosses an SRAM, and overflowed at global
+# route.
+set pocket_east [expr {[[[find_sram u_ctx_seq] getBBox] xMax] + round(20.0 * $dbu)}]
+foreach {bottom top} [list \
+    [[[find_sram u_carry2] getBBox] yMax] [[[find_sram u_ctx_parse] getBBox] yMin] \
+    [[[find_sram u_ctx_seq] getBBox] yMax] [[[find_sram u_carry0] getBBox] yMin]] {
+  set pocket [odb::dbBlockage_create $block [$core xMin] $bottom $pocket_east $top]
+  $pocket setSoft
+  puts [format "floorplan: soft blockage from (%.1f, %.1f) to (%.1f, %.1f)" \
+    [expr {[$core xMin] / double($dbu)}] [expr {$bottom / double($dbu)}] \
+    [expr {$pocket_east / double($dbu)}] [expr {$top / double($dbu)}]]
+}
+
 # Keep standard cells out of a ring around each SRAM.
 set halo [expr {round(10.0 * $dbu)}]
 foreach inst [$block getInsts] {
