@@ -271,6 +271,8 @@ The east column leaves a 150 um strip on the east edge for the verdict registers
 The north-east corner stays free of macros for the event queue, which lies within 300 um of the event pins of both revisions.
 The south-west corner holds the clock root.
 The intake pins sit on the west edge beside the context channel, and the framer, aligner and decoder fill the centre between the context pair and the east column.
+Global placement is kept out of the pockets north and south of the context pair, from the west edge to 20 um past the SRAMs.
+A cell there that talks to the channel can only reach it round the SRAMs' east ends, because no vertical routing layer crosses an SRAM.
 
 .. list-table:: Pins
    :header-rows: 1
