@@ -46,6 +46,7 @@ module dpi_tb;
   localparam int RSN_NONE        = 0;
   localparam int RSN_NO_RULE     = 1;
   localparam int RSN_RANGE       = 3;
+  localparam int RSN_MALFORMED   = 7;
   localparam int RSN_UNSOLICITED = 6;
   localparam int RSN_SEQUENCE    = 9;
   localparam int RSN_BLOCKED     = 10;
@@ -1710,6 +1711,45 @@ module dpi_tb;
       drain();
       cfg_check(counter_addr(CNT_SEGMENTS), 32'(base + verdicts));
       $display("[%s] %s: %0d counter reads against increments checked", now(), test_name, reads);
+
+      meet_session_block();
+    endtask
+
+    // SESSION writes to one group of eight sessions while verdicts block every session-direction
+    // of the group below it. Each round spreads the blocks at another rate over the writes.
+    task automatic meet_session_block();
+      bytes_t      broken = '{8'h04, 8'h00, 8'h00, 8'h07};
+      logic [31:0] written[8];
+      int          ids[$];
+
+      for (int round = 0; round < 6; round++) begin
+        for (int s = 40; s < 48; s++)
+          open_session(s, 1'b0, 1'b1, 32'(20000 * round + 100 * s), 32'(20000 * round + 100 * s + 50));
+
+        // default deny in every write, against default allow in the blocked group
+        ids.delete();
+        for (int k = 0; k < 16; k++) begin
+          int session = 48 + (k + round) % 8;
+          written[session - 48] = (k % 2 == 0) ? 32'h1 : 32'h3;
+          ids.push_back(cfg_post(1'b1, REG_SESSION + 16'(4 * session), written[session - 48], 32'h0, 32'h0, 1'b0));
+        end
+
+        for (int k = 0; k < 16; k++) begin
+          int session = 40 + k % 8;
+          int dir = k / 8;
+          send_denied(session, dir, broken, RSN_MALFORMED);
+          ev_expect_q.push_back(ev_word(RSN_MALFORMED, session, dir, 3, 29'h0, 21'h0));
+          core_cycles(2 + round);
+        end
+        foreach (ids[i]) cfg_wait(ids[i]);
+        drain();
+
+        // both blocked bits set, open and default allow untouched
+        for (int s = 40; s < 48; s++) cfg_check(REG_SESSION + 16'(4 * s), 32'h1D);
+        for (int s = 48; s < 56; s++) cfg_check(REG_SESSION + 16'(4 * s), written[s - 48]);
+        $display("[%s] %s: SESSION writes against blocks of another group checked, blocks %0d cycles apart", now(),
+                 test_name, 3 + round);
+      end
     endtask
 
   endclass
