@@ -819,6 +819,11 @@ module dpi_tb;
       while (in_tready !== 1'b1) @(negedge clk_core);
     endtask
 
+    task automatic wait_cycle(longint target);
+      waiting_for = $sformatf("core cycle %0d", target);
+      while (cycle < target) core_cycles(1);
+    endtask
+
     task automatic wait_first_beats(int count);
       waiting_for = $sformatf("%0d segments started", count);
       while (firsts < count) @(negedge clk_core);
@@ -1713,6 +1718,7 @@ module dpi_tb;
       $display("[%s] %s: %0d counter reads against increments checked", now(), test_name, reads);
 
       meet_session_block();
+      meet_aging_response();
     endtask
 
     // SESSION writes to one group of eight sessions while verdicts block every session-direction
@@ -1750,6 +1756,39 @@ module dpi_tb;
         $display("[%s] %s: SESSION writes against blocks of another group checked, blocks %0d cycles apart", now(),
                  test_name, 3 + round);
       end
+    endtask
+
+    // Both entries of the set of session 0 and references 0 mod 4 are taken when a sweep reaches
+    // it, and the response for the second entry reaches the tracker one cycle later in each round,
+    // from before that aging step to after it. The step only marks the entry, so the response
+    // must match every time. The sweep takes this set first, so the rounds wait from its start.
+    task automatic meet_aging_response();
+      longint      period = 2500;
+      longint      lead = 26;
+      longint      start;
+      logic [31:0] unsolicited;
+
+      open_session(0, 1'b0, 1'b1, 32'd100, 32'd200);
+      cfg_read(counter_addr(CNT_UNSOLICITED), unsolicited);
+      cfg_write(REG_AGE_PERIOD, 32'(period));
+      start = cycle;
+      for (int round = 0; round < 16; round++) begin
+        logic [15:0] first = 16'h2000 + 16'(8 * round);
+        logic [15:0] second = first + 16'h4;
+
+        send_allowed(0, 0, s7_setup_job(first));
+        send_allowed(0, 0, s7_setup_job(second));
+        drain();
+
+        wait_cycle(start + period * (longint'(round) + 1) - lead + longint'(round));
+        send_allowed(0, 1, s7_setup_ack(second));
+        drain();
+        send_allowed(0, 1, s7_setup_ack(first));
+        drain();
+      end
+      cfg_write(REG_AGE_PERIOD, 32'h0);
+      cfg_check(counter_addr(CNT_UNSOLICITED), unsolicited);
+      $display("[%s] %s: responses around the aging step of their set checked in 16 rounds", now(), test_name);
     endtask
 
   endclass
