@@ -1719,6 +1719,7 @@ module dpi_tb;
 
       meet_session_block();
       meet_aging_response();
+      meet_aging_store();
     endtask
 
     // SESSION writes to one group of eight sessions while verdicts block every session-direction
@@ -1789,6 +1790,54 @@ module dpi_tb;
       cfg_write(REG_AGE_PERIOD, 32'h0);
       cfg_check(counter_addr(CNT_UNSOLICITED), unsolicited);
       $display("[%s] %s: responses around the aging step of their set checked in 16 rounds", now(), test_name);
+    endtask
+
+    // The same set is full when a sweep reaches it, and a third request of the set, which goes to
+    // the collision store and changes no entry, follows the aging step with a response of session 1
+    // two cycles behind it. The aging write of the set then waits while both pass, and must still
+    // land. Each round shifts the pair by a cycle. A response after the next sweep, which removes
+    // the marked entries, is unsolicited. A sweep takes about 2,048 cycles, so it has ended 2,300
+    // cycles after its start.
+    task automatic meet_aging_store();
+      longint      period = 3000;
+      longint      lead = 25;
+      longint      start;
+      logic [31:0] unsolicited;
+      bytes_t      ack;
+
+      open_session(1, 1'b0, 1'b1, 32'd300, 32'd400);
+      cfg_read(counter_addr(CNT_UNSOLICITED), unsolicited);
+      cfg_write(REG_AGE_PERIOD, 32'(period));
+      start = cycle;
+      for (int round = 0; round < 12; round++) begin
+        logic [15:0] first = 16'h3000 + 16'(16 * round);
+        logic [15:0] second = first + 16'h4;
+        logic [15:0] third = first + 16'h8;
+        logic [15:0] other = 16'h4000 + 16'(round);
+        longint      sweep = start + period * longint'(2 * round + 1);
+
+        send_allowed(0, 0, s7_setup_job(first));
+        send_allowed(0, 0, s7_setup_job(second));
+        send_allowed(1, 0, s7_setup_job(other));
+        ack = s7_setup_ack(other);
+        send_allowed(1, 1, slice(ack, 0, ack.size() - 1));
+        drain();
+
+        wait_cycle(sweep - lead + longint'(round));
+        send_allowed(0, 0, s7_setup_job(third));
+        send_allowed(1, 1, slice(ack, ack.size() - 1, 1));
+        drain();
+
+        // after the next sweep, before the one after it
+        wait_cycle(sweep + period + 2300);
+        send_denied(0, 1, s7_setup_ack(first), RSN_UNSOLICITED);
+        ev_expect_q.push_back(ev_word(RSN_UNSOLICITED, 0, 1, 3, 29'(first), 21'h0));
+        drain();
+        cfg_write(REG_SESSION, 32'h5);
+        $display("[%s] %s: request into the store around the aging step, round %0d checked", now(), test_name, round);
+      end
+      cfg_write(REG_AGE_PERIOD, 32'h0);
+      cfg_check(counter_addr(CNT_UNSOLICITED), unsolicited + 32'd12);
     endtask
 
   endclass
