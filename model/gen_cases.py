@@ -812,6 +812,24 @@ def case_s7():
     r = ref()
     items = [s7_item(AREA_DB, 20, 50 * i, 0x02, 1 + i % 5) for i in range(19)]
     s7_exchange(case, 4, s7_read_job(r, items), s7_read_ack(r, [1 + i % 5 for i in range(19)]))
+
+    # Jobs without parameters and with 1 to 3 data bytes, after management packets of 7 to 10
+    # bytes, so that the data length ends in every lane. Each is cut after its data length or one
+    # byte before its end and closed by an empty data TPDU with EOT, then sent once more with a
+    # byte too many in its TPDU.
+    for size in (1, 2, 3):
+        for shift in range(4):
+            management = bytes([3, 0]) + be16(7 + shift) + bytes([2 + shift, 0x80]) + bytes(1 + shift)
+            for cut in (len(management) + 17, len(management) + 16 + size):
+                r = ref()
+                job = tpkt(s7_pdu(1, r, b"", bytes(range(1, size + 1))), eot=False) + tpkt(b"", number=1)
+                for verdict in case.stream(2, 0, management + job, cuts=[cut]):
+                    expect(verdict, ALLOW)
+                expect(case.send(2, 1, tpkt(s7_pdu(3, r))), ALLOW)
+            r = ref()
+            expect(case.send(2, 0, management + tpkt(s7_pdu(1, r, b"", bytes(range(1, size + 2)), data_length=size))),
+                   MALFORMED)
+            case.reopen(2, 0)
     return case
 
 
