@@ -118,4 +118,4 @@ Each row gives the failing case, its severity, the fix now in the design or the 
      - On the one-port request memory, a write three cycles after a lookup meets the read of a younger lookup, and forwarding from the last stage alone loses a request when two lookups are two cycles apart.
      - high
      - The policy holds a request or response one cycle when it would issue exactly three cycles after another, a blocked aging write waits in a pending register, and every earlier result is forwarded to younger lookups. The intake leaves one idle cycle after a one-word inspected segment.
-     - Pipeline model (runs ``pipeline_planned_tracker`` and ``pipeline_no_gap`` show the cases); bench run ``tracker``.
+     - Pipeline model (runs ``pipeline_planned_tracker`` and ``pipeline_no_gap`` show the cases); bench run ``tracker``; bench run ``race``, in which a response and a request into the store meet the aging step of their set at every cycle around it.

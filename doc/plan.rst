@@ -381,3 +381,24 @@ The interface specification and a Python reference model (``model/dpi_model.py``
 The self-checking testbench is written from the specification and compares verdicts, events and register reads, in order and in every cycle, with the model's expectations for the cases in ``tests/cases``.
 Its sustained workload prints the stall, gap and latency figures and gives the activity for power.
 Two Murphi models, run by ``make model``, check the message protocol and the pipeline's memories, forwarding and stalls cycle by cycle.
+
+Mutants that change no output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three mutants of the sign-off draw change no output under any input, and the sign-off counts them as survivors only because its proof does not finish in time.
+The numbers are those of the sign-off's draw.
+
+Mutant 32 inverts bit 18 of one look-ahead mask in the framer's ``add_small`` for ``l_left``, the bytes left in a TPKT packet.
+The mask selects the count bits that decide a borrow, so the mutant only adds bit 18 of the count to that test or takes it out.
+``l_left`` starts from the 16-bit TPKT length, zero-extended, so bit 18 is always 0 and the borrow never changes.
+
+Mutant 30 holds bit 2 of the Variant type at 0 in the aligner's compare with type 14 (Guid), so ``vstart_reg`` loses ``V_FIX`` for a Guid.
+``vstart_reg`` is the first phase of the next element of an array that is walked element by element, and is also taken after an array length when the type has no fixed size.
+An array of a fixed-size type such as Guid is never walked by element, because its length leads straight to one skip of the whole array, so the changed value is never used.
+
+Mutant 21 holds one greater-than flag of ``cflags`` at 1: the flag that the count is above 2, for the data skip of an S7comm job without parameters (``SK_JD``) when the data length ends in lane 2.
+It changes only the remaining-count flags after that word, when the data length is 1 or 2, and it matters only when the next word holds exactly one or two payload bytes.
+The skip's count then stays open beside the walk, which has already ended the skip in that word.
+The skip always ends where the PDU must end, so the next payload byte is malformed either way, and at the end of the PDU the walk restarts, resets the counts and makes the request from the same phase.
+This holds when an empty data TPDU with EOT closes the PDU, too.
+The ``s7`` case sends such jobs with the data length in every lane, cut after the data length and before the last byte, closed by an empty data TPDU, and once with a byte too many.
