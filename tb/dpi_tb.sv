@@ -47,6 +47,7 @@ module dpi_tb;
   localparam int RSN_NO_RULE     = 1;
   localparam int RSN_RANGE       = 3;
   localparam int RSN_UNSOLICITED = 6;
+  localparam int RSN_MALFORMED   = 7;
   localparam int RSN_SEQUENCE    = 9;
   localparam int RSN_BLOCKED     = 10;
   localparam int RSN_CLOSED      = 11;
@@ -816,6 +817,11 @@ module dpi_tb;
     task automatic wait_ready();
       waiting_for = "in_tready after the initialization sweep";
       while (in_tready !== 1'b1) @(negedge clk_core);
+    endtask
+
+    task automatic wait_cycle(longint target);
+      waiting_for = $sformatf("core cycle %0d", target);
+      while (cycle < target) core_cycles(1);
     endtask
 
     task automatic wait_first_beats(int count);
@@ -1710,6 +1716,128 @@ module dpi_tb;
       drain();
       cfg_check(counter_addr(CNT_SEGMENTS), 32'(base + verdicts));
       $display("[%s] %s: %0d counter reads against increments checked", now(), test_name, reads);
+
+      meet_session_block();
+      meet_aging_response();
+      meet_aging_store();
+    endtask
+
+    // SESSION writes to one group of eight sessions while verdicts block every session-direction
+    // of the group below it. Each round spreads the blocks at another rate over the writes.
+    task automatic meet_session_block();
+      bytes_t      broken = '{8'h04, 8'h00, 8'h00, 8'h07};
+      logic [31:0] written[8];
+      int          ids[$];
+
+      for (int round = 0; round < 6; round++) begin
+        for (int s = 40; s < 48; s++)
+          open_session(s, 1'b0, 1'b1, 32'(20000 * round + 100 * s), 32'(20000 * round + 100 * s + 50));
+
+        // default deny in every write, against default allow in the blocked group
+        ids.delete();
+        for (int k = 0; k < 16; k++) begin
+          int session = 48 + (k + round) % 8;
+          written[session - 48] = (k % 2 == 0) ? 32'h1 : 32'h3;
+          ids.push_back(cfg_post(1'b1, REG_SESSION + 16'(4 * session), written[session - 48], 32'h0, 32'h0, 1'b0));
+        end
+
+        for (int k = 0; k < 16; k++) begin
+          int session = 40 + k % 8;
+          int dir = k / 8;
+          send_denied(session, dir, broken, RSN_MALFORMED);
+          ev_expect_q.push_back(ev_word(RSN_MALFORMED, session, dir, 3, 29'h0, 21'h0));
+          core_cycles(2 + round);
+        end
+        foreach (ids[i]) cfg_wait(ids[i]);
+        drain();
+
+        // both blocked bits set, open and default allow untouched
+        for (int s = 40; s < 48; s++) cfg_check(REG_SESSION + 16'(4 * s), 32'h1D);
+        for (int s = 48; s < 56; s++) cfg_check(REG_SESSION + 16'(4 * s), written[s - 48]);
+        $display("[%s] %s: SESSION writes against blocks of another group checked, blocks %0d cycles apart", now(),
+                 test_name, 3 + round);
+      end
+    endtask
+
+    // Both entries of the set of session 0 and references 0 mod 4 are taken when a sweep reaches
+    // it, and the response for the second entry reaches the tracker one cycle later in each round,
+    // from before that aging step to after it. The step only marks the entry, so the response
+    // must match every time. The sweep takes this set first, so the rounds wait from its start.
+    task automatic meet_aging_response();
+      longint      period = 2500;
+      longint      lead = 26;
+      longint      start;
+      logic [31:0] unsolicited;
+
+      open_session(0, 1'b0, 1'b1, 32'd100, 32'd200);
+      cfg_read(counter_addr(CNT_UNSOLICITED), unsolicited);
+      cfg_write(REG_AGE_PERIOD, 32'(period));
+      start = cycle;
+      for (int round = 0; round < 16; round++) begin
+        logic [15:0] first = 16'h2000 + 16'(8 * round);
+        logic [15:0] second = first + 16'h4;
+
+        send_allowed(0, 0, s7_setup_job(first));
+        send_allowed(0, 0, s7_setup_job(second));
+        drain();
+
+        wait_cycle(start + period * (longint'(round) + 1) - lead + longint'(round));
+        send_allowed(0, 1, s7_setup_ack(second));
+        drain();
+        send_allowed(0, 1, s7_setup_ack(first));
+        drain();
+      end
+      cfg_write(REG_AGE_PERIOD, 32'h0);
+      cfg_check(counter_addr(CNT_UNSOLICITED), unsolicited);
+      $display("[%s] %s: responses around the aging step of their set checked in 16 rounds", now(), test_name);
+    endtask
+
+    // The same set is full when a sweep reaches it, and a third request of the set, which goes to
+    // the collision store and changes no entry, follows the aging step with a response of session 1
+    // two cycles behind it. The aging write of the set then waits while both pass, and must still
+    // land. Each round shifts the pair by a cycle. A response after the next sweep, which removes
+    // the marked entries, is unsolicited. A sweep takes about 2,048 cycles, so it has ended 2,300
+    // cycles after its start.
+    task automatic meet_aging_store();
+      longint      period = 3000;
+      longint      lead = 25;
+      longint      start;
+      logic [31:0] unsolicited;
+      bytes_t      ack;
+
+      open_session(1, 1'b0, 1'b1, 32'd300, 32'd400);
+      cfg_read(counter_addr(CNT_UNSOLICITED), unsolicited);
+      cfg_write(REG_AGE_PERIOD, 32'(period));
+      start = cycle;
+      for (int round = 0; round < 12; round++) begin
+        logic [15:0] first = 16'h3000 + 16'(16 * round);
+        logic [15:0] second = first + 16'h4;
+        logic [15:0] third = first + 16'h8;
+        logic [15:0] other = 16'h4000 + 16'(round);
+        longint      sweep = start + period * longint'(2 * round + 1);
+
+        send_allowed(0, 0, s7_setup_job(first));
+        send_allowed(0, 0, s7_setup_job(second));
+        send_allowed(1, 0, s7_setup_job(other));
+        ack = s7_setup_ack(other);
+        send_allowed(1, 1, slice(ack, 0, ack.size() - 1));
+        drain();
+
+        wait_cycle(sweep - lead + longint'(round));
+        send_allowed(0, 0, s7_setup_job(third));
+        send_allowed(1, 1, slice(ack, ack.size() - 1, 1));
+        drain();
+
+        // after the next sweep, before the one after it
+        wait_cycle(sweep + period + 2300);
+        send_denied(0, 1, s7_setup_ack(first), RSN_UNSOLICITED);
+        ev_expect_q.push_back(ev_word(RSN_UNSOLICITED, 0, 1, 3, 29'(first), 21'h0));
+        drain();
+        cfg_write(REG_SESSION, 32'h5);
+        $display("[%s] %s: request into the store around the aging step, round %0d checked", now(), test_name, round);
+      end
+      cfg_write(REG_AGE_PERIOD, 32'h0);
+      cfg_check(counter_addr(CNT_UNSOLICITED), unsolicited + 32'd12);
     endtask
 
   endclass
