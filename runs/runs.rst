@@ -59,6 +59,76 @@ Hold, routing overflow and DRC are not measured before routing.
      - not run
      - 1.101
      - 51.8%
+   * - r05
+     - 8673247
+     - clock tree
+     - not taken
+     - not taken
+     - 414 buffers
+     - not run
+     - not run
+     - not taken
+     - not taken
+   * - r06
+     - 8673247
+     - placement, setup repair
+     - -15.17
+     - -4,773
+     - not run
+     - not run
+     - not run
+     - not taken
+     - not taken
+   * - r07
+     - 18f69bd
+     - global route
+     - not taken
+     - not taken
+     - not run
+     - 35, then 0
+     - not run
+     - not taken
+     - not taken
+   * - r08
+     - 187aaa1
+     - placement, no repair
+     - -15.07 (parser round alone)
+     - not taken
+     - not run
+     - not run
+     - not run
+     - not taken
+     - not taken
+   * - r09
+     - 18f69bd
+     - to GDS, sign-off cut short
+     - -8.23 (placed)
+     - -12,639 (placed)
+     - not taken
+     - 0
+     - 0
+     - not taken
+     - 51.8%
+   * - r10
+     - ff6d8e6
+     - global route
+     - -11.89 (after the tree)
+     - -8,876 (after the tree)
+     - 533 buffers
+     - 725, then 0
+     - not run
+     - not taken
+     - not taken
+   * - r11
+     - (branch, not merged)
+     - placement
+     - -7.74
+     - -3,718
+     - not run
+     - not run
+     - not run
+     - not taken
+     - not taken
 
 Records:
 
@@ -66,6 +136,13 @@ Records:
 - ``r02_abc_speed.rst``: the delay-oriented ABC script, tried and not adopted.
 - ``r03_core_at_52.rst``: the core sized for 52% utilization.
 - ``r04_unit_depth.rst``: shallower logic outside the parser, and a collision store of 8.
+- ``r05_clock_tree.rst``: the clock tree's insertion delay, skew and SRAM leads.
+- ``r06_placement_repair.rst``: setup repair after placement.
+- ``r07_global_route.rst``: overflow at the context channel's mouth.
+- ``r08_rtl_timing.rst``: two rounds of RTL changes for placed timing.
+- ``r09_first_full_pass.rst``: the first ``make signoff``, cut short.
+- ``r10_context_pockets.rst``: overflow beside the context pair, and the pockets kept free of global placement.
+- ``r11_framer_walk.rst``: the framer's walk worked out per start field, tried and not adopted.
 
 The project's own checks were each seen to fail once on a deliberate fault, on the build of r03's RTL:
 
