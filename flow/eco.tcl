@@ -79,9 +79,15 @@ dict for {name net} $nets {
 global_route -end_incremental
 set drc $::env(DPI_REPORTS)/5_eco_drc.rpt
 detailed_route -output_drc $drc -verbose 1
-if {[check_antennas] > 0} {
+# Rerouted long nets can break the antenna rule again, so repeat.
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 4} {
   repair_antennas
   detailed_route -output_drc $drc -verbose 1
+  incr rounds
+}
+if {[check_antennas] > 0} {
+  puts "eco: antenna violations left after $rounds rounds of repair"
 }
 filler_placement $::env(FILL_CELLS)
 check_placement
