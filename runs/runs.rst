@@ -129,6 +129,16 @@ Hold, routing overflow and DRC are not measured before routing.
      - not run
      - not taken
      - not taken
+   * - r12
+     - ff6d8e6
+     - to GDS, full sign-off
+     - -14.82 (routed)
+     - -8,930 (routed)
+     - -0.018 (2 endpoints)
+     - 0
+     - 0 (router)
+     - not taken
+     - 54.8%
 
 Records:
 
@@ -143,10 +153,12 @@ Records:
 - ``r09_first_full_pass.rst``: the first ``make signoff``, cut short.
 - ``r10_context_pockets.rst``: overflow beside the context pair, and the pockets kept free of global placement.
 - ``r11_framer_walk.rst``: the framer's walk worked out per start field, tried and not adopted.
+- ``r12_full_pass.rst``: the full pass to GDS and the whole sign-off, on the frozen RTL.
 
-The project's own checks were each seen to fail once on a deliberate fault, on the build of r03's RTL:
+The project's own checks were each seen to fail once on a deliberate fault (the floorplan, scan and four-state checks on the build of r03's RTL):
 
 - ``make check-floorplan`` on a copy of the placed database with ``u_carry2`` turned to R0 (``tests/faults/flip_macro.tcl``) failed on orientation, position, keep-out and legality (record r01).
 - ``make scan-shift-fault`` crosses flop 300 of chain 2 with flop 700 of chain 3 (``tests/faults/scan_swap.tcl``). The trace found chain 2 at 667 flops ending at ``scan_out[3]``, and the simulation printed ``scan-shift: FAIL 2 chains do not shift their pattern back, 2 faults in the chain trace``.
 - ``make xcheck-fault`` ties the reset of the ``vd_valid`` flop inactive (``tests/faults/xcheck_reset.sed``), and the check printed ``xcheck: FAIL 2020 errors, first: X vd_valid is unknown at 24.0 ns, cycle 3``.
+- ``make check-clock-fault`` moves ``u_rule0``'s clock pin onto the leaf net of one of its read flops (``tests/faults/sram_late.tcl``) and runs the clock check on the copy. On the tree database of commit 8673247, where ``u_rule0`` led by more than 0.2 ns, its lead became -0.027 ns and the check failed. On r12's routed database, where it already misses at 0.043 ns, the lead became -0.104 ns.
 - The reference model's self-test fails on a wrong CRC check value (``test_wrong_crc_is_rejected``), and ``make cases-check`` exits 2 when a case file differs from the generator's output.
