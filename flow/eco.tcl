@@ -8,23 +8,10 @@
 # nets again. Setup is left to the RTL: at the present slack, buffering would
 # only add cells.
 set results $::env(DPI_RESULTS)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # Load both corners
 read_db $results/5_route.odb
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] eq "BLOCK"} {
-      read_liberty -corner slow $sram_lib/[$master getName]_slow_1p08V_125C.lib
-      read_liberty -corner fast $sram_lib/[$master getName]_fast_1p32V_m55C.lib
-    }
-  }
-}
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(DPI_SDC)
 read_spef -corner slow $results/5_route.spef
