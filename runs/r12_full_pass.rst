@@ -84,16 +84,17 @@ Sign-off's clock check also finds the read flops of ``u_rule1`` with a clock sle
 Sign-off
 --------
 
-The verdict is SIGNOFF_VERDICT.
+The run's verdict is a failure. The DRC check was still running its last rule deck two and a half hours into the sign-off when this record was written, and the checks faults, goals and record, which come after it, had not reported. The per-deck results below are read from the DRC folder.
 
 - Passed: design, size, bench, crossings, equiv, placement, coverage, grid, gatesim, macros, parasitics, power, corners, constrained, exceptions, sdc, routing, ir (0.10% on each rail), lvs.
-- Failed: structure, antenna, electrical, slack, clocks, mutants, rtl, RUN_OTHER_FAILS.
+- Failed: structure, antenna, electrical, slack, clocks, mutants, rtl, and drc in the decks that finished.
 - Not applicable: rebuilt, frozen, and lock, because the run's worktree has no lock folder beside it.
 
 Causes:
 
 - structure: ``vd_data[18:16]`` are constant and ``cfg_addr[1:0]`` unread, both as the interface specification says. They are now listed under ``[[allow]]`` with their reasons.
-- antenna: three nets over the ratio of 200 (213, 223 and 583), left after one round of repair in the ECO stage. The stage now repeats the repair; on a copy of this run's routed database the first round left three nets and the second none.
+- antenna: three nets over the ratio of 200 (213, 223 and 583), left after one round of repair in the ECO stage. The stage now repeats the repair; on a copy of this run's routed database OpenROAD's own antenna check found three nets after the first round and none after the second.
 - electrical: at the slow corner 165 pins over their slew limit (worst ``u_carry2.u_macro/A_ADDR[0]``, 1.34 ns against 0.60) and 58 over their capacitance limit (worst 436 fF against 300), most of them on the reset tree and on buffers that the ECO added with wire-load estimates.
 - mutants: 25 of 30, the testbench of ff6d8e6. The tests merged at 7368ba7 catch 27 of 30 and 20 of 20 (``make function``).
+- drc: the well deck found 796 errors, 780 of them NW.b1 (at least 1.8 um of PWell between NWells of different nets), and 8 each of NBL.c and NBL.d. They lie in the 0.43 um gaps between the abutting carry SRAMs (at x = 875.6 um) and in the 1.4 um gap between ``u_req`` and ``u_rule1``. The floorplan must space these pairs by at least 1.8 um. The front-end and back-end decks and five further decks found nothing; one deck had not finished.
 - rtl: 932 registers of the aligner and framer differ from the RTL in the check's proof, one input of ``u_req`` (``A_DIN[31]``) differs, and 2,830 loops are found only in the RTL. Synthesis warns of word-level combinational loops in the aligner, which the netlist does not have. The final netlist passes the bench at gate level (gatesim, 24 of 24) and equals the synthesised netlist (equiv). The cause is not settled.
