@@ -53,15 +53,17 @@ proc top_of {inst} {
 }
 
 # Channels
-# The context pair sits on the west edge and the carries abut each other,
-# because a sliver of rows between them would carry rails that no TopMetal1
-# strap crosses, which pdngen refuses (PDN-0179).
+# The context pair sits on the west edge. Neighbouring SRAMs stand the kit's
+# n-well spacing to a well of another net apart (NW.b1, 1.8 um), as their
+# wells reach their outlines; no row survives in so narrow a gap, as the
+# rows script cuts every row inside an SRAM's halo.
 set context_channel 140.0
 set policy_channel 120.0
 set verdict_strip 150.0
 set west_strip 0.0
 set carry_start 180.0
-set carry_gap 0.0
+set sram_gap 1.8
+set carry_gap $sram_gap
 
 lassign [sram_size [find_sram u_ctx_seq]] context_width context_height
 lassign [sram_size [find_sram u_carry0]] carry_width carry_height
@@ -81,14 +83,14 @@ set context_y [expr {($core_height - $context_stack) / 2}]
 set parse [place_sram u_ctx_parse $west_strip $context_y MX]
 place_sram u_ctx_seq $west_strip [expr {[top_of $parse] + $context_channel}] R0
 
-# Stack the east column: u_req back to back under u_rule1, then the policy
+# Stack the east column: u_req under u_rule1 with the SRAM gap, then the policy
 # channel and u_rule0. The column is centred on the core, clear of the
 # verdict strip on the east edge.
 set column_x [expr {$core_width - $verdict_strip - $table_width}]
 set column_stack [expr {3 * $table_height + $policy_channel}]
 set column_y [expr {($core_height - $column_stack) / 2}]
 set req [place_sram u_req $column_x $column_y R0 floor]
-set rule1 [place_sram u_rule1 $column_x [top_of $req] MX floor]
+set rule1 [place_sram u_rule1 $column_x [expr {[top_of $req] + $sram_gap}] MX floor ceil]
 place_sram u_rule0 $column_x [expr {[top_of $rule1] + $policy_channel}] R0 floor
 
 # Keep global placement out of the pockets north and south of the context

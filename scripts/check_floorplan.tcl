@@ -128,6 +128,22 @@ dict for {name inst} $srams {
     "inside the core: $inside, on the grid: $on_grid, overlaps: [join $overlap {, }]"
 }
 
+# Neighbouring SRAMs at least the kit's n-well spacing to another net apart
+# (NW.b1, 1.8 um), since their wells reach their outlines
+set names [dict keys $srams]
+foreach name $names {
+  lassign [box $name] x0 y0 x1 y1
+  set closest {}
+  set closest_gap 1e9
+  foreach other $names {
+    if {$other eq $name} continue
+    lassign [box $other] ox0 oy0 ox1 oy1
+    set gap [expr {max($ox0 - $x1, $x0 - $ox1, $oy0 - $y1, $y0 - $oy1)}]
+    if {$gap < $closest_gap} { set closest_gap $gap; set closest $other }
+  }
+  result [expr {$closest_gap >= 1.8 - 0.001}] spacing/$name [format "%.2f um to %s, 1.8 wanted" $closest_gap $closest]
+}
+
 # Macro orientations
 set wanted {u_carry0 R0 u_carry1 R0 u_carry2 MX u_carry3 MX u_ctx_seq R0 u_ctx_parse MX u_rule0 R0 u_rule1 MX u_req R0}
 foreach {name orientation} $wanted {
@@ -163,8 +179,8 @@ lassign [box u_rule1] rule1_x0 rule1_y0 rule1_x1 rule1_y1
 lassign [box u_req] req_x0 req_y0 req_x1 req_y1
 set policy_channel [expr {$rule0_y0 - $rule1_y1}]
 result [expr {$policy_channel >= 120.0}] channel/policy [format "%.1f um between u_rule1 and u_rule0, 120 wanted" $policy_channel]
-result [expr {$rule1_y0 >= $req_y1 && [near $req_y1 $rule1_y0 3.78] && [near $req_x0 $rule1_x0 0.5] && [near $rule0_x0 $rule1_x0 0.5]}] position/column \
-  [format "u_req top %.1f, u_rule1 bottom %.1f: back to back in one column" $req_y1 $rule1_y0]
+result [expr {$rule1_y0 >= $req_y1 + 1.8 && $rule1_y0 <= $req_y1 + 1.8 + 3.78 && [near $req_x0 $rule1_x0 0.5] && [near $rule0_x0 $rule1_x0 0.5]}] position/column \
+  [format "u_req top %.1f, u_rule1 bottom %.1f: one column, 1.8 um to one row apart" $req_y1 $rule1_y0]
 set verdict_strip [expr {$core_right - max($req_x1, $rule0_x1, $rule1_x1)}]
 result [expr {$verdict_strip >= 150.0}] strip/verdict [format "%.1f um east of the column, 150 wanted" $verdict_strip]
 
