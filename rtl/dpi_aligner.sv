@@ -249,6 +249,31 @@ module dpi_aligner
     endcase
   endfunction
 
+  // field size and count source of each phase
+  // Index the walk with these tables, not with the functions: Yosys keeps a function
+  // result as logic, and a part-select by it reads the whole walk as one word, which
+  // closes a false combinational loop through the lanes.
+  typedef int phase_table_t [NP];
+
+  function automatic phase_table_t size_table();
+    phase_table_t v;
+    for (int q = 0; q < NP; q++) begin
+      v[q] = field_size(q);
+    end
+    return v;
+  endfunction
+
+  function automatic phase_table_t source_table();
+    phase_table_t v;
+    for (int q = 0; q < NP; q++) begin
+      v[q] = count_source(q);
+    end
+    return v;
+  endfunction
+
+  localparam phase_table_t FIELD_SIZE = size_table();
+  localparam phase_table_t COUNT_SOURCE = source_table();
+
   // counted phases of each count source
   function automatic logic [NSRC:0][NP-1:0] source_masks();
     logic [NSRC:0][NP-1:0] v;
@@ -728,18 +753,18 @@ module dpi_aligner
       for (int q = 0; q < NP; q++) begin
         if ((q == D_MAL) || (q == D_OPQ)) begin
           fin[i][q] = (i == 0) ? p0[q] : st[i][q];
-        end else if (field_size(q) > 0) begin
+        end else if (FIELD_SIZE[q] > 0) begin
           fin[i][q] = p0[q] & rem_eq[i+1];
-          if (i - field_size(q) + 1 >= 1) begin
-            fin[i][q] = fin[i][q] | st[i - field_size(q) + 1][q];
+          if (i - FIELD_SIZE[q] + 1 >= 1) begin
+            fin[i][q] = fin[i][q] | st[i - FIELD_SIZE[q] + 1][q];
           end
         end else begin
           fin[i][q] = p0[q] & rem_eq[i+1];
           for (int j = 1; j <= i; j++) begin
-            if (count_source(q) == SRC_TV) begin
+            if (COUNT_SOURCE[q] == SRC_TV) begin
               fin[i][q] = fin[i][q] | (st[j][q] & tail_flags[j-1][i-j+1]);
             end else begin
-              fin[i][q] = fin[i][q] | (st[j][q] & cflags[count_source(q)][j-1][i-j+1]);
+              fin[i][q] = fin[i][q] | (st[j][q] & cflags[COUNT_SOURCE[q]][j-1][i-j+1]);
             end
           end
         end
@@ -1476,7 +1501,7 @@ module dpi_aligner
                 if (st[j][node(x, k)] && cflags[SRC_L][j-1][8 + i - j]) begin
                   in_field = 1'b1;
                 end
-              end else if (st[j][node(x, k)] && (field_size(node(x, k)) > i - j)) begin
+              end else if (st[j][node(x, k)] && (FIELD_SIZE[node(x, k)] > i - j)) begin
                 in_field = 1'b1;
               end
             end

@@ -114,6 +114,31 @@ module dpi_framer
         || ((p >= CSKIP) && (p <= O_BODY));
   endfunction
 
+  // field size and counter flag of each phase
+  // Index the walk with these tables, not with the functions: Yosys keeps a function
+  // result as logic, and a part-select by it reads the whole walk as one word, which
+  // closes a false combinational loop through the lanes.
+  typedef int phase_table_t [NP];
+
+  function automatic phase_table_t size_table();
+    phase_table_t v;
+    for (int q = 0; q < NP; q++) begin
+      v[q] = field_size(q);
+    end
+    return v;
+  endfunction
+
+  function automatic logic [NP-1:0] past_length_mask();
+    logic [NP-1:0] v;
+    for (int q = 0; q < NP; q++) begin
+      v[q] = past_length(q);
+    end
+    return v;
+  endfunction
+
+  localparam phase_table_t FIELD_SIZE = size_table();
+  localparam logic [NP-1:0] PAST_LENGTH = past_length_mask();
+
   // security policy URI of an unencrypted channel
   function automatic logic [7:0] none_uri(logic [5:0] index);
     case (index)
@@ -400,7 +425,7 @@ module dpi_framer
     end
     past0 = 1'b0;
     for (int q = 0; q < NP; q++) begin
-      if (past_length(q)) begin
+      if (PAST_LENGTH[q]) begin
         past0 = past0 | p0[q];
       end
     end
@@ -448,12 +473,12 @@ module dpi_framer
       for (int q = 0; q < NP; q++) begin
         if (q == DEAD) begin
           fin[i][q] = (i == 0) ? p0[DEAD] : st[i][DEAD];
-        end else if (field_size(q) > 0) begin
+        end else if (FIELD_SIZE[q] > 0) begin
           fin[i][q] = p0[q] & rem_eq[i+1];
-          if (i - field_size(q) + 1 >= 1) begin
-            fin[i][q] = fin[i][q] | st[i - field_size(q) + 1][q];
+          if (i - FIELD_SIZE[q] + 1 >= 1) begin
+            fin[i][q] = fin[i][q] | st[i - FIELD_SIZE[q] + 1][q];
           end
-        end else if (field_size(q) == 0) begin
+        end else if (FIELD_SIZE[q] == 0) begin
           fin[i][q] = p0[q] & rem_eq[i+1];
           for (int j = 1; j <= i; j++) begin
             fin[i][q] = fin[i][q] | (st[j][q] & cnt_eq[j-1][i-j+1]);
@@ -476,7 +501,7 @@ module dpi_framer
 
       // fields that run to the end
       for (int q = 0; q < NP; q++) begin
-        if (field_size(q) < 0) begin
+        if (FIELD_SIZE[q] < 0) begin
           fin[i][q] = p0[q];
           for (int j = 1; j <= i; j++) begin
             fin[i][q] = fin[i][q] | st[j][q];
@@ -631,14 +656,14 @@ module dpi_framer
         cand_rem[m] = '0;
         cand_eq[m] = '0;
         cand_gt[m] = '0;
-        if (field_size(q) > 0) begin
-          cand_hit[m] = st[j][q] && (j + field_size(q) > int'(nbytes));
-          cand_rem[m] = 24'(j + field_size(q) - int'(nbytes));
+        if (FIELD_SIZE[q] > 0) begin
+          cand_hit[m] = st[j][q] && (j + FIELD_SIZE[q] > int'(nbytes));
+          cand_rem[m] = 24'(j + FIELD_SIZE[q] - int'(nbytes));
           for (int k = 1; k <= 4; k++) begin
-            cand_eq[m][k] = (j + field_size(q) - int'(nbytes) == k);
-            cand_gt[m][k] = (j + field_size(q) - int'(nbytes) > k);
+            cand_eq[m][k] = (j + FIELD_SIZE[q] - int'(nbytes) == k);
+            cand_gt[m][k] = (j + FIELD_SIZE[q] - int'(nbytes) > k);
           end
-        end else if (field_size(q) == 0) begin
+        end else if (FIELD_SIZE[q] == 0) begin
           cand_hit[m] = st[j][q] && cnt_gt[j-1][2'(int'(nbytes) - j)];
           cand_rem[m] = cnt_left[j-1];
           cand_eq[m] = cnt_left_eq[j-1];
@@ -667,7 +692,7 @@ module dpi_framer
 
     // phases open at the end of the word
     for (int q = 0; q < NP; q++) begin
-      if (field_size(q) >= 0) begin
+      if (FIELD_SIZE[q] >= 0) begin
         p_next[q] = p0[q] & rem_gt[nbytes] & (q != DEAD);
       end else begin
         p_next[q] = p0[q] & !any_end;
@@ -675,7 +700,7 @@ module dpi_framer
     end
     for (int j = 1; j <= 4; j++) begin
       for (int q = 0; q < NP; q++) begin
-        if (field_size(q) >= 0) begin
+        if (FIELD_SIZE[q] >= 0) begin
           p_next[q] = p_next[q] | cand_hit[1 + (j - 1) * NP + q];
         end else begin
           p_next[q] = p_next[q] | (st[j][q] & !any_end);
