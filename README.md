@@ -52,6 +52,7 @@ Closed:
 - The function checks: bench, coverage and mutants pass in CI.
 - The flow to GDS: synthesis, floorplan, scan replacement and stitching, placement and repair, the clock tree, global and detailed routing, a scripted ECO on the routed database (fanout, slew, capacitance and hold, then antenna repair), fill, and the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC).
 - Sign-off checks that pass in r12: design, size, bench, crossings, equiv, placement, coverage, grid, gatesim, macros, parasitics, power, corners, constrained, exceptions, sdc, routing, ir and lvs.
+- The rtl check, on r12's netlist against the current RTL: the aligner's and framer's walks no longer hold false combinational loops, and every register and macro input is proved.
 - The own checks: floorplan and scan targets, scan shift through every chain and the four-state check after reset pass on the routed database. Each was seen to fail on a planted fault (`runs/runs.rst`).
 
 Open, with the reasons in `signoff/pending` and `runs/`:
@@ -60,7 +61,6 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - Reset recovery. The core's reset tree is built from small buffers with slews of up to 1.9 ns.
 - DRC: the abutting carry SRAMs stand 0.43 um apart and `u_req` and `u_rule1` 1.4 um apart, which breaks the 1.8 um well spacing (NW.b1) 780 times. The floorplan must space them by at least 1.8 um.
 - Slew and capacitance at 165 pins at the slow corner, clock slew at the policy SRAMs' read flops at the typical corner, three antenna nets and two hold endpoints from `scan_in[7]`. The ECO stage now repeats antenna repair until the rule holds; that change came after r12.
-- The rtl check: 932 registers of the aligner and framer differ from the RTL, whose word-level combinational loops in those units (2,830) the final netlist does not have. The netlist passes the bench at gate level and equals the synthesised netlist.
 - Size. About 56,300 logic cells against 31,000 planned, 20,000 of them in the aligner. `COLLISION_DEPTH` is 8, its smallest accepted value.
 - Two findings of the protocol models are open in the RTL (M1, M2 in the design review): software must pause and drain the intake before it reopens or reassigns a session.
 - The ECO revision of the top level's I/O.
