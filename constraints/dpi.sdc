@@ -74,6 +74,11 @@ set_load 0.010 [all_outputs]
 # Hold every net to the kit's fanout limit of 8, so that repair keeps to it.
 set_max_fanout 8 [current_design]
 
+# Hold data slew to 0.75 ns. With only the Liberty limit of 2.5 ns, repair
+# left the core reset tree as chains of small buffers with 1.9 ns slews,
+# which missed recovery by 1.9 ns.
+set_max_transition 0.75 [current_design]
+
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]

@@ -1,12 +1,14 @@
 # Routed-database ECO
 
-# The stage between routing and fill. It reads the routed database with the
-# wires that a separate session extracted, because extraction in this session
-# would leave wires that the router can't read again. It repairs what the
-# routed timing shows (fanout, slew and capacitance, then hold at both
-# corners), places only the new and resized cells, and routes the touched
-# nets again. Setup is left to the RTL: at the present slack, buffering would
-# only add cells.
+# The stage between routing and fill, in two steps, each on wires that a
+# separate session extracted, because extraction in this session would leave
+# wires that the router can't read again. The design step sets the SRAM
+# clock leads again, gives far clock sinks local buffers and repairs fanout,
+# slew and capacitance. The hold step then repairs hold at both corners on
+# the wires of the design step. Each places only its new and resized cells
+# and routes the touched nets again. Setup is left to the RTL: at the
+# present slack, buffering would only add cells.
+set step $::env(DPI_ECO_STEP)
 set results $::env(DPI_RESULTS)
 
 # Load both corners
@@ -21,18 +23,36 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Note the cells before the repair
+set ::dpi_touched_nets {}
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair
+# Set the SRAM clock leads again on the extracted wires, and give far
+# clock sinks local buffers
 source $::env(FASTROUTE_TCL)
+if {$step eq "design"} {
+  source [file join [file dirname [info script]] sram_clocks.tcl]
+  set ::clock_tree_built 1
+  ::dpi_sram_lead 0.35 sg13g2_buf_16
+  ::dpi_local_clock_sinks 250 sg13g2_buf_4
+}
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+
+# Repair
+# repair_design sizes by its own wire estimates, and with none it takes
+# wire-load models, which missed most slew misses of the extracted design.
+# Hold is repaired on the extracted wires, which estimates misjudge near
+# the moved clock sinks.
+if {$step eq "design"} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
+} else {
+  repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+}
 
 # Find the new and changed cells and their nets
 set changed {}
@@ -46,7 +66,8 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
   }
 }
-puts "eco: [llength $changed] cells added or resized, [dict size $nets] nets to route again"
+foreach net $::dpi_touched_nets { dict set nets [$net getName] $net }
+puts "eco: $step step, [llength $changed] cells added or resized, [dict size $nets] nets to route again"
 
 # Place the new and resized cells only
 foreach inst [$block getInsts] {
@@ -64,7 +85,7 @@ dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-set drc $::env(DPI_REPORTS)/5_eco_drc.rpt
+set drc $::env(DPI_REPORTS)/5_eco_${step}_drc.rpt
 detailed_route -output_drc $drc -verbose 1
 # Rerouted long nets can break the antenna rule again, so repeat.
 set rounds 0

@@ -36,8 +36,8 @@ cts: place
 route: cts
 	$(FLOW_ORFS) route
 
-# ECO on the routed database: extract in a session of its own, repair
-# fanout, slew, capacitance and hold, place the new cells and route them
+# ECO on the routed database in two steps, design repair and then hold
+# repair, each on wires extracted in a session of its own
 ECO_STAMP := $(FLOW_RESULTS)/5_route_eco.done
 ECO_ENV = DPI_RESULTS=$(FLOW_RESULTS) DPI_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/dpi/base \
   DPI_SDC=constraints/dpi.sdc FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 \
@@ -46,9 +46,11 @@ ECO_ENV = DPI_RESULTS=$(FLOW_RESULTS) DPI_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g
 eco: route
 	@if [ ! -f $(ECO_STAMP) ] || [ $(FLOW_RESULTS)/5_route.odb -nt $(ECO_STAMP) ]; then \
 	  cd $(FLOW_ROOT) && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
-	  $(ECO_ENV) $(FLOW_OPENROAD) flow/eco_extract.tcl > $(FLOW_WORK)/eco_extract.log 2>&1 && \
-	  $(ECO_ENV) $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_WORK)/eco.log 2>&1 && \
-	  touch $(ECO_STAMP) && grep '^eco:' $(FLOW_WORK)/eco.log || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }; \
+	  for step in design hold; do \
+	    $(ECO_ENV) $(FLOW_OPENROAD) flow/eco_extract.tcl > $(FLOW_WORK)/eco_extract_$$step.log 2>&1 && \
+	    $(ECO_ENV) DPI_ECO_STEP=$$step $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_WORK)/eco_$$step.log 2>&1 && \
+	    grep '^eco:' $(FLOW_WORK)/eco_$$step.log || { tail -20 $(FLOW_WORK)/eco_$$step.log; exit 1; }; \
+	  done && touch $(ECO_STAMP); \
 	fi
 
 # Metal fill, the final reports, the netlist, SPEF and GDS

@@ -98,7 +98,8 @@ proc ::dpi_sram_lead {lead_ns buffer} {
         if {$input eq ""} break
         set net [$input getNet]
         set arrival [::dpi_sram_arrival [get_pins [[$driver getInst] getName]/[[$input getMTerm] getName]]]
-        if {$arrival <= $goal && [llength [$net getITerms]] < 8} {
+        set own [expr {[$driver getInst] eq [$block findInst "sram_clock_${name}_$port"]}]
+        if {$arrival <= $goal && ($own || [llength [$net getITerms]] < 8)} {
           set chosen $net
           break
         }
@@ -108,8 +109,23 @@ proc ::dpi_sram_lead {lead_ns buffer} {
         continue
       }
 
+      # Hook an earlier lead buffer on that net instead, as in the ECO
+      set label "sram_clock_${name}_$port"
+      set buffer_inst [$block findInst $label]
+      if {$buffer_inst ne "NULL"} {
+        set input [::dpi_input_clock $buffer_inst]
+        if {[$input getNet] ne $chosen} {
+          lappend ::dpi_touched_nets [$input getNet] $chosen
+          $input disconnect
+          $input connect $chosen
+          incr moved
+        }
+        set lead_net [$iterm getNet]
+        continue
+      }
+
       # Drive the SRAM pin from a new buffer on that net
-      set buffer_inst [odb::dbInst_create $block $master "sram_clock_${name}_$port"]
+      set buffer_inst [odb::dbInst_create $block $master $label]
       set buffer_net [odb::dbNet_create $block "sram_clock_${name}_${port}_net"]
       $buffer_net setSigType CLOCK
       $iterm disconnect
@@ -133,6 +149,7 @@ proc ::dpi_sram_lead {lead_ns buffer} {
     # macro's two clock pins together within the skew
     if {$lead_net ne ""} {
       foreach iterm $writers {
+        if {[$iterm getNet] eq $lead_net} continue
         $iterm disconnect
         $iterm connect $lead_net
         incr moved
@@ -206,4 +223,80 @@ proc ::dpi_input_clock {inst} {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
   }
   return ""
+}
+
+# Local clock buffers
+# The tree builder hangs some registers on nets whose driver stands several
+# hundred microns away: a trunk net with one register at its far end, or a
+# gated bank spread over the core. Their clock pins then see 150 to 400 ps
+# of slew at the typical corner. Give each group of such sinks a buffer of
+# its own beside them.
+proc ::dpi_local_clock_sinks {reach_um buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach_um * $dbu)}]
+  set master [[ord::get_db] findMaster $buffer]
+  set added 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] - driver_x driver_y
+
+    # Find the registers beyond reach of the driver
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+      lassign [$iterm getAvgXY] - x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far [list $x $y $iterm] }
+    }
+
+    # Group them around the farthest and drive each group from a new buffer
+    while {[llength $far]} {
+      set far [lsort -integer -decreasing -index 0 $far]
+      lassign [lindex $far 0] seed_x seed_y
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry x y iterm
+        if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $reach / 2} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set label "clock_local_$added"
+      set local [odb::dbInst_create $block $master $label]
+      set out [odb::dbNet_create $block "${label}_net"]
+      $out setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        lassign $entry x y iterm
+        $iterm disconnect
+        $iterm connect $out
+        incr sum_x $x
+        incr sum_y $y
+        incr moved
+      }
+      foreach iterm [$local getITerms] {
+        set mterm [$iterm getMTerm]
+        switch [$mterm getSigType] {
+          POWER   { $iterm connect [$block findNet VDD] }
+          GROUND  { $iterm connect [$block findNet VSS] }
+          default { $iterm connect [expr {[$mterm getIoType] eq "INPUT" ? $net : $out}] }
+        }
+      }
+      $local setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $local setPlacementStatus PLACED
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  puts "sram_clocks: $added local clock buffers for $moved registers beyond $reach_um um of their driver"
 }
