@@ -6,64 +6,71 @@ It is built in IHP SG13G2 at 125 MHz, with nine SRAM macros, as one flat level.
 
 ![Routed layout](doc/routed.png)
 
-Status: the first full pass is routed to GDS with hand-off views, and the whole sign-off has run on it (run r12).
-The design is not signed off. Setup timing misses the 8.0 ns clock by far, in the parser's field walk, and the clock tree's skew, the SRAM clock leads, the reset tree and a few electrical limits miss as well.
+Status: the design is routed to GDS with hand-off views, and the whole sign-off has run on it to the end (run r13).
+The design is not signed off. Setup timing misses the 8.0 ns clock by 8 ns at the slow corner, in the framer's field registers and word walk. The clock tree's skew, one SRAM clock lead, some electrical limits, one hold endpoint and reset recovery in the test modes miss as well.
 `signoff/pending` lists every miss with its figure and cause.
 
-RTL freeze is declared. The frozen RTL is that of commit ff6d8e6, on which the full pass ran, and it has not changed since.
+RTL freeze is declared. The frozen RTL is that of commit ff6d8e6, on which runs r12 and r13 ran.
 A later RTL change needs a reason from a report, a review finding or a failing test.
-The timing reports give that reason for the field walk, which stays open (runs r08 and r11).
+One change has been made since, for a reason from the sign-off rtl check: the aligner's and framer's walks index constant tables instead of calling functions, which removes the false combinational loops that the check found in the RTL. Each changed module was proved equal to its frozen version by Yosys's equivalence checker, and the rtl check then proved every register and macro input of r12's netlist against the new RTL.
+The timing reports give a reason to restructure the field walk, which stays open (runs r08, r11 and r13).
 
 ## Targets and results
 
-The routed figures come from run r12, a `make signoff` on commit ff6d8e6, unless the row says otherwise.
-The RTL of ff6d8e6 is the frozen RTL. The testbench gained tests after it, so the bench and mutant rows come from `make function` on commit 7368ba7.
+The routed figures come from run r13, a `make signoff` on commit a3e4ce4, unless the row says otherwise.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Decoder stall cycles within a segment | 0 | 0 | bench run `workload` |
-| Decoder idle cycles between segments | at most 2 | 2 | bench run `workload` |
-| Verdict latency from a segment's last word | at most 12 cycles | 12 | bench run `workload` |
-| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12, and 24 of 24 gate-level items | `make function`; r12 gatesim |
-| Line and branch coverage | 90% | passed (3 of 3 items) | `make function` |
-| Mutants caught, whole design / control logic | 85% / 70% | 90% (27 of 30) / 100% (20 of 20) | `make function`, 7368ba7 |
-| Logic cells, without buffers and ties | about 31,000 (ceiling 62,000) | about 56,300 | r04; sign-off's size check passes |
-| Utilization, cells and SRAMs over the core | 52% | 51.8% placed, 54.8% routed | `make check-floorplan`, `make check-final` |
-| Scan chains | 8 on clk_core within 10%, 1 on clk_cfg | 1,085 to 1,086 flops, and 90 | `make check-final`, `make scan-shift-final` |
-| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -10.95 ns (TNS -4,078 ns, 1,372 endpoints) | `make placed-timing` on r12's placed database |
-| Setup, func mode, slow / typical / fast | met | -14.82 / -5.67 / -0.57 ns | r12 slack |
-| Hold, every mode, fast corner | met | -0.018 ns at 2 endpoints from `scan_in[7]` | r12 slack |
-| Reset recovery, slow corner | met | -1.87 ns at 673 of 3,137 endpoints | r12 slack |
-| clk_core mean insertion delay, slow corner | 2.7 ns | 2.712 ns (clk_cfg 2.759 ns) | `make check-clock` |
-| Skew over every flop and SRAM clock pin | at most 0.6 ns | 1.119 / 0.835 / 0.650 ns slow / typical / fast | `make check-clock` |
-| SRAM clock lead over its read flops, slow corner | at least 0.2 ns | 0.025 to 0.440 ns, five SRAMs under 0.2 | `make check-clock` |
-| Global route overflow | none | none | r12 |
-| Detailed route violations | none | none; sign-off routing check passes | r12 |
-| Static IR drop per rail | at most 3% | 0.10% (VDD and VSS) | r12 ir |
-| Antenna rule | clean | 3 nets over | r12 antenna |
-| DRC / LVS | clean / clean | 796 well-rule errors between SRAMs placed too close, one deck unfinished / clean | r12 drc, lvs |
+| Decoder stall cycles within a segment | 0 | 0 | bench run `workload`, r13 goals |
+| Decoder idle cycles between segments | at most 2 | 2 | bench run `workload`, r13 goals |
+| Verdict latency from a segment's last word | at most 12 cycles | 12 | bench run `workload`, r13 goals |
+| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12, and 24 of 24 gate-level items | r13 bench, gatesim |
+| Line and branch coverage | 90% | 99.1% of lines, 97.2% of branches | r13 coverage |
+| Mutants caught, whole design / control logic | 85% / 70% | 90% (27 of 30) / 100% (20 of 20) | r13 mutants |
+| Logic cells, without buffers and ties | about 31,000 | 53,347 (8,773 registers) | r13 size, which passes it against a ceiling of 93,000 |
+| Utilization, cells and SRAMs over the core | 52% | 54.8% routed | `make check-final`, r13 |
+| SRAM gaps (well spacing NW.b1) | at least 1.8 um | 1.87 um (carries), 5.22 um (`u_req`, `u_rule1`) | `make check-final`, r13 |
+| Scan chains | 8 on clk_core within 10%, 1 on clk_cfg | 1,085 to 1,086 flops, and 90 | `make check-final`, `make scan-shift-final`, r13 |
+| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -7.48 ns (TNS -4,532 ns, 1,343 endpoints) | `make placed-timing` on r13's placed database |
+| Setup, func mode, slow / typical / fast | met | -8.05 / -1.73 ns / met | r13 slack |
+| Hold, every mode, fast corner | met | -0.051 ns at 1 endpoint from `scan_in[6]` | r13 slack |
+| Reset recovery, slow corner | met | met in func (+0.017 ns); -0.185 ns at 16 endpoints in shift and capture | r13 slack |
+| clk_core mean insertion delay, slow corner | 2.7 ns | 2.770 ns (clk_cfg 2.734 ns) | `make check-clock`, r13 |
+| Skew over every flop and SRAM clock pin | at most 0.6 ns | 1.049 / 0.766 / 0.592 ns slow / typical / fast | `make check-clock`, r13 |
+| SRAM clock lead over its read flops, slow corner | at least 0.2 ns | 0.216 to 0.494 ns; `u_rule0` 0.043 ns | `make check-clock`, r13 |
+| Register clock slew, typical corner | at most 150 ps | 403 ps, 14 pins over | r13 clocks |
+| Global route overflow | none | none | r13 |
+| Detailed route violations | none | none; sign-off routing check passes | r13 |
+| Static IR drop per rail | at most 3% | 0.18% VDD, 0.14% VSS | r13 ir |
+| Power, sustained workload | reported | 61.8 mW | r13 power |
+| Antenna rule | clean | clean | r13 antenna |
+| DRC / LVS | clean / clean | clean (main rule decks; extra rules not run) / clean | r13 drc, lvs |
 
 No figure comes from a hierarchy: the design is one flat level, so sign-off's own timing is the flat timing.
+The locked limits set `cells = 62000`, noted as twice the planned 31,000. Sign-off reads that setting as the planned size and allows 1.5 times it, so its size check passes up to 93,000 logic cells, three times the plan. Against the planned 31,000 its ceiling would be 46,500, and the design would fail. The size target is therefore listed as open.
+The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as the release bar leaves them out above 10,000 cells. In r12 they had not finished after two and a half hours.
 
 ## What is closed and what is open
 
 Closed:
 - The interface specification and design plan, the reference model and its cases, the two Murphi models (`make model`, outside CI), the RTL of every unit at full size, and the self-checking testbench.
 - The function checks: bench, coverage and mutants pass in CI.
-- The flow to GDS: synthesis, floorplan, scan replacement and stitching, placement and repair, the clock tree, global and detailed routing, a scripted ECO on the routed database (fanout, slew, capacitance and hold, then antenna repair), fill, and the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC).
-- Sign-off checks that pass in r12: design, size, bench, crossings, equiv, placement, coverage, grid, gatesim, macros, parasitics, power, corners, constrained, exceptions, sdc, routing, ir and lvs.
-- The rtl check, on r12's netlist against the current RTL: the aligner's and framer's walks no longer hold false combinational loops, and every register and macro input is proved.
+- The flow to GDS: synthesis, floorplan, scan replacement and stitching, placement and repair, the clock tree, global and detailed routing, a scripted ECO on the routed database, fill, and the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC).
+- A complete sign-off report (r13). These checks pass: design, size, structure, bench, crossings, equiv, placement, coverage, gatesim, grid, parasitics, power, corners, exceptions, constrained, sdc, macros, routing, mutants, ir, lvs, goals and faults. DRC and the antenna rule are clean.
+- The rtl check, on r12's netlist against the current RTL: every register and macro input is proved, and no loop is left.
 - The own checks: floorplan and scan targets, scan shift through every chain and the four-state check after reset pass on the routed database. Each was seen to fail on a planted fault (`runs/runs.rst`).
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- Setup. The framer's word walk is about 17 ns of logic at the slow corner, and placement repair strings long chains of small buffers along it. A restructured walk gained 1.6 ns and was not adopted (r11).
-- The clock tree's skew and five SRAM clock leads. The leads are set after the tree on estimated wires and shrink once routed.
-- Reset recovery. The core's reset tree is built from small buffers with slews of up to 1.9 ns.
-- DRC: the abutting carry SRAMs stand 0.43 um apart and `u_req` and `u_rule1` 1.4 um apart, which breaks the 1.8 um well spacing (NW.b1) 780 times. The floorplan must space them by at least 1.8 um.
-- Slew and capacitance at 165 pins at the slow corner, clock slew at the policy SRAMs' read flops at the typical corner, three antenna nets and two hold endpoints from `scan_in[7]`. The ECO stage now repeats antenna repair until the rule holds; that change came after r12.
-- Size. About 56,300 logic cells against 31,000 planned, 20,000 of them in the aligner. `COLLISION_DEPTH` is 8, its smallest accepted value.
+- Setup. The framer's field registers feed the aligner's remainder compare through 14.8 ns of logic at the slow corner, and placement repair strings long chains of small buffers along it. A restructured walk gained 1.6 ns and was not adopted (r11). Placed timing moved by 3.5 ns between r12 and r13 with only the SRAM gaps changed.
+- Clock skew, and `u_rule0`'s clock lead.
+- Register clock slew at 14 pins, on trunk nets or gated nets far from their driver.
+- Slew and capacitance at 114 and 42 pins at the slow corner. The ECO's repair sized on wire-load models.
+- One hold endpoint from `scan_in[6]`, and recovery in the shift and capture modes, where the reset tree is a chain of small buffers.
+- Size. 53,347 logic cells against about 31,000 planned, about 20,000 of them in the aligner (r04). `COLLISION_DEPTH` is 8, its smallest accepted value.
 - Two findings of the protocol models are open in the RTL (M1, M2 in the design review): software must pause and drain the intake before it reopens or reassigns a session.
 - The ECO revision of the top level's I/O.
+
+The flow changes after r13 address the clock slew, the electrical limits, the hold endpoint and the reset tree: a data slew limit of 0.75 ns in the SDC, and an ECO in two steps. The design step sets the SRAM clock leads again on extracted wires, gives clock sinks over 250 um from their driver a local buffer, and repairs design rules on placement estimates. The hold step repairs hold on the extracted wires of the design step. No full run has measured them yet.
 
 ## Documents
 
