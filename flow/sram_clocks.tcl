@@ -109,12 +109,17 @@ proc ::dpi_sram_lead {lead_ns buffer} {
         continue
       }
 
-      # Hook an earlier lead buffer on that net instead, as in the ECO
+      # Hook an earlier lead buffer on that net instead, as in the ECO.
+      # Skip a net that would have to cross an SRAM to reach the buffer: the
+      # router reroutes it on Metal5 alone there, between the macro grid's
+      # straps, and shorted to them.
       set label "sram_clock_${name}_$port"
       set buffer_inst [$block findInst $label]
       if {$buffer_inst ne "NULL"} {
         set input [::dpi_input_clock $buffer_inst]
-        if {[$input getNet] ne $chosen} {
+        if {[$input getNet] ne $chosen && [::dpi_crosses_sram $chosen $buffer_inst]} {
+          puts "sram_clocks: $name/$port keeps its lead net, as [$chosen getName] would cross an SRAM"
+        } elseif {[$input getNet] ne $chosen} {
           lappend ::dpi_touched_nets [$input getNet] $chosen
           $input disconnect
           $input connect $chosen
@@ -216,6 +221,27 @@ proc ::dpi_split_clock_fanout {limit} {
   }
   estimate_parasitics -placement
   puts "sram_clocks: $split clock buffers added to keep each clock net within $limit loads"
+}
+
+proc ::dpi_crosses_sram {net inst} {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$pin xMin])}]
+    set y0 [expr {min($y0, [$pin yMin])}]
+    set x1 [expr {max($x1, [$pin xMax])}]
+    set y1 [expr {max($y1, [$pin yMax])}]
+  }
+  foreach sram [[ord::get_db_block] getInsts] {
+    if {[[$sram getMaster] getType] ne "BLOCK"} continue
+    set macro [$sram getBBox]
+    if {[$macro xMin] < $x1 && [$macro xMax] > $x0 && [$macro yMin] < $y1 && [$macro yMax] > $y0} { return 1 }
+  }
+  return 0
 }
 
 proc ::dpi_input_clock {inst} {
