@@ -63,17 +63,17 @@ Each row gives the failing case, its severity, the fix now in the design or the 
      - The carry macros' read path keeps about 0.5 ns, so a tree that clocks a carry macro late fails setup.
      - medium
      - Every SRAM clock pin arrives at least 0.2 ns before its read flops, and the signed difference is reported for each macro after the tree.
-     - Own clock check on the routed database (``make check-clock``, run r12): at the slow corner ``u_carry2``, ``u_carry3``, ``u_ctx_parse`` and ``u_ctx_seq`` lead by 0.24 to 0.44 ns, and ``u_carry0``, ``u_carry1``, ``u_req``, ``u_rule0`` and ``u_rule1`` by only 0.03 to 0.17 ns. Open: the leads are set after the tree with estimated wires and shrink once routed.
+     - Own clock check on the routed database (``make check-clock``, run r13): at the slow corner eight SRAMs lead by 0.216 to 0.494 ns, and ``u_rule0`` by only 0.043 ns. Open: the leads are set after the tree with estimated wires and shrink once routed. The ECO now sets them again on extracted wires, which no complete run has measured.
    * - R11
      - No goal held the insertion delay near 2.7 ns or the skew to 0.6 ns.
      - medium
      - The project's own clock script measures both over every sink, SRAMs included.
-     - Own clock check on the routed database (``make check-clock``, run r12): mean insertion 2.712 ns for clk_core and 2.759 ns for clk_cfg at the slow corner. Open: skew over every sink is 1.119, 0.835 and 0.650 ns at the slow, typical and fast corners.
+     - Own clock check on the routed database (``make check-clock``, run r13): mean insertion 2.770 ns for clk_core and 2.734 ns for clk_cfg at the slow corner. Open: skew over every sink is 1.049, 0.766 and 0.592 ns at the slow, typical and fast corners.
    * - R12
      - Nine chains balanced within 10% capped the core at about 800 flops, because ``clk_cfg`` has only about 90.
      - medium
      - Eight ``clk_core`` chains balanced within 10%, and one ``clk_cfg`` chain.
-     - Own floorplan and scan check in CI (eight chains of 1,066 or 1,067 flops and one of 90, run r03). The scan shift simulation shifts a pattern through every chain of the placed database in CI (``make scan-shift``) and of the routed one (``make scan-shift-final``, run r12: chains of 1,085 and 1,086 flops and 90).
+     - Own floorplan and scan check in CI (eight chains of 1,066 or 1,067 flops and one of 90, run r03). The scan shift simulation shifts a pattern through every chain of the placed database in CI (``make scan-shift``) and of the routed one (``make scan-shift-final``, run r13: chains of 1,085 and 1,086 flops and 90).
    * - S1
      - An item that spans three 1 KiB pages was allowed with one page never checked.
      - high

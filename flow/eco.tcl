@@ -30,17 +30,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Open an incremental global route
+# Every edit must follow -start_incremental: global route gives no guides to
+# a net that changed before it, and detailed routing then leaves it open.
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
 # Set the SRAM clock leads again on the extracted wires, and give far
 # clock sinks local buffers
-source $::env(FASTROUTE_TCL)
 if {$step eq "design"} {
   source [file join [file dirname [info script]] sram_clocks.tcl]
   set ::clock_tree_built 1
   ::dpi_sram_lead 0.35 sg13g2_buf_16
   ::dpi_local_clock_sinks 250 sg13g2_buf_4
 }
-remove_fillers
-global_route -start_incremental
 
 # Repair
 # repair_design sizes by its own wire estimates, and with none it takes
@@ -96,6 +100,13 @@ while {[check_antennas] > 0 && $rounds < 4} {
 }
 if {[check_antennas] > 0} {
   puts "eco: antenna violations left after $rounds rounds of repair"
+}
+# Stop on a net left without wires
+source [file join [file dirname [info script]] open_nets.tcl]
+set open [::dpi_open_nets]
+if {[llength $open]} {
+  puts "eco: [llength $open] nets left without wires, first [lrange $open 0 4]"
+  exit 1
 }
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -149,8 +149,18 @@ Hold, routing overflow and DRC are not measured before routing.
      - 0
      - 1.237
      - 54.8%
+   * - r14
+     - 8ca513e, ECO at 20ce6d4
+     - to GDS, full sign-off (failed: 29 open nets)
+     - -10.31 (routed)
+     - -5,970 (routed)
+     - -0.028 (1 endpoint)
+     - 0
+     - 0 (router); 29 open nets
+     - not taken
+     - not taken
 
-``runs/signoff.csv`` holds the figures of the last full sign-off. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
+``runs/signoff.csv`` holds the figures of run r13's sign-off. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
 Records:
 
@@ -167,12 +177,14 @@ Records:
 - ``r11_framer_walk.rst``: the framer's walk worked out per start field, tried and not adopted.
 - ``r12_full_pass.rst``: the full pass to GDS and the whole sign-off, on the frozen RTL.
 - ``r13_full_signoff.rst``: the full pass with the SRAMs spaced for the well rules, the first whose sign-off report is complete.
+- ``r14_eco_steps.rst``: the ECO in two steps, a data slew limit and the RTL without loops; failed on 29 local clock nets left unrouted.
 
 The project's own checks were each seen to fail once on a deliberate fault (the floorplan, scan and four-state checks on the build of r03's RTL):
 
 - ``make check-floorplan`` on a copy of the placed database with ``u_carry2`` turned to R0 (``tests/faults/flip_macro.tcl``) failed on orientation, position, keep-out and legality (record r01).
 - ``make scan-shift-fault`` crosses flop 300 of chain 2 with flop 700 of chain 3 (``tests/faults/scan_swap.tcl``). The trace found chain 2 at 667 flops ending at ``scan_out[3]``, and the simulation printed ``scan-shift: FAIL 2 chains do not shift their pattern back, 2 faults in the chain trace``.
 - ``make xcheck-fault`` ties the reset of the ``vd_valid`` flop inactive (``tests/faults/xcheck_reset.sed``), and the check printed ``xcheck: FAIL 2020 errors, first: X vd_valid is unknown at 24.0 ns, cycle 3``.
+- ``flow/open_nets.tcl``, which stops the ECO on a signal net without wires, failed on r14's final database (``open_nets: FAIL 29 nets without wires``) and passes on r13's (record r14).
 - The floorplan check's SRAM gap items, added for the well spacing, failed on r12's routed database (``spacing/u_carry0: 0.43 um to u_carry1``, ``spacing/u_req: 1.44 um to u_rule1``) and pass on r13's (record r13).
 - ``make check-clock-fault`` moves ``u_rule0``'s clock pin onto the leaf net of one of its read flops (``tests/faults/sram_late.tcl``) and runs the clock check on the copy. On the tree database of commit 8673247, where ``u_rule0`` led by more than 0.2 ns, its lead became -0.027 ns and the check failed. On r12's routed database, where it already misses at 0.043 ns, the lead became -0.104 ns.
 - The reference model's self-test fails on a wrong CRC check value (``test_wrong_crc_is_rejected``), and ``make cases-check`` exits 2 when a case file differs from the generator's output.

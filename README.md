@@ -57,7 +57,7 @@ Closed:
 - The function checks: bench, coverage and mutants pass in CI.
 - The flow to GDS: synthesis, floorplan, scan replacement and stitching, placement and repair, the clock tree, global and detailed routing, a scripted ECO on the routed database, fill, and the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC).
 - A complete sign-off report (r13). These checks pass: design, size, structure, bench, crossings, equiv, placement, coverage, gatesim, grid, parasitics, power, corners, exceptions, constrained, sdc, macros, routing, mutants, ir, lvs, goals and faults. DRC and the antenna rule are clean.
-- The rtl check, on r12's netlist against the current RTL: every register and macro input is proved, and no loop is left.
+- The rtl check: with the RTL without loops it passes on r12's netlist and on r14's full run (6 of 6), every register and macro input proved.
 - The own checks: floorplan and scan targets, scan shift through every chain and the four-state check after reset pass on the routed database. Each was seen to fail on a planted fault (`runs/runs.rst`).
 
 Open, with the reasons in `signoff/pending` and `runs/`:
@@ -70,7 +70,9 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - Two findings of the protocol models are open in the RTL (M1, M2 in the design review): software must pause and drain the intake before it reopens or reassigns a session.
 - The ECO revision of the top level's I/O.
 
-The flow changes after r13 address the clock slew, the electrical limits, the hold endpoint and the reset tree: a data slew limit of 0.75 ns in the SDC, and an ECO in two steps. The design step sets the SRAM clock leads again on extracted wires, gives clock sinks over 250 um from their driver a local buffer, and repairs design rules on placement estimates. The hold step repairs hold on the extracted wires of the design step. No full run has measured them yet.
+The flow changes after r13 address the clock slew, the electrical limits, the hold endpoint and the reset tree: a data slew limit of 0.75 ns in the SDC, and an ECO in two steps. The design step sets the SRAM clock leads again on extracted wires, gives clock sinks over 250 um from their driver a local buffer, and repairs design rules on placement estimates. The hold step repairs hold on the extracted wires of the design step.
+Run r14 tried them, with the RTL without loops, and failed: its ECO made the clock edits before the incremental global route opened, so 29 local clock nets were left without wires, and sign-off's routing, parasitics and lvs checks failed on them. Its sign-off also found 2,000 pins over the new slew limit, on nets that detour round SRAMs, which the ECO's placement estimates do not see. Recovery was met in every mode, and the rtl check passed (6 of 6).
+The ECO now edits only after the incremental global route opens, and stops on any signal net without wires. No complete run has measured the flow since r13, so the figures above stay those of r13.
 
 ## Documents
 
