@@ -57,6 +57,7 @@ The design step made its clock edits before ``global_route -start_incremental``.
 The incremental global route gives no guides to a net that changed before it, so detailed routing left those nets open.
 The ECO now makes every edit after ``-start_incremental``, and stops when a signal net with two or more pins has no wire (``flow/open_nets.tcl``).
 That check fails on r14's final database (``open_nets: FAIL 29 nets without wires``) and passes on r13's.
+With the edits moved, the design step alone was run again on a copy of r14's routed database (6 threads, before the open-net stop was added to the stage). It placed the same 68 local buffers and routed clean, and ``flow/open_nets.tcl`` then found every signal net routed. The hold step was not run on that copy.
 
 ==============================  ====================  ====================
 Figure                          r13                   r14

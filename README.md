@@ -72,7 +72,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 
 The flow changes after r13 address the clock slew, the electrical limits, the hold endpoint and the reset tree: a data slew limit of 0.75 ns in the SDC, and an ECO in two steps. The design step sets the SRAM clock leads again on extracted wires, gives clock sinks over 250 um from their driver a local buffer, and repairs design rules on placement estimates. The hold step repairs hold on the extracted wires of the design step.
 Run r14 tried them, with the RTL without loops, and failed: its ECO made the clock edits before the incremental global route opened, so 29 local clock nets were left without wires, and sign-off's routing, parasitics and lvs checks failed on them. Its sign-off also found 2,000 pins over the new slew limit, on nets that detour round SRAMs, which the ECO's placement estimates do not see. Recovery was met in every mode, and the rtl check passed (6 of 6).
-The ECO now edits only after the incremental global route opens, and stops on any signal net without wires. No complete run has measured the flow since r13, so the figures above stay those of r13.
+The ECO now edits only after the incremental global route opens, and stops on any signal net without wires. Its design step, run again that way on a copy of r14's routed database, left every net routed. No complete run has measured the flow since r13, so the figures above stay those of r13.
 
 ## Documents
 
