@@ -112,8 +112,8 @@ Each row gives the failing case, its severity, the fix now in the design or the 
    * - M2
      - A ``SEQ`` write arrives while a segment of that session-direction is accepted but still waits in the intake; the segment is then parsed from the written state, is usually malformed, and blocks the new connection.
      - high
-     - Open in the RTL. The interface specification tells software to pause and drain before it reassigns a session with traffic. The pipeline model checks the fix it proposes: the write waits until no segment of that session-direction is held.
-     - Pipeline model; no bench case yet.
+     - The write is held without acknowledge until no segment of that session-direction waits in the intake, as the pipeline model checks. The intake compares the write's session-direction with the registered session-direction of each record, of the slot and of a first beat, and registers the result. The segment is parsed from its old state, and the write then cancels its write-back.
+     - Bench run ``race``: the write requested while the segment waits in the slot and in each record entry (C5), and a fresh segment queued 0 to 15 cycles after the write starts to cross, each for two session-directions that differ in every bit. The pipeline model (run ``pipeline_planned_write_order`` shows the case).
    * - M3
      - On the one-port request memory, a write three cycles after a lookup meets the read of a younger lookup, and forwarding from the last stage alone loses a request when two lookups are two cycles apart.
      - high

@@ -825,7 +825,7 @@ Unmapped addresses read 0 and ignore writes.
    * - ``0x2000`` + 8s + 4d
      - ``SEQ`` s, d
      - RW
-     - Expected sequence number. A write also resets the session-direction's parser to the start of a message and clears opaque.
+     - Expected sequence number. A write also resets the session-direction's parser to the start of a message and clears opaque. It waits while a segment of the session-direction is held in the intake (Where requests meet).
 
 .. list-table:: Counters
    :header-rows: 1
@@ -898,7 +898,7 @@ Where requests meet
    * - ``SESSION`` write against segments in flight
      - Open, protocol and default action: a segment whose first beat is accepted after ``cfg_ack`` uses the new value; one accepted before ``cfg_req`` rose uses the old; in between, either. The blocked bits act twice, on a segment's first beat and again when its verdict is made, so a write that sets a blocked bit also drops the inspected segments in flight, and one that clears it lets them pass. To reopen a session-direction safely, set ``CONTROL.pause`` and wait for ``STATUS.drained`` first. A blocked bit set by a verdict in the same cycle as a ``SESSION`` write stays set.
    * - ``SEQ`` write against segments in flight
-     - Segments of that session-direction that have entered the parser keep the state they started from and their verdicts, but their parser state is discarded at the end, so the value software wrote stands. A segment that was accepted but still waits in the intake is parsed from the written state, which for a segment of the old connection usually means ``MALFORMED`` and a block. To reassign a session with traffic, set ``CONTROL.pause`` and wait for ``STATUS.drained`` first. The window in which a segment may fall on either side is the same as for ``SESSION``.
+     - The write is held without acknowledge while a segment of that session-direction has been accepted but not yet issued to the parser, so each such segment is parsed from the state it was accepted with. The intake keeps accepting segments of that session-direction meanwhile, and the write waits for them too, so verdict backpressure or back-to-back traffic delays the acknowledge. Segments that have entered the parser keep the state they started from and their verdicts, but their parser state is discarded at the end, so the value software wrote stands. A segment whose first beat is accepted after ``cfg_ack`` is checked against the written sequence number and parsed from the start of a message. The window in which a segment may fall on either side is the same as for ``SESSION``.
    * - Counter read against its increment
      - The read returns the value before or after an increment of the same cycle.
    * - Tracker insert, response, aging step and session close on one set

@@ -203,8 +203,9 @@ C8. One-word segments back to back, each ending a request (the tail of a PDU cut
 Where the RTL differs
 ---------------------
 
-The RTL follows rules 1, 2 and 4 to 9, with two differences in form: the policy holds a request or response one cycle when it would reach the tracker exactly three cycles after another, and the intake leaves the idle cycle of rule 8 only after a one-word inspected segment.
-It does not follow rule 3 or the epoch of finding 4.
-A ``SEQ`` write replaces the state of a segment that waits in the intake, and the verdict unit decides on the blocked bit's value when the verdict is made.
-The design review lists both as M2 and M1, and the interface specification tells software to pause the intake and wait for it to drain before it reopens or reassigns a session.
-Of the counterexamples, C3 and C4 have bench cases (runs ``order`` and ``race``). C6 to C8 can arise in runs ``tracker`` and ``random``, which were not checked to reach them cycle for cycle, and C1, C2 and C5 have no bench case.
+The RTL follows rules 1 to 9, with three differences in form.
+The policy holds a request or response one cycle when it would reach the tracker exactly three cycles after another, and the intake leaves the idle cycle of rule 8 only after a one-word inspected segment.
+While a ``SEQ`` write waits under rule 3, the intake does not refuse a first beat of its session-direction. It takes that segment as one before the write, and the write waits for it as well.
+The RTL does not follow the epoch of finding 4, and the verdict unit decides on the blocked bit's value when the verdict is made.
+The design review lists this as M1, and the interface specification tells software to pause the intake and wait for it to drain before it reopens a session.
+Of the counterexamples, C3 has a bench case in run ``order``, and C4 and C5 have bench cases in run ``race``. C6 to C8 can arise in runs ``tracker`` and ``random``, which were not checked to reach them cycle for cycle, and C1 and C2 have no bench case.

@@ -130,7 +130,7 @@ module dpi_intake
   logic        session_pick;
   logic        seq_port_free;
   logic        port_quiet;
-  logic        slot_match;
+  logic        write_held;
   logic        seq_read_go;
   logic        seq_write_go;
   logic        seq_write_free;
@@ -202,7 +202,7 @@ module dpi_intake
   logic        record_allow [DEPTH];
   logic [1:0]  record_class [DEPTH];
   logic        record_known [DEPTH];
-  logic        record_cancel [DEPTH];
+  logic        record_valid [DEPTH];
   logic [2:0]  record_head;
   logic [2:0]  record_tail;
   logic [2:0]  record_count;
@@ -216,7 +216,6 @@ module dpi_intake
   logic        fetch_allow;
   logic        fetch_known;
   logic [1:0]  fetch_class;
-  logic        fetch_cancel;
   logic        collide;
 
   // slot of the next segment to issue
@@ -226,7 +225,6 @@ module dpi_intake
   logic        slot_allow;
   logic [1:0]  slot_class;
   logic        slot_known;
-  logic        slot_cancel;
   logic        slot_fresh;
   logic [1:0]  slot_phase;
   logic        slot_skip;
@@ -243,7 +241,6 @@ module dpi_intake
   logic        forward_now;
   logic        slot_valid_next;
   logic        fetch_go_next;
-  logic        cancel_slot;
   logic        parse_load;
   logic        low_load;
   logic        high_load;
@@ -257,7 +254,6 @@ module dpi_intake
   logic [1:0]  class_now;
   logic        slot_inspect;
   logic        maybe_inspect;
-  logic        new_cancel;
   logic        chain_hit;
   logic        wait_hit;
   logic        hold;
@@ -530,7 +526,7 @@ module dpi_intake
   // check, and its flag is registered with the beat.
   assign seq_port_free = port_quiet & !beat_first & !last_beat;
   assign seq_read_go   = op_pending & !op_sel & !op_we & seq_port_free;
-  assign seq_write_free = op_pending & !op_sel & op_we & seq_port_free & !last3_valid;
+  assign seq_write_free = op_pending & !op_sel & op_we & seq_port_free & !last3_valid & !write_held;
   assign seq_write_go   = seq_write_free & (slot_valid | !from_queue);
 
   // Register the terms of a free port that are known a cycle ahead: no
@@ -547,6 +543,34 @@ module dpi_intake
       port_quiet <= 1'b0;
     end else begin
       port_quiet <= port_quiet_next;
+    end
+  end
+
+  // A SEQ write waits while a segment of its session-direction is accepted
+  // and not yet issued, so that the segment keeps the state it was accepted
+  // with. The match is registered from the previous cycle's records, slot and
+  // first beat, which hold every such segment of this cycle. A segment that
+  // issued in that cycle only delays the write by one cycle.
+  logic [7:0]       op_index_next;
+  logic [DEPTH-1:0] record_hit;
+  logic             write_held_next;
+
+  assign op_index_next = ctx_req ? ctx_index : op_index;
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      record_hit[k] = record_valid[k] & (record_sd[k] == op_index_next);
+    end
+  end
+
+  assign write_held_next = (|record_hit) | (slot_valid & (slot_sd == op_index_next))
+                         | (beat_first & (beat_sd == op_index_next));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_held <= 1'b0;
+    end else begin
+      write_held <= write_held_next;
     end
   end
 
@@ -888,21 +912,18 @@ module dpi_intake
       end
     end
 
+    // A first beat fetched in its own cycle sets and clears its entry at once.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        record_known[k]  <= 1'b0;
-        record_cancel[k] <= 1'b0;
+        record_valid[k] <= 1'b0;
+        record_known[k] <= 1'b0;
       end else begin
+        record_valid[k] <= (record_valid[k] | (beat_first && record_tail == 3'(k)))
+                         & !(fetch_go && record_head == 3'(k));
         if (beat_first && record_tail == 3'(k)) begin
-          record_known[k]  <= 1'b0;
-          record_cancel[k] <= 1'b0;
-        end else begin
-          if (check2_valid && check2_slot == 3'(k)) begin
-            record_known[k] <= 1'b1;
-          end
-          if (seq_write_go && record_known[k] && record_sd[k] == op_index) begin
-            record_cancel[k] <= 1'b1;
-          end
+          record_known[k] <= 1'b0;
+        end else if (check2_valid && check2_slot == 3'(k)) begin
+          record_known[k] <= 1'b1;
         end
       end
     end
@@ -921,14 +942,12 @@ module dpi_intake
       fetch_allow  = (check1_valid && check1_slot == record_head) ? pick_allow : record_allow[record_head];
       fetch_known  = record_known[record_head] | (check2_valid && check2_slot == record_head);
       fetch_class  = record_known[record_head] ? record_class[record_head] : check_class;
-      fetch_cancel = record_cancel[record_head];
     end else begin
       fetch_sd     = beat_sd;
       fetch_proto  = 1'b0;
       fetch_allow  = 1'b0;
       fetch_known  = 1'b0;
       fetch_class  = check_class;
-      fetch_cancel = 1'b0;
     end
   end
 
@@ -945,42 +964,12 @@ module dpi_intake
 
   assign wb_take      = wb_valid & !last3_cancel;
 
-  // compare the slot with the register port's index a cycle ahead
-  logic slot_match_next;
-
-  assign slot_match_next = (fetch_go ? fetch_sd : slot_sd) == (ctx_req ? ctx_index : op_index);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_match <= 1'b0;
-    end else begin
-      slot_match <= slot_match_next;
-    end
-  end
-
-  // A SEQ write to the slot's session-direction clears 288 state bits, so
-  // it is registered from the next cycle's terms of seq_write_free.
-  logic cancel_next;
-
-  assign cancel_next = op_pending_next & !(ctx_req ? ctx_sel : op_sel) & (ctx_req ? ctx_we : op_we)
-                     & port_quiet_next & !beat_start & !last_beat_next & !last2_valid
-                     & slot_valid_next & slot_match_next;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cancel_slot <= 1'b0;
-    end else begin
-      cancel_slot <= cancel_next;
-    end
-  end
-
   // Decide one cycle ahead whether next cycle's write-back goes to the slot.
   // A write-back arrives exactly when its segment's last word reaches last3,
   // so last2 names it. An empty slot may take it too, which is harmless
   // because a fetch reloads the state, and it keeps first_go out of the decision.
   assign forward_next = last2_valid & !last2_cancel & !(seq_write_go && op_index == last2_sd)
-                      & (fetch_go ? (!fetch_cancel & (fetch_sd == last2_sd))
-                                  : (slot_valid & !slot_cancel & (slot_sd == last2_sd)));
+                      & (fetch_go ? (fetch_sd == last2_sd) : (slot_valid & (slot_sd == last2_sd)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1001,7 +990,6 @@ module dpi_intake
     if (!rst_n) begin
       slot_valid  <= 1'b0;
       slot_known  <= 1'b0;
-      slot_cancel <= 1'b0;
       slot_fresh  <= 1'b0;
       slot_phase  <= 2'd0;
       slot_skip   <= 1'b0;
@@ -1019,7 +1007,6 @@ module dpi_intake
         slot_allow  <= fetch_allow;
         slot_known  <= fetch_known;
         slot_class  <= fetch_class;
-        slot_cancel <= fetch_cancel;
         slot_fresh  <= !from_queue;
         slot_phase  <= 2'd1;
         slot_skip   <= collide;
@@ -1037,27 +1024,24 @@ module dpi_intake
           slot_known <= 1'b1;
           slot_class <= check_class;
         end
-        if (cancel_slot && slot_known) begin
-          slot_cancel <= 1'b1;
-        end
         slot_phase <= (slot_phase == 2'd0) ? 2'd0 : slot_phase + 2'd1;
-        lock_parse <= lock_parse | forward_live | cancel_slot;
+        lock_parse <= lock_parse | forward_live;
         lock_carry <= lock_carry | forward_live;
       end
     end
   end
 
-  // State banks, loaded from the memories, a write-back or a SEQ write.
+  // State banks, loaded from the memories or a write-back.
   // The top bit of the parse word marks a saved state. Initialization and
   // SEQ writes clear only the parse word, so the carry words are cleared as
   // they load when the mark is missing, and the banks feed the parser directly.
   // The upper bank also clears in phase 2 for a segment that leaves then.
-  assign parse_load = forward_now | cancel_slot | ((slot_phase == 2'd2) & !lock_parse);
-  assign low_load   = forward_now | cancel_slot | ((slot_phase == 2'd2) & !lock_carry);
-  assign high_load  = forward_now | cancel_slot | (slot_phase[1] & !lock_carry);
+  assign parse_load = forward_now | ((slot_phase == 2'd2) & !lock_parse);
+  assign low_load   = forward_now | ((slot_phase == 2'd2) & !lock_carry);
+  assign high_load  = forward_now | (slot_phase[1] & !lock_carry);
 
-  assign mark_low  = ctx_parse_rd_data[31] & !lock_parse & !cancel_slot;
-  assign mark_high = (slot_phase == 2'd3) & state_parse[31] & !cancel_slot;
+  assign mark_low  = ctx_parse_rd_data[31] & !lock_parse;
+  assign mark_high = (slot_phase == 2'd3) & state_parse[31];
 
   // The banks take the write-back in every fetch cycle, so the late collide
   // decision only drives the clock enables. Without a collide such a load is
@@ -1072,15 +1056,7 @@ module dpi_intake
     end
   end
 
-  always_comb begin
-    if (take_wb) begin
-      parse_next = {1'b1, wb_state[286:256]};
-    end else if (cancel_slot) begin
-      parse_next = '0;
-    end else begin
-      parse_next = ctx_parse_rd_data & {32{ctx_parse_rd_data[31]}};
-    end
-  end
+  assign parse_next = take_wb ? {1'b1, wb_state[286:256]} : (ctx_parse_rd_data & {32{ctx_parse_rd_data[31]}});
 
   clock_gate u_parse_gate (
     .clk         (clk),
@@ -1122,7 +1098,6 @@ module dpi_intake
   assign class_now     = slot_known ? slot_class : check_class;
   assign slot_inspect  = class_now == CLS_INSPECT;
   assign maybe_inspect = !slot_known | (slot_class == CLS_INSPECT);
-  assign new_cancel    = slot_cancel | (cancel_slot & slot_known);
 
   assign chain_hit = chain_valid & (chain_sd == slot_sd);
 
@@ -1131,7 +1106,7 @@ module dpi_intake
                   | (last1_valid & !last1_cancel & (last1_sd == slot_sd))
                   | (last2_valid & !last2_cancel & (last2_sd == slot_sd));
 
-  assign hold = maybe_inspect & !slot_cancel & !chain_hit & wait_hit;
+  assign hold = maybe_inspect & !chain_hit & wait_hit;
 
   // Two write-backs in consecutive cycles would collide on the carry write port.
   assign spacing = head_last & maybe_inspect & out_end;
@@ -1185,7 +1160,7 @@ module dpi_intake
       out_info.cls           <= class_now;
       out_info.proto         <= slot_proto;
       out_info.default_allow <= slot_allow;
-      out_info.chain         <= chain_hit & slot_inspect & !new_cancel;
+      out_info.chain         <= chain_hit & slot_inspect;
       out_info.index         <= index;
       index                  <= index + 16'd1;
     end
@@ -1208,7 +1183,7 @@ module dpi_intake
         out_first  <= 1'b1;
         out_last   <= head_last | !slot_inspect;
         out_drop   <= !slot_inspect & !head_last;
-        out_cancel <= new_cancel;
+        out_cancel <= 1'b0;
       end else begin
         if (word_go) begin
           out_keep  <= head_keep;
@@ -1272,7 +1247,7 @@ module dpi_intake
       last3_sd     <= last2_sd;
       last3_cancel <= last2_cancel | (seq_write_go && op_index == last2_sd);
       if (first_go && slot_inspect) begin
-        chain_valid <= !new_cancel;
+        chain_valid <= 1'b1;
       end else if (seq_write_go && chain_sd == op_index) begin
         chain_valid <= 1'b0;
       end

@@ -1632,6 +1632,9 @@ module dpi_tb;
         $display("[%s] %s: SEQ write over segments waiting for a write-back checked", now(), test_name);
       end
 
+      meet_seq_held();
+      meet_seq_first_beat();
+
       // rule rewritten under traffic
       for (int s = 0; s < 24; s++) open_session(20 + s, 1'b0, 1'b1, 32'(1000 * s), 32'd0);
       rule_old = rule_word(1'b1, 1'b0, 1'b0, s7_key(7), 0, 0, 1023);
@@ -1720,6 +1723,146 @@ module dpi_tb;
       meet_session_block();
       meet_aging_response();
       meet_aging_store();
+    endtask
+
+    // SEQ written while segment A of that session-direction waits in the
+    // intake, with B of it right behind (C5 of the pipeline model). Sixteen
+    // segments of another session fill the verdict queue while vd_ready is low,
+    // so the next segment waits at the issue point. In the first round of each
+    // lane that is A, and in the next five it is a filler X, with A behind it in
+    // the record queue. The write must wait for A, A must be parsed from the old
+    // state and B from the reset state. The two lanes differ in every bit of
+    // their session-direction. In direction 0, A continues a read job and B is a
+    // setup job. In direction 1, A continues a long connection-management TPDU,
+    // which only the old state skips, and B is a short one.
+    task automatic meet_seq_held();
+      int          lanes[2][2] = '{'{85, 0}, '{42, 1}};
+      logic [31:0] written;
+      bytes_t      job;
+      int          session;
+      int          dir;
+      int          held;
+      int          write;
+      bit          early;
+
+      open_session(9, 1'b0, 1'b1, 32'd4000, 32'd4500);
+      for (int lane = 0; lane < 2; lane++) begin
+        session = lanes[lane][0];
+        dir = lanes[lane][1];
+        open_session(session, 1'b0, 1'b1, 32'd2000, 32'd2500);
+        for (int round = 0; round < 6; round++) begin
+          written = 32'h6000_0000 + 32'(8 * lane + round) * 32'h1000;
+          job = dir == 0 ? s7_read_job(16'h0400 + 16'(8 * lane + round), 18, 1, 0, 8, 4) : cotp_filler(400);
+
+          // The record queue takes one entry per segment, in turn over its
+          // five, so padding moves A to entry round - 1.
+          if (round > 0) begin
+            while ((sent_segments + 18) % 5 != round - 1) send_allowed(9, 1, cotp_filler(8));
+          end
+          send_allowed(session, dir, slice(job, 0, 10));
+          drain();
+
+          // fill the verdict queue, hold A behind it and request the write
+          vd_hold = 1'b1;
+          for (int k = 0; k < 8; k++) begin
+            send_allowed(9, 0, s7_setup_job(16'h0900 + 16'(8 * round + k)));
+            send_allowed(9, 1, s7_setup_ack(16'h0900 + 16'(8 * round + k)));
+          end
+          if (round > 0) send_allowed(9, 0, cotp_filler(8));
+          held = sent_segments;
+          send_allowed(session, dir, slice(job, 10, 140));
+          wait_first_beats(held + 1);
+          core_cycles(4);
+          write = cfg_post(1'b1, REG_SEQ + 16'(8 * session + 4 * dir), written, 32'h0, 32'h0, 1'b0);
+          core_cycles(80);
+          early = cfg_done.exists(write);
+          vd_hold = 1'b0;
+          cfg_wait(write);
+
+          // B right behind A, at the written position
+          next_seq[sd(session, dir)] = written;
+          if (dir == 0) begin
+            send_allowed(session, 0, s7_setup_job(16'h0401 + 16'(round)));
+            send_allowed(session, 1, s7_setup_ack(16'h0401 + 16'(round)));
+          end else begin
+            send_allowed(session, 1, cotp_filler(8));
+          end
+          drain();
+          if (early)
+            fail($sformatf("SEQ write acknowledged while segment %0d of its session-direction waited in the intake, expected it held",
+                           held));
+        end
+        cfg_check(REG_SESSION + 16'(4 * session), 32'h5);
+      end
+      $display("[%s] %s: SEQ write against a segment held in the slot and in each record entry checked", now(), test_name);
+    endtask
+
+    // The old connection stops three bytes into a TPKT header, and A, a
+    // connection-management TPDU of six words at the written position, is
+    // queued one cycle later in each round after the SEQ write starts to
+    // cross. A falls on
+    // either side of the write. Before it, A is dropped with reason SEQUENCE.
+    // After it, A must be parsed from the reset state and is allowed, while
+    // the old state would read A's first byte as a TPKT length of 3 and deny
+    // it as malformed. Both lanes of the previous task are used.
+    task automatic meet_seq_first_beat();
+      int          lanes[2][2] = '{'{85, 0}, '{42, 1}};
+      logic [31:0] written;
+      logic [31:0] value;
+      bytes_t      job = cotp_filler(24);
+      int          session;
+      int          dir;
+      int          segment;
+      int          write;
+      bit          fell_after[$];
+      int          behind;
+
+      for (int round = 0; round < 32; round++) begin
+        session = lanes[round % 2][0];
+        dir = lanes[round % 2][1];
+        written = 32'h7000_0000 + 32'(round) * 32'h1000;
+        send_allowed(session, dir, slice(job, 0, 3));
+        drain();
+
+        // A at the written position, round / 2 cycles behind the write
+        vd_mode = MODE_RECORD;
+        vd_seen_q.delete();
+        write = cfg_post(1'b1, REG_SEQ + 16'(8 * session + 4 * dir), written, 32'h0, 32'h0, 1'b0);
+        waiting_for = "SEQ write to start";
+        while (!cfg_req_time.exists(write)) @(negedge clk_core);
+        core_cycles(round / 2);
+        segment = sent_segments;
+        push_segment(session, dir, written, job);
+        cfg_wait(write);
+        drain();
+        vd_mode = MODE_QUEUE;
+
+        // A on one side of the write
+        if (vd_seen_q.size() != 1) fail($sformatf("%0d verdicts in round %0d, expected 1", vd_seen_q.size(), round));
+        value = vd_seen_q[0].value;
+        verdicts_checked++;
+        if (value == vd_word(1'b0, RSN_SEQUENCE, session, dir, segment)) begin
+          fell_after.push_back(1'b0);
+          next_seq[sd(session, dir)] = written;
+        end else if (value == vd_word(1'b1, RSN_NONE, session, dir, segment)) begin
+          fell_after.push_back(1'b1);
+          next_seq[sd(session, dir)] = written + 32'(job.size());
+        end else begin
+          fail($sformatf("verdict mismatch in round %0d: expected %s or %s, got %s", round,
+                         vd_text(vd_word(1'b0, RSN_SEQUENCE, session, dir, segment)),
+                         vd_text(vd_word(1'b1, RSN_NONE, session, dir, segment)), vd_text(value)));
+        end
+      end
+
+      // Count the rounds from a queue, because the simulator folds a local counter of this loop to its start value.
+      behind = fell_after.sum() with (int'(item));
+      if (behind == 0 || behind == 32)
+        fail($sformatf("bench: A fell %0d times before the SEQ write and %0d times after it, expected both",
+                       32 - behind, behind));
+      cfg_check(REG_SESSION + 16'(4 * 85), 32'h5);
+      cfg_check(REG_SESSION + 16'(4 * 42), 32'h5);
+      $display("[%s] %s: SEQ write against a first beat checked in 32 rounds, %0d before it and %0d after it", now(),
+               test_name, 32 - behind, behind);
     endtask
 
     // SESSION writes to one group of eight sessions while verdicts block every session-direction

@@ -67,7 +67,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - Slew and capacitance at 114 and 42 pins at the slow corner. The ECO's repair sized on wire-load models.
 - One hold endpoint from `scan_in[6]`, and recovery in the shift and capture modes, where the reset tree is a chain of small buffers.
 - Size. 53,347 logic cells against about 31,000 planned, about 20,000 of them in the aligner (r04). `COLLISION_DEPTH` is 8, its smallest accepted value.
-- Two findings of the protocol models are open in the RTL (M1, M2 in the design review): software must pause and drain the intake before it reopens or reassigns a session.
+- One finding of the protocol models is open in the RTL (M1 in the design review): software must pause and drain the intake before it reopens a session.
 - The ECO revision of the top level's I/O.
 
 The flow changes after r13 address the clock slew, the electrical limits, the hold endpoint and the reset tree: a data slew limit of 0.75 ns in the SDC, and an ECO in two steps. The design step sets the SRAM clock leads again on extracted wires, gives clock sinks over 250 um from their driver a local buffer, and repairs design rules on placement estimates. The hold step repairs hold on the extracted wires of the design step.
