@@ -1,13 +1,14 @@
 # Routed-database ECO
 
-# The stage between routing and fill, in two steps, each on wires that a
+# The stage between routing and fill, in three steps, each on wires that a
 # separate session extracted, because extraction in this session would leave
 # wires that the router can't read again. The design step sets the SRAM
 # clock leads again, gives far clock sinks local buffers and repairs fanout,
-# slew and capacitance. The hold step then repairs hold at both corners on
-# the wires of the design step. Each places only its new and resized cells
-# and routes the touched nets again. Setup is left to the RTL: at the
-# present slack, buffering would only add cells.
+# slew and capacitance on estimates. The slew step buffers the nets that
+# still miss on the extracted wires. The hold step then repairs hold at both
+# corners on the wires of the slew step. Each places only its new and
+# resized cells and routes the touched nets again. Setup is left to the
+# RTL: at the present slack, buffering would only add cells.
 set step $::env(DPI_ECO_STEP)
 set results $::env(DPI_RESULTS)
 
@@ -54,8 +55,14 @@ if {$step eq "design"} {
 if {$step eq "design"} {
   estimate_parasitics -placement
   repair_design -slew_margin 10 -cap_margin 10
+} elseif {$step eq "slew"} {
+  source [file join [file dirname [info script]] slew_repair.tcl]
+  ::dpi_repair_extracted_slew sg13g2_buf_8 sg13g2_buf_4
 } else {
-  repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+  # Keep 0.1 ns of hold margin. Sign-off read a scan input's hold path
+  # 0.08 ns worse than this session, with the port budget counted from a
+  # clock arrival 0.08 ns earlier.
+  repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 }
 
 # Find the new and changed cells and their nets

@@ -36,8 +36,9 @@ cts: place
 route: cts
 	$(FLOW_ORFS) route
 
-# ECO on the routed database in two steps, design repair and then hold
-# repair, each on wires extracted in a session of its own
+# ECO on the routed database in three steps, design repair on estimates,
+# slew repair on extracted wires and hold repair, each on wires extracted
+# in a session of its own
 ECO_STAMP := $(FLOW_RESULTS)/5_route_eco.done
 ECO_ENV = DPI_RESULTS=$(FLOW_RESULTS) DPI_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/dpi/base \
   DPI_SDC=constraints/dpi.sdc FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 \
@@ -46,7 +47,7 @@ ECO_ENV = DPI_RESULTS=$(FLOW_RESULTS) DPI_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g
 eco: route
 	@if [ ! -f $(ECO_STAMP) ] || [ $(FLOW_RESULTS)/5_route.odb -nt $(ECO_STAMP) ]; then \
 	  cd $(FLOW_ROOT) && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
-	  for step in design hold; do \
+	  for step in design slew hold; do \
 	    $(ECO_ENV) $(FLOW_OPENROAD) flow/eco_extract.tcl > $(FLOW_WORK)/eco_extract_$$step.log 2>&1 && \
 	    $(ECO_ENV) DPI_ECO_STEP=$$step $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_WORK)/eco_$$step.log 2>&1 && \
 	    grep '^eco:' $(FLOW_WORK)/eco_$$step.log || { tail -20 $(FLOW_WORK)/eco_$$step.log; exit 1; }; \
