@@ -57,7 +57,7 @@ if {$step eq "design"} {
   repair_design -slew_margin 10 -cap_margin 10
 } elseif {$step eq "slew"} {
   source [file join [file dirname [info script]] slew_repair.tcl]
-  ::dpi_repair_extracted_slew sg13g2_buf_8 sg13g2_buf_4
+  ::dpi_repair_extracted_slew sg13g2_buf_8
 } else {
   # Keep 0.1 ns of hold margin. Sign-off read a scan input's hold path
   # 0.08 ns worse than this session, with the port budget counted from a

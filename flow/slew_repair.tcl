@@ -2,9 +2,8 @@
 
 # repair_design judges a net by its Steiner estimate, which misses the nets
 # that detour round an SRAM. This repair reads the misses from timing on the
-# extracted wires instead, and buffers each net once: at its driver where
-# the driver itself misses, or halfway to the missing loads where only the
-# far loads do.
+# extracted wires instead, and buffers each missing net once, beside its
+# driver.
 proc ::dpi_report_pins {kind} {
   set file [file join $::env(DPI_REPORTS) 5_eco_slew_$kind.rpt]
   report_check_types -max_$kind -violators > $file
@@ -17,19 +16,30 @@ proc ::dpi_report_pins {kind} {
   return $pins
 }
 
-proc ::dpi_repair_extracted_slew {near far} {
+proc ::dpi_repair_extracted_slew {buffer} {
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+
+  # Group the missing pins by net
+  # The report gives timing names, which differ from the database's escaped
+  # ones, so each pin is found through timing.
   set misses [dict create]
-  foreach pin [concat [::dpi_report_pins slew] [::dpi_report_pins capacitance]] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    dict lappend misses [[$iterm getNet] getName] $iterm
+  set unresolved 0
+  foreach name [concat [::dpi_report_pins slew] [::dpi_report_pins capacitance]] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { incr unresolved; continue }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} { incr unresolved; continue }
+    dict lappend misses [[$iterm getNet] getId] [list $iterm $pin]
   }
 
   set buffered 0
+  set at_driver 0
   set skipped 0
-  dict for {name iterms} $misses {
-    set net [$block findNet $name]
+  dict for {id entries} $misses {
+    lassign [lindex $entries 0] first first_pin
+    set net [$first getNet]
+    set timing_net [get_nets -of_objects $first_pin]
 
     # Leave clock nets to the tree, and SRAM and port drivers alone
     if {[$net getSigType] eq "CLOCK"} { incr skipped; continue }
@@ -39,33 +49,35 @@ proc ::dpi_repair_extracted_slew {near far} {
     }
     if {$driver eq "" || [[[$driver getInst] getMaster] getType] eq "BLOCK"} { incr skipped; continue }
 
-    # Buffer at the driver when its own pin misses, else halfway to the far loads
+    # Sort the missing pins into the driver and its loads
+    set driver_misses 0
     set loads {}
-    foreach iterm [lsort -unique $iterms] {
-      if {$iterm ne $driver && [$iterm isInputSignal]} { lappend loads $iterm }
+    set seen {}
+    foreach entry $entries {
+      lassign $entry iterm pin
+      if {$iterm eq $driver} { set driver_misses 1; continue }
+      if {![$iterm isInputSignal] || [dict exists $seen [$iterm getId]]} continue
+      dict set seen [$iterm getId] 1
+      lappend loads [list $iterm $pin]
     }
-    lassign [$driver getAvgXY] ok dx dy
-    set units [$block getDbUnitsPerMicron]
-    if {[lsearch -exact $iterms $driver] >= 0 || ![llength $loads]} {
-      insert_buffer -net [get_nets $name] -buffer_cell $near \
-        -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered -location [list [expr {double($dx) / $units}] [expr {double($dy) / $units}]]
+    lassign [$driver getAvgXY] - dx dy
+
+    # Buffer beside the driver, for all loads when its own pin misses
+    # A buffer halfway to the far loads, tried first, still missed at its own
+    # input where the driver was weak.
+    set label slew_buffer_$buffered
+    set location [list [expr {double($dx) / $units}] [expr {double($dy) / $units}]]
+    if {$driver_misses || ![llength $loads]} {
+      incr at_driver
+      insert_buffer -net $timing_net -buffer_cell $buffer -buffer_name $label -net_name ${label}_net \
+        -location $location
     } else {
-      set sx 0
-      set sy 0
-      set pins {}
-      foreach load $loads {
-        lassign [$load getAvgXY] ok lx ly
-        set sx [expr {$sx + $lx}]
-        set sy [expr {$sy + $ly}]
-        lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-      }
-      set cx [expr {($dx + $sx / [llength $loads]) / 2.0 / $units}]
-      set cy [expr {($dy + $sy / [llength $loads]) / 2.0 / $units}]
-      insert_buffer -net [get_nets $name] -load_pins $pins -buffer_cell $far \
-        -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered -location [list $cx $cy]
+      set pins [lmap load $loads {lindex $load 1}]
+      insert_buffer -net $timing_net -load_pins $pins -buffer_cell $buffer -buffer_name $label \
+        -net_name ${label}_net -location $location
     }
     lappend ::dpi_touched_nets $net
     incr buffered
   }
-  puts "slew_repair: [dict size $misses] nets over a slew or capacitance limit, $buffered buffered, $skipped left alone"
+  puts "slew_repair: [dict size $misses] nets over a slew or capacitance limit, $buffered buffered ($at_driver with all loads), $skipped left alone, $unresolved pins not found"
 }
