@@ -159,6 +159,16 @@ Hold, routing overflow and DRC are not measured before routing.
      - 0 (router); 29 open nets
      - not taken
      - not taken
+   * - r15
+     - 12ae252
+     - to GDS, full sign-off
+     - -10.45 (routed)
+     - -6,032 (routed)
+     - -0.029 (1 endpoint)
+     - 0
+     - 0
+     - 1.269
+     - 55.5%
 
 ``runs/signoff.csv`` holds the figures of run r13's sign-off. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -178,6 +188,7 @@ Records:
 - ``r12_full_pass.rst``: the full pass to GDS and the whole sign-off, on the frozen RTL.
 - ``r13_full_signoff.rst``: the full pass with the SRAMs spaced for the well rules, the first whose sign-off report is complete.
 - ``r14_eco_steps.rst``: the ECO in two steps, a data slew limit and the RTL without loops; failed on 29 local clock nets left unrouted.
+- ``r15_two_step_eco.rst``: the two-step ECO measured by a complete run, and setup at placement by unit.
 
 The project's own checks were each seen to fail once on a deliberate fault (the floorplan, scan and four-state checks on the build of r03's RTL):
 
