@@ -387,20 +387,18 @@ Two Murphi models, run by ``make model``, check the message protocol and the pip
 Mutants that change no output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three mutants of the sign-off draw change no output under any input, and the sign-off counts them as survivors only because its proof does not finish in time.
+One mutant of the sign-off draw changes no output under any input, and the sign-off counts it as a survivor only because its proof does not finish in time.
 The numbers are those of the sign-off's draw.
 
-Mutant 32 inverts bit 18 of one look-ahead mask in the framer's ``add_small`` for ``l_left``, the bytes left in a TPKT packet.
-The mask selects the count bits that decide a borrow, so the mutant only adds bit 18 of the count to that test or takes it out.
-``l_left`` starts from the 16-bit TPKT length, zero-extended, so bit 18 is always 0 and the borrow never changes.
-
 Mutant 30 holds bit 2 of the Variant type at 0 in the aligner's compare with type 14 (Guid), so ``vstart_reg`` loses ``V_FIX`` for a Guid.
-``vstart_reg`` is the first phase of the next element of an array that is walked element by element, and is also taken after an array length when the type has no fixed size.
-An array of a fixed-size type such as Guid is never walked by element, because its length leads straight to one skip of the whole array, so the changed value is never used.
+The compare then also holds for type 10, which the same case list already sends to ``V_FIX``, so no other type changes.
+``vstart_reg`` is taken after an array length only when ``scalar_shift`` of the type is 7, and it is 4 for a Guid.
+It is otherwise the first phase of the next element of an array that is walked element by element.
+An array of a fixed-size type such as Guid is never walked by element, because its length leads straight to one skip of the whole array, and no element phase of a scalar Guid sees the array flag set, so the changed value is never used.
 
-Mutant 21 holds one greater-than flag of ``cflags`` at 1: the flag that the count is above 2, for the data skip of an S7comm job without parameters (``SK_JD``) when the data length ends in lane 2.
-It changes only the remaining-count flags after that word, when the data length is 1 or 2, and it matters only when the next word holds exactly one or two payload bytes.
-The skip's count then stays open beside the walk, which has already ended the skip in that word.
-The skip always ends where the PDU must end, so the next payload byte is malformed either way, and at the end of the PDU the walk restarts, resets the counts and makes the request from the same phase.
-This holds when an empty data TPDU with EOT closes the PDU, too.
-The ``s7`` case sends such jobs with the data length in every lane, cut after the data length and before the last byte, closed by an empty data TPDU, and once with a byte too many.
+Mutants 21 and 32 of the same draw do change the outputs, and the ``s7`` case catches both.
+Mutant 21 holds at 1 the flag that the data skip of a job without parameters (``SK_JD``) has more than 2 bytes left, for a data length that ends in lane 2.
+With 2 data bytes, the data length at lane 2 of a full word and the last data byte alone in the next word, the skip stays open beside ``E_REQ``, the phase after the PDU's last byte.
+The write-back encodes the phase as the OR of the open phases' numbers, so a segment that ends before the closing TPDU's EOT saves a phase that the next segment restores as an OPC UA phase, and the request becomes malformed.
+Mutant 32 sets a constant bit of the zero test that decides the borrow into bit 14 of ``l_left`` when the TPKT length ends in lane 0, so that borrow is never taken.
+A packet of 16 KiB then seems 16 KiB longer, so the job after it is skipped and its response is unsolicited.

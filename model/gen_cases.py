@@ -830,6 +830,36 @@ def case_s7():
             expect(case.send(2, 0, management + tpkt(s7_pdu(1, r, b"", bytes(range(1, size + 2)), data_length=size))),
                    MALFORMED)
             case.reopen(2, 0)
+
+    # The same jobs cut inside the header of the closing TPDU, with and without a cut after the
+    # data length. A segment of another session-direction goes before the last piece, so that the
+    # piece starts from the written-back state and not from the live one.
+    for size in (1, 2, 3):
+        for shift in range(4):
+            management = bytes([3, 0]) + be16(7 + shift) + bytes([2 + shift, 0x80]) + bytes(1 + shift)
+            for first in (None, len(management) + 17):
+                for inside in range(7):
+                    r = ref()
+                    stream = (management + tpkt(s7_pdu(1, r, b"", bytes(range(1, size + 1))), eot=False)
+                              + tpkt(b"", number=1))
+                    last = len(stream) - 7 + inside
+                    bounds = [0] + ([first] if first else []) + [last, len(stream)]
+                    for low, high in zip(bounds, bounds[1:]):
+                        if high == len(stream):
+                            expect(case.send(2, 1, cotp_management(0xD0)), ALLOW)
+                        expect(case.send(2, 0, stream[low:high]), ALLOW)
+                    expect(case.send(2, 1, tpkt(s7_pdu(3, r))), ALLOW)
+
+    # Management TPDUs of 16 KiB whose length ends in every lane, each followed by a read job.
+    # Taking the header's bytes off a length of 0x4000 borrows from bit 14 of the bytes left.
+    for shift in range(4):
+        r = ref()
+        management = bytes([3, 0]) + be16(7 + shift) + bytes([2 + shift, 0x80]) + bytes(1 + shift)
+        large = bytes([3, 0]) + be16(0x4000) + bytes([0x11, 0xE0]) + bytes(i & 0xFF for i in range(0x4000 - 6))
+        stream = management + large + s7_read_job(r, [s7_item(AREA_DB, 10, 4, 0x02, 4)])
+        for verdict in case.stream(1, 0, stream, cuts=range(1460, len(stream), 1460)):
+            expect(verdict, ALLOW)
+        expect(case.send(1, 1, s7_read_ack(r, [4])), ALLOW)
     return case
 
 
