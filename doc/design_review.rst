@@ -63,12 +63,12 @@ Each row gives the failing case, its severity, the fix now in the design or the 
      - The carry macros' read path keeps about 0.5 ns, so a tree that clocks a carry macro late fails setup.
      - medium
      - Every SRAM clock pin arrives at least 0.2 ns before its read flops, and the signed difference is reported for each macro after the tree.
-     - Own clock check on the routed database (``make check-clock``, run r13): at the slow corner eight SRAMs lead by 0.216 to 0.494 ns, and ``u_rule0`` by only 0.043 ns. Open: the leads are set after the tree with estimated wires and shrink once routed. The ECO now sets them again on extracted wires, which no complete run has measured.
+     - Own clock check on the routed database (``make check-clock``, run r16): at the slow corner six SRAMs lead by 0.292 to 0.447 ns. Open: ``u_carry0``, ``u_ctx_seq`` and ``u_req`` lead by 0.189, 0.185 and 0.134 ns. The ECO sets the leads again on extracted wires, but keeps a lead net where the earlier net would cross an SRAM, as it did for four clock pins in r16.
    * - R11
      - No goal held the insertion delay near 2.7 ns or the skew to 0.6 ns.
      - medium
      - The project's own clock script measures both over every sink, SRAMs included.
-     - Own clock check on the routed database (``make check-clock``, run r13): mean insertion 2.770 ns for clk_core and 2.734 ns for clk_cfg at the slow corner. Open: skew over every sink is 1.049, 0.766 and 0.592 ns at the slow, typical and fast corners.
+     - Own clock check on the routed database (``make check-clock``, run r16): skew over every sink is 0.547 ns at the fast corner, and clk_cfg's mean insertion is 2.736 ns. Open: clk_core's skew is 0.894 and 0.663 ns at the slow and typical corners, and its mean insertion 2.912 ns, since the ECO's local clock buffers add up to 0.44 ns at the far sinks.
    * - R12
      - Nine chains balanced within 10% capped the core at about 800 flops, because ``clk_cfg`` has only about 90.
      - medium

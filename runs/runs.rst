@@ -169,8 +169,18 @@ Hold, routing overflow and DRC are not measured before routing.
      - 0
      - 1.269
      - 55.5%
+   * - r16
+     - e88492a, ECO at 3b2eb82
+     - to GDS, full sign-off
+     - -8.82 (routed); -6.31 placed
+     - -4,196 (routed); -3,590 placed
+     - met
+     - 0
+     - 0
+     - 1.304
+     - 56.3%
 
-``runs/signoff.csv`` holds the figures of run r13's sign-off. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
+``runs/signoff.csv`` holds the figures of run r16's sign-off. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
 Records:
 
@@ -189,6 +199,7 @@ Records:
 - ``r13_full_signoff.rst``: the full pass with the SRAMs spaced for the well rules, the first whose sign-off report is complete.
 - ``r14_eco_steps.rst``: the ECO in two steps, a data slew limit and the RTL without loops; failed on 29 local clock nets left unrouted.
 - ``r15_two_step_eco.rst``: the two-step ECO measured by a complete run, and setup at placement by unit.
+- ``r16_slew_step.rst``: the ECO's slew step on extracted wires, a hold margin of 0.1 ns, and the SEQ write wait in the intake.
 
 The project's own checks were each seen to fail once on a deliberate fault (the floorplan, scan and four-state checks on the build of r03's RTL):
 
