@@ -7,7 +7,7 @@ It is built in IHP SG13G2 at 125 MHz, with nine SRAM macros, as one flat level.
 ![Routed layout](doc/routed.png)
 
 Status: the design is routed to GDS with hand-off views, and the whole sign-off has run on it to the end (run r16).
-The design is not signed off. Setup misses the 8.0 ns clock by 8.8 ns at the slow corner and by 2.2 ns at the typical corner, in the framer's, aligner's and decoder's word walks; the fast corner meets it.
+The design is not signed off. Setup misses the 8.0 ns clock by 8.8 ns at the slow corner and by 2.2 ns at the typical corner, in the framer's, aligner's and decoder's word walks. The fast corner meets it.
 Data slew misses 0.75 ns at 242 pins at the slow corner, one register clock pin is over 150 ps, and the own clock check finds skew, mean insertion delay and three SRAM clock leads off target.
 Hold, recovery and removal are met in every mode, and DRC, antenna and LVS are clean.
 `signoff/pending` lists every miss with its figure and cause.
@@ -71,6 +71,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - Setup. At placement the aligner's walk is worst (-6.31 ns), then the decoder's (-6.23 ns) and the framer's (-4.85 ns). The framer and the aligner walk the four byte lanes of a word in series inside one cycle, and once placed their worst paths take about twice the period at the slow corner. Placed timing moves by up to 4 ns between placements of one design (r13 to r16), so a change to a walk must gain well over that to be judged at placement. A restructured framer walk gained 1.6 ns and was not adopted (r11).
 - Data slew at 242 pins at the slow corner, on nets that the hold step loaded after the slew step, and at `u_rule1`'s address pins.
 - Register clock slew at one pin (175 ps).
+- The budget of `ev_ready` into the event queue's count, missed by 0.08 ns at the slow corner (a timing session on r16's extracted wires; sign-off lists it among the setup misses).
 - Clock skew at the slow and typical corners, the mean insertion delay (2.912 ns), and the leads of `u_carry0`, `u_ctx_seq` and `u_req`. Each local clock buffer adds up to 0.44 ns of insertion at the far sinks it relieves, and four SRAM clock pins keep their lead net where the earlier net would cross an SRAM (r15, r16).
 - Size. 53,632 logic cells against about 31,000 planned, about 20,000 of them in the aligner (r04). `COLLISION_DEPTH` is 8, its smallest accepted value.
 - Finding M1 of the protocol models is open in the RTL: software must pause and drain the intake before it reopens a session.
