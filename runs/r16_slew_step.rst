@@ -11,7 +11,7 @@ Three changes were measured against r15:
 
 Placement changed with the RTL, and placed clk_core slack moved from -9.06 to -6.31 ns (TNS -4,008 to -3,590 ns).
 The framer, which had been 4 ns worse than any other unit, is now -4.85 ns, behind the aligner (-6.31 ns) and the decoder (-6.23 ns).
-The RTL change touched the intake alone, so most of that gain is the spread between placements of one design, which r13 and r14 showed to be about 3.5 ns.
+The RTL change touched the intake alone, whose registers start the framer's worst path, so the gain can't be split between the change and the spread between placements, which was 3.5 ns between r12 and r13 with the same RTL.
 
 =========================================  ===================  ===================
 Figure                                     r15                  r16

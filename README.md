@@ -68,7 +68,7 @@ Closed:
 - Finding M2 of the protocol models, in the RTL and the bench.
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- Setup. At placement the aligner's walk is worst (-6.31 ns), then the decoder's (-6.23 ns) and the framer's (-4.85 ns). The framer and the aligner walk the four byte lanes of a word in series inside one cycle, and once placed their worst paths take about twice the period at the slow corner. Placed timing moves by up to 4 ns between placements of one design (r13 to r16), so a change to a walk must gain well over that to be judged at placement. A restructured framer walk gained 1.6 ns and was not adopted (r11).
+- Setup. At placement the aligner's walk is worst (-6.31 ns), then the decoder's (-6.23 ns) and the framer's (-4.85 ns). The framer and the aligner walk the four byte lanes of a word in series inside one cycle, and once placed their worst paths take about twice the period at the slow corner. Placed timing moved by 3.5 ns between r12 and r13 with the same RTL, and the framer's worst path by 4.2 ns between r15 and r16, where only the intake changed, so a change to a walk must gain well over that to be judged at placement. A restructured framer walk gained 1.6 ns and was not adopted (r11).
 - Data slew at 242 pins at the slow corner, on nets that the hold step loaded after the slew step, and at `u_rule1`'s address pins.
 - Register clock slew at one pin (175 ps).
 - The budget of `ev_ready` into the event queue's count, missed by 0.08 ns at the slow corner (a timing session on r16's extracted wires; sign-off lists it among the setup misses).
