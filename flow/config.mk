@@ -35,7 +35,11 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
-export ABC_AREA = 1
+# ABC's delay script. On the early RTL of run r02 it helped some unit
+# pairs and hurt others; on the RTL of r16 it maps fewer cells (99,353
+# against 112,954 in the synthesis report) and placed the worst clk_core
+# path 2.3 ns nearer (run r17).
+export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 8000
 
 # Floorplan
@@ -63,13 +67,16 @@ export PDN_TCL = $(DPI_FLOW)/pdn.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Placement
-# Timing-driven placement removes buffers, which would undo the scan
-# nets, so placement is driven by wire length and routability alone.
+# Global placement is timing-driven through its own option. ORFS's
+# GPL_TIMING_DRIVEN would also run remove_buffers first, so it stays 0.
+# The chains are stitched after global placement, in its post script.
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS = -timing_driven
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(DPI_FLOW)/global_place_post.tcl
+export PRE_RESIZE_TCL = $(DPI_FLOW)/resize_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(DPI_FLOW)/place_repair.tcl
 
 # Scan
