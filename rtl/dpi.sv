@@ -72,6 +72,7 @@ module dpi
   logic [31:0]           seg_data;
   logic [3:0]            seg_keep;
   logic                  seg_first;
+  logic                  seg_restore;
   logic                  seg_last;
   seg_info_t             seg_info;
   logic [STATE_BITS-1:0] seg_state;
@@ -190,6 +191,7 @@ module dpi
     .seg_data          (seg_data),
     .seg_keep          (seg_keep),
     .seg_first         (seg_first),
+    .seg_restore       (seg_restore),
     .seg_last          (seg_last),
     .seg_info          (seg_info),
     .seg_state         (seg_state),
@@ -279,6 +281,7 @@ module dpi
     .seg_data     (seg_data),
     .seg_keep     (seg_keep),
     .seg_first    (seg_first),
+    .seg_restore  (seg_restore),
     .seg_last     (seg_last),
     .seg_info     (seg_info),
     .seg_state    (seg_state[89:0]),
@@ -305,6 +308,7 @@ module dpi
     .rst_n        (rst_n),
     .seg_valid    (seg_valid),
     .seg_first    (seg_first),
+    .seg_restore  (seg_restore),
     .seg_info     (seg_info),
     .seg_state    (seg_state[260:90]),
     .fr_valid     (fr_valid),

@@ -8,6 +8,7 @@ module dpi_aligner
 
   input  logic                  seg_valid,
   input  logic                  seg_first,
+  input  logic                  seg_restore,
   input  seg_info_t             seg_info,
   input  logic [170:0]          seg_state,
 
@@ -450,7 +451,7 @@ module dpi_aligner
 
   assign saved = seg_state[138:0];
   assign code = saved[7:0];
-  assign restore_in = seg_valid && seg_first && !seg_info.chain && (seg_info.cls == CLS_INSPECT);
+  assign restore_in = seg_valid && seg_restore && (seg_info.cls == CLS_INSPECT);
 
   always_comb begin
     restored = '0;

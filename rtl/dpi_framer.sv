@@ -10,6 +10,7 @@ module dpi_framer
   input  logic [31:0]           seg_data,
   input  logic [3:0]            seg_keep,
   input  logic                  seg_first,
+  input  logic                  seg_restore,
   input  logic                  seg_last,
   input  seg_info_t             seg_info,
   input  logic [89:0]           seg_state,
@@ -244,7 +245,7 @@ module dpi_framer
   logic [3:0] lane_valid;
 
   assign inspect = seg_valid && (seg_info.cls == CLS_INSPECT);
-  assign restore = seg_first && !seg_info.chain;
+  assign restore = seg_restore;
   assign proto = seg_info.proto;
   assign lane_valid = seg_keep;
 

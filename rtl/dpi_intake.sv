@@ -20,6 +20,7 @@ module dpi_intake
   output logic [31:0]           seg_data,
   output logic [3:0]            seg_keep,
   output logic                  seg_first,
+  output logic                  seg_restore,
   output logic                  seg_last,
   output seg_info_t             seg_info,
   output logic [STATE_BITS-1:0] seg_state,
@@ -269,6 +270,7 @@ module dpi_intake
   logic [31:0] out_data;
   logic [3:0]  out_keep;
   logic        out_first;
+  logic        out_restore;
   logic        out_last;
   seg_info_t   out_info;
   logic        out_bypass;
@@ -1166,32 +1168,38 @@ module dpi_intake
     end
   end
 
+  // out_restore is out_first && !out_info.chain in its own flop: the framer
+  // and aligner select their start state with it on every word, and the AND
+  // sat at the head of their worst placed paths.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      out_keep   <= '0;
-      out_first  <= 1'b0;
-      out_last   <= 1'b0;
-      out_bypass <= 1'b0;
-      out_cancel <= 1'b0;
-      out_drop   <= 1'b0;
+      out_valid   <= 1'b0;
+      out_keep    <= '0;
+      out_first   <= 1'b0;
+      out_restore <= 1'b0;
+      out_last    <= 1'b0;
+      out_bypass  <= 1'b0;
+      out_cancel  <= 1'b0;
+      out_drop    <= 1'b0;
     end else begin
-      out_valid  <= first_go | (word_go & !out_drop);
-      out_bypass <= first_go & (slot_phase == 2'd2) & !lock_carry & !forward_now & mark_low;
+      out_valid   <= first_go | (word_go & !out_drop);
+      out_bypass  <= first_go & (slot_phase == 2'd2) & !lock_carry & !forward_now & mark_low;
       if (first_go) begin
-        out_keep   <= slot_inspect ? head_keep : 4'd0;
-        out_first  <= 1'b1;
-        out_last   <= head_last | !slot_inspect;
-        out_drop   <= !slot_inspect & !head_last;
-        out_cancel <= 1'b0;
+        out_keep    <= slot_inspect ? head_keep : 4'd0;
+        out_first   <= 1'b1;
+        out_restore <= !(chain_hit & slot_inspect);
+        out_last    <= head_last | !slot_inspect;
+        out_drop    <= !slot_inspect & !head_last;
+        out_cancel  <= 1'b0;
       end else begin
         if (word_go) begin
-          out_keep  <= head_keep;
-          out_first <= 1'b0;
-          out_last  <= head_last;
+          out_keep    <= head_keep;
+          out_first   <= 1'b0;
+          out_restore <= 1'b0;
+          out_last    <= head_last;
         end
         if (seq_write_go && op_index == ~out_sd_n) begin
-          out_cancel <= 1'b1;
+          out_cancel  <= 1'b1;
         end
       end
     end
@@ -1202,11 +1210,12 @@ module dpi_intake
     out_data <= head_data;
   end
 
-  assign seg_valid = out_valid;
-  assign seg_data  = out_data;
-  assign seg_keep  = out_keep;
-  assign seg_first = out_first;
-  assign seg_last  = out_last;
+  assign seg_valid   = out_valid;
+  assign seg_data    = out_data;
+  assign seg_keep    = out_keep;
+  assign seg_first   = out_first;
+  assign seg_restore = out_restore;
+  assign seg_last    = out_last;
   assign seg_info  = out_info;
 
   // the upper carry words of a segment issued right after its fetch come straight from the macros
