@@ -383,6 +383,14 @@ module dpi_aligner
     return v;
   endfunction
 
+  // first phase of a Variant value of type t, as the seven bits that
+  // value_start_of expands
+  function automatic logic [6:0] value_kind_of(logic [4:0] t);
+    logic [NP-1:0] v;
+    v = value_start({1'b0, t});
+    return {v[NB + 8 * X_VE], v[V_LT_M], v[V_QN_NS], v[NB + 8 * X_VX], v[NB + 8 * X_VN], v[V_SLEN], v[V_FIX]};
+  endfunction
+
   // first phase of a Variant value from its byte class
   function automatic logic [NP-1:0] value_start_of(logic [6:0] value_kind);
     logic [NP-1:0] v;
@@ -545,6 +553,8 @@ module dpi_aligner
   logic [4:1]    elems_eq0;
   logic [1:0]    svc0;
   logic [4:0]    vt0;
+  logic [2:0]    vt_shift;
+  logic [6:0]    vt_kind;
   logic          varr0;
   logic          vdims0;
   logic [1:0]    vxf0;
@@ -655,7 +665,7 @@ module dpi_aligner
   logic [2:0]  vshift;
 
   always_comb begin
-    vshift = scalar_shift(vt0);
+    vshift = vt_shift;
     for (int s = 0; s < 4; s++) begin
       cval[SRC_L][s] = lenc[s];
       cval[SRC_TM][s] = 24'(tail_of(wb[s+3][5:1]));
@@ -702,7 +712,7 @@ module dpi_aligner
   logic [NP-1:0]      vstart_reg;
 
   always_comb begin
-    vstart_reg = value_start({1'b0, vt0});
+    vstart_reg = value_start_of(vt_kind);
     st[0] = '0;
     args_e[0] = args_eq0;
     elems_e[0] = elems_eq0;
@@ -1256,6 +1266,8 @@ module dpi_aligner
   logic [4:1]  elems_eq_next;
   logic [1:0]  svc_next;
   logic [4:0]  vt_next;
+  logic [2:0]  vt_shift_next;
+  logic [6:0]  vt_kind_next;
   logic        varr_next;
   logic        vdims_next;
   logic [1:0]  vxf_next;
@@ -1276,6 +1288,8 @@ module dpi_aligner
     hist_next = stream[8*int'(nbytes) +: 24];
     svc_next = svc0;
     vt_next = vt0;
+    vt_shift_next = vt_shift;
+    vt_kind_next = vt_kind;
     varr_next = varr0;
     vdims_next = vdims0;
     vxf_next = vxf0;
@@ -1299,6 +1313,8 @@ module dpi_aligner
       end
       if (fin_v[i][V_ENC]) begin
         vt_next = b[4:0];
+        vt_shift_next = scalar_shift(b[4:0]);
+        vt_kind_next = value_kind_of(b[4:0]);
         varr_next = b[7];
         vdims_next = b[6];
       end
@@ -1585,6 +1601,22 @@ module dpi_aligner
       if (inspect) begin
         last <= next;
       end
+    end
+  end
+
+  // The Variant type's element size and first phase, decoded when the type is
+  // loaded rather than from vt0 in the walk, where the decode sat at the head of
+  // the worst placed paths. They follow live.vt in every cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vt_shift <= scalar_shift(WALK_RESET.vt);
+      vt_kind <= value_kind_of(WALK_RESET.vt);
+    end else if (restore_in) begin
+      vt_shift <= scalar_shift(restored.vt);
+      vt_kind <= value_kind_of(restored.vt);
+    end else if (inspect) begin
+      vt_shift <= vt_shift_next;
+      vt_kind <= vt_kind_next;
     end
   end
 
