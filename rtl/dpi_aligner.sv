@@ -555,6 +555,9 @@ module dpi_aligner
   logic [4:0]    vt0;
   logic [2:0]    vt_shift;
   logic [6:0]    vt_kind;
+  logic [2:0]    hist_nz_all;
+  logic [2:0]    hist_nz_high;
+  logic [2:0]    hist_nz_low7;
   logic          varr0;
   logic          vdims0;
   logic [1:0]    vxf0;
@@ -625,13 +628,44 @@ module dpi_aligner
   logic [23:0] lenc [4];
   logic [15:0] len_flags [4];
 
+  // Flags of the 32-bit value ending at each lane, from the bytes' own flags:
+  // the framer's for the word, registers beside the history for the rest. They
+  // equal small_flags(count_of(v32[i])) and the test for a positive value.
+  logic [6:0] s_nz_all;
+  logic [6:0] s_nz_high;
+  logic [6:0] s_nz_low7;
+
   always_comb begin
+    s_nz_all = '0;
+    s_nz_high = '0;
+    s_nz_low7 = '0;
+    for (int k = 0; k < 3; k++) begin
+      s_nz_all[k] = hist_nz_all[k];
+      s_nz_high[k] = hist_nz_high[k];
+      s_nz_low7[k] = hist_nz_low7[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      s_nz_all[k+3] = fr_class[k].nz_all;
+      s_nz_high[k+3] = fr_class[k].nz_high;
+      s_nz_low7[k+3] = fr_class[k].nz_low7;
+    end
     for (int i = 0; i < 4; i++) begin
+      logic       neg;
+      logic       big;
+      logic       low;
+      logic [2:0] bits;
       v32[i] = stream_word[8*i +: 32];
       v16[i] = stream_pair[8*i + 16 +: 16];
-      pos[i] = !v32[i][31] && (v32[i] != '0);
+      neg = v32[i][31];
+      big = !neg && s_nz_low7[i+3];
+      low = neg || (!big && !s_nz_all[i+2] && !s_nz_all[i+1] && !s_nz_high[i]);
+      bits = neg ? 3'd0 : v32[i][2:0];
+      pos[i] = !neg && (s_nz_all[i+3] | s_nz_all[i+2] | s_nz_all[i+1] | s_nz_all[i]);
       lenc[i] = count_of(v32[i]);
-      len_flags[i] = small_flags(lenc[i]);
+      for (int m = 0; m < 8; m++) begin
+        len_flags[i][m] = low && (bits == 3'(m));
+        len_flags[i][8 + m] = !low || (bits > 3'(m));
+      end
     end
     // big-endian 16-bit values ending at lanes -2 to 3
     for (int k = 0; k < 6; k++) begin
@@ -1267,6 +1301,9 @@ module dpi_aligner
   logic [1:0]  svc_next;
   logic [4:0]  vt_next;
   logic [2:0]  vt_shift_next;
+  logic [2:0]  hist_nz_all_next;
+  logic [2:0]  hist_nz_high_next;
+  logic [2:0]  hist_nz_low7_next;
   logic [6:0]  vt_kind_next;
   logic        varr_next;
   logic        vdims_next;
@@ -1287,6 +1324,9 @@ module dpi_aligner
   always_comb begin
     hist_next = stream[8*int'(nbytes) +: 24];
     svc_next = svc0;
+    hist_nz_all_next = s_nz_all[int'(nbytes) +: 3];
+    hist_nz_high_next = s_nz_high[int'(nbytes) +: 3];
+    hist_nz_low7_next = s_nz_low7[int'(nbytes) +: 3];
     vt_next = vt0;
     vt_shift_next = vt_shift;
     vt_kind_next = vt_kind;
@@ -1617,6 +1657,25 @@ module dpi_aligner
     end else if (inspect) begin
       vt_shift <= vt_shift_next;
       vt_kind <= vt_kind_next;
+    end
+  end
+
+  // Flags of the history bytes, which follow live.hist in every cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_nz_all <= '0;
+      hist_nz_high <= '0;
+      hist_nz_low7 <= '0;
+    end else if (restore_in) begin
+      for (int k = 0; k < 3; k++) begin
+        hist_nz_all[k] <= (restored.hist[8*k +: 8] != 8'h00);
+        hist_nz_high[k] <= (restored.hist[8*k + 3 +: 5] != 5'd0);
+        hist_nz_low7[k] <= (restored.hist[8*k +: 7] != 7'd0);
+      end
+    end else if (inspect) begin
+      hist_nz_all <= hist_nz_all_next;
+      hist_nz_high <= hist_nz_high_next;
+      hist_nz_low7 <= hist_nz_low7_next;
     end
   end
 

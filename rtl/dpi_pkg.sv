@@ -71,6 +71,10 @@ package dpi_pkg;
     logic       low_above_five;
     logic       variant_bad;
     logic [6:0] value_kind;
+    // parts of a little-endian length: byte not zero, bits 7:3 not zero, bits 6:0 not zero
+    logic       nz_all;
+    logic       nz_high;
+    logic       nz_low7;
   } byte_class_t;
 
   // classify one payload byte
@@ -108,6 +112,9 @@ package dpi_pkg;
     c.value_kind[4] = (b[5:0] == 6'd20);
     c.value_kind[5] = (b[5:0] == 6'd21);
     c.value_kind[6] = (b[5:0] == 6'd22);
+    c.nz_all = (b != 8'h00);
+    c.nz_high = (b[7:3] != 5'd0);
+    c.nz_low7 = (b[6:0] != 7'd0);
     return c;
   endfunction
 
