@@ -179,6 +179,46 @@ Hold, routing overflow and DRC are not measured before routing.
      - 0
      - 1.304
      - 56.3%
+   * - r17
+     - 3acd301
+     - placement
+     - -0.98
+     - -466
+     - not run
+     - not run
+     - not run
+     - 1.197
+     - 53.9%
+   * - r18
+     - 755f858
+     - placement; clock tree and global route (overflow 95)
+     - -1.09
+     - -293
+     - not run
+     - 95
+     - not run
+     - not taken
+     - not taken
+   * - r19
+     - f4b0cbb
+     - placement
+     - -1.26
+     - -471
+     - not run
+     - not run
+     - not run
+     - not taken
+     - not taken
+   * - r20
+     - ed1e9b4
+     - placement
+     - -0.88
+     - -324
+     - not run
+     - not run
+     - not run
+     - not taken
+     - not taken
 
 ``runs/signoff.csv`` holds the figures of run r16's sign-off. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -200,6 +240,10 @@ Records:
 - ``r14_eco_steps.rst``: the ECO in two steps, a data slew limit and the RTL without loops; failed on 29 local clock nets left unrouted.
 - ``r15_two_step_eco.rst``: the two-step ECO measured by a complete run, and setup at placement by unit.
 - ``r16_slew_step.rst``: the ECO's slew step on extracted wires, a hold margin of 0.1 ns, and the SEQ write wait in the intake.
+- ``r17_placement_repair_chains.rst``: ABC's delay script, timing-driven global placement, and setup repair without the smallest buffer, whose chains had made up much of the placed paths.
+- ``r18_restore_select.rst``: the start-state select in a register of its own, and global route overflow at the policy channel's ends.
+- ``r19_variant_type.rst``: the Variant type decoded when it is loaded.
+- ``r20_length_flags.rst``: byte flags for the lengths.
 
 The project's own checks were each seen to fail once on a deliberate fault (the floorplan, scan and four-state checks on the build of r03's RTL):
 
