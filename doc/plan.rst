@@ -125,6 +125,7 @@ The next phase is one AND-OR level over the fields that end at each lane, and ch
 The loop register holds the one-hot phase, the remaining-count flags for the next word and the counts themselves as a raw value plus a correction, so no subtractor sits inside the loop.
 Field values are positional: a field of up to 4 bytes is the last bytes of a three-byte history joined to the word, so bytes are never realigned inside the loop.
 Checks that do not steer the walk, such as P = 2 + 12N, stay outside it and fail the state at the end of the word.
+Whatever the walk would otherwise decode from a register in every cycle is decoded when that register is loaded and kept beside it: each byte's length flags (not zero, bits 7:3, bits 6:0) come with the framer's byte classes and sit in registers beside the three history bytes, the Variant type's element size and first phase sit beside the type, and the intake gives the start-state select (a segment's first beat that does not chain) as a register of its own.
 The key CRC is computed one stage later, in the decoder, from the bytes that the walk marks.
 
 Resuming a session-direction

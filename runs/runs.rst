@@ -213,12 +213,42 @@ Hold, routing overflow and DRC are not measured before routing.
      - ed1e9b4
      - placement
      - -0.88
-     - -324
+     - -321
      - not run
      - not run
      - not run
      - not taken
      - not taken
+   * - r21
+     - ed1e9b4, 160 um policy channel
+     - placement; clock tree and global route (overflow 10)
+     - -1.37
+     - -390
+     - not run
+     - 10
+     - not run
+     - 1.187
+     - 53.7%
+   * - r22
+     - ed1e9b4, 200 um policy channel
+     - placement
+     - -1.96
+     - -717
+     - not run
+     - not run
+     - not run
+     - not taken
+     - not taken
+   * - r23
+     - ed1e9b4, Metal3 derated by 0.35
+     - placement; clock tree and global route (overflow 17)
+     - -0.99
+     - -229
+     - not run
+     - 17
+     - not run
+     - 1.185
+     - 53.6%
 
 ``runs/signoff.csv`` holds the figures of run r16's sign-off. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -244,6 +274,8 @@ Records:
 - ``r18_restore_select.rst``: the start-state select in a register of its own, and global route overflow at the policy channel's ends.
 - ``r19_variant_type.rst``: the Variant type decoded when it is loaded.
 - ``r20_length_flags.rst``: byte flags for the lengths.
+- ``r21_policy_channel.rst``: wider policy channels, tried and not adopted, and Metal3's global-route derate.
+- ``r23_metal3_derate.rst``: the flow with Metal3 derated by 0.35, which still overflows global route at the policy channel's west mouth.
 
 The project's own checks were each seen to fail once on a deliberate fault (the floorplan, scan and four-state checks on the build of r03's RTL):
 
