@@ -6,6 +6,8 @@ It is built in IHP SG13G2 at 125 MHz, with nine SRAM macros, as one flat level.
 
 ![Routed layout](doc/routed.png)
 
+The routed layout above is run r16's (`make routed-image`). The placement of this commit's flow, run r23, is in `doc/placed.png` (`make placed-image`: cells light, SRAMs and the empty pockets dark, Metal4 straps drawn).
+
 Status: the design is not signed off.
 The last pass to GDS with hand-off views and the whole sign-off is run r16, on commit e88492a. Its routed figures below describe that commit's RTL and flow, not this one.
 In r16, setup missed the 8.0 ns clock by 8.8 ns at the slow corner and by 2.2 ns at the typical corner, in the framer's, aligner's and decoder's word walks; the fast corner met it. Data slew missed 0.75 ns at 242 pins at the slow corner, one register clock pin was over 150 ps, and the own clock check found skew, mean insertion delay and three SRAM clock leads off target. Hold, recovery and removal were met in every mode, and DRC, antenna and LVS were clean.
