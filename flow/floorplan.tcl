@@ -108,6 +108,18 @@ foreach {bottom top} [list \
     [expr {$pocket_east / double($dbu)}] [expr {$top / double($dbu)}]]
 }
 
+# Keep global placement out of the west mouth of the policy channel, where
+# every net into the channel enters and the timing-driven placements
+# overflowed global route by a track or two.
+set rule1_box [[find_sram u_rule1] getBBox]
+set rule0_box [[find_sram u_rule0] getBBox]
+set mouth_east [expr {[$rule1_box xMin] + round(40.0 * $dbu)}]
+set mouth [odb::dbBlockage_create $block [$rule1_box xMin] [$rule1_box yMax] $mouth_east [$rule0_box yMin]]
+$mouth setSoft
+puts [format "floorplan: soft blockage from (%.1f, %.1f) to (%.1f, %.1f)" \
+  [expr {[$rule1_box xMin] / double($dbu)}] [expr {[$rule1_box yMax] / double($dbu)}] \
+  [expr {$mouth_east / double($dbu)}] [expr {[$rule0_box yMin] / double($dbu)}]]
+
 # Keep standard cells out of a ring around each SRAM.
 set halo [expr {round(10.0 * $dbu)}]
 foreach inst [$block getInsts] {

@@ -6,7 +6,7 @@ It is built in IHP SG13G2 at 125 MHz, with nine SRAM macros, as one flat level.
 
 ![Routed layout](doc/routed.png)
 
-The routed layout above is run r16's (`make routed-image`). The placement of this commit's flow, run r23, is in `doc/placed.png` (`make placed-image`: cells light, SRAMs and the empty pockets dark, Metal4 straps drawn).
+The routed layout above is run r16's (`make routed-image`). The placement of this commit's flow, run r23, is in `doc/placed.png` (`make placed-image`: cells light, SRAMs and the empty pockets dark, with the Metal4 and TopMetal1 layers drawn).
 
 Status: the design is not signed off.
 The last pass to GDS with hand-off views and the whole sign-off is run r16, on commit e88492a. Its routed figures below describe that commit's RTL and flow, not this one.
