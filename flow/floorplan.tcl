@@ -108,9 +108,10 @@ foreach {bottom top} [list \
     [expr {$pocket_east / double($dbu)}] [expr {$top / double($dbu)}]]
 }
 
-# Keep global placement out of the west mouth of the policy channel, where
-# every net into the channel enters and the timing-driven placements
-# overflowed global route by a track or two.
+# Keep global placement out of the first 40 um of the policy channel, at
+# its west mouth, where the timing-driven placements overflowed global
+# route by a track or two (runs r18 to r23). Detailed placement and repair
+# can still use it.
 set rule1_box [[find_sram u_rule1] getBBox]
 set rule0_box [[find_sram u_rule0] getBBox]
 set mouth_east [expr {[$rule1_box xMin] + round(40.0 * $dbu)}]
