@@ -249,6 +249,16 @@ Hold, routing overflow and DRC are not measured before routing.
      - not run
      - 1.185
      - 53.6%
+   * - r24
+     - 9b1d810 with the mouth blockage (4f30824)
+     - placement; clock tree and global route
+     - -1.48
+     - -444
+     - not run
+     - 0
+     - not taken
+     - 1.181
+     - 53.5%
 
 ``runs/signoff.csv`` holds the figures of run r16's sign-off. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -276,6 +286,7 @@ Records:
 - ``r20_length_flags.rst``: byte flags for the lengths.
 - ``r21_policy_channel.rst``: wider policy channels, tried and not adopted, and Metal3's global-route derate.
 - ``r23_metal3_derate.rst``: the flow with Metal3 derated by 0.35, which still overflows global route at the policy channel's west mouth.
+- ``r24_channel_mouth.rst``: the policy channel's west mouth kept free of global placement; global route without overflow.
 
 The project's own checks were each seen to fail once on a deliberate fault (the floorplan, scan and four-state checks on the build of r03's RTL):
 

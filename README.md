@@ -6,16 +6,16 @@ It is built in IHP SG13G2 at 125 MHz, with nine SRAM macros, as one flat level.
 
 ![Routed layout](doc/routed.png)
 
-The routed layout above is run r16's (`make routed-image`). The placement of this commit's flow, run r23, is in `doc/placed.png` (`make placed-image`: cells light, SRAMs and the empty pockets dark, with the Metal4 and TopMetal1 layers drawn).
+The routed layout above is run r16's (`make routed-image`). The placement of this commit's flow, run r24, is in `doc/placed.png` (`make placed-image`: cells light, SRAMs and the empty pockets dark, with the Metal4 and TopMetal1 layers drawn).
 
 Status: the design is not signed off.
 The last pass to GDS with hand-off views and the whole sign-off is run r16, on commit e88492a. Its routed figures below describe that commit's RTL and flow, not this one.
 In r16, setup missed the 8.0 ns clock by 8.8 ns at the slow corner and by 2.2 ns at the typical corner, in the framer's, aligner's and decoder's word walks; the fast corner met it. Data slew missed 0.75 ns at 242 pins at the slow corner, one register clock pin was over 150 ps, and the own clock check found skew, mean insertion delay and three SRAM clock leads off target. Hold, recovery and removal were met in every mode, and DRC, antenna and LVS were clean.
 `signoff/pending` lists every miss with its figure and cause.
 
-Since r16, new placement settings in the flow and three RTL changes in the intake, framer and aligner moved placed clk_core slack from -6.31 ns to -0.99 ns (TNS -3,590 to -229 ns, run r23 on this commit's RTL and flow), against the target of -0.40 ns.
+Since r16, new placement settings in the flow and three RTL changes in the intake, framer and aligner moved placed clk_core slack from -6.31 ns to between -0.88 and -1.96 ns over runs r17 to r24, against the target of -0.40 ns. On this commit's RTL and flow it is -1.48 ns (TNS -444 ns, run r24).
 The flow now maps with ABC's delay script, places timing-driven, and repairs without the smallest buffer, whose chains had made up much of the placed paths (`runs/r17_placement_repair_chains.rst`).
-The new placements overflow global route by a track or two at the west mouth of the policy channel: 95 overflows in r18, and 17 in r23 with a lighter Metal3 derate (`runs/r21_policy_channel.rst`, `runs/r23_metal3_derate.rst`). So the flow on this commit stops at global route, and routing, the ECO and sign-off have not run on it.
+The new placements overflowed global route by a track or two at the west mouth of the policy channel (95 overflows in r18, 17 in r23 with a lighter Metal3 derate). A soft placement blockage over that mouth removed them: r24 passed global route without overflow (`runs/r24_channel_mouth.rst`). Detailed routing, the ECO and sign-off have not run to the end on this commit.
 
 RTL freeze was declared on the RTL of commit ff6d8e6 (runs r12 and r13).
 Five changes have been made since, each for a reason from a check:
@@ -26,7 +26,7 @@ Five changes have been made since, each for a reason from a check:
 
 ## Targets and results
 
-The routed figures come from run r16, a `make signoff` on commit e88492a with its ECO scripts at 3b2eb82 (`runs/r16_slew_step.rst`), unless the row says otherwise. They predate this commit's flow and RTL. The placed figures come from run r23, `make route` on this commit's RTL and flow (`runs/r23_metal3_derate.rst`).
+The routed figures come from run r16, a `make signoff` on commit e88492a with its ECO scripts at 3b2eb82 (`runs/r16_slew_step.rst`), unless the row says otherwise. They predate this commit's flow and RTL. The placed and global-route figures come from run r24, `make route` on this commit's RTL and flow (`runs/r24_channel_mouth.rst`).
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -37,10 +37,10 @@ The routed figures come from run r16, a `make signoff` on commit e88492a with it
 | Line and branch coverage | 90% | 99.2% of lines, 97.3% of branches | r16 coverage |
 | Mutants caught, whole design / control logic | 85% / 70% | 96.7% (29 of 30) / 100% (20 of 20) | r16 mutants |
 | Logic cells, without buffers and ties | about 31,000 | 53,632 (8,772 registers) | r16 size, which passes it against a ceiling of 93,000 |
-| Utilization, cells and SRAMs over the core | 52% | 53.6% placed (r23); 56.3% routed (r16) | `make check-floorplan` on r23; r16 figures |
+| Utilization, cells and SRAMs over the core | 52% | 53.5% placed (r24); 56.3% routed (r16) | `make check-floorplan` on r24; r16 figures |
 | SRAM gaps (well spacing NW.b1) | at least 1.8 um | met at every SRAM | `make check-final`, r16 (94 items) |
 | Scan chains | 8 on clk_core within 10%, 1 on clk_cfg | balanced within 10%; every chain shifts | `make check-final`, `make scan-shift-final`, r16 |
-| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.99 ns (TNS -229 ns, 692 of 18,135 endpoints); r16: -6.31 ns | `make placed-timing` on r23's placed database |
+| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -1.48 ns (TNS -444 ns, 720 of 18,135 endpoints); best of the session -0.88 ns (r20); r16: -6.31 ns | `make placed-timing` on r24's placed database |
 | Setup, func mode, slow / typical / fast | met | -8.82 / -2.18 ns / met | r16 slack |
 | Setup, shift and capture modes | met | met | r16 slack |
 | Hold, every mode and corner | met | met | r16 slack |
@@ -51,7 +51,7 @@ The routed figures come from run r16, a `make signoff` on commit e88492a with it
 | Register clock slew, typical corner | at most 150 ps | 175 ps at 1 pin | r16 clocks |
 | Data slew, every corner | at most 0.75 ns (SDC) | 242 / 24 / 18 pins over, slow / typical / fast | r16 electrical |
 | Capacitance and fanout | Liberty and SDC limits | met | r16 electrical |
-| Global route overflow | none | 17, on Metal5 (r16: none) | `make route` of r23, which stops there |
+| Global route overflow | none | none | r24 (after the clock tree), and r16 |
 | Detailed route violations | none | none; sign-off routing check passes | r16 |
 | Static IR drop per rail | at most 3% | 0.16% VSS, 0.14% VDD | r16 ir |
 | Power, sustained workload | reported | 61.8 mW | r16 power |
@@ -74,8 +74,8 @@ Closed:
 - Finding M2 of the protocol models, in the RTL and the bench.
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- Setup. At placement (r23) the aligner's walk is worst (-0.99 ns, 410 endpoints), then the framer's (-0.57 ns, 257), a dozen top-level flops (-0.34 ns), the decoder (-0.24 ns, 6) and three read flops of `u_carry2` (-0.11 ns, with ideal clocks). The framer and the aligner walk the four byte lanes of a word in series inside one cycle, about 4.2 ns of logic on the 300 worst paths, with about 2 ns of buffers from global placement and 1 ns from setup repair, which still strings `sg13g2_buf_2` in chains (41 of them on the worst path of r21). Placements of nearly the same RTL and flow differ by several tenths of a nanosecond here (r20 -0.88 ns, r23 -0.99 ns, with only the Metal3 derate changed), so a change must gain more than that to be judged at placement. The routed setup figures of r16 predate these changes.
-- Routing on this commit's flow. Global route of r23 ends with 17 overflows on Metal5 at the policy channel's west mouth and stops the flow, so detailed routing, the ECO and sign-off have not run on this commit.
+- Setup. At placement (r24) the aligner's walk is worst (-1.48 ns, 436 endpoints), then the framer's (-0.44 ns, 256), the decoder (-0.34 ns, 14) and a dozen top-level flops (-0.26 ns). The framer and the aligner walk the four byte lanes of a word in series inside one cycle, about 4.2 ns of logic on the 300 worst paths, with about 2 ns of buffers from global placement and 1 ns from setup repair, which still strings `sg13g2_buf_2` in chains (41 of them on the worst path of r21). Placements of nearly the same RTL and flow differ by several tenths of a nanosecond here (r20 -0.88 ns, r23 -0.99 ns, with only the Metal3 derate changed), so a change must gain more than that to be judged at placement. The routed setup figures of r16 predate these changes.
+- Routing on this commit's flow. The clock tree and global route have run on it (r24); detailed routing, the ECO and sign-off have not run to the end.
 - Data slew at 242 pins at the slow corner, on nets that the hold step loaded after the slew step, and at `u_rule1`'s address pins.
 - Register clock slew at one pin (175 ps).
 - The budget of `ev_ready` into the event queue's count, missed by 0.08 ns at the slow corner (a timing session on r16's extracted wires; sign-off lists it among the setup misses).
