@@ -274,6 +274,7 @@ The south-west corner holds the clock root.
 The intake pins sit on the west edge beside the context channel, and the framer, aligner and decoder fill the centre between the context pair and the east column.
 Global placement is kept out of the pockets north and south of the context pair, from the west edge to 20 um past the SRAMs.
 A cell there that talks to the channel can only reach it round the SRAMs' east ends, because no vertical routing layer crosses an SRAM.
+It is also kept out of the first 40 um of the policy channel from its west end, where the nets from the centre enter the channel and the timing-driven placements overflowed global route by a track or two.
 
 .. list-table:: Pins
    :header-rows: 1
