@@ -114,4 +114,4 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make signoff` | the flow from a clean checkout to GDS and the views, the own checks and the full sign-off (about three hours on eight threads; `THREADS=8`) |
 | `make model` | the Murphi models of the messages and the pipeline (needs rumur) |
 
-Test command: `make ci` (about 20 minutes on this machine, all eight steps passing on commit 5233bab with an empty HOME)
+Test command: `make ci` (about 20 minutes on this machine; all eight steps passed in 1,184 s on commit 4f30824 with an empty HOME, and later commits change documents only)
