@@ -27,4 +27,12 @@ Global route, after the clock tree, ended without overflow, in under three minut
 By unit, the worst placed endpoints are the aligner's (-1.48 ns, 436 failing), the framer's (-0.44 ns, 256), the decoder's (-0.34 ns, 14) and twelve top-level flops (-0.26 ns).
 Placed WNS is 0.49 ns worse than r23's, in the aligner alone, and TNS is -444 ns against -229 ns. Placements in r20 to r23 moved by up to 1.1 ns with floorplan and derate changes, so this one run does not say how much of the loss the blockage causes.
 The blockage was kept, because the flow now passes global route.
-Detailed routing was still running when this record was written.
+Detailed routing then finished in 33 minutes with no violation left and no antenna violation found, 5,258 mm of wire and 545,191 vias:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+  [INFO ANT-0001] Found 0 pin violations.
+
+The ECO, fill, sign-off and the own checks on the routed database were not run on it.

@@ -251,12 +251,12 @@ Hold, routing overflow and DRC are not measured before routing.
      - 53.6%
    * - r24
      - 9b1d810 with the mouth blockage (4f30824)
-     - placement; clock tree and global route
+     - to detailed routing (``make route``)
      - -1.48
      - -444
      - not run
      - 0
-     - not taken
+     - 0 (router)
      - 1.181
      - 53.5%
 

@@ -15,7 +15,7 @@ In r16, setup missed the 8.0 ns clock by 8.8 ns at the slow corner and by 2.2 ns
 
 Since r16, new placement settings in the flow and three RTL changes in the intake, framer and aligner moved placed clk_core slack from -6.31 ns to between -0.88 and -1.96 ns over runs r17 to r24, against the target of -0.40 ns. On this commit's RTL and flow it is -1.48 ns (TNS -444 ns, run r24).
 The flow now maps with ABC's delay script, places timing-driven, and repairs without the smallest buffer, whose chains had made up much of the placed paths (`runs/r17_placement_repair_chains.rst`).
-The new placements overflowed global route by a track or two at the west mouth of the policy channel (95 overflows in r18, 17 in r23 with a lighter Metal3 derate). A soft placement blockage over that mouth removed them: r24 passed global route without overflow (`runs/r24_channel_mouth.rst`). Detailed routing, the ECO and sign-off have not run to the end on this commit.
+The new placements overflowed global route by a track or two at the west mouth of the policy channel (95 overflows in r18, 17 in r23 with a lighter Metal3 derate). A soft placement blockage over that mouth removed them: r24 passed global route without overflow, and its detailed routing ended with no violation (`runs/r24_channel_mouth.rst`). The ECO, fill, the views and sign-off have not run on this commit.
 
 RTL freeze was declared on the RTL of commit ff6d8e6 (runs r12 and r13).
 Five changes have been made since, each for a reason from a check:
@@ -52,7 +52,7 @@ The routed figures come from run r16, a `make signoff` on commit e88492a with it
 | Data slew, every corner | at most 0.75 ns (SDC) | 242 / 24 / 18 pins over, slow / typical / fast | r16 electrical |
 | Capacitance and fanout | Liberty and SDC limits | met | r16 electrical |
 | Global route overflow | none | none | r24 (after the clock tree), and r16 |
-| Detailed route violations | none | none; sign-off routing check passes | r16 |
+| Detailed route violations | none | none (r24, router); none, with sign-off's routing check passing (r16) | r24, r16 |
 | Static IR drop per rail | at most 3% | 0.16% VSS, 0.14% VDD | r16 ir |
 | Power, sustained workload | reported | 61.8 mW | r16 power |
 | Antenna rule | clean | clean | r16 antenna |
@@ -75,7 +75,7 @@ Closed:
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 - Setup. At placement (r24) the aligner's walk is worst (-1.48 ns, 436 endpoints), then the framer's (-0.44 ns, 256), the decoder (-0.34 ns, 14) and a dozen top-level flops (-0.26 ns). The framer and the aligner walk the four byte lanes of a word in series inside one cycle, about 4.2 ns of logic on the 300 worst paths, with about 2 ns of buffers from global placement and 1 ns from setup repair, which still strings `sg13g2_buf_2` in chains (41 of them on the worst path of r21). Placements of nearly the same RTL and flow differ by several tenths of a nanosecond here (r20 -0.88 ns, r23 -0.99 ns, with only the Metal3 derate changed), so a change must gain more than that to be judged at placement. The routed setup figures of r16 predate these changes.
-- Routing on this commit's flow. The clock tree and global route have run on it (r24); detailed routing, the ECO and sign-off have not run to the end.
+- The rest of the flow on this commit. The clock tree, global and detailed routing have run on it (r24, no overflow, no router violation); the ECO, fill, views, own checks and sign-off have not.
 - Data slew at 242 pins at the slow corner, on nets that the hold step loaded after the slew step, and at `u_rule1`'s address pins.
 - Register clock slew at one pin (175 ps).
 - The budget of `ev_ready` into the event queue's count, missed by 0.08 ns at the slow corner (a timing session on r16's extracted wires; sign-off lists it among the setup misses).
