@@ -67,7 +67,7 @@ The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as the r
 Closed:
 - The interface specification and design plan, the reference model and its cases, the two Murphi models (`make model`, outside CI), the RTL of every unit at full size, and the self-checking testbench.
 - The function checks: bench, coverage and mutants pass in CI.
-- The flow to GDS as run in r16: synthesis, floorplan, scan replacement and stitching, placement and repair, the clock tree, global and detailed routing, a scripted ECO on the routed database in three steps (design rules on estimates, slew on extracted wires, hold on extracted wires), fill, and the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC). With this commit's placement settings it stops at global route (see Open).
+- The flow to GDS as run in r16: synthesis, floorplan, scan replacement and stitching, placement and repair, the clock tree, global and detailed routing, a scripted ECO on the routed database in three steps (design rules on estimates, slew on extracted wires, hold on extracted wires), fill, and the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC). On this commit it has run through detailed routing (r24); the rest is open.
 - A complete sign-off report (r16). These checks pass: design, size, structure, bench, crossings, equiv, placement, coverage, gatesim, grid, parasitics, power, corners, exceptions, constrained, sdc, macros, routing, mutants, ir, rtl, lvs, drc, antenna, goals and faults. The open ones are slack, clocks and electrical, each item on the pending list. The run's own verdict was FAIL, because the pending list it read still held rows for hold, recovery and capacitance, which r16 meets. With the list of this commit, `signoff run --only slack,electrical,clocks` on r16's build reads all three as open.
 - Hold, recovery and removal in every mode, setup in the test modes, and capacitance and fanout limits (r16).
 - The own checks: floorplan and scan targets, scan shift through every chain and the four-state check after reset pass on the routed database. Each was seen to fail on a planted fault (`runs/runs.rst`).
