@@ -1,14 +1,18 @@
 # Timing repair after placement
 
-# Size and buffer the long paths, without removing buffers, because the
-# scan nets run through some of them. The smallest buffer is left out:
-# setup repair otherwise builds chains of it, 25 to 60 in series and a few
+# Size and buffer the long paths. The smallest buffer is left out: setup
+# repair otherwise builds chains of it, 25 to 60 in series and a few
 # micrometres apart, which cost up to 7 ns on the worst placed paths in
 # trials on the placement of run r16. Without it, setup repair still
 # strings sg13g2_buf_2 in series: 55 of them, within 30 um of each other,
 # made 6 ns of the worst placed path of run r24. So after each buffering
 # round every buffer that only drives another buffer's chain is removed,
-# and a last round sizes, swaps, clones and splits without buffering.
+# and a last round removes, sizes, swaps, clones and splits without
+# buffering.
+# Repair may also remove buffers on the long paths. In run r28 it removed
+# 203 of the buffers that it found, 169 of them from the design repair
+# inside timing-driven global placement, and placed WNS went from -0.81 to
+# -0.39 ns. The port buffers are held, so that the ports keep them.
 
 # Buffers that follow another buffer on a net with one driver and one load,
 # and so lengthen a chain without splitting any fanout
@@ -50,14 +54,34 @@ proc dpi_remove_chains {} {
   }
 }
 
+# The port buffers stay as they are: repair may remove other buffers.
+proc dpi_port_buffers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+set port_buffers [dpi_port_buffers]
+puts "place_repair: [llength $port_buffers] port buffers held"
+foreach inst $port_buffers { $inst setDoNotTouch 1 }
+
 set_dont_use sg13g2_buf_1
 estimate_parasitics -placement
 report_worst_slack -max
 foreach round {1 2} {
-  repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 40
+  repair_timing -setup -skip_last_gasp -max_passes 40
   dpi_remove_chains
   dpi_place_legal
 }
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -sequence "sizeup,swap,clone,split" -max_passes 40
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone,split" -max_passes 40
 dpi_place_legal
+foreach inst $port_buffers { $inst setDoNotTouch 0 }
 report_tns
