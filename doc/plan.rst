@@ -337,41 +337,51 @@ Size
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Unit
      - Planned cells
-     - Synthesized cells
+     - Synthesized cells, r04
+     - Synthesized cells, r28
    * - intake
      - 2,500
      - 9,570
+     - 9,393
    * - framer
      - 2,500
      - 8,002
+     - 7,559
    * - aligner
      - 3,000
      - 20,229
+     - 16,940
    * - decoder
      - 9,000
      - 5,862
+     - 5,657
    * - policy
      - 3,000
      - 5,155
+     - 4,891
    * - tracker, 16 collision entries
      - 4,500
      - 3,930 (8 entries)
+     - 4,395 (8 entries)
    * - verdict and events
      - 2,500
      - 5,757
+     - 5,219
    * - register port and counters
      - 4,000
      - 3,101
+     - 3,187
    * - total
      - 31,000
      - 61,606
+     - 57,241
 
-The synthesized counts come from the flow's hierarchical mapping of run r04 (``make synth-units``), which counts the buffers that ABC inserts and the flat flow later removes.
-The flat placed netlist of that run holds about 56,300 logic cells without buffers and ties.
+The synthesized counts come from the flow's hierarchical mapping (``make synth-units``), which counts the buffers that ABC inserts and the flat flow later removes: the r04 column on the RTL of run r04, the r28 column on the RTL of runs r26 to r28 (commit 12ab388). The totals add the eight units; in r28 the SRAM wrappers, the reset synchronizers and the top's own cells add 433 more.
+The flat placed netlist of r04 held about 56,300 logic cells without buffers and ties; the final netlist of r26 holds 46,474 (sign-off's size check).
 
 ``COLLISION_DEPTH`` (accepted 8 to 32, planned 16) is the sizing parameter.
 Each entry costs about 140 cells, and lookups search all entries in one cycle, so throughput does not depend on it.

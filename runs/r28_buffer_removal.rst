@@ -1,0 +1,63 @@
+r28: placement repair removes buffers on the long paths
+=======================================================
+
+``make place`` ran on commit ef61b40, whose RTL is that of r26 (commit 12ab388).
+Only ``flow/place_repair.tcl`` changed.
+Synthesis, floorplan, global placement and design repair (``3_4_place_resized.odb``) were taken from a run of commit ab85203 in the same session, whose inputs to those steps are the same files; that run's placement repeated r26's to the picosecond (-0.807 ns).
+CI's run of ef61b40 placed the design again from a clean checkout (below).
+
+What the worst placed paths of r26 were made of
+-----------------------------------------------
+
+Over the 300 worst clk_core endpoints of r26's placement, a path held on average 3.86 ns of logic, 2.43 ns of buffers put in by global placement and 0.77 ns of buffers put in by setup repair.
+On the worst path (-0.807 ns, from the walk's phase register ``p0[86]`` to bit 1 of the remaining count), 15 of 35 cells were buffers, and 14 of those are in the database that global placement writes (``3_3_place_gp.odb``), 13 of them driving one or two loads.
+They come from the design repair that timing-driven global placement runs and keeps (``keep resizer changes at: 1`` in its log); its first pass, at an overflow of 0.63, inserted 7,269 buffers in 2,109 nets.
+Setup repair ran with ``-skip_buffer_removal``, since r17, so it could size those buffers and their drivers but not take the buffers out.
+
+Trials
+------
+
+Both ran at eight threads from r26's global placement or floorplan, in worktrees of commit ab85203 with one setting changed; the databases were not kept.
+
+=====================================================================  ===========================  ==============
+Trial                                                                  Worst slack before repair    After repair
+=====================================================================  ===========================  ==============
+r26 as placed                                                          -1.38 ns                     -0.81 ns
+Global placement without keeping its repair                            -5.36 ns                     not run
+(``-keep_resize_below_overflow 0``); design repair then inserted
+10,592 buffers on the final placement
+Setup repair with buffer removal, the port buffers held                -1.38 ns                     -0.39 ns
+=====================================================================  ===========================  ==============
+
+The first trial was stopped at the start of setup repair: with 10,592 buffers that global placement had not made room for, the placement started 4 ns further from the target than r26's.
+
+Settings adopted
+----------------
+
+``flow/place_repair.tcl`` now lets setup repair remove buffers, in its ``unbuffer`` move, in all three rounds.
+The 279 buffers on the ports, which ``buffer_ports`` puts in after the chains are stitched, are marked do-not-touch for the repair and released after it, so the ports keep their buffers, as r17 required.
+The chain removal after each buffering round stays.
+
+Result
+------
+
+::
+
+  place_repair: 279 port buffers held
+  worst slack max -1.38      (before setup repair)
+  place_repair: 160 buffers removed from chains
+  worst slack max -0.55      (after the first round)
+  place_repair: 32 buffers removed from chains
+  worst slack max -0.39      (after the second round)
+  worst slack max -0.39      (after the round without buffering)
+  clk_core setup: WNS -0.387 ns, TNS -2.7 ns, 29 of 18135 endpoints failing
+  clk_cfg setup: WNS 9.384 ns, TNS 0.0 ns, 0 of 212 endpoints failing
+  asynchronous setup: WNS 3.986 ns, TNS 0.0 ns, 0 of 3149 endpoints failing
+  check: PASS utilization: 52.9% (cells 1152166 um2, SRAMs 1245441 um2), 52% +- 5 wanted
+  check: 94 passed, 0 failed
+
+Placed clk_core WNS is -0.387 ns, within the target of -0.40 ns, with TNS -2.7 ns.
+Of the buffers present before setup repair, 203 are gone after it: 169 from global placement's design repair, 33 wire buffers and one long-wire buffer from the placement's own design repair.
+All 29 failing endpoints are in the aligner; the framer, which failed by 0.16 ns in r26, now meets it.
+The worst paths still run from a walk phase through the four lanes into the remaining count (``rem_gt[3]`` -0.387 ns, bit 0 of the write-back copy -0.364 ns) and, next, from a history byte flag into the call argument flags (-0.104 ns).
+Over the 300 worst endpoints a path now holds 3.85 ns of logic, 2.26 ns of global placement's buffers and 0.74 ns of setup repair's.
