@@ -61,3 +61,6 @@ Of the buffers present before setup repair, 203 are gone after it: 169 from glob
 All 29 failing endpoints are in the aligner; the framer, which failed by 0.16 ns in r26, now meets it.
 The worst paths still run from a walk phase through the four lanes into the remaining count (``rem_gt[3]`` -0.387 ns, bit 0 of the write-back copy -0.364 ns) and, next, from a history byte flag into the call argument flags (-0.104 ns).
 Over the 300 worst endpoints a path now holds 3.85 ns of logic, 2.26 ns of global placement's buffers and 0.74 ns of setup repair's.
+
+CI's steps (``env -u HOME bash .ci/run``) ran on a clean worktree of commit ef61b40 beside this run's routing: 9 of 9 passed in 3,392 s, placement taking 2,445 s of it.
+``make placed-timing`` on that placement gave the same figures: WNS -0.387 ns, TNS -2.7 ns, 29 of 18,135 endpoints failing.
