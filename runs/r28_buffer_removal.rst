@@ -60,6 +60,7 @@ Placed clk_core WNS is -0.387 ns, within the target of -0.40 ns, with TNS -2.7 n
 Of the buffers present before setup repair, 203 are gone after it: 169 from global placement's design repair, 33 wire buffers and one long-wire buffer from the placement's own design repair.
 All 29 failing endpoints are in the aligner; the framer, which failed by 0.16 ns in r26, now meets it.
 The worst paths still run from a walk phase through the four lanes into the remaining count (``rem_gt[3]`` -0.387 ns, bit 0 of the write-back copy -0.364 ns) and, next, from a history byte flag into the call argument flags (-0.104 ns).
+The worst SRAM read path, from ``u_carry2``'s B_DOUT[10] into its read register, meets it by 0.091 ns: the macro's clock-to-output is 6.92 ns at the slow corner, and one sg13g2_buf_4 follows. The worst path into an SRAM, from the intake's ``record_head[0]`` to ``u_carry0``, has 1.279 ns to spare (``make placed-timing``).
 Over the 300 worst endpoints a path now holds 3.85 ns of logic, 2.26 ns of global placement's buffers and 0.74 ns of setup repair's.
 
 CI's steps (``env -u HOME bash .ci/run``) ran on a clean worktree of commit ef61b40 beside this run's routing: 9 of 9 passed in 3,392 s, placement taking 2,445 s of it.
