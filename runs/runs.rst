@@ -289,6 +289,16 @@ Hold, routing overflow and DRC are not measured before routing.
      - not run
      - not taken
      -
+   * - r28
+     - ef61b40
+     - placement
+     - -0.387
+     - -2.7
+     - not run
+     - not run
+     - not run
+     - 1.152
+     - 52.9%
 
 ``runs/signoff.csv`` holds the figures of run r26's sign-off. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -320,6 +330,7 @@ Records:
 - ``r25_repair_chains_removed.rst``: setup repair's buffer chains removed after each round.
 - ``r26_count_flags.rst``: the walk's count flags formed without the shift or the sum, and proved equal to them.
 - ``r27_flat_select.rst``: the end-of-word count select spread over the walk's phases, tried and not adopted.
+- ``r28_buffer_removal.rst``: setup repair after placement allowed to remove buffers, with the port buffers held; placed timing within the target.
 
 The project's own checks were each seen to fail once on a deliberate fault (the floorplan, scan and four-state checks on the build of r03's RTL):
 

@@ -6,15 +6,15 @@ It is built in IHP SG13G2 at 125 MHz, with nine SRAM macros, as one flat level.
 
 ![Routed layout](doc/routed.png)
 
-The routed layout above is run r26's, on commit 12ab388 (`make routed-image`). Its placement is in `doc/placed.png` (`make placed-image`: cells light, SRAMs and the empty pockets dark, with the Metal4 and TopMetal1 layers drawn).
+The routed layout above is run r26's, on commit 12ab388 (`make routed-image`). The placement in `doc/placed.png` is run r28's, on commit ef61b40 (`make placed-image`: cells light, SRAMs and the empty pockets dark, with the Metal4 and TopMetal1 layers drawn).
 
 Status: the design is not signed off.
-The last pass to GDS with hand-off views and the whole sign-off is run r26, on commit 12ab388, whose RTL and flow this commit keeps; later commits change documents and records only.
+The last pass to GDS with hand-off views and the whole sign-off is run r26, on commit 12ab388. This commit keeps r26's RTL; its flow differs in setup repair after placement only (run r28, commit ef61b40), and the figures after placement below are r26's until a full pass of this flow is recorded.
 In r26, setup missed the 8.0 ns clock by 1.61 ns at the slow corner, in the aligner's four-lane walk; the typical and fast corners met it. Data slew missed 0.75 ns at 106 pins at the slow corner, and the own clock check found skew, mean insertion delay and one SRAM clock lead off target. Hold, recovery and removal were met in every mode, every item of sign-off's clock check passed, and DRC, antenna and LVS were clean. Sign-off's rtl check failed on the final database although it passes on the placed database of the same build (a tool row in `signoff/pending`).
 `signoff/pending` lists every miss with its figure and cause.
 
-Since r16, new placement settings in the flow and four RTL changes in the intake, framer and aligner moved placed clk_core slack from -6.31 ns to -0.81 ns, against the target of -0.40 ns. On this commit's RTL and flow it is -0.81 ns, with TNS -17 ns and 130 of 18,135 endpoints failing (run r26).
-The flow maps with ABC's delay script, places timing-driven, and repairs without the smallest buffer (`runs/r17_placement_repair_chains.rst`). After each round of setup repair it removes the chains of `sg13g2_buf_2` that the repair strings in series, which took r24's RTL from -1.48 to -0.83 ns (`runs/r25_repair_chains_removed.rst`).
+Since r16, new placement settings in the flow and four RTL changes in the intake, framer and aligner moved placed clk_core slack from -6.31 ns to -0.39 ns, within the target of -0.40 ns. On this commit's RTL and flow it is -0.387 ns, with TNS -2.7 ns and 29 of 18,135 endpoints failing, all in the aligner (run r28); CI's clean placement of the same commit gave the same figures.
+The flow maps with ABC's delay script, places timing-driven, and repairs without the smallest buffer (`runs/r17_placement_repair_chains.rst`). After each round of setup repair it removes the chains of `sg13g2_buf_2` that the repair strings in series, which took r24's RTL from -1.48 to -0.83 ns (`runs/r25_repair_chains_removed.rst`). Setup repair may now also remove buffers on the long paths, with the port buffers held; 169 of the 203 buffers it took out of r28's placement had been put in by timing-driven global placement, and r26's RTL went from -0.81 to -0.39 ns (`runs/r28_buffer_removal.rst`).
 The aligner's walk now forms the flags of its array counts and S7comm length sums without the shift or the sum, which took TNS from -239 to -17 ns (`runs/r26_count_flags.rst`); `make prove-flags` proves the two new functions equal to the expressions they replace.
 The new placements overflowed global route by a track or two at the west mouth of the policy channel (95 overflows in r18, 17 in r23 with a lighter Metal3 derate). A soft placement blockage over that mouth removed them: r24 passed global route without overflow, and its detailed routing ended with no violation (`runs/r24_channel_mouth.rst`). Runs r25 and r26 routed without overflow or router violation as well.
 
@@ -28,7 +28,7 @@ Six changes have been made since, each for a reason from a check:
 
 ## Targets and results
 
-Every figure comes from run r26, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on commit 12ab388, the RTL and flow of this commit (`runs/r26_count_flags.rst`), unless the row says otherwise.
+Every figure comes from run r26, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on commit 12ab388, this commit's RTL with the earlier setup repair after placement (`runs/r26_count_flags.rst`), unless the row says otherwise.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -42,7 +42,7 @@ Every figure comes from run r26, `make signoff THREADS=8 SIGNOFF_ARGS=--record` 
 | Utilization, cells and SRAMs over the core | 52% | 53.0% placed, 56.0% routed | `make check-floorplan`, `make check-final` |
 | SRAM gaps (well spacing NW.b1) | at least 1.8 um | met at every SRAM | `make check-final` (94 items) |
 | Scan chains | 8 on clk_core within 10%, 1 on clk_cfg | balanced within 10%; every chain shifts | `make check-final`, `make scan-shift-final` |
-| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.81 ns (TNS -17 ns, 130 of 18,135 endpoints); r25: -0.83 ns; r16: -6.31 ns | `make placed-timing` |
+| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.387 ns (TNS -2.7 ns, 29 of 18,135 endpoints); r26: -0.81 ns; r16: -6.31 ns | r28, `make placed-timing` |
 | Setup, func mode, slow / typical / fast | met | -1.61 ns (871 endpoints) / met (+2.08 ns) / met (+2.75 ns); r16: -8.82 / -2.18 / met | r26 slack |
 | Setup, shift and capture modes | met | met | r26 slack |
 | Hold, every mode and corner | met | met (+0.075 ns at the fast corner) | r26 slack |
@@ -75,15 +75,15 @@ Closed:
 - Hold, recovery and removal in every mode, setup at the typical and fast corners and in the test modes, register clock slew, and capacitance and fanout limits (r26).
 - The own checks: floorplan and scan targets, scan shift through every chain and the four-state check after reset pass on the routed database. Each was seen to fail on a planted fault (`runs/runs.rst`).
 - Finding M2 of the protocol models, in the RTL and the bench.
+- Setup at placement: clk_core WNS -0.387 ns against -0.40 ns, TNS -2.7 ns, 29 of 18,135 endpoints, all in the aligner's walk into its remaining count (r28, and CI's clean placement of commit ef61b40). The worst SRAM read path meets it by 0.091 ns.
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- Setup at placement. On this commit (r26) the aligner's walk is worst (-0.81 ns, 93 endpoints), then the framer's (-0.16 ns, 37); no other unit fails. Only five endpoints are worse than -0.42 ns, the low bits of the aligner's remaining count, whose paths run through the four lanes and the select of the open field's count. The framer and the aligner walk the four byte lanes of a word in series inside one cycle: the 300 worst paths of r26 hold 3.9 ns of logic and 3.2 ns of buffers on average, 2.4 ns of them from placement's design repair and 0.8 ns from setup repair. Placements of nearly the same RTL and flow differ by several tenths of a nanosecond here (r20 -0.88 ns, r23 -0.99 ns, with only the Metal3 derate changed), so a change must gain more than that to be judged at placement. A flat form of the count select (r27) did not improve WNS and was not adopted.
 - Setup after routing at the slow corner: -1.61 ns, 871 endpoints, in the same walk (r26).
 - Data slew at 106 pins at the slow corner (33 typical, 19 fast), the worst on the enables of the register port's counter clock gates and on placement buffers (r26).
 - Clock skew at every corner (1.147 / 0.829 / 0.682 ns), the mean insertion delay (2.873 ns) and the lead of `u_req` (0.127 ns), from the own clock check (r26).
 - Sign-off's rtl check on the final database, listed as a tool row: it passes on the placed database of the same build, and equiv proves the final netlist equal to the synthesized one (`runs/r26_count_flags.rst`). Until the command agrees with itself, `make rtl-placed` runs the same check on the placed database in its stead. In r25, on earlier RTL, it failed the same way, and LVS found one short there that r26 does not have.
-- The bench has no case that shows the greater flags of the aligner's `small_flags` held at 1: r25's mutant draw, on earlier RTL, left that mutant alive. r26's draw caught all 30.
-- Size. 46,474 logic cells against about 31,000 planned; r04 counted about 20,000 of them in the aligner, and the units were not counted again. `COLLISION_DEPTH` is 8, its smallest accepted value.
+- r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to this commit's RTL fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
+- Size. 46,474 logic cells against about 31,000 planned (r26). The hierarchical count of this RTL (`make synth-units`, with ABC's buffers) is aligner 16,940, intake 9,393, framer 7,559, decoder 5,657, verdict 5,219, policy 4,891, tracker 4,395 and register port 3,187 (`doc/plan.rst`, Size). `COLLISION_DEPTH` is 8, its smallest accepted value.
 - Finding M1 of the protocol models is open in the RTL: software must pause and drain the intake before it reopens a session.
 - The ECO revision of the top level's I/O.
 
