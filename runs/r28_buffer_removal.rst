@@ -65,3 +65,16 @@ Over the 300 worst endpoints a path now holds 3.85 ns of logic, 2.26 ns of globa
 
 CI's steps (``env -u HOME bash .ci/run``) ran on a clean worktree of commit ef61b40 beside this run's routing: 9 of 9 passed in 3,392 s, placement taking 2,445 s of it.
 ``make placed-timing`` on that placement gave the same figures: WNS -0.387 ns, TNS -2.7 ns, 29 of 18,135 endpoints failing.
+
+Sign-off
+--------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` then ran from this placement in the same worktree.
+The flow's own sign-off step was replaced by the same command run by hand, ``signoff run signoff/dpi.toml -j 12 --record``, beside the own checks, to finish sooner; nothing else changed.
+Global route ended without overflow, detailed routing with no violation, and the ECO's three steps added or resized 265, 185 and 932 cells.
+
+- Setup at the slow corner misses by 1.30 ns (880 of 18,284 endpoints, TNS -298 ns), from a history byte flag of the aligner to its remaining count's greater flag (r26: -1.61 ns, TNS -533 ns). Every other slack item passes: the typical and fast corners, hold, recovery and removal in every mode.
+- Data slew: 90 pins over 0.75 ns at the slow corner, 8 typical, 3 fast (r26: 106, 33, 19). One SRAM read output, ``u_carry2``'s B_DOUT[13], drives 64.23 fF against its pin's 64 fF.
+- Clocks: 23 of 24 items pass; clk_core's port registers lie 0.505 ns apart against 0.5 (11 of 266 over, the latest ``u_verdict.vd_data[3]`` at 3.433 ns).
+- design, size, bench, structure, crossings, equiv, coverage, placement, antenna, grid, gatesim, parasitics, corners, macros, power, mutants, constrained, exceptions, sdc, routing and ir pass.
+- The own checks: the floorplan check passes on the final database (94 items, 55.9% utilization), scan shift through every chain and the four-state check pass, and the clock check fails: skew 1.160 / 0.833 / 0.666 ns, mean insertion 2.864 ns, and the leads of ``u_req`` (0.146 ns) and ``u_ctx_seq`` (0.199 ns) against 0.2 ns.

@@ -291,12 +291,12 @@ Hold, routing overflow and DRC are not measured before routing.
      -
    * - r28
      - ef61b40
-     - placement
+     - placement; then ``make signoff`` (routed setup -1.30 ns)
      - -0.387
      - -2.7
-     - not run
-     - not run
-     - not run
+     - met
+     - 0
+     - routing check passes
      - 1.152
      - 52.9%
 

@@ -6,11 +6,11 @@ It is built in IHP SG13G2 at 125 MHz, with nine SRAM macros, as one flat level.
 
 ![Routed layout](doc/routed.png)
 
-The routed layout above is run r26's, on commit 12ab388 (`make routed-image`). The placement in `doc/placed.png` is run r28's, on commit ef61b40 (`make placed-image`: cells light, SRAMs and the empty pockets dark, with the Metal4 and TopMetal1 layers drawn).
+The routed layout above is run r28's, on commit ef61b40 (`make routed-image`). The placement in `doc/placed.png` is run r28's, on commit ef61b40 (`make placed-image`: cells light, SRAMs and the empty pockets dark, with the Metal4 and TopMetal1 layers drawn).
 
 Status: the design is not signed off.
-The last pass to GDS with hand-off views and the whole sign-off is run r26, on commit 12ab388. This commit keeps r26's RTL; its flow differs in setup repair after placement only (run r28, commit ef61b40), and the figures after placement below are r26's until a full pass of this flow is recorded.
-In r26, setup missed the 8.0 ns clock by 1.61 ns at the slow corner, in the aligner's four-lane walk; the typical and fast corners met it. Data slew missed 0.75 ns at 106 pins at the slow corner, and the own clock check found skew, mean insertion delay and one SRAM clock lead off target. Hold, recovery and removal were met in every mode, every item of sign-off's clock check passed, and DRC, antenna and LVS were clean. Sign-off's rtl check failed on the final database although it passes on the placed database of the same build (a tool row in `signoff/pending`).
+The last pass to GDS with hand-off views and the whole sign-off is run r28, on commit ef61b40, whose RTL and flow this commit keeps; later commits change documents and records only.
+In r28, setup missed the 8.0 ns clock by 1.30 ns at the slow corner, in the aligner's four-lane walk (r26: 1.61 ns). Data slew missed 0.75 ns at 90 pins at the slow corner, one SRAM read output drove 0.23 fF over its limit, clk_core's port registers were 0.505 ns apart against 0.5, and the own clock check found skew, mean insertion delay and two SRAM clock leads off target. Sign-off's checks of hold, recovery and removal passed in every mode, and so did antenna, routing, IR drop and power.
 `signoff/pending` lists every miss with its figure and cause.
 
 Since r16, new placement settings in the flow and four RTL changes in the intake, framer and aligner moved placed clk_core slack from -6.31 ns to -0.39 ns, within the target of -0.40 ns. On this commit's RTL and flow it is -0.387 ns, with TNS -2.7 ns and 29 of 18,135 endpoints failing, all in the aligner (run r28); CI's clean placement of the same commit gave the same figures.
@@ -28,7 +28,7 @@ Six changes have been made since, each for a reason from a check:
 
 ## Targets and results
 
-Every figure comes from run r26, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on commit 12ab388, this commit's RTL with the earlier setup repair after placement (`runs/r26_count_flags.rst`), unless the row says otherwise.
+Figures marked r28 come from `make signoff THREADS=8 SIGNOFF_ARGS=--record` on commit ef61b40, the RTL and flow of this commit (`runs/r28_buffer_removal.rst`). Rows marked r26 come from the same command on commit 12ab388, the same RTL with the earlier setup repair after placement (`runs/r26_count_flags.rst`).
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -39,25 +39,25 @@ Every figure comes from run r26, `make signoff THREADS=8 SIGNOFF_ARGS=--record` 
 | Line and branch coverage | 90% | 99.2% of lines, 97.4% of branches | r26 coverage |
 | Mutants caught, whole design / control logic | 85% / 70% | 100% (30 of 30) / 100% (20 of 20); r25's draw on earlier RTL left one survivor | r26 mutants |
 | Logic cells, without buffers and ties | about 31,000 | 46,474 (98,655 with buffers and ties) | r26 size, which passes it against a ceiling of 93,000 |
-| Utilization, cells and SRAMs over the core | 52% | 53.0% placed, 56.0% routed | `make check-floorplan`, `make check-final` |
+| Utilization, cells and SRAMs over the core | 52% | 52.9% placed, 55.9% routed | r28, `make check-floorplan`, `make check-final` |
 | SRAM gaps (well spacing NW.b1) | at least 1.8 um | met at every SRAM | `make check-final` (94 items) |
 | Scan chains | 8 on clk_core within 10%, 1 on clk_cfg | balanced within 10%; every chain shifts | `make check-final`, `make scan-shift-final` |
 | clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.387 ns (TNS -2.7 ns, 29 of 18,135 endpoints); r26: -0.81 ns; r16: -6.31 ns | r28, `make placed-timing` |
-| Setup, func mode, slow / typical / fast | met | -1.61 ns (871 endpoints) / met (+2.08 ns) / met (+2.75 ns); r16: -8.82 / -2.18 / met | r26 slack |
-| Setup, shift and capture modes | met | met | r26 slack |
-| Hold, every mode and corner | met | met (+0.075 ns at the fast corner) | r26 slack |
-| Recovery and removal, every mode | met | met | r26 slack |
-| clk_core mean insertion delay, slow corner | 2.7 +/- 0.15 ns | 2.873 ns (clk_cfg 2.729 ns) | `make check-clock` |
-| Skew over every flop and SRAM clock pin | at most 0.6 ns | 1.147 / 0.829 / 0.682 ns slow / typical / fast | `make check-clock` |
-| SRAM clock lead over its read flops, slow corner | at least 0.2 ns | eight of nine met (0.21 to 0.49 ns); `u_req` 0.127 ns | `make check-clock` |
-| Register clock slew, typical corner | at most 150 ps | met | r26 clocks |
-| Data slew, every corner | at most 0.75 ns (SDC) | 106 / 33 / 19 pins over, slow / typical / fast | r26 electrical |
-| Capacitance and fanout | Liberty and SDC limits | met | r26 electrical |
-| Global route overflow | none | none | r26 (after the clock tree) |
-| Detailed route violations | none | none, with sign-off's routing check passing | r26 |
-| Static IR drop per rail | at most 3% | 0.13% VSS, 0.13% VDD | r26 ir |
+| Setup, func mode, slow / typical / fast | met | -1.30 ns (880 endpoints, TNS -298 ns) / met / met; r26: -1.61 / +2.08 / +2.75 ns; r16: -8.82 / -2.18 / met | r28 slack |
+| Setup, shift and capture modes | met | met | r28 slack |
+| Hold, every mode and corner | met | met in r28; r26 +0.075 ns at the fast corner | r28 slack |
+| Recovery and removal, every mode | met | met | r28 slack |
+| clk_core mean insertion delay, slow corner | 2.7 +/- 0.15 ns | 2.864 ns (clk_cfg 2.724 ns) | r28, `make check-clock` |
+| Skew over every flop and SRAM clock pin | at most 0.6 ns | 1.160 / 0.833 / 0.666 ns slow / typical / fast | r28, `make check-clock` |
+| SRAM clock lead over its read flops, slow corner | at least 0.2 ns | seven of nine met (0.36 to 0.55 ns); `u_ctx_seq` 0.199 ns, `u_req` 0.146 ns | r28, `make check-clock` |
+| Register clock slew, typical corner | at most 150 ps | met | r28 clocks |
+| Data slew, every corner | at most 0.75 ns (SDC) | 90 / 8 / 3 pins over, slow / typical / fast; r26: 106 / 33 / 19 | r28 electrical |
+| Capacitance and fanout | Liberty and SDC limits | one pin over (`u_carry2` B_DOUT[13], 64.23 fF for 64); fanout met | r28 electrical |
+| Global route overflow | none | none | r28 (after the clock tree) |
+| Detailed route violations | none | none, with sign-off's routing check passing | r28 |
+| Static IR drop per rail | at most 3% | passes (r26: 0.13% VSS, 0.13% VDD) | r28 ir; figures r26 |
 | Power, sustained workload | reported | 59.9 mW | r26 power |
-| Antenna rule | clean | clean | r26 antenna |
+| Antenna rule | clean | clean | r28 antenna |
 | DRC / LVS | clean / clean | clean (main rule decks; extra rules not run) / clean | r26 drc, lvs |
 | Final netlist against the RTL | proved | sign-off's rtl check fails on the final database (1,017 registers) and passes on the placed one; equiv proves final equal to synthesized | r26 rtl, equiv; `runs/r26_count_flags.rst` |
 
@@ -70,17 +70,18 @@ The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as the r
 Closed:
 - The interface specification and design plan, the reference model and its cases, the two Murphi models (`make model`, outside CI), the RTL of every unit at full size, and the self-checking testbench.
 - The function checks: bench, coverage and mutants pass in CI, and so does the proof of the aligner's count flag functions (`make prove-flags`).
-- The flow to GDS as run in r26 on this commit's RTL and flow: synthesis, floorplan, scan replacement and stitching, placement and repair with the repair's buffer chains removed, the clock tree, global and detailed routing, a scripted ECO on the routed database in three steps (design rules on estimates, slew on extracted wires, hold on extracted wires), fill, and the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC).
+- The flow to GDS as run in r28 on this commit's RTL and flow: synthesis, floorplan, scan replacement and stitching, placement and repair with buffer removal and the repair's buffer chains removed, the clock tree, global and detailed routing, a scripted ECO on the routed database in three steps (design rules on estimates, slew on extracted wires, hold on extracted wires), fill, and the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC).
 - A complete sign-off report (r26). These checks pass: design, size, structure, bench, crossings, equiv, placement, coverage, gatesim, grid, parasitics, power, corners, exceptions, constrained, sdc, macros, routing, mutants, ir, lvs, drc, antenna, goals and faults. Clocks failed only on a pending row that nothing fails under any more, and that row is removed; `signoff run --only slack,electrical,clocks,rtl` on r26's build with this commit's pending list passes clocks and reads slack, electrical and rtl as open.
-- Hold, recovery and removal in every mode, setup at the typical and fast corners and in the test modes, register clock slew, and capacitance and fanout limits (r26).
+- Hold, recovery and removal in every mode, setup at the typical and fast corners and in the test modes, register clock slew, and fanout limits (r28).
 - The own checks: floorplan and scan targets, scan shift through every chain and the four-state check after reset pass on the routed database. Each was seen to fail on a planted fault (`runs/runs.rst`).
 - Finding M2 of the protocol models, in the RTL and the bench.
 - Setup at placement: clk_core WNS -0.387 ns against -0.40 ns, TNS -2.7 ns, 29 of 18,135 endpoints, all in the aligner's walk into its remaining count (r28, and CI's clean placement of commit ef61b40). The worst SRAM read path meets it by 0.091 ns.
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- Setup after routing at the slow corner: -1.61 ns, 871 endpoints, in the same walk (r26).
-- Data slew at 106 pins at the slow corner (33 typical, 19 fast), the worst on the enables of the register port's counter clock gates and on placement buffers (r26).
-- Clock skew at every corner (1.147 / 0.829 / 0.682 ns), the mean insertion delay (2.873 ns) and the lead of `u_req` (0.127 ns), from the own clock check (r26).
+- Setup after routing at the slow corner: -1.30 ns, 880 endpoints, TNS -298 ns, in the aligner's walk (r28).
+- Data slew at 90 pins at the slow corner (8 typical, 3 fast), and one SRAM read output 0.23 fF over its capacitance limit (r28).
+- Port skew of clk_core's port registers, 0.505 ns against 0.5 (r28, sign-off's clocks check).
+- Clock skew at every corner (1.160 / 0.833 / 0.666 ns), the mean insertion delay (2.864 ns) and the leads of `u_req` (0.146 ns) and `u_ctx_seq` (0.199 ns), from the own clock check (r28).
 - Sign-off's rtl check on the final database, listed as a tool row: it passes on the placed database of the same build, and equiv proves the final netlist equal to the synthesized one (`runs/r26_count_flags.rst`). Until the command agrees with itself, `make rtl-placed` runs the same check on the placed database in its stead. In r25, on earlier RTL, it failed the same way, and LVS found one short there that r26 does not have.
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to this commit's RTL fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
 - Size. 46,474 logic cells against about 31,000 planned (r26). The hierarchical count of this RTL (`make synth-units`, with ABC's buffers) is aligner 16,940, intake 9,393, framer 7,559, decoder 5,657, verdict 5,219, policy 4,891, tracker 4,395 and register port 3,187 (`doc/plan.rst`, Size). `COLLISION_DEPTH` is 8, its smallest accepted value.
