@@ -10,7 +10,7 @@ The routed layout above is run r28's, on commit ef61b40 (`make routed-image`). T
 
 Status: the design is not signed off.
 The last pass to GDS with hand-off views and the whole sign-off is run r28, on commit ef61b40, whose RTL and flow this commit keeps; later commits change documents and records only.
-In r28, setup missed the 8.0 ns clock by 1.30 ns at the slow corner, in the aligner's four-lane walk (r26: 1.61 ns). Data slew missed 0.75 ns at 90 pins at the slow corner, one SRAM read output drove 0.23 fF over its limit, clk_core's port registers were 0.505 ns apart against 0.5, and the own clock check found skew, mean insertion delay and two SRAM clock leads off target. Sign-off's checks of hold, recovery and removal passed in every mode, and so did antenna, routing, IR drop and power.
+In r28, setup missed the 8.0 ns clock by 1.30 ns at the slow corner, in the aligner's four-lane walk (r26: 1.61 ns). Data slew missed 0.75 ns at 90 pins at the slow corner, one SRAM read output drove 0.23 fF over its limit, clk_core's port registers were 0.505 ns apart against 0.5, and the own clock check found skew, mean insertion delay and two SRAM clock leads off target. Sign-off's checks of hold, recovery and removal passed in every mode, and so did DRC, LVS, antenna, routing, IR drop, power and the rtl check, which in r26 had failed on the final database and is now met with signoff 1.6d.
 `signoff/pending` lists every miss with its figure and cause.
 
 Since r16, new placement settings in the flow and four RTL changes in the intake, framer and aligner moved placed clk_core slack from -6.31 ns to -0.39 ns, within the target of -0.40 ns. On this commit's RTL and flow it is -0.387 ns, with TNS -2.7 ns and 29 of 18,135 endpoints failing, all in the aligner (run r28); CI's clean placement of the same commit gave the same figures.
@@ -58,8 +58,8 @@ Figures marked r28 come from `make signoff THREADS=8 SIGNOFF_ARGS=--record` on c
 | Static IR drop per rail | at most 3% | passes (r26: 0.13% VSS, 0.13% VDD) | r28 ir; figures r26 |
 | Power, sustained workload | reported | 59.9 mW | r26 power |
 | Antenna rule | clean | clean | r28 antenna |
-| DRC / LVS | clean / clean | clean (main rule decks; extra rules not run) / clean | r26 drc, lvs |
-| Final netlist against the RTL | proved | sign-off's rtl check fails on the final database (1,017 registers) and passes on the placed one; equiv proves final equal to synthesized | r26 rtl, equiv; `runs/r26_count_flags.rst` |
+| DRC / LVS | clean / clean | clean (main rule decks; extra rules not run) / clean | r28 drc, lvs |
+| Final netlist against the RTL | proved | sign-off's rtl check passes on the final database (7 of 7 items); equiv proves final equal to synthesized | r28 rtl, equiv |
 
 No figure comes from a hierarchy: the design is one flat level, so sign-off's own timing is the flat timing.
 The locked limits set `cells = 62000`, noted as twice the planned 31,000. Sign-off reads that setting as the planned size and allows 1.5 times it, so its size check passes up to 93,000 logic cells, three times the plan. Against the planned 31,000 its ceiling would be 46,500, and the design would fail. The size target is therefore listed as open.
@@ -82,7 +82,6 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - Data slew at 90 pins at the slow corner (8 typical, 3 fast), and one SRAM read output 0.23 fF over its capacitance limit (r28).
 - Port skew of clk_core's port registers, 0.505 ns against 0.5 (r28, sign-off's clocks check).
 - Clock skew at every corner (1.160 / 0.833 / 0.666 ns), the mean insertion delay (2.864 ns) and the leads of `u_req` (0.146 ns) and `u_ctx_seq` (0.199 ns), from the own clock check (r28).
-- Sign-off's rtl check on the final database, listed as a tool row: it passes on the placed database of the same build, and equiv proves the final netlist equal to the synthesized one (`runs/r26_count_flags.rst`). Until the command agrees with itself, `make rtl-placed` runs the same check on the placed database in its stead. In r25, on earlier RTL, it failed the same way, and LVS found one short there that r26 does not have.
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to this commit's RTL fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
 - Size. 46,474 logic cells against about 31,000 planned (r26). The hierarchical count of this RTL (`make synth-units`, with ABC's buffers) is aligner 16,940, intake 9,393, framer 7,559, decoder 5,657, verdict 5,219, policy 4,891, tracker 4,395 and register port 3,187 (`doc/plan.rst`, Size). `COLLISION_DEPTH` is 8, its smallest accepted value.
 - Finding M1 of the protocol models is open in the RTL: software must pause and drain the intake before it reopens a session.
