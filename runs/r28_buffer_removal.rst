@@ -79,3 +79,5 @@ Global route ended without overflow, detailed routing with no violation, and the
 - design, size, bench, structure, crossings, equiv, coverage, placement, antenna, grid, gatesim, parasitics, corners, macros, power, mutants, constrained, exceptions, sdc, routing and ir pass.
 - The own checks: the floorplan check passes on the final database (94 items, 55.9% utilization), scan shift through every chain and the four-state check pass, and the clock check fails: skew 1.160 / 0.833 / 0.666 ns, mean insertion 2.864 ns, and the leads of ``u_req`` (0.146 ns) and ``u_ctx_seq`` (0.199 ns) against 0.2 ns.
 - DRC (main rule decks), LVS (12 of 12 items) and the rtl check (7 of 7 items) pass. The rtl check, which failed on r26's final database with signoff 1.6 and earlier, passes on r28's final database with signoff 1.6d, so its two tool rows are removed from the pending list; ``make rtl-placed`` stays as a check of the placed database.
+
+Sign-off: ``SIGNOFF FAIL dpi (not signed off): 26 passed; failed: clocks, electrical; open: slack``. Hold slack +0.057 ns, power 59.8 mW, 98,655 cells in the netlist with buffers and ties; faults, goals, mutants and coverage pass (``runs/signoff.csv``).

@@ -300,7 +300,7 @@ Hold, routing overflow and DRC are not measured before routing.
      - 1.152
      - 52.9%
 
-``runs/signoff.csv`` holds the figures of run r26's sign-off. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
+``runs/signoff.csv`` holds the figures of run r28's sign-off. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
 Records:
 

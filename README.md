@@ -45,7 +45,7 @@ Figures marked r28 come from `make signoff THREADS=8 SIGNOFF_ARGS=--record` on c
 | clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.387 ns (TNS -2.7 ns, 29 of 18,135 endpoints); r26: -0.81 ns; r16: -6.31 ns | r28, `make placed-timing` |
 | Setup, func mode, slow / typical / fast | met | -1.30 ns (880 endpoints, TNS -298 ns) / met / met; r26: -1.61 / +2.08 / +2.75 ns; r16: -8.82 / -2.18 / met | r28 slack |
 | Setup, shift and capture modes | met | met | r28 slack |
-| Hold, every mode and corner | met | met in r28; r26 +0.075 ns at the fast corner | r28 slack |
+| Hold, every mode and corner | met | met (+0.057 ns at the fast corner) | r28 slack |
 | Recovery and removal, every mode | met | met | r28 slack |
 | clk_core mean insertion delay, slow corner | 2.7 +/- 0.15 ns | 2.864 ns (clk_cfg 2.724 ns) | r28, `make check-clock` |
 | Skew over every flop and SRAM clock pin | at most 0.6 ns | 1.160 / 0.833 / 0.666 ns slow / typical / fast | r28, `make check-clock` |
@@ -56,7 +56,7 @@ Figures marked r28 come from `make signoff THREADS=8 SIGNOFF_ARGS=--record` on c
 | Global route overflow | none | none | r28 (after the clock tree) |
 | Detailed route violations | none | none, with sign-off's routing check passing | r28 |
 | Static IR drop per rail | at most 3% | passes (r26: 0.13% VSS, 0.13% VDD) | r28 ir; figures r26 |
-| Power, sustained workload | reported | 59.9 mW | r26 power |
+| Power, sustained workload | reported | 59.8 mW | r28 power |
 | Antenna rule | clean | clean | r28 antenna |
 | DRC / LVS | clean / clean | clean (main rule decks; extra rules not run) / clean | r28 drc, lvs |
 | Final netlist against the RTL | proved | sign-off's rtl check passes on the final database (7 of 7 items); equiv proves final equal to synthesized | r28 rtl, equiv |
@@ -71,7 +71,7 @@ Closed:
 - The interface specification and design plan, the reference model and its cases, the two Murphi models (`make model`, outside CI), the RTL of every unit at full size, and the self-checking testbench.
 - The function checks: bench, coverage and mutants pass in CI, and so does the proof of the aligner's count flag functions (`make prove-flags`).
 - The flow to GDS as run in r28 on this commit's RTL and flow: synthesis, floorplan, scan replacement and stitching, placement and repair with buffer removal and the repair's buffer chains removed, the clock tree, global and detailed routing, a scripted ECO on the routed database in three steps (design rules on estimates, slew on extracted wires, hold on extracted wires), fill, and the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC).
-- A complete sign-off report (r26). These checks pass: design, size, structure, bench, crossings, equiv, placement, coverage, gatesim, grid, parasitics, power, corners, exceptions, constrained, sdc, macros, routing, mutants, ir, lvs, drc, antenna, goals and faults. Clocks failed only on a pending row that nothing fails under any more, and that row is removed; `signoff run --only slack,electrical,clocks,rtl` on r26's build with this commit's pending list passes clocks and reads slack, electrical and rtl as open.
+- A complete sign-off report (r28): `SIGNOFF FAIL dpi (not signed off): 26 passed; failed: clocks, electrical; open: slack`. These checks pass: design, size, bench, structure, crossings, equiv, coverage, placement, antenna, grid, gatesim, parasitics, corners, macros, power, mutants, constrained, exceptions, sdc, routing, ir, lvs, drc, rtl, goals and faults.
 - Hold, recovery and removal in every mode, setup at the typical and fast corners and in the test modes, register clock slew, and fanout limits (r28).
 - The own checks: floorplan and scan targets, scan shift through every chain and the four-state check after reset pass on the routed database. Each was seen to fail on a planted fault (`runs/runs.rst`).
 - Finding M2 of the protocol models, in the RTL and the bench.
