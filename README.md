@@ -119,4 +119,4 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make signoff` | the flow from a clean checkout to GDS and the views, the own checks and the full sign-off (about three hours on eight threads; `THREADS=8`) |
 | `make model` | the Murphi models of the messages and the pipeline (needs rumur) |
 
-Test command: `make ci` (about 20 minutes on this machine; all nine steps passed in 1,273 s on commit e2b9e4d with an empty HOME, and later commits change documents only)
+Test command: `make ci` (about 20 minutes on this machine when run alone; all nine steps passed on commit ef61b40 with an empty HOME in 3,392 s beside a full flow run, and later commits change documents and records only)
