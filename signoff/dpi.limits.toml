@@ -87,3 +87,9 @@ max = 2
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: 52% utilization of the measured cell and SRAM area,
+# 3:2 and wider east-west (die 2,626.56 x 1,761.48 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4630000
