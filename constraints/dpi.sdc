@@ -134,6 +134,17 @@ set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$cfg_outside -max $cfg_scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[8]}]
 
+# Static test inputs
+# In the flow's own mode scan_en and test_mode are left free, so that shift
+# paths get hold repair. They never change within a timed cycle in any
+# sign-off mode (both are held by case analysis in func, shift and capture),
+# so their setup paths are not timed here. Timed, the clock gates' test
+# enables missed by 2 ns against the gates' early clock pins, and setup
+# repair after the clock tree stalled on them.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
 # Resets
 set reset_bound 8.0
 # rst_core_n is asynchronous to both clocks: bound its path into the reset synchronizer and, in test modes, into every register.

@@ -50,6 +50,8 @@ export DIE_AREA = 0 0 2626.56 1761.48
 export CORE_AREA = 10.08 11.34 2616.48 1750.14
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(DPI_FLOW)/tracks.tcl
+# Wire parasitics at each corner as sign-off extracts them
+export LAYER_PARASITICS_FILE = $(DPI_FLOW)/parasitics.tcl
 export FASTROUTE_TCL = $(DPI_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -98,9 +100,9 @@ export DPI_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(DPI_FLOW)/cts_post.tcl
 
 # Global route
-# Timing repair at global route waits until placed timing is near the
-# target, because at tens of nanoseconds it only adds buffers and hours.
-export SKIP_INCREMENTAL_REPAIR ?= 1
+# Design and timing repair on the global routes, with the wires' corner
+# figures
+export SKIP_INCREMENTAL_REPAIR ?= 0
 
 # Fill
 # Decap cells stay out of the fill, which is placed after detailed routing.

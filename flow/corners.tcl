@@ -15,4 +15,4 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]

@@ -1,14 +1,14 @@
 # Routed-database ECO
 
-# The stage between routing and fill, in three steps, each on wires that a
+# The stage between routing and fill, in four steps, each on wires that a
 # separate session extracted, because extraction in this session would leave
 # wires that the router can't read again. The design step sets the SRAM
 # clock leads again, gives far clock sinks local buffers and repairs fanout,
 # slew and capacitance on estimates. The slew step buffers the nets that
-# still miss on the extracted wires. The hold step then repairs hold at both
-# corners on the wires of the slew step. Each places only its new and
-# resized cells and routes the touched nets again. Setup is left to the
-# RTL: at the present slack, buffering would only add cells.
+# still miss on the extracted wires, and the setup step sizes and buffers
+# the paths that still miss. The hold step then repairs hold at both
+# corners on the wires of the steps before. Each places only its new and
+# resized cells and routes the touched nets again.
 set step $::env(DPI_ECO_STEP)
 set results $::env(DPI_RESULTS)
 
@@ -17,8 +17,8 @@ read_db $results/5_route.odb
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(DPI_SDC)
-read_spef -corner slow $results/5_route.spef
-read_spef -corner fast $results/5_route.spef
+read_spef -corner slow $results/5_route_slow.spef
+read_spef -corner fast $results/5_route_fast.spef
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -58,6 +58,9 @@ if {$step eq "design"} {
 } elseif {$step eq "slew"} {
   source [file join [file dirname [info script]] slew_repair.tcl]
   ::dpi_repair_extracted_slew sg13g2_buf_8
+} elseif {$step eq "setup"} {
+  # Size, swap and buffer the paths that still miss on the extracted wires
+  repair_timing -setup -skip_last_gasp -max_passes 40 -sequence "sizeup,swap,buffer,clone,split"
 } else {
   # Keep 0.1 ns of hold margin. Sign-off read a scan input's hold path
   # 0.08 ns worse than this session, with the port budget counted from a

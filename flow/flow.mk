@@ -36,9 +36,15 @@ cts: place
 route: cts
 	$(FLOW_ORFS) route
 
-# ECO on the routed database in three steps, design repair on estimates,
-# slew repair on extracted wires and hold repair, each on wires extracted
-# in a session of its own
+# Copies of an extracted SPEF at the slow and fast corners, with the
+# capacitance scaled as sign-off extracts them (1.12 and 0.88)
+corner_spef = grep -q '^\*C_UNIT 1 PF$$' $(1).spef && \
+  sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(1).spef > $(1)_slow.spef && \
+  sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(1).spef > $(1)_fast.spef
+
+# ECO on the routed database in four steps, design repair on estimates,
+# then slew, setup and hold repair, each on wires extracted in a session of
+# its own
 ECO_STAMP := $(FLOW_RESULTS)/5_route_eco.done
 ECO_ENV = DPI_RESULTS=$(FLOW_RESULTS) DPI_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/dpi/base \
   DPI_SDC=constraints/dpi.sdc FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 \
@@ -47,8 +53,9 @@ ECO_ENV = DPI_RESULTS=$(FLOW_RESULTS) DPI_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g
 eco: route
 	@if [ ! -f $(ECO_STAMP) ] || [ $(FLOW_RESULTS)/5_route.odb -nt $(ECO_STAMP) ]; then \
 	  cd $(FLOW_ROOT) && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
-	  for step in design slew hold; do \
+	  for step in design slew setup hold; do \
 	    $(ECO_ENV) $(FLOW_OPENROAD) flow/eco_extract.tcl > $(FLOW_WORK)/eco_extract_$$step.log 2>&1 && \
+	    $(call corner_spef,$(FLOW_RESULTS)/5_route) && \
 	    $(ECO_ENV) DPI_ECO_STEP=$$step $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_WORK)/eco_$$step.log 2>&1 && \
 	    grep '^eco:' $(FLOW_WORK)/eco_$$step.log || { tail -20 $(FLOW_WORK)/eco_$$step.log; exit 1; }; \
 	  done && touch $(ECO_STAMP); \
@@ -57,6 +64,7 @@ eco: route
 # Metal fill, the final reports, the netlist, SPEF and GDS
 finish: eco
 	$(FLOW_ORFS) finish
+	$(call corner_spef,$(FLOW_RESULTS)/6_final)
 
 # Timing views for each corner in its own session, then LEF, netlist, GDS, SPEF and SDC
 VIEWS_DIR := build/views
@@ -75,10 +83,12 @@ check-floorplan:
 check-final:
 	cd $(FLOW_ROOT) && DPI_DB=$(FLOW_RESULTS)/6_final.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
-# Insertion delay, skew and SRAM clock lead over every sink, at each corner
+# Insertion delay, skew and SRAM clock lead over every sink, at each corner,
+# on the wires as sign-off extracts them at that corner
 check-clock:
 	status=0; for corner in slow typ fast; do \
-	  cd $(FLOW_ROOT) && DPI_DB=$(FLOW_RESULTS)/6_final.odb DPI_SPEF=$(FLOW_RESULTS)/6_final.spef DPI_CORNER=$$corner \
+	  spef=$(FLOW_RESULTS)/6_final_$$corner.spef; [ $$corner = typ ] && spef=$(FLOW_RESULTS)/6_final.spef; \
+	  cd $(FLOW_ROOT) && DPI_DB=$(FLOW_RESULTS)/6_final.odb DPI_SPEF=$$spef DPI_CORNER=$$corner \
 	    $(FLOW_OPENROAD) scripts/check_clock.tcl > $(FLOW_WORK)/check_clock_$$corner.log 2>&1; \
 	  grep '^check:' $(FLOW_WORK)/check_clock_$$corner.log || { tail -20 $(FLOW_WORK)/check_clock_$$corner.log; status=1; }; \
 	  grep -q '^check: clock PASS' $(FLOW_WORK)/check_clock_$$corner.log || status=1; \

@@ -69,6 +69,10 @@ proc dpi_port_buffers {} {
   }
   return $found
 }
+# Read the wire figures by corner again, since this stage sources the
+# platform's nominal ones after loading the design.
+source [file join [file dirname [info script]] parasitics.tcl]
+
 set port_buffers [dpi_port_buffers]
 puts "place_repair: [llength $port_buffers] port buffers held"
 foreach inst $port_buffers { $inst setDoNotTouch 1 }

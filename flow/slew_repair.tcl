@@ -20,11 +20,10 @@ proc ::dpi_repair_extracted_slew {buffer} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
 
-  # Check against 0.68 ns, under the SDC's limit of 0.75 ns, because
-  # sign-off's slow corner takes the extracted capacitance 1.12 times. On
-  # r14's design this session's wires gave 979 pins over 0.75 ns, and
-  # sign-off gave 2,000.
-  set_max_transition 0.68 [current_design]
+  # Check against 0.70 ns, under the SDC's limit of 0.75 ns. The wires are
+  # read with sign-off's corner capacitance, and the margin covers the hold
+  # step's buffers, which come later.
+  set_max_transition 0.70 [current_design]
 
   # Group the missing pins by net
   # The report gives timing names, which differ from the database's escaped

@@ -29,7 +29,7 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 set ::DPI_VIEW 1
 read_sdc constraints/dpi.sdc
-read_spef $results/6_final.spef
+read_spef $results/[dict get {slow 6_final_slow.spef typ 6_final.spef fast 6_final_fast.spef} $corner]
 
 # Write the timing view
 # The clock port's latency is part of the view, so the source latency is zero.
