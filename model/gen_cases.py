@@ -2396,6 +2396,57 @@ def case_workload():
         case.idle(40)
         expect(case.send(session, 0, job[held + 4:]), ALLOW)
         expect(case.send(session, 1, s7_read_ack(0x7100 + held, [8, 5])), ALLOW)
+
+    # The last record of each segment below is a read item that crosses from page 0 to page 1
+    # of DB10, so the policy looks it up twice. Cut its job at every offset, so that the item
+    # ends the segment in every lane and after every restored state, with nothing queued.
+    def crossing_job(reference):
+        return s7_read_job(reference, [s7_item(AREA_DB, 10, 1000, 0x02, 40)])
+
+    for cut in range(len(crossing_job(0))):
+        reference = 0x7200 + cut
+        job = crossing_job(reference)
+        if cut:
+            expect(case.send(session, 0, job[:cut]), ALLOW)
+            case.idle(40)
+        expect(case.send(session, 0, job[cut:]), ALLOW)
+        case.idle(40)
+        expect(case.send(session, 1, s7_read_ack(reference, [40])), ALLOW)
+        case.idle(40)
+
+    # The same item in a one-word tail right behind the one-word tail of a setup job of another
+    # session. The intake leaves a cycle between them, the policy then holds the item's record a
+    # cycle because the setup job's request issued three cycles before, and the item takes two
+    # lookups. The setup job's verdict is still pending, so this latency is outside the limit.
+    other = next(s for s in range(session + 2, SESSIONS, 2) if s not in denied)
+    for tail in range(1, 5):
+        setup = s7_setup_job(0x7300 + tail)
+        job = crossing_job(0x7310 + tail)
+        expect(case.send(other, 0, setup[:-1]), ALLOW)
+        expect(case.send(session, 0, job[:-tail]), ALLOW)
+        case.idle(40)
+        expect(case.send(other, 0, setup[-1:]), ALLOW)
+        expect(case.send(session, 0, job[-tail:]), ALLOW)
+        case.idle(40)
+        expect(case.send(other, 1, s7_setup_ack(0x7300 + tail)), ALLOW)
+        expect(case.send(session, 1, s7_read_ack(0x7310 + tail, [40])), ALLOW)
+        case.idle(40)
+
+    # A long job that streams in right behind a one-word tail, so that its first word waits for
+    # the idle cycle after the tail and for its own state, and its last word ends in the
+    # crossing item. The tail's verdict leaves before the job's last beat.
+    for items in range(5, 9):
+        setup = s7_setup_job(0x7400 + items)
+        parts = [s7_item(AREA_DB, 20, 8 * k, 0x02, 4) for k in range(items - 1)]
+        job = s7_read_job(0x7410 + items, parts + [s7_item(AREA_DB, 10, 1000, 0x02, 40)])
+        expect(case.send(other, 0, setup[:-1]), ALLOW)
+        case.idle(40)
+        expect(case.send(other, 0, setup[-1:]), ALLOW)
+        expect(case.send(session, 0, job), ALLOW)
+        case.idle(40)
+        expect(case.send(other, 1, s7_setup_ack(0x7400 + items)), ALLOW)
+        expect(case.send(session, 1, s7_read_ack(0x7410 + items, [4] * (items - 1) + [40])), ALLOW)
+        case.idle(40)
     return case
 
 

@@ -27,7 +27,7 @@ BENCH_RUNS := \
 
 BENCH_PERIOD_NS ?= 8.0
 
-.PHONY: bench-build bench-local bench-lint
+.PHONY: bench-build bench-local bench-lint bench-latency-fault
 
 # build the bench against the RTL and the kit SRAM models
 bench-build:
@@ -60,3 +60,15 @@ bench-local: bench-build
 	done; \
 	echo "$$failures of 12 runs did not pass"; \
 	[ $$failures -eq 0 ]
+
+# see the latency check fail when the limit is set one below the workload's figure of 12
+bench-latency-fault: bench-build
+	@log=$(BENCH_DIR)/run.latency_fault.log; \
+	$(BENCH_OBJ)/Vdpi_tb +test=workload +spacing=2 +saturate_from=800 +latency_limit=11 \
+	  +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'verdict latency 12 cycles with nothing queued, expected at most 11' $$log && \
+	   grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log; then \
+	  echo "bench-latency-fault: the latency check fails at a limit of 11 cycles, as it should"; \
+	else \
+	  tail -5 $$log; echo "bench-latency-fault: FAILED, the latency check did not fail at a limit of 11 cycles"; exit 1; \
+	fi

@@ -85,6 +85,7 @@ module dpi_tb;
   int          ev_hold_cycles = 0;
   int          spacing = 0;
   int          saturate_from = -1;
+  int          latency_limit = 12;
   longint      max_cycles = 20000000;
   bit          workload = 0;
   bit          verbose = 0;
@@ -2000,6 +2001,7 @@ module dpi_tb;
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
     if (!$value$plusargs("spacing=%d", spacing)) spacing = 0;
     if (!$value$plusargs("saturate_from=%d", saturate_from)) saturate_from = -1;
+    if (!$value$plusargs("latency_limit=%d", latency_limit)) latency_limit = 12;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     verbose = $test$plusargs("verbose");
     rng_state = 32'(seed) * 32'h9E37_79B1 + 32'h7F4A_7C15;
@@ -2029,14 +2031,19 @@ module dpi_tb;
 
     $display("[%s] %s: %0d segments sent, %0d verdicts checked, %0d events checked, %0d cycles", now(), test_name,
              segments_total, verdicts_checked, events_checked, cycle);
-    if (workload) begin
+    // latency of every run, against the limit for a segment with nothing queued
+    if (latency_samples > 0) begin
       $display("[%s] %s: verdict latency %0d cycles over %0d segments with nothing queued, %0d over all that found vd_valid low",
                now(), test_name, latency_max, latency_samples, latency_free_max);
+      $display("FIGURE verdict_latency_cycles %0d", latency_max);
+      if (latency_max > latency_limit)
+        fail($sformatf("verdict latency %0d cycles with nothing queued, expected at most %0d", latency_max, latency_limit));
+    end
+    if (workload) begin
       $display("[%s] %s: in_tready fell for at most %0d consecutive cycles while in_tvalid was high", now(), test_name,
                refused_max);
       $display("FIGURE decoder_stall_cycles %0d", stall_cycles);
       $display("FIGURE decoder_gap_cycles %0d", saturate_from >= 0 ? refused_max : gap_max);
-      $display("FIGURE verdict_latency_cycles %0d", latency_max);
     end
     if (!failed) begin
       $display("BENCH PASS");
