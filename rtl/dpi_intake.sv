@@ -859,13 +859,17 @@ module dpi_intake
 
   // Ready leaves a flop, so it allows for a beat in the input register and
   // one more. The room is found for both outcomes of the late pop.
+  // The last entry is kept free while beats stream in. A segment whose first
+  // word waited would otherwise carry three queued words to its last one,
+  // which breaks the 12-cycle verdict latency when that word ends in a
+  // page-crossing item.
   logic [3:0] words_kept;
   logic       room_pop;
   logic       room_keep;
 
   assign words_kept = {1'b0, word_count} + {3'd0, beat_push} + {3'd0, in_tready};
-  assign room_pop   = words_kept <= 4'(DEPTH);
-  assign room_keep  = words_kept + 4'd1 <= 4'(DEPTH);
+  assign room_pop   = words_kept <= 4'(DEPTH - 1);
+  assign room_keep  = words_kept + 4'd1 <= 4'(DEPTH - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
