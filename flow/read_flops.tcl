@@ -18,12 +18,29 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     set pin [$iterm getBBox]
-    foreach load [[$iterm getNet] getITerms] {
-      set flop [$load getInst]
-      if {![$load isInputSignal] || ![[$flop getMaster] isSequential]} continue
-      set x [expr {([$pin xMin] + [$pin xMax] - [[$flop getMaster] getWidth]) / 2}]
-      $flop setLocation $x $y
-      incr moved
+
+    # Follow the buffers that global placement's repair put on the pin, and
+    # bring them along, or the flop behind them stays where they pulled it.
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach load [$net getITerms] {
+          set cell [$load getInst]
+          if {![$load isInputSignal]} continue
+          set master [$cell getMaster]
+          if {![$master isSequential] && ![string match sg13g2_buf_* [$master getName]]} continue
+          set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+          $cell setLocation $x $y
+          if {[$master isSequential]} {
+            incr moved
+          } else {
+            set out [[$cell findITerm X] getNet]
+            if {$out ne "NULL"} { lappend next $out }
+          }
+        }
+      }
+      set nets $next
     }
   }
 }
