@@ -10,7 +10,7 @@ FLOW_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 PLACED_ODB := build/flow/placed.odb
 
 .PHONY: synth synth-units floorplan place cts route eco finish views check-floorplan check-final check-clock \
-  placed-timing placed-image routed-image flow-clean
+  placed-timing placed-image routed-image unit-image flow-clean
 
 synth:
 	$(FLOW_ORFS) synth
@@ -94,6 +94,15 @@ routed-image:
 placed-image:
 	cd $(FLOW_ROOT) && echo 'read_db $(PLACED_ODB); write_def build/flow/placed.def' | $(FLOW_OPENROAD)
 	cd $(FLOW_ROOT) && klayout -zz -r flow/image.py
+
+# Placed cells coloured by unit, from DPI_DB
+unit-image:
+	cd $(FLOW_ROOT) && DPI_DB=$(or $(DPI_DB),$(PLACED_ODB)) DPI_CELLS=build/flow/unit_cells.txt \
+	  $(FLOW_OPENROAD) flow/unit_cells.tcl
+	cd $(FLOW_ROOT) && DPI_CELLS=build/flow/unit_cells.txt DPI_IMAGE=build/flow/units.png DPI_WIDTH=2000 \
+	  klayout -zz -r flow/unit_image.py
+	cd $(FLOW_ROOT) && DPI_CELLS=build/flow/unit_cells.txt DPI_IMAGE=build/flow/units_small.png DPI_WIDTH=1000 \
+	  klayout -zz -r flow/unit_image.py
 
 flow-clean:
 	$(FLOW_ORFS) clean_all
