@@ -189,6 +189,12 @@ The kit's slow-corner clock-to-output is 5.26 to 5.39 ns on the 256x32 macros, 6
 With the 5% late derate the carry macros reach 7.03 ns.
 Of the 8.0 ns period the setup uncertainty takes 0.24 ns and a flop's setup about 0.1 ns, which leaves about 0.6 ns, and 0.2 ns more when the macro's clock arrives 0.2 ns ahead of its read flops.
 So every read data bit goes straight into a flop beside the macro's pin edge, with no logic between, and every SRAM clock pin is placed at least 0.2 ns ahead of its read flops on the tree.
+After global placement each read flop is moved in front of its DOUT pin, just outside the SRAM's 10 um halo (``flow/read_flops.tcl``).
+
+The floorplan check allows at most 100 um from a DOUT pin to every flop that captures it, counted as x plus y from pin to pin.
+The flow estimates signal wires at 0.173 fF/um, so 100 um of wire adds about 17 fF to the pin's load.
+Between 5 and 34 fF of load the 512x32 macro's slow-corner clock-to-output grows by 2.3 ps/fF, so the wire costs about 40 ps, under a tenth of the 0.6 ns left to the read flop.
+The load stays far below the pin's limit of 64 fF, and 100 um is more than twice the distance of a flop placed in front of its pin (at most 46 um in run r28), so the limit passes every flop in its place and fails one that was left elsewhere.
 The early clock also eases the macros' input hold of up to 1.0 ns.
 The macros' input setup is negative, so their address and control pins have several nanoseconds to spare.
 

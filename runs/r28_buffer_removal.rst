@@ -81,3 +81,25 @@ Global route ended without overflow, detailed routing with no violation, and the
 - DRC (main rule decks), LVS (12 of 12 items) and the rtl check (7 of 7 items) pass. The rtl check, which failed on r26's final database with signoff 1.6 and earlier, passes on r28's final database with signoff 1.6d, so its two tool rows are removed from the pending list; ``make rtl-placed`` stays as a check of the placed database.
 
 Sign-off: ``SIGNOFF FAIL dpi (not signed off): 26 passed; failed: clocks, electrical; open: slack``. Hold slack +0.057 ns, power 59.8 mW, 98,655 cells in the netlist with buffers and ties; faults, goals, mutants and coverage pass (``runs/signoff.csv``).
+
+Floorplan check items added later
+---------------------------------
+
+The floorplan check was later run on this run's databases with two changes: placed utilization is held to 52% +- 1 point instead of +- 5, and the routed figure is printed without a judgement; and a new item per SRAM measures from each DOUT pin to every flop that captures it, through any logic, against 100 um (the design plan, Read margin).
+The commands were ``DPI_DB=<r28>/3_place.odb openroad -exit scripts/check_floorplan.tcl`` and the same with ``6_final.odb``.
+
+::
+
+  check: PASS utilization: 52.9% (cells 1152166 um2, SRAMs 1245441 um2), 52% +- 1 wanted
+  check: FAIL read/u_carry2: 32 DOUT pins in use (0 unused), 9 over 100 um, worst B_DOUT[7] 889.5 um to u_carry2.rd_data\[7\]$_DFF_P_/D
+  check: FAIL read/u_rule1: 64 DOUT pins in use (0 unused), 1 over 100 um, worst A_DOUT[24] 512.8 um to u_rule1.rd_data\[24\]$_DFF_P_/D
+  check: 101 passed, 2 failed
+
+On the final database utilization is reported as 55.9% routed (cells 1,290,015 um2), and the same two items fail with the same distances (100 passed, 2 failed).
+The other seven SRAMs have every read flop within 46 um of its pin; 26 of ``u_ctx_parse``'s 32 DOUT pins drive nothing.
+
+The ten far pins are ``u_carry2``'s B_DOUT[6] to [13] and [15] (599 to 890 um, B_DOUT[13] 676 um) and ``u_rule1``'s A_DOUT[24] (513 um).
+In the database that global placement writes (``3_3_place_gp.odb``) each of these pins already drives a buffer (``place*``) from the design repair that timing-driven global placement keeps, and its flop lies as far away as in the final database.
+``flow/read_flops.tcl`` moves only a flop that sits on the DOUT net itself, and its log line reads ``place: 348 read-data flops moved to their SRAM pins``, ten short of the 358 pins in use.
+Placement's design repair later put long-wire buffers (``wire*``) on seven of them. B_DOUT[13] drives a ``sg13g2_buf_16`` about 190 um from the pin, and it is the pin over its capacitance limit in sign-off.
+The flow was not changed, so the read distance stays an open miss.

@@ -340,5 +340,6 @@ The project's own checks were each seen to fail once on a deliberate fault (the 
 - ``flow/open_nets.tcl``, which stops the ECO on a signal net without wires, failed on r14's final database (``open_nets: FAIL 29 nets without wires``) and passes on r13's (record r14).
 - The floorplan check's SRAM gap items, added for the well spacing, failed on r12's routed database (``spacing/u_carry0: 0.43 um to u_carry1``, ``spacing/u_req: 1.44 um to u_rule1``) and pass on r13's (record r13).
 - ``make check-clock-fault`` moves ``u_rule0``'s clock pin onto the leaf net of one of its read flops (``tests/faults/sram_late.tcl``) and runs the clock check on the copy. On the tree database of commit 8673247, where ``u_rule0`` led by more than 0.2 ns, its lead became -0.027 ns and the check failed. On r12's routed database, where it already misses at 0.043 ns, the lead became -0.104 ns.
+- ``make check-floorplan-fault`` moves the read flop of ``u_rule0``'s A_DOUT[0] 300 um west on a copy of the placed database (``tests/faults/far_read_flop.tcl``) and runs the floorplan check on it. On r28's placed database, where ``u_rule0`` passes at 38.2 um, the check printed ``check: FAIL read/u_rule0: 64 DOUT pins in use (0 unused), 1 over 100 um, worst A_DOUT[0] 321.4 um`` (record r28).
 - The reference model's self-test fails on a wrong CRC check value (``test_wrong_crc_is_rejected``), and ``make cases-check`` exits 2 when a case file differs from the generator's output.
 - ``make prove-flags-fault`` runs the aligner's count flag proof with a reference sum that is off by one (``-DFAULT``), and the proof failed with ``SAT proof finished - model found: FAIL!`` (record r26).

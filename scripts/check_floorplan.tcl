@@ -5,7 +5,8 @@ set database [expr {[info exists ::env(DPI_DB)] ? $::env(DPI_DB) : "build/flow/p
 set config [expr {[info exists ::env(DPI_CONFIG)] ? $::env(DPI_CONFIG) : "flow/config.mk"}]
 
 set utilization_target 52.0
-set utilization_tolerance 5.0
+set utilization_tolerance 1.0
+set read_distance_limit 100.0
 set balance_limit 0.10
 set top_signal_layer Metal5
 
@@ -79,9 +80,24 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
-  [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2), %.0f%% +- %.0f wanted" \
-    $utilization $cell_area $macro_area $utilization_target $utilization_tolerance]
+set areas [format "cells %.0f um2, SRAMs %.0f um2" $cell_area $macro_area]
+
+# Judge the figure at placement only. The clock tree and the ECO add cells
+# after it, so a routed database's figure is printed for the record.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  puts [format "check: NOTE utilization: %.1f%% routed (%s), reported only, %.0f%% +- %.0f is held at placement" \
+    $utilization $areas $utilization_target $utilization_tolerance]
+} else {
+  result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
+    [format "%.1f%% (%s), %.0f%% +- %.0f wanted" $utilization $areas $utilization_target $utilization_tolerance]
+}
 
 # Find each SRAM by master type and instance name.
 set srams [dict create]
@@ -237,6 +253,77 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {$intruders == 0}] keepout/cells "$intruders cells inside an SRAM's keep-out"
+
+# Read flops beside the DOUT pins
+# Walk forward from each DOUT pin through any logic to the flops that
+# capture it, and measure from the pin to the farthest capture pin.
+proc capture_pins {iterm} {
+  set found {}
+  set seen {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        if {[[$cell getMaster] isSequential]} {
+          lappend found $load
+          continue
+        }
+        if {[dict exists $seen [$cell getName]]} continue
+        dict set seen [$cell getName] 1
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+proc centre {iterm} {
+  set bbox [$iterm getBBox]
+  return [list [um [expr {([$bbox xMin] + [$bbox xMax]) / 2}]] [um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]]
+}
+dict for {name inst} $srams {
+  set pins 0
+  set unused 0
+  set far 0
+  set worst -1.0
+  set worst_text "no DOUT pin reaches a flop"
+  set lost {}
+  foreach iterm [$inst getITerms] {
+    set port [[$iterm getMTerm] getName]
+    if {![string match *DOUT* $port] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getITerms]] == 1} {
+      incr unused
+      continue
+    }
+    incr pins
+    set captures [capture_pins $iterm]
+    if {[llength $captures] == 0} {
+      lappend lost $port
+      continue
+    }
+    lassign [centre $iterm] px py
+    set farthest 0.0
+    foreach capture $captures {
+      lassign [centre $capture] fx fy
+      set distance [expr {abs($fx - $px) + abs($fy - $py)}]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_text [format "%s %.1f um to %s/%s" $port $distance [[$capture getInst] getName] [[$capture getMTerm] getName]]
+      }
+    }
+    if {$farthest > $read_distance_limit} { incr far }
+  }
+  set ok [expr {$pins > 0 && [llength $lost] == 0 && $far == 0}]
+  result $ok read/$name [format "%d DOUT pins in use (%d unused), %d over %.0f um, worst %s%s" \
+    $pins $unused $far $read_distance_limit $worst_text \
+    [expr {[llength $lost] ? ", no flop behind [lrange $lost 0 3]" : ""}]]
+}
 
 # Pin sides
 proc pin_place {name} {

@@ -5,7 +5,7 @@ CHECKS_FAULTS := $(CHECKS_DIR)/faults
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 XCHECK_NETLIST ?= build/flow/results/ihp-sg13g2/dpi/base/1_2_yosys.v
 
-.PHONY: scan-shift scan-shift-final xcheck scan-shift-fault xcheck-fault check-clock-fault
+.PHONY: scan-shift scan-shift-final xcheck scan-shift-fault xcheck-fault check-clock-fault check-floorplan-fault
 
 # shift a pattern through every chain of the placed netlist
 scan-shift:
@@ -59,6 +59,21 @@ check-clock-fault:
 	  echo "check-clock-fault: PASS, the check reports the late SRAM clock"; \
 	else \
 	  echo "check-clock-fault: FAIL, the check did not report the late SRAM clock"; exit 1; \
+	fi
+
+# run the floorplan check on a copy of the placed database with one read flop far from its SRAM pin
+check-floorplan-fault:
+	mkdir -p $(CHECKS_FAULTS)
+	echo 'read_db $(PLACED_ODB); source tests/faults/far_read_flop.tcl; write_db $(CHECKS_FAULTS)/far_read_flop.odb' \
+	  | $(CHECKS_OPENROAD) > $(CHECKS_FAULTS)/far_read_flop.log 2>&1
+	grep '^fault:' $(CHECKS_FAULTS)/far_read_flop.log
+	DPI_DB=$(CHECKS_FAULTS)/far_read_flop.odb $(CHECKS_OPENROAD) scripts/check_floorplan.tcl \
+	  > $(CHECKS_FAULTS)/check_floorplan.log 2>&1 || true
+	grep '^check: .* read/u_rule0' $(CHECKS_FAULTS)/check_floorplan.log
+	@if grep -q '^check: FAIL read/u_rule0' $(CHECKS_FAULTS)/check_floorplan.log; then \
+	  echo "check-floorplan-fault: PASS, the check reports the far read flop"; \
+	else \
+	  echo "check-floorplan-fault: FAIL, the check did not report the far read flop"; exit 1; \
 	fi
 
 .PHONY: prove-flags prove-flags-fault
