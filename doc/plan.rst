@@ -4,7 +4,7 @@ Design plan
 ``dpi`` is the deep-inspection engine of a two-port Gigabit Ethernet firewall for industrial control networks.
 It sits between the flow classifier and the packet buffer, which holds every segment until its verdict.
 The block follows S7comm over TPKT/COTP and OPC UA binary sessions, checks every read, write and call item against a rule table, matches responses to the requests that were allowed, and returns one verdict per segment in arrival order.
-It is one flat level, ``dpi``, built in IHP SG13G2 at a 125 MHz core clock with about 31,000 standard cells and nine SRAM macros.
+It is one flat level, ``dpi``, built in IHP SG13G2 at a 125 MHz core clock with about 46,500 logic cells and nine SRAM macros.
 The behaviour at its ports and registers is in the interface specification, and this page covers how the block is built and why its sizes and margins are what they are.
 
 Clocks, resets and modes
@@ -341,12 +341,16 @@ Chains are ordered by placement, and none mixes clocks or ends on a synchronizer
 Size
 ----
 
+The planned size is about 46,500 logic cells, without buffers and ties, with ``COLLISION_DEPTH`` at 8.
+That is the measured count: the final netlist of run r26 holds 46,474 (sign-off's size check), and run r28 has the same RTL.
+The first plan put the block at 31,000 cells, estimated per unit before the RTL was written, and the table keeps that estimate beside the synthesized counts.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Unit
-     - Planned cells
+     - First estimate
      - Synthesized cells, r04
      - Synthesized cells, r28
    * - intake
@@ -389,9 +393,16 @@ Size
 The synthesized counts come from the flow's hierarchical mapping (``make synth-units``), which counts the buffers that ABC inserts and the flat flow later removes: the r04 column on the RTL of run r04, the r28 column on the RTL of runs r26 to r28 (commit 12ab388). The totals add the eight units; in r28 the SRAM wrappers, the reset synchronizers and the top's own cells add 433 more.
 The flat placed netlist of r04 held about 56,300 logic cells without buffers and ties; the final netlist of r26 holds 46,474 (sign-off's size check).
 
+The aligner makes up most of the difference.
+In the r28 column the eight units exceed the first estimate by 26,241 cells, and 13,940 of those are the aligner's (16,940 against 3,000).
+The estimate gave the aligner only its byte multiplexers and the decoder the protocol decoding (9,000).
+The walk that finds the field ends was then built in the aligner's stage, to keep the field loop to one register (see The field loop), and it is worked out for all four start lanes at once, with the small-value flags of every count source formed ahead for each start lane.
+So the aligner holds several copies of the walk, and the decoder came in under its estimate.
+The intake, the framer and the verdict exceed their estimates by 6,893, 5,059 and 2,719 cells.
+
 ``COLLISION_DEPTH`` (accepted 8 to 32, planned 16) is the sizing parameter.
 Each entry costs about 140 cells, and lookups search all entries in one cycle, so throughput does not depend on it.
-The first synthesis came to about twice the planned count, mostly in the aligner, so the parameter is set to 8, the value nearest 31,000 cells.
+The first synthesis came to about twice the first estimate, mostly in the aligner, so the parameter is set to 8, its smallest accepted value.
 Each session still has eight entries of its own before it spills to the store.
 
 Verification
