@@ -1,8 +1,174 @@
 Integration notes
 =================
 
-These notes are for you if you place ``dpi`` in the chip.
-The block's behaviour is in the interface specification, and its floorplan and clocking in the design plan.
+``dpi`` sits between the flow classifier and the packet buffer of the firewall chip.
+It is a hard block of 2,626.56 by 1,761.48 um in IHP SG13G2, with its signal pins on Metal3 and Metal4 at the die edge and its supply pins on TopMetal1.
+These notes are for you if you place it in the chip.
+The behaviour at the ports and registers is in the interface specification, and the floorplan and clocking in the design plan.
+
+Revisions
+---------
+
+The block comes in two revisions that share the RTL, the floorplan and the SRAM placement.
+The second revision, the ECO revision, changes only the budgets of two interfaces and the edge of the event pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Base revision
+     - Second revision
+   * - Intake budget, ``in_*``
+     - 3.2 ns
+     - 4.0 ns
+   * - Verdict budget, ``vd_*``
+     - 3.6 ns
+     - 4.4 ns
+   * - Event pins, ``ev_*``
+     - north edge, east end
+     - north third of the east edge
+
+Every other pin, budget, clock target and supply rule is the same in both.
+The figures on this page were measured on the base revision (run r28, commit ef61b40), and the second revision has not been run yet.
+
+Pins
+----
+
+Each revision's exact pin positions are in the pin table that ``make views`` writes with that revision's views, in a ``pins.*`` file under ``build/views/``.
+Take positions from that table, because the summary below gives only edges and order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 12 48
+
+   * - Interface
+     - Edge
+     - Layer
+     - Place
+   * - intake ``in_*``
+     - west
+     - Metal3
+     - Centred on the channel between ``u_ctx_parse`` and ``u_ctx_seq``, 1.68 um pitch.
+   * - verdict ``vd_*``
+     - east
+     - Metal3
+     - Centred on the policy channel between ``u_rule1`` and ``u_rule0``, 3.36 um pitch.
+   * - event ``ev_*``, base
+     - north
+     - Metal4
+     - Ending 50 um short of the north-east corner, 3.36 um pitch.
+   * - event ``ev_*``, second revision
+     - east
+     - see its pin table
+     - North third of the east edge.
+   * - ``clk_core``, ``rst_core_n``
+     - south
+     - Metal4
+     - From x = 50 um, 10.08 um apart.
+   * - ``clk_cfg``, ``rst_cfg_n``
+     - south
+     - Metal4
+     - 60 um east of ``u_carry3``, 10.08 um apart.
+   * - register port ``cfg_*``
+     - south
+     - Metal4
+     - 30 um east of ``clk_cfg``, 3.36 um pitch.
+   * - test ports
+     - south
+     - Metal4
+     - 20 um east of the register port, 3.36 um pitch.
+
+West and east pins are 0.8 by 0.3 um, and north and south pins 0.3 by 0.8 um, each on a routing track.
+
+Clocks
+------
+
+``clk_core`` (125 MHz) and ``clk_cfg`` (50 MHz) are asynchronous to each other.
+Both trees are built to a mean insertion delay of 2.7 ns at the slow corner, with at most 0.6 ns of skew over every flop and SRAM clock pin.
+Balance the neighbours' trees to the same 2.7 ns, because the port budgets below assume that both ends of a path are clocked at the mean arrival.
+
+The present layout does not meet these targets for ``clk_core``.
+The figures below are run r28's, from the own clock check (``make check-clock``, every sink, SRAMs included) and from sign-off's port skew item (port registers only).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, run r28
+     - Target
+     - ``clk_core``
+     - ``clk_cfg``
+   * - Mean insertion delay, slow corner
+     - 2.7 +/- 0.15 ns
+     - 2.864 ns
+     - 2.724 ns
+   * - Mean insertion delay, typical / fast corner
+     -
+     - 1.912 / 1.375 ns
+     - 1.739 / 1.197 ns
+   * - Skew over every sink, slow / typical / fast
+     - at most 0.6 ns
+     - 1.160 / 0.833 / 0.666 ns
+     - 0.054 / 0.041 / 0.024 ns
+   * - Port register spread, slow corner
+     - 0.5 ns (``clk_core``), 0.6 ns (``clk_cfg``)
+     - 0.505 ns about a mean of 2.928 ns
+     - 0.028 ns about a mean of 2.733 ns
+
+At the slow corner the latest ``clk_core`` port register is ``u_verdict.vd_data[3]`` at 3.433 ns, and 11 of the 266 port registers lie more than 0.5 ns from the mean.
+Allow for that spread on the verdict interface until the tree is closed.
+
+Port budgets
+------------
+
+A budget is the part of the clock period that belongs to the logic outside the block.
+It counts from the mean clock arrival at the block's registers, as the constraints (``constraints/dpi.sdc``) set it.
+For an input, your register's clock-to-output and your wires to the pin must fit in the budget after that mean arrival, and the block uses the rest of the period.
+For an output, the block delivers the signal at the pin by the period less the budget, and your wires and your register's setup must fit in the budget.
+Hold counts from the same mean arrival, with a minimum delay of zero outside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 16 17 17
+
+   * - Interface
+     - Clock
+     - Period
+     - Budget, base
+     - Budget, second revision
+   * - intake ``in_*``
+     - ``clk_core``
+     - 8.0 ns
+     - 3.2 ns
+     - 4.0 ns
+   * - verdict ``vd_*``
+     - ``clk_core``
+     - 8.0 ns
+     - 3.6 ns
+     - 4.4 ns
+   * - event ``ev_*``
+     - ``clk_core``
+     - 8.0 ns
+     - 4.0 ns
+     - 4.0 ns
+   * - register port ``cfg_*``
+     - ``clk_cfg``
+     - 20.0 ns
+     - 9.0 ns
+     - 9.0 ns
+   * - scan ``scan_*``, ``test_mode``
+     - chain clock
+     - 40 ns
+     - 10 ns
+     - 10 ns
+
+The block was timed with every input driven by an ``sg13g2_buf_4`` and every output loaded with 10 fF.
+A weaker driver or a heavier load takes time out of the budget.
+The timing views carry no input drivers, so your own timing adds them once.
+
+The present layout misses 125 MHz inside the block at the slow corner, by 1.30 ns in the aligner's word walk, and meets it at the typical and fast corners (run r28).
+The paths across the block's edge were not read out one by one in r28.
 
 Resets
 ------
@@ -10,53 +176,24 @@ Resets
 Reset the flow classifier and the packet buffer whenever you reset this block with ``rst_core_n``.
 The block drops the segments in flight at a core reset and treats the next beat it accepts as the first beat of a segment.
 A classifier that resumed in mid-segment would therefore shift every later verdict onto the wrong segment.
+After the reset an initialization sweep of 512 cycles runs, during which ``in_tready``, ``vd_valid`` and ``ev_valid`` stay low and register accesses wait.
 
 ``rst_cfg_n`` may be asserted alone at any time.
 The access in progress is then dropped, or completed with no acknowledge, never performed with other data.
 
-Clocks
-------
+Software rules
+--------------
 
-``clk_core`` (125 MHz) enters at the south-west corner and ``clk_cfg`` (50 MHz) on the south edge.
-The two are asynchronous.
-Both trees are built to a mean insertion delay of 2.7 ns at the slow corner with at most 0.6 ns of skew, so that the block's port registers line up with neighbours balanced to the same figure.
-The port budgets count from that mean arrival.
-In the present layout clk_core's mean is 2.873 ns with 1.147 ns of skew at the slow corner (the own clock check), and its port registers lie within 0.499 ns of their mean of 2.938 ns (sign-off's port skew item, run r26).
+The driver must pause the block and let it drain before it reopens a session-direction, changes the hash seeds or reloads the rule table:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 20 30
+#. Set ``CONTROL.pause``. The intake stops at the next segment boundary.
+#. Wait for ``STATUS.drained``, which says that every accepted segment has its verdict.
+#. Make the writes (``SEQ`` and ``SESSION``, or the seeds and the rule table).
+#. Clear ``CONTROL.pause``.
 
-   * - Interface
-     - Clock
-     - Budget, base
-     - Budget, second revision
-   * - intake ``in_*``
-     - ``clk_core``
-     - 3.2 ns
-     - 4.0 ns
-   * - verdict ``vd_*``
-     - ``clk_core``
-     - 3.6 ns
-     - 4.4 ns
-   * - event ``ev_*``
-     - ``clk_core``
-     - 4.0 ns
-     - 4.0 ns
-   * - register port ``cfg_*``
-     - ``clk_cfg``
-     - 9.0 ns
-     - 9.0 ns
-   * - scan ``scan_*``
-     - test clock, 40 ns
-     - 10 ns
-     - 10 ns
-
-Drive every input with the strength of ``sg13g2_buf_4`` or less, and keep each output's load near 10 fF.
-
-The present layout does not meet 125 MHz at the slow corner.
-Its worst setup paths lie inside the block, in the aligner's word walk, and miss by 1.61 ns at the slow corner. The typical and fast corners meet the clock (run r26).
-In run r16, of the paths across the block's edge only ``ev_ready`` into the event queue's count missed its budget, by 0.08 ns at the slow corner; the paths across the edge were not read out of r26 one by one.
+The RTL does not keep this rule for you.
+A blocked bit acts on a segment's first beat and again when its verdict is made, so clearing it while a later segment of the denied session-direction is in flight lets that segment pass and complete the denied PDU (finding M1 of the design review, shown by the message model).
+A single rule may be written under traffic, because it changes in one memory cycle and each lookup sees either the old or the new rule (finding S4).
 
 Test
 ----
@@ -68,9 +205,24 @@ In the scan modes both clocks run at 40 ns and ``test_mode`` takes each reset st
 Power
 -----
 
-The block's supply pins are its TopMetal1 vertical straps.
-Feed them where your TopMetal2 straps cross them, and leave TopMetal2 over the block to the chip.
-The block keeps its own static drop within 3% per rail, which is its share of the chip's budget.
-That figure assumes east-west TopMetal2 straps of each rail every 201.6 um across the block, with VDD and VSS 100.8 um apart.
-Wider spacing raises the drop, so tell the block's owner if your grid is sparser.
+The block's supply pins are its TopMetal1 straps, 6 um wide, running the full core height.
+There are 26 of each net, VDD at x = 85.68 um and VSS at x = 35.28 um and every 100.8 um east of those.
+Leave TopMetal2 over the block to the chip, and feed each rail where your TopMetal2 straps cross the block's TopMetal1 straps of the same net.
 Signals use Metal1 to Metal5 only.
+
+The block's share of the static IR-drop limit is 3% per rail, and the chip's grid adds its own drop on top.
+Its sign-off assumes east-west TopMetal2 straps of each net every 201.6 um, VDD 50.4 um and VSS 151.2 um above the core's lower edge, so that the rails are 100.8 um apart.
+With that feed run r28's sign-off found 0.128% on VDD and 0.134% on VSS, the worst VSS point near the east edge.
+Wider strap spacing raises the drop, so tell the block's owner if your grid is sparser.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final database: Liberty timing models for the slow, typical and fast corners, an abstract LEF, the netlist, SPEF, SDC and GDS.
+Their limits are these:
+
+- The Liberty models are abstracts of the timing at the block's edge, each written in a session with one corner loaded. The paths inside the block are not in them, so the slow model does not show the block's own setup miss.
+- The clock latency is folded into the Liberty models, with zero source latency, so they carry r28's tree as it is, including the ``clk_core`` spread above.
+- The LEF is an abstract that blocks Metal1 to TopMetal1 over the whole block, and it holds no antenna values. Your antenna check therefore does not see the gates behind the block's inputs or the drivers behind its outputs, and the GDS must be checked for antennas at the chip level.
+- The IR-drop figures rest on the assumed TopMetal2 straps above. The feed points in the sign-off configuration (184 on VDD, 192 on VSS) were generated for a smaller core, and ``scripts/power_sources.tcl`` run on r28's floorplan gives 234 and 208. The analysis therefore left the easternmost TopMetal1 straps and the top VDD row unfed, so its figures err high, not low.
+- Power (59.8 mW in run r28) is an estimate at the typical corner from the bench's sustained workload, not a worst case.
