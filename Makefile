@@ -23,6 +23,7 @@ help:
 	@echo "make model         Murphi models (outside CI)"
 	@echo "make synth floorplan place   flow through global placement"
 	@echo "make check-floorplan         floorplan and scan targets on the placed database"
+	@echo "make unit-image    placement coloured by unit, from DPI_DB (default the placed database)"
 	@echo "make function      sign-off checks lock, design, bench, coverage and mutants"
 	@echo "make early         sign-off's early checks on the placed database"
 	@echo "make ci            everything that CI runs"
