@@ -1,6 +1,7 @@
 # Placement by unit
 
 import os
+import sys
 
 import pya
 
@@ -45,9 +46,11 @@ with open(source) as file:
             top.shapes(layers[fields[0]]).insert(box)
             counts[fields[0]] += 1
         else:
-            raise SystemExit(f"unit_image: FAIL unknown group in {line.strip()}")
+            print(f"unit_image: FAIL unknown group in {line.strip()}")
+            sys.exit(1)
 if not srams or sum(counts.values()) == 0:
-    raise SystemExit(f"unit_image: FAIL {source} holds no cells or no SRAMs")
+    print(f"unit_image: FAIL {source} holds no cells or no SRAMs")
+    sys.exit(1)
 
 # Outline the core and the SRAMs, with their names
 def letter(text, x, y, height):

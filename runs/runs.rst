@@ -2,6 +2,7 @@ Runs
 ====
 
 Each row is one flow run that decided something, newest last.
+``runs/history.rst`` tells how placed and routed timing moved from r16 to r28 and which RTL changes were made since freeze.
 WNS and TNS are clk_core setup at the slow corner in the functional mode, with 5% derates, ideal clocks and parasitics estimated from placement (``make placed-timing``).
 Hold, routing overflow and DRC are not measured before routing.
 
