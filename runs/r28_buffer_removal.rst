@@ -85,7 +85,9 @@ Sign-off: ``SIGNOFF FAIL dpi (not signed off): 26 passed; failed: clocks, electr
 Floorplan check items added later
 ---------------------------------
 
-The floorplan check was later run on this run's databases with two changes: placed utilization is held to 52% +- 1 point instead of +- 5, and the routed figure is printed without a judgement; and a new item per SRAM measures from each DOUT pin to every flop that captures it, through any logic, against 100 um (the design plan, Read margin).
+The floorplan check was later run on this run's databases with two changes.
+Placed utilization is held to 52% +- 1 point instead of +- 5, and the routed figure is printed without a judgement.
+A new item per SRAM measures from each DOUT pin to every flop that captures it, through any logic, against 100 um (the design plan, Read margin).
 The commands were ``DPI_DB=<r28>/3_place.odb openroad -exit scripts/check_floorplan.tcl`` and the same with ``6_final.odb``.
 
 ::
@@ -96,7 +98,7 @@ The commands were ``DPI_DB=<r28>/3_place.odb openroad -exit scripts/check_floorp
   check: 101 passed, 2 failed
 
 On the final database utilization is reported as 55.9% routed (cells 1,290,015 um2), and the same two items fail with the same distances (100 passed, 2 failed).
-The other seven SRAMs have every read flop within 46 um of its pin; 26 of ``u_ctx_parse``'s 32 DOUT pins drive nothing.
+The other seven SRAMs have every read flop within 46 um of its pin, and 26 of ``u_ctx_parse``'s 32 DOUT pins drive nothing.
 
 The ten far pins are ``u_carry2``'s B_DOUT[6] to [13] and [15] (599 to 890 um, B_DOUT[13] 676 um) and ``u_rule1``'s A_DOUT[24] (513 um).
 In the database that global placement writes (``3_3_place_gp.odb``) each of these pins already drives a buffer (``place*``) from the design repair that timing-driven global placement keeps, and its flop lies as far away as in the final database.
