@@ -1,13 +1,13 @@
 # Routed-database ECO
 
-# The stage between routing and fill, in four steps, each on wires that a
+# The stage between routing and fill, in three steps, each on wires that a
 # separate session extracted, because extraction in this session would leave
 # wires that the router can't read again. The design step sets the SRAM
 # clock leads again, gives far clock sinks local buffers and repairs fanout,
 # slew and capacitance on estimates. The slew step buffers the nets that
-# still miss on the extracted wires, and the setup step sizes and buffers
-# the paths that still miss. The hold step then repairs hold at both
-# corners on the wires of the steps before. Each places only its new and
+# still miss on the extracted wires, then sizes and buffers the paths that
+# still miss setup. The hold step then repairs hold at both corners on the
+# wires of the steps before. Each places only its new and
 # resized cells and routes the touched nets again.
 set step $::env(DPI_ECO_STEP)
 set results $::env(DPI_RESULTS)
@@ -58,8 +58,10 @@ if {$step eq "design"} {
 } elseif {$step eq "slew"} {
   source [file join [file dirname [info script]] slew_repair.tcl]
   ::dpi_repair_extracted_slew sg13g2_buf_8
-} elseif {$step eq "setup"} {
-  # Size, swap and buffer the paths that still miss on the extracted wires
+
+  # Size, swap and buffer the paths that still miss on the extracted wires.
+  # The new slew buffers' nets have no extracted wires, and few paths
+  # cross them.
   repair_timing -setup -skip_last_gasp -max_passes 40 -sequence "sizeup,swap,buffer,clone,split"
 } else {
   # Keep 0.1 ns of hold margin. Sign-off read a scan input's hold path

@@ -42,9 +42,9 @@ corner_spef = grep -q '^\*C_UNIT 1 PF$$' $(1).spef && \
   sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(1).spef > $(1)_slow.spef && \
   sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(1).spef > $(1)_fast.spef
 
-# ECO on the routed database in four steps, design repair on estimates,
-# then slew, setup and hold repair, each on wires extracted in a session of
-# its own
+# ECO on the routed database in three steps, design repair on estimates,
+# slew and setup repair, and hold repair, each on wires extracted in a
+# session of its own
 ECO_STAMP := $(FLOW_RESULTS)/5_route_eco.done
 ECO_ENV = DPI_RESULTS=$(FLOW_RESULTS) DPI_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/dpi/base \
   DPI_SDC=constraints/dpi.sdc FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 \
@@ -53,7 +53,7 @@ ECO_ENV = DPI_RESULTS=$(FLOW_RESULTS) DPI_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g
 eco: route
 	@if [ ! -f $(ECO_STAMP) ] || [ $(FLOW_RESULTS)/5_route.odb -nt $(ECO_STAMP) ]; then \
 	  cd $(FLOW_ROOT) && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
-	  for step in design slew setup hold; do \
+	  for step in design slew hold; do \
 	    $(ECO_ENV) $(FLOW_OPENROAD) flow/eco_extract.tcl > $(FLOW_WORK)/eco_extract_$$step.log 2>&1 && \
 	    $(call corner_spef,$(FLOW_RESULTS)/5_route) && \
 	    $(ECO_ENV) DPI_ECO_STEP=$$step $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_WORK)/eco_$$step.log 2>&1 && \
