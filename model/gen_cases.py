@@ -415,6 +415,8 @@ class Case:
         self.model = Model(strict=strict)
         self.words = []
         self.segments = 0
+        self.rows = [list(self.model.counters)]
+        self.peeks = 0
 
     # stim words
 
@@ -435,7 +437,9 @@ class Case:
             chunk = data[start:start + 4]
             self.words.append(self.beat_word(session, direction, seq, chunk, start + 4 >= len(data)))
         self.segments += 1
-        return self.model.segment(session, direction, seq & MASK32, data)
+        verdict = self.model.segment(session, direction, seq & MASK32, data)
+        self.rows.append(list(self.model.counters))
+        return verdict
 
     def stream(self, session, direction, data, cuts=(), seq=None):
         """Send data cut at the given offsets; return the verdict words."""
@@ -455,6 +459,12 @@ class Case:
         mask &= known
         self.words.append((OP_READ << 120) | ((address & 0xFFFF) << 64) | (mask << 32) | (value & mask))
         return value
+
+    def peek(self, n):
+        """Read counter n under traffic, without a drain."""
+        assert all(self.model.counter_known), "counter read under traffic with a counter the model cannot know"
+        self.words.append((OP_PEEK << 120) | (counter_addr(n) << 64))
+        self.peeks += 1
 
     def idle(self, cycles):
         self.words.append((OP_IDLE << 120) | cycles)
@@ -549,7 +559,10 @@ class Case:
         dump("stim.mem", words, 32)
         dump("expect_vd.mem", self.model.verdicts, 8)
         dump("expect_ev.mem", self.model.events, 16)
-        dump("meta.mem", [len(words), len(self.model.verdicts), len(self.model.events)], 8)
+        rows = self.rows if self.peeks else []
+        if rows:
+            dump("expect_cnt.mem", [value for row in rows for value in row], 8)
+        dump("meta.mem", [len(words), len(self.model.verdicts), len(self.model.events), len(rows)], 8)
         return {
             "segments": self.segments,
             "verdicts": len(self.model.verdicts),
@@ -2044,6 +2057,77 @@ def case_tracker():
     expect(case.send(32, 1, tracker_response(32, 0x31)), UNSOLICITED)
     case.reopen(32, 1)
     case.read(counter_addr(CNT_REQUESTS))
+
+    # C6 and C7 of the pipeline model at the ports. A request PDU has at least 17 bytes, so two
+    # requests of one session-direction reach the tracker at least four cycles apart. A request
+    # and a response of one session whose references share a set stand in for the two
+    # requests: their one-word tails back to back reach the tracker two cycles apart, and with
+    # the second tail two words long, three cycles apart, which the policy's hold makes four.
+    # The response must remove the older request and leave the new one outstanding.
+    for second_words in (1, 2):
+        for response_first in (False, True):
+            session = 50 + 2 * (2 * (second_words - 1) + int(response_first))
+            old, new = 0x104, 0x108
+            expect(case.send(session, 0, tracker_request(session, old)), ALLOW)
+            case.idle(40)
+            request = tracker_request(session, new)
+            response = tracker_response(session, old)
+            second = 4 * second_words - 3
+            request_tail = second if response_first else 1
+            response_tail = 1 if response_first else second
+            expect(case.send(session, 0, request[:-request_tail]), ALLOW)
+            expect(case.send(session, 1, response[:-response_tail]), ALLOW)
+            case.idle(40)
+            tails = [(0, request[-request_tail:]), (1, response[-response_tail:])]
+            if response_first:
+                tails.reverse()
+            for direction, tail in tails:
+                expect(case.send(session, direction, tail), ALLOW)
+            case.idle(40)
+            expect(case.send(session, 1, tracker_response(session, new)), ALLOW)
+    case.read(REG_STORE_COUNT)
+
+    # C8: one-word tails back to back, each ending a request of another session, then the
+    # same with responses, so that the tracker takes an operation every other cycle
+    sessions = list(range(60, 76, 2))
+    for direction, make in ((0, tracker_request), (1, tracker_response)):
+        messages = [make(session, 0x200 + session) for session in sessions]
+        for session, message in zip(sessions, messages):
+            expect(case.send(session, direction, message[:-1]), ALLOW)
+        case.idle(40)
+        for session, message in zip(sessions, messages):
+            expect(case.send(session, direction, message[-1:]), ALLOW)
+        case.idle(40)
+    case.read(REG_STORE_COUNT)
+    for n in (CNT_REQUESTS, CNT_MATCHED, CNT_UNSOLICITED):
+        case.read(counter_addr(n))
+
+    # Counter reads under traffic. Each segment below moves every counter by at most one, and
+    # the bench checks each read against the model's counters after one of the verdicts made
+    # while the read was in flight. Each session-direction is denied at most once and then
+    # left alone, so no segment of it is in flight behind its block.
+    case.write(session_addr(98), case.model.session_bits[98] & ~SESSION_OPEN)
+    traffic = []
+    for k, session in enumerate(range(80, 98, 2)):
+        reference = 0x900 + session
+        traffic.append((session, 0, s7_setup_job(reference), None))
+        traffic.append((session, 1, s7_setup_ack(reference), None))
+        traffic.append((session, 0, s7_setup_job(reference + 1), 5))
+        if k % 3 == 0:
+            traffic.append((session, 0, s7_read_job(reference, [s7_item(AREA_DB, 11, k)]), None))
+        elif k % 3 == 1:
+            traffic.append((session, 1, s7_setup_ack(reference + 2), None))
+        else:
+            traffic.append((session, 0, b"\x04\x00\x00\x07", None))
+        traffic.append((98, k % 2, s7_setup_job(reference), None))
+    for number, (session, direction, data, offset) in enumerate(traffic):
+        seq = None if offset is None else case.model.sd[2 * session + direction].expected + offset
+        case.send(session, direction, data, seq=seq)
+        case.peek(number % NUM_COUNTERS)
+        case.idle(10)
+    case.write(session_addr(98), case.model.session_bits[98] | SESSION_OPEN)
+    for n in range(NUM_COUNTERS):
+        case.read(counter_addr(n))
 
     # aging
     period = 3000

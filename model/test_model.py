@@ -247,11 +247,27 @@ def test_cases_replay():
     for name in names:
         folder = os.path.join(CASES, name)
         stim = load(os.path.join(folder, "stim.mem"))
-        verdicts, events, mismatches = dm.Model(strict=False).run(stim)
+        model = dm.Model(strict=False)
+        rows = [list(model.counters)]
+        segment = model.segment
+
+        # keep the counters after each verdict, as the case's counter rows
+        def counted(*args, segment=segment, model=model, rows=rows):
+            verdict = segment(*args)
+            rows.append(list(model.counters))
+            return verdict
+
+        model.segment = counted
+        verdicts, events, mismatches = model.run(stim)
         assert verdicts == load(os.path.join(folder, "expect_vd.mem")), name
         assert events == load(os.path.join(folder, "expect_ev.mem")), name
         assert not mismatches, (name, mismatches[:3])
-        assert load(os.path.join(folder, "meta.mem")) == [len(stim), len(verdicts), len(events)], name
+        peeks = any(word >> 120 == dm.OP_PEEK for word in stim)
+        meta = load(os.path.join(folder, "meta.mem"))
+        assert meta == [len(stim), len(verdicts), len(events), len(rows) if peeks else 0], name
+        if peeks:
+            expected = [value for row in rows for value in row]
+            assert load(os.path.join(folder, "expect_cnt.mem")) == expected, name
 
 
 def main():

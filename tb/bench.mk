@@ -27,7 +27,7 @@ BENCH_RUNS := \
 
 BENCH_PERIOD_NS ?= 8.0
 
-.PHONY: bench-build bench-local bench-lint bench-latency-fault
+.PHONY: bench-build bench-local bench-lint bench-latency-fault bench-epoch bench-peek-fault
 
 # build the bench against the RTL and the kit SRAM models
 bench-build:
@@ -71,4 +71,25 @@ bench-latency-fault: bench-build
 	  echo "bench-latency-fault: the latency check fails at a limit of 11 cycles, as it should"; \
 	else \
 	  tail -5 $$log; echo "bench-latency-fault: FAILED, the latency check did not fail at a limit of 11 cycles"; exit 1; \
+	fi
+
+# C1 and C2 of the message model against its own rule; fails while finding M1 is open
+bench-epoch: bench-build
+	@log=$(BENCH_DIR)/run.test=epoch.log; \
+	$(BENCH_OBJ)/Vdpi_tb +test=epoch +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	grep 'MISS\|checked,\|^BENCH' $$log; \
+	grep -q '^BENCH PASS' $$log
+
+# see the counter reads under traffic fail against counter rows that are one too high
+bench-peek-fault: bench-build
+	@rm -rf $(BENCH_DIR)/peek_fault && mkdir -p $(BENCH_DIR)/peek_fault && \
+	cp -r tests/cases/tracker $(BENCH_DIR)/peek_fault/ && \
+	python3 -c 'import sys; print("\n".join(l if l.startswith("//") else "%08x" % (int(l, 16) + 1) for l in open(sys.argv[1]).read().splitlines()))' \
+	  tests/cases/tracker/expect_cnt.mem > $(BENCH_DIR)/peek_fault/tracker/expect_cnt.mem; \
+	log=$(BENCH_DIR)/run.peek_fault.log; \
+	$(BENCH_OBJ)/Vdpi_tb +test=tracker +cases=$(BENCH_DIR)/peek_fault +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'under traffic, expected the model' $$log && grep -q '^BENCH FAIL' $$log; then \
+	  echo "bench-peek-fault: the counter reads under traffic fail on wrong counter rows, as they should"; \
+	else \
+	  tail -5 $$log; echo "bench-peek-fault: FAILED, the counter reads under traffic passed wrong counter rows"; exit 1; \
 	fi

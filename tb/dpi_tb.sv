@@ -60,10 +60,12 @@ module dpi_tb;
   localparam logic [7:0] OP_IDLE  = 8'h04;
   localparam logic [7:0] OP_DRAIN = 8'h05;
   localparam logic [7:0] OP_WAIT  = 8'h06;
+  localparam logic [7:0] OP_PEEK  = 8'h07;
 
   localparam int STIM_DEPTH    = 1 << 19;
   localparam int VERDICT_DEPTH = 1 << 18;
   localparam int EVENT_DEPTH   = 1 << 18;
+  localparam int COUNT_DEPTH   = 1 << 16;
 
   localparam int SWEEP_CYCLES   = 512;
   localparam int WATCHDOG_LIMIT = 20000;
@@ -243,6 +245,7 @@ module dpi_tb;
   beat_t       current_beat;
   bit          presenting = 1'b0;
   bit          vd_hold = 1'b0;
+  bit          ev_block = 1'b0;
   int          spacing_left = 0;
 
   int          core_reset_cmd = 8;
@@ -287,8 +290,11 @@ module dpi_tb;
   logic [31:0]  expect_vd [VERDICT_DEPTH];
   logic [63:0]  expect_ev [EVENT_DEPTH];
   logic [31:0]  meta [4];
+  logic [31:0]  expect_cnt [COUNT_DEPTH];
   int           case_verdicts = 0;
   int           case_events = 0;
+  int           case_rows = 0;
+  int           peeks_checked = 0;
   int           ev_pointer = 0;
 
   // previous cycle, for the hold rules
@@ -418,7 +424,7 @@ module dpi_tb;
 
     // drive the ready inputs
     vd_ready = !vd_hold && !chance(vd_stall_pct);
-    ev_ready = !chance(ev_stall_pct);
+    ev_ready = !chance(ev_stall_pct) && !ev_block;
 
     // The stall draw above is made during the hold as well. The random sequence then stays as it is
     // without +ev_hold, and the events fall at the same cycles.
@@ -604,6 +610,7 @@ module dpi_tb;
     logic [31:0] expected;
     bit          check;
     bit          after_ready;
+    bit          peek;
   } cfg_op_t;
 
   cfg_op_t     cfg_q[$];
@@ -737,6 +744,24 @@ module dpi_tb;
         ((cfg_rdata & cfg_current.mask) !== (cfg_current.expected & cfg_current.mask)))
       fail($sformatf("register read mismatch at %h: expected %h (mask %h), got %h",
                      cfg_current.addr, cfg_current.expected, cfg_current.mask, cfg_rdata));
+    if (cfg_current.peek) check_peek(id, cfg_current.addr, cfg_rdata);
+  endfunction
+
+  // A counter read under traffic must equal the model's value after one of the verdicts made
+  // between the request and the acknowledge. Each case segment moves a counter by at most one.
+  function automatic void check_peek(int id, logic [15:0] addr, logic [31:0] value);
+    int n = int'(addr - REG_COUNTER) / 4;
+    int low = cfg_verdicts_at_req[id];
+    int high = cfg_firsts_at_ack[id];
+    bit found = 1'b0;
+    if (high > case_rows - 1) high = case_rows - 1;
+    for (int v = low; v <= high; v++) begin
+      if (expect_cnt[v * NUM_COUNTERS + n] == value) found = 1'b1;
+    end
+    if (!found)
+      fail($sformatf("counter %0d read %0d under traffic, expected the model's value after verdict %0d to %0d (%0d to %0d)",
+                     n, value, low, high, expect_cnt[low * NUM_COUNTERS + n], expect_cnt[high * NUM_COUNTERS + n]));
+    peeks_checked++;
   endfunction
 
   typedef logic [7:0] bytes_t[$];
@@ -763,8 +788,9 @@ module dpi_tb;
 
     function automatic int cfg_post(bit we, logic [15:0] addr, logic [31:0] wdata,
                                     logic [31:0] expected, logic [31:0] mask, bit check,
-                                    bit after_ready = 1'b0);
+                                    bit after_ready = 1'b0, bit peek = 1'b0);
       cfg_op_t op;
+      op.peek = peek;
       op.id = cfg_next_id;
       cfg_next_id++;
       op.we = we;
@@ -857,12 +883,23 @@ module dpi_tb;
       words = int'(meta[0]);
       case_verdicts = int'(meta[1]);
       case_events = int'(meta[2]);
-      if (words < 1 || words > STIM_DEPTH || case_verdicts > VERDICT_DEPTH || case_events > EVENT_DEPTH) begin
-        fail($sformatf("case %s does not fit the bench: %0d stimulus words, %0d verdicts, %0d events",
-                       name, words, case_verdicts, case_events));
+      case_rows = int'(meta[3]);
+      if (words < 1 || words > STIM_DEPTH || case_verdicts > VERDICT_DEPTH || case_events > EVENT_DEPTH ||
+          case_rows * NUM_COUNTERS > COUNT_DEPTH) begin
+        fail($sformatf("case %s does not fit the bench: %0d stimulus words, %0d verdicts, %0d events, %0d counter rows",
+                       name, words, case_verdicts, case_events, case_rows));
         return;
       end
       $readmemh({folder, "/stim.mem"}, stim, 0, words - 1);
+
+      // counter values after each verdict, for reads under traffic
+      if (case_rows > 0) begin
+        if (!file_exists({folder, "/expect_cnt.mem"})) begin
+          fail($sformatf("case %s reads counters under traffic, but %s/expect_cnt.mem is missing", name, folder));
+          return;
+        end
+        $readmemh({folder, "/expect_cnt.mem"}, expect_cnt, 0, case_rows * NUM_COUNTERS - 1);
+      end
       if (case_verdicts > 0) $readmemh({folder, "/expect_vd.mem"}, expect_vd, 0, case_verdicts - 1);
       if (case_events > 0) $readmemh({folder, "/expect_ev.mem"}, expect_ev, 0, case_events - 1);
       $display("[%s] %s: case %s, %0d stimulus words, %0d verdicts and %0d events to check", now(), test_name,
@@ -906,6 +943,10 @@ module dpi_tb;
           OP_DRAIN: begin
             drain();
           end
+          OP_PEEK: begin
+            if (case_rows == 0) fail($sformatf("counter read under traffic in stimulus word %0d, but the case has no counter rows", pc));
+            void'(cfg_post(1'b0, word[79:64], 32'h0, 32'h0, 32'h0, 1'b0, 1'b0, 1'b1));
+          end
           OP_END: begin
             pc = words;
           end
@@ -931,6 +972,10 @@ module dpi_tb;
 
       if (verdicts_checked != case_verdicts)
         fail($sformatf("%0d verdicts arrived, expected %0d", verdicts_checked, case_verdicts));
+      waiting_for = "counter reads under traffic";
+      while (cfg_busy || cfg_q.size() != 0) @(negedge clk_core);
+      if (case_rows > 0)
+        $display("[%s] %s: %0d counter reads under traffic checked against the model", now(), test_name, peeks_checked);
       if (ev_subsequence) begin
         cfg_read(counter_addr(CNT_EVENTS_LOST), lost_after);
         $display("[%s] %s: %0d events received, EVENTS_LOST reports %0d lost, %0d expected in all", now(), test_name,
@@ -1552,6 +1597,7 @@ module dpi_tb;
       int          reads;
       logic [31:0] value;
       realtime     sweep_end;
+      int          misses;
 
       // accesses presented during the sweep wait and then complete
       start_up(1'b0);
@@ -1635,6 +1681,7 @@ module dpi_tb;
 
       meet_seq_held();
       meet_seq_first_beat();
+      meet_seq_chained();
 
       // rule rewritten under traffic
       for (int s = 0; s < 24; s++) open_session(20 + s, 1'b0, 1'b1, 32'(1000 * s), 32'd0);
@@ -1722,6 +1769,8 @@ module dpi_tb;
       $display("[%s] %s: %0d counter reads against increments checked", now(), test_name, reads);
 
       meet_session_block();
+      meet_blocked_in_flight(1'b0, misses);
+      meet_event_loss();
       meet_aging_response();
       meet_aging_store();
     endtask
@@ -1984,6 +2033,181 @@ module dpi_tb;
       cfg_check(counter_addr(CNT_UNSOLICITED), unsolicited + 32'd12);
     endtask
 
+
+    // A SESSION write that sets or clears the blocked bit while an inspected segment of that
+    // session-direction waits at the issue point, behind a full verdict queue. In C1 of the
+    // message model, A is accepted and the bit is then set. In C2, A is denied while B waits,
+    // and the bit is then cleared. The interface specification lets the bit act again when the
+    // verdict is made, so A is dropped and B passes. The message model keeps the class of the
+    // first beat (+epoch): A passes and B is dropped. This RTL follows the specification, so
+    // the epoch run fails until finding M1 is closed, and reports both cases before it fails.
+    task automatic meet_blocked_in_flight(bit epoch, output int misses);
+      int          filler = 11;
+      int          session = 12;
+      int          segment[2];
+      logic [31:0] wanted[2];
+      string       names[2] = '{"C1", "C2"};
+
+      misses = 0;
+      open_session(filler, 1'b0, 1'b1, 32'd100, 32'd200);
+      open_session(session, 1'b0, 1'b1, 32'd300, 32'd400);
+      for (int scenario = 0; scenario < 2; scenario++) begin
+        int first_filler;
+
+        // fill the verdict queue, so that the last segment below waits at the issue point
+        vd_hold = 1'b1;
+        first_filler = sent_segments;
+        for (int k = 0; k < 16 - scenario; k++) void'(send(filler, 0, cotp_filler(8)));
+
+        // C2 sends A, a read of DB 11 that has no rule, as the last segment that issues
+        if (scenario == 1) begin
+          void'(send(session, 0, s7_read_job(16'h0C00, 1, 11, 0, 0, 4)));
+          ev_expect_q.push_back(ev_word(RSN_NO_RULE, session, 0, 0, s7_key(11), 21'd0));
+        end
+        segment[scenario] = send(session, 0, cotp_filler(12));
+        wait_first_beats(segment[scenario] + 1);
+        core_cycles(40);
+
+        // set the bit (C1), or see that A set it and clear it (C2)
+        if (scenario == 0) begin
+          cfg_write(REG_SESSION + 16'(4 * session), 32'h0D);
+          wanted[0] = epoch ? vd_word(1'b1, RSN_NONE, session, 0, segment[0])
+                            : vd_word(1'b0, RSN_BLOCKED, session, 0, segment[0]);
+        end else begin
+          cfg_check(REG_SESSION + 16'(4 * session), 32'h0D);
+          cfg_write(REG_SESSION + 16'(4 * session), 32'h05);
+          wanted[1] = epoch ? vd_word(1'b0, RSN_BLOCKED, session, 0, segment[1])
+                            : vd_word(1'b1, RSN_NONE, session, 0, segment[1]);
+        end
+
+        // release the queue and take the verdicts
+        vd_mode = MODE_RECORD;
+        vd_seen_q.delete();
+        vd_hold = 1'b0;
+        drain();
+        vd_mode = MODE_QUEUE;
+        if (vd_seen_q.size() != 17) fail($sformatf("%s: %0d verdicts, expected 17", names[scenario], vd_seen_q.size()));
+        for (int k = 0; k < 16 - scenario; k++)
+          if (vd_seen_q[k].value != vd_word(1'b1, RSN_NONE, filler, 0, first_filler + k))
+            fail($sformatf("%s: filler verdict %s, expected allow", names[scenario], vd_text(vd_seen_q[k].value)));
+        if (scenario == 1 && vd_seen_q[15].value != vd_word(1'b0, RSN_NO_RULE, session, 0, segment[1] - 1))
+          fail($sformatf("C2: verdict of A %s, expected NO_RULE", vd_text(vd_seen_q[15].value)));
+        verdicts_checked += 17;
+        if (vd_seen_q[16].value != wanted[scenario]) begin
+          misses++;
+          if (!epoch)
+            fail($sformatf("%s: verdict mismatch: expected %s, got %s", names[scenario], vd_text(wanted[scenario]),
+                           vd_text(vd_seen_q[16].value)));
+          $display("[%s] %s: MISS %s: expected %s, got %s", now(), test_name, names[scenario],
+                   vd_text(wanted[scenario]), vd_text(vd_seen_q[16].value));
+        end else begin
+          $display("[%s] %s: %s checked, %s", now(), test_name, names[scenario], vd_text(wanted[scenario]));
+        end
+        cfg_write(REG_SESSION + 16'(4 * session), 32'h05);
+      end
+    endtask
+
+    // C5 of the pipeline model, cycle by cycle. A of a session-direction (two words) and B (one
+    // word) right behind it, so that B chains to A, are queued one cycle later in each round
+    // after a SEQ write of that session-direction starts to cross. A write that arrives while
+    // B waits in the intake must wait for it: B is then parsed from A's end state, inside the
+    // S7comm header, and the write cancels the write-backs of both. B parsed from a message
+    // start would be malformed. C, a connection-management TPDU at the written position, must
+    // start from a message start, which a write-back that landed after the write would spoil.
+    // A write that arrives before a segment's check drops it with SEQUENCE.
+    task automatic meet_seq_chained();
+      int          session = 13;
+      bytes_t      job = s7_read_job(16'h0D00, 1, 1, 0, 0, 4);
+      bytes_t      next = cotp_filler(24);
+      int          both = 0;
+      int          only_a = 0;
+      int          neither = 0;
+
+      open_session(session, 1'b0, 1'b1, 32'd5000, 32'd6000);
+      for (int round = 0; round < 24; round++) begin
+        logic [31:0] written = 32'h8000_0000 + 32'(round) * 32'h1000;
+        logic [31:0] old_seq = next_seq[sd(session, 0)];
+        logic [31:0] allow_a;
+        logic [31:0] allow_b;
+        int          first;
+        int          write;
+
+        vd_mode = MODE_RECORD;
+        vd_seen_q.delete();
+        write = cfg_post(1'b1, REG_SEQ + 16'(8 * session), written, 32'h0, 32'h0, 1'b0);
+        waiting_for = "SEQ write to start";
+        while (!cfg_req_time.exists(write)) @(negedge clk_core);
+        core_cycles(round);
+        first = sent_segments;
+        push_segment(session, 0, old_seq, slice(job, 0, 8));
+        push_segment(session, 0, old_seq + 8, slice(job, 8, 4));
+        cfg_wait(write);
+        push_segment(session, 0, written, next);
+        drain();
+        vd_mode = MODE_QUEUE;
+
+        // A and B on either side of the write, in order, and C always allowed
+        if (vd_seen_q.size() != 3) fail($sformatf("%0d verdicts in round %0d, expected 3", vd_seen_q.size(), round));
+        allow_a = vd_word(1'b1, RSN_NONE, session, 0, first);
+        allow_b = vd_word(1'b1, RSN_NONE, session, 0, first + 1);
+        if (vd_seen_q[0].value == allow_a && vd_seen_q[1].value == allow_b) both++;
+        else if (vd_seen_q[0].value == allow_a && vd_seen_q[1].value == vd_word(1'b0, RSN_SEQUENCE, session, 0, first + 1)) only_a++;
+        else if (vd_seen_q[0].value == vd_word(1'b0, RSN_SEQUENCE, session, 0, first) &&
+                 vd_seen_q[1].value == vd_word(1'b0, RSN_SEQUENCE, session, 0, first + 1)) neither++;
+        else fail($sformatf("round %0d: verdicts %s and %s for A and B, expected both allowed, or SEQUENCE from the write on",
+                            round, vd_text(vd_seen_q[0].value), vd_text(vd_seen_q[1].value)));
+        if (vd_seen_q[2].value != vd_word(1'b1, RSN_NONE, session, 0, first + 2))
+          fail($sformatf("round %0d: verdict of C %s, expected allow from a message start", round, vd_text(vd_seen_q[2].value)));
+        verdicts_checked += 3;
+        next_seq[sd(session, 0)] = written + 32'(next.size());
+      end
+      if (both == 0 || neither == 0)
+        fail($sformatf("bench: A and B passed the SEQ write in %0d rounds, only A in %0d, neither in %0d, expected the first and the last",
+                       both, only_a, neither));
+      $display("[%s] %s: SEQ write against two chained segments checked in 24 rounds: both before it in %0d, A alone in %0d, neither in %0d",
+               now(), test_name, both, only_a, neither);
+    endtask
+
+    // Sixteen denials fill the event queue while ev_ready is low, and then one record carries
+    // two events: an unsolicited response, and a bad TPKT version in the same word right after
+    // it. Both events are lost in one cycle, and EVENTS_LOST must count two.
+    task automatic meet_event_loss();
+      bytes_t      broken = '{8'h04, 8'h00, 8'h00, 8'h07};
+      bytes_t      pair = s7_setup_ack(16'h0E00);
+      logic [31:0] start[NUM_COUNTERS];
+      int          last;
+
+      pair.push_back(8'h00);
+      for (int n = 0; n < NUM_COUNTERS; n++) cfg_read(counter_addr(n), start[n]);
+      for (int s = 100; s < 117; s++) open_session(s, 1'b0, 1'b1, 32'(1000 * s), 32'(1000 * s + 500));
+      ev_block = 1'b1;
+      for (int s = 100; s < 116; s++) begin
+        send_denied(s, 0, broken, RSN_MALFORMED);
+        ev_expect_q.push_back(ev_word(RSN_MALFORMED, s, 0, 3, 29'h0, 21'h0));
+      end
+      drain();
+      last = send(116, 1, pair);
+      expect_verdict(last, 1'b0, RSN_UNSOLICITED, 116, 1);
+      drain();
+      ev_block = 1'b0;
+      drain();
+      cfg_check(counter_addr(CNT_EVENTS_LOST), start[CNT_EVENTS_LOST] + 32'd2);
+      cfg_check(counter_addr(CNT_UNSOLICITED), start[CNT_UNSOLICITED] + 32'd1);
+      cfg_check(counter_addr(CNT_MALFORMED), start[CNT_MALFORMED] + 32'd17);
+      cfg_check(counter_addr(CNT_DENIED), start[CNT_DENIED] + 32'd17);
+      cfg_check(counter_addr(CNT_SEGMENTS), start[CNT_SEGMENTS] + 32'd17);
+      $display("[%s] %s: two events lost in one cycle counted as two", now(), test_name);
+    endtask
+
+    // run: the orders of C1 and C2 against the message model's rule
+    task automatic test_epoch();
+      int misses;
+      start_up();
+      meet_blocked_in_flight(1'b1, misses);
+      if (misses > 0)
+        fail($sformatf("%0d of 2 cases of the message model miss its rule, as finding M1 leaves them (see the MISS lines)", misses));
+    endtask
+
   endclass
 
   Sequencer sequencer;
@@ -2016,6 +2240,7 @@ module dpi_tb;
       "reset_core": sequencer.test_reset_core();
       "reset_cfg":  sequencer.test_reset_cfg();
       "race":       sequencer.test_race();
+      "epoch":      sequencer.test_epoch();
       default: begin
         sequencer.start_up(1'b0);
         sequencer.run_case(test_name);
