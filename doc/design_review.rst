@@ -43,7 +43,7 @@ Each row gives the failing case, its severity, the fix now in the design or the 
      - Carry replay was left out of the latency count, so a one-beat segment after a 32-byte carry took 18 to 19 cycles.
      - high
      - The saved state is fetched on a segment's first beat, 16 bytes a cycle, and restored instead of replayed; 11 cycles.
-     - Bench run ``workload`` (``verdict_latency_cycles`` <= 12) with one-beat segments after a full carry.
+     - Every bench run fails when a segment with nothing queued takes more than 12 cycles, and prints the figure. The workload adds one-beat segments after a full carry, a page-crossing item ending a segment at every cut, and long jobs ending in that item right behind a one-word tail, which took 13 cycles until the intake kept its last queue entry free (all runs 11 or 12 cycles since).
    * - R7
      - In a stall, a register read or the aging sweep could read the macro whose read data a stalled stage still held.
      - high
@@ -108,14 +108,14 @@ Each row gives the failing case, its severity, the fix now in the design or the 
      - A and B of one session-direction are in flight and A is denied; software clears the blocked bit before B's verdict, so B passes and completes A's PDU.
      - medium
      - None in the RTL: the blocked bits act at the first beat and again at the verdict, and the interface specification tells software to pause and drain before it reopens a session-direction. The message model checks a stricter rule, in which each segment carries the denial epoch of its session-direction.
-     - Message model (run ``messages_current_bit`` shows the case).
+     - Message model (run ``messages_current_bit`` shows the case). Bench run ``race`` checks C1 and C2 against the interface specification, and run ``epoch`` (``make bench-epoch``) checks them against the model's rule and fails on both.
    * - M2
      - A ``SEQ`` write arrives while a segment of that session-direction is accepted but still waits in the intake; the segment is then parsed from the written state, is usually malformed, and blocks the new connection.
      - high
      - The write is held without acknowledge until no segment of that session-direction waits in the intake, as the pipeline model checks. The intake compares the write's session-direction with the registered session-direction of each record, of the slot and of a first beat, and registers the result. The segment is parsed from its old state, and the write then cancels its write-back.
-     - Bench run ``race``: the write requested while the segment waits in the slot and in each record entry (C5), and a fresh segment queued 0 to 15 cycles after the write starts to cross, each for two session-directions that differ in every bit. The pipeline model (run ``pipeline_planned_write_order`` shows the case).
+     - Bench run ``race``: the write requested while the segment waits in the slot and in each record entry, C5 itself with a one-word segment chained to one still in the parser and queued 0 to 23 cycles after the write starts to cross, and a fresh segment queued 0 to 15 cycles after the write starts to cross, each for two session-directions that differ in every bit. The pipeline model (run ``pipeline_planned_write_order`` shows the case).
    * - M3
      - On the one-port request memory, a write three cycles after a lookup meets the read of a younger lookup, and forwarding from the last stage alone loses a request when two lookups are two cycles apart.
      - high
      - The policy holds a request or response one cycle when it would issue exactly three cycles after another, a blocked aging write waits in a pending register, and every earlier result is forwarded to younger lookups. The intake leaves one idle cycle after a one-word inspected segment.
-     - Pipeline model (runs ``pipeline_planned_tracker`` and ``pipeline_no_gap`` show the cases); bench run ``tracker``; bench run ``race``, in which a response and a request into the store meet the aging step of their set at every cycle around it.
+     - Pipeline model (runs ``pipeline_planned_tracker`` and ``pipeline_no_gap`` show the cases); bench run ``tracker``, with C6 to C8 as one-word tails back to back; bench run ``race``, in which a response and a request into the store meet the aging step of their set at every cycle around it.

@@ -208,4 +208,51 @@ The policy holds a request or response one cycle when it would reach the tracker
 While a ``SEQ`` write waits under rule 3, the intake does not refuse a first beat of its session-direction. It takes that segment as one before the write, and the write waits for it as well.
 The RTL does not follow the epoch of finding 4, and the verdict unit decides on the blocked bit's value when the verdict is made.
 The design review lists this as M1, and the interface specification tells software to pause the intake and wait for it to drain before it reopens a session.
-Of the counterexamples, C3 has a bench case in run ``order``, and C4 and C5 have bench cases in run ``race``. C6 to C8 can arise in runs ``tracker`` and ``random``, which were not checked to reach them cycle for cycle, and C1 and C2 have no bench case.
+
+Bench cases
+-----------
+
+Every counterexample has a bench case that follows its order of events at the ports.
+Where the RTL or the interface specification gives another outcome than the model, the case checks the specification's outcome in one of the twelve bench runs, and run ``epoch`` checks the model's.
+Run ``epoch`` is left out of the sign-off's twelve runs and of CI, and you start it with ``make bench-epoch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 44 18
+
+   * - Case
+     - Bench case
+     - Outcome checked
+     - Result
+   * - C1
+     - Run ``race`` (``meet_blocked_in_flight``) and run ``epoch``
+     - A waits at the issue point behind a full verdict queue while the blocked bit is set. ``race``: A is dropped with ``BLOCKED``, as the interface specification states. ``epoch``: A is allowed, as the model's rule states.
+     - ``race`` passes, ``epoch`` fails (M1)
+   * - C2
+     - Run ``race`` (``meet_blocked_in_flight``) and run ``epoch``
+     - A is denied with ``NO_RULE`` while B waits at the issue point, and the bit is then cleared. ``race``: B is allowed. ``epoch``: B is dropped with ``BLOCKED``.
+     - ``race`` passes, ``epoch`` fails (M1)
+   * - C3
+     - Case ``order`` (A1, one-beat B, A2)
+     - B starts from A's end state at every spacing.
+     - passes
+   * - C4
+     - Run ``race``, ``SEQ`` writes 0 to 60 cycles into a segment
+     - The next segment after the acknowledge starts from a message start.
+     - passes
+   * - C5
+     - Run ``race`` (``meet_seq_chained``)
+     - A (two words) and B (one word, chained to A) are queued one cycle later in each of 24 rounds after the ``SEQ`` write starts to cross. A and B are both allowed or both dropped with ``SEQUENCE`` after the write, never malformed, and C at the written position is allowed from a message start.
+     - passes
+   * - C6, C7
+     - Case ``tracker``
+     - One-word tails of a request and a response of one session that share a set, back to back (two cycles apart at the tracker) and with the second tail two words long (three cycles, which the policy's hold makes four), in both orders. The response removes the older request, and the new one is matched later.
+     - passes
+   * - C8
+     - Case ``tracker``
+     - One-word tails of eight sessions back to back, each ending a request, then each ending a response. Verdicts and counters follow the reference model.
+     - passes
+
+Two requests of one session-direction cannot reach the tracker closer than four cycles apart, because a request PDU has at least 17 bytes.
+C6 and C7 therefore take a request and a response of one session, which share the tracker set just as two requests do.
+The earlier C5 case in run ``race`` (``meet_seq_held``) held its segment behind a full verdict queue and sent B after the acknowledge, so its segment did not chain to one still in the parser. It stays in, as it covers each record entry of the intake.

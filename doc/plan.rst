@@ -100,6 +100,9 @@ A one-beat segment after idle needs its saved state first: the intake reads the 
 The policy shows each record to the verdict a cycle ahead of its rule result, and the verdict registers the record beside the result with its class and flags decoded.
 In that cycle the verdict also sends the record's session-direction to the intake, which registers its blocked bit, so the verdict only adds a block made by its previous record.
 Longer segments and back-to-back traffic hide the fetch behind the previous segment.
+A page-crossing item in a segment's last record takes a second rule lookup, which makes 12.
+While beats stream in, the intake keeps the last entry of its word queue free, so a segment whose first word waited (for the idle cycle after a one-word segment, or for its state) reaches its last word with at most two words queued. With the last entry in use, such a segment ending in a page-crossing item took 13 cycles.
+The policy's hold of a request or response for the tracker's three-cycle rule needs another one three cycles ahead, which a request PDU of at least 17 bytes puts in an earlier segment whose verdict is still to come. The hold therefore never falls on a segment with nothing queued. Behind a one-word tail, a page-crossing item in a held record takes 14 cycles (case ``workload``).
 
 Line rate
 ~~~~~~~~~

@@ -9,7 +9,7 @@ It is built in IHP SG13G2 at 125 MHz, with nine SRAM macros, as one flat level.
 The routed layout above is run r28's, on commit ef61b40 (`make routed-image`). The placement in `doc/placed.png` is run r28's, on commit ef61b40 (`make placed-image`: cells light, SRAMs and the empty pockets dark, with the Metal4 and TopMetal1 layers drawn).
 
 Status: the design is not signed off.
-The last pass to GDS with hand-off views and the whole sign-off is run r28, on commit ef61b40, whose RTL and flow this commit keeps; later commits change documents and records only.
+The last pass to GDS with hand-off views and the whole sign-off is run r28, on commit ef61b40. Commit 47bd48e changes one comparison in the intake's `in_tready` (below), so the flow has not been run on this commit's RTL.
 In r28, setup missed the 8.0 ns clock by 1.30 ns at the slow corner, in the aligner's four-lane walk (r26: 1.61 ns). Data slew missed 0.75 ns at 90 pins at the slow corner, one SRAM read output drove 0.23 fF over its limit, clk_core's port registers were 0.505 ns apart against 0.5, and the own clock check found skew, mean insertion delay and two SRAM clock leads off target. Sign-off's checks of hold, recovery and removal passed in every mode, and so did DRC, LVS, antenna, routing, IR drop, power and the rtl check, which in r26 had failed on the final database and is now met with signoff 1.6d.
 `signoff/pending` lists every miss with its figure and cause.
 
@@ -19,12 +19,13 @@ The aligner's walk now forms the flags of its array counts and S7comm length sum
 The new placements overflowed global route by a track or two at the west mouth of the policy channel (95 overflows in r18, 17 in r23 with a lighter Metal3 derate). A soft placement blockage over that mouth removed them: r24 passed global route without overflow, and its detailed routing ended with no violation (`runs/r24_channel_mouth.rst`). Runs r25 and r26 routed without overflow or router violation as well.
 
 RTL freeze was declared on the RTL of commit ff6d8e6 (runs r12 and r13).
-Six changes have been made since, each for a reason from a check:
+Seven changes have been made since, each for a reason from a check:
 
 - The aligner's and framer's walks index constant tables instead of calling functions, which removes the false combinational loops that the sign-off rtl check found. Each changed module was proved equal to its frozen version by Yosys's equivalence checker.
 - The intake holds a `SEQ` write while a segment of its session-direction waits there, which closes finding M2 of the protocol models. Bench run `race` covers it, and it fails on the earlier RTL.
 - For placed timing, three registers now hold what the walk decoded in every cycle: the intake's start-state select (`seg_restore`), the Variant type's element size and first phase beside the type, and three length flags per byte, from the framer's byte classes and beside the aligner's history bytes (runs r18 to r20). These changes add state, so they were not proved equal to the earlier RTL; the bench passes unchanged on each, and CI's bench, coverage and mutants pass on the last.
 - Also for placed timing, the aligner forms the flags of shifted counts and of three length sums from the counts' own flags and the addends' low nibbles (run r26). `make prove-flags` proves both functions equal to the expressions they replace, for all inputs; a check of the whole aligner against its earlier version could not prove it, since the new flags read the framer's byte flags, which the aligner alone cannot relate to the bytes.
+- For the verdict latency, the intake's `in_tready` keeps the last entry of its word queue free while beats stream in (commit 47bd48e). A long segment that streamed in right behind a one-word segment and ended in a page-crossing item took 13 cycles to its verdict with nothing queued (bench runs `workload` and `random`). The change moves the cycles in which `in_tready` falls, so it was not proved equal to the earlier RTL; every bench run passes on it with the latency at 12 cycles or less, and the decoder's stall and gap figures are unchanged.
 
 ## Targets and results
 
@@ -34,10 +35,10 @@ Figures marked r28 come from `make signoff THREADS=8 SIGNOFF_ARGS=--record` on c
 |---|---|---|---|
 | Decoder stall cycles within a segment | 0 | 0 | bench run `workload`, r26 goals |
 | Decoder idle cycles between segments | at most 2 | 2 | bench run `workload`, r26 goals |
-| Verdict latency from a segment's last word | at most 12 cycles | 12 | bench run `workload`, r26 goals |
-| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12, and 24 of 24 gate-level items | r26 bench, gatesim |
-| Line and branch coverage | 90% | 99.2% of lines, 97.4% of branches | r26 coverage |
-| Mutants caught, whole design / control logic | 85% / 70% | 100% (30 of 30) / 100% (20 of 20); r25's draw on earlier RTL left one survivor | r26 mutants |
+| Verdict latency from a segment's last word | at most 12 cycles | 12, the highest over every segment with nothing queued in all twelve runs (11 or 12 per run); 13 before commit 47bd48e | `make function` on commit 49c1d18 (`bench_max_verdict_latency_cycles`) |
+| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items in r26, not run on this RTL | `make function` on commit 49c1d18; r26 gatesim |
+| Line and branch coverage | 90% | 99.2% of lines, 97.4% of branches | `make function` on commit 49c1d18 |
+| Mutants caught, whole design / control logic | 85% / 70% | 100% (30 of 30) / 100% (20 of 20); r25's draw on earlier RTL left one survivor | `make function` on commit 49c1d18 |
 | Logic cells, without buffers and ties | about 31,000 | 46,474 (98,655 with buffers and ties) | r26 size, which passes it against a ceiling of 93,000 |
 | Utilization, cells and SRAMs over the core | 52% | 52.9% placed, 55.9% routed | r28, `make check-floorplan`, `make check-final` |
 | SRAM gaps (well spacing NW.b1) | at least 1.8 um | met at every SRAM | `make check-final` (94 items) |
@@ -84,7 +85,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - Clock skew at every corner (1.160 / 0.833 / 0.666 ns), the mean insertion delay (2.864 ns) and the leads of `u_req` (0.146 ns) and `u_ctx_seq` (0.199 ns), from the own clock check (r28).
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to this commit's RTL fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
 - Size. 46,474 logic cells against about 31,000 planned (r26). The hierarchical count of this RTL (`make synth-units`, with ABC's buffers) is aligner 16,940, intake 9,393, framer 7,559, decoder 5,657, verdict 5,219, policy 4,891, tracker 4,395 and register port 3,187 (`doc/plan.rst`, Size). `COLLISION_DEPTH` is 8, its smallest accepted value.
-- Finding M1 of the protocol models is open in the RTL: software must pause and drain the intake before it reopens a session.
+- Finding M1 of the protocol models is open in the RTL: software must pause and drain the intake before it reopens a session. Bench run `epoch` (`make bench-epoch`) checks counterexamples C1 and C2 against the message model's rule and fails on both.
 - The ECO revision of the top level's I/O.
 
 ## Documents
@@ -109,6 +110,8 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make function` | sign-off checks lock, design, bench, coverage and mutants |
 | `make rtl-placed` | sign-off's rtl check on the placed database, with the configuration's database path changed and nothing else |
 | `make prove-flags` / `make prove-flags-fault` | proves the aligner's count flag functions for all inputs / sees the proof fail on a wrong reference |
+| `make bench-latency-fault` / `make bench-peek-fault` | sees the bench's latency check fail at a limit of 11 cycles / sees its counter reads under traffic fail on wrong counter rows |
+| `make bench-epoch` | counterexamples C1 and C2 against the message model's rule, outside the twelve runs; fails while finding M1 is open |
 | `make synth floorplan place` | the flow through placement, into `build/flow` |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make placed-timing` | placed timing report at the slow corner |
@@ -119,4 +122,4 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make signoff` | the flow from a clean checkout to GDS and the views, the own checks and the full sign-off (about three hours on eight threads; `THREADS=8`) |
 | `make model` | the Murphi models of the messages and the pipeline (needs rumur) |
 
-Test command: `make ci` (about 20 minutes on this machine when run alone; all nine steps passed on commit ef61b40 with an empty HOME in 3,392 s beside a full flow run, and later commits change documents and records only)
+Test command: `make ci` (about 20 minutes on this machine when run alone; all nine steps passed on commit ef61b40 with an empty HOME in 3,392 s beside a full flow run). Later commits change the intake's ready, the bench and the cases. On commit 49c1d18, `make function THREADS=3` passed in 545 s (CI's step took 464 s with four threads on ef61b40), and the other steps were not run again.
