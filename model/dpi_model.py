@@ -267,6 +267,11 @@ class Parser:
 
     def read_int32(self):
         value = yield from self.read_le(4)
+        # Counts and lengths of 2^24 or more are not supported: the field never ends, so the
+        # message is malformed at its end.
+        if 1 << 24 <= value < 1 << 31:
+            while True:
+                yield
         return value - (1 << 32) if value & 0x80000000 else value
 
     def run(self):

@@ -1295,6 +1295,21 @@ def case_opcua():
     r = rid()
     ua_exchange(case, 12, r, good)
 
+    # Counts and lengths at the limit of 2^24, in messages that end before the field would.
+    # A count or length that wrapped to 24 bits would end the field early and pass the message.
+    for value in ((1 << 24) - 1, 1 << 24, (1 << 24) + 4, (1 << 31) - 1):
+        limited = [
+            write_request([write_value(UA_SETPOINT, 13, b"\x01\x0F" + le32(value) + bytes(8))]),
+            write_request([write_value(UA_SETPOINT, 13, b"\x01\x83" + le32(value) + bytes(8))]),
+            write_request([write_value(UA_SETPOINT, 13, b"\x01\xC3" + le32(0) + le32(value) + bytes(8))]),
+            type_id(673) + request_header() + le32(1) + b"\x03" + le16(2) + le32(value) + bytes(12),
+            type_id(673) + request_header() + le32(value) + write_value(UA_SETPOINT),
+            type_id(712) + request_header() + le32(1) + UA_PUMP.encode() + UA_START.encode() + le32(value) + variant(6, 1),
+        ]
+        for body in limited:
+            expect(case.send(12, 0, ua_msg(b"F", rid(), body)), MALFORMED)
+            case.reopen(12, 0)
+
     # a denied item and a malformed unit in one segment, and the walk completes across chunks
     stream = ua_msg(b"F", rid(), write_request([write_value(UA_READONLY)])) + ua_chunk(b"MSG", b"Q", bytes(16))
     expect(case.send(12, 0, stream), ACCESS)

@@ -27,7 +27,7 @@ BENCH_RUNS := \
 
 BENCH_PERIOD_NS ?= 8.0
 
-.PHONY: bench-build bench-local bench-lint bench-latency-fault bench-epoch bench-peek-fault
+.PHONY: bench-build bench-local bench-lint bench-latency-fault bench-epoch bench-peek-fault bench-limit
 
 # build the bench against the RTL and the kit SRAM models
 bench-build:
@@ -93,3 +93,10 @@ bench-peek-fault: bench-build
 	else \
 	  tail -5 $$log; echo "bench-peek-fault: FAILED, the counter reads under traffic passed wrong counter rows"; exit 1; \
 	fi
+
+# ByteStrings of 2^24 - 1 and 2^24 bytes sent whole, about 8.4 million cycles
+bench-limit: bench-build
+	@log=$(BENCH_DIR)/run.test=limit.log; \
+	$(BENCH_OBJ)/Vdpi_tb +test=limit +max_cycles=20000000 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	grep 'MISS\|checked,\|^BENCH' $$log; \
+	grep -q '^BENCH PASS' $$log

@@ -2208,6 +2208,101 @@ module dpi_tb;
         fail($sformatf("%0d of 2 cases of the message model miss its rule, as finding M1 leaves them (see the MISS lines)", misses));
     endtask
 
+    // run: Write requests whose ByteString value has 2^24 - 1 bytes, the longest that the
+    // interface specification supports, and 2^24 bytes, each sent whole in a C and an F chunk,
+    // as no chunk may reach 2^24 bytes. The first must be allowed, and the second is malformed
+    // at its end. About 8.4 million cycles, so the run is left out of the twelve.
+    task automatic test_limit();
+      logic [9:0]  place;
+      longint      lengths[2] = '{(64'd1 << 24) - 1, 64'd1 << 24};
+      bytes_t      node = '{8'h02, 8'h02, 8'h00, 8'hE9, 8'h03, 8'h00, 8'h00};
+      int          misses = 0;
+
+      start_up();
+      open_session(3, 1'b1, 1'b0, 32'd3000, 32'd7000);
+      insert_rule(rule_word(1'b0, 1'b1, 1'b0, 29'h1DA6CF3B, 0, 0, 1023), place);
+      for (int m = 0; m < 2; m++) begin
+        logic [31:0] request_id = 32'h5100 + 32'(m);
+        bytes_t      head = '{8'h01, 8'h00, 8'hA1, 8'h02};
+        bytes_t      header_c;
+        bytes_t      header_f;
+        longint      body;
+        longint      first;
+        longint      total;
+        logic [31:0] wanted;
+        logic [31:0] got;
+        int          last;
+
+        // message head up to the ByteString's length, as ua_write_bytes builds it
+        head = {head, '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hD9, 8'h01}};
+        head = {head, le32(32'd1), le32(32'd0), le32(32'hFFFF_FFFF), le32(32'd10000)};
+        head = {head, '{8'h00, 8'h00, 8'h01}, le32(32'd0), le32(32'd1), node, le32(32'd13), le32(32'hFFFF_FFFF)};
+        head = {head, '{8'h01, 8'h0F}, le32(32'(lengths[m]))};
+        body = longint'(head.size()) + lengths[m];
+        first = body / 2;
+        total = body + 48;
+        header_c = {'{"M", "S", "G", "C"}, le32(32'(24 + first)), le32(32'd7), le32(32'd1), le32(32'd1), le32(request_id)};
+        header_f = {'{"M", "S", "G", "F"}, le32(32'(24 + body - first)), le32(32'd7), le32(32'd1), le32(32'd2),
+                      le32(request_id)};
+
+        // stream it in segments of 1,460 bytes
+        vd_mode = MODE_RECORD;
+        ev_mode = MODE_RECORD;
+        vd_seen_q.delete();
+        ev_seen_q.delete();
+        for (longint at = 0; at < total; at += 1460) begin
+          bytes_t part;
+          for (longint k = at; k < at + 1460 && k < total; k++) begin
+            longint     b = k < 24 + first ? k - 24 : k - 48;
+            int         index;
+            logic [7:0] value;
+            if (k < 24) begin
+              index = int'(k);
+              value = header_c[index];
+            end else if (k >= 24 + first && k < 48 + first) begin
+              index = int'(k - 24 - first);
+              value = header_f[index];
+            end else if (b < head.size()) begin
+              index = int'(b);
+              value = head[index];
+            end else begin
+              value = 8'((b - head.size()) * 5);
+            end
+            part.push_back(value);
+          end
+          last = send(3, 0, part);
+          waiting_for = "intake to take the long message";
+          while (beat_q.size() > 64) @(negedge clk_core);
+        end
+        drain();
+        vd_mode = MODE_QUEUE;
+        ev_mode = MODE_QUEUE;
+
+        // every segment but the last is allowed, and the last as the specification says
+        got = vd_seen_q[vd_seen_q.size() - 1].value;
+        wanted = m == 0 ? vd_word(1'b1, RSN_NONE, 3, 0, last) : vd_word(1'b0, RSN_MALFORMED, 3, 0, last);
+        for (int i = 0; i < vd_seen_q.size() - 1; i++)
+          if (vd_seen_q[i].value[31] !== 1'b1)
+            fail($sformatf("ByteString of %0d bytes: verdict %s before the last segment, expected allow", lengths[m],
+                           vd_text(vd_seen_q[i].value)));
+        verdicts_checked += vd_seen_q.size();
+        events_checked += ev_seen_q.size();
+        if (got != wanted) begin
+          misses++;
+          $display("[%s] %s: MISS ByteString of %0d bytes: expected %s, got %s", now(), test_name, lengths[m],
+                   vd_text(wanted), vd_text(got));
+        end else begin
+          $display("[%s] %s: ByteString of %0d bytes checked, %s", now(), test_name, lengths[m], vd_text(got));
+        end
+
+        // answer an allowed request, or reopen the blocked direction
+        if (got[31]) send_allowed(3, 1, ua_write_response(request_id));
+        else open_session(3, 1'b1, 1'b0, next_seq[sd(3, 0)], next_seq[sd(3, 1)]);
+        drain();
+      end
+      if (misses > 0) fail($sformatf("%0d of 2 ByteStrings at the limit of 2^24 miss the interface specification", misses));
+    endtask
+
   endclass
 
   Sequencer sequencer;
@@ -2241,6 +2336,7 @@ module dpi_tb;
       "reset_cfg":  sequencer.test_reset_cfg();
       "race":       sequencer.test_race();
       "epoch":      sequencer.test_epoch();
+      "limit":      sequencer.test_limit();
       default: begin
         sequencer.start_up(1'b0);
         sequencer.run_case(test_name);

@@ -86,6 +86,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to this commit's RTL fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
 - Size. 46,474 logic cells against about 31,000 planned (r26). The hierarchical count of this RTL (`make synth-units`, with ABC's buffers) is aligner 16,940, intake 9,393, framer 7,559, decoder 5,657, verdict 5,219, policy 4,891, tracker 4,395 and register port 3,187 (`doc/plan.rst`, Size). `COLLISION_DEPTH` is 8, its smallest accepted value.
 - Finding M1 of the protocol models is open in the RTL: software must pause and drain the intake before it reopens a session. Bench run `epoch` (`make bench-epoch`) checks counterexamples C1 and C2 against the message model's rule and fails on both.
+- A count or length of exactly 2^24 - 1, the largest that the interface specification supports, is taken as unsupported. The aligner saturates counts at 0xFFFFFF and reads that value as a field without end, so a Write whose ByteString value has 16,777,215 bytes, sent whole, is denied as malformed at its end (`make bench-limit`, about 8.4 million cycles, outside CI). A length of 2^24 is malformed there, as specified. The reference model now follows the specification at this limit, and the `opcua` case checks both values and two larger ones in messages that end early, where the RTL and the model agree.
 - The ECO revision of the top level's I/O.
 
 ## Documents
@@ -112,6 +113,7 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make prove-flags` / `make prove-flags-fault` | proves the aligner's count flag functions for all inputs / sees the proof fail on a wrong reference |
 | `make bench-latency-fault` / `make bench-peek-fault` | sees the bench's latency check fail at a limit of 11 cycles / sees its counter reads under traffic fail on wrong counter rows |
 | `make bench-epoch` | counterexamples C1 and C2 against the message model's rule, outside the twelve runs; fails while finding M1 is open |
+| `make bench-limit` | ByteStrings of 2^24 - 1 and 2^24 bytes sent whole, outside the twelve runs (about 10 minutes) |
 | `make synth floorplan place` | the flow through placement, into `build/flow` |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make placed-timing` | placed timing report at the slow corner |
