@@ -35,10 +35,10 @@ Figures marked r28 come from `make signoff THREADS=8 SIGNOFF_ARGS=--record` on c
 |---|---|---|---|
 | Decoder stall cycles within a segment | 0 | 0 | bench run `workload`, r26 goals |
 | Decoder idle cycles between segments | at most 2 | 2 | bench run `workload`, r26 goals |
-| Verdict latency from a segment's last word | at most 12 cycles | 12, the highest over every segment with nothing queued in all twelve runs (11 or 12 per run); 13 before commit 47bd48e | `make function` on commit 49c1d18 (`bench_max_verdict_latency_cycles`) |
-| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items in r26, not run on this RTL | `make function` on commit 49c1d18; r26 gatesim |
-| Line and branch coverage | 90% | 99.2% of lines, 97.4% of branches | `make function` on commit 49c1d18 |
-| Mutants caught, whole design / control logic | 85% / 70% | 100% (30 of 30) / 100% (20 of 20); r25's draw on earlier RTL left one survivor | `make function` on commit 49c1d18 |
+| Verdict latency from a segment's last word | at most 12 cycles | 12, the highest over every segment with nothing queued in all twelve runs (11 or 12 per run); 13 before commit 47bd48e | `make function` on commit ff941de (`bench_max_verdict_latency_cycles`) |
+| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items in r26, not run on this RTL | `make function` on commit ff941de; r26 gatesim |
+| Line and branch coverage | 90% | 99.2% of lines, 98.1% of branches (97.4% before the limit cases of commit ff941de) | `make function` on commit ff941de |
+| Mutants caught, whole design / control logic | 85% / 70% | 100% (30 of 30) / 100% (20 of 20); r25's draw on earlier RTL left one survivor | `make function` on commit ff941de |
 | Logic cells, without buffers and ties | about 31,000 | 46,474 (98,655 with buffers and ties) | r26 size, which passes it against a ceiling of 93,000 |
 | Utilization, cells and SRAMs over the core | 52% | 52.9% placed, 55.9% routed | r28, `make check-floorplan`, `make check-final` |
 | SRAM gaps (well spacing NW.b1) | at least 1.8 um | met at every SRAM | `make check-final` (94 items) |
@@ -124,4 +124,4 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make signoff` | the flow from a clean checkout to GDS and the views, the own checks and the full sign-off (about three hours on eight threads; `THREADS=8`) |
 | `make model` | the Murphi models of the messages and the pipeline (needs rumur) |
 
-Test command: `make ci` (about 20 minutes on this machine when run alone; all nine steps passed on commit ef61b40 with an empty HOME in 3,392 s beside a full flow run). Later commits change the intake's ready, the bench and the cases. On commit 49c1d18, `make function THREADS=3` passed in 545 s (CI's step took 464 s with four threads on ef61b40), and the other steps were not run again.
+Test command: `make ci` (about 20 minutes on this machine when run alone; all nine steps passed on commit ef61b40 with an empty HOME in 3,392 s beside a full flow run). Later commits change the intake's ready, the bench and the cases. On commit ff941de, `make function THREADS=3` passed in 535 s (CI's step took 464 s with four threads on ef61b40), and the other steps were not run again.
