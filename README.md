@@ -113,7 +113,7 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make prove-flags` / `make prove-flags-fault` | proves the aligner's count flag functions for all inputs / sees the proof fail on a wrong reference |
 | `make bench-latency-fault` / `make bench-peek-fault` | sees the bench's latency check fail at a limit of 11 cycles / sees its counter reads under traffic fail on wrong counter rows |
 | `make bench-epoch` | counterexamples C1 and C2 against the message model's rule, outside the twelve runs; fails while finding M1 is open |
-| `make bench-limit` | ByteStrings of 2^24 - 1 and 2^24 bytes sent whole, outside the twelve runs (about 10 minutes) |
+| `make bench-limit` | ByteStrings of 2^24 - 1 and 2^24 bytes sent whole, outside the twelve runs (413 s on commit ff941de); fails on the first |
 | `make synth floorplan place` | the flow through placement, into `build/flow` |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make placed-timing` | placed timing report at the slow corner |
