@@ -20,10 +20,10 @@ Figures marked r28 come from `make signoff THREADS=8 SIGNOFF_ARGS=--record` on c
 |---|---|---|---|---|
 | Decoder stall cycles within a segment | 0 | 0 | r26, 12ab388, bench run `workload` (goals) | not yet run |
 | Decoder idle cycles between segments | at most 2 | 2 | r26, 12ab388, bench run `workload` (goals) | not yet run |
-| Verdict latency from a segment's last word | at most 12 cycles | 12 | r26, 12ab388, bench run `workload` (goals) | not yet run |
-| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12, and 24 of 24 gate-level items | r26, 12ab388, bench and gatesim | not yet run |
-| Line and branch coverage | 90% | 99.2% of lines, 97.4% of branches | r26, 12ab388, coverage | not yet run |
-| Mutants caught, whole design / control logic | 85% / 70% | 100% (30 of 30) / 100% (20 of 20); r25's draw on earlier RTL left one survivor | r26, 12ab388, mutants | not yet run |
+| Verdict latency from a segment's last word | at most 12 cycles | 12, the highest over every segment with nothing queued in all twelve runs (11 or 12 per run); 13 before commit 47bd48e | `make function` on commit ff941de (`bench_max_verdict_latency_cycles`) | not yet run |
+| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items in r26, not run on this RTL | `make function` on commit ff941de; r26 gatesim | not yet run |
+| Line and branch coverage | 90% | 99.2% of lines, 98.1% of branches | `make function` on commit ff941de | not yet run |
+| Mutants caught, whole design / control logic | 85% / 70% | 100% (30 of 30) / 100% (20 of 20); r25's draw on earlier RTL left one survivor | `make function` on commit ff941de | not yet run |
 | Logic cells, without buffers and ties | about 46,500 (plan, Size) | 46,474 (98,655 with buffers and ties) | r26, 12ab388, size (ceiling 93,000) | not yet run |
 | Utilization, cells and SRAMs over the core | 52% +- 1 at placement | 52.9% placed, 55.9% routed | r28, ef61b40, `make check-floorplan`, `make check-final` | not yet run |
 | SRAM gaps (well spacing NW.b1) | at least 1.8 um | met at every SRAM | r28, ef61b40, `make check-final` (94 items) | not yet run |
@@ -72,7 +72,8 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - Clock skew at every corner (1.160 / 0.833 / 0.666 ns), the mean insertion delay (2.864 ns) and the leads of `u_req` (0.146 ns) and `u_ctx_seq` (0.199 ns), from the own clock check (r28).
 - Read flops far from their SRAM pins: ten, of `u_carry2` and `u_rule1`, 513 to 890 um from their DOUT pins against 100 um, on r28's placed and final databases. Global placement buffered these pins before `flow/read_flops.tcl` ran, and that script moves only a flop on the DOUT net itself (`runs/r28_buffer_removal.rst`). The floorplan check is a CI step, so CI's `check-floorplan` is expected to fail on this until the flow changes. CI was not run on this commit.
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to this commit's RTL fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
-- Finding M1 of the protocol models is open in the RTL: software must pause and drain the intake before it reopens a session.
+- Finding M1 of the protocol models is open in the RTL: software must pause and drain the intake before it reopens a session. Bench run `epoch` (`make bench-epoch`) checks counterexamples C1 and C2 against the message model's rule and fails on both.
+- A count or length of exactly 2^24 - 1, the largest that the interface specification supports, is taken as unsupported. The aligner saturates counts at 0xFFFFFF and reads that value as a field without end, so a Write whose ByteString value has 16,777,215 bytes, sent whole, is denied as malformed at its end (`make bench-limit`, about 8.4 million cycles, outside CI). A length of 2^24 is malformed there, as specified. The reference model now follows the specification at this limit, and the `opcua` case checks both values and two larger ones in messages that end early, where the RTL and the model agree.
 - The ECO revision of the top level's I/O.
 
 ## Documents
@@ -96,6 +97,9 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make bench-local` | builds and runs the twelve bench runs |
 | `make cases` / `make cases-check` | regenerates the cases from the reference model / checks they are current |
 | `make function` | sign-off checks lock, design, bench, coverage and mutants |
+| `make bench-latency-fault` / `make bench-peek-fault` | sees the bench's latency check fail at a limit of 11 cycles / sees its counter reads under traffic fail on wrong counter rows |
+| `make bench-epoch` | counterexamples C1 and C2 against the message model's rule, outside the twelve runs; fails while finding M1 is open |
+| `make bench-limit` | ByteStrings of 2^24 - 1 and 2^24 bytes sent whole, outside the twelve runs (413 s on commit ff941de); fails on the first |
 | `make rtl-placed` | sign-off's rtl check on the placed database, with the configuration's database path changed and nothing else |
 | `make prove-flags` / `make prove-flags-fault` | proves the aligner's count flag functions for all inputs / sees the proof fail on a wrong reference |
 | `make synth floorplan place` | the flow through placement, into `build/flow` |
