@@ -136,8 +136,9 @@ set root_x [$root_box xMin]
 set root_y [$root_box yMin]
 set gate_arrival {}
 set port_times {}
+set slowest {}
 set file [open $table w]
-puts $file "pin,clock,kind,unit,gate,x_um,y_um,root_um,latency_ns,gate_in_ns,leaf,leaf_um,leaf_in_ns,depth,port"
+puts $file "pin,clock,kind,unit,gate,x_um,y_um,root_um,latency_ns,gate_in_ns,leaf,leaf_um,leaf_in_ns,depth,port,slew_ns"
 set count 0
 dict for {clock pins} [::clock_arrival::latencies {}] {
   dict for {pin corners} $pins {
@@ -176,19 +177,25 @@ dict for {clock pins} [::clock_arrival::latencies {}] {
       set leaf_um [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
     }
     set root_um [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+    set slew [get_property $pin slew_max]
+    if {![dict exists $slowest $clock] || $slew > [lindex [dict get $slowest $clock] 0]} { dict set slowest $clock [list $slew $name] }
     puts $file [join [list $name $clock $kind $unit $gate \
       [format %.1f [expr {$x / double($dbu)}]] [format %.1f [expr {$y / double($dbu)}]] [format %.1f $root_um] \
       [format %.4f $latency] \
       [expr {$gate_in eq "" ? "" : [format %.4f [expr {$gate_in * 1e9}]]}] \
       [expr {$leaf eq "" ? "-" : [$leaf getName]}] [format %.1f $leaf_um] \
       [expr {$leaf_in eq "" ? "" : [format %.4f [expr {$leaf_in * 1e9}]]}] \
-      [llength $chain] [dict exists $port_flops [$inst getName]]] ,]
+      [llength $chain] [dict exists $port_flops [$inst getName]] [format %.4f $slew]] ,]
     if {[dict exists $port_flops [$inst getName]]} { dict lappend port_times $clock [list $latency $name] }
     incr count
   }
 }
 close $file
 puts "sinks: $count sinks written to $table"
+
+dict for {clock worst} $slowest {
+  puts [format "sinks: %s slowest clock pin slew %.3f ns (%s)" $clock {*}$worst]
+}
 
 # Spread of each clock's port registers about their mean
 dict for {clock entries} $port_times {

@@ -1,13 +1,17 @@
 # After the clock tree
 #
-# The tree builder has built both trees. This stage lengthens them to the
-# plan's insertion delay, reads the constraints again so that the port
-# budgets count from the built tree, repairs hold and legalizes.
+# The tree builder has built both trees. This stage splits the gated trees'
+# overloaded roots, hooks the SRAM clocks up the tree, pads the early
+# branches of clk_core to its latest register and the SRAM clocks to their
+# lead, and lengthens both trees to the plan's insertion delay. It then reads
+# the constraints again so that the port budgets count from the built tree,
+# repairs hold and legalizes.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/clock_wires.tcl
 source $flow_dir/clock_insertion.tcl
 source $flow_dir/sram_clocks.tcl
+source $flow_dir/clock_balance.tcl
 
 # With the tree named as built, the arrival measure propagates the clocks.
 set ::clock_tree_built 1
@@ -15,6 +19,8 @@ estimate_parasitics -placement
 ::dpi_split_clock_fanout 8
 ::dpi_split_clock_fanout 8
 ::dpi_sram_lead 0.35 sg13g2_buf_16
+::dpi_balance_branches clk_core 0.08 0.04 3
+::dpi_sram_pad 0.3 0.04
 ::dpi_root_chain clk_core 2.7
 ::dpi_root_chain clk_cfg 2.7
 detailed_placement

@@ -4,7 +4,9 @@
 # that capture its read data. The tree builder clocks an SRAM about level
 # with its flops, and the carry macros' read path cannot give up the
 # difference. A new clock buffer by the SRAM is driven from the deepest
-# ancestor net that still leaves the lead.
+# ancestor net that still leaves the lead. Only a net that a strong buffer
+# drives will do, because a clock gate or a small pad cell cannot drive the
+# wire out to the SRAM.
 source /opt/signoff/sdc.tcl
 
 # Take the slow corner where the session has several
@@ -99,7 +101,8 @@ proc ::dpi_sram_lead {lead_ns buffer} {
         set net [$input getNet]
         set arrival [::dpi_sram_arrival [get_pins [[$driver getInst] getName]/[[$input getMTerm] getName]]]
         set own [expr {[$driver getInst] eq [$block findInst "sram_clock_${name}_$port"]}]
-        if {$arrival <= $goal && ($own || [llength [$net getITerms]] < 8)} {
+        set strong [expr {[[[$driver getInst] getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}}]
+        if {$arrival <= $goal && $strong && ($own || [llength [$net getITerms]] < 8)} {
           set chosen $net
           break
         }
@@ -169,7 +172,9 @@ proc ::dpi_sram_lead {lead_ns buffer} {
 # The tree builder gives the root buffer of some gated subtrees up to 32
 # loads, against the kit's fanout limit of 8. Split such a net: clones of its
 # driver on the same input each take a share of the loads, which keeps their
-# arrival level.
+# arrival level. Each clone is placed beside its driver, because the input
+# net is often a clock gate's output, and the gate's weak drive cannot carry
+# a wire out to the loads (0.46 ns and 0.53 ns of slew over 300 um in r28).
 proc ::dpi_split_clock_fanout {limit} {
   set block [ord::get_db_block]
   set split 0
@@ -208,8 +213,7 @@ proc ::dpi_split_clock_fanout {limit} {
           default { $iterm connect [expr {[$mterm getIoType] eq "INPUT" ? [$input getNet] : $out}] }
         }
       }
-      set first [lindex $loads [expr {$share * $limit}]]
-      set box [[$first getInst] getBBox]
+      set box [$inst getBBox]
       $clone setLocation [$box xMin] [$box yMin]
       $clone setPlacementStatus PLACED
       foreach iterm [lrange $loads [expr {$share * $limit}] [expr {($share + 1) * $limit - 1}]] {
