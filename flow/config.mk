@@ -85,9 +85,11 @@ export DPI_SCAN_CHAINS = 8
 
 # Clock tree
 # The Liberty fanout limit of 8 binds the tree too. Clock gates and SRAMs
-# form the macro tree, clustered near each other so that the register tree
-# needs no delay buffers to match it. Buffers 400 um apart on the trunk keep
-# the insertion delay under the plan's 2.7 ns, which a root chain then meets.
+# form the macro tree in clusters of 8 within 200 um. Buffers 400 um apart on
+# the trunk keep the insertion delay under the plan's 2.7 ns. The tree
+# builder matches the gated banks to the ungated registers only coarsely, so
+# the post-tree script pads the early branches before a root chain meets
+# 2.7 ns (run r29).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 200 -distance_between_buffers 400
 export PRE_CTS_TCL = $(DPI_FLOW)/clock_wires.tcl
