@@ -112,6 +112,7 @@ The measures above come from::
 What is open
 ------------
 
+Global routing of this tree (``make grt``, 16 minutes at four threads) ended without overflow on any layer, after nine extra iterations, with 2,944 clock nets among 72,855, and its antenna repair inserted 188 diodes.
 The routed tree was not built: detailed routing, the ECO and sign-off were not run, so the routed skew, leads and port skew of this tree are not known.
 Routing moved r28's sinks by -0.24 to +0.28 ns against the estimate, and the skew at the slow corner has 0.023 ns of margin at the clock tree stage, so the routed tree can still miss 0.6 ns.
 The ECO's design step (``flow/eco.tcl``) sets the SRAM leads again with ``dpi_sram_lead`` on the extracted wires and adds local buffers for far clock sinks, but pads neither the leads nor the balance; it will hook each lead buffer past its pad cells, which are then left without a load, and bring the leads back to about 0.5 ns.
