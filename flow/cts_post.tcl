@@ -1,9 +1,10 @@
 # After the clock tree
 #
 # The tree builder has built both trees. This stage splits the gated trees'
-# overloaded roots, hooks the SRAM clocks up the tree, pads the early
-# branches of clk_core to its latest register and the SRAM clocks to their
-# lead, and lengthens both trees to the plan's insertion delay. It then reads
+# overloaded roots, hooks the SRAM clocks up the tree, gives far registers
+# a local buffer, pads the early branches of clk_core to its latest register
+# and the SRAM clocks to their lead, and lengthens both trees to the plan's
+# insertion delay. It then reads
 # the constraints again so that the port budgets count from the built tree,
 # repairs hold and legalizes.
 
@@ -19,6 +20,7 @@ estimate_parasitics -placement
 ::dpi_split_clock_fanout 8
 ::dpi_split_clock_fanout 8
 ::dpi_sram_lead 0.35 sg13g2_buf_16
+::dpi_local_clock_sinks 250 sg13g2_buf_4
 ::dpi_balance_branches clk_core 0.08 0.04 3
 ::dpi_sram_pad 0.3 0.04
 ::dpi_root_chain clk_core 2.7
