@@ -1,12 +1,11 @@
 # After the clock tree
 #
 # The tree builder has built both trees. This stage splits the gated trees'
-# overloaded roots, hooks the SRAM clocks up the tree, gives far registers
-# a local buffer, pads the early branches of clk_core to its latest register
+# overloaded roots, hooks the SRAM clocks up the tree, gives far registers a
+# local buffer, pads the early branches of clk_core to its latest register
 # and the SRAM clocks to their lead, and lengthens both trees to the plan's
-# insertion delay. It then reads
-# the constraints again so that the port budgets count from the built tree,
-# repairs hold and legalizes.
+# insertion delay. It then reads the constraints again so that the port
+# budgets count from the built tree, repairs hold and legalizes.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/clock_wires.tcl

@@ -52,50 +52,61 @@ Changes
 - ``flow/sram_clocks.tcl``: a split clone is placed beside the buffer it copies, so the clock gate drives only a short net.
 - ``flow/clock_balance.tcl`` (new): after the SRAM leads are hooked, every branch of clk_core that ends early is padded with delay cells at its input until its latest register meets the latest register of the clock, as the timer measures it at the slow corner. A branch whose registers lie within 0.08 ns of each other is padded whole, a wider one is split into its children, and early registers hung straight on a wide net are padded one by one. Three passes were run; each pads short on purpose and the next tops up.
 - ``flow/sram_clocks.tcl``: the SRAM lead buffer is only hooked onto a net that a strong buffer drives, never onto a pad cell or a clock gate. After the balance each lead buffer is padded so that its SRAM leads its read flops by 0.3 ns and not much more.
-- ``flow/cts_post.tcl`` runs the steps in this order: split, SRAM leads, balance, SRAM pads, root chains.
+- ``flow/cts_post.tcl`` runs the steps in this order: split, SRAM leads, local buffers for far registers (tree B), balance, SRAM pads, root chains.
 - ``flow/clock_sinks.tcl`` (new) is the table above, with the slowest clock pin slew and the port registers' spread at the end.
 
 Result
 ------
 
-The clock tree stage of commit 26a6188 (``make cts`` from r28's ``3_place.odb``, 18.6 minutes at four threads) padded 632 branches and registers with 688 cells over three passes, and three SRAM lead buffers with one cell each, and repaired hold with 204 buffers (r28: 306).
-The root chain then needed a single ``sg13g2_dlygate4sd1_1`` where r28 had needed an ``sg13g2_dlygate4sd3_1``.
+Two trees were built from r28's ``3_place.odb`` with ``make cts`` at four threads.
+Tree A is that of commit 26a6188, with the changes above (18.6 minutes).
+Tree B, of commit a109481, also gives each group of registers more than 250 um from its clock driver a local ``sg13g2_buf_4`` before the balance (``dpi_local_clock_sinks``, which the routed ECO already ran), 96 buffers for 250 registers (20.5 minutes).
+Tree B is the flow's tree now.
+Its balance padded 822 branches and registers with 930 cells over three passes, four SRAM lead buffers took one cell each, and the root chain needed a single ``sg13g2_dlygate4sd1_1`` where r28 had needed an ``sg13g2_dlygate4sd3_1``.
 
 ::
 
-  clock_balance: clk_core pass 1, latest register 2.569 ns against 2.569, 349 branches padded with 395 cells
-  clock_balance: clk_core pass 2, latest register 2.560 ns against 2.569, 198 branches padded with 208 cells
-  clock_balance: clk_core pass 3, latest register 2.580 ns against 2.569, 85 branches padded with 85 cells
-  sram_clocks: 3 SRAM lead buffers padded
-  clock_insertion: clk_core root driver and 1 delay cells, mean arrival 2.706 ns against 2.7
-  check: PASS clk_core skew: 0.577 ns over 8726 sinks, SRAMs included (limit 0.6)
-  check: PASS clk_core insertion: mean 2.723 ns over 8711 registers (target 2.7 +/- 0.15)
-  sinks: clk_core port registers 252, mean 2.723 ns, 2.657 to 2.783 ns, farthest 0.066 ns from the mean
+  sram_clocks: 96 local clock buffers for 250 registers beyond 250 um of their driver
+  clock_balance: clk_core pass 1, latest register 2.579 ns against 2.579, 589 branches padded with 692 cells
+  clock_balance: clk_core pass 2, latest register 2.572 ns against 2.579, 159 branches padded with 164 cells
+  clock_balance: clk_core pass 3, latest register 2.592 ns against 2.579, 74 branches padded with 74 cells
+  sram_clocks: 4 SRAM lead buffers padded
+  clock_insertion: clk_core root driver and 1 delay cells, mean arrival 2.717 ns against 2.7
+  check: PASS clk_core skew: 0.569 ns over 8726 sinks, SRAMs included (limit 0.6)
+  check: PASS clk_core insertion: mean 2.734 ns over 8711 registers (target 2.7 +/- 0.15)
+  sinks: clk_core slowest clock pin slew 0.056 ns (u_policy.g_queue[2].stored[37]$_DFF_P_/CLK)
+  sinks: clk_core port registers 252, mean 2.740 ns, 2.668 to 2.787 ns, farthest 0.072 ns from the mean
 
-Both trees were measured on ``4_cts.odb`` with the own clock check at each corner and the sink table:
+Each tree was measured on its ``4_cts.odb`` with the own clock check at each corner, the sink table and the placed timing report with the clocks propagated:
 
-==============================================  ===============  ==========================  ========================
-Figure, at the clock tree stage                 Target           r28                         r29
-==============================================  ===============  ==========================  ========================
-clk_core skew, slow / typical / fast            at most 0.6 ns   0.967 / 0.619 / 0.453 ns    0.577 / 0.388 / 0.272 ns
-clk_core mean insertion delay, slow             2.7 +/- 0.15 ns  2.912 ns                    2.723 ns
-clk_cfg mean insertion delay, slow              2.7 +/- 0.15 ns  2.756 ns                    2.756 ns
-Smallest SRAM lead, slow                        at least 0.2 ns  0.243 ns (``u_ctx_seq``)    0.243 ns (``u_ctx_seq``)
-Largest SRAM lead, slow                                          0.474 ns (``u_ctx_parse``)  0.425 ns (``u_carry2``)
-Port registers, farthest from their mean, slow  at most 0.5 ns   0.186 ns                    0.066 ns
-Registers, earliest to latest, slow                              2.556 to 3.298 ns           2.625 to 2.826 ns
-Slowest register clock slew, typical            at most 150 ps   303 ps, 8 pins over         162 ps, 5 pins over
-clk_core setup, slow, func mode                                  -0.535 ns, TNS -103.8 ns    -0.659 ns, TNS -181.9 ns
-Endpoints failing setup                                          607 of 18,136               611 of 18,136
-==============================================  ===============  ==========================  ========================
+==============================================  ===============  ========================  ========================  ========================
+Figure, at the clock tree stage                 Target           r28                       r29, tree A               r29, tree B
+==============================================  ===============  ========================  ========================  ========================
+clk_core skew, slow / typical / fast            at most 0.6 ns   0.967 / 0.619 / 0.453 ns  0.577 / 0.388 / 0.272 ns  0.569 / 0.377 / 0.266 ns
+clk_core mean insertion delay, slow             2.7 +/- 0.15 ns  2.912 ns                  2.723 ns                  2.734 ns
+clk_cfg mean insertion delay, slow              2.7 +/- 0.15 ns  2.756 ns                  2.756 ns                  2.756 ns
+SRAM leads, slow                                at least 0.2 ns  0.243 to 0.474 ns         0.243 to 0.425 ns         0.270 to 0.409 ns
+Port registers, farthest from their mean, slow  at most 0.5 ns   0.186 ns                  0.066 ns                  0.072 ns
+Registers, earliest to latest, slow                              2.556 to 3.298 ns         2.625 to 2.826 ns         2.639 to 2.824 ns
+Slowest register clock slew, typical            at most 150 ps   303 ps, 8 pins over       162 ps, 5 pins over       56 ps
+clk_core setup WNS, slow, func mode                              -0.535 ns                 -0.659 ns                 -0.628 ns
+clk_core setup TNS, slow, func mode                              -103.8 ns                 -181.9 ns                 -94.5 ns
+Endpoints failing setup, of 18,136                               607                       611                       568
+Hold buffers                                                     306                       204                       197
+==============================================  ===============  ========================  ========================  ========================
 
-The skew now comes from the SRAM leads: the registers lie within 0.20 ns of each other and the SRAM pins 0.24 to 0.43 ns ahead of their read flops.
-The five slow clock pins at the typical corner are registers 640 to 710 um from the leaf buffer that drives them (``u_cfg.rule_rd[1]``, the intake's ``high_data`` and ``state_high``); they are among the latest registers, so the balance cannot pad them.
+The own clock check passes at all three corners on both trees.
+The skew now comes from the SRAM leads: the registers lie within 0.19 ns of each other and the SRAM pins 0.27 to 0.41 ns ahead of their read flops.
+In tree A, five registers 640 to 710 um from their leaf buffer had up to 162 ps of clock slew at the typical corner; they were among the latest registers, so the balance could not pad them, and tree B's local buffers take them.
 
-Setup is worse, by 0.12 ns on the worst path and by 78 ns of TNS.
-The worst path is unchanged, from the aligner's ``hist_nz_all[2]`` to ``rem_gt[3]``: in r28 its capture clock came 0.28 ns before its launch clock (late launch against early capture, with derates), in r29 0.36 ns before, and the clock reconvergence pessimism removal gives back 0.04 ns less.
-The tree builder's uneven tree had helped these paths by chance, and the pads lengthen the part of each clock path that the 5% derates act on.
-The flow's own repair after the tree (flow mode, both clocks) ended at -0.682 ns and TNS -123.9 ns, against -0.718 ns and -67.9 ns in r28.
+Setup.
+Tree B costs 0.09 ns on the worst path and gains 9 ns of TNS against r28.
+The worst path is unchanged, from the aligner's ``hist_nz_all[2]`` to ``rem_gt[3]``.
+In tree A its capture clock came 0.36 ns before its launch clock (late launch against early capture, with derates) against 0.28 ns in r28, and the clock reconvergence pessimism removal gave back 0.04 ns less: r28's uneven tree had helped these paths by chance, and the pads lengthen the part of each clock path that the 5% derates act on.
+The flow's own repair after the tree (flow mode, both clocks) ended at -0.679 ns and TNS -44.4 ns in tree B, against -0.718 ns and -67.9 ns in r28 and -0.682 ns and -123.9 ns in tree A.
+
+Global routing of tree A (``make grt``, 16 minutes at four threads) ended without overflow on any layer, after nine extra iterations, with 2,944 clock nets among 72,855, and its antenna repair inserted 188 diodes.
+Tree B was not routed.
 
 Commands
 --------
@@ -112,9 +123,9 @@ The measures above come from::
 What is open
 ------------
 
-Global routing of this tree (``make grt``, 16 minutes at four threads) ended without overflow on any layer, after nine extra iterations, with 2,944 clock nets among 72,855, and its antenna repair inserted 188 diodes.
-The routed tree was not built: detailed routing, the ECO and sign-off were not run, so the routed skew, leads and port skew of this tree are not known.
-Routing moved r28's sinks by -0.24 to +0.28 ns against the estimate, and the skew at the slow corner has 0.023 ns of margin at the clock tree stage, so the routed tree can still miss 0.6 ns.
-The ECO's design step (``flow/eco.tcl``) sets the SRAM leads again with ``dpi_sram_lead`` on the extracted wires and adds local buffers for far clock sinks, but pads neither the leads nor the balance; it will hook each lead buffer past its pad cells, which are then left without a load, and bring the leads back to about 0.5 ns.
-That step needs ``dpi_sram_pad`` after the lead, and the balance once more after the local buffers, before the routed tree is judged.
-The typical-corner clock slew and the setup cost above are open.
+Neither tree was routed in detail, and the ECO and sign-off were not run, so the routed skew, leads and port skew are not known.
+Global routing of tree B was not run.
+Routing moved r28's sinks by -0.24 to +0.28 ns against the estimate, and the skew at the slow corner has 0.031 ns of margin at the clock tree stage, so the routed tree can still miss 0.6 ns.
+The ECO's design step (``flow/eco.tcl``) sets the SRAM leads again with ``dpi_sram_lead`` on the extracted wires but does not pad them; it will hook each lead buffer past its pad cells, which are then left without a load, and bring the leads back to about 0.5 ns.
+That step needs ``dpi_sram_pad`` after the lead before the routed tree is judged.
+The setup cost on the worst path (0.09 ns) is open.
