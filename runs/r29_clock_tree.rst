@@ -101,8 +101,8 @@ In tree A, five registers 640 to 710 um from their leaf buffer had up to 162 ps 
 
 Setup.
 Tree B costs 0.09 ns on the worst path and gains 9 ns of TNS against r28.
-The worst path is unchanged, from the aligner's ``hist_nz_all[2]`` to ``rem_gt[3]``.
-In tree A its capture clock came 0.36 ns before its launch clock (late launch against early capture, with derates) against 0.28 ns in r28, and the clock reconvergence pessimism removal gave back 0.04 ns less: r28's uneven tree had helped these paths by chance, and the pads lengthen the part of each clock path that the 5% derates act on.
+The worst path still ends at the aligner's ``rem_gt[3]``, from ``p0[90]`` in tree B and from ``hist_nz_all[2]`` in r28 and tree A.
+On the latter path in tree A the capture clock came 0.36 ns before its launch clock (late launch against early capture, with derates) against 0.28 ns in r28, and the clock reconvergence pessimism removal gave back 0.04 ns less: r28's uneven tree had helped these paths by chance, and the pads lengthen the part of each clock path that the 5% derates act on.
 The flow's own repair after the tree (flow mode, both clocks) ended at -0.679 ns and TNS -44.4 ns in tree B, against -0.718 ns and -67.9 ns in r28 and -0.682 ns and -123.9 ns in tree A.
 
 Global routing of tree A (``make grt``, 16 minutes at four threads) ended without overflow on any layer, after nine extra iterations, with 2,944 clock nets among 72,855, and its antenna repair inserted 188 diodes.
