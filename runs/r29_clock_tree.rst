@@ -44,7 +44,8 @@ The ungated registers show no trend with distance from the clock pin in the sout
 The trunk, a root buffer and two wire buffers of 400 um spacing, takes 0.6 ns and is common to every sink, so the buffer spacing moves the mean and not the skew.
 The band beyond 3,500 um is late only because it holds the verdict's event store banks.
 Routing moved the sinks against the estimate by -0.24 to +0.28 ns (ungated registers, -0.08 ns on average), the SRAM pins by -0.13 ns and whole banks by -0.17 to +0.35 ns.
-That, and not a detour of the trunk around the SRAMs, which the placed tree cannot show, takes the skew from 0.967 ns at the tree to 1.160 ns routed.
+That mismatch takes the skew from 0.967 ns at the tree to 1.160 ns routed.
+Whether routed trunks detour around the SRAMs was not traced, since the placed tree cannot show it.
 
 Changes
 -------
@@ -60,7 +61,7 @@ Result
 
 Two trees were built from r28's ``3_place.odb`` with ``make cts`` at four threads.
 Tree A is that of commit 26a6188, with the changes above (18.6 minutes).
-Tree B, of commit a109481, also gives each group of registers more than 250 um from its clock driver a local ``sg13g2_buf_4`` before the balance (``dpi_local_clock_sinks``, which the routed ECO already ran), 96 buffers for 250 registers (20.5 minutes).
+Tree B, whose steps commit a109481 keeps, also gives each group of registers more than 250 um from its clock driver a local ``sg13g2_buf_4`` before the balance (``dpi_local_clock_sinks``, which the routed ECO already ran), 96 buffers for 250 registers (20.5 minutes).
 Tree B is the flow's tree now.
 Its balance padded 822 branches and registers with 930 cells over three passes, four SRAM lead buffers took one cell each, and the root chain needed a single ``sg13g2_dlygate4sd1_1`` where r28 had needed an ``sg13g2_dlygate4sd3_1``.
 
