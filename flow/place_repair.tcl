@@ -80,12 +80,15 @@ foreach inst $port_buffers { $inst setDoNotTouch 1 }
 set_dont_use sg13g2_buf_1
 estimate_parasitics -placement
 report_worst_slack -max
+# Ten passes an endpoint: with the corner capacitance, 850 endpoints miss
+# after the first round, and at 40 passes the second round had not ended
+# after 55 minutes.
 foreach round {1 2} {
-  repair_timing -setup -skip_last_gasp -max_passes 40
+  repair_timing -setup -skip_last_gasp -max_passes 10
   dpi_remove_chains
   dpi_place_legal
 }
-repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone,split" -max_passes 40
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone,split" -max_passes 10
 dpi_place_legal
 foreach inst $port_buffers { $inst setDoNotTouch 0 }
 report_tns
