@@ -107,7 +107,7 @@ On the latter path in tree A the capture clock came 0.36 ns before its launch cl
 The flow's own repair after the tree (flow mode, both clocks) ended at -0.679 ns and TNS -44.4 ns in tree B, against -0.718 ns and -67.9 ns in r28 and -0.682 ns and -123.9 ns in tree A.
 
 Global routing of tree A (``make grt``, 16 minutes at four threads) ended without overflow on any layer, after nine extra iterations, with 2,944 clock nets among 72,855, and its antenna repair inserted 188 diodes.
-Tree B was not routed.
+Global routing of tree B ended without overflow on any layer as well, after ten extra iterations, with 3,283 clock nets among 73,167.
 
 Commands
 --------
@@ -125,7 +125,6 @@ What is open
 ------------
 
 Neither tree was routed in detail, and the ECO and sign-off were not run, so the routed skew, leads and port skew are not known.
-Global routing of tree B was not run.
 Routing moved r28's sinks by -0.24 to +0.28 ns against the estimate, and the skew at the slow corner has 0.031 ns of margin at the clock tree stage, so the routed tree can still miss 0.6 ns.
 The ECO's design step (``flow/eco.tcl``) sets the SRAM leads again with ``dpi_sram_lead`` on the extracted wires but does not pad them; it will hook each lead buffer past its pad cells, which are then left without a load, and bring the leads back to about 0.5 ns.
 That step needs ``dpi_sram_pad`` after the lead before the routed tree is judged.
