@@ -107,7 +107,7 @@ On the latter path in tree A the capture clock came 0.36 ns before its launch cl
 The flow's own repair after the tree (flow mode, both clocks) ended at -0.679 ns and TNS -44.4 ns in tree B, against -0.718 ns and -67.9 ns in r28 and -0.682 ns and -123.9 ns in tree A.
 
 Global routing of tree A (``make grt``, 16 minutes at four threads) ended without overflow on any layer, after nine extra iterations, with 2,944 clock nets among 72,855, and its antenna repair inserted 188 diodes.
-Global routing of tree B ended without overflow on any layer as well, after ten extra iterations, with 3,283 clock nets among 73,167.
+Global routing of tree B (11.5 minutes) ended without overflow on any layer as well, after ten extra iterations, with 3,283 clock nets among 73,167, and its antenna repair inserted 157 diodes.
 
 Commands
 --------
