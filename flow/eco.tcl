@@ -43,7 +43,10 @@ global_route -start_incremental
 if {$step eq "design"} {
   source [file join [file dirname [info script]] sram_clocks.tcl]
   set ::clock_tree_built 1
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  set ::clock_tree_built 1
   ::dpi_sram_lead 0.35 sg13g2_buf_16
+  ::dpi_sram_pad 0.3 0.04
   ::dpi_local_clock_sinks 250 sg13g2_buf_4
 }
 
