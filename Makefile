@@ -10,7 +10,7 @@ THREADS ?= 4
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-include $(wildcard tb/bench.mk model/model.mk model/murphi/model.mk flow/flow.mk scripts/checks.mk)
+include $(wildcard tb/bench.mk model/model.mk model/murphi/model.mk flow/flow.mk scripts/checks.mk eco/eco.mk)
 
 .PHONY: help lint function early early-only ci signoff
 
@@ -26,7 +26,10 @@ help:
 	@echo "make function      sign-off checks lock, design, bench, coverage and mutants"
 	@echo "make early         sign-off's early checks on the placed database"
 	@echo "make ci            everything that CI runs"
-	@echo "make signoff       the flow to GDS, the views, the own checks and the full sign-off"
+	@echo "make eco-revision  the second revision's ECO on the base's routed database"
+	@echo "make eco-views     the second revision's views in build/views/eco, and both pin tables"
+	@echo "make check-eco     the ECO's limits against the base (check-eco-fault sees it fail)"
+	@echo "make signoff       both revisions to GDS and views, the own checks and both full sign-offs"
 
 # lint the RTL
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -57,12 +60,15 @@ CI_STEPS := model-test cases-check prove-flags function place check-floorplan sc
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
 
-# the flow to GDS and the hand-off views, then the own checks and the full
-# sign-off; a failing own check is reported and the sign-off still runs
-OWN_CHECKS := check-final check-clock scan-shift-final xcheck
+# the flow to GDS and the hand-off views of the base, then of the ECO, the
+# own checks and both full sign-offs; a failing own check is reported and
+# the sign-offs still run
+OWN_CHECKS := check-final check-clock scan-shift-final xcheck check-eco
 SIGNOFF_ARGS ?=
 
 signoff: views
+	$(MAKE) --no-print-directory eco-views
 	bash scripts/ci_steps.sh $(OWN_CHECKS) 2>&1 | tee build/own_checks.log; own=$${PIPESTATUS[0]}; \
 	$(SIGNOFF) run signoff/dpi.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/dpi; status=$$?; \
-	[ $$own -eq 0 ] && [ $$status -eq 0 ]
+	$(SIGNOFF) run signoff/dpi_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/dpi_eco; eco=$$?; \
+	[ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$eco -eq 0 ]
