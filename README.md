@@ -116,7 +116,11 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make scan-shift` / `make xcheck` | scan shift simulation of every chain / four-state check of the outputs after reset |
 | `make cts route eco finish views` | the clock tree, routing, the routed-database ECO, fill and GDS, and the hand-off views in `build/views` |
 | `make check-final` / `make check-clock` / `make scan-shift-final` | the own checks on the routed database |
-| `make signoff` | the flow from a clean checkout to GDS and the views, the own checks and the full sign-off (about three hours on eight threads; `THREADS=8`) |
+| `make eco-revision` | the second revision's ECO on the base's routed database, then fill and GDS, into `build/flow/results/ihp-sg13g2/dpi/eco` (after `make finish`) |
+| `make eco-views` / `make pin-tables` | the second revision's views in `build/views/eco`, and the pin table of each revision (`dpi_pins.csv`) |
+| `make check-eco` / `make check-eco-fault` | holds the ECO database to its limits against the base / sees the check fail on a copy with one clock buffer moved |
+| `make eco-timing` | worst setup and hold of the intake, verdict and event ports of both revisions, at each corner |
+| `make signoff` | the flow from a clean checkout to GDS and the views of both revisions, the own checks and both full sign-offs (about three hours on eight threads for the base; `THREADS=8`) |
 | `make model` | the Murphi models of the messages and the pipeline (needs rumur) |
 
 Test command: `make ci` (about 20 minutes on this machine when run alone; all nine steps passed on commit ef61b40 with an empty HOME in 3,392 s beside a full flow run, and later commits change documents and records only)
