@@ -58,6 +58,49 @@ The present layout does not meet 125 MHz at the slow corner.
 Its worst setup paths lie inside the block, in the aligner's word walk, and miss by 1.61 ns at the slow corner. The typical and fast corners meet the clock (run r26).
 In run r16, of the paths across the block's edge only ``ev_ready`` into the event queue's count missed its budget, by 0.08 ns at the slow corner; the paths across the edge were not read out of r26 one by one.
 
+Revisions and views
+-------------------
+
+The block comes in two revisions with the same RTL, clock tree, SRAMs and grid.
+The second revision is an ECO on the base's routed database (``eco/eco.tcl``).
+Its event pins lie on the north third of the east edge, and its intake and verdict budgets are those of the second revision in the table under Clocks.
+Every other pin is where the base has it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View
+     - Base
+     - Second revision
+   * - Folder
+     - ``build/views``
+     - ``build/views/eco``
+   * - GDS, netlist, SPEF
+     - ``dpi.gds``, ``dpi.v``, ``dpi.spef``
+     - ``dpi.gds``, ``dpi.v``, ``dpi.spef``
+   * - LEF abstract
+     - ``dpi.lef``
+     - ``dpi.lef``
+   * - Timing views, one corner each
+     - ``dpi_slow.lib``, ``dpi_typ.lib``, ``dpi_fast.lib``
+     - ``dpi_slow.lib``, ``dpi_typ.lib``, ``dpi_fast.lib``
+   * - Constraints
+     - ``dpi.sdc``, a copy of ``constraints/dpi.sdc``
+     - ``dpi.sdc``, the same file with the second revision's budgets (made from ``eco/dpi_eco.sed``)
+   * - Pin placement
+     - ``dpi_pins.csv``
+     - ``dpi_pins.csv``
+
+``make views`` writes the base's views, and ``make eco-views`` the second revision's and both pin tables.
+A pin table lists each signal pin with its direction, edge, layer and position in um along that edge (y on the west and east edges, x on the north and south edges).
+West and east pins are on Metal3 and north and south pins on Metal4, each 0.3 um wide on its track.
+The supply pins are the TopMetal1 straps over the core, as described under Power.
+
+In the second revision the 66 event pins run north from ``ev_valid`` at y = 1,493.10 um, then ``ev_ready`` and ``ev_data[0]`` to ``ev_data[63]`` at 1,711.50 um, 3.36 um apart, which ends 50 um short of the north-east corner.
+Their order is that of the base's north row, which ran west to east towards the same corner.
+The verdict pins stay on the east edge around the policy channel, from y = 930.30 to 1,041.18 um.
+
 Test
 ----
 

@@ -291,7 +291,7 @@ It is also kept out of the first 40 um of the policy channel from its west end, 
      - Beside the verdict strip.
    * - event ``ev_*``
      - north, east end
-     - The ECO revision moves them to the north third of the east edge.
+     - The second revision moves them to the north third of the east edge, from y = 1,493.10 to 1,711.50 um (``eco/pins.tcl``).
    * - register port ``cfg_*``
      - south
      -

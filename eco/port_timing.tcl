@@ -11,11 +11,12 @@ lassign [dict get $libraries $corner] cell_lib sram_suffix
 
 # Load the corner, the revision's functional constraints and the SPEF
 read_db $results/6_final.odb
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cell_lib.lib
+define_corners $corner
+read_liberty -corner $corner $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cell_lib.lib
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     if {[$master getType] eq "BLOCK"} {
-      read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/[$master getName]_$sram_suffix.lib
+      read_liberty -corner $corner $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/[$master getName]_$sram_suffix.lib
     }
   }
 }
@@ -27,7 +28,6 @@ read_spef $results/6_final.spef
 
 # Report the worst port paths
 source [file join [file dirname [info script]] port_slack.tcl]
-set corner_name [get_name [lindex [sta::corners] 0]]
-::dpi_port_slack $::env(DPI_LABEL) $corner_name
+::dpi_port_slack $::env(DPI_LABEL) $corner
 report_worst_slack -max
 report_worst_slack -min
