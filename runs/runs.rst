@@ -331,6 +331,7 @@ Records:
 - ``r26_count_flags.rst``: the walk's count flags formed without the shift or the sum, and proved equal to them.
 - ``r27_flat_select.rst``: the end-of-word count select spread over the walk's phases, tried and not adopted.
 - ``r28_buffer_removal.rst``: setup repair after placement allowed to remove buffers, with the port buffers held; placed timing within the target.
+- ``eco_r28.rst``: the second revision's I/O as an ECO on r28's routed database, its views and its sign-off.
 
 The project's own checks were each seen to fail once on a deliberate fault (the floorplan, scan and four-state checks on the build of r03's RTL):
 
@@ -342,3 +343,4 @@ The project's own checks were each seen to fail once on a deliberate fault (the 
 - ``make check-clock-fault`` moves ``u_rule0``'s clock pin onto the leaf net of one of its read flops (``tests/faults/sram_late.tcl``) and runs the clock check on the copy. On the tree database of commit 8673247, where ``u_rule0`` led by more than 0.2 ns, its lead became -0.027 ns and the check failed. On r12's routed database, where it already misses at 0.043 ns, the lead became -0.104 ns.
 - The reference model's self-test fails on a wrong CRC check value (``test_wrong_crc_is_rejected``), and ``make cases-check`` exits 2 when a case file differs from the generator's output.
 - ``make prove-flags-fault`` runs the aligner's count flag proof with a reference sum that is off by one (``-DFAULT``), and the proof failed with ``SAT proof finished - model found: FAIL!`` (record r26).
+- ``make check-eco-fault`` moves the clock buffer ``clkbuf_0_u_verdict.ev_clk_split1`` of the ECO database by ten sites (``tests/faults/clock_buffer_moved.tcl``) and runs the ECO check on the copy, which failed with ``check-eco: FAIL clock cell clkbuf_0_u_verdict.ev_clk_split1 sg13g2_buf_16 at (2402880, 1708560, 'MX') is sg13g2_buf_16 at (2407680, 1708560, 'MX')`` (record eco_r28).
