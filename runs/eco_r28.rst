@@ -83,13 +83,26 @@ The event paths lost 0.35 ns of setup at the slow corner to the longer nets from
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+The run took 70 minutes and ended::
+
+  SIGNOFF FAIL dpi_eco (not signed off): 27 passed; failed: slack, clocks, electrical, record; not applicable: lock, rebuilt, levels
+
+- frozen passes all five items, with ``pins: frozen.except allows 66 changes``. Its figures are 0 cells added, 67 moved, 1 resized, 0 removed and 201 nets rerouted. Sign-off does not count the eight antenna diodes as added cells, as ``make check-eco`` does.
+- goals passes, with ``eco_changed_pct`` at 0.0905% for at most 5% (67 of 74,015).
+- Setup at the slow corner misses by 1.302 ns, from ``u_aligner.hist_nz_all[2]`` to ``u_aligner.rem_gt[3]``, with 879 of 18,284 endpoints and TNS -297.9 ns (r28: -1.30 ns, 880 endpoints, -298 ns). The typical and fast corners meet it (+1.433 and +2.155 ns), and so do the test modes. Hold is met in every mode, worst +0.056 ns at the fast corner (r28: +0.057 ns).
+- Data slew: 92 pins over 0.75 ns at the slow corner, 8 typical and 3 fast, the worst ``u_tracker.access_key[17]`` D at 1.252 ns. ``u_carry2``'s B_DOUT[13] drives 64.23 fF against 64 fF, as in r28.
+- Clocks: 23 of 24 items pass. clk_core's port registers lie 0.504 ns apart against 0.5 (8 of 266 over, the latest ``u_verdict.vd_data[3]`` at 3.434 ns, mean 2.93 ns), against r28's 0.505 ns and 11 registers.
+- record stops with an error, counted as failed, because ``runs/signoff.csv`` has no row for ``dpi_eco``. A run with ``--record`` writes it, and was not made.
+- lock is not applicable, since there is no lock to compare with in this build.
+- design, size, structure, bench, coverage, crossings, equiv, rtl, antenna, placement, grid, parasitics, corners, routing, macros, drc, gatesim, exceptions, constrained, sdc, ir, power (59.8 mW), mutants, lvs and faults pass.
+
+``signoff/pending`` now lists the ECO's slack, slew, capacitance and port skew items with these figures, as it lists the base's.
 
 What failed or was not checked
 ------------------------------
 
 - The misses of the base remain: setup at the slow corner, data slew at every corner, one SRAM read output's capacitance and clk_core's port skew. None of them is on a path or net of the three interfaces.
-- The router rerouted the long net ``slew_buffer_177_net43926`` near the event queue, whose load ``u_tracker.access_key[17]`` was already over the slew limit. Its wire grew from 0.51 to 0.54 pF in the flow's extraction and its slew from 1.03 to 1.12 ns (sign-off: 1.252 ns, now the worst pin, ahead of ``wire40841/A`` at 1.156 ns), which is why 92 pins are over at the slow corner against r28's 90.
+- The router rerouted the long net ``slew_buffer_177_net43926``, driven from x = 2,110, y = 1,276 um, whose load ``u_tracker.access_key[17]`` was already over the slew limit. Its wire grew from 0.51 to 0.54 pF in the flow's extraction and its slew from 1.03 to 1.12 ns (sign-off: 1.252 ns, now the worst pin, ahead of ``wire40841/A`` at 1.156 ns), which is why 92 pins are over at the slow corner against r28's 90.
 - The setup repair judged the verdict paths on wires estimated from placement (-0.016 ns before repair), whereas the extracted wires give +0.270 ns at the same budgets. The repair was therefore not needed on the extracted wires.
 - The own clock check (``make check-clock``) was not run on the ECO database. The clock cells are unchanged in master and place, but the rerouted nets beside them can change the arrivals slightly.
 - The base's views were written by running ``flow/views.tcl`` for each corner at four threads in this build folder, not by ``make views``. The build was copied, so make would have taken the checked-out RTL as newer and synthesized again.

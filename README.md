@@ -11,6 +11,7 @@ The routed layout above is run r28's, on commit ef61b40 (`make routed-image`). T
 Status: the design is not signed off.
 The last pass to GDS with hand-off views and the whole sign-off is run r28, on commit ef61b40, whose RTL and flow this commit keeps; later commits change documents and records only.
 In r28, setup missed the 8.0 ns clock by 1.30 ns at the slow corner, in the aligner's four-lane walk (r26: 1.61 ns). Data slew missed 0.75 ns at 90 pins at the slow corner, one SRAM read output drove 0.23 fF over its limit, clk_core's port registers were 0.505 ns apart against 0.5, and the own clock check found skew, mean insertion delay and two SRAM clock leads off target. Sign-off's checks of hold, recovery and removal passed in every mode, and so did DRC, LVS, antenna, routing, IR drop, power and the rtl check, which in r26 had failed on the final database and is now met with signoff 1.6d.
+The second revision of the top level's I/O (intake and verdict budgets 4.0 and 4.4 ns, event pins on the north third of the east edge) is an ECO on r28's routed database: 66 event port buffers moved, one buffer resized and eight antenna diodes added, 75 of 74,015 cells against the 5% allowed, with the clock tree, flops, SRAMs, grid and every other pin unchanged (`make check-eco`). Its sign-off inherits the base's misses, while its frozen check and its ECO goal pass: `SIGNOFF FAIL dpi_eco (not signed off): 27 passed; failed: slack, clocks, electrical, record` (`runs/eco_r28.rst`).
 `signoff/pending` lists every miss with its figure and cause.
 
 Since r16, new placement settings in the flow and four RTL changes in the intake, framer and aligner moved placed clk_core slack from -6.31 ns to -0.39 ns, within the target of -0.40 ns. On this commit's RTL and flow it is -0.387 ns, with TNS -2.7 ns and 29 of 18,135 endpoints failing, all in the aligner (run r28); CI's clean placement of the same commit gave the same figures.
@@ -75,6 +76,7 @@ Closed:
 - Hold, recovery and removal in every mode, setup at the typical and fast corners and in the test modes, register clock slew, and fanout limits (r28).
 - The own checks: floorplan and scan targets, scan shift through every chain and the four-state check after reset pass on the routed database. Each was seen to fail on a planted fault (`runs/runs.rst`).
 - Finding M2 of the protocol models, in the RTL and the bench.
+- The second revision's I/O as a scripted ECO on the routed base, its views and pin tables, and its own limits: frozen clock tree, logic, outline and pins but `ev_*`, and 0.09% of cells added or moved by sign-off's count (run eco_r28).
 - Setup at placement: clk_core WNS -0.387 ns against -0.40 ns, TNS -2.7 ns, 29 of 18,135 endpoints, all in the aligner's walk into its remaining count (r28, and CI's clean placement of commit ef61b40). The worst SRAM read path meets it by 0.091 ns.
 
 Open, with the reasons in `signoff/pending` and `runs/`:
@@ -85,7 +87,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to this commit's RTL fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
 - Size. 46,474 logic cells against about 31,000 planned (r26). The hierarchical count of this RTL (`make synth-units`, with ABC's buffers) is aligner 16,940, intake 9,393, framer 7,559, decoder 5,657, verdict 5,219, policy 4,891, tracker 4,395 and register port 3,187 (`doc/plan.rst`, Size). `COLLISION_DEPTH` is 8, its smallest accepted value.
 - Finding M1 of the protocol models is open in the RTL: software must pause and drain the intake before it reopens a session.
-- The ECO revision of the top level's I/O.
+- The second revision's sign-off has the base's misses (setup -1.302 ns, 92 slew pins, one capacitance pin, port skew 0.504 ns) and no row in `runs/signoff.csv` yet, so its record check fails (run eco_r28).
 
 ## Documents
 
