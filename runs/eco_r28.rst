@@ -104,6 +104,6 @@ What failed or was not checked
 - The misses of the base remain: setup at the slow corner, data slew at every corner, one SRAM read output's capacitance and clk_core's port skew. None of them is on a path or net of the three interfaces.
 - The router rerouted the long net ``slew_buffer_177_net43926``, driven from x = 2,110, y = 1,276 um, whose load ``u_tracker.access_key[17]`` was already over the slew limit. Its wire grew from 0.51 to 0.54 pF in the flow's extraction and its slew from 1.03 to 1.12 ns (sign-off: 1.252 ns, now the worst pin, ahead of ``wire40841/A`` at 1.156 ns), which is why 92 pins are over at the slow corner against r28's 90.
 - The setup repair judged the verdict paths on wires estimated from placement (-0.016 ns before repair), whereas the extracted wires give +0.270 ns at the same budgets. The repair was therefore not needed on the extracted wires.
-- The own clock check (``make check-clock``) was not run on the ECO database. The clock cells are unchanged in master and place, but the rerouted nets beside them can change the arrivals slightly.
+- The own clock check (``scripts/check_clock.tcl`` on the ECO's final database and SPEF, each corner in a session) fails as the base's does, within 2 ps of it: clk_core skew 1.160 / 0.833 / 0.666 ns at slow / typical / fast, mean insertion 2.866 ns (base 2.864 ns), and the leads of ``u_req`` (0.145 ns) and ``u_ctx_seq`` (0.199 ns) against 0.2 ns. ``make check-clock`` itself reads only the base's database.
 - The base's views were written by running ``flow/views.tcl`` for each corner at four threads in this build folder, not by ``make views``. The build was copied, so make would have taken the checked-out RTL as newer and synthesized again.
 - The base's sign-off was not run again in this build folder. Its figures are r28's (``runs/r28_buffer_removal.rst``).
