@@ -20,7 +20,7 @@ What the ECO does
 The clock tree is found by walking from both clock ports through buffers, inverters and clock gates to the flops and SRAMs, and its 3,033 cells and 2,349 nets are marked do-not-touch, with the 8,801 flops, 96 clock gates and nine SRAMs.
 After the fillers are removed and an incremental global route is opened, ``eco/pins.tcl`` places the event pins on Metal3 at the 0.42 um track grid, 3.36 um apart, from y = 1,493.10 to 1,711.50 um, and the 66 event port buffers (``sg13g2_buf_1``) are moved to the core's east edge level with their pins.
 Design repair ran on the event nets alone, on wires estimated from placement, and found nothing to repair.
-Setup and hold repair then ran with every path but those of the intake, verdict and event ports set false, so that the base's internal misses were left alone; it sized one buffer up (``place36784``, ``sg13g2_buf_4`` to ``sg13g2_buf_8``) on the worst verdict path and found no hold violation.
+Setup and hold repair then ran with every path but those of the intake, verdict and event ports set false, so that the base's internal misses were left alone. It sized one buffer up (``place36784``, ``sg13g2_buf_4`` to ``sg13g2_buf_8``) on the worst verdict path and found no hold violation.
 The 134 nets of the moved and resized cells were routed again, and antenna repair added eight diodes beside the event port buffers.
 
 ::
