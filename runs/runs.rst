@@ -332,6 +332,7 @@ Records:
 - ``r26_count_flags.rst``: the walk's count flags formed without the shift or the sum, and proved equal to them.
 - ``r27_flat_select.rst``: the end-of-word count select spread over the walk's phases, tried and not adopted.
 - ``r28_buffer_removal.rst``: setup repair after placement allowed to remove buffers, with the port buffers held; placed timing within the target.
+- ``eco_r28.rst``: the second revision's I/O as an ECO on r28's routed database, its views and its sign-off.
 
 The project's own checks were each seen to fail once on a deliberate fault (the floorplan, scan and four-state checks on the build of r03's RTL):
 
@@ -344,3 +345,4 @@ The project's own checks were each seen to fail once on a deliberate fault (the 
 - ``make check-floorplan-fault`` moves the read flop of ``u_rule0``'s A_DOUT[0] 300 um west on a copy of the placed database (``tests/faults/far_read_flop.tcl``) and runs the floorplan check on it. On r28's placed database, where ``u_rule0`` passes at 38.2 um, the check printed ``check: FAIL read/u_rule0: 64 DOUT pins in use (0 unused), 1 over 100 um, worst A_DOUT[0] 321.4 um`` (record r28).
 - The reference model's self-test fails on a wrong CRC check value (``test_wrong_crc_is_rejected``), and ``make cases-check`` exits 2 when a case file differs from the generator's output.
 - ``make prove-flags-fault`` runs the aligner's count flag proof with a reference sum that is off by one (``-DFAULT``), and the proof failed with ``SAT proof finished - model found: FAIL!`` (record r26).
+- ``make check-eco-fault`` moves the clock buffer ``clkbuf_0_u_verdict.ev_clk_split1`` of the ECO database by ten sites (``tests/faults/clock_buffer_moved.tcl``) and runs the ECO check on the copy, which failed with ``check-eco: FAIL clock cell clkbuf_0_u_verdict.ev_clk_split1 sg13g2_buf_16 at (2402880, 1708560, 'MX') is sg13g2_buf_16 at (2407680, 1708560, 'MX')`` (record eco_r28).

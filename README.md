@@ -62,6 +62,7 @@ Closed:
 - Hold, recovery and removal in every mode, setup at the typical and fast corners and in the test modes, register clock slew, and fanout limits (r28).
 - The own checks: scan shift through every chain and the four-state check after reset pass on the routed database, and so do the floorplan and scan targets but for the read flop distance. Each check was seen to fail on a planted fault (`runs/runs.rst`).
 - Finding M2 of the protocol models, in the RTL and the bench.
+- The second revision's I/O as a scripted ECO on the routed base, its views and pin tables, and its own limits: frozen clock tree, logic, outline and pins but `ev_*`, and 0.09% of cells added or moved by sign-off's count (run eco_r28).
 - Setup at placement: clk_core WNS -0.387 ns against -0.40 ns, TNS -2.7 ns, 29 of 18,135 endpoints, all in the aligner's walk into its remaining count (r28, and CI's clean placement of commit ef61b40). The worst SRAM read path meets it by 0.091 ns.
 - Size: the plan now states the measured 46,474 logic cells (r26) as about 46,500.
 
@@ -74,7 +75,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to this commit's RTL fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
 - Finding M1 of the protocol models is open in the RTL: software must pause and drain the intake before it reopens a session. Bench run `epoch` (`make bench-epoch`) checks counterexamples C1 and C2 against the message model's rule and fails on both.
 - A count or length of exactly 2^24 - 1, the largest that the interface specification supports, is taken as unsupported. The aligner saturates counts at 0xFFFFFF and reads that value as a field without end, so a Write whose ByteString value has 16,777,215 bytes, sent whole, is denied as malformed at its end (`make bench-limit`, about 8.4 million cycles, outside CI). A length of 2^24 is malformed there, as specified. The reference model now follows the specification at this limit, and the `opcua` case checks both values and two larger ones in messages that end early, where the RTL and the model agree.
-- The ECO revision of the top level's I/O.
+- The second revision's sign-off has the base's misses (setup -1.302 ns, 92 slew pins, one capacitance pin, port skew 0.504 ns) and no row in `runs/signoff.csv` yet, so its record check fails (run eco_r28).
 
 ## Documents
 
@@ -110,7 +111,11 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make scan-shift` / `make xcheck` | scan shift simulation of every chain / four-state check of the outputs after reset |
 | `make cts route eco finish views` | the clock tree, routing, the routed-database ECO, fill and GDS, and the hand-off views in `build/views` |
 | `make check-final` / `make check-clock` / `make scan-shift-final` | the own checks on the routed database |
-| `make signoff` | the flow from a clean checkout to GDS and the views, the own checks and the full sign-off (about three hours on eight threads; `THREADS=8`) |
+| `make eco-revision` | the second revision's ECO on the base's routed database, then fill and GDS, into `build/flow/results/ihp-sg13g2/dpi/eco` (after `make finish`) |
+| `make eco-views` / `make pin-tables` | the second revision's views in `build/views/eco`, and the pin table of each revision (`dpi_pins.csv`) |
+| `make check-eco` / `make check-eco-fault` | holds the ECO database to its limits against the base / sees the check fail on a copy with one clock buffer moved |
+| `make eco-timing` | worst setup and hold of the intake, verdict and event ports of both revisions, at each corner |
+| `make signoff` | the flow from a clean checkout to GDS and the views of both revisions, the own checks and both full sign-offs (about three hours on eight threads for the base; `THREADS=8`) |
 | `make model` | the Murphi models of the messages and the pipeline (needs rumur) |
 
 Test command: `make ci` (about 20 minutes on this machine when run alone; all nine steps passed on commit ef61b40 with an empty HOME in 3,392 s beside a full flow run; later commits add a read flop item to the floorplan check, which fails on r28's placement, and were not run in CI)
