@@ -10,13 +10,34 @@ set read_distance_limit 100.0
 set balance_limit 0.10
 set top_signal_layer Metal5
 
+# Open items
+# A miss listed in signoff/pending under check-floorplan:ITEM is printed as
+# open and does not fail the check, as sign-off treats its own pending rows.
+# A listed item that is judged and passes is an error, so that the row is
+# removed.
+set pending_file [expr {[info exists ::env(DPI_PENDING)] ? $::env(DPI_PENDING) : "signoff/pending"}]
+set pending {}
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^check-floorplan:(\S+)} $line -> item]} { lappend pending $item }
+  }
+  close $file
+}
+set opened {}
+set judged {}
+
 set passed 0
 set failed 0
 proc result {ok item detail} {
-  global passed failed
+  global passed failed pending opened judged
+  lappend judged $item
   if {$ok} {
     incr passed
     puts "check: PASS $item: $detail"
+  } elseif {$item in $pending} {
+    lappend opened $item
+    puts "check: OPEN $item: $detail (listed in signoff/pending)"
   } else {
     incr failed
     puts "check: FAIL $item: $detail"
@@ -571,5 +592,11 @@ if {[llength $lengths]} {
     [format "clk_core chains %d to %d flops, %.1f%% apart, %.0f%% allowed" $shortest $longest [expr {100 * $spread}] [expr {100 * $balance_limit}]]
 }
 
-puts "check: $passed passed, $failed failed"
+foreach item $pending {
+  if {$item in $judged && $item ni $opened} {
+    incr failed
+    puts "check: FAIL pending: signoff/pending lists check-floorplan:$item, which no longer fails"
+  }
+}
+puts "check: $passed passed, $failed failed, [llength $opened] open"
 if {$failed} { exit 1 }

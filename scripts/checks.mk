@@ -61,7 +61,8 @@ check-clock-fault:
 	  echo "check-clock-fault: FAIL, the check did not report the late SRAM clock"; exit 1; \
 	fi
 
-# run the floorplan check on a copy of the placed database with one read flop far from its SRAM pin
+# run the floorplan check on a copy of the placed database with one read flop far from its SRAM pin,
+# then with a pending row for an item that passes
 check-floorplan-fault:
 	mkdir -p $(CHECKS_FAULTS)
 	echo 'read_db $(PLACED_ODB); source tests/faults/far_read_flop.tcl; write_db $(CHECKS_FAULTS)/far_read_flop.odb' \
@@ -74,6 +75,14 @@ check-floorplan-fault:
 	  echo "check-floorplan-fault: PASS, the check reports the far read flop"; \
 	else \
 	  echo "check-floorplan-fault: FAIL, the check did not report the far read flop"; exit 1; \
+	fi
+	printf 'check-floorplan:scan/coverage  a row for an item that passes\n' > $(CHECKS_FAULTS)/stale_pending
+	DPI_DB=$(PLACED_ODB) DPI_PENDING=$(CHECKS_FAULTS)/stale_pending $(CHECKS_OPENROAD) scripts/check_floorplan.tcl \
+	  > $(CHECKS_FAULTS)/check_floorplan_stale.log 2>&1 || true
+	@if grep -q '^check: FAIL pending: .*check-floorplan:scan/coverage' $(CHECKS_FAULTS)/check_floorplan_stale.log; then \
+	  echo "check-floorplan-fault: PASS, the check reports the stale pending row"; \
+	else \
+	  echo "check-floorplan-fault: FAIL, the check did not report the stale pending row"; exit 1; \
 	fi
 
 .PHONY: prove-flags prove-flags-fault
