@@ -188,8 +188,10 @@ proc ::dpi_sram_pad {lead_ns tolerance_ns} {
       if {$capture eq ""} continue
 
       # The latest clock pin that the buffer drives sets the pad
+      set lead_net [[$buffer findITerm X] getNet]
+      if {$lead_net eq "NULL"} continue
       set arrival ""
-      foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      foreach iterm [$lead_net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         if {![dict exists $sinks $pin]} continue
