@@ -55,7 +55,12 @@ proc ::dpi_pad_pin {iterm cells label} {
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] - x y
   $iterm disconnect
+
+  # Number past the cells of an earlier pad on the same pin, as in the ECO
   set index 0
+  while {[$block findInst "${label}_$index"] ne "NULL" || [$block findNet "${label}_${index}_net"] ne "NULL"} {
+    incr index
+  }
   foreach name $cells {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $name] "${label}_$index"]
     set out [odb::dbNet_create $block "${label}_${index}_net"]
