@@ -43,3 +43,68 @@ Changes
 
 Each row is one ``scripts/slack_dump.tcl`` session with ``DPI_WIRES=nominal``, the platform's figures at both corners as the flow used them up to r28, and ``scripts/slack_split.py 300`` joins the seven dumps, taking the endpoints from the last.
 Sign-off's SPEF is the one it extracted for r28 at the slow corner.
+
+The run
+-------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` ran in a clean worktree from synthesis, with the flow pinned at twelve threads (``NUM_CORES=12`` and ``openroad -threads 12`` on make's command line).
+Synthesis, floorplan and global placement ran on commit d37cdb0, which holds the intake's latency change (commit 47bd48e), the corner wires and the read flop change.
+Placement repair ran on commit 214a34d, after a first attempt at 40 passes an endpoint was stopped (below), and the clock tree, global and detailed routing on the same commit, with the tree of run r29.
+The routed ECO's design step stopped twice, on commits 214a34d and 7b0af20, in the new SRAM lead padding (a net name that the tree stage's pads already held); the flow went on from the routed database on commit be294a0.
+The session ended before the ECO, the views and sign-off had finished, so this record gives the figures up to the routed database and the own scripts' measures of it.
+
+Placement.
+With the slow corner at sign-off's capacitance, 932 endpoints missed before setup repair, against about 400 in r28.
+The first repair round at 40 passes an endpoint took 20 minutes, and the second had not ended after 55, so each round now takes ten passes.
+The whole repair then took 40 minutes at twelve threads::
+
+  worst slack max -1.59      (before setup repair)
+  place_repair: 295 buffers removed from chains
+  worst slack max -1.11      (after the first round)
+  place_repair: 126 buffers removed from chains
+  worst slack max -1.01      (after the second round)
+  worst slack max -1.03      (after the round without buffering)
+  clk_core setup: WNS -1.034 ns, TNS -294.6 ns, 579 of 18135 endpoints failing
+
+The same placement timed with the platform's nominal figures, as r28 was, reads -0.634 ns (``scripts/slack_dump.tcl`` with ``DPI_WIRES=nominal``).
+Repair added 35,000 um2 of cells against r28, and utilization rose from 52.9% to 53.7%, outside the floorplan check's 52% +/- 1.
+The die is fixed at the freeze, so the core cannot grow, and the item is listed as open.
+Every SRAM read flop now lies within 100 um of its pin (102 of 103 floorplan items pass), against ten over in r28.
+CI's placement of commit 4af118e in a clean checkout, at eight threads, gave the same cell area to the square micron (1,187,104 um2).
+
+Clock tree, global and detailed routing.
+The tree stage took 16 minutes. Its root chain needed no delay cell (mean 2.685 ns at the slow corner), and hold repair inserted 157 buffers.
+Repair at global route, new in this run, started at -1.84 ns with the clocks propagated, ended at -1.50 ns, and inserted 123 buffers and 288 hold buffers. Global routing ended without overflow.
+Detailed routing took 57 minutes and ended with no violation.
+
+The routed database before the ECO (``5_route_pre_eco.odb``) was measured with the flow's extraction at sign-off's corner scaling, in the own scripts:
+
+=================================================  ====================  ==========================  ===========================
+Figure, slow corner unless named                   Target                r30, routed before ECO      r28, signed off
+=================================================  ====================  ==========================  ===========================
+clk_core setup WNS, propagated clocks              met                   -1.497 ns                   -1.302 ns
+clk_core setup TNS and endpoints                                         -556.1 ns, 884 endpoints    -298 ns, 880 endpoints
+clk_core skew, slow / typical / fast               at most 0.6 ns        0.934 / 0.695 / 0.528 ns    1.160 / 0.833 / 0.666 ns
+clk_core mean insertion                            2.7 +/- 0.15 ns       2.577 ns                    2.864 ns
+SRAM leads                                         at least 0.2 ns       six met; u_req -0.176,      seven met; u_req 0.146,
+                                                                         u_rule0 -0.176,             u_ctx_seq 0.199 ns
+                                                                         u_rule1 -0.266 ns
+=================================================  ====================  ==========================  ===========================
+
+Of the 884 failing endpoints, 429 are in the aligner, 387 in the framer and 56 in the decoder; the worst is the aligner's phase register ``p0[9]``.
+The setup figure of r28 came from sign-off's own extraction, which this run's scaled SPEF reproduces net by net, so the two columns are comparable.
+Setup is worse than in r28, and the framer's walk now misses as well.
+The skew is now set by three SRAM clocks that arrive after their read flops: the routed ECO's design step hooks each lead buffer higher up the tree and pads it again, and was running when the session ended.
+
+What failed and what was not run
+--------------------------------
+
+- The ECO, the final reports, the views, the own checks on the final database and sign-off did not finish within the session; there is no sign-off report of r30.
+- Placed setup, read at the corrected figures, misses the -0.40 ns target by 0.63 ns, and routed setup is 0.20 ns worse than r28's. The corrected model makes repair see the real misses, but the walk's logic depth is the cause, and the RTL of the aligner's and framer's walks is where the next attempt lies.
+- Utilization is outside 52% +/- 1, as above.
+
+Commands::
+
+  DPI_DB=5_route_pre_eco.odb DPI_PARA=5_route_slow.spef DPI_PROPAGATED=1 DPI_OUT=routed.txt openroad -exit scripts/slack_dump.tcl
+  DPI_DB=5_route_pre_eco.odb DPI_SPEF=5_route_CORNER.spef DPI_CORNER=CORNER openroad -exit scripts/check_clock.tcl
+  DPI_DB=placed.odb openroad -exit scripts/check_floorplan.tcl

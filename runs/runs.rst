@@ -301,6 +301,27 @@ Hold, routing overflow and DRC are not measured before routing.
      - 1.152
      - 52.9%
 
+   * - r29
+     - 26a6188, a109481
+     - clock tree and global route on r28's placement
+     - -0.628 (tree, propagated)
+     - -94.5
+     - not run
+     - 0
+     - not run
+     - not taken
+     -
+   * - r30
+     - d37cdb0 to be294a0
+     - placement, tree, routing; ECO and sign-off not finished
+     - -1.034 (slow corner at sign-off's capacitance); routed -1.497
+     - -294.6; routed -556.1
+     - not run
+     - 0
+     - 0 after detailed routing
+     - 1.187
+     - 53.7%
+
 ``runs/signoff.csv`` holds the figures of run r28's sign-off. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
 Records:
@@ -332,6 +353,8 @@ Records:
 - ``r26_count_flags.rst``: the walk's count flags formed without the shift or the sum, and proved equal to them.
 - ``r27_flat_select.rst``: the end-of-word count select spread over the walk's phases, tried and not adopted.
 - ``r28_buffer_removal.rst``: setup repair after placement allowed to remove buffers, with the port buffers held; placed timing within the target.
+- ``r29_clock_tree.rst``: the clock tree's spread traced to the gated banks, the split gate outputs and the SRAM leads; branches padded to the latest register.
+- ``r30_corner_wires.rst``: r28's loss from placement to sign-off split by cause; wires at sign-off's corner capacitance, and the run that used them.
 - ``eco_r28.rst``: the second revision's I/O as an ECO on r28's routed database, its views and its sign-off.
 
 The project's own checks were each seen to fail once on a deliberate fault (the floorplan, scan and four-state checks on the build of r03's RTL):
@@ -345,4 +368,5 @@ The project's own checks were each seen to fail once on a deliberate fault (the 
 - ``make check-floorplan-fault`` moves the read flop of ``u_rule0``'s A_DOUT[0] 300 um west on a copy of the placed database (``tests/faults/far_read_flop.tcl``) and runs the floorplan check on it. On r28's placed database, where ``u_rule0`` passes at 38.2 um, the check printed ``check: FAIL read/u_rule0: 64 DOUT pins in use (0 unused), 1 over 100 um, worst A_DOUT[0] 321.4 um`` (record r28).
 - The reference model's self-test fails on a wrong CRC check value (``test_wrong_crc_is_rejected``), and ``make cases-check`` exits 2 when a case file differs from the generator's output.
 - ``make prove-flags-fault`` runs the aligner's count flag proof with a reference sum that is off by one (``-DFAULT``), and the proof failed with ``SAT proof finished - model found: FAIL!`` (record r26).
+- ``make check-floorplan-fault`` also runs the floorplan check with a pending list that holds ``check-floorplan:scan/coverage``, an item that passes, and the check failed with ``check: FAIL pending: signoff/pending lists check-floorplan:scan/coverage, which no longer fails`` on r30's placed database.
 - ``make check-eco-fault`` moves the clock buffer ``clkbuf_0_u_verdict.ev_clk_split1`` of the ECO database by ten sites (``tests/faults/clock_buffer_moved.tcl``) and runs the ECO check on the copy, which failed with ``check-eco: FAIL clock cell clkbuf_0_u_verdict.ev_clk_split1 sg13g2_buf_16 at (2402880, 1708560, 'MX') is sg13g2_buf_16 at (2407680, 1708560, 'MX')`` (record eco_r28).
