@@ -327,10 +327,12 @@ The ``clk_cfg`` tree gets the same mean insertion delay and skew, because the re
 The project's own clock script measures both over every sink, SRAMs included, because the sign-off figures count registers only.
 
 The tree builder makes clusters of at most 8 sinks, because of the kit's fanout limit, and places trunk buffers 400 um apart with clock wires estimated on Metal4, where global routing keeps them.
-Its macro tree holds the SRAMs and the clock gates in clusters of 8 within 200 um, so the register tree needs no delay buffers to match it.
-The tree then comes to about 2.2 ns at the slow corner.
+Its macro tree holds the SRAMs and the clock gates in clusters of 8 within 200 um.
+The tree builder matches each gated bank to the ungated registers only coarsely, so after the tree every early branch is padded with delay cells until its latest register meets the clock's latest register, as the timer measures it at the slow corner.
+Registers more than 250 um from their clock driver get a local buffer first, and a clock gate's overloaded output is split by clones placed beside their driver.
+Each SRAM clock pin is driven from its own buffer on an ancestor net of the tree, chosen so that it arrives about 0.35 ns before the SRAM's read flops, because the carry macros' read path cannot give up a late clock, and the buffer is then padded so that the lead is near 0.3 ns.
 A strong buffer behind each clock pin drives the root, and delay cells ahead of it bring the mean to 2.7 ns.
-Each SRAM clock pin is driven from its own buffer on an ancestor net of the tree, chosen so that it arrives about 0.35 ns before the SRAM's read flops, because the carry macros' read path cannot give up a late clock.
+Clock wires are estimated at each corner's Metal4 figures, with the slow corner's capacitance at sign-off's 1.12 times nominal.
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``, on register banks that load rarely: the session table, the collision store, the queues, the counters and the fields that the intake sets once a segment.
 The verdict and event data registers are gated as well, so that the late ``vd_ready`` and ``ev_ready`` drive one enable each.
 
