@@ -72,6 +72,8 @@ The die is fixed at the freeze, so the core cannot grow, and the item is listed 
 Every SRAM read flop now lies within 100 um of its pin (102 of 103 floorplan items pass), against ten over in r28.
 CI's placement of commit 4af118e in a clean checkout, at eight threads, gave the same cell area to the square micron (1,187,104 um2).
 
+The placement by unit (``doc/placed_units.png``, ``make unit-image``) shows the aligner as one block of about 450 by 450 um in the middle of the core, with the framer north of it and the intake and decoder south, between the carry SRAMs on the north and south edges, so the walk's cells already lie together. The west third of the core, beside the context SRAMs, holds little logic.
+
 Clock tree, global and detailed routing.
 The tree stage took 16 minutes. Its root chain needed no delay cell (mean 2.685 ns at the slow corner), and hold repair inserted 157 buffers.
 Repair at global route, new in this run, started at -1.84 ns with the clocks propagated, ended at -1.50 ns, and inserted 123 buffers and 288 hold buffers. Global routing ended without overflow.

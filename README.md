@@ -6,7 +6,7 @@ It is built in IHP SG13G2 at 125 MHz, with nine SRAM macros, as one flat level.
 
 ![Placement by unit](doc/placed_units_small.png)
 
-The picture is run r28's placement, on commit ef61b40, with every cell coloured by its unit and the SRAMs outlined (`make unit-image`, which wrote it and `doc/placed_units.png` at full size). Flops carry their unit in their names, each logic gate takes the unit of the nearest flop it feeds, and buffers added by the flow are grey. The routed layout of the same run is `doc/routed.png` (`make routed-image`), and the placement with its Metal4 and TopMetal1 layers `doc/placed.png` (`make placed-image`).
+The picture is run r30's placement, on commits d37cdb0 and 214a34d, with every cell coloured by its unit and the SRAMs outlined (`make unit-image`, which wrote it and `doc/placed_units.png` at full size). Flops carry their unit in their names, each logic gate takes the unit of the nearest flop it feeds, and buffers added by the flow are grey. The routed layout of run r28 is `doc/routed.png` (`make routed-image`), and r28's placement with its Metal4 and TopMetal1 layers `doc/placed.png` (`make placed-image`).
 
 The design is not signed off.
 The last pass to GDS with hand-off views and the whole sign-off is run r28, on commit ef61b40. Run r30, on the RTL and flow of this commit, reached the routed database; its ECO, views and sign-off did not finish within the session, so its figures come from the own scripts (`runs/r30_corner_wires.rst`).
