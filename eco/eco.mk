@@ -9,7 +9,7 @@ ECO_VIEWS := build/views/eco
 ECO_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=4
-ECO_ENV = DPI_BASE=$(FLOW_RESULTS) DPI_RESULTS=$(ECO_RESULTS) DPI_REPORTS=$(ECO_REPORTS) DPI_SDC=$(ECO_SDC) \
+REVISION_ENV = DPI_BASE=$(FLOW_RESULTS) DPI_RESULTS=$(ECO_RESULTS) DPI_REPORTS=$(ECO_REPORTS) DPI_SDC=$(ECO_SDC) \
   FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 
@@ -28,7 +28,7 @@ $(ECO_SDC): constraints/dpi.sdc eco/dpi_eco.sed
 # must have run, since its 6_final.odb is the start of the ECO's frozen check.
 $(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SDC) eco/eco.tcl eco/pins.tcl eco/port_slack.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	$(ECO_ENV) $(ECO_OPENROAD) eco/eco.tcl > $(ECO_LOGS)/5_eco.log 2>&1 \
+	$(REVISION_ENV) $(ECO_OPENROAD) eco/eco.tcl > $(ECO_LOGS)/5_eco.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/5_eco.log; exit 1; }
 	grep '^eco:\|^ports:' $(ECO_LOGS)/5_eco.log
 

@@ -57,7 +57,7 @@ eco: route
 	    $(ECO_ENV) $(FLOW_OPENROAD) flow/eco_extract.tcl > $(FLOW_WORK)/eco_extract_$$step.log 2>&1 && \
 	    $(call corner_spef,$(FLOW_RESULTS)/5_route) && \
 	    $(ECO_ENV) DPI_ECO_STEP=$$step $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_WORK)/eco_$$step.log 2>&1 && \
-	    grep '^eco:' $(FLOW_WORK)/eco_$$step.log || { tail -20 $(FLOW_WORK)/eco_$$step.log; exit 1; }; \
+	    grep '^eco:' $(FLOW_WORK)/eco_$$step.log || { tail -n 20 $(FLOW_WORK)/eco_extract_$$step.log $(FLOW_WORK)/eco_$$step.log; exit 1; }; \
 	  done && touch $(ECO_STAMP); \
 	fi
 
