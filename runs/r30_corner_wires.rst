@@ -50,7 +50,7 @@ The run
 ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` ran in a clean worktree from synthesis, with the flow pinned at twelve threads (``NUM_CORES=12`` and ``openroad -threads 12`` on make's command line).
 Synthesis, floorplan and global placement ran on commit d37cdb0, which holds the intake's latency change (commit 47bd48e), the corner wires and the read flop change.
 Placement repair ran on commit 214a34d, after a first attempt at 40 passes an endpoint was stopped (below), and the clock tree, global and detailed routing on the same commit, with the tree of run r29.
-The routed ECO's design step stopped twice, on commits 214a34d and 7b0af20, in the new SRAM lead padding (a net name that the tree stage's pads already held); the flow went on from the routed database on commit be294a0.
+The routed ECO stopped three times before it ran: on commit 214a34d in the new SRAM lead padding, whose net names the tree stage's pads already held (``invalid command name "NULL"`` at ``dbNet_create``), on commit 7b0af20 in the same place, and on commit be294a0 in its extraction, which read the second revision's results folder, because the revision's make file had defined ``ECO_ENV`` again over the base flow's. The flow went on from the routed database on commit f6473d3, where both are mended.
 The session ended before the ECO, the views and sign-off had finished, so this record gives the figures up to the routed database and the own scripts' measures of it.
 
 Placement.
