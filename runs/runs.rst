@@ -312,7 +312,7 @@ Hold, routing overflow and DRC are not measured before routing.
      - not taken
      -
    * - r30
-     - d37cdb0 to be294a0
+     - d37cdb0 to f6473d3
      - placement, tree, routing; ECO and sign-off not finished
      - -1.034 (slow corner at sign-off's capacitance); routed -1.497
      - -294.6; routed -556.1

@@ -16,7 +16,7 @@ The second revision of the top level's I/O is a scripted ECO on the routed base.
 
 ## Targets and results
 
-Figures marked r28 come from `make signoff THREADS=8 SIGNOFF_ARGS=--record` on commit ef61b40 (`runs/r28_buffer_removal.rst`), whose RTL differs from this commit's by the intake's latency change of commit 47bd48e. Rows marked r26 come from the same command on commit 12ab388 (`runs/r26_count_flags.rst`). Figures marked r30 come from the same command on the RTL and flow of this commit (commits d37cdb0 to be294a0, which change only the flow's scripts), measured by the own scripts on its placed and routed databases (`runs/r30_corner_wires.rst`). The second revision's figures come from its ECO on r28's routed database and its sign-off (run eco_r28, `runs/eco_r28.rst`).
+Figures marked r28 come from `make signoff THREADS=8 SIGNOFF_ARGS=--record` on commit ef61b40 (`runs/r28_buffer_removal.rst`), whose RTL differs from this commit's by the intake's latency change of commit 47bd48e. Rows marked r26 come from the same command on commit 12ab388 (`runs/r26_count_flags.rst`). Figures marked r30 come from the same command on the RTL and flow of this commit (commits d37cdb0 to f6473d3, which change only the flow's scripts and make files), measured by the own scripts on its placed and routed databases (`runs/r30_corner_wires.rst`). The second revision's figures come from its ECO on r28's routed database and its sign-off (run eco_r28, `runs/eco_r28.rst`).
 
 | Target | Limit | Base revision | Run, commit, command | ECO revision |
 |---|---|---|---|---|
