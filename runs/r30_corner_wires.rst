@@ -98,10 +98,23 @@ The setup figure of r28 came from sign-off's own extraction, which this run's sc
 Setup is worse than in r28, and the framer's walk now misses as well.
 The skew is now set by three SRAM clocks that arrive after their read flops: the routed ECO's design step hooks each lead buffer higher up the tree and pads it again, and was running when the session ended.
 
+The routed ECO then ran on commit f6473d3.
+Its design step added or resized 131 cells after hooking and padding the SRAM leads again.
+Its slew step found 60 nets over 0.70 ns on the scaled wires, against 185 over 0.68 ns on r28's nominal wires, and its setup repair, new in this run, sized up 242 cells and swapped 533 pins::
+
+  eco: design step, 131 cells added or resized, 314 nets to route again
+  slew_repair: 60 nets over a slew or capacitance limit, 60 buffered (56 with all loads), 0 left alone, 0 pins not found
+        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.468 |     -172.5 |     -509.1 |    874 | u_aligner.p0[9]
+     final |       0 |     242 |        0 |      0 |   533 |    +0.1% |   -1.285 |     -141.0 |     -332.3 |    743 | u_aligner.p0[9]
+  eco: slew step, 258 cells added or resized, 560 nets to route again
+
+On the extracted wires the worst setup path went from -1.468 to -1.285 ns and the end-point TNS from -509 to -332 ns, as the repair judged them before the touched nets were routed again.
+The hold step was running when the session ended.
+
 What failed and what was not run
 --------------------------------
 
-- The ECO, the final reports, the views, the own checks on the final database and sign-off did not finish within the session; there is no sign-off report of r30.
+- The ECO's hold step, the final reports, the views, the own checks on the final database and sign-off did not finish within the session; there is no sign-off report of r30.
 - Placed setup, read at the corrected figures, misses the -0.40 ns target by 0.63 ns, and routed setup is 0.20 ns worse than r28's. The corrected model makes repair see the real misses, but the walk's logic depth is the cause, and the RTL of the aligner's and framer's walks is where the next attempt lies.
 - Utilization is outside 52% +/- 1, as above.
 
