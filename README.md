@@ -71,7 +71,7 @@ Closed:
 - Size: the plan now states the measured 46,474 logic cells (r26) as about 46,500.
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- Setup at the slow corner: -1.034 ns after placement against the target of -0.40 ns, and -1.497 ns routed before the ECO, TNS -556.1 ns over 884 endpoints in the aligner's and framer's walks (r30); r28 signed off at -1.30 ns. Read at nominal figures, as up to r28, r30's placement gives -0.634 ns.
+- Setup at the slow corner: -1.034 ns after placement against the target of -0.40 ns, and -1.497 ns routed before the ECO, TNS -556.1 ns over 884 endpoints in the aligner's and framer's walks (r30). The ECO's new setup repair on the extracted wires took the worst path to -1.285 ns, as the repair judged it before routing the touched nets again; the run ended before that was measured. r28 signed off at -1.30 ns. Read at nominal figures, as up to r28, r30's placement gives -0.634 ns.
 - Data slew at 90 pins at the slow corner (8 typical, 3 fast), and one SRAM read output 0.23 fF over its capacitance limit (r28, before the corner wires).
 - Port skew of clk_core's port registers, 0.505 ns against 0.5 (r28, sign-off's clocks check).
 - Clock skew at the slow and typical corners (0.934 / 0.695 ns routed before the ECO in r30, 1.160 / 0.833 ns in r28), set in r30 by three SRAM clocks that arrive 0.18 to 0.27 ns after their read flops; the routed ECO's step that hooks and pads the SRAM leads did not finish within the session.
