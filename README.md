@@ -123,4 +123,4 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make signoff` | the flow from a clean checkout to GDS and the views of both revisions, the own checks and both full sign-offs (about three hours on eight threads for the base; `THREADS=8`) |
 | `make model` | the Murphi models of the messages and the pipeline (needs rumur) |
 
-Test command: `make ci`. All nine steps passed on commit a6bc512 with an empty HOME in 4,569 s, run beside a full flow run, and placement took 3,449 s of it. Placement repair at the corrected wire figures takes about 40 minutes, so CI now runs well past 20 minutes. Later commits change the clock pad names, the revision's make variables and documents, none of which a CI step reads.
+Test command: `make ci`. All nine steps passed on commit a6bc512 with an empty HOME in 4,569 s, run beside a full flow run, and placement took 3,449 s of it. Placement repair at the corrected wire figures takes about 40 minutes, so CI now runs well past 20 minutes. Later commits change the clock pad names, the revision's make variables and documents, none of which a CI step runs.
