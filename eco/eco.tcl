@@ -91,7 +91,9 @@ global_route -start_incremental
 # Move the event pins
 source $eco_dir/pins.tcl
 
-# Move each event port buffer to the core's east edge, level with its pin
+# Move each event port's own cell to the core's east edge, level with its pin:
+# the port buffer, or the delay cell that the base's hold repair put in its
+# place on some outputs
 set core [$block getCoreArea]
 set moved {}
 foreach bterm [$block getBTerms] {
@@ -101,7 +103,7 @@ foreach bterm [$block getBTerms] {
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} continue
+    if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} continue
     $inst setLocation [expr {[$core xMax] - [$master getWidth]}] [expr {$pin_y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     lappend moved $inst
