@@ -645,7 +645,7 @@ Bit 287 marks a saved state: initialization and a ``SEQ`` write clear the contex
      - Walk phase (0 message start, 136 malformed, 137 opaque).
    * - [121:98]
      - aligner
-     - Bytes left in the open field, minus 1.
+     - Bytes left in the open field, minus 1, or ``0xFFFFFF`` for a field whose count is 2^24 or more.
    * - [145:122]
      - aligner
      - The last three payload bytes, which are the held-over bytes of a cut field.

@@ -295,6 +295,8 @@ module dpi_aligner
   endfunction
 
   // saturating count from a signed 32-bit length
+  // A count of 2^24 or more saturates to MAXC and is marked as without end by a flag of
+  // its own, because MAXC is also the supported count 2^24 - 1.
   function automatic logic [23:0] count_of(logic [31:0] value);
     if (value[31]) begin
       return '0;
@@ -455,6 +457,7 @@ module dpi_aligner
   typedef struct packed {
     logic [NP-1:0] phase;
     logic [23:0]   rem_raw;
+    logic          rem_endless;
     logic [1:0]    rem_corr;
     logic [4:1]    rem_eq;
     logic [4:1]    rem_gt;
@@ -504,7 +507,8 @@ module dpi_aligner
     end else if (code < 8'(NP)) begin
       restored.phase[code] = 1'b1;
     end
-    restored.rem_raw = (saved[31:8] == MAXC - 24'd1) ? MAXC : add_small(saved[31:8], 5'd1);
+    restored.rem_endless = (saved[31:8] == MAXC);
+    restored.rem_raw = restored.rem_endless ? MAXC : add_small(saved[31:8], 5'd1);
     for (int k = 1; k <= 4; k++) begin
       restored.rem_eq[k] = (saved[31:8] == 24'(k - 1));
       restored.rem_gt[k] = (saved[31:8] >= 24'(k));
@@ -577,7 +581,7 @@ module dpi_aligner
   logic [4:1]    rem_eq;
   logic [4:1]    rem_gt;
   logic [23:0]   rem_true;
-  logic          rem_inf;
+  logic          rem_endless;
   logic [23:0]   hist0;
   logic [23:0]   hist_n0;
   logic [23:0]   items0;
@@ -610,7 +614,7 @@ module dpi_aligner
     p0 = live.phase;
     rem_eq = live.rem_eq;
     rem_gt = live.rem_gt;
-    rem_true = (live.rem_raw == MAXC) ? MAXC : add_small(live.rem_raw, -5'(live.rem_corr));
+    rem_true = add_small(live.rem_raw, -5'(live.rem_corr));
     hist0 = live.hist;
     hist_n0 = live.hist_n;
     items0 = live.items;
@@ -633,7 +637,7 @@ module dpi_aligner
     key0 = live.key;
     len0 = live.len;
     kind0 = live.kind;
-    rem_inf = (rem_true == MAXC);
+    rem_endless = live.rem_endless;
   end
 
   // byte window: index k holds payload byte k-3 relative to lane 0
@@ -662,6 +666,7 @@ module dpi_aligner
   logic [15:0] be [6];
   logic [3:0]  pos;
   logic [23:0] lenc [4];
+  logic [3:0]  len_endless;
   logic [15:0] len_flags [4];
 
   // Flags of the 32-bit value ending at each lane, from the bytes' own flags:
@@ -698,6 +703,7 @@ module dpi_aligner
       bits = neg ? 3'd0 : v32[i][2:0];
       pos[i] = !neg && (s_nz_all[i+3] | s_nz_all[i+2] | s_nz_all[i+1] | s_nz_all[i]);
       lenc[i] = count_of(v32[i]);
+      len_endless[i] = big;
       for (int m = 0; m < 8; m++) begin
         len_flags[i][m] = low && (bits == 3'(m));
         len_flags[i][8 + m] = !low || (bits > 3'(m));
@@ -731,6 +737,7 @@ module dpi_aligner
 
   // counts of counted fields that start after each lane, and their flags
   logic [23:0] cval [NSRC][4];
+  logic        cval_endless [NSRC][4];
   logic [15:0] cflags [NSRC][4];
   logic [2:0]  vshift;
 
@@ -740,12 +747,19 @@ module dpi_aligner
       cval[SRC_L][s] = lenc[s];
       cval[SRC_TM][s] = 24'(tail_of(wb[s+3][5:1]));
       cval[SRC_ARR][s] = lenc[s];
+      for (int c = 0; c < NSRC; c++) begin
+        cval_endless[c][s] = 1'b0;
+      end
+      cval_endless[SRC_L][s] = len_endless[s];
+      cval_endless[SRC_ARR][s] = len_endless[s];
       for (int k = 1; k <= 4; k++) begin
         if (vshift == 3'(k)) begin
-          cval[SRC_ARR][s] = ((lenc[s] == MAXC) || ((lenc[s] >> (24 - k)) != '0)) ? MAXC : lenc[s] << k;
+          cval[SRC_ARR][s] = ((lenc[s] >> (24 - k)) != '0) ? MAXC : lenc[s] << k;
+          cval_endless[SRC_ARR][s] = len_endless[s] || ((lenc[s] >> (24 - k)) != '0);
         end
       end
-      cval[SRC_DIM][s] = ((lenc[s] == MAXC) || (lenc[s][23:22] != 2'b00)) ? MAXC : {lenc[s][21:0], 2'b00};
+      cval[SRC_DIM][s] = (lenc[s][23:22] != 2'b00) ? MAXC : {lenc[s][21:0], 2'b00};
+      cval_endless[SRC_DIM][s] = len_endless[s] || (lenc[s][23:22] != 2'b00);
       cval[SRC_SZ][s] = 24'd1 << scalar_shift(wb[s+3][4:0]);
       cval[SRC_JD][s] = 24'(be[s+2]);
       cval[SRC_JF][s] = 24'(p_at_func[s]) + 24'(d_at_func[s]) - 24'd1;
@@ -1180,6 +1194,7 @@ module dpi_aligner
 
   logic [NP-1:0]    p_end;
   logic [23:0]      rem_raw_next;
+  logic             rem_endless_next;
   logic [1:0]       rem_corr_next;
   logic [4:1]       rem_eq_next;
   logic [4:1]       rem_gt_next;
@@ -1191,6 +1206,7 @@ module dpi_aligner
   logic [23:0]      rem_left;
   logic [4:0]       rem_gt_ext;
   logic [23:0]      rem_raw_sel;
+  logic             rem_endless_sel;
   logic [1:0]       rem_corr_sel;
   logic [4:1]       rem_eq_sel;
   logic [4:1]       rem_gt_sel;
@@ -1198,6 +1214,7 @@ module dpi_aligner
   logic [NCAND-1:0] cand_hit;
   logic [NCAND-1:0] cand_win;
   logic [23:0]      cand_raw [NCAND];
+  logic             cand_endless [NCAND];
   logic [1:0]       cand_corr [NCAND];
   logic [4:1]       cand_eq [NCAND];
   logic [4:1]       cand_gt [NCAND];
@@ -1206,14 +1223,15 @@ module dpi_aligner
   // The byte count selects from the one-hot copy, which spares fr_count a decode in
   // series with the fanout of several hundred selects.
   always_comb begin
-    rem_left = rem_inf ? MAXC : add_small(live.rem_raw, -(5'(live.rem_corr) + 5'(nbytes)));
+    rem_left = rem_endless ? MAXC : add_small(live.rem_raw, -(5'(live.rem_corr) + 5'(nbytes)));
     for (int k = 1; k <= 4; k++) begin
       left_eq[k] = (rem_left == 24'(k));
       left_gt[k] = (rem_left > 24'(k));
     end
     rem_gt_ext = {rem_gt, 1'b1};
-    cand_hit[0] = rem_inf || (|(count_is & rem_gt_ext));
+    cand_hit[0] = rem_endless || (|(count_is & rem_gt_ext));
     cand_raw[0] = rem_left;
+    cand_endless[0] = rem_endless;
     cand_corr[0] = 2'd0;
     cand_eq[0] = left_eq;
     cand_gt[0] = left_gt;
@@ -1223,6 +1241,7 @@ module dpi_aligner
         m = 1 + (j - 1) * (8 + NSRC) + n;
         cand_hit[m] = (|(st[j] & SIZE_MASK[n])) && count_within(count_is, j, j + SIZES[n] - 1);
         cand_raw[m] = 24'(SIZES[n]);
+        cand_endless[m] = 1'b0;
         cand_corr[m] = '0;
         cand_eq[m] = '0;
         cand_gt[m] = '0;
@@ -1241,6 +1260,7 @@ module dpi_aligner
         flags = (c == SRC_TV) ? tail_flags[j-1] : cflags[c][j-1];
         cand_hit[m] = (|(st[j] & SOURCE_MASK[c])) && (|(count_is & 5'(flags[15:8] << j)));
         cand_raw[m] = (c == SRC_TV) ? 24'(tail_f[j-1]) : cval[c][j-1];
+        cand_endless[m] = (c == SRC_TV) ? 1'b0 : cval_endless[c][j-1];
         cand_corr[m] = '0;
         cand_eq[m] = '0;
         cand_gt[m] = '0;
@@ -1261,11 +1281,13 @@ module dpi_aligner
   always_comb begin
     cand_win = cand_hit;
     rem_raw_sel = {23'd0, cand_hit == '0};
+    rem_endless_sel = 1'b0;
     rem_corr_sel = 2'd0;
     rem_eq_sel = {3'b000, cand_hit == '0};
     rem_gt_sel = 4'b0000;
     for (int m = 0; m < NCAND; m++) begin
       rem_raw_sel = rem_raw_sel | ({24{cand_win[m]}} & cand_raw[m]);
+      rem_endless_sel = rem_endless_sel | (cand_win[m] & cand_endless[m]);
       rem_corr_sel = rem_corr_sel | ({2{cand_win[m]}} & cand_corr[m]);
       rem_eq_sel = rem_eq_sel | ({4{cand_win[m]}} & cand_eq[m]);
       rem_gt_sel = rem_gt_sel | ({4{cand_win[m]}} & cand_gt[m]);
@@ -1318,12 +1340,14 @@ module dpi_aligner
     // Take the condition from its terms, not from p_next, to keep the phase select out of
     // the count's path. A failed start phase reaches p_end.
     rem_raw_next = rem_raw_sel;
+    rem_endless_next = rem_endless_sel;
     rem_corr_next = rem_corr_sel;
     rem_eq_next = rem_eq_sel;
     rem_gt_next = rem_gt_sel;
     if ((|mal) || (|opq) || p_end[D_MAL] || p_end[D_OPQ] || fr_malformed || fr_opaque
         || (fr_event == EV_PDU) || (fr_event == EV_MSGF) || (fr_event == EV_ABORT)) begin
       rem_raw_next = 24'd1;
+      rem_endless_next = 1'b0;
       rem_corr_next = 2'd0;
       rem_eq_next = 4'b0001;
       rem_gt_next = 4'b0000;
@@ -1593,7 +1617,7 @@ module dpi_aligner
       for (int x = X_WV; x <= X_ME; x++) begin
         for (int k = N_F6; k <= N_SB; k++) begin
           if (k != N_SLEN) begin
-            if (p0[node(x, k)] && (rem_inf || (rem_true > 24'(i)))) begin
+            if (p0[node(x, k)] && (rem_endless || (rem_true > 24'(i)))) begin
               in_field = 1'b1;
             end
             for (int j = 1; j <= i; j++) begin
@@ -1639,6 +1663,7 @@ module dpi_aligner
   always_comb begin
     next.phase = p_next;
     next.rem_raw = rem_raw_next;
+    next.rem_endless = rem_endless_next;
     next.rem_corr = rem_corr_next;
     next.rem_eq = rem_eq_next;
     next.rem_gt = rem_gt_next;
@@ -1742,7 +1767,8 @@ module dpi_aligner
         in_expanded = in_expanded | last.phase[q];
       end
     end
-    rem_out = (last.rem_raw == MAXC) ? MAXC - 24'd1 : add_small(last.rem_raw, -(5'(last.rem_corr) + 5'd1));
+    // Save a field without end as MAXC, which no finite count minus 1 reaches.
+    rem_out = last.rem_endless ? MAXC : add_small(last.rem_raw, -(5'(last.rem_corr) + 5'd1));
     args_out = (last.args_raw == MAXC) ? MAXC : add_small(last.args_raw, -5'(last.args_corr));
     elems_out = (last.elems_raw == MAXC) ? MAXC : add_small(last.elems_raw, -5'(last.elems_corr));
     if (al_info.proto) begin
