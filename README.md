@@ -67,6 +67,7 @@ Closed:
 - The flow's wire model: estimates, extraction, the ECO and the views read each corner at sign-off's capacitance (r30).
 - The own checks: scan shift through every chain and the four-state check after reset pass on the routed database, and so do the floorplan and scan targets, the read flop distance included (r30's placement), but for utilization. Each check was seen to fail on a planted fault (`runs/runs.rst`).
 - Finding M2 of the protocol models, in the RTL and the bench.
+- Lengths up to 2^24 - 1 bytes, the largest that the interface specification supports. The aligner marks a count of 2^24 or more with a flag of its own instead of the saturated value 0xFFFFFF, which is also the count 2^24 - 1. A Write whose ByteString value has 16,777,215 bytes, sent whole, is allowed, and one of 2^24 bytes is malformed at its end (`make bench-limit` on commit f9f0a09, 8,389,855 cycles, outside the twelve runs). The `opcua` case checks 2^24 - 1, 2^24 and two larger values in messages that end early.
 - The second revision's I/O as a scripted ECO on the routed base, its views and pin tables, and its own limits: frozen clock tree, logic, outline and pins but `ev_*`, and 0.09% of cells added or moved by sign-off's count (run eco_r28).
 - Size: the plan now states the measured 46,474 logic cells (r26) as about 46,500.
 
@@ -78,7 +79,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - Utilization at placement, 53.7% against 52% +- 1 (r30): repair at the corrected wire figures added 35,000 um2 of cells, and the die is fixed.
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to the RTL of commit ef61b40 fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
 - Finding M1 of the protocol models is open in the RTL: software must pause and drain the intake before it reopens a session. Bench run `epoch` (`make bench-epoch`) checks counterexamples C1 and C2 against the message model's rule and fails on both.
-- A count or length of exactly 2^24 - 1, the largest that the interface specification supports, is taken as unsupported. The aligner saturates counts at 0xFFFFFF and reads that value as a field without end, so a Write whose ByteString value has 16,777,215 bytes, sent whole, is denied as malformed at its end (`make bench-limit`, about 8.4 million cycles, outside CI). A length of 2^24 is malformed there, as specified. The reference model now follows the specification at this limit, and the `opcua` case checks both values and two larger ones in messages that end early, where the RTL and the model agree.
+- The aligner's counts of items, call arguments and array elements still saturate at 0xFFFFFF and read that value as a count without end, so exactly 2^24 - 1 of them would be malformed at the message end. An array of a fixed-size type is skipped as one field of its element count times the element size, so an array of 2^24 bytes or more (2^23 Int16 values, for example) is taken as a field without end although its count is supported. Neither case has a bench run, because each needs a message of 16 MB or more.
 - The second revision's sign-off has the base's misses (setup -1.302 ns, 92 slew pins, one capacitance pin, port skew 0.504 ns) and no row in `runs/signoff.csv` yet, so its record check fails (run eco_r28).
 - No sign-off run of this commit's RTL and flow, and no release: the full pass of r30 did not finish within the session.
 
@@ -105,7 +106,7 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make function` | sign-off checks lock, design, bench, coverage and mutants |
 | `make bench-latency-fault` / `make bench-peek-fault` | sees the bench's latency check fail at a limit of 11 cycles / sees its counter reads under traffic fail on wrong counter rows |
 | `make bench-epoch` | counterexamples C1 and C2 against the message model's rule, outside the twelve runs; fails while finding M1 is open |
-| `make bench-limit` | ByteStrings of 2^24 - 1 and 2^24 bytes sent whole, outside the twelve runs (413 s on commit ff941de); fails on the first |
+| `make bench-limit` | ByteStrings of 2^24 - 1 and 2^24 bytes sent whole, outside the twelve runs (436 s with its build at one job, commit f9f0a09) |
 | `make rtl-placed` | sign-off's rtl check on the placed database, with the configuration's database path changed and nothing else |
 | `make prove-flags` / `make prove-flags-fault` | proves the aligner's count flag functions for all inputs / sees the proof fail on a wrong reference |
 | `make synth floorplan place` | the flow through placement, into `build/flow` |
