@@ -1384,8 +1384,8 @@ module dpi_aligner
   logic [17:0] len_next;
   logic        kind_next;
   logic [8:0]  args_eq_ext;
-  logic [7:1]  args_set_eq;
-  logic [7:1]  elems_set_eq;
+  logic [8:1]  args_run [5];
+  logic [8:1]  elems_run [5];
   logic [8:0]  elems_eq_ext;
 
   always_comb begin
@@ -1513,32 +1513,30 @@ module dpi_aligner
     // a set loads the new count and the decrements after it correct it
     args_raw_next = (set_args == 4'd0) ? args0 : '0;
     args_corr_next = (set_args == 4'd0) ? args_decs[0] : 3'd0;
-    args_set_eq = '0;
     elems_raw_next = (set_elems == 4'd0) ? elems0 : '0;
     elems_corr_next = (set_elems == 4'd0) ? elems_decs[0] : 3'd0;
-    elems_set_eq = '0;
     for (int i = 0; i < 4; i++) begin
       args_raw_next = args_raw_next | ({24{args_win[i]}} & lenc[i]);
       args_corr_next = args_corr_next | ({3{args_win[i]}} & args_decs[i]);
-      args_set_eq = args_set_eq | ({7{args_win[i]}} & (len_flags[i][7:1] >> args_decs[i]));
       elems_raw_next = elems_raw_next | ({24{elems_win[i]}} & lenc[i]);
       elems_corr_next = elems_corr_next | ({3{elems_win[i]}} & elems_decs[i]);
-      elems_set_eq = elems_set_eq | ({7{elems_win[i]}} & (len_flags[i][7:1] >> elems_decs[i]));
     end
 
-    // the flags follow the last set and the decrements after it, or the start value
-    args_eq_next = args_set_eq[4:1];
-    elems_eq_next = elems_set_eq[4:1];
-    if (set_args == 4'b0000) begin
-      for (int m = 1; m <= 4; m++) begin
-        args_eq_next[m] = args_eq_ext[m + int'(args_corr_next)];
-      end
+    // The flags follow the start value or a set through each lane, and every decrement
+    // shifts them down. The shift waits only for its own lane's decrement, where a count
+    // of all four and a select by it would wait for the last lane and add the count.
+    args_run[0] = args_eq_ext[8:1];
+    elems_run[0] = elems_eq_ext[8:1];
+    for (int i = 0; i < 4; i++) begin
+      logic [8:1] args_at;
+      logic [8:1] elems_at;
+      args_at = set_args[i] ? {1'b0, len_flags[i][7:1]} : args_run[i];
+      elems_at = set_elems[i] ? {1'b0, len_flags[i][7:1]} : elems_run[i];
+      args_run[i+1] = dec_args[i] ? (args_at >> 1) : args_at;
+      elems_run[i+1] = dec_elems[i] ? (elems_at >> 1) : elems_at;
     end
-    if (set_elems == 4'b0000) begin
-      for (int m = 1; m <= 4; m++) begin
-        elems_eq_next[m] = elems_eq_ext[m + int'(elems_corr_next)];
-      end
-    end
+    args_eq_next = args_run[4][4:1];
+    elems_eq_next = elems_run[4][4:1];
   end
 
   // deny of the word: the first failure or default in stream order
