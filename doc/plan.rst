@@ -126,6 +126,8 @@ A counted field (a string, a ByteString, a skip or an array) ends where small-va
 A field already open at the start of the word ends where the registered remaining-count flags say.
 The next phase is one AND-OR level over the fields that end at each lane, and chains of empty fields (element end, array end, Variant end, item end) are folded into those targets, so each lane costs about four gate levels.
 The loop register holds the one-hot phase, the remaining-count flags for the next word and the counts themselves as a raw value plus a correction, so no subtractor sits inside the loop.
+A failure or message end is not applied to the phase vector at the end of the word, where its select would follow the last lane into all 138 phase bits.
+It is registered as a forced phase beside the vector and clears the remaining-count flags, so the phases left in the vector end no field, and the next word takes the forced phase through the failure phases and its first lane.
 Field values are positional: a field of up to 4 bytes is the last bytes of a three-byte history joined to the word, so bytes are never realigned inside the loop.
 Checks that do not steer the walk, such as P = 2 + 12N, stay outside it and fail the state at the end of the word.
 Whatever the walk would otherwise decode from a register in every cycle is decoded when that register is loaded and kept beside it: each byte's length flags (not zero, bits 7:3, bits 6:0) come with the framer's byte classes and sit in registers beside the three history bytes, the Variant type's element size and first phase sit beside the type, and the intake gives the start-state select (a segment's first beat that does not chain) as a register of its own.

@@ -186,12 +186,32 @@ module dpi_aligner
 
   localparam logic [23:0] MAXC = 24'hFFFFFF;
 
+  // phases forced at the start of the next word
+  localparam int FORCE_MAL = 0;
+  localparam int FORCE_OPQ = 1;
+  localparam int FORCE_S7  = 2;
+  localparam int FORCE_UA  = 3;
+
   function automatic int node(int x, int k);
     return NB + 8 * x + k;
   endfunction
 
   function automatic logic [NP-1:0] one(int p);
     return NP'(1) << p;
+  endfunction
+
+  // one-hot phase of a forced code, or the phase vector when nothing is forced
+  function automatic logic [NP-1:0] forced_phase(logic [NP-1:0] phase, logic [3:0] forced);
+    logic [NP-1:0] v;
+    v = phase;
+    if (forced != 4'd0) begin
+      v = '0;
+      v[D_MAL] = forced[FORCE_MAL];
+      v[D_OPQ] = forced[FORCE_OPQ];
+      v[S_PID] = forced[FORCE_S7];
+      v[T_ENC] = forced[FORCE_UA];
+    end
+    return v;
   endfunction
 
   // field size in bytes, 0 for a counted field
@@ -456,6 +476,7 @@ module dpi_aligner
   // walk state carried from word to word
   typedef struct packed {
     logic [NP-1:0] phase;
+    logic [3:0]    forced;
     logic [23:0]   rem_raw;
     logic          rem_endless;
     logic [1:0]    rem_corr;
@@ -578,6 +599,8 @@ module dpi_aligner
 
   // start state of the word
   logic [NP-1:0] p0;
+  logic [NP-1:0] p0_clean;
+  logic          forced;
   logic [4:1]    rem_eq;
   logic [4:1]    rem_gt;
   logic [23:0]   rem_true;
@@ -611,7 +634,14 @@ module dpi_aligner
   logic          kind0;
 
   always_comb begin
+    // A failure or message end of the last word forces the phase. The remaining-count
+    // flags were cleared with it, so the phases left in live.phase end no field, and the
+    // force reaches the walk only through the failure phases and the first lane.
+    forced = |live.forced;
     p0 = live.phase;
+    p0[D_MAL] = forced ? live.forced[FORCE_MAL] : live.phase[D_MAL];
+    p0[D_OPQ] = forced ? live.forced[FORCE_OPQ] : live.phase[D_OPQ];
+    p0_clean = forced_phase(live.phase, live.forced);
     rem_eq = live.rem_eq;
     rem_gt = live.rem_gt;
     rem_true = add_small(live.rem_raw, -5'(live.rem_corr));
@@ -870,6 +900,10 @@ module dpi_aligner
             end
           end
         end
+      end
+      if (i == 0) begin
+        fin[0][S_PID] = fin[0][S_PID] | live.forced[FORCE_S7];
+        fin[0][T_ENC] = fin[0][T_ENC] | live.forced[FORCE_UA];
       end
 
       // context of this lane
@@ -1199,6 +1233,7 @@ module dpi_aligner
   logic [4:1]       rem_eq_next;
   logic [4:1]       rem_gt_next;
   logic [NP-1:0]    p_next;
+  logic [3:0]       forced_next;
   logic             any_fail;
   logic             word_dead;
   logic [4:1]       left_eq;
@@ -1295,7 +1330,7 @@ module dpi_aligner
   end
 
   always_comb begin
-    p_end = {NP{cand_hit[0]}} & p0 & ~(one(D_MAL) | one(D_OPQ));
+    p_end = {NP{cand_hit[0]}} & p0_clean & ~(one(D_MAL) | one(D_OPQ));
     for (int j = 1; j <= 4; j++) begin
       for (int n = 0; n < 7; n++) begin
         if (count_within(count_is, j, j + SIZES[n] - 1)) begin
@@ -1310,7 +1345,7 @@ module dpi_aligner
       end
     end
     if (p0[D_MAL] || p0[D_OPQ]) begin
-      p_end = p0;
+      p_end = p0_clean;
     end
   end
 
@@ -1324,21 +1359,23 @@ module dpi_aligner
                             || ((fr_event == EV_MSGF) && !p_end[DONE]));
     opq_end = !any_fail && !mal_end && fr_opaque;
     word_dead = any_fail | mal_end | opq_end;
+    forced_next = '0;
     if ((|mal) || (|opq)) begin
-      p_next = first_opaque ? one(D_OPQ) : one(D_MAL);
+      forced_next[first_opaque ? FORCE_OPQ : FORCE_MAL] = 1'b1;
     end else if (mal_end) begin
-      p_next = one(D_MAL);
+      forced_next[FORCE_MAL] = 1'b1;
     end else if (opq_end) begin
-      p_next = one(D_OPQ);
+      forced_next[FORCE_OPQ] = 1'b1;
     end else if (restart) begin
-      p_next = proto ? one(T_ENC) : one(S_PID);
-    end else begin
-      p_next = p_end;
+      forced_next[proto ? FORCE_UA : FORCE_S7] = 1'b1;
     end
+    p_next = forced_phase(p_end, forced_next);
 
     // the count restarts at 1 after a message end or a failure
     // Take the condition from its terms, not from p_next, to keep the phase select out of
-    // the count's path. A failed start phase reaches p_end.
+    // the count's path. A failed start phase reaches p_end. The flags are cleared, not set
+    // for one byte, because every restart forces the phase, and the forced start phase
+    // enters the first lane on its own.
     rem_raw_next = rem_raw_sel;
     rem_endless_next = rem_endless_sel;
     rem_corr_next = rem_corr_sel;
@@ -1349,7 +1386,7 @@ module dpi_aligner
       rem_raw_next = 24'd1;
       rem_endless_next = 1'b0;
       rem_corr_next = 2'd0;
-      rem_eq_next = 4'b0001;
+      rem_eq_next = 4'b0000;
       rem_gt_next = 4'b0000;
     end
   end
@@ -1615,7 +1652,7 @@ module dpi_aligner
       for (int x = X_WV; x <= X_ME; x++) begin
         for (int k = N_F6; k <= N_SB; k++) begin
           if (k != N_SLEN) begin
-            if (p0[node(x, k)] && (rem_endless || (rem_true > 24'(i)))) begin
+            if (p0_clean[node(x, k)] && (rem_endless || (rem_true > 24'(i)))) begin
               in_field = 1'b1;
             end
             for (int j = 1; j <= i; j++) begin
@@ -1659,7 +1696,8 @@ module dpi_aligner
 
   // gather the end state of the word
   always_comb begin
-    next.phase = p_next;
+    next.phase = p_end;
+    next.forced = forced_next;
     next.rem_raw = rem_raw_next;
     next.rem_endless = rem_endless_next;
     next.rem_corr = rem_corr_next;
@@ -1752,17 +1790,19 @@ module dpi_aligner
   logic [23:0] elems_out;
   logic        in_expanded;
   logic        in_func;
+  logic [NP-1:0] last_phase;
 
   always_comb begin
+    last_phase = forced_phase(last.phase, last.forced);
     code_out = 8'd0;
     in_expanded = 1'b0;
-    in_func = last.phase[J_FUNC] | last.phase[J_N];
+    in_func = last_phase[J_FUNC] | last_phase[J_N];
     for (int q = 0; q < NP; q++) begin
       if (q != T_ENC) begin
-        code_out = code_out | ({8{last.phase[q]}} & 8'(q));
+        code_out = code_out | ({8{last_phase[q]}} & 8'(q));
       end
       if (expanded_phase(q)) begin
-        in_expanded = in_expanded | last.phase[q];
+        in_expanded = in_expanded | last_phase[q];
       end
     end
     // Save a field without end as MAXC, which no finite count minus 1 reaches.
