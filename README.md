@@ -9,14 +9,15 @@ It is built in IHP SG13G2 at 125 MHz, with nine SRAM macros, as one flat level.
 The picture is run r30's placement, on commits d37cdb0 and 214a34d, with every cell coloured by its unit and the SRAMs outlined (`make unit-image`, which wrote it and `doc/placed_units.png` at full size). Flops carry their unit in their names, each logic gate takes the unit of the nearest flop it feeds, and buffers added by the flow are grey. The routed layout of run r28 is `doc/routed.png` (`make routed-image`), and r28's placement with its Metal4 and TopMetal1 layers `doc/placed.png` (`make placed-image`).
 
 The design is not signed off.
-The last pass to GDS with hand-off views and the whole sign-off is run r28, on commit ef61b40. Run r30, on the RTL and flow of this commit, reached the routed database; its ECO, views and sign-off did not finish within the session, so its figures come from the own scripts (`runs/r30_corner_wires.rst`).
+The aligner's RTL has changed since run r30 (commits f9f0a09, 3f63665 and e27923b), and no flow run has placed it yet.
+The last pass to GDS with hand-off views and the whole sign-off is run r28, on commit ef61b40. Run r30, on the flow of this commit and the RTL of commit ad56547, reached the routed database; its ECO, views and sign-off did not finish within the session, so its figures come from the own scripts (`runs/r30_corner_wires.rst`).
 Run r30 reads the slow corner at sign-off's capacitance (1.12 times nominal) in every estimate and extraction of the flow, where r28 had used nominal figures and lost 0.27 ns of mean slack to that alone. Its clock tree pads the early branches to the latest register (run r29). Its routed setup is still 1.50 ns short at the slow corner, in the aligner's and framer's walks.
 The second revision of the top level's I/O is a scripted ECO on the routed base. On r28 it moved 66 event port buffers, resized one buffer and added eight antenna diodes, 75 of 74,015 cells against the 5% allowed, with the clock tree, flops, SRAMs, grid and every other pin unchanged, and its sign-off carries the base's misses (`runs/eco_r28.rst`).
 `signoff/pending` lists every miss with its figure and cause, and `runs/history.rst` follows placed and routed timing from r16 to r28 and the RTL changes since freeze.
 
 ## Targets and results
 
-Figures marked r28 come from `make signoff THREADS=8 SIGNOFF_ARGS=--record` on commit ef61b40 (`runs/r28_buffer_removal.rst`), whose RTL differs from this commit's by the intake's latency change of commit 47bd48e. Rows marked r26 come from the same command on commit 12ab388 (`runs/r26_count_flags.rst`). Figures marked r30 come from the same command on the RTL and flow of this commit (commits d37cdb0 to f6473d3, which change only the flow's scripts and make files), measured by the own scripts on its placed and routed databases (`runs/r30_corner_wires.rst`). The second revision's figures come from its ECO on r28's routed database and its sign-off (run eco_r28, `runs/eco_r28.rst`).
+Figures marked r28 come from `make signoff THREADS=8 SIGNOFF_ARGS=--record` on commit ef61b40 (`runs/r28_buffer_removal.rst`), whose RTL differs from commit ad56547's by the intake's latency change of commit 47bd48e. Rows marked r26 come from the same command on commit 12ab388 (`runs/r26_count_flags.rst`). Figures marked r30 come from the same command on the flow of this commit and the RTL of commit ad56547 (commits d37cdb0 to f6473d3 change only the flow's scripts and make files), measured by the own scripts on its placed and routed databases (`runs/r30_corner_wires.rst`). The second revision's figures come from its ECO on r28's routed database and its sign-off (run eco_r28, `runs/eco_r28.rst`).
 
 | Target | Limit | Base revision | Run, commit, command | ECO revision |
 |---|---|---|---|---|
@@ -67,7 +68,7 @@ Closed:
 - The flow's wire model: estimates, extraction, the ECO and the views read each corner at sign-off's capacitance (r30).
 - The own checks: scan shift through every chain and the four-state check after reset pass on the routed database, and so do the floorplan and scan targets, the read flop distance included (r30's placement), but for utilization. Each check was seen to fail on a planted fault (`runs/runs.rst`).
 - Finding M2 of the protocol models, in the RTL and the bench.
-- Lengths up to 2^24 - 1 bytes, the largest that the interface specification supports. The aligner marks a count of 2^24 or more with a flag of its own instead of the saturated value 0xFFFFFF, which is also the count 2^24 - 1. A Write whose ByteString value has 16,777,215 bytes, sent whole, is allowed, and one of 2^24 bytes is malformed at its end (`make bench-limit` on commit f9f0a09, 8,389,855 cycles, outside the twelve runs). The `opcua` case checks 2^24 - 1, 2^24 and two larger values in messages that end early.
+- Lengths up to 2^24 - 1 bytes, the largest that the interface specification supports. The aligner marks a count of 2^24 or more with a flag of its own instead of the saturated value 0xFFFFFF, which is also the count 2^24 - 1. A Write whose ByteString value has 16,777,215 bytes, sent whole, is allowed, and one of 2^24 bytes is malformed at its end (`make bench-limit` on commits f9f0a09 and e27923b, 8,389,855 cycles, outside the twelve runs). The `opcua` case checks 2^24 - 1, 2^24 and two larger values in messages that end early.
 - The second revision's I/O as a scripted ECO on the routed base, its views and pin tables, and its own limits: frozen clock tree, logic, outline and pins but `ev_*`, and 0.09% of cells added or moved by sign-off's count (run eco_r28).
 - Size: the plan now states the measured 46,474 logic cells (r26) as about 46,500.
 
