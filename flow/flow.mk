@@ -9,7 +9,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 PLACED_ODB := build/flow/placed.odb
 
-.PHONY: synth synth-units floorplan place cts route eco finish views check-floorplan check-final check-clock \
+.PHONY: unit-timing synth synth-units floorplan place cts route eco finish views check-floorplan check-final check-clock \
   placed-timing placed-image routed-image unit-image flow-clean
 
 synth:
@@ -113,6 +113,18 @@ unit-image:
 	  klayout -zz -r flow/unit_image.py
 	cd $(FLOW_ROOT) && DPI_CELLS=build/flow/unit_cells.txt DPI_IMAGE=build/flow/units_small.png DPI_WIDTH=1000 \
 	  klayout -zz -r flow/unit_image.py
+
+# Aligner alone: synthesis with the flow's settings, then its
+# register-to-register depth and endpoint spread at the slow corner without
+# wires (UNIT_RTL names another RTL folder)
+UNIT_WORK = $(FLOW_ROOT)/build/unit
+unit-timing:
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/scripts/unit/config.mk \
+	  WORK_HOME=$(UNIT_WORK) $(if $(UNIT_RTL),UNIT_RTL=$(abspath $(UNIT_RTL))) synth
+	cd $(FLOW_ROOT) && UNIT_NETLIST=$(UNIT_WORK)/results/ihp-sg13g2/dpi_aligner/base/1_2_yosys.v \
+	  sta -no_splash -threads 1 -exit scripts/unit/unit_timing.tcl | tee $(UNIT_WORK)/timing.txt
+	cd $(FLOW_ROOT) && UNIT_NETLIST=$(UNIT_WORK)/results/ihp-sg13g2/dpi_aligner/base/1_2_yosys.v \
+	  sta -no_splash -threads 1 -exit scripts/unit/unit_spread.tcl | tee $(UNIT_WORK)/spread.txt
 
 flow-clean:
 	$(FLOW_ORFS) clean_all

@@ -321,6 +321,26 @@ Hold, routing overflow and DRC are not measured before routing.
      - 0 after detailed routing
      - 1.187
      - 53.7%
+   * - r31
+     - ad56547
+     - stopped in detailed routing for r32
+     - not taken
+     - not taken
+     - not run
+     - 0
+     - not run
+     - not taken
+     - not taken
+   * - r32
+     - 47c81d0
+     - placement
+     - -0.486 (slow corner at sign-off's capacitance)
+     - -11.7
+     - not run
+     - not run
+     - not run
+     - 1.176
+     - 53.4%
 
 ``runs/signoff.csv`` holds the figures of run r28's sign-off. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -355,6 +375,7 @@ Records:
 - ``r28_buffer_removal.rst``: setup repair after placement allowed to remove buffers, with the port buffers held; placed timing within the target.
 - ``r29_clock_tree.rst``: the clock tree's spread traced to the gated banks, the split gate outputs and the SRAM leads; branches padded to the latest register.
 - ``r30_corner_wires.rst``: r28's loss from placement to sign-off split by cause; wires at sign-off's corner capacitance, and the run that used them.
+- ``r32_forced_phase.rst``: the aligner's end-of-word selects taken out of the walk, judged by the aligner alone and at placement; r31 stopped for it.
 - ``eco_r28.rst``: the second revision's I/O as an ECO on r28's routed database, its views and its sign-off.
 
 The project's own checks were each seen to fail once on a deliberate fault (the floorplan, scan and four-state checks on the build of r03's RTL):

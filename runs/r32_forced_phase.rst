@@ -1,0 +1,83 @@
+r32: the aligner's walk without its end-of-word selects
+=====================================================
+
+What set the depth
+------------------
+
+The aligner was synthesized by itself with the flow's settings and timed at the slow corner without wires (``make unit-timing``, ``scripts/unit/``).
+On the RTL of commit ad56547 its worst register-to-register path arrives at 5.636 ns through 32 cells, 14 of them buffers, from a history byte flag (``hist_nz_all[1]``) to the call argument flags (``args_eq0[4]``).
+Along that path the positive-length test of lane 0 is ready at 1.05 ns, the walk leaves lanes 0 to 3 at 1.85, 2.85, 4.00 and 4.58 ns, and the last 1.0 ns is an end-of-word select.
+There are three such selects, each behind the last lane:
+
+- the argument and element flags wait for a count of the word's decrements, then a four-way select,
+- a failure or message end overrides all 138 phase bits, through a select whose enable fans out to every bit,
+- the remaining-count flags choose among 73 candidates.
+
+Changes
+-------
+
+============  ===========================================================================================
+Commit        Change
+============  ===========================================================================================
+f9f0a09       A count of 2^24 or more carries its own no-end flag, so 0xFFFFFF is again the count 2^24 - 1
+3f63665       The argument and element flags are shifted lane by lane, with no count of the decrements
+e27923b       A failure or message end is registered as a forced phase beside the phase vector, and clears
+              the remaining-count flags, so no select follows the last lane into the phase bits
+============  ===========================================================================================
+
+Commit f9f0a09 mends the listed miss ``bench-limit``: ``make bench-limit`` now allows a ByteString of 2^24 - 1 bytes sent whole and denies one of 2^24 bytes as malformed at its end (8,389,855 cycles).
+``make function`` passes on each of the three commits: bench 16 of 16 items, coverage 99.2% of lines and 98.1 to 98.2% of branches, mutants 30 of 30 and 20 of 20, verdict latency 12 cycles, no decoder stall.
+``make prove-flags`` passes, and ``make prove-flags-fault`` still fails.
+
+The unit figures, each from ``make unit-timing`` with ``UNIT_RTL`` set to the RTL of the commit (means are of the worst endpoints' slack at 8 ns):
+
+============  ==============  =====================  ====================  ====================
+RTL           Worst arrival   Cells (buffers)        Mean slack, worst     Mean slack, worst
+                                                     100                   500
+============  ==============  =====================  ====================  ====================
+ad56547       5.636 ns        32 (14)                2.333 ns              2.706 ns
+f9f0a09       5.602 ns        34 (16)                2.195 ns              2.752 ns
+3f63665       5.284 ns        32 (14)                2.649 ns              2.980 ns
+e27923b       5.229 ns        29 (12)                2.894 ns              3.860 ns
+============  ==============  =====================  ====================  ====================
+
+The worst path now runs from a phase bit through the four lanes into the remaining-count flags (``rem_gt[3]``).
+The same logic written out in three places instead of as a function synthesized 0.25 ns faster, so single paths vary by about that much between equal forms, and the means are the steadier figure.
+
+Placement
+---------
+
+``make synth floorplan place`` ran on commit 47c81d0 (the three RTL commits and their documents, with the flow of commit ad56547) at eight threads:
+
+=============================================  =====================  =====================
+Figure, slow corner at sign-off's capacitance  r30 (RTL of ad56547)   r32 (RTL of e27923b)
+=============================================  =====================  =====================
+Worst slack before setup repair                -1.59 ns, 932 ep       -1.27 ns, 586 ep
+clk_core setup after placement                 -1.034 ns              -0.486 ns
+TNS and failing endpoints                      -294.6 ns, 579         -11.7 ns, 80 of 18,155
+Setup repair                                   40 minutes             22 minutes
+Utilization                                    53.7%                  53.4%
+Synthesized cells                              98,655                 99,407
+=============================================  =====================  =====================
+
+::
+
+  worst slack max -1.27      (before setup repair)
+  place_repair: 251 buffers removed from chains
+  worst slack max -0.49      (after the first round)
+  worst slack max -0.49      (after the round without buffering)
+  clk_core setup: WNS -0.486 ns, TNS -11.7 ns, 80 of 18155 endpoints failing
+  check: OPEN utilization: 53.4% (cells 1175601 um2, SRAMs 1245441 um2), 52% +- 1 wanted (listed in signoff/pending)
+  check: 102 passed, 0 failed, 1 open
+
+Placed setup is 0.55 ns better and within 0.09 ns of the -0.40 ns target, and the failing endpoints fell from 579 to 80.
+``doc/placed_units.png`` is now this placement (``make unit-image``).
+
+Run r31, ``make signoff`` at twelve threads from a clean checkout of commit ad56547, was started as the release run of that RTL and stopped in detailed routing once this placement had read 0.55 ns better, so that r32 could use the cores.
+
+What was not checked
+--------------------
+
+- No equivalence check compares the new walk with the old one. The bench, the mutants and ``make bench-limit`` cover it.
+- Only ``make bench-limit``, which runs outside CI, reaches the no-end flag with a count of 2^24 or more, so no mutant there can be caught in CI.
+- The item, argument and element counts still saturate at 0xFFFFFF, and an array of 2^24 bytes or more is skipped as a field without end. Neither has a bench run, since each needs a message of 16 MB or more.
