@@ -111,10 +111,60 @@ Its slew step found 60 nets over 0.70 ns on the scaled wires, against 185 over 0
 On the extracted wires the worst setup path went from -1.468 to -1.285 ns and the end-point TNS from -509 to -332 ns, as the repair judged them before the touched nets were routed again.
 The hold step was running when the session ended.
 
+Finish and sign-off
+-------------------
+
+The run went on from the database of its hold step in a later session, on commit ad56547, whose flow is that of f6473d3 and whose revision ECO takes the event ports' delay cells too.
+``make signoff THREADS=3 SIGNOFF_ARGS=--record`` then wrote the final database, the views of both revisions, the own checks and both sign-offs.
+The hold step had added or resized 992 cells and routed 1,974 nets again.
+
+Sign-off of the base::
+
+  FAIL  rtl          4 of 6 items passed
+        fail registers: 850 of 8808 registers' next states differ from the RTL: u_aligner.last[258], ...
+        fail macros: 1 of 2716 macro inputs differ from the RTL: u_req.u_macro/A_DIN[31]
+  FAIL  electrical   28 of 30 items passed
+        fail pending/slew/*: nothing fails under the pending row dpi:electrical:slew/*: remove the row
+        fail pending/capacitance/*: nothing fails under the pending row dpi:electrical:capacitance/*: remove the row
+  OPEN  slack        56 of 57 items passed
+        fail setup/func/slow_1p08V_125C: -1.197 ns (at least 0), u_aligner.hist_nz_high[0]$_DFFE_PN0P_/Q to
+             u_aligner.args_eq0[4]$_DFFE_PN0P_/D; 859 of 18283 endpoints miss, by 491.4 ns in all
+  FAIL  clocks       24 of 25 items passed
+        fail pending/port_skew/*: nothing fails under the pending row dpi:clocks:port_skew/*: remove the row
+  SIGNOFF FAIL dpi (not signed off): 25 passed; failed: rtl, clocks, electrical; open: slack
+
+=============================================  ====================  ======================  ======================
+Figure                                         Target                r28, signed off         r30, signed off
+=============================================  ====================  ======================  ======================
+Setup, slow corner                             met                   -1.302 ns, 880 ep,      -1.197 ns, 859 ep,
+                                                                     TNS -298 ns             TNS -491 ns
+Hold, worst corner                             met                   +0.057 ns               +0.026 ns
+Data slew over 0.75 ns, slow / typ / fast      none                  90 / 8 / 3 pins         none
+Capacitance                                    Liberty limits        one SRAM output over    met
+clk_core port registers                        within 0.5 ns         0.505 ns                met
+clk_core skew, slow / typ / fast (own check)   at most 0.6 ns        1.160 / 0.833 / 0.666   0.945 / 0.702 / 0.533
+clk_core mean insertion, slow                  2.7 +/- 0.15 ns       2.864 ns                2.575 ns
+SRAM leads (own check)                         at least 0.2 ns       u_req 0.146,            u_rule0 -0.175,
+                                                                     u_ctx_seq 0.199 ns      u_rule1 -0.266 ns
+Utilization, routed                            reported              55.9%                   57.3%
+Power, sustained workload                      reported              59.8 mW                 62.5 mW
+=============================================  ====================  ======================  ======================
+
+The wires at sign-off's figures closed the slew, capacitance and port-register classes of r28, and their rows are taken off the pending list.
+The rule memories' clock leads are now what sets the slow and typical skew.
+The ECO's design step did not move their lead buffers up the tree, because the earlier net that it found would have crossed an SRAM (``sram_clocks: u_rule0.u_macro/A_CLK keeps its lead net, as clock_pad_123_1_net would cross an SRAM``), and its pad only makes a lead larger, so it left them at 0.073 and -0.035 ns as that session judged them.
+Setup is 0.11 ns better than r28's at the worst path, over a wider spread of endpoints, in the aligner's walk.
+
+The rtl check, which passed on r28 with the same aligner RTL, failed here: 37 registers of the RTL and 27 of the final netlist found no partner, and the registers downstream of them were reported as differing.
+The final netlist is proved equal to the synthesized one (equiv, 6 of 6), and the gate-level bench passes on it (gatesim, 24 of 24).
+The register names of the synthesized netlists of r28 and r30 are the same for every register named in the report, so why the matching differs was not found; the rows ``dpi:rtl:registers`` and ``dpi:rtl:macros`` list it.
+
+The own checks: the floorplan check passes on the final database (routed utilization 57.3%), scan shift through every chain and the four-state check pass, and the ECO check passes on the second revision (12 cells added, 66 moved, 5 resized, 78 of 77,673, 0.10%).
+
 What failed and what was not run
 --------------------------------
 
-- The ECO's hold step, the final reports, the views, the own checks on the final database and sign-off did not finish within the session; there is no sign-off report of r30.
+- The session ended before the ECO's hold step had finished, so the finish and sign-off ran in the next session, on a commit that changes only the revision's ECO script, its share goal and documents.
 - Placed setup, read at the corrected figures, misses the -0.40 ns target by 0.63 ns, and routed setup is 0.20 ns worse than r28's. The corrected model makes repair see the real misses, but the walk's logic depth is the cause, and the RTL of the aligner's and framer's walks is where the next attempt lies.
 - Utilization is outside 52% +/- 1, as above.
 
