@@ -85,6 +85,7 @@ proc ::dpi_sram_lead {lead_ns buffer} {
 
       # Walk up the tree to a net early enough for the new buffer
       set goal [expr {$capture - $lead_ns * 1e-9 - 0.15e-9}]
+      set short [expr {$capture - [::dpi_sram_arrival $clock_pin] < $lead_ns * 1e-9}]
       set net [$iterm getNet]
       set chosen ""
       while {1} {
@@ -103,6 +104,16 @@ proc ::dpi_sram_lead {lead_ns buffer} {
         set own [expr {[$driver getInst] eq [$block findInst "sram_clock_${name}_$port"]}]
         set strong [expr {[[[$driver getInst] getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}}]
         if {$arrival <= $goal && $strong && ($own || [llength [$net getITerms]] < 8)} {
+          # Where the lead is short, pass over a net that would have to cross
+          # an SRAM to reach the lead buffer and take an earlier one, up to
+          # 1.2 ns earlier, which the pad below takes up again.
+          set lead_buffer [$block findInst "sram_clock_${name}_$port"]
+          if {$short && $arrival >= $goal - 1.2e-9 && $lead_buffer ne "NULL"
+              && [[::dpi_input_clock $lead_buffer] getNet] ne $net
+              && [::dpi_crosses_sram $net $lead_buffer]} {
+            puts "sram_clocks: $name/$port passes over [$net getName], which would cross an SRAM"
+            continue
+          }
           set chosen $net
           break
         }
@@ -113,9 +124,9 @@ proc ::dpi_sram_lead {lead_ns buffer} {
       }
 
       # Hook an earlier lead buffer on that net instead, as in the ECO.
-      # Skip a net that would have to cross an SRAM to reach the buffer: the
-      # router reroutes it on Metal5 alone there, between the macro grid's
-      # straps, and shorted to them.
+      # A net that would have to cross an SRAM to reach the buffer was passed
+      # over above: the router reroutes it on Metal5 alone there, between the
+      # macro grid's straps, and shorted to them.
       set label "sram_clock_${name}_$port"
       set buffer_inst [$block findInst $label]
       if {$buffer_inst ne "NULL"} {
