@@ -75,6 +75,21 @@ Placed setup is 0.55 ns better and within 0.09 ns of the -0.40 ns target, and th
 
 Run r31, ``make signoff`` at twelve threads from a clean checkout of commit ad56547, was started as the release run of that RTL and stopped in detailed routing once this placement had read 0.55 ns better, so that r32 could use the cores.
 
+Sign-off's rtl check
+--------------------
+
+The rtl check failed on r30's final database (row ``dpi:rtl:registers``), so it was run on this run's databases too, with ``make rtl-placed`` and the database path changed:
+
+==============================  ==================================================  ==========
+Database                        Registers reported as differing                     Time
+==============================  ==================================================  ==========
+``placed.odb``                  862 of 8,820, and ``u_req.u_macro/A_DIN[31]``       896 s
+``1_synth.odb``                 850 of 8,816, and ``u_req.u_macro/A_DIN[31]``       824 s
+==============================  ==================================================  ==========
+
+It fails the same way on the synthesized netlist as on the placed and final ones, so the cause lies between the RTL and synthesis, not in the layout.
+r28, whose aligner RTL was that of r30, passed it. What changed the register matching was not found.
+
 What was not checked
 --------------------
 
