@@ -159,6 +159,16 @@ The rtl check, which passed on r28 with the same aligner RTL, failed here: 37 re
 The final netlist is proved equal to the synthesized one (equiv, 6 of 6), and the gate-level bench passes on it (gatesim, 24 of 24).
 The register names of the synthesized netlists of r28 and r30 are the same for every register named in the report, so why the matching differs was not found; the rows ``dpi:rtl:registers`` and ``dpi:rtl:macros`` list it.
 
+Sign-off of the second revision, its ECO on this routed base::
+
+  PASS  frozen       5 of 5 items passed
+  PASS  goals        5 of 5 items passed            (eco_changed_pct 0.086)
+  OPEN  slack        -1.197 ns, the base's miss
+  SIGNOFF FAIL dpi_eco (not signed off): 26 passed; failed: rtl, clocks, electrical; open: slack
+
+It fails on the same items as the base, with the same figures, and its ECO moved the 66 event port cells, three of them the delay cells that the base's hold step had put on ``ev_data`` outputs.
+``runs/signoff.csv`` now holds both revisions' figures, written by this run.
+
 The own checks: the floorplan check passes on the final database (routed utilization 57.3%), scan shift through every chain and the four-state check pass, and the ECO check passes on the second revision (12 cells added, 66 moved, 5 resized, 78 of 77,673, 0.10%).
 
 What failed and what was not run
