@@ -312,14 +312,14 @@ Hold, routing overflow and DRC are not measured before routing.
      - not taken
      -
    * - r30
-     - d37cdb0 to f6473d3
-     - placement, tree, routing; ECO and sign-off not finished
-     - -1.034 (slow corner at sign-off's capacitance); routed -1.497
-     - -294.6; routed -556.1
-     - not run
+     - d37cdb0 to f6473d3, finished on ad56547
+     - to sign-off, both revisions
+     - -1.034 (slow corner at sign-off's capacitance); signed off -1.197
+     - -294.6; signed off -491.4
+     - met
      - 0
-     - 0 after detailed routing
-     - 1.187
+     - 0
+     - 1.187; 1.350 final
      - 53.7%
    * - r31
      - ad56547
@@ -342,7 +342,7 @@ Hold, routing overflow and DRC are not measured before routing.
      - 1.176
      - 53.4%
 
-``runs/signoff.csv`` holds the figures of run r28's sign-off. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
+``runs/signoff.csv`` holds the figures of run r30's sign-off, both revisions. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
 Records:
 
