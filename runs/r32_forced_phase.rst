@@ -73,6 +73,24 @@ Synthesized cells                              98,655                 99,407
 Placed setup is 0.55 ns better and within 0.09 ns of the -0.40 ns target, and the failing endpoints fell from 579 to 80.
 ``doc/placed_units.png`` is now this placement (``make unit-image``).
 
+Clock tree and routing
+----------------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` then went on from this placement at twelve threads.
+Setup repair after the tree started at -0.668 ns and ended at -0.840 ns, and repair at global route took the worst path from -1.322 to -0.949 ns (r30: -1.84 to -1.50 ns).
+Detailed routing took 72 minutes. The routed database before the ECO, timed by ``scripts/slack_dump.tcl`` on the flow's extraction at sign-off's slow capacitance with the clocks propagated:
+
+=============================================  =====================  =====================
+Figure, routed before the ECO                  r30                    r32
+=============================================  =====================  =====================
+clk_core setup WNS, slow corner                -1.497 ns              -0.834 ns
+TNS and failing endpoints                      -556.1 ns, 884         -66.9 ns, 237
+Failing endpoints in the aligner / framer      429 / 387              161 / 72
+=============================================  =====================  =====================
+
+The worst endpoints are the aligner's failure flags (``al_deny``, ``al_reason``) and its forced phase (``live[255]``).
+The routed ECO then started on commit 246747b, whose SRAM lead step passes over clock nets that would cross an SRAM.
+
 Run r31, ``make signoff`` at twelve threads from a clean checkout of commit ad56547, was started as the release run of that RTL and stopped in detailed routing once this placement had read 0.55 ns better, so that r32 could use the cores.
 
 Sign-off's rtl check

@@ -332,13 +332,13 @@ Hold, routing overflow and DRC are not measured before routing.
      - not taken
      - not taken
    * - r32
-     - 47c81d0
-     - placement
-     - -0.486 (slow corner at sign-off's capacitance)
-     - -11.7
+     - 47c81d0; ECO on 246747b
+     - placement, tree, routing
+     - -0.486 (slow corner at sign-off's capacitance); routed -0.834
+     - -11.7; routed -66.9
      - not run
-     - not run
-     - not run
+     - 0
+     - 0 after detailed routing
      - 1.176
      - 53.4%
 

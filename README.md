@@ -10,7 +10,7 @@ The picture is run r32's placement, on commit 47c81d0, with every cell coloured 
 
 The design is not signed off.
 The last pass to GDS with hand-off views and both sign-offs is run r30, with the flow of commit f6473d3 and the RTL of commit ad56547 (`runs/r30_corner_wires.rst`). It reads every corner at sign-off's capacitance, and it closed the data slew, capacitance and port-register misses of r28. Its setup still misses by 1.197 ns at the slow corner in the aligner's walk, its rule memories' clocks arrive after their read flops, and sign-off's rtl check fails on unmatched registers.
-Since then, the aligner's walk no longer ends in three wide selects (commits 3f63665 and e27923b), and lengths of 2^24 - 1 bytes are accepted (commit f9f0a09). Run r32 placed that RTL at -0.486 ns against r30's -1.034 ns, with 80 failing endpoints against 579 (`runs/r32_forced_phase.rst`). Commit 246747b lets the routed ECO hook a short SRAM lead past nets that would cross an SRAM.
+Since then, the aligner's walk no longer ends in three wide selects (commits 3f63665 and e27923b), and lengths of 2^24 - 1 bytes are accepted (commit f9f0a09). Run r32 placed that RTL at -0.486 ns against r30's -1.034 ns, with 80 failing endpoints against 579, and routed it at -0.834 ns before the ECO, against r30's -1.497 ns (`runs/r32_forced_phase.rst`). Commit 246747b lets the routed ECO hook a short SRAM lead past nets that would cross an SRAM.
 The second revision of the top level's I/O is a scripted ECO on the routed base. On r30 it moved 66 event port cells and added or resized 17 cells, 78 of 77,673 against the 5% allowed, with the clock tree, flops, SRAMs, grid and every other pin unchanged, and its sign-off carries the base's misses.
 `signoff/pending` lists every miss with its figure and cause, and `runs/history.rst` follows placed and routed timing from r16 to r28 and the RTL changes since freeze.
 
@@ -72,7 +72,7 @@ Closed:
 - Size: the plan now states the measured 46,474 logic cells (r26) as about 46,500.
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- Setup at the slow corner: -1.197 ns signed off, TNS -491 ns over 859 endpoints, in the aligner's walk (r30). The walk without its end-of-word selects (this commit's RTL) places at -0.486 ns against the target of -0.40 ns, 0.55 ns better than r30, and has not been routed and signed off.
+- Setup at the slow corner: -1.197 ns signed off, TNS -491 ns over 859 endpoints, in the aligner's walk (r30). The walk without its end-of-word selects (this commit's RTL) places at -0.486 ns against the target of -0.40 ns, 0.55 ns better than r30, and routed before the ECO it reads -0.834 ns over 237 endpoints against r30's -1.497 ns over 884 (run r32, own scripts); it has not been signed off.
 - Clock skew at the slow and typical corners, 0.945 / 0.702 ns against 0.6 (r30), set by the rule memories' clocks, which arrive 0.175 and 0.266 ns after their read flops. The routed ECO kept their lead nets, because the earlier net that it found crossed an SRAM. Commit 246747b passes over such nets; on r30's final database, with estimated wires, it brings both leads to 0.50 ns, and no routed run has used it yet.
 - Sign-off's rtl check reports 850 registers as differing after 37 found no partner, on r30's final netlist and on r32's synthesized one. The final netlist is proved equal to the synthesized one, and the gate-level bench passes. The cause was not found.
 - Utilization at placement, 53.4% against 52% +- 1 (r32): repair at sign-off's wire figures adds cells, and the die is fixed.
