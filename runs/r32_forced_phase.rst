@@ -90,6 +90,13 @@ Failing endpoints in the aligner / framer      429 / 387              161 / 72
 
 The worst endpoints are the aligner's failure flags (``al_deny``, ``al_reason``) and its forced phase (``live[255]``).
 The routed ECO then started on commit 246747b, whose SRAM lead step passes over clock nets that would cross an SRAM.
+Its design step moved four SRAM clock pins up the tree and added or resized 144 cells. As that step judged the leads after the moves and before its pads, ``u_rule0`` led by 0.799 ns and ``u_rule1`` by 0.290 ns, while ``u_carry0`` (0.170 ns), ``u_carry1`` (0.159 ns) and ``u_req`` (0.196 ns) stayed short, two of them because every earlier net either crossed an SRAM or lay more than 1.2 ns earlier.
+Its slew step's setup repair took the worst extracted path from -0.872 to -0.548 ns, and the endpoint TNS from -69.3 to -30.7 ns, as the repair judged them before routing the touched nets again::
+
+       0* | ... |   -0.872 |      -74.8 |      -69.3 |    243 | u_aligner.al_deny$_DFF_PN0_/D
+    final | ... |   -0.548 |      -50.1 |      -30.7 |    116 | u_aligner.items0\[22\]$_DFFE_PN0P_/D
+
+The hold step, the finish, the views, the own checks and sign-off had not run when this record was written.
 
 Run r31, ``make signoff`` at twelve threads from a clean checkout of commit ad56547, was started as the release run of that RTL and stopped in detailed routing once this placement had read 0.55 ns better, so that r32 could use the cores.
 
