@@ -72,7 +72,7 @@ Closed:
 - Size: the plan now states the measured 46,474 logic cells (r26) as about 46,500.
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- Setup at the slow corner: -1.197 ns signed off, TNS -491 ns over 859 endpoints, in the aligner's walk (r30). The walk without its end-of-word selects (this commit's RTL) places at -0.486 ns against the target of -0.40 ns, 0.55 ns better than r30, and routed before the ECO it reads -0.834 ns over 237 endpoints against r30's -1.497 ns over 884 (run r32, own scripts); it has not been signed off.
+- Setup at the slow corner: -1.197 ns signed off, TNS -491 ns over 859 endpoints, in the aligner's walk (r30). The walk without its end-of-word selects (this commit's RTL) places at -0.486 ns against the target of -0.40 ns, 0.55 ns better than r30, and routed before the ECO it reads -0.834 ns over 237 endpoints against r30's -1.497 ns over 884 (run r32, own scripts). The routed ECO's setup repair took it to -0.548 ns as the repair judged it before routing the touched nets again, and the run had not reached its final database or sign-off when this was written.
 - Clock skew at the slow and typical corners, 0.945 / 0.702 ns against 0.6 (r30), set by the rule memories' clocks, which arrive 0.175 and 0.266 ns after their read flops. The routed ECO kept their lead nets, because the earlier net that it found crossed an SRAM. Commit 246747b passes over such nets; on r30's final database, with estimated wires, it brings both leads to 0.50 ns, and no routed run has used it yet.
 - Sign-off's rtl check reports 850 registers as differing after 37 found no partner, on r30's final netlist and on r32's synthesized one. The final netlist is proved equal to the synthesized one, and the gate-level bench passes. The cause was not found.
 - Utilization at placement, 53.4% against 52% +- 1 (r32): repair at sign-off's wire figures adds cells, and the die is fixed.
