@@ -61,15 +61,18 @@ CI_STEPS := model-test cases-check prove-flags function place check-floorplan sc
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
 
-# the flow to GDS and the hand-off views of the base, then of the ECO, the
-# own checks and both full sign-offs; a failing own check is reported and
-# the sign-offs still run
+# the flow to GDS and the hand-off views of the base; then the base's
+# sign-off runs beside the ECO, its views, the own checks and the ECO's
+# sign-off; a failing own check is reported and the sign-offs still run
 OWN_CHECKS := check-final check-clock scan-shift-final xcheck check-eco
 SIGNOFF_ARGS ?=
 
 signoff: views
-	$(MAKE) --no-print-directory eco-views
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/dpi.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/dpi \
+	  > build/signoff/dpi.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco-views; views=$$?; \
 	bash scripts/ci_steps.sh $(OWN_CHECKS) 2>&1 | tee build/own_checks.log; own=$${PIPESTATUS[0]}; \
-	$(SIGNOFF) run signoff/dpi.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/dpi; status=$$?; \
 	$(SIGNOFF) run signoff/dpi_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/dpi_eco; eco=$$?; \
-	[ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$eco -eq 0 ]
+	wait $$base; status=$$?; cat build/signoff/dpi.log; \
+	[ $$views -eq 0 ] && [ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$eco -eq 0 ]

@@ -6,9 +6,9 @@ ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/dpi/eco
 ECO_WORK := build/eco
 ECO_SDC := $(ECO_WORK)/dpi_eco.sdc
 ECO_VIEWS := build/views/eco
-ECO_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+ECO_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=4
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(FLOW_THREADS)
 REVISION_ENV = DPI_BASE=$(FLOW_RESULTS) DPI_RESULTS=$(ECO_RESULTS) DPI_REPORTS=$(ECO_REPORTS) DPI_SDC=$(ECO_SDC) \
   FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"

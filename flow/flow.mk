@@ -3,10 +3,12 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_WORK := $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/dpi/base
+# One thread count for every flow step, so that a run repeats exactly
+FLOW_THREADS ?= 8
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
   $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
-FLOW_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 PLACED_ODB := build/flow/placed.odb
 
 .PHONY: unit-timing synth synth-units floorplan place cts route eco finish views check-floorplan check-final check-clock \
