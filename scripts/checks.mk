@@ -109,3 +109,24 @@ rtl-placed:
 	sed 's#^odb = .*#odb = "$(PLACED_ODB)"#' signoff/dpi.toml > signoff/dpi_rtl_placed.toml
 	$(SIGNOFF) run signoff/dpi_rtl_placed.toml --only rtl -j $(THREADS) --out $(CHECKS_DIR)/rtl_placed; \
 	  status=$$?; rm -f signoff/dpi_rtl_placed.toml; exit $$status
+
+.PHONY: lockstep lockstep-fault
+
+# run the bench on the RTL and the synthesized netlist side by side, comparing
+# the outputs and every register of the same name on each cycle
+lockstep:
+	LOCKSTEP_NETLIST=$(XCHECK_NETLIST) bash scripts/lockstep/lockstep.sh
+
+# run lockstep on a copy of the netlist in which u_verdict.seg_denied holds its reset value
+lockstep-fault:
+	mkdir -p $(CHECKS_FAULTS)
+	sed -f tests/faults/lockstep_hold.sed $(XCHECK_NETLIST) > $(CHECKS_FAULTS)/lockstep_hold.v
+	@changed=$$(diff $(XCHECK_NETLIST) $(CHECKS_FAULTS)/lockstep_hold.v | grep -c '^>'); \
+	  [ "$$changed" -eq 1 ] || { echo "lockstep-fault: FAIL, the fault changed $$changed lines, 1 wanted"; exit 1; }
+	LOCKSTEP_NETLIST=$(CHECKS_FAULTS)/lockstep_hold.v LOCKSTEP_WORK=$(CHECKS_DIR)/lockstep_fault \
+	  bash scripts/lockstep/lockstep.sh | tee $(CHECKS_FAULTS)/lockstep.log; true
+	@if grep -q '^lockstep: FAIL' $(CHECKS_FAULTS)/lockstep.log && grep -q 'u_verdict.seg_denied' $(CHECKS_FAULTS)/lockstep.log; then \
+	  echo "lockstep-fault: PASS, the lockstep bench reports u_verdict.seg_denied"; \
+	else \
+	  echo "lockstep-fault: FAIL, the lockstep bench did not report u_verdict.seg_denied"; exit 1; \
+	fi
