@@ -74,7 +74,7 @@ Closed:
 Open, with the reasons in `signoff/pending` and `runs/`:
 - Setup at the slow corner: -1.197 ns signed off, TNS -491 ns over 859 endpoints, in the aligner's walk (r30). The walk without its end-of-word selects (this commit's RTL) places at -0.486 ns against the target of -0.40 ns, 0.55 ns better than r30, and routed before the ECO it reads -0.834 ns over 237 endpoints against r30's -1.497 ns over 884 (run r32, own scripts). The routed ECO's setup repair took it to -0.548 ns as the repair judged it before routing the touched nets again, and the run had not reached its final database or sign-off when this was written.
 - Clock skew at the slow and typical corners, 0.945 / 0.702 ns against 0.6 (r30), set by the rule memories' clocks, which arrive 0.175 and 0.266 ns after their read flops. The routed ECO kept their lead nets, because the earlier net that it found crossed an SRAM. Commit 246747b passes over such nets; on r30's final database, with estimated wires, it brings both leads to 0.50 ns, and no routed run has used it yet.
-- Sign-off's rtl check reports 850 registers as differing after 37 found no partner, on r30's final netlist and on r32's synthesized one. The final netlist is proved equal to the synthesized one, and the gate-level bench passes. The cause was not found.
+- Sign-off's rtl check reports 850 registers as differing after 37 found no partner, on r30's final netlist and on r32's synthesized one. The fault is the tool's: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r32's synthesized netlist equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`).
 - Utilization at placement, 53.4% against 52% +- 1 (r32): repair at sign-off's wire figures adds cells, and the die is fixed.
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to the RTL of commit ef61b40 fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
 - Finding M1 of the protocol models is open in the RTL: software must pause and drain the intake before it reopens a session. Bench run `epoch` (`make bench-epoch`) checks counterexamples C1 and C2 against the message model's rule and fails on both.
@@ -106,6 +106,7 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make bench-epoch` | counterexamples C1 and C2 against the message model's rule, outside the twelve runs; fails while finding M1 is open |
 | `make bench-limit` | ByteStrings of 2^24 - 1 and 2^24 bytes sent whole, outside the twelve runs (436 s with its build at one job, commit f9f0a09) |
 | `make rtl-placed` | sign-off's rtl check on the placed database, with the configuration's database path changed and nothing else |
+| `make lockstep` / `make lockstep-fault` | the bench on the RTL and the synthesized netlist side by side, comparing outputs and registers of the same name on each cycle (`XCHECK_NETLIST` names the netlist) / sees it fail on a netlist with one register held |
 | `make prove-flags` / `make prove-flags-fault` | proves the aligner's count flag functions for all inputs / sees the proof fail on a wrong reference |
 | `make synth floorplan place` | the flow through placement, into `build/flow` |
 | `make check-floorplan` / `make check-floorplan-fault` | holds the placed database to the floorplan, read flop and scan targets / sees the check fail on a read flop moved 300 um |
