@@ -332,17 +332,27 @@ Hold, routing overflow and DRC are not measured before routing.
      - not taken
      - not taken
    * - r32
-     - 47c81d0; ECO on 246747b
-     - placement, tree, routing
-     - -0.486 (slow corner at sign-off's capacitance); routed -0.834
-     - -11.7; routed -66.9
-     - not run
+     - 47c81d0; ECO on 246747b, finished on 5ccdf58
+     - to sign-off, both revisions
+     - -0.486 (slow corner at sign-off's capacitance); routed -0.834; signed off -0.721
+     - -11.7; routed -66.9; signed off -70.2
+     - met
      - 0
-     - 0 after detailed routing
-     - 1.176
+     - 0
+     - 1.176; 1.335 final
      - 53.4%
+   * - r33
+     - 5ccdf58, from a clean checkout
+     - to sign-off, both revisions (running)
+     - -0.49 (placement's own report)
+     - not taken
+     - not run
+     - not taken
+     - not taken
+     - not taken
+     - not taken
 
-``runs/signoff.csv`` holds the figures of run r30's sign-off, both revisions. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
+``runs/signoff.csv`` holds the figures of the last recorded sign-off, both revisions. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
 Records:
 
@@ -376,6 +386,8 @@ Records:
 - ``r29_clock_tree.rst``: the clock tree's spread traced to the gated banks, the split gate outputs and the SRAM leads; branches padded to the latest register.
 - ``r30_corner_wires.rst``: r28's loss from placement to sign-off split by cause; wires at sign-off's corner capacitance, and the run that used them.
 - ``r32_forced_phase.rst``: the aligner's end-of-word selects taken out of the walk, judged by the aligner alone and at placement; r31 stopped for it.
+- ``walk_depth.rst``: r32's routed paths read cell by cell, the item count's pending decrement and the denial registered in parts, judged by the aligner alone and at placement, and not adopted.
+- ``rtl_check.rst``: sign-off's rtl check, whose answer follows the structure of the netlist it is given; the netlist run beside the RTL in the bench.
 - ``eco_r28.rst``: the second revision's I/O as an ECO on r28's routed database, its views and its sign-off.
 
 The project's own checks were each seen to fail once on a deliberate fault (the floorplan, scan and four-state checks on the build of r03's RTL):
@@ -391,3 +403,4 @@ The project's own checks were each seen to fail once on a deliberate fault (the 
 - ``make prove-flags-fault`` runs the aligner's count flag proof with a reference sum that is off by one (``-DFAULT``), and the proof failed with ``SAT proof finished - model found: FAIL!`` (record r26).
 - ``make check-floorplan-fault`` also runs the floorplan check with a pending list that holds ``check-floorplan:scan/coverage``, an item that passes, and the check failed with ``check: FAIL pending: signoff/pending lists check-floorplan:scan/coverage, which no longer fails`` on r30's placed database.
 - ``make check-eco-fault`` moves the clock buffer ``clkbuf_0_u_verdict.ev_clk_split1`` of the ECO database by ten sites (``tests/faults/clock_buffer_moved.tcl``) and runs the ECO check on the copy, which failed with ``check-eco: FAIL clock cell clkbuf_0_u_verdict.ev_clk_split1 sg13g2_buf_16 at (2402880, 1708560, 'MX') is sg13g2_buf_16 at (2407680, 1708560, 'MX')`` (record eco_r28).
+- ``make lockstep-fault`` holds ``u_verdict.seg_denied`` at its reset value in a copy of r32's synthesized netlist (``tests/faults/lockstep_hold.sed``), and the lockstep bench failed 8 of 12 runs and named that register (record rtl_check).
