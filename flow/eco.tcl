@@ -6,8 +6,9 @@
 # clock leads again, gives far clock sinks local buffers and repairs fanout,
 # slew and capacitance on estimates. The slew step buffers the nets that
 # still miss on the extracted wires, then sizes and buffers the paths that
-# still miss setup. The hold step then repairs hold at both corners on the
-# wires of the steps before. Each places only its new and
+# still miss setup. The hold step buffers what the slew step's routing left
+# over the slew limit, then repairs hold at both corners on the wires of the
+# steps before. Each places only its new and
 # resized cells and routes the touched nets again.
 set step $::env(DPI_ECO_STEP)
 set results $::env(DPI_RESULTS)
@@ -67,6 +68,12 @@ if {$step eq "design"} {
   # cross them.
   repair_timing -setup -skip_last_gasp -max_passes 40 -sequence "sizeup,swap,buffer,clone,split"
 } else {
+  # Buffer the nets that the slew step's routing left over the slew limit,
+  # since that step judged them on the wires before its own routing (run
+  # r32: 11 pins up to 0.86 ns at sign-off).
+  source [file join [file dirname [info script]] slew_repair.tcl]
+  ::dpi_repair_extracted_slew sg13g2_buf_8
+
   # Keep 0.1 ns of hold margin. Sign-off read a scan input's hold path
   # 0.08 ns worse than this session, with the port budget counted from a
   # clock arrival 0.08 ns earlier.

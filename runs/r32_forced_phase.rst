@@ -96,7 +96,52 @@ Its slew step's setup repair took the worst extracted path from -0.872 to -0.548
        0* | ... |   -0.872 |      -74.8 |      -69.3 |    243 | u_aligner.al_deny$_DFF_PN0_/D
     final | ... |   -0.548 |      -50.1 |      -30.7 |    116 | u_aligner.items0\[22\]$_DFFE_PN0P_/D
 
-The hold step, the finish, the views, the own checks and sign-off had not run when this record was written.
+The routed ECO was stopped by the end of a working session during the slew step's routing.
+Its slew and hold steps were then run again from the design step's database by the same commands at ten threads, and ``make signoff THREADS=6 FLOW_THREADS=8 SIGNOFF_ARGS=--record`` went on from there on commit 5ccdf58, whose flow scripts are those of commit 246747b.
+So this run is not a clean-checkout run of any one commit: its tree was built before commit 246747b changed the SRAM lead step, which that step reran in the ECO.
+
+The slew step buffered 201 cells and the hold step 874, with hold at -0.091 ns before its repair::
+
+  eco: slew step, 201 cells added or resized, 440 nets to route again
+  eco: hold step, 874 cells added or resized, 1743 nets to route again
+
+Sign-off of the base::
+
+  FAIL  electrical   25 of 28 items passed, 1068 s
+  OPEN  slack        56 of 57 items passed, 1079 s
+  OPEN  rtl          4 of 6 items passed, 4306 s
+  SIGNOFF FAIL dpi (not signed off): 26 passed; failed: electrical; open: rtl, slack; not applicable: lock, frozen, rebuilt, levels, record
+
+=============================================  =====================  =====================
+Figure, final database                         r30                    r32
+=============================================  =====================  =====================
+Setup, slow corner (sign-off)                  -1.197 ns, 859 ep      -0.721 ns, 224 ep
+Setup TNS                                      -491 ns                -70.2 ns
+Hold, worst corner                             +0.026 ns              +0.021 ns (fast)
+Data slew over 0.75 ns, slow corner            none                   11 pins, worst 0.861 ns
+Port-register skew, clk_core                   met                    0.168 ns (0.5 allowed)
+Mean insertion, clk_core, slow corner          2.575 ns               2.747 ns
+Skew, slow / typical / fast (make check-clock)  0.945 / 0.702 / 0.533  0.845 / 0.560 / 0.398 ns
+Shortest SRAM lead, slow corner                u_rule1, -0.266 ns     u_req, 0.080 ns
+Power, sustained workload                      62.5 mW                62.1 mW
+Routed utilization                             57.3%                  56.9%
+=============================================  =====================  =====================
+
+The worst path runs from a history byte flag through the four byte lanes into the item count (``u_aligner.hist_nz_all[1]`` to ``items0[22]``).
+The routed ECO's setup repair had judged -0.548 ns before it routed the touched nets again, and routing them cost 0.17 ns.
+
+The 11 slew misses are nets that the slew step's own routing left over the limit.
+That step judged them on the wires before its routing, and the hold step repairs hold only.
+The hold step now buffers such nets first, with the slew step's repair on its extraction (``flow/eco.tcl``).
+On a copy of this run's database after the slew step, it buffered 14 nets.
+
+The rule memories now lead their read flops by 0.337 and 0.359 ns, as the SRAM lead step of commit 246747b passed over nets that would cross an SRAM.
+``u_req`` lost its lead instead (0.080 ns at the slow corner), because every net early enough for it would cross an SRAM.
+The skew of 0.845 ns runs from ``u_ctx_seq``'s clock pin (2.195 ns), which leads its read flops by 0.514 ns, to a policy queue register (``u_policy.g_queue[3].stored[145]``, 3.039 ns).
+``make check-clock`` now names the earliest and the latest sink of each clock.
+
+In the second revision's ECO, hold repair on the event, verdict and intake ports added 20 buffers on the verdict outputs, whose hold was 0.039 ns against the ECO's margin of 0.1, and took their setup from 0.107 to -0.515 ns.
+The repair had been allowed to break setup. ``eco/eco.tcl`` no longer allows it.
 
 Run r31, ``make signoff`` at twelve threads from a clean checkout of commit ad56547, was started as the release run of that RTL and stopped in detailed routing once this placement had read 0.55 ns better, so that r32 could use the cores.
 

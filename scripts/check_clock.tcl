@@ -75,16 +75,19 @@ foreach clock {clk_core clk_cfg} {
     continue
   }
   set values {}
+  set earliest ""
+  set latest ""
   dict for {pin corners} [dict get $latencies $clock] {
     set value [lindex [dict values $corners] 0]
+    if {$earliest eq "" || $value < $low} { set low $value; set earliest $pin }
+    if {$latest eq "" || $value > $high} { set high $value; set latest $pin }
     lappend values $value
   }
   set count [llength $values]
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
   set skew [expr {($high - $low) * 1e9}]
   result [expr {$skew <= $skew_limit}] "$clock skew" \
     "[format %.3f $skew] ns over $count sinks, SRAMs included (limit $skew_limit)"
+  puts "check: $clock earliest sink [get_full_name $earliest] at [format %.3f [expr {$low * 1e9}]] ns, latest [get_full_name $latest] at [format %.3f [expr {$high * 1e9}]] ns"
 
   # Judge the mean on the registers alone, as the port budgets count it,
   # and only at the slow corner, where the plan sets it.
