@@ -133,7 +133,7 @@ The routed ECO's setup repair had judged -0.548 ns before it routed the touched 
 The 11 slew misses are nets that the slew step's own routing left over the limit.
 That step judged them on the wires before its routing, and the hold step repairs hold only.
 The hold step now buffers such nets first, with the slew step's repair on its extraction (``flow/eco.tcl``).
-On a copy of this run's database after the slew step, it buffered 14 nets.
+On a copy of this run's database after the slew step, it buffered 14 nets, and after routing them no pin of the copy was over the slew or capacitance limit at the slow or fast corner, on wires extracted and scaled as the ECO reads them, with hold at +0.09 ns and setup at -0.72 ns.
 
 The rule memories now lead their read flops by 0.337 and 0.359 ns, as the SRAM lead step of commit 246747b passed over nets that would cross an SRAM.
 ``u_req`` lost its lead instead (0.080 ns at the slow corner), because every net early enough for it would cross an SRAM.
@@ -141,7 +141,13 @@ The skew of 0.845 ns runs from ``u_ctx_seq``'s clock pin (2.195 ns), which leads
 ``make check-clock`` now names the earliest and the latest sink of each clock.
 
 In the second revision's ECO, hold repair on the event, verdict and intake ports added 20 buffers on the verdict outputs, whose hold was 0.039 ns against the ECO's margin of 0.1, and took their setup from 0.107 to -0.515 ns.
-The repair had been allowed to break setup. ``eco/eco.tcl`` no longer allows it.
+The repair had been allowed to break setup. ``eco/eco.tcl`` no longer allows it, and on the same base it then left the verdict ports at +0.136 ns of setup and +0.100 ns of hold at the fast corner, with the same 32 cells added.
+
+Sign-off of the second revision::
+
+  SIGNOFF FAIL dpi_eco (not signed off): 27 passed; failed: electrical; open: rtl, slack; not applicable: lock, rebuilt, levels, record
+
+It reads setup at -0.721 ns over 242 endpoints (TNS -76.3 ns), hold at +0.020 ns and the base's 11 slew pins. The frozen check passes with no change to the clock tree, logic, outline or pins but ``ev_*``, and sign-off counts 0.126% of cells changed (32 added, 1 resized, 66 moved). ``make check-eco`` counts 109 of 77,033 cells (0.14%), 3,912 clock cells at their sites and 8,811 flops in both.
 
 Run r31, ``make signoff`` at twelve threads from a clean checkout of commit ad56547, was started as the release run of that RTL and stopped in detailed routing once this placement had read 0.55 ns better, so that r32 could use the cores.
 
