@@ -342,8 +342,8 @@ Hold, routing overflow and DRC are not measured before routing.
      - 1.176; 1.335 final
      - 53.4%
    * - r33
-     - 5ccdf58, from a clean checkout
-     - to sign-off, both revisions (running)
+     - 5ccdf58 from a clean checkout, ECO onward on 9dff148
+     - to sign-off, both revisions; in the routed ECO when this table was written
      - -0.49 (placement's own report)
      - not taken
      - not run

@@ -127,4 +127,4 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make signoff` | the flow from a clean checkout to GDS and the views of both revisions, then the base's sign-off beside the second revision's ECO, views, the own checks and its sign-off (`THREADS` for sign-off, `FLOW_THREADS`, default 8, for every flow step). Run r32's stages took 8 minutes for synthesis, 40 for placement, 17 for the tree, 58 for global routing, 72 for detailed routing at twelve threads, about 80 for the routed ECO, 11 for the finish and 72 for sign-off's rtl check, the longest check, so a whole run takes about six hours |
 | `make model` | the Murphi models of the messages and the pipeline (needs rumur) |
 
-Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. CI_REHEARSAL
+Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. All nine steps passed together on commit ade3db2, in a clean clone with no HOME set, in 3,443 s (placement 2,458 s at eight threads), beside flow run r33. Later commits change documents only.
