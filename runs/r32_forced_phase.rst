@@ -96,7 +96,7 @@ Its slew step's setup repair took the worst extracted path from -0.872 to -0.548
        0* | ... |   -0.872 |      -74.8 |      -69.3 |    243 | u_aligner.al_deny$_DFF_PN0_/D
     final | ... |   -0.548 |      -50.1 |      -30.7 |    116 | u_aligner.items0\[22\]$_DFFE_PN0P_/D
 
-The routed ECO was stopped by the end of a working session during the slew step's routing.
+The routed ECO was stopped during the slew step's routing.
 Its slew and hold steps were then run again from the design step's database by the same commands at ten threads, and ``make signoff THREADS=6 FLOW_THREADS=8 SIGNOFF_ARGS=--record`` went on from there on commit 5ccdf58, whose flow scripts are those of commit 246747b.
 So this run is not a clean-checkout run of any one commit: its tree was built before commit 246747b changed the SRAM lead step, which that step reran in the ECO.
 
