@@ -342,15 +342,15 @@ Hold, routing overflow and DRC are not measured before routing.
      - 1.176; 1.335 final
      - 53.4%
    * - r33
-     - 5ccdf58 from a clean checkout, ECO onward on 9dff148
-     - to sign-off, both revisions; in the routed ECO when this table was written
-     - -0.49 (placement's own report)
-     - not taken
-     - not run
-     - not taken
-     - not taken
-     - not taken
-     - not taken
+     - 5ccdf58 from a clean checkout into an empty build; routed ECO onward on 9dff148's flow, finished on 908bfad
+     - to sign-off, both revisions (release 1.0)
+     - -0.49 (placement's own report); signed off -0.721
+     - signed off -70.1
+     - met (+0.093)
+     - 0
+     - 0
+     - 1.176; 1.336 final
+     - 53.4%
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off, both revisions. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -387,6 +387,7 @@ Records:
 - ``r30_corner_wires.rst``: r28's loss from placement to sign-off split by cause; wires at sign-off's corner capacitance, and the run that used them.
 - ``r32_forced_phase.rst``: the aligner's end-of-word selects taken out of the walk, judged by the aligner alone and at placement; r31 stopped for it.
 - ``walk_depth.rst``: r32's routed paths read cell by cell, the item count's pending decrement and the denial registered in parts, judged by the aligner alone and at placement, and not adopted.
+- ``r33_release_run.rst``: the release run from a clean checkout, both revisions to sign-off; the data slew class closed, the clock skew traced to the SRAM leads and the balance's pads, and a second setup round in the routed ECO, tried and not kept.
 - ``rtl_check.rst``: sign-off's rtl check, whose answer follows the structure of the netlist it is given; the netlist run beside the RTL in the bench.
 - ``eco_r28.rst``: the second revision's I/O as an ECO on r28's routed database, its views and its sign-off.
 
