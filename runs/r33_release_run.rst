@@ -7,7 +7,7 @@ How it ran
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` started from a clean checkout of commit 5ccdf58 into an empty build folder, with every flow step at eight threads.
 Before its routed ECO began, the checkout moved to commit 9dff148, which changes the routed ECO's hold step, the second revision's hold repair and the clock check's report, and nothing that synthesis, the floorplan, placement, the tree or routing reads (``git diff --stat 5ccdf58 9dff148``: ``eco/eco.tcl``, ``flow/eco.tcl``, ``scripts/check_clock.tcl``, the lockstep bench, records and documents).
 The routed ECO's design step ran on commit 9dff148, and the working session ended during its slew step.
-The slew and hold steps then ran again from the design step's database, each after its own extraction, with the commands of the flow's ``eco`` target at eight threads, and the rest of ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` followed on commit 908bfad, whose files differ from those of 9dff148 in records and documents only.
+The slew and hold steps then ran again from the design step's database, each after its own extraction, with the commands of the flow's ``eco`` target at eight threads, and the rest of ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` followed on commit 908bfad, whose files differ from those of 9dff148 in records, documents and the CI script only.
 So the run's figures are those of a clean-checkout run of commit 9dff148's flow and RTL, with the RTL of commit 47c81d0.
 
 Its stages, by the logs' times: synthesis 8 minutes, floorplan 1, placement 35, the tree 15, global routing 60, detailed routing 136 (beside other runs), the routed ECO's design step 54, the views 5, and the base's sign-off 42 minutes.
@@ -70,6 +70,19 @@ Setup is +1.340 ns at the typical corner and +2.089 ns at the fast one (r32's re
 The frozen check passes: clock tree, logic, outline and every pin but ``ev_*`` as in the base.
 
 The outputs of both sign-offs as they came are ``runs/r33/signoff_dpi.txt`` and ``runs/r33/signoff_dpi_eco.txt``, and the own checks' lines ``runs/r33/own_checks.txt``.
+
+The release runs
+----------------
+
+On commit c80384c, which holds this record's pending rows and r33's ``runs/signoff.csv`` and no other change to the flow of commit 9dff148, ``signoff run signoff/dpi.toml --release`` and ``signoff run signoff/dpi_eco.toml --release`` ran on r33's databases, each with its own output folder, at eight jobs each.
+Under the release bars nothing may be open, so the pending rows no longer turn the misses into open items::
+
+  SIGNOFF FAIL dpi (not signed off): 28 passed; failed: rtl, slack; not applicable: lock, frozen, rebuilt, levels
+  SIGNOFF FAIL dpi_eco (not signed off): 29 passed; failed: rtl, slack; not applicable: lock, rebuilt, levels
+
+The record check passes on both, since ``runs/signoff.csv`` holds r33's figures.
+The first run of the second revision's was stopped by the kernel's out-of-memory killer 33 minutes in, beside a CI rehearsal and another flow run, and was run again by the same command alone with the flow run paused.
+Their outputs as they came are ``runs/r33/release_dpi.txt`` and ``runs/r33/release_dpi_eco.txt``.
 
 Where the skew comes from
 -------------------------

@@ -6,53 +6,62 @@ It is built in IHP SG13G2 at 125 MHz, with nine SRAM macros, as one flat level.
 
 ![Placement by unit](doc/placed_units_small.png)
 
-The picture is run r32's placement, on commit 47c81d0, with every cell coloured by its unit and the SRAMs outlined (`make unit-image`, which wrote it and `doc/placed_units.png` at full size). Flops carry their unit in their names, each logic gate takes the unit of the nearest flop it feeds, and buffers added by the flow are grey. The routed layout of run r32 is `doc/routed.png` (`make routed-image`), and r28's placement with its Metal4 and TopMetal1 layers `doc/placed.png` (`make placed-image`).
+The picture is run r32's placement, on commit 47c81d0, with every cell coloured by its unit and the SRAMs outlined (`make unit-image`, which wrote it and `doc/placed_units.png` at full size). Flops carry their unit in their names, each logic gate takes the unit of the nearest flop it feeds, and buffers added by the flow are grey. The routed layout of run r33 is `doc/routed.png` (`make routed-image`), and r28's placement with its Metal4 and TopMetal1 layers `doc/placed.png` (`make placed-image`).
 
-The design is not signed off.
-The last pass to GDS with hand-off views and both sign-offs is run r32, on the RTL of commit 47c81d0, which is this commit's RTL (`runs/r32_forced_phase.rst`).
-Its aligner's walk no longer ends in three wide selects, and setup misses by 0.721 ns at the slow corner over 224 endpoints, against r30's 1.197 ns over 859.
-Its other misses are 11 pins over the data slew limit, which the routed ECO's slew step left behind, the clock skew of 0.845 ns at the slow corner, with `u_req`'s clock 0.080 ns ahead of its read flops, and sign-off's rtl check, which is the tool's fault (`runs/rtl_check.rst`).
-Commit 9dff148 makes the routed ECO's hold step buffer such slew misses first, and no complete run has used it yet.
-The second revision of the top level's I/O is a scripted ECO on the routed base. On r32 it added 43 cells, resized one and moved 66, 109 of 77,033 cells against the 5% allowed, with the clock tree, flops, SRAMs, grid and every other pin unchanged, and its sign-off carries the base's misses.
+## Release 1.0
+
+Release 1.0 is the commit tagged v1.0. Its figures come from run r33, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 5ccdf58 into an empty build folder, whose routed ECO and later steps ran on the flow of commit 9dff148; the tagged commit differs from 9dff148 in records, documents and the CI script only, so a clean-checkout `make signoff` of it repeats r33 (`runs/r33_release_run.rst`).
+
+**The design is not signed off.**
+Both revisions end `SIGNOFF OPEN` (`SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack`, and `SIGNOFF OPEN dpi_eco (not signed off): 28 passed; open: rtl, slack`), and under the release bars, where nothing may be open, `signoff run --release` ends `SIGNOFF FAIL dpi (not signed off): 28 passed; failed: rtl, slack` and `SIGNOFF FAIL dpi_eco (not signed off): 29 passed; failed: rtl, slack` (`runs/r33/release_dpi.txt`, `runs/r33/release_dpi_eco.txt`):
+
+- Setup at the slow corner misses by 0.721 ns over 226 endpoints (TNS -70.1 ns), in both revisions: the aligner's word walk, from a history byte flag through the four byte lanes into the item count, is deeper than one 8 ns cycle once routed. Typical and fast corners, the test modes, hold (+0.093 ns), recovery and removal are met.
+- Sign-off's rtl check reports 859 of 8,818 registers as differing from the RTL. The fault is the tool's (`runs/rtl_check.rst`): `make lockstep` stands in and finds the netlist equal to the RTL.
+- The own clock check fails: clk_core skew is 0.858 ns at the slow corner against 0.6, from SRAM clock leads above 0.2 ns and late branches of the post-tree balance, and `u_req`'s clock leads its read flops by 0.078 ns against 0.2.
+- Placed utilization is 53.4% against the floorplan check's 52% +- 1: 7,769 tie cells, one per tied pin, take 1.2 points.
+- Bench run `epoch` (`make bench-epoch`) fails on finding M1 of the protocol models: software must pause and drain the intake before it reopens a session.
+
+Data slew, which r32 missed at 11 pins, is met in r33.
+The second revision of the top level's I/O is a scripted ECO on the routed base: 32 cells added, one resized and 66 moved, 0.14% of cells against the 5% allowed, with the clock tree, flops, SRAMs, grid and every other pin unchanged and sign-off's frozen check passing.
 `signoff/pending` lists every miss with its figure and cause, and `runs/history.rst` follows placed and routed timing from r16 to r28 and the RTL changes since freeze.
 
 ## Targets and results
 
-Figures marked r32 come from run r32 (`runs/r32_forced_phase.rst`): `make signoff` at twelve threads on commit 47c81d0 up to routing, its routed ECO on commit 246747b, and the rest, the second revision and both sign-offs with `SIGNOFF_ARGS=--record` on commit 5ccdf58, whose flow and RTL are those of 246747b and 47c81d0. It is therefore not a clean-checkout run of one commit. `runs/signoff.csv` holds its sign-off figures. Figures marked r30 come from the same command with the flow of commit f6473d3 and the RTL of commit ad56547 (`runs/r30_corner_wires.rst`), r28 on commit ef61b40 (`runs/r28_buffer_removal.rst`) and r26 on commit 12ab388.
+Figures marked r33 come from run r33, the release run described above (`runs/r33_release_run.rst`); `runs/signoff.csv` holds its sign-off figures for both revisions. Figures marked r32 come from run r32 (`runs/r32_forced_phase.rst`), on the same RTL and, up to its routed ECO, the same flow, which is not a clean-checkout run of one commit. Figures marked r30 come from the same command with the flow of commit f6473d3 and the RTL of commit ad56547 (`runs/r30_corner_wires.rst`), r28 on commit ef61b40 (`runs/r28_buffer_removal.rst`) and r26 on commit 12ab388.
 
 | Target | Limit | Base revision | Run, commit, command | ECO revision |
 |---|---|---|---|---|
 | Decoder stall cycles within a segment | 0 | 0 | r26, 12ab388, bench run `workload` (goals) | same RTL as the base |
 | Decoder idle cycles between segments | at most 2 | 2 | r26, 12ab388, bench run `workload` (goals) | same RTL as the base |
 | Verdict latency from a segment's last word | at most 12 cycles | 12, the highest over every segment with nothing queued in all twelve runs (11 or 12 per run); 13 before commit 47bd48e | `make function` on commit ff941de (`bench_max_verdict_latency_cycles`) | same RTL as the base |
-| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items on r32's final netlist | `make function` on commit e27923b; r32 gatesim | as the base |
+| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items on r33's final netlist | `make function` on commit e27923b; r33 gatesim | as the base |
 | Line and branch coverage | 90% | 99.2% of lines, 98.2% of branches | `make function` on commit e27923b | same RTL as the base |
 | Mutants caught, whole design / control logic | 85% / 70% | 100% (30 of 30) / 100% (20 of 20); r25's draw on earlier RTL left one survivor | `make function` on commit e27923b | same RTL as the base |
-| Logic cells, without buffers and ties | about 46,500 (plan, Size) | 46,829 (99,398 with buffers and ties) | r32, size (ceiling 93,000) | as the base |
-| Utilization, cells and SRAMs over the core | 52% +- 1 at placement | 53.4% placed, 56.9% routed | r32, `make check-floorplan`, `make check-final` | as the base (109 cells changed) |
-| SRAM gaps (well spacing NW.b1) | at least 1.8 um | met at every SRAM | r32, `make check-final` | as the base |
-| SRAM read flops beside their DOUT pins | at most 100 um | met at every pin; r28: 10 pins over, 513 to 890 um | r32, `make check-floorplan`, `make check-final` | as the base |
-| Scan chains | 8 on clk_core within 10%, 1 on clk_cfg | balanced within 10%; every chain shifts | r32, `make check-final`, `make scan-shift-final` | as the base |
-| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.486 ns at sign-off's capacitance, TNS -11.7 ns, 80 endpoints (r32); r30: -1.034 ns, TNS -294.6 ns | r32 and r30, `make placed-timing` | as the base |
-| Setup, func mode, slow / typical / fast | met | -0.721 ns (224 of 18,305 endpoints, TNS -70.2 ns) / +2.121 / +2.754 ns; r30: -1.197 ns (859 endpoints) | r32, slack | -0.721 ns (242 endpoints, TNS -76.3 ns) / +0.940 / +1.816 ns; the verdict ports, at +0.107 ns before the revision's hold repair, were at -0.515 ns after it by the ECO's own report, which commit 9dff148 no longer allows |
-| Setup, shift and capture modes | met | met (+1.544 ns) | r32, slack | met (+1.544 ns) |
-| Hold, every mode and corner | met | met (+0.021 ns at the fast corner) | r32, slack | met (+0.020 ns) |
-| Recovery and removal, every mode | met | met | r32, slack | met |
-| clk_core mean insertion delay, slow corner | 2.7 +/- 0.15 ns | 2.747 ns (clk_cfg 2.722 ns) | r32, `make check-clock` | the base's tree, held |
-| Skew over every flop and SRAM clock pin | at most 0.6 ns | 0.845 / 0.560 / 0.398 ns slow / typical / fast, from `u_ctx_seq`'s clock pin to a policy queue register; r30: 0.945 / 0.702 / 0.533 ns | r32, `make check-clock` | the base's tree, held |
-| SRAM clock lead over its read flops, slow corner | at least 0.2 ns | eight of nine met (0.285 to 0.514 ns); `u_req` 0.080 ns; r30: `u_rule0` -0.175, `u_rule1` -0.266 ns | r32, `make check-clock` | the base's tree, held |
-| Register clock slew, typical corner | at most 150 ps | 53 ps; port registers within 0.168 ns of each other (0.5 allowed) | r32, clocks | 53 ps; port registers within 0.168 ns |
-| Data slew, every corner | at most 0.75 ns (SDC) | 11 pins over at the slow corner, worst 0.861 ns; met at the others; r30: met | r32, electrical | the base's 11 pins |
-| Capacitance and fanout | Liberty and SDC limits | met | r32, electrical | met |
-| Global route overflow | none | none | r32 | none |
-| Detailed route violations | none | none, and sign-off's routing check passes | r32, routing | none |
-| Static IR drop per rail | at most 3% | 0.10% and 0.12% (1.23 and 1.48 mV) | r32, ir | passes |
-| Power, sustained workload | reported | 62.1 mW, of which the clock 33.7 mW | r32, power | as the base |
-| Antenna rule | clean | clean | r32, antenna | clean |
-| DRC / LVS | clean / clean | clean (main rule decks; extra rules not run) / clean | r32, drc, lvs | clean / clean |
-| Final netlist against the RTL | proved | sign-off's rtl check reports 855 of 8,818 registers as differing after 37 found no partner, a fault of the tool (`runs/rtl_check.rst`); equiv proves the final netlist equal to the synthesized one, the gate-level bench passes, and `make lockstep` finds the synthesized netlist equal to the RTL in all twelve bench runs | r32, rtl, equiv, gatesim; `make lockstep` on r32's synthesized netlist | as the base |
-| Instances added or moved by the ECO | at most 5% | | | 0.126% by sign-off's count, with 32 cells added, 1 resized and 66 moved; 109 of 77,033, 0.14% (`make check-eco`), r32 |
-| Clock cells, flops, SRAMs, grid and pins but `ev_*` unchanged by the ECO | unchanged | | | unchanged: 3,912 clock cells at their sites, 8,811 flops, the grid's 61,824 shapes and 222 pins (`make check-eco`), and sign-off's frozen check passes (r32) |
+| Logic cells, without buffers and ties | about 46,500 (plan, Size) | 46,829 (99,398 with buffers and ties) | r33, size (ceiling 93,000) | as the base |
+| Utilization, cells and SRAMs over the core | 52% +- 1 at placement | 53.4% placed, 57.0% routed | r33, `make check-floorplan`, `make check-final` | as the base (110 cells changed) |
+| SRAM gaps (well spacing NW.b1) | at least 1.8 um | met at every SRAM | r33, `make check-final` | as the base |
+| SRAM read flops beside their DOUT pins | at most 100 um | met at every pin; r28: 10 pins over, 513 to 890 um | r33, `make check-floorplan`, `make check-final` | as the base |
+| Scan chains | 8 on clk_core within 10%, 1 on clk_cfg | balanced within 10%; every chain shifts | r33, `make check-final`, `make scan-shift-final` | as the base |
+| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.486 ns at sign-off's capacitance, TNS -11.7 ns, 80 endpoints (r32; r33 repeats its placement, -0.49 ns by placement's own report); r30: -1.034 ns, TNS -294.6 ns | r32 and r30, `make placed-timing` | as the base |
+| Setup, func mode, slow / typical / fast | met | -0.721 ns (226 of 18,305 endpoints, TNS -70.1 ns) / +2.120 / +2.755 ns; r32: -0.721 ns (224); r30: -1.197 ns (859) | r33, slack | -0.721 ns (226 endpoints, TNS -70.1 ns) / +1.340 / +2.089 ns; the verdict ports, which r32's revision took to -0.515 ns in its hold repair, meet |
+| Setup, shift and capture modes | met | met (+1.548 ns) | r33, slack | met (+1.548 ns) |
+| Hold, every mode and corner | met | met (+0.093 ns at the fast corner; r32: +0.021 ns) | r33, slack | met (+0.093 ns) |
+| Recovery and removal, every mode | met | met | r33, slack | met |
+| clk_core mean insertion delay, slow corner | 2.7 +/- 0.15 ns | 2.748 ns (clk_cfg 2.722 ns) | r33, `make check-clock` | the base's tree, held |
+| Skew over every flop and SRAM clock pin | at most 0.6 ns | 0.858 / 0.566 / 0.400 ns slow / typical / fast, from `u_ctx_seq`'s clock pin to a policy queue register; r32: 0.845 / 0.560 / 0.398 ns | r33, `make check-clock` | the base's tree, held |
+| SRAM clock lead over its read flops, slow corner | at least 0.2 ns | eight of nine met (0.288 to 0.519 ns); `u_req` 0.078 ns | r33, `make check-clock` | the base's tree, held |
+| Register clock slew, typical corner | at most 150 ps | 53 ps; port registers within 0.169 ns of each other (0.5 allowed) | r33, clocks | 53 ps; port registers within 0.169 ns |
+| Data slew, every corner | at most 0.75 ns (SDC) | met, worst 0.712 ns at the slow corner; r32: 11 pins over, worst 0.861 ns | r33, electrical | met |
+| Capacitance and fanout | Liberty and SDC limits | met | r33, electrical | met |
+| Global route overflow | none | none | r33 | none |
+| Detailed route violations | none | none, and sign-off's routing check passes | r33, routing | none |
+| Static IR drop per rail | at most 3% | 0.103% and 0.123% (1.23 and 1.48 mV) | r33, ir | passes |
+| Power, sustained workload | reported | 62.1 mW, of which the clock 33.7 mW | r33, power | as the base |
+| Antenna rule | clean | clean | r33, antenna | clean |
+| DRC / LVS | clean / clean | clean (main rule decks; extra rules not run) / clean | r33, drc, lvs | clean / clean |
+| Final netlist against the RTL | proved | sign-off's rtl check reports 859 of 8,818 registers as differing after 37 found no partner, a fault of the tool (`runs/rtl_check.rst`); equiv proves the final netlist equal to the synthesized one, the gate-level bench passes, and `make lockstep` finds the synthesized netlist equal to the RTL in all twelve bench runs | r33, rtl, equiv, gatesim; `make lockstep` on r32's synthesized netlist, which r33's equals | as the base |
+| Instances added or moved by the ECO | at most 5% | | | 0.126% by sign-off's count, with 32 cells added, 1 resized and 66 moved; 110 of 77,079, 0.14% (`make check-eco`), r33 |
+| Clock cells, flops, SRAMs, grid and pins but `ev_*` unchanged by the ECO | unchanged | | | unchanged: 3,912 clock cells at their sites, 8,811 flops, the grid's 61,824 shapes and 222 pins (`make check-eco`), and sign-off's frozen check passes (r33) |
 
 No figure comes from a hierarchy. The design is one flat level, so sign-off's own timing is the flat timing.
 The plan's size is now the measured count, about 46,500 logic cells with `COLLISION_DEPTH` at 8, because its first estimate of 31,000 left out the aligner's walk over four start lanes (`doc/plan.rst`, Size), so size is no longer an open item. The locked limits still set `cells = 62000`, noted as twice the planned 31,000, which sign-off reads as the planned size and allows 1.5 times, so its size check passes up to 93,000 logic cells.
@@ -63,26 +72,24 @@ The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as the r
 Closed:
 - The interface specification and design plan, the reference model and its cases, the two Murphi models (`make model`, outside CI), the RTL of every unit at full size, and the self-checking testbench, with a bench case for every counterexample of the two models and the verdict latency checked in every run.
 - The function checks: bench, coverage and mutants pass in CI, and so does the proof of the aligner's count flag functions (`make prove-flags`). The verdict latency is 12 cycles at most over every segment of the twelve runs.
-- The flow to GDS as run in r32: synthesis, floorplan, scan replacement and stitching, placement and repair, the clock tree, global and detailed routing, a scripted ECO on the routed database, fill, and the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC), for both revisions.
-- A complete sign-off report of each revision (r32): `SIGNOFF FAIL dpi (not signed off): 26 passed; failed: electrical; open: rtl, slack`, and `SIGNOFF FAIL dpi_eco (not signed off): 27 passed; failed: electrical; open: rtl, slack`, with the frozen check passing. These checks pass: design, size, bench, structure, crossings, equiv, coverage, placement, antenna, grid, gatesim, parasitics, corners, macros, power, mutants, constrained, exceptions, sdc, routing, ir, lvs, drc, clocks, goals and faults.
-- Hold, recovery and removal in every mode, setup at the typical and fast corners and in the test modes, register clock slew, capacitance, fanout and port-register skew (r32).
-- The flow's wire model: estimates, extraction, the ECO and the views read each corner at sign-off's capacitance (r30, r32).
+- The flow to GDS as run in r33: synthesis, floorplan, scan replacement and stitching, placement and repair, the clock tree, global and detailed routing, a scripted ECO on the routed database, fill, and the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC), for both revisions.
+- A complete sign-off report of each revision (r33, `runs/r33/`): `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack`, and `SIGNOFF OPEN dpi_eco (not signed off): 28 passed; open: rtl, slack`, with the frozen check passing. These checks pass: design, size, bench, structure, crossings, equiv, coverage, placement, antenna, grid, gatesim, parasitics, electrical, corners, macros, power, mutants, constrained, exceptions, sdc, routing, ir, lvs, drc, clocks, goals and faults.
+- Hold, recovery and removal in every mode, setup at the typical and fast corners and in the test modes, data and register clock slew, capacitance, fanout and port-register skew (r33). Data slew closed in r33: the routed ECO's hold step first buffers the nets that the slew step's routing left over the limit (14 nets).
+- The flow's wire model: estimates, extraction, the ECO and the views read each corner at sign-off's capacitance (r30, r32, r33).
 - The own checks: scan shift through every chain and the four-state check after reset pass on the routed database, and so do the floorplan and scan targets, the read flop distance included, but for utilization. Each check was seen to fail on a planted fault (`runs/runs.rst`).
 - Finding M2 of the protocol models, in the RTL and the bench.
 - Lengths up to 2^24 - 1 bytes, the largest that the interface specification supports. The aligner marks a count of 2^24 or more with a flag of its own instead of the saturated value 0xFFFFFF, which is also the count 2^24 - 1. A Write whose ByteString value has 16,777,215 bytes, sent whole, is allowed, and one of 2^24 bytes is malformed at its end (`make bench-limit` on commits f9f0a09 and e27923b, 8,389,855 cycles, outside the twelve runs). The `opcua` case checks 2^24 - 1, 2^24 and two larger values in messages that end early.
-- The second revision's I/O as a scripted ECO on the routed base, its views and pin tables, and its own limits: frozen clock tree, logic, outline and pins but `ev_*`, and 0.14% of cells added or moved (r32).
+- The second revision's I/O as a scripted ECO on the routed base, its views and pin tables, and its own limits: frozen clock tree, logic, outline and pins but `ev_*`, and 0.14% of cells added or moved (r33).
 - Size: the plan now states the measured 46,474 logic cells (r26) as about 46,500.
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- Setup at the slow corner: -0.721 ns signed off, TNS -70.2 ns over 224 endpoints, in the aligner's walk from a history byte flag through the four byte lanes into the item count (r32; r30: -1.197 ns over 859). It placed at -0.486 ns against the target of -0.40 ns and read -0.834 ns routed before the ECO. Two further restructures of the walk, a pending item decrement and the denial registered in parts, shortened the aligner alone from 5.229 to 4.881 ns but showed no gain at placement, and are not adopted (`runs/walk_depth.rst`).
-- Data slew: 11 pins over 0.75 ns at the slow corner, worst 0.861 ns (r32), on nets that the routed ECO's slew step left over the limit once it had routed them again. The hold step now buffers such nets first (commit 9dff148). On a copy of r32's database after the slew step it buffered 14 nets, and its extracted wires then showed no pin over the slew or capacitance limit at the slow or fast corner, with hold at +0.09 ns and setup unchanged at -0.72 ns (`report_check_types` and `report_worst_slack` on the rerouted copy).
-- Clock skew at the slow corner, 0.845 ns against 0.6 (r32; 0.560 typical, 0.398 fast), from `u_ctx_seq`'s SRAM clock pin, which leads its read flops by 0.514 ns, to a policy queue register. `u_req`'s clock leads its read flops by 0.080 ns against 0.2, because the routed ECO found every earlier net crossing an SRAM. The rule memories, which r30 missed by 0.175 and 0.266 ns, now lead by 0.337 and 0.359 ns.
-- Sign-off's rtl check reports 855 registers as differing after 37 found no partner, on r32's final netlist, as on r30's and on r32's synthesized one. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r32's synthesized netlist equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`). `make lockstep` stands in for the check.
-- Utilization at placement, 53.4% against 52% +- 1 (r32): repair at sign-off's wire figures adds cells, and the die is fixed.
+- Setup at the slow corner: -0.721 ns signed off, TNS -70.1 ns over 226 endpoints, in the aligner's walk from a history byte flag through the four byte lanes into the item count (r33, as r32; r30: -1.197 ns over 859). It placed at -0.486 ns against the target of -0.40 ns and read -0.834 ns routed before the ECO (r32). Two further restructures of the walk, a pending item decrement and the denial registered in parts, shortened the aligner alone from 5.229 to 4.881 ns but showed no gain at placement, and are not adopted (`runs/walk_depth.rst`). A second setup round in the routed ECO gained 0.01 ns on a copy of r32's database and is not kept (`runs/r33_release_run.rst`).
+- Clock skew at the slow corner, 0.858 ns against 0.6 (r33; 0.566 typical, 0.400 fast), from `u_ctx_seq`'s SRAM clock pin, which leads its read flops by 0.519 ns, to a policy queue register behind pads of the post-tree balance. The registers alone span 0.48 ns, so with leads of 0.2 ns the skew would fit; the leads run from 0.288 to 0.519 ns. `u_req`'s clock leads its read flops by 0.078 ns against 0.2, because the routed ECO found every earlier net crossing an SRAM.
+- Sign-off's rtl check reports 859 registers as differing after 37 found no partner, on r33's final netlist, as on r32's and r30's and on r32's synthesized one; sign-off 1.6d gives the same answer, in 13 minutes on r32's final database against 72 with the earlier version. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r32's synthesized netlist, which r33's equals, equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`). `make lockstep` stands in for the check.
+- Utilization at placement, 53.4% against 52% +- 1 (r33): repair at sign-off's wire figures adds cells, 7,769 tie cells take 1.2 points, and the die is fixed.
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to the RTL of commit ef61b40 fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
 - Finding M1 of the protocol models is open in the RTL: software must pause and drain the intake before it reopens a session. Bench run `epoch` (`make bench-epoch`) checks counterexamples C1 and C2 against the message model's rule and fails on both.
 - The aligner's counts of items, call arguments and array elements still saturate at 0xFFFFFF and read that value as a count without end, so exactly 2^24 - 1 of them would be malformed at the message end. An array of a fixed-size type is skipped as one field of its element count times the element size, so an array of 2^24 bytes or more (2^23 Int16 values, for example) is taken as a field without end although its count is supported. Neither case has a bench run, because each needs a message of 16 MB or more, and no mutant in CI reaches the no-end flag.
-- No release. Run r33, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 5ccdf58 with an empty build folder, is meant as the release run. Its checkout moved to commit 9dff148 before its routed ECO, whose hold step and the second revision's hold repair that commit changes. It placed as r32 did (-0.49 ns by placement's own report) and was in its routed ECO when this was written, so its sign-off is not yet on record.
 
 ## Documents
 
@@ -92,6 +99,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `doc/models.rst`: the Murphi models, what they check and what they found.
 - `runs/runs.rst`: the table of flow runs, with a record of each run that decided something.
+- `runs/r33/`: the outputs of release 1.0's sign-off runs and own checks, as they came.
 - `runs/history.rst`: placed and routed timing from r16 to r28, and the RTL changes since freeze.
 
 ## Using the repository
@@ -124,7 +132,7 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make eco-views` / `make pin-tables` | the second revision's views in `build/views/eco`, and the pin table of each revision (`dpi_pins.csv`) |
 | `make check-eco` / `make check-eco-fault` | holds the ECO database to its limits against the base / sees the check fail on a copy with one clock buffer moved |
 | `make eco-timing` | worst setup and hold of the intake, verdict and event ports of both revisions, at each corner |
-| `make signoff` | the flow from a clean checkout to GDS and the views of both revisions, then the base's sign-off beside the second revision's ECO, views, the own checks and its sign-off (`THREADS` for sign-off, `FLOW_THREADS`, default 8, for every flow step). Run r32's stages took 8 minutes for synthesis, 40 for placement, 17 for the tree, 58 for global routing, 72 for detailed routing at twelve threads, about 80 for the routed ECO, 11 for the finish and 72 for sign-off's rtl check, the longest check, so a whole run takes about six hours |
+| `make signoff` | the flow from a clean checkout to GDS and the views of both revisions, then the base's sign-off beside the second revision's ECO, views, the own checks and its sign-off (`THREADS` for sign-off, `FLOW_THREADS`, default 8, for every flow step). Run r33's stages took 8 minutes for synthesis, 35 for placement, 15 for the tree, 60 for global routing, 136 for detailed routing at eight threads beside other runs, about 54, 45 and 45 for the routed ECO's three steps, 10 for the finish, 42 for the base's sign-off and about 100 for the second revision's ECO, views, the own checks and its sign-off beside it, so a whole run took about nine hours beside other runs |
 | `make model` | the Murphi models of the messages and the pipeline (needs rumur) |
 
-Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. All nine steps passed together on commit ade3db2, in a clean clone with no HOME set, in 3,443 s (placement 2,458 s at eight threads), beside flow run r33. Later commits change documents only.
+Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. All nine steps passed together on commit ade3db2, in a clean clone with no HOME set, in 3,443 s (placement 2,458 s at eight threads), beside flow run r33. Later commits up to release 1.0 change records and documents only.
