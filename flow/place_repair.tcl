@@ -92,3 +92,6 @@ repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone,split
 dpi_place_legal
 foreach inst $port_buffers { $inst setDoNotTouch 0 }
 report_tns
+
+# Shared tie cells, last in this session (see tie_share.tcl)
+source [file join [file dirname [info script]] tie_share.tcl]
