@@ -16,6 +16,13 @@
 # repair and legalization, it gave the same utilization but -0.64 ns and
 # TNS -31.5 ns after repair.
 #
+# A tie cell whose net reaches a port is left as it is. A first version
+# that did not look for ports removed the tie cells of vd_data[16] and [17]
+# with their nets, and the two ports with them; sign-off's early sdc check
+# then failed on 16 outputs of vd_data without load. The port count is now
+# checked after the sharing; on r33's placement that version's edits fail
+# the check (288 ports before, 286 after).
+#
 # The edits go through the database alone. A timing query in the same
 # session afterwards stopped on a removed cell (ORD-2008), so this runs last
 # in its session, whose database the next step reads afresh.
@@ -24,13 +31,16 @@ proc ::dpi_share_ties {distance_um max_loads} {
   set reach [expr {int($distance_um * [$block getDbUnitsPerMicron])}]
   set before 0
   set removed 0
+  set ports [llength [$block getBTerms]]
   foreach master {sg13g2_tiehi sg13g2_tielo} {
     # Tie cells of this kind, in a grid of buckets one distance wide
     set ties {}
     set grid [dict create]
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] ne $master} continue
-      if {[::dpi_tie_net $inst] eq "NULL"} continue
+      # A tie cell that drives a port keeps its net as it is
+      set net [::dpi_tie_net $inst]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
       lassign [$inst getLocation] x y
       lappend ties [list $x $y $inst]
       dict lappend grid "[expr {$x / $reach}],[expr {$y / $reach}]" $inst
@@ -84,6 +94,9 @@ proc ::dpi_share_ties {distance_um max_loads} {
         incr removed
       }
     }
+  }
+  if {[llength [$block getBTerms]] != $ports} {
+    error "tie_share: $ports ports before the sharing, [llength [$block getBTerms]] after"
   }
   puts "tie_share: [expr {$before - $removed}] of $before tie cells kept, loads within $distance_um um, at most $max_loads a cell"
 }

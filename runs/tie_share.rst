@@ -49,6 +49,7 @@ clk_core setup, slow corner (WNS, TNS)     -0.49 ns, -11.69 ns   -0.64 ns, -31.4
 Setup is the worst slack and the total over both loaded corners with placement's wire estimates at sign-off's capacitance (``report_worst_slack``, ``report_tns``).
 The middle column ran the placement steps from r33's pin placement with the sharing in the global placement's post script, at eight threads. Its netlist entered design repair and setup repair without 6,547 tie cells, and repair ended 0.15 ns worse, so the sharing moved after the repair.
 The right column shares on r33's repaired placement. A legalization afterwards moved no cell, since cells are only removed.
+Both columns come from the first version of the sharing, which also removed two tie cells on ports (below); the corrected version keeps those two, 14.5 um2.
 
 ``make check-floorplan`` on the middle column's placed database::
 
@@ -56,4 +57,18 @@ The right column shares on r33's repaired placement. A legalization afterwards m
   check: 103 passed, 1 failed, 0 open
 
 so the utilization row leaves ``signoff/pending``.
-Run r34, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean checkout of the commit that adds the sharing into an empty build, is the first whole run with it.
+
+The port bug
+------------
+
+The first version of the sharing also took tie cells whose nets reach a port: three tie cells drive ``vd_data[16]`` to ``[18]`` directly.
+It removed two of them with their nets, and ``dbNet_destroy`` took the ports ``vd_data[16]`` and ``vd_data[17]`` with the nets.
+The CI rehearsal of that commit (cc52058) passed the floorplan, scan and four-state checks on its placement and failed sign-off's early check::
+
+  FAIL  sdc          27 of 30 items passed, 128 s
+          fail load/func: vd_data[0], vd_data[10], vd_data[11] and 13 more: 0 fF (above 0 and at least 10)
+
+A tie cell whose net reaches a port is now left alone, and the sharing stops with an error if the port count changes.
+On r33's placement, that version's edits give ``tie_share: 288 ports before the sharing, 286 after``, and the corrected one keeps 1,235 tie cells and all 288 ports.
+Run r34, started on cc52058, was stopped in its global routing and started again on the corrected commit.
+
