@@ -72,3 +72,5 @@ A tie cell whose net reaches a port is now left alone, and the sharing stops wit
 On r33's placement, that version's edits give ``tie_share: 288 ports before the sharing, 286 after``, and the corrected one keeps 1,235 tie cells and all 288 ports.
 Run r34, started on cc52058, was stopped in its global routing and started again on the corrected commit.
 
+With the corrected commit (5c9dc6f), the CI rehearsal passed all nine steps in a clean clone, with the floorplan check at ``check: PASS utilization: 52.4% (cells 1128179 um2, SRAMs 1245441 um2), 52% +- 1 wanted`` and the early check passing.
+Run r34, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean checkout of 5c9dc6f into an empty build, placed as r33 did (-0.49 ns, TNS -11.69 ns by placement's own report) with ``tie_share: 1232 of 7766 tie cells kept, loads within 40 um, at most 8 a cell``, the three tie cells on ports aside, and ``make check-floorplan`` on its placement passes 103 items with the same 52.4%.
