@@ -57,9 +57,11 @@ switch $mode {
     set_case_analysis 1 [get_ports scan_en]
   }
   capture {
-    # Capture mode bypasses the reset synchronizers and selects the functional inputs.
+    # Capture mode bypasses the reset synchronizers. scan_en is left free,
+    # because it falls after the last shift edge and rises after the capture
+    # edge, so its paths from the port are timed here at the tester's period,
+    # beside the functional and the scan inputs.
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
   }
 }
 
@@ -136,11 +138,12 @@ set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # Static test inputs
 # In the flow's own mode scan_en and test_mode are left free, so that shift
-# paths get hold repair. They never change within a timed cycle in any
-# sign-off mode (both are held by case analysis in func, shift and capture),
-# so their setup paths are not timed here. Timed, the clock gates' test
-# enables missed by 2 ns against the gates' early clock pins, and setup
-# repair after the clock tree stalled on them.
+# paths get hold repair. Their setup is not timed there, because the flow
+# times the 8 ns functional period and both change only at the tester's
+# 40 ns period: test_mode is held in every sign-off mode, and capture mode
+# times scan_en from its port. At 8 ns the clock gates' test enables missed
+# by 2 ns against the gates' early clock pins, and setup repair after the
+# clock tree stalled on them.
 if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
@@ -157,12 +160,23 @@ set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports rst_cfg_n]
 
 # Crossings
-set crossing_bound 8.0
-# clk_core and clk_cfg are asynchronous: bound each crossing to one clk_core period so that synchronized data stays coherent.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-# clk_core to clk_cfg has no hold relation, because every crossing goes through a synchronizer.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-# clk_cfg and clk_core are asynchronous: bound each crossing to one clk_core period so that synchronized data stays coherent.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-# clk_cfg to clk_core has no hold relation, because every crossing goes through a synchronizer.
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# The bounds apply where the clocks are asynchronous. In shift and capture
+# both run at 40 ns from the tester with one waveform, and every crossing
+# path is timed for setup and hold like any other.
+if {!$test} {
+  set crossing_bound 8.0
+  # clk_core and clk_cfg are asynchronous: bound each crossing to one clk_core period so that synchronized data stays coherent.
+  set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+  # clk_cfg and clk_core are asynchronous: bound each crossing to one clk_core period so that synchronized data stays coherent.
+  set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+}
+
+# The flow keeps hold on the crossings, so that its repair meets the hold
+# that capture mode checks there. Its 8 ns and 20 ns clocks share the edge
+# at 0, so the hold check is the one of capture.
+if {$mode eq "func"} {
+  # clk_core to clk_cfg has no hold relation in operation, because the clocks are asynchronous and the held buses are loaded only on a synchronized level.
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+  # clk_cfg to clk_core has no hold relation in operation, because the clocks are asynchronous and the held buses are loaded only on a synchronized level.
+  set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+}
