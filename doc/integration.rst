@@ -244,6 +244,8 @@ Test
 Hold ``test_mode`` and ``scan_en`` at 0 in operation.
 Scan uses nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk_core`` and ``scan_in[8]`` to ``scan_out[8]`` on ``clk_cfg``.
 In the scan modes both clocks run at 40 ns and ``test_mode`` takes each reset straight from its pin.
+In capture both clocks may pulse in the same tester cycle, because every path between them is timed for setup and hold in the scan modes, as between registers of one clock.
+``scan_en`` is timed from its port in capture mode with the 10 ns budget of the scan ports, and it may change up to 10 ns after the last shift edge and after the capture edge.
 
 Power
 -----
