@@ -187,8 +187,9 @@ Software rules
 The driver must pause the block and let it drain before it reopens a session-direction, changes the hash seeds or reloads the rule table:
 
 #. Set ``CONTROL.pause``. The intake stops at the next segment boundary.
-#. Wait for ``STATUS.drained``, which says that every accepted segment has its verdict.
+#. Wait for ``STATUS.drained``, which says that every accepted segment's verdict is made (it may still wait for ``vd_ready``).
 #. Make the writes (``SEQ`` and ``SESSION``, or the seeds and the rule table).
+   Write ``SEQ`` of both directions whenever you change a session's protocol.
 #. Clear ``CONTROL.pause``.
 
 The RTL does not keep this rule for you.

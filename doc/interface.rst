@@ -194,6 +194,7 @@ Verdicts
 --------
 
 Exactly one verdict leaves for every segment, in the order in which the segments' first beats were accepted.
+The verdict of a dropped segment can leave before its last beat is accepted.
 ``vd_data`` and ``vd_valid`` hold until the cycle in which ``vd_ready`` is high.
 
 .. list-table:: Verdict record (``vd_data``)
@@ -264,7 +265,7 @@ Exactly one verdict leaves for every segment, in the order in which the segments
      - The session is not open.
 
 A segment of class inspect is denied when any of its records is denied (reasons 1 to 8), and the reason is that of the first denial in stream order.
-Its session-direction is then blocked: the block sets the session-direction's blocked bit when the verdict is made, so every later segment of it is dropped with reason ``BLOCKED``, including those already in flight.
+Its session-direction is then blocked: the block sets the session-direction's blocked bit when the verdict is made, so every later segment of it is dropped, and an inspected one takes reason ``BLOCKED`` even if it was already in flight.
 This way a PDU is never completed at the receiver after a denial, although earlier segments of it have left.
 Software clears the bit by writing ``SESSION`` and normally also rewrites ``SEQ``.
 An inspected segment whose verdict is made while its session-direction is already blocked has reason ``BLOCKED``, and its records report no events.
@@ -276,9 +277,10 @@ Events
 
 Every denial with reason 1 to 8 of a segment that is not already blocked produces one event record, in stream order.
 Item denials are placed at the item's last byte, request and response denials at the last byte of the message, and ``MALFORMED`` and ``DEFAULT`` at the byte where the fault or the kind becomes known.
+A fault in a field becomes known at the field's last byte, an S7comm PDU longer than H + P + D at its first byte past that length, and a shorter one at the last byte of its EOT packet.
 A field that is malformed makes no item.
 Events never stall the intake.
-When the event queue (16 entries) is full, the event is dropped and counted in ``EVENTS_LOST``.
+When the event queue (16 entries, the one on ``ev_data`` included) is full, the event is dropped and counted in ``EVENTS_LOST``.
 
 .. list-table:: Event record (``ev_data``)
    :header-rows: 1
@@ -351,6 +353,7 @@ The stream is a sequence of TPKT packets.
      - Part of the S7comm PDU.
 
 The S7comm PDU is the payload of consecutive data TPDUs up to and including the one with EOT set.
+Connection-management packets between them are skipped.
 
 S7comm PDU
 ~~~~~~~~~~
@@ -388,6 +391,7 @@ The header length H is 12 for ROSCTR 2 and 3, else 10.
 The PDU must be exactly H + P + D bytes long, or it is malformed.
 
 A Job's parameter block starts with the function code.
+A Job with P = 0 takes the session's default action.
 
 * ``0x04`` (read variable) and ``0x05`` (write variable): byte 1 is the item count N, followed by N items of 12 bytes. N must be at least 1 and P must equal 2 + 12N. The data block of a write is not inspected.
 * ``0xF0`` (setup communication) is allowed with no items.
@@ -459,12 +463,14 @@ The stream is a sequence of chunks, each with an 8-byte header.
 
 ``MSG`` and ``CLO`` chunks carry, after the header, the secure channel id (4 bytes), the token id (4), the sequence number (4) and the request id (4), then the body.
 The message body is the concatenation of the bodies of its chunks up to the ``F`` chunk, so a field may straddle chunks.
+The chunks up to the ``F`` chunk form one message whatever their request ids, and the message takes the request id of its ``F`` chunk.
+``HEL``, ``ACK``, ``ERR``, ``RHE`` and ``CLO`` chunks between the chunks of a message are skipped, and the message goes on.
 An ``A`` chunk abandons the message: its body is skipped, and the message makes no request or response.
 A ``CLO`` body is skipped, and ``CLO`` is allowed and not tracked.
 
 An ``OPN`` chunk carries the secure channel id (4), the security policy URI (String), the sender certificate (ByteString), the receiver certificate thumbprint (ByteString), the sequence number (4) and the request id (4), then the body, which is skipped.
 If the policy URI is exactly the 47 bytes ``http://opcfoundation.org/UA/SecurityPolicy#None``, the ``OPN`` is a request in direction 0 and a response in direction 1, with its request id.
-Any other policy encrypts the channel: the session-direction becomes opaque, starting with this chunk.
+Any other policy encrypts the channel: the session-direction becomes opaque at the last byte of the policy URI.
 An ``OPN`` chunk that ends with or before the last byte of its policy URI is malformed, whatever the policy, and with the None policy so is one that ends before its request id is complete.
 
 A ``MSG`` in direction 1 is a response with its request id, and its body is skipped.
@@ -552,7 +558,7 @@ Its flag bits 6 and 7 must be 0, except in an ExpandedNodeId.
 Any other code is malformed.
 An ExpandedNodeId adds a namespace URI (String) after the identifier when bit 7 is set, and a server index (UInt32) when bit 6 is set.
 
-The canonical bytes of a NodeId are a type byte (0 numeric, 1 string, 2 GUID, 3 opaque), the namespace as two bytes, least significant first, and the identifier: four bytes, least significant first, for numeric forms, or the identifier bytes as encoded.
+The canonical bytes of a NodeId are a type byte (0 numeric, 1 string, 2 GUID, 3 opaque), the namespace as two bytes, least significant first, and the identifier: four bytes, least significant first, for numeric forms, the bytes without the length for a string or ByteString, and the 16 bytes as encoded for a GUID.
 The object key of an OPC UA item is ``{1'b1, c[27:0]}``, where c is the CRC below over the canonical bytes of its NodeId, or of the objectId followed by the methodId for a call.
 The CRC starts at ``0xFFFFFFFF`` and shifts each byte in most significant bit first: for each bit b, the feedback is ``c[31] ^ b``, c shifts left by one, and c is XORed with ``0x04C11DB7`` when the feedback is 1.
 There is no final XOR.
@@ -732,16 +738,19 @@ A request goes into the first free entry of its set, else into the lowest free s
 If both are full, the request is denied with reason ``STORE_FULL``.
 A response removes the first matching entry, looking at the set's entry 0, entry 1, then the store from its lowest entry.
 A response with no match is denied with reason ``UNSOLICITED``.
-A request or response changes nothing when its session-direction is blocked, or when a denial came before it in its segment, such as a denied item of the same request.
+A request or response changes nothing and reports nothing when its session-direction is blocked, or when a denial came before it in its segment, such as a denied item of the same request.
 A denial after it in the segment does not undo it.
 A request that takes the default action deny is neither inserted nor reported as a request.
 Each tracker operation acts on the set as left by every operation before it, whether insert, response or aging step.
 
 Aging removes requests that never see a response.
 Every ``AGE_PERIOD`` cycles (0 turns aging off) a sweep starts that visits every set, and every store entry at once, in cycles that no lookup needs.
+It visits one set every four cycles, so a sweep takes about 2,048 cycles, and longer under traffic.
 The sweep removes each entry that is already marked aged, and marks the others aged.
-A request therefore lives between one and two periods.
-A sweep that is still running when the period ends delays the next one until it completes.
+A sweep that is still running when the period ends delays the next one until it completes, so with ``AGE_PERIOD`` below a sweep's length the sweeps follow each other.
+Each set is therefore visited once per interval, which is ``AGE_PERIOD`` cycles or one sweep, whichever is longer, and a request lives between one and two intervals.
+The first sweep starts one period after ``AGE_PERIOD`` is written from 0, so a request made in that first period lives up to one period, one sweep and one interval.
+A lookup that delays the visit of a set shifts a lifetime by as much.
 Closing a session does not remove its entries, which age out.
 
 Registers
@@ -753,6 +762,7 @@ Accesses are 32-bit.
 The block acknowledges an access only after its effect is complete, so a read that follows a write sees it.
 No register has a read side effect.
 Unmapped addresses read 0 and ignore writes.
+Bits outside the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -773,7 +783,7 @@ Unmapped addresses read 0 and ignore writes.
    * - ``0x0008``
      - ``STATUS``
      - R
-     - [0] initialization done. [1] drained: pause is set, the intake is at a segment boundary, and every accepted segment has its verdict. [2] no fit: the last insert found both sets taken.
+     - [0] initialization done. [1] drained: pause is set, the intake is at a segment boundary, and every accepted segment's verdict is made (it may still wait for ``vd_ready``). [2] no fit: the last insert found both sets taken.
    * - ``0x000C``
      - ``AGE_PERIOD``
      - RW
@@ -805,7 +815,7 @@ Unmapped addresses read 0 and ignore writes.
    * - ``0x002C``
      - ``RULE_CMD``
      - W
-     - 1 write the staged rule at ``RULE_INDEX``. 2 read the rule at ``RULE_INDEX`` into ``RULE_RD``. 3 insert the staged rule: into way 0's set if its entry is not valid, else into way 1's set if its entry is not valid, else nowhere with ``STATUS.no_fit`` set. An insert that places the rule clears ``no_fit`` and writes the place to ``RULE_INDEX``. Reads 0.
+     - 1 write the staged rule at ``RULE_INDEX``. 2 read the rule at ``RULE_INDEX`` into ``RULE_RD``. 3 insert the staged rule: into way 0's set if its entry is not valid, else into way 1's set if its entry is not valid, else nowhere with ``STATUS.no_fit`` set. An insert that places the rule clears ``no_fit`` and writes the place to ``RULE_INDEX``. Other codes do nothing. Reads 0.
    * - ``0x0030``
      - ``RULE_RD_LO``
      - R
@@ -825,7 +835,7 @@ Unmapped addresses read 0 and ignore writes.
    * - ``0x2000`` + 8s + 4d
      - ``SEQ`` s, d
      - RW
-     - Expected sequence number. A write also resets the session-direction's parser to the start of a message and clears opaque. It waits while a segment of the session-direction is held in the intake (Where requests meet).
+     - Expected sequence number. Reset 0. A write also resets the session-direction's parser to the start of a message and clears opaque. It waits while a segment of the session-direction is held in the intake (Where requests meet).
 
 .. list-table:: Counters
    :header-rows: 1
@@ -896,7 +906,7 @@ Where requests meet
    * - Seed write against lookups
      - Each lookup uses the seeds of its own cycle. Pause and drain before changing seeds.
    * - ``SESSION`` write against segments in flight
-     - Open, protocol and default action: a segment whose first beat is accepted after ``cfg_ack`` uses the new value; one accepted before ``cfg_req`` rose uses the old; in between, either. The blocked bits act twice, on a segment's first beat and again when its verdict is made, so a write that sets a blocked bit also drops the inspected segments in flight, and one that clears it lets them pass. To reopen a session-direction safely, set ``CONTROL.pause`` and wait for ``STATUS.drained`` first. A blocked bit set by a verdict in the same cycle as a ``SESSION`` write stays set.
+     - Open, protocol and default action: a segment whose first beat is accepted after ``cfg_ack`` uses the new value; one accepted before ``cfg_req`` rose uses the old; in between, either. Write ``SEQ`` of both directions whenever you change the protocol, because a parser state saved under one protocol is not valid for the other. The blocked bits act twice, on a segment's first beat and again when its verdict is made, so a write that sets a blocked bit also drops the inspected segments in flight, and one that clears it lets them pass. To reopen a session-direction safely, set ``CONTROL.pause`` and wait for ``STATUS.drained`` first. A blocked bit set by a verdict in the same cycle as a ``SESSION`` write stays set.
    * - ``SEQ`` write against segments in flight
      - The write is held without acknowledge while a segment of that session-direction has been accepted but not yet issued to the parser, so each such segment is parsed from the state it was accepted with. The intake keeps accepting segments of that session-direction meanwhile, and the write waits for them too, so verdict backpressure or back-to-back traffic delays the acknowledge. Segments that have entered the parser keep the state they started from and their verdicts, but their parser state is discarded at the end, so the value software wrote stands. A segment whose first beat is accepted after ``cfg_ack`` is checked against the written sequence number and parsed from the start of a message. The window in which a segment may fall on either side is the same as for ``SESSION``.
    * - Counter read against its increment
