@@ -143,7 +143,7 @@ These results go into the specification.
 #. A one-port tracker memory cannot take a stage-1 read and a stage-4 write in one cycle, and two lookups three cycles apart meet exactly there. A sweep placed in every cycle that no lookup enters makes it worse. Rules 5, 7 and 8 resolve this, and without rule 8 the write buffer overflows.
 #. Forwarding only from stage 4 to stage 3 misses a lookup that read two cycles after an older one of the same set, even with a two-port memory. That lookup then inserts into the entry the older one filled, and a request is lost. The model fails when forwarding reaches stage 3 only, or stages 2 and 3 only, so rule 6 needs all three.
 #. Segments already in flight when their session-direction is denied must be dropped by the verdict unit, and software clearing the blocked bit must not release them. The verdict unit therefore cannot decide on the bit's current value. Each segment carries its session-direction's denial epoch (one bit) from acceptance, the verdict unit toggles the epoch at each denial, and a segment whose epoch is out of date is dropped. One bit is enough, because no second denial of a session-direction can be made while a segment accepted before the first one is in flight.
-#. Closing a session leaves its entries, as the interface specification states. A response in a new connection on the same session can therefore match a request of the old one until it ages out, within two aging periods.
+#. Closing a session leaves its entries, as the interface specification states. A response in a new connection on the same session can therefore match a request of the old one until it ages out, within the lifetime that the interface specification gives under Request tracking.
 
 Counterexamples
 ---------------
