@@ -267,6 +267,7 @@ A segment of class inspect is denied when any of its records is denied (reasons 
 Its session-direction is then blocked: the block sets the session-direction's blocked bit when the verdict is made, so every later segment of it is dropped with reason ``BLOCKED``, including those already in flight.
 This way a PDU is never completed at the receiver after a denial, although earlier segments of it have left.
 Software clears the bit by writing ``SESSION`` and normally also rewrites ``SEQ``.
+A malformed stream cannot be resumed, so until ``SEQ`` is rewritten every later inspected segment of its session-direction is denied with reason ``MALFORMED``, whatever the default action.
 An inspected segment whose verdict is made while its session-direction is already blocked has reason ``BLOCKED``, and its records report no events.
 A dropped segment keeps the reason of its class.
 Drops for reasons 9 to 11 do not block.
@@ -879,6 +880,7 @@ Loading rules and sessions
 
 To open a session, write ``SEQ`` for both directions with the initial sequence numbers, then write ``SESSION`` with open set.
 To reassign or reopen a session that may still have traffic, set ``CONTROL.pause`` and wait for ``STATUS.drained`` before these writes, and clear pause after them.
+A ``SESSION`` write alone clears the blocked bits but keeps the parser state, so a session-direction that is malformed or opaque stays so until its ``SEQ`` is written.
 To change the seeds, set ``CONTROL.pause``, wait for ``STATUS.drained``, write the seeds, clear and reload the table, then clear pause.
 Software computes the sets with the hash above, or uses the insert command and moves a rule that does not fit to the other set of a rule that blocks it.
 

@@ -930,7 +930,7 @@ class Model:
         elif seq != sd.expected:
             reason = SEQUENCE
         else:
-            if self.strict and (sd.uncertain or (sd.parser is not None and sd.parser.dead and not sd.opaque)):
+            if self.strict and sd.uncertain:
                 raise Ambiguous("inspected segment on a session-direction with an uncertain parser state")
             sd.expected = (sd.expected + len(data)) & MASK32
             reason = self.inspect(session, direction, bits, sd, data)
@@ -967,6 +967,11 @@ class Model:
                 self.event(DEFAULT, session, direction, OTHER, 0, 0)
                 return DEFAULT
             return ALLOW
+
+        # A failed stream cannot resume, so it stays malformed until SEQ is written.
+        if sd.parser.dead:
+            self.event(MALFORMED, session, direction, OTHER, 0, 0)
+            return MALFORMED
 
         for byte in data:
             records = sd.parser.feed(byte)

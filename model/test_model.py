@@ -222,6 +222,40 @@ def test_segment_verdicts():
     assert model.counters[dm.CNT_BLOCKED] == 2
 
 
+def test_failed_stream_stays_malformed():
+    s7_setup = bytes.fromhex("03000019 02F080 31010000 00030008 0000F000 00010001 03C0")
+    s7_write = bytes.fromhex("03000021 02F080 32010000 0005000E 00020501 120A1002 00020063 84000000 0102")
+    ua_chunk = gc.ua_chunk(b"MSX", b"F", bytes(24))
+    ua_node = gc.numeric(3, 77)
+    ua_write = gc.ua_msg(b"F", 0x32, gc.write_request([gc.write_value(ua_node)]))
+    protocols = [(0, s7_setup, s7_write, dm.event_word(dm.NO_RULE, 10, 0, dm.WRITE, 0x840063, 0)),
+                 (dm.SESSION_OPCUA, ua_chunk, ua_write, dm.event_word(dm.NO_RULE, 10, 0, dm.WRITE, ua_node.key(), 13))]
+    for protocol, failing, request, item in protocols:
+        for default in (0, dm.SESSION_ALLOW):
+            bits = dm.SESSION_OPEN | protocol | default
+            model = dm.Model()
+            model.write(dm.seq_addr(10, 0), 100)
+            model.write(dm.seq_addr(10, 1), 200)
+            model.write(dm.session_addr(10), bits)
+            assert dm.decode_verdict(model.segment(10, 0, 100, failing))["reason"] == dm.MALFORMED
+            assert model.read(dm.session_addr(10))[0] == bits | dm.SESSION_BLOCKED0
+
+            # clear the block alone, twice, then rewrite SEQ as well
+            seq = 100 + len(failing)
+            for _ in range(2):
+                model.write(dm.REG_CONTROL, 1)
+                model.write(dm.session_addr(10), bits)
+                model.write(dm.REG_CONTROL, 0)
+                assert dm.decode_verdict(model.segment(10, 0, seq, request))["reason"] == dm.MALFORMED
+                assert model.read(dm.session_addr(10))[0] == bits | dm.SESSION_BLOCKED0
+                seq += len(request)
+            model.write(dm.seq_addr(10, 0), 0x1000)
+            model.write(dm.session_addr(10), bits)
+            assert dm.decode_verdict(model.segment(10, 0, 0x1000, request))["reason"] == dm.NO_RULE
+            assert model.events == [dm.event_word(dm.MALFORMED, 10, 0, dm.OTHER, 0, 0)] * 3 + [item]
+            assert model.counters[dm.CNT_MALFORMED] == 3
+
+
 def test_in_flight_off_chain_is_ambiguous():
     model = dm.Model()
     model.write(dm.seq_addr(1, 0), 0)

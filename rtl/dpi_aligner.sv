@@ -1579,6 +1579,13 @@ module dpi_aligner
   // deny of the word: the first failure or default in stream order
   logic       deny;
   logic [3:0] reason;
+  logic       failed_start;
+
+  // deny every segment that starts in a failed stream
+  // The failed phase masks every other term of the word, so this is the only denial of
+  // such a segment. It comes from registers alone and joins the denial at its flop, to
+  // keep it off the walk's path.
+  assign failed_start = p0[D_MAL] && fr_first;
 
   always_comb begin
     deny = 1'b0;
@@ -1837,8 +1844,8 @@ module dpi_aligner
       al_item <= inspect && item;
       al_request <= 1'b0;
       al_response <= 1'b0;
-      al_deny <= inspect && deny;
-      al_reason <= reason;
+      al_deny <= inspect && (deny || failed_start);
+      al_reason <= failed_start ? RSN_MALFORMED : reason;
       al_hash <= inspect ? {hash_role[3], hash_role[2], hash_role[1], hash_role[0]} : 12'd0;
       // A default denial earlier in the word already covers its own request.
       if (inspect && !any_fail && !((|unw) && !allow)) begin

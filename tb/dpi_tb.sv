@@ -1189,6 +1189,19 @@ module dpi_tb;
       return message;
     endfunction
 
+    // OPC UA MSG chunk of a Write request with one WriteValue: the Value attribute of the
+    // given NodeId set to an Int32
+    function automatic bytes_t ua_write_int32(logic [31:0] request_id, bytes_t node);
+      bytes_t header = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hD9, 8'h01};
+      bytes_t body = '{8'h01, 8'h00, 8'hA1, 8'h02};
+      bytes_t message = '{"M", "S", "G", "F"};
+      body = {body, header, le32(32'd1), le32(32'd0), le32(32'hFFFF_FFFF), le32(32'd10000)};
+      body = {body, '{8'h00, 8'h00, 8'h01}, le32(32'd0), le32(32'd1), node, le32(32'd13), le32(32'hFFFF_FFFF)};
+      body = {body, '{8'h01, 8'h06}, le32(32'h0403_0201)};
+      message = {message, le32(32'(24 + body.size())), le32(32'd7), le32(32'd1), le32(32'd1), le32(request_id), body};
+      return message;
+    endfunction
+
     function automatic bytes_t slice(bytes_t data, int first, int count);
       bytes_t part;
       for (int i = first; i < first + count && i < data.size(); i++) part.push_back(data[i]);
@@ -1771,6 +1784,7 @@ module dpi_tb;
       meet_session_block();
       meet_blocked_in_flight(1'b0, misses);
       meet_event_loss();
+      meet_failed_reopen();
       meet_aging_response();
       meet_aging_store();
     endtask
@@ -2198,6 +2212,162 @@ module dpi_tb;
       cfg_check(counter_addr(CNT_SEGMENTS), start[CNT_SEGMENTS] + 32'd17);
       $display("[%s] %s: two events lost in one cycle counted as two", now(), test_name);
     endtask
+
+    // A stream that failed cannot be resumed, so after a SESSION write that clears its blocked
+    // bit alone, every later segment of it must be denied as malformed, with one event each,
+    // until SEQ is written. Each case fails the stream, clears the bit twice in the reopen
+    // procedure without a SEQ write and sends a Write request each time, then writes SEQ as
+    // well and sends it once more: it must then be inspected, and its item has no rule. The
+    // S7comm protocol id and the OPC UA type id fail the walk, and the TPKT version and the
+    // OPC UA message type fail the framer.
+    task automatic meet_failed_reopen();
+      string       names[6] = '{"S7comm protocol id, default deny", "S7comm protocol id, default allow",
+                                "OPC UA message type, default deny", "OPC UA message type, default allow",
+                                "TPKT version, default allow", "OPC UA type id namespace, default deny"};
+      bit          opcua[6] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
+      bit          allow[6] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
+      int          sessions[6] = '{10, 14, 15, 16, 17, 18};
+      bytes_t      s7_bad = '{8'h31, 8'h01, 8'h00, 8'h00, 8'h00, 8'h03, 8'h00, 8'h08, 8'h00, 8'h00,
+                              8'hF0, 8'h00, 8'h00, 8'h01, 8'h00, 8'h01, 8'h03, 8'hC0};
+      bytes_t      s7_item = '{8'h05, 8'h01, 8'h12, 8'h0A, 8'h10, 8'h02, 8'h00, 8'h02, 8'h00, 8'h63,
+                               8'h84, 8'h00, 8'h00, 8'h00};
+      bytes_t      s7_data = '{8'h01, 8'h02};
+      bytes_t      node = '{8'h02, 8'h03, 8'h00, 8'h4D, 8'h00, 8'h00, 8'h00};
+      bytes_t      ua_head = '{"M", "S", "G", "F"};
+      bytes_t      ua_bad_type = '{"M", "S", "X", "F"};
+      bytes_t      ua_bad_id = '{8'h01, 8'h01, 8'hA1, 8'h02};
+      bytes_t      setup;
+      bytes_t      bad;
+      bytes_t      request;
+      logic [28:0] node_key = 29'h141D_0023;
+      logic [31:0] bits;
+      logic [31:0] blocked;
+      logic [63:0] malformed;
+      logic [63:0] item;
+      logic [31:0] value;
+      int          session;
+      int          segment;
+      int          misses = 0;
+
+      for (int k = 0; k < 6; k++) begin
+        session = sessions[k];
+        bits = {29'd0, allow[k], opcua[k], 1'b1};
+        blocked = bits | 32'h8;
+        malformed = ev_word(RSN_MALFORMED, session, 0, 3, 29'h0, 21'h0);
+
+        // build the failing segment and the request
+        case (k)
+          0, 1: bad = tpkt(s7_bad);
+          2, 3: bad = {ua_bad_type, le32(32'd32), le32(32'd7), le32(32'd1), le32(32'd1), le32(32'h31)};
+          4: begin
+            setup = s7_setup_job(16'h1100);
+            bad = {'{8'h04}, slice(setup, 1, setup.size() - 1)};
+          end
+          default: begin
+            bad = {ua_head, le32(32'd48), le32(32'd7), le32(32'd1), le32(32'd1), le32(32'h31), ua_bad_id};
+            while (bad.size() < 48) bad.push_back(8'h00);
+          end
+        endcase
+        if (opcua[k]) begin
+          request = ua_write_int32(32'h32, node);
+          item = ev_word(RSN_NO_RULE, session, 0, 1, node_key, 21'd13);
+        end else begin
+          request = tpkt(s7_pdu(8'h01, 16'h0005, s7_item, s7_data));
+          item = ev_word(RSN_NO_RULE, session, 0, 1, s7_key(99), 21'd0);
+        end
+
+        // fail the stream
+        open_session(session, opcua[k], allow[k], 32'd100, 32'd200);
+        vd_mode = MODE_RECORD;
+        ev_mode = MODE_RECORD;
+        vd_seen_q.delete();
+        ev_seen_q.delete();
+        segment = send(session, 0, bad);
+        drain();
+        cfg_read(REG_SESSION + 16'(4 * session), value);
+        misses += reopen_misses({names[k], ", failing segment"}, vd_word(1'b0, RSN_MALFORMED, session, 0, segment),
+                                malformed, blocked, value);
+
+        // clear the blocked bit alone, twice
+        for (int round = 0; round < 2; round++) begin
+          reopen_session(session, bits, 1'b0, 32'd0);
+          segment = send(session, 0, request);
+          drain();
+          cfg_read(REG_SESSION + 16'(4 * session), value);
+          misses += reopen_misses($sformatf("%s, request %0d after a reopen without SEQ", names[k], round + 1),
+                                  vd_word(1'b0, RSN_MALFORMED, session, 0, segment), malformed, blocked, value);
+        end
+
+        // reopen with SEQ, from a message start
+        reopen_session(session, bits, 1'b1, 32'h0001_0000);
+        next_seq[sd(session, 0)] = 32'h0001_0000;
+        segment = send(session, 0, request);
+        drain();
+        cfg_read(REG_SESSION + 16'(4 * session), value);
+        misses += reopen_misses({names[k], ", request after a reopen with SEQ"},
+                                vd_word(1'b0, RSN_NO_RULE, session, 0, segment), item, blocked, value);
+        vd_mode = MODE_QUEUE;
+        ev_mode = MODE_QUEUE;
+      end
+
+      // A segment right behind the failing one is in flight when the block lands, so it is
+      // dropped as blocked and reports no event of its own.
+      open_session(19, 1'b0, 1'b0, 32'd100, 32'd200);
+      open_session(8, 1'b1, 1'b1, 32'd100, 32'd200);
+      send_denied(19, 0, tpkt(s7_bad), RSN_MALFORMED);
+      send_denied(19, 0, tpkt(s7_pdu(8'h01, 16'h0005, s7_item, s7_data)), RSN_BLOCKED);
+      send_denied(8, 0, {ua_bad_type, le32(32'd32), le32(32'd7), le32(32'd1), le32(32'd1), le32(32'h31)}, RSN_MALFORMED);
+      send_denied(8, 0, ua_write_int32(32'h32, node), RSN_BLOCKED);
+      ev_expect_q.push_back(ev_word(RSN_MALFORMED, 19, 0, 3, 29'h0, 21'h0));
+      ev_expect_q.push_back(ev_word(RSN_MALFORMED, 8, 0, 3, 29'h0, 21'h0));
+      drain();
+      cfg_check(REG_SESSION + 16'(4 * 19), 32'h9);
+      cfg_check(REG_SESSION + 16'(4 * 8), 32'hF);
+
+      if (misses > 0)
+        fail($sformatf("%0d misses in the reopen of failed streams without a SEQ write (see the MISS lines)", misses));
+      else
+        $display("[%s] %s: reopen of failed streams with and without a SEQ write checked in 6 cases", now(), test_name);
+    endtask
+
+    // pause and drain, clear the blocked bits of a session, and with_seq also write SEQ of direction 0
+    task automatic reopen_session(int session, logic [31:0] bits, bit with_seq, logic [31:0] seq);
+      logic [31:0] value = 0;
+      cfg_write(REG_CONTROL, 32'h1);
+      waiting_for = "STATUS.drained";
+      for (int tries = 0; tries < 50 && !value[1]; tries++) cfg_read(REG_STATUS, value);
+      if (!value[1]) fail($sformatf("STATUS %h, expected drained set with pause and no traffic", value));
+      if (with_seq) cfg_write(REG_SEQ + 16'(8 * session), seq);
+      cfg_write(REG_SESSION + 16'(4 * session), bits);
+      cfg_write(REG_CONTROL, 32'h0);
+    endtask
+
+    // compare the verdict, the events and SESSION after one segment, and return the misses
+    function automatic int reopen_misses(string label, logic [31:0] wanted_vd, logic [63:0] wanted_ev,
+                                         logic [31:0] wanted_session, logic [31:0] session_read);
+      int    misses = 0;
+      string got;
+
+      if (vd_seen_q.size() != 1 || vd_seen_q[0].value != wanted_vd) begin
+        got = vd_seen_q.size() == 1 ? vd_text(vd_seen_q[0].value) : $sformatf("%0d verdicts", vd_seen_q.size());
+        $display("[%s] %s: MISS %s: expected verdict %s, got %s", now(), test_name, label, vd_text(wanted_vd), got);
+        misses++;
+      end
+      if (ev_seen_q.size() != 1 || ev_seen_q[0].value != wanted_ev) begin
+        got = ev_seen_q.size() == 1 ? ev_text(ev_seen_q[0].value) : $sformatf("%0d events", ev_seen_q.size());
+        $display("[%s] %s: MISS %s: expected one event %s, got %s", now(), test_name, label, ev_text(wanted_ev), got);
+        misses++;
+      end
+      if (session_read != wanted_session) begin
+        $display("[%s] %s: MISS %s: expected SESSION %h, got %h", now(), test_name, label, wanted_session, session_read);
+        misses++;
+      end
+      verdicts_checked += vd_seen_q.size();
+      events_checked += ev_seen_q.size();
+      vd_seen_q.delete();
+      ev_seen_q.delete();
+      return misses;
+    endfunction
 
     // run: the orders of C1 and C2 against the message model's rule
     task automatic test_epoch();
