@@ -184,15 +184,17 @@ The access in progress is then dropped, or completed with no acknowledge, never 
 Software rules
 --------------
 
-The driver must pause the block and let it drain before it reopens a session-direction, changes the hash seeds or reloads the rule table:
+The driver must pause the block and let it drain before it reassigns a session to another connection, changes the hash seeds or reloads the rule table:
 
 #. Set ``CONTROL.pause``. The intake stops at the next segment boundary.
 #. Wait for ``STATUS.drained``, which says that every accepted segment has its verdict.
 #. Make the writes (``SEQ`` and ``SESSION``, or the seeds and the rule table).
 #. Clear ``CONTROL.pause``.
 
-The RTL does not keep this rule for you.
-A blocked bit acts on a segment's first beat and again when its verdict is made, so clearing it while a later segment of the denied session-direction is in flight lets that segment pass and complete the denied PDU (finding M1 of the design review, shown by the message model).
+You can reopen a blocked session-direction under traffic by writing its ``SEQ`` and then ``SESSION`` with the unblock bit of that direction (bit 5 or 6).
+Only the unblock bits clear a blocked bit, so a ``SESSION`` write that changes open, protocol or default action from a value read earlier leaves every block as it is, including one that a denial made after the read.
+A write that sets or clears a blocked bit is acknowledged only after every segment accepted before it has its verdict, so a segment in flight behind a denial is dropped however soon the driver clears the bit (finding M1 of the design review).
+Like a ``SEQ`` write, such a write waits while the packet buffer holds ``vd_ready`` low, and so does every register access behind it.
 A single rule may be written under traffic, because it changes in one memory cycle and each lookup sees either the old or the new rule (finding S4).
 
 Revisions and views

@@ -821,7 +821,7 @@ Unmapped addresses read 0 and ignore writes.
    * - ``0x1000`` + 4s
      - ``SESSION`` s
      - RW
-     - [0] open. [1] protocol, 0 S7comm, 1 OPC UA. [2] default action, 1 allow. [3] blocked, direction 0. [4] blocked, direction 1. Reset 0.
+     - [0] open. [1] protocol, 0 S7comm, 1 OPC UA. [2] default action, 1 allow. [3] blocked, direction 0, and [4] blocked, direction 1: a denial sets the bit, and so does a write of 1, while a write of 0 leaves it as it is. [5] unblock, direction 0, and [6] unblock, direction 1: a write of 1 clears the blocked bit of that direction, also when the same write has 1 in [3] or [4], and they read 0. A write with any of bits [6:3] set waits for the segments in flight (Where requests meet). Reset 0.
    * - ``0x2000`` + 8s + 4d
      - ``SEQ`` s, d
      - RW
@@ -878,7 +878,10 @@ Loading rules and sessions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 To open a session, write ``SEQ`` for both directions with the initial sequence numbers, then write ``SESSION`` with open set.
-To reassign or reopen a session that may still have traffic, set ``CONTROL.pause`` and wait for ``STATUS.drained`` before these writes, and clear pause after them.
+To reopen a blocked session-direction, write its ``SEQ`` with the sequence number at which the connection resumes, then write ``SESSION`` with the unblock bit of that direction and the other fields as you want them.
+You can keep the blocked bits as you read them in that write, because only the unblock bits clear them.
+This needs no pause under traffic: the ``SESSION`` write waits until every segment accepted before it has its verdict, so the segments that were in flight behind the denial are still dropped.
+To reassign a session to another connection while it may still have traffic, set ``CONTROL.pause`` and wait for ``STATUS.drained`` before the writes, and clear pause after them.
 To change the seeds, set ``CONTROL.pause``, wait for ``STATUS.drained``, write the seeds, clear and reload the table, then clear pause.
 Software computes the sets with the hash above, or uses the insert command and moves a rule that does not fit to the other set of a rule that blocks it.
 
@@ -896,7 +899,7 @@ Where requests meet
    * - Seed write against lookups
      - Each lookup uses the seeds of its own cycle. Pause and drain before changing seeds.
    * - ``SESSION`` write against segments in flight
-     - Open, protocol and default action: a segment whose first beat is accepted after ``cfg_ack`` uses the new value; one accepted before ``cfg_req`` rose uses the old; in between, either. The blocked bits act twice, on a segment's first beat and again when its verdict is made, so a write that sets a blocked bit also drops the inspected segments in flight, and one that clears it lets them pass. To reopen a session-direction safely, set ``CONTROL.pause`` and wait for ``STATUS.drained`` first. A blocked bit set by a verdict in the same cycle as a ``SESSION`` write stays set.
+     - A segment whose first beat is accepted after ``cfg_ack`` uses the new value of every field. One accepted before ``cfg_req`` rose uses the old value, and one in between either. A write that sets or clears a blocked bit (any of bits [6:3] set) is held without acknowledge until every segment accepted before it has its verdict, so it never changes the verdict of a segment in flight. An inspected segment is therefore dropped with ``BLOCKED`` exactly when its session-direction was denied after its first beat was accepted, whatever software writes before its verdict. Verdict backpressure delays the acknowledge, as for ``SEQ``. A denial of the written session-direction made while the write is held keeps its blocked bit set, and so does a denial in the cycle in which the write is made.
    * - ``SEQ`` write against segments in flight
      - The write is held without acknowledge while a segment of that session-direction has been accepted but not yet issued to the parser, so each such segment is parsed from the state it was accepted with. The intake keeps accepting segments of that session-direction meanwhile, and the write waits for them too, so verdict backpressure or back-to-back traffic delays the acknowledge. Segments that have entered the parser keep the state they started from and their verdicts, but their parser state is discarded at the end, so the value software wrote stands. A segment whose first beat is accepted after ``cfg_ack`` is checked against the written sequence number and parsed from the start of a message. The window in which a segment may fall on either side is the same as for ``SESSION``.
    * - Counter read against its increment

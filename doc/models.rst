@@ -142,7 +142,7 @@ These results go into the specification.
 #. The design plan's ``SEQ`` write both cancels the write-back of a segment that is accepted but not yet issued and replaces that segment's held state with the written value. The segment is then on both sides of the write, and the next segment, chained to it, starts from the wrong state. Rule 3 orders the write against first-beat acceptance, which matches the interface specification (Where requests meet). Note that a ``SEQ`` write's acknowledge can then wait for verdict backpressure.
 #. A one-port tracker memory cannot take a stage-1 read and a stage-4 write in one cycle, and two lookups three cycles apart meet exactly there. A sweep placed in every cycle that no lookup enters makes it worse. Rules 5, 7 and 8 resolve this, and without rule 8 the write buffer overflows.
 #. Forwarding only from stage 4 to stage 3 misses a lookup that read two cycles after an older one of the same set, even with a two-port memory. That lookup then inserts into the entry the older one filled, and a request is lost. The model fails when forwarding reaches stage 3 only, or stages 2 and 3 only, so rule 6 needs all three.
-#. Segments already in flight when their session-direction is denied must be dropped by the verdict unit, and software clearing the blocked bit must not release them. The verdict unit therefore cannot decide on the bit's current value. Each segment carries its session-direction's denial epoch (one bit) from acceptance, the verdict unit toggles the epoch at each denial, and a segment whose epoch is out of date is dropped. One bit is enough, because no second denial of a session-direction can be made while a segment accepted before the first one is in flight.
+#. Segments already in flight when their session-direction is denied must be dropped by the verdict unit, and software clearing the blocked bit must not release them. The verdict unit therefore cannot decide on the bit's current value while software can clear it at any time. Each segment can carry its session-direction's denial epoch (one bit) from acceptance, the verdict unit toggles the epoch at each denial, and a segment whose epoch is out of date is dropped. One bit is enough, because no second denial of a session-direction can be made while a segment accepted before the first one is in flight.
 #. Closing a session leaves its entries, as the interface specification states. A response in a new connection on the same session can therefore match a request of the old one until it ages out, within two aging periods.
 
 Counterexamples
@@ -186,7 +186,7 @@ The scenarios are the shortest ones found, and each is a case the testbench must
 
 C1. Segment A of session-direction S is accepted while S is not blocked, and software then sets S's blocked bit before A's verdict. A must be inspected, because it was accepted before the write.
 
-C2. Segments A and B of S are accepted, and A is denied (for example malformed). Software clears S's blocked bit before B's verdict is made. B must be dropped with reason ``BLOCKED``. To open the window, hold ``vd_ready`` low so that B waits in the intake, write ``SESSION``, then raise ``vd_ready``.
+C2. Segments A and B of S are accepted, and A is denied (for example malformed). Software clears S's blocked bit before B's verdict is made. B must be dropped with reason ``BLOCKED``. To open the window, hold ``vd_ready`` low so that B waits in the intake, request the ``SESSION`` write, then raise ``vd_ready``.
 
 C3. A of S (two words), then X of another session-direction (one word), then B of S (one word), with B's first beat accepted one cycle before A's write-back lands. B must start from A's end state. Let A end inside a TPKT header and B carry the rest, so that a stale state makes B a malformed denial. Repeat with zero to three idle cycles between the segments to move B across the write-back.
 
@@ -206,15 +206,16 @@ Where the RTL differs
 The RTL follows rules 1 to 9, with three differences in form.
 The policy holds a request or response one cycle when it would reach the tracker exactly three cycles after another, and the intake leaves the idle cycle of rule 8 only after a one-word inspected segment.
 While a ``SEQ`` write waits under rule 3, the intake does not refuse a first beat of its session-direction. It takes that segment as one before the write, and the write waits for it as well.
-The RTL does not follow the epoch of finding 4, and the verdict unit decides on the blocked bit's value when the verdict is made.
-The design review lists this as M1, and the interface specification tells software to pause the intake and wait for it to drain before it reopens a session.
+The RTL keeps the order check of the message model without the epoch of finding 4, which would take a flop for each of the 256 session-directions.
+The verdict unit decides on the blocked bit's value when the verdict is made, and a ``SESSION`` write that sets or clears a blocked bit is made only once every segment accepted before it has its verdict, at most 21 segments.
+A first beat that meets such a write waiting to set its bit is classified blocked, and a denial of the written session-direction while the write waits cancels its clear.
+The bit therefore changes under an inspected segment only by a denial made after its first beat, which is the model's rule (M1 in the design review).
 
 Bench cases
 -----------
 
 Every counterexample has a bench case that follows its order of events at the ports.
-Where the RTL or the interface specification gives another outcome than the model, the case checks the specification's outcome in one of the twelve bench runs, and run ``epoch`` checks the model's.
-Run ``epoch`` is left out of the sign-off's twelve runs and of CI, and you start it with ``make bench-epoch``.
+Run ``epoch`` checks C1 and C2 alone against the model's rule, outside the sign-off's twelve runs and CI, and you start it with ``make bench-epoch``.
 
 .. list-table::
    :header-rows: 1
@@ -225,13 +226,13 @@ Run ``epoch`` is left out of the sign-off's twelve runs and of CI, and you start
      - Outcome checked
      - Result
    * - C1
-     - Run ``race`` (``meet_blocked_in_flight``) and run ``epoch``
-     - A waits at the issue point behind a full verdict queue while the blocked bit is set. ``race``: A is dropped with ``BLOCKED``, as the interface specification states. ``epoch``: A is allowed, as the model's rule states.
-     - ``race`` passes, ``epoch`` fails (M1)
+     - Run ``race`` (``meet_blocked_in_flight``, ``meet_set_under_traffic``) and run ``epoch``
+     - A waits at the issue point behind a full verdict queue while the blocked bit is set. The write waits for A's verdict, and A is allowed. The next segment is dropped with ``BLOCKED``. In ``meet_set_under_traffic`` a segment that arrives while the write waits is either dropped with ``BLOCKED`` or inspected, never partly.
+     - passes
    * - C2
-     - Run ``race`` (``meet_blocked_in_flight``) and run ``epoch``
-     - A is denied with ``NO_RULE`` while B waits at the issue point, and the bit is then cleared. ``race``: B is allowed. ``epoch``: B is dropped with ``BLOCKED``.
-     - ``race`` passes, ``epoch`` fails (M1)
+     - Run ``race`` (``meet_blocked_in_flight``, ``meet_block_behind``) and run ``epoch``
+     - A is denied with ``NO_RULE`` while B waits at the issue point, and the bit is then cleared. The write waits for B's verdict, and B is dropped with ``BLOCKED``. In ``meet_block_behind`` B is the rest of A's PDU, 600 bytes streaming in behind A in S7comm and in OPC UA, and the bit is cleared as soon as A's verdict leaves.
+     - passes
    * - C3
      - Case ``order`` (A1, one-beat B, A2)
      - B starts from A's end state at every spacing.

@@ -81,6 +81,9 @@ SESSION_OPCUA = 0x02
 SESSION_ALLOW = 0x04
 SESSION_BLOCKED0 = 0x08
 SESSION_BLOCKED1 = 0x10
+SESSION_UNBLOCK0 = 0x20
+SESSION_UNBLOCK1 = 0x40
+SESSION_BLOCKED = SESSION_BLOCKED0 | SESSION_BLOCKED1
 
 # stim opcodes
 OP_END = 0x00
@@ -810,8 +813,10 @@ class Model:
         elif address == REG_RULE_CMD:
             self.rule_command(data)
         elif REG_SESSION <= address < REG_SESSION + 4 * SESSIONS:
+            # bits 3 and 4 set the blocked bits and bits 5 and 6 clear them, the clear winning
             session = (address - REG_SESSION) >> 2
-            self.session_bits[session] = data & 0x1F
+            blocked = (self.session_bits[session] | data) & SESSION_BLOCKED & ~(data >> 2)
+            self.session_bits[session] = (data & 0x07) | blocked
         elif REG_SEQ <= address < REG_SEQ + 8 * SESSIONS:
             number = (address - REG_SEQ) >> 2
             sd = self.sd[number]

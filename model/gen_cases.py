@@ -490,7 +490,7 @@ class Case:
         if seq is None:
             seq = (sd.expected + 0x10000) & MASK32
         self.write(seq_addr(session, direction), seq)
-        bits = self.model.session_bits[session] & ~(SESSION_BLOCKED0 if direction == 0 else SESSION_BLOCKED1)
+        bits = self.model.session_bits[session] | (SESSION_UNBLOCK0 if direction == 0 else SESSION_UNBLOCK1)
         self.write(session_addr(session), bits)
 
     def set_default(self, session, allow):
@@ -2219,13 +2219,15 @@ def case_order():
     expect(case.send(3, 0, s7_setup_job(r)), ALLOW)
     expect(case.send(3, 1, s7_setup_ack(r)), ALLOW)
 
-    # a blocked bit written by software
+    # a blocked bit written by software, which only an unblock bit clears
     case.write(session_addr(3), SESSION_OPEN | SESSION_BLOCKED0)
     r = s7()
     expect(case.send(3, 0, s7_setup_job(r)), BLOCKED)
     expect(case.send(3, 1, s7_setup_ack(r)), UNSOLICITED)
     case.read(session_addr(3))
     case.write(session_addr(3), SESSION_OPEN)
+    case.read(session_addr(3))
+    case.write(session_addr(3), SESSION_OPEN | SESSION_UNBLOCK0 | SESSION_UNBLOCK1)
     case.read(session_addr(3))
     case.write(seq_addr(3, 1), 0x5000)
     expect(case.send(3, 0, s7_setup_job(r)), ALLOW)
@@ -2395,7 +2397,7 @@ def case_opaque():
     expect(case.send(21, 0, noise[:10]), DEFAULT)
     case.drain()
     expect(case.send(21, 0, noise[10:20]), BLOCKED)
-    case.write(session_addr(21), SESSION_OPEN | SESSION_OPCUA | SESSION_ALLOW)
+    case.write(session_addr(21), SESSION_OPEN | SESSION_OPCUA | SESSION_ALLOW | SESSION_UNBLOCK0)
     expect(case.send(21, 0, noise[10:20]), ALLOW)
 
     # a SEQ write clears opaque

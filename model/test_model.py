@@ -215,11 +215,23 @@ def test_segment_verdicts():
     assert dm.decode_verdict(model.segment(1, 0, 5, job))["reason"] == dm.BLOCKED
     assert dm.decode_verdict(model.segment(2, 0, 0, job))["reason"] == dm.CLOSED
     model.write(dm.seq_addr(1, 0), 2000)
-    model.write(dm.session_addr(1), dm.SESSION_OPEN | dm.SESSION_ALLOW)
+    model.write(dm.session_addr(1), dm.SESSION_OPEN | dm.SESSION_ALLOW | dm.SESSION_UNBLOCK0)
     assert dm.decode_verdict(model.segment(1, 0, 1999, job))["reason"] == dm.SEQUENCE
     assert model.events == [dm.event_word(dm.NO_RULE, 1, 0, dm.READ, 0x84000A, 0)]
     assert model.counters[dm.CNT_SEGMENTS] == 4
     assert model.counters[dm.CNT_BLOCKED] == 2
+
+
+def test_session_write_keeps_blocked_bits():
+    model = dm.Model()
+    address = dm.session_addr(1)
+    model.write(address, dm.SESSION_OPEN | dm.SESSION_BLOCKED1)
+    model.write(address, dm.SESSION_OPEN | dm.SESSION_ALLOW)
+    assert model.read(address)[0] == dm.SESSION_OPEN | dm.SESSION_ALLOW | dm.SESSION_BLOCKED1
+    model.write(address, dm.SESSION_OPEN | dm.SESSION_BLOCKED0 | dm.SESSION_UNBLOCK0 | dm.SESSION_UNBLOCK1)
+    assert model.read(address)[0] == dm.SESSION_OPEN
+    model.write(address, 0xFFFFFFFF)
+    assert model.read(address)[0] == dm.SESSION_OPEN | dm.SESSION_OPCUA | dm.SESSION_ALLOW
 
 
 def test_in_flight_off_chain_is_ambiguous():

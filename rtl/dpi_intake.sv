@@ -128,6 +128,11 @@ module dpi_intake
   logic [1:0]  op_wait;
   logic        session_write;
   logic        session_read;
+  logic [4:0]  inflight;
+  logic [4:0]  inflight_next;
+  logic [4:0]  behind;
+  logic        block_write;
+  logic [1:0]  write_cancel;
   logic        session_pick;
   logic        seq_port_free;
   logic        port_quiet;
@@ -369,12 +374,18 @@ module dpi_intake
 
   // The verdict's block is registered and lands in the table a cycle later,
   // and the exported bits include it meanwhile, so they are the same in
-  // every cycle. A SESSION write in that cycle overrides it, as it would
-  // override a bit already set.
+  // every cycle. A clear by a SESSION write in that cycle leaves it set.
+  // The write's own set or clear is not exported until it lands.
   logic        pend_valid;
   logic [7:0]  pend_sd;
   logic [15:0] block_group;
-  logic [15:0] block_bit;
+  logic [1:0]  write_set;
+  logic [1:0]  write_clear;
+  logic        soft_set;
+  logic [15:0] pend_bit;
+  logic [15:0] set_group;
+  logic [15:0] set_bit;
+  logic [15:0] clear_bit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -386,25 +397,39 @@ module dpi_intake
     end
   end
 
-  // decode it by group and by bit within the group
+  // bits [4:3] of a SESSION write set the blocked bits and [6:5] clear them, the clear winning
+  assign write_set   = op_wdata[4:3] & ~op_wdata[6:5];
+  assign write_clear = op_wdata[6:5] & ~write_cancel;
+  assign soft_set    = session_write & (|write_set);
+
+  // Decode both sources by group and by bit within the group. A write that
+  // sets a bit waits for a cycle without a verdict's block, so they never
+  // share the bit decode.
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       block_group[j] = pend_valid & (pend_sd[7:4] == 4'(j));
-      block_bit[j]   = pend_sd[3:0] == 4'(j);
+      pend_bit[j]    = pend_sd[3:0] == 4'(j);
+      set_group[j]   = block_group[j] | (soft_set & op_group[j]);
+      set_bit[j]     = pend_valid ? pend_bit[j] : (op_bit[j / 2] & write_set[j % 2]);
+      clear_bit[j]   = op_bit[j / 2] & write_clear[j % 2];
     end
   end
 
   for (genvar g = 0; g < 16; g++) begin : g_session
     logic        group_clk;
+    logic        group_write;
     logic        group_enable;
     logic [7:0]  open_q;
     logic [7:0]  proto_q;
     logic [7:0]  allow_q;
     logic [15:0] block_q;
     logic [15:0] block_set;
+    logic [15:0] block_clear;
 
-    assign group_enable = (session_write & op_group[g]) | block_group[g];
-    assign block_set    = {16{block_group[g]}} & block_bit;
+    assign group_write  = session_write & op_group[g];
+    assign group_enable = group_write | block_group[g];
+    assign block_set    = {16{set_group[g]}} & set_bit;
+    assign block_clear  = {16{group_write}} & clear_bit;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -421,37 +446,31 @@ module dpi_intake
         block_q <= '0;
       end else begin
         for (int k = 0; k < 8; k++) begin
-          if (session_write & op_group[g] & op_bit[k]) begin
-            open_q[k]      <= op_wdata[0];
-            proto_q[k]     <= op_wdata[1];
-            allow_q[k]     <= op_wdata[2];
-            block_q[2*k]   <= op_wdata[3];
-            block_q[2*k+1] <= op_wdata[4];
-          end else begin
-            block_q[2*k]   <= block_q[2*k] | block_set[2*k];
-            block_q[2*k+1] <= block_q[2*k+1] | block_set[2*k+1];
+          if (group_write & op_bit[k]) begin
+            open_q[k]  <= op_wdata[0];
+            proto_q[k] <= op_wdata[1];
+            allow_q[k] <= op_wdata[2];
           end
         end
+        block_q <= (block_q & ~block_clear) | block_set;
       end
     end
 
     assign session_open[8*g +: 8]  = open_q;
     assign session_proto[8*g +: 8] = proto_q;
     assign session_allow[8*g +: 8] = allow_q;
-    assign blocked[16*g +: 16]     = block_q | block_set;
+    assign blocked[16*g +: 16]     = block_q | ({16{block_group[g]}} & pend_bit);
   end
 
-  // Give the verdict the blocked bit that look_sd will have in the next
-  // cycle. The verdict adds its own block of this cycle.
-  logic look_write;
-
-  assign look_write = session_write && op_index[6:0] == look_sd[7:1];
-
+  // Give the verdict the blocked bit of look_sd, registered. A SESSION
+  // write's set or clear shows a cycle late here, which no inspected segment
+  // of that session-direction can see, because the write waits for every
+  // segment accepted before it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       look_blocked <= 1'b0;
     end else begin
-      look_blocked <= look_write ? op_wdata[3 + int'(look_sd[0])] : blocked[look_sd];
+      look_blocked <= blocked[look_sd];
     end
   end
 
@@ -520,8 +539,44 @@ module dpi_intake
     op_bit   <= 8'd1 << ctx_index[2:0];
   end
 
-  assign session_write = op_pending & op_sel & op_we;
+  assign block_write   = |op_wdata[6:3];
+  assign session_write = op_pending & op_sel & op_we
+                       & (!block_write | ((behind == 5'd0) & !(pend_valid & (|write_set))));
   assign session_read  = op_pending & op_sel & !op_we & !beat_first;
+
+  // A SESSION write that sets or clears a blocked bit waits until every
+  // segment accepted before it has its verdict, so an inspected segment sees
+  // its bit change only by a denial made after its first beat, and the
+  // verdict can take the bit as it is. At most 21 segments are accepted and
+  // without a verdict: five whose first word is still queued and 16 issued
+  // against the verdict queue's room.
+  assign inflight_next = inflight + 5'(beat_first) - 5'(seg_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inflight <= '0;
+      behind   <= '0;
+    end else begin
+      inflight <= inflight_next;
+      if (ctx_req) begin
+        behind <= inflight_next;
+      end else if (seg_done && behind != 5'd0) begin
+        behind <= behind - 5'd1;
+      end
+    end
+  end
+
+  // A denial of the write's session-direction made while it waits keeps its
+  // bit, because software has not seen it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_cancel <= '0;
+    end else if (ctx_req) begin
+      write_cancel <= '0;
+    end else if (pend_valid && pend_sd[7:1] == op_index[6:0]) begin
+      write_cancel[pend_sd[0]] <= 1'b1;
+    end
+  end
 
   // SEQ takes a cycle in which no segment reads or writes u_ctx_seq. Any last
   // beat of a longer segment blocks it, a superset of last_set that needs no
@@ -613,6 +668,13 @@ module dpi_intake
   // ------------------------------------------------------------------
   // Sequence check, two cycles after the first beat
 
+  // A first beat that meets a waiting write that sets its blocked bit is
+  // taken as blocked.
+  logic set_waits;
+  logic check1_set;
+
+  assign set_waits = op_pending & op_sel & op_we & write_set[beat_sd[0]] & (op_index[6:0] == beat_sd[7:1]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check1_valid <= 1'b0;
@@ -627,10 +689,11 @@ module dpi_intake
     check1_sd      <= beat_sd;
     check1_seq     <= beat_seq;
     check1_slot    <= record_tail;
+    check1_set     <= set_waits;
     check2_sd      <= check1_sd;
     check2_seq     <= check1_seq;
     check2_open    <= pick_open;
-    check2_blocked <= pick_blocked;
+    check2_blocked <= pick_blocked | check1_set;
     check2_slot    <= check1_slot;
   end
 

@@ -73,7 +73,7 @@ bench-latency-fault: bench-build
 	  tail -5 $$log; echo "bench-latency-fault: FAILED, the latency check did not fail at a limit of 11 cycles"; exit 1; \
 	fi
 
-# C1 and C2 of the message model against its own rule; fails while finding M1 is open
+# C1 and C2 of the message model against its own rule
 bench-epoch: bench-build
 	@log=$(BENCH_DIR)/run.test=epoch.log; \
 	$(BENCH_OBJ)/Vdpi_tb +test=epoch +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \

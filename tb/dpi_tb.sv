@@ -22,6 +22,10 @@ module dpi_tb;
   localparam logic [15:0] REG_SESSION     = 16'h1000;
   localparam logic [15:0] REG_SEQ         = 16'h2000;
 
+  // SESSION unblock bits, which clear the blocked bit of direction 0 and 1
+  localparam logic [31:0] SESSION_UNBLOCK0 = 32'h20;
+  localparam logic [31:0] SESSION_UNBLOCK1 = 32'h40;
+
   localparam logic [31:0] ID_VALUE    = 32'h44504901;
   localparam logic [31:0] SEED0_RESET = 32'h2545F491;
   localparam logic [31:0] SEED1_RESET = 32'h9E3779B9;
@@ -1203,7 +1207,7 @@ module dpi_tb;
     task automatic open_session(int session, bit opcua, bit allow, logic [31:0] seq0, logic [31:0] seq1);
       cfg_write(REG_SEQ + 16'(8 * session), seq0);
       cfg_write(REG_SEQ + 16'(8 * session + 4), seq1);
-      cfg_write(REG_SESSION + 16'(4 * session), {29'b0, allow, opcua, 1'b1});
+      cfg_write(REG_SESSION + 16'(4 * session), {29'b0, allow, opcua, 1'b1} | SESSION_UNBLOCK0 | SESSION_UNBLOCK1);
       next_seq[sd(session, 0)] = seq0;
       next_seq[sd(session, 1)] = seq1;
     endtask
@@ -1612,6 +1616,9 @@ module dpi_tb;
       cfg_check(REG_SEED1, 32'h1357_9BDF);
       $display("[%s] %s: accesses during the sweep checked", now(), test_name);
 
+      meet_block_rewrite();
+      meet_block_behind();
+
       // SEQ written while a segment of that session-direction is in flight
       open_session(5, 1'b0, 1'b1, 32'd1000, 32'd3000);
       insert_rule(rule_word(1'b1, 1'b0, 1'b0, s7_key(1), 0, 0, 1023), place);
@@ -1645,8 +1652,8 @@ module dpi_tb;
       // SEQ written while short segments of one message, each behind a
       // one-beat segment of another session, wait in the fetch slot for the
       // previous write-back. Their verdicts may go either way, and a denial blocks
-      // the session-direction, so a SESSION write then clears the blocked
-      // bits without touching the saved state. A fresh message at the written
+      // the session-direction, so a SESSION write with both unblock bits then
+      // reopens it without touching the saved state. A fresh message at the written
       // position must start from a cleared state.
       begin
         bytes_t      long_job = s7_read_job(16'h0300, 18, 1, 0, 8, 4);
@@ -1671,7 +1678,7 @@ module dpi_tb;
         events_checked += ev_seen_q.size();
         vd_mode = MODE_QUEUE;
         ev_mode = MODE_QUEUE;
-        cfg_write(REG_SESSION + 16'(4 * 5), 32'h5);
+        cfg_write(REG_SESSION + 16'(4 * 5), 32'h5 | SESSION_UNBLOCK0 | SESSION_UNBLOCK1);
         next_seq[sd(5, 0)] = written;
         send_allowed(5, 0, s7_read_job(16'h0301, 1, 1, 500, 0, 8));
         send_allowed(5, 1, s7_read_ack(16'h0301));
@@ -1770,6 +1777,8 @@ module dpi_tb;
 
       meet_session_block();
       meet_blocked_in_flight(1'b0, misses);
+      meet_denial_under_unblock();
+      meet_set_under_traffic();
       meet_event_loss();
       meet_aging_response();
       meet_aging_store();
@@ -2026,7 +2035,7 @@ module dpi_tb;
         send_denied(0, 1, s7_setup_ack(first), RSN_UNSOLICITED);
         ev_expect_q.push_back(ev_word(RSN_UNSOLICITED, 0, 1, 3, 29'(first), 21'h0));
         drain();
-        cfg_write(REG_SESSION, 32'h5);
+        cfg_write(REG_SESSION, 32'h5 | SESSION_UNBLOCK1);
         $display("[%s] %s: request into the store around the aging step, round %0d checked", now(), test_name, round);
       end
       cfg_write(REG_AGE_PERIOD, 32'h0);
@@ -2034,14 +2043,155 @@ module dpi_tb;
     endtask
 
 
+    // S7comm write job of one item of count bytes on area 0x84 of data block db, with a data
+    // block of the given length, which the block does not inspect
+    function automatic bytes_t s7_write_job(logic [15:0] pdu_ref, int db, int count, int length);
+      bytes_t parameters = '{8'h05, 8'h01, 8'h12, 8'h0A, 8'h10, 8'h02, 8'(count >> 8), 8'(count), 8'(db >> 8), 8'(db),
+                             8'h84, 8'h00, 8'h00, 8'h00};
+      bytes_t data = '{8'h00, 8'h04, 8'(count >> 5), 8'(count << 3)};
+      while (data.size() < length) data.push_back(8'(data.size()));
+      return tpkt(s7_pdu(8'h01, pdu_ref, parameters, data));
+    endfunction
+
+    // A denial sets a blocked bit after software read SESSION, and software then writes the
+    // value it read with the default action changed. The write must leave the blocked bit, so
+    // the rest of the denied PDU is dropped with BLOCKED. Software then reopens the
+    // session-direction with its unblock bit, writing the blocked bit as it reads it, and the
+    // session works again. S7comm on session 20 (a write job cut after its item), then OPC UA
+    // on session 21 (a Write cut after the attributeId of its WriteValue, byte 76).
+    task automatic meet_block_rewrite();
+      int          sessions[2] = '{20, 21};
+      logic [31:0] opened[2] = '{32'h05, 32'h07};
+      bytes_t      message;
+      int          cut;
+
+      for (int lane = 0; lane < 2; lane++) begin
+        int          session = sessions[lane];
+        logic [15:0] addr = REG_SESSION + 16'(4 * session);
+        logic [31:0] read_value;
+
+        cfg_write(REG_SEQ + 16'(8 * session), 32'd100);
+        cfg_write(REG_SEQ + 16'(8 * session + 4), 32'd200);
+        cfg_write(addr, opened[lane]);
+        next_seq[sd(session, 0)] = 32'd100;
+        next_seq[sd(session, 1)] = 32'd200;
+        cfg_read(addr, read_value);
+        if (read_value != opened[lane]) fail($sformatf("SESSION %0d reads %h, expected %h", session, read_value, opened[lane]));
+
+        // segment 1 ends with the item, which has no rule
+        if (lane == 0) begin
+          message = s7_write_job(16'h0009, 200, 2, 40);
+          cut = 31;
+          ev_expect_q.push_back(ev_word(RSN_NO_RULE, session, 0, 1, s7_key(200), 21'd0));
+        end else begin
+          message = ua_write_bytes(32'h0000_2100, 30);
+          cut = 76;
+          ev_expect_q.push_back(ev_word(RSN_NO_RULE, session, 0, 1, 29'h1DA6CF3B, 21'd13));
+        end
+        send_denied(session, 0, slice(message, 0, cut), RSN_NO_RULE);
+        drain();
+        cfg_check(addr, read_value | 32'h08);
+
+        // the default action changed from the value read, then the rest of the PDU
+        cfg_write(addr, read_value & ~32'h04);
+        send_denied(session, 0, slice(message, cut, message.size() - cut), RSN_BLOCKED);
+        drain();
+        cfg_check(addr, (read_value & ~32'h04) | 32'h08);
+
+        // reopen at a new sequence number with the unblock bit, the blocked bit written as read
+        next_seq[sd(session, 0)] = 32'd5000;
+        cfg_write(REG_SEQ + 16'(8 * session), 32'd5000);
+        cfg_write(addr, (read_value & ~32'h04) | 32'h08 | SESSION_UNBLOCK0);
+        cfg_check(addr, read_value & ~32'h04);
+        if (lane == 0) begin
+          send_allowed(session, 0, s7_setup_job(16'h0A00));
+          send_allowed(session, 1, s7_setup_ack(16'h0A00));
+        end else begin
+          send_allowed(session, 0, ua_hello_open(32'h0000_2101, 16));
+          send_allowed(session, 1, ua_open_response(32'h0000_2101));
+        end
+        drain();
+        $display("[%s] %s: SESSION write from a value read before a denial checked on session %0d (%s)", now(), test_name,
+                 session, lane == 0 ? "S7comm" : "OPC UA");
+      end
+    endtask
+
+    // A is denied at its last byte, and B, the rest of its PDU, streams 150 beats right behind
+    // it, so B's first beat is accepted before A's verdict. Software clears the blocked bit as
+    // soon as A's verdict leaves, while B still arrives. B must be dropped with BLOCKED, and
+    // the write waits for B's verdict. S7comm on session 40 (a write job with 600 data bytes
+    // in B), then OPC UA on session 41 (a Write whose ByteString of 600 bytes is in B).
+    task automatic meet_block_behind();
+      int          sessions[2] = '{40, 41};
+      logic [31:0] opened[2] = '{32'h05, 32'h07};
+      bytes_t      message;
+      int          cut;
+
+      for (int lane = 0; lane < 2; lane++) begin
+        int          session = sessions[lane];
+        logic [15:0] addr = REG_SESSION + 16'(4 * session);
+        int          first;
+        int          second;
+        int          write;
+        bit          early;
+
+        cfg_write(REG_SEQ + 16'(8 * session), 32'd1000);
+        cfg_write(REG_SEQ + 16'(8 * session + 4), 32'd2000);
+        cfg_write(addr, opened[lane]);
+        next_seq[sd(session, 0)] = 32'd1000;
+        next_seq[sd(session, 1)] = 32'd2000;
+        if (lane == 0) begin
+          message = s7_write_job(16'h0028, 400, 596, 600);
+          cut = 31;
+          ev_expect_q.push_back(ev_word(RSN_NO_RULE, session, 0, 1, s7_key(400), 21'd0));
+        end else begin
+          message = ua_write_bytes(32'h0000_4100, 600);
+          cut = 76;
+          ev_expect_q.push_back(ev_word(RSN_NO_RULE, session, 0, 1, 29'h1DA6CF3B, 21'd13));
+        end
+        first = send(session, 0, slice(message, 0, cut));
+        expect_verdict(first, 1'b0, RSN_NO_RULE, session, 0);
+        second = send(session, 0, slice(message, cut, message.size() - cut));
+        expect_verdict(second, 1'b0, RSN_BLOCKED, session, 0);
+
+        // clear the bit when A's verdict leaves
+        waiting_for = "verdict of A";
+        while (verdicts <= first) @(negedge clk_core);
+        if (!in_segment || firsts != second + 1)
+          fail($sformatf("bench: B (segment %0d) was not arriving when A's verdict left", second));
+        write = cfg_post(1'b1, addr, opened[lane] | SESSION_UNBLOCK0, 32'h0, 32'h0, 1'b0);
+        cfg_wait(write);
+        early = verdicts <= second;
+        drain();
+        if (early)
+          fail($sformatf("SESSION write that clears the blocked bit acknowledged at %0.1f ns before the verdict of segment %0d, expected it to wait",
+                         cfg_ack_time[write], second));
+        cfg_check(addr, opened[lane]);
+
+        // the session-direction reopened at a new sequence number
+        next_seq[sd(session, 0)] = 32'd9000;
+        cfg_write(REG_SEQ + 16'(8 * session), 32'd9000);
+        if (lane == 0) begin
+          send_allowed(session, 0, s7_setup_job(16'h0B00));
+          send_allowed(session, 1, s7_setup_ack(16'h0B00));
+        end else begin
+          send_allowed(session, 0, ua_hello_open(32'h0000_4101, 16));
+          send_allowed(session, 1, ua_open_response(32'h0000_4101));
+        end
+        drain();
+        $display("[%s] %s: segment behind a denial, with the blocked bit cleared before its verdict, checked on session %0d (%s)",
+                 now(), test_name, session, lane == 0 ? "S7comm" : "OPC UA");
+      end
+    endtask
+
     // A SESSION write that sets or clears the blocked bit while an inspected segment of that
     // session-direction waits at the issue point, behind a full verdict queue. In C1 of the
-    // message model, A is accepted and the bit is then set. In C2, A is denied while B waits,
-    // and the bit is then cleared. The interface specification lets the bit act again when the
-    // verdict is made, so A is dropped and B passes. The message model keeps the class of the
-    // first beat (+epoch): A passes and B is dropped. This RTL follows the specification, so
-    // the epoch run fails until finding M1 is closed, and reports both cases before it fails.
-    task automatic meet_blocked_in_flight(bit epoch, output int misses);
+    // message model, A is accepted and the bit is then set: A was accepted before the write,
+    // so it is inspected and allowed. In C2, A is denied while B waits, and the bit is then
+    // cleared: B was accepted before the denial, so it is dropped with BLOCKED. Either write
+    // waits for the verdict of the segment that waits. With report set, as in run epoch, a
+    // verdict that misses the model's rule is printed and counted instead of failing the run.
+    task automatic meet_blocked_in_flight(bit report, output int misses);
       int          filler = 11;
       int          session = 12;
       int          segment[2];
@@ -2053,6 +2203,8 @@ module dpi_tb;
       open_session(session, 1'b0, 1'b1, 32'd300, 32'd400);
       for (int scenario = 0; scenario < 2; scenario++) begin
         int first_filler;
+        int write;
+        bit held;
 
         // fill the verdict queue, so that the last segment below waits at the issue point
         vd_hold = 1'b1;
@@ -2070,20 +2222,21 @@ module dpi_tb;
 
         // set the bit (C1), or see that A set it and clear it (C2)
         if (scenario == 0) begin
-          cfg_write(REG_SESSION + 16'(4 * session), 32'h0D);
-          wanted[0] = epoch ? vd_word(1'b1, RSN_NONE, session, 0, segment[0])
-                            : vd_word(1'b0, RSN_BLOCKED, session, 0, segment[0]);
+          write = cfg_post(1'b1, REG_SESSION + 16'(4 * session), 32'h0D, 32'h0, 32'h0, 1'b0);
+          wanted[0] = vd_word(1'b1, RSN_NONE, session, 0, segment[0]);
         end else begin
           cfg_check(REG_SESSION + 16'(4 * session), 32'h0D);
-          cfg_write(REG_SESSION + 16'(4 * session), 32'h05);
-          wanted[1] = epoch ? vd_word(1'b0, RSN_BLOCKED, session, 0, segment[1])
-                            : vd_word(1'b1, RSN_NONE, session, 0, segment[1]);
+          write = cfg_post(1'b1, REG_SESSION + 16'(4 * session), 32'h05 | SESSION_UNBLOCK0, 32'h0, 32'h0, 1'b0);
+          wanted[1] = vd_word(1'b0, RSN_BLOCKED, session, 0, segment[1]);
         end
+        core_cycles(80);
+        held = !cfg_done.exists(write);
 
         // release the queue and take the verdicts
         vd_mode = MODE_RECORD;
         vd_seen_q.delete();
         vd_hold = 1'b0;
+        cfg_wait(write);
         drain();
         vd_mode = MODE_QUEUE;
         if (vd_seen_q.size() != 17) fail($sformatf("%s: %0d verdicts, expected 17", names[scenario], vd_seen_q.size()));
@@ -2095,7 +2248,7 @@ module dpi_tb;
         verdicts_checked += 17;
         if (vd_seen_q[16].value != wanted[scenario]) begin
           misses++;
-          if (!epoch)
+          if (!report)
             fail($sformatf("%s: verdict mismatch: expected %s, got %s", names[scenario], vd_text(wanted[scenario]),
                            vd_text(vd_seen_q[16].value)));
           $display("[%s] %s: MISS %s: expected %s, got %s", now(), test_name, names[scenario],
@@ -2103,8 +2256,145 @@ module dpi_tb;
         end else begin
           $display("[%s] %s: %s checked, %s", now(), test_name, names[scenario], vd_text(wanted[scenario]));
         end
-        cfg_write(REG_SESSION + 16'(4 * session), 32'h05);
+        if (!report && !held)
+          fail($sformatf("%s: SESSION write acknowledged while segment %0d waited at the issue point, expected it held",
+                         names[scenario], segment[scenario]));
+
+        // the set bit drops the next segment, and the unblock bit reopens the session-direction
+        if (scenario == 0) begin
+          cfg_check(REG_SESSION + 16'(4 * session), 32'h0D);
+          send_denied(session, 0, cotp_filler(12), RSN_BLOCKED);
+          drain();
+        end
+        cfg_write(REG_SESSION + 16'(4 * session), 32'h05 | SESSION_UNBLOCK0);
+        cfg_check(REG_SESSION + 16'(4 * session), 32'h05);
+        next_seq[sd(session, 0)] = next_seq[sd(session, 0)] + 32'd1000;
+        cfg_write(REG_SEQ + 16'(8 * session), next_seq[sd(session, 0)]);
       end
+    endtask
+
+    // A SESSION write with the unblock bit waits for segment A, a malformed TPKT that waits at
+    // the issue point behind a full verdict queue and is denied once the queue drains, and for a segment of
+    // another session behind A. The denial comes after the write reached the block, so
+    // software has not seen it, and the blocked bit stays set: the next segment of the
+    // session-direction is dropped with BLOCKED.
+    task automatic meet_denial_under_unblock();
+      int     filler = 15;
+      int     session = 14;
+      bytes_t broken = '{8'h04, 8'h00, 8'h00, 8'h07};
+      int     denied;
+      int     write;
+      bit     held;
+
+      open_session(filler, 1'b0, 1'b1, 32'd100, 32'd200);
+      open_session(session, 1'b0, 1'b1, 32'd300, 32'd400);
+      vd_hold = 1'b1;
+      for (int k = 0; k < 16; k++) send_allowed(filler, 0, cotp_filler(8));
+      denied = send(session, 0, broken);
+      expect_verdict(denied, 1'b0, RSN_MALFORMED, session, 0);
+      ev_expect_q.push_back(ev_word(RSN_MALFORMED, session, 0, 3, 29'h0, 21'h0));
+      send_allowed(filler, 0, cotp_filler(8));
+      wait_first_beats(denied + 2);
+      core_cycles(40);
+
+      write = cfg_post(1'b1, REG_SESSION + 16'(4 * session), 32'h05 | SESSION_UNBLOCK0, 32'h0, 32'h0, 1'b0);
+      core_cycles(80);
+      held = !cfg_done.exists(write);
+      vd_hold = 1'b0;
+      cfg_wait(write);
+      drain();
+      if (!held)
+        fail($sformatf("SESSION write acknowledged while segment %0d waited at the issue point, expected it held", denied));
+      cfg_check(REG_SESSION + 16'(4 * session), 32'h0D);
+      send_denied(session, 0, cotp_filler(12), RSN_BLOCKED);
+      drain();
+
+      cfg_write(REG_SESSION + 16'(4 * session), 32'h05 | SESSION_UNBLOCK0);
+      cfg_check(REG_SESSION + 16'(4 * session), 32'h05);
+      $display("[%s] %s: denial while a SESSION write with the unblock bit waited checked", now(), test_name);
+    endtask
+
+    // A SESSION write sets the blocked bit while A, which ends a connection-management TPDU in
+    // one to three words, waits at the issue point behind a full verdict queue, and C, a
+    // malformed TPKT of two to four words, arrives while the write waits. A was accepted before
+    // the write and is allowed. C, accepted while the write waits, may be taken either way, but
+    // never both: dropped with BLOCKED and no event, or denied as malformed with its event. The
+    // lengths move C's first word across the cycle in which the write is made.
+    task automatic meet_set_under_traffic();
+      int     filler = 17;
+      int     session = 18;
+      bytes_t broken = '{8'h04, 8'h00, 8'h00, 8'h07};
+      int     blocked = 0;
+      int     malformed = 0;
+
+      open_session(filler, 1'b0, 1'b1, 32'd100, 32'd200);
+      open_session(session, 1'b0, 1'b1, 32'd300, 32'd400);
+      for (int round = 0; round < 9; round++) begin
+        int     a_words = 1 + round / 3;
+        int     c_words = 2 + round % 3;
+        bytes_t packet = cotp_filler(8 + 4 * a_words);
+        bytes_t c_data = broken;
+        int     first;
+        int     a;
+        int     c;
+        int     write;
+        bit     held;
+
+        while (c_data.size() < 4 * c_words) c_data.push_back(8'h00);
+        send_allowed(session, 0, slice(packet, 0, 8));
+        drain();
+
+        // A waits behind a full verdict queue, the write waits for A, and C follows the write
+        vd_mode = MODE_RECORD;
+        ev_mode = MODE_RECORD;
+        vd_seen_q.delete();
+        ev_seen_q.delete();
+        vd_hold = 1'b1;
+        first = sent_segments;
+        for (int k = 0; k < 16; k++) void'(send(filler, 0, cotp_filler(8)));
+        a = send(session, 0, slice(packet, 8, 4 * a_words));
+        wait_first_beats(a + 1);
+        core_cycles(40);
+        write = cfg_post(1'b1, REG_SESSION + 16'(4 * session), 32'h0D, 32'h0, 32'h0, 1'b0);
+        core_cycles(80);
+        held = !cfg_done.exists(write);
+        c = send(session, 0, c_data);
+        wait_first_beats(c + 1);
+        vd_hold = 1'b0;
+        cfg_wait(write);
+        drain();
+        vd_mode = MODE_QUEUE;
+        ev_mode = MODE_QUEUE;
+        if (!held)
+          fail($sformatf("round %0d: SESSION write acknowledged while segment %0d waited at the issue point, expected it held",
+                         round, a));
+
+        // the fillers and A allowed, and C on one side of the write
+        if (vd_seen_q.size() != 18) fail($sformatf("round %0d: %0d verdicts, expected 18", round, vd_seen_q.size()));
+        for (int k = 0; k < 16; k++)
+          if (vd_seen_q[k].value != vd_word(1'b1, RSN_NONE, filler, 0, first + k))
+            fail($sformatf("round %0d: filler verdict %s, expected allow", round, vd_text(vd_seen_q[k].value)));
+        if (vd_seen_q[16].value != vd_word(1'b1, RSN_NONE, session, 0, a))
+          fail($sformatf("round %0d: verdict of A %s, expected allow", round, vd_text(vd_seen_q[16].value)));
+        verdicts_checked += 18;
+        if (vd_seen_q[17].value == vd_word(1'b0, RSN_BLOCKED, session, 0, c) && ev_seen_q.size() == 0) begin
+          blocked++;
+        end else if (vd_seen_q[17].value == vd_word(1'b0, RSN_MALFORMED, session, 0, c) && ev_seen_q.size() == 1 &&
+                     ev_seen_q[0].value == ev_word(RSN_MALFORMED, session, 0, 3, 29'h0, 21'h0)) begin
+          malformed++;
+          events_checked++;
+        end else begin
+          fail($sformatf("round %0d: verdict %s and %0d events for C, expected BLOCKED without an event or MALFORMED with one",
+                         round, vd_text(vd_seen_q[17].value), ev_seen_q.size()));
+        end
+
+        // reopen at a message start
+        cfg_write(REG_SESSION + 16'(4 * session), 32'h05 | SESSION_UNBLOCK0);
+        next_seq[sd(session, 0)] = next_seq[sd(session, 0)] + 32'd1000;
+        cfg_write(REG_SEQ + 16'(8 * session), next_seq[sd(session, 0)]);
+      end
+      $display("[%s] %s: SESSION write setting the blocked bit under traffic checked in 9 rounds, C blocked in %0d and malformed in %0d",
+               now(), test_name, blocked, malformed);
     endtask
 
     // C5 of the pipeline model, cycle by cycle. A of a session-direction (two words) and B (one
@@ -2205,7 +2495,7 @@ module dpi_tb;
       start_up();
       meet_blocked_in_flight(1'b1, misses);
       if (misses > 0)
-        fail($sformatf("%0d of 2 cases of the message model miss its rule, as finding M1 leaves them (see the MISS lines)", misses));
+        fail($sformatf("%0d of 2 cases of the message model miss its rule (see the MISS lines)", misses));
     endtask
 
     // run: Write requests whose ByteString value has 2^24 - 1 bytes, the longest that the

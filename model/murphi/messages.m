@@ -33,9 +33,8 @@ type
     aged    : boolean;
   end;
 
-  -- One inspected segment between intake and verdict unit. The design
-  -- stamps each segment with its session-direction's denial epoch, and
-  -- denied stands for a stamp that a later denial has made out of date.
+  -- One inspected segment between intake and verdict unit. denied marks
+  -- a segment whose session-direction was denied after it was accepted.
   Slot : record
     session : Session;
     dir     : Direction;

@@ -24,6 +24,7 @@ Both revisions end `SIGNOFF OPEN` (`SIGNOFF OPEN dpi (not signed off): 27 passed
 Data slew, which r32 missed at 11 pins, is met in r33.
 
 Since release 1.0, placement shares tie cells between nearby loads once its repair is done (`flow/tie_share.tcl`, `runs/tie_share.rst`): 1,235 tie cells instead of 7,769, and placed utilization 52.4% within the floorplan check's 52% +- 1, with placed setup unchanged at -0.49 ns (run r34's placement, and CI's). Run r34, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 5c9dc6f into an empty build folder, was in global routing when this was written; no figure of it beyond placement is on record yet.
+Since release 1.0, finding M1 of the protocol models is also closed in the RTL. A `SESSION` write that sets or clears a blocked bit waits until every segment accepted before it has its verdict, and only the new unblock bits of `SESSION` clear a blocked bit, so `make bench-epoch` passes. The flow's synthesis (`make synth`) maps it to 47,096 logic cells without buffers and ties, against 46,829 before, with 13 more flops; it has not been placed.
 The second revision of the top level's I/O is a scripted ECO on the routed base: 32 cells added, one resized and 66 moved, 0.14% of cells against the 5% allowed, with the clock tree, flops, SRAMs, grid and every other pin unchanged and sign-off's frozen check passing.
 `signoff/pending` lists every miss with its figure and cause, and `runs/history.rst` follows placed and routed timing from r16 to r28 and the RTL changes since freeze.
 
@@ -79,7 +80,7 @@ Closed:
 - Hold, recovery and removal in every mode, setup at the typical and fast corners and in the test modes, data and register clock slew, capacitance, fanout and port-register skew (r33). Data slew closed in r33: the routed ECO's hold step first buffers the nets that the slew step's routing left over the limit (14 nets).
 - The flow's wire model: estimates, extraction, the ECO and the views read each corner at sign-off's capacitance (r30, r32, r33).
 - The own checks: scan shift through every chain and the four-state check after reset pass on the routed database, and so do the floorplan and scan targets, the read flop distance included, but for utilization. Each check was seen to fail on a planted fault (`runs/runs.rst`).
-- Finding M2 of the protocol models, in the RTL and the bench.
+- Findings M1 and M2 of the protocol models, in the RTL and the bench. Run `epoch` (`make bench-epoch`) checks counterexamples C1 and C2 against the message model's rule and passes.
 - Lengths up to 2^24 - 1 bytes, the largest that the interface specification supports. The aligner marks a count of 2^24 or more with a flag of its own instead of the saturated value 0xFFFFFF, which is also the count 2^24 - 1. A Write whose ByteString value has 16,777,215 bytes, sent whole, is allowed, and one of 2^24 bytes is malformed at its end (`make bench-limit` on commits f9f0a09 and e27923b, 8,389,855 cycles, outside the twelve runs). The `opcua` case checks 2^24 - 1, 2^24 and two larger values in messages that end early.
 - The second revision's I/O as a scripted ECO on the routed base, its views and pin tables, and its own limits: frozen clock tree, logic, outline and pins but `ev_*`, and 0.14% of cells added or moved (r33).
 - Size: the plan now states the measured 46,474 logic cells (r26) as about 46,500.
@@ -90,7 +91,6 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - Clock skew at the slow corner, 0.858 ns against 0.6 (r33; 0.566 typical, 0.400 fast), from `u_ctx_seq`'s SRAM clock pin, which leads its read flops by 0.519 ns, to a policy queue register behind pads of the post-tree balance. The registers alone span 0.48 ns, so with leads of 0.2 ns the skew would fit; the leads run from 0.288 to 0.519 ns. `u_req`'s clock leads its read flops by 0.078 ns against 0.2, because the routed ECO found every earlier net crossing an SRAM.
 - Sign-off's rtl check reports 859 registers as differing after 37 found no partner, on r33's final netlist, as on r32's and r30's and on r32's synthesized one; sign-off 1.6d gives the same answer, in 13 minutes on r32's final database against 72 with the earlier version. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r32's synthesized netlist, which r33's equals, equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`). `make lockstep` stands in for the check.
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to the RTL of commit ef61b40 fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
-- Finding M1 of the protocol models is open in the RTL: software must pause and drain the intake before it reopens a session. Bench run `epoch` (`make bench-epoch`) checks counterexamples C1 and C2 against the message model's rule and fails on both.
 - The aligner's counts of items, call arguments and array elements still saturate at 0xFFFFFF and read that value as a count without end, so exactly 2^24 - 1 of them would be malformed at the message end. An array of a fixed-size type is skipped as one field of its element count times the element size, so an array of 2^24 bytes or more (2^23 Int16 values, for example) is taken as a field without end although its count is supported. Neither case has a bench run, because each needs a message of 16 MB or more, and no mutant in CI reaches the no-end flag.
 
 ## Documents
@@ -116,7 +116,7 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make cases` / `make cases-check` | regenerates the cases from the reference model / checks they are current |
 | `make function` | sign-off checks lock, design, bench, coverage and mutants |
 | `make bench-latency-fault` / `make bench-peek-fault` | sees the bench's latency check fail at a limit of 11 cycles / sees its counter reads under traffic fail on wrong counter rows |
-| `make bench-epoch` | counterexamples C1 and C2 against the message model's rule, outside the twelve runs; fails while finding M1 is open |
+| `make bench-epoch` | counterexamples C1 and C2 against the message model's rule, outside the twelve runs |
 | `make bench-limit` | ByteStrings of 2^24 - 1 and 2^24 bytes sent whole, outside the twelve runs (436 s with its build at one job, commit f9f0a09) |
 | `make rtl-placed` | sign-off's rtl check on the placed database, with the configuration's database path changed and nothing else |
 | `make lockstep` / `make lockstep-fault` | the bench on the RTL and the synthesized netlist side by side, comparing outputs and registers of the same name on each cycle (`XCHECK_NETLIST` names the netlist) / sees it fail on a netlist with one register held |
@@ -137,4 +137,4 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make signoff` | the flow from a clean checkout to GDS and the views of both revisions, then the base's sign-off beside the second revision's ECO, views, the own checks and its sign-off (`THREADS` for sign-off, `FLOW_THREADS`, default 8, for every flow step). Run r33's stages took 8 minutes for synthesis, 35 for placement, 15 for the tree, 60 for global routing, 136 for detailed routing at eight threads beside other runs, about 54, 45 and 45 for the routed ECO's three steps, 10 for the finish, 42 for the base's sign-off and about 100 for the second revision's ECO, views, the own checks and its sign-off beside it, so a whole run took about nine hours beside other runs |
 | `make model` | the Murphi models of the messages and the pipeline (needs rumur) |
 
-Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. All nine steps passed together on commit ade3db2, in a clean clone with no HOME set, in 3,443 s (placement 2,458 s at eight threads), beside flow run r33. Later commits up to release 1.0 change records and documents only. After it, the shared tie cells change the placement: all nine steps passed on commit 5c9dc6f, which holds them, in a clean clone with no HOME set, in 3,723 s (placement 2,663 s at eight threads) beside run r34 and the release runs, and the commits after it change records and documents only.
+Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. All nine steps passed together on commit ade3db2, in a clean clone with no HOME set, in 3,443 s (placement 2,458 s at eight threads), beside flow run r33. Later commits up to release 1.0 change records and documents only. After it, the shared tie cells change the placement: all nine steps passed on commit 5c9dc6f, which holds them, in a clean clone with no HOME set, in 3,723 s (placement 2,663 s at eight threads) beside run r34 and the release runs, and the commits after it change records and documents only, up to the fix of finding M1, which changes the intake's RTL, the bench and the cases and has not been through CI.
