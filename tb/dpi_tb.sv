@@ -1790,6 +1790,7 @@ module dpi_tb;
 
       meet_session_block();
       meet_blocked_in_flight(1'b0, misses);
+      meet_block_behind_queue();
       meet_denial_under_unblock();
       meet_set_under_traffic();
       meet_event_loss();
@@ -2196,6 +2197,65 @@ module dpi_tb;
         $display("[%s] %s: segment behind a denial, with the blocked bit cleared before its verdict, checked on session %0d (%s)",
                  now(), test_name, session, lane == 0 ? "S7comm" : "OPC UA");
       end
+    endtask
+
+    // Four one-beat segments follow segment A so closely that their first beats are accepted
+    // before A is denied, and they wait at the issue point behind a full verdict queue while
+    // the blocked bit is cleared. The write must wait for all four verdicts, and each of them
+    // must be BLOCKED, so that the count of segments ahead of the write is checked through
+    // more than its low bit.
+    task automatic meet_block_behind_queue();
+      int          filler = 13;
+      int          session = 42;
+      logic [15:0] addr = REG_SESSION + 16'(4 * session);
+      bytes_t      message = s7_write_job(16'h0029, 400, 596, 600);
+      int          first;
+      int          behind[4];
+      int          write;
+      bit          held;
+
+      open_session(filler, 1'b0, 1'b1, 32'd100, 32'd200);
+      open_session(session, 1'b0, 1'b1, 32'd1000, 32'd2000);
+
+      // fill the verdict queue up to A, so that the four segments behind A wait
+      vd_hold = 1'b1;
+      for (int k = 0; k < 15; k++) void'(send(filler, 0, cotp_filler(8)));
+      first = send(session, 0, slice(message, 0, 31));
+      ev_expect_q.push_back(ev_word(RSN_NO_RULE, session, 0, 1, s7_key(400), 21'd0));
+      for (int k = 0; k < 4; k++) behind[k] = send(session, 0, slice(message, 31 + 4 * k, 4));
+      wait_first_beats(behind[3] + 1);
+      core_cycles(40);
+      cfg_check(addr, 32'h0D);
+
+      // clear the bit while the four wait
+      write = cfg_post(1'b1, addr, 32'h05 | SESSION_UNBLOCK0, 32'h0, 32'h0, 1'b0);
+      core_cycles(80);
+      held = !cfg_done.exists(write);
+
+      // release the queue and take the verdicts
+      vd_mode = MODE_RECORD;
+      vd_seen_q.delete();
+      vd_hold = 1'b0;
+      cfg_wait(write);
+      drain();
+      vd_mode = MODE_QUEUE;
+      if (!held) fail("SESSION write with the unblock bit acknowledged while four segments behind a denial waited, expected it held");
+      if (vd_seen_q.size() != 20) fail($sformatf("block behind a queue: %0d verdicts, expected 20", vd_seen_q.size()));
+      if (vd_seen_q[15].value != vd_word(1'b0, RSN_NO_RULE, session, 0, first))
+        fail($sformatf("block behind a queue: verdict of A %s, expected NO_RULE", vd_text(vd_seen_q[15].value)));
+      for (int k = 0; k < 4; k++)
+        if (vd_seen_q[16 + k].value != vd_word(1'b0, RSN_BLOCKED, session, 0, behind[k]))
+          fail($sformatf("block behind a queue: verdict of segment %0d of 4 behind A %s, expected BLOCKED", k + 1,
+                         vd_text(vd_seen_q[16 + k].value)));
+      verdicts_checked += 20;
+      cfg_check(addr, 32'h05);
+
+      // reopen at a new sequence number
+      next_seq[sd(session, 0)] = 32'd9000;
+      cfg_write(REG_SEQ + 16'(8 * session), 32'd9000);
+      send_allowed(session, 0, s7_setup_job(16'h0B01));
+      drain();
+      $display("[%s] %s: four segments behind a denial, with the blocked bit cleared while they waited, checked", now(), test_name);
     endtask
 
     // A SESSION write that sets or clears the blocked bit while an inspected segment of that
