@@ -508,6 +508,7 @@ Each is an objectId (NodeId), a methodId (NodeId) and inputArguments, an Int32 c
 The item is made when the methodId is complete: kind call, object key from both NodeIds, offset 0, and length 1.
 
 A count or length below 1 (including -1, null) means no elements or bytes.
+Every count and length from 1 to 2^24 - 1 is supported, also where the elements it counts take 2^24 bytes or more (2^23 Int16 values, for example).
 Counts and lengths of 2^24 or more are not supported, and the message is then denied as malformed at its end.
 
 NodeId
@@ -645,19 +646,19 @@ Bit 287 marks a saved state: initialization and a ``SEQ`` write clear the contex
      - Walk phase (0 message start, 136 malformed, 137 opaque).
    * - [121:98]
      - aligner
-     - Bytes left in the open field, minus 1, or ``0xFFFFFF`` for a field whose count is 2^24 or more.
+     - Bits [23:0] of the bytes left in the open field, minus 1, or ``0xFFFFFF`` for a field whose count is 2^24 or more. The skip of a fixed-size array or of its dimensions keeps bits [27:24] in [197:194] and marks a count of 2^24 or more with all 28 bits set.
    * - [145:122]
      - aligner
      - The last three payload bytes, which are the held-over bytes of a cut field.
    * - [169:146]
      - aligner
-     - OPC UA items left. S7comm: items left [153:146], PDU reference [169:154].
+     - OPC UA items left, or 0 for a count of 2^24 or more. S7comm: items left [153:146], PDU reference [169:154].
    * - [193:170]
      - aligner
-     - Call arguments left, or the DataValue's remaining fields. S7comm: data length [185:170], item length [7:0] in [193:186].
+     - Call arguments left, or 0 for a count of 2^24 or more, or the DataValue's remaining fields. S7comm: data length [185:170], item length [7:0] in [193:186].
    * - [217:194]
      - aligner
-     - Array elements left. S7comm: parameter length, or the item key.
+     - Array elements left, or 0 for a count of 2^24 or more. In the skip of a fixed-size array or of its dimensions, [197:194] holds bits [27:24] of the open field's count. S7comm: parameter length, or the item key.
    * - [228:218]
      - aligner
      - Service. Variant type, array and dimension flags, ExpandedNodeId and LocalizedText flags. S7comm: item kind and item length [17:8].

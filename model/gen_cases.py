@@ -1301,6 +1301,7 @@ def case_opcua():
         limited = [
             write_request([write_value(UA_SETPOINT, 13, b"\x01\x0F" + le32(value) + bytes(8))]),
             write_request([write_value(UA_SETPOINT, 13, b"\x01\x83" + le32(value) + bytes(8))]),
+            write_request([write_value(UA_SETPOINT, 13, b"\x01\x95" + le32(value) + bytes(8))]),
             write_request([write_value(UA_SETPOINT, 13, b"\x01\xC3" + le32(0) + le32(value) + bytes(8))]),
             type_id(673) + request_header() + le32(1) + b"\x03" + le16(2) + le32(value) + bytes(12),
             type_id(673) + request_header() + le32(value) + write_value(UA_SETPOINT),
@@ -1309,6 +1310,21 @@ def case_opcua():
         for body in limited:
             expect(case.send(12, 0, ua_msg(b"F", rid(), body)), MALFORMED)
             case.reopen(12, 0)
+
+    # Byte counts of fixed-size arrays and of array dimensions just below, at and above 2^24,
+    # and Guid arrays at the largest count, in messages that end before the array would.
+    # A byte count cut to 24 bits would end those just above 2^24 bytes 16 bytes in and pass the
+    # message.
+    arrays = [(4, (1 << 23) - 1), (4, 1 << 23), (4, (1 << 23) + 8), (6, (1 << 22) + 4), (11, (1 << 21) + 2),
+              (14, (1 << 20) + 1), (14, (1 << 24) - 1), (14, 1 << 24)]
+    for vtype, count in arrays:
+        body = write_request([write_value(UA_SETPOINT, 13, b"\x01" + bytes([0x80 | vtype]) + le32(count) + bytes(24))])
+        expect(case.send(12, 0, ua_msg(b"F", rid(), body)), MALFORMED)
+        case.reopen(12, 0)
+    for count in ((1 << 22) - 1, 1 << 22, (1 << 22) + 4):
+        body = write_request([write_value(UA_SETPOINT, 13, b"\x01\xC3" + le32(0) + le32(count) + bytes(24))])
+        expect(case.send(12, 0, ua_msg(b"F", rid(), body)), MALFORMED)
+        case.reopen(12, 0)
 
     # a denied item and a malformed unit in one segment, and the walk completes across chunks
     stream = ua_msg(b"F", rid(), write_request([write_value(UA_READONLY)])) + ua_chunk(b"MSG", b"Q", bytes(16))

@@ -316,7 +316,8 @@ module dpi_aligner
 
   // saturating count from a signed 32-bit length
   // A count of 2^24 or more saturates to MAXC and is marked as without end by a flag of
-  // its own, because MAXC is also the supported count 2^24 - 1.
+  // its own, because MAXC is also the supported count 2^24 - 1. Every register that holds
+  // a count keeps such a flag beside it.
   function automatic logic [23:0] count_of(logic [31:0] value);
     if (value[31]) begin
       return '0;
@@ -341,6 +342,25 @@ module dpi_aligner
     r[3:0] = low[3:0];
     for (int k = 4; k < 24; k++) begin
       below = ((24'd1 << k) - 24'd1) & ~24'hF;
+      r[k] = x[k] ^ (carry && ((x & below) == below)) ^ (borrow && ((x & below) == '0));
+    end
+    return r;
+  endfunction
+
+  // add_small over the 28 bits of the open field's count
+  function automatic logic [27:0] add_small_wide(logic [27:0] x, logic signed [4:0] d);
+    logic signed [5:0] low;
+    logic              carry;
+    logic              borrow;
+    logic [27:0]       below;
+    logic [27:0]       r;
+    low = $signed({2'b00, x[3:0]}) + $signed({d[4], d});
+    carry = !low[5] && low[4];
+    borrow = low[5];
+    r = x;
+    r[3:0] = low[3:0];
+    for (int k = 4; k < 28; k++) begin
+      below = ((28'd1 << k) - 28'd1) & ~28'hF;
       r[k] = x[k] ^ (carry && ((x & below) == below)) ^ (borrow && ((x & below) == '0));
     end
     return r;
@@ -371,8 +391,8 @@ module dpi_aligner
   endfunction
 
   // small_flags(v << k) from small_flags(v), for a shift of 1 to 4 and no
-  // shift otherwise, as the count of an array: v << k saturates to MAXC,
-  // and v << k equals m or exceeds it as v equals m >> k or exceeds it
+  // shift otherwise, as the count of an array: v << k equals m or exceeds
+  // it as v equals m >> k or exceeds it
   function automatic logic [15:0] shifted_flags(logic [15:0] flags, logic [2:0] shift);
     logic [15:0] f;
     int          k;
@@ -474,10 +494,12 @@ module dpi_aligner
   endfunction
 
   // walk state carried from word to word
+  // The open field's count is 28 bits wide, because the skip of a fixed-size array or
+  // of its dimensions reaches (2^24 - 1) * 16 bytes.
   typedef struct packed {
     logic [NP-1:0] phase;
     logic [3:0]    forced;
-    logic [23:0]   rem_raw;
+    logic [27:0]   rem_raw;
     logic          rem_endless;
     logic [1:0]    rem_corr;
     logic [4:1]    rem_eq;
@@ -485,12 +507,15 @@ module dpi_aligner
     logic [23:0]   hist;
     logic [23:0]   hist_n;
     logic [23:0]   items;
+    logic          items_endless;
     logic          items_one;
     logic          items_two;
     logic [23:0]   args_raw;
+    logic          args_endless;
     logic [2:0]    args_corr;
     logic [4:1]    args_eq;
     logic [23:0]   elems_raw;
+    logic          elems_endless;
     logic [2:0]    elems_corr;
     logic [4:1]    elems_eq;
     logic [1:0]    svc;
@@ -508,7 +533,7 @@ module dpi_aligner
     logic          kind;
   } walk_t;
 
-  localparam walk_t WALK_RESET = '{rem_raw: 24'd1, rem_eq: 4'b0001, hist_n: '1, default: '0};
+  localparam walk_t WALK_RESET = '{rem_raw: 28'd1, rem_eq: 4'b0001, hist_n: '1, default: '0};
 
   // decode the saved state while the framer holds the first word
   walk_t         restored;
@@ -516,6 +541,8 @@ module dpi_aligner
   logic [138:0]  saved;
   logic [7:0]    code;
   logic          restore_in;
+  logic          skip_in;
+  logic [27:0]   rem_in;
 
   assign saved = seg_state[138:0];
   assign code = saved[7:0];
@@ -528,20 +555,29 @@ module dpi_aligner
     end else if (code < 8'(NP)) begin
       restored.phase[code] = 1'b1;
     end
-    restored.rem_endless = (saved[31:8] == MAXC);
-    restored.rem_raw = restored.rem_endless ? MAXC : add_small(saved[31:8], 5'd1);
+
+    // A skip of a fixed-size array or of its dimensions saves the top bits of its count
+    // where the array elements left would be, as the skip does not use them.
+    skip_in = seg_info.proto && ((code == 8'(V_SKIPN)) || (code == 8'(V_DSKIP)));
+    rem_in = {skip_in ? saved[107:104] : 4'd0, saved[31:8]};
+    restored.rem_endless = skip_in ? (rem_in == '1) : (saved[31:8] == MAXC);
+    restored.rem_raw = restored.rem_endless ? '1 : add_small_wide(rem_in, 5'd1);
     for (int k = 1; k <= 4; k++) begin
-      restored.rem_eq[k] = (saved[31:8] == 24'(k - 1));
-      restored.rem_gt[k] = (saved[31:8] >= 24'(k));
+      restored.rem_eq[k] = (rem_in == 28'(k - 1));
+      restored.rem_gt[k] = (rem_in >= 28'(k));
     end
     restored.hist = saved[55:32];
     restored.hist_n = ~saved[55:32];
     if (seg_info.proto) begin
-      restored.items = saved[79:56];
+      // A count without end is saved as 0, which no count in use reaches.
+      restored.items_endless = (saved[79:56] == 24'd0);
+      restored.items = restored.items_endless ? MAXC : saved[79:56];
       restored.items_one = (saved[79:56] == 24'd1);
       restored.items_two = (saved[79:56] == 24'd2);
-      restored.args_raw = saved[103:80];
-      restored.elems_raw = saved[127:104];
+      restored.args_endless = (saved[103:80] == 24'd0);
+      restored.args_raw = restored.args_endless ? MAXC : saved[103:80];
+      restored.elems_endless = (saved[127:104] == 24'd0);
+      restored.elems_raw = restored.elems_endless ? MAXC : saved[127:104];
       for (int m = 1; m <= 4; m++) begin
         restored.args_eq[m] = (saved[103:80] == 24'(m));
         restored.elems_eq[m] = (saved[127:104] == 24'(m));
@@ -603,11 +639,12 @@ module dpi_aligner
   logic          forced;
   logic [4:1]    rem_eq;
   logic [4:1]    rem_gt;
-  logic [23:0]   rem_true;
+  logic [27:0]   rem_true;
   logic          rem_endless;
   logic [23:0]   hist0;
   logic [23:0]   hist_n0;
   logic [23:0]   items0;
+  logic          items_endless0;
   logic          items_one0;
   logic          items_two0;
   logic [23:0]   args0;
@@ -644,15 +681,16 @@ module dpi_aligner
     p0_clean = forced_phase(live.phase, live.forced);
     rem_eq = live.rem_eq;
     rem_gt = live.rem_gt;
-    rem_true = add_small(live.rem_raw, -5'(live.rem_corr));
+    rem_true = add_small_wide(live.rem_raw, -5'(live.rem_corr));
     hist0 = live.hist;
     hist_n0 = live.hist_n;
     items0 = live.items;
+    items_endless0 = live.items_endless;
     items_one0 = live.items_one;
     items_two0 = live.items_two;
-    args0 = (live.args_raw == MAXC) ? MAXC : add_small(live.args_raw, -5'(live.args_corr));
+    args0 = live.args_endless ? MAXC : add_small(live.args_raw, -5'(live.args_corr));
     args_eq0 = live.args_eq;
-    elems0 = (live.elems_raw == MAXC) ? MAXC : add_small(live.elems_raw, -5'(live.elems_corr));
+    elems0 = live.elems_endless ? MAXC : add_small(live.elems_raw, -5'(live.elems_corr));
     elems_eq0 = live.elems_eq;
     svc0 = live.svc;
     vt0 = live.vt;
@@ -766,38 +804,39 @@ module dpi_aligner
   end
 
   // counts of counted fields that start after each lane, and their flags
-  logic [23:0] cval [NSRC][4];
+  logic [27:0] cval [NSRC][4];
   logic        cval_endless [NSRC][4];
   logic [15:0] cflags [NSRC][4];
   logic [2:0]  vshift;
 
+  // The byte count of an array or of its dimensions is the element count shifted in
+  // full, so only an element count of 2^24 or more leaves the field without end.
   always_comb begin
     vshift = vt_shift;
     for (int s = 0; s < 4; s++) begin
-      cval[SRC_L][s] = lenc[s];
-      cval[SRC_TM][s] = 24'(tail_of(wb[s+3][5:1]));
-      cval[SRC_ARR][s] = lenc[s];
+      cval[SRC_L][s] = 28'(lenc[s]);
+      cval[SRC_TM][s] = 28'(tail_of(wb[s+3][5:1]));
+      cval[SRC_ARR][s] = 28'(lenc[s]);
+      for (int k = 1; k <= 4; k++) begin
+        if (vshift == 3'(k)) begin
+          cval[SRC_ARR][s] = 28'(lenc[s]) << k;
+        end
+      end
+      cval[SRC_DIM][s] = {2'b00, lenc[s], 2'b00};
       for (int c = 0; c < NSRC; c++) begin
         cval_endless[c][s] = 1'b0;
       end
       cval_endless[SRC_L][s] = len_endless[s];
       cval_endless[SRC_ARR][s] = len_endless[s];
-      for (int k = 1; k <= 4; k++) begin
-        if (vshift == 3'(k)) begin
-          cval[SRC_ARR][s] = ((lenc[s] >> (24 - k)) != '0) ? MAXC : lenc[s] << k;
-          cval_endless[SRC_ARR][s] = len_endless[s] || ((lenc[s] >> (24 - k)) != '0);
-        end
-      end
-      cval[SRC_DIM][s] = (lenc[s][23:22] != 2'b00) ? MAXC : {lenc[s][21:0], 2'b00};
-      cval_endless[SRC_DIM][s] = len_endless[s] || (lenc[s][23:22] != 2'b00);
-      cval[SRC_SZ][s] = 24'd1 << scalar_shift(wb[s+3][4:0]);
-      cval[SRC_JD][s] = 24'(be[s+2]);
-      cval[SRC_JF][s] = 24'(p_at_func[s]) + 24'(d_at_func[s]) - 24'd1;
-      cval[SRC_IA][s] = 24'(dval0);
-      cval[SRC_AD][s] = 24'(be[s]) + 24'(be[s+2]) + 24'd2;
-      cval[SRC_UD][s] = 24'(be[s]) + 24'(be[s+2]);
+      cval_endless[SRC_DIM][s] = len_endless[s];
+      cval[SRC_SZ][s] = 28'd1 << scalar_shift(wb[s+3][4:0]);
+      cval[SRC_JD][s] = 28'(be[s+2]);
+      cval[SRC_JF][s] = 28'(p_at_func[s]) + 28'(d_at_func[s]) - 28'd1;
+      cval[SRC_IA][s] = 28'(dval0);
+      cval[SRC_AD][s] = 28'(be[s]) + 28'(be[s+2]) + 28'd2;
+      cval[SRC_UD][s] = 28'(be[s]) + 28'(be[s+2]);
       for (int c = 0; c < NSRC; c++) begin
-        cflags[c][s] = small_flags(cval[c][s]);
+        cflags[c][s] = small_flags(cval[c][s][23:0]);
       end
       cflags[SRC_L][s] = len_flags[s];
       // The flags of a shifted count follow from the count's own flags, which
@@ -1227,7 +1266,7 @@ module dpi_aligner
   localparam int NCAND = 1 + 4 * (7 + NSRC + 1);
 
   logic [NP-1:0]    p_end;
-  logic [23:0]      rem_raw_next;
+  logic [27:0]      rem_raw_next;
   logic             rem_endless_next;
   logic [1:0]       rem_corr_next;
   logic [4:1]       rem_eq_next;
@@ -1238,9 +1277,9 @@ module dpi_aligner
   logic             word_dead;
   logic [4:1]       left_eq;
   logic [4:1]       left_gt;
-  logic [23:0]      rem_left;
+  logic [27:0]      rem_left;
   logic [4:0]       rem_gt_ext;
-  logic [23:0]      rem_raw_sel;
+  logic [27:0]      rem_raw_sel;
   logic             rem_endless_sel;
   logic [1:0]       rem_corr_sel;
   logic [4:1]       rem_eq_sel;
@@ -1248,7 +1287,7 @@ module dpi_aligner
   logic             restart;
   logic [NCAND-1:0] cand_hit;
   logic [NCAND-1:0] cand_win;
-  logic [23:0]      cand_raw [NCAND];
+  logic [27:0]      cand_raw [NCAND];
   logic             cand_endless [NCAND];
   logic [1:0]       cand_corr [NCAND];
   logic [4:1]       cand_eq [NCAND];
@@ -1258,10 +1297,10 @@ module dpi_aligner
   // The byte count selects from the one-hot copy, which spares fr_count a decode in
   // series with the fanout of several hundred selects.
   always_comb begin
-    rem_left = rem_endless ? MAXC : add_small(live.rem_raw, -(5'(live.rem_corr) + 5'(nbytes)));
+    rem_left = rem_endless ? '1 : add_small_wide(live.rem_raw, -(5'(live.rem_corr) + 5'(nbytes)));
     for (int k = 1; k <= 4; k++) begin
-      left_eq[k] = (rem_left == 24'(k));
-      left_gt[k] = (rem_left > 24'(k));
+      left_eq[k] = (rem_left == 28'(k));
+      left_gt[k] = (rem_left > 28'(k));
     end
     rem_gt_ext = {rem_gt, 1'b1};
     cand_hit[0] = rem_endless || (|(count_is & rem_gt_ext));
@@ -1275,7 +1314,7 @@ module dpi_aligner
         int m;
         m = 1 + (j - 1) * (8 + NSRC) + n;
         cand_hit[m] = (|(st[j] & SIZE_MASK[n])) && count_within(count_is, j, j + SIZES[n] - 1);
-        cand_raw[m] = 24'(SIZES[n]);
+        cand_raw[m] = 28'(SIZES[n]);
         cand_endless[m] = 1'b0;
         cand_corr[m] = '0;
         cand_eq[m] = '0;
@@ -1294,7 +1333,7 @@ module dpi_aligner
         m = 1 + (j - 1) * (8 + NSRC) + 7 + c;
         flags = (c == SRC_TV) ? tail_flags[j-1] : cflags[c][j-1];
         cand_hit[m] = (|(st[j] & SOURCE_MASK[c])) && (|(count_is & 5'(flags[15:8] << j)));
-        cand_raw[m] = (c == SRC_TV) ? 24'(tail_f[j-1]) : cval[c][j-1];
+        cand_raw[m] = (c == SRC_TV) ? 28'(tail_f[j-1]) : cval[c][j-1];
         cand_endless[m] = (c == SRC_TV) ? 1'b0 : cval_endless[c][j-1];
         cand_corr[m] = '0;
         cand_eq[m] = '0;
@@ -1315,13 +1354,13 @@ module dpi_aligner
   // one candidate applies and no priority is needed.
   always_comb begin
     cand_win = cand_hit;
-    rem_raw_sel = {23'd0, cand_hit == '0};
+    rem_raw_sel = {27'd0, cand_hit == '0};
     rem_endless_sel = 1'b0;
     rem_corr_sel = 2'd0;
     rem_eq_sel = {3'b000, cand_hit == '0};
     rem_gt_sel = 4'b0000;
     for (int m = 0; m < NCAND; m++) begin
-      rem_raw_sel = rem_raw_sel | ({24{cand_win[m]}} & cand_raw[m]);
+      rem_raw_sel = rem_raw_sel | ({28{cand_win[m]}} & cand_raw[m]);
       rem_endless_sel = rem_endless_sel | (cand_win[m] & cand_endless[m]);
       rem_corr_sel = rem_corr_sel | ({2{cand_win[m]}} & cand_corr[m]);
       rem_eq_sel = rem_eq_sel | ({4{cand_win[m]}} & cand_eq[m]);
@@ -1383,7 +1422,7 @@ module dpi_aligner
     rem_gt_next = rem_gt_sel;
     if ((|mal) || (|opq) || p_end[D_MAL] || p_end[D_OPQ] || fr_malformed || fr_opaque
         || (fr_event == EV_PDU) || (fr_event == EV_MSGF) || (fr_event == EV_ABORT)) begin
-      rem_raw_next = 24'd1;
+      rem_raw_next = 28'd1;
       rem_endless_next = 1'b0;
       rem_corr_next = 2'd0;
       rem_eq_next = 4'b0000;
@@ -1394,12 +1433,15 @@ module dpi_aligner
   // counters and contexts at the end of the word
   logic [23:0] hist_next;
   logic [23:0] items_next;
+  logic        items_endless_next;
   logic        items_one_next;
   logic        items_two_next;
   logic [23:0] args_raw_next;
+  logic        args_endless_next;
   logic [2:0]  args_corr_next;
   logic [4:1]  args_eq_next;
   logic [23:0] elems_raw_next;
+  logic        elems_endless_next;
   logic [2:0]  elems_corr_next;
   logic [4:1]  elems_eq_next;
   logic [1:0]  svc_next;
@@ -1515,7 +1557,7 @@ module dpi_aligner
       elems_decs[i] = elems_decs[i+1] + 3'(dec_elems[i]);
     end
     for (int i = 0; i < 4; i++) begin
-      items_hit[i] = dec_items[i] | fin_v[i][LIST_N] | fin_v[i][J_N];
+      items_hit[i] = fin_v[i][J_N] | fin_v[i][LIST_N] | dec_items[i];
     end
     for (int i = 0; i < 4; i++) begin
       items_win[i] = items_hit[i] && ((items_hit >> (i + 1)) == 4'd0);
@@ -1523,7 +1565,7 @@ module dpi_aligner
       elems_win[i] = set_elems[i] && ((set_elems >> (i + 1)) == 4'd0);
     end
 
-    items_dec = (items0 == MAXC) ? MAXC : add_small(items0, -5'sd1);
+    items_dec = items_endless0 ? MAXC : add_small(items0, -5'sd1);
     items_next = (items_hit == 4'd0) ? items0 : '0;
     items_one_next = (items_hit == 4'd0) && items_one0;
     items_two_next = (items_hit == 4'd0) && items_two0;
@@ -1547,15 +1589,29 @@ module dpi_aligner
       end
     end
 
+    // The items' flag changes only where their count is loaded, which leaves it off the
+    // select of the last lane. A decrement keeps a count without end, no item ends in the
+    // word of the load, and an S7comm count, restored with the flag clear, has no end flag.
+    items_endless_next = items_endless0;
+    for (int i = 0; i < 4; i++) begin
+      if (fin_v[i][LIST_N]) begin
+        items_endless_next = len_endless[i];
+      end
+    end
+
     // a set loads the new count and the decrements after it correct it
     args_raw_next = (set_args == 4'd0) ? args0 : '0;
+    args_endless_next = (set_args == 4'd0) && live.args_endless;
     args_corr_next = (set_args == 4'd0) ? args_decs[0] : 3'd0;
     elems_raw_next = (set_elems == 4'd0) ? elems0 : '0;
+    elems_endless_next = (set_elems == 4'd0) && live.elems_endless;
     elems_corr_next = (set_elems == 4'd0) ? elems_decs[0] : 3'd0;
     for (int i = 0; i < 4; i++) begin
       args_raw_next = args_raw_next | ({24{args_win[i]}} & lenc[i]);
+      args_endless_next = args_endless_next | (args_win[i] && len_endless[i]);
       args_corr_next = args_corr_next | ({3{args_win[i]}} & args_decs[i]);
       elems_raw_next = elems_raw_next | ({24{elems_win[i]}} & lenc[i]);
+      elems_endless_next = elems_endless_next | (elems_win[i] && len_endless[i]);
       elems_corr_next = elems_corr_next | ({3{elems_win[i]}} & elems_decs[i]);
     end
 
@@ -1652,7 +1708,7 @@ module dpi_aligner
       for (int x = X_WV; x <= X_ME; x++) begin
         for (int k = N_F6; k <= N_SB; k++) begin
           if (k != N_SLEN) begin
-            if (p0_clean[node(x, k)] && (rem_endless || (rem_true > 24'(i)))) begin
+            if (p0_clean[node(x, k)] && (rem_endless || (rem_true > 28'(i)))) begin
               in_field = 1'b1;
             end
             for (int j = 1; j <= i; j++) begin
@@ -1706,12 +1762,15 @@ module dpi_aligner
     next.hist = hist_next;
     next.hist_n = ~hist_next;
     next.items = items_next;
+    next.items_endless = items_endless_next;
     next.items_one = items_one_next;
     next.items_two = items_two_next;
     next.args_raw = args_raw_next;
+    next.args_endless = args_endless_next;
     next.args_corr = args_corr_next;
     next.args_eq = args_eq_next;
     next.elems_raw = elems_raw_next;
+    next.elems_endless = elems_endless_next;
     next.elems_corr = elems_corr_next;
     next.elems_eq = elems_eq_next;
     next.svc = svc_next;
@@ -1785,9 +1844,11 @@ module dpi_aligner
 
   // encode the live state for the write-back
   logic [7:0]  code_out;
-  logic [23:0] rem_out;
+  logic [27:0] rem_out;
+  logic [23:0] items_out;
   logic [23:0] args_out;
   logic [23:0] elems_out;
+  logic        skip_out;
   logic        in_expanded;
   logic        in_func;
   logic [NP-1:0] last_phase;
@@ -1805,16 +1866,21 @@ module dpi_aligner
         in_expanded = in_expanded | last_phase[q];
       end
     end
-    // Save a field without end as MAXC, which no finite count minus 1 reaches.
-    rem_out = last.rem_endless ? MAXC : add_small(last.rem_raw, -(5'(last.rem_corr) + 5'd1));
-    args_out = (last.args_raw == MAXC) ? MAXC : add_small(last.args_raw, -5'(last.args_corr));
-    elems_out = (last.elems_raw == MAXC) ? MAXC : add_small(last.elems_raw, -5'(last.elems_corr));
+    // Save a field without end as all ones, which no finite count minus 1 reaches, and
+    // a count of items, arguments or elements without end as 0.
+    rem_out = last.rem_endless ? '1 : add_small_wide(last.rem_raw, -(5'(last.rem_corr) + 5'd1));
+    items_out = last.items_endless ? '0 : last.items;
+    args_out = last.args_endless ? '0 : add_small(last.args_raw, -5'(last.args_corr));
+    elems_out = last.elems_endless ? '0 : add_small(last.elems_raw, -5'(last.elems_corr));
+    skip_out = last_phase[V_SKIPN] | last_phase[V_DSKIP];
     if (al_info.proto) begin
-      al_walker = {in_expanded ? last.vxf : {1'b0, last.ltm}, last.vdims, last.varr, last.vt, last.svc, elems_out,
-                   (last.svc == SVC_WRITE) ? {19'd0, last.tail} : args_out, last.items, last.hist, rem_out, code_out};
+      al_walker = {in_expanded ? last.vxf : {1'b0, last.ltm}, last.vdims, last.varr, last.vt, last.svc,
+                   skip_out ? {20'd0, rem_out[27:24]} : elems_out,
+                   (last.svc == SVC_WRITE) ? {19'd0, last.tail} : args_out, items_out, last.hist, rem_out[23:0],
+                   code_out};
     end else begin
       al_walker = {last.len[17:8], last.kind, in_func ? {8'd0, last.pval} : last.key, last.len[7:0], last.dval,
-                   last.ref16, last.items[7:0], last.hist, rem_out, code_out};
+                   last.ref16, last.items[7:0], last.hist, rem_out[23:0], code_out};
     end
   end
 

@@ -27,7 +27,8 @@ BENCH_RUNS := \
 
 BENCH_PERIOD_NS ?= 8.0
 
-.PHONY: bench-build bench-local bench-lint bench-latency-fault bench-epoch bench-peek-fault bench-limit
+.PHONY: bench-build bench-local bench-lint bench-latency-fault bench-epoch bench-peek-fault bench-limit \
+  bench-counts
 
 # build the bench against the RTL and the kit SRAM models
 bench-build:
@@ -99,4 +100,14 @@ bench-limit: bench-build
 	@log=$(BENCH_DIR)/run.test=limit.log; \
 	$(BENCH_OBJ)/Vdpi_tb +test=limit +max_cycles=20000000 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	grep 'MISS\|checked,\|^BENCH' $$log; \
+	grep -q '^BENCH PASS' $$log
+
+# counts of 2^24 - 1 and 2^24 call arguments, array elements and CallMethodRequests, and
+# arrays of 2^24 bytes or more, sent whole, about 55 million cycles
+bench-counts: bench-build
+	@log=$(BENCH_DIR)/run.test=counts.log; \
+	start=$$(date +%s); \
+	$(BENCH_OBJ)/Vdpi_tb +test=counts +max_cycles=80000000 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	grep 'MISS\|of them, checked\|cycles$$\|^BENCH' $$log; \
+	echo "bench-counts: $$(( $$(date +%s) - start )) s"; \
 	grep -q '^BENCH PASS' $$log

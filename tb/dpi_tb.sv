@@ -2303,6 +2303,143 @@ module dpi_tb;
       if (misses > 0) fail($sformatf("%0d of 2 ByteStrings at the limit of 2^24 miss the interface specification", misses));
     endtask
 
+    // Stream one request of session 3 whose body is head followed by units copies of unit,
+    // in chunks of at most 8 MiB of body and segments of 1,460 bytes. An 8-byte segment of
+    // session 4 follows each one, so that every segment of session 3 starts from the saved
+    // state. last is the index of the request's last segment.
+    task automatic send_counted(logic [31:0] request_id, bytes_t head, bytes_t unit, longint units, output int last);
+      longint body = longint'(head.size()) + longint'(unit.size()) * units;
+      longint chunk = 64'd1 << 23;
+      longint head_size = longint'(head.size());
+      longint unit_size = longint'(unit.size());
+      bytes_t header;
+      bytes_t part;
+
+      for (longint start = 0; start < body; start += chunk) begin
+        longint     size = body - start < chunk ? body - start : chunk;
+        logic [7:0] kind = start + size == body ? "F" : "C";
+        header = {'{"M", "S", "G", kind}, le32(32'(24 + size)), le32(32'd7), le32(32'd1), le32(32'(start / chunk + 1)),
+                  le32(request_id)};
+        for (longint k = -24; k < size; k++) begin
+          longint b = start + k;
+          int     index;
+          if (k < 0) begin
+            index = int'(k + 24);
+            part.push_back(header[index]);
+          end else if (b < head_size) begin
+            index = int'(b);
+            part.push_back(head[index]);
+          end else begin
+            index = int'((b - head_size) % unit_size);
+            part.push_back(unit[index]);
+          end
+          if (part.size() == 1460 || b + 1 == body) begin
+            last = send(3, 0, part);
+            void'(send(4, 0, cotp_filler(8)));
+            part.delete();
+            waiting_for = "intake to take the long message";
+            while (beat_q.size() > 64) @(negedge clk_core);
+          end
+        end
+      end
+    endtask
+
+    // run: counts at the limit of 2^24 in messages sent whole, with their outcome from the
+    // interface specification. Call arguments and LocalizedText array elements of one byte
+    // each, and CallMethodRequests of eight bytes, at 2^24 - 1 items each, must be allowed,
+    // and 2^24 call arguments are malformed at the end. Arrays of a fixed-size type and
+    // array dimensions of 2^24 bytes or more but fewer than 2^24 elements must be allowed.
+    // About 55 million cycles, so the run is left out of the twelve.
+    task automatic test_counts();
+      typedef struct {
+        string  name;
+        bit     call;
+        bytes_t value;
+        bytes_t unit;
+        longint units;
+        bit     allowed;
+      } counted_t;
+
+      logic [9:0] place;
+      longint     most = (64'd1 << 24) - 1;
+      bytes_t     header = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hD9, 8'h01};
+      bytes_t     node = '{8'h02, 8'h02, 8'h00, 8'hE9, 8'h03, 8'h00, 8'h00};
+      bytes_t     method = '{8'h00, 8'h55, 8'h00, 8'h56};
+      counted_t   runs[6];
+      int         misses = 0;
+
+      // request header, as ua_write_bytes builds it
+      header = {header, le32(32'd1), le32(32'd0), le32(32'hFFFF_FFFF), le32(32'd10000), '{8'h00, 8'h00, 8'h01},
+                le32(32'd0)};
+
+      // the count kinds, each after the request header of a Write of one WriteValue or a Call
+      runs[0] = '{"call arguments", 1'b1, {le32(32'd1), method, le32(32'(most))}, '{8'h00}, most, 1'b1};
+      runs[1] = '{"call arguments", 1'b1, {le32(32'd1), method, le32(32'(most + 1))}, '{8'h00}, most + 1, 1'b0};
+      runs[2] = '{"LocalizedText array elements", 1'b0, {'{8'h01, 8'h95}, le32(32'(most))}, '{8'h00}, most, 1'b1};
+      runs[3] = '{"Int16 array elements", 1'b0, {'{8'h01, 8'h84}, le32(32'h0080_0000)}, '{8'h34, 8'h12},
+                  64'h0080_0000, 1'b1};
+      runs[4] = '{"array dimensions", 1'b0, {'{8'h01, 8'hC3}, le32(32'd0), le32(32'h0040_0400)},
+                  '{8'h01, 8'h00, 8'h00, 8'h00}, 64'h0040_0400, 1'b1};
+      runs[5] = '{"CallMethodRequests", 1'b1, le32(32'(most)), {method, le32(32'd0)}, most, 1'b1};
+
+      start_up();
+      open_session(3, 1'b1, 1'b0, 32'd3000, 32'd7000);
+      open_session(4, 1'b0, 1'b1, 32'd4000, 32'd8000);
+      insert_rule(rule_word(1'b0, 1'b1, 1'b0, 29'h1DA6CF3B, 0, 0, 1023), place);
+      insert_rule(rule_word(1'b0, 1'b0, 1'b1, 29'h19CEB096, 0, 0, 1023), place);
+      foreach (runs[m]) begin
+        logic [31:0] request_id = 32'h5200 + 32'(m);
+        bytes_t      head;
+        logic [31:0] wanted;
+        logic [31:0] got;
+        int          last;
+        int          at;
+        longint      started = cycle;
+
+        // service, request header and the count
+        if (runs[m].call) head = {'{8'h01, 8'h00, 8'hC8, 8'h02}, header, runs[m].value};
+        else head = {'{8'h01, 8'h00, 8'hA1, 8'h02}, header, le32(32'd1), node, le32(32'd13), le32(32'hFFFF_FFFF),
+                     runs[m].value};
+        $display("[%s] %s: %s, %0d of them, sending", now(), test_name, runs[m].name, runs[m].units);
+
+        vd_mode = MODE_RECORD;
+        ev_mode = MODE_RECORD;
+        vd_seen_q.delete();
+        ev_seen_q.delete();
+        send_counted(request_id, head, runs[m].unit, runs[m].units, last);
+        drain();
+        vd_mode = MODE_QUEUE;
+        ev_mode = MODE_QUEUE;
+
+        // every segment but the request's last is allowed, and that one as the specification says
+        // The index wraps at 2^16 segments, so the last verdict of session 3 is found by its place.
+        wanted = runs[m].allowed ? vd_word(1'b1, RSN_NONE, 3, 0, last) : vd_word(1'b0, RSN_MALFORMED, 3, 0, last);
+        at = -1;
+        foreach (vd_seen_q[i]) if (vd_seen_q[i].value[26:20] == 7'd3) at = i;
+        got = at < 0 ? '0 : vd_seen_q[at].value;
+        foreach (vd_seen_q[i])
+          if (i != at && vd_seen_q[i].value[31] !== 1'b1)
+            fail($sformatf("%s: verdict %s before the last segment, expected allow", runs[m].name,
+                           vd_text(vd_seen_q[i].value)));
+        verdicts_checked += vd_seen_q.size();
+        events_checked += ev_seen_q.size();
+        if (got != wanted) begin
+          misses++;
+          $display("[%s] %s: MISS %s, %0d of them: expected %s, got %s", now(), test_name, runs[m].name,
+                   runs[m].units, vd_text(wanted), vd_text(got));
+        end else begin
+          $display("[%s] %s: %s, %0d of them, checked in %0d cycles, %s", now(), test_name, runs[m].name,
+                   runs[m].units, cycle - started, vd_text(got));
+        end
+
+        // answer an allowed request, or reopen the blocked direction
+        if (got[31]) send_allowed(3, 1, ua_write_response(request_id));
+        else open_session(3, 1'b1, 1'b0, next_seq[sd(3, 0)], next_seq[sd(3, 1)]);
+        drain();
+      end
+      if (misses > 0) fail($sformatf("%0d of 6 counts at the limit of 2^24 miss the interface specification", misses));
+    endtask
+
   endclass
 
   Sequencer sequencer;
@@ -2337,6 +2474,7 @@ module dpi_tb;
       "race":       sequencer.test_race();
       "epoch":      sequencer.test_epoch();
       "limit":      sequencer.test_limit();
+      "counts":     sequencer.test_counts();
       default: begin
         sequencer.start_up(1'b0);
         sequencer.run_case(test_name);

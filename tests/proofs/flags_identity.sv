@@ -18,16 +18,21 @@ module flags_identity (
 
 `include "flags_functions.svh"
 
-  // the array and dimension counts as the walk computed them before
-  function automatic logic [23:0] shifted_count(logic [23:0] v, logic [2:0] s);
-    logic [23:0] r;
-    r = v;
+  // the byte count of an array as the walk holds it, over 28 bits
+  function automatic logic [27:0] shifted_count(logic [23:0] v, logic [2:0] s);
+    logic [27:0] r;
+    r = 28'(v);
     for (int k = 1; k <= 4; k++) begin
       if (s == 3'(k)) begin
-        r = ((v == MAXC) || ((v >> (24 - k)) != '0)) ? MAXC : v << k;
+        r = 28'(v) << k;
       end
     end
     return r;
+  endfunction
+
+  // small_flags of a 28-bit count
+  function automatic logic [15:0] wide_flags(logic [27:0] v);
+    return (v[27:24] == 4'd0) ? small_flags(v[23:0]) : small_flags(MAXC);
   endfunction
 
 `ifdef FAULT
@@ -37,9 +42,8 @@ module flags_identity (
 `endif
 
   always_comb begin
-    assert (shifted_flags(small_flags(value), shift) == small_flags(shifted_count(value, shift)));
-    assert (shifted_flags(small_flags(value), 3'd2)
-            == small_flags(((value == MAXC) || (value[23:22] != 2'b00)) ? MAXC : {value[21:0], 2'b00}));
+    assert (shifted_flags(small_flags(value), shift) == wide_flags(shifted_count(value, shift)));
+    assert (shifted_flags(small_flags(value), 3'd2) == wide_flags({2'b00, value, 2'b00}));
     assert (sum_flags(a, b, -1) == small_flags(24'(a) + 24'(b) - JF_OFFSET));
     assert (sum_flags(a, b, 2) == small_flags(24'(a) + 24'(b) + 24'd2));
     assert (sum_flags(a, b, 0) == small_flags(24'(a) + 24'(b)));
