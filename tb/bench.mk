@@ -102,7 +102,7 @@ bench-limit: bench-build
 	grep 'MISS\|checked,\|^BENCH' $$log; \
 	grep -q '^BENCH PASS' $$log
 
-# counts of 2^24 - 1 and 2^24 call arguments, array elements and CallMethodRequests, and
+# 2^24 - 1 call arguments, array elements and CallMethodRequests, 2^24 call arguments, and
 # arrays of 2^24 bytes or more, sent whole, about 55 million cycles
 bench-counts: bench-build
 	@log=$(BENCH_DIR)/run.test=counts.log; \

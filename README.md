@@ -80,7 +80,7 @@ Closed:
 - The flow's wire model: estimates, extraction, the ECO and the views read each corner at sign-off's capacitance (r30, r32, r33).
 - The own checks: scan shift through every chain and the four-state check after reset pass on the routed database, and so do the floorplan and scan targets, the read flop distance included, but for utilization. Each check was seen to fail on a planted fault (`runs/runs.rst`).
 - Finding M2 of the protocol models, in the RTL and the bench.
-- Lengths up to 2^24 - 1 bytes, the largest that the interface specification supports. The aligner marks a count of 2^24 or more with a flag of its own instead of the saturated value 0xFFFFFF, which is also the count 2^24 - 1. A Write whose ByteString value has 16,777,215 bytes, sent whole, is allowed, and one of 2^24 bytes is malformed at its end (`make bench-limit` on commits f9f0a09 and e27923b, 8,389,855 cycles, outside the twelve runs). The `opcua` case checks 2^24 - 1, 2^24 and two larger values in messages that end early.
+- Lengths and counts up to 2^24 - 1, the largest that the interface specification supports. The aligner marks a count of 2^24 or more with a flag of its own instead of the saturated value 0xFFFFFF, which is also the count 2^24 - 1, beside every count it holds: the open field's bytes and the items, call arguments and array elements left. The open field's count is 28 bits wide, so an array of a fixed-size type or its dimensions is skipped as one field of up to (2^24 - 1) * 16 bytes. A Write whose ByteString value has 16,777,215 bytes, sent whole, is allowed, and one of 2^24 bytes is malformed at its end (`make bench-limit` on commits f9f0a09 and e27923b, 8,389,855 cycles, outside the twelve runs). Calls with 2^24 - 1 arguments of one byte and with 2^24 - 1 CallMethodRequests, and Writes with 2^24 - 1 LocalizedText array elements, with 2^23 Int16 array elements and with array dimensions of 2^24 + 4,096 bytes, each sent whole, are allowed, and a Call with 2^24 arguments is malformed at its end (`make bench-counts` on commit 69a829c, 54,977,511 cycles, outside the twelve runs). The `opcua` case checks 2^24 - 1, 2^24 and two larger values of lengths and of every count kind, and byte counts of arrays and dimensions just below, at and above 2^24, in messages that end early.
 - The second revision's I/O as a scripted ECO on the routed base, its views and pin tables, and its own limits: frozen clock tree, logic, outline and pins but `ev_*`, and 0.14% of cells added or moved (r33).
 - Size: the plan now states the measured 46,474 logic cells (r26) as about 46,500.
 - Utilization at placement: 52.4% against 52% +- 1 with shared tie cells (r34's placement and CI's, commit 5c9dc6f; release 1.0 placed at 53.4%). Its routed figure waits for r34.
@@ -91,7 +91,6 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - Sign-off's rtl check reports 859 registers as differing after 37 found no partner, on r33's final netlist, as on r32's and r30's and on r32's synthesized one; sign-off 1.6d gives the same answer, in 13 minutes on r32's final database against 72 with the earlier version. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r32's synthesized netlist, which r33's equals, equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`). `make lockstep` stands in for the check.
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to the RTL of commit ef61b40 fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
 - Finding M1 of the protocol models is open in the RTL: software must pause and drain the intake before it reopens a session. Bench run `epoch` (`make bench-epoch`) checks counterexamples C1 and C2 against the message model's rule and fails on both.
-- The aligner's counts of items, call arguments and array elements still saturate at 0xFFFFFF and read that value as a count without end, so exactly 2^24 - 1 of them would be malformed at the message end. An array of a fixed-size type is skipped as one field of its element count times the element size, so an array of 2^24 bytes or more (2^23 Int16 values, for example) is taken as a field without end although its count is supported. Neither case has a bench run, because each needs a message of 16 MB or more, and no mutant in CI reaches the no-end flag.
 
 ## Documents
 
@@ -118,6 +117,7 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make bench-latency-fault` / `make bench-peek-fault` | sees the bench's latency check fail at a limit of 11 cycles / sees its counter reads under traffic fail on wrong counter rows |
 | `make bench-epoch` | counterexamples C1 and C2 against the message model's rule, outside the twelve runs; fails while finding M1 is open |
 | `make bench-limit` | ByteStrings of 2^24 - 1 and 2^24 bytes sent whole, outside the twelve runs (436 s with its build at one job, commit f9f0a09) |
+| `make bench-counts` | 2^24 - 1 call arguments, array elements and CallMethodRequests, 2^24 call arguments, and arrays of 2^24 bytes or more, sent whole, outside the twelve runs (2,188 s without its build, commit 69a829c) |
 | `make rtl-placed` | sign-off's rtl check on the placed database, with the configuration's database path changed and nothing else |
 | `make lockstep` / `make lockstep-fault` | the bench on the RTL and the synthesized netlist side by side, comparing outputs and registers of the same name on each cycle (`XCHECK_NETLIST` names the netlist) / sees it fail on a netlist with one register held |
 | `make prove-flags` / `make prove-flags-fault` | proves the aligner's count flag functions for all inputs / sees the proof fail on a wrong reference |
