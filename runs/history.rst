@@ -35,11 +35,13 @@ RTL changes since freeze
 ------------------------
 
 RTL freeze was declared on the RTL of commit ff6d8e6 (runs r12 and r13).
-Eight changes have been made since, each for a reason from a check:
+Ten changes have been made since, each for a reason from a check:
 
 - The aligner's and framer's walks index constant tables instead of calling functions, which removes the false combinational loops that the sign-off rtl check found. Each changed module was proved equal to its frozen version by Yosys's equivalence checker.
 - The intake holds a ``SEQ`` write while a segment of its session-direction waits there, which closes finding M2 of the protocol models. Bench run ``race`` covers it, and it fails on the earlier RTL.
 - For placed timing, three registers now hold what the walk decoded in every cycle: the intake's start-state select (``seg_restore``), the Variant type's element size and first phase beside the type, and three length flags per byte, from the framer's byte classes and beside the aligner's history bytes (runs r18 to r20). These changes add state, so they were not proved equal to the earlier RTL. The bench passes unchanged on each, and CI's bench, coverage and mutants pass on the last.
 - Also for placed timing, the aligner forms the flags of shifted counts and of three length sums from the counts' own flags and the addends' low nibbles (run r26). ``make prove-flags`` proves both functions equal to the expressions they replace, for all inputs. A check of the whole aligner against its earlier version could not prove it, since the new flags read the framer's byte flags, which the aligner alone cannot relate to the bytes.
 - For the verdict latency, the intake's ``in_tready`` keeps the last entry of its word queue free while beats stream in (commit 47bd48e). A long segment that streamed in right behind a one-word segment and ended in a page-crossing item took 13 cycles to its verdict with nothing queued (bench runs ``workload`` and ``random``). The change moves the cycles in which ``in_tready`` falls, so it was not proved equal to the earlier RTL. Every bench run passes on it with the latency at 12 cycles or less, and the decoder's stall and gap figures are unchanged.
-- The intake holds a ``SESSION`` write that sets or clears a blocked bit until every segment accepted before it has its verdict, and only the new unblock bits of ``SESSION`` clear a blocked bit, which closes finding M1 of the protocol models. Bench runs ``race`` and ``epoch`` cover it, and their new cases fail on the earlier RTL. It adds 13 flops and 185 cells to the intake in the per-unit mapping of the flow's synthesis (`make synth-units`).
+- The intake holds a ``SESSION`` write that sets or clears a blocked bit until every segment accepted before it has its verdict, and only the new unblock bits of ``SESSION`` clear a blocked bit, which closes finding M1 of the protocol models. Bench runs ``race`` and ``epoch`` cover it, and their new cases fail on the earlier RTL. It adds 13 flops and 185 cells to the intake in the per-unit mapping of the flow's synthesis (``make synth-units``).
+- The aligner denies with ``MALFORMED`` every inspected segment that starts in the malformed phase, so an unblock without a ``SEQ`` write no longer lets a failed stream pass uninspected. The term is registered beside the denial, off the walk. Bench run ``race`` covers S7comm and OPC UA under both default actions and the framer's failed phase, and its new cases fail on the earlier RTL.
+- The aligner keeps a no-end flag beside each count of items, call arguments and array elements, and its open field's count is 28 bits wide, so exactly 2^24 - 1 of a count ends normally and an array of a fixed-size type of 2^24 bytes or more is skipped whole. ``make bench-counts`` covers both outside the twelve runs and fails on the earlier RTL, and ``make prove-flags`` proves the count flags against the full 28-bit products. The aligner alone maps to 17,934 cells against 17,678, with its worst path at 5.213 ns against 5.229 (``make unit-timing``).

@@ -351,10 +351,9 @@ Hold, routing overflow and DRC are not measured before routing.
      - 0
      - 1.176; 1.336 final
      - 53.4%
-
    * - r34
      - 5c9dc6f from a clean checkout into an empty build
-     - to sign-off, both revisions; in global routing when this table was written
+     - to sign-off, both revisions; stopped in global routing, and its build folder did not survive
      - -0.49 (placement's own report)
      - -11.69 (placement's own report)
      - not run
@@ -362,6 +361,26 @@ Hold, routing overflow and DRC are not measured before routing.
      - not taken
      - 1.128 placed
      - 52.4%
+   * - r35
+     - cebad2e from a clean checkout into an empty build
+     - clock tree, for the crossings and ``scan_en`` in the test modes
+     - -0.49 (placement's own report)
+     - not taken
+     - not run
+     - not run
+     - not run
+     - not taken
+     - not taken
+   * - r36
+     - 2664c13 from a clean checkout into an empty build
+     - to sign-off, both revisions; started when this table was written
+     - not taken
+     - not taken
+     - not run
+     - not taken
+     - not taken
+     - not taken
+     - not taken
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off, both revisions. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -399,6 +418,7 @@ Records:
 - ``r32_forced_phase.rst``: the aligner's end-of-word selects taken out of the walk, judged by the aligner alone and at placement; r31 stopped for it.
 - ``walk_depth.rst``: r32's routed paths read cell by cell, the item count's pending decrement and the denial registered in parts, judged by the aligner alone and at placement, and not adopted.
 - ``r33_release_run.rst``: the release run from a clean checkout, both revisions to sign-off; the data slew class closed, the clock skew traced to the SRAM leads and the balance's pads, and a second setup round in the routed ECO, tried and not kept.
+- ``r35_test_mode_timing.rst``: the crossings timed for hold and ``scan_en`` timed from its port in the test modes, judged at the clock tree.
 - ``tie_share.rst``: the tie cells shared between nearby loads after placement repair, for utilization; the first version's port bug, found by the CI rehearsal.
 - ``rtl_check.rst``: sign-off's rtl check, whose answer follows the structure of the netlist it is given; the netlist run beside the RTL in the bench.
 - ``eco_r28.rst``: the second revision's I/O as an ECO on r28's routed database, its views and its sign-off.

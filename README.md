@@ -22,11 +22,23 @@ Both revisions end `SIGNOFF OPEN` (`SIGNOFF OPEN dpi (not signed off): 27 passed
 - Bench run `epoch` (`make bench-epoch`) fails on finding M1 of the protocol models: software must pause and drain the intake before it reopens a session.
 
 Data slew, which r32 missed at 11 pins, is met in r33.
-
-Since release 1.0, placement shares tie cells between nearby loads once its repair is done (`flow/tie_share.tcl`, `runs/tie_share.rst`): 1,235 tie cells instead of 7,769, and placed utilization 52.4% within the floorplan check's 52% +- 1, with placed setup unchanged at -0.49 ns (run r34's placement, and CI's). Run r34, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 5c9dc6f into an empty build folder, was in global routing when this was written; no figure of it beyond placement is on record yet.
-Since release 1.0, finding M1 of the protocol models is also closed in the RTL. A `SESSION` write that sets or clears a blocked bit waits until every segment accepted before it has its verdict, and only the new unblock bits of `SESSION` clear a blocked bit, so `make bench-epoch` passes. The flow's synthesis (`make synth`) maps it to 47,096 logic cells without buffers and ties, against 46,829 before, with 13 more flops; it has not been placed.
 The second revision of the top level's I/O is a scripted ECO on the routed base: 32 cells added, one resized and 66 moved, 0.14% of cells against the 5% allowed, with the clock tree, flops, SRAMs, grid and every other pin unchanged and sign-off's frozen check passing.
 `signoff/pending` lists every miss with its figure and cause, and `runs/history.rst` follows placed and routed timing from r16 to r28 and the RTL changes since freeze.
+
+## Since release 1.0
+
+Placement shares tie cells between nearby loads once its repair is done (`flow/tie_share.tcl`, `runs/tie_share.rst`): 1,235 tie cells instead of 7,769, and placed utilization 52.4% within the floorplan check's 52% +- 1, with placed setup unchanged at -0.49 ns (run r34's placement, and CI's). Run r34 stopped in global routing, and its build folder did not survive, so nothing of it beyond placement is on record.
+
+Three faults of the RTL are mended, each with bench cases that fail on the RTL of release 1.0:
+
+- A session-direction that the parser found malformed stays denied. Every later inspected segment of it is denied with `MALFORMED`, with one event each, until its `SEQ` is written, so an unblock without a `SEQ` write no longer lets a failed stream pass uninspected (bench run `race`).
+- A `SESSION` write no longer clears a blocked bit that a denial set after software read the register. Only the new unblock bits of `SESSION` clear a blocked bit, and a write that sets or clears one waits until every segment accepted before it has its verdict, so a segment accepted before a denial is dropped whatever software writes before its verdict. This closes finding M1 of the protocol models (bench runs `race` and `epoch`).
+- Exactly 2^24 - 1 items, call arguments and array elements end normally, and an array of a fixed-size type of 2^24 bytes or more is skipped whole (`make bench-counts`, outside the twelve runs).
+
+The constraints now time every path between `clk_core` and `clk_cfg` for setup and hold in shift and capture, where both clocks run at 40 ns with one waveform, and time `scan_en` from its port in capture mode with the scan ports' 10 ns budget. The flow keeps hold on the crossings, so that its repair meets capture's. Run r35 judged both at the clock tree on the RTL of release 1.0: the crossings meet hold by 0.03 ns at the fast corner after the tree's hold repair, and `scan_en` meets setup by 20.7 ns and hold by 0.41 ns (`runs/r35_test_mode_timing.rst`).
+
+These changes alter the RTL and the constraints of the layout, so every layout figure in the table below is r33's, on the RTL of release 1.0.
+Run r36, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 2664c13 into an empty build folder, lays out the present RTL and constraints. It had started when this was written, and no figure of it is on record yet.
 
 ## Targets and results
 
@@ -81,12 +93,15 @@ Closed:
 - The flow's wire model: estimates, extraction, the ECO and the views read each corner at sign-off's capacitance (r30, r32, r33).
 - The own checks: scan shift through every chain and the four-state check after reset pass on the routed database, and so do the floorplan and scan targets, the read flop distance included, but for utilization. Each check was seen to fail on a planted fault (`runs/runs.rst`).
 - Findings M1 and M2 of the protocol models, in the RTL and the bench. Run `epoch` (`make bench-epoch`) checks counterexamples C1 and C2 against the message model's rule and passes.
+- A malformed session-direction stays denied until its `SEQ` is written, also after an unblock (bench run `race`).
+- The test modes' timing: every crossing is timed for setup and hold in shift and capture, and `scan_en` from its port in capture, met at the clock tree in r35; their signed-off figures wait for r36.
 - Lengths and counts up to 2^24 - 1, the largest that the interface specification supports. The aligner marks a count of 2^24 or more with a flag of its own instead of the saturated value 0xFFFFFF, which is also the count 2^24 - 1, beside every count it holds: the open field's bytes and the items, call arguments and array elements left. The open field's count is 28 bits wide, so an array of a fixed-size type or its dimensions is skipped as one field of up to (2^24 - 1) * 16 bytes. A Write whose ByteString value has 16,777,215 bytes, sent whole, is allowed, and one of 2^24 bytes is malformed at its end (`make bench-limit` on commits f9f0a09 and e27923b, 8,389,855 cycles, outside the twelve runs). Calls with 2^24 - 1 arguments of one byte and with 2^24 - 1 CallMethodRequests, and Writes with 2^24 - 1 LocalizedText array elements, with 2^23 Int16 array elements and with array dimensions of 2^24 + 4,096 bytes, each sent whole, are allowed, and a Call with 2^24 arguments is malformed at its end (`make bench-counts` on commit 69a829c, 54,977,511 cycles, outside the twelve runs). The `opcua` case checks 2^24 - 1, 2^24 and two larger values of lengths and of every count kind, and byte counts of arrays and dimensions just below, at and above 2^24, in messages that end early.
 - The second revision's I/O as a scripted ECO on the routed base, its views and pin tables, and its own limits: frozen clock tree, logic, outline and pins but `ev_*`, and 0.14% of cells added or moved (r33).
 - Size: the plan now states the measured 46,474 logic cells (r26) as about 46,500.
-- Utilization at placement: 52.4% against 52% +- 1 with shared tie cells (r34's placement and CI's, commit 5c9dc6f; release 1.0 placed at 53.4%). Its routed figure waits for r34.
+- Utilization at placement: 52.4% against 52% +- 1 with shared tie cells (r34's placement and CI's, commit 5c9dc6f; release 1.0 placed at 53.4%). Its routed figure waits for r36.
 
 Open, with the reasons in `signoff/pending` and `runs/`:
+- The layout of the present RTL and constraints: run r36 had started when this was written, so the mends and constraint changes since release 1.0 have no routed or signed-off figure yet, and every layout figure here is r33's, on the RTL of release 1.0.
 - Setup at the slow corner: -0.721 ns signed off, TNS -70.1 ns over 226 endpoints, in the aligner's walk from a history byte flag through the four byte lanes into the item count (r33, as r32; r30: -1.197 ns over 859). It placed at -0.486 ns against the target of -0.40 ns and read -0.834 ns routed before the ECO (r32). Two further restructures of the walk, a pending item decrement and the denial registered in parts, shortened the aligner alone from 5.229 to 4.881 ns but showed no gain at placement, and are not adopted (`runs/walk_depth.rst`). A second setup round in the routed ECO gained 0.01 ns on a copy of r32's database and is not kept (`runs/r33_release_run.rst`).
 - Clock skew at the slow corner, 0.858 ns against 0.6 (r33; 0.566 typical, 0.400 fast), from `u_ctx_seq`'s SRAM clock pin, which leads its read flops by 0.519 ns, to a policy queue register behind pads of the post-tree balance. The registers alone span 0.48 ns, so with leads of 0.2 ns the skew would fit; the leads run from 0.288 to 0.519 ns. `u_req`'s clock leads its read flops by 0.078 ns against 0.2, because the routed ECO found every earlier net crossing an SRAM.
 - Sign-off's rtl check reports 859 registers as differing after 37 found no partner, on r33's final netlist, as on r32's and r30's and on r32's synthesized one; sign-off 1.6d gives the same answer, in 13 minutes on r32's final database against 72 with the earlier version. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r32's synthesized netlist, which r33's equals, equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`). `make lockstep` stands in for the check.
