@@ -48,10 +48,10 @@ Figures marked r33 come from run r33, the release run described above (`runs/r33
 |---|---|---|---|---|
 | Decoder stall cycles within a segment | 0 | 0 | r26, 12ab388, bench run `workload` (goals) | same RTL as the base |
 | Decoder idle cycles between segments | at most 2 | 2 | r26, 12ab388, bench run `workload` (goals) | same RTL as the base |
-| Verdict latency from a segment's last word | at most 12 cycles | 12, the highest over every segment with nothing queued in all twelve runs (11 or 12 per run); 13 before commit 47bd48e | `make function` on commit ff941de (`bench_max_verdict_latency_cycles`) | same RTL as the base |
-| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items on r33's final netlist | `make function` on commit e27923b; r33 gatesim | as the base |
-| Line and branch coverage | 90% | 99.2% of lines, 98.2% of branches | `make function` on commit e27923b | same RTL as the base |
-| Mutants caught, whole design / control logic | 85% / 70% | 100% (30 of 30) / 100% (20 of 20); r25's draw on earlier RTL left one survivor | `make function` on commit e27923b | same RTL as the base |
+| Verdict latency from a segment's last word | at most 12 cycles | 12, the highest over every segment with nothing queued in all twelve runs (11 or 12 per run); 13 before commit 47bd48e | `make function` on commit 2664c13 (`bench_max_verdict_latency_cycles`) | same RTL as the base |
+| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items on r33's final netlist, of the RTL of release 1.0 | `make function` on commit 2664c13; r33 gatesim | as the base |
+| Line and branch coverage | 90% | 99.3% of lines, 98.2% of branches | `make function` on commit 2664c13 | same RTL as the base |
+| Mutants caught, whole design / control logic | 85% / 70% | 100% (30 of 30) / 100% (20 of 20); a draw on the RTL before the count flags left one survivor, bit 1 of the held `SESSION` write's countdown held at 0, which bench run `race` now catches; r25's draw on earlier RTL left one | `make function` on commit 2664c13 | same RTL as the base |
 | Logic cells, without buffers and ties | about 46,500 (plan, Size) | 46,829 (99,398 with buffers and ties) | r33, size (ceiling 93,000) | as the base |
 | Utilization, cells and SRAMs over the core | 52% +- 1 at placement | 53.4% placed, 57.0% routed (release 1.0); 52.4% placed with shared tie cells | r33, `make check-floorplan`, `make check-final`; r34's placement on commit 5c9dc6f | as the base (110 cells changed) |
 | SRAM gaps (well spacing NW.b1) | at least 1.8 um | met at every SRAM | r33, `make check-final` | as the base |
