@@ -373,14 +373,14 @@ Hold, routing overflow and DRC are not measured before routing.
      - not taken
    * - r36
      - 2664c13 from a clean checkout into an empty build
-     - to sign-off, both revisions; started when this table was written
-     - not taken
-     - not taken
+     - to sign-off, both revisions; in the clock tree when this table was written
+     - -0.635 (slow corner at sign-off's capacitance)
+     - -75.9
      - not run
      - not taken
      - not taken
-     - not taken
-     - not taken
+     - 1.135 placed
+     - 52.5%
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off, both revisions. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 

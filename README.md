@@ -38,7 +38,7 @@ Three faults of the RTL are mended, each with bench cases that fail on the RTL o
 The constraints now time every path between `clk_core` and `clk_cfg` for setup and hold in shift and capture, where both clocks run at 40 ns with one waveform, and time `scan_en` from its port in capture mode with the scan ports' 10 ns budget. The flow keeps hold on the crossings, so that its repair meets capture's. Run r35 judged both at the clock tree on the RTL of release 1.0: the crossings meet hold by 0.03 ns at the fast corner after the tree's hold repair, and `scan_en` meets setup by 20.7 ns and hold by 0.41 ns (`runs/r35_test_mode_timing.rst`).
 
 These changes alter the RTL and the constraints of the layout, so every layout figure in the table below is r33's, on the RTL of release 1.0.
-Run r36, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 2664c13 into an empty build folder, lays out the present RTL and constraints. It had started when this was written, and no figure of it is on record yet.
+Run r36, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 2664c13 into an empty build folder, lays out the present RTL and constraints. It was building the clock tree when this was written. Its placement reads -0.635 ns at the slow corner (`make placed-timing`, TNS -75.9 ns over 331 endpoints), against -0.486 ns for release 1.0's RTL (r32), with placed utilization 52.5% (`make check-floorplan`). The aligner's walk still ends the worst paths (-0.635 ns into `live`, -0.378 ns into the item count `items0`), and the framer's walk from the intake's start-state select `seg_restore` now follows at -0.435 ns, although the framer's RTL is unchanged. No figure beyond placement is on record yet.
 
 ## Targets and results
 
@@ -53,11 +53,11 @@ Figures marked r33 come from run r33, the release run described above (`runs/r33
 | Line and branch coverage | 90% | 99.3% of lines, 98.2% of branches | `make function` on commit 2664c13 | same RTL as the base |
 | Mutants caught, whole design / control logic | 85% / 70% | 100% (30 of 30) / 100% (20 of 20); a draw on the RTL before the count flags left one survivor, bit 1 of the held `SESSION` write's countdown held at 0, which bench run `race` now catches; r25's draw on earlier RTL left one | `make function` on commit 2664c13 | same RTL as the base |
 | Logic cells, without buffers and ties | about 46,500 (plan, Size) | 46,829 (99,398 with buffers and ties) | r33, size (ceiling 93,000) | as the base |
-| Utilization, cells and SRAMs over the core | 52% +- 1 at placement | 53.4% placed, 57.0% routed (release 1.0); 52.4% placed with shared tie cells | r33, `make check-floorplan`, `make check-final`; r34's placement on commit 5c9dc6f | as the base (110 cells changed) |
+| Utilization, cells and SRAMs over the core | 52% +- 1 at placement | 53.4% placed, 57.0% routed (release 1.0); 52.4% placed with shared tie cells; 52.5% placed on the present RTL | r33, `make check-floorplan`, `make check-final`; r34's placement on commit 5c9dc6f; r36's placement on commit 2664c13 | as the base (110 cells changed) |
 | SRAM gaps (well spacing NW.b1) | at least 1.8 um | met at every SRAM | r33, `make check-final` | as the base |
 | SRAM read flops beside their DOUT pins | at most 100 um | met at every pin; r28: 10 pins over, 513 to 890 um | r33, `make check-floorplan`, `make check-final` | as the base |
 | Scan chains | 8 on clk_core within 10%, 1 on clk_cfg | balanced within 10%; every chain shifts | r33, `make check-final`, `make scan-shift-final` | as the base |
-| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.486 ns at sign-off's capacitance, TNS -11.7 ns, 80 endpoints (r32; r33 repeats its placement, -0.49 ns by placement's own report); r30: -1.034 ns, TNS -294.6 ns | r32 and r30, `make placed-timing` | as the base |
+| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.635 ns at sign-off's capacitance, TNS -75.9 ns, 331 endpoints, on the present RTL (r36); release 1.0's RTL: -0.486 ns, TNS -11.7 ns, 80 endpoints (r32; r33 repeats its placement, -0.49 ns by placement's own report); r30: -1.034 ns, TNS -294.6 ns | r36, r32 and r30, `make placed-timing` | as the base |
 | Setup, func mode, slow / typical / fast | met | -0.721 ns (226 of 18,305 endpoints, TNS -70.1 ns) / +2.120 / +2.755 ns; r32: -0.721 ns (224); r30: -1.197 ns (859) | r33, slack | -0.721 ns (226 endpoints, TNS -70.1 ns) / +1.340 / +2.089 ns; the verdict ports, which r32's revision took to -0.515 ns in its hold repair, meet |
 | Setup, shift and capture modes | met | met (+1.548 ns) | r33, slack | met (+1.548 ns) |
 | Hold, every mode and corner | met | met (+0.093 ns at the fast corner; r32: +0.021 ns) | r33, slack | met (+0.093 ns) |
