@@ -373,11 +373,11 @@ Hold, routing overflow and DRC are not measured before routing.
      - not taken
    * - r36
      - 2664c13 from a clean checkout into an empty build
-     - to sign-off, both revisions; in the clock tree when this table was written
-     - -0.635 (slow corner at sign-off's capacitance)
+     - to sign-off, both revisions; in detailed routing when this table was written
+     - -0.635 (slow corner at sign-off's capacitance); global route -1.964 before its repair, -1.240 after
      - -75.9
      - not run
-     - not taken
+     - 0
      - not taken
      - 1.135 placed
      - 52.5%

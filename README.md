@@ -38,7 +38,7 @@ Three faults of the RTL are mended, each with bench cases that fail on the RTL o
 The constraints now time every path between `clk_core` and `clk_cfg` for setup and hold in shift and capture, where both clocks run at 40 ns with one waveform, and time `scan_en` from its port in capture mode with the scan ports' 10 ns budget. The flow keeps hold on the crossings, so that its repair meets capture's. Run r35 judged both at the clock tree on the RTL of release 1.0: the crossings meet hold by 0.03 ns at the fast corner after the tree's hold repair, and `scan_en` meets setup by 20.7 ns and hold by 0.41 ns (`runs/r35_test_mode_timing.rst`).
 
 These changes alter the RTL and the constraints of the layout, so every layout figure in the table below is r33's, on the RTL of release 1.0.
-Run r36, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 2664c13 into an empty build folder, lays out the present RTL and constraints. It was building the clock tree when this was written. Its placement reads -0.635 ns at the slow corner (`make placed-timing`, TNS -75.9 ns over 331 endpoints), against -0.486 ns for release 1.0's RTL (r32), with placed utilization 52.5% (`make check-floorplan`). The aligner's walk still ends the worst paths (-0.635 ns into `live`, -0.378 ns into the item count `items0`), and the framer's walk from the intake's start-state select `seg_restore` now follows at -0.435 ns, although the framer's RTL is unchanged. No figure beyond placement is on record yet.
+Run r36, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 2664c13 into an empty build folder, lays out the present RTL and constraints. It was in detailed routing when this was written. Its placement reads -0.635 ns at the slow corner (`make placed-timing`, TNS -75.9 ns over 331 endpoints), against -0.486 ns for release 1.0's RTL (r32), with placed utilization 52.5% (`make check-floorplan`). The aligner's walk still ends the worst paths (-0.635 ns into `live`, -0.378 ns into the item count `items0`), and the framer's walk from the intake's start-state select `seg_restore` now follows at -0.435 ns, although the framer's RTL is unchanged. Global routing ended without overflow, and its setup repair took the worst path from -1.964 to -1.240 ns (r32, on release 1.0's RTL: -1.322 to -0.949 ns), so the mended RTL is likely to sign off about 0.3 ns further from setup than r33's -0.721 ns. No figure beyond global routing is on record yet.
 
 ## Targets and results
 
