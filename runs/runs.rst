@@ -372,14 +372,14 @@ Hold, routing overflow and DRC are not measured before routing.
      - not taken
      - not taken
    * - r36
-     - 2664c13 from a clean checkout into an empty build
-     - to sign-off, both revisions; in detailed routing when this table was written
-     - -0.635 (slow corner at sign-off's capacitance); global route -1.964 before its repair, -1.240 after
-     - -75.9
-     - not run
+     - 2664c13 from a clean checkout into an empty build; stopped in detailed routing, then taken up by the same command in the same build
+     - to sign-off, both revisions
+     - -0.635 (slow corner at sign-off's capacitance); global route -1.964 before its repair, -1.240 after; signed off -0.998
+     - -75.9; signed off -234.6
+     - met (+0.092)
      - 0
-     - not taken
-     - 1.135 placed
+     - 0
+     - 1.135 placed; 1.289 final
      - 52.5%
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off, both revisions. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
@@ -419,6 +419,7 @@ Records:
 - ``walk_depth.rst``: r32's routed paths read cell by cell, the item count's pending decrement and the denial registered in parts, judged by the aligner alone and at placement, and not adopted.
 - ``r33_release_run.rst``: the release run from a clean checkout, both revisions to sign-off; the data slew class closed, the clock skew traced to the SRAM leads and the balance's pads, and a second setup round in the routed ECO, tried and not kept.
 - ``r35_test_mode_timing.rst``: the crossings timed for hold and ``scan_en`` timed from its port in the test modes, judged at the clock tree.
+- ``r36_mended_rtl.rst``: the layout of the RTL mends and test-mode constraints since release 1.0, both revisions to sign-off; setup 0.28 ns further from closure than r33, the test modes and every SRAM lead met.
 - ``tie_share.rst``: the tie cells shared between nearby loads after placement repair, for utilization; the first version's port bug, found by the CI rehearsal.
 - ``rtl_check.rst``: sign-off's rtl check, whose answer follows the structure of the netlist it is given; the netlist run beside the RTL in the bench.
 - ``eco_r28.rst``: the second revision's I/O as an ECO on r28's routed database, its views and its sign-off.
