@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and worked concrete cases through it.
+The plan was reviewed against the requirements before design work started, with concrete cases worked through it.
 A second reading of the plan added the cases S1 to S6, and the Murphi models added M1 to M3.
 Each row gives the failing case, its severity, the fix now in the design or the reason for none, and the test or run that covers it.
 
@@ -38,7 +38,7 @@ Each row gives the failing case, its severity, the fix now in the design or the 
      - The framer's register sat inside the one-cycle field loop, so every field boundary off a multiple of four cost two stall cycles.
      - high
      - The order is intake, framer, aligner, decoder, and the aligner's multiplexers load the decoder's view register directly.
-     - Bench run ``workload`` (``decoder_stall_cycles`` 0, run r28's sign-off). After routing the walk misses the 8 ns period by 0.721 ns at the slow corner over 226 endpoints (run r33, sign-off's slack; r32: 224; r30: 1.197 ns over 859). The walk without its end-of-word selects placed at -0.486 ns at sign-off's capacitance against the placement target of -0.40 ns, so this finding is open.
+     - Bench run ``workload`` (``decoder_stall_cycles`` 0, run r28's sign-off). After routing the walk misses the 8 ns period by 0.998 ns at the slow corner over 584 endpoints on the present RTL (run r36, sign-off's slack), and by 0.721 ns over 226 on the RTL of release 1.0 (run r33; r30: 1.197 ns over 859). The present RTL placed at -0.635 ns at sign-off's capacitance against the placement target of -0.40 ns (release 1.0's: -0.486 ns), so this finding is open.
    * - R6
      - Carry replay was left out of the latency count, so a one-beat segment after a 32-byte carry took 18 to 19 cycles.
      - high
@@ -63,12 +63,12 @@ Each row gives the failing case, its severity, the fix now in the design or the 
      - The carry macros' read path keeps about 0.5 ns, so a tree that clocks a carry macro late fails setup.
      - medium
      - Every SRAM clock pin arrives at least 0.2 ns before its read flops, and the signed difference is reported for each macro after the tree.
-     - Own clock check on the routed database (``make check-clock``, run r33): at the slow corner eight SRAMs lead by 0.288 to 0.519 ns, the rule memories among them, which r30's ECO had left 0.175 and 0.266 ns late. Open: ``u_req`` leads by 0.078 ns, because the routed ECO found every earlier net crossing an SRAM. Every read flop lies within 100 um of its pin (run r33, ``make check-floorplan`` and ``make check-final``).
+     - Own clock check on the routed database (``make check-clock``, run r36): at the slow corner all nine SRAMs lead by 0.326 to 0.451 ns, ``u_req`` at 0.432 ns, which led by only 0.078 ns in run r33. Every read flop lies within 100 um of its pin (run r36, ``make check-final``).
    * - R11
      - No goal held the insertion delay near 2.7 ns or the skew to 0.6 ns.
      - medium
      - The project's own clock script measures both over every sink, SRAMs included.
-     - Own clock check on the routed database (``make check-clock``, run r33): clk_cfg's mean insertion is 2.722 ns and its skew 0.068 ns at the slow corner, and clk_core's mean insertion is 2.748 ns. Open: clk_core's skew is 0.858 ns at the slow corner, from ``u_ctx_seq``'s clock pin to a policy queue register behind pads of the post-tree balance, and meets 0.6 ns at the typical and fast corners (0.566 and 0.400 ns; r32: 0.845, 0.560 and 0.398 ns; r30: 0.945, 0.702 and 0.533 ns).
+     - Own clock check on the routed database (``make check-clock``, run r36): clk_cfg's mean insertion is 2.752 ns and its skew 0.054 ns at the slow corner, and clk_core's mean insertion is 2.730 ns. Open: clk_core's skew is 0.794 ns at the slow corner, from ``u_carry3``'s clock pin to the register-port register ``u_cfg.rule_hi[2]``, and meets 0.6 ns at the typical and fast corners (0.564 and 0.414 ns; r33: 0.858, 0.566 and 0.400 ns; r30: 0.945, 0.702 and 0.533 ns).
    * - R12
      - Nine chains balanced within 10% capped the core at about 800 flops, because ``clk_cfg`` has only about 90.
      - medium
@@ -98,7 +98,7 @@ Each row gives the failing case, its severity, the fix now in the design or the 
      - The register-port clock had no insertion-delay target, so its outputs would fail hold at a neighbour balanced to 2.7 ns.
      - medium
      - ``clk_cfg`` gets the same 2.7 ns mean insertion and 0.6 ns skew as ``clk_core``.
-     - Own clock check on the routed database (``make check-clock``, run r33): clk_cfg's mean insertion is 2.722 ns against 2.7 +/- 0.15 ns and its skew 0.068 ns at the slow corner. Sign-off's port skew item put its port registers within 0.038 ns of their mean of 2.722 ns in run r32, and hold passes in every mode and corner (runs r32 and r33).
+     - Own clock check on the routed database (``make check-clock``, run r36): clk_cfg's mean insertion is 2.752 ns against 2.7 +/- 0.15 ns and its skew 0.054 ns at the slow corner. Sign-off's port skew item put its port registers within 0.033 ns of their mean of 2.752 ns, and hold passes in every mode and corner (run r36).
    * - S6
      - A reset of one domain could corrupt the address, data or read data that the other domain was using.
      - medium

@@ -30,7 +30,7 @@ The second revision, the ECO revision, changes only the budgets of two interface
      - north third of the east edge
 
 Every other pin, budget, clock target and supply rule is the same in both.
-The figures on this page were measured on run r33, the run of release 1.0 (RTL of commit 47c81d0), whose second revision is its ECO on the same routed base, except where r32 is named; r32 ran the same RTL and flow up to its routed ECO.
+The figures on this page were measured on run r36, the layout of the present RTL (commit 2664c13), whose second revision is its ECO on the same routed base.
 
 Pins
 ----
@@ -89,35 +89,35 @@ Both trees are built to a mean insertion delay of 2.7 ns at the slow corner, wit
 Balance the neighbours' trees to the same 2.7 ns, because the port budgets below assume that both ends of a path are clocked at the mean arrival.
 
 The present layout does not meet these targets for ``clk_core``.
-The figures below are run r33's, from the own clock check (``make check-clock``, every sink, SRAMs included) and from sign-off's port skew item (port registers only).
+The figures below are run r36's, from the own clock check (``make check-clock``, every sink, SRAMs included) and from sign-off's port skew item (port registers only).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure, run r33
+   * - Figure, run r36
      - Target
      - ``clk_core``
      - ``clk_cfg``
    * - Mean insertion delay, slow corner
      - 2.7 +/- 0.15 ns
-     - 2.748 ns
-     - 2.722 ns
+     - 2.730 ns
+     - 2.752 ns
    * - Mean insertion delay, typical / fast corner
      -
-     - 1.789 / 1.255 ns
-     - 1.733 / 1.191 ns
+     - 1.777 / 1.237 ns
+     - 1.750 / 1.200 ns
    * - Skew over every sink, slow / typical / fast
      - at most 0.6 ns
-     - 0.858 / 0.566 / 0.400 ns
-     - 0.068 / 0.051 / 0.029 ns
+     - 0.794 / 0.564 / 0.414 ns
+     - 0.054 / 0.041 / 0.025 ns
    * - Port register spread, slow corner
      - 0.5 ns (``clk_core``), 0.6 ns (``clk_cfg``)
-     - 0.169 ns about a mean of 2.748 ns
-     - 0.038 ns about a mean of 2.722 ns (r32)
+     - 0.147 ns about a mean of 2.730 ns
+     - 0.033 ns about a mean of 2.752 ns
 
-In r32, at the slow corner, the latest ``clk_core`` port register was ``u_policy.g_queue[3].stored[67]`` at 2.915 ns, and every port register lay within 0.5 ns of the mean.
-The ``clk_core`` skew runs from the clock pin of the context memory ``u_ctx_seq`` (2.190 ns) to a policy queue register (3.047 ns), and it does not touch the ports.
+In r36, at the slow corner, the port register furthest from the mean was ``u_cfg.rule_rd[42]`` at 2.583 ns, and every port register lay within 0.5 ns of the mean.
+The ``clk_core`` skew runs from the clock pin of the carry memory ``u_carry3`` (2.189 ns) to the register-port register ``u_cfg.rule_hi[2]`` (2.983 ns), and it does not touch the functional ports.
 
 Port budgets
 ------------
@@ -167,8 +167,8 @@ The block was timed with every input driven by an ``sg13g2_buf_4`` and every out
 A weaker driver or a heavier load takes time out of the budget.
 The timing views carry no input drivers, so your own timing adds them once.
 
-The present layout misses 125 MHz inside the block at the slow corner, by 0.721 ns in the aligner's word walk, and meets it at the typical and fast corners (run r33, both revisions).
-The paths across the block's edge were not read out one by one in r33.
+The present layout misses 125 MHz inside the block at the slow corner, by 0.998 ns in the aligner's word walk, and meets it at the typical and fast corners (run r36, both revisions).
+The paths across the block's edge were not read out one by one in r36.
 
 Resets
 ------
@@ -260,7 +260,7 @@ Signals use Metal1 to Metal5 only.
 
 The block's share of the static IR-drop limit is 3% per rail, and the chip's grid adds its own drop on top.
 Its sign-off assumes east-west TopMetal2 straps of each net every 201.6 um, VDD 50.4 um and VSS 151.2 um above the core's lower edge, so that the rails are 100.8 um apart.
-With that feed run r33's sign-off found 0.103% on VDD and 0.123% on VSS, both worst points in the east half.
+With that feed run r36's sign-off found 0.106% on VDD and 0.140% on VSS, both worst points in the east half.
 Wider strap spacing raises the drop, so tell the block's owner if your grid is sparser.
 
 Views
@@ -270,7 +270,7 @@ Views
 Their limits are these:
 
 - The Liberty models are abstracts of the timing at the block's edge, each written in a session with one corner loaded. The paths inside the block are not in them, so the slow model does not show the block's own setup miss.
-- The clock latency is folded into the Liberty models, with zero source latency, so they carry r33's tree as it is, including the ``clk_core`` spread above.
+- The clock latency is folded into the Liberty models, with zero source latency, so they carry r36's tree as it is, including the ``clk_core`` spread above.
 - The LEF is an abstract that blocks Metal1 to TopMetal1 over the whole block, and it holds no antenna values. Your antenna check therefore does not see the gates behind the block's inputs or the drivers behind its outputs, and the GDS must be checked for antennas at the chip level.
 - The IR-drop figures rest on the assumed TopMetal2 straps above. The feed points in the sign-off configuration (184 on VDD, 192 on VSS) were generated for a smaller core, and ``scripts/power_sources.tcl`` run on r28's floorplan, which r30 and r32 share, gives 234 and 208. The analysis therefore left the easternmost TopMetal1 straps and the top VDD row unfed, so its figures err high, not low.
-- Power (62.1 mW in run r33) is an estimate at the typical corner from the bench's sustained workload, not a worst case.
+- Power (62.3 mW in run r36) is an estimate at the typical corner from the bench's sustained workload, not a worst case.

@@ -6,7 +6,7 @@ It is built in IHP SG13G2 at 125 MHz, with nine SRAM macros, as one flat level.
 
 ![Placement by unit](doc/placed_units_small.png)
 
-The picture is run r32's placement, on commit 47c81d0, with every cell coloured by its unit and the SRAMs outlined (`make unit-image`, which wrote it and `doc/placed_units.png` at full size). Flops carry their unit in their names, each logic gate takes the unit of the nearest flop it feeds, and buffers added by the flow are grey. The routed layout of run r33 is `doc/routed.png` (`make routed-image`), and r28's placement with its Metal4 and TopMetal1 layers `doc/placed.png` (`make placed-image`).
+The picture is run r36's placement, on commit 2664c13, with every cell coloured by its unit and the SRAMs outlined (`make unit-image`, which wrote it and `doc/placed_units.png` at full size). Flops carry their unit in their names, each logic gate takes the unit of the nearest flop it feeds, and buffers added by the flow are grey. The routed layout of run r36 is `doc/routed.png` (`make routed-image`), and r28's placement with its Metal4 and TopMetal1 layers `doc/placed.png` (`make placed-image`).
 
 ## Release 1.0
 
@@ -37,46 +37,53 @@ Three faults of the RTL are mended, each with bench cases that fail on the RTL o
 
 The constraints now time every path between `clk_core` and `clk_cfg` for setup and hold in shift and capture, where both clocks run at 40 ns with one waveform, and time `scan_en` from its port in capture mode with the scan ports' 10 ns budget. The flow keeps hold on the crossings, so that its repair meets capture's. Run r35 judged both at the clock tree on the RTL of release 1.0: the crossings meet hold by 0.03 ns at the fast corner after the tree's hold repair, and `scan_en` meets setup by 20.7 ns and hold by 0.41 ns (`runs/r35_test_mode_timing.rst`).
 
-These changes alter the RTL and the constraints of the layout, so every layout figure in the table below is r33's, on the RTL of release 1.0.
-Run r36, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 2664c13 into an empty build folder, lays out the present RTL and constraints. It was in detailed routing when this was written. Its placement reads -0.635 ns at the slow corner (`make placed-timing`, TNS -75.9 ns over 331 endpoints), against -0.486 ns for release 1.0's RTL (r32), with placed utilization 52.5% (`make check-floorplan`). The aligner's walk still ends the worst paths (-0.635 ns into `live`, -0.378 ns into the item count `items0`), and the framer's walk from the intake's start-state select `seg_restore` now follows at -0.435 ns, although the framer's RTL is unchanged. Global routing ended without overflow, and its setup repair took the worst path from -1.964 to -1.240 ns (r32, on release 1.0's RTL: -1.322 to -0.949 ns), so the mended RTL is likely to sign off about 0.3 ns further from setup than r33's -0.721 ns. No figure beyond global routing is on record yet.
+Run r36 lays out the present RTL and constraints (`runs/r36_mended_rtl.rst`): `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 2664c13 into an empty build folder. The working session stopped it in detailed routing, and the same command in the same build folder went on from global routing's database. The layout figures in the table below are r36's unless marked r33.
+
+**The present RTL is not signed off.**
+The base ends `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack` (`runs/r36/signoff_dpi.txt`), and the second revision `SIGNOFF OPEN dpi_eco (not signed off): 28 passed; open: rtl, slack` with sign-off's frozen check passing (`runs/r36/signoff_dpi_eco.txt`). Both are open on the same items:
+
+- Setup at the slow corner misses by 0.998 ns over 584 of 18,358 endpoints (TNS -234.6 ns), against 0.721 ns over 226 on release 1.0's RTL (r33). The worst path is the aligner's walk as before, from a history byte flag through the four byte lanes, now into the live phase register `live` as well as the item count. The mended RTL placed 0.15 ns further from setup (-0.635 against -0.486 ns), and global routing's repair left -1.240 ns against -0.949 ns. Typical and fast corners (+2.213 and +2.772 ns), hold (+0.092 ns at the fast corner), recovery and removal are met.
+- The test modes' timing is met on the routed layout: in shift and capture, where every crossing is now timed for hold and `scan_en` is timed from its port, setup is met by 2.875 ns and hold by 0.092 ns at worst over all paths.
+- Sign-off's rtl check reports 872 of 8,843 registers as differing, after 41 registers of the RTL and 31 of the netlist find no partner, as it did on r33's netlist. `make lockstep` on r36's synthesized netlist stands in and passes: 8,812 registers paired by name, every one equal to its RTL register once both are set, and equal outputs in 12 of 12 bench runs.
+- The own clock check fails at the slow corner: clk_core skew is 0.794 ns against 0.6 (0.564 typical, 0.414 fast), from `u_carry3`'s SRAM clock pin to a register-port register. Every SRAM now leads its read flops by 0.326 to 0.451 ns, `u_req` included, which missed by 0.122 ns in r33.
 
 ## Targets and results
 
-Figures marked r33 come from run r33, the release run described above (`runs/r33_release_run.rst`); `runs/signoff.csv` holds its sign-off figures for both revisions. Figures marked r32 come from run r32 (`runs/r32_forced_phase.rst`), on the same RTL and, up to its routed ECO, the same flow, which is not a clean-checkout run of one commit. Figures marked r30 come from the same command with the flow of commit f6473d3 and the RTL of commit ad56547 (`runs/r30_corner_wires.rst`), r28 on commit ef61b40 (`runs/r28_buffer_removal.rst`) and r26 on commit 12ab388.
+Figures marked r36 come from run r36 on the present RTL and constraints (`runs/r36_mended_rtl.rst`); `runs/signoff.csv` holds its sign-off figures for both revisions. Figures marked r33 come from run r33, the release run of release 1.0 described above (`runs/r33_release_run.rst`). Figures marked r32 come from run r32 (`runs/r32_forced_phase.rst`), on release 1.0's RTL and, up to its routed ECO, the same flow, which is not a clean-checkout run of one commit. Figures marked r30 come from the same command with the flow of commit f6473d3 and the RTL of commit ad56547 (`runs/r30_corner_wires.rst`), r28 on commit ef61b40 (`runs/r28_buffer_removal.rst`) and r26 on commit 12ab388.
 
 | Target | Limit | Base revision | Run, commit, command | ECO revision |
 |---|---|---|---|---|
-| Decoder stall cycles within a segment | 0 | 0 | r26, 12ab388, bench run `workload` (goals) | same RTL as the base |
-| Decoder idle cycles between segments | at most 2 | 2 | r26, 12ab388, bench run `workload` (goals) | same RTL as the base |
-| Verdict latency from a segment's last word | at most 12 cycles | 12, the highest over every segment with nothing queued in all twelve runs (11 or 12 per run); 13 before commit 47bd48e | `make function` on commit 2664c13 (`bench_max_verdict_latency_cycles`) | same RTL as the base |
-| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items on r33's final netlist, of the RTL of release 1.0 | `make function` on commit 2664c13; r33 gatesim | as the base |
-| Line and branch coverage | 90% | 99.3% of lines, 98.2% of branches | `make function` on commit 2664c13 | same RTL as the base |
-| Mutants caught, whole design / control logic | 85% / 70% | 100% (30 of 30) / 100% (20 of 20); a draw on the RTL before the count flags left one survivor, bit 1 of the held `SESSION` write's countdown held at 0, which bench run `race` now catches; r25's draw on earlier RTL left one | `make function` on commit 2664c13 | same RTL as the base |
-| Logic cells, without buffers and ties | about 46,500 (plan, Size) | 46,829 (99,398 with buffers and ties) | r33, size (ceiling 93,000) | as the base |
-| Utilization, cells and SRAMs over the core | 52% +- 1 at placement | 53.4% placed, 57.0% routed (release 1.0); 52.4% placed with shared tie cells; 52.5% placed on the present RTL | r33, `make check-floorplan`, `make check-final`; r34's placement on commit 5c9dc6f; r36's placement on commit 2664c13 | as the base (110 cells changed) |
-| SRAM gaps (well spacing NW.b1) | at least 1.8 um | met at every SRAM | r33, `make check-final` | as the base |
-| SRAM read flops beside their DOUT pins | at most 100 um | met at every pin; r28: 10 pins over, 513 to 890 um | r33, `make check-floorplan`, `make check-final` | as the base |
-| Scan chains | 8 on clk_core within 10%, 1 on clk_cfg | balanced within 10%; every chain shifts | r33, `make check-final`, `make scan-shift-final` | as the base |
-| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.635 ns at sign-off's capacitance, TNS -75.9 ns, 331 endpoints, on the present RTL (r36); release 1.0's RTL: -0.486 ns, TNS -11.7 ns, 80 endpoints (r32; r33 repeats its placement, -0.49 ns by placement's own report); r30: -1.034 ns, TNS -294.6 ns | r36, r32 and r30, `make placed-timing` | as the base |
-| Setup, func mode, slow / typical / fast | met | -0.721 ns (226 of 18,305 endpoints, TNS -70.1 ns) / +2.120 / +2.755 ns; r32: -0.721 ns (224); r30: -1.197 ns (859) | r33, slack | -0.721 ns (226 endpoints, TNS -70.1 ns) / +1.340 / +2.089 ns; the verdict ports, which r32's revision took to -0.515 ns in its hold repair, meet |
-| Setup, shift and capture modes | met | met (+1.548 ns) | r33, slack | met (+1.548 ns) |
-| Hold, every mode and corner | met | met (+0.093 ns at the fast corner; r32: +0.021 ns) | r33, slack | met (+0.093 ns) |
-| Recovery and removal, every mode | met | met | r33, slack | met |
-| clk_core mean insertion delay, slow corner | 2.7 +/- 0.15 ns | 2.748 ns (clk_cfg 2.722 ns) | r33, `make check-clock` | the base's tree, held |
-| Skew over every flop and SRAM clock pin | at most 0.6 ns | 0.858 / 0.566 / 0.400 ns slow / typical / fast, from `u_ctx_seq`'s clock pin to a policy queue register; r32: 0.845 / 0.560 / 0.398 ns | r33, `make check-clock` | the base's tree, held |
-| SRAM clock lead over its read flops, slow corner | at least 0.2 ns | eight of nine met (0.288 to 0.519 ns); `u_req` 0.078 ns | r33, `make check-clock` | the base's tree, held |
-| Register clock slew, typical corner | at most 150 ps | 53 ps; port registers within 0.169 ns of each other (0.5 allowed) | r33, clocks | 53 ps; port registers within 0.169 ns |
-| Data slew, every corner | at most 0.75 ns (SDC) | met, worst 0.712 ns at the slow corner; r32: 11 pins over, worst 0.861 ns | r33, electrical | met |
-| Capacitance and fanout | Liberty and SDC limits | met | r33, electrical | met |
-| Global route overflow | none | none | r33 | none |
-| Detailed route violations | none | none, and sign-off's routing check passes | r33, routing | none |
-| Static IR drop per rail | at most 3% | 0.103% and 0.123% (1.23 and 1.48 mV) | r33, ir | passes |
-| Power, sustained workload | reported | 62.1 mW, of which the clock 33.7 mW | r33, power | as the base |
-| Antenna rule | clean | clean | r33, antenna | clean |
-| DRC / LVS | clean / clean | clean (main rule decks; extra rules not run) / clean | r33, drc, lvs | clean / clean |
-| Final netlist against the RTL | proved | sign-off's rtl check reports 859 of 8,818 registers as differing after 37 found no partner, a fault of the tool (`runs/rtl_check.rst`); equiv proves the final netlist equal to the synthesized one, the gate-level bench passes, and `make lockstep` finds the synthesized netlist equal to the RTL in all twelve bench runs | r33, rtl, equiv, gatesim; `make lockstep` on r32's synthesized netlist, which r33's equals | as the base |
-| Instances added or moved by the ECO | at most 5% | | | 0.126% by sign-off's count, with 32 cells added, 1 resized and 66 moved; 110 of 77,079, 0.14% (`make check-eco`), r33 |
-| Clock cells, flops, SRAMs, grid and pins but `ev_*` unchanged by the ECO | unchanged | | | unchanged: 3,912 clock cells at their sites, 8,811 flops, the grid's 61,824 shapes and 222 pins (`make check-eco`), and sign-off's frozen check passes (r33) |
+| Decoder stall cycles within a segment | 0 | 0 | r36, 2664c13, bench run `workload` (goals) | same RTL as the base |
+| Decoder idle cycles between segments | at most 2 | 2 | r36, 2664c13, bench run `workload` (goals) | same RTL as the base |
+| Verdict latency from a segment's last word | at most 12 cycles | 12, the highest over every segment with nothing queued in all twelve runs (11 or 12 per run); 13 before commit 47bd48e | `make function` on commit 2664c13 and r36 (`bench_max_verdict_latency_cycles`) | same RTL as the base |
+| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items on r36's final netlist | `make function` on commit 2664c13; r36 gatesim | as the base |
+| Line and branch coverage | 90% | 99.3% of lines, 98.2% of branches | `make function` on commit 2664c13; r36 | same RTL as the base |
+| Mutants caught, whole design / control logic | 85% / 70% | 100% (30 of 30) / 100% (20 of 20); a draw on the RTL before the count flags left one survivor, bit 1 of the held `SESSION` write's countdown held at 0, which bench run `race` now catches; r25's draw on earlier RTL left one | `make function` on commit 2664c13; r36 | same RTL as the base |
+| Logic cells, without buffers and ties | about 46,500 (plan, Size) | 46,780 (99,305 with buffers and ties); r33: 46,829 | r36, size (ceiling 93,000) | as the base |
+| Utilization, cells and SRAMs over the core | 52% +- 1 at placement | 52.5% placed, 55.9% routed; release 1.0: 53.4% placed, 57.0% routed (r33) | r36, `make check-floorplan`, `make check-final` | as the base (85 cells changed) |
+| SRAM gaps (well spacing NW.b1) | at least 1.8 um | met at every SRAM | r36, `make check-final` | as the base |
+| SRAM read flops beside their DOUT pins | at most 100 um | met at every pin, worst 45.0 um; r28: 10 pins over, 513 to 890 um | r36, `make check-final` | as the base |
+| Scan chains | 8 on clk_core within 10%, 1 on clk_cfg | 1,093 or 1,094 flops on each clk_core chain, 90 on clk_cfg; every chain shifts its pattern through | r36, `make check-final`, `make scan-shift-final` | as the base |
+| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.635 ns at sign-off's capacitance, TNS -75.9 ns, 331 endpoints (r36); release 1.0's RTL: -0.486 ns, TNS -11.7 ns, 80 endpoints (r32; r33 repeats its placement, -0.49 ns by placement's own report); r30: -1.034 ns, TNS -294.6 ns | r36, r32 and r30, `make placed-timing` | as the base |
+| Setup, func mode, slow / typical / fast | met | -0.998 ns (584 of 18,358 endpoints, TNS -234.6 ns) / +2.213 / +2.772 ns; release 1.0's RTL: -0.721 ns (226 endpoints, TNS -70.1 ns) / +2.120 / +2.755 ns (r33) | r36, slack | -0.998 ns (584 endpoints, TNS -234.5 ns) / +1.550 / +2.198 ns |
+| Setup, shift and capture modes | met | met (+2.875 ns); r33: +1.548 ns | r36, slack | met (+2.875 ns) |
+| Hold, every mode and corner | met | met (+0.092 ns at the fast corner; r33: +0.093 ns) | r36, slack | met (+0.092 ns) |
+| Recovery and removal, every mode | met | met | r36, slack | met |
+| clk_core mean insertion delay, slow corner | 2.7 +/- 0.15 ns | 2.730 ns (clk_cfg 2.752 ns) | r36, `make check-clock` | the base's tree, held |
+| Skew over every flop and SRAM clock pin | at most 0.6 ns | 0.794 / 0.564 / 0.414 ns slow / typical / fast, from `u_carry3`'s clock pin to a register-port register; r33: 0.858 / 0.566 / 0.400 ns | r36, `make check-clock` | the base's tree, held |
+| SRAM clock lead over its read flops, slow corner | at least 0.2 ns | met at all nine (0.326 to 0.451 ns); r33: `u_req` 0.078 ns | r36, `make check-clock` | the base's tree, held |
+| Register clock slew, typical corner | at most 150 ps | 56 ps; port registers within 0.147 ns of each other (0.5 allowed) | r36, clocks | 56 ps; port registers within 0.146 ns |
+| Data slew, every corner | at most 0.75 ns (SDC) and the pins' Liberty limits | met, worst 0.586 ns at an SRAM data pin, whose limit is 0.595 ns, at the slow corner | r36, electrical | met |
+| Capacitance and fanout | Liberty and SDC limits | met | r36, electrical | met |
+| Global route overflow | none | none | r36 | none |
+| Detailed route violations | none | none, and sign-off's routing check passes | r36, routing | none |
+| Static IR drop per rail | at most 3% | 0.106% and 0.140% (1.27 and 1.69 mV) | r36, ir | 0.106% and 0.140% |
+| Power, sustained workload | reported | 62.3 mW, of which the clock 33.8 mW | r36, power | as the base |
+| Antenna rule | clean | clean | r36, antenna | clean |
+| DRC / LVS | clean / clean | clean (main rule decks; extra rules not run) / clean | r36, drc, lvs | clean / clean |
+| Final netlist against the RTL | proved | sign-off's rtl check reports 872 of 8,843 registers as differing after 41 found no partner, a fault of the tool (`runs/rtl_check.rst`); equiv proves the final netlist equal to the synthesized one, the gate-level bench passes, and `make lockstep` finds the synthesized netlist equal to the RTL in all twelve bench runs | r36, rtl, equiv, gatesim; `make lockstep` on r36's synthesized netlist | as the base (872 of 8,843) |
+| Instances added or moved by the ECO | at most 5% | | | 0.095% by sign-off's count, with 8 cells added and 66 moved; 85 of 70,667, 0.12%, counting also 11 antenna diodes that the ECO's routing added (`make check-eco`), r36 |
+| Clock cells, flops, SRAMs, grid and pins but `ev_*` unchanged by the ECO | unchanged | | | unchanged: 4,190 clock cells, 8,838 flops, the grid's 61,824 shapes and 222 pins (`make check-eco`), and sign-off's frozen check passes (r36) |
 
 No figure comes from a hierarchy. The design is one flat level, so sign-off's own timing is the flat timing.
 The plan's size is now the measured count, about 46,500 logic cells with `COLLISION_DEPTH` at 8, because its first estimate of 31,000 left out the aligner's walk over four start lanes (`doc/plan.rst`, Size), so size is no longer an open item. The locked limits still set `cells = 62000`, noted as twice the planned 31,000, which sign-off reads as the planned size and allows 1.5 times, so its size check passes up to 93,000 logic cells.
@@ -87,24 +94,24 @@ The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as the r
 Closed:
 - The interface specification and design plan, the reference model and its cases, the two Murphi models (`make model`, outside CI), the RTL of every unit at full size, and the self-checking testbench, with a bench case for every counterexample of the two models and the verdict latency checked in every run.
 - The function checks: bench, coverage and mutants pass in CI, and so does the proof of the aligner's count flag functions (`make prove-flags`). The verdict latency is 12 cycles at most over every segment of the twelve runs.
-- The flow to GDS as run in r33: synthesis, floorplan, scan replacement and stitching, placement and repair, the clock tree, global and detailed routing, a scripted ECO on the routed database, fill, and the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC), for both revisions.
-- A complete sign-off report of each revision (r33, `runs/r33/`): `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack`, and `SIGNOFF OPEN dpi_eco (not signed off): 28 passed; open: rtl, slack`, with the frozen check passing. These checks pass: design, size, bench, structure, crossings, equiv, coverage, placement, antenna, grid, gatesim, parasitics, electrical, corners, macros, power, mutants, constrained, exceptions, sdc, routing, ir, lvs, drc, clocks, goals and faults.
-- Hold, recovery and removal in every mode, setup at the typical and fast corners and in the test modes, data and register clock slew, capacitance, fanout and port-register skew (r33). Data slew closed in r33: the routed ECO's hold step first buffers the nets that the slew step's routing left over the limit (14 nets).
-- The flow's wire model: estimates, extraction, the ECO and the views read each corner at sign-off's capacitance (r30, r32, r33).
-- The own checks: scan shift through every chain and the four-state check after reset pass on the routed database, and so do the floorplan and scan targets, the read flop distance included, but for utilization. Each check was seen to fail on a planted fault (`runs/runs.rst`).
+- The flow to GDS as run in r36: synthesis, floorplan, scan replacement and stitching, placement and repair, the clock tree, global and detailed routing, a scripted ECO on the routed database, fill, and the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC), for both revisions.
+- A complete sign-off report of each revision on the present RTL (r36, `runs/r36/`): `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack`, and `SIGNOFF OPEN dpi_eco (not signed off): 28 passed; open: rtl, slack`, with the frozen check passing. These checks pass in the base: design, size, bench, structure, crossings, equiv, coverage, placement, antenna, grid, gatesim, parasitics, electrical, corners, macros, power, mutants, constrained, exceptions, sdc, routing, ir, lvs, drc, clocks, goals and faults.
+- Hold, recovery and removal in every mode, setup at the typical and fast corners and in the test modes, data and register clock slew, capacitance, fanout and port-register skew (r36).
+- The test modes' timing: every crossing is timed for setup and hold in shift and capture, and `scan_en` from its port in capture, and both are met on the routed layout (r36).
+- The SRAM clock leads: all nine lead their read flops by 0.326 to 0.451 ns (r36).
+- The flow's wire model: estimates, extraction, the ECO and the views read each corner at sign-off's capacitance (r30, r32, r33, r36).
+- The own checks: scan shift through every chain and the four-state check after reset pass on the routed database, and so do the floorplan and scan targets, the read flop distance and utilization included. Each check was seen to fail on a planted fault (`runs/runs.rst`).
 - Findings M1 and M2 of the protocol models, in the RTL and the bench. Run `epoch` (`make bench-epoch`) checks counterexamples C1 and C2 against the message model's rule and passes.
 - A malformed session-direction stays denied until its `SEQ` is written, also after an unblock (bench run `race`).
-- The test modes' timing: every crossing is timed for setup and hold in shift and capture, and `scan_en` from its port in capture, met at the clock tree in r35; their signed-off figures wait for r36.
 - Lengths and counts up to 2^24 - 1, the largest that the interface specification supports. The aligner marks a count of 2^24 or more with a flag of its own instead of the saturated value 0xFFFFFF, which is also the count 2^24 - 1, beside every count it holds: the open field's bytes and the items, call arguments and array elements left. The open field's count is 28 bits wide, so an array of a fixed-size type or its dimensions is skipped as one field of up to (2^24 - 1) * 16 bytes. A Write whose ByteString value has 16,777,215 bytes, sent whole, is allowed, and one of 2^24 bytes is malformed at its end (`make bench-limit` on commits f9f0a09 and e27923b, 8,389,855 cycles, outside the twelve runs). Calls with 2^24 - 1 arguments of one byte and with 2^24 - 1 CallMethodRequests, and Writes with 2^24 - 1 LocalizedText array elements, with 2^23 Int16 array elements and with array dimensions of 2^24 + 4,096 bytes, each sent whole, are allowed, and a Call with 2^24 arguments is malformed at its end (`make bench-counts` on commit 69a829c, 54,977,511 cycles, outside the twelve runs). The `opcua` case checks 2^24 - 1, 2^24 and two larger values of lengths and of every count kind, and byte counts of arrays and dimensions just below, at and above 2^24, in messages that end early.
-- The second revision's I/O as a scripted ECO on the routed base, its views and pin tables, and its own limits: frozen clock tree, logic, outline and pins but `ev_*`, and 0.14% of cells added or moved (r33).
+- The second revision's I/O as a scripted ECO on the routed base, its views and pin tables, and its own limits: frozen clock tree, logic, outline and pins but `ev_*`, and 0.12% of cells added or moved (r36).
 - Size: the plan now states the measured 46,474 logic cells (r26) as about 46,500.
-- Utilization at placement: 52.4% against 52% +- 1 with shared tie cells (r34's placement and CI's, commit 5c9dc6f; release 1.0 placed at 53.4%). Its routed figure waits for r36.
+- Utilization at placement: 52.5% against 52% +- 1 with shared tie cells (r36, commit 2664c13; release 1.0 placed at 53.4%).
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- The layout of the present RTL and constraints: run r36 had started when this was written, so the mends and constraint changes since release 1.0 have no routed or signed-off figure yet, and every layout figure here is r33's, on the RTL of release 1.0.
-- Setup at the slow corner: -0.721 ns signed off, TNS -70.1 ns over 226 endpoints, in the aligner's walk from a history byte flag through the four byte lanes into the item count (r33, as r32; r30: -1.197 ns over 859). It placed at -0.486 ns against the target of -0.40 ns and read -0.834 ns routed before the ECO (r32). Two further restructures of the walk, a pending item decrement and the denial registered in parts, shortened the aligner alone from 5.229 to 4.881 ns but showed no gain at placement, and are not adopted (`runs/walk_depth.rst`). A second setup round in the routed ECO gained 0.01 ns on a copy of r32's database and is not kept (`runs/r33_release_run.rst`).
-- Clock skew at the slow corner, 0.858 ns against 0.6 (r33; 0.566 typical, 0.400 fast), from `u_ctx_seq`'s SRAM clock pin, which leads its read flops by 0.519 ns, to a policy queue register behind pads of the post-tree balance. The registers alone span 0.48 ns, so with leads of 0.2 ns the skew would fit; the leads run from 0.288 to 0.519 ns. `u_req`'s clock leads its read flops by 0.078 ns against 0.2, because the routed ECO found every earlier net crossing an SRAM.
-- Sign-off's rtl check reports 859 registers as differing after 37 found no partner, on r33's final netlist, as on r32's and r30's and on r32's synthesized one; sign-off 1.6d gives the same answer, in 13 minutes on r32's final database against 72 with the earlier version. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r32's synthesized netlist, which r33's equals, equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`). `make lockstep` stands in for the check.
+- Setup at the slow corner: -0.998 ns signed off, TNS -234.6 ns over 584 endpoints, in the aligner's walk from a history byte flag through the four byte lanes into the live phase and item count registers (r36; release 1.0's RTL: -0.721 ns over 226 in r33). The mends since release 1.0 widen the aligner's counts, and the present RTL placed at -0.635 ns against the target of -0.40 ns (release 1.0's: -0.486 ns). Two further restructures of the walk, a pending item decrement and the denial registered in parts, shortened the aligner alone from 5.229 to 4.881 ns on earlier RTL but showed no gain at placement, and are not adopted (`runs/walk_depth.rst`). A second setup round in the routed ECO gained 0.01 ns on a copy of r32's database and is not kept (`runs/r33_release_run.rst`).
+- Clock skew at the slow corner, 0.794 ns against 0.6 (r36; 0.564 typical, 0.414 fast), from `u_carry3`'s SRAM clock pin at 2.189 ns, which leads its read flops by 0.417 ns, to a register-port register at 2.983 ns. The SRAM leads that the design step sets, 0.326 to 0.451 ns, are more than the 0.2 ns needed, and take most of the spread.
+- Sign-off's rtl check reports 872 registers as differing after 41 found no partner, on r36's final netlist, as it did on r33's, r32's and r30's and on r32's synthesized one. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r36's synthesized netlist equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`, `runs/r36_mended_rtl.rst`). `make lockstep` stands in for the check.
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to the RTL of commit ef61b40 fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
 
 ## Documents
@@ -115,6 +122,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `doc/models.rst`: the Murphi models, what they check and what they found.
 - `runs/runs.rst`: the table of flow runs, with a record of each run that decided something.
+- `runs/r36/`: the outputs of run r36's sign-off runs, own checks and lockstep bench, as they came.
 - `runs/r33/`: the outputs of release 1.0's sign-off runs and own checks, as they came.
 - `runs/history.rst`: placed and routed timing from r16 to r28, and the RTL changes since freeze.
 
@@ -149,7 +157,7 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make eco-views` / `make pin-tables` | the second revision's views in `build/views/eco`, and the pin table of each revision (`dpi_pins.csv`) |
 | `make check-eco` / `make check-eco-fault` | holds the ECO database to its limits against the base / sees the check fail on a copy with one clock buffer moved |
 | `make eco-timing` | worst setup and hold of the intake, verdict and event ports of both revisions, at each corner |
-| `make signoff` | the flow from a clean checkout to GDS and the views of both revisions, then the base's sign-off beside the second revision's ECO, views, the own checks and its sign-off (`THREADS` for sign-off, `FLOW_THREADS`, default 8, for every flow step). Run r33's stages took 8 minutes for synthesis, 35 for placement, 15 for the tree, 60 for global routing, 136 for detailed routing at eight threads beside other runs, about 54, 45 and 45 for the routed ECO's three steps, 10 for the finish, 42 for the base's sign-off and about 100 for the second revision's ECO, views, the own checks and its sign-off beside it, so a whole run took about nine hours beside other runs |
+| `make signoff` | the flow from a clean checkout to GDS and the views of both revisions, then the base's sign-off beside the second revision's ECO, views, the own checks and its sign-off (`THREADS` for sign-off, `FLOW_THREADS`, default 8, for every flow step). Run r36's stages took 5 minutes for synthesis, 39 for placement, 13 for the tree, 35 for global routing, 84 for detailed routing, 38, 52 and 37 for the routed ECO's three steps, 8 for the finish and 50 for the base's sign-off, with the second revision's ECO and views beside it, and about 40 for the second revision's sign-off after them, so a whole run takes about seven hours at eight threads |
 | `make model` | the Murphi models of the messages and the pipeline (needs rumur) |
 
-Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. All nine steps passed together on commit ade3db2, in a clean clone with no HOME set, in 3,443 s (placement 2,458 s at eight threads), beside flow run r33. Later commits up to release 1.0 change records and documents only. After it, the shared tie cells change the placement: all nine steps passed on commit 5c9dc6f, which holds them, in a clean clone with no HOME set, in 3,723 s (placement 2,663 s at eight threads) beside run r34 and the release runs. The mends and constraint changes since release 1.0 change the RTL, the bench, the cases and the constraints: all nine steps passed on commit f344ce7, whose code is that of commit 2664c13 (run r36), in a clean clone with no HOME set, in 3,793 s (placement 2,955 s at eight threads, placed utilization 52.5%) beside run r36, and the commits after it change records and documents only.
+Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. All nine steps passed together on commit ade3db2, in a clean clone with no HOME set, in 3,443 s (placement 2,458 s at eight threads), beside flow run r33. Later commits up to release 1.0 change records and documents only. After it, the shared tie cells change the placement: all nine steps passed on commit 5c9dc6f, which holds them, in a clean clone with no HOME set, in 3,723 s (placement 2,663 s at eight threads) beside run r34 and the release runs. The mends and constraint changes since release 1.0 change the RTL, the bench, the cases and the constraints: all nine steps passed on commit f344ce7, whose code is that of commit 2664c13 (run r36), in a clean clone with no HOME set, in 3,793 s (placement 2,955 s at eight threads, placed utilization 52.5%) beside run r36, and the commits after it change records and documents only. At its landing, CI passed all nine steps on commit 14867fc, which holds that code, in 3,947 s.
