@@ -110,7 +110,7 @@ Closed:
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 - Setup at the slow corner: -0.998 ns signed off, TNS -234.6 ns over 584 endpoints, in the aligner's walk from a history byte flag through the four byte lanes into the live phase and item count registers (r36; release 1.0's RTL: -0.721 ns over 226 in r33). The mends since release 1.0 widen the aligner's counts, and the present RTL placed at -0.635 ns against the target of -0.40 ns (release 1.0's: -0.486 ns). Two further restructures of the walk, a pending item decrement and the denial registered in parts, shortened the aligner alone from 5.229 to 4.881 ns on earlier RTL but showed no gain at placement, and are not adopted (`runs/walk_depth.rst`). A second setup round in the routed ECO gained 0.01 ns on a copy of r32's database and is not kept (`runs/r33_release_run.rst`).
-- Clock skew at the slow corner, 0.794 ns against 0.6 (r36; 0.564 typical, 0.414 fast), from `u_carry3`'s SRAM clock pin at 2.189 ns, which leads its read flops by 0.417 ns, to a register-port register at 2.983 ns. The SRAM leads that the design step sets, 0.326 to 0.451 ns, are more than the 0.2 ns needed, and take most of the spread.
+- Clock skew at the slow corner, 0.794 ns against 0.6 (r36; 0.564 typical, 0.414 fast), from `u_carry3`'s SRAM clock pin at 2.189 ns, which leads its read flops by 0.417 ns, to a register-port register at 2.983 ns. The earliest sink is an SRAM clock pin that the routed ECO's design step sets early for its lead (0.326 to 0.451 ns over the nine, against the 0.2 ns needed); the registers' own spread was not measured apart in r36 (0.48 ns in r33).
 - Sign-off's rtl check reports 872 registers as differing after 41 found no partner, on r36's final netlist, as it did on r33's, r32's and r30's and on r32's synthesized one. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r36's synthesized netlist equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`, `runs/r36_mended_rtl.rst`). `make lockstep` stands in for the check.
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to the RTL of commit ef61b40 fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
 
