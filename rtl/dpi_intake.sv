@@ -73,6 +73,8 @@ module dpi_intake
 );
 
   localparam int DEPTH = 5;
+  // cycles of denials that a held SESSION write looks back on when it reaches the core
+  localparam int RECENT = 16;
 
   // ------------------------------------------------------------------
   // Declarations
@@ -567,12 +569,47 @@ module dpi_intake
   end
 
   // A denial of the write's session-direction made while it waits keeps its
-  // bit, because software has not seen it.
+  // bit, because software has not seen it. The write waits from the cycle in
+  // which cfg_req rises, but reaches this side at ctx_req, up to RECENT
+  // cycles later, so the denials of the last RECENT cycles and of the
+  // ctx_req cycle itself are kept in a short history and matched against the
+  // written session when it arrives.
+  logic [RECENT-1:0] recent_valid;
+  logic [7:0]        recent_sd [RECENT];
+  logic [1:0]        recent_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_valid <= '0;
+    end else begin
+      recent_valid <= {recent_valid[RECENT-2:0], pend_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_sd[0] <= pend_sd;
+    for (int k = 1; k < RECENT; k++) begin
+      recent_sd[k] <= recent_sd[k-1];
+    end
+  end
+
+  always_comb begin
+    recent_hit = '0;
+    if (pend_valid && pend_sd[7:1] == ctx_index[6:0]) begin
+      recent_hit[pend_sd[0]] = 1'b1;
+    end
+    for (int k = 0; k < RECENT; k++) begin
+      if (recent_valid[k] && recent_sd[k][7:1] == ctx_index[6:0]) begin
+        recent_hit[recent_sd[k][0]] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_cancel <= '0;
     end else if (ctx_req) begin
-      write_cancel <= '0;
+      write_cancel <= recent_hit;
     end else if (pend_valid && pend_sd[7:1] == op_index[6:0]) begin
       write_cancel[pend_sd[0]] <= 1'b1;
     end
