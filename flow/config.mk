@@ -105,6 +105,8 @@ export POST_CTS_TCL = $(DPI_FLOW)/cts_post.tcl
 # Design and timing repair on the global routes, with the wires' corner
 # figures
 export SKIP_INCREMENTAL_REPAIR ?= 0
+export PRE_GLOBAL_ROUTE_TCL = $(DPI_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DPI_FLOW)/grt_post.tcl
 
 # Fill
 # Decap cells stay out of the fill, which is placed after detailed routing.
