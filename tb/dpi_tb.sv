@@ -75,6 +75,9 @@ module dpi_tb;
   localparam int WATCHDOG_LIMIT = 20000;
   localparam real CFG_PERIOD_NS = 20.0;
 
+  // cycles of denials that the intake keeps for a SESSION write crossing to the core
+  localparam int RECENT = 16;
+
   // checker modes
   localparam int MODE_CASE   = 0;
   localparam int MODE_QUEUE  = 1;
@@ -92,6 +95,7 @@ module dpi_tb;
   int          spacing = 0;
   int          saturate_from = -1;
   int          latency_limit = 12;
+  int          crossing_limit = RECENT;
   longint      max_cycles = 20000000;
   bit          workload = 0;
   bit          verbose = 0;
@@ -635,6 +639,7 @@ module dpi_tb;
   bit          cfg_dropped[int];
   realtime     cfg_req_time[int];
   realtime     cfg_ack_time[int];
+  bit          cfg_back_to_back[int];
   int          cfg_verdicts_at_req[int];
   int          cfg_firsts_at_ack[int];
 
@@ -643,6 +648,8 @@ module dpi_tb;
   end
 
   function automatic void cfg_step();
+    bit released = 1'b0;
+
     // drive the register-port reset, on request in a cycle with cfg_ack high
     if (cfg_reset_on_ack && cfg_busy && cfg_ack === 1'b1) begin
       cfg_reset_on_ack = 1'b0;
@@ -700,6 +707,7 @@ module dpi_tb;
     end else if (cfg_busy && cfg_acked) begin
       cfg_busy = 1'b0;
       cfg_acked = 1'b0;
+      released = 1'b1;
     end
 
     // present the next access
@@ -712,6 +720,7 @@ module dpi_tb;
         cfg_addr = cfg_current.addr;
         cfg_wdata = cfg_current.we ? cfg_current.wdata : 32'h0;
         cfg_req_time[cfg_current.id] = $realtime;
+        cfg_back_to_back[cfg_current.id] = released;
         cfg_verdicts_at_req[cfg_current.id] = verdicts;
       end else begin
         cfg_req = 1'b0;
@@ -766,6 +775,65 @@ module dpi_tb;
       fail($sformatf("counter %0d read %0d under traffic, expected the model's value after verdict %0d to %0d (%0d to %0d)",
                      n, value, low, high, expect_cnt[low * NUM_COUNTERS + n], expect_cnt[high * NUM_COUNTERS + n]));
     peeks_checked++;
+  endfunction
+
+  // SESSION and SEQ accesses reach the intake through ctx_req
+
+  bit          core_held = 1'b1;
+  realtime     core_ready_time = 0.0;
+  int          crossing_min[2] = '{1 << 30, 1 << 30};
+  int          crossing_max[2] = '{0, 0};
+  int          crossing_count[2] = '{0, 0};
+  int          crossing_unmatched = 0;
+
+  // count the core rising edges up to a time
+  function automatic longint core_edges(realtime t);
+    return longint'($floor((t - period_ns / 2.0) / period_ns)) + 1;
+  endfunction
+
+  // The intake matches a SESSION write against the denials of the RECENT cycles before
+  // ctx_req, so every access must reach ctx_req within that many cycles of cfg_req. An access
+  // held by a core reset or the sweep counts from the cycle in which the sweep ended.
+  function automatic void crossing_step(logic init_done, logic ctx_req, logic [13:0] addr, logic we,
+                                        logic [31:0] wdata);
+    realtime rise = $realtime - period_ns / 2.0;
+    realtime start;
+    int      cycles;
+    int      kind;
+    string   name;
+
+    if (failed) return;
+    if (init_done !== 1'b1) begin
+      core_held = 1'b1;
+    end else if (core_held) begin
+      core_held = 1'b0;
+      core_ready_time = rise;
+    end
+    if (ctx_req !== 1'b1) return;
+
+    // take the access on the port, unless a register-port reset dropped it
+    if (!cfg_busy || cfg_current.addr[15:2] != addr || cfg_current.we != we ||
+        (we && cfg_current.wdata != wdata)) begin
+      crossing_unmatched++;
+      return;
+    end
+
+    // count the cycles from cfg_req, or from the end of the sweep
+    start = cfg_req_time[cfg_current.id];
+    if (core_ready_time > start) start = core_ready_time;
+    cycles = int'(core_edges(rise) - core_edges(start));
+    kind = cfg_back_to_back[cfg_current.id] ? 1 : 0;
+    if (cycles < crossing_min[kind]) crossing_min[kind] = cycles;
+    if (cycles > crossing_max[kind]) crossing_max[kind] = cycles;
+    crossing_count[kind]++;
+    if (cfg_current.we) name = "write";
+    else name = "read";
+    if (verbose)
+      $display("[%s] %s %0d to %h reached ctx_req %0d cycles after cfg_req%s", now(), name, cfg_current.id,
+               cfg_current.addr, cycles, kind == 1 ? string'(", back to back") : string'(""));
+    if (cycles > crossing_limit)
+      fail($sformatf("%s access %0d to %h reached ctx_req %0d core cycles after cfg_req rose, expected at most %0d",
+                     name, cfg_current.id, cfg_current.addr, cycles, crossing_limit));
   endfunction
 
   typedef logic [7:0] bytes_t[$];
@@ -2978,6 +3046,7 @@ module dpi_tb;
     if (!$value$plusargs("spacing=%d", spacing)) spacing = 0;
     if (!$value$plusargs("saturate_from=%d", saturate_from)) saturate_from = -1;
     if (!$value$plusargs("latency_limit=%d", latency_limit)) latency_limit = 12;
+    if (!$value$plusargs("crossing_limit=%d", crossing_limit)) crossing_limit = RECENT;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     verbose = $test$plusargs("verbose");
     rng_state = 32'(seed) * 32'h9E37_79B1 + 32'h7F4A_7C15;
@@ -3018,6 +3087,18 @@ module dpi_tb;
       if (latency_max > latency_limit)
         fail($sformatf("verdict latency %0d cycles with nothing queued, expected at most %0d", latency_max, latency_limit));
     end
+    // crossing of SESSION and SEQ accesses, whatever the run
+    if (crossing_count[0] > 0)
+      $display("[%s] %s: %0d SESSION and SEQ accesses reached ctx_req %0d to %0d cycles after cfg_req rose, limit %0d",
+               now(), test_name, crossing_count[0], crossing_min[0], crossing_max[0], crossing_limit);
+    if (crossing_count[1] > 0)
+      $display("[%s] %s: %0d more, presented in the cycle after the previous acknowledge, reached it %0d to %0d cycles after",
+               now(), test_name, crossing_count[1], crossing_min[1], crossing_max[1]);
+    if (crossing_unmatched > 0)
+      $display("[%s] %s: %0d reached it after a register-port reset dropped them, not timed", now(), test_name,
+               crossing_unmatched);
+    if (crossing_count[0] + crossing_count[1] > 0)
+      $display("FIGURE crossing_cycles %0d", crossing_max[0] > crossing_max[1] ? crossing_max[0] : crossing_max[1]);
     if (workload) begin
       $display("[%s] %s: in_tready fell for at most %0d consecutive cycles while in_tvalid was high", now(), test_name,
                refused_max);
@@ -3031,3 +3112,18 @@ module dpi_tb;
   end
 
 endmodule
+
+// The probe is bound to the register port rather than reached through dut, so that the
+// bench also builds around the lockstep pair, where the RTL sits one level lower.
+module dpi_tb_ctx_probe (
+  input logic        clk,
+  input logic        init_done,
+  input logic        ctx_req,
+  input logic [13:0] access_addr,
+  input logic        access_we,
+  input logic [31:0] access_wdata
+);
+  always @(negedge clk) dpi_tb.crossing_step(init_done, ctx_req, access_addr, access_we, access_wdata);
+endmodule
+
+bind dpi_cfg dpi_tb_ctx_probe u_ctx_probe (.*);
