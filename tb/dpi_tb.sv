@@ -77,6 +77,8 @@ module dpi_tb;
 
   // cycles of denials that the intake keeps for a SESSION write crossing to the core
   localparam int RECENT = 16;
+  // cycles before cfg_req rose in which a denial's verdict can still keep its blocked bit
+  localparam int MARGIN = 11;
 
   // checker modes
   localparam int MODE_CASE   = 0;
@@ -1079,8 +1081,8 @@ module dpi_tb;
       return 2 * session + dir;
     endfunction
 
-    function automatic logic [28:0] s7_key(int db);
-      return {5'b0, 8'h84, 16'(db)};
+    function automatic logic [28:0] s7_key(int db, logic [7:0] area = 8'h84);
+      return {5'b0, area, 16'(db)};
     endfunction
 
     // queue the beats of one segment
@@ -1698,6 +1700,7 @@ module dpi_tb;
       $display("[%s] %s: accesses during the sweep checked", now(), test_name);
 
       meet_block_rewrite();
+      meet_denial_while_crossing();
       meet_block_behind();
 
       // SEQ written while a segment of that session-direction is in flight
@@ -2126,11 +2129,12 @@ module dpi_tb;
     endtask
 
 
-    // S7comm write job of one item of count bytes on area 0x84 of data block db, with a data
-    // block of the given length, which the block does not inspect
-    function automatic bytes_t s7_write_job(logic [15:0] pdu_ref, int db, int count, int length);
+    // S7comm write job of one item of count bytes on an area (0x84 unless given) of data block
+    // db, with a data block of the given length, which the block does not inspect
+    function automatic bytes_t s7_write_job(logic [15:0] pdu_ref, int db, int count, int length,
+                                            logic [7:0] area = 8'h84);
       bytes_t parameters = '{8'h05, 8'h01, 8'h12, 8'h0A, 8'h10, 8'h02, 8'(count >> 8), 8'(count), 8'(db >> 8), 8'(db),
-                             8'h84, 8'h00, 8'h00, 8'h00};
+                             area, 8'h00, 8'h00, 8'h00};
       bytes_t data = '{8'h00, 8'h04, 8'(count >> 5), 8'(count << 3)};
       while (data.size() < length) data.push_back(8'(data.size()));
       return tpkt(s7_pdu(8'h01, pdu_ref, parameters, data));
@@ -2197,6 +2201,112 @@ module dpi_tb;
         $display("[%s] %s: SESSION write from a value read before a denial checked on session %0d (%s)", now(), test_name,
                  session, lane == 0 ? "S7comm" : "OPC UA");
       end
+    endtask
+
+    // Segment A of session 30 ends with the item of a write job on area 0x31, DB 11, which has
+    // no rule, and a SESSION write that clears the blocked bit of direction 0 is presented 0
+    // to 40 cycles after A's first beat. A starts 0 to 2 cycles after the previous access, so
+    // that its verdict meets cfg_req in each cycle of the pattern of five that the two clocks
+    // repeat. B, the 40 data bytes that complete the PDU, follows the acknowledge. A verdict
+    // that leaves in or after the cycle in which cfg_req rose comes while the write crosses to
+    // the core, and must keep the bit, so B is dropped with BLOCKED. A verdict more than MARGIN
+    // cycles before it was seen by software, so the bit is cleared and B is allowed. In
+    // between either may happen, and B's verdict must follow SESSION as read. Each round is
+    // judged from the cycles in which A's verdict left and cfg_req rose, not from its offset.
+    task automatic meet_denial_while_crossing();
+      int          session = 30;
+      logic [15:0] addr = REG_SESSION + 16'(4 * session);
+      bytes_t      message = s7_write_job(16'h0005, 11, 2, 40, 8'h31);
+      logic [63:0] item = ev_word(RSN_NO_RULE, session, 0, 1, s7_key(11, 8'h31), 21'd0);
+      bytes_t      ack_parameters = '{8'h05, 8'h01};
+      bytes_t      ack_data = '{8'hFF};
+      bytes_t      ack = tpkt(s7_pdu(8'h03, 16'h0005, ack_parameters, ack_data));
+      int          kept = 0;
+      int          cleared = 0;
+      int          lead_min = 1 << 30;
+      int          lead_max = -(1 << 30);
+
+      for (int round = 0; round < 123; round++) begin
+        int          delay = round / 41;
+        int          offset = round % 41;
+        string       label = $sformatf("delay %0d, offset %0d", delay, offset);
+        int          first;
+        int          second;
+        int          write;
+        int          lead;
+        logic [31:0] value;
+        logic [31:0] wanted;
+        bit          blocked;
+
+        open_session(session, 1'b0, 1'b0, 32'd1000, 32'd2000);
+        vd_mode = MODE_RECORD;
+        ev_mode = MODE_RECORD;
+        vd_seen_q.delete();
+        ev_seen_q.delete();
+
+        // A, the unblock write offset cycles after its first beat, then B
+        core_cycles(delay);
+        first = send(session, 0, slice(message, 0, 31));
+        wait_first_beats(first + 1);
+        core_cycles(offset);
+        write = cfg_post(1'b1, addr, 32'h01 | SESSION_UNBLOCK0, 32'h0, 32'h0, 1'b0);
+        cfg_wait(write);
+        cfg_read(addr, value);
+        second = send(session, 0, slice(message, 31, 40));
+        drain();
+        vd_mode = MODE_QUEUE;
+        ev_mode = MODE_QUEUE;
+
+        // check A's denial and its event
+        if (vd_seen_q.size() != 2 || ev_seen_q.size() != 1) begin
+          fail($sformatf("%s: %0d verdicts and %0d events, expected 2 and 1", label, vd_seen_q.size(), ev_seen_q.size()));
+          return;
+        end
+        if (vd_seen_q[0].value != vd_word(1'b0, RSN_NO_RULE, session, 0, first))
+          fail($sformatf("%s: verdict of A %s, expected NO_RULE", label, vd_text(vd_seen_q[0].value)));
+        if (ev_seen_q[0].value != item)
+          fail($sformatf("%s: event mismatch: expected %s, got %s", label, ev_text(item), ev_text(ev_seen_q[0].value)));
+
+        // check the bit against the cycles by which A's verdict led cfg_req
+        lead = int'(core_edges(cfg_req_time[write]) - core_edges(vd_seen_q[0].at));
+        if (lead < lead_min) lead_min = lead;
+        if (lead > lead_max) lead_max = lead;
+        if (verbose)
+          $display("[%s] %s: %s, A's verdict %0d cycles before cfg_req, SESSION %0d reads %h", now(), test_name, label,
+                   lead, session, value);
+        if ((value & ~32'h08) != 32'h01)
+          fail($sformatf("%s: SESSION %0d reads %h, expected 01 or 09", label, session, value));
+        blocked = value[3];
+        if (lead <= 0 && !blocked)
+          fail($sformatf("%s: A's verdict left %0d cycles after cfg_req rose, and SESSION %0d reads %h, expected 09",
+                         label, -lead, session, value));
+        if (lead > MARGIN && blocked)
+          fail($sformatf("%s: A's verdict left %0d cycles before cfg_req rose, and SESSION %0d reads %h, expected 01",
+                         label, lead, session, value));
+
+        // check B against the bit
+        if (blocked) wanted = vd_word(1'b0, RSN_BLOCKED, session, 0, second);
+        else wanted = vd_word(1'b1, RSN_NONE, session, 0, second);
+        if (vd_seen_q[1].value != wanted)
+          fail($sformatf("%s: SESSION %0d reads %h, and the verdict of B is %s, expected %s", label, session, value,
+                         vd_text(vd_seen_q[1].value), vd_text(wanted)));
+        verdicts_checked += 2;
+        events_checked += 1;
+
+        // answer the write job that B completed, so that the tracker does not fill
+        if (blocked) begin
+          kept++;
+        end else begin
+          send_allowed(session, 1, ack);
+          drain();
+          cleared++;
+        end
+      end
+      cfg_check(REG_STORE_COUNT, 32'h0, 32'h3F);
+      if (kept == 0 || cleared == 0)
+        fail($sformatf("bench: the blocked bit was kept in %0d rounds and cleared in %0d, expected both", kept, cleared));
+      $display("[%s] %s: SESSION unblock write against a denial while it crossed checked in 123 rounds, A's verdict from %0d cycles after to %0d before cfg_req rose, bit kept in %0d and cleared in %0d",
+               now(), test_name, -lead_min, lead_max, kept, cleared);
     endtask
 
     // A is denied at its last byte, and B, the rest of its PDU, streams 150 beats right behind
