@@ -74,7 +74,7 @@ module dpi_intake
 
   localparam int DEPTH = 5;
   // cycles of denials that a held SESSION write looks back on when it reaches the core
-  localparam int RECENT = 16;
+  localparam int RECENT = 20;
 
   // ------------------------------------------------------------------
   // Declarations
