@@ -2,10 +2,10 @@
 #
 # A buffer lengthens a chain when it follows another buffer on a net with
 # one driver and one load, and drives one load itself, so that it splits no
-# fanout. Repair after the clock tree and on the global routes may string
-# dozens of them. Only buffers that a repair added are taken out, so the
-# clock trees' own chains, the port buffers and every cell of an earlier
-# stage stay.
+# fanout. Setup repair after placement and after the clock tree strings
+# dozens of them. Cells named in the list given, such as the clock trees'
+# own chains and every cell of an earlier stage, stay, and so do cells set
+# dont_touch, such as the port buffers.
 
 proc ::dpi_inst_names {} {
   set names [dict create]

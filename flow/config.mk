@@ -106,7 +106,6 @@ export POST_CTS_TCL = $(DPI_FLOW)/cts_post.tcl
 # figures
 export SKIP_INCREMENTAL_REPAIR ?= 0
 export PRE_GLOBAL_ROUTE_TCL = $(DPI_FLOW)/grt_pre.tcl
-export POST_GLOBAL_ROUTE_TCL = $(DPI_FLOW)/grt_post.tcl
 
 # Fill
 # Decap cells stay out of the fill, which is placed after detailed routing.

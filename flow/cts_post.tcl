@@ -30,10 +30,10 @@ detailed_placement
 source $::env(DPI_SDC)
 estimate_parasitics -placement
 # Setup repair here strings buffers in series as placement's does: at run
-# r36's tree, 27 of them, mostly sg13g2_buf_1, put 2.6 ns into the worst
-# aligner path, and they stayed there to sign-off. The smallest buffer is
-# left out, and every buffer that this repair added and that only lengthens
-# a chain is removed again before a repair round without buffering.
+# r36's tree, 27 of them within 25 um, mostly sg13g2_buf_1, put 2.6 ns into
+# the worst aligner path, and they stayed there to sign-off. The smallest
+# buffer is left out, and every buffer that this repair added and that only
+# lengthens a chain is removed again.
 source [file join $flow_dir chain_buffers.tcl]
 set_dont_use sg13g2_buf_1
 set cells_before [::dpi_inst_names]
@@ -41,7 +41,6 @@ repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 2
 ::dpi_remove_new_chains $cells_before cts_post
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -sequence "sizeup,swap,clone,split" -max_passes 2
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

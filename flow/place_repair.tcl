@@ -14,44 +14,13 @@
 # inside timing-driven global placement, and placed WNS went from -0.81 to
 # -0.39 ns. The port buffers are held, so that the ports keep them.
 
-# Buffers that follow another buffer on a net with one driver and one load,
-# and so lengthen a chain without splitting any fanout
-proc dpi_chain_buffers {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    if {[$inst isDoNotTouch]} continue
-    set net_in [[$inst findITerm A] getNet]
-    set net_out [[$inst findITerm X] getNet]
-    if {$net_in eq "NULL" || $net_out eq "NULL"} continue
-    if {[$net_in getSigType] ne "SIGNAL" || [$net_out getSigType] ne "SIGNAL"} continue
-    if {[llength [$net_in getITerms]] != 2 || [llength [$net_out getITerms]] != 2} continue
-    if {[llength [$net_in getBTerms]] || [llength [$net_out getBTerms]]} continue
-    set driver ""
-    foreach iterm [$net_in getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || [$driver isDoNotTouch]} continue
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    lappend found [$inst getName]
-  }
-  return $found
-}
+source [file join [file dirname [info script]] chain_buffers.tcl]
 
 proc dpi_place_legal {} {
   detailed_placement
   optimize_mirroring
   estimate_parasitics -placement
   report_worst_slack -max
-}
-
-proc dpi_remove_chains {} {
-  set chain [dpi_chain_buffers]
-  puts "place_repair: [llength $chain] buffers removed from chains"
-  # remove_buffers with no argument would remove every buffer
-  if {[llength $chain] > 0} {
-    remove_buffers {*}$chain
-  }
 }
 
 # The port buffers stay as they are: repair may remove other buffers.
@@ -85,7 +54,7 @@ report_worst_slack -max
 # after 55 minutes.
 foreach round {1 2} {
   repair_timing -setup -skip_last_gasp -max_passes 10
-  dpi_remove_chains
+  ::dpi_remove_new_chains [dict create] place_repair
   dpi_place_legal
 }
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone,split" -max_passes 10
