@@ -78,6 +78,13 @@ module dpi_tb;
   // cycles before cfg_req rose in which a denial's verdict can still keep its blocked bit
   localparam int MARGIN = 16;
 
+  // how a crossing SESSION write is presented
+  typedef enum int {
+    FROM_IDLE,
+    BEHIND_READ,
+    AFTER_RESET
+  } approach_t;
+
   // checker modes
   localparam int MODE_CASE   = 0;
   localparam int MODE_QUEUE  = 1;
@@ -631,6 +638,7 @@ module dpi_tb;
   int          cfg_reset_age = 0;
   bit          cfg_reset_acted = 1'b0;
   logic        cfg_ack_prev = 1'b0;
+  realtime     cfg_release_time = 0.0;
 
   // results by access id
   logic [31:0] cfg_result[int];
@@ -658,6 +666,7 @@ module dpi_tb;
       cfg_reset_cmd--;
     end else if (!rst_cfg_n) begin
       rst_cfg_n = 1'b1;
+      cfg_release_time = $realtime;
     end
 
     // drop the access in progress during the reset
@@ -1638,7 +1647,9 @@ module dpi_tb;
       $display("[%s] %s: accesses during the sweep checked", now(), test_name);
 
       meet_block_rewrite();
-      meet_denial_while_crossing();
+      meet_denial_while_crossing(FROM_IDLE, 87, 12, 29, 3);
+      meet_denial_while_crossing(BEHIND_READ, 15, -7, 15, 5);
+      meet_denial_while_crossing(AFTER_RESET, 15, 2, 15, 5);
       meet_block_behind();
 
       // SEQ written while a segment of that session-direction is in flight
@@ -2142,16 +2153,22 @@ module dpi_tb;
     endtask
 
     // Segment A of session 30 ends with the item of a write job on area 0x31, DB 11, which has
-    // no rule, and a SESSION write that clears the blocked bit of direction 0 is presented 12
-    // to 40 cycles after A's first beat. A starts 0 to 2 cycles after the previous access, so
-    // that its verdict meets cfg_req in each cycle of the pattern of five that the two clocks
-    // repeat. B, the 40 data bytes that complete the PDU, follows the acknowledge. A verdict
-    // that leaves in or after the cycle in which cfg_req rose comes while the write crosses to
-    // the core, and must keep the bit, so B is dropped with BLOCKED. A verdict more than MARGIN
-    // cycles before it was seen by software, so the bit is cleared and B is allowed. In
-    // between either may happen, and B's verdict must follow SESSION as read. Each round is
-    // judged from the cycles in which A's verdict left and cfg_req rose, not from its offset.
-    task automatic meet_denial_while_crossing();
+    // no rule, and a SESSION write that clears the blocked bit of direction 0 is posted offset
+    // cycles after A's first beat, or -offset cycles before A is sent. A's start moves by a
+    // delay of a few cycles from round to round, so that its verdict meets cfg_req in each
+    // cycle of the pattern of five that the two clocks repeat. B, the 40 data bytes that
+    // complete the PDU, follows the acknowledge. A verdict that leaves in or after the cycle in
+    // which cfg_req rose comes while the write crosses to the core, and must keep the bit, so B
+    // is dropped with BLOCKED. A verdict more than MARGIN cycles before it was seen by
+    // software, so the bit is cleared and B is allowed. In between either may happen, and B's
+    // verdict must follow SESSION as read. Each round is judged from the cycles in which A's
+    // verdict left and cfg_req rose, not from its offset.
+    // The write is presented from an idle port, in the clk_cfg cycle after the acknowledge of
+    // a read of ID, or as the first access after a register-port reset. The last two cross to
+    // the core most slowly, so their short sweeps stay within a few cycles of cfg_req.
+    task automatic meet_denial_while_crossing(approach_t approach, int rounds, int offset_first, int offsets, int delays);
+      string       how = approach == FROM_IDLE ? "from an idle port" :
+                         approach == BEHIND_READ ? "behind a read" : "after a register-port reset";
       int          session = 30;
       logic [15:0] addr = REG_SESSION + 16'(4 * session);
       bytes_t      message = s7_write_job(16'h0005, 11, 2, 40, 8'h31);
@@ -2164,12 +2181,13 @@ module dpi_tb;
       int          lead_min = 1 << 30;
       int          lead_max = -(1 << 30);
 
-      for (int round = 0; round < 87; round++) begin
-        int          delay = round / 29;
-        int          offset = 12 + round % 29;
-        string       label = $sformatf("delay %0d, offset %0d", delay, offset);
+      for (int round = 0; round < rounds; round++) begin
+        int          delay = round % delays;
+        int          offset = offset_first + round % offsets;
+        string       label = $sformatf("%s, delay %0d, offset %0d", how, delay, offset);
         int          first;
         int          second;
+        int          previous;
         int          write;
         int          lead;
         logic [31:0] value;
@@ -2182,14 +2200,39 @@ module dpi_tb;
         vd_seen_q.delete();
         ev_seen_q.delete();
 
-        // A, the unblock write offset cycles after its first beat, then B
+        // move A's start by delay, and let the port finish its last access before a slow crossing
         core_cycles(delay);
-        first = send(session, 0, slice(message, 0, 31));
-        wait_first_beats(first + 1);
-        core_cycles(offset);
+        if (approach != FROM_IDLE) core_cycles(offset < 0 ? 30 + offset : 30);
+
+        // A and the unblock write, which goes first for a negative offset, then B
+        if (offset >= 0) begin
+          first = send(session, 0, slice(message, 0, 31));
+          wait_first_beats(first + 1);
+          core_cycles(offset);
+        end
+        if (approach == BEHIND_READ) begin
+          previous = cfg_post(1'b0, REG_ID, 32'h0, ID_VALUE, 32'hFFFF_FFFF, 1'b1);
+        end else if (approach == AFTER_RESET) begin
+          // reset only an idle port, so that the write is held until the release and not dropped
+          waiting_for = "register port to go idle";
+          while (cfg_busy || cfg_q.size() != 0) @(negedge clk_cfg);
+          cfg_reset_cmd = 3;
+        end
         write = cfg_post(1'b1, addr, 32'h01 | SESSION_UNBLOCK0, 32'h0, 32'h0, 1'b0);
+        if (offset < 0) begin
+          core_cycles(-offset);
+          first = send(session, 0, slice(message, 0, 31));
+        end
         cfg_wait(write);
         cfg_read(addr, value);
+
+        // check that the write was presented as planned
+        if (approach == BEHIND_READ && int'((cfg_req_time[write] - cfg_ack_time[previous]) / CFG_PERIOD_NS) != 1)
+          fail($sformatf("bench: %s: write presented at %0.1f ns, expected one clk_cfg cycle after the read's acknowledge at %0.1f ns",
+                         label, cfg_req_time[write], cfg_ack_time[previous]));
+        if (approach == AFTER_RESET && cfg_req_time[write] != cfg_release_time)
+          fail($sformatf("bench: %s: write presented at %0.1f ns, expected as the first access, when rst_cfg_n rose at %0.1f ns",
+                         label, cfg_req_time[write], cfg_release_time));
         second = send(session, 0, slice(message, 31, 40));
         drain();
         vd_mode = MODE_QUEUE;
@@ -2241,10 +2284,14 @@ module dpi_tb;
         end
       end
       cfg_check(REG_STORE_COUNT, 32'h0, 32'h3F);
-      if (kept == 0 || cleared == 0)
-        fail($sformatf("bench: the blocked bit was kept in %0d rounds and cleared in %0d, expected both", kept, cleared));
-      $display("[%s] %s: SESSION unblock write against a denial while it crossed checked in 87 rounds, A's verdict from %0d cycles after to %0d before cfg_req rose, bit kept in %0d and cleared in %0d",
-               now(), test_name, -lead_min, lead_max, kept, cleared);
+      if (kept == 0 || (approach == FROM_IDLE && cleared == 0))
+        fail($sformatf("bench: %s: the blocked bit was kept in %0d rounds and cleared in %0d, expected %s", how, kept, cleared,
+                       approach == FROM_IDLE ? "both" : "some kept"));
+      if (lead_min >= 0 || lead_max <= 0)
+        fail($sformatf("bench: %s: A's verdict from %0d cycles after to %0d before cfg_req rose, expected both sides of it",
+                       how, -lead_min, lead_max));
+      $display("[%s] %s: SESSION unblock write %s against a denial while it crossed checked in %0d rounds, A's verdict from %0d cycles after to %0d before cfg_req rose, bit kept in %0d and cleared in %0d",
+               now(), test_name, how, rounds, -lead_min, lead_max, kept, cleared);
     endtask
 
     // A is denied at its last byte, and B, the rest of its PDU, streams 150 beats right behind
