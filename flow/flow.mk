@@ -37,6 +37,9 @@ cts: place
 # Global and detailed routing with antenna repair and filler cells
 route: cts
 	$(FLOW_ORFS) route
+	@for report in $(FLOW_WORK)/reports/ihp-sg13g2/dpi/base/congestion*.rpt; do \
+	  [ ! -f $$report ] || echo "route: $$(grep -c '^violation type' $$report) gcells over capacity in $$(basename $$report)"; \
+	done
 
 # Copies of an extracted SPEF at the slow and fast corners, with the
 # capacitance scaled as sign-off extracts them (1.12 and 0.88)
