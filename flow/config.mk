@@ -106,13 +106,6 @@ export POST_CTS_TCL = $(DPI_FLOW)/cts_post.tcl
 # figures
 export SKIP_INCREMENTAL_REPAIR ?= 0
 export PRE_GLOBAL_ROUTE_TCL = $(DPI_FLOW)/grt_pre.tcl
-# Repair on the global routes reroutes each net it changes, and stops the
-# stage (GRT-0232) if that leaves a gcell over its capacity. Run r37 stopped
-# so in its setup repair, for one gcell over by one track, on a placement
-# whose first route had needed six extra rounds to clear its overflow. The
-# route target lists the gcells left over, and detailed routing is checked
-# on its own.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Fill
 # Decap cells stay out of the fill, which is placed after detailed routing.
