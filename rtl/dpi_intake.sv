@@ -73,8 +73,9 @@ module dpi_intake
 );
 
   localparam int DEPTH = 5;
-  // cycles of denials that a held SESSION write looks back on when it reaches the core
+  // cycles and number of denials that a held SESSION write looks back on when it reaches the core
   localparam int RECENT = 20;
+  localparam int DENIALS = 4;
 
   // ------------------------------------------------------------------
   // Declarations
@@ -571,25 +572,32 @@ module dpi_intake
   // A denial of the write's session-direction made while it waits keeps its
   // bit, because software has not seen it. The write waits from the cycle in
   // which cfg_req rises, but reaches this side at ctx_req, up to RECENT
-  // cycles later, so the denials of the last RECENT cycles and of the
-  // ctx_req cycle itself are kept in a short history and matched against the
-  // written session when it arrives.
+  // cycles later. The intake marks the cycles of the last RECENT that had a
+  // denial and keeps the session-directions of the last DENIALS denials, and
+  // matches them, with a denial in the ctx_req cycle itself, against the
+  // written session when it arrives. With more denials in the window than it
+  // keeps, the write keeps both blocked bits of its session, which is safe.
   logic [RECENT-1:0] recent_valid;
-  logic [7:0]        recent_sd [RECENT];
+  logic [4:0]        recent_count;
+  logic [7:0]        recent_sd [DENIALS];
   logic [1:0]        recent_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recent_valid <= '0;
+      recent_count <= '0;
     end else begin
       recent_valid <= {recent_valid[RECENT-2:0], pend_valid};
+      recent_count <= recent_count + 5'(pend_valid) - 5'(recent_valid[RECENT-1]);
     end
   end
 
   always_ff @(posedge clk) begin
-    recent_sd[0] <= pend_sd;
-    for (int k = 1; k < RECENT; k++) begin
-      recent_sd[k] <= recent_sd[k-1];
+    if (pend_valid) begin
+      recent_sd[0] <= pend_sd;
+      for (int k = 1; k < DENIALS; k++) begin
+        recent_sd[k] <= recent_sd[k-1];
+      end
     end
   end
 
@@ -598,10 +606,13 @@ module dpi_intake
     if (pend_valid && pend_sd[7:1] == ctx_index[6:0]) begin
       recent_hit[pend_sd[0]] = 1'b1;
     end
-    for (int k = 0; k < RECENT; k++) begin
-      if (recent_valid[k] && recent_sd[k][7:1] == ctx_index[6:0]) begin
+    for (int k = 0; k < DENIALS; k++) begin
+      if (recent_count > 5'(k) && recent_sd[k][7:1] == ctx_index[6:0]) begin
         recent_hit[recent_sd[k][0]] = 1'b1;
       end
+    end
+    if (recent_count > 5'(DENIALS)) begin
+      recent_hit = 2'b11;
     end
   end
 
