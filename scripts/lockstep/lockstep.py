@@ -74,12 +74,26 @@ def declaration(unit, signal):
         return None
     simple = match.group(1) in ('logic', 'reg', 'wire', 'bit') and match.group(2).count('[') <= 1
     unpacked = re.findall(r'\[([^\]]*)\]', match.group(3))
-    return len(unpacked), simple
+    packed = re.match(r'\[\s*(\d+)\s*:\s*(\d+)\s*\]', match.group(2).strip())
+    width = abs(int(packed.group(1)) - int(packed.group(2))) + 1 if packed else 1
+    return len(unpacked), simple, width
 
+
+# Memory mapping may also pack the words of a narrow array into wider ones:
+# an array of 20 bytes became x[0] to x[4] of 32 bits each, with x[k][b]
+# holding bit (32k + b) % 8 of element (32k + b) / 8. The packed width is the
+# netlist's own, so read it first.
+flop = re.compile(r'^  sg13g2_dfrbpq_1\s+(\\\S+|\S+)\s*\(', re.M)
+netlist_width = {}
+for match in flop.finditer(text):
+    parts = re.match(r'^(.*?)((?:\[\d+\])*)$', re.sub(r'\$_.*$', '', match.group(1).lstrip('\\')))
+    index = re.findall(r'\d+', parts.group(2))
+    if len(index) == 2:
+        netlist_width[parts.group(1)] = max(netlist_width.get(parts.group(1), 0), int(index[1]) + 1)
 
 # pair every named flip-flop of the netlist with the RTL bit of that name
 registers, flats, skipped = [], {}, []
-for match in re.finditer(r'^  sg13g2_dfrbpq_1\s+(\\\S+|\S+)\s*\(', text, re.M):
+for match in flop.finditer(text):
     instance = match.group(1)
     name = re.sub(r'\$_.*$', '', instance.lstrip('\\'))
     if name.startswith('_'):
@@ -90,9 +104,12 @@ for match in re.finditer(r'^  sg13g2_dfrbpq_1\s+(\\\S+|\S+)\s*\(', text, re.M):
     if found is None:
         skipped.append(name)
         continue
-    unpacked, simple = found
+    unpacked, simple, width = found
     if base in REVERSED:
         index = ['$size(r.%s)-1-%s' % (base, index[0])] + index[1:]
+    elif simple and unpacked == 1 and len(index) == 2 and netlist_width.get(base, 0) > width:
+        bit = int(index[0]) * netlist_width[base] + int(index[1])
+        index = [str(bit // width), str(bit % width)]
     if len(index) <= unpacked or simple:
         reference = 'r.%s%s' % (base, ''.join('[%s]' % i for i in index))
     elif len(index) == unpacked + 1:
