@@ -52,8 +52,7 @@ Run r37
 -------
 
 Run r37 is ``make signoff THREADS=8 FLOW_THREADS=14 SIGNOFF_ARGS=--record`` from a clean checkout of commit 131b77d into an empty build folder: every flow step at fourteen threads, and sign-off at eight.
-Commit 131b77d holds the intake's mend for a denial made while a held ``SESSION`` write crosses to the core (a history of the last 20 cycles of denials) and the fix above.
-The bench passes for a write behind another access and after a register-port reset came later (commit 3e4c14e) and change only the bench.
+Commit 131b77d holds the intake's first mend for a denial made while a held ``SESSION`` write crosses to the core (20 full entries of denials) and the fix above.
 
 =====================================  =========================  ==========================
 Figure                                 r36 (commit 2664c13)       r37 (commit 131b77d)
@@ -68,3 +67,19 @@ The placed worst path is the aligner's walk as in r36, from ``u_aligner.hist0[22
 Its logic is what misses: the buffers that placement added on it take about 2.1 ns, and no chain is left on it.
 An earlier start of r37 on the same flow, whose intake kept 16 cycles of denials, placed at -0.40 ns (TNS -3.5 ns); it was stopped when the bench showed that 16 cycles do not cover the first access after a register-port reset.
 Its netlist differs from r37's by the longer history's 36 flops and the logic that reads them, and its placement removed chains by the same rule, so about 0.3 ns of the placed figure is the spread of placement itself.
+
+Global routing's setup repair stopped the stage twice at the same move, with GRT-0232 for one gcell over capacity by one track at (1036.8, 936.0) um, on a placement whose first route had needed six extra rounds to clear its overflow::
+
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+  [WARNING EST-0165] Exception during parasitic update: GRT-0232.
+
+``-allow_congestion`` in ``GLOBAL_ROUTE_ARGS`` reached only the stage's first route (commit 6baed2f), because ``global_route`` sets the flag anew on every call and the stage's own ``-end_incremental`` after design repair cleared it.
+The hook before global routing now wraps the command so that every call of the stage allows congestion (commit b1e5145), and the route target lists the gcells left over from the stage's congestion reports.
+With it, r37's repair went past the move that had stopped it and had reached -1.212 ns (TNS -245.8 ns as the repair counts it) after 1,223 moves, when r37 was stopped, since its RTL was no longer the present one.
+
+Run r37's placement, like CI's of the same RTL, filled 53.0% of the core (1,157,999 um2 of cells and 1,245,441 um2 of SRAMs), over the floorplan check's 52% +- 1, against 52.5% for commit 2664c13.
+The 20 full entries cost 180 flops and twenty comparators.
+Commit 4bd9579 keeps 20 mark bits, a count of them and the session-directions of the last four denials (57 flops, four comparators), and a write that meets more than four denials in the window keeps both blocked bits of its session.
+
+``make lockstep`` on r37's synthesized netlist first failed every run on 152 registers of the history, while every output agreed: synthesis had packed the 20 entries of 8 bits into five words of 32 bits, which the lockstep bench paired with RTL bits that do not exist.
+With the pairing read from the netlist's word width (commit 2b9f3d9) it passes (``runs/r37/lockstep.txt``: 8,992 registers, 12 of 12 runs), and ``make lockstep-fault`` on the same netlist still fails 9 of 12 runs and names ``u_verdict.seg_denied``.

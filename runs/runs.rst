@@ -381,6 +381,16 @@ Hold, routing overflow and DRC are not measured before routing.
      - 0
      - 1.135 placed; 1.289 final
      - 52.5%
+   * - r37
+     - 131b77d from a clean checkout into an empty build; global routing twice stopped by GRT-0232 and taken up on commits 6baed2f and b1e5145; stopped in global routing's repair when the RTL changed
+     - global route (repair not finished)
+     - -0.719; tree -0.977 before its repair; global route -1.512 before its repair, -1.212 when stopped
+     - -57.1
+     - not measured
+     - not read
+     - not run
+     - 1.158 placed
+     - 53.0%
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off, both revisions. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -420,6 +430,7 @@ Records:
 - ``r33_release_run.rst``: the release run from a clean checkout, both revisions to sign-off; the data slew class closed, the clock skew traced to the SRAM leads and the balance's pads, and a second setup round in the routed ECO, tried and not kept.
 - ``r35_test_mode_timing.rst``: the crossings timed for hold and ``scan_en`` timed from its port in the test modes, judged at the clock tree.
 - ``r36_mended_rtl.rst``: the layout of the RTL mends and test-mode constraints since release 1.0, both revisions to sign-off; setup 0.28 ns further from closure than r33, the test modes and every SRAM lead met.
+- ``r37_repair_chains.rst``: the tree's repair chains taken out, judged by a trial from r36's placement; r37 on the first crossing mend, global routing's congestion stop, and the history made smaller for utilization.
 - ``tie_share.rst``: the tie cells shared between nearby loads after placement repair, for utilization; the first version's port bug, found by the CI rehearsal.
 - ``rtl_check.rst``: sign-off's rtl check, whose answer follows the structure of the netlist it is given; the netlist run beside the RTL in the bench.
 - ``eco_r28.rst``: the second revision's I/O as an ECO on r28's routed database, its views and its sign-off.
