@@ -1650,6 +1650,7 @@ module dpi_tb;
       meet_denial_while_crossing(FROM_IDLE, 87, 12, 29, 3);
       meet_denial_while_crossing(BEHIND_READ, 15, -7, 15, 5);
       meet_denial_while_crossing(AFTER_RESET, 15, 2, 15, 5);
+      meet_denial_overflow();
       meet_block_behind();
 
       // SEQ written while a segment of that session-direction is in flight
@@ -2292,6 +2293,119 @@ module dpi_tb;
                        how, -lead_min, lead_max));
       $display("[%s] %s: SESSION unblock write %s against a denial while it crossed checked in %0d rounds, A's verdict from %0d cycles after to %0d before cfg_req rose, bit kept in %0d and cleared in %0d",
                now(), test_name, how, rounds, -lead_min, lead_max, kept, cleared);
+    endtask
+
+    // Both directions of session 60 are denied long before a SESSION write that clears both
+    // blocked bits, and denials of other session-directions leave around the cycle in which
+    // cfg_req rose, one every third cycle when they follow each other. The core keeps the
+    // session-directions of only four denials, so with five or more in the 20 cycles before the
+    // write reaches it, the write must keep both bits. Twelve denials put at least five there
+    // for every crossing of 4 to 19 cycles. Three denials within four cycles of cfg_req are
+    // matched one by one, and the write then clears both bits, because the session's own
+    // denials are far older. Each round is judged from the cycles in which the verdicts left.
+    task automatic meet_denial_overflow();
+      int          session = 60;
+      logic [15:0] addr = REG_SESSION + 16'(4 * session);
+      bytes_t      broken = '{8'h04, 8'h00, 8'h00, 8'h07};
+      string       names[2] = '{"many", "few"};
+      int          counts[2] = '{12, 3};
+      int          waits[2] = '{24, 14};
+      logic [31:0] wanted[2] = '{32'h1D, 32'h05};
+      realtime     own_denial;
+
+      // deny both directions of the session
+      open_session(session, 1'b0, 1'b1, 32'd100, 32'd200);
+      vd_mode = MODE_RECORD;
+      vd_seen_q.delete();
+      for (int dir = 0; dir < 2; dir++) begin
+        void'(send(session, dir, broken));
+        ev_expect_q.push_back(ev_word(RSN_MALFORMED, session, dir, 3, 29'h0, 21'h0));
+      end
+      drain();
+      if (vd_seen_q.size() != 2) fail($sformatf("%0d verdicts for session %0d, expected 2", vd_seen_q.size(), session));
+      own_denial = vd_seen_q[1].at;
+      verdicts_checked += 2;
+      cfg_check(addr, 32'h1D);
+
+      for (int round = 0; round < 2; round++) begin
+        int          first;
+        int          write;
+        int          lags[$];
+        int          near = 0;
+        int          held_min = 1 << 30;
+        int          held_max = 0;
+        int          own_lead;
+        logic [31:0] value;
+
+        for (int s = 61; s < 67; s++) open_session(s, 1'b0, 1'b1, 32'd100, 32'd200);
+        drain();
+
+        // Start the denials in the first core cycle after a clk_cfg edge, so that cfg_req rises
+        // in the same cycle of their run, give or take one, wherever the run falls.
+        cfg_cycles(1);
+        core_cycles(1);
+        vd_seen_q.delete();
+        first = sent_segments;
+        for (int k = 0; k < counts[round]; k++) begin
+          void'(send(61 + k / 2, k % 2, broken));
+          ev_expect_q.push_back(ev_word(RSN_MALFORMED, 61 + k / 2, k % 2, 3, 29'h0, 21'h0));
+        end
+        core_cycles(waits[round]);
+        write = cfg_post(1'b1, addr, 32'h05 | SESSION_UNBLOCK0 | SESSION_UNBLOCK1, 32'h0, 32'h0, 1'b0);
+        cfg_wait(write);
+        drain();
+
+        // check the verdicts and the cycles in which they left
+        if (vd_seen_q.size() != counts[round]) begin
+          fail($sformatf("%s: %0d verdicts, expected %0d", names[round], vd_seen_q.size(), counts[round]));
+          return;
+        end
+        foreach (vd_seen_q[k]) begin
+          lags.push_back(int'(core_edges(vd_seen_q[k].at) - core_edges(cfg_req_time[write])));
+          if (vd_seen_q[k].value != vd_word(1'b0, RSN_MALFORMED, 61 + k / 2, k % 2, first + k))
+            fail($sformatf("%s: verdict %s, expected MALFORMED", names[round], vd_text(vd_seen_q[k].value)));
+          if (lags[k] >= -4 && lags[k] <= 0) near++;
+          if (verbose) $display("[%s] %s: %s: verdict %0d left %0d cycles after cfg_req rose", now(), test_name,
+                                names[round], k, lags[k]);
+        end
+        verdicts_checked += counts[round];
+
+        // count the denials the core holds for each crossing time
+        for (int crossing = 4; crossing <= 19; crossing++) begin
+          int held = 0;
+          foreach (lags[k]) if (lags[k] >= crossing - 20 && lags[k] < crossing) held++;
+          if (held < held_min) held_min = held;
+          if (held > held_max) held_max = held;
+        end
+        own_lead = int'(core_edges(cfg_req_time[write]) - core_edges(own_denial));
+        if (round == 0 && held_min < 5)
+          fail($sformatf("bench: many: %0d denials in the 20 cycles before a write that crosses in 4 to 19 cycles, expected at least 5",
+                         held_min));
+        if (round == 1 && (lags[0] < -4 || lags[2] > 3))
+          fail($sformatf("bench: few: denials left from %0d to %0d cycles after cfg_req rose, expected from -4 to 3",
+                         lags[0], lags[2]));
+        if (own_lead <= 40)
+          fail($sformatf("bench: %s: the denial of session %0d left %0d cycles before cfg_req rose, expected more than 40",
+                         names[round], session, own_lead));
+
+        cfg_read(addr, value);
+        if (value != wanted[round]) begin
+          fail($sformatf("%s: %0d to %0d other denials in the history of the write, and SESSION %0d reads %h after it cleared both blocked bits, expected %h",
+                         names[round], held_min, held_max, session, value, wanted[round]));
+          return;
+        end
+        $display("[%s] %s: unblock write of session %0d against %0d other denials checked (%s), verdicts from %0d to %0d cycles after cfg_req rose, %0d of them from 4 before to it, %0d to %0d in the history of a write that crosses in 4 to 19 cycles, its own denial %0d cycles before",
+                 now(), test_name, session, counts[round], names[round], lags[0], lags[$], near, held_min, held_max,
+                 own_lead);
+      end
+
+      // reopen every session at new sequence numbers
+      vd_mode = MODE_QUEUE;
+      for (int s = 60; s < 67; s++) open_session(s, 1'b0, 1'b1, 32'd5000, 32'd6000);
+      send_allowed(session, 0, s7_setup_job(16'h0D00));
+      send_allowed(session, 1, s7_setup_ack(16'h0D00));
+      drain();
+      cfg_check(addr, 32'h05);
     endtask
 
     // A is denied at its last byte, and B, the rest of its PDU, streams 150 beats right behind
