@@ -6,9 +6,11 @@
 # trials on the placement of run r16. Without it, setup repair still
 # strings sg13g2_buf_2 in series: 55 of them, within 30 um of each other,
 # made 6 ns of the worst placed path of run r24. So after each buffering
-# round every buffer that only drives another buffer's chain is removed,
-# and a last round removes, sizes, swaps, clones and splits without
-# buffering.
+# round every buffer that only drives another buffer's chain is removed.
+# A last round that removed, sized, swapped, cloned and split without
+# buffering traded the worst path for the total in runs r36, r37 and r38:
+# -0.567 to -0.632 ns in r36, -0.684 to -0.720 ns in r37 and -0.805 to
+# -1.266 ns in r38, so it is left out.
 # Repair may also remove buffers on the long paths. In run r28 it removed
 # 203 of the buffers that it found, 169 of them from the design repair
 # inside timing-driven global placement, and placed WNS went from -0.81 to
@@ -57,8 +59,6 @@ foreach round {1 2} {
   ::dpi_remove_new_chains [dict create] place_repair
   dpi_place_legal
 }
-repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone,split" -max_passes 10
-dpi_place_legal
 foreach inst $port_buffers { $inst setDoNotTouch 0 }
 report_tns
 
