@@ -83,3 +83,15 @@ Commit 4bd9579 keeps 20 mark bits, a count of them and the session-directions of
 
 ``make lockstep`` on r37's synthesized netlist first failed every run on 152 registers of the history, while every output agreed: synthesis had packed the 20 entries of 8 bits into five words of 32 bits, which the lockstep bench paired with RTL bits that do not exist.
 With the pairing read from the netlist's word width (commit 2b9f3d9) it passes (``runs/r37/lockstep.txt``: 8,992 registers, 12 of 12 runs), and ``make lockstep-fault`` on the same netlist still fails 9 of 12 runs and names ``u_verdict.seg_denied``.
+
+Run r38
+-------
+
+Run r38 is the same command from a clean checkout of commit 4bd9579, which holds the smaller history.
+Its placement fills 52.5% of the core (1,135,736 um2 of cells), within the floorplan check's 52% +- 1, but reads -1.266 ns (TNS -109.7 ns over 212 endpoints, ``make placed-timing``).
+Placement's last repair round, which removes, sizes, swaps, clones and splits without buffering, took it there from -0.805 ns::
+
+         0* |       0 |       0 |      403 |      0 |     0 |    +0.0% |   -0.805 |      -73.8 |      -42.5 |    143 | u_aligner.live\[269\]$_DFFE_PN0P_/D
+      final |      15 |      59 |      403 |      0 |   136 |    +0.0% |   -1.266 |      -94.0 |     -110.1 |    212 | u_aligner.live\[269\]$_DFFE_PN0P_/D
+
+The same round had made the worst path worse in r36 (-0.567 to -0.632 ns) and r37 (-0.684 to -0.720 ns), trading it for the total, so commit 5342af1 leaves it out, and r38 was stopped in the tree's stage.

@@ -391,6 +391,16 @@ Hold, routing overflow and DRC are not measured before routing.
      - not run
      - 1.158 placed
      - 53.0%
+   * - r38
+     - 4bd9579 from a clean checkout into an empty build; stopped in the tree's stage when placement's last round was taken out
+     - placement
+     - -1.266 (-0.805 before placement's last repair round)
+     - -109.7
+     - not measured
+     - not read
+     - not run
+     - 1.136 placed
+     - 52.5%
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off, both revisions. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -430,7 +440,7 @@ Records:
 - ``r33_release_run.rst``: the release run from a clean checkout, both revisions to sign-off; the data slew class closed, the clock skew traced to the SRAM leads and the balance's pads, and a second setup round in the routed ECO, tried and not kept.
 - ``r35_test_mode_timing.rst``: the crossings timed for hold and ``scan_en`` timed from its port in the test modes, judged at the clock tree.
 - ``r36_mended_rtl.rst``: the layout of the RTL mends and test-mode constraints since release 1.0, both revisions to sign-off; setup 0.28 ns further from closure than r33, the test modes and every SRAM lead met.
-- ``r37_repair_chains.rst``: the tree's repair chains taken out, judged by a trial from r36's placement; r37 on the first crossing mend, global routing's congestion stop, and the history made smaller for utilization.
+- ``r37_repair_chains.rst``: the tree's repair chains taken out, judged by a trial from r36's placement; r37 on the first crossing mend, global routing's congestion stop, and the history made smaller for utilization; r38's placement and the last placement repair round left out.
 - ``tie_share.rst``: the tie cells shared between nearby loads after placement repair, for utilization; the first version's port bug, found by the CI rehearsal.
 - ``rtl_check.rst``: sign-off's rtl check, whose answer follows the structure of the netlist it is given; the netlist run beside the RTL in the bench.
 - ``eco_r28.rst``: the second revision's I/O as an ECO on r28's routed database, its views and its sign-off.
