@@ -95,3 +95,29 @@ Placement's last repair round, which removes, sizes, swaps, clones and splits wi
       final |      15 |      59 |      403 |      0 |   136 |    +0.0% |   -1.266 |      -94.0 |     -110.1 |    212 | u_aligner.live\[269\]$_DFFE_PN0P_/D
 
 The same round had made the worst path worse in r36 (-0.567 to -0.632 ns) and r37 (-0.684 to -0.720 ns), trading it for the total, so commit 5342af1 leaves it out, and r38 was stopped in the tree's stage.
+
+Run r39
+-------
+
+Run r39 is the same command from a clean checkout of commit 5342af1, the present RTL and flow.
+Its synthesized netlist equals r38's apart from the source paths in its attributes, and its placement up to repair equals r38's (``3_4_place_resized.odb`` is the same file).
+
+=====================================  =========================  ==========================
+Figure                                 r36 (commit 2664c13)       r39 (commit 5342af1)
+=====================================  =========================  ==========================
+Placed, slow corner (placed-timing)    -0.635 ns, TNS -75.9 ns    -0.805 ns, TNS -42.5 ns, 143 endpoints
+Utilization, placed                    52.5%                      52.5%
+Tree, before / after its setup repair  -0.841 / -0.809 ns         -0.956 / -0.972 ns
+Chain buffers taken out after it       none                       30
+Hold buffers after the tree            161                        206
+=====================================  =========================  ==========================
+
+The placed worst path is the aligner's walk, from ``u_aligner.hist_nz_all[2]`` to ``u_aligner.live[269]``.
+
+.. image:: r39_placed_units_small.png
+
+r39's placement coloured by unit, written by ``make unit-image DPI_DB=build/flow/placed.odb`` in r39's checkout.
+
+Global routing began its repair at -1.351 ns (r36: -1.964 ns, the trial: -1.418 ns, r37: -1.512 ns), with no gcell over capacity once its first route had run seven extra rounds.
+The repair had reached -1.063 ns (TNS -159.3 ns as it counts it) after 3,260 moves when this record was written, against r36's -1.240 ns at the end of its repair; r39 had not left global routing.
+Its later stages and sign-off are not part of this record.
