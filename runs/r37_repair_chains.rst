@@ -119,5 +119,6 @@ The placed worst path is the aligner's walk, from ``u_aligner.hist_nz_all[2]`` t
 r39's placement coloured by unit, written by ``make unit-image DPI_DB=build/flow/placed.odb`` in r39's checkout.
 
 Global routing began its repair at -1.351 ns (r36: -1.964 ns, the trial: -1.418 ns, r37: -1.512 ns), with no gcell over capacity once its first route had run seven extra rounds.
-The repair had reached -1.063 ns (TNS -159.3 ns as it counts it) after 3,260 moves when this record was written, against r36's -1.240 ns at the end of its repair; r39 had not left global routing.
+The repair ended at -1.063 ns over 411 endpoints (TNS -158.6 ns as it counts it) after 2,299 s, against r36's -1.240 ns over 768 endpoints (TNS -194.0 ns), and its hold repair added 57 buffers (r36: 82).
+r39 was in global routing's antenna repair when this record was written.
 Its later stages and sign-off are not part of this record.

@@ -402,9 +402,9 @@ Hold, routing overflow and DRC are not measured before routing.
      - 1.136 placed
      - 52.5%
    * - r39
-     - 5342af1 from a clean checkout into an empty build; in global routing's repair when this row was written
-     - global route (repair not finished)
-     - -0.805; tree -0.956 before its repair; global route -1.351 before its repair, -1.063 after 3,260 moves
+     - 5342af1 from a clean checkout into an empty build; in global routing's antenna repair when this row was written
+     - global route
+     - -0.805; tree -0.956 before its repair; global route -1.351 before its repair, -1.063 after it
      - -42.5
      - not measured
      - 0 after the first route

@@ -52,7 +52,7 @@ In r36 the base ends `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, s
 
 Runs r37 and r38, `make signoff THREADS=8 FLOW_THREADS=14 SIGNOFF_ARGS=--record` from clean checkouts, laid out the fourth mend with that flow and were stopped early (`runs/r37_repair_chains.rst`). r37's placement, of the mend's first version with 20 full entries of denials, filled 53.0% of the core, over the floorplan check's 52% +- 1, so the history was made smaller (commit 4bd9579), and its global routing stopped on one gcell over capacity until every global route of that stage allowed congestion (commit b1e5145). r38's placement of the present RTL filled 52.5%, but placement's last repair round took its worst path from -0.805 to -1.266 ns, as it had made r36's and r37's worse, so that round is left out (commit 5342af1).
 
-Run r39, the same command from a clean checkout of commit 5342af1, lays out the present RTL and flow. It placed at -0.805 ns (TNS -42.5 ns over 143 endpoints, `make placed-timing`) and 52.5% utilization, against -0.635 ns for r36's placement of the RTL without the fourth mend and -0.486 ns for release 1.0's RTL (r32). The tree's setup repair read -0.956 ns before it and -0.972 ns after it, and 30 buffers of its chains were taken out. Global routing's repair began at -1.351 ns, against -1.964 ns in r36, and had reached -1.063 ns (TNS -159.3 ns as the repair counts it) after 3,260 moves when these figures were written, against r36's -1.240 ns at the end of its repair. r39 had not passed global routing then, so no layout of the present RTL has reached sign-off, and whether the flow changes bring setup back to -0.721 ns is not known. Its synthesized netlist is r38's, apart from source paths, and `make lockstep` passes on it (`runs/r38/lockstep.txt`: 8,869 registers, 12 of 12 runs).
+Run r39, the same command from a clean checkout of commit 5342af1, lays out the present RTL and flow. It placed at -0.805 ns (TNS -42.5 ns over 143 endpoints, `make placed-timing`) and 52.5% utilization, against -0.635 ns for r36's placement of the RTL without the fourth mend and -0.486 ns for release 1.0's RTL (r32). The tree's setup repair read -0.956 ns before it and -0.972 ns after it, and 30 buffers of its chains were taken out. Global routing's repair began at -1.351 ns and ended at -1.063 ns over 411 endpoints (TNS -158.6 ns as the repair counts it), against r36's -1.964 and -1.240 ns over 768 endpoints. r39 was in global routing's antenna repair when these figures were written, so no layout of the present RTL has reached sign-off, and whether the flow changes bring setup back to -0.721 ns is not known. Its synthesized netlist is r38's, apart from source paths, and `make lockstep` passes on it (`runs/r38/lockstep.txt`: 8,869 registers, 12 of 12 runs).
 
 ## Targets and results
 
