@@ -119,6 +119,8 @@ module dpi
   logic        ctx_sel;
   logic [7:0]  ctx_index;
   logic [31:0] ctx_wdata;
+  logic        ctx_open;
+  logic [6:0]  ctx_next;
   logic        ctx_done;
   logic [31:0] ctx_rdata;
 
@@ -212,6 +214,8 @@ module dpi
     .ctx_sel           (ctx_sel),
     .ctx_index         (ctx_index),
     .ctx_wdata         (ctx_wdata),
+    .ctx_open          (ctx_open),
+    .ctx_next          (ctx_next),
     .ctx_done          (ctx_done),
     .ctx_rdata         (ctx_rdata),
     .ctx_seq_wr_en     (ctx_seq_wr_en),
@@ -490,6 +494,8 @@ module dpi
     .ctx_sel     (ctx_sel),
     .ctx_index   (ctx_index),
     .ctx_wdata   (ctx_wdata),
+    .ctx_open    (ctx_open),
+    .ctx_next    (ctx_next),
     .ctx_done    (ctx_done),
     .ctx_rdata   (ctx_rdata),
     .rule_req    (rule_req),

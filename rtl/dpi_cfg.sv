@@ -31,6 +31,8 @@ module dpi_cfg
   output logic                    ctx_sel,
   output logic [7:0]              ctx_index,
   output logic [31:0]             ctx_wdata,
+  output logic                    ctx_open,
+  output logic [6:0]              ctx_next,
   input  logic                    ctx_done,
   input  logic [31:0]             ctx_rdata,
 
@@ -187,6 +189,33 @@ module dpi_cfg
   );
 
   assign capture = (core_state == CORE_IDLE) & req_seen & init_done;
+
+  // Name the session of each request as soon as it is seen, because it can
+  // wait here behind an access that a register-port reset dropped. The
+  // session is held from the rise of req_seen, as for the capture, and
+  // ctx_open marks the cycle in which an access captured at once reaches
+  // ctx_req.
+  logic       req_seen_prev;
+  logic       req_rise;
+  logic [1:0] open_delay;
+
+  assign req_rise = req_seen & !req_seen_prev;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_seen_prev <= 1'b0;
+      open_delay <= '0;
+      ctx_next <= '0;
+    end else begin
+      req_seen_prev <= req_seen;
+      open_delay <= {open_delay[0], req_rise};
+      if (req_rise) begin
+        ctx_next <= hold_addr[6:0];
+      end
+    end
+  end
+
+  assign ctx_open = open_delay[1];
 
   // A gated bank with a reset keeps its gate open while rst_n is low.
   // Simulators that start with the reset already low see no reset edge,

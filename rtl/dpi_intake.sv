@@ -47,6 +47,8 @@ module dpi_intake
   input  logic                  ctx_sel,
   input  logic [7:0]            ctx_index,
   input  logic [31:0]           ctx_wdata,
+  input  logic                  ctx_open,
+  input  logic [6:0]            ctx_next,
   output logic                  ctx_done,
   output logic [31:0]           ctx_rdata,
 
@@ -73,9 +75,8 @@ module dpi_intake
 );
 
   localparam int DEPTH = 5;
-  // cycles and number of denials that a held SESSION write looks back on when it reaches the core
+  // cycles of denials that a SESSION write looks back on when it opens
   localparam int RECENT = 20;
-  localparam int DENIALS = 4;
 
   // ------------------------------------------------------------------
   // Declarations
@@ -571,48 +572,54 @@ module dpi_intake
 
   // A denial of the write's session-direction made while it waits keeps its
   // bit, because software has not seen it. The write waits from the cycle in
-  // which cfg_req rises, but reaches this side at ctx_req, up to RECENT
-  // cycles later. The intake marks the cycles of the last RECENT that had a
-  // denial and keeps the session-directions of the last DENIALS denials, and
-  // matches them, with a denial in the ctx_req cycle itself, against the
-  // written session when it arrives. With more denials in the window than it
-  // keeps, the write keeps both blocked bits of its session, which is safe.
+  // which cfg_req rises. It opens here (ctx_open) at most RECENT cycles
+  // later, with its session (ctx_next), and the denials of the last RECENT
+  // cycles are matched against it then. Every later denial of that session
+  // is gathered until ctx_req, however long the access waits behind one
+  // that a register-port reset dropped, and while it is pending.
   logic [RECENT-1:0] recent_valid;
-  logic [4:0]        recent_count;
-  logic [7:0]        recent_sd [DENIALS];
+  logic [7:0]        recent_sd [RECENT];
   logic [1:0]        recent_hit;
+  logic [1:0]        next_hit;
+  logic [1:0]        crossing_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recent_valid <= '0;
-      recent_count <= '0;
     end else begin
       recent_valid <= {recent_valid[RECENT-2:0], pend_valid};
-      recent_count <= recent_count + 5'(pend_valid) - 5'(recent_valid[RECENT-1]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pend_valid) begin
-      recent_sd[0] <= pend_sd;
-      for (int k = 1; k < DENIALS; k++) begin
-        recent_sd[k] <= recent_sd[k-1];
+    recent_sd[0] <= pend_sd;
+    for (int k = 1; k < RECENT; k++) begin
+      recent_sd[k] <= recent_sd[k-1];
+    end
+  end
+
+  // match the history and this cycle's denial against the opening session
+  always_comb begin
+    next_hit = '0;
+    if (pend_valid && pend_sd[7:1] == ctx_next) begin
+      next_hit[pend_sd[0]] = 1'b1;
+    end
+    recent_hit = '0;
+    for (int k = 0; k < RECENT; k++) begin
+      if (recent_valid[k] && recent_sd[k][7:1] == ctx_next) begin
+        recent_hit[recent_sd[k][0]] = 1'b1;
       end
     end
   end
 
-  always_comb begin
-    recent_hit = '0;
-    if (pend_valid && pend_sd[7:1] == ctx_index[6:0]) begin
-      recent_hit[pend_sd[0]] = 1'b1;
-    end
-    for (int k = 0; k < DENIALS; k++) begin
-      if (recent_count > 5'(k) && recent_sd[k][7:1] == ctx_index[6:0]) begin
-        recent_hit[recent_sd[k][0]] = 1'b1;
-      end
-    end
-    if (recent_count > 5'(DENIALS)) begin
-      recent_hit = 2'b11;
+  // gather denials from the opening until ctx_req
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crossing_hit <= '0;
+    end else if (ctx_open) begin
+      crossing_hit <= recent_hit | next_hit;
+    end else begin
+      crossing_hit <= crossing_hit | next_hit;
     end
   end
 
@@ -620,7 +627,7 @@ module dpi_intake
     if (!rst_n) begin
       write_cancel <= '0;
     end else if (ctx_req) begin
-      write_cancel <= recent_hit;
+      write_cancel <= (ctx_open ? recent_hit : crossing_hit) | next_hit;
     end else if (pend_valid && pend_sd[7:1] == op_index[6:0]) begin
       write_cancel[pend_sd[0]] <= 1'b1;
     end
