@@ -195,7 +195,7 @@ The driver must pause the block and let it drain before it reassigns a session t
 You can reopen a blocked session-direction under traffic by writing its ``SEQ`` and then ``SESSION`` with the unblock bit of that direction (bit 5 or 6).
 Only the unblock bits clear a blocked bit, so a ``SESSION`` write that changes open, protocol or default action from a value read earlier leaves every block as it is, including one that a denial made after the read.
 A write that sets or clears a blocked bit is acknowledged only after every segment accepted before it has its verdict, so a segment in flight behind a denial is dropped however soon the driver clears the bit (finding M1 of the design review).
-A denial made after the write was presented keeps its bit, and so does every blocked bit of the session when more than four denials came just before the write, so an unblock can leave the direction blocked. Read ``SESSION`` back after the write, and write the unblock again if the bit is still set.
+A denial made after the write was presented keeps its bit, so an unblock can leave the direction blocked. That denial has its own event, and the direction stays blocked until software has handled it and writes the unblock again.
 Like a ``SEQ`` write, such a write waits while the packet buffer holds ``vd_ready`` low, and so does every register access behind it.
 A single rule may be written under traffic, because it changes in one memory cycle and each lookup sees either the old or the new rule (finding S4).
 
