@@ -120,5 +120,5 @@ r39's placement coloured by unit, written by ``make unit-image DPI_DB=build/flow
 
 Global routing began its repair at -1.351 ns (r36: -1.964 ns, the trial: -1.418 ns, r37: -1.512 ns), with no gcell over capacity once its first route had run seven extra rounds.
 The repair ended at -1.063 ns over 411 endpoints (TNS -158.6 ns as it counts it) after 2,299 s, against r36's -1.240 ns over 768 endpoints (TNS -194.0 ns), and its hold repair added 57 buffers (r36: 82).
-r39 was in global routing's antenna repair when this record was written.
-Its later stages and sign-off are not part of this record.
+r39 wrote its global-routing database and was stopped in detailed routing by the end of its working session.
+It was not taken up again, because the next RTL change, the intake's history of a held ``SESSION`` write, changes its netlist, so r39 has no routed figures and no sign-off.

@@ -402,7 +402,7 @@ Hold, routing overflow and DRC are not measured before routing.
      - 1.136 placed
      - 52.5%
    * - r39
-     - 5342af1 from a clean checkout into an empty build; in global routing's antenna repair when this row was written
+     - 5342af1 from a clean checkout into an empty build; stopped in detailed routing and not taken up again, since the next RTL change replaces its netlist
      - global route
      - -0.805; tree -0.956 before its repair; global route -1.351 before its repair, -1.063 after it
      - -42.5
