@@ -1651,6 +1651,7 @@ module dpi_tb;
       meet_denial_while_crossing(BEHIND_READ, 15, -7, 15, 5);
       meet_denial_while_crossing(AFTER_RESET, 15, 2, 15, 5);
       meet_denial_overflow();
+      meet_denial_after_port_reset();
       meet_block_behind();
 
       // SEQ written while a segment of that session-direction is in flight
@@ -2297,12 +2298,16 @@ module dpi_tb;
 
     // Both directions of session 60 are denied long before a SESSION write that clears both
     // blocked bits, and denials of other session-directions leave around the cycle in which
-    // cfg_req rose, one every third cycle when they follow each other. The core keeps the
-    // session-directions of only four denials, so with five or more in the 20 cycles before the
-    // write reaches it, the write must keep both bits. Twelve denials put at least five there
-    // for every crossing of 4 to 19 cycles. Three denials within four cycles of cfg_req are
-    // matched one by one, and the write then clears both bits, because the session's own
-    // denials are far older. Each round is judged from the cycles in which the verdicts left.
+    // cfg_req rose, one every third cycle when they follow each other. The session's own
+    // denials are far older than the margin, so the write must clear both bits, however many
+    // other denials the core holds. Twelve denials put at least five in the 20 cycles before
+    // the write reaches the core for every crossing of 4 to 19 cycles, and a run of three
+    // falls within four cycles of cfg_req. Each round is judged from the cycles in which the
+    // verdicts left. The burst rounds then deny direction 0 alone about 150 cycles before a
+    // write that clears it, and five to eight one-beat segments of sessions 61 to 64 are
+    // denied back to back. A burst starts in each cycle of the pattern of five that the two
+    // clocks repeat, and cfg_req follows its first beat by 14, 17 or 20 cycles, so that two
+    // to four of its verdicts leave before cfg_req rose.
     task automatic meet_denial_overflow();
       int          session = 60;
       logic [15:0] addr = REG_SESSION + 16'(4 * session);
@@ -2310,7 +2315,9 @@ module dpi_tb;
       string       names[2] = '{"many", "few"};
       int          counts[2] = '{12, 3};
       int          waits[2] = '{24, 14};
-      logic [31:0] wanted[2] = '{32'h1D, 32'h05};
+      int          bursts = 30;
+      int          leading[$];
+      int          own_leads[$];
       realtime     own_denial;
 
       // deny both directions of the session
@@ -2389,15 +2396,89 @@ module dpi_tb;
                          names[round], session, own_lead));
 
         cfg_read(addr, value);
-        if (value != wanted[round]) begin
-          fail($sformatf("%s: %0d to %0d other denials in the history of the write, and SESSION %0d reads %h after it cleared both blocked bits, expected %h",
-                         names[round], held_min, held_max, session, value, wanted[round]));
+        if (value != 32'h05) begin
+          fail($sformatf("%s: %0d to %0d other denials in the history of the write, and SESSION %0d reads %h after it cleared both blocked bits, expected 05",
+                         names[round], held_min, held_max, session, value));
           return;
         end
         $display("[%s] %s: unblock write of session %0d against %0d other denials checked (%s), verdicts from %0d to %0d cycles after cfg_req rose, %0d of them from 4 before to it, %0d to %0d in the history of a write that crosses in 4 to 19 cycles, its own denial %0d cycles before",
                  now(), test_name, session, counts[round], names[round], lags[0], lags[$], near, held_min, held_max,
                  own_lead);
       end
+
+      // deny bursts of five to eight around the rise of cfg_req
+      for (int round = 0; round < bursts; round++) begin
+        int          count = 5 + round % 4;
+        int          phase = round % 5;
+        int          shift = 14 + 3 * (round % 3);
+        string       label = $sformatf("burst of %0d, phase %0d, shift %0d", count, phase, shift);
+        int          first;
+        int          write;
+        int          lags[$];
+        int          own_lead;
+        logic [31:0] value;
+
+        for (int s = 60; s < 65; s++) open_session(s, 1'b0, 1'b1, 32'd100, 32'd200);
+        vd_seen_q.delete();
+        void'(send(session, 0, broken));
+        ev_expect_q.push_back(ev_word(RSN_MALFORMED, session, 0, 3, 29'h0, 21'h0));
+        waiting_for = "verdict of session 60";
+        while (vd_seen_q.size() == 0) @(negedge clk_core);
+        own_denial = vd_seen_q[0].at;
+        if (vd_seen_q[0].value != vd_word(1'b0, RSN_MALFORMED, session, 0, sent_segments - 1))
+          fail($sformatf("%s: verdict %s, expected MALFORMED", label, vd_text(vd_seen_q[0].value)));
+        verdicts_checked++;
+        core_cycles(125);
+
+        // send the burst from one phase of the two clocks, then the unblock write of direction 0
+        cfg_cycles(1);
+        core_cycles(1 + phase);
+        vd_seen_q.delete();
+        first = sent_segments;
+        for (int k = 0; k < count; k++) begin
+          void'(send(61 + k / 2, k % 2, broken));
+          ev_expect_q.push_back(ev_word(RSN_MALFORMED, 61 + k / 2, k % 2, 3, 29'h0, 21'h0));
+        end
+        wait_first_beats(first + 1);
+        core_cycles(shift);
+        write = cfg_post(1'b1, addr, 32'h01 | SESSION_UNBLOCK0, 32'h0, 32'h0, 1'b0);
+        cfg_wait(write);
+        drain();
+
+        // check the verdicts and count those that left before cfg_req rose
+        if (vd_seen_q.size() != count) begin
+          fail($sformatf("%s: %0d verdicts, expected %0d", label, vd_seen_q.size(), count));
+          return;
+        end
+        foreach (vd_seen_q[k]) begin
+          lags.push_back(int'(core_edges(vd_seen_q[k].at) - core_edges(cfg_req_time[write])));
+          if (vd_seen_q[k].value != vd_word(1'b0, RSN_MALFORMED, 61 + k / 2, k % 2, first + k))
+            fail($sformatf("%s: verdict %s, expected MALFORMED", label, vd_text(vd_seen_q[k].value)));
+        end
+        verdicts_checked += count;
+        leading.push_back(lags.sum() with (int'(item < 0)));
+        own_lead = int'(core_edges(cfg_req_time[write]) - core_edges(own_denial));
+        own_leads.push_back(own_lead);
+        if (own_lead <= 100)
+          fail($sformatf("bench: %s: the denial of session %0d left %0d cycles before cfg_req rose, expected more than 100",
+                         label, session, own_lead));
+
+        cfg_read(addr, value);
+        if (verbose)
+          $display("[%s] %s: %s: verdicts from %0d to %0d cycles after cfg_req rose, %0d before it, SESSION %0d reads %h",
+                   now(), test_name, label, lags[0], lags[$], leading[round], session, value);
+        if (value != 32'h01) begin
+          fail($sformatf("%s: %0d other denials, %0d of them before cfg_req rose, and SESSION %0d reads %h after it cleared the blocked bit of direction 0 denied %0d cycles before, expected 01",
+                         label, count, leading[round], session, value, own_lead));
+          return;
+        end
+      end
+      if (leading.max()[0] < 3)
+        fail($sformatf("bench: bursts: at most %0d denials left before cfg_req rose, expected three or more in some rounds",
+                       leading.max()[0]));
+      $display("[%s] %s: unblock write of session %0d against bursts of 5 to 8 other denials checked in %0d rounds, %0d to %0d of them before cfg_req rose, three or more in %0d rounds, its own denial %0d to %0d cycles before",
+               now(), test_name, session, bursts, leading.min()[0], leading.max()[0],
+               leading.sum() with (int'(item >= 3)), own_leads.min()[0], own_leads.max()[0]);
 
       // reopen every session at new sequence numbers
       vd_mode = MODE_QUEUE;
@@ -2406,6 +2487,132 @@ module dpi_tb;
       send_allowed(session, 1, s7_setup_ack(16'h0D00));
       drain();
       cfg_check(addr, 32'h05);
+    endtask
+
+    // Session 90 streams one-beat segments of direction 0 back to back, which hold a SEQ write
+    // of that session-direction in the core, and a register-port reset then drops the write.
+    // The first access after the reset, a SESSION write that clears the blocked bit of session
+    // 30, direction 0, reaches the core only when the dropped write is done, at the end of the
+    // stream. A, the last of eight one-beat segments with the first 31 bytes of a write job
+    // between the stream's segments, ends with the item on area 0x31, which has no rule, and is
+    // denied while the write waits. The write must keep the bit, so B, the 40 data bytes that
+    // complete the PDU, is dropped with BLOCKED. Each round moves the reset and its length.
+    task automatic meet_denial_after_port_reset();
+      int          session = 30;
+      int          stream = 90;
+      int          segments = 280;
+      logic [15:0] addr = REG_SESSION + 16'(4 * session);
+      bytes_t      message = s7_write_job(16'h0005, 11, 2, 40, 8'h31);
+      logic [63:0] item = ev_word(RSN_NO_RULE, session, 0, 1, s7_key(11, 8'h31), 21'd0);
+      int          rounds = 6;
+      int          to_denial[$];
+      int          to_ack[$];
+
+      for (int round = 0; round < rounds; round++) begin
+        int          length = 1 + round % 3;
+        int          moment = 40 + 4 * round;
+        string       label = $sformatf("reset of length %0d, %0d cycles after the SEQ write", length, moment);
+        int          first;
+        int          denied;
+        int          held;
+        int          write;
+        realtime     denial;
+        logic [31:0] written;
+        logic [31:0] value;
+
+        open_session(session, 1'b0, 1'b0, 32'd1000, 32'd2000);
+        open_session(stream, 1'b0, 1'b1, 32'd3000, 32'd4000);
+        vd_mode = MODE_RECORD;
+        vd_seen_q.delete();
+
+        // queue the stream of connection requests, with the job's segments after the 100th
+        first = sent_segments;
+        for (int k = 0; k < segments; k++) begin
+          bytes_t request = '{8'h03, 8'h00, 8'h00, 8'h08, 8'h03, 8'hE0, 8'(k >> 9), 8'(k >> 1)};
+          send_allowed(stream, 0, slice(request, 4 * (k % 2), 4));
+          if (k >= 99 && k <= 113 && k % 2 == 1) begin
+            int part = (k - 99) / 2;
+            denied = send(session, 0, slice(message, 4 * part, part < 7 ? 4 : 3));
+            expect_verdict(denied, part < 7, part < 7 ? RSN_NONE : RSN_NO_RULE, session, 0);
+          end
+        end
+        ev_expect_q.push_back(item);
+
+        // The dropped write still lands in the core, after the stream's last segment has issued,
+        // so it writes the sequence number that the stream reaches at its end.
+        written = next_seq[sd(stream, 0)];
+        wait_first_beats(first + 1);
+        core_cycles(20);
+        held = cfg_post(1'b1, REG_SEQ + 16'(8 * stream), written, 32'h0, 32'h0, 1'b0);
+        waiting_for = "SEQ write to start";
+        while (!cfg_req_time.exists(held)) @(negedge clk_core);
+        core_cycles(moment);
+        if (cfg_done.exists(held))
+          fail($sformatf("bench: %s: SEQ write acknowledged before the reset, expected it held by the stream", label));
+
+        // cut the held write and present the unblock write first after the reset
+        cfg_reset_cmd = length;
+        write = cfg_post(1'b1, addr, 32'h01 | SESSION_UNBLOCK0, 32'h0, 32'h0, 1'b0);
+        cfg_wait(write);
+        if (!cfg_dropped.exists(held) || cfg_done.exists(held))
+          fail($sformatf("bench: %s: SEQ write %s, expected it dropped by the reset", label,
+                         cfg_done.exists(held) ? "acknowledged" : "not dropped"));
+        if (cfg_req_time[write] != cfg_release_time)
+          fail($sformatf("bench: %s: write presented at %0.1f ns, expected as the first access, when rst_cfg_n rose at %0.1f ns",
+                         label, cfg_req_time[write], cfg_release_time));
+        drain();
+
+        // check the stream and the job's segments
+        if (vd_seen_q.size() != segments + 8) begin
+          fail($sformatf("%s: %0d verdicts, expected %0d", label, vd_seen_q.size(), segments + 8));
+          return;
+        end
+        foreach (vd_seen_q[k]) begin
+          vd_expect_t entry = vd_expect_q.pop_front();
+          if (vd_seen_q[k].value !== entry.value)
+            fail($sformatf("%s: verdict mismatch: expected %s, got %s", label, vd_text(entry.value),
+                           vd_text(vd_seen_q[k].value)));
+        end
+        verdicts_checked += vd_seen_q.size();
+        if (ev_expect_q.size() != 0) fail($sformatf("%s: no event for A's denial, expected %s", label, ev_text(item)));
+
+        // check that A was denied while the write waited
+        denial = vd_seen_q[denied - first].at;
+        to_denial.push_back(int'(core_edges(denial) - core_edges(cfg_req_time[write])));
+        to_ack.push_back(int'(core_edges(cfg_ack_time[write]) - core_edges(denial)));
+        if (to_denial[round] <= 0)
+          fail($sformatf("bench: %s: A's verdict left %0d cycles before cfg_req rose, expected after it", label,
+                         -to_denial[round]));
+        if (to_ack[round] <= 40)
+          fail($sformatf("bench: %s: cfg_ack %0d cycles after A's verdict, expected more than 40, with the write behind the dropped one",
+                         label, to_ack[round]));
+
+        // read the bit, which must stay set, and see B dropped
+        cfg_read(addr, value);
+        if (value != 32'h09) begin
+          fail($sformatf("%s: A denied %0d cycles after cfg_req rose and %0d before cfg_ack, and SESSION %0d reads %h, expected 09",
+                         label, to_denial[round], to_ack[round], session, value));
+          return;
+        end
+        vd_mode = MODE_QUEUE;
+        send_denied(session, 0, slice(message, 31, 40), RSN_BLOCKED);
+        drain();
+        cfg_check(REG_SEQ + 16'(8 * stream), next_seq[sd(stream, 0)]);
+        $display("[%s] %s: %s: A denied %0d cycles after cfg_req rose and %0d before cfg_ack", now(), test_name, label,
+                 to_denial[round], to_ack[round]);
+      end
+
+      // reopen both sessions
+      open_session(session, 1'b0, 1'b0, 32'd1000, 32'd2000);
+      open_session(stream, 1'b0, 1'b1, 32'd3000, 32'd4000);
+      send_allowed(stream, 0, s7_setup_job(16'h0E00));
+      send_allowed(stream, 1, s7_setup_ack(16'h0E00));
+      drain();
+      cfg_check(addr, 32'h01);
+      cfg_check(REG_SESSION + 16'(4 * stream), 32'h05);
+      cfg_check(REG_STORE_COUNT, 32'h0, 32'h3F);
+      $display("[%s] %s: SESSION unblock write after a register-port reset that dropped a held SEQ write checked in %0d rounds, A denied %0d to %0d cycles after cfg_req rose and %0d to %0d before cfg_ack",
+               now(), test_name, rounds, to_denial.min()[0], to_denial.max()[0], to_ack.min()[0], to_ack.max()[0]);
     endtask
 
     // A is denied at its last byte, and B, the rest of its PDU, streams 150 beats right behind
