@@ -107,7 +107,7 @@ Each row gives the failing case, its severity, the fix now in the design or the 
    * - M1
      - A and B of one session-direction are in flight and A is denied; software clears the blocked bit before B's verdict, so B passes and completes A's PDU.
      - medium
-     - A ``SESSION`` write that sets or clears a blocked bit is held until every segment accepted before it has its verdict (at most 21), and a first beat that meets a held set is classified blocked, so the verdict unit can act on the bit's value. Only the unblock bits [6:5] clear a blocked bit, so a write from a value read before a denial keeps the block. The write waits from the cycle in which ``cfg_req`` rises, and it reaches the core up to 19 cycles later, or later still behind an access that a register-port reset dropped. The register port passes the session on within those 19 cycles, the intake matches it against a 20-cycle history of denials then, and it gathers every later denial of that session until the write is made.
+     - A ``SESSION`` write that sets or clears a blocked bit is held until every segment accepted before it has its verdict (at most 21), and a first beat that meets a held set is classified blocked, so the verdict unit can act on the bit's value. Only the unblock bits [6:5] clear a blocked bit, so a write from a value read before a denial keeps the block. The write waits from the cycle in which ``cfg_req`` rises, and it reaches the core up to 19 cycles later, or later still behind an access that a register-port reset dropped. The register port therefore passes each access's session to the core on a synchronized level of its own within 12 cycles, the intake matches it against a 14-cycle history of denials then, and it gathers every later denial of that session until the write is made.
      - Message model (run ``messages_current_bit`` shows the case). Bench run ``race``: C1 and C2 (``meet_blocked_in_flight``), a clear while the rest of a denied PDU streams in, in S7comm and OPC UA (``meet_block_behind``), a clear while four segments accepted before the denial wait behind a full verdict queue (``meet_block_behind_queue``), a write from a value read before a denial (``meet_block_rewrite``), a denial while an unblock write waits (``meet_denial_under_unblock``), a denial while an unblock write crosses to the core, from an idle port over 87 offsets, behind another access and as the first access after a register-port reset (``meet_denial_while_crossing``), an unblock that must clear its session's old denial whatever other session-directions were denied just before it, in 32 rounds of 3 to 12 other denials (``meet_denial_overflow``), a denial while an unblock write waits behind a held write that a register-port reset dropped (``meet_denial_after_port_reset``), and a segment that arrives while a set waits (``meet_set_under_traffic``). Run ``epoch`` (``make bench-epoch``) checks C1 and C2 alone against the model's rule.
    * - M2
      - A ``SEQ`` write arrives while a segment of that session-direction is accepted but still waits in the intake; the segment is then parsed from the written state, is usually malformed, and blocks the new connection.

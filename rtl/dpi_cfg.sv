@@ -155,6 +155,30 @@ module dpi_cfg
     hold_wdata <= cfg_wdata;
   end
 
+  // Tell the core the session of each access in the cycle after it is
+  // presented, ahead of the request, which waits for the port to go idle
+  // and, after a register-port reset, for the flush. noticed falls with
+  // cfg_ack, for at least one cycle, so every access gives the core a new
+  // rising edge, and notice_index holds until the next access.
+  logic       noticed;
+  logic [6:0] notice_index;
+
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      noticed <= 1'b0;
+    end else if (cfg_ack) begin
+      noticed <= 1'b0;
+    end else if (cfg_req) begin
+      noticed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (cfg_req && !noticed) begin
+      notice_index <= cfg_addr[8:2];
+    end
+  end
+
   // acknowledge and read data
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
@@ -190,32 +214,31 @@ module dpi_cfg
 
   assign capture = (core_state == CORE_IDLE) & req_seen & init_done;
 
-  // Name the session of each request as soon as it is seen, because it can
-  // wait here behind an access that a register-port reset dropped. The
-  // session is held from the rise of req_seen, as for the capture, and
-  // ctx_open marks the cycle in which an access captured at once reaches
-  // ctx_req.
-  logic       req_seen_prev;
-  logic       req_rise;
-  logic [1:0] open_delay;
+  // take the session of each new access, held since noticed rose
+  logic notice_seen;
+  logic notice_prev;
 
-  assign req_rise = req_seen & !req_seen_prev;
+  synchronizer u_sync_notice (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (noticed),
+    .q     (notice_seen)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_seen_prev <= 1'b0;
-      open_delay <= '0;
+      notice_prev <= 1'b0;
+      ctx_open <= 1'b0;
       ctx_next <= '0;
     end else begin
-      req_seen_prev <= req_seen;
-      open_delay <= {open_delay[0], req_rise};
-      if (req_rise) begin
-        ctx_next <= hold_addr[6:0];
+      notice_prev <= notice_seen;
+      ctx_open <= notice_seen & !notice_prev;
+      if (notice_seen && !notice_prev) begin
+        ctx_next <= notice_index;
       end
     end
   end
 
-  assign ctx_open = open_delay[1];
 
   // A gated bank with a reset keeps its gate open while rst_n is low.
   // Simulators that start with the reset already low see no reset edge,

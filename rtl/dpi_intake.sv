@@ -76,7 +76,7 @@ module dpi_intake
 
   localparam int DEPTH = 5;
   // cycles of denials that a SESSION write looks back on when it opens
-  localparam int RECENT = 20;
+  localparam int RECENT = 14;
 
   // ------------------------------------------------------------------
   // Declarations
@@ -572,11 +572,11 @@ module dpi_intake
 
   // A denial of the write's session-direction made while it waits keeps its
   // bit, because software has not seen it. The write waits from the cycle in
-  // which cfg_req rises. It opens here (ctx_open) at most RECENT cycles
-  // later, with its session (ctx_next), and the denials of the last RECENT
-  // cycles are matched against it then. Every later denial of that session
-  // is gathered until ctx_req, however long the access waits behind one
-  // that a register-port reset dropped, and while it is pending.
+  // which it is presented, and the register port names its session here
+  // (ctx_open, ctx_next) at most RECENT cycles later, long before ctx_req when
+  // the port is busy or leaves a reset. The denials of the last RECENT
+  // cycles are matched against it then, and every later denial of that
+  // session is gathered until ctx_req and while the write is pending.
   logic [RECENT-1:0] recent_valid;
   logic [7:0]        recent_sd [RECENT];
   logic [1:0]        recent_hit;

@@ -76,7 +76,7 @@ module dpi_tb;
   localparam real CFG_PERIOD_NS = 20.0;
 
   // cycles before cfg_req rose in which a denial's verdict can still keep its blocked bit
-  localparam int MARGIN = 16;
+  localparam int MARGIN = 11;
 
   // how a crossing SESSION write is presented
   typedef enum int {
