@@ -507,6 +507,7 @@ module dpi_aligner
     logic [23:0]   hist;
     logic [23:0]   hist_n;
     logic [23:0]   items;
+    logic          items_less;
     logic          items_endless;
     logic          items_one;
     logic          items_two;
@@ -647,6 +648,7 @@ module dpi_aligner
   logic          items_endless0;
   logic          items_one0;
   logic          items_two0;
+  logic          items_three0;
   logic [23:0]   args0;
   logic [4:1]    args_eq0;
   logic [23:0]   elems0;
@@ -685,9 +687,13 @@ module dpi_aligner
     hist0 = live.hist;
     hist_n0 = live.hist_n;
     items0 = live.items;
+    if (live.items_less) begin
+      items0 = live.items_endless ? MAXC : add_small(live.items, -5'sd1);
+    end
     items_endless0 = live.items_endless;
     items_one0 = live.items_one;
     items_two0 = live.items_two;
+    items_three0 = (items0 == 24'd3);
     args0 = live.args_endless ? MAXC : add_small(live.args_raw, -5'(live.args_corr));
     args_eq0 = live.args_eq;
     elems0 = live.elems_endless ? MAXC : add_small(live.elems_raw, -5'(live.elems_corr));
@@ -1433,6 +1439,7 @@ module dpi_aligner
   // counters and contexts at the end of the word
   logic [23:0] hist_next;
   logic [23:0] items_next;
+  logic        items_less_next;
   logic        items_endless_next;
   logic        items_one_next;
   logic        items_two_next;
@@ -1533,15 +1540,20 @@ module dpi_aligner
 
   end
 
-  // item and argument counters: the last lane that sets or counts wins
+  // item and argument counters
+  // An item end leaves its decrement pending beside the item count, and the next word
+  // applies it from the registers, so the last lane's end reaches only the flag and the
+  // two small-count flags. A word holds at most one load or item end, because every
+  // item and every list or job header before the first item is longer than a word.
   always_comb begin
-    logic [3:0]  items_hit;
-    logic [3:0]  items_win;
+    logic [3:0]  items_set;
+    logic [23:0] items_load;
+    logic        items_load_one;
+    logic        items_load_two;
     logic [3:0]  args_win;
     logic [3:0]  elems_win;
     logic [2:0]  args_decs [5];
     logic [2:0]  elems_decs [5];
-    logic [23:0] items_dec;
 
     // counter values equal to 0 to 8 at the start of the word
     for (int v = 0; v <= 8; v++) begin
@@ -1557,37 +1569,26 @@ module dpi_aligner
       elems_decs[i] = elems_decs[i+1] + 3'(dec_elems[i]);
     end
     for (int i = 0; i < 4; i++) begin
-      items_hit[i] = fin_v[i][J_N] | fin_v[i][LIST_N] | dec_items[i];
-    end
-    for (int i = 0; i < 4; i++) begin
-      items_win[i] = items_hit[i] && ((items_hit >> (i + 1)) == 4'd0);
       args_win[i] = set_args[i] && ((set_args >> (i + 1)) == 4'd0);
       elems_win[i] = set_elems[i] && ((set_elems >> (i + 1)) == 4'd0);
     end
 
-    items_dec = items_endless0 ? MAXC : add_small(items0, -5'sd1);
-    items_next = (items_hit == 4'd0) ? items0 : '0;
-    items_one_next = (items_hit == 4'd0) && items_one0;
-    items_two_next = (items_hit == 4'd0) && items_two0;
+    // load the item count from a job or list header
+    items_load = '0;
+    items_load_one = 1'b0;
+    items_load_two = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      logic [7:0]  b;
       byte_class_t byte_is;
-      b = wb[i+3];
       byte_is = fr_class[i];
-      if (fin_v[i][J_N]) begin
-        items_next = items_next | ({24{items_win[i]}} & {16'd0, b});
-        items_one_next = items_one_next | (items_win[i] && byte_is.one);
-        items_two_next = items_two_next | (items_win[i] && byte_is.two);
-      end else if (fin_v[i][LIST_N]) begin
-        items_next = items_next | ({24{items_win[i]}} & lenc[i]);
-        items_one_next = items_one_next | (items_win[i] && len_flags[i][1]);
-        items_two_next = items_two_next | (items_win[i] && len_flags[i][2]);
-      end else begin
-        items_next = items_next | ({24{items_win[i]}} & items_dec);
-        items_one_next = items_one_next | (items_win[i] && items_two0);
-        items_two_next = items_two_next | (items_win[i] && (items0 == 24'd3));
-      end
+      items_set[i] = fin_v[i][J_N] | fin_v[i][LIST_N];
+      items_load = items_load | ({24{fin_v[i][J_N]}} & {16'd0, wb[i+3]}) | ({24{fin_v[i][LIST_N]}} & lenc[i]);
+      items_load_one = items_load_one | (fin_v[i][J_N] & byte_is.one) | (fin_v[i][LIST_N] & len_flags[i][1]);
+      items_load_two = items_load_two | (fin_v[i][J_N] & byte_is.two) | (fin_v[i][LIST_N] & len_flags[i][2]);
     end
+    items_less_next = |dec_items;
+    items_next = (items_set != 4'd0) ? items_load : items0;
+    items_one_next = items_less_next ? items_two0 : ((items_set != 4'd0) ? items_load_one : items_one0);
+    items_two_next = items_less_next ? items_three0 : ((items_set != 4'd0) ? items_load_two : items_two0);
 
     // The items' flag changes only where their count is loaded, which leaves it off the
     // select of the last lane. A decrement keeps a count without end, no item ends in the
@@ -1769,6 +1770,7 @@ module dpi_aligner
     next.hist = hist_next;
     next.hist_n = ~hist_next;
     next.items = items_next;
+    next.items_less = items_less_next;
     next.items_endless = items_endless_next;
     next.items_one = items_one_next;
     next.items_two = items_two_next;
@@ -1852,6 +1854,7 @@ module dpi_aligner
   // encode the live state for the write-back
   logic [7:0]  code_out;
   logic [27:0] rem_out;
+  logic [23:0] items_true;
   logic [23:0] items_out;
   logic [23:0] args_out;
   logic [23:0] elems_out;
@@ -1876,7 +1879,11 @@ module dpi_aligner
     // Save a field without end as all ones, which no finite count minus 1 reaches, and
     // a count of items, arguments or elements without end as 0.
     rem_out = last.rem_endless ? '1 : add_small_wide(last.rem_raw, -(5'(last.rem_corr) + 5'd1));
-    items_out = last.items_endless ? '0 : last.items;
+    items_true = last.items;
+    if (last.items_less) begin
+      items_true = last.items_endless ? MAXC : add_small(last.items, -5'sd1);
+    end
+    items_out = last.items_endless ? '0 : items_true;
     args_out = last.args_endless ? '0 : add_small(last.args_raw, -5'(last.args_corr));
     elems_out = last.elems_endless ? '0 : add_small(last.elems_raw, -5'(last.elems_corr));
     skip_out = last_phase[V_SKIPN] | last_phase[V_DSKIP];
@@ -1887,7 +1894,7 @@ module dpi_aligner
                    code_out};
     end else begin
       al_walker = {last.len[17:8], last.kind, in_func ? {8'd0, last.pval} : last.key, last.len[7:0], last.dval,
-                   last.ref16, last.items[7:0], last.hist, rem_out[23:0], code_out};
+                   last.ref16, items_true[7:0], last.hist, rem_out[23:0], code_out};
     end
   end
 
