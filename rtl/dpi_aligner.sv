@@ -500,6 +500,7 @@ module dpi_aligner
     logic [NP-1:0] phase;
     logic [3:0]    forced;
     logic [27:0]   rem_raw;
+    logic          rem_clear;
     logic          rem_endless;
     logic [1:0]    rem_corr;
     logic [4:1]    rem_eq;
@@ -640,6 +641,8 @@ module dpi_aligner
   logic          forced;
   logic [4:1]    rem_eq;
   logic [4:1]    rem_gt;
+  logic [27:0]   rem_raw0;
+  logic [1:0]    rem_corr0;
   logic [27:0]   rem_true;
   logic          rem_endless;
   logic [23:0]   hist0;
@@ -681,9 +684,14 @@ module dpi_aligner
     p0[D_MAL] = forced ? live.forced[FORCE_MAL] : live.phase[D_MAL];
     p0[D_OPQ] = forced ? live.forced[FORCE_OPQ] : live.phase[D_OPQ];
     p0_clean = forced_phase(live.phase, live.forced);
-    rem_eq = live.rem_eq;
-    rem_gt = live.rem_gt;
-    rem_true = add_small_wide(live.rem_raw, -5'(live.rem_corr));
+    // restart the count after a failure of the last word
+    // The failure reaches only rem_clear at the end of that word, so its late terms
+    // stay off the count's many flops; the count restarts here, from the registers.
+    rem_eq = live.rem_clear ? 4'b0000 : live.rem_eq;
+    rem_gt = live.rem_clear ? 4'b0000 : live.rem_gt;
+    rem_raw0 = live.rem_clear ? 28'd1 : live.rem_raw;
+    rem_corr0 = live.rem_clear ? 2'd0 : live.rem_corr;
+    rem_true = add_small_wide(rem_raw0, -5'(rem_corr0));
     hist0 = live.hist;
     hist_n0 = live.hist_n;
     items0 = live.items;
@@ -711,7 +719,7 @@ module dpi_aligner
     key0 = live.key;
     len0 = live.len;
     kind0 = live.kind;
-    rem_endless = live.rem_endless;
+    rem_endless = live.rem_endless && !live.rem_clear;
   end
 
   // byte window: index k holds payload byte k-3 relative to lane 0
@@ -1273,6 +1281,7 @@ module dpi_aligner
 
   logic [NP-1:0]    p_end;
   logic [27:0]      rem_raw_next;
+  logic             rem_clear_next;
   logic             rem_endless_next;
   logic [1:0]       rem_corr_next;
   logic [4:1]       rem_eq_next;
@@ -1303,7 +1312,7 @@ module dpi_aligner
   // The byte count selects from the one-hot copy, which spares fr_count a decode in
   // series with the fanout of several hundred selects.
   always_comb begin
-    rem_left = rem_endless ? '1 : add_small_wide(live.rem_raw, -(5'(live.rem_corr) + 5'(nbytes)));
+    rem_left = rem_endless ? '1 : add_small_wide(rem_raw0, -(5'(rem_corr0) + 5'(nbytes)));
     for (int k = 1; k <= 4; k++) begin
       left_eq[k] = (rem_left == 28'(k));
       left_gt[k] = (rem_left > 28'(k));
@@ -1420,14 +1429,15 @@ module dpi_aligner
     // Take the condition from its terms, not from p_next, to keep the phase select out of
     // the count's path. A failed start phase reaches p_end. The flags are cleared, not set
     // for one byte, because every restart forces the phase, and the forced start phase
-    // enters the first lane on its own.
+    // enters the first lane on its own. A failure in the lanes or in the phase restarts
+    // the count through rem_clear, which the next word applies.
     rem_raw_next = rem_raw_sel;
+    rem_clear_next = (|mal) || (|opq) || p_end[D_MAL] || p_end[D_OPQ];
     rem_endless_next = rem_endless_sel;
     rem_corr_next = rem_corr_sel;
     rem_eq_next = rem_eq_sel;
     rem_gt_next = rem_gt_sel;
-    if ((|mal) || (|opq) || p_end[D_MAL] || p_end[D_OPQ] || fr_malformed || fr_opaque
-        || (fr_event == EV_PDU) || (fr_event == EV_MSGF) || (fr_event == EV_ABORT)) begin
+    if (fr_malformed || fr_opaque || (fr_event == EV_PDU) || (fr_event == EV_MSGF) || (fr_event == EV_ABORT)) begin
       rem_raw_next = 28'd1;
       rem_endless_next = 1'b0;
       rem_corr_next = 2'd0;
@@ -1763,6 +1773,7 @@ module dpi_aligner
     next.phase = p_end;
     next.forced = forced_next;
     next.rem_raw = rem_raw_next;
+    next.rem_clear = rem_clear_next;
     next.rem_endless = rem_endless_next;
     next.rem_corr = rem_corr_next;
     next.rem_eq = rem_eq_next;
@@ -1879,6 +1890,9 @@ module dpi_aligner
     // Save a field without end as all ones, which no finite count minus 1 reaches, and
     // a count of items, arguments or elements without end as 0.
     rem_out = last.rem_endless ? '1 : add_small_wide(last.rem_raw, -(5'(last.rem_corr) + 5'd1));
+    if (last.rem_clear) begin
+      rem_out = '0;
+    end
     items_true = last.items;
     if (last.items_less) begin
       items_true = last.items_endless ? MAXC : add_small(last.items, -5'sd1);
