@@ -500,6 +500,7 @@ module dpi_aligner
     logic [NP-1:0] phase;
     logic [3:0]    forced;
     logic [27:0]   rem_raw;
+    logic          rem_clear;
     logic          rem_endless;
     logic [1:0]    rem_corr;
     logic [4:1]    rem_eq;
@@ -507,6 +508,7 @@ module dpi_aligner
     logic [23:0]   hist;
     logic [23:0]   hist_n;
     logic [23:0]   items;
+    logic          items_less;
     logic          items_endless;
     logic          items_one;
     logic          items_two;
@@ -639,6 +641,8 @@ module dpi_aligner
   logic          forced;
   logic [4:1]    rem_eq;
   logic [4:1]    rem_gt;
+  logic [27:0]   rem_raw0;
+  logic [1:0]    rem_corr0;
   logic [27:0]   rem_true;
   logic          rem_endless;
   logic [23:0]   hist0;
@@ -647,6 +651,7 @@ module dpi_aligner
   logic          items_endless0;
   logic          items_one0;
   logic          items_two0;
+  logic          items_three0;
   logic [23:0]   args0;
   logic [4:1]    args_eq0;
   logic [23:0]   elems0;
@@ -679,15 +684,24 @@ module dpi_aligner
     p0[D_MAL] = forced ? live.forced[FORCE_MAL] : live.phase[D_MAL];
     p0[D_OPQ] = forced ? live.forced[FORCE_OPQ] : live.phase[D_OPQ];
     p0_clean = forced_phase(live.phase, live.forced);
-    rem_eq = live.rem_eq;
-    rem_gt = live.rem_gt;
-    rem_true = add_small_wide(live.rem_raw, -5'(live.rem_corr));
+    // restart the count after a failure of the last word
+    // The failure reaches only rem_clear at the end of that word, so its late terms
+    // stay off the count's many flops; the count restarts here, from the registers.
+    rem_eq = live.rem_clear ? 4'b0000 : live.rem_eq;
+    rem_gt = live.rem_clear ? 4'b0000 : live.rem_gt;
+    rem_raw0 = live.rem_clear ? 28'd1 : live.rem_raw;
+    rem_corr0 = live.rem_clear ? 2'd0 : live.rem_corr;
+    rem_true = add_small_wide(rem_raw0, -5'(rem_corr0));
     hist0 = live.hist;
     hist_n0 = live.hist_n;
     items0 = live.items;
+    if (live.items_less) begin
+      items0 = live.items_endless ? MAXC : add_small(live.items, -5'sd1);
+    end
     items_endless0 = live.items_endless;
     items_one0 = live.items_one;
     items_two0 = live.items_two;
+    items_three0 = (items0 == 24'd3);
     args0 = live.args_endless ? MAXC : add_small(live.args_raw, -5'(live.args_corr));
     args_eq0 = live.args_eq;
     elems0 = live.elems_endless ? MAXC : add_small(live.elems_raw, -5'(live.elems_corr));
@@ -705,7 +719,7 @@ module dpi_aligner
     key0 = live.key;
     len0 = live.len;
     kind0 = live.kind;
-    rem_endless = live.rem_endless;
+    rem_endless = live.rem_endless && !live.rem_clear;
   end
 
   // byte window: index k holds payload byte k-3 relative to lane 0
@@ -1267,6 +1281,7 @@ module dpi_aligner
 
   logic [NP-1:0]    p_end;
   logic [27:0]      rem_raw_next;
+  logic             rem_clear_next;
   logic             rem_endless_next;
   logic [1:0]       rem_corr_next;
   logic [4:1]       rem_eq_next;
@@ -1297,7 +1312,7 @@ module dpi_aligner
   // The byte count selects from the one-hot copy, which spares fr_count a decode in
   // series with the fanout of several hundred selects.
   always_comb begin
-    rem_left = rem_endless ? '1 : add_small_wide(live.rem_raw, -(5'(live.rem_corr) + 5'(nbytes)));
+    rem_left = rem_endless ? '1 : add_small_wide(rem_raw0, -(5'(rem_corr0) + 5'(nbytes)));
     for (int k = 1; k <= 4; k++) begin
       left_eq[k] = (rem_left == 28'(k));
       left_gt[k] = (rem_left > 28'(k));
@@ -1414,14 +1429,15 @@ module dpi_aligner
     // Take the condition from its terms, not from p_next, to keep the phase select out of
     // the count's path. A failed start phase reaches p_end. The flags are cleared, not set
     // for one byte, because every restart forces the phase, and the forced start phase
-    // enters the first lane on its own.
+    // enters the first lane on its own. A failure in the lanes or in the phase restarts
+    // the count through rem_clear, which the next word applies.
     rem_raw_next = rem_raw_sel;
+    rem_clear_next = (|mal) || (|opq) || p_end[D_MAL] || p_end[D_OPQ];
     rem_endless_next = rem_endless_sel;
     rem_corr_next = rem_corr_sel;
     rem_eq_next = rem_eq_sel;
     rem_gt_next = rem_gt_sel;
-    if ((|mal) || (|opq) || p_end[D_MAL] || p_end[D_OPQ] || fr_malformed || fr_opaque
-        || (fr_event == EV_PDU) || (fr_event == EV_MSGF) || (fr_event == EV_ABORT)) begin
+    if (fr_malformed || fr_opaque || (fr_event == EV_PDU) || (fr_event == EV_MSGF) || (fr_event == EV_ABORT)) begin
       rem_raw_next = 28'd1;
       rem_endless_next = 1'b0;
       rem_corr_next = 2'd0;
@@ -1433,6 +1449,7 @@ module dpi_aligner
   // counters and contexts at the end of the word
   logic [23:0] hist_next;
   logic [23:0] items_next;
+  logic        items_less_next;
   logic        items_endless_next;
   logic        items_one_next;
   logic        items_two_next;
@@ -1533,15 +1550,20 @@ module dpi_aligner
 
   end
 
-  // item and argument counters: the last lane that sets or counts wins
+  // item and argument counters
+  // An item end leaves its decrement pending beside the item count, and the next word
+  // applies it from the registers, so the last lane's end reaches only the flag and the
+  // two small-count flags. A word holds at most one load or item end, because every
+  // item and every list or job header before the first item is longer than a word.
   always_comb begin
-    logic [3:0]  items_hit;
-    logic [3:0]  items_win;
+    logic [3:0]  items_set;
+    logic [23:0] items_load;
+    logic        items_load_one;
+    logic        items_load_two;
     logic [3:0]  args_win;
     logic [3:0]  elems_win;
     logic [2:0]  args_decs [5];
     logic [2:0]  elems_decs [5];
-    logic [23:0] items_dec;
 
     // counter values equal to 0 to 8 at the start of the word
     for (int v = 0; v <= 8; v++) begin
@@ -1557,37 +1579,26 @@ module dpi_aligner
       elems_decs[i] = elems_decs[i+1] + 3'(dec_elems[i]);
     end
     for (int i = 0; i < 4; i++) begin
-      items_hit[i] = fin_v[i][J_N] | fin_v[i][LIST_N] | dec_items[i];
-    end
-    for (int i = 0; i < 4; i++) begin
-      items_win[i] = items_hit[i] && ((items_hit >> (i + 1)) == 4'd0);
       args_win[i] = set_args[i] && ((set_args >> (i + 1)) == 4'd0);
       elems_win[i] = set_elems[i] && ((set_elems >> (i + 1)) == 4'd0);
     end
 
-    items_dec = items_endless0 ? MAXC : add_small(items0, -5'sd1);
-    items_next = (items_hit == 4'd0) ? items0 : '0;
-    items_one_next = (items_hit == 4'd0) && items_one0;
-    items_two_next = (items_hit == 4'd0) && items_two0;
+    // load the item count from a job or list header
+    items_load = '0;
+    items_load_one = 1'b0;
+    items_load_two = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      logic [7:0]  b;
       byte_class_t byte_is;
-      b = wb[i+3];
       byte_is = fr_class[i];
-      if (fin_v[i][J_N]) begin
-        items_next = items_next | ({24{items_win[i]}} & {16'd0, b});
-        items_one_next = items_one_next | (items_win[i] && byte_is.one);
-        items_two_next = items_two_next | (items_win[i] && byte_is.two);
-      end else if (fin_v[i][LIST_N]) begin
-        items_next = items_next | ({24{items_win[i]}} & lenc[i]);
-        items_one_next = items_one_next | (items_win[i] && len_flags[i][1]);
-        items_two_next = items_two_next | (items_win[i] && len_flags[i][2]);
-      end else begin
-        items_next = items_next | ({24{items_win[i]}} & items_dec);
-        items_one_next = items_one_next | (items_win[i] && items_two0);
-        items_two_next = items_two_next | (items_win[i] && (items0 == 24'd3));
-      end
+      items_set[i] = fin_v[i][J_N] | fin_v[i][LIST_N];
+      items_load = items_load | ({24{fin_v[i][J_N]}} & {16'd0, wb[i+3]}) | ({24{fin_v[i][LIST_N]}} & lenc[i]);
+      items_load_one = items_load_one | (fin_v[i][J_N] & byte_is.one) | (fin_v[i][LIST_N] & len_flags[i][1]);
+      items_load_two = items_load_two | (fin_v[i][J_N] & byte_is.two) | (fin_v[i][LIST_N] & len_flags[i][2]);
     end
+    items_less_next = |dec_items;
+    items_next = (items_set != 4'd0) ? items_load : items0;
+    items_one_next = items_less_next ? items_two0 : ((items_set != 4'd0) ? items_load_one : items_one0);
+    items_two_next = items_less_next ? items_three0 : ((items_set != 4'd0) ? items_load_two : items_two0);
 
     // The items' flag changes only where their count is loaded, which leaves it off the
     // select of the last lane. A decrement keeps a count without end, no item ends in the
@@ -1762,6 +1773,7 @@ module dpi_aligner
     next.phase = p_end;
     next.forced = forced_next;
     next.rem_raw = rem_raw_next;
+    next.rem_clear = rem_clear_next;
     next.rem_endless = rem_endless_next;
     next.rem_corr = rem_corr_next;
     next.rem_eq = rem_eq_next;
@@ -1769,6 +1781,7 @@ module dpi_aligner
     next.hist = hist_next;
     next.hist_n = ~hist_next;
     next.items = items_next;
+    next.items_less = items_less_next;
     next.items_endless = items_endless_next;
     next.items_one = items_one_next;
     next.items_two = items_two_next;
@@ -1852,6 +1865,7 @@ module dpi_aligner
   // encode the live state for the write-back
   logic [7:0]  code_out;
   logic [27:0] rem_out;
+  logic [23:0] items_true;
   logic [23:0] items_out;
   logic [23:0] args_out;
   logic [23:0] elems_out;
@@ -1876,7 +1890,14 @@ module dpi_aligner
     // Save a field without end as all ones, which no finite count minus 1 reaches, and
     // a count of items, arguments or elements without end as 0.
     rem_out = last.rem_endless ? '1 : add_small_wide(last.rem_raw, -(5'(last.rem_corr) + 5'd1));
-    items_out = last.items_endless ? '0 : last.items;
+    if (last.rem_clear) begin
+      rem_out = '0;
+    end
+    items_true = last.items;
+    if (last.items_less) begin
+      items_true = last.items_endless ? MAXC : add_small(last.items, -5'sd1);
+    end
+    items_out = last.items_endless ? '0 : items_true;
     args_out = last.args_endless ? '0 : add_small(last.args_raw, -5'(last.args_corr));
     elems_out = last.elems_endless ? '0 : add_small(last.elems_raw, -5'(last.elems_corr));
     skip_out = last_phase[V_SKIPN] | last_phase[V_DSKIP];
@@ -1887,7 +1908,7 @@ module dpi_aligner
                    code_out};
     end else begin
       al_walker = {last.len[17:8], last.kind, in_func ? {8'd0, last.pval} : last.key, last.len[7:0], last.dval,
-                   last.ref16, last.items[7:0], last.hist, rem_out[23:0], code_out};
+                   last.ref16, items_true[7:0], last.hist, rem_out[23:0], code_out};
     end
   end
 
