@@ -411,6 +411,26 @@ Hold, routing overflow and DRC are not measured before routing.
      - not run
      - 1.136 placed
      - 52.5%
+   * - r40
+     - d8a2906 from a clean checkout into an empty build; stopped in the tree's stage when the history was cut to 14 cycles
+     - placement
+     - -0.778
+     - -92.2
+     - not measured
+     - not read
+     - not run
+     - 1.159 placed
+     - 53.1%
+   * - r41
+     - 54b351c from a clean checkout into an empty build; in detailed routing when this row was written
+     - global route
+     - -1.026; tree -1.293 before its repair, -1.038 after; global route -1.456 before its repair, -1.265 after
+     - -293.8
+     - not measured
+     - 0 after the first route
+     - not run
+     - 1.138 placed
+     - 52.6%
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off, both revisions. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -451,6 +471,7 @@ Records:
 - ``r35_test_mode_timing.rst``: the crossings timed for hold and ``scan_en`` timed from its port in the test modes, judged at the clock tree.
 - ``r36_mended_rtl.rst``: the layout of the RTL mends and test-mode constraints since release 1.0, both revisions to sign-off; setup 0.28 ns further from closure than r33, the test modes and every SRAM lead met.
 - ``r37_repair_chains.rst``: the tree's repair chains taken out, judged by a trial from r36's placement; r37 on the first crossing mend, global routing's congestion stop, and the history made smaller for utilization; r38's placement and the last placement repair round left out.
+- ``r40_session_notice.rst``: the unblock write's session passed to the core ahead of the request, with a history of 20 and then 14 cycles, and the aligner's restructure; r40's utilization, r41's placement and the framer's spread between runs.
 - ``tie_share.rst``: the tie cells shared between nearby loads after placement repair, for utilization; the first version's port bug, found by the CI rehearsal.
 - ``rtl_check.rst``: sign-off's rtl check, whose answer follows the structure of the netlist it is given; the netlist run beside the RTL in the bench.
 - ``eco_r28.rst``: the second revision's I/O as an ECO on r28's routed database, its views and its sign-off.

@@ -1,0 +1,71 @@
+r40 and r41: the session passed ahead of the request
+=====================================================
+
+What changed
+------------
+
+A ``SESSION`` unblock write must keep every blocked bit that a denial set after the write was presented.
+The second version of this mend (commit 4bd9579) matched the written session when the write reached the core, against the marks of the last 20 cycles and the session-directions of only the last four denials, so more than four denials of other sessions kept both bits.
+It also covered only 20 cycles before the write reached the core, which behind a held write that a register-port reset dropped can be hundreds of cycles after ``cfg_req``.
+
+The third version passes the session ahead of the request.
+The register port raises ``noticed`` in the cycle after an access is presented, clears it with ``cfg_ack`` and loads the session into ``notice_index``.
+The core synchronizes ``noticed`` and, on its rising edge, takes ``ctx_next`` and pulses ``ctx_open``.
+The intake matches ``ctx_next`` against a history of the last ``RECENT`` cycles of denials in that cycle and gathers every later denial of that session until ``ctx_req``.
+
+The first form (commit cfe2c85) took the session on the rise of the request itself, which after a register-port reset waits for the port's flush, so it kept 20 full entries.
+The second form (commit 8661b8c) takes it from ``noticed``, which waits only for the port's reset synchronizer, so 14 entries cover the worst case of 12 cycles after ``cfg_req`` with two to spare.
+A history of 8 entries fails the bench's sweep after a register-port reset (``A's verdict left 1 cycles after cfg_req rose, and SESSION 30 reads 00000001, expected 09``), and a history of 12 passes it.
+With 14 entries a denial whose verdict left up to 11 cycles before ``cfg_req`` can keep its bit, and the bench's margin is 11: with a margin of 9 it fails at a lead of 10.
+
+The aligner's restructure of commits 2793187 and e01a044 came with the same layout (``make unit-timing``, no wires):
+
+=========================================  ==================  ==================
+Aligner alone, slack at 8 ns               commit 0ebfa2b      commit e01a044
+=========================================  ==================  ==================
+Worst endpoint                             2.604 ns            2.854 ns
+Mean of the worst 10 / 100 / 500           2.672 / 2.803 /     2.928 / 3.279 /
+                                           3.728 ns            4.010 ns
+=========================================  ==================  ==================
+
+Runs
+----
+
+Run r40 is ``make signoff THREADS=8 FLOW_THREADS=14 SIGNOFF_ARGS=--record`` from a clean checkout of commit d8a2906, the first form.
+Its placement failed the floorplan check::
+
+  check: FAIL utilization: 53.1% (cells 1159369 um2, SRAMs 1245441 um2), 52% +- 1 wanted
+
+Synthesis gave 18,200 um2 more than for r39's netlist. The history's 135 more flops take 6,700 um2 of it (sg13g2_dfrbpq_1 at 49 um2), and most of the rest is buffering that came out differently.
+r40 was stopped in the clock tree's stage for the second form.
+
+Run r41 is the same command from a clean checkout of commit 54b351c, the second form with the aligner's restructure.
+CI's placement of the same commit at eight threads gave the same cell area to the square micron.
+``make lockstep`` on its synthesized netlist passes (``runs/r41/lockstep.txt``: 8,961 registers paired, 12 of 12 runs).
+
+==============================================  ====================  ====================  ====================
+Figure                                          r39 (5342af1)         r40 (d8a2906)         r41 (54b351c)
+==============================================  ====================  ====================  ====================
+Utilization, placed (make check-floorplan)      52.5%                 53.1%                 52.6%
+Placed, slow corner (make placed-timing)        -0.805 ns, TNS -42.5  -0.778 ns, TNS -92.2  -1.026 ns, TNS -293.8
+Worst aligner endpoint, failing total           -0.805 ns, -40.9 ns   -0.778 ns, -63.9 ns   -0.797 ns, -20.9 ns
+Worst framer endpoint, failing total            -0.060 ns, -0.2 ns    -0.293 ns, -26.0 ns   -1.026 ns, -254.0 ns
+Worst decoder endpoint, failing total           -0.394 ns, -1.4 ns    -0.038 ns, -0.1 ns    -0.446 ns, -10.4 ns
+Tree, before / after its setup repair           -0.956 / -0.972 ns    not run               -1.293 / -1.038 ns
+Global route, before / after its repair         -1.351 / -1.063 ns    not run               -1.456 / -1.265 ns
+==============================================  ====================  ====================  ====================
+
+The framer's RTL is the same in all three.
+Its worst path in r41 starts at the intake's ``seg_restore``, which reaches the framer's and the aligner's start-state selects through 1.37 ns of buffers, as in r40, and then runs through a deeper gate structure: 8.45 ns of arrival into ``u_framer.rem[19]`` against 7.54 ns in r40.
+Synthesis maps the flat design as a whole, so a change in one unit can move the structure of another, and this spread is larger than any gain that a single run of an RTL change has shown.
+The aligner's worst endpoint stayed where it was, while its failing total fell to a third of r40's.
+
+.. image:: r41_placed_units_small.png
+
+r41's placement coloured by unit, written by ``make unit-image`` in r41's checkout.
+
+What is not known
+-----------------
+
+r41 was in detailed routing when this record was written, so its routed and signed-off figures are not part of it.
+Whether the aligner's restructure helps after routing, and whether the framer's deeper structure comes with it or from the intake's change, is not known from these runs.

@@ -6,7 +6,7 @@ It is built in IHP SG13G2 at 125 MHz, with nine SRAM macros, as one flat level.
 
 ![Placement by unit](doc/placed_units_small.png)
 
-The picture is run r36's placement, on commit 2664c13, with every cell coloured by its unit and the SRAMs outlined (`make unit-image`, which wrote it and `doc/placed_units.png` at full size). Flops carry their unit in their names, each logic gate takes the unit of the nearest flop it feeds, and buffers added by the flow are grey. The routed layout of run r36 is `doc/routed.png` (`make routed-image`), and r28's placement with its Metal4 and TopMetal1 layers `doc/placed.png` (`make placed-image`).
+The picture is run r41's placement, on commit 54b351c, the present RTL, with every cell coloured by its unit and the SRAMs outlined (`make unit-image`, which wrote it and `doc/placed_units.png` at full size). Flops carry their unit in their names, each logic gate takes the unit of the nearest flop it feeds, and buffers added by the flow are grey. The routed layout of run r36 is `doc/routed.png` (`make routed-image`), and r28's placement with its Metal4 and TopMetal1 layers `doc/placed.png` (`make placed-image`).
 
 ## Release 1.0
 
@@ -34,11 +34,11 @@ Four faults of the RTL are mended, each with bench cases that fail on the RTL be
 - A session-direction that the parser found malformed stays denied. Every later inspected segment of it is denied with `MALFORMED`, with one event each, until its `SEQ` is written, so an unblock without a `SEQ` write no longer lets a failed stream pass uninspected (bench run `race`).
 - A `SESSION` write no longer clears a blocked bit that a denial set after software read the register. Only the new unblock bits of `SESSION` clear a blocked bit, and a write that sets or clears one waits until every segment accepted before it has its verdict, so a segment accepted before a denial is dropped whatever software writes before its verdict. This closes finding M1 of the protocol models (bench runs `race` and `epoch`).
 - Exactly 2^24 - 1 items, call arguments and array elements end normally, and an array of a fixed-size type of 2^24 bytes or more is skipped whole (`make bench-counts`, outside the twelve runs).
-- A `SESSION` write that clears a blocked bit no longer clears one that a denial set while the write crossed from the register port to the core, 4 to 19 cycles after `cfg_req` rose. The intake marks the cycles of the last 20 that had a denial, keeps the session-directions of the last four denials and matches them against the write when it arrives, so a denial made in or after the cycle in which `cfg_req` rose keeps its bit, and one whose verdict left more than 16 cycles before it is cleared unless more than four denials came in those 20 cycles, when the write clears neither blocked bit of its session. The race run sweeps such a write across a denial from an idle port, behind another access and as the first access after a register-port reset. On the RTL of commit 357b71d it fails at its first round (`A's verdict left 3 cycles after cfg_req rose, and SESSION 30 reads 00000001, expected 09`), and with a history of 16 cycles it fails after a register-port reset. This mend is in commits 595c8ed and 4bd9579, after run r36.
+- A `SESSION` write that clears a blocked bit no longer clears one that a denial set after the write was presented, however long the write waits. The register port passes each access's session to the core on a synchronized level of its own, 3 to 12 cycles after `cfg_req` rises, also while the request waits for the port's flush after a register-port reset or behind an access that the reset dropped. The intake matches the session against a 14-cycle history of denials then and gathers every later denial of that session until the write is made, so a denial made in or after the cycle in which `cfg_req` rose keeps its bit, and one whose verdict left more than 11 cycles before it is cleared, whatever other session-directions were denied. The race run sweeps such a write across a denial from an idle port, behind another access and as the first access after a register-port reset, against 3 to 12 other denials around `cfg_req` in 32 rounds, and behind a held `SEQ` write that a register-port reset dropped. On the RTL of commit 357b71d the first sweep fails at its first round (`A's verdict left 3 cycles after cfg_req rose, and SESSION 30 reads 00000001, expected 09`). The RTL of commit 0ebfa2b kept the session-directions of only the last four denials of a 20-cycle history. With the bench of commit a0ab168, which still allowed a margin of 16 cycles, it fails the round with twelve other denials (`SESSION 60 reads 0000001d after it cleared both blocked bits, expected 05`), and, with the earlier cases of the run left out, the burst rounds with three or more denials before `cfg_req` (`SESSION 60 reads 00000009 ..., expected 01`) and the case behind the dropped write (`SESSION 30 reads 00000001, expected 09`). With the present bench it fails earlier, on the margin of 11 cycles (`A's verdict left 12 cycles before cfg_req rose, and SESSION 30 reads 00000009, expected 01`). With a history of 8 cycles the present RTL fails the sweep after a register-port reset, and a bench margin of 9 cycles fails the sweep from an idle port at a lead of 10. This mend is in commits 595c8ed, 4bd9579, cfe2c85 and 8661b8c.
 
 The constraints now time every path between `clk_core` and `clk_cfg` for setup and hold in shift and capture, where both clocks run at 40 ns with one waveform, and time `scan_en` from its port in capture mode with the scan ports' 10 ns budget. The flow keeps hold on the crossings, so that its repair meets capture's. Run r35 judged both at the clock tree on the RTL of release 1.0: the crossings meet hold by 0.03 ns at the fast corner after the tree's hold repair, and `scan_en` meets setup by 20.7 ns and hold by 0.41 ns (`runs/r35_test_mode_timing.rst`).
 
-Run r36 lays out the RTL and constraints of commit 2664c13, with the first three mends (`runs/r36_mended_rtl.rst`): `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout into an empty build folder. The working session stopped it in detailed routing, and the same command in the same build folder went on from global routing's database. The layout figures in the table below are r36's unless marked r33. No layout of the present RTL, which adds the fourth mend, has reached sign-off.
+Run r36 lays out the RTL and constraints of commit 2664c13, with the first three mends (`runs/r36_mended_rtl.rst`): `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout into an empty build folder. The working session stopped it in detailed routing, and the same command in the same build folder went on from global routing's database. The layout figures in the table below are r36's unless marked otherwise. No layout of the present RTL, which adds the fourth mend and the aligner's restructure below, has reached sign-off.
 
 **The mended RTL is not signed off, and its setup miss is worse than release 1.0's.**
 In r36 the base ends `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack` (`runs/r36/signoff_dpi.txt`), and the second revision `SIGNOFF OPEN dpi_eco (not signed off): 28 passed; open: rtl, slack` with sign-off's frozen check passing (`runs/r36/signoff_dpi_eco.txt`). Both are open on the same items:
@@ -50,28 +50,32 @@ In r36 the base ends `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, s
 
 2.6 ns of r36's worst path were 27 buffers in series within 25 um, which the setup repair after the clock tree had strung and which stayed to sign-off. The tree's repair now leaves out `sg13g2_buf_1` and takes out the chains it strings, and global routing's repair leaves out `sg13g2_buf_1` (commit 131b77d, `runs/r37_repair_chains.rst`). Judged by a trial from r36's placement, global routing's repair then ended at -1.042 ns against r36's -1.240 ns.
 
-Runs r37 and r38, `make signoff THREADS=8 FLOW_THREADS=14 SIGNOFF_ARGS=--record` from clean checkouts, laid out the fourth mend with that flow and were stopped early (`runs/r37_repair_chains.rst`). r37's placement, of the mend's first version with 20 full entries of denials, filled 53.0% of the core, over the floorplan check's 52% +- 1, so the history was made smaller (commit 4bd9579), and its global routing stopped on one gcell over capacity until every global route of that stage allowed congestion (commit b1e5145). r38's placement of the present RTL filled 52.5%, but placement's last repair round took its worst path from -0.805 to -1.266 ns, as it had made r36's and r37's worse, so that round is left out (commit 5342af1).
+Runs r37 and r38, `make signoff THREADS=8 FLOW_THREADS=14 SIGNOFF_ARGS=--record` from clean checkouts, laid out the fourth mend with that flow and were stopped early (`runs/r37_repair_chains.rst`). r37's placement, of the mend's first version with 20 full entries of denials, filled 53.0% of the core, over the floorplan check's 52% +- 1, so the history was made smaller (commit 4bd9579), and its global routing stopped on one gcell over capacity until every global route of that stage allowed congestion (commit b1e5145). r38's placement of the mend's second version (commit 4bd9579) filled 52.5%, but placement's last repair round took its worst path from -0.805 to -1.266 ns, as it had made r36's and r37's worse, so that round is left out (commit 5342af1).
 
-Run r39, the same command from a clean checkout of commit 5342af1, lays out the present RTL and flow. It placed at -0.805 ns (TNS -42.5 ns over 143 endpoints, `make placed-timing`) and 52.5% utilization, against -0.635 ns for r36's placement of the RTL without the fourth mend and -0.486 ns for release 1.0's RTL (r32). The tree's setup repair read -0.956 ns before it and -0.972 ns after it, and 30 buffers of its chains were taken out. Global routing's repair began at -1.351 ns and ended at -1.063 ns over 411 endpoints (TNS -158.6 ns as the repair counts it), against r36's -1.964 and -1.240 ns over 768 endpoints. r39 was in global routing's antenna repair when these figures were written, so no layout of the present RTL has reached sign-off, and whether the flow changes bring setup back to -0.721 ns is not known. Its synthesized netlist is r38's, apart from source paths, and `make lockstep` passes on it (`runs/r38/lockstep.txt`: 8,869 registers, 12 of 12 runs).
+Run r39, the same command from a clean checkout of commit 5342af1, laid out the mend's second version. It placed at -0.805 ns (TNS -42.5 ns over 143 endpoints, `make placed-timing`) and 52.5% utilization, against -0.635 ns for r36's placement and -0.486 ns for release 1.0's RTL (r32). Global routing's repair ended at -1.063 ns over 411 endpoints, against r36's -1.240 ns over 768. It was stopped in detailed routing and not taken up again, because the mend's third version replaces its netlist.
+
+The aligner registers two terms one word ahead, which the next word applies from its flops (commits 2793187 and e01a044). An item end sets a pending decrement beside the item count instead of passing the last lane's end through the count's select, and a failure in the lanes sets a restart flag beside the open field's count instead of reaching every bit of it after its 73-way select. Each adds one flop to the aligner's live and last states, and the layout of the saved context is unchanged. The aligner alone (`make unit-timing`, no wires) went from a worst slack of 2.604 to 2.854 ns and a mean over its worst 100 endpoints of 2.803 to 3.279 ns. At placement the aligner's worst path did not move (-0.797 against -0.805 ns in r39), while its failing total fell by half.
+
+The third version of the mend, which passes the session ahead of the request, is laid out by runs r40 and r41 and placed once more by trial t42 (`runs/r40_session_notice.rst`). Run r40, on commit d8a2906, held a 20-cycle history of full entries and filled 53.1% of the core at placement, over the floorplan check's 52% +- 1, so the history was cut to 14 cycles, which the early notice allows, and r40 was stopped after placement (-0.778 ns). Run r41, `make signoff THREADS=8 FLOW_THREADS=14 SIGNOFF_ARGS=--record` from a clean checkout of commit 54b351c, lays out the present RTL. It placed at 52.6% utilization and -1.026 ns (TNS -293.8 ns over 527 endpoints), with the framer's walk from the intake's start-state select worst (-1.026 ns, 368 endpoints) and the aligner next (-0.797 ns, TNS -20.9 ns over 85 endpoints, against -0.805 ns and TNS -40.9 ns in r39). The framer's RTL did not change. Its worst path takes a deeper gate structure from synthesis than in r40 (8.45 against 7.54 ns of arrival into `u_framer.rem[19]`), so the spread between runs of nearly the same RTL, about 0.3 ns until now, reaches 0.7 ns in one unit. Global routing's repair ended at -1.265 ns over 680 endpoints. r41 was in detailed routing when these figures were written, and no layout of the present RTL has reached sign-off.
 
 ## Targets and results
 
-Figures marked r36 come from run r36 on the RTL and constraints of commit 2664c13, which lacks the fourth mend (`runs/r36_mended_rtl.rst`), and r39 from run r39 on the present RTL and flow, commit 5342af1, which had not reached sign-off (`runs/r37_repair_chains.rst`); `runs/signoff.csv` holds its sign-off figures for both revisions. Figures marked r33 come from run r33, the release run of release 1.0 described above (`runs/r33_release_run.rst`). Figures marked r32 come from run r32 (`runs/r32_forced_phase.rst`), on release 1.0's RTL and, up to its routed ECO, the same flow, which is not a clean-checkout run of one commit. Figures marked r30 come from the same command with the flow of commit f6473d3 and the RTL of commit ad56547 (`runs/r30_corner_wires.rst`), r28 on commit ef61b40 (`runs/r28_buffer_removal.rst`) and r26 on commit 12ab388.
+Figures marked r36 come from run r36 on the RTL and constraints of commit 2664c13, which lacks the fourth mend (`runs/r36_mended_rtl.rst`); `runs/signoff.csv` holds its sign-off figures for both revisions. Figures marked r41 come from run r41 on the present RTL and flow, commit 54b351c, which had not reached sign-off when they were written, and r39 from run r39 on commit 5342af1 (`runs/r40_session_notice.rst`, `runs/r37_repair_chains.rst`). Figures marked r33 come from run r33, the release run of release 1.0 described above (`runs/r33_release_run.rst`). Figures marked r32 come from run r32 (`runs/r32_forced_phase.rst`), on release 1.0's RTL and, up to its routed ECO, the same flow, which is not a clean-checkout run of one commit. Figures marked r30 come from the same command with the flow of commit f6473d3 and the RTL of commit ad56547 (`runs/r30_corner_wires.rst`), r28 on commit ef61b40 (`runs/r28_buffer_removal.rst`) and r26 on commit 12ab388.
 
 | Target | Limit | Base revision | Run, commit, command | ECO revision |
 |---|---|---|---|---|
 | Decoder stall cycles within a segment | 0 | 0 | r36, 2664c13, bench run `workload` (goals) | same RTL as the base |
 | Decoder idle cycles between segments | at most 2 | 2 | r36, 2664c13, bench run `workload` (goals) | same RTL as the base |
-| Verdict latency from a segment's last word | at most 12 cycles | 12, the highest over every segment with nothing queued in all twelve runs (11 or 12 per run); 13 before commit 47bd48e | `make function` on commits 2664c13 and 4794be2, and r36 (`bench_max_verdict_latency_cycles`) | same RTL as the base |
-| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items on r36's final netlist | `make function` on commit 4794be2; r36 gatesim on commit 2664c13 | as the base |
-| Line and branch coverage | 90% | 99.3% of lines, 98.2% of branches | `make function` on commit 4794be2 (2,818 of 2,839 lines, 1,041 of 1,060 branches) | same RTL as the base |
-| Mutants caught, whole design / control logic | 85% / 70% | 100% (30 of 30) / 100% (20 of 20); a draw on the RTL before the count flags left one survivor, bit 1 of the held `SESSION` write's countdown held at 0, which bench run `race` now catches; r25's draw on earlier RTL left one | `make function` on commit 4794be2 | same RTL as the base |
+| Verdict latency from a segment's last word | at most 12 cycles | 12, the highest over every segment with nothing queued in all twelve runs (11 or 12 per run); 13 before commit 47bd48e | `make function` in CI's step on commit 54b351c, and r36 (`bench_max_verdict_latency_cycles`) | same RTL as the base |
+| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items on r36's final netlist | `make function` in CI's step on commit 54b351c; r36 gatesim on commit 2664c13 | as the base |
+| Line and branch coverage | 90% | 99.3% of lines, 98.3% of branches | `make function` in CI's step on commit 54b351c (2,844 of 2,865 lines, 1,071 of 1,090 branches) | same RTL as the base |
+| Mutants caught, whole design / control logic | 85% / 70% | 96.7% (29 of 30) / 100% (20 of 20). The survivor, the first stage of the register port's new notice synchronizer without its reset, only moves the notice by one cycle as the core leaves its reset, and the initialization sweep of 512 cycles keeps every denial and access away from that cycle, so by this reasoning no case at the ports can tell it apart, and it stays listed. The draw on the RTL of commit 4794be2 caught 30 of 30, one on the RTL before the count flags left bit 1 of the held `SESSION` write's countdown held at 0, which bench run `race` now catches, and r25's draw on earlier RTL left one | `make function` in CI's step on commit 54b351c | same RTL as the base |
 | Logic cells, without buffers and ties | about 46,500 (plan, Size) | 46,780 (99,305 with buffers and ties); r33: 46,829 | r36, size (ceiling 93,000) | as the base |
-| Utilization, cells and SRAMs over the core | 52% +- 1 at placement | 52.5% placed, 55.9% routed; present RTL: 52.5% placed (r39); release 1.0: 53.4% placed, 57.0% routed (r33) | r36 and r39, `make check-floorplan`, `make check-final` | as the base (85 cells changed) |
+| Utilization, cells and SRAMs over the core | 52% +- 1 at placement | 52.5% placed, 55.9% routed; present RTL: 52.6% placed (r41, and CI on commit 54b351c); release 1.0: 53.4% placed, 57.0% routed (r33) | r36 and r41, `make check-floorplan`, `make check-final` | as the base (85 cells changed) |
 | SRAM gaps (well spacing NW.b1) | at least 1.8 um | met at every SRAM | r36, `make check-final` | as the base |
 | SRAM read flops beside their DOUT pins | at most 100 um | met at every pin, worst 45.0 um; r28: 10 pins over, 513 to 890 um | r36, `make check-final` | as the base |
 | Scan chains | 8 on clk_core within 10%, 1 on clk_cfg | 1,093 or 1,094 flops on each clk_core chain, 90 on clk_cfg; every chain shifts its pattern through | r36, `make check-final`, `make scan-shift-final` | as the base |
-| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.635 ns at sign-off's capacitance, TNS -75.9 ns, 331 endpoints (r36); present RTL: -0.805 ns, TNS -42.5 ns, 143 endpoints (r39); release 1.0's RTL: -0.486 ns, TNS -11.7 ns, 80 endpoints (r32; r33 repeats its placement, -0.49 ns by placement's own report); r30: -1.034 ns, TNS -294.6 ns | r36, r39, r32 and r30, `make placed-timing` | as the base |
+| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.635 ns at sign-off's capacitance, TNS -75.9 ns, 331 endpoints (r36); present RTL: -1.026 ns, TNS -293.8 ns, 527 endpoints, in the framer's walk (r41); the mend's second version: -0.805 ns, TNS -42.5 ns, 143 endpoints (r39); release 1.0's RTL: -0.486 ns, TNS -11.7 ns, 80 endpoints (r32; r33 repeats its placement, -0.49 ns by placement's own report); r30: -1.034 ns, TNS -294.6 ns | r36, r41, r39, r32 and r30, `make placed-timing` | as the base |
 | Setup, func mode, slow / typical / fast | met | -0.998 ns (584 of 18,358 endpoints, TNS -234.6 ns) / +2.213 / +2.772 ns; release 1.0's RTL: -0.721 ns (226 endpoints, TNS -70.1 ns) / +2.120 / +2.755 ns (r33) | r36, slack | -0.998 ns (584 endpoints, TNS -234.5 ns) / +1.550 / +2.198 ns |
 | Setup, shift and capture modes | met | met (+2.875 ns); r33: +1.548 ns | r36, slack | met (+2.875 ns) |
 | Hold, every mode and corner | met | met (+0.092 ns at the fast corner; r33: +0.093 ns) | r36, slack | met (+0.092 ns) |
@@ -88,7 +92,7 @@ Figures marked r36 come from run r36 on the RTL and constraints of commit 2664c1
 | Power, sustained workload | reported | 62.3 mW, of which the clock 33.8 mW | r36, power | as the base |
 | Antenna rule | clean | clean | r36, antenna | clean |
 | DRC / LVS | clean / clean | clean (main rule decks; extra rules not run) / clean | r36, drc, lvs | clean / clean |
-| Final netlist against the RTL | proved | sign-off's rtl check reports 872 of 8,843 registers as differing after 41 found no partner, a fault of the tool (`runs/rtl_check.rst`); equiv proves the final netlist equal to the synthesized one, the gate-level bench passes, and `make lockstep` finds the synthesized netlist equal to the RTL in all twelve bench runs | r36, rtl, equiv, gatesim; `make lockstep` on r36's synthesized netlist | as the base (872 of 8,843) |
+| Final netlist against the RTL | proved | sign-off's rtl check reports 872 of 8,843 registers as differing after 41 found no partner, a fault of the tool (`runs/rtl_check.rst`); equiv proves the final netlist equal to the synthesized one, the gate-level bench passes, and `make lockstep` finds the synthesized netlist equal to the RTL in all twelve bench runs, on r36's netlist and on r41's of the present RTL (8,961 registers, `runs/r41/lockstep.txt`) | r36, rtl, equiv, gatesim; `make lockstep` on r36's and r41's synthesized netlists | as the base (872 of 8,843) |
 | Instances added or moved by the ECO | at most 5% | | | 0.095% by sign-off's count, with 8 cells added and 66 moved; 85 of 70,667, 0.12%, counting also 11 antenna diodes that the ECO's routing added (`make check-eco`), r36 |
 | Clock cells, flops, SRAMs, grid and pins but `ev_*` unchanged by the ECO | unchanged | | | unchanged: 4,190 clock cells, 8,838 flops, the grid's 61,824 shapes and 222 pins (`make check-eco`), and sign-off's frozen check passes (r36) |
 
@@ -110,16 +114,17 @@ Closed:
 - The own checks: scan shift through every chain and the four-state check after reset pass on the routed database, and so do the floorplan and scan targets, the read flop distance and utilization included. Each check was seen to fail on a planted fault (`runs/runs.rst`).
 - Findings M1 and M2 of the protocol models, in the RTL and the bench. Run `epoch` (`make bench-epoch`) checks counterexamples C1 and C2 against the message model's rule and passes.
 - A malformed session-direction stays denied until its `SEQ` is written, also after an unblock (bench run `race`).
-- A denial made while a held `SESSION` write crosses to the core keeps its blocked bit, from an idle port, behind another access and after a register-port reset (bench run `race`).
+- A denial made after a `SESSION` unblock write was presented keeps its blocked bit, however long the write waits and whatever other session-directions were denied, from an idle port, behind another access, after a register-port reset and behind a write that the reset dropped (bench run `race`).
 - Lengths and counts up to 2^24 - 1, the largest that the interface specification supports. The aligner marks a count of 2^24 or more with a flag of its own instead of the saturated value 0xFFFFFF, which is also the count 2^24 - 1, beside every count it holds: the open field's bytes and the items, call arguments and array elements left. The open field's count is 28 bits wide, so an array of a fixed-size type or its dimensions is skipped as one field of up to (2^24 - 1) * 16 bytes. A Write whose ByteString value has 16,777,215 bytes, sent whole, is allowed, and one of 2^24 bytes is malformed at its end (`make bench-limit` on commits f9f0a09 and e27923b, 8,389,855 cycles, outside the twelve runs). Calls with 2^24 - 1 arguments of one byte and with 2^24 - 1 CallMethodRequests, and Writes with 2^24 - 1 LocalizedText array elements, with 2^23 Int16 array elements and with array dimensions of 2^24 + 4,096 bytes, each sent whole, are allowed, and a Call with 2^24 arguments is malformed at its end (`make bench-counts` on commit 69a829c, 54,977,511 cycles, outside the twelve runs). The `opcua` case checks 2^24 - 1, 2^24 and two larger values of lengths and of every count kind, and byte counts of arrays and dimensions just below, at and above 2^24, in messages that end early.
 - The second revision's I/O as a scripted ECO on the routed base, its views and pin tables, and its own limits: frozen clock tree, logic, outline and pins but `ev_*`, and 0.12% of cells added or moved (r36).
 - Size: the plan now states the measured 46,474 logic cells (r26) as about 46,500.
-- Utilization at placement: 52.5% against 52% +- 1 with shared tie cells (r36, commit 2664c13, and r39 and CI on commit 5342af1, the present RTL; release 1.0 placed at 53.4%).
+- Utilization at placement: 52.6% against 52% +- 1 with shared tie cells (r41 and CI on commit 54b351c, the present RTL; r36: 52.5%; release 1.0 placed at 53.4%).
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- Setup at the slow corner: -0.998 ns signed off, TNS -234.6 ns over 584 endpoints, in the aligner's walk from a history byte flag through the four byte lanes into the live phase and item count registers (r36). This is a regression past the -0.721 ns over 226 endpoints stated for release 1.0's RTL (r33), which the mends must not exceed. 2.6 ns of r36's worst path were a chain of buffers that the tree's repair strung, which the flow now takes out (commit 131b77d), and run r39 lays out the present RTL with it, placed at -0.805 ns and not yet signed off. The mends since release 1.0 widen the aligner's counts, and r36 placed at -0.635 ns against the target of -0.40 ns (release 1.0's: -0.486 ns). Two further restructures of the walk, a pending item decrement and the denial registered in parts, shortened the aligner alone from 5.229 to 4.881 ns on earlier RTL but showed no gain at placement, and are not adopted (`runs/walk_depth.rst`). A second setup round in the routed ECO gained 0.01 ns on a copy of r32's database and is not kept (`runs/r33_release_run.rst`).
+- Setup at the slow corner: -0.998 ns signed off, TNS -234.6 ns over 584 endpoints, in the aligner's walk from a history byte flag through the four byte lanes into the live phase and item count registers (r36, commit 2664c13). This is a regression past the -0.721 ns over 226 endpoints stated for release 1.0's RTL (r33), which the mends must not exceed. No layout of the present RTL has signed off: run r41 placed it at -1.026 ns, worst in the framer's walk from the intake's start-state select, whose RTL did not change but whose synthesized structure came out deeper, and ended global routing's repair at -1.265 ns. The flow takes out the buffer chains that the tree's repair strung (commit 131b77d), and the aligner's restructure (commits 2793187 and e01a044) halved its failing total at placement but left its worst path where it was. Placements of nearly the same RTL have differed by up to 0.7 ns in one unit (r40, r41), so a single run does not show whether a change helps. Two earlier restructures of the walk showed no gain at placement and are not adopted (`runs/walk_depth.rst`), and a second setup round in the routed ECO gained 0.01 ns on a copy of r32's database (`runs/r33_release_run.rst`).
 - Clock skew at the slow corner, 0.794 ns against 0.6 (r36; 0.564 typical, 0.414 fast), from `u_carry3`'s SRAM clock pin at 2.189 ns, which leads its read flops by 0.417 ns, to a register-port register at 2.983 ns. The earliest sink is an SRAM clock pin that the routed ECO's design step sets early for its lead (0.326 to 0.451 ns over the nine, against the 0.2 ns needed); the registers' own spread was not measured apart in r36 (0.48 ns in r33).
 - Sign-off's rtl check reports 872 registers as differing after 41 found no partner, on r36's final netlist, as it did on r33's, r32's and r30's and on r32's synthesized one. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r36's synthesized netlist equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`, `runs/r36_mended_rtl.rst`). `make lockstep` stands in for the check.
+- The mutant draw on the present RTL leaves one survivor of 30: the first stage of the register port's notice synchronizer without its reset (`u_cfg.u_sync_notice.stage1`). It moves the notice by one cycle as the core leaves its reset, when the initialization sweep keeps every access and denial 512 cycles away, so no bench case at the ports can tell it apart, and it is not proved equivalent either.
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to the RTL of commit ef61b40 fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
 
 ## Documents
@@ -131,6 +136,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - `doc/models.rst`: the Murphi models, what they check and what they found.
 - `runs/runs.rst`: the table of flow runs, with a record of each run that decided something.
 - `runs/r36/`: the outputs of run r36's sign-off runs, own checks and lockstep bench, as they came.
+- `runs/r41/`: the lockstep bench's lines on run r41's synthesized netlist, as `make lockstep` printed them.
 - `runs/r33/`: the outputs of release 1.0's sign-off runs and own checks, as they came.
 - `runs/history.rst`: placed and routed timing from r16 to r28, and the RTL changes since freeze.
 
@@ -168,4 +174,4 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make signoff` | the flow from a clean checkout to GDS and the views of both revisions, then the base's sign-off beside the second revision's ECO, views, the own checks and its sign-off (`THREADS` for sign-off, `FLOW_THREADS`, default 8, for every flow step). Run r36's stages took 5 minutes for synthesis, 39 for placement, 13 for the tree, 35 for global routing, 84 for detailed routing, 38, 52 and 37 for the routed ECO's three steps, 8 for the finish and 50 for the base's sign-off, with the second revision's ECO and views beside it, and about 40 for the second revision's sign-off after them, so a whole run takes about seven hours at eight threads |
 | `make model` | the Murphi models of the messages and the pipeline (needs rumur) |
 
-Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. All nine steps passed together on commit ade3db2, in a clean clone with no HOME set, in 3,443 s (placement 2,458 s at eight threads), beside flow run r33. Later commits up to release 1.0 change records and documents only. After it, the shared tie cells change the placement: all nine steps passed on commit 5c9dc6f, which holds them, in a clean clone with no HOME set, in 3,723 s (placement 2,663 s at eight threads) beside run r34 and the release runs. The mends and constraint changes since release 1.0 change the RTL, the bench, the cases and the constraints: all nine steps passed on commit f344ce7, whose code is that of commit 2664c13 (run r36), in a clean clone with no HOME set, in 3,793 s (placement 2,955 s at eight threads, placed utilization 52.5%) beside run r36, and the commits after it change records and documents only. At its landing, CI passed all nine steps on commit 14867fc, which holds that code, in 3,947 s. The fourth mend, its bench cases, the lockstep bench's pairing and the flow changes after run r36 change the RTL, the bench and the flow: all nine steps passed on commit 5342af1, in a clean clone with no HOME set, in 3,000 s (placement 2,111 s at eight threads, placed utilization 52.5%) beside run r39, and the commits after it change records and documents only.
+Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. All nine steps passed together on commit ade3db2, in a clean clone with no HOME set, in 3,443 s (placement 2,458 s at eight threads), beside flow run r33. Later commits up to release 1.0 change records and documents only. After it, the shared tie cells change the placement: all nine steps passed on commit 5c9dc6f, which holds them, in a clean clone with no HOME set, in 3,723 s (placement 2,663 s at eight threads) beside run r34 and the release runs. The mends and constraint changes since release 1.0 change the RTL, the bench, the cases and the constraints: all nine steps passed on commit f344ce7, whose code is that of commit 2664c13 (run r36), in a clean clone with no HOME set, in 3,793 s (placement 2,955 s at eight threads, placed utilization 52.5%) beside run r36, and the commits after it change records and documents only. At its landing, CI passed all nine steps on commit 14867fc, which holds that code, in 3,947 s. The fourth mend, its bench cases, the lockstep bench's pairing and the flow changes after run r36 change the RTL, the bench and the flow: all nine steps passed on commit 5342af1, in a clean clone with no HOME set, in 3,000 s (placement 2,111 s at eight threads, placed utilization 52.5%) beside run r39, and the commits after it change records and documents only. The third version of the mend, its bench cases and the aligner's restructure change the RTL and the bench: all nine steps passed on commit 54b351c, in a clean clone with no HOME set, in 3,564 s (placement 2,588 s at eight threads, placed utilization 52.6%) beside run r41, and the commits after it change records and documents only.
