@@ -49,6 +49,7 @@ In the test modes ``test_mode`` takes each reset straight from its pin, past its
 
 The only crossing is the register port's four-phase handshake.
 Its request and acknowledge levels pass through two-flop synchronizers, and the address, data and read data that go with them are held steady in flops that no reset clears.
+A third level, raised in the cycle after an access is presented and cleared with its acknowledge, passes the session number of the access ahead of the request in the same way, because the request can wait for the port's flush after a register-port reset.
 The crossing paths are bounded with ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period and ``set_false_path -hold``, never with clock groups.
 
 Pipeline
