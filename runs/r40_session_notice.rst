@@ -1,5 +1,5 @@
-r40 and r41: the session passed ahead of the request
-=====================================================
+r40, r41 and t42: the session passed ahead of the request
+=========================================================
 
 What changed
 ------------
@@ -55,7 +55,20 @@ Tree, before / after its setup repair           -0.956 / -0.972 ns    not run   
 Global route, before / after its repair         -1.351 / -1.063 ns    not run               -1.456 / -1.265 ns
 ==============================================  ====================  ====================  ====================
 
-The framer's RTL is the same in all three.
+Trial t42 is ``make place`` at eight threads from a clean checkout of commit 8661b8c, the second form without the aligner's restructure, to tell the two changes apart.
+
+==============================================  ====================
+Figure                                          t42 (8661b8c)
+==============================================  ====================
+Utilization, placed (make check-floorplan)      52.8%
+Placed, slow corner (make placed-timing)        -0.869 ns, TNS -115.8
+Worst aligner endpoint, failing total           -0.869 ns, -98.3 ns
+Worst framer endpoint, failing total            -0.327 ns, -13.3 ns
+Worst decoder endpoint, failing total           -0.318 ns, -3.1 ns
+==============================================  ====================
+
+Against t42, r41 moved the aligner's worst endpoint from -0.869 to -0.797 ns and its failing total from -98.3 to -20.9 ns, and the framer's from -0.327 to -1.026 ns.
+The framer's RTL is the same in all four.
 Its worst path in r41 starts at the intake's ``seg_restore``, which reaches the framer's and the aligner's start-state selects through 1.37 ns of buffers, as in r40, and then runs through a deeper gate structure: 8.45 ns of arrival into ``u_framer.rem[19]`` against 7.54 ns in r40.
 Synthesis maps the flat design as a whole, so a change in one unit can move the structure of another, and this spread is larger than any gain that a single run of an RTL change has shown.
 The aligner's worst endpoint stayed where it was, while its failing total fell to a third of r40's.
@@ -68,4 +81,4 @@ What is not known
 -----------------
 
 r41 was in detailed routing when this record was written, so its routed and signed-off figures are not part of it.
-Whether the aligner's restructure helps after routing, and whether the framer's deeper structure comes with it or from the intake's change, is not known from these runs.
+Whether the aligner's restructure helps after routing is not known. The framer's deeper structure came with the restructure in r41 and not without it in t42, but with one placement of each it cannot be told from the spread between runs.

@@ -431,6 +431,16 @@ Hold, routing overflow and DRC are not measured before routing.
      - not run
      - 1.138 placed
      - 52.6%
+   * - t42
+     - 8661b8c from a clean checkout into an empty build, ``make place`` at eight threads, a trial without the aligner's restructure
+     - placement
+     - -0.869
+     - -115.8
+     - not run
+     - not run
+     - not run
+     - 1.147 placed
+     - 52.8%
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off, both revisions. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -471,7 +481,7 @@ Records:
 - ``r35_test_mode_timing.rst``: the crossings timed for hold and ``scan_en`` timed from its port in the test modes, judged at the clock tree.
 - ``r36_mended_rtl.rst``: the layout of the RTL mends and test-mode constraints since release 1.0, both revisions to sign-off; setup 0.28 ns further from closure than r33, the test modes and every SRAM lead met.
 - ``r37_repair_chains.rst``: the tree's repair chains taken out, judged by a trial from r36's placement; r37 on the first crossing mend, global routing's congestion stop, and the history made smaller for utilization; r38's placement and the last placement repair round left out.
-- ``r40_session_notice.rst``: the unblock write's session passed to the core ahead of the request, with a history of 20 and then 14 cycles, and the aligner's restructure; r40's utilization, r41's placement and the framer's spread between runs.
+- ``r40_session_notice.rst``: the unblock write's session passed to the core ahead of the request, with a history of 20 and then 14 cycles, and the aligner's restructure; r40's utilization, r41's placement, trial t42 without the restructure, and the framer's spread between runs.
 - ``tie_share.rst``: the tie cells shared between nearby loads after placement repair, for utilization; the first version's port bug, found by the CI rehearsal.
 - ``rtl_check.rst``: sign-off's rtl check, whose answer follows the structure of the netlist it is given; the netlist run beside the RTL in the bench.
 - ``eco_r28.rst``: the second revision's I/O as an ECO on r28's routed database, its views and its sign-off.
