@@ -54,7 +54,7 @@ Runs r37 and r38, `make signoff THREADS=8 FLOW_THREADS=14 SIGNOFF_ARGS=--record`
 
 Run r39, the same command from a clean checkout of commit 5342af1, laid out the mend's second version. It placed at -0.805 ns (TNS -42.5 ns over 143 endpoints, `make placed-timing`) and 52.5% utilization, against -0.635 ns for r36's placement and -0.486 ns for release 1.0's RTL (r32). Global routing's repair ended at -1.063 ns over 411 endpoints, against r36's -1.240 ns over 768. It was stopped in detailed routing and not taken up again, because the mend's third version replaces its netlist.
 
-The aligner registers two terms one word ahead, which the next word applies from its flops (commits 2793187 and e01a044). An item end sets a pending decrement beside the item count instead of passing the last lane's end through the count's select, and a failure in the lanes sets a restart flag beside the open field's count instead of reaching every bit of it after its 73-way select. Each adds one flop to the aligner's live and last states, and the layout of the saved context is unchanged. The aligner alone (`make unit-timing`, no wires) went from a worst slack of 2.604 to 2.854 ns and a mean over its worst 100 endpoints of 2.803 to 3.279 ns. At placement the aligner's worst path did not move (-0.797 against -0.805 ns in r39), while its failing total fell by half.
+The aligner registers two terms one word ahead, which the next word applies from its flops (commits 2793187 and e01a044). An item end sets a pending decrement beside the item count instead of passing the last lane's end through the count's select, and a failure in the lanes sets a restart flag beside the open field's count instead of reaching every bit of it after its 73-way select. Each adds one flop to the aligner's live and last states, and the layout of the saved context is unchanged. The aligner alone (`make unit-timing`, no wires) went from a worst slack of 2.604 to 2.854 ns and a mean over its worst 100 endpoints of 2.803 to 3.279 ns. At placement, against trial t42 of the same RTL without it, the aligner's worst endpoint moved from -0.869 to -0.797 ns and its failing total from -98.3 to -20.9 ns (r41).
 
 The third version of the mend, which passes the session ahead of the request, is laid out by runs r40 and r41 and placed once more by trial t42 (`runs/r40_session_notice.rst`). Run r40, on commit d8a2906, held a 20-cycle history of full entries and filled 53.1% of the core at placement, over the floorplan check's 52% +- 1, so the history was cut to 14 cycles, which the early notice allows, and r40 was stopped after placement (-0.778 ns). Run r41, `make signoff THREADS=8 FLOW_THREADS=14 SIGNOFF_ARGS=--record` from a clean checkout of commit 54b351c, lays out the present RTL. It placed at 52.6% utilization and -1.026 ns (TNS -293.8 ns over 527 endpoints), with the framer's walk from the intake's start-state select worst (-1.026 ns, 368 endpoints) and the aligner next (-0.797 ns, TNS -20.9 ns over 85 endpoints, against -0.805 ns and TNS -40.9 ns in r39). The framer's RTL did not change. Its worst path takes a deeper gate structure from synthesis than in r40 (8.45 against 7.54 ns of arrival into `u_framer.rem[19]`), so the spread between runs of nearly the same RTL, about 0.3 ns until now, reaches 0.7 ns in one unit. Global routing's repair ended at -1.265 ns over 680 endpoints. Trial t42 placed the same mend without the aligner's restructure (commit 8661b8c) at -0.869 ns, with the aligner worst (-0.869 ns, TNS -98.3 ns) and the framer at -0.327 ns. r41 was in detailed routing when these figures were written, and no layout of the present RTL has reached sign-off.
 
@@ -121,7 +121,7 @@ Closed:
 - Utilization at placement: 52.6% against 52% +- 1 with shared tie cells (r41 and CI on commit 54b351c, the present RTL; r36: 52.5%; release 1.0 placed at 53.4%).
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- Setup at the slow corner: -0.998 ns signed off, TNS -234.6 ns over 584 endpoints, in the aligner's walk from a history byte flag through the four byte lanes into the live phase and item count registers (r36, commit 2664c13). This is a regression past the -0.721 ns over 226 endpoints stated for release 1.0's RTL (r33), which the mends must not exceed. No layout of the present RTL has signed off: run r41 placed it at -1.026 ns, worst in the framer's walk from the intake's start-state select, whose RTL did not change but whose synthesized structure came out deeper, and ended global routing's repair at -1.265 ns. The flow takes out the buffer chains that the tree's repair strung (commit 131b77d), and the aligner's restructure (commits 2793187 and e01a044) halved its failing total at placement but left its worst path where it was. Placements of nearly the same RTL have differed by up to 0.7 ns in one unit (r40, r41), so a single run does not show whether a change helps. Two earlier restructures of the walk showed no gain at placement and are not adopted (`runs/walk_depth.rst`), and a second setup round in the routed ECO gained 0.01 ns on a copy of r32's database (`runs/r33_release_run.rst`).
+- Setup at the slow corner: -0.998 ns signed off, TNS -234.6 ns over 584 endpoints, in the aligner's walk from a history byte flag through the four byte lanes into the live phase and item count registers (r36, commit 2664c13). This is a regression past the -0.721 ns over 226 endpoints stated for release 1.0's RTL (r33), which the mends must not exceed. No layout of the present RTL has signed off: run r41 placed it at -1.026 ns, worst in the framer's walk from the intake's start-state select, whose RTL did not change but whose synthesized structure came out deeper, and ended global routing's repair at -1.265 ns. The flow takes out the buffer chains that the tree's repair strung (commit 131b77d), and the aligner's restructure (commits 2793187 and e01a044) took its worst placed endpoint from -0.869 to -0.797 ns (t42 against r41). Placements of nearly the same RTL have differed by up to 0.7 ns in one unit (r40, r41), so a single run does not show whether a change helps. Two earlier restructures of the walk showed no gain at placement and are not adopted (`runs/walk_depth.rst`), and a second setup round in the routed ECO gained 0.01 ns on a copy of r32's database (`runs/r33_release_run.rst`).
 - Clock skew at the slow corner, 0.794 ns against 0.6 (r36; 0.564 typical, 0.414 fast), from `u_carry3`'s SRAM clock pin at 2.189 ns, which leads its read flops by 0.417 ns, to a register-port register at 2.983 ns. The earliest sink is an SRAM clock pin that the routed ECO's design step sets early for its lead (0.326 to 0.451 ns over the nine, against the 0.2 ns needed); the registers' own spread was not measured apart in r36 (0.48 ns in r33).
 - Sign-off's rtl check reports 872 registers as differing after 41 found no partner, on r36's final netlist, as it did on r33's, r32's and r30's and on r32's synthesized one. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r36's synthesized netlist equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`, `runs/r36_mended_rtl.rst`). `make lockstep` stands in for the check.
 - The mutant draw on the present RTL leaves one survivor of 30: the first stage of the register port's notice synchronizer without its reset (`u_cfg.u_sync_notice.stage1`). It moves the notice by one cycle as the core leaves its reset, when the initialization sweep keeps every access and denial 512 cycles away, so no bench case at the ports can tell it apart, and it is not proved equivalent either.
