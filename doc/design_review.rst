@@ -38,7 +38,7 @@ Each row gives the failing case, its severity, the fix now in the design or the 
      - The framer's register sat inside the one-cycle field loop, so every field boundary off a multiple of four cost two stall cycles.
      - high
      - The order is intake, framer, aligner, decoder, and the aligner's multiplexers load the decoder's view register directly.
-     - Bench run ``workload`` (``decoder_stall_cycles`` 0, run r28's sign-off). After routing the walk misses the 8 ns period by 0.998 ns at the slow corner over 584 endpoints on the present RTL (run r36, sign-off's slack), and by 0.721 ns over 226 on the RTL of release 1.0 (run r33; r30: 1.197 ns over 859). The present RTL placed at -0.635 ns at sign-off's capacitance against the placement target of -0.40 ns (release 1.0's: -0.486 ns), so this finding is open.
+     - Bench run ``workload`` (``decoder_stall_cycles`` 0, run r28's sign-off). After routing the walk misses the 8 ns period by 0.998 ns at the slow corner over 584 endpoints on the RTL of commit 2664c13 (run r36, sign-off's slack), and by 0.721 ns over 226 on the RTL of release 1.0 (run r33; r30: 1.197 ns over 859). The present RTL placed at -1.026 ns at sign-off's capacitance (run r41), worst in the framer's walk, and its aligner at -0.797 ns, against the placement target of -0.40 ns (release 1.0's: -0.486 ns), so this finding is open.
    * - R6
      - Carry replay was left out of the latency count, so a one-beat segment after a 32-byte carry took 18 to 19 cycles.
      - high

@@ -30,7 +30,7 @@ The second revision, the ECO revision, changes only the budgets of two interface
      - north third of the east edge
 
 Every other pin, budget, clock target and supply rule is the same in both.
-The figures on this page were measured on run r36, the layout of the present RTL (commit 2664c13), whose second revision is its ECO on the same routed base.
+The figures on this page were measured on run r36, the layout of the RTL of commit 2664c13, whose second revision is its ECO on the same routed base. No layout of the present RTL has been signed off.
 
 Pins
 ----
