@@ -912,7 +912,7 @@ Where requests meet
    * - Seed write against lookups
      - Each lookup uses the seeds of its own cycle. Pause and drain before changing seeds.
    * - ``SESSION`` write against segments in flight
-     - A segment whose first beat is accepted after ``cfg_ack`` uses the new value of every field. One accepted before ``cfg_req`` rose uses the old value, and one in between either. Write ``SEQ`` of both directions whenever you change the protocol, because a parser state saved under one protocol is not valid for the other. A write that sets or clears a blocked bit (any of bits [6:3] set) is held without acknowledge until every segment accepted before it has its verdict, so it never changes the verdict of a segment in flight. An inspected segment is therefore dropped with ``BLOCKED`` exactly when its session-direction was denied after its first beat was accepted, whatever software writes before its verdict. Verdict backpressure delays the acknowledge, as for ``SEQ``. A denial of the written session-direction made in or after the ``clk_core`` cycle in which ``cfg_req`` rose keeps its blocked bit set, and so does a denial in the cycle in which the write is made. A denial is made in the cycle in which its verdict is presented when no verdict waits, and earlier when verdicts wait. The register port passes the written session to the core 3 to 7 cycles after ``cfg_req`` rises, or up to 12 cycles after it for the first access after a register-port reset, even while the write waits behind an access that the reset dropped. The core matches the session against the denials of the 14 cycles before that and against every later denial until the write is made. A denial whose verdict left up to 11 cycles before ``cfg_req`` rose may therefore keep its bit too, and one that left earlier is cleared, whatever other session-directions were denied. For an access presented while ``rst_cfg_n`` is low, ``cfg_req`` counts as rising when ``rst_cfg_n`` rises.
+     - A segment whose first beat is accepted after ``cfg_ack`` uses the new value of every field. One accepted before ``cfg_req`` rose uses the old value, and one in between either. Write ``SEQ`` of both directions whenever you change the protocol, because a parser state saved under one protocol is not valid for the other. A write that sets or clears a blocked bit (any of bits [6:3] set) is held without acknowledge until every segment accepted before it has its verdict, so it never changes the verdict of a segment in flight. An inspected segment is therefore dropped with ``BLOCKED`` exactly when its session-direction was denied after its first beat was accepted, whatever software writes before its verdict. Verdict backpressure delays the acknowledge, as for ``SEQ``. A denial of the written session-direction made in or after the ``clk_core`` cycle in which ``cfg_req`` rose keeps its blocked bit set, and so does a denial in the cycle in which the write is made. A denial is made in the cycle in which its verdict is presented when no verdict waits, and earlier when verdicts wait. The register port passes the written session to the core 3 to 7 cycles after ``cfg_req`` rises, or up to 12 cycles after it for the first access after a register-port reset, even while the write waits behind an access that the reset dropped. The core matches the session against the denials of the 14 cycles before that and against every later denial until the write is made. A denial whose verdict left up to 11 cycles before ``cfg_req`` rose may therefore keep its bit too, and one that left earlier is cleared, whatever other session-directions were denied. For an access presented in the cycle after ``cfg_ack`` with ``cfg_req`` held high, ``cfg_req`` counts as rising in that cycle, and for one presented while ``rst_cfg_n`` is low, when ``rst_cfg_n`` rises.
    * - ``SEQ`` write against segments in flight
      - The write is held without acknowledge while a segment of that session-direction has been accepted but not yet issued to the parser, so each such segment is parsed from the state it was accepted with. The intake keeps accepting segments of that session-direction meanwhile, and the write waits for them too, so verdict backpressure or back-to-back traffic delays the acknowledge. Segments that have entered the parser keep the state they started from and their verdicts, but their parser state is discarded at the end, so the value software wrote stands. A segment whose first beat is accepted after ``cfg_ack`` is checked against the written sequence number and parsed from the start of a message. The window in which a segment may fall on either side is the same as for ``SESSION``.
    * - Counter read against its increment
