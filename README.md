@@ -174,4 +174,4 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make signoff` | the flow from a clean checkout to GDS and the views of both revisions, then the base's sign-off beside the second revision's ECO, views, the own checks and its sign-off (`THREADS` for sign-off, `FLOW_THREADS`, default 8, for every flow step). Run r36's stages took 5 minutes for synthesis, 39 for placement, 13 for the tree, 35 for global routing, 84 for detailed routing, 38, 52 and 37 for the routed ECO's three steps, 8 for the finish and 50 for the base's sign-off, with the second revision's ECO and views beside it, and about 40 for the second revision's sign-off after them, so a whole run takes about seven hours at eight threads |
 | `make model` | the Murphi models of the messages and the pipeline (needs rumur) |
 
-Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. All nine steps passed together on commit ade3db2, in a clean clone with no HOME set, in 3,443 s (placement 2,458 s at eight threads), beside flow run r33. Later commits up to release 1.0 change records and documents only. After it, the shared tie cells change the placement: all nine steps passed on commit 5c9dc6f, which holds them, in a clean clone with no HOME set, in 3,723 s (placement 2,663 s at eight threads) beside run r34 and the release runs. The mends and constraint changes since release 1.0 change the RTL, the bench, the cases and the constraints: all nine steps passed on commit f344ce7, whose code is that of commit 2664c13 (run r36), in a clean clone with no HOME set, in 3,793 s (placement 2,955 s at eight threads, placed utilization 52.5%) beside run r36, and the commits after it change records and documents only. At its landing, CI passed all nine steps on commit 14867fc, which holds that code, in 3,947 s. The fourth mend, its bench cases, the lockstep bench's pairing and the flow changes after run r36 change the RTL, the bench and the flow: all nine steps passed on commit 5342af1, in a clean clone with no HOME set, in 3,000 s (placement 2,111 s at eight threads, placed utilization 52.5%) beside run r39, and the commits after it change records and documents only. The third version of the mend, its bench cases and the aligner's restructure change the RTL and the bench: all nine steps passed on commit 54b351c, in a clean clone with no HOME set, in 3,564 s (placement 2,588 s at eight threads, placed utilization 52.6%) beside run r41, and the commits after it change records and documents only.
+Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. All nine steps passed together on commit ade3db2, in a clean clone with no HOME set, in 3,443 s (placement 2,458 s at eight threads), beside flow run r33. Later commits up to release 1.0 change records and documents only. After it, the shared tie cells change the placement: all nine steps passed on commit 5c9dc6f, which holds them, in a clean clone with no HOME set, in 3,723 s (placement 2,663 s at eight threads) beside run r34 and the release runs. The mends and constraint changes since release 1.0 change the RTL, the bench, the cases and the constraints: all nine steps passed on commit f344ce7, whose code is that of commit 2664c13 (run r36), in a clean clone with no HOME set, in 3,793 s (placement 2,955 s at eight threads, placed utilization 52.5%) beside run r36, and the commits after it change records and documents only. At its landing, CI passed all nine steps on commit 14867fc, which holds that code, in 3,947 s. The fourth mend, its bench cases, the lockstep bench's pairing and the flow changes after run r36 change the RTL, the bench and the flow: all nine steps passed on commit 5342af1, in a clean clone with no HOME set, in 3,000 s (placement 2,111 s at eight threads, placed utilization 52.5%) beside run r39, and the commits after it change records and documents only. The third version of the mend, its bench cases and the aligner's restructure change the RTL and the bench: all nine steps passed on commit 54b351c, in a clean clone with no HOME set, in 3,564 s (placement 2,588 s at eight threads, placed utilization 52.6%) beside run r41. Commit 00b18f4 lists the notice level's crossings in the sign-off configuration, and all nine steps passed on it, in a clean clone with no HOME set, in 3,740 s (placement 2759 s at eight threads); the commits after it change records and documents only.
