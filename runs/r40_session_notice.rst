@@ -77,8 +77,47 @@ The aligner's worst endpoint stayed where it was, while its failing total fell t
 
 r41's placement coloured by unit, written by ``make unit-image`` in r41's checkout.
 
+Routing, ECO and sign-off of r41
+--------------------------------
+
+Global routing ended without overflow, and detailed routing with no violation after its first pass.
+The routed ECO's steps report::
+
+  eco: design step, 120 cells added or resized, 281 nets to route again
+  slew_repair: 149 nets over a slew or capacitance limit, 149 buffered (137 with all loads), 0 left alone, 0 pins not found
+  eco: slew step, 407 cells added or resized, 920 nets to route again
+  slew_repair: 13 nets over a slew or capacitance limit, 13 buffered (9 with all loads), 0 left alone, 0 pins not found
+  eco: hold step, 792 cells added or resized, 1564 nets to route again
+
+The slew step's setup repair took the worst path from -0.957 to -0.640 ns as it judged it on the design step's wires (r36: -0.974 to -0.832 ns), and the hold step added 779 buffers.
+Before sign-off the run's checkout was moved from commit 54b351c to commit 00b18f4, which lists the notice level's crossings in the sign-off configuration and changes documents, so every flow step ran on 54b351c's files.
+``runs/r41/signoff_dpi.txt`` is the base's sign-off output as it came::
+
+  OPEN  slack        56 of 57 items passed, 968 s
+          fail setup/func/slow_1p08V_125C: -0.92691 ns (at least 0), u_intake.seg_restore$_DFFE_PN0P_/Q to u_framer.rid[26]$_DFFE_PN0P_/D; 458 of 18660 endpoints miss, by 220.1 ns in all
+  SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack; not applicable: lock, frozen, rebuilt, levels, record
+
+=============================================  =====================  =====================
+Figure, final database                         r36 (commit 2664c13)   r41 (commit 54b351c)
+=============================================  =====================  =====================
+Setup, slow corner (sign-off)                  -0.998 ns, 584 ep      -0.927 ns, 458 ep
+Setup TNS                                      -234.6 ns              -220.1 ns
+Setup, typical / fast                          +2.213 / +2.772 ns     +2.032 / +2.666 ns
+Setup, shift and capture (worst corner)        +2.875 ns              +2.990 ns
+Hold, worst mode and corner                    +0.092 ns (fast)       +0.016 ns (fast)
+Data slew, slow corner                         worst 0.586 ns         worst 0.587 ns (0.595)
+Static IR drop, VDD / VSS                      0.106% / 0.140%        0.090% / 0.107%
+Power, sustained workload                      62.3 mW                63.1 mW
+rtl check, registers reported                  872 of 8,843           889 of 8,941
+=============================================  =====================  =====================
+
+The worst path runs from the intake's ``seg_restore`` through its buffer tree into the framer's start-state select and walk, as at placement.
+The crossings check passes with the notice level listed as a synchroniser and its session field as qualified data; on trial t42's placed database it failed without those entries (8 unlisted crossings into ``u_sync_notice`` and ``ctx_next``) and passed with them.
+Hold passes by 0.016 ns at the fast corner on the input port ``in_tuser[14]``, whose budget the specification sets, against 0.092 ns in r36.
+The rtl check reports 93 registers of the RTL and 83 of the netlist without a partner, among them the aligner's new flops, and ``make lockstep`` on the synthesized netlist stands in as before.
+
 What is not known
 -----------------
 
-r41 was in detailed routing when this record was written, so its routed and signed-off figures are not part of it.
+The second revision's ECO, its views, the own checks and its sign-off were still running when this record was written, so they are not part of it, and ``runs/signoff.csv`` still holds r36's figures.
 Whether the aligner's restructure helps after routing is not known. The framer's deeper structure came with the restructure in r41 and not without it in t42, but with one placement of each it cannot be told from the spread between runs.

@@ -422,14 +422,14 @@ Hold, routing overflow and DRC are not measured before routing.
      - 1.159 placed
      - 53.1%
    * - r41
-     - 54b351c from a clean checkout into an empty build; in detailed routing when this row was written
-     - global route
-     - -1.026; tree -1.293 before its repair, -1.038 after; global route -1.456 before its repair, -1.265 after
-     - -293.8
-     - not measured
-     - 0 after the first route
-     - not run
-     - 1.138 placed
+     - 54b351c from a clean checkout into an empty build; checkout moved to 00b18f4 (sign-off configuration and documents) before sign-off
+     - base to sign-off; second revision not finished when this row was written
+     - -1.026; tree -1.293 before its repair, -1.038 after; global route -1.456 before its repair, -1.265 after; signed off -0.927
+     - -293.8; signed off -220.1
+     - met (+0.016)
+     - 0
+     - 0
+     - 1.138 placed; 1.302 final
      - 52.6%
    * - t42
      - 8661b8c from a clean checkout into an empty build, ``make place`` at eight threads, a trial without the aligner's restructure

@@ -6,7 +6,7 @@ It is built in IHP SG13G2 at 125 MHz, with nine SRAM macros, as one flat level.
 
 ![Placement by unit](doc/placed_units_small.png)
 
-The picture is run r41's placement, on commit 54b351c, the present RTL, with every cell coloured by its unit and the SRAMs outlined (`make unit-image`, which wrote it and `doc/placed_units.png` at full size). Flops carry their unit in their names, each logic gate takes the unit of the nearest flop it feeds, and buffers added by the flow are grey. The routed layout of run r36 is `doc/routed.png` (`make routed-image`), and r28's placement with its Metal4 and TopMetal1 layers `doc/placed.png` (`make placed-image`).
+The picture is run r41's placement, on commit 54b351c, the present RTL, with every cell coloured by its unit and the SRAMs outlined (`make unit-image`, which wrote it and `doc/placed_units.png` at full size). Flops carry their unit in their names, each logic gate takes the unit of the nearest flop it feeds, and buffers added by the flow are grey. The routed layout of run r41 is `doc/routed.png` (`make routed-image`), and r28's placement with its Metal4 and TopMetal1 layers `doc/placed.png` (`make placed-image`).
 
 ## Release 1.0
 
@@ -56,11 +56,13 @@ Run r39, the same command from a clean checkout of commit 5342af1, laid out the 
 
 The aligner registers two terms one word ahead, which the next word applies from its flops (commits 2793187 and e01a044). An item end sets a pending decrement beside the item count instead of passing the last lane's end through the count's select, and a failure in the lanes sets a restart flag beside the open field's count instead of reaching every bit of it after its 73-way select. Each adds one flop to the aligner's live and last states, and the layout of the saved context is unchanged. The aligner alone (`make unit-timing`, no wires) went from a worst slack of 2.604 to 2.854 ns and a mean over its worst 100 endpoints of 2.803 to 3.279 ns. At placement, against trial t42 of the same RTL without it, the aligner's worst endpoint moved from -0.869 to -0.797 ns and its failing total from -98.3 to -20.9 ns (r41).
 
-The third version of the mend, which passes the session ahead of the request, is laid out by runs r40 and r41 and placed once more by trial t42 (`runs/r40_session_notice.rst`). Run r40, on commit d8a2906, held a 20-cycle history of full entries and filled 53.1% of the core at placement, over the floorplan check's 52% +- 1, so the history was cut to 14 cycles, which the early notice allows, and r40 was stopped after placement (-0.778 ns). Run r41, `make signoff THREADS=8 FLOW_THREADS=14 SIGNOFF_ARGS=--record` from a clean checkout of commit 54b351c, lays out the present RTL. It placed at 52.6% utilization and -1.026 ns (TNS -293.8 ns over 527 endpoints), with the framer's walk from the intake's start-state select worst (-1.026 ns, 368 endpoints) and the aligner next (-0.797 ns, TNS -20.9 ns over 85 endpoints, against -0.805 ns and TNS -40.9 ns in r39). The framer's RTL did not change. Its worst path takes a deeper gate structure from synthesis than in r40 (8.45 against 7.54 ns of arrival into `u_framer.rem[19]`), so the spread between runs of nearly the same RTL, about 0.3 ns until now, reaches 0.7 ns in one unit. Global routing's repair ended at -1.265 ns over 680 endpoints. Trial t42 placed the same mend without the aligner's restructure (commit 8661b8c) at -0.869 ns, with the aligner worst (-0.869 ns, TNS -98.3 ns) and the framer at -0.327 ns. r41 was in detailed routing when these figures were written, and no layout of the present RTL has reached sign-off.
+The third version of the mend, which passes the session ahead of the request, is laid out by runs r40 and r41 and placed once more by trial t42 (`runs/r40_session_notice.rst`). Run r40, on commit d8a2906, held a 20-cycle history of full entries and filled 53.1% of the core at placement, over the floorplan check's 52% +- 1, so the history was cut to 14 cycles, which the early notice allows, and r40 was stopped after placement (-0.778 ns). Run r41, `make signoff THREADS=8 FLOW_THREADS=14 SIGNOFF_ARGS=--record` from a clean checkout of commit 54b351c, lays out the present RTL. It placed at 52.6% utilization and -1.026 ns (TNS -293.8 ns over 527 endpoints), with the framer's walk from the intake's start-state select worst (-1.026 ns, 368 endpoints) and the aligner next (-0.797 ns, TNS -20.9 ns over 85 endpoints, against -0.805 ns and TNS -40.9 ns in r39). The framer's RTL did not change. Its worst path takes a deeper gate structure from synthesis than in r40 (8.45 against 7.54 ns of arrival into `u_framer.rem[19]`), so the spread between runs of nearly the same RTL, about 0.3 ns until now, reaches 0.7 ns in one unit. Global routing's repair ended at -1.265 ns over 680 endpoints, and the routed ECO's slew step judged -0.640 ns after its repair. Trial t42 placed the same mend without the aligner's restructure (commit 8661b8c) at -0.869 ns, with the aligner worst (-0.869 ns, TNS -98.3 ns) and the framer at -0.327 ns.
+
+**The present RTL is not signed off, and its setup miss is worse than release 1.0's.** r41's base ends `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack` (`runs/r41/signoff_dpi.txt`). Setup at the slow corner misses by 0.927 ns over 458 of 18,660 endpoints (TNS -220.1 ns), from `u_intake.seg_restore` into the framer's `rid[26]`, against r36's 0.998 ns and the 0.721 ns stated for release 1.0. The typical and fast corners (+2.032 and +2.666 ns), the test modes (+2.990 ns), hold (+0.016 ns at the fast corner, from the port `in_tuser[14]`), recovery, removal and data slew are met, and so are crossings, with the notice level listed, equiv, gatesim, routing, antenna, IR drop (0.090% and 0.107%), DRC and LVS. Power on the sustained workload is 63.1 mW. The rtl check is open as before, a fault of the tool (889 of 8,941 registers after 93 of the RTL and 83 of the netlist find no partner), and `make lockstep` on r41's synthesized netlist stands in. Before sign-off the run's checkout was moved to commit 00b18f4, which lists the notice level's crossings in the sign-off configuration and differs from 54b351c in that configuration and in documents only. The second revision's ECO, its own checks and its sign-off had not finished when this was written, so r41 has no sign-off of the second revision on record.
 
 ## Targets and results
 
-Figures marked r36 come from run r36 on the RTL and constraints of commit 2664c13, which lacks the fourth mend (`runs/r36_mended_rtl.rst`); `runs/signoff.csv` holds its sign-off figures for both revisions. Figures marked r41 come from run r41 on the present RTL and flow, commit 54b351c, which had not reached sign-off when they were written, and r39 from run r39 on commit 5342af1 (`runs/r40_session_notice.rst`, `runs/r37_repair_chains.rst`). Figures marked r33 come from run r33, the release run of release 1.0 described above (`runs/r33_release_run.rst`). Figures marked r32 come from run r32 (`runs/r32_forced_phase.rst`), on release 1.0's RTL and, up to its routed ECO, the same flow, which is not a clean-checkout run of one commit. Figures marked r30 come from the same command with the flow of commit f6473d3 and the RTL of commit ad56547 (`runs/r30_corner_wires.rst`), r28 on commit ef61b40 (`runs/r28_buffer_removal.rst`) and r26 on commit 12ab388.
+Figures marked r36 come from run r36 on the RTL and constraints of commit 2664c13, which lacks the fourth mend (`runs/r36_mended_rtl.rst`); `runs/signoff.csv` holds its sign-off figures for both revisions. Figures marked r41 come from run r41 on the present RTL and flow, commit 54b351c, whose base signed off with the configuration of commit 00b18f4, and r39 from run r39 on commit 5342af1 (`runs/r40_session_notice.rst`, `runs/r37_repair_chains.rst`). Figures marked r33 come from run r33, the release run of release 1.0 described above (`runs/r33_release_run.rst`). Figures marked r32 come from run r32 (`runs/r32_forced_phase.rst`), on release 1.0's RTL and, up to its routed ECO, the same flow, which is not a clean-checkout run of one commit. Figures marked r30 come from the same command with the flow of commit f6473d3 and the RTL of commit ad56547 (`runs/r30_corner_wires.rst`), r28 on commit ef61b40 (`runs/r28_buffer_removal.rst`) and r26 on commit 12ab388.
 
 | Target | Limit | Base revision | Run, commit, command | ECO revision |
 |---|---|---|---|---|
@@ -76,9 +78,9 @@ Figures marked r36 come from run r36 on the RTL and constraints of commit 2664c1
 | SRAM read flops beside their DOUT pins | at most 100 um | met at every pin, worst 45.0 um; r28: 10 pins over, 513 to 890 um | r36, `make check-final` | as the base |
 | Scan chains | 8 on clk_core within 10%, 1 on clk_cfg | 1,093 or 1,094 flops on each clk_core chain, 90 on clk_cfg; every chain shifts its pattern through | r36, `make check-final`, `make scan-shift-final` | as the base |
 | clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.635 ns at sign-off's capacitance, TNS -75.9 ns, 331 endpoints (r36); present RTL: -1.026 ns, TNS -293.8 ns, 527 endpoints, in the framer's walk (r41); the mend's second version: -0.805 ns, TNS -42.5 ns, 143 endpoints (r39); release 1.0's RTL: -0.486 ns, TNS -11.7 ns, 80 endpoints (r32; r33 repeats its placement, -0.49 ns by placement's own report); r30: -1.034 ns, TNS -294.6 ns | r36, r41, r39, r32 and r30, `make placed-timing` | as the base |
-| Setup, func mode, slow / typical / fast | met | -0.998 ns (584 of 18,358 endpoints, TNS -234.6 ns) / +2.213 / +2.772 ns; release 1.0's RTL: -0.721 ns (226 endpoints, TNS -70.1 ns) / +2.120 / +2.755 ns (r33) | r36, slack | -0.998 ns (584 endpoints, TNS -234.5 ns) / +1.550 / +2.198 ns |
+| Setup, func mode, slow / typical / fast | met | -0.998 ns (584 of 18,358 endpoints, TNS -234.6 ns) / +2.213 / +2.772 ns; present RTL: -0.927 ns (458 of 18,660 endpoints, TNS -220.1 ns) / +2.032 / +2.666 ns (r41); release 1.0's RTL: -0.721 ns (226 endpoints, TNS -70.1 ns) / +2.120 / +2.755 ns (r33) | r36 and r41, slack | -0.998 ns (584 endpoints, TNS -234.5 ns) / +1.550 / +2.198 ns |
 | Setup, shift and capture modes | met | met (+2.875 ns); r33: +1.548 ns | r36, slack | met (+2.875 ns) |
-| Hold, every mode and corner | met | met (+0.092 ns at the fast corner; r33: +0.093 ns) | r36, slack | met (+0.092 ns) |
+| Hold, every mode and corner | met | met (+0.092 ns at the fast corner; r41: +0.016 ns; r33: +0.093 ns) | r36 and r41, slack | met (+0.092 ns) |
 | Recovery and removal, every mode | met | met | r36, slack | met |
 | clk_core mean insertion delay, slow corner | 2.7 +/- 0.15 ns | 2.730 ns (clk_cfg 2.752 ns) | r36, `make check-clock` | the base's tree, held |
 | Skew over every flop and SRAM clock pin | at most 0.6 ns | 0.794 / 0.564 / 0.414 ns slow / typical / fast, from `u_carry3`'s clock pin to a register-port register; r33: 0.858 / 0.566 / 0.400 ns | r36, `make check-clock` | the base's tree, held |
@@ -107,7 +109,8 @@ Closed:
 - The function checks: bench, coverage and mutants pass in CI, and so does the proof of the aligner's count flag functions (`make prove-flags`). The verdict latency is 12 cycles at most over every segment of the twelve runs.
 - The flow to GDS as run in r36: synthesis, floorplan, scan replacement and stitching, placement and repair, the clock tree, global and detailed routing, a scripted ECO on the routed database, fill, and the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC), for both revisions.
 - A complete sign-off report of each revision on the RTL of commit 2664c13, without the fourth mend (r36, `runs/r36/`): `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack`, and `SIGNOFF OPEN dpi_eco (not signed off): 28 passed; open: rtl, slack`, with the frozen check passing. These checks pass in the base: design, size, bench, structure, crossings, equiv, coverage, placement, antenna, grid, gatesim, parasitics, electrical, corners, macros, power, mutants, constrained, exceptions, sdc, routing, ir, lvs, drc, clocks, goals and faults.
-- Hold, recovery and removal in every mode, setup at the typical and fast corners and in the test modes, data and register clock slew, capacitance, fanout and port-register skew (r36).
+- A complete sign-off report of the base on the present RTL (r41, `runs/r41/signoff_dpi.txt`): `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack`, with crossings, equiv, gatesim, routing, antenna, IR drop, DRC and LVS passing.
+- Hold, recovery and removal in every mode, setup at the typical and fast corners and in the test modes, data and register clock slew, capacitance, fanout and port-register skew (r36, and r41's base).
 - The test modes' timing: every crossing is timed for setup and hold in shift and capture, and `scan_en` from its port in capture, and both are met on the routed layout (r36).
 - The SRAM clock leads: all nine lead their read flops by 0.326 to 0.451 ns (r36).
 - The flow's wire model: estimates, extraction, the ECO and the views read each corner at sign-off's capacitance (r30, r32, r33, r36).
@@ -121,9 +124,9 @@ Closed:
 - Utilization at placement: 52.6% against 52% +- 1 with shared tie cells (r41 and CI on commit 54b351c, the present RTL; r36: 52.5%; release 1.0 placed at 53.4%).
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- Setup at the slow corner: -0.998 ns signed off, TNS -234.6 ns over 584 endpoints, in the aligner's walk from a history byte flag through the four byte lanes into the live phase and item count registers (r36, commit 2664c13). This is a regression past the -0.721 ns over 226 endpoints stated for release 1.0's RTL (r33), which the mends must not exceed. No layout of the present RTL has signed off: run r41 placed it at -1.026 ns, worst in the framer's walk from the intake's start-state select, whose RTL did not change but whose synthesized structure came out deeper, and ended global routing's repair at -1.265 ns. The flow takes out the buffer chains that the tree's repair strung (commit 131b77d), and the aligner's restructure (commits 2793187 and e01a044) took its worst placed endpoint from -0.869 to -0.797 ns (t42 against r41). Placements of nearly the same RTL have differed by up to 0.7 ns in one unit (r40, r41), so a single run does not show whether a change helps. Two earlier restructures of the walk showed no gain at placement and are not adopted (`runs/walk_depth.rst`), and a second setup round in the routed ECO gained 0.01 ns on a copy of r32's database (`runs/r33_release_run.rst`).
+- Setup at the slow corner: -0.927 ns signed off on the present RTL, TNS -220.1 ns over 458 endpoints, in the framer's walk from the intake's start-state select `seg_restore` (r41, commit 54b351c; r36 on commit 2664c13: -0.998 ns in the aligner's walk). This is worse than the -0.721 ns over 226 endpoints stated for release 1.0's RTL (r33), which the mends must not exceed, so the regression stays open. The framer's RTL did not change, but its synthesized structure came out deeper in r41 than in r40 and t42. The aligner's restructure (commits 2793187 and e01a044) took its worst placed endpoint from -0.869 to -0.797 ns (t42 against r41), and the flow takes out the buffer chains that the tree's repair strung (commit 131b77d). Placements of nearly the same RTL have differed by up to 0.7 ns in one unit (r40, r41, t42), so a single run does not show whether a change helps. Two earlier restructures of the walk showed no gain at placement and are not adopted (`runs/walk_depth.rst`), and a second setup round in the routed ECO gained 0.01 ns on a copy of r32's database (`runs/r33_release_run.rst`).
 - Clock skew at the slow corner, 0.794 ns against 0.6 (r36; 0.564 typical, 0.414 fast), from `u_carry3`'s SRAM clock pin at 2.189 ns, which leads its read flops by 0.417 ns, to a register-port register at 2.983 ns. The earliest sink is an SRAM clock pin that the routed ECO's design step sets early for its lead (0.326 to 0.451 ns over the nine, against the 0.2 ns needed); the registers' own spread was not measured apart in r36 (0.48 ns in r33).
-- Sign-off's rtl check reports 872 registers as differing after 41 found no partner, on r36's final netlist, as it did on r33's, r32's and r30's and on r32's synthesized one. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r36's synthesized netlist equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`, `runs/r36_mended_rtl.rst`). `make lockstep` stands in for the check.
+- Sign-off's rtl check reports 889 registers as differing after 93 found no partner on r41's final netlist, and 872 after 41 on r36's, as it did on r33's, r32's and r30's and on r32's synthesized one. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r36's synthesized netlist equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`, `runs/r36_mended_rtl.rst`). `make lockstep` stands in for the check.
 - The mutant draw on the present RTL leaves one survivor of 30: the first stage of the register port's notice synchronizer without its reset (`u_cfg.u_sync_notice.stage1`). It moves the notice by one cycle as the core leaves its reset, when the initialization sweep keeps every access and denial 512 cycles away, so no bench case at the ports can tell it apart, and it is not proved equivalent either.
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to the RTL of commit ef61b40 fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
 
