@@ -116,8 +116,12 @@ The crossings check passes with the notice level listed as a synchroniser and it
 Hold passes by 0.016 ns at the fast corner on the input port ``in_tuser[14]``, whose budget the specification sets, against 0.092 ns in r36.
 The rtl check reports 93 registers of the RTL and 83 of the netlist without a partner, among them the aligner's new flops, and ``make lockstep`` on the synthesized netlist stands in as before.
 
+The own checks ran as ``make signoff`` runs them, once the second revision's views were written (``runs/r41/own_checks.txt``).
+The floorplan and scan targets pass on the routed database (utilization 56.2% routed, reported only), and so do scan shift through all nine chains, the four-state check and the ECO's limits (80 of 70,810 cells added or moved, 0.11%).
+The clock check fails at the slow and typical corners: clk_core skew is 0.891 ns (0.628 typical, 0.457 fast) against 0.6, from ``u_ctx_seq``'s SRAM clock pin at 2.001 ns to ``u_cfg.rule_hi[1]`` at 2.893 ns, with every SRAM leading its read flops by 0.290 to 0.493 ns and the mean insertion at 2.570 ns.
+
 What is not known
 -----------------
 
-The second revision's ECO, its views, the own checks and its sign-off were still running when this record was written, so they are not part of it, and ``runs/signoff.csv`` still holds r36's figures.
+The second revision's sign-off was still running when this record was written, so it is not part of it, and ``runs/signoff.csv`` still holds r36's figures.
 Whether the aligner's restructure helps after routing is not known. The framer's deeper structure came with the restructure in r41 and not without it in t42, but with one placement of each it cannot be told from the spread between runs.

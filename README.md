@@ -83,7 +83,7 @@ Figures marked r36 come from run r36 on the RTL and constraints of commit 2664c1
 | Hold, every mode and corner | met | met (+0.092 ns at the fast corner; r41: +0.016 ns; r33: +0.093 ns) | r36 and r41, slack | met (+0.092 ns) |
 | Recovery and removal, every mode | met | met | r36, slack | met |
 | clk_core mean insertion delay, slow corner | 2.7 +/- 0.15 ns | 2.730 ns (clk_cfg 2.752 ns) | r36, `make check-clock` | the base's tree, held |
-| Skew over every flop and SRAM clock pin | at most 0.6 ns | 0.794 / 0.564 / 0.414 ns slow / typical / fast, from `u_carry3`'s clock pin to a register-port register; r33: 0.858 / 0.566 / 0.400 ns | r36, `make check-clock` | the base's tree, held |
+| Skew over every flop and SRAM clock pin | at most 0.6 ns | 0.794 / 0.564 / 0.414 ns slow / typical / fast, from `u_carry3`'s clock pin to a register-port register; present RTL: 0.891 / 0.628 / 0.457 ns (r41); r33: 0.858 / 0.566 / 0.400 ns | r36 and r41, `make check-clock` | the base's tree, held |
 | SRAM clock lead over its read flops, slow corner | at least 0.2 ns | met at all nine (0.326 to 0.451 ns); r33: `u_req` 0.078 ns | r36, `make check-clock` | the base's tree, held |
 | Register clock slew, typical corner | at most 150 ps | 56 ps; port registers within 0.147 ns of each other (0.5 allowed) | r36, clocks | 56 ps; port registers within 0.146 ns |
 | Data slew, every corner | at most 0.75 ns (SDC) and the pins' Liberty limits | met, worst 0.586 ns at an SRAM data pin, whose limit is 0.595 ns, at the slow corner | r36, electrical | met |
@@ -125,7 +125,7 @@ Closed:
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 - Setup at the slow corner: -0.927 ns signed off on the present RTL, TNS -220.1 ns over 458 endpoints, in the framer's walk from the intake's start-state select `seg_restore` (r41, commit 54b351c; r36 on commit 2664c13: -0.998 ns in the aligner's walk). This is worse than the -0.721 ns over 226 endpoints stated for release 1.0's RTL (r33), which the mends must not exceed, so the regression stays open. The framer's RTL did not change, but its synthesized structure came out deeper in r41 than in r40 and t42. The aligner's restructure (commits 2793187 and e01a044) took its worst placed endpoint from -0.869 to -0.797 ns (t42 against r41), and the flow takes out the buffer chains that the tree's repair strung (commit 131b77d). Placements of nearly the same RTL have differed by up to 0.7 ns in one unit (r40, r41, t42), so a single run does not show whether a change helps. Two earlier restructures of the walk showed no gain at placement and are not adopted (`runs/walk_depth.rst`), and a second setup round in the routed ECO gained 0.01 ns on a copy of r32's database (`runs/r33_release_run.rst`).
-- Clock skew at the slow corner, 0.794 ns against 0.6 (r36; 0.564 typical, 0.414 fast), from `u_carry3`'s SRAM clock pin at 2.189 ns, which leads its read flops by 0.417 ns, to a register-port register at 2.983 ns. The earliest sink is an SRAM clock pin that the routed ECO's design step sets early for its lead (0.326 to 0.451 ns over the nine, against the 0.2 ns needed); the registers' own spread was not measured apart in r36 (0.48 ns in r33).
+- Clock skew at the slow corner, 0.891 ns against 0.6 on the present RTL (r41; 0.628 typical, 0.457 fast), from `u_ctx_seq`'s SRAM clock pin at 2.001 ns to a register-port register at 2.893 ns (r36: 0.794 ns). The earliest sinks are SRAM clock pins that the routed ECO's design step sets early for their lead (0.290 to 0.493 ns over the nine in r41, against the 0.2 ns needed). The registers' own spread was not measured apart (0.48 ns in r33).
 - Sign-off's rtl check reports 889 registers as differing after 93 found no partner on r41's final netlist, and 872 after 41 on r36's, as it did on r33's, r32's and r30's and on r32's synthesized one. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r36's synthesized netlist equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`, `runs/r36_mended_rtl.rst`). `make lockstep` stands in for the check.
 - The mutant draw on the present RTL leaves one survivor of 30: the first stage of the register port's notice synchronizer without its reset (`u_cfg.u_sync_notice.stage1`). It moves the notice by one cycle as the core leaves its reset, when the initialization sweep keeps every access and denial 512 cycles away, so no bench case at the ports can tell it apart, and it is not proved equivalent either.
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to the RTL of commit ef61b40 fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
@@ -139,7 +139,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - `doc/models.rst`: the Murphi models, what they check and what they found.
 - `runs/runs.rst`: the table of flow runs, with a record of each run that decided something.
 - `runs/r36/`: the outputs of run r36's sign-off runs, own checks and lockstep bench, as they came.
-- `runs/r41/`: the lockstep bench's lines on run r41's synthesized netlist, as `make lockstep` printed them.
+- `runs/r41/`: run r41's base sign-off output and own checks as they came, and the lockstep bench's lines on its synthesized netlist as `make lockstep` printed them.
 - `runs/r33/`: the outputs of release 1.0's sign-off runs and own checks, as they came.
 - `runs/history.rst`: placed and routed timing from r16 to r28, and the RTL changes since freeze.
 
