@@ -152,8 +152,11 @@ set_false_path -from $other_inputs
 set_false_path -to $other_outputs
 # Hold repair may not spend setup slack: allowed to, it took the verdict
 # ports' setup from 0.107 to -0.515 ns for 20 hold buffers (run r32).
+# Setup repair leaves out removing buffers, because in run r41 a removal
+# stopped on GRT-0703 under the incremental route and left a buffer with
+# both pins open.
 foreach check {setup hold} {
-  set options [expr {$check eq "setup" ? {-setup -skip_last_gasp -max_passes 40} : {-hold -hold_margin 0.1}}]
+  set options [expr {$check eq "setup" ? {-setup -skip_last_gasp -max_passes 40 -sequence "sizeup,swap,buffer,clone,split"} : {-hold -hold_margin 0.1}}]
   if {[catch {repair_timing {*}$options} message]} {
     puts "eco: $check repair stopped: $message"
   }
