@@ -120,8 +120,25 @@ The own checks ran as ``make signoff`` runs them, once the second revision's vie
 The floorplan and scan targets pass on the routed database (utilization 56.2% routed, reported only), and so do scan shift through all nine chains, the four-state check and the ECO's limits (80 of 70,810 cells added or moved, 0.11%).
 The clock check fails at the slow and typical corners: clk_core skew is 0.891 ns (0.628 typical, 0.457 fast) against 0.6, from ``u_ctx_seq``'s SRAM clock pin at 2.001 ns to ``u_cfg.rule_hi[1]`` at 2.893 ns, with every SRAM leading its read flops by 0.290 to 0.493 ns and the mean insertion at 2.570 ns.
 
+The second revision's ECO moved the 66 event port buffers, and its port repair stopped::
+
+  [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+  eco: setup repair stopped: GRT-0703
+  ports: repaired verdict setup slow -0.670
+  ports: repaired event setup slow -0.083
+  eco: 5 cells added, 7 resized, 66 moved, 0 removed, 146 nets to route again
+
+The repair's sequence began with buffer removal, which had disconnected ``place41066`` (``sg13g2_buf_4`` near the east edge) when the incremental route failed, and the cell stayed with both pins open.
+The revision's sign-off reports it::
+
+  FAIL  structure    6 of 7 items passed, 63 s
+          fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": place41066.A
+
+The base's verdict port paths read -0.371 ns at the slow corner by the same port check (r36's revision after its repair: +0.348 ns).
+Commit d00ac8c takes buffer removal out of the revision's setup repair, as the base's routed ECO has it, and has not been run.
+
 What is not known
 -----------------
 
-The second revision's sign-off was still running when this record was written, so it is not part of it, and ``runs/signoff.csv`` still holds r36's figures.
+The second revision's sign-off was still running when this record was written, so its verdict is not part of it, and ``runs/signoff.csv`` still holds r36's figures.
 Whether the aligner's restructure helps after routing is not known. The framer's deeper structure came with the restructure in r41 and not without it in t42, but with one placement of each it cannot be told from the spread between runs.

@@ -58,7 +58,7 @@ The aligner registers two terms one word ahead, which the next word applies from
 
 The third version of the mend, which passes the session ahead of the request, is laid out by runs r40 and r41 and placed once more by trial t42 (`runs/r40_session_notice.rst`). Run r40, on commit d8a2906, held a 20-cycle history of full entries and filled 53.1% of the core at placement, over the floorplan check's 52% +- 1, so the history was cut to 14 cycles, which the early notice allows, and r40 was stopped after placement (-0.778 ns). Run r41, `make signoff THREADS=8 FLOW_THREADS=14 SIGNOFF_ARGS=--record` from a clean checkout of commit 54b351c, lays out the present RTL. It placed at 52.6% utilization and -1.026 ns (TNS -293.8 ns over 527 endpoints), with the framer's walk from the intake's start-state select worst (-1.026 ns, 368 endpoints) and the aligner next (-0.797 ns, TNS -20.9 ns over 85 endpoints, against -0.805 ns and TNS -40.9 ns in r39). The framer's RTL did not change. Its worst path takes a deeper gate structure from synthesis than in r40 (8.45 against 7.54 ns of arrival into `u_framer.rem[19]`), so the spread between runs of nearly the same RTL, about 0.3 ns until now, reaches 0.7 ns in one unit. Global routing's repair ended at -1.265 ns over 680 endpoints, and the routed ECO's slew step judged -0.640 ns after its repair. Trial t42 placed the same mend without the aligner's restructure (commit 8661b8c) at -0.869 ns, with the aligner worst (-0.869 ns, TNS -98.3 ns) and the framer at -0.327 ns.
 
-**The present RTL is not signed off, and its setup miss is worse than release 1.0's.** r41's base ends `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack` (`runs/r41/signoff_dpi.txt`). Setup at the slow corner misses by 0.927 ns over 458 of 18,660 endpoints (TNS -220.1 ns), from `u_intake.seg_restore` into the framer's `rid[26]`, against r36's 0.998 ns and the 0.721 ns stated for release 1.0. The typical and fast corners (+2.032 and +2.666 ns), the test modes (+2.990 ns), hold (+0.016 ns at the fast corner, from the port `in_tuser[14]`), recovery, removal and data slew are met, and so are crossings, with the notice level listed, equiv, gatesim, routing, antenna, IR drop (0.090% and 0.107%), DRC and LVS. Power on the sustained workload is 63.1 mW. The rtl check is open as before, a fault of the tool (889 of 8,941 registers after 93 of the RTL and 83 of the netlist find no partner), and `make lockstep` on r41's synthesized netlist stands in. Before sign-off the run's checkout was moved to commit 00b18f4, which lists the notice level's crossings in the sign-off configuration and differs from 54b351c in that configuration and in documents only. The second revision's ECO, its own checks and its sign-off had not finished when this was written, so r41 has no sign-off of the second revision on record.
+**The present RTL is not signed off, and its setup miss is worse than release 1.0's.** r41's base ends `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack` (`runs/r41/signoff_dpi.txt`). Setup at the slow corner misses by 0.927 ns over 458 of 18,660 endpoints (TNS -220.1 ns), from `u_intake.seg_restore` into the framer's `rid[26]`, against r36's 0.998 ns and the 0.721 ns stated for release 1.0. The typical and fast corners (+2.032 and +2.666 ns), the test modes (+2.990 ns), hold (+0.016 ns at the fast corner, from the port `in_tuser[14]`), recovery, removal and data slew are met, and so are crossings, with the notice level listed, equiv, gatesim, routing, antenna, IR drop (0.090% and 0.107%), DRC and LVS. Power on the sustained workload is 63.1 mW. The rtl check is open as before, a fault of the tool (889 of 8,941 registers after 93 of the RTL and 83 of the netlist find no partner), and `make lockstep` on r41's synthesized netlist stands in. Before sign-off the run's checkout was moved to commit 00b18f4, which lists the notice level's crossings in the sign-off configuration and differs from 54b351c in that configuration and in documents only. The second revision's ECO on r41's base did not complete its port repair: its setup repair stopped on `GRT-0703` under the incremental route, after a buffer removal had left `place41066` with both pins open, and the revision's sign-off fails its structure check on that pin (`fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": place41066.A`). Its own port check then read the verdict ports' setup at -0.670 ns and the event ports' at -0.083 ns at the slow corner (the base: -0.371 and +0.551 ns). The revision ECO's setup repair now leaves out buffer removal, as the base's routed ECO does (commit d00ac8c), which has not been run. The revision's own checks pass (`make check-eco`: 80 of 70,810 cells added or moved, clock tree, flops, grid and pins but `ev_*` unchanged), and its sign-off was still running when this was written (`runs/r40_session_notice.rst`).
 
 ## Targets and results
 
@@ -126,6 +126,7 @@ Closed:
 Open, with the reasons in `signoff/pending` and `runs/`:
 - Setup at the slow corner: -0.927 ns signed off on the present RTL, TNS -220.1 ns over 458 endpoints, in the framer's walk from the intake's start-state select `seg_restore` (r41, commit 54b351c; r36 on commit 2664c13: -0.998 ns in the aligner's walk). This is worse than the -0.721 ns over 226 endpoints stated for release 1.0's RTL (r33), which the mends must not exceed, so the regression stays open. The framer's RTL did not change, but its synthesized structure came out deeper in r41 than in r40 and t42. The aligner's restructure (commits 2793187 and e01a044) took its worst placed endpoint from -0.869 to -0.797 ns (t42 against r41), and the flow takes out the buffer chains that the tree's repair strung (commit 131b77d). Placements of nearly the same RTL have differed by up to 0.7 ns in one unit (r40, r41, t42), so a single run does not show whether a change helps. Two earlier restructures of the walk showed no gain at placement and are not adopted (`runs/walk_depth.rst`), and a second setup round in the routed ECO gained 0.01 ns on a copy of r32's database (`runs/r33_release_run.rst`).
 - Clock skew at the slow corner, 0.891 ns against 0.6 on the present RTL (r41; 0.628 typical, 0.457 fast), from `u_ctx_seq`'s SRAM clock pin at 2.001 ns to a register-port register at 2.893 ns (r36: 0.794 ns). The earliest sinks are SRAM clock pins that the routed ECO's design step sets early for their lead (0.290 to 0.493 ns over the nine in r41, against the 0.2 ns needed). The registers' own spread was not measured apart (0.48 ns in r33).
+- The second revision of r41 has an open buffer that its ECO's stopped setup repair left (`place41066`), which fails sign-off's structure check, and its verdict ports miss setup by 0.670 ns by the ECO's own port check. The revision ECO's repair no longer removes buffers (commit d00ac8c), and the revision has not been run again.
 - Sign-off's rtl check reports 889 registers as differing after 93 found no partner on r41's final netlist, and 872 after 41 on r36's, as it did on r33's, r32's and r30's and on r32's synthesized one. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r36's synthesized netlist equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`, `runs/r36_mended_rtl.rst`). `make lockstep` stands in for the check.
 - The mutant draw on the present RTL leaves one survivor of 30: the first stage of the register port's notice synchronizer without its reset (`u_cfg.u_sync_notice.stage1`). It moves the notice by one cycle as the core leaves its reset, when the initialization sweep keeps every access and denial 512 cycles away, so no bench case at the ports can tell it apart, and it is not proved equivalent either.
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to the RTL of commit ef61b40 fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
