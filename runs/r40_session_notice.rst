@@ -137,8 +137,15 @@ The revision's sign-off reports it::
 The base's verdict port paths read -0.371 ns at the slow corner by the same port check (r36's revision after its repair: +0.348 ns).
 Commit d00ac8c takes buffer removal out of the revision's setup repair, as the base's routed ECO has it, and has not been run.
 
+``runs/r41/signoff_dpi_eco.txt`` is the revision's sign-off output as it came, which ends::
+
+  SIGNOFF FAIL dpi_eco (not signed off): 27 passed; failed: structure; open: rtl, slack; not applicable: lock, rebuilt, levels, record
+
+Its frozen check passes, and setup misses by 0.927 ns over 459 endpoints, as in the base.
+``runs/signoff.csv`` holds r41's figures of both revisions, written by its ``--record``.
+
 What is not known
 -----------------
 
-The second revision's sign-off was still running when this record was written, so its verdict is not part of it, and ``runs/signoff.csv`` still holds r36's figures.
+Whether commit d00ac8c lets the revision's port repair finish, and what the verdict ports then read, is not known until the revision runs again.
 Whether the aligner's restructure helps after routing is not known. The framer's deeper structure came with the restructure in r41 and not without it in t42, but with one placement of each it cannot be told from the spread between runs.

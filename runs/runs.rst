@@ -423,7 +423,7 @@ Hold, routing overflow and DRC are not measured before routing.
      - 53.1%
    * - r41
      - 54b351c from a clean checkout into an empty build; checkout moved to 00b18f4 (sign-off configuration and documents) before sign-off
-     - base to sign-off; second revision not finished when this row was written
+     - to sign-off, both revisions; the second revision fails structure on a buffer its port repair left open
      - -1.026; tree -1.293 before its repair, -1.038 after; global route -1.456 before its repair, -1.265 after; signed off -0.927
      - -293.8; signed off -220.1
      - met (+0.016)

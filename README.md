@@ -58,11 +58,11 @@ The aligner registers two terms one word ahead, which the next word applies from
 
 The third version of the mend, which passes the session ahead of the request, is laid out by runs r40 and r41 and placed once more by trial t42 (`runs/r40_session_notice.rst`). Run r40, on commit d8a2906, held a 20-cycle history of full entries and filled 53.1% of the core at placement, over the floorplan check's 52% +- 1, so the history was cut to 14 cycles, which the early notice allows, and r40 was stopped after placement (-0.778 ns). Run r41, `make signoff THREADS=8 FLOW_THREADS=14 SIGNOFF_ARGS=--record` from a clean checkout of commit 54b351c, lays out the present RTL. It placed at 52.6% utilization and -1.026 ns (TNS -293.8 ns over 527 endpoints), with the framer's walk from the intake's start-state select worst (-1.026 ns, 368 endpoints) and the aligner next (-0.797 ns, TNS -20.9 ns over 85 endpoints, against -0.805 ns and TNS -40.9 ns in r39). The framer's RTL did not change. Its worst path takes a deeper gate structure from synthesis than in r40 (8.45 against 7.54 ns of arrival into `u_framer.rem[19]`), so the spread between runs of nearly the same RTL, about 0.3 ns until now, reaches 0.7 ns in one unit. Global routing's repair ended at -1.265 ns over 680 endpoints, and the routed ECO's slew step judged -0.640 ns after its repair. Trial t42 placed the same mend without the aligner's restructure (commit 8661b8c) at -0.869 ns, with the aligner worst (-0.869 ns, TNS -98.3 ns) and the framer at -0.327 ns.
 
-**The present RTL is not signed off, and its setup miss is worse than release 1.0's.** r41's base ends `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack` (`runs/r41/signoff_dpi.txt`). Setup at the slow corner misses by 0.927 ns over 458 of 18,660 endpoints (TNS -220.1 ns), from `u_intake.seg_restore` into the framer's `rid[26]`, against r36's 0.998 ns and the 0.721 ns stated for release 1.0. The typical and fast corners (+2.032 and +2.666 ns), the test modes (+2.990 ns), hold (+0.016 ns at the fast corner, from the port `in_tuser[14]`), recovery, removal and data slew are met, and so are crossings, with the notice level listed, equiv, gatesim, routing, antenna, IR drop (0.090% and 0.107%), DRC and LVS. Power on the sustained workload is 63.1 mW. The rtl check is open as before, a fault of the tool (889 of 8,941 registers after 93 of the RTL and 83 of the netlist find no partner), and `make lockstep` on r41's synthesized netlist stands in. Before sign-off the run's checkout was moved to commit 00b18f4, which lists the notice level's crossings in the sign-off configuration and differs from 54b351c in that configuration and in documents only. The second revision's ECO on r41's base did not complete its port repair: its setup repair stopped on `GRT-0703` under the incremental route, after a buffer removal had left `place41066` with both pins open, and the revision's sign-off fails its structure check on that pin (`fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": place41066.A`). Its own port check then read the verdict ports' setup at -0.670 ns and the event ports' at -0.083 ns at the slow corner (the base: -0.371 and +0.551 ns). The revision ECO's setup repair now leaves out buffer removal, as the base's routed ECO does (commit d00ac8c), which has not been run. The revision's own checks pass (`make check-eco`: 80 of 70,810 cells added or moved, clock tree, flops, grid and pins but `ev_*` unchanged), and its sign-off was still running when this was written (`runs/r40_session_notice.rst`).
+**The present RTL is not signed off, and its setup miss is worse than release 1.0's.** r41's base ends `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack` (`runs/r41/signoff_dpi.txt`). Setup at the slow corner misses by 0.927 ns over 458 of 18,660 endpoints (TNS -220.1 ns), from `u_intake.seg_restore` into the framer's `rid[26]`, against r36's 0.998 ns and the 0.721 ns stated for release 1.0. The typical and fast corners (+2.032 and +2.666 ns), the test modes (+2.990 ns), hold (+0.016 ns at the fast corner, from the port `in_tuser[14]`), recovery, removal and data slew are met, and so are crossings, with the notice level listed, equiv, gatesim, routing, antenna, IR drop (0.090% and 0.107%), DRC and LVS. Power on the sustained workload is 63.1 mW. The rtl check is open as before, a fault of the tool (889 of 8,941 registers after 93 of the RTL and 83 of the netlist find no partner), and `make lockstep` on r41's synthesized netlist stands in. Before sign-off the run's checkout was moved to commit 00b18f4, which lists the notice level's crossings in the sign-off configuration and differs from 54b351c in that configuration and in documents only. The second revision's ECO on r41's base did not complete its port repair: its setup repair stopped on `GRT-0703` under the incremental route, after a buffer removal had left `place41066` with both pins open, and the revision's sign-off fails its structure check on that pin (`fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": place41066.A`). Its own port check then read the verdict ports' setup at -0.670 ns and the event ports' at -0.083 ns at the slow corner (the base: -0.371 and +0.551 ns). The revision ECO's setup repair now leaves out buffer removal, as the base's routed ECO does (commit d00ac8c), which has not been run. The revision's own checks pass (`make check-eco`: 80 of 70,810 cells added or moved, clock tree, flops, grid and pins but `ev_*` unchanged), and its sign-off ends `SIGNOFF FAIL dpi_eco (not signed off): 27 passed; failed: structure; open: rtl, slack`, with the frozen check passing and setup at -0.927 ns over 459 endpoints as in the base (`runs/r41/signoff_dpi_eco.txt`, `runs/r40_session_notice.rst`).
 
 ## Targets and results
 
-Figures marked r36 come from run r36 on the RTL and constraints of commit 2664c13, which lacks the fourth mend (`runs/r36_mended_rtl.rst`); `runs/signoff.csv` holds its sign-off figures for both revisions. Figures marked r41 come from run r41 on the present RTL and flow, commit 54b351c, whose base signed off with the configuration of commit 00b18f4, and r39 from run r39 on commit 5342af1 (`runs/r40_session_notice.rst`, `runs/r37_repair_chains.rst`). Figures marked r33 come from run r33, the release run of release 1.0 described above (`runs/r33_release_run.rst`). Figures marked r32 come from run r32 (`runs/r32_forced_phase.rst`), on release 1.0's RTL and, up to its routed ECO, the same flow, which is not a clean-checkout run of one commit. Figures marked r30 come from the same command with the flow of commit f6473d3 and the RTL of commit ad56547 (`runs/r30_corner_wires.rst`), r28 on commit ef61b40 (`runs/r28_buffer_removal.rst`) and r26 on commit 12ab388.
+Figures marked r36 come from run r36 on the RTL and constraints of commit 2664c13, which lacks the fourth mend (`runs/r36_mended_rtl.rst`). Figures marked r41 come from run r41 on the present RTL and flow, commit 54b351c, whose base signed off with the configuration of commit 00b18f4, and `runs/signoff.csv` holds r41's sign-off figures for both revisions; r39 from run r39 on commit 5342af1 (`runs/r40_session_notice.rst`, `runs/r37_repair_chains.rst`). Figures marked r33 come from run r33, the release run of release 1.0 described above (`runs/r33_release_run.rst`). Figures marked r32 come from run r32 (`runs/r32_forced_phase.rst`), on release 1.0's RTL and, up to its routed ECO, the same flow, which is not a clean-checkout run of one commit. Figures marked r30 come from the same command with the flow of commit f6473d3 and the RTL of commit ad56547 (`runs/r30_corner_wires.rst`), r28 on commit ef61b40 (`runs/r28_buffer_removal.rst`) and r26 on commit 12ab388.
 
 | Target | Limit | Base revision | Run, commit, command | ECO revision |
 |---|---|---|---|---|
@@ -140,7 +140,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - `doc/models.rst`: the Murphi models, what they check and what they found.
 - `runs/runs.rst`: the table of flow runs, with a record of each run that decided something.
 - `runs/r36/`: the outputs of run r36's sign-off runs, own checks and lockstep bench, as they came.
-- `runs/r41/`: run r41's base sign-off output and own checks as they came, and the lockstep bench's lines on its synthesized netlist as `make lockstep` printed them.
+- `runs/r41/`: run r41's sign-off outputs of both revisions and own checks as they came, and the lockstep bench's lines on its synthesized netlist as `make lockstep` printed them.
 - `runs/r33/`: the outputs of release 1.0's sign-off runs and own checks, as they came.
 - `runs/history.rst`: placed and routed timing from r16 to r28, and the RTL changes since freeze.
 
