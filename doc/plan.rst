@@ -439,3 +439,17 @@ With 2 data bytes, the data length at lane 2 of a full word and the last data by
 The write-back encodes the phase as the OR of the open phases' numbers, so a segment that ends before the closing TPDU's EOT saves a phase that the next segment restores as an OPC UA phase, and the request becomes malformed.
 Mutant 32 sets a constant bit of the zero test that decides the borrow into bit 14 of ``l_left`` when the TPKT length ends in lane 0, so that borrow is never taken.
 A packet of 16 KiB then seems 16 KiB longer, so the job after it is skipped and its response is unsolicited.
+
+A fault outside the draw
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The framer's field walk sets the failed state ``DEAD`` in the lane after the one where a field fails or the session-direction becomes opaque.
+A lane in ``DEAD`` holds no other field and ends no packet or chunk, so the rest of the word is not parsed.
+A fault that sets ``DEAD`` in the failing lane itself (``st[i+0][DEAD]`` for ``st[i+1][DEAD]``) loses it for the rest of the word, and a packet or chunk end in a later lane of that word is then taken as an illegal end, that is malformed.
+After a malformed lane this changes no output, since the word is malformed already.
+After an opaque point it does, since the aligner takes a malformed word before an opaque one: the segment is denied with ``MALFORMED`` where it should be denied with ``DEFAULT`` or allowed.
+
+The ``opaque`` case covers this with ``OPN`` chunks that end one to three bytes after the last byte of a policy URI other than None: Basic256Sha256, the None URI with its last byte changed, and a null string, where the length's last byte is the opaque point.
+A ``HEL`` chunk of 8 to 11 bytes ahead of each puts that byte in each of the four lanes, and each of the 36 streams is sent under the default action deny and under allow, 72 segments.
+By the interface specification the bytes after the opaque point are not parsed, so each segment is denied with ``DEFAULT`` or allowed.
+``make bench-dead-fault`` builds the bench on the framer with that fault and sees bench run ``opaque`` fail at the first of these segments, verdict 13, with reason ``MALFORMED`` where ``DEFAULT`` is expected.

@@ -2395,6 +2395,19 @@ def case_opaque():
         expect(case.send(20, 0, ua_open(ua(), policy=policy)), DEFAULT)
         case.reopen(20, 0)
 
+    # the chunk ends one to three bytes after the last byte of another policy's URI, in the
+    # word where the session-direction becomes opaque; the bytes after that point are not
+    # parsed, so the short chunk is not malformed
+    # A HEL chunk of 8 to 11 bytes ahead of the OPN puts that last byte in each lane in turn.
+    for policy in (BASIC256, NONE_POLICY[:-1] + b"X", None):
+        for shift in range(4):
+            for after in range(1, 4):
+                payload = le32(0) + ua_string(policy) + noise[30:30 + after]
+                stream = ua_chunk(b"HEL", b"F", noise[:shift]) + ua_chunk(b"OPN", b"F", payload)
+                for session, reason in ((20, DEFAULT), (21, ALLOW)):
+                    expect(case.send(session, 0, stream + noise[40:43]), reason)
+                    case.reopen(session, 0)
+
     # another policy under allow: later bytes pass unparsed until SEQ is written
     r = ua()
     write_id = ua()

@@ -28,7 +28,7 @@ BENCH_RUNS := \
 BENCH_PERIOD_NS ?= 8.0
 
 .PHONY: bench-build bench-local bench-lint bench-latency-fault bench-epoch bench-peek-fault bench-limit \
-  bench-counts
+  bench-counts bench-dead-fault
 
 # build the bench against the RTL and the kit SRAM models
 bench-build:
@@ -72,6 +72,29 @@ bench-latency-fault: bench-build
 	  echo "bench-latency-fault: the latency check fails at a limit of 11 cycles, as it should"; \
 	else \
 	  tail -5 $$log; echo "bench-latency-fault: FAILED, the latency check did not fail at a limit of 11 cycles"; exit 1; \
+	fi
+
+# see bench run opaque fail on the framer with one fault: the failed state set in the lane of
+# the failure instead of the next lane, so a chunk that ends later in the same word as the
+# opaque point is taken as malformed
+DEAD_FAULT_DIR := $(BENCH_DIR)/dead_fault
+
+bench-dead-fault:
+	@rm -rf $(DEAD_FAULT_DIR) && mkdir -p $(DEAD_FAULT_DIR)/rtl && cp rtl/*.sv $(DEAD_FAULT_DIR)/rtl/ && \
+	sed -i 's/^\( *\)st\[i+1\]\[DEAD\] = fin\[i\]\[DEAD\] | mal\[i\] | opq\[i\];$$/\1st[i+0][DEAD] = fin[i][DEAD] | mal[i] | opq[i];/' \
+	  $(DEAD_FAULT_DIR)/rtl/dpi_framer.sv; \
+	changed=$$(diff rtl/dpi_framer.sv $(DEAD_FAULT_DIR)/rtl/dpi_framer.sv | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then echo "bench-dead-fault: FAILED, the fault changed $$changed lines, not 1"; exit 1; fi; \
+	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(DEAD_FAULT_DIR) \
+	  BENCH_RTL="$(DEAD_FAULT_DIR)/rtl/dpi_pkg.sv $(filter-out $(DEAD_FAULT_DIR)/rtl/dpi_pkg.sv,$(patsubst rtl/%,$(DEAD_FAULT_DIR)/rtl/%,$(wildcard rtl/*.sv)))" || exit 1; \
+	log=$(DEAD_FAULT_DIR)/run.test=opaque.log; \
+	$(DEAD_FAULT_DIR)/obj/Vdpi_tb +test=opaque +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'opaque: verdict mismatch at verdict 13: .*reason 8 .*, got .*reason 7 ' $$log && \
+	   grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log; then \
+	  grep 'mismatch' $$log; \
+	  echo "bench-dead-fault: bench run opaque fails on the framer with the fault, as it should"; \
+	else \
+	  tail -5 $$log; echo "bench-dead-fault: FAILED, bench run opaque did not fail on the framer with the fault"; exit 1; \
 	fi
 
 # C1 and C2 of the message model against its own rule

@@ -117,6 +117,7 @@ Closed:
 - The own checks: scan shift through every chain and the four-state check after reset pass on the routed database, and so do the floorplan and scan targets, the read flop distance and utilization included. Each check was seen to fail on a planted fault (`runs/runs.rst`).
 - Findings M1 and M2 of the protocol models, in the RTL and the bench. Run `epoch` (`make bench-epoch`) checks counterexamples C1 and C2 against the message model's rule and passes.
 - A malformed session-direction stays denied until its `SEQ` is written, also after an unblock (bench run `race`).
+- The bytes after an opaque point are not parsed, also when a chunk ends one to three bytes later in the same word: bench run `opaque` sends such `OPN` chunks with the policy URI's last byte in each lane under both default actions, and `make bench-dead-fault` sees that run fail on the framer with its failed state set in the failing lane instead of the next one (`doc/plan.rst`, A fault outside the draw).
 - A denial made after a `SESSION` unblock write was presented keeps its blocked bit, however long the write waits and whatever other session-directions were denied, from an idle port, behind another access, after a register-port reset and behind a write that the reset dropped (bench run `race`).
 - Lengths and counts up to 2^24 - 1, the largest that the interface specification supports. The aligner marks a count of 2^24 or more with a flag of its own instead of the saturated value 0xFFFFFF, which is also the count 2^24 - 1, beside every count it holds: the open field's bytes and the items, call arguments and array elements left. The open field's count is 28 bits wide, so an array of a fixed-size type or its dimensions is skipped as one field of up to (2^24 - 1) * 16 bytes. A Write whose ByteString value has 16,777,215 bytes, sent whole, is allowed, and one of 2^24 bytes is malformed at its end (`make bench-limit` on commits f9f0a09 and e27923b, 8,389,855 cycles, outside the twelve runs). Calls with 2^24 - 1 arguments of one byte and with 2^24 - 1 CallMethodRequests, and Writes with 2^24 - 1 LocalizedText array elements, with 2^23 Int16 array elements and with array dimensions of 2^24 + 4,096 bytes, each sent whole, are allowed, and a Call with 2^24 arguments is malformed at its end (`make bench-counts` on commit 69a829c, 54,977,511 cycles, outside the twelve runs). Both long runs pass again on commit 54b351c, with the aligner's restructure (`make bench-limit` 8,389,855 cycles, `make bench-counts` 54,977,511 cycles in 2,414 s). The `opcua` case checks 2^24 - 1, 2^24 and two larger values of lengths and of every count kind, and byte counts of arrays and dimensions just below, at and above 2^24, in messages that end early.
 - The second revision's I/O as a scripted ECO on the routed base, its views and pin tables, and its own limits: frozen clock tree, logic, outline and pins but `ev_*`, and 0.12% of cells added or moved (r36).
@@ -156,6 +157,7 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make cases` / `make cases-check` | regenerates the cases from the reference model / checks they are current |
 | `make function` | sign-off checks lock, design, bench, coverage and mutants |
 | `make bench-latency-fault` / `make bench-peek-fault` | sees the bench's latency check fail at a limit of 11 cycles / sees its counter reads under traffic fail on wrong counter rows |
+| `make bench-dead-fault` | builds the bench on the framer with its failed state set one lane early and sees bench run `opaque` fail |
 | `make bench-epoch` | counterexamples C1 and C2 against the message model's rule, outside the twelve runs |
 | `make bench-limit` | ByteStrings of 2^24 - 1 and 2^24 bytes sent whole, outside the twelve runs (436 s with its build at one job, commit f9f0a09) |
 | `make bench-counts` | 2^24 - 1 call arguments, array elements and CallMethodRequests, 2^24 call arguments, and arrays of 2^24 bytes or more, sent whole, outside the twelve runs (2,188 s without its build, commit 69a829c) |
