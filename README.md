@@ -68,10 +68,10 @@ Figures marked r36 come from run r36 on the RTL and constraints of commit 2664c1
 |---|---|---|---|---|
 | Decoder stall cycles within a segment | 0 | 0 | r36, 2664c13, bench run `workload` (goals) | same RTL as the base |
 | Decoder idle cycles between segments | at most 2 | 2 | r36, 2664c13, bench run `workload` (goals) | same RTL as the base |
-| Verdict latency from a segment's last word | at most 12 cycles | 12, the highest over every segment with nothing queued in all twelve runs (11 or 12 per run); 13 before commit 47bd48e | `make function` in CI's step on commit 54b351c, and r36 (`bench_max_verdict_latency_cycles`) | same RTL as the base |
-| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items on r36's final netlist | `make function` in CI's step on commit 54b351c; r36 gatesim on commit 2664c13 | as the base |
-| Line and branch coverage | 90% | 99.3% of lines, 98.3% of branches | `make function` in CI's step on commit 54b351c (2,844 of 2,865 lines, 1,071 of 1,090 branches) | same RTL as the base |
-| Mutants caught, whole design / control logic | 85% / 70% | 96.7% (29 of 30) / 100% (20 of 20). The survivor, the first stage of the register port's new notice synchronizer without its reset, only moves the notice by one cycle as the core leaves its reset, and the initialization sweep of 512 cycles keeps every denial and access away from that cycle, so by this reasoning no case at the ports can tell it apart, and it stays listed. The draw on the RTL of commit 4794be2 caught 30 of 30, one on the RTL before the count flags left bit 1 of the held `SESSION` write's countdown held at 0, which bench run `race` now catches, and r25's draw on earlier RTL left one | `make function` in CI's step on commit 54b351c | same RTL as the base |
+| Verdict latency from a segment's last word | at most 12 cycles | 12, the highest over every segment with nothing queued in all twelve runs (11 or 12 per run); 13 before commit 47bd48e | `make function` in CI's step on commits 54b351c and 59b45d5, and r36 (`bench_max_verdict_latency_cycles`) | same RTL as the base |
+| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items on r36's final netlist | `make function` in CI's step on commits 54b351c and 59b45d5; r36 gatesim on commit 2664c13 | as the base |
+| Line and branch coverage | 90% | 99.3% of lines, 98.3% of branches | `make function` in CI's step on commits 54b351c and 59b45d5 (2,844 of 2,865 lines, 1,071 of 1,090 branches) | same RTL as the base |
+| Mutants caught, whole design / control logic | 85% / 70% | 96.7% (29 of 30) / 100% (20 of 20). The survivor, the first stage of the register port's new notice synchronizer without its reset, only moves the notice by one cycle as the core leaves its reset, and the initialization sweep of 512 cycles keeps every denial and access away from that cycle, so by this reasoning no case at the ports can tell it apart, and it stays listed. The draw on the RTL of commit 4794be2 caught 30 of 30, one on the RTL before the count flags left bit 1 of the held `SESSION` write's countdown held at 0, which bench run `race` now catches, and r25's draw on earlier RTL left one | `make function` in CI's step on commits 54b351c and 59b45d5 | same RTL as the base |
 | Logic cells, without buffers and ties | about 46,500 (plan, Size) | 46,780 (99,305 with buffers and ties); r33: 46,829 | r36, size (ceiling 93,000) | as the base |
 | Utilization, cells and SRAMs over the core | 52% +- 1 at placement | 52.5% placed, 55.9% routed; present RTL: 52.6% placed (r41, and CI on commit 54b351c); release 1.0: 53.4% placed, 57.0% routed (r33) | r36 and r41, `make check-floorplan`, `make check-final` | as the base (85 cells changed) |
 | SRAM gaps (well spacing NW.b1) | at least 1.8 um | met at every SRAM | r36, `make check-final` | as the base |
@@ -180,4 +180,4 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make signoff` | the flow from a clean checkout to GDS and the views of both revisions, then the base's sign-off beside the second revision's ECO, views, the own checks and its sign-off (`THREADS` for sign-off, `FLOW_THREADS`, default 8, for every flow step). Run r36's stages took 5 minutes for synthesis, 39 for placement, 13 for the tree, 35 for global routing, 84 for detailed routing, 38, 52 and 37 for the routed ECO's three steps, 8 for the finish and 50 for the base's sign-off, with the second revision's ECO and views beside it, and about 40 for the second revision's sign-off after them, so a whole run takes about seven hours at eight threads |
 | `make model` | the Murphi models of the messages and the pipeline (needs rumur) |
 
-Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. All nine steps passed together on commit ade3db2, in a clean clone with no HOME set, in 3,443 s (placement 2,458 s at eight threads), beside flow run r33. Later commits up to release 1.0 change records and documents only. After it, the shared tie cells change the placement: all nine steps passed on commit 5c9dc6f, which holds them, in a clean clone with no HOME set, in 3,723 s (placement 2,663 s at eight threads) beside run r34 and the release runs. The mends and constraint changes since release 1.0 change the RTL, the bench, the cases and the constraints: all nine steps passed on commit f344ce7, whose code is that of commit 2664c13 (run r36), in a clean clone with no HOME set, in 3,793 s (placement 2,955 s at eight threads, placed utilization 52.5%) beside run r36, and the commits after it change records and documents only. At its landing, CI passed all nine steps on commit 14867fc, which holds that code, in 3,947 s. The fourth mend, its bench cases, the lockstep bench's pairing and the flow changes after run r36 change the RTL, the bench and the flow: all nine steps passed on commit 5342af1, in a clean clone with no HOME set, in 3,000 s (placement 2,111 s at eight threads, placed utilization 52.5%) beside run r39, and the commits after it change records and documents only. The third version of the mend, its bench cases and the aligner's restructure change the RTL and the bench: all nine steps passed on commit 54b351c, in a clean clone with no HOME set, in 3,564 s (placement 2,588 s at eight threads, placed utilization 52.6%) beside run r41. Commit 00b18f4 lists the notice level's crossings in the sign-off configuration, and all nine steps passed on it, in a clean clone with no HOME set, in 3,740 s (placement 2759 s at eight threads); the commits after it change records and documents only.
+Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. All nine steps passed together on commit ade3db2, in a clean clone with no HOME set, in 3,443 s (placement 2,458 s at eight threads), beside flow run r33. Later commits up to release 1.0 change records and documents only. After it, the shared tie cells change the placement: all nine steps passed on commit 5c9dc6f, which holds them, in a clean clone with no HOME set, in 3,723 s (placement 2,663 s at eight threads) beside run r34 and the release runs. The mends and constraint changes since release 1.0 change the RTL, the bench, the cases and the constraints: all nine steps passed on commit f344ce7, whose code is that of commit 2664c13 (run r36), in a clean clone with no HOME set, in 3,793 s (placement 2,955 s at eight threads, placed utilization 52.5%) beside run r36, and the commits after it change records and documents only. At its landing, CI passed all nine steps on commit 14867fc, which holds that code, in 3,947 s. The fourth mend, its bench cases, the lockstep bench's pairing and the flow changes after run r36 change the RTL, the bench and the flow: all nine steps passed on commit 5342af1, in a clean clone with no HOME set, in 3,000 s (placement 2,111 s at eight threads, placed utilization 52.5%) beside run r39, and the commits after it change records and documents only. The third version of the mend, its bench cases and the aligner's restructure change the RTL and the bench: all nine steps passed on commit 54b351c, in a clean clone with no HOME set, in 3,564 s (placement 2,588 s at eight threads, placed utilization 52.6%) beside run r41. Commit 00b18f4 lists the notice level's crossings in the sign-off configuration, and all nine steps passed on it, in a clean clone with no HOME set, in 3,740 s (placement 2759 s at eight threads). Commit 59b45d5 adds to the `opaque` case the `OPN` chunks that end in the word of their opaque point, and the `bench-dead-fault` target outside CI, and all nine steps passed on it, in a clean clone with no HOME set, in 3,819 s (placement 2,711 s at eight threads, placed utilization 52.6%, bench runs 55 s in all), with the same function figures as on 54b351c; the commits after it change documents only.
