@@ -448,7 +448,7 @@ A lane in ``DEAD`` holds no other field and ends no packet or chunk, so the rest
 A fault that sets ``DEAD`` in the failing lane itself (``st[i+0][DEAD]`` for ``st[i+1][DEAD]``) loses it for the rest of the word, and a packet or chunk end in a later lane of that word is then taken as an illegal end, that is malformed.
 After a malformed lane this changes no output, since the word is malformed already.
 After an opaque point it does, since the aligner takes a malformed word before an opaque one: the segment is denied with ``MALFORMED`` where it should be denied with ``DEFAULT`` or allowed.
-By the same reasoning, leaving ``mal[i]`` out of that line changes no output, since a word with a malformed lane is malformed already, and the bench passes all twelve runs with it; leaving ``opq[i]`` out fails bench run ``opaque``.
+By the same reasoning, which is not a proof, leaving ``mal[i]`` out of that line changes no output, since a word with a malformed lane is malformed already, and the bench passes all twelve runs with it; leaving ``opq[i]`` out fails bench run ``opaque``.
 
 The ``opaque`` case covers this with ``OPN`` chunks that end one to three bytes after the last byte of a policy URI other than None: Basic256Sha256, the None URI with its last byte changed, and a null string, where the length's last byte is the opaque point.
 A ``HEL`` chunk of 8 to 11 bytes ahead of each puts that byte in each of the four lanes, and each of the 36 streams is sent under the default action deny and under allow, 72 segments.
