@@ -73,6 +73,7 @@ module dpi
   logic [3:0]            seg_keep;
   logic                  seg_first;
   logic                  seg_restore;
+  logic [2:0]            seg_restore_copy;
   logic                  seg_last;
   seg_info_t             seg_info;
   logic [STATE_BITS-1:0] seg_state;
@@ -194,6 +195,7 @@ module dpi
     .seg_keep          (seg_keep),
     .seg_first         (seg_first),
     .seg_restore       (seg_restore),
+    .seg_restore_copy  (seg_restore_copy),
     .seg_last          (seg_last),
     .seg_info          (seg_info),
     .seg_state         (seg_state),
@@ -286,6 +288,7 @@ module dpi
     .seg_keep     (seg_keep),
     .seg_first    (seg_first),
     .seg_restore  (seg_restore),
+    .seg_restore_copy (seg_restore_copy),
     .seg_last     (seg_last),
     .seg_info     (seg_info),
     .seg_state    (seg_state[89:0]),

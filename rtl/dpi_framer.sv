@@ -11,6 +11,7 @@ module dpi_framer
   input  logic [3:0]            seg_keep,
   input  logic                  seg_first,
   input  logic                  seg_restore,
+  input  logic [2:0]            seg_restore_copy,
   input  logic                  seg_last,
   input  seg_info_t             seg_info,
   input  logic [89:0]           seg_state,
@@ -240,12 +241,22 @@ module dpi_framer
   // word inputs
   logic       inspect;
   logic       restore;
+  logic       restore_h;
+  logic       restore_w;
+  logic       restore_x;
   logic       proto;
   logic [2:0] nbytes;
   logic [3:0] lane_valid;
 
   assign inspect = seg_valid && (seg_info.cls == CLS_INSPECT);
+  // The start-state select, from four flops of the intake that agree with
+  // seg_restore whenever seg_valid is set, each for one group of the select's
+  // loads: the phase and the history, the counts' flags and the message
+  // fields, the reference, and the counts.
   assign restore = seg_restore;
+  assign restore_h = !seg_restore_copy[0];
+  assign restore_w = seg_restore_copy[1];
+  assign restore_x = !seg_restore_copy[2];
   assign proto = seg_info.proto;
   assign lane_valid = seg_keep;
 
@@ -287,12 +298,16 @@ module dpi_framer
     mismatch0 = seg_state[89];
     if (!restore) begin
       p0 = phase;
-      left0 = left;
       hist0 = hist;
-      rid0 = rid;
+    end
+    if (!restore_h) begin
+      left0 = left;
       mtype0 = mtype;
       ctype0 = ctype;
       mismatch0 = mismatch;
+    end
+    if (!restore_w) begin
+      rid0 = rid;
     end
   end
 
@@ -304,7 +319,7 @@ module dpi_framer
   always_comb begin
     value_saved = (seg_state[28:5] == MAXC - 24'd1) ? MAXC : add_small(seg_state[28:5], 5'd1 - 5'(nbytes));
     value_live = (rem == MAXC) ? MAXC : add_small(rem, -5'(nbytes));
-    value0 = restore ? value_saved : value_live;
+    value0 = restore_x ? value_saved : value_live;
   end
 
   // byte window: index k holds stream byte k-3 relative to lane 0
@@ -419,7 +434,7 @@ module dpi_framer
       rem_gt[k] = (seg_state[28:5] >= 24'(k));
       left_eq[k] = (seg_state[52:29] == 24'(k));
     end
-    if (!restore) begin
+    if (!restore_h) begin
       rem_eq[4:1] = rem_eq_r;
       rem_gt[4:1] = rem_gt_r;
       left_eq[4:1] = left_eq_r;
@@ -438,7 +453,7 @@ module dpi_framer
   logic [7:0] uri_cont [4];
 
   always_comb begin
-    uri_index0 = restore ? 6'd46 - seg_state[10:5] : 6'd47 - rem[5:0];
+    uri_index0 = restore_x ? 6'd46 - seg_state[10:5] : 6'd47 - rem[5:0];
     for (int i = 0; i < 4; i++) begin
       uri_cont[i] = none_uri(uri_index0 + 6'(i));
     end

@@ -21,6 +21,7 @@ module dpi_intake
   output logic [3:0]            seg_keep,
   output logic                  seg_first,
   output logic                  seg_restore,
+  output logic [2:0]            seg_restore_copy,
   output logic                  seg_last,
   output seg_info_t             seg_info,
   output logic [STATE_BITS-1:0] seg_state,
@@ -280,6 +281,9 @@ module dpi_intake
   logic [3:0]  out_keep;
   logic        out_first;
   logic        out_restore;
+  logic        out_restore_n;
+  logic        out_restore_w;
+  logic        out_restore_w_n;
   logic        out_last;
   seg_info_t   out_info;
   logic        out_bypass;
@@ -1292,13 +1296,24 @@ module dpi_intake
 
   // out_restore is out_first && !out_info.chain in its own flop: the framer
   // and aligner select their start state with it on every word, and the AND
-  // sat at the head of their worst placed paths.
+  // sat at the head of their worst placed paths. The framer's select has over
+  // 300 gate loads, and the buffer tree of one flop for them sat at the head
+  // of its worst path, so the framer takes three of its four groups from
+  // three more flops. Each agrees with out_restore whenever seg_valid is set,
+  // and synthesis cannot merge them, because their functions differ: an
+  // inverted copy, and a copy that holds out_restore only in the cycle after
+  // first_go and is clear in every other cycle, with its inverted copy. Every
+  // framer register that the select reaches loads only with seg_valid, but
+  // fr_pair, which the aligner reads only with fr_valid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid   <= 1'b0;
       out_keep    <= '0;
       out_first   <= 1'b0;
       out_restore <= 1'b0;
+      out_restore_n <= 1'b1;
+      out_restore_w <= 1'b0;
+      out_restore_w_n <= 1'b1;
       out_last    <= 1'b0;
       out_bypass  <= 1'b0;
       out_cancel  <= 1'b0;
@@ -1306,10 +1321,13 @@ module dpi_intake
     end else begin
       out_valid   <= first_go | (word_go & !out_drop);
       out_bypass  <= first_go & (slot_phase == 2'd2) & !lock_carry & !forward_now & mark_low;
+      out_restore_w   <= first_go & !(chain_hit & slot_inspect);
+      out_restore_w_n <= !(first_go & !(chain_hit & slot_inspect));
       if (first_go) begin
         out_keep    <= slot_inspect ? head_keep : 4'd0;
         out_first   <= 1'b1;
         out_restore <= !(chain_hit & slot_inspect);
+        out_restore_n <= chain_hit & slot_inspect;
         out_last    <= head_last | !slot_inspect;
         out_drop    <= !slot_inspect & !head_last;
         out_cancel  <= 1'b0;
@@ -1318,6 +1336,7 @@ module dpi_intake
           out_keep    <= head_keep;
           out_first   <= 1'b0;
           out_restore <= 1'b0;
+          out_restore_n <= 1'b1;
           out_last    <= head_last;
         end
         if (seq_write_go && op_index == ~out_sd_n) begin
@@ -1337,6 +1356,7 @@ module dpi_intake
   assign seg_keep    = out_keep;
   assign seg_first   = out_first;
   assign seg_restore = out_restore;
+  assign seg_restore_copy = {out_restore_w_n, out_restore_w, out_restore_n};
   assign seg_last    = out_last;
   assign seg_info  = out_info;
 
