@@ -130,6 +130,11 @@ if {[llength $open]} {
   puts "eco: [llength $open] nets left without wires, first [lrange $open 0 4]"
   exit 1
 }
+set open [::dpi_open_inputs]
+if {[llength $open]} {
+  puts "eco: [llength $open] input pins left undriven, first [lrange $open 0 4]"
+  exit 1
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 write_db $results/5_route.odb
