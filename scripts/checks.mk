@@ -5,7 +5,8 @@ CHECKS_FAULTS := $(CHECKS_DIR)/faults
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 XCHECK_NETLIST ?= build/flow/results/ihp-sg13g2/dpi/base/1_2_yosys.v
 
-.PHONY: scan-shift scan-shift-final xcheck scan-shift-fault xcheck-fault check-clock-fault check-floorplan-fault
+.PHONY: scan-shift scan-shift-final xcheck scan-shift-fault xcheck-fault check-clock-fault check-floorplan-fault \
+  open-inputs-fault
 
 # shift a pattern through every chain of the placed netlist
 scan-shift:
@@ -129,4 +130,21 @@ lockstep-fault:
 	  echo "lockstep-fault: PASS, the lockstep bench reports u_verdict.seg_denied"; \
 	else \
 	  echo "lockstep-fault: FAIL, the lockstep bench did not report u_verdict.seg_denied"; exit 1; \
+	fi
+
+# the ECOs' guard against undriven input pins, on a copy of the placed
+# database with one buffer's input disconnected
+open-inputs-fault:
+	mkdir -p $(CHECKS_FAULTS)
+	echo 'read_db $(PLACED_ODB); source tests/faults/open_input.tcl; write_db $(CHECKS_FAULTS)/open_input.odb' \
+	  | $(CHECKS_OPENROAD) > $(CHECKS_FAULTS)/open_input.log 2>&1
+	grep '^fault:' $(CHECKS_FAULTS)/open_input.log
+	DPI_DB=$(CHECKS_FAULTS)/open_input.odb DPI_OPEN=inputs $(CHECKS_OPENROAD) flow/open_nets.tcl \
+	  > $(CHECKS_FAULTS)/open_nets.log 2>&1 || true
+	grep '^open_nets:' $(CHECKS_FAULTS)/open_nets.log
+	@pin=$$(sed -n 's/^fault: \(.*\) disconnected$$/\1/p' $(CHECKS_FAULTS)/open_input.log); \
+	if [ -n "$$pin" ] && grep -q "^open_nets: FAIL 1 input pins undriven, first $$pin" $(CHECKS_FAULTS)/open_nets.log; then \
+	  echo "open-inputs-fault: PASS, the guard reports $$pin"; \
+	else \
+	  echo "open-inputs-fault: FAIL, the guard did not report the disconnected pin"; exit 1; \
 	fi
