@@ -171,8 +171,13 @@ proc ::dpi_balance_branches {clock width_ns tolerance_ns passes} {
 # SRAM clock pad
 # After the lead buffers are hooked up the tree, pad each one so that its
 # SRAM's clock pins arrive lead_ns ahead of the earliest flop that captures
-# the read data, and no earlier.
-proc ::dpi_sram_pad {lead_ns tolerance_ns} {
+# the read data, and no earlier. The delay cells pad short of the excess, by
+# up to the smallest cell's delay. Given floor_ns, one more of the smallest
+# cell goes in where the lead still reaches floor_ns with it at its listed
+# delay, which is a little high, so that a lead ends within about half that
+# delay of lead_ns. With estimate 0 the pad is judged on the wires that the
+# session has, such as the extracted wires of the routed ECO.
+proc ::dpi_sram_pad {lead_ns tolerance_ns {floor_ns ""} {estimate 1}} {
   set block [ord::get_db_block]
   set sinks [dict get [::clock_arrival::latencies {}] clk_core]
   set padded 0
@@ -206,6 +211,12 @@ proc ::dpi_sram_pad {lead_ns tolerance_ns} {
       if {$arrival eq ""} continue
       set short [expr {($capture - $arrival) * 1e9 - $lead_ns}]
       set choice [::dpi_pad_choice $short]
+      if {$floor_ns ne "" && $short > $tolerance_ns} {
+        set padded_ns 0.0
+        foreach cell $choice { set padded_ns [expr {$padded_ns + [dict get $::dpi_pad_cells $cell]}] }
+        lassign [lrange $::dpi_pad_cells end-1 end] smallest smallest_ns
+        if {($capture - $arrival) * 1e9 - $padded_ns - $smallest_ns >= $floor_ns} { lappend choice $smallest }
+      }
       if {$short <= $tolerance_ns || ![llength $choice]} {
         puts "sram_clocks: $name/$port leads by [format %.3f [expr {($capture - $arrival) * 1e9}]] ns, not padded"
         continue
@@ -215,6 +226,6 @@ proc ::dpi_sram_pad {lead_ns tolerance_ns} {
       incr padded
     }
   }
-  estimate_parasitics -placement
+  if {$estimate} { estimate_parasitics -placement }
   puts "sram_clocks: $padded SRAM lead buffers padded"
 }

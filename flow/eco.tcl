@@ -39,16 +39,20 @@ source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
-# Set the SRAM clock leads again on the extracted wires, and give far
-# clock sinks local buffers
+# Give far clock sinks local buffers, then set the SRAM clock leads again,
+# all on the extracted wires, which no estimate replaces until the repair
+# below. The new clock nets have no wires in this session. A lead is padded
+# towards 0.3 ns, with one more of the smallest delay cell where the lead
+# keeps 0.22 ns with it, so that the leads stay above 0.2 ns and the earliest
+# SRAM clock pin, which sets the skew, stays near the registers.
 if {$step eq "design"} {
   source [file join [file dirname [info script]] sram_clocks.tcl]
   set ::clock_tree_built 1
   source [file join [file dirname [info script]] clock_balance.tcl]
   set ::clock_tree_built 1
-  ::dpi_sram_lead 0.35 sg13g2_buf_16
-  ::dpi_sram_pad 0.3 0.04
-  ::dpi_local_clock_sinks 250 sg13g2_buf_4
+  ::dpi_local_clock_sinks 250 sg13g2_buf_4 0
+  ::dpi_sram_lead 0.35 sg13g2_buf_16 0
+  ::dpi_sram_pad 0.3 0.04 0.22 0
 }
 
 # Repair

@@ -53,7 +53,9 @@ proc ::dpi_read_flops {inst side} {
   return $flops
 }
 
-proc ::dpi_sram_lead {lead_ns buffer} {
+# With estimate 0 the wires stay as the session has them, such as the
+# extracted wires of the routed ECO, and are not estimated afterwards.
+proc ::dpi_sram_lead {lead_ns buffer {estimate 1}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
   set sinks [dict get [::clock_arrival::latencies {}] clk_core]
@@ -175,7 +177,7 @@ proc ::dpi_sram_lead {lead_ns buffer} {
       }
     }
   }
-  estimate_parasitics -placement
+  if {$estimate} { estimate_parasitics -placement }
   puts "sram_clocks: $moved SRAM clock pins moved up the tree"
 }
 
@@ -272,7 +274,7 @@ proc ::dpi_input_clock {inst} {
 # gated bank spread over the core. Their clock pins then see 150 to 400 ps
 # of slew at the typical corner. Give each group of such sinks a buffer of
 # its own beside them.
-proc ::dpi_local_clock_sinks {reach_um buffer} {
+proc ::dpi_local_clock_sinks {reach_um buffer {estimate 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($reach_um * $dbu)}]
@@ -338,6 +340,6 @@ proc ::dpi_local_clock_sinks {reach_um buffer} {
       incr added
     }
   }
-  estimate_parasitics -placement
+  if {$estimate} { estimate_parasitics -placement }
   puts "sram_clocks: $added local clock buffers for $moved registers beyond $reach_um um of their driver"
 }
