@@ -441,6 +441,16 @@ Hold, routing overflow and DRC are not measured before routing.
      - not run
      - 1.147 placed
      - 52.8%
+   * - r42
+     - ca41605 from a clean checkout into an empty build, at twelve flow threads; stopped as its routed ECO began, and the ECO started again on 10b4e34, whose design step sets the SRAM leads on the extracted wires
+     - routed ECO (not finished in its session)
+     - -0.840; tree -1.034 before its repair, -0.902 after; global route -1.352 before its repair, -1.187 after; the ECO's slew step -1.063 before its repair, -0.735 after, on the design step's wires
+     - -29.8
+     - not read
+     - 0
+     - 0 after antenna repair
+     - 1.150 placed
+     - 52.9%
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off, both revisions. It is written by ``signoff run signoff/dpi.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -482,6 +492,7 @@ Records:
 - ``r36_mended_rtl.rst``: the layout of the RTL mends and test-mode constraints since release 1.0, both revisions to sign-off; setup 0.28 ns further from closure than r33, the test modes and every SRAM lead met.
 - ``r37_repair_chains.rst``: the tree's repair chains taken out, judged by a trial from r36's placement; r37 on the first crossing mend, global routing's congestion stop, and the history made smaller for utilization; r38's placement and the last placement repair round left out.
 - ``r40_session_notice.rst``: the unblock write's session passed to the core ahead of the request, with a history of 20 and then 14 cycles, and the aligner's restructure; r40's utilization, r41's placement, trial t42 without the restructure, and the framer's spread between runs.
+- ``r42_restore_copies.rst``: the framer's start-state select from four flops, the ECOs' guard on undriven input pins, r42's placement and routing, and the routed ECO's SRAM leads judged on the extracted wires.
 - ``tie_share.rst``: the tie cells shared between nearby loads after placement repair, for utilization; the first version's port bug, found by the CI rehearsal.
 - ``rtl_check.rst``: sign-off's rtl check, whose answer follows the structure of the netlist it is given; the netlist run beside the RTL in the bench.
 - ``eco_r28.rst``: the second revision's I/O as an ECO on r28's routed database, its views and its sign-off.
@@ -500,3 +511,4 @@ The project's own checks were each seen to fail once on a deliberate fault (the 
 - ``make check-floorplan-fault`` also runs the floorplan check with a pending list that holds ``check-floorplan:scan/coverage``, an item that passes, and the check failed with ``check: FAIL pending: signoff/pending lists check-floorplan:scan/coverage, which no longer fails`` on r30's placed database.
 - ``make check-eco-fault`` moves the clock buffer ``clkbuf_0_u_verdict.ev_clk_split1`` of the ECO database by ten sites (``tests/faults/clock_buffer_moved.tcl``) and runs the ECO check on the copy, which failed with ``check-eco: FAIL clock cell clkbuf_0_u_verdict.ev_clk_split1 sg13g2_buf_16 at (2402880, 1708560, 'MX') is sg13g2_buf_16 at (2407680, 1708560, 'MX')`` (record eco_r28).
 - ``make lockstep-fault`` holds ``u_verdict.seg_denied`` at its reset value in a copy of r32's synthesized netlist (``tests/faults/lockstep_hold.sed``), and the lockstep bench failed 8 of 12 runs and named that register (record rtl_check).
+- ``make open-inputs-fault`` disconnects the input of one placement buffer in a copy of the placed database (``tests/faults/open_input.tcl``) and runs the ECOs' guard on undriven input pins (``flow/open_nets.tcl`` with ``DPI_OPEN=inputs``), which failed with ``open_nets: FAIL 1 input pins undriven, first place40259/A`` on r42's placed database and passes on the database itself (record r42).

@@ -6,7 +6,7 @@ It is built in IHP SG13G2 at 125 MHz, with nine SRAM macros, as one flat level.
 
 ![Placement by unit](doc/placed_units_small.png)
 
-The picture is run r41's placement, on commit 54b351c, the present RTL, with every cell coloured by its unit and the SRAMs outlined (`make unit-image`, which wrote it and `doc/placed_units.png` at full size). Flops carry their unit in their names, each logic gate takes the unit of the nearest flop it feeds, and buffers added by the flow are grey. The routed layout of run r41 is `doc/routed.png` (`make routed-image`), and r28's placement with its Metal4 and TopMetal1 layers `doc/placed.png` (`make placed-image`).
+The picture is run r42's placement, on commit ca41605, the present RTL, with every cell coloured by its unit and the SRAMs outlined (`make unit-image`, which wrote it and `doc/placed_units.png` at full size). Flops carry their unit in their names, each logic gate takes the unit of the nearest flop it feeds, and buffers added by the flow are grey. The routed layout of run r41 is `doc/routed.png` (`make routed-image`), and r28's placement with its Metal4 and TopMetal1 layers `doc/placed.png` (`make placed-image`).
 
 ## Release 1.0
 
@@ -58,32 +58,34 @@ The aligner registers two terms one word ahead, which the next word applies from
 
 The third version of the mend, which passes the session ahead of the request, is laid out by runs r40 and r41 and placed once more by trial t42 (`runs/r40_session_notice.rst`). Run r40, on commit d8a2906, held a 20-cycle history of full entries and filled 53.1% of the core at placement, over the floorplan check's 52% +- 1, so the history was cut to 14 cycles, which the early notice allows, and r40 was stopped after placement (-0.778 ns). Run r41, `make signoff THREADS=8 FLOW_THREADS=14 SIGNOFF_ARGS=--record` from a clean checkout of commit 54b351c, lays out the present RTL. It placed at 52.6% utilization and -1.026 ns (TNS -293.8 ns over 527 endpoints), with the framer's walk from the intake's start-state select worst (-1.026 ns, 368 endpoints) and the aligner next (-0.797 ns, TNS -20.9 ns over 85 endpoints, against -0.805 ns and TNS -40.9 ns in r39). The framer's RTL did not change. Its worst path takes a deeper gate structure from synthesis than in r40 (8.45 against 7.54 ns of arrival into `u_framer.rem[19]`), so the spread between runs of nearly the same RTL, about 0.3 ns until now, reaches 0.7 ns in one unit. Global routing's repair ended at -1.265 ns over 680 endpoints, and the routed ECO's slew step judged -0.640 ns after its repair. Trial t42 placed the same mend without the aligner's restructure (commit 8661b8c) at -0.869 ns, with the aligner worst (-0.869 ns, TNS -98.3 ns) and the framer at -0.327 ns.
 
-**The present RTL is not signed off, and its setup miss is worse than release 1.0's.** r41's base ends `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack` (`runs/r41/signoff_dpi.txt`). Setup at the slow corner misses by 0.927 ns over 458 of 18,660 endpoints (TNS -220.1 ns), from `u_intake.seg_restore` into the framer's `rid[26]`, against r36's 0.998 ns and the 0.721 ns stated for release 1.0. The typical and fast corners (+2.032 and +2.666 ns), the test modes (+2.990 ns), hold (+0.016 ns at the fast corner, from the port `in_tuser[14]`), recovery, removal and data slew are met, and so are crossings, with the notice level listed, equiv, gatesim, routing, antenna, IR drop (0.090% and 0.107%), DRC and LVS. Power on the sustained workload is 63.1 mW. The rtl check is open as before, a fault of the tool (889 of 8,941 registers after 93 of the RTL and 83 of the netlist find no partner), and `make lockstep` on r41's synthesized netlist stands in. Before sign-off the run's checkout was moved to commit 00b18f4, which lists the notice level's crossings in the sign-off configuration and differs from 54b351c in that configuration and in documents only. The second revision's ECO on r41's base did not complete its port repair: its setup repair stopped on `GRT-0703` under the incremental route, after a buffer removal had left `place41066` with both pins open, and the revision's sign-off fails its structure check on that pin (`fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": place41066.A`). Its own port check then read the verdict ports' setup at -0.670 ns and the event ports' at -0.083 ns at the slow corner (the base: -0.371 and +0.551 ns). The revision ECO's setup repair now leaves out buffer removal, as the base's routed ECO does (commit d00ac8c), which has not been run. The revision's own checks pass (`make check-eco`: 80 of 70,810 cells added or moved, clock tree, flops, grid and pins but `ev_*` unchanged), and its sign-off ends `SIGNOFF FAIL dpi_eco (not signed off): 27 passed; failed: structure; open: rtl, slack`, with the frozen check passing and setup at -0.927 ns over 459 endpoints as in the base (`runs/r41/signoff_dpi_eco.txt`, `runs/r40_session_notice.rst`).
+**The RTL of commit 54b351c is not signed off, and its setup miss is worse than release 1.0's.** r41's base ends `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack` (`runs/r41/signoff_dpi.txt`). Setup at the slow corner misses by 0.927 ns over 458 of 18,660 endpoints (TNS -220.1 ns), from `u_intake.seg_restore` into the framer's `rid[26]`, against r36's 0.998 ns and the 0.721 ns stated for release 1.0. The typical and fast corners (+2.032 and +2.666 ns), the test modes (+2.990 ns), hold (+0.016 ns at the fast corner, from the port `in_tuser[14]`), recovery, removal and data slew are met, and so are crossings, with the notice level listed, equiv, gatesim, routing, antenna, IR drop (0.090% and 0.107%), DRC and LVS. Power on the sustained workload is 63.1 mW. The rtl check is open as before, a fault of the tool (889 of 8,941 registers after 93 of the RTL and 83 of the netlist find no partner), and `make lockstep` on r41's synthesized netlist stands in. Before sign-off the run's checkout was moved to commit 00b18f4, which lists the notice level's crossings in the sign-off configuration and differs from 54b351c in that configuration and in documents only. The second revision's ECO on r41's base did not complete its port repair: its setup repair stopped on `GRT-0703` under the incremental route, after a buffer removal had left `place41066` with both pins open, and the revision's sign-off fails its structure check on that pin (`fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": place41066.A`). Its own port check then read the verdict ports' setup at -0.670 ns and the event ports' at -0.083 ns at the slow corner (the base: -0.371 and +0.551 ns). The revision ECO's setup repair now leaves out buffer removal, as the base's routed ECO does (commit d00ac8c), which has not been run. The revision's own checks pass (`make check-eco`: 80 of 70,810 cells added or moved, clock tree, flops, grid and pins but `ev_*` unchanged), and its sign-off ends `SIGNOFF FAIL dpi_eco (not signed off): 27 passed; failed: structure; open: rtl, slack`, with the frozen check passing and setup at -0.927 ns over 459 endpoints as in the base (`runs/r41/signoff_dpi_eco.txt`, `runs/r40_session_notice.rst`).
+
+**The present RTL is not signed off.** The framer's start-state select takes its four groups of loads from four flops of the intake (commit 700af58): `seg_restore`, an inverted copy, a copy that holds it only in the cycle after a segment's first word is accepted, and that copy's inverted form. Each agrees with `seg_restore` whenever `seg_valid` is set, and their functions differ, so synthesis keeps all four. In the synthesized netlist of commit 6573d7d the one flop had 332 gate loads, 325 of them in the framer, and in r42's they have 125, 74, 1 and 93. The routed ECO and the revision's ECO now stop on a standard cell's input pin that is on no net or on an undriven net (commit ca41605, `make open-inputs-fault`). The routed ECO's design step sets and pads the SRAM clock leads on the extracted wires instead of placement estimates, and pads a lead with one more of the smallest delay cell where it keeps 0.22 ns (commit 10b4e34). Run r42, `make signoff THREADS=8 FLOW_THREADS=12 SIGNOFF_ARGS=--record` from a clean checkout of commit ca41605, lays out the present RTL (`runs/r42_restore_copies.rst`). It placed at 52.9% utilization and -0.840 ns (TNS -29.8 ns over 123 endpoints, against r41's -1.026 ns and TNS -293.8 ns over 527), with the framer at -0.230 ns and the aligner's walk worst (-0.840 ns, TNS -25.0 ns over 64 endpoints). The tree's repair ended at -0.902 ns and global routing's at -1.187 ns (r41: -1.038 and -1.265 ns), global routing without overflow and detailed routing without violations. Run r42 was stopped as its routed ECO began, to judge the ECO's clock part on the extracted wires (commit 10b4e34, above), and its ECO was started again on that commit. Its slew step's setup repair took the worst path from -1.063 to -0.735 ns as it judged it on the design step's wires (r41: -0.957 to -0.640 ns before signing off at -0.927 ns). The hold step, the finish and the sign-off of both revisions had not run when this commit was made, so the present RTL has no sign-off figure yet.
 
 ## Targets and results
 
-Figures marked r36 come from run r36 on the RTL and constraints of commit 2664c13, which lacks the fourth mend (`runs/r36_mended_rtl.rst`). Figures marked r41 come from run r41 on the present RTL and flow, commit 54b351c, whose base signed off with the configuration of commit 00b18f4, and `runs/signoff.csv` holds r41's sign-off figures for both revisions; r39 from run r39 on commit 5342af1 (`runs/r40_session_notice.rst`, `runs/r37_repair_chains.rst`). Figures marked r33 come from run r33, the release run of release 1.0 described above (`runs/r33_release_run.rst`). Figures marked r32 come from run r32 (`runs/r32_forced_phase.rst`), on release 1.0's RTL and, up to its routed ECO, the same flow, which is not a clean-checkout run of one commit. Figures marked r30 come from the same command with the flow of commit f6473d3 and the RTL of commit ad56547 (`runs/r30_corner_wires.rst`), r28 on commit ef61b40 (`runs/r28_buffer_removal.rst`) and r26 on commit 12ab388.
+Figures marked r36 come from run r36 on the RTL and constraints of commit 2664c13, which lacks the fourth mend (`runs/r36_mended_rtl.rst`). Figures marked r42 come from run r42 on the present RTL, commit ca41605, which has not reached sign-off (`runs/r42_restore_copies.rst`). Figures marked r41 come from run r41 on the RTL and flow of commit 54b351c, whose base signed off with the configuration of commit 00b18f4, and `runs/signoff.csv` holds r41's sign-off figures for both revisions; r39 from run r39 on commit 5342af1 (`runs/r40_session_notice.rst`, `runs/r37_repair_chains.rst`). Figures marked r33 come from run r33, the release run of release 1.0 described above (`runs/r33_release_run.rst`). Figures marked r32 come from run r32 (`runs/r32_forced_phase.rst`), on release 1.0's RTL and, up to its routed ECO, the same flow, which is not a clean-checkout run of one commit. Figures marked r30 come from the same command with the flow of commit f6473d3 and the RTL of commit ad56547 (`runs/r30_corner_wires.rst`), r28 on commit ef61b40 (`runs/r28_buffer_removal.rst`) and r26 on commit 12ab388.
 
 | Target | Limit | Base revision | Run, commit, command | ECO revision |
 |---|---|---|---|---|
 | Decoder stall cycles within a segment | 0 | 0 | r36, 2664c13, bench run `workload` (goals) | same RTL as the base |
 | Decoder idle cycles between segments | at most 2 | 2 | r36, 2664c13, bench run `workload` (goals) | same RTL as the base |
-| Verdict latency from a segment's last word | at most 12 cycles | 12, the highest over every segment with nothing queued in all twelve runs (11 or 12 per run); 13 before commit 47bd48e | `make function` in CI's step on commits 54b351c and 59b45d5, and r36 (`bench_max_verdict_latency_cycles`) | same RTL as the base |
-| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items on r36's final netlist | `make function` in CI's step on commits 54b351c and 59b45d5; r36 gatesim on commit 2664c13 | as the base |
-| Line and branch coverage | 90% | 99.3% of lines, 98.3% of branches | `make function` in CI's step on commits 54b351c and 59b45d5 (2,844 of 2,865 lines, 1,071 of 1,090 branches) | same RTL as the base |
-| Mutants caught, whole design / control logic | 85% / 70% | 96.7% (29 of 30) / 100% (20 of 20). The survivor, the first stage of the register port's new notice synchronizer without its reset, only moves the notice by one cycle as the core leaves its reset, and the initialization sweep of 512 cycles keeps every denial and access away from that cycle, so by this reasoning no case at the ports can tell it apart, and it stays listed. The draw on the RTL of commit 4794be2 caught 30 of 30, one on the RTL before the count flags left bit 1 of the held `SESSION` write's countdown held at 0, which bench run `race` now catches, and r25's draw on earlier RTL left one | `make function` in CI's step on commits 54b351c and 59b45d5 | same RTL as the base |
+| Verdict latency from a segment's last word | at most 12 cycles | 12, the highest over every segment with nothing queued in all twelve runs (11 or 12 per run); 13 before commit 47bd48e | `make function` in CI's step on commits 59b45d5 and ca41605, and r36 (`bench_max_verdict_latency_cycles`) | same RTL as the base |
+| Bench runs passing, RTL and final netlist | 12 of 12 | 12 of 12 on the RTL; 24 of 24 gate-level items on r36's final netlist | `make function` in CI's step on commits 59b45d5 and ca41605; r36 gatesim on commit 2664c13 | as the base |
+| Line and branch coverage | 90% | 99.3% of lines, 98.3% of branches | `make function` in CI's step on commit ca41605 (2,853 of 2,874 lines, 1,075 of 1,094 branches) | same RTL as the base |
+| Mutants caught, whole design / control logic | 85% / 70% | 96.7% (29 of 30) / 100% (20 of 20). The survivor, the first stage of the register port's new notice synchronizer without its reset, only moves the notice by one cycle as the core leaves its reset, and the initialization sweep of 512 cycles keeps every denial and access away from that cycle, so by this reasoning no case at the ports can tell it apart, and it stays listed. The draw on the RTL of commit 4794be2 caught 30 of 30, one on the RTL before the count flags left bit 1 of the held `SESSION` write's countdown held at 0, which bench run `race` now catches, and r25's draw on earlier RTL left one | `make function` in CI's step on commits 59b45d5 and ca41605 | same RTL as the base |
 | Logic cells, without buffers and ties | about 46,500 (plan, Size) | 46,780 (99,305 with buffers and ties); r33: 46,829 | r36, size (ceiling 93,000) | as the base |
-| Utilization, cells and SRAMs over the core | 52% +- 1 at placement | 52.5% placed, 55.9% routed; present RTL: 52.6% placed (r41, and CI on commit 54b351c); release 1.0: 53.4% placed, 57.0% routed (r33) | r36 and r41, `make check-floorplan`, `make check-final` | as the base (85 cells changed) |
+| Utilization, cells and SRAMs over the core | 52% +- 1 at placement | 52.5% placed, 55.9% routed; present RTL: 52.9% placed (r42, and CI on commit ca41605); commit 54b351c: 52.6% placed (r41); release 1.0: 53.4% placed, 57.0% routed (r33) | r36, r41 and r42, `make check-floorplan`, `make check-final` | as the base (85 cells changed) |
 | SRAM gaps (well spacing NW.b1) | at least 1.8 um | met at every SRAM | r36, `make check-final` | as the base |
 | SRAM read flops beside their DOUT pins | at most 100 um | met at every pin, worst 45.0 um; r28: 10 pins over, 513 to 890 um | r36, `make check-final` | as the base |
 | Scan chains | 8 on clk_core within 10%, 1 on clk_cfg | 1,093 or 1,094 flops on each clk_core chain, 90 on clk_cfg; every chain shifts its pattern through | r36, `make check-final`, `make scan-shift-final` | as the base |
-| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.635 ns at sign-off's capacitance, TNS -75.9 ns, 331 endpoints (r36); present RTL: -1.026 ns, TNS -293.8 ns, 527 endpoints, in the framer's walk (r41); the mend's second version: -0.805 ns, TNS -42.5 ns, 143 endpoints (r39); release 1.0's RTL: -0.486 ns, TNS -11.7 ns, 80 endpoints (r32; r33 repeats its placement, -0.49 ns by placement's own report); r30: -1.034 ns, TNS -294.6 ns | r36, r41, r39, r32 and r30, `make placed-timing` | as the base |
-| Setup, func mode, slow / typical / fast | met | -0.998 ns (584 of 18,358 endpoints, TNS -234.6 ns) / +2.213 / +2.772 ns; present RTL: -0.927 ns (458 of 18,660 endpoints, TNS -220.1 ns) / +2.032 / +2.666 ns (r41); release 1.0's RTL: -0.721 ns (226 endpoints, TNS -70.1 ns) / +2.120 / +2.755 ns (r33) | r36 and r41, slack | -0.998 ns (584 endpoints, TNS -234.5 ns) / +1.550 / +2.198 ns |
+| clk_core setup slack after placement, slow corner | no worse than -0.40 ns | -0.635 ns at sign-off's capacitance, TNS -75.9 ns, 331 endpoints (r36); present RTL: -0.840 ns, TNS -29.8 ns, 123 endpoints, in the aligner's walk (r42); commit 54b351c: -1.026 ns, TNS -293.8 ns, 527 endpoints, in the framer's walk (r41); the mend's second version: -0.805 ns, TNS -42.5 ns, 143 endpoints (r39); release 1.0's RTL: -0.486 ns, TNS -11.7 ns, 80 endpoints (r32; r33 repeats its placement, -0.49 ns by placement's own report); r30: -1.034 ns, TNS -294.6 ns | r36, r42, r41, r39, r32 and r30, `make placed-timing` | as the base |
+| Setup, func mode, slow / typical / fast | met | -0.998 ns (584 of 18,358 endpoints, TNS -234.6 ns) / +2.213 / +2.772 ns; commit 54b351c: -0.927 ns (458 of 18,660 endpoints, TNS -220.1 ns) / +2.032 / +2.666 ns (r41); the present RTL is not signed off; release 1.0's RTL: -0.721 ns (226 endpoints, TNS -70.1 ns) / +2.120 / +2.755 ns (r33) | r36 and r41, slack | -0.998 ns (584 endpoints, TNS -234.5 ns) / +1.550 / +2.198 ns |
 | Setup, shift and capture modes | met | met (+2.875 ns); r33: +1.548 ns | r36, slack | met (+2.875 ns) |
 | Hold, every mode and corner | met | met (+0.092 ns at the fast corner; r41: +0.016 ns; r33: +0.093 ns) | r36 and r41, slack | met (+0.092 ns) |
 | Recovery and removal, every mode | met | met | r36, slack | met |
 | clk_core mean insertion delay, slow corner | 2.7 +/- 0.15 ns | 2.730 ns (clk_cfg 2.752 ns) | r36, `make check-clock` | the base's tree, held |
-| Skew over every flop and SRAM clock pin | at most 0.6 ns | 0.794 / 0.564 / 0.414 ns slow / typical / fast, from `u_carry3`'s clock pin to a register-port register; present RTL: 0.891 / 0.628 / 0.457 ns (r41); r33: 0.858 / 0.566 / 0.400 ns | r36 and r41, `make check-clock` | the base's tree, held |
+| Skew over every flop and SRAM clock pin | at most 0.6 ns | 0.794 / 0.564 / 0.414 ns slow / typical / fast, from `u_carry3`'s clock pin to a register-port register; commit 54b351c: 0.891 / 0.628 / 0.457 ns (r41); r33: 0.858 / 0.566 / 0.400 ns | r36 and r41, `make check-clock` | the base's tree, held |
 | SRAM clock lead over its read flops, slow corner | at least 0.2 ns | met at all nine (0.326 to 0.451 ns); r33: `u_req` 0.078 ns | r36, `make check-clock` | the base's tree, held |
 | Register clock slew, typical corner | at most 150 ps | 56 ps; port registers within 0.147 ns of each other (0.5 allowed) | r36, clocks | 56 ps; port registers within 0.146 ns |
 | Data slew, every corner | at most 0.75 ns (SDC) and the pins' Liberty limits | met, worst 0.586 ns at an SRAM data pin, whose limit is 0.595 ns, at the slow corner | r36, electrical | met |
@@ -94,7 +96,7 @@ Figures marked r36 come from run r36 on the RTL and constraints of commit 2664c1
 | Power, sustained workload | reported | 62.3 mW, of which the clock 33.8 mW | r36, power | as the base |
 | Antenna rule | clean | clean | r36, antenna | clean |
 | DRC / LVS | clean / clean | clean (main rule decks; extra rules not run) / clean | r36, drc, lvs | clean / clean |
-| Final netlist against the RTL | proved | sign-off's rtl check reports 872 of 8,843 registers as differing after 41 found no partner, a fault of the tool (`runs/rtl_check.rst`); equiv proves the final netlist equal to the synthesized one, the gate-level bench passes, and `make lockstep` finds the synthesized netlist equal to the RTL in all twelve bench runs, on r36's netlist and on r41's of the present RTL (8,961 registers, `runs/r41/lockstep.txt`) | r36, rtl, equiv, gatesim; `make lockstep` on r36's and r41's synthesized netlists | as the base (872 of 8,843) |
+| Final netlist against the RTL | proved | sign-off's rtl check reports 872 of 8,843 registers as differing after 41 found no partner, a fault of the tool (`runs/rtl_check.rst`); equiv proves the final netlist equal to the synthesized one, the gate-level bench passes, and `make lockstep` finds the synthesized netlist equal to the RTL in all twelve bench runs, on r36's netlist, on r41's (8,961 registers, `runs/r41/lockstep.txt`) and on r42's of the present RTL (8,964 registers, `runs/r42/lockstep.txt`) | r36, rtl, equiv, gatesim; `make lockstep` on r36's, r41's and r42's synthesized netlists | as the base (872 of 8,843) |
 | Instances added or moved by the ECO | at most 5% | | | 0.095% by sign-off's count, with 8 cells added and 66 moved; 85 of 70,667, 0.12%, counting also 11 antenna diodes that the ECO's routing added (`make check-eco`), r36 |
 | Clock cells, flops, SRAMs, grid and pins but `ev_*` unchanged by the ECO | unchanged | | | unchanged: 4,190 clock cells, 8,838 flops, the grid's 61,824 shapes and 222 pins (`make check-eco`), and sign-off's frozen check passes (r36) |
 
@@ -109,7 +111,7 @@ Closed:
 - The function checks: bench, coverage and mutants pass in CI, and so does the proof of the aligner's count flag functions (`make prove-flags`). The verdict latency is 12 cycles at most over every segment of the twelve runs.
 - The flow to GDS as run in r36: synthesis, floorplan, scan replacement and stitching, placement and repair, the clock tree, global and detailed routing, a scripted ECO on the routed database, fill, and the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC), for both revisions.
 - A complete sign-off report of each revision on the RTL of commit 2664c13, without the fourth mend (r36, `runs/r36/`): `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack`, and `SIGNOFF OPEN dpi_eco (not signed off): 28 passed; open: rtl, slack`, with the frozen check passing. These checks pass in the base: design, size, bench, structure, crossings, equiv, coverage, placement, antenna, grid, gatesim, parasitics, electrical, corners, macros, power, mutants, constrained, exceptions, sdc, routing, ir, lvs, drc, clocks, goals and faults.
-- A complete sign-off report of the base on the present RTL (r41, `runs/r41/signoff_dpi.txt`): `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack`, with crossings, equiv, gatesim, routing, antenna, IR drop, DRC and LVS passing.
+- A complete sign-off report of the base on the RTL of commit 54b351c (r41, `runs/r41/signoff_dpi.txt`): `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack`, with crossings, equiv, gatesim, routing, antenna, IR drop, DRC and LVS passing.
 - Hold, recovery and removal in every mode, setup at the typical and fast corners and in the test modes, data and register clock slew, capacitance, fanout and port-register skew (r36, and r41's base).
 - The test modes' timing: every crossing is timed for setup and hold in shift and capture, and `scan_en` from its port in capture, and both are met on the routed layout (r36).
 - The SRAM clock leads: all nine lead their read flops by 0.326 to 0.451 ns (r36).
@@ -122,12 +124,12 @@ Closed:
 - Lengths and counts up to 2^24 - 1, the largest that the interface specification supports. The aligner marks a count of 2^24 or more with a flag of its own instead of the saturated value 0xFFFFFF, which is also the count 2^24 - 1, beside every count it holds: the open field's bytes and the items, call arguments and array elements left. The open field's count is 28 bits wide, so an array of a fixed-size type or its dimensions is skipped as one field of up to (2^24 - 1) * 16 bytes. A Write whose ByteString value has 16,777,215 bytes, sent whole, is allowed, and one of 2^24 bytes is malformed at its end (`make bench-limit` on commits f9f0a09 and e27923b, 8,389,855 cycles, outside the twelve runs). Calls with 2^24 - 1 arguments of one byte and with 2^24 - 1 CallMethodRequests, and Writes with 2^24 - 1 LocalizedText array elements, with 2^23 Int16 array elements and with array dimensions of 2^24 + 4,096 bytes, each sent whole, are allowed, and a Call with 2^24 arguments is malformed at its end (`make bench-counts` on commit 69a829c, 54,977,511 cycles, outside the twelve runs). Both long runs pass again on commit 54b351c, with the aligner's restructure (`make bench-limit` 8,389,855 cycles, `make bench-counts` 54,977,511 cycles in 2,414 s). The `opcua` case checks 2^24 - 1, 2^24 and two larger values of lengths and of every count kind, and byte counts of arrays and dimensions just below, at and above 2^24, in messages that end early.
 - The second revision's I/O as a scripted ECO on the routed base, its views and pin tables, and its own limits: frozen clock tree, logic, outline and pins but `ev_*`, and 0.12% of cells added or moved (r36).
 - Size: the plan now states the measured 46,474 logic cells (r26) as about 46,500.
-- Utilization at placement: 52.6% against 52% +- 1 with shared tie cells (r41 and CI on commit 54b351c, the present RTL; r36: 52.5%; release 1.0 placed at 53.4%).
+- Utilization at placement: 52.9% against 52% +- 1 with shared tie cells (r42 and CI on commit ca41605, the present RTL; r41: 52.6%; r36: 52.5%; release 1.0 placed at 53.4%).
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- Setup at the slow corner: -0.927 ns signed off on the present RTL, TNS -220.1 ns over 458 endpoints, in the framer's walk from the intake's start-state select `seg_restore` (r41, commit 54b351c; r36 on commit 2664c13: -0.998 ns in the aligner's walk). This is worse than the -0.721 ns over 226 endpoints stated for release 1.0's RTL (r33), which the mends must not exceed, so the regression stays open. The framer's RTL did not change, but its synthesized structure came out deeper in r41 than in r40 and t42. The aligner's restructure (commits 2793187 and e01a044) took its worst placed endpoint from -0.869 to -0.797 ns (t42 against r41), and the flow takes out the buffer chains that the tree's repair strung (commit 131b77d). Placements of nearly the same RTL have differed by up to 0.7 ns in one unit (r40, r41, t42), so a single run does not show whether a change helps. Two earlier restructures of the walk showed no gain at placement and are not adopted (`runs/walk_depth.rst`), and a second setup round in the routed ECO gained 0.01 ns on a copy of r32's database (`runs/r33_release_run.rst`).
-- Clock skew at the slow corner, 0.891 ns against 0.6 on the present RTL (r41; 0.628 typical, 0.457 fast), from `u_ctx_seq`'s SRAM clock pin at 2.001 ns to a register-port register at 2.893 ns (r36: 0.794 ns). The earliest sinks are SRAM clock pins that the routed ECO's design step sets early for their lead (0.290 to 0.493 ns over the nine in r41, against the 0.2 ns needed). The registers' own spread was not measured apart (0.48 ns in r33).
-- The second revision of r41 has an open buffer that its ECO's stopped setup repair left (`place41066`), which fails sign-off's structure check, and its verdict ports miss setup by 0.670 ns by the ECO's own port check. The revision ECO's repair no longer removes buffers (commit d00ac8c), and the revision has not been run again.
+- Setup at the slow corner: the present RTL has not reached sign-off. Its layout r42 placed at -0.840 ns (TNS -29.8 ns over 123 endpoints) and left global routing's repair at -1.187 ns, with the aligner's walk worst at every stage, from a history byte flag through the four byte lanes into the open field's restart flag and count (`runs/r42_restore_copies.rst`). The last signed-off figures are r41's -0.927 ns over 458 endpoints (TNS -220.1 ns), in the framer's walk from `seg_restore`, on commit 54b351c, and r36's -0.998 ns in the aligner's walk on commit 2664c13. Both are worse than the -0.721 ns over 226 endpoints stated for release 1.0's RTL (r33), which the mends must not exceed, so the regression stays open. The framer's four select flops took the framer's worst placed endpoint from -1.026 to -0.230 ns (r41 against r42), but one placement cannot tell their share from the spread between syntheses, which has reached 0.7 ns in one unit (r40, r41, t42). The aligner's walk placed at -0.840 ns in r42, -0.797 ns in r41 and -0.869 ns in t42, and it lost 0.36 ns from placement to sign-off in r36. Two earlier restructures of the walk showed no gain at placement and are not adopted (`runs/walk_depth.rst`), and a second setup round in the routed ECO gained 0.01 ns on a copy of r32's database (`runs/r33_release_run.rst`).
+- Clock skew at the slow corner: 0.891 ns against 0.6 in r41 (0.628 typical, 0.457 fast), from `u_ctx_seq`'s SRAM clock pin at 2.001 ns to a register-port register at 2.893 ns, past the 0.858 ns listed for release 1.0 (r36: 0.794 ns). The routed ECO's design step judged its SRAM leads on placement estimates, which left 0.290 to 0.493 ns on r41's extracted wires, and now judges them on the extracted wires (commit 10b4e34). On r42's routed database that step leaves the leads at 0.250 to 0.344 ns and the skew at 0.814 ns, against 0.300 to 0.697 ns and 1.174 ns for the step as before, by scratch sessions of this session on the extracted wires before the rest of the ECO (`runs/r42_restore_copies.rst`). The latest sinks are then the intake's word banks behind their clock gates and delay cells, at 3.037 ns against a mean of 2.646 ns. The present RTL's skew on a final database is not yet measured.
+- The second revision has not been laid out on the present RTL. In r41 its ECO's setup repair stopped on `GRT-0703` and left `place41066` with both pins open, which failed sign-off's structure check, and its verdict ports missed setup by 0.670 ns by the ECO's own port check. That repair no longer removes buffers (commit d00ac8c), and the ECO stops on an input pin left undriven (commit ca41605), but neither has run on a revision yet.
 - Sign-off's rtl check reports 889 registers as differing after 93 found no partner on r41's final netlist, and 872 after 41 on r36's, as it did on r33's, r32's and r30's and on r32's synthesized one. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r36's synthesized netlist equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`, `runs/r36_mended_rtl.rst`). `make lockstep` stands in for the check.
 - The mutant draw on the present RTL leaves one survivor of 30: the first stage of the register port's notice synchronizer without its reset (`u_cfg.u_sync_notice.stage1`). It moves the notice by one cycle as the core leaves its reset, when the initialization sweep keeps every access and denial 512 cycles away, so no bench case at the ports can tell it apart, and it is not proved equivalent either.
 - r25's mutant draw, on earlier RTL, left one survivor: the greater flags of the aligner's `small_flags` held at 1. The same change made by hand to the RTL of commit ef61b40 fails 6 of the 12 bench runs (`s7`, `opcua`, `order`, the stalled `opcua` run, `workload` and `random`), and r26's draw caught all 30, so no bench case was added for it.
@@ -142,6 +144,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - `runs/runs.rst`: the table of flow runs, with a record of each run that decided something.
 - `runs/r36/`: the outputs of run r36's sign-off runs, own checks and lockstep bench, as they came.
 - `runs/r41/`: run r41's sign-off outputs of both revisions and own checks as they came, and the lockstep bench's lines on its synthesized netlist as `make lockstep` printed them.
+- `runs/r42/`: the lockstep bench's lines on run r42's synthesized netlist, the present RTL, as `make lockstep` printed them.
 - `runs/r33/`: the outputs of release 1.0's sign-off runs and own checks, as they came.
 - `runs/history.rst`: placed and routed timing from r16 to r28, and the RTL changes since freeze.
 
@@ -157,6 +160,7 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make cases` / `make cases-check` | regenerates the cases from the reference model / checks they are current |
 | `make function` | sign-off checks lock, design, bench, coverage and mutants |
 | `make bench-latency-fault` / `make bench-peek-fault` | sees the bench's latency check fail at a limit of 11 cycles / sees its counter reads under traffic fail on wrong counter rows |
+| `make open-inputs-fault` | sees the ECOs' guard on undriven input pins report one buffer input disconnected in a copy of the placed database |
 | `make bench-dead-fault` | builds the bench on the framer with its failed state set one lane early and sees bench run `opaque` fail |
 | `make bench-epoch` | counterexamples C1 and C2 against the message model's rule, outside the twelve runs |
 | `make bench-limit` | ByteStrings of 2^24 - 1 and 2^24 bytes sent whole, outside the twelve runs (436 s with its build at one job, commit f9f0a09) |
@@ -180,4 +184,4 @@ You need the tools installed on this machine: Verilator, Icarus Verilog, Yosys (
 | `make signoff` | the flow from a clean checkout to GDS and the views of both revisions, then the base's sign-off beside the second revision's ECO, views, the own checks and its sign-off (`THREADS` for sign-off, `FLOW_THREADS`, default 8, for every flow step). Run r36's stages took 5 minutes for synthesis, 39 for placement, 13 for the tree, 35 for global routing, 84 for detailed routing, 38, 52 and 37 for the routed ECO's three steps, 8 for the finish and 50 for the base's sign-off, with the second revision's ECO and views beside it, and about 40 for the second revision's sign-off after them, so a whole run takes about seven hours at eight threads |
 | `make model` | the Murphi models of the messages and the pipeline (needs rumur) |
 
-Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. All nine steps passed together on commit ade3db2, in a clean clone with no HOME set, in 3,443 s (placement 2,458 s at eight threads), beside flow run r33. Later commits up to release 1.0 change records and documents only. After it, the shared tie cells change the placement: all nine steps passed on commit 5c9dc6f, which holds them, in a clean clone with no HOME set, in 3,723 s (placement 2,663 s at eight threads) beside run r34 and the release runs. The mends and constraint changes since release 1.0 change the RTL, the bench, the cases and the constraints: all nine steps passed on commit f344ce7, whose code is that of commit 2664c13 (run r36), in a clean clone with no HOME set, in 3,793 s (placement 2,955 s at eight threads, placed utilization 52.5%) beside run r36, and the commits after it change records and documents only. At its landing, CI passed all nine steps on commit 14867fc, which holds that code, in 3,947 s. The fourth mend, its bench cases, the lockstep bench's pairing and the flow changes after run r36 change the RTL, the bench and the flow: all nine steps passed on commit 5342af1, in a clean clone with no HOME set, in 3,000 s (placement 2,111 s at eight threads, placed utilization 52.5%) beside run r39, and the commits after it change records and documents only. The third version of the mend, its bench cases and the aligner's restructure change the RTL and the bench: all nine steps passed on commit 54b351c, in a clean clone with no HOME set, in 3,564 s (placement 2,588 s at eight threads, placed utilization 52.6%) beside run r41. Commit 00b18f4 lists the notice level's crossings in the sign-off configuration, and all nine steps passed on it, in a clean clone with no HOME set, in 3,740 s (placement 2759 s at eight threads). Commit 59b45d5 adds to the `opaque` case the `OPN` chunks that end in the word of their opaque point, and the `bench-dead-fault` target outside CI, and all nine steps passed on it, in a clean clone with no HOME set, in 3,819 s (placement 2,711 s at eight threads, placed utilization 52.6%, bench runs 55 s in all), with the same function figures as on 54b351c; the commits after it change documents only.
+Test command: `make ci`. CI passed all nine steps on commit d05a4dc, whose RTL is that of commit 47c81d0, in 3,713 s. Later commits give every flow step one thread count (`FLOW_THREADS`), which sets the placement's threads in CI to eight, add the lockstep bench outside CI, change the routed ECO's hold step, the second revision's hold repair and the clock check's report, and update the pending list and documents. All nine steps passed together on commit ade3db2, in a clean clone with no HOME set, in 3,443 s (placement 2,458 s at eight threads), beside flow run r33. Later commits up to release 1.0 change records and documents only. After it, the shared tie cells change the placement: all nine steps passed on commit 5c9dc6f, which holds them, in a clean clone with no HOME set, in 3,723 s (placement 2,663 s at eight threads) beside run r34 and the release runs. The mends and constraint changes since release 1.0 change the RTL, the bench, the cases and the constraints: all nine steps passed on commit f344ce7, whose code is that of commit 2664c13 (run r36), in a clean clone with no HOME set, in 3,793 s (placement 2,955 s at eight threads, placed utilization 52.5%) beside run r36, and the commits after it change records and documents only. At its landing, CI passed all nine steps on commit 14867fc, which holds that code, in 3,947 s. The fourth mend, its bench cases, the lockstep bench's pairing and the flow changes after run r36 change the RTL, the bench and the flow: all nine steps passed on commit 5342af1, in a clean clone with no HOME set, in 3,000 s (placement 2,111 s at eight threads, placed utilization 52.5%) beside run r39, and the commits after it change records and documents only. The third version of the mend, its bench cases and the aligner's restructure change the RTL and the bench: all nine steps passed on commit 54b351c, in a clean clone with no HOME set, in 3,564 s (placement 2,588 s at eight threads, placed utilization 52.6%) beside run r41. Commit 00b18f4 lists the notice level's crossings in the sign-off configuration, and all nine steps passed on it, in a clean clone with no HOME set, in 3,740 s (placement 2759 s at eight threads). Commit 59b45d5 adds to the `opaque` case the `OPN` chunks that end in the word of their opaque point, and the `bench-dead-fault` target outside CI, and all nine steps passed on it, in a clean clone with no HOME set, in 3,819 s (placement 2,711 s at eight threads, placed utilization 52.6%, bench runs 55 s in all), with the same function figures as on 54b351c. The framer's select copies and the ECOs' guard on undriven input pins change the RTL and the flow: all nine steps passed on commit ca41605, in a clean clone with no HOME set, in 3,616 s (placement 2,657 s at eight threads, placed utilization 52.9%), beside run r42, with lines 99.27% (2,853 of 2,874), branches 98.26% (1,075 of 1,094), mutants 29 of 30 and 20 of 20 and a verdict latency of 12 cycles. The commits after it add `make open-inputs-fault` outside CI, change the routed ECO's design step and the SRAM lead procedures, which no CI step sources, and change records and documents.
