@@ -97,8 +97,18 @@ The ECO's steps report::
 
 The slew step's setup repair took the worst path from -1.063 to -0.735 ns as it judged it on the design step's extracted wires, by resizing 151 cells and swapping 284 pins (r41: -0.957 to -0.640 ns, and r41 then signed off at -0.927 ns).
 The aligner's ``live.rem_raw[0]`` stays the worst endpoint.
-The hold step, the finish and both revisions' sign-off had not run when this session ended, so no setup, hold or skew figure of r42's final database is known.
-The ECO's database after the slew step is ``5_route.odb`` in r42's build folder, and ``5_route_pre_eco.odb`` is the routed database before the ECO.
+The hold step reports ``eco: hold step, 1001 cells added or resized, 1974 nets to route again`` (r41: 792), and the finish then wrote the final database.
+On it, before sign-off, ``scripts/check_clock.tcl`` at the slow corner on the corner-scaled final SPEF reads::
+
+  check: FAIL clk_core skew: 0.831 ns over 8909 sinks, SRAMs included (limit 0.6)
+  check: clk_core earliest sink u_carry0.u_macro/B_CLK at 2.234 ns, latest u_intake.g_word[3].data_q[13]$_DFF_P_/CLK at 3.064 ns
+  check: PASS clk_core insertion: mean 2.643 ns over 8894 registers (target 2.7 +/- 0.15)
+  check: FAIL u_carry3.u_macro lead: clock 0.189 ns ahead of u_carry3.rd_data[4]$_DFF_P_/CLK (at least 0.2)
+
+The other eight SRAMs lead by 0.212 to 0.307 ns.
+The pad's floor of 0.22 ns was judged in the design step with no wire on the new clock nets, and the later steps took ``u_carry3``'s lead 0.03 ns below it.
+The flow's own timing session on the final database (``flow/corners.tcl``, the same SPEF, not sign-off's tools) reads setup at -0.96 ns, TNS -66.4 ns over 309 endpoints, and hold at +0.07 ns.
+Sign-off of either revision had not run when this session ended.
 
 The revision's ECO on r42's routed database, as a trial
 -------------------------------------------------------

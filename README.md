@@ -60,7 +60,7 @@ The third version of the mend, which passes the session ahead of the request, is
 
 **The RTL of commit 54b351c is not signed off, and its setup miss is worse than release 1.0's.** r41's base ends `SIGNOFF OPEN dpi (not signed off): 27 passed; open: rtl, slack` (`runs/r41/signoff_dpi.txt`). Setup at the slow corner misses by 0.927 ns over 458 of 18,660 endpoints (TNS -220.1 ns), from `u_intake.seg_restore` into the framer's `rid[26]`, against r36's 0.998 ns and the 0.721 ns stated for release 1.0. The typical and fast corners (+2.032 and +2.666 ns), the test modes (+2.990 ns), hold (+0.016 ns at the fast corner, from the port `in_tuser[14]`), recovery, removal and data slew are met, and so are crossings, with the notice level listed, equiv, gatesim, routing, antenna, IR drop (0.090% and 0.107%), DRC and LVS. Power on the sustained workload is 63.1 mW. The rtl check is open as before, a fault of the tool (889 of 8,941 registers after 93 of the RTL and 83 of the netlist find no partner), and `make lockstep` on r41's synthesized netlist stands in. Before sign-off the run's checkout was moved to commit 00b18f4, which lists the notice level's crossings in the sign-off configuration and differs from 54b351c in that configuration and in documents only. The second revision's ECO on r41's base did not complete its port repair: its setup repair stopped on `GRT-0703` under the incremental route, after a buffer removal had left `place41066` with both pins open, and the revision's sign-off fails its structure check on that pin (`fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": place41066.A`). Its own port check then read the verdict ports' setup at -0.670 ns and the event ports' at -0.083 ns at the slow corner (the base: -0.371 and +0.551 ns). The revision ECO's setup repair now leaves out buffer removal, as the base's routed ECO does (commit d00ac8c), which has not been run. The revision's own checks pass (`make check-eco`: 80 of 70,810 cells added or moved, clock tree, flops, grid and pins but `ev_*` unchanged), and its sign-off ends `SIGNOFF FAIL dpi_eco (not signed off): 27 passed; failed: structure; open: rtl, slack`, with the frozen check passing and setup at -0.927 ns over 459 endpoints as in the base (`runs/r41/signoff_dpi_eco.txt`, `runs/r40_session_notice.rst`).
 
-**The present RTL is not signed off.** The framer's start-state select takes its four groups of loads from four flops of the intake (commit 700af58): `seg_restore`, an inverted copy, a copy that holds it only in the cycle after a segment's first word is accepted, and that copy's inverted form. Each agrees with `seg_restore` whenever `seg_valid` is set, and their functions differ, so synthesis keeps all four. In the synthesized netlist of commit 6573d7d the one flop had 332 gate loads, 325 of them in the framer, and in r42's they have 125, 74, 1 and 93. The routed ECO and the revision's ECO now stop on a standard cell's input pin that is on no net or on an undriven net (commit ca41605, `make open-inputs-fault`). The routed ECO's design step sets and pads the SRAM clock leads on the extracted wires instead of placement estimates, and pads a lead with one more of the smallest delay cell where it keeps 0.22 ns (commit 10b4e34). Run r42, `make signoff THREADS=8 FLOW_THREADS=12 SIGNOFF_ARGS=--record` from a clean checkout of commit ca41605, lays out the present RTL (`runs/r42_restore_copies.rst`). It placed at 52.9% utilization and -0.840 ns (TNS -29.8 ns over 123 endpoints, against r41's -1.026 ns and TNS -293.8 ns over 527), with the framer at -0.230 ns and the aligner's walk worst (-0.840 ns, TNS -25.0 ns over 64 endpoints). The tree's repair ended at -0.902 ns and global routing's at -1.187 ns (r41: -1.038 and -1.265 ns), global routing without overflow and detailed routing without violations. Run r42 was stopped as its routed ECO began, to judge the ECO's clock part on the extracted wires (commit 10b4e34, above), and its ECO was started again on that commit. Its slew step's setup repair took the worst path from -1.063 to -0.735 ns as it judged it on the design step's wires (r41: -0.957 to -0.640 ns before signing off at -0.927 ns). The hold step, the finish and the sign-off of both revisions had not run when this commit was made, so the present RTL has no sign-off figure yet.
+**The present RTL is not signed off.** The framer's start-state select takes its four groups of loads from four flops of the intake (commit 700af58): `seg_restore`, an inverted copy, a copy that holds it only in the cycle after a segment's first word is accepted, and that copy's inverted form. Each agrees with `seg_restore` whenever `seg_valid` is set, and their functions differ, so synthesis keeps all four. In the synthesized netlist of commit 6573d7d the one flop had 332 gate loads, 325 of them in the framer, and in r42's they have 125, 74, 1 and 93. The routed ECO and the revision's ECO now stop on a standard cell's input pin that is on no net or on an undriven net (commit ca41605, `make open-inputs-fault`). The routed ECO's design step sets and pads the SRAM clock leads on the extracted wires instead of placement estimates, and pads a lead with one more of the smallest delay cell where it keeps 0.22 ns (commit 10b4e34). Run r42, `make signoff THREADS=8 FLOW_THREADS=12 SIGNOFF_ARGS=--record` from a clean checkout of commit ca41605, lays out the present RTL (`runs/r42_restore_copies.rst`). It placed at 52.9% utilization and -0.840 ns (TNS -29.8 ns over 123 endpoints, against r41's -1.026 ns and TNS -293.8 ns over 527), with the framer at -0.230 ns and the aligner's walk worst (-0.840 ns, TNS -25.0 ns over 64 endpoints). The tree's repair ended at -0.902 ns and global routing's at -1.187 ns (r41: -1.038 and -1.265 ns), global routing without overflow and detailed routing without violations. Run r42 was stopped as its routed ECO began, to judge the ECO's clock part on the extracted wires (commit 10b4e34, above), and its ECO was started again on that commit. Its slew step's setup repair took the worst path from -1.063 to -0.735 ns as it judged it on the design step's wires (r41: -0.957 to -0.640 ns before signing off at -0.927 ns). The hold step added or resized 1,001 cells, and the finish wrote r42's final database. On it the own clock check at the slow corner reads a clk_core skew of 0.831 ns, from `u_carry0`'s SRAM clock pin at 2.234 ns to `u_intake.g_word[3].data_q[13]` at 3.064 ns, a mean insertion of 2.643 ns, and SRAM leads of 0.189 to 0.307 ns, with `u_carry3` under the 0.2 ns needed; the flow's own timing session reads setup at -0.96 ns (TNS -66.4 ns over 309 endpoints) and hold at +0.07 ns. Sign-off of either revision had not run when this commit was made, so the present RTL has no sign-off figure.
 
 ## Targets and results
 
@@ -127,8 +127,8 @@ Closed:
 - Utilization at placement: 52.9% against 52% +- 1 with shared tie cells (r42 and CI on commit ca41605, the present RTL; r41: 52.6%; r36: 52.5%; release 1.0 placed at 53.4%).
 
 Open, with the reasons in `signoff/pending` and `runs/`:
-- Setup at the slow corner: the present RTL has not reached sign-off. Its layout r42 placed at -0.840 ns (TNS -29.8 ns over 123 endpoints) and left global routing's repair at -1.187 ns, with the aligner's walk worst at every stage, from a history byte flag through the four byte lanes into the open field's restart flag and count (`runs/r42_restore_copies.rst`). The last signed-off figures are r41's -0.927 ns over 458 endpoints (TNS -220.1 ns), in the framer's walk from `seg_restore`, on commit 54b351c, and r36's -0.998 ns in the aligner's walk on commit 2664c13. Both are worse than the -0.721 ns over 226 endpoints stated for release 1.0's RTL (r33), which the mends must not exceed, so the regression stays open. The framer's four select flops took the framer's worst placed endpoint from -1.026 to -0.230 ns (r41 against r42), but one placement cannot tell their share from the spread between syntheses, which has reached 0.7 ns in one unit (r40, r41, t42). The aligner's walk placed at -0.840 ns in r42, -0.797 ns in r41 and -0.869 ns in t42, and it lost 0.36 ns from placement to sign-off in r36. Two earlier restructures of the walk showed no gain at placement and are not adopted (`runs/walk_depth.rst`), and a second setup round in the routed ECO gained 0.01 ns on a copy of r32's database (`runs/r33_release_run.rst`).
-- Clock skew at the slow corner: 0.891 ns against 0.6 in r41 (0.628 typical, 0.457 fast), from `u_ctx_seq`'s SRAM clock pin at 2.001 ns to a register-port register at 2.893 ns, past the 0.858 ns listed for release 1.0 (r36: 0.794 ns). The routed ECO's design step judged its SRAM leads on placement estimates, which left 0.290 to 0.493 ns on r41's extracted wires, and now judges them on the extracted wires (commit 10b4e34). On r42's routed database that step leaves the leads at 0.250 to 0.344 ns and the skew at 0.814 ns, against 0.300 to 0.697 ns and 1.174 ns for the step as before, by scratch sessions of this session on the extracted wires before the rest of the ECO (`runs/r42_restore_copies.rst`). The latest sinks are then the intake's word banks behind their clock gates and delay cells, at 3.037 ns against a mean of 2.646 ns. The present RTL's skew on a final database is not yet measured.
+- Setup at the slow corner: the present RTL has not reached sign-off. Its layout r42 placed at -0.840 ns (TNS -29.8 ns over 123 endpoints), left global routing's repair at -1.187 ns and reads -0.96 ns (TNS -66.4 ns over 309 endpoints) on its final database in the flow's own timing session, not sign-off's, with the aligner's walk worst at every stage, from a history byte flag through the four byte lanes into the open field's restart flag and count (`runs/r42_restore_copies.rst`). The last signed-off figures are r41's -0.927 ns over 458 endpoints (TNS -220.1 ns), in the framer's walk from `seg_restore`, on commit 54b351c, and r36's -0.998 ns in the aligner's walk on commit 2664c13. Both are worse than the -0.721 ns over 226 endpoints stated for release 1.0's RTL (r33), which the mends must not exceed, so the regression stays open. The framer's four select flops took the framer's worst placed endpoint from -1.026 to -0.230 ns (r41 against r42), but one placement cannot tell their share from the spread between syntheses, which has reached 0.7 ns in one unit (r40, r41, t42). The aligner's walk placed at -0.840 ns in r42, -0.797 ns in r41 and -0.869 ns in t42, and it lost 0.36 ns from placement to sign-off in r36. Two earlier restructures of the walk showed no gain at placement and are not adopted (`runs/walk_depth.rst`), and a second setup round in the routed ECO gained 0.01 ns on a copy of r32's database (`runs/r33_release_run.rst`).
+- Clock skew at the slow corner: 0.891 ns against 0.6 in r41 (0.628 typical, 0.457 fast), from `u_ctx_seq`'s SRAM clock pin at 2.001 ns to a register-port register at 2.893 ns, past the 0.858 ns listed for release 1.0 (r36: 0.794 ns). The routed ECO's design step judged its SRAM leads on placement estimates, which left 0.290 to 0.493 ns on r41's extracted wires, and now judges them on the extracted wires (commit 10b4e34). On r42's routed database that step leaves the leads at 0.250 to 0.344 ns and the skew at 0.814 ns, against 0.300 to 0.697 ns and 1.174 ns for the step as before, by scratch sessions of this session on the extracted wires before the rest of the ECO (`runs/r42_restore_copies.rst`). The latest sinks are then the intake's word banks behind their clock gates and delay cells, at 3.037 ns against a mean of 2.646 ns. On r42's final database the own clock check reads 0.831 ns at the slow corner, within the 0.858 ns listed for release 1.0 but over 0.6, and `u_carry3` leads its read flops by 0.189 ns, under the 0.2 ns needed: the pad's floor of 0.22 ns, judged in the design step with no wire on the new clock nets, left too little for the later steps.
 - The second revision has not been laid out on the present RTL. In r41 its ECO's setup repair stopped on `GRT-0703` and left `place41066` with both pins open, which failed sign-off's structure check, and its verdict ports missed setup by 0.670 ns by the ECO's own port check. That repair no longer removes buffers (commit d00ac8c), and the ECO stops on an input pin left undriven (commit ca41605), but neither has run on a revision yet.
 - Sign-off's rtl check reports 889 registers as differing after 93 found no partner on r41's final netlist, and 872 after 41 on r36's, as it did on r33's, r32's and r30's and on r32's synthesized one. The fault is the tool's, and the pending rows say so: on r28 it passes on the final database and fails on the synthesized one, which equiv proves equal to it, and `make lockstep` finds every register of r36's synthesized netlist equal to the RTL register of the same name once both are set, with equal outputs in all twelve bench runs (`runs/rtl_check.rst`, `runs/r36_mended_rtl.rst`). `make lockstep` stands in for the check.
 - The mutant draw on the present RTL leaves one survivor of 30: the first stage of the register port's notice synchronizer without its reset (`u_cfg.u_sync_notice.stage1`). It moves the notice by one cycle as the core leaves its reset, when the initialization sweep keeps every access and denial 512 cycles away, so no bench case at the ports can tell it apart, and it is not proved equivalent either.
