@@ -443,10 +443,10 @@ Hold, routing overflow and DRC are not measured before routing.
      - 52.8%
    * - r42
      - ca41605 from a clean checkout into an empty build, at twelve flow threads; stopped as its routed ECO began, and the ECO started again on 10b4e34, whose design step sets the SRAM leads on the extracted wires
-     - routed ECO (not finished in its session)
-     - -0.840; tree -1.034 before its repair, -0.902 after; global route -1.352 before its repair, -1.187 after; the ECO's slew step -1.063 before its repair, -0.735 after, on the design step's wires
-     - -29.8
-     - not read
+     - final database; sign-off not run in its session
+     - -0.840; tree -1.034 before its repair, -0.902 after; global route -1.352 before its repair, -1.187 after; the ECO's slew step -1.063 before its repair, -0.735 after, on the design step's wires; final -0.96 in the flow's own timing session
+     - -29.8; final -66.4 in the flow's own timing session
+     - +0.07 in the flow's own timing session
      - 0
      - 0 after antenna repair
      - 1.150 placed
